@@ -1,0 +1,881 @@
+..
+   ==========================================================================
+   specification.rst
+   Specification of the multicast replication-list manager
+   ==========================================================================
+
+=================
+MRL specification
+=================
+
+--------
+1 Design
+--------
+
+The MRL (multicast replication-list manager) holds the outgoing-interface
+lists of 2,048 multicast groups for one packet pipe of a router ASIC. The
+parser sends IGMPv3, MLDv2 and PIM join and prune records, already resolved to
+a group index, and the block adds the interface to the group's list or removes
+it. The egress replication engine asks for a group on one of four request
+channels and receives the group's list on the matching response channel, as
+chunks of up to four 12-bit interface IDs. A member that is not refreshed
+expires on the aging tick, and the block prunes it itself.
+
+The block is written in SystemVerilog and built on ASAP7 for 850 MHz at the
+slow corner (SS, 0.63 V, 100 C). It has two levels, listed in the following
+table.
+
+=======  ===============  ========================  ============================================
+Level    Module           Instances                 Content
+=======  ===============  ========================  ============================================
+top      ``mrl``          one                       record intake, record queues, request and
+                                                    response crossbars, aging unit, register
+                                                    block, reset synchronizers
+slice    ``mrl_slice``    ``u_slice0`` to           256 groups, nine SRAM macros, walk contexts,
+                          ``u_slice7``              editor, scanner, free lists, retire queue
+=======  ===============  ========================  ============================================
+
+Slice s owns groups 256s to 256s+255, so group bits [10:8] select the slice
+and bits [7:0] the group within it. The slice is hardened once and placed
+eight times. The planned sizes are given below, counted as placed (without
+fill, decap and tap cells).
+
+============================  ===========  ==========  ============
+Item                          Slice        Top         Block
+============================  ===========  ==========  ============
+Cell instances                24,000       17,000      209,000
+Specification's cell limit    48,000       34,000
+SRAM macros                   9            none        72
+Scan chains (provisional)     10           28          108
+============================  ===========  ==========  ============
+
+Cells are counted at the first synthesis and again after the first clock tree,
+because placement, hold repair and the tree add cells. The slice parameter
+``WALK_CONTEXTS`` (4 to 16, default 8) is then set once, to the value that
+brings the placed slice nearest 24,000 cells. The top takes the value from the
+package and instantiates the slices without an override.
+
+---------------------------
+2 Clocks, modes and resets
+---------------------------
+
+2.1 Clocks
+~~~~~~~~~~
+
+The block has two clocks, which enter on their own pins on the west edge.
+
+===========  =========  ==========  ==================================  ===================
+Clock        Frequency  Period      Source                              Insertion delay
+===========  =========  ==========  ==================================  ===================
+``clk``      850 MHz    1,176.5 ps  core clock pin                      595 ps +- 50 ps
+``reg_clk``  425 MHz    2,353 ps    ``clk`` divided by two outside      714 ps +- 50 ps
+===========  =========  ==========  ==================================  ===================
+
+The rising edges of ``reg_clk`` coincide with alternate rising edges of
+``clk`` at the pins. The two clocks are timed as synchronous, and data crosses
+between them without synchronizers. The insertion delay is measured from the
+pin to every register, through the slices for ``clk``, at the slow corner. Note
+that a path from ``clk`` to ``reg_clk`` sees the capture clock about 119 ps
+later than the launch clock, so hold repair must add that delay on these
+paths.
+
+2.2 Modes
+~~~~~~~~~
+
+The block has two modes, selected by ``scan_en``.
+
+=========  ===========  =======================================================
+Mode       ``scan_en``  Clocks
+=========  ===========  =======================================================
+``func``   0            ``clk`` 850 MHz, ``reg_clk`` 425 MHz
+``shift``  1            both clocks 100 MHz (10 ns), scan chains shift
+=========  ===========  =======================================================
+
+Clock gates are instances of one wrapper (``mrl_clock_gate``) around the ASAP7
+cell ``ICGx1_ASAP7_75t_R``, with the test enable tied to ``scan_en``. Every
+gated register therefore shifts in ``shift`` mode. Gates are used on wide
+storage with an enable (lane buffers, walk-context registers, crossbar and
+record buffers).
+
+2.3 Reset distribution
+~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` resets the core domain and ``reg_rst_n`` the register domain. Both
+are active low and asynchronous at the pins. Each passes a two-stage
+synchronizer (``mrl_sync2``) on its own clock. Every register then uses a
+synchronous reset, because no ASAP7 scan flop has an asynchronous reset.
+
+The synchronized core reset is inverted to active high and distributed through
+three register stages, which have no reset themselves. Stage A is one register
+in the top. Stage B has one register for each slice and one for the top's own
+logic. Stage C is one register inside each slice and one in the top for its
+logic. Every core register, in the top and in every slice, therefore enters and
+leaves reset in the same cycle, 5 ``clk`` edges after the synchronizer samples
+the pin. The register reset passes its synchronizer and one more register, 3
+``reg_clk`` edges in all.
+
+A transfer that completes at a port after the pin falls and before the reset
+reaches the registers (at most 6 ``clk`` or 4 ``reg_clk`` cycles) is lost with
+the rest of that domain's state.
+
+2.4 Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` must be held low for at least 8 ``clk`` cycles and ``reg_rst_n`` for
+at least 4 ``reg_clk`` cycles (8 ``clk`` cycles), with both clocks running.
+Each length is the sum of the stages below, so that the pin is still low when
+the reset has cleared the last register that it must clear and, for the core,
+when the register domain has sampled ``core_in_reset``.
+
+===========================================================  ==========  ==============
+Stage                                                        ``rst_n``   ``reg_rst_n``
+===========================================================  ==========  ==============
+Two-stage synchronizer                                       2 ``clk``   2 ``reg_clk``
+Distribution registers                                       3 ``clk``   1 ``reg_clk``
+Clearing cycle at every register                             1 ``clk``   1 ``reg_clk``
+Register domain samples ``core_in_reset`` (one ``reg_clk``)  2 ``clk``
+Minimum length                                               8 ``clk``   4 ``reg_clk``
+===========================================================  ==========  ==============
+
+One clearing cycle is enough for the whole response path, from the lane
+buffers to ``rsp_valid``, because all of its registers take the reset in the
+same cycle. A pulse at the pin can lose one cycle in the synchronizer, because
+either of its edges may be resolved one clock edge late, so a pulse of the
+minimum length holds the synchronized core reset for at least 7 cycles, against
+the 3 that clearing and sampling need.
+
+2.5 Effect of each reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The following table gives what each reset does, alone and together.
+
+=====================  ======================================================  ======================================================
+Reset                  Core domain                                             Register domain
+=====================  ======================================================  ======================================================
+``rst_n`` alone        Every list, free list, epoch, queue, crossbar buffer,   Configuration is kept. ``STATUS.core_in_reset`` reads
+                       walk context and counter is cleared, then the slices    1 during the reset, and reads of core values return
+                       initialize.                                             their reset values. A pending injection is dropped
+                                                                               and ``STATUS.inject_lost`` is set.
+``reg_rst_n`` alone    Keeps running, with the default tick period from the    Configuration returns to its defaults. AXI4-Lite
+                       next cycle.                                             transactions in progress are lost without a response.
+both                   Cleared as for ``rst_n`` alone. The order in which the  Cleared as for ``reg_rst_n`` alone.
+                       pins rise is free.
+=====================  ======================================================  ======================================================
+
+No port accepts a transfer while the logic behind it is in reset.
+``rec_tready`` and ``req_ready`` are low during the core reset and until every
+slice has initialized, and ``rsp_valid`` is low during the core reset.
+``csr_awready``, ``csr_wready`` and ``csr_arready`` are low during the register
+reset. After a reset of the minimum length the behaviour does not depend on the
+state before it. The SRAM contents before the reset do not matter either,
+because the initializer writes every head word and list word, and a timer slot
+is only read for a valid ID, after the join that wrote it.
+
+2.6 Transfers between the clocks cut by a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Values that cross between the clocks (configuration, status and counters) are
+sampled in every cycle, so a reset only changes the value that the next sample
+sees. The one transfer that spans several cycles is the record injection,
+a four-phase handshake of ``inject_req`` (register domain) and ``inject_ack``
+(core domain), described in the MRL interface, section 6. The outcome of a
+reset that cuts it depends on its phase, as listed below.
+
+======================================  ==============================================  ===================================================
+Phase when the reset arrives            ``rst_n``                                       ``reg_rst_n``
+======================================  ==============================================  ===================================================
+request high, not yet taken             record dropped, ``inject_lost`` set             record not applied
+request high, record taken (ack high)   record cleared with the core state,             record applied once
+                                        ``inject_lost`` set
+request low, ack still high             record cleared with the core state,             record applied once
+                                        ``inject_lost`` set
+======================================  ==============================================  ===================================================
+
+The core takes the record if it samples ``inject_req`` high at or before the
+edge that clears the request register, so under ``reg_rst_n`` the record is
+applied once or not at all, and never twice. ``inject_lost`` is set whenever
+the register domain sees ``core_in_reset`` while ``inject_busy`` is 1, and a
+register reset clears it.
+
+2.7 Initialization
+~~~~~~~~~~~~~~~~~~
+
+When the core reset ends, each slice initializes in 256 cycles. It writes every
+head word as empty and links the 256 chunks of each list bank into that bank's
+free list, all four banks in parallel (row r points to row r+1, and row 255
+ends the list). Each slice then raises ``init_done``. ``rec_tready`` and
+``req_ready`` rise no later than 300 ``clk`` cycles after ``rst_n`` rises. The
+register port is ready no later than 4 ``reg_clk`` cycles after ``reg_rst_n``
+rises. The first tick comes ``TICK_PERIOD`` cycles after the core reset ends,
+which is after initialization because the period is at least 1,024 cycles.
+
+--------------
+3 Word formats
+--------------
+
+Reserved bits are written as zero and ignored on input. The record word
+(``rec_tdata``, and ``INJECT_HI``/``INJECT_LO`` for injected records) has the
+following fields.
+
+========  ===============  ===========================================================
+Bits      Field            Values
+========  ===============  ===========================================================
+[10:0]    group            0 to 2,047
+[22:11]   interface ID     0 to 4,095
+[30:23]   lifetime         aging ticks, used by joins (section 6.2)
+[32:31]   opcode           0 join, 1 prune, 2 and 3 refused at intake and counted
+[34:33]   source protocol  0 IGMPv3, 1 MLDv2, 2 PIM, 3 reserved, not used by the logic
+[39:35]   reserved
+========  ===============  ===========================================================
+
+A response chunk has 60 bits, on ``rsp_data`` and on the slice's
+``lane_data``.
+
+========  ==========  ==============================================================
+Bits      Field       Values
+========  ==========  ==============================================================
+[47:0]    IDs         ID k in [12k+11:12k]
+[51:48]   valid mask  0001, 0011, 0111 or 1111, and 0000 only for an empty group
+[58:52]   tag         the tag of the request
+[59]      last        1 on the last chunk of the walk
+========  ==========  ==============================================================
+
+A chunk pointer is {bank[1:0], row[7:0]}. The list banks hold 64-bit list
+words in the following format.
+
+========  ============  =======================================================
+Bits      Field         Values
+========  ============  =======================================================
+[47:0]    IDs           ID k in [12k+11:12k]
+[51:48]   valid mask    packed from slot 0, as in the response chunk
+[61:52]   next pointer  next chunk of the list, or of the bank's free list
+[62]      end           1 on the last chunk of a list or of a free list
+[63]      reserved
+========  ============  =======================================================
+
+A free chunk uses only [61:52] and [62]. Its next pointer always names a chunk
+of the same bank. Timer bank b, row r, holds the timer word of the chunk at
+list bank b, row r, with the 8-bit expiry epoch of ID slot k in [8k+7:8k]. The
+head table row g holds the head word of group g (group bits [7:0]), as follows.
+
+========  ============  ================================================
+Bits      Field         Values
+========  ============  ================================================
+[9:0]     head pointer  first chunk of the list
+[10]      non-empty     0 for an empty list, whose word is all zero
+[19:11]   members       0 to 256
+[26:20]   chunks        0 to 64
+[31:27]   reserved
+========  ============  ================================================
+
+-------
+4 Slice
+-------
+
+4.1 Macros and units
+~~~~~~~~~~~~~~~~~~~~
+
+Each slice holds nine SRAM macros, listed below and numbered m = 0 to 8 in the
+RTL. Both macro types have typical-corner views only, so their timing carries a
+10% derate and every figure that rests on them is an estimate.
+
+======  =========  ========================  ==========================================
+m       Macro      Kit cell                  Content
+======  =========  ========================  ==========================================
+0 - 3   L0 to L3   ``fakeram_256x64``        list banks, 1,024 chunks
+4 - 7   T0 to T3   ``fakeram7_256x32``       timer words of the chunks in L0 to L3
+8       H          ``fakeram7_256x32``       head words of the 256 groups
+======  =========  ========================  ==========================================
+
+The macros are reached through the wrappers ``mrl_ram_256x64`` and
+``mrl_ram_256x32``. The kit's simulation models OR each write into the stored
+word and have no write mask. The project simulates the macros with its own
+models, which overwrite the whole word and return the old word on a read of the
+address being written. Every partial update, such as one timer slot, is a read,
+a merge and a write of the whole word.
+
+The units of the slice are listed below.
+
+========================  =====================================================================
+Unit                      Function
+========================  =====================================================================
+Request input             takes one request a cycle from the top and allocates a walk context
+Walk contexts             ``WALK_CONTEXTS`` walks, each reading the head word, then one chunk
+                          every two cycles
+Bank arbiters             one per macro, one access a cycle
+Response lanes            one per channel, a 4-entry buffer whose oldest entry is the output
+                          register
+Editor                    applies joins and prunes by copy on write and swaps the head word
+Free lists, retire queue  one free list per list bank, and old chunk segments that wait for
+                          walks to finish
+Scanner                   walks every group after each accepted tick and queues expiry prunes
+Initializer               clears the head table and builds the free lists after reset
+========================  =====================================================================
+
+4.2 Walk pipeline and latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A walk reads the head word and then follows next pointers. The read data of
+every macro is registered at the macro (the bank register). In the cycle after
+a list read, the next pointer passes bank select and the arbiter of the
+addressed bank to its address pins. This pointer chase is the slice's critical
+path, planned at about 700 ps of logic and wire against about 985 ps available,
+and it fixes each walk at one chunk every two cycles.
+
+The cycles from an accepted request to its first chunk, without contention, are
+planned as follows. Cycle 0 is the cycle in which ``req_valid`` and
+``req_ready`` are both high.
+
+=====  ====================================================================
+Cycle  Event
+=====  ====================================================================
+0      request accepted into the channel skid buffer
+1      crossbar grant, registered toward the slice
+2      slice input register, context allocated, head read requested
+3      head read at H
+4      head word in the bank register, first chunk read requested
+5      chunk read at its list bank
+6      chunk in the bank register, next pointer to the next bank
+7      slice lane register (``lane_valid``)
+8      column merge register
+9      centre merge register
+10     output register, ``rsp_valid`` high
+=====  ====================================================================
+
+The specification's limit is 12 cycles, so 2 cycles remain for a stage that
+layout may need. A read requested in cycle N is at the macro in cycle N+1 and
+in the bank register in cycle N+2. For an empty group the context requests a
+null read in cycle 4, which uses no bank but takes a lane slot and a lane
+grant, and delivers {mask 0000, last 1, tag} to the lane in cycle 7.
+
+4.3 Walk rules
+~~~~~~~~~~~~~~
+
+A walk follows the rules below, which keep every chunk that is read and stop a
+held channel from taking the contexts of the others.
+
+#. A walk has at most one read in flight, so it advances at most one chunk
+   every two cycles.
+#. A walk requests a chunk read only when its lane has room, that is when the
+   lane's 4 entries exceed the chunks held plus the reads in flight to that
+   lane.
+#. The arbiters together grant at most one read for each lane in a cycle. Each
+   lane first selects one candidate context, and each list bank then arbitrates
+   among the lane candidates that address it.
+#. A new request takes the head table before the contexts that wait for a head
+   read.
+#. A context is freed in the cycle in which the chunk with the end bit reaches
+   its bank register. That chunk goes out with ``last`` set.
+#. A channel holds at most ``WALK_CONTEXTS``/2 contexts of a slice, and one
+   context of each slice stays reserved for every other channel (section 7.2).
+
+Because lane grants are limited to one a cycle, at most one walk of a channel
+ends in a slice in one cycle.
+
+4.4 Bank arbitration
+~~~~~~~~~~~~~~~~~~~~
+
+Each macro serves one access a cycle. Its clients are the walks (list banks and
+H), the editor and the scanner, and the initializer uses the editor's port.
+Walks never read the timer banks. The arbiters are work-conserving. A
+maintenance client (editor or scanner) that has waited 15 cycles with a request
+takes the next slot, so each of them is guaranteed one slot in 16 of every
+macro while it has work. When both are due in the same cycle, the editor goes
+first and the scanner takes the slot after it. Otherwise walks come first, then
+the editor, then the scanner. Walks are served in round-robin order among
+lanes, and no walk waits without bound while its lane has room.
+
+4.5 Response lanes
+~~~~~~~~~~~~~~~~~~
+
+Each lane has 4 entries. The depth is set by the read loop. A chunk that leaves
+the lane in cycle P frees room that a grant can use in cycle P+1, and the chunk
+read by that grant enters the lane in cycle P+4. A loop of 4 cycles needs 4
+entries to send one chunk every cycle. A lane that is one entry shorter, or a
+loop that is one cycle longer, limits the lane to three chunks in four cycles.
+No lane buffer can overflow, because room counts the reads in flight.
+
+--------------
+5 List editing
+--------------
+
+5.1 List layout
+~~~~~~~~~~~~~~~
+
+A list is a chain of chunks from the head chunk to the chunk with the end bit.
+Every chunk but the head holds four IDs, and the IDs of a chunk are packed from
+slot 0. The head chunk therefore holds members - 4 x (chunks - 1) IDs, and a
+list of n members takes the fewest chunks, n/4 rounded up. The editor never
+writes a list word that a walk can reach, so every walk sees one committed
+version of the list. The only write in place is a timer word, which walks do
+not read.
+
+The editor applies the records of its slice one at a time in arrival order.
+When a record and an expiry prune from the scanner both wait, it takes them in
+turn. Each edit ends with the head swap of section 5.4.
+
+5.2 Join
+~~~~~~~~
+
+A join (g, ID, L) reads the head word and searches the list for the ID, one
+chunk at a time.
+
+* If the ID is present, the editor reads its timer word, sets the slot to the
+  current epoch plus L and writes the word back. The list is not changed and no
+  head swap follows. The new expiry replaces the old one, even when it is
+  earlier.
+* If the list holds 256 members, the join is refused and counted.
+* If the head chunk holds fewer than four IDs, a copy of it is written with the
+  ID in the lowest free slot, and its timer word is copied with that slot set.
+* If the head chunk is full or the list is empty, a new chunk is written with
+  the ID in slot 0 (mask 0001), linked in front of the old head, or ending the
+  list if it was empty.
+
+Every join that adds a member needs one free chunk and is subject to the
+reserve of section 5.7.
+
+5.3 Prune
+~~~~~~~~~
+
+A prune (g, ID) reads the head word and searches the list. Let the ID be in
+slot j of chunk p (p = 0 for the head chunk), and let the head chunk hold n IDs.
+
+* If the ID is absent, a prune from a record is counted as missed, and an
+  expiry prune is dropped without a count.
+* An expiry prune is conditional. The editor reads the member's timer again and
+  drops the prune if the member is no longer expired (section 6.2).
+* For p = 0, the head chunk is copied without the ID, and the ID in slot n-1
+  moves with its timer into slot j.
+* For p > 0, chunks 0 to p are copied. The head copy gives up its ID in slot
+  n-1 (the donor). Chunks 1 to p-1 are copied unchanged. The copy of chunk p
+  has the donor and its timer in slot j in place of the pruned ID.
+* A head copy left empty is dropped. The new head is then the copy of chunk 1,
+  or the old chunk 1 when p = 0, or the list becomes empty.
+* The last copy links to the old successor of chunk p, or ends the list.
+
+A prune needs p+1 new chunks, or p when the head copy is dropped. Prunes may
+use the reserve.
+
+5.4 Head swap and snapshot
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When every new chunk and its timer word are written, the editor writes the new
+head word in one access (head pointer, non-empty, members and chunks). A walk
+whose head read is granted before this write returns the old version, and one
+granted after it returns the new one. Both are complete versions.
+
+In the cycle of the head write the editor takes a snapshot of the walks that
+may still read the old chunks. The snapshot holds every busy walk context on
+group g, less those freed in that cycle, and the scanner when its walk is on
+group g. Walks on other groups are not recorded, so a walk parked on a held
+channel pins only the old chunks of its own group.
+
+5.5 Retire queue
+~~~~~~~~~~~~~~~~
+
+The old segment of an edit goes to the retire queue with its snapshot. The
+segment starts at the old head and is p+1 chunks long for a prune, and one
+chunk (the old head) for a join that copied the head. A join that adds a new
+chunk in front retires nothing. The queue has 8 entries. A freed context clears
+its bit in every entry, and the scanner's bit is cleared when its walk of that
+group ends or is abandoned. An entry whose snapshot is empty is freed by the
+editor between records and while it holds, oldest entry first, one chunk at a
+time. Each chunk is read for its old next pointer and then written as the new
+head of its own bank's free list. When the retire queue is full, the editor
+holds.
+
+5.6 Free lists and allocation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each list bank has its own free list, used last in first out, with a head
+pointer and a count. The bank for a new chunk is chosen as follows.
+
+* A new head chunk of a join is taken from the bank before its successor's,
+  bank (b - 1) mod 4 when the old head is in bank b. For an empty list it is
+  taken from the bank with the most free chunks, the lowest bank on a tie.
+* Every copy (a head copy of a join, a prune copy) is taken from the bank of
+  its original.
+* When the chosen bank's free list is empty, the next bank in the order b+1,
+  b+2, b+3 (mod 4) that has a free chunk is used.
+
+A list built by joins therefore runs through the banks in order, so a list of
+up to four chunks has its chunks in distinct banks, and no bank holds more than
+chunks/4, rounded up, of a longer list. Prunes keep this property, because
+copies stay in their banks and the donor rule moves no chunk. Only the fallback
+to another bank breaks it, which lowers the one-group ceiling of section 8.3.
+
+5.7 List cap, reserve and hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A list holds at most 256 members in 64 chunks. Each slice keeps 64 free chunks
+in reserve so that a prune, which needs at most 64 copies, can always be
+applied. The slice's lists therefore hold at most 960 of its 1,024 chunks. The
+records that are refused, or held, are listed below.
+
+=============================================  ====================  ==========================  =========================
+Record                                         Free chunks           Retire queue                Outcome
+=============================================  ====================  ==========================  =========================
+join of a new member, list of 256 members      any                   any                         refused, ``JOINS_REFUSED``
+join of a new member                           fewer than 65         empty                       refused, ``JOINS_REFUSED``
+join of a new member                           fewer than 65         not empty                   held, then checked again
+prune                                          fewer than copies     not empty                   held
+any record that retires chunks                 any                   full                        held
+=============================================  ====================  ==========================  =========================
+
+A held record stays in the editor, so the slice's record queue fills and
+``rec_tready`` falls. No record is dropped. When the retire queue is empty at
+least 64 chunks are free, so a prune can always proceed once it has drained.
+
+-------
+6 Aging
+-------
+
+6.1 Epoch and tick
+~~~~~~~~~~~~~~~~~~
+
+Each slice keeps its own 8-bit epoch, cleared by the core reset. The aging unit
+in the top sends a one-cycle ``tick`` to all slices with equal latency every
+``TICK_PERIOD`` cycles. A slice takes a tick only when its previous sweep has
+finished, its prune queue is empty and the editor is not applying an expiry
+prune. It then increments its epoch and starts a sweep. Otherwise it ignores
+the tick and counts it (``TICKS_SKIPPED``). The slices' epochs may therefore
+differ, and each slice's timers count in its own epoch.
+
+6.2 Expiry rule and lifetime
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A join stores the expiry epoch e + L, where e is the slice's epoch when the
+editor applies the join and L is the lifetime. A member is expired when
+(epoch - expiry) mod 256 is in 1 to 128, and live when it is 0 or in 129 to
+255. Lifetimes are therefore limited to 1 to 127 at intake. A join with a
+lifetime of 0 is refused and counted (``REFUSED_LIFETIME``), a lifetime above
+127 is taken as 127, and a prune ignores the field.
+
+A member joined at epoch e is live at epochs e to e+L and expired from e+L+1.
+Counted in accepted ticks, it lasts at least L and less than L+1 tick periods
+after the join is applied, and the sweep that starts at epoch e+L+1 prunes it. It is absent from every walk whose
+head read follows that prune, and in any case before the slice takes its next
+tick. A member that stays in a list 128 ticks after it expired would read as
+live again. The tick rule of section 6.1 prevents this, because no tick is
+taken while the prunes of the previous sweep are unfinished, even when a held
+response channel keeps the editor waiting for many tick periods.
+
+6.3 Scanner
+~~~~~~~~~~~
+
+After each accepted tick the scanner walks groups 0 to 255 in order. For each
+group it reads the head word, then each chunk and its timer word in list order,
+and pushes a conditional prune (group, ID) into the 4-entry prune queue for
+every valid ID that is expired. Its walk is recorded in snapshots like a walk
+context. The sweep ends when the walk of group 255 ends.
+
+The scanner never waits with a walk open. When it must push and the prune queue
+is full, it ends the walk, which releases its snapshot bit. It starts that group
+again from its head word once the prune queue is empty and the editor is not
+applying an expiry prune. Members already pruned are then gone from the list,
+and a repeated prune is harmless because prunes are conditional.
+
+6.4 Sweep time and tick period
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A sweep is a chain of dependent reads, one for each head word and one for each
+chunk (its list word and timer word are read together). With the lists full
+there are 256 + 960 = 1,216 steps. A step takes 3 cycles without contention
+(grant, read, bank register) and at most 19 cycles when walks hold every
+macro, because the scanner is granted no later than 16 cycles after it asks.
+The sweep times, without restarts after a full prune queue, are derived below.
+
+=============================  =================  ===============
+Case                           Cycles per step    Sweep
+=============================  =================  ===============
+without contention             3                  3,648 cycles
+walks on every macro           19                 23,104 cycles
+=============================  =================  ===============
+
+``TICK_PERIOD`` resets to 850,000 cycles (1 ms), 36 times the worst-case
+sweep. Values below 1,024 are taken as 1,024. A period below 23,104 cycles is
+allowed, but a tick can then arrive while the sweep or its prunes are still
+running. That tick is skipped and counted, and aging runs slower than the
+period states, never faster. The prunes that a sweep queues are not included
+above, since their number depends on the traffic.
+
+-----
+7 Top
+-----
+
+7.1 Record intake
+~~~~~~~~~~~~~~~~~
+
+Record intake takes ``rec_tdata`` into a 2-entry skid buffer, and
+``rec_tready`` is high while the buffer is not full. At the merge point after
+the buffer, a record injected through the register port goes ahead of the
+parser record offered in the same cycle. Each record that passes the merge
+point is counted (``RECORDS_ACCEPTED``), and then decoded. Refused records
+(opcodes 2 and 3, joins with lifetime 0) are counted and dropped, lifetimes are
+clamped, and the record is steered by group bits [10:8] to that slice's record
+queue (4 entries). A record whose queue is full waits at the head of the
+intake, which stops records for every slice.
+
+7.2 Request crossbar and context credits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each channel has a 2-entry skid buffer on its request port. In each cycle the
+crossbar gives each slice at most one request, in round-robin order among the
+channels whose oldest request is for that slice and passes the credit rule. The
+grant is registered toward the slice.
+
+The crossbar keeps, for each slice, the number of free walk contexts F and the
+contexts in use by each channel U[c]. A request of channel c may go to slice s
+only when both of the following hold, where R is the number of other channels
+c' with U[c'] = 0:
+
+* U[c] < ``WALK_CONTEXTS``/2,
+* F - R >= 1.
+
+One context of every slice thus stays free for each channel that has none, and
+two held channels cannot take every context. The crossbar takes a credit in the
+grant cycle. A ``walk_done`` pulse at the slice boundary in cycle t returns it
+for a grant in cycle t+1, so a walk of k chunks holds its credit for 5 + 2k
+cycles from the grant.
+
+7.3 Response crossbar
+~~~~~~~~~~~~~~~~~~~~~
+
+For each channel the response crossbar merges the eight slices' lanes in two
+registered stages. Column merge k takes slices k and k+4, and the centre merge
+takes the four columns. Each stage has a 2-entry skid buffer on each input with
+a registered ready and serves its inputs in round-robin order. An output skid
+buffer drives ``rsp_valid`` and ``rsp_data`` from its main register. Chunks of
+one walk leave in list order, and chunks of different walks on one channel may
+interleave.
+
+7.4 Aging unit and register block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The aging unit counts ``clk`` cycles. It sends a tick and restarts the count
+when the count reaches ``TICK_PERIOD`` - 1 or more, so a lower period takes
+effect at once. The tick reaches all slices through registers of equal depth.
+
+The register block runs on ``reg_clk`` and holds configuration, status, record
+injection and the read side of the counters. The counters themselves are in the
+core domain. The registers are specified in the MRL interface, section 5.
+
+-------------
+8 Performance
+-------------
+
+8.1 Throughput
+~~~~~~~~~~~~~~
+
+The ``workload`` run first churns the lists with joins and prunes, then offers
+a request on every channel in every cycle for groups of 1 to 16 members chosen
+uniformly, and prints ``FIGURE walks_per_kcycle``, the completed walks per
+1,000 cycles. The specification requires at least 1,000. The resources are
+loaded as follows at one walk a cycle.
+
+==========================================  ============================  ========
+Resource                                    Capacity                      Load
+==========================================  ============================  ========
+Response channels, 2.5 chunks a walk        1.6 walks a cycle             62%
+Request crossbar, 4 channels to 8 slices    3.3 distinct slices a cycle   30%
+Walk contexts, 10 cycles a walk             64 contexts                   16%
+List banks of one slice                     4 reads a cycle               8%
+==========================================  ============================  ========
+
+The groups of 1 to 16 members take 2.5 chunks on average, because every chunk
+but the head is full. The response channels are the binding resource, with 60%
+margin above the required rate for bank conflicts, head-of-line waits in the
+request skid buffers and the slots taken by edits and sweeps.
+
+8.2 Latency
+~~~~~~~~~~~
+
+The ``latency`` run prints ``FIGURE first_chunk_cycles``, the largest number of
+cycles from an accepted request to its first chunk without contention. The
+specification's limit is 12 cycles, and the plan of section 4.2 gives 10.
+
+8.3 One-group ceiling
+~~~~~~~~~~~~~~~~~~~~~
+
+All requests for one group go to one slice, which takes one request and one
+head read a cycle. For a group of k chunks with at most m of them in one bank,
+the ceiling in walks a cycle is the least of three terms:
+
+* 1, the request input and the head table,
+* 1/m, the busiest list bank,
+* ``WALK_CONTEXTS``/(5 + 2k), the credits of section 7.2.
+
+While the editor or scanner has work, the first two terms can lose one slot in
+16. The ``one_group`` run offers requests for one group on all four channels in
+every cycle, with ``rsp_ready`` high, and measures the rate over 10,000 cycles
+after the first 1,000. It must lie between 90% and 100% of the ceiling. With
+``WALK_CONTEXTS`` = 8 the ceilings are as follows.
+
+======  ======  ==================
+k       m       walks a cycle
+======  ======  ==================
+1       1       1.000
+2       1       0.889
+2       2       0.500
+3       1       0.727
+4       1       0.615
+8       2       0.381
+16      4       0.216
+64      16      0.060
+======  ======  ==================
+
+A list built by joins after reset has m = k/4 rounded up (section 5.6). The
+``same_bank`` run places two chunks of one group in one bank through the
+fallback of section 5.6 and checks the ceiling for m = 2.
+
+-----------
+9 Floorplan
+-----------
+
+9.1 Sizes
+~~~~~~~~~
+
+The first outline is derived from the estimates below and is corrected at RTL
+freeze from the area of the first routed slice. Utilization is the area of
+standard cells, taps and macros over the slice core, on the final layout. The
+growth of 20% covers repair, hold buffers and the clock tree. The die adds the
+strips of section 9.2 and the 12 um channels to the slice array.
+
+=============================================================  ==============================
+Item                                                           Estimate
+=============================================================  ==============================
+Slice cell area, 24,000 cells                                  about 3,100 um2
+Slice macro area, 4 x 16.72 x 42 + 5 x 8.36 x 42 um2           4,564.6 um2
+Slice cell area after routing (scan flops, 20% growth)         about 3,800 um2
+Slice core at 54% utilization                                  about 15,400 um2
+Slice outline                                                  near 126 x 122 um (54.4%)
+Die width, 22 + 4 x 126 + 3 x 12 + 7 um                        569 um
+Die height, 10 + 2 x 122 + 12 + 20 um                          286 um
+=============================================================  ==============================
+
+The die is 569 x 286 um, a ratio of 1.99. Each macro input pin has room for
+about five hold buffers, since hold repair adds about 2,500 buffers on the 506
+macro inputs of a slice.
+
+9.2 Die arrangement
+~~~~~~~~~~~~~~~~~~~
+
+The die is a rectangle twice as wide as it is tall. The slices stand in two
+rows of four, all in orientation R0, with channels of at most 12 um between
+them. The north row holds ``u_slice0`` to ``u_slice3`` and the south row
+``u_slice4`` to ``u_slice7``, both from west to east, so column k holds slices
+k and k+4. The top logic stands in strips around the array, as follows.
+
+=========  ======  ==============================================================
+Strip      Width   Content
+=========  ======  ==============================================================
+north      10 um   record intake and the record queues of the north row
+centre     12 um   record queues of the south row, core clock trunk
+south      20 um   request and response crossbars
+west       22 um   register block, clock and reset pins, synchronizers, aging unit
+east       7 um    scan pins
+=========  ======  ==============================================================
+
+The top's pins are on the following edges: parser north, replication south,
+register port, clocks and resets west, and scan east. Each slice has its
+record, tick, status, reset and scan pins on its north edge, and its request,
+response and clock pins on its south edge, so data crosses every slice from
+north to south as it crosses the die. Wires between a strip and the far row
+pass over the near row on M7. The widest such bus, about 270 signals from a
+north-row slice to the south strip, takes 14% of the 1,968 M7 tracks (64 nm
+pitch) over the slice below it.
+
+9.3 Slice arrangement
+~~~~~~~~~~~~~~~~~~~~~
+
+The macros have their pins on M4 along one vertical edge. The list banks form
+two facing columns at the west and east edges of the slice. L0 and L2 stand in
+the west column, mirrored so that their pins face east, and L1 and L3 in the
+east column in R0. The walk contexts, bank arbiters and response lanes lie
+between the columns. The timer banks and the head table stand in a row along
+the north edge between the columns, the timer banks in facing pairs (T0 with
+T1, T2 with T3), with the editor and scanner below them. Every macro stands
+flush with the core edge with its pins facing the logic.
+
+9.4 Layers and power grid
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slices route on M1 to M6, with pins on M4 to M6. The top routes signals on
+M1 to M7, and M8 and M9 carry power only. The slice grid has M1 and M2 rails
+and M5 and M6 straps, which also cross the macros and reach their M4 supply
+pins. Its M6 straps are brought out as pins. The top grid has M7, M8 and M9
+straps and joins the slices' M6 straps from M7.
+
+The static IR drop limit of 3% per rail is shared out between the levels,
+since their drops add. The specification's limits are 0.5% within a slice and
+2.5% at the top, with 4 mW for each 256x64 macro and 2.5 mW for each 256x32
+macro. The macros of a slice draw 28.5 mW, about 1.9 W/mm2 over its core, so
+the top's share is the harder one. At the top the supplies are fed at bumps,
+each modelled as source points on the M9 straps under its 16 um pad, with each
+rail on a 50 um grid, or finer if the drop needs it.
+
+--------------------------------
+10 Clocking, timing and test
+--------------------------------
+
+10.1 Clock trees
+~~~~~~~~~~~~~~~~
+
+The core clock enters on the west edge at the height of the centre channel. A
+trunk runs east along the centre channel and branches, with matched delay, to
+every slice clock pin and to each group of top registers. The branches to the
+south row cross it on M7 to reach the clock pins on its south edge. The
+register clock has its own tree in the west strip. The insertion targets are
+those of section 2.1, which bound the skew to 100 ps.
+
+10.2 Timing constraints
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every mode takes 35 ps of setup and 8 ps of hold uncertainty, 5% OCV on cells
+and nets, and 10% on the typical-only macros. The port budgets are given in the
+MRL interface, sections 2 and 9. The slice closes with about 10 ps of hold
+margin, since flat timing reads hold inside a block a few picoseconds worse than
+the block alone. Its timing views are written one corner a session, from an SDC
+without ``set_driving_cell``, and flat timing across both levels judges every
+path that crosses the slice boundary. From placement on, no stage's setup slack
+on the worst 1,000 endpoints may exceed the sign-off slack by more than 35 ps
+(3% of the period).
+
+10.3 Scan
+~~~~~~~~~
+
+Every register is scanned, in chains of at most 400 flops that never mix the
+two clocks. The chain count of a level is set at the first synthesis with a
+quarter in reserve, which fills each chain to about 300 flops. The provisional
+counts rest on the flop estimates below.
+
+=====================  ==============  =========  =======
+Level and clock        Flops           Per chain  Chains
+=====================  ==============  =========  =======
+slice, ``clk``         about 3,000     300        10
+top, ``clk``           about 7,900     300        27
+top, ``reg_clk``       about 250       300        1
+=====================  ==============  =========  =======
+
+The block has 28 + 8 x 10 = 108 chains. Chains are stitched by location after
+global placement, and ``scan_en`` gets a buffer tree. In the RTL the slices'
+``scan_out`` and the top's own chain outputs are tied to 0, and scan insertion
+connects them.
+
+10.4 Cell mix
+~~~~~~~~~~~~~
+
+SLVT cells are at most 28% of the cells of each level.
+
+--------------------------
+11 Protocol model results
+--------------------------
+
+The results of the protocol models are given in MRL protocol models.
+
+---------
+12 Status
+---------
+
+RTL freeze has not been declared. The outline, the chain counts and
+``WALK_CONTEXTS`` are provisional until then.
