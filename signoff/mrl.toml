@@ -1,0 +1,69 @@
+# ============================================================================
+# mrl.toml  Sign-off configuration of the top level
+# ============================================================================
+
+include        = "signoff/mrl.limits.toml"
+design         = "design.json"
+related_clocks = [["clk", "reg_clk"]]
+
+# ---- Build results ---------------------------------------------------------
+
+[files]
+synth = "build/mrl/synth/mrl.v"
+def   = "build/mrl/final/mrl.def"
+gds   = "build/mrl/final/mrl.gds"
+
+# ---- Modes -----------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/mrl_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mrl_shift.sdc"]
+
+# ---- Macros ----------------------------------------------------------------
+
+[[macro]]
+name = "mrl_slice"
+lef  = "build/mrl_slice/final/mrl_slice.lef"
+gds  = "build/mrl_slice/final/mrl_slice.gds"
+lib  = { slow = "build/mrl_slice/final/mrl_slice_slow.lib", typical = "build/mrl_slice/final/mrl_slice_typical.lib", fast = "build/mrl_slice/final/mrl_slice_fast.lib" }
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["model/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["model/fakeram7_256x32.sv"]
+
+# ---- Scan ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and chained by location after global placement"
+
+# ---- Crossings -------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each taken by a two-stage synchronizer on its own clock"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["shift"]
+reason = "scan_en is held high, so the synchronizers' first stages shift their scan inputs and the raw resets reach no register"
+
+# ---- Power -----------------------------------------------------------------
+
+# The bump sources on the M9 straps (one 16 um pad each, 50 um apart on each
+# rail) are listed here once the top's power grid places its straps.
+[power]
+workload = "test=workload"

@@ -1,0 +1,46 @@
+# ============================================================================
+# mrl_slice.toml  Sign-off configuration of the slice
+# ============================================================================
+
+include = "signoff/mrl_slice.limits.toml"
+design  = "designs/mrl_slice.json"
+
+# ---- Build results ---------------------------------------------------------
+
+[files]
+synth = "build/mrl_slice/synth/mrl_slice.v"
+def   = "build/mrl_slice/final/mrl_slice.def"
+gds   = "build/mrl_slice/final/mrl_slice.gds"
+
+# ---- Modes -----------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/mrl_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mrl_slice_shift.sdc"]
+
+# ---- Macros ----------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["model/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["model/fakeram7_256x32.sv"]
+
+# ---- Scan ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and chained by location after global placement"
+
+# ---- Power -----------------------------------------------------------------
+
+[power]
+workload = "test=workload"
