@@ -184,7 +184,7 @@ reset that cuts it depends on its phase, as listed below.
 ======================================  ==============================================  ===================================================
 Phase when the reset arrives            ``rst_n``                                       ``reg_rst_n``
 ======================================  ==============================================  ===================================================
-request high, not yet taken             record dropped, ``inject_lost`` set             record not applied
+request high, not yet taken             record dropped, ``inject_lost`` set             record applied once or not at all
 request high, record taken (ack high)   record cleared with the core state,             record applied once
                                         ``inject_lost`` set
 request low, ack still high             record cleared with the core state,             record applied once
@@ -429,7 +429,7 @@ chunk at a time.
   ID in the lowest free slot, and its timer word is copied with that slot set.
 * If the head chunk is full or the list is empty, a new chunk is written with
   the ID in slot 0 (mask 0001), linked in front of the old head, or ending the
-  list if it was empty.
+  list if it was empty. Its timer word is written with slot 0 set.
 
 Every join that adds a member needs one free chunk and is subject to the
 reserve of section 5.7.
@@ -553,9 +553,9 @@ lifetime of 0 is refused and counted (``REFUSED_LIFETIME``), a lifetime above
 
 A member joined at epoch e is live at epochs e to e+L and expired from e+L+1.
 Counted in accepted ticks, it lasts at least L and less than L+1 tick periods
-after the join is applied, and the sweep that starts at epoch e+L+1 prunes it. It is absent from every walk whose
-head read follows that prune, and in any case before the slice takes its next
-tick. A member that stays in a list 128 ticks after it expired would read as
+after the join is applied, and the sweep that starts at epoch e+L+1 prunes it.
+It is absent from every walk whose head read follows that prune, and in any
+case before the slice takes its next tick. A member that stays in a list 128 ticks after it expired would read as
 live again. The tick rule of section 6.1 prevents this, because no tick is
 taken while the prunes of the previous sweep are unfinished, even when a held
 response channel keeps the editor waiting for many tick periods.
