@@ -2,6 +2,8 @@
 // mrl_pkg.sv  Shared sizes and word layouts
 // ============================================================================
 
+/* verilator lint_off UNUSEDPARAM */
+// Every unit imports from this package, and none uses all of it.
 package mrl_pkg;
 
   // Sizing
@@ -11,6 +13,14 @@ package mrl_pkg;
   localparam int SLICE_SCAN_CHAINS = 10;
   localparam int TOP_SCAN_CHAINS   = 28;
   localparam int SCAN_WIDTH        = TOP_SCAN_CHAINS + SLICES * SLICE_SCAN_CHAINS;
+
+  // Slice macros and lanes
+  localparam int LIST_BANKS        = 4;
+  localparam int TIMER_BANKS       = 4;
+  localparam int SLICE_MACROS      = LIST_BANKS + TIMER_BANKS + 1;
+  localparam int HEAD_MACRO        = SLICE_MACROS - 1;
+  localparam int LANE_DEPTH        = 4;
+  localparam int MAINT_WAIT_LIMIT  = 15;
 
   // Field widths
   localparam int GROUP_BITS        = 11;
@@ -87,3 +97,4 @@ package mrl_pkg;
   } head_word_t;
 
 endpackage
+/* verilator lint_on UNUSEDPARAM */

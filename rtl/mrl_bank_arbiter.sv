@@ -1,0 +1,154 @@
+// ============================================================================
+// mrl_bank_arbiter.sv  Access arbiter for one slice macro
+// ============================================================================
+
+module mrl_bank_arbiter #(
+  parameter int RETRY_CLIENTS = 4,
+  parameter int FRESH_CLIENTS = 5,
+  parameter bit FRESH_FIRST   = 1'b0,
+  parameter int DATA_BITS     = 64
+) (
+  input  logic                                              clk,
+  input  logic                                              rst,
+  input  logic [RETRY_CLIENTS-1:0]                          retry_req,
+  input  logic [RETRY_CLIENTS-1:0][mrl_pkg::ROW_BITS-1:0]   retry_addr,
+  output logic [RETRY_CLIENTS-1:0]                          retry_gnt,
+  input  logic [FRESH_CLIENTS-1:0]                          fresh_req,
+  input  logic [FRESH_CLIENTS-1:0][mrl_pkg::ROW_BITS-1:0]   fresh_addr,
+  output logic [FRESH_CLIENTS-1:0]                          fresh_gnt,
+  input  logic                                              ed_req,
+  input  logic                                              ed_we,
+  input  logic [mrl_pkg::ROW_BITS-1:0]                      ed_addr,
+  input  logic [DATA_BITS-1:0]                              ed_wdata,
+  output logic                                              ed_gnt,
+  input  logic                                              sc_req,
+  input  logic [mrl_pkg::ROW_BITS-1:0]                      sc_addr,
+  output logic                                              sc_gnt,
+  output logic                                              walk_gnt,
+  output logic                                              ram_ce,
+  output logic                                              ram_we,
+  output logic [mrl_pkg::ROW_BITS-1:0]                      ram_addr,
+  output logic [DATA_BITS-1:0]                              ram_wdata
+);
+
+  import mrl_pkg::MAINT_WAIT_LIMIT;
+  import mrl_pkg::ROW_BITS;
+
+  localparam int RETRY_BITS = (RETRY_CLIENTS > 1) ? $clog2(RETRY_CLIENTS) : 1;
+  localparam int WAIT_BITS  = $clog2(MAINT_WAIT_LIMIT + 2);
+
+  // ==========================================================================
+  // Maintenance wait counters
+  // ==========================================================================
+
+  // The scanner can wait one cycle past the limit when the editor is served
+  // first, so the counters hold one more than the limit.
+  logic [WAIT_BITS-1:0] ed_wait;
+  logic [WAIT_BITS-1:0] sc_wait;
+  logic                 ed_urgent;
+  logic                 sc_urgent;
+  logic                 walk_blocked;
+
+  assign ed_urgent    = ed_req && (ed_wait >= WAIT_BITS'(MAINT_WAIT_LIMIT));
+  assign sc_urgent    = sc_req && (sc_wait >= WAIT_BITS'(MAINT_WAIT_LIMIT));
+  assign walk_blocked = ed_urgent || sc_urgent;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ed_wait <= '0;
+      sc_wait <= '0;
+    end else begin
+      ed_wait <= (ed_req && !ed_gnt) ? ed_wait + 1'b1 : '0;
+      sc_wait <= (sc_req && !sc_gnt) ? sc_wait + 1'b1 : '0;
+    end
+  end
+
+  // ==========================================================================
+  // Walk clients
+  // ==========================================================================
+
+  logic [RETRY_BITS-1:0]    retry_last;
+  logic [RETRY_CLIENTS-1:0] retry_later;
+  logic [RETRY_CLIENTS-1:0] retry_above;
+  logic [RETRY_CLIENTS-1:0] retry_pool;
+  logic [RETRY_CLIENTS-1:0] retry_pick;
+  logic [RETRY_BITS-1:0]    retry_index;
+  logic [ROW_BITS-1:0]      retry_row;
+  logic                     retry_any;
+  logic [FRESH_CLIENTS-1:0] fresh_pick;
+  logic [ROW_BITS-1:0]      fresh_row;
+  logic                     fresh_any;
+  logic                     walk_any;
+  logic [ROW_BITS-1:0]      walk_row;
+
+  // Retry clients in round robin
+  always_comb begin
+    for (int k = 0; k < RETRY_CLIENTS; k++) begin
+      retry_later[k] = RETRY_BITS'(k) > retry_last;
+    end
+  end
+
+  assign retry_any   = retry_req != '0;
+  assign retry_above = retry_req & retry_later;
+  assign retry_pool  = (retry_above != '0) ? retry_above : retry_req;
+  assign retry_pick  = retry_pool & (~retry_pool + 1'b1);
+
+  // Fresh clients by index
+  assign fresh_any  = fresh_req != '0;
+  assign fresh_pick = fresh_req & (~fresh_req + 1'b1);
+
+  always_comb begin
+    retry_index = '0;
+    retry_row   = '0;
+    for (int k = 0; k < RETRY_CLIENTS; k++) begin
+      retry_index = retry_index | (RETRY_BITS'(k) & {RETRY_BITS{retry_pick[k]}});
+      retry_row   = retry_row | (retry_addr[k] & {ROW_BITS{retry_pick[k]}});
+    end
+  end
+
+  always_comb begin
+    fresh_row = '0;
+    for (int k = 0; k < FRESH_CLIENTS; k++) begin
+      fresh_row = fresh_row | (fresh_addr[k] & {ROW_BITS{fresh_pick[k]}});
+    end
+  end
+
+  assign walk_any = retry_any || fresh_any;
+  assign walk_gnt = walk_any && !walk_blocked;
+
+  if (FRESH_FIRST) begin : g_fresh_first
+    assign fresh_gnt = walk_blocked ? '0 : fresh_pick;
+    assign retry_gnt = (walk_blocked || fresh_any) ? '0 : retry_pick;
+    assign walk_row  = fresh_any ? fresh_row : retry_row;
+  end else begin : g_retry_first
+    assign retry_gnt = walk_blocked ? '0 : retry_pick;
+    assign fresh_gnt = (walk_blocked || retry_any) ? '0 : fresh_pick;
+    assign walk_row  = retry_any ? retry_row : fresh_row;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      retry_last <= '0;
+    end else if (retry_gnt != '0) begin
+      retry_last <= retry_index;
+    end
+  end
+
+  // ==========================================================================
+  // Grants and macro pins
+  // ==========================================================================
+
+  logic                ed_first;
+  logic [ROW_BITS-1:0] maint_row;
+
+  assign ed_gnt    = ed_urgent || (ed_req && !sc_urgent && !walk_any);
+  assign sc_gnt    = sc_req && !ed_gnt && (sc_urgent || !walk_any);
+  assign ed_first  = ed_urgent || (ed_req && !sc_urgent);
+  assign maint_row = ed_first ? ed_addr : sc_addr;
+
+  assign ram_ce    = walk_any || ed_req || sc_req;
+  assign ram_we    = ed_gnt && ed_we;
+  assign ram_addr  = walk_gnt ? walk_row : maint_row;
+  assign ram_wdata = ed_wdata;
+
+endmodule

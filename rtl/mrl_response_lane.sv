@@ -1,0 +1,211 @@
+// ============================================================================
+// mrl_response_lane.sv  Response lane with read issue candidate
+// ============================================================================
+
+module mrl_response_lane #(
+  parameter int WALK_CONTEXTS = mrl_pkg::WALK_CONTEXTS,
+  parameter int DEPTH         = mrl_pkg::LANE_DEPTH,
+  parameter int CONTEXT_BITS  = $clog2(WALK_CONTEXTS)
+) (
+  input  logic                                                clk,
+  input  logic                                                rst,
+  input  logic                                                scan_en,
+  input  logic [WALK_CONTEXTS-1:0]                            ctx_waiting,
+  input  logic [WALK_CONTEXTS-1:0]                            ctx_null,
+  input  logic [WALK_CONTEXTS-1:0][mrl_pkg::POINTER_BITS-1:0] ctx_pointer,
+  input  logic                                                park_valid,
+  input  logic [CONTEXT_BITS-1:0]                             park_context,
+  input  logic                                                park_null,
+  input  logic [mrl_pkg::POINTER_BITS-1:0]                    park_pointer,
+  input  logic                                                candidate_served,
+  output logic                                                candidate_valid,
+  output logic [CONTEXT_BITS-1:0]                             candidate_context,
+  output logic                                                candidate_null,
+  output logic [mrl_pkg::POINTER_BITS-1:0]                    candidate_pointer,
+  input  logic                                                reserve,
+  output logic                                                room,
+  input  logic                                                write_valid,
+  input  mrl_pkg::chunk_t                                     write_data,
+  input  logic                                                lane_ready,
+  output logic                                                lane_valid,
+  output mrl_pkg::chunk_t                                     lane_data
+);
+
+  import mrl_pkg::POINTER_BITS;
+  import mrl_pkg::chunk_t;
+
+  localparam int BUFFER      = DEPTH - 1;
+  localparam int INDEX_BITS  = (BUFFER > 1) ? $clog2(BUFFER) : 1;
+  localparam int COUNT_BITS  = $clog2(DEPTH + 1);
+
+  // ==========================================================================
+  // Read issue candidate
+  // ==========================================================================
+
+  logic [WALK_CONTEXTS-1:0] candidate_onehot;
+  logic [WALK_CONTEXTS-1:0] eligible;
+  logic [WALK_CONTEXTS-1:0] later;
+  logic [WALK_CONTEXTS-1:0] above;
+  logic [WALK_CONTEXTS-1:0] pool;
+  logic [WALK_CONTEXTS-1:0] pick;
+  logic                     pick_valid;
+  logic [CONTEXT_BITS-1:0]  pick_context;
+  logic                     pick_null;
+  logic [POINTER_BITS-1:0]  pick_pointer;
+  logic                     keep;
+
+  always_comb begin
+    for (int k = 0; k < WALK_CONTEXTS; k++) begin
+      candidate_onehot[k] = candidate_valid && (candidate_context == CONTEXT_BITS'(k));
+      later[k]            = CONTEXT_BITS'(k) > candidate_context;
+    end
+  end
+
+  // Round robin from the last candidate
+  assign eligible   = ctx_waiting & ~candidate_onehot;
+  assign above      = eligible & later;
+  assign pool       = (above != '0) ? above : eligible;
+  assign pick       = pool & (~pool + 1'b1);
+  assign pick_valid = eligible != '0;
+  assign pick_null  = |(pick & ctx_null);
+
+  always_comb begin
+    pick_context = '0;
+    pick_pointer = '0;
+    for (int k = 0; k < WALK_CONTEXTS; k++) begin
+      pick_context = pick_context | (CONTEXT_BITS'(k) & {CONTEXT_BITS{pick[k]}});
+      pick_pointer = pick_pointer | (ctx_pointer[k] & {POINTER_BITS{pick[k]}});
+    end
+  end
+
+  // A context parked this cycle becomes the candidate only when no older one waits.
+  assign keep = candidate_valid && !candidate_served;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      candidate_valid   <= 1'b0;
+      candidate_context <= '0;
+    end else begin
+      candidate_valid <= keep || pick_valid || park_valid;
+      if (!keep && pick_valid) begin
+        candidate_context <= pick_context;
+      end else if (!keep && park_valid) begin
+        candidate_context <= park_context;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!keep && pick_valid) begin
+      candidate_null    <= pick_null;
+      candidate_pointer <= pick_pointer;
+    end else if (!keep && park_valid) begin
+      candidate_null    <= park_null;
+      candidate_pointer <= park_pointer;
+    end
+  end
+
+  // ==========================================================================
+  // Room, counting reads in flight
+  // ==========================================================================
+
+  logic [COUNT_BITS-1:0] reserved;
+  logic                  transfer;
+
+  assign transfer = lane_valid && lane_ready;
+  assign room     = reserved != COUNT_BITS'(DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reserved <= '0;
+    end else begin
+      reserved <= reserved + COUNT_BITS'(reserve) - COUNT_BITS'(transfer);
+    end
+  end
+
+  // ==========================================================================
+  // Buffer and output register
+  // ==========================================================================
+
+  chunk_t                  buffer [BUFFER];
+  logic [INDEX_BITS-1:0]   read_index;
+  logic [INDEX_BITS-1:0]   write_index;
+  logic [COUNT_BITS-1:0]   buffer_count;
+  logic                    buffer_empty;
+  logic                    load_output;
+  logic                    push;
+  logic                    pop;
+  logic                    output_enable;
+  logic                    output_clk;
+  chunk_t                  output_next;
+
+  assign buffer_empty  = buffer_count == '0;
+  assign load_output   = !lane_valid || lane_ready;
+  assign pop           = transfer && !buffer_empty;
+  assign push          = write_valid && !(buffer_empty && load_output);
+  assign output_enable = load_output && (!buffer_empty || write_valid);
+  assign output_next   = buffer_empty ? write_data : buffer[read_index];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane_valid   <= 1'b0;
+      read_index   <= '0;
+      write_index  <= '0;
+      buffer_count <= '0;
+    end else begin
+      lane_valid   <= (lane_valid && !lane_ready) || !buffer_empty || write_valid;
+      buffer_count <= buffer_count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+      if (pop) begin
+        read_index <= (read_index == INDEX_BITS'(BUFFER - 1)) ? '0 : read_index + 1'b1;
+      end
+      if (push) begin
+        write_index <= (write_index == INDEX_BITS'(BUFFER - 1)) ? '0 : write_index + 1'b1;
+      end
+    end
+  end
+
+  mrl_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_enable),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    lane_data <= output_next;
+  end
+
+  for (genvar entry = 0; entry < BUFFER; entry++) begin : g_entry
+    logic   entry_clk;
+    chunk_t entry_data;
+
+    mrl_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (push && (write_index == INDEX_BITS'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data <= write_data;
+    end
+
+    assign buffer[entry] = entry_data;
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  lane_reserve_room: assert property (@(posedge clk) disable iff (rst) reserve |-> room)
+    else $error("lane read issued without room");
+
+  lane_no_overflow: assert property (@(posedge clk) disable iff (rst)
+      push |-> (pop || buffer_count != COUNT_BITS'(BUFFER)))
+    else $error("lane buffer overflow");
+
+  lane_write_reserved: assert property (@(posedge clk) disable iff (rst)
+      write_valid |-> reserved != '0)
+    else $error("lane write without a reserved slot");
+
+endmodule
