@@ -26,9 +26,8 @@ set_timing_derate -late  -net_delay  1.05
 
 # ---- Port environment ------------------------------------------------------
 
-# The clock ports get no driver, as in the slice's timing views.
 set_load 5 [all_outputs]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 
 # ---- Asynchronous resets ---------------------------------------------------
 
@@ -85,32 +84,37 @@ set_output_delay {*}$reg_clk_mean -min 0    $csr_out
 
 # ---- Scan ports ------------------------------------------------------------
 
-# Scan ports get 40% of the period, counted from the mean arrival of the
-# clock of their own chain. A port whose chain holds reg_clk registers is
-# budgeted against reg_clk; before stitching every port counts as clk.
-set scan_budget [expr {0.40 * 1176.5}]
-set_input_delay  {*}$clk_mean -max $scan_budget [get_ports scan_en]
-set_input_delay  {*}$clk_mean -min 0            [get_ports scan_en]
+set_input_delay  {*}$clk_mean -max [expr {0.40 * 1176.5}] [get_ports scan_en]
+set_input_delay  {*}$clk_mean -min 0                      [get_ports scan_en]
+
+# Every scan port gets 40% of the period of its own chain's clock, counted
+# from that clock's mean arrival. The chain's clock is found from the
+# registers behind the port, and before stitching every port counts as clk.
+set scan_mean   [dict create clk $clk_mean reg_clk $reg_clk_mean]
+set scan_budget [dict create clk [expr {0.40 * 1176.5}] reg_clk [expr {0.40 * 2353}]]
 
 set reg_clk_registers {}
 foreach cell [all_registers -clock reg_clk -cells] {
     dict set reg_clk_registers [get_full_name $cell] 1
 }
 foreach port [get_ports {scan_in[*] scan_out[*]}] {
-    if {[get_property $port direction] eq "input"} {
+    set input [expr {[get_property $port direction] eq "input"}]
+    if {$input} {
         set chain [get_fanout -from $port -endpoints_only -only_cells -flat]
     } else {
         set chain [get_fanin -to $port -startpoints_only -only_cells -flat]
     }
-    set mean $clk_mean
+    set clock clk
     foreach cell $chain {
-        if {[dict exists $reg_clk_registers [get_full_name $cell]]} { set mean $reg_clk_mean }
+        if {[dict exists $reg_clk_registers [get_full_name $cell]]} { set clock reg_clk }
     }
-    if {[get_property $port direction] eq "input"} {
-        set_input_delay  {*}$mean -max $scan_budget $port
-        set_input_delay  {*}$mean -min 0            $port
+    set mean   [dict get $scan_mean $clock]
+    set budget [dict get $scan_budget $clock]
+    if {$input} {
+        set_input_delay  {*}$mean -max $budget $port
+        set_input_delay  {*}$mean -min 0       $port
     } else {
-        set_output_delay {*}$mean -max $scan_budget $port
-        set_output_delay {*}$mean -min 0            $port
+        set_output_delay {*}$mean -max $budget $port
+        set_output_delay {*}$mean -min 0       $port
     }
 }

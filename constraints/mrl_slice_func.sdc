@@ -30,12 +30,12 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram7_256x32]
 
 set_load 5 [all_outputs]
 
-# Timing views are written with SDC_FOR_VIEWS=1, which leaves the drivers out,
-# because write_timing_model folds a port's driving cell into every arc.
-# The clock port never gets a driver.
+# Timing views are written with SDC_FOR_VIEWS=1, which leaves every driver
+# out, the clock port's included, because write_timing_model folds a port's
+# driving cell into every arc and the top would then read hold too kindly.
 set with_drivers [expr {![info exists ::env(SDC_FOR_VIEWS)] || !$::env(SDC_FOR_VIEWS)}]
 if {$with_drivers} {
-    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
 
 # ---- Boundary budgets ------------------------------------------------------

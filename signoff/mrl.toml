@@ -6,6 +6,31 @@ include        = "signoff/mrl.limits.toml"
 design         = "design.json"
 related_clocks = [["clk", "reg_clk"]]
 
+# ---- Port budgets ----------------------------------------------------------
+
+# Scan ports, east edge, in both modes
+[[timing.port]]
+name       = "scan_*"
+input_pct  = [0, 40]
+output_pct = [0, 40]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 5
+
+# In shift mode the functional ports keep their functional budgets.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+# Clock and reset pins
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
 # ---- Build results ---------------------------------------------------------
 
 [files]
@@ -66,4 +91,4 @@ reason = "scan_en is held high, so the synchronizers' first stages shift their s
 # The bump sources on the M9 straps (one 16 um pad each, 50 um apart on each
 # rail) are listed here once the top's power grid places its straps.
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"

@@ -5,6 +5,17 @@
 include = "signoff/mrl_slice.limits.toml"
 design  = "designs/mrl_slice.json"
 
+# ---- Boundary budgets ------------------------------------------------------
+
+# Ports are registered on both sides of the slice edge, and each side of the
+# boundary has 40% of the period.
+[[timing.port]]
+name       = "*"
+input_pct  = [0, 40]
+output_pct = [0, 40]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 5
+
 # ---- Build results ---------------------------------------------------------
 
 [files]
@@ -43,4 +54,4 @@ reason = "scan flops are swapped in after the floorplan and chained by location 
 # ---- Power -----------------------------------------------------------------
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
