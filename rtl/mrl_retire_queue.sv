@@ -32,6 +32,9 @@ module mrl_retire_queue #(
   logic [ENTRIES-1:0][MASK_BITS-1:0] entry_mask;
   logic [ENTRIES-1:0]                entry_ready;
   logic [INDEX_BITS-1:0]             free_index;
+  logic [ENTRIES-1:0][ENTRIES-1:0]   older;
+  logic [ENTRIES-1:0]                entry_oldest;
+  logic                              push_taken;
 
   // Entry selection
   always_comb begin
@@ -46,14 +49,29 @@ module mrl_retire_queue #(
   always_comb begin
     ready_index = '0;
     for (int i = ENTRIES - 1; i >= 0; i--) begin
-      if (entry_ready[i]) begin
+      if (entry_oldest[i]) begin
         ready_index = INDEX_BITS'(i);
       end
     end
   end
 
+  // Oldest ready entry
+  // older[i][j] is set while entry i was pushed before entry j.
   for (genvar i = 0; i < ENTRIES; i++) begin : g_ready
-    assign entry_ready[i] = entry_valid[i] && (entry_mask[i] == '0);
+    assign entry_ready[i]  = entry_valid[i] && (entry_mask[i] == '0);
+    assign entry_oldest[i] = entry_ready[i] && ((entry_ready & older[i]) == (entry_ready & ~(ENTRIES'(1) << i)));
+  end
+
+  assign push_taken = push && !full;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (push_taken && free_index == INDEX_BITS'(i)) begin
+        older[i] <= '0;
+      end else if (push_taken) begin
+        older[i][free_index] <= 1'b1;
+      end
+    end
   end
 
   assign ready_valid  = (entry_ready != '0);
@@ -69,7 +87,7 @@ module mrl_retire_queue #(
     always_ff @(posedge clk) begin
       if (rst) begin
         entry_valid[i] <= 1'b0;
-      end else if (push && !full && free_index == INDEX_BITS'(i)) begin
+      end else if (push_taken && free_index == INDEX_BITS'(i)) begin
         entry_valid[i] <= 1'b1;
       end else if (advance && advance_index == INDEX_BITS'(i) && entry_length[i] == 7'd1) begin
         entry_valid[i] <= 1'b0;
@@ -77,7 +95,7 @@ module mrl_retire_queue #(
     end
 
     always_ff @(posedge clk) begin
-      if (push && !full && free_index == INDEX_BITS'(i)) begin
+      if (push_taken && free_index == INDEX_BITS'(i)) begin
         entry_start[i]  <= push_start;
         entry_length[i] <= push_length;
         entry_mask[i]   <= push_mask & ~clear;

@@ -237,7 +237,7 @@ module mrl_scanner (
 
         RESTART_WAIT: begin
           scan_active <= 1'b0;
-          if (prune_queue_empty) begin
+          if (prune_queue_empty && !editor_expiry_busy) begin
             scan_active <= 1'b1;
             head_req    <= 1'b1;
             state       <= HEAD_WAIT;
