@@ -79,7 +79,6 @@ module mrl_bank_arbiter #(
   logic [ROW_BITS-1:0]      fresh_row;
   logic                     fresh_any;
   logic                     walk_any;
-  logic [ROW_BITS-1:0]      walk_row;
 
   // Retry clients in round robin
   always_comb begin
@@ -94,8 +93,16 @@ module mrl_bank_arbiter #(
   assign retry_pick  = retry_pool & (~retry_pool + 1'b1);
 
   // Fresh clients by index
-  assign fresh_any  = fresh_req != '0;
-  assign fresh_pick = fresh_req & (~fresh_req + 1'b1);
+  assign fresh_any = fresh_req != '0;
+
+  always_comb begin
+    for (int k = 0; k < FRESH_CLIENTS; k++) begin
+      fresh_pick[k] = fresh_req[k];
+      for (int lower = 0; lower < k; lower++) begin
+        fresh_pick[k] = fresh_pick[k] && !fresh_req[lower];
+      end
+    end
+  end
 
   always_comb begin
     retry_index = '0;
@@ -119,11 +126,9 @@ module mrl_bank_arbiter #(
   if (FRESH_FIRST) begin : g_fresh_first
     assign fresh_gnt = walk_blocked ? '0 : fresh_pick;
     assign retry_gnt = (walk_blocked || fresh_any) ? '0 : retry_pick;
-    assign walk_row  = fresh_any ? fresh_row : retry_row;
   end else begin : g_retry_first
     assign retry_gnt = walk_blocked ? '0 : retry_pick;
     assign fresh_gnt = (walk_blocked || retry_any) ? '0 : fresh_pick;
-    assign walk_row  = retry_any ? retry_row : fresh_row;
   end
 
   always_ff @(posedge clk) begin
@@ -140,6 +145,8 @@ module mrl_bank_arbiter #(
 
   logic                ed_first;
   logic [ROW_BITS-1:0] maint_row;
+  logic [ROW_BITS-1:0] early_row;
+  logic                use_fresh;
 
   assign ed_gnt    = ed_urgent || (ed_req && !sc_urgent && !walk_any);
   assign sc_gnt    = sc_req && !ed_gnt && (sc_urgent || !walk_any);
@@ -148,7 +155,10 @@ module mrl_bank_arbiter #(
 
   assign ram_ce    = walk_any || ed_req || sc_req;
   assign ram_we    = ed_gnt && ed_we;
-  assign ram_addr  = walk_gnt ? walk_row : maint_row;
+  // The fresh row is selected last, since it arrives late in the cycle.
+  assign early_row = (retry_gnt != '0) ? retry_row : maint_row;
+  assign use_fresh = fresh_gnt != '0;
+  assign ram_addr  = use_fresh ? fresh_row : early_row;
   assign ram_wdata = ed_wdata;
 
 endmodule

@@ -13,10 +13,6 @@ module mrl_response_lane #(
   input  logic [WALK_CONTEXTS-1:0]                            ctx_waiting,
   input  logic [WALK_CONTEXTS-1:0]                            ctx_null,
   input  logic [WALK_CONTEXTS-1:0][mrl_pkg::POINTER_BITS-1:0] ctx_pointer,
-  input  logic                                                park_valid,
-  input  logic [CONTEXT_BITS-1:0]                             park_context,
-  input  logic                                                park_null,
-  input  logic [mrl_pkg::POINTER_BITS-1:0]                    park_pointer,
   input  logic                                                candidate_served,
   output logic                                                candidate_valid,
   output logic [CONTEXT_BITS-1:0]                             candidate_context,
@@ -78,7 +74,8 @@ module mrl_response_lane #(
     end
   end
 
-  // A context parked this cycle becomes the candidate only when no older one waits.
+  // A context parked this cycle is seen from the next cycle on, which keeps the
+  // candidate register off the path of the fresh pointer and its grants.
   assign keep = candidate_valid && !candidate_served;
 
   always_ff @(posedge clk) begin
@@ -86,11 +83,9 @@ module mrl_response_lane #(
       candidate_valid   <= 1'b0;
       candidate_context <= '0;
     end else begin
-      candidate_valid <= keep || pick_valid || park_valid;
+      candidate_valid <= keep || pick_valid;
       if (!keep && pick_valid) begin
         candidate_context <= pick_context;
-      end else if (!keep && park_valid) begin
-        candidate_context <= park_context;
       end
     end
   end
@@ -99,9 +94,6 @@ module mrl_response_lane #(
     if (!keep && pick_valid) begin
       candidate_null    <= pick_null;
       candidate_pointer <= pick_pointer;
-    end else if (!keep && park_valid) begin
-      candidate_null    <= park_null;
-      candidate_pointer <= park_pointer;
     end
   end
 
@@ -138,13 +130,14 @@ module mrl_response_lane #(
   logic                    output_enable;
   logic                    output_clk;
   chunk_t                  output_next;
+  chunk_t                  buffer_head;
 
   assign buffer_empty  = buffer_count == '0;
   assign load_output   = !lane_valid || lane_ready;
   assign pop           = transfer && !buffer_empty;
   assign push          = write_valid && !(buffer_empty && load_output);
   assign output_enable = load_output && (!buffer_empty || write_valid);
-  assign output_next   = buffer_empty ? write_data : buffer[read_index];
+  assign output_next   = buffer_empty ? write_data : buffer_head;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -161,6 +154,13 @@ module mrl_response_lane #(
       if (push) begin
         write_index <= (write_index == INDEX_BITS'(BUFFER - 1)) ? '0 : write_index + 1'b1;
       end
+    end
+  end
+
+  always_comb begin
+    buffer_head = '0;
+    for (int entry = 0; entry < BUFFER; entry++) begin
+      buffer_head = buffer_head | (buffer[entry] & {$bits(chunk_t){read_index == INDEX_BITS'(entry)}});
     end
   end
 

@@ -251,13 +251,13 @@ module mrl_slice #(
   logic                     head_new_gnt;
   logic                     head_walk_gnt;
   logic [CONTEXT_BITS-1:0]  head_grant_context;
-  logic [1:0]               head_grant_lane;
+  logic [LANES-1:0]         head_grant_lane;
   logic                     head_tag1_valid;
   logic [CONTEXT_BITS-1:0]  head_tag1_context;
-  logic [1:0]               head_tag1_lane;
+  logic [LANES-1:0]         head_tag1_lane;
   logic                     head_tag2_valid;
   logic [CONTEXT_BITS-1:0]  head_tag2_context;
-  logic [1:0]               head_tag2_lane;
+  logic [LANES-1:0]         head_tag2_lane;
   logic                     head_nonempty;
   logic [POINTER_BITS-1:0]  head_pointer;
   logic [31:0]              head_wdata;
@@ -316,10 +316,10 @@ module mrl_slice #(
 
   always_comb begin
     head_grant_context = head_new_gnt ? new_context : '0;
-    head_grant_lane    = head_new_gnt ? new_channel : '0;
+    head_grant_lane    = head_new_gnt ? LANES'(1) << new_channel : '0;
     for (int k = 0; k < WALK_CONTEXTS; k++) begin
       head_grant_context = head_grant_context | (CONTEXT_BITS'(k) & {CONTEXT_BITS{head_retry_gnt[k]}});
-      head_grant_lane    = head_grant_lane | (ctx_channel[k] & {2{head_retry_gnt[k]}});
+      head_grant_lane    = head_grant_lane | ((LANES'(1) << ctx_channel[k]) & {LANES{head_retry_gnt[k]}});
     end
   end
 
@@ -352,7 +352,7 @@ module mrl_slice #(
   // state, so the fresh pointer passes just the bank decode and the arbiter.
   logic [LIST_BANKS-1:0]                    list_tag2_valid;
   logic [LIST_BANKS-1:0][CONTEXT_BITS-1:0]  list_tag2_context;
-  logic [LIST_BANKS-1:0][1:0]               list_tag2_lane;
+  logic [LIST_BANKS-1:0][LANES-1:0]         list_tag2_lane;
   list_word_t [LIST_BANKS-1:0]              list_word;
   logic [LIST_BANKS-1:0]                    list_end;
   logic [LIST_BANKS-1:0][POINTER_BITS-1:0]  list_next;
@@ -362,6 +362,7 @@ module mrl_slice #(
   logic [LANES-1:0][CONTEXT_BITS-1:0]       cand_context;
   logic [LANES-1:0]                         cand_null;
   logic [LANES-1:0][POINTER_BITS-1:0]       cand_pointer;
+  logic [LANES-1:0]                         lane_open;
   logic [LANES-1:0]                         cand_go;
   logic [LANES-1:0]                         cand_read;
   logic [LANES-1:0]                         cand_null_go;
@@ -382,16 +383,16 @@ module mrl_slice #(
   assign cand_go      = cand_valid & room;
   assign cand_read    = cand_go & ~cand_null;
   assign cand_null_go = cand_go & cand_null;
-  assign head_go      = head_tag2_valid && room[head_tag2_lane] && !cand_valid[head_tag2_lane];
+  assign lane_open    = room & ~cand_valid;
+  assign head_go      = head_tag2_valid && ((head_tag2_lane & lane_open) != '0);
   assign head_want    = head_go && head_nonempty;
   assign head_null    = head_go && !head_nonempty;
 
   always_comb begin
     for (int bank = 0; bank < LIST_BANKS; bank++) begin
       chunk_go[bank] = list_tag2_valid[bank]
-                    && room[list_tag2_lane[bank]]
-                    && !cand_valid[list_tag2_lane[bank]]
-                    && !(head_tag2_valid && (head_tag2_lane == list_tag2_lane[bank]));
+                    && ((list_tag2_lane[bank] & lane_open) != '0)
+                    && !(head_tag2_valid && ((head_tag2_lane & list_tag2_lane[bank]) != '0));
     end
   end
 
@@ -406,7 +407,7 @@ module mrl_slice #(
   logic [LIST_BANKS-1:0]                    list_walk_gnt;
   logic [LIST_BANKS-1:0]                    list_tag1_valid;
   logic [LIST_BANKS-1:0][CONTEXT_BITS-1:0]  list_tag1_context;
-  logic [LIST_BANKS-1:0][1:0]               list_tag1_lane;
+  logic [LIST_BANKS-1:0][LANES-1:0]         list_tag1_lane;
 
   for (genvar bank = 0; bank < LIST_BANKS; bank++) begin : g_list
     logic [LANES-1:0]                       retry_req;
@@ -418,7 +419,7 @@ module mrl_slice #(
     logic [63:0]                            bank_register;
     logic                                   bank_clk;
     logic [CONTEXT_BITS-1:0]                grant_context;
-    logic [1:0]                             grant_lane;
+    logic [LANES-1:0]                       grant_lane;
 
     // Bank decode
     always_comb begin
@@ -491,14 +492,14 @@ module mrl_slice #(
       grant_lane    = '0;
       for (int lane = 0; lane < LANES; lane++) begin
         grant_context = grant_context | (cand_context[lane] & {CONTEXT_BITS{list_retry_gnt[bank][lane]}});
-        grant_lane    = grant_lane | (2'(lane) & {2{list_retry_gnt[bank][lane]}});
+        grant_lane[lane] = grant_lane[lane] | list_retry_gnt[bank][lane];
       end
       for (int source = 0; source < LIST_BANKS; source++) begin
         grant_context = grant_context | (list_tag2_context[source] & {CONTEXT_BITS{list_fresh_gnt[bank][source]}});
-        grant_lane    = grant_lane | (list_tag2_lane[source] & {2{list_fresh_gnt[bank][source]}});
+        grant_lane    = grant_lane | (list_tag2_lane[source] & {LANES{list_fresh_gnt[bank][source]}});
       end
       grant_context = grant_context | (head_tag2_context & {CONTEXT_BITS{list_fresh_gnt[bank][HEAD_FRESH]}});
-      grant_lane    = grant_lane | (head_tag2_lane & {2{list_fresh_gnt[bank][HEAD_FRESH]}});
+      grant_lane    = grant_lane | (head_tag2_lane & {LANES{list_fresh_gnt[bank][HEAD_FRESH]}});
     end
 
     always_ff @(posedge clk) begin
@@ -593,8 +594,6 @@ module mrl_slice #(
   logic [LANES-1:0]      cand_served;
   logic [LIST_BANKS-1:0] chunk_issued;
   logic                  head_issued;
-  logic                  head_park;
-  logic [LIST_BANKS-1:0] chunk_park;
   logic [LANES-1:0]      reserve;
 
   always_comb begin
@@ -608,14 +607,11 @@ module mrl_slice #(
     end
   end
 
-  assign head_park  = head_tag2_valid && !head_issued;
-  assign chunk_park = list_tag2_valid & ~list_end & ~chunk_issued;
-
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      reserve[lane] = cand_served[lane] || (head_issued && (head_tag2_lane == 2'(lane)));
+      reserve[lane] = cand_served[lane] || (head_issued && head_tag2_lane[lane]);
       for (int bank = 0; bank < LIST_BANKS; bank++) begin
-        reserve[lane] = reserve[lane] || (chunk_issued[bank] && (list_tag2_lane[bank] == 2'(lane)));
+        reserve[lane] = reserve[lane] || (chunk_issued[bank] && list_tag2_lane[bank][lane]);
       end
     end
   end
@@ -634,7 +630,7 @@ module mrl_slice #(
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      null_grant[lane] = cand_null_go[lane] || (head_null && (head_tag2_lane == 2'(lane)));
+      null_grant[lane] = cand_null_go[lane] || (head_null && head_tag2_lane[lane]);
     end
   end
 
@@ -716,10 +712,6 @@ module mrl_slice #(
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [WALK_CONTEXTS-1:0] waiting;
-    logic                     park_valid;
-    logic [CONTEXT_BITS-1:0]  park_context;
-    logic                     park_null;
-    logic [POINTER_BITS-1:0]  park_pointer;
     logic [LIST_BANKS-1:0]    arrive;
     logic                     arrive_valid;
     logic [CONTEXT_BITS-1:0]  arrive_context;
@@ -731,26 +723,10 @@ module mrl_slice #(
       end
     end
 
-    // Parked read, head first
-    always_comb begin
-      park_valid   = head_park && (head_tag2_lane == 2'(lane));
-      park_context = head_tag2_context;
-      park_null    = !head_nonempty;
-      park_pointer = head_pointer;
-      for (int bank = 0; bank < LIST_BANKS; bank++) begin
-        if (!park_valid && chunk_park[bank] && (list_tag2_lane[bank] == 2'(lane))) begin
-          park_valid   = 1'b1;
-          park_context = list_tag2_context[bank];
-          park_null    = 1'b0;
-          park_pointer = list_next[bank];
-        end
-      end
-    end
-
     // Arriving chunk
     always_comb begin
       for (int bank = 0; bank < LIST_BANKS; bank++) begin
-        arrive[bank] = list_tag2_valid[bank] && (list_tag2_lane[bank] == 2'(lane));
+        arrive[bank] = list_tag2_valid[bank] && list_tag2_lane[bank][lane];
       end
       arrive_valid   = (arrive != '0) || null2_valid[lane];
       arrive_context = null2_valid[lane] ? null2_context[lane] : '0;
@@ -776,10 +752,6 @@ module mrl_slice #(
       .ctx_waiting       (waiting),
       .ctx_null          (ctx_null),
       .ctx_pointer       (ctx_pointer),
-      .park_valid        (park_valid),
-      .park_context      (park_context),
-      .park_null         (park_null),
-      .park_pointer      (park_pointer),
       .candidate_served  (cand_served[lane]),
       .candidate_valid   (cand_valid[lane]),
       .candidate_context (cand_context[lane]),
