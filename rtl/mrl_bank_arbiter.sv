@@ -34,7 +34,6 @@ module mrl_bank_arbiter #(
   import mrl_pkg::MAINT_WAIT_LIMIT;
   import mrl_pkg::ROW_BITS;
 
-  localparam int RETRY_BITS = (RETRY_CLIENTS > 1) ? $clog2(RETRY_CLIENTS) : 1;
   localparam int WAIT_BITS  = $clog2(MAINT_WAIT_LIMIT + 2);
 
   // ==========================================================================
@@ -42,37 +41,49 @@ module mrl_bank_arbiter #(
   // ==========================================================================
 
   // The scanner can wait one cycle past the limit when the editor is served
-  // first, so the counters hold one more than the limit.
+  // first, so the counters hold one more than the limit. The urgent flags are
+  // registered, which keeps the maintenance requests off the walk grants.
   logic [WAIT_BITS-1:0] ed_wait;
   logic [WAIT_BITS-1:0] sc_wait;
+  logic [WAIT_BITS-1:0] ed_wait_next;
+  logic [WAIT_BITS-1:0] sc_wait_next;
+  logic                 ed_overdue;
+  logic                 sc_overdue;
   logic                 ed_urgent;
   logic                 sc_urgent;
   logic                 walk_blocked;
 
-  assign ed_urgent    = ed_req && (ed_wait >= WAIT_BITS'(MAINT_WAIT_LIMIT));
-  assign sc_urgent    = sc_req && (sc_wait >= WAIT_BITS'(MAINT_WAIT_LIMIT));
-  assign walk_blocked = ed_urgent || sc_urgent;
+  assign ed_wait_next = (ed_req && !ed_gnt) ? ed_wait + 1'b1 : '0;
+  assign sc_wait_next = (sc_req && !sc_gnt) ? sc_wait + 1'b1 : '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ed_wait <= '0;
-      sc_wait <= '0;
+      ed_wait    <= '0;
+      sc_wait    <= '0;
+      ed_overdue <= 1'b0;
+      sc_overdue <= 1'b0;
     end else begin
-      ed_wait <= (ed_req && !ed_gnt) ? ed_wait + 1'b1 : '0;
-      sc_wait <= (sc_req && !sc_gnt) ? sc_wait + 1'b1 : '0;
+      ed_wait    <= ed_wait_next;
+      sc_wait    <= sc_wait_next;
+      ed_overdue <= ed_wait_next >= WAIT_BITS'(MAINT_WAIT_LIMIT);
+      sc_overdue <= sc_wait_next >= WAIT_BITS'(MAINT_WAIT_LIMIT);
     end
   end
+
+  assign ed_urgent    = ed_req && ed_overdue;
+  assign sc_urgent    = sc_req && sc_overdue;
+  assign walk_blocked = ed_overdue || sc_overdue;
 
   // ==========================================================================
   // Walk clients
   // ==========================================================================
 
-  logic [RETRY_BITS-1:0]    retry_last;
   logic [RETRY_CLIENTS-1:0] retry_later;
   logic [RETRY_CLIENTS-1:0] retry_above;
-  logic [RETRY_CLIENTS-1:0] retry_pool;
+  logic [RETRY_CLIENTS-1:0] retry_above_pick;
+  logic [RETRY_CLIENTS-1:0] retry_first_pick;
   logic [RETRY_CLIENTS-1:0] retry_pick;
-  logic [RETRY_BITS-1:0]    retry_index;
+  logic [RETRY_CLIENTS-1:0] retry_later_next;
   logic [ROW_BITS-1:0]      retry_row;
   logic                     retry_any;
   logic [FRESH_CLIENTS-1:0] fresh_pick;
@@ -80,17 +91,24 @@ module mrl_bank_arbiter #(
   logic                     fresh_any;
   logic                     walk_any;
 
-  // Retry clients in round robin
+  // Retry clients in round robin, from the client after the last one served
+  assign retry_any   = retry_req != '0;
+  assign retry_above = retry_req & retry_later;
+
   always_comb begin
     for (int k = 0; k < RETRY_CLIENTS; k++) begin
-      retry_later[k] = RETRY_BITS'(k) > retry_last;
+      retry_above_pick[k] = retry_above[k];
+      retry_first_pick[k] = retry_req[k];
+      retry_later_next[k] = 1'b0;
+      for (int lower = 0; lower < k; lower++) begin
+        retry_above_pick[k] = retry_above_pick[k] && !retry_above[lower];
+        retry_first_pick[k] = retry_first_pick[k] && !retry_req[lower];
+        retry_later_next[k] = retry_later_next[k] || retry_pick[lower];
+      end
     end
   end
 
-  assign retry_any   = retry_req != '0;
-  assign retry_above = retry_req & retry_later;
-  assign retry_pool  = (retry_above != '0) ? retry_above : retry_req;
-  assign retry_pick  = retry_pool & (~retry_pool + 1'b1);
+  assign retry_pick = (retry_above != '0) ? retry_above_pick : retry_first_pick;
 
   // Fresh clients by index
   assign fresh_any = fresh_req != '0;
@@ -105,11 +123,9 @@ module mrl_bank_arbiter #(
   end
 
   always_comb begin
-    retry_index = '0;
-    retry_row   = '0;
+    retry_row = '0;
     for (int k = 0; k < RETRY_CLIENTS; k++) begin
-      retry_index = retry_index | (RETRY_BITS'(k) & {RETRY_BITS{retry_pick[k]}});
-      retry_row   = retry_row | (retry_addr[k] & {ROW_BITS{retry_pick[k]}});
+      retry_row = retry_row | (retry_addr[k] & {ROW_BITS{retry_pick[k]}});
     end
   end
 
@@ -133,9 +149,9 @@ module mrl_bank_arbiter #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      retry_last <= '0;
+      retry_later <= ~RETRY_CLIENTS'(1);
     end else if (retry_gnt != '0) begin
-      retry_last <= retry_index;
+      retry_later <= retry_later_next;
     end
   end
 

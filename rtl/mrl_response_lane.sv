@@ -42,7 +42,8 @@ module mrl_response_lane #(
   logic [WALK_CONTEXTS-1:0] eligible;
   logic [WALK_CONTEXTS-1:0] later;
   logic [WALK_CONTEXTS-1:0] above;
-  logic [WALK_CONTEXTS-1:0] pool;
+  logic [WALK_CONTEXTS-1:0] above_pick;
+  logic [WALK_CONTEXTS-1:0] first_pick;
   logic [WALK_CONTEXTS-1:0] pick;
   logic                     pick_valid;
   logic [CONTEXT_BITS-1:0]  pick_context;
@@ -60,10 +61,20 @@ module mrl_response_lane #(
   // Round robin from the last candidate
   assign eligible   = ctx_waiting & ~candidate_onehot;
   assign above      = eligible & later;
-  assign pool       = (above != '0) ? above : eligible;
-  assign pick       = pool & (~pool + 1'b1);
+  assign pick       = (above != '0) ? above_pick : first_pick;
   assign pick_valid = eligible != '0;
   assign pick_null  = |(pick & ctx_null);
+
+  always_comb begin
+    for (int k = 0; k < WALK_CONTEXTS; k++) begin
+      above_pick[k] = above[k];
+      first_pick[k] = eligible[k];
+      for (int lower = 0; lower < k; lower++) begin
+        above_pick[k] = above_pick[k] && !above[lower];
+        first_pick[k] = first_pick[k] && !eligible[lower];
+      end
+    end
+  end
 
   always_comb begin
     pick_context = '0;
@@ -102,16 +113,22 @@ module mrl_response_lane #(
   // ==========================================================================
 
   logic [COUNT_BITS-1:0] reserved;
+  logic [COUNT_BITS-1:0] reserved_hold;
+  logic [COUNT_BITS-1:0] reserved_add;
   logic                  transfer;
 
-  assign transfer = lane_valid && lane_ready;
-  assign room     = reserved != COUNT_BITS'(DEPTH);
+  // Both next counts are ready early, so the late reserve only selects one.
+  assign transfer      = lane_valid && lane_ready;
+  assign reserved_hold = reserved - COUNT_BITS'(transfer);
+  assign reserved_add  = reserved + 1'b1 - COUNT_BITS'(transfer);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       reserved <= '0;
+      room     <= 1'b1;
     end else begin
-      reserved <= reserved + COUNT_BITS'(reserve) - COUNT_BITS'(transfer);
+      reserved <= reserve ? reserved_add : reserved_hold;
+      room     <= reserve ? (reserved_add != COUNT_BITS'(DEPTH)) : (reserved_hold != COUNT_BITS'(DEPTH));
     end
   end
 

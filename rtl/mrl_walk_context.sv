@@ -42,6 +42,7 @@ module mrl_walk_context (
   logic                    park_head;
   logic                    park_chunk;
   logic                    park;
+  logic                    returned;
   logic                    static_clk;
   logic                    park_clk;
 
@@ -89,17 +90,20 @@ module mrl_walk_context (
     tag     <= alloc_tag;
   end
 
-  // Parked read
+  // Parked read. The pointer is taken at every return, whether the read is
+  // then issued or not, so the gate enable does not wait for the grants.
+  assign returned = head_return || chunk_return;
+
   mrl_clock_gate u_park_gate (
     .clk         (clk),
-    .enable      (park),
+    .enable      (returned),
     .test_enable (scan_en),
     .gated_clk   (park_clk)
   );
 
   always_ff @(posedge park_clk) begin
-    null_wait <= park_head && !head_nonempty;
-    pointer   <= park_head ? head_pointer : chunk_next;
+    null_wait <= head_return && !head_nonempty;
+    pointer   <= head_return ? head_pointer : chunk_next;
   end
 
   context_allocated_free: assert property (@(posedge clk) disable iff (rst) allocate |-> !busy)
