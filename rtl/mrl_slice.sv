@@ -607,13 +607,22 @@ module mrl_slice #(
     end
   end
 
+  logic [LANES-1:0][LIST_BANKS+1:0] lane_grants;
+
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      reserve[lane] = cand_served[lane] || (head_issued && head_tag2_lane[lane]);
+      lane_grants[lane][LIST_BANKS]     = cand_served[lane];
+      lane_grants[lane][LIST_BANKS + 1] = head_issued && head_tag2_lane[lane];
       for (int bank = 0; bank < LIST_BANKS; bank++) begin
-        reserve[lane] = reserve[lane] || (chunk_issued[bank] && list_tag2_lane[bank][lane]);
+        lane_grants[lane][bank] = chunk_issued[bank] && list_tag2_lane[bank][lane];
       end
+      reserve[lane] = lane_grants[lane] != '0;
     end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_check
+    lane_single_grant: assert property (@(posedge clk) disable iff (rst) $onehot0(lane_grants[lane]))
+      else $error("two reads granted to lane %0d in one cycle", lane);
   end
 
   // ==========================================================================
