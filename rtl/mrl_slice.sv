@@ -351,6 +351,7 @@ module mrl_slice #(
   // a returned head word, then a returned chunk. The choice uses only registered
   // state, so the fresh pointer passes just the bank decode and the arbiter.
   logic [LIST_BANKS-1:0]                    list_tag2_valid;
+  logic [LIST_BANKS-1:0]                    list_tag2_behind_head;
   logic [LIST_BANKS-1:0][CONTEXT_BITS-1:0]  list_tag2_context;
   logic [LIST_BANKS-1:0][LANES-1:0]         list_tag2_lane;
   list_word_t [LIST_BANKS-1:0]              list_word;
@@ -392,7 +393,7 @@ module mrl_slice #(
     for (int bank = 0; bank < LIST_BANKS; bank++) begin
       chunk_go[bank] = list_tag2_valid[bank]
                     && ((list_tag2_lane[bank] & lane_open) != '0)
-                    && !(head_tag2_valid && ((head_tag2_lane & list_tag2_lane[bank]) != '0));
+                    && !list_tag2_behind_head[bank];
     end
   end
 
@@ -513,10 +514,11 @@ module mrl_slice #(
     end
 
     always_ff @(posedge clk) begin
-      list_tag1_context[bank] <= grant_context;
-      list_tag1_lane[bank]    <= grant_lane;
-      list_tag2_context[bank] <= list_tag1_context[bank];
-      list_tag2_lane[bank]    <= list_tag1_lane[bank];
+      list_tag1_context[bank]     <= grant_context;
+      list_tag1_lane[bank]        <= grant_lane;
+      list_tag2_context[bank]     <= list_tag1_context[bank];
+      list_tag2_lane[bank]        <= list_tag1_lane[bank];
+      list_tag2_behind_head[bank] <= head_tag1_valid && ((head_tag1_lane & list_tag1_lane[bank]) != '0);
     end
   end
 
