@@ -1,0 +1,170 @@
+# ============================================================================
+# flow.mk  Kit, synthesis and placement targets of the slice
+# ============================================================================
+
+include tools/tools.mk
+
+FLOW_HOME     ?= /opt/orfs/flow
+BUILD_DIR     ?= build
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+
+KIT_DIR        = $(BUILD_DIR)/kit/asap7
+KIT_STOCK      = $(FLOW_HOME)/platforms/asap7
+
+-include $(KIT_DIR)/kit.mk
+
+$(KIT_DIR)/kit.mk $(KIT_DIR)/config.mk: flow/kit/setup_kit.tcl
+	tclsh flow/kit/setup_kit.tcl $(KIT_STOCK) $(KIT_DIR)
+
+.PHONY: kit
+kit: $(KIT_DIR)/config.mk
+
+# Slow-corner views for synthesis, low threshold first
+KIT_LIB_DIR    = $(KIT_DIR)/lib/NLDM
+KIT_LEF_DIR    = $(KIT_DIR)/lef
+SYNTH_VTS      = L R SL
+slow_cell_libs = $(foreach vt,$(1), \
+                   $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+                   $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+                   $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+                   $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
+                   $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz)
+MACRO_LIBS     = $(KIT_LIB_DIR)/fakeram_256x64.lib $(KIT_LIB_DIR)/fakeram7_256x32.lib
+MACRO_LEFS     = $(KIT_LEF_DIR)/fakeram_256x64.lef $(KIT_LEF_DIR)/fakeram7_256x32.lef
+CELL_LEFS      = $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef \
+                 $(foreach vt,$(SYNTH_VTS),$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+RTL_PACKAGE    = rtl/mrl_pkg.sv
+RTL_FILES      = $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
+SIGNOFF_SDC_DIR ?= /opt/signoff
+
+SLICE_DIR      = $(BUILD_DIR)/mrl_slice
+SLICE_SYNTH    = $(SLICE_DIR)/synth
+SLICE_NETLIST  = $(SLICE_SYNTH)/mrl_slice.v
+SLICE_RTL     ?= $(RTL_FILES)
+SLICE_SDC     ?= constraints/mrl_slice_func.sdc
+
+# $(1) top, $(2) output folder, $(3) RTL, $(4) SDC, $(5) black boxes
+define run_synthesis
+	mkdir -p $(2)
+	SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_RTL="$(3)" SYNTH_SDC=$(4) \
+	SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) SYNTH_BLACKBOXES="$(5)" \
+	SYNTH_THREADS=$(TOOL_THREADS) \
+	SYNTH_CELL_LIBS="$(call slow_cell_libs,$(SYNTH_VTS))" \
+	SYNTH_MACRO_LIBS="$(MACRO_LIBS) $(SYNTH_EXTRA_MACRO_LIBS)" \
+	SYNTH_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" \
+	SYNTH_DONT_USE="$(strip $(KIT_DONT_USE))" \
+	SYNTH_TIE_HIGH="$(KIT_TIE_HIGH)" SYNTH_TIE_LOW="$(KIT_TIE_LOW)" \
+	$(SYNTH_RUN) > $(2)/synth.log 2>&1 || (tail -20 $(2)/synth.log; exit 1)
+	grep -h "SLVT share" $(2)/synth.log
+endef
+
+$(SLICE_NETLIST): $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl $(KIT_DIR)/kit.mk
+	$(call run_synthesis,mrl_slice,$(SLICE_SYNTH),$(SLICE_RTL),$(SLICE_SDC),)
+
+.PHONY: slice-synth
+slice-synth: $(SLICE_NETLIST)
+
+# The top is built with the slice as a black box until its views exist
+TOP_DIR        = $(BUILD_DIR)/mrl
+TOP_SYNTH      = $(TOP_DIR)/synth
+TOP_NETLIST    = $(TOP_SYNTH)/mrl.v
+TOP_SDC       ?= constraints/mrl_func.sdc
+
+$(TOP_NETLIST): $(RTL_FILES) $(TOP_SDC) tools/synth.tcl $(KIT_DIR)/kit.mk
+	$(call run_synthesis,mrl,$(TOP_SYNTH),$(RTL_FILES),$(TOP_SDC),mrl_slice)
+
+.PHONY: top-synth
+top-synth: $(TOP_NETLIST)
+
+# ----------------------------------------------------------------------------
+# Floorplan and placement
+# ----------------------------------------------------------------------------
+
+SLICE_ORFS_DIR    = $(SLICE_DIR)/orfs
+SLICE_RESULTS     = $(SLICE_ORFS_DIR)/results/asap7/mrl_slice/base
+SLICE_PLACE_DIR   = $(SLICE_DIR)/place
+SLICE_PLACED_DEF  = $(SLICE_PLACE_DIR)/mrl_slice.def
+SLICE_SCAN_CHAINS = $(shell sed -n 's/.*SLICE_SCAN_CHAINS *= *\([0-9][0-9]*\).*/\1/p' $(RTL_PACKAGE))
+SLICE_FLOW_FILES  = $(wildcard flow/mrl_slice/*.tcl flow/mrl_slice/*.mk)
+
+SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/mrl_slice/config.mk) \
+  PLATFORM_DIR=$(abspath $(KIT_DIR)) \
+  WORK_HOME=$(abspath $(SLICE_ORFS_DIR)) \
+  OPENROAD_EXE=$(PNR_EXE) \
+  NUM_CORES=$(TOOL_THREADS) \
+  SLICE_NETLIST=$(abspath $(SLICE_NETLIST)) \
+  SLICE_SDC=$(abspath $(SLICE_SDC)) \
+  SLICE_SCAN_CHAINS=$(SLICE_SCAN_CHAINS)
+
+SLICE_PLACE_STAGES = do-1_synth do-2_1_floorplan do-2_2_floorplan_macro \
+  do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc \
+  do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_FLOW_FILES) $(KIT_DIR)/config.mk
+	rm -rf $(SLICE_ORFS_DIR)
+	mkdir -p $(SLICE_RESULTS)
+	cp $(SLICE_NETLIST) $(SLICE_RESULTS)/1_2_yosys.v
+	cp $(SLICE_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc
+	$(SLICE_ORFS) $(SLICE_PLACE_STAGES)
+
+# Checks, reports, DEF and netlist of the placed slice
+SLVT_MAX_PCT      = 28
+
+$(SLICE_PLACED_DEF): $(SLICE_RESULTS)/3_3_place_gp.odb flow/mrl_slice/place_report.tcl
+	SLICE_PLACE_OUT=$(SLICE_PLACE_DIR) SLICE_ODB=$< SLICE_SDC=$(SLICE_SDC) SLICE_SLVT_MAX_PCT=$(SLVT_MAX_PCT) \
+	SLICE_LIBS="$(call slow_cell_libs,$(SYNTH_VTS)) $(MACRO_LIBS)" \
+	LAYER_PARASITICS_FILE=flow/mrl_slice/parasitics.tcl PLATFORM_DIR=$(KIT_DIR) \
+	$(PNR_RUN) flow/mrl_slice/place_report.tcl > $(SLICE_PLACE_DIR).log 2>&1 \
+	  || (tail -25 $(SLICE_PLACE_DIR).log; exit 1)
+	cat $(SLICE_PLACE_DIR)/summary.rpt
+
+.PHONY: slice-floorplan slice-place
+slice-floorplan: $(SLICE_NETLIST) $(KIT_DIR)/config.mk
+	rm -rf $(SLICE_ORFS_DIR)
+	mkdir -p $(SLICE_RESULTS)
+	cp $(SLICE_NETLIST) $(SLICE_RESULTS)/1_2_yosys.v
+	cp $(SLICE_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc
+	$(SLICE_ORFS) $(filter do-1% do-2%,$(SLICE_PLACE_STAGES))
+
+slice-place: $(SLICE_PLACED_DEF)
+
+# ----------------------------------------------------------------------------
+# Equivalence of the placed netlist
+# ----------------------------------------------------------------------------
+
+# Scan is held off and its outputs, which the RTL ties low, are left out
+SLICE_EQUIV_DIR = $(SLICE_DIR)/equiv
+
+.PHONY: slice-equiv
+slice-equiv: $(SLICE_PLACED_DEF)
+	EQUIV_LIBS="$(call slow_cell_libs,$(SYNTH_VTS))" EQUIV_MACRO_LIBS="$(MACRO_LIBS)" \
+	EQUIV_REMOVE_PORTS=scan_out EQUIV_CONSTANTS=scan_en=0 \
+	TOOL_THREADS=$(TOOL_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
+	$(EQUIV_RUN) mrl_slice $(SLICE_PLACE_DIR)/mrl_slice.v $(SLICE_SYNTH)/stages \
+	  $(SLICE_EQUIV_DIR) $(SLICE_RTL)
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets, picture
+# ----------------------------------------------------------------------------
+
+SLICE_CELL_LEFS = $(foreach vt,$(SYNTH_VTS),$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+.PHONY: slice-floorplan-check slice-image
+slice-floorplan-check: $(SLICE_PLACED_DEF)
+	python3 scripts/check_floorplan.py --def $(SLICE_PLACED_DEF) \
+	  --lef $(SLICE_CELL_LEFS) $(MACRO_LEFS) --config flow/mrl_slice/config.mk \
+	  --kit $(KIT_DIR)/kit.mk --package $(RTL_PACKAGE) $(FLOORPLAN_CHECK_ARGS)
+
+slice-image: $(SLICE_PLACED_DEF)
+	SLICE_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" SLICE_DEF=$(SLICE_PLACED_DEF) \
+	SLICE_IMAGE=$(SLICE_DIR)/mrl_slice_placed.png QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -exit flow/mrl_slice/place_image.tcl > $(SLICE_DIR)/image.log 2>&1

@@ -1,0 +1,9 @@
+# ============================================================================
+# parasitics.tcl  Wire estimates for placement
+# ============================================================================
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform estimates clock wires at about 51 ohm/um, while the tree is
+# routed on M5 at about 19 ohm/um.
+set_wire_rc -clock -layer M5
