@@ -36,7 +36,6 @@ module mrl_scanner (
   typedef enum logic [2:0] {
     IDLE,
     HEAD_WAIT,
-    HEAD_EVAL,
     CHUNK_WAIT,
     CHECK,
     NEXT_GROUP,
@@ -52,7 +51,6 @@ module mrl_scanner (
   logic [1:0]  head_arrive;
   logic [1:0]  list_arrive;
   logic [1:0]  timer_arrive;
-  logic [10:0] head_word;
   logic [47:0] chunk_ids;
   logic [3:0]  chunk_mask;
   logic [9:0]  chunk_next;
@@ -65,6 +63,11 @@ module mrl_scanner (
   logic        list_granted;
   logic        timer_granted;
   logic        chunk_pending;
+  logic [3:0]  live_mask;
+  logic [9:0]  live_next;
+  logic        live_end;
+  logic [3:0]  live_expired;
+  logic [3:0]  live_todo;
 
   // Memory ports
   assign sc_req = {head_req, timer_req, list_req};
@@ -100,9 +103,6 @@ module mrl_scanner (
 
   // Read data capture
   always_ff @(posedge clk) begin
-    if (head_arrive[1]) begin
-      head_word <= head_rdata;
-    end
     if (list_arrive[1]) begin
       chunk_ids  <= list_rdata[bank][47:0];
       chunk_mask <= list_rdata[bank][51:48];
@@ -110,11 +110,22 @@ module mrl_scanner (
       chunk_end  <= list_rdata[bank][62];
     end
     if (timer_arrive[1]) begin
-      for (int k = 0; k < 4; k++) begin
-        expired[k] <= is_expired(epoch, timer_rdata[bank][8*k +: 8]);
-      end
+      expired <= live_expired;
     end
   end
+
+  // The chunk as it stands once its last read data is in, so that a chunk
+  // with nothing to queue chases its next pointer in the same cycle.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      live_expired[k] = timer_arrive[1] ? is_expired(epoch, timer_rdata[bank][8*k +: 8]) : expired[k];
+    end
+  end
+
+  assign live_mask = list_arrive[1] ? list_rdata[bank][51:48] : chunk_mask;
+  assign live_next = list_arrive[1] ? list_rdata[bank][61:52] : chunk_next;
+  assign live_end  = list_arrive[1] ? list_rdata[bank][62]    : chunk_end;
+  assign live_todo = live_mask & live_expired;
 
   // A member is expired when the epoch has passed its expiry by 1 to 128 ticks
   function automatic logic is_expired(input logic [7:0] now, input logic [7:0] expiry);
@@ -179,27 +190,32 @@ module mrl_scanner (
       case (state)
         HEAD_WAIT: begin
           if (head_arrive[1]) begin
-            state <= HEAD_EVAL;
-          end
-        end
-
-
-        HEAD_EVAL: begin
-          if (head_word[10]) begin
-            bank      <= head_word[9:8];
-            row       <= head_word[7:0];
-            list_req  <= 4'b0001 << head_word[9:8];
-            timer_req <= 4'b0001 << head_word[9:8];
-            state     <= CHUNK_WAIT;
-          end else begin
-            scan_release <= 1'b1;
-            state        <= NEXT_GROUP;
+            if (head_rdata[10]) begin
+              bank      <= head_rdata[9:8];
+              row       <= head_rdata[7:0];
+              list_req  <= 4'b0001 << head_rdata[9:8];
+              timer_req <= 4'b0001 << head_rdata[9:8];
+              state     <= CHUNK_WAIT;
+            end else begin
+              scan_release <= 1'b1;
+              state        <= NEXT_GROUP;
+            end
           end
         end
 
         CHUNK_WAIT: begin
           if (!chunk_pending) begin
-            state <= CHECK;
+            if (live_todo != 4'b0000) begin
+              state <= CHECK;
+            end else if (live_end) begin
+              scan_release <= 1'b1;
+              state        <= NEXT_GROUP;
+            end else begin
+              bank      <= live_next[9:8];
+              row       <= live_next[7:0];
+              list_req  <= 4'b0001 << live_next[9:8];
+              timer_req <= 4'b0001 << live_next[9:8];
+            end
           end
         end
 
