@@ -8,17 +8,18 @@ package mrl_ref_model_pkg;
   // Sizes and rules
   // ==========================================================================
 
-  localparam int     GROUPS           = 2048;
-  localparam int     SLICES           = 8;
-  localparam int     GROUPS_PER_SLICE = 256;
-  localparam int     CHUNKS_PER_SLICE = 1024;
-  localparam int     MAX_MEMBERS      = 256;
-  localparam int     MAX_CHUNKS       = 64;
-  localparam int     FREE_RESERVE     = 64;
-  localparam int     MAX_LIFETIME     = 127;
-  localparam int     MIN_TICK_PERIOD  = 1024;
+  localparam int     GROUPS            = 2048;
+  localparam int     SLICES            = 8;
+  localparam int     GROUPS_PER_SLICE  = 256;
+  localparam int     BANKS             = 4;
+  localparam int     ROWS              = 256;
+  localparam int     CHUNKS_PER_SLICE  = 1024;
+  localparam int     MAX_MEMBERS       = 256;
+  localparam int     FREE_RESERVE      = 64;
+  localparam int     MAX_LIFETIME      = 127;
+  localparam int     MIN_TICK_PERIOD   = 1024;
   localparam int     RESET_TICK_PERIOD = 850000;
-  localparam longint NEVER            = 64'h3fff_ffff_ffff_ffff;
+  localparam longint NEVER             = 64'h3fff_ffff_ffff_ffff;
 
   typedef enum int {
     RECORD_JOINED,
@@ -45,6 +46,11 @@ package mrl_ref_model_pkg;
     return (members + 3) / 4;
   endfunction
 
+  // Members in the head chunk of a list of n members.
+  function automatic int head_size(int members);
+    return members - 4 * (chunks_for(members) - 1);
+  endfunction
+
   // ==========================================================================
   // One member as joined by one record
   // ==========================================================================
@@ -67,17 +73,22 @@ package mrl_ref_model_pkg;
   // One committed version of a group list
   // ==========================================================================
 
+  // Members are kept in walk order: the head chunk first, then four members
+  // for every further chunk.
   class mrl_version;
     mrl_member members[$];
     longint    accepted_at;
+    bit        ordered;
 
     function new(longint cycle);
       accepted_at = cycle;
+      ordered     = 1;
     endfunction
 
     function mrl_version copy(longint cycle);
       mrl_version result = new(cycle);
       result.members = members;
+      result.ordered = ordered;
       return result;
     endfunction
 
@@ -88,6 +99,25 @@ package mrl_ref_model_pkg;
         end
       end
       return -1;
+    endfunction
+
+    // Removal by the prune rule: the last member of the head chunk fills
+    // the hole, and a head chunk left empty disappears.
+    function void remove_at(int index);
+      int donor = head_size(members.size()) - 1;
+      members[index] = members[donor];
+      members.delete(donor);
+    endfunction
+
+    // Join of a new member: the lowest free slot of the head chunk, or slot 0
+    // of a new chunk in front.
+    function void insert(mrl_member member);
+      int size = members.size();
+      if (size == 0 || head_size(size) == 4) begin
+        members.push_front(member);
+      end else begin
+        members.insert(head_size(size), member);
+      end
     endfunction
   endclass
 
@@ -100,6 +130,9 @@ package mrl_ref_model_pkg;
     int         base;
     int         floor;
     int         walks_open;
+    longint     seen_at[$];
+    int         seen_version[$];
+    int         banks[$];
 
     function new(longint cycle);
       mrl_version empty = new(cycle);
@@ -128,6 +161,10 @@ package mrl_ref_model_pkg;
           void'(versions.pop_front());
           base++;
         end
+        while (seen_at.size() > 8) begin
+          void'(seen_at.pop_front());
+          void'(seen_version.pop_front());
+        end
       end
     endfunction
   endclass
@@ -139,9 +176,10 @@ package mrl_ref_model_pkg;
   class mrl_ref_model;
     mrl_group_history groups[GROUPS];
     int               used_chunks[SLICES];
+    int               bank_free[SLICES][BANKS];
     mrl_counters_t    counters;
+    bit               counters_exact;
     int               tick_period_min;
-    bit               expiry_possible;
 
     function new();
       tick_period_min = RESET_TICK_PERIOD;
@@ -155,9 +193,12 @@ package mrl_ref_model_pkg;
       end
       for (int s = 0; s < SLICES; s++) begin
         used_chunks[s] = 0;
+        for (int b = 0; b < BANKS; b++) begin
+          bank_free[s][b] = ROWS;
+        end
       end
-      counters        = '{default: 0};
-      expiry_possible = 0;
+      counters       = '{default: 0};
+      counters_exact = 1;
     endfunction
 
     // The shortest tick period in force bounds how soon a member can expire.
@@ -167,6 +208,10 @@ package mrl_ref_model_pkg;
         tick_period_min = taken;
       end
     endfunction
+
+    // ------------------------------------------------------------------------
+    // Queries
+    // ------------------------------------------------------------------------
 
     function int free_chunks(int slice);
       return CHUNKS_PER_SLICE - used_chunks[slice];
@@ -188,6 +233,90 @@ package mrl_ref_model_pkg;
       return groups[group].latest().find(member_id) >= 0;
     endfunction
 
+    // Largest number of chunks of the group's list in one bank, as placed
+    // by the allocation rules when every edit has retired its old chunks.
+    function int chunks_in_busiest_bank(int group);
+      int count[BANKS] = '{default: 0};
+      int most = 0;
+      foreach (groups[group].banks[i]) begin
+        count[groups[group].banks[i]]++;
+      end
+      foreach (count[b]) begin
+        if (count[b] > most) begin
+          most = count[b];
+        end
+      end
+      return most;
+    endfunction
+
+    function int bank_of_chunk(int group, int chunk);
+      return groups[group].banks[chunk];
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Chunk allocation
+    // ------------------------------------------------------------------------
+
+    local function int take_chunk(int slice, int wanted);
+      for (int step = 0; step < BANKS; step++) begin
+        int bank = (wanted + step) % BANKS;
+        if (bank_free[slice][bank] > 0) begin
+          bank_free[slice][bank]--;
+          return bank;
+        end
+      end
+      return wanted;
+    endfunction
+
+    local function int emptiest_list_bank(int slice);
+      int best = 0;
+      for (int b = 1; b < BANKS; b++) begin
+        if (bank_free[slice][b] > bank_free[slice][best]) begin
+          best = b;
+        end
+      end
+      return best;
+    endfunction
+
+    local function void place_join(int group, int size_before);
+      int slice = group / GROUPS_PER_SLICE;
+      int banks[$] = groups[group].banks;
+      if (size_before == 0) begin
+        banks.push_front(take_chunk(slice, emptiest_list_bank(slice)));
+      end else if (head_size(size_before) == 4) begin
+        banks.push_front(take_chunk(slice, (banks[0] + BANKS - 1) % BANKS));
+      end else begin
+        int old = banks[0];
+        banks[0] = take_chunk(slice, old);
+        bank_free[slice][old]++;
+      end
+      groups[group].banks = banks;
+    endfunction
+
+    // Copies of chunks 0 to p are taken before the old ones retire.
+    local function void place_prune(int group, int size_before, int index);
+      int slice  = group / GROUPS_PER_SLICE;
+      int banks[$] = groups[group].banks;
+      int head   = head_size(size_before);
+      int chunk  = (index < head) ? 0 : 1 + (index - head) / 4;
+      int old[$];
+      for (int c = 0; c <= chunk; c++) begin
+        old.push_back(banks[c]);
+      end
+      for (int c = 0; c <= chunk; c++) begin
+        if (!(c == 0 && head == 1)) begin
+          banks[c] = take_chunk(slice, banks[c]);
+        end
+      end
+      if (head == 1) begin
+        void'(banks.pop_front());
+      end
+      foreach (old[i]) begin
+        bank_free[slice][old[i]]++;
+      end
+      groups[group].banks = banks;
+    endfunction
+
     // ------------------------------------------------------------------------
     // Record taken at intake
     // ------------------------------------------------------------------------
@@ -204,8 +333,20 @@ package mrl_ref_model_pkg;
       mrl_member         joined;
       int                index    = current.find(member);
       int                size     = current.members.size();
+      bit                expiring = 0;
 
       counters.records_accepted++;
+
+      // A member that may have expired may already be gone, so the order and
+      // the outcome of this record are no longer certain.
+      foreach (current.members[i]) begin
+        if (current.members[i].safe_until <= cycle || current.members[i].gone_at != NEVER) begin
+          expiring = 1;
+        end
+      end
+      if (expiring) begin
+        counters_exact = 0;
+      end
 
       if (opcode > 1) begin
         counters.refused_opcode++;
@@ -224,6 +365,7 @@ package mrl_ref_model_pkg;
         if (index >= 0) begin
           next = current.copy(cycle);
           next.members[index] = joined;
+          next.ordered &= !expiring;
           history.commit(next);
           return RECORD_REFRESHED;
         end
@@ -231,13 +373,15 @@ package mrl_ref_model_pkg;
           counters.joins_refused++;
           return RECORD_REFUSED_CAP;
         end
-        if (free_chunks(slice) - 1 < FREE_RESERVE) begin
+        if (free_chunks(slice) < FREE_RESERVE + 1) begin
           counters.joins_refused++;
           return RECORD_REFUSED_RESERVE;
         end
         next = current.copy(cycle);
-        next.members.push_back(joined);
+        next.insert(joined);
+        next.ordered &= !expiring;
         history.commit(next);
+        place_join(group, size);
         used_chunks[slice] += chunks_for(size + 1) - chunks_for(size);
         return RECORD_JOINED;
       end
@@ -247,8 +391,13 @@ package mrl_ref_model_pkg;
         return RECORD_PRUNE_MISSED;
       end
       next = current.copy(cycle);
-      next.members.delete(index);
+      next.remove_at(index);
+      next.ordered &= !expiring;
+      if (next.members.size() == 0) begin
+        next.ordered = 1;
+      end
       history.commit(next);
+      place_prune(group, size, index);
       used_chunks[slice] += chunks_for(size - 1) - chunks_for(size);
       return RECORD_PRUNED;
     endfunction
@@ -257,38 +406,38 @@ package mrl_ref_model_pkg;
     // Expiry
     // ------------------------------------------------------------------------
 
-    // A member joined at cycle c with lifetime L is present until at least
-    // c + L periods; after that a walk may or may not return it.
-    function bit may_have_expired(int group, int member_id, longint cycle);
-      mrl_version version = groups[group].latest();
-      int         index   = version.find(member_id);
-      if (index < 0) begin
-        return 0;
-      end
-      return version.members[index].safe_until <= cycle;
-    endfunction
-
     // Commits the removal of every member that a walk has seen gone, and
-    // counts it as an expiry prune. Used once aging has settled.
+    // counts it as an expiry prune. The order of several expiry prunes in one
+    // list depends on the sweep, so the list order is then no longer predicted.
     function int settle_expired(longint cycle);
       int removed = 0;
       for (int g = 0; g < GROUPS; g++) begin
         mrl_group_history history = groups[g];
         mrl_version       current = history.latest();
         mrl_version       next;
-        int               size    = current.members.size();
-        bit               changed = 0;
+        int               count   = 0;
         next = current.copy(cycle);
-        for (int i = next.members.size() - 1; i >= 0; i--) begin
+        for (int i = 0; i < next.members.size(); ) begin
           if (next.members[i].gone_at != NEVER) begin
-            next.members.delete(i);
-            changed = 1;
-            removed++;
+            place_prune(g, next.members.size(), i);
+            used_chunks[g / GROUPS_PER_SLICE] += chunks_for(next.members.size() - 1)
+                                               - chunks_for(next.members.size());
+            next.remove_at(i);
+            count++;
+            i = 0;
+          end else begin
+            i++;
           end
         end
-        if (changed) begin
+        if (count > 0) begin
+          if (count > 1) begin
+            next.ordered = 0;
+          end
+          if (next.members.size() == 0) begin
+            next.ordered = 1;
+          end
           history.commit(next);
-          used_chunks[g / GROUPS_PER_SLICE] += chunks_for(next.members.size()) - chunks_for(size);
+          removed += count;
         end
       end
       counters.expiry_prunes += removed;
@@ -310,11 +459,29 @@ package mrl_ref_model_pkg;
       end
     endfunction
 
-    // A walk matches a version when it returns every member of it, except
-    // members that may have expired by completion, and returns no member
-    // that an earlier walk saw gone before this one was accepted.
-    local function bit version_fits(mrl_version version, int ids[$], longint accepted, longint completed);
-      int seen[int];
+    // A walk fits a version when it returns every member of it, except
+    // members that may have expired by its first chunk, and no member that an
+    // earlier walk saw gone before this one was accepted. Where no member can
+    // have expired and the order is known, the IDs must come in list order.
+    local function bit version_fits(mrl_version version, int ids[$], longint accepted, longint first_chunk);
+      int  seen[int];
+      bit  settled = version.ordered;
+      foreach (version.members[i]) begin
+        if (version.members[i].safe_until <= first_chunk || version.members[i].gone_at != NEVER) begin
+          settled = 0;
+        end
+      end
+      if (settled) begin
+        if (ids.size() != version.members.size()) begin
+          return 0;
+        end
+        foreach (ids[i]) begin
+          if (ids[i] != version.members[i].id) begin
+            return 0;
+          end
+        end
+        return 1;
+      end
       foreach (ids[i]) begin
         seen[ids[i]] = 1;
       end
@@ -325,7 +492,7 @@ package mrl_ref_model_pkg;
             return 0;
           end
           seen.delete(member.id);
-        end else if (member.safe_until > completed) begin
+        end else if (member.safe_until > first_chunk) begin
           return 0;
         end
       end
@@ -333,13 +500,15 @@ package mrl_ref_model_pkg;
     endfunction
 
     function bit walk_completed(int group, int ids[$], longint accepted, int floor_at_accept,
-                                longint completed, output string reason);
+                                longint first_chunk, output string reason);
       mrl_group_history history = groups[group];
       int               found   = -1;
+      int               lowest  = floor_at_accept;
       int               unique_ids[int];
 
       counters.walks_completed++;
       walk_abandoned(group);
+      reason = "";
 
       foreach (ids[i]) begin
         if (unique_ids.exists(ids[i])) begin
@@ -350,25 +519,39 @@ package mrl_ref_model_pkg;
         unique_ids[ids[i]] = 1;
       end
 
-      for (int number = floor_at_accept; number <= history.latest_number(); number++) begin
+      // A walk whose first chunk left before this one was accepted sets a floor.
+      foreach (history.seen_at[i]) begin
+        if (history.seen_at[i] < accepted && history.seen_version[i] > lowest) begin
+          lowest = history.seen_version[i];
+        end
+      end
+
+      for (int number = lowest; number <= history.latest_number(); number++) begin
         mrl_version version;
         if (number < history.base) begin
           continue;
         end
         version = history.versions[number - history.base];
-        if (number > floor_at_accept && version.accepted_at >= completed) begin
+        if (number > lowest && version.accepted_at >= first_chunk) begin
           break;
         end
-        if (version_fits(version, ids, accepted, completed)) begin
+        if (version_fits(version, ids, accepted, first_chunk)) begin
           found = number;
           break;
         end
       end
 
       if (found < 0) begin
-        reason = $sformatf("group %0d: %0d interfaces returned, matching no version from %0d to %0d (latest holds %0d)",
-                           group, ids.size(), floor_at_accept, history.latest_number(),
-                           history.latest().members.size());
+        string expected = "";
+        mrl_version version = history.latest();
+        foreach (version.members[i]) begin
+          if (i < 12) begin
+            expected = {expected, $sformatf(" %0d", version.members[i].id)};
+          end
+        end
+        reason = $sformatf("group %0d: %0d interfaces returned (%s), matching no version from %0d to %0d; latest holds %0d:%s",
+                           group, ids.size(), ids.size() > 0 ? $sformatf("first %0d", ids[0]) : "none",
+                           lowest, history.latest_number(), version.members.size(), expected);
         history.trim();
         return 0;
       end
@@ -376,16 +559,17 @@ package mrl_ref_model_pkg;
       begin
         mrl_version version = history.versions[found - history.base];
         foreach (version.members[i]) begin
-          if (!unique_ids.exists(version.members[i].id) && version.members[i].gone_at > completed) begin
-            version.members[i].gone_at = completed;
+          if (!unique_ids.exists(version.members[i].id) && version.members[i].gone_at > first_chunk) begin
+            version.members[i].gone_at = first_chunk;
           end
         end
       end
+      history.seen_at.push_back(first_chunk);
+      history.seen_version.push_back(found);
       if (found > history.floor) begin
         history.floor = found;
       end
       history.trim();
-      reason = "";
       return 1;
     endfunction
 

@@ -98,6 +98,7 @@ module mrl_tb;
   // ==========================================================================
 
   string        test_name;
+  int           verbose;
   int unsigned  seed;
   real          period_ns;
   longint       watchdog_cycles;
@@ -110,6 +111,10 @@ module mrl_tb;
     if (errors <= 25) begin
       $display("BENCH ERROR cycle %0d: %s", cycle, message);
     end
+  endfunction
+
+  function automatic void note(string message);
+    $display("cycle %0d: %s", cycle, message);
   endfunction
 
   function automatic void check(bit condition, string message);
@@ -163,45 +168,41 @@ module mrl_tb;
   // Reset windows
   // ==========================================================================
 
-  // Edges at which each reset was first seen low and first seen high again.
+  // Edges at which each reset pin was first sampled low and high again.
   longint core_assert_edge;
   longint core_release_edge;
   longint reg_assert_edge;
   longint reg_release_edge;
   bit     core_rst_seen;
   bit     reg_rst_seen;
+  bit     scramble_inputs;
 
-  function automatic bit core_in_reset_window();
-    if (!core_rst_seen) begin
-      return cycle >= core_assert_edge + CORE_RESET_DEPTH + 1;
-    end
-    return cycle <= core_release_edge + CORE_RESET_DEPTH;
-  endfunction
-
+  // From the edge after the reset reaches the registers until the slices
+  // can have initialized, no record or request may be taken and no chunk sent.
   function automatic bit core_quiet_window();
     if (!core_rst_seen) begin
       return cycle >= core_assert_edge + CORE_RESET_DEPTH + 1;
     end
-    return cycle <= core_release_edge + CORE_RESET_DEPTH + INIT_CYCLES;
+    return cycle <= core_release_edge + INIT_CYCLES;
   endfunction
 
   function automatic bit reg_in_reset_window();
     if (!reg_rst_seen) begin
       return reg_cycle >= reg_assert_edge + REG_RESET_DEPTH + 1;
     end
-    return reg_cycle <= reg_release_edge + REG_RESET_DEPTH;
+    return reg_cycle <= reg_release_edge;
   endfunction
 
   // ==========================================================================
   // Stimulus state
   // ==========================================================================
 
-  typedef enum int {REQ_IDLE, REQ_DIRECTED, REQ_RANDOM} req_mode_e;
+  typedef enum int {REQ_IDLE, REQ_RANDOM} req_mode_e;
   typedef enum int {READY_HIGH, READY_RANDOM, READY_LOW} ready_mode_e;
 
   logic [39:0] record_queue[$];
   longint      records_sent;
-  longint      records_rejected_in_reset;
+  longint      last_record_cycle;
 
   req_mode_e   req_mode[CHANNELS];
   ready_mode_e ready_mode[CHANNELS];
@@ -214,13 +215,13 @@ module mrl_tb;
   int          walks_in_flight[CHANNELS];
   longint      walks_done[CHANNELS];
   longint      walks_done_total;
-  longint      walks_accepted[CHANNELS];
   int          latency_max;
   bit          latency_enable;
-  bit          cut_walks_tolerated;
 
   logic [59:0] last_rsp_data[CHANNELS];
   bit          last_rsp_stalled[CHANNELS];
+  bit          last_req_stalled[CHANNELS];
+  bit          last_rec_stalled;
 
   // ==========================================================================
   // Record and request drivers, response scoreboard
@@ -233,7 +234,7 @@ module mrl_tb;
   function automatic int free_tag(int c);
     for (int i = 0; i < TAGS; i++) begin
       int t = (next_tag[c] + i) % TAGS;
-      if (open_walks[c][t] == null && !(presented[c] != null && presented[c].tag == t)) begin
+      if (open_walks[c][t] == null) begin
         next_tag[c] = (t + 1) % TAGS;
         return t;
       end
@@ -282,9 +283,7 @@ module mrl_tb;
     string      reason;
 
     if (walk == null) begin
-      if (!cut_walks_tolerated) begin
-        fail($sformatf("channel %0d: chunk with tag %0d that no open walk holds", c, tag));
-      end
+      fail($sformatf("channel %0d: chunk with tag %0d that no open walk holds", c, tag));
       return;
     end
 
@@ -292,10 +291,13 @@ module mrl_tb;
       fail($sformatf("channel %0d tag %0d group %0d: mask %b is not packed from slot 0", c, tag, walk.group, mask));
     end
     if (mask == 4'b0000 && !(walk.chunks == 0 && last)) begin
-      fail($sformatf("channel %0d tag %0d group %0d: empty mask on chunk %0d without last", c, tag, walk.group, walk.chunks));
+      fail($sformatf("channel %0d tag %0d group %0d: empty mask on chunk %0d or without last", c, tag, walk.group, walk.chunks));
     end
     if (walk.chunks > 0 && mask != 4'b1111) begin
       fail($sformatf("channel %0d tag %0d group %0d: chunk %0d behind the head holds mask %b", c, tag, walk.group, walk.chunks, mask));
+    end
+    if (walk.chunks == 0) begin
+      walk.first_taken = cycle;
     end
     for (int k = 0; k < 4; k++) begin
       if (mask[k]) begin
@@ -309,7 +311,7 @@ module mrl_tb;
 
     if (last) begin
       walk.completed = cycle;
-      walk.ok = model.walk_completed(walk.group, walk.ids, walk.accepted, walk.floor, cycle, reason);
+      walk.ok = model.walk_completed(walk.group, walk.ids, walk.accepted, walk.floor, walk.first_taken, reason);
       checks++;
       if (!walk.ok) begin
         fail($sformatf("channel %0d tag %0d accepted at %0d: %s", c, tag, walk.accepted, reason));
@@ -336,7 +338,7 @@ module mrl_tb;
       model.reset_core(cycle);
     end
 
-    // Readies and valids while the core is in reset
+    // Ports while the core is in reset
     if (core_quiet_window()) begin
       if (rec_tready) begin
         fail("rec_tready high while the core is in reset or initializing");
@@ -348,17 +350,23 @@ module mrl_tb;
         fail($sformatf("rsp_valid %b high while the core is in reset or initializing", rsp_valid));
       end
     end
-    cut_walks_tolerated = !core_rst_seen || (cycle <= core_release_edge + CORE_RESET_DEPTH + INIT_CYCLES);
 
     // Record stream
-    if (rec_tvalid && rec_tready) begin
+    if (rec_tvalid && rec_tready && !scramble_inputs) begin
       void'(model.record_accepted(rec_tdata, cycle));
+      if (verbose > 0) begin
+        note($sformatf("record 0x%010h taken", rec_tdata));
+      end
       records_sent++;
+      last_record_cycle = cycle;
       if (record_queue.size() > 0) begin
         void'(record_queue.pop_front());
       end
     end
-    if (record_queue.size() > 0) begin
+    if (scramble_inputs) begin
+      rec_tvalid <= 1'($urandom);
+      rec_tdata  <= {$urandom, $urandom};
+    end else if (record_queue.size() > 0) begin
       rec_tvalid <= 1'b1;
       rec_tdata  <= record_queue[0];
     end else begin
@@ -369,8 +377,9 @@ module mrl_tb;
     // Responses
     for (int c = 0; c < CHANNELS; c++) begin
       logic [59:0] chunk;
+      walk_record  walk;
       chunk = channel_chunk(c);
-      if (last_rsp_stalled[c] && core_rst_seen && !cut_walks_tolerated) begin
+      if (last_rsp_stalled[c] && !core_quiet_window() && cycle != core_assert_edge + CORE_RESET_DEPTH + 1) begin
         if (!rsp_valid[c]) begin
           fail($sformatf("channel %0d: rsp_valid fell before rsp_ready", c));
         end else if (chunk != last_rsp_data[c]) begin
@@ -380,36 +389,44 @@ module mrl_tb;
       last_rsp_stalled[c] = rsp_valid[c] && !rsp_ready[c];
       last_rsp_data[c]    = chunk;
       if (rsp_valid[c]) begin
-        walk_record walk;
         walk = open_walks[c][int'(chunk[58:52])];
         if (walk != null && walk.first_valid < 0) begin
           walk.first_valid = cycle;
-          if (latency_enable && cycle - 1 - walk.accepted > latency_max) begin
-            latency_max = int'(cycle - 1 - walk.accepted);
+          if (latency_enable && cycle - walk.accepted > latency_max) begin
+            latency_max = int'(cycle - walk.accepted);
           end
         end
       end
       if (rsp_valid[c] && rsp_ready[c]) begin
+        if (verbose > 0) begin
+          note($sformatf("chunk channel %0d 0x%015h", c, chunk));
+        end
         take_chunk(c, chunk);
       end
     end
 
     // Requests
     for (int c = 0; c < CHANNELS; c++) begin
-      if (req_valid[c] && req_ready[c] && presented[c] != null) begin
-        walk_record walk;
+      walk_record walk;
+      if (req_valid[c] && req_ready[c] && presented[c] != null && !scramble_inputs) begin
         walk = presented[c];
+        if (verbose > 0) begin
+          note($sformatf("request channel %0d group %0d tag %0d taken", c, walk.group, walk.tag));
+        end
         walk.accepted = cycle;
         walk.floor    = model.walk_accepted(walk.group);
         open_walks[c][walk.tag] = walk;
         walks_in_flight[c]++;
-        walks_accepted[c]++;
         presented[c] = null;
       end
       if (presented[c] == null) begin
         presented[c] = next_request(c);
       end
-      if (presented[c] != null) begin
+      if (scramble_inputs) begin
+        req_valid[c]           <= 1'($urandom);
+        req_group[11*c +: 11]  <= 11'($urandom);
+        req_tag[7*c +: 7]      <= 7'($urandom);
+      end else if (presented[c] != null) begin
         req_valid[c]           <= 1'b1;
         req_group[11*c +: 11]  <= presented[c].group[10:0];
         req_tag[7*c +: 7]      <= presented[c].tag[6:0];
@@ -422,11 +439,15 @@ module mrl_tb;
 
     // Response readies
     for (int c = 0; c < CHANNELS; c++) begin
-      case (ready_mode[c])
-        READY_HIGH:   rsp_ready[c] <= 1'b1;
-        READY_RANDOM: rsp_ready[c] <= ($urandom_range(99) < ready_percent);
-        default:      rsp_ready[c] <= 1'b0;
-      endcase
+      if (scramble_inputs) begin
+        rsp_ready[c] <= 1'($urandom);
+      end else begin
+        case (ready_mode[c])
+          READY_HIGH:   rsp_ready[c] <= 1'b1;
+          READY_RANDOM: rsp_ready[c] <= ($urandom_range(99) < ready_percent);
+          default:      rsp_ready[c] <= 1'b0;
+        endcase
+      end
     end
 
   end
@@ -440,6 +461,7 @@ module mrl_tb;
   logic [1:0]  csr_last_bresp;
   logic [33:0] csr_last_r;
   int          csr_ready_delay;
+  longint      csr_write_taken;
 
   always @(posedge reg_clk) begin
 
@@ -476,11 +498,22 @@ module mrl_tb;
     csr_last_bresp     = csr_bresp;
     csr_last_r         = {csr_rresp, csr_rdata};
 
+    if (scramble_inputs && !reg_rst_n) begin
+      csr_awvalid <= 1'($urandom);
+      csr_awaddr  <= 12'($urandom);
+      csr_wvalid  <= 1'($urandom);
+      csr_wdata   <= $urandom;
+      csr_wstrb   <= 4'($urandom);
+      csr_arvalid <= 1'($urandom);
+      csr_araddr  <= 12'($urandom);
+      csr_bready  <= 1'($urandom);
+      csr_rready  <= 1'($urandom);
+    end
+
   end
 
-  // Write with AW and W offered together. The response is RESP_NONE when none
-  // came within the limit, such as after a register reset. Inputs change on
-  // the falling edge of clk and are sampled on rising edges of reg_clk.
+  // Inputs change on the falling edge of clk and are sampled on rising edges
+  // of reg_clk. A missing response returns RESP_NONE, as after a register reset.
   task automatic csr_write(input logic [11:0] address, input logic [31:0] data,
                            output logic [1:0] response, input logic [3:0] strobe = 4'hF,
                            input int limit = 200);
@@ -502,6 +535,9 @@ module mrl_tb;
       end
       if (csr_wvalid && csr_wready) begin
         data_done = 1;
+      end
+      if (address_done && data_done) begin
+        csr_write_taken = cycle;
       end
       @(negedge clk);
       if (address_done) begin
@@ -580,7 +616,7 @@ module mrl_tb;
     logic [1:0]  response;
     csr_read(address, data, response);
     check(response == RESP_OKAY, $sformatf("%s read: response %0d", name, response));
-    check(data == expected, $sformatf("%s read 0x%08h, expected 0x%08h", name, data, expected));
+    check(data == expected, $sformatf("%s read %0d (0x%08h), expected %0d (0x%08h)", name, data, data, expected, expected));
   endtask
 
   task automatic csr_set(input logic [11:0] address, input logic [31:0] data, input string name);
@@ -600,6 +636,12 @@ module mrl_tb;
     model.tick_period_written(value);
   endtask
 
+  task automatic read_epoch(input int slice, output int epoch);
+    logic [31:0] data;
+    csr_get(CSR_SLICE_EPOCH + 12'(4 * slice), data);
+    epoch = int'(data[7:0]);
+  endtask
+
   // ==========================================================================
   // Common steps
   // ==========================================================================
@@ -608,9 +650,10 @@ module mrl_tb;
     repeat (count) @(posedge clk);
   endtask
 
-  // Drives random values on every input, then holds both resets low together
+  // Random values on every input while both resets are held low together
   // for their minimum lengths.
   task automatic power_on_reset();
+    scramble_inputs = 1;
     rst_n       = 1'b0;
     reg_rst_n   = 1'b0;
     rec_tvalid  = 1'($urandom);
@@ -630,25 +673,28 @@ module mrl_tb;
     csr_rready  = 1'($urandom);
     scan_en     = 1'b0;
     scan_in     = '0;
+    repeat (CORE_RESET_MIN) @(negedge clk);
+    rst_n     = 1'b1;
+    reg_rst_n = 1'b1;
     @(negedge clk);
+    scramble_inputs = 0;
     csr_awvalid = 1'b0;
     csr_wvalid  = 1'b0;
     csr_arvalid = 1'b0;
     csr_bready  = 1'b0;
     csr_rready  = 1'b0;
-    repeat (CORE_RESET_MIN) @(negedge clk);
-    rst_n     = 1'b1;
-    reg_rst_n = 1'b1;
   endtask
 
   task automatic wait_ready();
-    int waited = 0;
     logic [31:0] status;
-    while (!(rec_tready && req_ready == 4'hF) && waited < 4000) begin
+    while (!(rec_tready && req_ready == 4'hF) && cycle < core_release_edge + READY_AFTER_RESET + 2) begin
       @(posedge clk);
-      waited++;
     end
-    check(rec_tready && req_ready == 4'hF, "readies did not rise after reset");
+    check(rec_tready && req_ready == 4'hF,
+          $sformatf("readies not high %0d cycles after rst_n rose", READY_AFTER_RESET));
+    while (!(rec_tready && req_ready == 4'hF)) begin
+      @(posedge clk);
+    end
     csr_get(CSR_STATUS, status);
     check(status[STATUS_INIT_DONE] && !status[STATUS_CORE_IN_RESET],
           $sformatf("STATUS 0x%08h after initialization", status));
@@ -658,7 +704,7 @@ module mrl_tb;
     record_queue.push_back(word);
   endtask
 
-  task automatic wait_sent(input int limit = 400000);
+  task automatic wait_sent(input int limit = 100000);
     int waited = 0;
     while ((record_queue.size() > 0 || rec_tvalid) && waited < limit) begin
       @(posedge clk);
@@ -687,39 +733,60 @@ module mrl_tb;
     return left == right;
   endfunction
 
-  // Walks a group until it returns exactly the model's latest list, which
-  // shows that every earlier record of that slice has been applied.
-  task automatic settle_group(input int group, input int channel = 0, input int limit = 400000);
+  function automatic bit holds(int ids[$], int member);
+    foreach (ids[i]) begin
+      if (ids[i] == member) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Walks a group until it returns the model's latest list, which shows that
+  // every earlier record of that slice has been applied. If it does not
+  // settle, the bench stays quiet for 10,000 cycles, after which a walk must
+  // return the latest version.
+  task automatic settle_group(input int group, input int channel = 0, input int limit = 20000);
     walk_record result;
     int         expected[$];
-    int         waited = 0;
+    longint     start = cycle;
     bit         settled = 0;
-    while (!settled && waited < limit) begin
+    while (!settled && cycle - start < limit) begin
       model.member_ids(group, expected);
       walk(group, channel, result);
-      if (result.done && same_ids(result.ids, expected)) begin
+      if (result.done && result.ok && same_ids(result.ids, expected)) begin
         settled = 1;
       end else begin
         wait_cycles(32);
-        waited += 32 + 20;
       end
     end
-    check(settled, $sformatf("group %0d never showed its latest list", group));
+    if (!settled) begin
+      req_mode_e modes[CHANNELS] = req_mode;
+      stop_requests();
+      wait_sent();
+      wait_cycles(10000);
+      model.member_ids(group, expected);
+      walk(group, channel, result);
+      check(result.done && same_ids(result.ids, expected),
+            $sformatf("group %0d returned %0d members after 10000 quiet cycles, %0d expected", group, result.ids.size(), expected.size()));
+      req_mode = modes;
+    end
   endtask
 
   // A fence joins a new marker member to the last group of each slice and
-  // prunes the old one; once a walk shows only the new marker, every record
+  // prunes the old one. Once a walk shows only the new marker, every record
   // sent to that slice before it has been applied.
   int fence_member[SLICES];
 
   task automatic fence(input bit [SLICES-1:0] slices = '1, input int channel = 0);
+    note($sformatf("fence on slices %b", slices));
     for (int s = 0; s < SLICES; s++) begin
       if (slices[s]) begin
         int group  = s * GROUPS_PER_SLICE + GROUPS_PER_SLICE - 1;
         int marker = 4000 + (fence_member[s] + 1) % 96;
         send(join_word(group, marker, 127));
         if (fence_member[s] >= 0) begin
-          send(prune_word(group, 4000 + fence_member[s] % 96));
+          send(prune_word(group, 4000 + fence_member[s]));
         end
         fence_member[s] = (fence_member[s] + 1) % 96;
       end
@@ -741,6 +808,12 @@ module mrl_tb;
     foreach (members[i]) begin
       present[members[i]] = 1;
     end
+    foreach (record_queue[i]) begin
+      if (int'(record_queue[i][10:0]) == group) begin
+        present[int'(record_queue[i][22:11])] = 1;
+        pending++;
+      end
+    end
     while (members.size() + pending < count) begin
       int member = $urandom_range(3999);
       if (!present.exists(member)) begin
@@ -751,8 +824,15 @@ module mrl_tb;
     end
   endtask
 
-  task automatic check_counter(input logic [11:0] address, input int unsigned expected, input string name);
-    csr_expect(address, expected, name);
+  task automatic check_counters(input string where);
+    csr_expect(CSR_RECORDS_ACCEPTED, model.counters.records_accepted, {where, " RECORDS_ACCEPTED"});
+    csr_expect(CSR_REFUSED_OPCODE, model.counters.refused_opcode, {where, " REFUSED_OPCODE"});
+    csr_expect(CSR_REFUSED_LIFETIME, model.counters.refused_lifetime, {where, " REFUSED_LIFETIME"});
+    if (model.counters_exact) begin
+      csr_expect(CSR_JOINS_REFUSED, model.counters.joins_refused, {where, " JOINS_REFUSED"});
+      csr_expect(CSR_PRUNES_MISSED, model.counters.prunes_missed, {where, " PRUNES_MISSED"});
+    end
+    csr_expect(CSR_WALKS_COMPLETED, model.counters.walks_completed, {where, " WALKS_COMPLETED"});
   endtask
 
   task automatic check_free_chunks(input int slice);
@@ -772,8 +852,15 @@ module mrl_tb;
     end
   endtask
 
-  task automatic drain_walks(input int limit = 20000);
+  task automatic stop_requests();
+    for (int c = 0; c < CHANNELS; c++) begin
+      req_mode[c] = REQ_IDLE;
+    end
+  endtask
+
+  task automatic drain_walks(input int limit = 40000);
     int waited = 0;
+    stop_requests();
     while (waited < limit) begin
       int open = 0;
       for (int c = 0; c < CHANNELS; c++) begin
@@ -788,9 +875,16 @@ module mrl_tb;
     check(waited < limit, "walks still open after draining");
   endtask
 
-  task automatic stop_requests();
+  task automatic all_ready(input ready_mode_e mode);
     for (int c = 0; c < CHANNELS; c++) begin
-      req_mode[c] = REQ_IDLE;
+      ready_mode[c] = mode;
+    end
+  endtask
+
+  task automatic random_requests(input int groups[$], input bit [CHANNELS-1:0] channels = '1);
+    random_groups = groups;
+    for (int c = 0; c < CHANNELS; c++) begin
+      req_mode[c] = channels[c] ? REQ_RANDOM : REQ_IDLE;
     end
   endtask
 
@@ -798,14 +892,17 @@ module mrl_tb;
   // Runs
   // ==========================================================================
 
+  // ---- workload -------------------------------------------------------------
+
   task automatic run_workload();
     int     groups[$];
+    int     busy_groups[$];
     longint total;
     longint per_channel[CHANNELS];
     int     window = 4000;
     int     rate;
 
-    // Churn
+    // Churn with walks running
     for (int s = 0; s < SLICES; s++) begin
       for (int i = 0; i < 24; i++) begin
         groups.push_back(s * GROUPS_PER_SLICE + i * 10);
@@ -814,56 +911,49 @@ module mrl_tb;
     foreach (groups[i]) begin
       grow_group(groups[i], $urandom_range(16, 1));
     end
-    random_groups = groups;
-    for (int c = 0; c < CHANNELS; c++) begin
-      req_mode[c] = REQ_RANDOM;
-    end
+    random_requests(groups);
     ready_percent = 80;
-    for (int c = 0; c < CHANNELS; c++) begin
-      ready_mode[c] = READY_RANDOM;
-    end
+    all_ready(READY_RANDOM);
     for (int round = 0; round < 3; round++) begin
+      wait_sent();
       foreach (groups[i]) begin
         int members[$];
         model.member_ids(groups[i], members);
-        if (members.size() > 1) begin
+        if (members.size() > 0) begin
           send(prune_word(groups[i], members[$urandom_range(members.size() - 1)]));
         end
       end
       foreach (groups[i]) begin
-        int members[$];
-        model.member_ids(groups[i], members);
         grow_group(groups[i], $urandom_range(16, 1));
       end
-      wait_sent();
     end
+    wait_sent();
     fence();
-    for (int c = 0; c < CHANNELS; c++) begin
-      ready_mode[c] = READY_HIGH;
-    end
+    all_ready(READY_HIGH);
 
-    // Measurement
-    random_groups.delete();
+    // Walk rate
     foreach (groups[i]) begin
       int count = model.member_count(groups[i]);
       if (count >= 1 && count <= 16) begin
-        random_groups.push_back(groups[i]);
+        busy_groups.push_back(groups[i]);
       end
     end
-    wait_cycles(500);
+    random_requests(busy_groups);
+    wait_cycles(1000);
     measure_walks(window, total, per_channel);
     rate = int'(total * 1000 / window);
     $display("FIGURE walks_per_kcycle %0d", rate);
     check(rate >= 1000, $sformatf("walk rate %0d per 1000 cycles is below 1000", rate));
 
-    stop_requests();
     drain_walks();
     wait_cycles(50);
-    check_counter(CSR_WALKS_COMPLETED, model.counters.walks_completed, "WALKS_COMPLETED");
-    check_counter(CSR_RECORDS_ACCEPTED, model.counters.records_accepted, "RECORDS_ACCEPTED");
-    check_counter(CSR_PRUNES_MISSED, model.counters.prunes_missed, "PRUNES_MISSED");
-    check_counter(CSR_JOINS_REFUSED, model.counters.joins_refused, "JOINS_REFUSED");
+    check_counters("workload");
+    for (int s = 0; s < SLICES; s++) begin
+      check_free_chunks(s);
+    end
   endtask
+
+  // ---- latency --------------------------------------------------------------
 
   task automatic run_latency();
     walk_record result;
@@ -883,89 +973,404 @@ module mrl_tb;
 
     latency_enable = 1;
     foreach (groups[i]) begin
-      walk(groups[i], i % CHANNELS, result);
-      wait_cycles(20);
+      for (int c = 0; c < CHANNELS; c++) begin
+        walk(groups[i], c, result);
+        wait_cycles(8);
+      end
     end
     latency_enable = 0;
     $display("FIGURE first_chunk_cycles %0d", latency_max);
-    check(latency_max <= 12, $sformatf("first chunk after %0d cycles, limit 12", latency_max));
     check(latency_max > 0, "no first chunk was measured");
+    check(latency_max <= 12, $sformatf("first chunk %0d cycles after acceptance, limit 12", latency_max));
+  endtask
+
+  // ---- one_group and same_bank ----------------------------------------------
+
+  // Ceiling of one group in walks per 1,000 cycles: the request input and
+  // head table, the busiest list bank, and the credits of the walk contexts.
+  function automatic int ceiling_per_kcycle(int group);
+    int  chunks = (model.member_count(group) + 3) / 4;
+    int  busiest = model.chunks_in_busiest_bank(group);
+    real ceiling = 1.0;
+    if (1.0 / busiest < ceiling) begin
+      ceiling = 1.0 / busiest;
+    end
+    if (real'(mrl_pkg::WALK_CONTEXTS) / (5 + 2 * chunks) < ceiling) begin
+      ceiling = real'(mrl_pkg::WALK_CONTEXTS) / (5 + 2 * chunks);
+    end
+    return int'(ceiling * 1000.0);
+  endfunction
+
+  task automatic measure_one_group(input int group, input string figure);
+    longint total;
+    longint per_channel[CHANNELS];
+    int     ceiling = ceiling_per_kcycle(group);
+    int     window  = 10000;
+    int     rate;
+    int     group_list[$];
+
+    group_list.push_back(group);
+    all_ready(READY_HIGH);
+    random_requests(group_list);
+    wait_cycles(1000);
+    measure_walks(window, total, per_channel);
+    rate = int'(total * 1000 / window);
+    $display("FIGURE %s %0d", figure, rate);
+    $display("group %0d: %0d chunks, %0d in the busiest bank, ceiling %0d walks per 1000 cycles",
+             group, (model.member_count(group) + 3) / 4, model.chunks_in_busiest_bank(group), ceiling);
+    check(total * 1000 <= longint'(ceiling) * window + 1000 * mrl_pkg::WALK_CONTEXTS,
+          $sformatf("group %0d served at %0d walks per 1000 cycles, above its ceiling of %0d", group, rate, ceiling));
+    check(rate * 10 >= ceiling * 9,
+          $sformatf("group %0d served at %0d walks per 1000 cycles, below 90%% of its ceiling of %0d", group, rate, ceiling));
+    drain_walks();
   endtask
 
   task automatic run_one_group();
-    int     sizes[3] = '{4, 8, 16};
-    longint total;
-    longint per_channel[CHANNELS];
-    int     window = 2000;
-
+    int sizes[3] = '{4, 8, 16};
     foreach (sizes[i]) begin
       grow_group(GROUPS_PER_SLICE + 16 * i, sizes[i]);
     end
     fence();
-
     foreach (sizes[i]) begin
-      int rate;
-      random_groups.delete();
-      random_groups.push_back(GROUPS_PER_SLICE + 16 * i);
-      for (int c = 0; c < CHANNELS; c++) begin
-        req_mode[c] = REQ_RANDOM;
-      end
-      wait_cycles(200);
-      measure_walks(window, total, per_channel);
-      rate = int'(total * 1000 / window);
-      $display("FIGURE one_group_%0d_chunks_walks_per_kcycle %0d", (sizes[i] + 3) / 4, rate);
-      check(rate <= 1000, $sformatf("one group served above one walk a cycle (%0d)", rate));
-      stop_requests();
-      drain_walks();
+      measure_one_group(GROUPS_PER_SLICE + 16 * i, $sformatf("one_group_%0d_chunks_walks_per_kcycle", (sizes[i] + 3) / 4));
     end
   endtask
 
+  // Bank 0 of slice 2 is emptied by lists that run 0, 3, 2, 1 and then 0
+  // again. Every such list starts in bank 0 because the lists built before
+  // it leave the banks level, and one group started in bank 1 just after the
+  // first list leaves bank 1 one chunk behind. That group's second chunk
+  // then wants bank 0, finds it empty and falls back to bank 1.
   task automatic run_same_bank();
-    longint total;
-    longint per_channel[CHANNELS];
-    int     window = 2000;
-    int     rate;
-    int     group = 2 * GROUPS_PER_SLICE + 7;
+    int lists[$];
+    int target = 2 * GROUPS_PER_SLICE + 200;
 
-    // Five chunks built by joins alone take banks b, b-1, b-2, b-3 and b
-    // again, so one bank holds two chunks of every walk.
-    grow_group(group, 20);
-    fence();
-    random_groups.delete();
-    random_groups.push_back(group);
-    for (int c = 0; c < CHANNELS; c++) begin
-      req_mode[c] = REQ_RANDOM;
+    for (int i = 0; i < 128; i++) begin
+      lists.push_back(2 * GROUPS_PER_SLICE + i);
     end
-    wait_cycles(200);
-    measure_walks(window, total, per_channel);
-    rate = int'(total * 1000 / window);
-    $display("FIGURE same_bank_walks_per_kcycle %0d", rate);
-    check(rate <= 500, $sformatf("group with two chunks in one bank served above half a walk a cycle (%0d)", rate));
-    check(rate > 0, "group with two chunks in one bank was not served");
-    stop_requests();
-    drain_walks();
+    grow_group(lists[0], 1);
+    grow_group(target, 1);
+    foreach (lists[i]) begin
+      grow_group(lists[i], 13);
+    end
+    foreach (lists[i]) begin
+      grow_group(lists[i], 17);
+    end
+    grow_group(target, 5);
+    wait_sent();
+    settle_group(target);
+    wait_cycles(300);
+    check_free_chunks(2);
+    check(model.chunks_in_busiest_bank(target) == 2 && model.member_count(target) == 5,
+          "same_bank construction did not place both chunks of the group in one bank");
+    measure_one_group(target, "same_bank_walks_per_kcycle");
+  endtask
+
+  // ---- edits ----------------------------------------------------------------
+
+  function automatic int member_at(int group, int index);
+    int members[$];
+    model.member_ids(group, members);
+    return members[index];
+  endfunction
+
+  task automatic prune_at(input int group, input int index);
+    send(prune_word(group, member_at(group, index)));
+    wait_sent();
+    settle_group(group);
   endtask
 
   task automatic run_edits();
-    // Placeholder until the specification fixes the directed sequences.
+    int      compact = GROUPS_PER_SLICE + 3;
+    int      capped  = GROUPS_PER_SLICE + 4;
+    int      second  = GROUPS_PER_SLICE + 5;
+    int      short_lived[$];
+    int      fill[$];
+    int      remaining;
+    int      epoch;
+    int      members[$];
+    int      deep;
+    longint  start;
     walk_record result;
-    grow_group(GROUPS_PER_SLICE, 16);
+
+    model.tick_period_written(TICK_PERIOD_MIN);
+
+    // Compaction, one edit at a time
+    grow_group(compact, 16);
     fence(8'h02);
-    walk(GROUPS_PER_SLICE, 0, result);
+    prune_at(compact, 0);
+    prune_at(compact, 14);
+    prune_at(compact, 6);
+    grow_group(compact, 15);
+    wait_sent();
+    settle_group(compact);
+    prune_at(compact, 9);
+    prune_at(compact, 2);
+    prune_at(compact, 1);
+    prune_at(compact, 0);
+    check(model.member_count(compact) == 11, "compaction sequence left an unexpected size");
+    send(prune_word(compact, 4095));
+    fence(8'h02);
+
+    // List cap: the first eight members end up in the last chunks
+    for (int i = 0; i < 256; i++) begin
+      int member = 100 + 13 * i;
+      send(join_word(capped, member, (i < 8) ? 2 : 127));
+      if (i < 8) begin
+        short_lived.push_back(member);
+      end
+    end
+    for (int i = 0; i < 128; i++) begin
+      int member = 50 + 7 * i;
+      send(join_word(second, member, (i < 4) ? 2 : 127));
+      if (i < 4) begin
+        short_lived.push_back(member);
+      end
+    end
+    wait_sent();
+    settle_group(capped);
+    settle_group(second);
+    send(join_word(capped, 4001, 127));
+    fence(8'h02);
+    check(model.counters.joins_refused == 1, "257th member was not predicted as refused");
+    check_counters("list cap");
+
+    // Reserve: fill the slice to 64 free chunks, with walks running
+    remaining = model.free_chunks(1) - 64;
+    for (int g = GROUPS_PER_SLICE + 6; remaining > 0; g++) begin
+      int count = (remaining >= 4) ? 13 : 4 * remaining - 3;
+      grow_group(g, count);
+      fill.push_back(g);
+      remaining -= (count + 3) / 4;
+    end
+    begin
+      int walked[$] = fill;
+      walked.push_back(capped);
+      walked.push_back(second);
+      random_requests(walked, 4'b1100);
+    end
+    wait_sent();
+    settle_group(fill[fill.size() - 1]);
+    drain_walks();
+    wait_cycles(400);
+    check(model.free_chunks(1) == 64, $sformatf("fill left %0d free chunks in the model", model.free_chunks(1)));
+    check_free_chunks(1);
+
+    // A join that needs a chunk is refused, a refresh is not
+    send(join_word(compact, 4002, 127));
+    send(join_word(capped, member_at(capped, 17), 127));
+    send(prune_word(compact, member_at(compact, 3)));
+    wait_sent();
+    settle_group(compact);
+    check(model.counters.joins_refused == 2, "join at the reserve was not predicted as refused");
+    check_counters("reserve");
+
+    // Prune deep in the longest list from the reserve
+    model.member_ids(capped, members);
+    deep = -1;
+    for (int i = members.size() - 12; i >= 0; i--) begin
+      if (!holds(short_lived, members[i])) begin
+        deep = members[i];
+        break;
+      end
+    end
+    send(prune_word(capped, deep));
+    wait_sent();
+    settle_group(capped);
+    wait_cycles(400);
+    check_free_chunks(1);
+
+    // Age out the short-lived members deep in both long lists
+    set_tick_period(TICK_PERIOD_MIN);
+    start = cycle;
+    epoch = 0;
+    while (epoch < 4 && cycle - start < 60000) begin
+      wait_cycles(500);
+      read_epoch(1, epoch);
+    end
+    check(epoch >= 4, $sformatf("slice 1 reached only epoch %0d", epoch));
+    walk(capped, 0, result);
+    foreach (short_lived[i]) begin
+      check(!holds(result.ids, short_lived[i]) || i >= 8,
+            $sformatf("member %0d of group %0d outlived its lifetime", short_lived[i], capped));
+    end
+    check(result.ids.size() == 255 - 8, $sformatf("group %0d holds %0d members after aging", capped, result.ids.size()));
+    walk(second, 0, result);
+    check(result.ids.size() == 124, $sformatf("group %0d holds %0d members after aging", second, result.ids.size()));
+    foreach (short_lived[i]) begin
+      check(!holds(result.ids, short_lived[i]), $sformatf("member %0d outlived its lifetime", short_lived[i]));
+    end
+    check(model.settle_expired(cycle) == 12, "walks did not show all twelve expiry prunes");
+    wait_cycles(400);
+    check_free_chunks(1);
+    csr_expect(CSR_EXPIRY_PRUNES, model.counters.expiry_prunes, "EXPIRY_PRUNES");
+
+    // With chunks back from the expiry prunes a join fits again
+    send(join_word(compact, 4003, 127));
+    wait_sent();
+    settle_group(compact);
+    check(model.is_member(compact, 4003), "join after the expiry prunes was not predicted as applied");
+    check_counters("after aging");
   endtask
+
+  // ---- aging ----------------------------------------------------------------
 
   task automatic run_aging();
-    walk_record result;
-    grow_group(3 * GROUPS_PER_SLICE, 4, 1);
-    fence(8'h08);
-    walk(3 * GROUPS_PER_SLICE, 0, result);
+    int         big    = 2 * GROUPS_PER_SLICE + 10;
+    int         other  = 2 * GROUPS_PER_SLICE + 11;
+    int         life   = 3 * GROUPS_PER_SLICE + 10;
+    int         late   = 4 * GROUPS_PER_SLICE + 10;
+    int         lifetimes[int];
+    int         late_low;
+    int         late_high;
+    bit         late_joined = 0;
+    bit         other_joined = 0;
+    bit         seen_present[int];
+    bit         seen_absent[int];
+    int         epoch_before[3];
+    int         epoch_after[3];
+    longint     start;
+    logic [31:0] skipped;
+    walk_record big_walk;
+    walk_record life_walk;
+    walk_record late_walk;
+
+    model.tick_period_written(TICK_PERIOD_MIN);
+
+    // Joins at epoch 0, epoch_before the first tick
+    send(join_word(life, 100, 0));
+    lifetimes[101] = 1;
+    lifetimes[102] = 127;
+    lifetimes[103] = 127;
+    lifetimes[104] = 127;
+    lifetimes[105] = 2;
+    send(join_word(life, 101, 1));
+    send(join_word(life, 102, 127));
+    send(join_word(life, 103, 128));
+    send(join_word(life, 104, 255));
+    send(join_word(life, 105, 2));
+    grow_group(big, 160, 1);
+    fence(8'h1C);
+    check(!model.is_member(life, 100), "join with lifetime 0 was not predicted as refused");
+    csr_expect(CSR_REFUSED_LIFETIME, 1, "REFUSED_LIFETIME");
+    walk(big, 0, big_walk);
+    check(big_walk.ids.size() == 160, $sformatf("group %0d holds %0d members epoch_before aging", big, big_walk.ids.size()));
+
+    // Epochs are read epoch_before and epoch_after each walk, so its head read lies between them
+    set_tick_period(TICK_PERIOD_MIN);
+    start = cycle;
+    epoch_after[1] = 0;
+    while (epoch_after[1] < 130 && cycle - start < 380000) begin
+      for (int s = 0; s < 3; s++) begin
+        read_epoch(s + 2, epoch_before[s]);
+      end
+      fork
+        walk(big, 0, big_walk);
+        walk(life, 1, life_walk);
+        walk(late, 2, late_walk);
+      join
+      for (int s = 0; s < 3; s++) begin
+        read_epoch(s + 2, epoch_after[s]);
+      end
+
+      // One large group expiring at one tick
+      if (epoch_after[0] <= 1) begin
+        check(big_walk.ids.size() == 160, $sformatf("group %0d lost members at epoch %0d", big, epoch_after[0]));
+        seen_present[0] = 1;
+      end
+      if (epoch_before[0] >= 3) begin
+        check(big_walk.ids.size() == 0, $sformatf("group %0d holds %0d members at epoch %0d", big, big_walk.ids.size(), epoch_before[0]));
+        seen_absent[0] = 1;
+        if (!other_joined) begin
+          send(join_word(other, 7, 127));
+          wait_sent();
+          settle_group(other, 3);
+          other_joined = 1;
+        end
+      end
+
+      // Lifetimes 1, 2 and 127, the last also from 128 and 255
+      foreach (lifetimes[member]) begin
+        if (epoch_after[1] <= lifetimes[member]) begin
+          check(holds(life_walk.ids, member), $sformatf("member %0d (lifetime %0d) gone at epoch %0d", member, lifetimes[member], epoch_after[1]));
+          seen_present[member] = 1;
+        end
+        if (epoch_before[1] >= lifetimes[member] + 2) begin
+          check(!holds(life_walk.ids, member), $sformatf("member %0d (lifetime %0d) present at epoch %0d", member, lifetimes[member], epoch_before[1]));
+          seen_absent[member] = 1;
+        end
+      end
+
+      // Joins at a later epoch last at least their lifetime
+      if (!late_joined && epoch_before[2] >= 5) begin
+        late_low = epoch_before[2];
+        send(join_word(late, 200, 3));
+        send(join_word(late, 201, 6));
+        wait_sent();
+        settle_group(late, 2);
+        read_epoch(4, late_high);
+        late_joined = 1;
+      end else if (late_joined) begin
+        if (epoch_after[2] <= late_low + 3) begin
+          check(holds(late_walk.ids, 200), $sformatf("member 200 (lifetime 3, joined at epoch %0d) gone at epoch %0d", late_low, epoch_after[2]));
+          seen_present[200] = 1;
+        end
+        if (epoch_before[2] >= late_high + 5) begin
+          check(!holds(late_walk.ids, 200), $sformatf("member 200 (lifetime 3) present at epoch %0d", epoch_before[2]));
+          seen_absent[200] = 1;
+        end
+        if (epoch_after[2] <= late_low + 6) begin
+          check(holds(late_walk.ids, 201), $sformatf("member 201 (lifetime 6, joined at epoch %0d) gone at epoch %0d", late_low, epoch_after[2]));
+          seen_present[201] = 1;
+        end
+        if (epoch_before[2] >= late_high + 8) begin
+          check(!holds(late_walk.ids, 201), $sformatf("member 201 (lifetime 6) present at epoch %0d", epoch_before[2]));
+          seen_absent[201] = 1;
+        end
+      end
+      wait_cycles(400);
+    end
+
+    foreach (lifetimes[member]) begin
+      check(seen_present[member] && seen_absent[member], $sformatf("member %0d was not seen both live and expired", member));
+    end
+    check(seen_present[0] && seen_absent[0], "the large group was not seen both live and expired");
+    check(seen_present[200] && seen_absent[200] && seen_present[201] && seen_absent[201],
+          "the late members were not seen both live and expired");
+    check(model.settle_expired(cycle) == 167, "walks did not show every expiry prune");
+    wait_cycles(100);
+    csr_expect(CSR_EXPIRY_PRUNES, model.counters.expiry_prunes, "EXPIRY_PRUNES");
+    csr_get(CSR_TICKS_SKIPPED, skipped);
+    $display("slices 2 to 4 reached epochs %0d %0d %0d, %0d ticks skipped", epoch_after[0], epoch_after[1], epoch_after[2], skipped);
   endtask
 
-  task automatic run_held(input int held_mask);
+  // ---- held_channel and two_held --------------------------------------------
+
+  bit edit_stream_on;
+
+  task automatic edit_stream(input int groups[$]);
+    while (edit_stream_on) begin
+      int group = groups[$urandom_range(groups.size() - 1)];
+      int members[$];
+      model.member_ids(group, members);
+      if (members.size() > 1) begin
+        send(prune_word(group, members[$urandom_range(members.size() - 1)]));
+      end
+      if (members.size() < 16) begin
+        send(join_word(group, $urandom_range(3999), 127));
+      end
+      wait_cycles(40);
+    end
+  endtask
+
+  // A held channel parks its walks. The other channels must keep their rate
+  // (one held) or still be served (two held), and every record sent while
+  // the channels were held must be applied once they are released.
+  task automatic run_held(input bit [CHANNELS-1:0] held, input int percent);
     int     groups[$];
     longint total;
-    longint per_channel[CHANNELS];
-    longint base_channel[CHANNELS];
+    longint during[CHANNELS];
+    longint baseline[CHANNELS];
     int     window = 3000;
 
     for (int s = 0; s < SLICES; s++) begin
@@ -977,65 +1382,472 @@ module mrl_tb;
       grow_group(groups[i], $urandom_range(16, 1));
     end
     fence();
-    random_groups = groups;
-    for (int c = 0; c < CHANNELS; c++) begin
-      req_mode[c] = REQ_RANDOM;
-    end
-    wait_cycles(200);
-    measure_walks(window, total, base_channel);
+    all_ready(READY_HIGH);
+    random_requests(groups);
+    edit_stream_on = 1;
+    fork
+      edit_stream(groups);
+    join_none
+    wait_cycles(500);
+    measure_walks(window, total, baseline);
 
     for (int c = 0; c < CHANNELS; c++) begin
-      if (held_mask[c]) begin
+      if (held[c]) begin
         ready_mode[c] = READY_LOW;
       end
     end
     wait_cycles(500);
-    foreach (groups[i]) begin
-      if (i % 4 == 0) begin
-        int members[$];
-        model.member_ids(groups[i], members);
-        send(prune_word(groups[i], members[0]));
-        grow_group(groups[i], members.size());
-      end
-    end
-    measure_walks(window, total, per_channel);
+    measure_walks(window, total, during);
     for (int c = 0; c < CHANNELS; c++) begin
-      if (!held_mask[c]) begin
-        $display("channel %0d: %0d walks before, %0d while held", c, base_channel[c], per_channel[c]);
-        check(per_channel[c] * 10 >= base_channel[c] * 9,
-              $sformatf("channel %0d fell from %0d to %0d walks while others were held", c, base_channel[c], per_channel[c]));
+      if (!held[c]) begin
+        $display("channel %0d: %0d walks in %0d cycles before the hold, %0d during it", c, baseline[c], window, during[c]);
+        check(during[c] * 100 >= baseline[c] * percent,
+              $sformatf("channel %0d fell from %0d to %0d walks while %b was held", c, baseline[c], during[c], held));
+      end else begin
+        check(during[c] == 0, $sformatf("held channel %0d completed %0d walks", c, during[c]));
       end
     end
+    wait_cycles(2000);
 
-    for (int c = 0; c < CHANNELS; c++) begin
-      ready_mode[c] = READY_HIGH;
-    end
-    stop_requests();
+    edit_stream_on = 0;
+    wait_cycles(50);
+    all_ready(READY_HIGH);
     drain_walks();
     wait_sent();
     fence();
     foreach (groups[i]) begin
       settle_group(groups[i]);
     end
+    wait_cycles(400);
+    check_counters("after release");
+    for (int s = 0; s < SLICES; s++) begin
+      check_free_chunks(s);
+    end
+  endtask
+
+  // ---- csr ------------------------------------------------------------------
+
+  task automatic expect_response(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                 input logic [1:0] expected, input string name);
+    logic [1:0] response;
+    csr_write(address, data, response, strobe);
+    check(response == expected, $sformatf("%s: response %0d, expected %0d", name, response, expected));
+  endtask
+
+  task automatic wait_inject_idle(input int limit = 4000);
+    logic [31:0] status;
+    longint      start = cycle;
+    do begin
+      csr_get(CSR_STATUS, status);
+    end while (status[STATUS_INJECT_BUSY] && cycle - start < limit);
+    check(!status[STATUS_INJECT_BUSY], "inject_busy stayed high");
+  endtask
+
+  task automatic inject(input logic [39:0] word, input string name);
+    csr_set(CSR_INJECT_LO, word[31:0], {name, " INJECT_LO"});
+    csr_set(CSR_INJECT_HI, {24'b0, word[39:32]}, {name, " INJECT_HI"});
+    csr_set(CSR_INJECT_CTRL, 1, {name, " INJECT_CTRL"});
+    void'(model.record_accepted(word, cycle));
+    wait_inject_idle();
   endtask
 
   task automatic run_csr();
     logic [31:0] data;
     logic [1:0]  response;
+    int          stream = 5 * GROUPS_PER_SLICE + 40;
+    int          side   = 5 * GROUPS_PER_SLICE + 41;
+    int          slow   = 6 * GROUPS_PER_SLICE + 50;
+    logic [11:0] unmapped[6] = '{12'h018, 12'h01C, 12'h080, 12'h0FC, 12'h400, 12'hFFC};
+    logic [1:0]  read_response;
 
+    csr_ready_delay = 2;
+
+    // Identification and reset values
     csr_expect(CSR_ID, ID_VALUE, "ID");
+    csr_expect(CSR_ID | 12'h003, ID_VALUE, "ID with address bits [1:0] set");
     csr_expect(CSR_TICK_PERIOD, TICK_PERIOD_RESET, "TICK_PERIOD");
-    csr_write(CSR_ID, 32'h1234_5678, response);
-    check(response == RESP_SLVERR, $sformatf("write to ID: response %0d", response));
-    csr_read(12'h100, data, response);
-    check(response == RESP_SLVERR && data == 0, $sformatf("unmapped read: 0x%08h response %0d", data, response));
+    csr_expect(CSR_STATUS, 32'h1, "STATUS");
+    csr_expect(CSR_INJECT_LO, 0, "INJECT_LO");
+    csr_expect(CSR_INJECT_HI, 0, "INJECT_HI");
+    csr_expect(CSR_INJECT_CTRL, 0, "INJECT_CTRL");
+    for (int s = 0; s < SLICES; s++) begin
+      csr_expect(CSR_SLICE_FREE + 12'(4 * s), 1024, $sformatf("SLICE_FREE[%0d]", s));
+      csr_expect(CSR_SLICE_EPOCH + 12'(4 * s), 0, $sformatf("SLICE_EPOCH[%0d]", s));
+    end
+    for (logic [11:0] address = CSR_RECORDS_ACCEPTED; address <= CSR_TICKS_SKIPPED; address += 4) begin
+      csr_expect(address, 0, $sformatf("counter 0x%03h", address));
+    end
+
+    // Read-only and unmapped addresses
+    expect_response(CSR_ID, 32'h1234_5678, 4'hF, RESP_SLVERR, "write to ID");
+    csr_expect(CSR_ID, ID_VALUE, "ID after write");
+    expect_response(CSR_WALKS_COMPLETED, 32'h55, 4'hF, RESP_SLVERR, "write to WALKS_COMPLETED");
+    expect_response(CSR_SLICE_FREE + 12'h8, 32'h55, 4'hF, RESP_SLVERR, "write to SLICE_FREE[2]");
+    expect_response(CSR_SLICE_EPOCH + 12'h1C, 32'h55, 4'hF, RESP_SLVERR, "write to SLICE_EPOCH[7]");
+    csr_expect(CSR_SLICE_FREE + 12'h8, 1024, "SLICE_FREE[2] after write");
+    foreach (unmapped[i]) begin
+      logic [11:0] address = unmapped[i];
+      csr_read(address, data, response);
+      check(response == RESP_SLVERR && data == 0, $sformatf("read of unmapped 0x%03h: 0x%08h response %0d", address, data, response));
+      expect_response(address, 32'hFFFF_FFFF, 4'hF, RESP_SLVERR, $sformatf("write to unmapped 0x%03h", address));
+    end
+
+    // TICK_PERIOD bounds and strobes
+    csr_set(CSR_TICK_PERIOD, 5000, "TICK_PERIOD");
+    csr_expect(CSR_TICK_PERIOD, 5000, "TICK_PERIOD");
+    csr_set(CSR_TICK_PERIOD, 100, "TICK_PERIOD");
+    csr_expect(CSR_TICK_PERIOD, 1024, "TICK_PERIOD below 1024");
+    csr_set(CSR_TICK_PERIOD, 32'h0001_2000, "TICK_PERIOD");
+    expect_response(CSR_TICK_PERIOD, 32'hAABB_CCEF, 4'b0001, RESP_OKAY, "TICK_PERIOD byte 0");
+    csr_expect(CSR_TICK_PERIOD, 32'h0001_20EF, "TICK_PERIOD after byte 0");
+    expect_response(CSR_TICK_PERIOD, 32'hAABB_CCEF, 4'b0000, RESP_OKAY, "TICK_PERIOD no strobe");
+    csr_expect(CSR_TICK_PERIOD, 32'h0001_20EF, "TICK_PERIOD after empty strobe");
+    expect_response(CSR_TICK_PERIOD, 32'h0000_0000, 4'b0110, RESP_OKAY, "TICK_PERIOD bytes 1 and 2");
+    csr_expect(CSR_TICK_PERIOD, 1024, "TICK_PERIOD merged below 1024");
+    expect_response(CSR_TICK_PERIOD, 32'h0C00_0000, 4'b1000, RESP_OKAY, "TICK_PERIOD byte 3");
+    csr_expect(CSR_TICK_PERIOD, 32'h0C00_0400, "TICK_PERIOD after byte 3");
+
+    // Write and read of one register in the same cycle
+    csr_set(CSR_TICK_PERIOD, 60000, "TICK_PERIOD");
+    fork
+      csr_write(CSR_TICK_PERIOD, 70000, response);
+      csr_read(CSR_TICK_PERIOD, data, read_response);
+    join
+    check(data == 60000, $sformatf("read in the cycle of a write returned %0d, expected the old 60000", data));
+    csr_expect(CSR_TICK_PERIOD, 70000, "TICK_PERIOD after the same-cycle write");
+    set_tick_period(TICK_PERIOD_RESET);
+
+    // INJECT registers, reserved bits and strobes
+    csr_set(CSR_INJECT_LO, 32'hFFFF_FFFF, "INJECT_LO");
+    csr_set(CSR_INJECT_HI, 32'hFFFF_FFFF, "INJECT_HI");
+    csr_expect(CSR_INJECT_LO, 32'hFFFF_FFFF, "INJECT_LO");
+    csr_expect(CSR_INJECT_HI, 32'h0000_00FF, "INJECT_HI reserved bits");
+    expect_response(CSR_INJECT_LO, 32'h1234_5678, 4'b0101, RESP_OKAY, "INJECT_LO bytes 0 and 2");
+    csr_expect(CSR_INJECT_LO, 32'hFF34_FF78, "INJECT_LO after strobes");
+
+    // STATUS writes touch only bit 3
+    expect_response(CSR_STATUS, 32'hFFFF_FFFF, 4'hF, RESP_OKAY, "write to STATUS");
+    csr_expect(CSR_STATUS, 32'h1, "STATUS after write");
+
+    // Injection of joins, refusals and a prune
+    inject(join_word(side, 55, 10), "join");
+    inject(record_word(side, 56, 10, 3), "opcode 3");
+    inject(record_word(side, 57, 0, OPCODE_JOIN), "lifetime 0");
+    inject(prune_word(side, 999), "missed prune");
+    settle_group(side);
+    check(model.is_member(side, 55), "injected join was not predicted as applied");
+    csr_set(CSR_INJECT_LO, join_word(side, 58, 10), "INJECT_LO");
+    expect_response(CSR_INJECT_CTRL, 0, 4'hF, RESP_OKAY, "INJECT_CTRL with bit 0 clear");
+    expect_response(CSR_INJECT_CTRL, 1, 4'b1110, RESP_OKAY, "INJECT_CTRL with strobe 0 low");
+    wait_cycles(100);
+    check_counters("injection");
+
+    // An injected record goes ahead of a saturated parser stream
+    for (int i = 0; i < 40; i++) begin
+      send(join_word(stream, 200 + i, 127));
+    end
+    wait_cycles(10);
+    inject(join_word(side, 60, 127), "injection in a parser stream");
+    wait_sent();
+    settle_group(stream);
+    settle_group(side);
+    check_counters("parser stream");
+
+    // Injection while the intake is stalled by slow joins
+    for (int i = 0; i < 40; i++) begin
+      send(join_word(slow, 300 + i, 127));
+    end
+    wait_cycles(20);
+    csr_set(CSR_INJECT_LO, join_word(side, 61, 127), "INJECT_LO");
+    csr_set(CSR_INJECT_HI, 0, "INJECT_HI");
+    csr_set(CSR_INJECT_CTRL, 1, "INJECT_CTRL while stalled");
+    void'(model.record_accepted(join_word(side, 61, 127), cycle));
+    csr_read(CSR_STATUS, data, response);
+    if (data[STATUS_INJECT_BUSY]) begin
+      expect_response(CSR_INJECT_CTRL, 1, 4'hF, RESP_SLVERR, "INJECT_CTRL while busy");
+      expect_response(CSR_INJECT_LO, 32'h0, 4'hF, RESP_SLVERR, "INJECT_LO while busy");
+      csr_expect(CSR_INJECT_LO, join_word(side, 61, 127), "INJECT_LO kept while busy");
+    end else begin
+      fail("the intake took the injection although slow joins filled it");
+    end
+    wait_inject_idle(20000);
+    wait_sent();
+    settle_group(slow);
+    settle_group(side);
+    wait_cycles(100);
+    check_counters("stalled intake");
+    for (int s = 0; s < SLICES; s++) begin
+      check_free_chunks(s);
+    end
+    csr_expect(CSR_TICKS_SKIPPED, 0, "TICKS_SKIPPED");
+    csr_expect(CSR_EXPIRY_PRUNES, 0, "EXPIRY_PRUNES");
+    csr_ready_delay = 0;
+  endtask
+
+  // ---- resets ---------------------------------------------------------------
+
+  // Both pins change on a falling edge of clk. Eight clk cycles hold a pin
+  // across eight clk and four reg_clk rising edges.
+  task automatic pulse_resets(input bit core, input bit registers, input int core_cycles = CORE_RESET_MIN,
+                              input int reg_cycles = 2 * REG_RESET_MIN);
+    int longest = (core && core_cycles > reg_cycles) || !registers ? core_cycles : reg_cycles;
+    @(negedge clk);
+    if (core) begin
+      rst_n = 1'b0;
+    end
+    if (registers) begin
+      reg_rst_n = 1'b0;
+    end
+    for (int i = 1; i <= longest; i++) begin
+      @(negedge clk);
+      if (core && i == core_cycles) begin
+        rst_n = 1'b1;
+      end
+      if (registers && i == reg_cycles) begin
+        reg_rst_n = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic check_lists_empty();
+    walk_record results[$];
+    for (int g = 0; g < GROUPS; g++) begin
+      walk_record result = new(g % CHANNELS, -1, g);
+      directed[g % CHANNELS].push_back(result);
+      results.push_back(result);
+    end
+    foreach (results[i]) begin
+      while (!results[i].done && cycle < watchdog_cycles) begin
+        @(posedge clk);
+      end
+      check(results[i].ok && results[i].ids.size() == 0,
+            $sformatf("group %0d returned %0d members after a core reset", results[i].group, results[i].ids.size()));
+    end
+  endtask
+
+  task automatic reset_core_in_traffic(input string name, input bit registers, input int release_gap);
+    int marker_group = 7 * GROUPS_PER_SLICE + 90;
+    edit_stream_on = 0;
+    wait_sent();
+    send(join_word(marker_group, 42, 127));
+    if (release_gap >= 0) begin
+      pulse_resets(1, registers, CORE_RESET_MIN, 2 * REG_RESET_MIN + release_gap);
+    end else begin
+      pulse_resets(1, registers, CORE_RESET_MIN - release_gap, 2 * REG_RESET_MIN);
+    end
+    wait_ready();
+    wait_sent();
+    check(records_sent > 0 && last_record_cycle > core_release_edge, {name, ": record offered through the reset was not taken after it"});
+    drain_walks();
+    check_lists_empty_but(marker_group, name);
+  endtask
+
+  task automatic check_lists_empty_but(input int marker_group, input string name);
+    settle_group(marker_group);
+    check(model.member_count(marker_group) == 1, {name, ": the marker join was not applied exactly once"});
+    check_lists_empty_except(marker_group);
+  endtask
+
+  task automatic check_lists_empty_except(input int marker_group);
+    walk_record results[$];
+    for (int g = 0; g < GROUPS; g++) begin
+      if (g != marker_group) begin
+        walk_record result = new(g % CHANNELS, -1, g);
+        directed[g % CHANNELS].push_back(result);
+        results.push_back(result);
+      end
+    end
+    foreach (results[i]) begin
+      while (!results[i].done && cycle < watchdog_cycles) begin
+        @(posedge clk);
+      end
+      check(results[i].ok && results[i].ids.size() == 0,
+            $sformatf("group %0d returned %0d members after a core reset", results[i].group, results[i].ids.size()));
+    end
+  endtask
+
+  task automatic check_register_defaults(input string name);
+    csr_expect(CSR_TICK_PERIOD, TICK_PERIOD_RESET, {name, " TICK_PERIOD"});
+    csr_expect(CSR_INJECT_LO, 0, {name, " INJECT_LO"});
+    csr_expect(CSR_INJECT_HI, 0, {name, " INJECT_HI"});
+  endtask
+
+  // Reads ID from the first cycle after reg_rst_n rises.
+  task automatic first_register_access(input string name);
+    logic [31:0] data;
+    logic [1:0]  response;
+    longint      release_reg = reg_cycle;
+    csr_read(CSR_ID, data, response, 50);
+    check(response == RESP_OKAY && data == ID_VALUE,
+          $sformatf("%s: first read after the register reset gave 0x%08h response %0d", name, data, response));
   endtask
 
   task automatic run_resets();
-    walk_record result;
-    grow_group(5 * GROUPS_PER_SLICE, 8);
-    fence(8'h20);
-    walk(5 * GROUPS_PER_SLICE, 1, result);
+    int          groups[$];
+    int          handshake_group = 6 * GROUPS_PER_SLICE + 60;
+    int          prune_group     = 6 * GROUPS_PER_SLICE + 61;
+    logic [31:0] data;
+    logic [31:0] accepted_before;
+    logic [31:0] missed_before;
+    logic [31:0] accepted_after;
+    logic [31:0] missed_after;
+    logic [1:0]  response;
+    longint      walks_before;
+    walk_record  result;
+
+    // Traffic on every port
+    for (int s = 0; s < SLICES; s++) begin
+      for (int i = 0; i < 4; i++) begin
+        groups.push_back(s * GROUPS_PER_SLICE + 30 + i);
+      end
+    end
+    foreach (groups[i]) begin
+      grow_group(groups[i], $urandom_range(16, 1));
+    end
+    fence();
+    set_tick_period(777777);
+    ready_percent = 70;
+    all_ready(READY_RANDOM);
+    random_requests(groups);
+    edit_stream_on = 1;
+    fork
+      edit_stream(groups);
+    join_none
+    wait_cycles(300);
+
+    // Core reset alone, at its minimum length
+    reset_core_in_traffic("core reset", 0, 0);
+    csr_expect(CSR_TICK_PERIOD, 777777, "TICK_PERIOD kept through the core reset");
+    check_counters("after core reset");
+
+    // Core reset long enough to read the register block during it
+    random_requests(groups);
+    wait_cycles(200);
+    fork
+      pulse_resets(1, 0, 60);
+      begin
+        wait_cycles(12);
+        csr_read(CSR_STATUS, data, response);
+        check(data[STATUS_CORE_IN_RESET] && !data[STATUS_INIT_DONE], $sformatf("STATUS 0x%08h during the core reset", data));
+        csr_expect(CSR_RECORDS_ACCEPTED, 0, "RECORDS_ACCEPTED during the core reset");
+        csr_expect(CSR_SLICE_FREE, 0, "SLICE_FREE[0] during the core reset");
+        expect_response(CSR_INJECT_CTRL, 1, 4'hF, RESP_SLVERR, "INJECT_CTRL during the core reset");
+      end
+    join
+    expect_response(CSR_INJECT_CTRL, 1, 4'hF, RESP_SLVERR, "INJECT_CTRL before initialization");
+    wait_ready();
+    drain_walks();
+    check_lists_empty();
+
+    // Register reset alone, in traffic and in a read
+    foreach (groups[i]) begin
+      grow_group(groups[i], $urandom_range(16, 1));
+    end
+    random_requests(groups);
+    edit_stream_on = 1;
+    fork
+      edit_stream(groups);
+    join_none
+    wait_cycles(300);
+    walks_before = walks_done_total;
+    fork
+      csr_read(CSR_RECORDS_ACCEPTED, data, response, 20);
+      begin
+        wait_cycles(1);
+        pulse_resets(0, 1);
+        first_register_access("register reset");
+      end
+    join
+    check(walks_done_total > walks_before, "walks stopped during the register reset");
+    check_register_defaults("after register reset");
+    csr_expect(CSR_STATUS, 32'h1, "STATUS after register reset");
+
+    // Both resets, released together and in either order
+    for (int gap = -2; gap <= 2; gap += 2) begin
+      set_tick_period(5555);
+      random_requests(groups);
+      edit_stream_on = 1;
+      fork
+        edit_stream(groups);
+      join_none
+      wait_cycles(300);
+      reset_core_in_traffic($sformatf("both resets, gap %0d", gap), 1, gap);
+      check_register_defaults("after both resets");
+      first_register_access("both resets");
+      check_counters("after both resets");
+    end
+
+    // A reset in each cycle of the injection handshake
+    all_ready(READY_HIGH);
+    for (int offset = 0; offset < 12; offset++) begin
+
+      // Core reset: the record is dropped or cleared with the core
+      csr_set(CSR_INJECT_LO, join_word(handshake_group, 77, 127), "INJECT_LO");
+      csr_set(CSR_INJECT_HI, 0, "INJECT_HI");
+      csr_write_taken = -1;
+      fork
+        begin
+          csr_write(CSR_INJECT_CTRL, 1, response, 4'hF, 40);
+          check(response == RESP_OKAY, $sformatf("INJECT_CTRL at core reset offset %0d: response %0d", offset, response));
+        end
+        begin
+          while (csr_write_taken < 0) begin
+            @(posedge clk);
+          end
+          wait_cycles(offset);
+          pulse_resets(1, 0);
+        end
+      join
+      wait_ready();
+      wait_inject_idle();
+      wait_cycles(100);
+      csr_read(CSR_STATUS, data, response);
+      $display("core reset %0d cycles into the injection: inject_lost %0d", offset, data[STATUS_INJECT_LOST]);
+      csr_set(CSR_STATUS, 32'h8, "STATUS inject_lost clear");
+      csr_expect(CSR_STATUS, 32'h1, "STATUS after clearing inject_lost");
+      csr_expect(CSR_RECORDS_ACCEPTED, 0, $sformatf("RECORDS_ACCEPTED after a core reset at offset %0d", offset));
+      walk(handshake_group, 0, result);
+      check(result.ids.size() == 0, $sformatf("injection cut by a core reset at offset %0d was applied", offset));
+
+      // Register reset: the record is applied once or not at all
+      send(join_word(prune_group, 81, 127));
+      send(join_word(prune_group, 82, 127));
+      wait_sent();
+      settle_group(prune_group);
+      wait_cycles(20);
+      csr_get(CSR_RECORDS_ACCEPTED, accepted_before);
+      csr_get(CSR_PRUNES_MISSED, missed_before);
+      csr_set(CSR_INJECT_LO, prune_word(prune_group, 81), "INJECT_LO");
+      csr_set(CSR_INJECT_HI, 0, "INJECT_HI");
+      csr_write_taken = -1;
+      fork
+        csr_write(CSR_INJECT_CTRL, 1, response, 4'hF, 40);
+        begin
+          while (csr_write_taken < 0) begin
+            @(posedge clk);
+          end
+          wait_cycles(offset);
+          pulse_resets(0, 1);
+        end
+      join
+      wait_cycles(100);
+      csr_get(CSR_RECORDS_ACCEPTED, accepted_after);
+      csr_get(CSR_PRUNES_MISSED, missed_after);
+      walk(prune_group, 0, result);
+      $display("register reset %0d cycles into the injection: %0d records taken", offset, accepted_after - accepted_before);
+      if (accepted_after == accepted_before) begin
+        check(holds(result.ids, 81), $sformatf("offset %0d: prune applied without being counted", offset));
+      end else begin
+        check(accepted_after == accepted_before + 1 && missed_after == missed_before && !holds(result.ids, 81),
+              $sformatf("offset %0d: injection cut by a register reset applied %0d times (%0d missed)",
+                        offset, accepted_after - accepted_before, missed_after - missed_before));
+        void'(model.record_accepted(prune_word(prune_group, 81), cycle));
+      end
+      csr_expect(CSR_STATUS, 32'h1, "STATUS after the register reset");
+      check_register_defaults("after register reset in the handshake");
+    end
+    wait_cycles(100);
+    check_counters("end of resets");
   endtask
 
   // ==========================================================================
@@ -1043,28 +1855,30 @@ module mrl_tb;
   // ==========================================================================
 
   initial begin
-    errors  = 0;
-    checks  = 0;
-    records_sent = 0;
-    walks_done_total = 0;
-    latency_max = 0;
-    latency_enable = 0;
-    ready_percent = 100;
-    csr_ready_delay = 0;
-    core_rst_seen = 1'b0;
-    reg_rst_seen = 1'b0;
-    core_assert_edge = 1;
-    reg_assert_edge = 1;
+    errors            = 0;
+    checks            = 0;
+    records_sent      = 0;
+    last_record_cycle = -1;
+    walks_done_total  = 0;
+    latency_max       = 0;
+    latency_enable    = 0;
+    ready_percent     = 100;
+    csr_ready_delay   = 0;
+    csr_write_taken   = -1;
+    edit_stream_on    = 0;
+    core_rst_seen     = 1'b0;
+    reg_rst_seen      = 1'b0;
+    core_assert_edge  = 1;
+    reg_assert_edge   = 1;
     core_release_edge = 0;
-    reg_release_edge = 0;
+    reg_release_edge  = 0;
     for (int c = 0; c < CHANNELS; c++) begin
-      req_mode[c] = REQ_IDLE;
-      ready_mode[c] = READY_HIGH;
-      next_tag[c] = 0;
-      walks_in_flight[c] = 0;
-      walks_done[c] = 0;
-      walks_accepted[c] = 0;
-      presented[c] = null;
+      req_mode[c]         = REQ_IDLE;
+      ready_mode[c]       = READY_HIGH;
+      next_tag[c]         = 0;
+      walks_in_flight[c]  = 0;
+      walks_done[c]       = 0;
+      presented[c]        = null;
       last_rsp_stalled[c] = 0;
     end
     for (int s = 0; s < SLICES; s++) begin
@@ -1074,28 +1888,47 @@ module mrl_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
+    if (!$value$plusargs("verbose=%d", verbose)) begin
+      verbose = 0;
+    end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
     void'($urandom(seed));
 
+    case (test_name)
+      "workload":     watchdog_cycles = 120000;
+      "latency":      watchdog_cycles = 30000;
+      "one_group":    watchdog_cycles = 60000;
+      "same_bank":    watchdog_cycles = 200000;
+      "edits":        watchdog_cycles = 400000;
+      "aging":        watchdog_cycles = 420000;
+      "held_channel": watchdog_cycles = 60000;
+      "two_held":     watchdog_cycles = 60000;
+      "csr":          watchdog_cycles = 60000;
+      "resets":       watchdog_cycles = 150000;
+      default:        watchdog_cycles = 1000;
+    endcase
+
     power_on_reset();
     wait_ready();
+    note($sformatf("run %s started", test_name));
 
     case (test_name)
-      "workload":     begin watchdog_cycles = 150000; run_workload(); end
-      "latency":      begin watchdog_cycles = 30000;  run_latency(); end
-      "one_group":    begin watchdog_cycles = 30000;  run_one_group(); end
-      "same_bank":    begin watchdog_cycles = 30000;  run_same_bank(); end
-      "edits":        begin watchdog_cycles = 400000; run_edits(); end
-      "aging":        begin watchdog_cycles = 400000; run_aging(); end
-      "held_channel": begin watchdog_cycles = 60000;  run_held(4'b1000); end
-      "two_held":     begin watchdog_cycles = 60000;  run_held(4'b0011); end
-      "csr":          begin watchdog_cycles = 60000;  run_csr(); end
-      "resets":       begin watchdog_cycles = 100000; run_resets(); end
+      "workload":     run_workload();
+      "latency":      run_latency();
+      "one_group":    run_one_group();
+      "same_bank":    run_same_bank();
+      "edits":        run_edits();
+      "aging":        run_aging();
+      "held_channel": run_held(4'b1000, 90);
+      "two_held":     run_held(4'b0011, 25);
+      "csr":          run_csr();
+      "resets":       run_resets();
       default:        fail($sformatf("unknown run %s", test_name));
     endcase
 
+    edit_stream_on = 0;
     stop_requests();
     wait_cycles(20);
     $display("run %s: %0d checks, %0d errors, %0d records, %0d walks, %0d cycles",

@@ -48,10 +48,12 @@ package mrl_tb_pkg;
   localparam int GROUPS_PER_SLICE  = 256;
   localparam int TAGS              = 128;
   localparam int INIT_CYCLES       = 256;
+  localparam int READY_AFTER_RESET = 300;
+  localparam int REG_READY_AFTER   = 4;
 
-  // Core reset reaches every core register this many clk edges after the pin.
+  // A reset reaches every register of its domain this many edges after the
+  // synchronizer samples the pin, so a port may still accept a transfer up to then.
   localparam int CORE_RESET_DEPTH  = 5;
-  // Register reset reaches the register block this many reg_clk edges after the pin.
   localparam int REG_RESET_DEPTH   = 3;
   localparam int CORE_RESET_MIN    = 8;
   localparam int REG_RESET_MIN     = 4;
@@ -97,6 +99,7 @@ package mrl_tb_pkg;
     longint accepted;
     int     floor;
     longint first_valid;
+    longint first_taken;
     longint completed;
     int     chunks;
     int     ids[$];
@@ -110,6 +113,7 @@ package mrl_tb_pkg;
       accepted    = -1;
       floor       = 0;
       first_valid = -1;
+      first_taken = -1;
       completed   = -1;
       chunks      = 0;
       done        = 0;
