@@ -34,8 +34,8 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 # of its synchronizer, so that no endpoint is left unclocked.
 set_input_delay 0 -clock clk     [get_ports rst_n]
 set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
-# One functional core period, without clock latency, bounds the raw reset wire from each
-# pin to its synchronizer in place of a cycle check.
+# One functional core period, without clock latency, bounds the raw reset
+# wire from each pin to its synchronizer in place of a cycle check.
 set_max_delay 1176.5 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # The synchronizers take the raw resets at any time, so they have no hold check.
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
