@@ -52,9 +52,9 @@ sdc  = ["constraints/mrl_shift.sdc"]
 
 [[macro]]
 name = "mrl_slice"
-lef  = "build/mrl_slice/final/mrl_slice.lef"
+lef  = "build/mrl_slice/views/mrl_slice.lef"
 gds  = "build/mrl_slice/final/mrl_slice.gds"
-lib  = { slow = "build/mrl_slice/final/mrl_slice_slow.lib", typical = "build/mrl_slice/final/mrl_slice_typical.lib", fast = "build/mrl_slice/final/mrl_slice_fast.lib" }
+lib  = { slow = "build/mrl_slice/views/mrl_slice_slow.lib", typical = "build/mrl_slice/views/mrl_slice_typical.lib", fast = "build/mrl_slice/views/mrl_slice_fast.lib" }
 
 [[macro]]
 name  = "fakeram_256x64"
