@@ -12,6 +12,7 @@ SYNTH_RUN     = $(SYNTH) tools/synth.tcl
 PNR          ?= laypnr
 PNR_EXE       = $(shell command -v $(PNR))
 PNR_RUN       = $(PNR_EXE) -no_init -threads $(TOOL_THREADS) -exit
+PNR_CTS_TCL   = $(abspath tools/cts_options.tcl)
 
 # Simulation
 SIM          ?= poppy
