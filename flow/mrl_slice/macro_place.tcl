@@ -93,11 +93,34 @@ foreach {inst orient space} [list \
   set x [expr {$x + $row_width + $space}]
 }
 
+# A macro flipped about the x axis brings its M4 pins half a track off the
+# grid, where the router finds no access to them. It moves up onto a track
+# that also leaves the wide-metal spacing of M4 to the macro below, since
+# the obstructions of both are wide metal.
+set m4 [[ord::get_db_tech] findLayer M4]
+set m4_grid [$block findTrackGrid $m4]
+lassign [lrange [$m4_grid getGridY] 0 1] track_origin track_next
+set track_pitch [expr {$track_next - $track_origin}]
+set wide_spacing [$m4 getSpacing $list_width $list_width]
+set aligned {}
 foreach {inst x y orient} $placements {
   $inst setOrient $orient
   $inst setLocation $x $y
+  set pin [[$inst findITerm {addr_in[0]}] getBBox]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set off_track [expr {($pin_y - $track_origin) % $track_pitch}]
+  if {$off_track != 0} {
+    set shift [expr {$track_pitch - $off_track}]
+    while {$shift < $wide_spacing} {
+      incr shift $track_pitch
+    }
+    set y [expr {$y + $shift}]
+    $inst setLocation $x $y
+  }
   $inst setPlacementStatus FIRM
+  lappend aligned $inst $x $y $orient
 }
+set placements $aligned
 
 # ----------------------------------------------------------------------------
 # Keep-outs for hold buffers
