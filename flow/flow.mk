@@ -93,17 +93,19 @@ SLICE_RESULTS     = $(SLICE_ORFS_DIR)/results/asap7/mrl_slice/base
 SLICE_PLACE_DIR   = $(SLICE_DIR)/place
 SLICE_PLACED_DEF  = $(SLICE_PLACE_DIR)/mrl_slice.def
 SLICE_SCAN_CHAINS = $(shell sed -n 's/.*SLICE_SCAN_CHAINS *= *\([0-9][0-9]*\).*/\1/p' $(RTL_PACKAGE))
-SLICE_FLOW_FILES  = $(wildcard flow/mrl_slice/*.tcl flow/mrl_slice/*.mk)
+SLICE_FLOW_FILES  = flow/mrl_slice/config.mk $(addprefix flow/mrl_slice/, \
+                      macro_place.tcl parasitics.tcl pdn.tcl pins.tcl scan_stitch.tcl \
+                      scan_swap.tcl scan_tree.tcl tapcell.tcl)
 
-SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+SLICE_ORFS_CALL = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/mrl_slice/config.mk) \
   PLATFORM_DIR=$(abspath $(KIT_DIR)) \
-  WORK_HOME=$(abspath $(SLICE_ORFS_DIR)) \
   OPENROAD_EXE=$(PNR_EXE) \
   NUM_CORES=$(TOOL_THREADS) \
   SLICE_NETLIST=$(abspath $(SLICE_NETLIST)) \
   SLICE_SDC=$(abspath $(SLICE_SDC)) \
   SLICE_SCAN_CHAINS=$(SLICE_SCAN_CHAINS)
+SLICE_ORFS = $(SLICE_ORFS_CALL) WORK_HOME=$(abspath $(SLICE_ORFS_DIR))
 
 SLICE_PLACE_STAGES = do-1_synth do-2_1_floorplan do-2_2_floorplan_macro \
   do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc \
@@ -168,3 +170,102 @@ slice-image: $(SLICE_PLACED_DEF)
 	SLICE_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" SLICE_DEF=$(SLICE_PLACED_DEF) \
 	SLICE_IMAGE=$(SLICE_DIR)/mrl_slice_placed.png QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -exit flow/mrl_slice/place_image.tcl > $(SLICE_DIR)/image.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and hand-off
+# ----------------------------------------------------------------------------
+
+# The late stages run in a work folder of their own, which starts from a
+# copy of the globally placed slice, so that a new placement for CI leaves
+# them alone until they are asked for again.
+SLICE_BACK_DIR     = $(SLICE_DIR)/back
+SLICE_BACK_RESULTS = $(SLICE_BACK_DIR)/results/asap7/mrl_slice/base
+SLICE_BACK_REPORTS = $(SLICE_BACK_DIR)/reports/asap7/mrl_slice/base
+SLICE_FINAL_DIR    = $(SLICE_DIR)/final
+SLICE_VIEWS_DIR    = $(SLICE_DIR)/views
+SLICE_SIGNOFF_DIR  = $(BUILD_DIR)/signoff/mrl_slice
+SIGNOFF           ?= signoff
+SIGNOFF_JOBS      ?= 4
+
+SLICE_BACK_ORFS = $(SLICE_ORFS_CALL) WORK_HOME=$(abspath $(SLICE_BACK_DIR)) \
+  CORNERS="slow fast" PNR_CTS_TCL=$(PNR_CTS_TCL)
+
+SLICE_HOOKS_CTS   = flow/mrl_slice/cts.tcl flow/mrl_slice/post_cts.tcl \
+                    flow/mrl_slice/stage_report.tcl $(PNR_CTS_TCL)
+SLICE_HOOKS_ROUTE = flow/mrl_slice/global_route.tcl flow/mrl_slice/detail_route.tcl
+SLICE_HOOKS_FINAL = flow/mrl_slice/final.tcl
+
+$(SLICE_BACK_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/3_3_place_gp.odb
+	rm -rf $(SLICE_BACK_DIR)
+	mkdir -p $(SLICE_BACK_RESULTS)
+	cp $(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_RESULTS)/2_floorplan.sdc $(SLICE_BACK_RESULTS)/
+
+# Resizing and detailed placement
+$(SLICE_BACK_RESULTS)/3_place.odb: $(SLICE_BACK_RESULTS)/3_3_place_gp.odb
+	$(SLICE_BACK_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Clock tree, then repair against the built tree
+$(SLICE_BACK_RESULTS)/4_cts.odb: $(SLICE_BACK_RESULTS)/3_place.odb $(SLICE_HOOKS_CTS)
+	$(SLICE_BACK_ORFS) do-4_1_cts do-4_cts
+	cat $(SLICE_BACK_REPORTS)/slice_cts.rpt
+
+$(SLICE_BACK_RESULTS)/5_1_grt.odb: $(SLICE_BACK_RESULTS)/4_cts.odb $(SLICE_HOOKS_ROUTE)
+	$(SLICE_BACK_ORFS) do-5_1_grt
+	cat $(SLICE_BACK_REPORTS)/slice_global_route.rpt
+
+$(SLICE_BACK_RESULTS)/5_2_route.odb: $(SLICE_BACK_RESULTS)/5_1_grt.odb
+	$(SLICE_BACK_ORFS) do-5_2_route
+	cat $(SLICE_BACK_REPORTS)/slice_detail_route.rpt
+
+.PHONY: slice-cts slice-route slice-final slice-views slice-signoff
+slice-cts: $(SLICE_BACK_RESULTS)/4_cts.odb
+
+# The router's report lists one violation a marker; none may remain
+slice-route: $(SLICE_BACK_RESULTS)/5_2_route.odb
+	@count=$$(grep -c '^violation type' $(SLICE_BACK_REPORTS)/5_route_drc.rpt || true); \
+	 echo "router violations: $$count"; test "$$count" -eq 0
+
+# Fill, extraction, final reports and the GDS. Sign-off reads the DEF.
+SLICE_FINAL_DEF = $(SLICE_FINAL_DIR)/mrl_slice.def
+SLICE_FINAL_GDS = $(SLICE_FINAL_DIR)/mrl_slice.gds
+
+$(SLICE_FINAL_DEF) $(SLICE_FINAL_GDS) &: $(SLICE_BACK_RESULTS)/5_2_route.odb $(SLICE_HOOKS_FINAL)
+	$(SLICE_BACK_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill \
+	  do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(SLICE_BACK_ORFS) do-gds
+	mkdir -p $(SLICE_FINAL_DIR)
+	cp $(SLICE_BACK_RESULTS)/6_final.def $(SLICE_FINAL_DEF)
+	cp $(SLICE_BACK_RESULTS)/6_final.gds $(SLICE_FINAL_GDS)
+	cp $(SLICE_BACK_RESULTS)/6_final.v $(SLICE_FINAL_DIR)/mrl_slice.v
+	cp $(SLICE_BACK_RESULTS)/6_final.sdc $(SLICE_FINAL_DIR)/mrl_slice.sdc
+	cp $(SLICE_BACK_RESULTS)/6_final.spef $(SLICE_FINAL_DIR)/mrl_slice.spef
+	cat $(SLICE_BACK_REPORTS)/slice_final.rpt
+
+slice-final: $(SLICE_FINAL_DEF) $(SLICE_FINAL_GDS)
+
+# Views, one corner a session. The LEF comes with the slow view.
+corner_cell_libs = $(foreach vt,$(SYNTH_VTS), \
+                     $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+                     $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+                     $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+                     $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
+                     $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)
+VIEW_CORNER_slow    = SS
+VIEW_CORNER_typical = TT
+VIEW_CORNER_fast    = FF
+SLICE_VIEWS = $(foreach corner,slow typical fast,$(SLICE_VIEWS_DIR)/mrl_slice_$(corner).lib)
+
+$(SLICE_VIEWS_DIR)/mrl_slice_%.lib: $(SLICE_FINAL_DEF) flow/mrl_slice/views.tcl $(SLICE_SDC)
+	mkdir -p $(SLICE_VIEWS_DIR)
+	VIEW_CORNER=$* VIEW_LIBS="$(call corner_cell_libs,$(VIEW_CORNER_$*)) $(MACRO_LIBS)" \
+	VIEW_ODB=$(SLICE_BACK_RESULTS)/6_final.odb VIEW_SPEF=$(SLICE_BACK_RESULTS)/6_final.spef \
+	VIEW_SDC=$(SLICE_SDC) SDC_FOR_VIEWS=1 VIEW_LIB=$@ \
+	VIEW_LEF=$(if $(filter slow,$*),$(SLICE_VIEWS_DIR)/mrl_slice.lef) \
+	$(PNR_RUN) flow/mrl_slice/views.tcl > $(SLICE_VIEWS_DIR)/$*.log 2>&1 \
+	  || (tail -20 $(SLICE_VIEWS_DIR)/$*.log; exit 1)
+
+slice-views: $(SLICE_VIEWS)
+
+# Whole sign-off run of the finished slice
+slice-signoff: $(SLICE_FINAL_DEF) $(SLICE_FINAL_GDS)
+	$(SIGNOFF) run signoff/mrl_slice.toml -j $(SIGNOFF_JOBS) --out $(SLICE_SIGNOFF_DIR)

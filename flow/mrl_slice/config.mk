@@ -78,3 +78,48 @@ export IO_PLACER_V          = M5
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW_DIR)scan_tree.tcl
 export SLICE_SCAN_ENABLE_FANOUT = 24
 export SLICE_SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+# From resizing on, repair sees the slow and the fast corner together
+# (CORNERS is given by the make call of those stages). The macros have a
+# typical view only, which both corners take.
+export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export PRE_CTS_TCL          = $(SLICE_FLOW_DIR)cts.tcl
+export POST_CTS_TCL         = $(SLICE_FLOW_DIR)post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SLICE_CONSTRAINTS    = $(SLICE_SDC)
+
+# Limits in ps. The slew aim at the slow corner keeps the typical corner
+# under the 60 ps that sign-off allows on ASAP7. The SRAM clock pins stay on
+# the register tree, and the flow stops if one lands further than the offset
+# from the registers' mean arrival.
+export SLICE_CLOCK_MAX_SKEW = 20
+export SLICE_CLOCK_MAX_SLEW = 50
+export SLICE_MACRO_CLOCK_OFFSET = 20
+
+# Repair margins in ps. Hold keeps about 10 ps in hand because flat timing
+# reads hold inside the slice a few ps worse than the slice alone.
+export SETUP_SLACK_MARGIN   = 20
+export HOLD_SLACK_MARGIN    = 12
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export POST_GLOBAL_ROUTE_TCL = $(SLICE_FLOW_DIR)global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(SLICE_FLOW_DIR)detail_route.tcl
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+
+export POST_FINAL_REPORT_TCL = $(SLICE_FLOW_DIR)final.tcl

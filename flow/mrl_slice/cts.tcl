@@ -1,0 +1,8 @@
+# ============================================================================
+# cts.tcl  Clock tree settings of the slice
+# ============================================================================
+
+# Options of the tree that the router's own tree builder adds
+if {[info exists ::env(PNR_CTS_TCL)] && $::env(PNR_CTS_TCL) ne ""} {
+  source $::env(PNR_CTS_TCL)
+}
