@@ -14,8 +14,9 @@ PNR_EXE       = $(shell command -v $(PNR))
 PNR_RUN       = $(PNR_EXE) -no_init -threads $(TOOL_THREADS) -exit
 PNR_CTS_TCL   = $(abspath tools/cts_options.tcl)
 
-# Simulation
+# Simulation of the project's own checks
 SIM          ?= poppy
+SIM_RUN       = tools/sim.sh
 
 # Equivalence of the placed slice against its RTL
 EQUIV        ?= eqcheck
