@@ -1,0 +1,190 @@
+# ============================================================================
+# checks.mk  Project checks beside sign-off
+# ============================================================================
+
+# Included after tools/tools.mk and flow/flow.mk, whose kit, build and tool
+# variables it uses. Every target fails when an input is missing.
+
+CHECK_DIR        = $(BUILD_DIR)/checks
+CHECK_THREADS    = 2
+CHECK_TARGETS    = check-scan-slice check-scan-top check-x-control check-x-control-netlist \
+                   check-slvt check-clock-slice check-clock check-flat-timing check-top-floorplan \
+                   check-cases
+$(CHECK_TARGETS): TOOL_THREADS = $(CHECK_THREADS)
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+TOP_FINAL_DIR     ?= $(BUILD_DIR)/mrl/final
+TOP_SIGNOFF_DIR   ?= $(BUILD_DIR)/signoff/mrl
+CHECK_CELL_LEFS    = $(foreach vt,$(SYNTH_VTS),$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CHECK_TECH_LEF     = $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef
+MACRO_MODELS       = model/fakeram_256x64.sv model/fakeram7_256x32.sv
+
+# Sign-off names its corners SS and FF
+CHECK_CORNER_slow  = SS
+CHECK_CORNER_fast  = FF
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------------
+
+SCAN_SLICE_NETLIST ?= $(SLICE_FINAL_DIR)/mrl_slice.v
+SCAN_TOP_NETLIST   ?= $(TOP_FINAL_DIR)/mrl.v
+
+# $(1) top module, $(2) netlists, $(3) work folder
+define scan_shift
+	TOOL_THREADS=$(TOOL_THREADS) python3 -B scripts/scan_shift.py --top $(1) --netlist $(2) \
+	  --lef $(CHECK_CELL_LEFS) $(MACRO_LEFS) --models $(MACRO_MODELS) \
+	  --simulator $(SIM_RUN) --work $(3)
+endef
+
+.PHONY: check-scan-slice check-scan-top
+check-scan-slice:
+	$(call scan_shift,mrl_slice,$(SCAN_SLICE_NETLIST),$(CHECK_DIR)/scan_slice)
+
+check-scan-top:
+	$(call scan_shift,mrl,$(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST),$(CHECK_DIR)/scan_top)
+
+# ----------------------------------------------------------------------------
+# Four-state run for unknown control outputs
+# ----------------------------------------------------------------------------
+
+X_TOP_NETLIST   ?= $(TOP_FINAL_DIR)/mrl.v
+X_SLICE_NETLIST ?= $(SLICE_FINAL_DIR)/mrl_slice.v
+X_CONTROL_ARGS  ?=
+
+.PHONY: check-x-control check-x-control-netlist
+check-x-control:
+	TOOL_THREADS=$(TOOL_THREADS) python3 -B scripts/x_control.py --package $(RTL_PACKAGE) --rtl $(RTL_FILES) \
+	  --models $(MACRO_MODELS) --simulator $(SIM_RUN) --work $(CHECK_DIR)/x_rtl $(X_CONTROL_ARGS)
+
+check-x-control-netlist:
+	TOOL_THREADS=$(TOOL_THREADS) python3 -B scripts/x_control.py --package $(RTL_PACKAGE) \
+	  --netlist $(X_TOP_NETLIST) $(X_SLICE_NETLIST) --models $(MACRO_MODELS) \
+	  --simulator $(SIM_RUN) --work $(CHECK_DIR)/x_netlist $(X_CONTROL_ARGS)
+
+# ----------------------------------------------------------------------------
+# SLVT share
+# ----------------------------------------------------------------------------
+
+SLVT_SLICE_DEF ?= $(SLICE_FINAL_DIR)/mrl_slice.def
+SLVT_TOP_DEF   ?= $(TOP_FINAL_DIR)/mrl.def
+
+.PHONY: check-slvt
+check-slvt:
+	python3 -B scripts/slvt_share.py --max-pct $(SLVT_MAX_PCT) \
+	  --level mrl_slice:8:$(SLVT_SLICE_DEF) --level mrl:1:$(SLVT_TOP_DEF)
+
+# ----------------------------------------------------------------------------
+# Clock insertion and skew
+# ----------------------------------------------------------------------------
+
+# The slice alone is read routed when it is, else from its clock tree database
+CLOCK_SLICE_DB ?= $(SLICE_BACK_RESULTS)/4_cts.odb
+CLOCK_ENV       = CHECK_LIBS="$(call corner_cell_libs,SS) $(MACRO_LIBS)" \
+                  CHECK_LEFS="$(CHECK_TECH_LEF) $(CHECK_CELL_LEFS) $(MACRO_LEFS)"
+
+.PHONY: check-clock-slice check-clock
+check-clock-slice:
+	@mkdir -p $(CHECK_DIR)
+	@if [ -f $(SLICE_FINAL_DIR)/mrl_slice.v ]; then \
+	   source="CHECK_SLICE_NETLIST=$(SLICE_FINAL_DIR)/mrl_slice.v CHECK_SLICE_SPEF=$(SLICE_FINAL_DIR)/mrl_slice.spef"; \
+	 else \
+	   source="CHECK_SLICE_DB=$(CLOCK_SLICE_DB)"; \
+	 fi; \
+	 env $(CLOCK_ENV) CHECK_LEVEL=mrl_slice CHECK_SDC=constraints/mrl_slice_func.sdc \
+	   CHECK_PARASITICS_TCL=flow/mrl_slice/parasitics.tcl PLATFORM_DIR=$(KIT_DIR) $$source \
+	   CHECK_REPORT=$(CHECK_DIR)/clock_slice.rpt \
+	   $(PNR_RUN) scripts/clock_insertion.tcl > $(CHECK_DIR)/clock_slice.log 2>&1; \
+	 status=$$?; cat $(CHECK_DIR)/clock_slice.rpt; \
+	 [ $$status -eq 0 ] || echo "log: $(CHECK_DIR)/clock_slice.log"; exit $$status
+
+check-clock:
+	@mkdir -p $(CHECK_DIR)
+	@env $(CLOCK_ENV) CHECK_LEVEL=mrl CHECK_SDC=constraints/mrl_func.sdc \
+	   CHECK_TOP_NETLIST=$(TOP_SIGNOFF_DIR)/layout/final.v CHECK_TOP_SPEF=$(TOP_SIGNOFF_DIR)/parasitics/SS.spef \
+	   CHECK_SLICE_NETLIST=$(SLICE_SIGNOFF_DIR)/layout/final.v CHECK_SLICE_SPEF=$(SLICE_SIGNOFF_DIR)/parasitics/SS.spef \
+	   CHECK_REPORT=$(CHECK_DIR)/clock.rpt \
+	   $(PNR_RUN) scripts/clock_insertion.tcl > $(CHECK_DIR)/clock.log 2>&1; \
+	 status=$$?; cat $(CHECK_DIR)/clock.rpt; \
+	 [ $$status -eq 0 ] || echo "log: $(CHECK_DIR)/clock.log"; exit $$status
+
+# ----------------------------------------------------------------------------
+# Flat timing across both levels
+# ----------------------------------------------------------------------------
+
+# FLAT_LEVEL=mrl_slice times the slice alone with the same script
+FLAT_LEVEL ?= mrl
+FLAT_DIR    = $(CHECK_DIR)/flat_$(FLAT_LEVEL)
+
+.PHONY: check-flat-timing
+check-flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@status=0; \
+	 for mode in func shift; do \
+	   for corner in slow fast; do \
+	     case $$corner in slow) spef=$(CHECK_CORNER_slow); libs="$(call corner_cell_libs,$(CHECK_CORNER_slow))";; \
+	                      fast) spef=$(CHECK_CORNER_fast); libs="$(call corner_cell_libs,$(CHECK_CORNER_fast))";; esac; \
+	     run=$(FLAT_DIR)/$${mode}_$$corner; \
+	     env CHECK_LEVEL=$(FLAT_LEVEL) CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	       CHECK_SDC=constraints/$(FLAT_LEVEL)_$$mode.sdc CHECK_LIBS="$$libs $(MACRO_LIBS)" \
+	       CHECK_LEFS="$(CHECK_TECH_LEF) $(CHECK_CELL_LEFS) $(MACRO_LEFS)" \
+	       CHECK_TOP_NETLIST=$(TOP_SIGNOFF_DIR)/layout/final.v \
+	       CHECK_TOP_SPEF=$(TOP_SIGNOFF_DIR)/parasitics/$$spef.spef \
+	       CHECK_SLICE_NETLIST=$(SLICE_SIGNOFF_DIR)/layout/final.v \
+	       CHECK_SLICE_SPEF=$(SLICE_SIGNOFF_DIR)/parasitics/$$spef.spef \
+	       CHECK_REPORT=$$run.rpt $(PNR_RUN) scripts/flat_timing.tcl > $$run.log 2>&1 \
+	       || { status=1; echo "log: $$run.log"; }; \
+	     cat $$run.rpt; \
+	   done; \
+	 done; \
+	 exit $$status
+
+# ----------------------------------------------------------------------------
+# Top outline, channels and pin edges
+# ----------------------------------------------------------------------------
+
+TOP_FLOORPLAN_DEF ?= $(TOP_DIR)/place_dp/mrl.def
+TOP_SLICE_LEF     ?= $(SLICE_VIEWS_DIR)/mrl_slice.lef
+
+.PHONY: check-top-floorplan
+check-top-floorplan:
+	python3 -B scripts/check_top_floorplan.py --def $(TOP_FLOORPLAN_DEF) --lef $(TOP_SLICE_LEF)
+
+# ----------------------------------------------------------------------------
+# Bad inputs
+# ----------------------------------------------------------------------------
+
+# Each check must fail on its case, so a case that passes fails the target.
+CASE_LEFS = $(CHECK_CELL_LEFS) $(MACRO_LEFS)
+
+.PHONY: check-cases
+check-cases:
+	@mkdir -p $(CHECK_DIR)/cases
+	@failed=0; \
+	 expect_fail() { name=$$1; shift; \
+	   if "$$@" > $(CHECK_DIR)/cases/$$name.log 2>&1; then echo "case $$name: passed, expected a failure"; failed=1; \
+	   else echo "case $$name: $$(grep -E '^(scan shift|x control|slvt share|top floorplan|flat timing|clock insertion): ' \
+	     $(CHECK_DIR)/cases/$$name.log | tail -1)"; fi; }; \
+	 for netlist in scan_enable_open scan_crossed scan_clock_mix; do \
+	   expect_fail $$netlist env TOOL_THREADS=$(TOOL_THREADS) python3 -B scripts/scan_shift.py --top scan_pair \
+	     --netlist tests/cases/$$netlist.v --lef $(CASE_LEFS) --simulator $(SIM_RUN) \
+	     --work $(CHECK_DIR)/cases/$$netlist; \
+	 done; \
+	 expect_fail x_control_from_power_up env TOOL_THREADS=$(TOOL_THREADS) python3 -B scripts/x_control.py \
+	   --package $(RTL_PACKAGE) --rtl $(RTL_FILES) --models $(MACRO_MODELS) --simulator $(SIM_RUN) \
+	   --work $(CHECK_DIR)/cases/x_control --plusarg core_check_from=0; \
+	 expect_fail slvt_heavy python3 -B scripts/slvt_share.py --level slvt_heavy:1:tests/cases/slvt_heavy.def; \
+	 expect_fail top_floorplan_bad python3 -B scripts/check_top_floorplan.py \
+	   --def tests/cases/top_floorplan_bad.def --lef tests/cases/top_floorplan_slice.lef; \
+	 expect_fail flat_timing_tight env CHECK_LEVEL=mrl_slice CHECK_MODE=func CHECK_CORNER=slow \
+	   CHECK_SDC=tests/cases/flat_timing_tight.sdc CHECK_LIBS="$(call corner_cell_libs,SS) $(MACRO_LIBS)" \
+	   CHECK_LEFS="$(CHECK_TECH_LEF) $(CASE_LEFS)" CHECK_SLICE_NETLIST=$(SLICE_FINAL_DIR)/mrl_slice.v \
+	   CHECK_SLICE_SPEF=$(SLICE_FINAL_DIR)/mrl_slice.spef $(PNR_RUN) scripts/flat_timing.tcl; \
+	 expect_fail clock_skew_limit env CHECK_LEVEL=mrl_slice CHECK_SDC=constraints/mrl_slice_func.sdc \
+	   CHECK_LIBS="$(call corner_cell_libs,SS) $(MACRO_LIBS)" CHECK_LEFS="$(CHECK_TECH_LEF) $(CASE_LEFS)" \
+	   CHECK_SLICE_NETLIST=$(SLICE_FINAL_DIR)/mrl_slice.v CHECK_SLICE_SPEF=$(SLICE_FINAL_DIR)/mrl_slice.spef \
+	   CHECK_SKEW_LIMIT_PS=5 $(PNR_RUN) scripts/clock_insertion.tcl; \
+	 exit $$failed
