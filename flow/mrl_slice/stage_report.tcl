@@ -75,7 +75,9 @@ proc slice_stage_report {stage path} {
   # --------------------------------------------------------------------------
 
   # Insertion is the mean of early and late arrival at each register clock
-  # pin. Macro clock pins are held against the registers' mean.
+  # pin, and skew the range of these. Macro clock pins are held against the
+  # registers' mean. Clock gates are left out, since they sit ahead of
+  # their registers on purpose.
   set register_pins {}
   set macro_pins {}
   foreach pin [all_registers -clock_pins -edge_triggered] {
@@ -97,7 +99,7 @@ proc slice_stage_report {stage path} {
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     puts $report [format "%-30s %.1f" clock_insertion_${scene}_ps $mean]
     puts $report [format "%-30s %.1f %.1f" clock_insertion_range_${scene}_ps $low $high]
-    puts $report [format "%-30s %.1f" clock_spread_${scene}_ps [expr {$high - $low}]]
+    puts $report [format "%-30s %.1f" clock_skew_${scene}_ps [expr {$high - $low}]]
     set offset 0.0
     set worst_macro none
     dict for {name time} [slice_pin_arrivals $macro_pins $scene] {
@@ -113,12 +115,5 @@ proc slice_stage_report {stage path} {
     set slew [expr {max($slew, [get_property $pin slew_max])}]
   }
   puts $report [format "%-30s %.1f" clock_slew_max_ps $slew]
-
-  sta::redirect_string_begin
-  report_clock_skew
-  set skew_text [sta::redirect_string_end]
-  if {[regexp {([-0-9.]+) setup skew} $skew_text -> skew]} {
-    puts $report [format "%-30s %.1f" clock_skew_setup_ps $skew]
-  }
   close $report
 }
