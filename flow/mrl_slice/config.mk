@@ -106,10 +106,12 @@ export SLICE_CLOCK_MAX_SKEW = 20
 export SLICE_CLOCK_MAX_SLEW = 50
 export SLICE_MACRO_CLOCK_OFFSET = 20
 
-# Repair margins in ps. Hold keeps about 10 ps in hand because flat timing
-# reads hold inside the slice a few ps worse than the slice alone.
+# Repair margins in ps. Hold must keep about 10 ps in hand after
+# extraction, because flat timing reads hold inside the slice a few ps worse
+# than the slice alone. Extraction itself reads the fast corner's hold up to
+# 5 ps worse than the estimates that repair works on.
 export SETUP_SLACK_MARGIN   = 20
-export HOLD_SLACK_MARGIN    = 12
+export HOLD_SLACK_MARGIN    = 15
 
 # ----------------------------------------------------------------------------
 # Routing
