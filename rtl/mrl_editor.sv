@@ -29,7 +29,7 @@ module mrl_editor (
   input  logic [8:0]       ed_gnt,
   input  logic [3:0][63:0] list_rdata,
   input  logic [3:0][31:0] timer_rdata,
-  input  logic [31:0]      head_rdata,
+  input  logic [26:0]      head_rdata,
 
   // Free lists
   output logic             free_pop,
@@ -211,7 +211,7 @@ module mrl_editor (
       end
     end
     if (head_arrive[1]) begin
-      head_word <= head_rdata[26:0];
+      head_word <= head_rdata;
     end
   end
 
@@ -220,44 +220,483 @@ module mrl_editor (
   // ==========================================================================
 
   typedef enum logic [4:0] {
-    IDLE
+    IDLE,
+    ACCESS,
+    HEAD_EVAL,
+    SEARCH_EVAL,
+    CHECK,
+    ALLOC,
+    COPY_READ,
+    COPY_EVAL,
+    COPY_WRITE,
+    COPY_NEXT,
+    NEW_WRITE,
+    HEAD_WRITE,
+    FINISH,
+    RETIRE_READ,
+    RETIRE_WRITE,
+    RETIRE_DONE
   } state_t;
 
-  state_t state;
-  logic   holding;
+  state_t      state;
+  state_t      resume;
+  logic        holding;
+  logic        prefer_prune;
+  logic        idle_free;
+  logic [6:0]  edit_lifetime;
+  logic        edit_prune;
+  logic        edit_conditional;
+  logic [2:0]  head_fill;
+  logic        head_full;
+  logic [9:0]  chunk_pointer;
+  logic [5:0]  chunk_index;
+  logic [5:0]  found_index;
+  logic [1:0]  found_slot;
+  logic [9:0]  chunk0_next;
+  logic [11:0] donor_id;
+  logic [7:0]  donor_timer;
+  logic [6:0]  need;
+  logic [1:0]  alloc_wanted;
+  logic [1:0]  alloc_bank;
+  logic [9:0]  alloc_pointer;
+  logic [9:0]  copy_location;
+  logic [9:0]  first_copy;
+  logic        copy_first;
+  logic [2:0]  retire_index;
+  logic [9:0]  retire_pointer;
+  logic [6:0]  retire_remaining;
+  logic [1:0]  match_slot;
+  logic [1:0]  donor_slot;
+  logic [7:0]  new_expiry;
+  logic [63:0] copy_word;
+  logic [31:0] copy_timers;
+  logic [3:0]  copy_mask;
+  logic [31:0] new_head;
 
-  assign record_take          = 1'b0;
-  assign prune_pop            = 1'b0;
-  assign free_push            = 1'b0;
-  assign free_push_bank       = 2'd0;
-  assign free_push_row        = 8'd0;
-  assign retire_push          = 1'b0;
-  assign retire_start         = 10'd0;
-  assign retire_length        = 7'd0;
-  assign edit_group           = 8'd0;
-  assign retire_advance       = 1'b0;
-  assign retire_advance_index = 3'd0;
-  assign retire_advance_start = 10'd0;
-  assign expiry_busy          = 1'b0;
-  assign evt_join_refused     = 1'b0;
-  assign evt_prune_missed     = 1'b0;
-  assign evt_expiry_pruned    = 1'b0;
-  assign evt_join_applied     = 1'b0;
-  assign evt_prune_applied    = 1'b0;
-  assign state                = IDLE;
-  assign holding              = 1'b0;
-  assign list_req             = 4'b0000;
-  assign timer_req            = 4'b0000;
-  assign head_req             = 1'b0;
-  assign list_we              = 1'b0;
-  assign timer_we             = 1'b0;
-  assign head_we              = 1'b0;
-  assign bank                 = 2'd0;
-  assign row                  = 8'd0;
-  assign list_wdata           = 64'd0;
-  assign timer_wdata          = 32'd0;
-  assign head_wdata           = 32'd0;
-  assign alloc_read           = 1'b0;
-  assign edit_id              = 12'd0;
+  // Head word fields
+  logic [9:0]  head_pointer;
+  logic        head_nonempty;
+  logic [8:0]  head_members;
+  logic [6:0]  head_chunks;
+
+  assign head_pointer  = head_word[9:0];
+  assign head_nonempty = head_word[10];
+  assign head_members  = head_word[19:11];
+  assign head_chunks   = head_word[26:20];
+
+  // Work selection
+  assign idle_free   = (state == IDLE) && !retire_ready_valid;
+  assign record_take = idle_free && record_valid && !(prune_valid && prefer_prune);
+  assign prune_pop   = idle_free && prune_valid && !record_take;
+
+  assign new_expiry  = epoch + {1'b0, edit_lifetime};
+  assign donor_slot  = 2'(head_fill - 3'd1);
+
+  always_comb begin
+    match_slot = 2'd0;
+    for (int k = 3; k >= 0; k--) begin
+      if (match[k]) begin
+        match_slot = 2'(k);
+      end
+    end
+  end
+
+  // Allocation bank
+  // The wanted bank is used when it has a free chunk, else the next one in
+  // order that has.
+  always_comb begin
+    alloc_bank = alloc_wanted;
+    for (int step = 3; step >= 0; step--) begin
+      if (free_nonempty[2'(alloc_wanted + 2'(step))]) begin
+        alloc_bank = 2'(alloc_wanted + 2'(step));
+      end
+    end
+  end
+
+  // Copy contents
+  // A join copy takes the new ID in the head's first free slot. A prune copy
+  // of chunk p takes the donor in the pruned slot, and the head copy gives up
+  // its last ID. Every copy but the last links to the next copy.
+  always_comb begin
+    copy_word   = {1'b0, chunk_word};
+    copy_timers = timer_word;
+    copy_mask   = chunk_word[51:48];
+    if (!edit_prune) begin
+      copy_word[12*head_fill[1:0] +: 12] = edit_id;
+      copy_mask[head_fill[1:0]]          = 1'b1;
+      copy_timers[8*head_fill[1:0] +: 8] = new_expiry;
+    end else begin
+      if (chunk_index == found_index) begin
+        copy_word[12*found_slot +: 12] = donor_id;
+        copy_timers[8*found_slot +: 8] = donor_timer;
+      end
+      if (chunk_index == 6'd0) begin
+        copy_word[12*donor_slot +: 12] = 12'd0;
+        copy_mask[donor_slot]          = 1'b0;
+        copy_timers[8*donor_slot +: 8] = 8'd0;
+      end
+    end
+    copy_word[51:48] = copy_mask;
+    if (chunk_index != found_index) begin
+      copy_word[61:52] = alloc_pointer;
+      copy_word[62]    = 1'b0;
+    end
+  end
+
+  // New head word
+  always_comb begin
+    new_head = 32'd0;
+    if (!edit_prune) begin
+      new_head[9:0]   = head_full ? alloc_pointer : first_copy;
+      new_head[10]    = 1'b1;
+      new_head[19:11] = head_members + 9'd1;
+      new_head[26:20] = head_chunks + {6'd0, head_full};
+    end else if (head_members != 9'd1) begin
+      new_head[9:0]   = (need == 7'd0) ? chunk0_next : first_copy;
+      new_head[10]    = 1'b1;
+      new_head[19:11] = head_members - 9'd1;
+      new_head[26:20] = head_chunks - {6'd0, head_fill == 3'd1};
+    end
+  end
+
+  // Retirement and free list pushes
+  assign retire_push          = (state == ACCESS) && head_granted && head_we && (edit_prune || !head_full);
+  assign retire_start         = head_pointer;
+  assign retire_length        = edit_prune ? ({1'b0, found_index} + 7'd1) : 7'd1;
+  assign retire_advance       = (state == RETIRE_DONE);
+  assign retire_advance_index = retire_index;
+  assign retire_advance_start = chunk_word[61:52];
+  assign free_push            = (state == RETIRE_DONE);
+  assign free_push_bank       = retire_pointer[9:8];
+  assign free_push_row        = retire_pointer[7:0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state             <= IDLE;
+      resume            <= IDLE;
+      holding           <= 1'b0;
+      prefer_prune      <= 1'b0;
+      expiry_busy       <= 1'b0;
+      alloc_read        <= 1'b0;
+      list_req          <= 4'b0000;
+      timer_req         <= 4'b0000;
+      head_req          <= 1'b0;
+      list_we           <= 1'b0;
+      timer_we          <= 1'b0;
+      head_we           <= 1'b0;
+      evt_join_refused  <= 1'b0;
+      evt_prune_missed  <= 1'b0;
+      evt_expiry_pruned <= 1'b0;
+      evt_join_applied  <= 1'b0;
+      evt_prune_applied <= 1'b0;
+    end else begin
+      evt_join_refused  <= 1'b0;
+      evt_prune_missed  <= 1'b0;
+      evt_expiry_pruned <= 1'b0;
+      evt_join_applied  <= 1'b0;
+      evt_prune_applied <= 1'b0;
+      list_req          <= list_req & ~ed_gnt[3:0];
+      timer_req         <= timer_req & ~ed_gnt[7:4];
+      if (head_granted) begin
+        head_req <= 1'b0;
+      end
+
+      case (state)
+        // Wait for the step's grants and read data
+        ACCESS: begin
+          if (access_done) begin
+            alloc_read <= 1'b0;
+            state      <= resume;
+          end
+        end
+
+        // ------------------------------------------------------------------
+        // Search
+        // ------------------------------------------------------------------
+
+        HEAD_EVAL: begin
+          head_fill <= 3'(head_members + 9'd4 - {head_chunks, 2'b00});
+          if (head_nonempty) begin
+            chunk_pointer <= head_pointer;
+            chunk_index   <= 6'd0;
+            bank          <= head_pointer[9:8];
+            row           <= head_pointer[7:0];
+            list_req      <= 4'b0001 << head_pointer[9:8];
+            timer_req     <= 4'b0001 << head_pointer[9:8];
+            list_we       <= 1'b0;
+            timer_we      <= 1'b0;
+            resume        <= SEARCH_EVAL;
+            state         <= ACCESS;
+          end else if (edit_prune) begin
+            evt_prune_missed <= !edit_conditional;
+            state            <= IDLE;
+          end else begin
+            head_full <= 1'b1;
+            state     <= CHECK;
+          end
+        end
+
+        SEARCH_EVAL: begin
+          if (chunk_index == 6'd0) begin
+            chunk0_next <= chunk_word[61:52];
+            donor_id    <= chunk_word[12*donor_slot +: 12];
+            donor_timer <= timer_word[8*donor_slot +: 8];
+          end
+          if (match != 4'b0000) begin
+            found_slot  <= match_slot;
+            found_index <= chunk_index;
+            need        <= {1'b0, chunk_index} + {6'd0, head_fill != 3'd1};
+            if (!edit_prune) begin
+              // Refresh in place: walks never read timer words
+              timer_wdata                  <= timer_word;
+              timer_wdata[8*match_slot +: 8] <= new_expiry;
+              timer_req                    <= 4'b0001 << bank;
+              timer_we                     <= 1'b1;
+              resume                       <= FINISH;
+              state                        <= ACCESS;
+            end else if (edit_conditional && !expired[match_slot]) begin
+              state <= IDLE;
+            end else begin
+              state <= CHECK;
+            end
+          end else if (chunk_word[62]) begin
+            if (edit_prune) begin
+              evt_prune_missed <= !edit_conditional;
+              state            <= IDLE;
+            end else begin
+              head_full <= (head_fill == 3'd4);
+              state     <= CHECK;
+            end
+          end else begin
+            chunk_pointer <= chunk_word[61:52];
+            chunk_index   <= chunk_index + 6'd1;
+            bank          <= chunk_word[61:60];
+            row           <= chunk_word[59:52];
+            list_req      <= 4'b0001 << chunk_word[61:60];
+            timer_req     <= 4'b0001 << chunk_word[61:60];
+            resume        <= SEARCH_EVAL;
+            state         <= ACCESS;
+          end
+        end
+
+        // ------------------------------------------------------------------
+        // Cap, reserve and hold
+        // ------------------------------------------------------------------
+
+        // A record that cannot go ahead while chunks retire is held here, and
+        // the retire queue is served until it can.
+        CHECK: begin
+          copy_first <= 1'b1;
+          if (!edit_prune && head_members == 9'd256) begin
+            evt_join_refused <= 1'b1;
+            state            <= IDLE;
+          end else if (!edit_prune && free_total >= 11'd65 && !(retire_full && !head_full)) begin
+            holding <= 1'b0;
+            if (head_full) begin
+              alloc_wanted <= head_nonempty ? (head_pointer[9:8] - 2'd1) : fullest_bank;
+              resume       <= NEW_WRITE;
+            end else begin
+              chunk_pointer <= head_pointer;
+              chunk_index   <= 6'd0;
+              found_index   <= 6'd0;
+              alloc_wanted  <= head_pointer[9:8];
+              resume        <= COPY_READ;
+            end
+            state <= ALLOC;
+          end else if (edit_prune && free_total >= {4'd0, need} && !retire_full) begin
+            holding <= 1'b0;
+            if (need == 7'd0) begin
+              state <= HEAD_WRITE;
+            end else if (head_fill == 3'd1) begin
+              chunk_pointer <= chunk0_next;
+              chunk_index   <= 6'd1;
+              alloc_wanted  <= chunk0_next[9:8];
+              resume        <= COPY_READ;
+              state         <= ALLOC;
+            end else begin
+              chunk_pointer <= head_pointer;
+              chunk_index   <= 6'd0;
+              alloc_wanted  <= head_pointer[9:8];
+              resume        <= COPY_READ;
+              state         <= ALLOC;
+            end
+          end else if (!edit_prune && retire_empty) begin
+            evt_join_refused <= 1'b1;
+            state            <= IDLE;
+          end else begin
+            holding <= 1'b1;
+            if (retire_ready_valid) begin
+              retire_index     <= retire_ready_index;
+              retire_pointer   <= retire_ready_start;
+              retire_remaining <= retire_ready_length;
+              state            <= RETIRE_READ;
+            end
+          end
+        end
+
+        // ------------------------------------------------------------------
+        // Allocation and copies
+        // ------------------------------------------------------------------
+
+        // The free chunk is read for its link to the next free chunk of the
+        // bank, which becomes the bank's head when the data arrives.
+        ALLOC: begin
+          alloc_pointer <= {alloc_bank, free_head_row[alloc_bank]};
+          bank          <= alloc_bank;
+          row           <= free_head_row[alloc_bank];
+          list_req      <= 4'b0001 << alloc_bank;
+          list_we       <= 1'b0;
+          alloc_read    <= 1'b1;
+          state         <= ACCESS;
+        end
+
+        COPY_READ: begin
+          copy_location <= alloc_pointer;
+          if (copy_first) begin
+            first_copy <= alloc_pointer;
+            copy_first <= 1'b0;
+          end
+          bank      <= chunk_pointer[9:8];
+          row       <= chunk_pointer[7:0];
+          list_req  <= 4'b0001 << chunk_pointer[9:8];
+          timer_req <= 4'b0001 << chunk_pointer[9:8];
+          list_we   <= 1'b0;
+          timer_we  <= 1'b0;
+          resume    <= COPY_EVAL;
+          state     <= ACCESS;
+        end
+
+        COPY_EVAL: begin
+          if (chunk_index == found_index) begin
+            state <= COPY_WRITE;
+          end else begin
+            alloc_wanted <= chunk_word[61:60];
+            resume       <= COPY_WRITE;
+            state        <= ALLOC;
+          end
+        end
+
+        COPY_WRITE: begin
+          bank        <= copy_location[9:8];
+          row         <= copy_location[7:0];
+          list_wdata  <= copy_word;
+          timer_wdata <= copy_timers;
+          list_req    <= 4'b0001 << copy_location[9:8];
+          timer_req   <= 4'b0001 << copy_location[9:8];
+          list_we     <= 1'b1;
+          timer_we    <= 1'b1;
+          resume      <= COPY_NEXT;
+          state       <= ACCESS;
+        end
+
+        COPY_NEXT: begin
+          if (chunk_index == found_index) begin
+            state <= HEAD_WRITE;
+          end else begin
+            chunk_pointer <= chunk_word[61:52];
+            chunk_index   <= chunk_index + 6'd1;
+            state         <= COPY_READ;
+          end
+        end
+
+        NEW_WRITE: begin
+          bank        <= alloc_pointer[9:8];
+          row         <= alloc_pointer[7:0];
+          list_wdata  <= {1'b0, !head_nonempty, head_nonempty ? head_pointer : 10'd0, 4'b0001, 36'd0, edit_id};
+          timer_wdata <= {24'd0, new_expiry};
+          list_req    <= 4'b0001 << alloc_pointer[9:8];
+          timer_req   <= 4'b0001 << alloc_pointer[9:8];
+          list_we     <= 1'b1;
+          timer_we    <= 1'b1;
+          resume      <= HEAD_WRITE;
+          state       <= ACCESS;
+        end
+
+        // ------------------------------------------------------------------
+        // Head swap
+        // ------------------------------------------------------------------
+
+        // The retire queue takes the old segment and its snapshot in the cycle
+        // this write is granted.
+        HEAD_WRITE: begin
+          head_wdata <= new_head;
+          head_req   <= 1'b1;
+          head_we    <= 1'b1;
+          resume     <= FINISH;
+          state      <= ACCESS;
+        end
+
+        FINISH: begin
+          evt_join_applied  <= !edit_prune;
+          evt_prune_applied <= edit_prune && !edit_conditional;
+          evt_expiry_pruned <= edit_prune && edit_conditional;
+          state             <= IDLE;
+        end
+
+        // ------------------------------------------------------------------
+        // Retirement
+        // ------------------------------------------------------------------
+
+        // The last chunk of a segment is not read, because its next pointer
+        // leads into the live list.
+        RETIRE_READ: begin
+          bank <= retire_pointer[9:8];
+          row  <= retire_pointer[7:0];
+          if (retire_remaining != 7'd1) begin
+            list_req <= 4'b0001 << retire_pointer[9:8];
+            list_we  <= 1'b0;
+            resume   <= RETIRE_WRITE;
+            state    <= ACCESS;
+          end else begin
+            state <= RETIRE_WRITE;
+          end
+        end
+
+        RETIRE_WRITE: begin
+          list_wdata <= {1'b0, !free_nonempty[retire_pointer[9:8]], retire_pointer[9:8],
+                         free_head_row[retire_pointer[9:8]], 52'd0};
+          list_req   <= 4'b0001 << retire_pointer[9:8];
+          list_we    <= 1'b1;
+          resume     <= RETIRE_DONE;
+          state      <= ACCESS;
+        end
+
+        RETIRE_DONE: begin
+          retire_pointer   <= chunk_word[61:52];
+          retire_remaining <= retire_remaining - 7'd1;
+          if (retire_remaining != 7'd1) begin
+            state <= RETIRE_READ;
+          end else if (holding) begin
+            state <= CHECK;
+          end else begin
+            state <= IDLE;
+          end
+        end
+
+        // Idle, and the unused encodings
+        default: begin
+          holding     <= 1'b0;
+          expiry_busy <= prune_pop;
+          if (state == IDLE && retire_ready_valid) begin
+            retire_index     <= retire_ready_index;
+            retire_pointer   <= retire_ready_start;
+            retire_remaining <= retire_ready_length;
+            state            <= RETIRE_READ;
+          end else if (record_take || prune_pop) begin
+            prefer_prune     <= record_take;
+            edit_group       <= record_take ? record_group : prune_group;
+            edit_id          <= record_take ? record_id : prune_id;
+            edit_lifetime    <= record_lifetime;
+            edit_prune       <= record_take ? record_prune : 1'b1;
+            edit_conditional <= prune_pop;
+            head_req         <= 1'b1;
+            head_we          <= 1'b0;
+            resume           <= HEAD_EVAL;
+            state            <= ACCESS;
+          end
+        end
+      endcase
+    end
+  end
 
 endmodule

@@ -23,7 +23,10 @@ module mrl_slice_maint #(
   // Bank registers
   input  logic [3:0][63:0]              list_rdata,
   input  logic [3:0][31:0]              timer_rdata,
+  // Head word bits [31:27] are reserved and never read.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]                   head_rdata,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Walk contexts
   input  logic [WALK_CONTEXTS-1:0]      ctx_busy,
@@ -255,7 +258,7 @@ module mrl_slice_maint #(
     .ed_gnt               (editor_gnt),
     .list_rdata           (list_rdata),
     .timer_rdata          (timer_rdata),
-    .head_rdata           (head_rdata),
+    .head_rdata           (head_rdata[26:0]),
     .free_pop             (free_pop),
     .free_pop_bank        (free_pop_bank),
     .free_pop_next_row    (free_pop_next_row),

@@ -24,6 +24,7 @@ module tb_maint;
   int walk_stall_max = 8;
   int walk_hot_pct   = 70;
   int load_pct       = 20;
+  int scan_deny_pct  = 0;
   int walks_enabled  = 0;
   int tick_period    = 0;
   int tick_random    = 0;
@@ -147,6 +148,7 @@ module tb_maint;
   int n_conservation   = 0;
   int max_retire       = 0;
   logic [7:0] last_epoch = 8'd0;
+  int         last_take  = 0;
 
   function automatic logic is_expired(logic [7:0] now, logic [7:0] expiry);
     logic [7:0] age;
@@ -197,7 +199,7 @@ module tb_maint;
         // slot taken by walks outside the model
       end else if (ed_req[m]) begin
         editor_grant[m] = 1'b1;
-      end else if (sc_req[m]) begin
+      end else if (sc_req[m] && int'($urandom_range(99)) >= scan_deny_pct) begin
         scanner_grant[m] = 1'b1;
       end
     end
@@ -463,6 +465,9 @@ module tb_maint;
       end else begin
         if (dirty_group != int'(record.group) || dirty_writes != 1) begin
           fail($sformatf("join of group %0d wrote head words of group %0d", record.group, dirty_group));
+        end
+        if (free_chunks < 11'd64) begin
+          fail($sformatf("join applied into the reserve, %0d chunks left free", free_chunks));
         end
         ref_has[record.group][record.id] = 1'b1;
         ref_count[record.group]++;
@@ -864,6 +869,15 @@ module tb_maint;
       if (dut.u_retire_queue.full) begin
         n_retire_full++;
       end
+      // Records and expiry prunes that both wait are taken in turn
+      if (dut.u_editor.record_take || dut.u_editor.prune_pop) begin
+        int take;
+        take = dut.u_editor.record_take ? 1 : 2;
+        if (dut.u_editor.record_valid && dut.u_editor.prune_valid && take == last_take) begin
+          fail("records and expiry prunes not taken in turn");
+        end
+        last_take = take;
+      end
       if ($countones(dut.u_retire_queue.entry_valid) > max_retire) begin
         max_retire = $countones(dut.u_retire_queue.entry_valid);
       end
@@ -954,7 +968,7 @@ module tb_maint;
     walks_enabled = 1;
     load_pct      = 10;
     for (int g = 0; g < 240; g++) begin
-      for (int id = 0; id < 16; id++) begin
+      for (int id = 0; id < ((g == 239) ? 13 : 16); id++) begin
         send(g, 100 + id, 2, 1'b0);
         wait_queue(4);
       end
@@ -970,6 +984,27 @@ module tb_maint;
     if (n_join_refused < 32) begin
       fail($sformatf("only %0d joins refused at the reserve", n_join_refused));
     end
+
+    // Walks parked on group 239 pin its dropped head chunk, so the join
+    // that follows must wait for it rather than be refused.
+    hot_count      = 1;
+    hot_groups[0]  = 239;
+    walk_hot_pct   = 100;
+    walk_start_pct = 60;
+    walk_stall_pct = 50;
+    walk_stall_max = 300;
+    run(2000);
+    send(239, 112, 0, 1'b1);
+    send(240, 7, 2, 1'b0);
+    wait_queue(0);
+    drain(200000);
+    if (!ref_has[240][7] || n_hold_cycles == 0) begin
+      fail("the join at the reserve was not held until the dropped head chunk retired");
+    end
+    walk_hot_pct   = 70;
+    walk_stall_pct = 5;
+    walk_stall_max = 8;
+
     for (int g = 0; g < 240; g += 7) begin
       send(g, 101, 0, 1'b1);
       send(g, 115, 0, 1'b1);
@@ -1056,6 +1091,29 @@ module tb_maint;
     end
   endtask
 
+  // Edits of a long list while a slowed scanner walks it
+  task automatic test_scan_race();
+    walks_enabled  = 1;
+    walk_start_pct = 5;
+    walk_hot_pct   = 0;
+    hot_count      = 1;
+    hot_groups[0]  = 9;
+    for (int id = 0; id < 240; id++) begin
+      send(9, id, (id % 17 == 0) ? 1 : 120, 1'b0);
+      wait_queue(4);
+    end
+    wait_queue(0);
+    drain(200000);
+    load_pct      = 20;
+    scan_deny_pct = 90;
+    tick_period   = 3000;
+    for (int i = 0; i < 600; i++) begin
+      send(9, 240 + int'($urandom_range(40)), 120, 1'b0);
+      send(9, int'($urandom_range(279)), 0, 1'b1);
+      wait_queue(2);
+    end
+  endtask
+
   // Ticks faster than a sweep are skipped
   task automatic test_tick_skip();
     walks_enabled = 1;
@@ -1067,7 +1125,13 @@ module tb_maint;
     end
     tick_period = 1100;
     tick_random = 500;
+    hot_count   = 4;
+    for (int i = 0; i < 4; i++) begin
+      hot_groups[i] = 252 + i;
+    end
     churn(1500, 120, 10, 4, 30);
+    tick_random = 40;
+    churn(800, 120, 10, 3, 20);
     if (n_tick_skipped == 0) begin
       fail("no tick was skipped");
     end
@@ -1142,6 +1206,7 @@ module tb_maint;
       "lifetime":     test_lifetime();
       "hold":         test_hold();
       "tick_skip":    test_tick_skip();
+      "scan_race":    test_scan_race();
       default:        fail({"unknown test ", test_name});
     endcase
 
