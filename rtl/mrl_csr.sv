@@ -144,7 +144,7 @@ module mrl_csr
     end
   end
 
-  // Configuration
+  // Configuration, periods below 1024 are raised to 1024
   assign tick_period_merged = merge_bytes(tick_period, write_data, write_strobe);
 
   always_ff @(posedge reg_clk) begin
@@ -154,8 +154,8 @@ module mrl_csr
       inject_high <= '0;
     end else if (write_fire && write_control) begin
       if (write_word[2:0] == WORD_TICK_PERIOD) begin
-        tick_period <= (tick_period_merged < TICK_PERIOD_MIN) ? TICK_PERIOD_MIN
-                                                              : tick_period_merged;
+        tick_period <= (tick_period_merged[31:10] == '0) ? TICK_PERIOD_MIN
+                                                         : tick_period_merged;
       end
       if (write_word[2:0] == WORD_INJECT_LO) begin
         inject_low <= merge_bytes(inject_low, write_data, write_strobe);

@@ -80,7 +80,7 @@ module mrl_record_intake
     inject_seen_record <= inject_record;
   end
 
-  assign inject_pending = inject_seen && !inject_ack && !port_rst;
+  assign inject_pending = inject_seen && !inject_ack;
 
   // --------------------------------------------------------------------------
   // Decode stage
