@@ -13,7 +13,7 @@ module merge_checker #(
   input logic              out_ready
 );
 
-  int passed_over [INPUTS];
+  int passed_over [INPUTS] = '{default: 0};
 
   // A waiting input must win before every other input has won once
   always @(posedge clk) begin

@@ -42,6 +42,7 @@ module mrl_slice #(
 
   int          index;
   logic        reset_c;
+  bit          reset_seen = 0;
   int          init_count;
   int          sweep_left;
   logic [59:0] lane_queue [4][$];
@@ -92,6 +93,8 @@ module mrl_slice #(
     evt_prune_applied <= 1'b0;
 
     if (reset_c) begin
+      // The first cycles carry random register values, not the reset
+      reset_seen  = top_dev_pkg::cycle >= 6;
       init_count  = 0;
       sweep_left  = 0;
       init_done   <= 1'b0;
@@ -106,10 +109,10 @@ module mrl_slice #(
       end
     end else begin
 
-      // Initialization
+      // Initialization, staggered so that the top must wait for every slice
       if (!init_done) begin
         init_count = init_count + 1;
-        if (init_count == 256) begin
+        if (init_count == 256 + 3 * index) begin
           init_done <= 1'b1;
         end
       end
@@ -144,7 +147,7 @@ module mrl_slice #(
       end
 
       // New walk, the top must never overbook the contexts
-      if (req_valid) begin
+      if (req_valid && reset_seen) begin
         int free_index;
         in_use      = 0;
         channel_use = 0;
@@ -188,7 +191,7 @@ module mrl_slice #(
           free_chunks       <= free_chunks + 11'd1;
         end
       end
-      rec_ready <= (init_done || init_count == 256) && !top_dev_pkg::hold_records[index];
+      rec_ready <= (init_done || init_count == 256 + 3 * index) && !top_dev_pkg::hold_records[index];
 
       // Aging
       if (sweep_left > 0) begin

@@ -113,9 +113,9 @@ module tb_top;
   // Results
   // ==========================================================================
 
-  int tests_passed;
-  int tests_failed;
-  int errors;
+  int tests_passed = 0;
+  int tests_failed = 0;
+  int errors = 0;
 
   function automatic void fail(string message);
     $display("ERROR cycle %0d: %s", cycle, message);
@@ -128,14 +128,17 @@ module tb_top;
     end
   endfunction
 
-  int errors_at_start;
+  int errors_at_start = 0;
 
   task automatic begin_test(string name);
     $display("---- %s (cycle %0d)", name, cycle);
     errors_at_start = errors + stub_errors;
   endtask
 
+  int errors_counted = 0;
+
   task automatic end_test(string name);
+    errors_counted = errors + stub_errors;
     if (errors + stub_errors == errors_at_start) begin
       $display("PASS %s", name);
       tests_passed = tests_passed + 1;
@@ -154,21 +157,21 @@ module tb_top;
   // ==========================================================================
 
   logic [17:0] request_queue [CHANNELS][$];
-  int          tag_state     [CHANNELS][TAGS];
-  int          walk_group    [CHANNELS][TAGS];
-  int          walk_next     [CHANNELS][TAGS];
-  longint      walk_accept   [CHANNELS][TAGS];
-  int          tag_cursor    [CHANNELS];
-  int          accepted_count  [CHANNELS];
-  int          completed_count [CHANNELS];
-  int          chunk_count     [CHANNELS][SLICES];
-  int          latency_last;
-  int          latency_max;
-  int          ready_percent [CHANNELS];
-  bit          traffic_on    [CHANNELS];
-  logic [7:0]  traffic_slices;
-  bit          flush;
-  bit          core_reset_seen;
+  int          tag_state     [CHANNELS][TAGS] = '{default: '{default: 0}};
+  int          walk_group    [CHANNELS][TAGS] = '{default: '{default: 0}};
+  int          walk_next     [CHANNELS][TAGS] = '{default: '{default: 0}};
+  longint      walk_accept   [CHANNELS][TAGS] = '{default: '{default: 0}};
+  int          tag_cursor    [CHANNELS] = '{default: 0};
+  int          accepted_count  [CHANNELS] = '{default: 0};
+  int          completed_count [CHANNELS] = '{default: 0};
+  int          chunk_count     [CHANNELS][SLICES] = '{default: '{default: 0}};
+  int          latency_last = 0;
+  int          latency_max = 0;
+  int          ready_percent [CHANNELS] = '{default: 0};
+  bit          traffic_on    [CHANNELS] = '{default: 0};
+  logic [7:0]  traffic_slices = '0;
+  bit          flush = 0;
+  bit          core_reset_seen = 0;
 
   localparam int TAG_FREE     = 0;
   localparam int TAG_QUEUED   = 1;
@@ -222,7 +225,7 @@ module tb_top;
   // Request drivers
   always @(posedge clk) begin
     for (int c = 0; c < CHANNELS; c++) begin
-      if (req_valid[c] && req_ready[c] && !flush) begin
+      if (req_valid[c] && req_ready[c] && !flush && core_reset_reached) begin
         logic [17:0] entry;
         int          tag;
         entry = request_queue[c].pop_front();
@@ -255,7 +258,7 @@ module tb_top;
   // Response scoreboard
   always @(posedge clk) begin
     for (int c = 0; c < CHANNELS; c++) begin
-      if (rsp_valid[c] && rsp_ready[c]) begin
+      if (rsp_valid[c] && rsp_ready[c] && core_reset_reached) begin
         logic [59:0] chunk;
         int          tag;
         chunk = rsp_data[60*c +: 60];
@@ -295,8 +298,8 @@ module tb_top;
 
   logic [39:0] record_queue [$];
   logic [27:0] expected_records [SLICES][$];
-  int          expected_count   [8];
-  int          event_count      [8];
+  int          expected_count   [8] = '{default: 0};
+  int          event_count      [8] = '{default: 0};
 
   function automatic logic [39:0] make_record(int group, int id, int lifetime, int opcode);
     return {5'($urandom), 2'($urandom), 2'(opcode), 8'(lifetime), 12'(id), 11'(group)};
@@ -321,7 +324,7 @@ module tb_top;
 
   // Stream driver
   always @(posedge clk) begin
-    if (rec_tvalid && rec_tready && !flush) begin
+    if (rec_tvalid && rec_tready && !flush && core_reset_reached) begin
       model_record(record_queue.pop_front());
     end
     if (flush) begin
@@ -354,6 +357,24 @@ module tb_top;
   // The bench forgets every walk and record when the core reset reaches the
   // top, and checks that no port is open while the core is in reset or
   // initializing.
+  // Registers hold random values until the first reset has reached them. Both
+  // pins are low from time zero, and the reset registers themselves start
+  // random, so their first few values are not trusted either.
+  bit core_reset_reached = 0;
+  bit reg_reset_reached  = 0;
+
+  always @(posedge clk) begin
+    if (dut.core_rst && cycle >= 6) begin
+      core_reset_reached <= 1'b1;
+    end
+  end
+
+  always @(posedge reg_clk) begin
+    if (dut.reg_rst && cycle >= 8) begin
+      reg_reset_reached <= 1'b1;
+    end
+  end
+
   always @(posedge clk) begin
     if (dut.core_rst && !flush) begin
       flush <= 1'b1;
@@ -361,11 +382,11 @@ module tb_top;
     end else if (!dut.core_rst && flush) begin
       flush <= 1'b0;
     end
-    if (dut.core_rst || !dut.slices_ready) begin
+    if (core_reset_reached && (dut.core_rst || !dut.slices_ready)) begin
       check(req_ready == '0, "req_ready high in reset or initialization");
       check(!rec_tready, "rec_tready high in reset or initialization");
     end
-    if (dut.core_rst) begin
+    if (core_reset_reached && dut.core_rst) begin
       check(rsp_valid == '0, "rsp_valid high in reset");
     end
   end
@@ -390,8 +411,71 @@ module tb_top;
     end
   end
 
+  // AXI4-Lite rules: AW and W together, one write and one read outstanding
+  int aw_transfers = 0;
+  int w_transfers = 0;
+  int b_transfers = 0;
+  int ar_transfers = 0;
+  int r_transfers = 0;
+
   always @(posedge reg_clk) begin
-    if (dut.reg_port_rst) begin
+    if (dut.reg_port_rst || !reg_reset_reached) begin
+      aw_transfers = 0;
+      w_transfers  = 0;
+      b_transfers  = 0;
+      ar_transfers = 0;
+      r_transfers  = 0;
+    end else begin
+      aw_transfers = aw_transfers + int'(csr_awvalid && csr_awready);
+      w_transfers  = w_transfers  + int'(csr_wvalid && csr_wready);
+      b_transfers  = b_transfers  + int'(csr_bvalid && csr_bready);
+      ar_transfers = ar_transfers + int'(csr_arvalid && csr_arready);
+      r_transfers  = r_transfers  + int'(csr_rvalid && csr_rready);
+      check(aw_transfers == w_transfers, "write address and data taken apart");
+      check(aw_transfers - b_transfers inside {0, 1}, "more than one write outstanding");
+      check(ar_transfers - r_transfers inside {0, 1}, "more than one read outstanding");
+    end
+  end
+
+  // Register side of the injection handshake: raised by an accepted send,
+  // dropped once the core acknowledges, and idle again only after the
+  // acknowledge has fallen. A core reset while busy ends it as lost.
+  bit model_request = 0;
+  bit model_busy    = 0;
+  bit model_lost    = 0;
+
+  always @(posedge reg_clk) begin
+    bit send;
+    send = csr_awvalid && csr_awready && csr_wvalid && csr_awaddr[11:2] == ADDR_INJECT_CTRL[11:2]
+        && csr_wstrb[0] && csr_wdata[0];
+    if (dut.reg_rst || !reg_reset_reached) begin
+      model_request = 1'b0;
+      model_busy    = 1'b0;
+      model_lost    = 1'b0;
+    end else begin
+      check(dut.inject_req == model_request && dut.u_csr.inject_busy == model_busy &&
+            dut.u_csr.inject_lost == model_lost, $sformatf("injection handshake differs from the model: req %0b/%0b busy %0b/%0b lost %0b/%0b ack %0b", dut.inject_req, model_request, dut.u_csr.inject_busy, model_busy, dut.u_csr.inject_lost, model_lost, dut.inject_ack));
+      if (model_busy && dut.core_in_reset) begin
+        model_request = 1'b0;
+        model_busy    = 1'b0;
+        model_lost    = 1'b1;
+      end else if (send && !model_busy && dut.slices_ready && !dut.core_in_reset) begin
+        model_request = 1'b1;
+        model_busy    = 1'b1;
+      end else if (model_request && dut.inject_ack) begin
+        model_request = 1'b0;
+      end else if (model_busy && !model_request && !dut.inject_ack) begin
+        model_busy = 1'b0;
+      end
+      if (csr_awvalid && csr_awready && csr_wvalid && csr_awaddr[11:2] == ADDR_STATUS[11:2]
+          && csr_wstrb[0] && csr_wdata[3] && !(model_busy && dut.core_in_reset)) begin
+        model_lost = 1'b0;
+      end
+    end
+  end
+
+  always @(posedge reg_clk) begin
+    if (reg_reset_reached && dut.reg_port_rst) begin
       check(!csr_awready && !csr_wready && !csr_arready, "register port ready in reset");
       check(!csr_bvalid && !csr_rvalid, "register response in reset");
     end
@@ -404,14 +488,14 @@ module tb_top;
   // Register master. Operations are queued by the tests and carried out by
   // a clocked process, so handshakes are sampled like the device samples them.
   logic [48:0] csr_operations [$];
-  int          csr_state;
-  int          csr_waited;
-  int          csr_completed;
-  int          csr_abort_requests;
-  int          csr_aborts_done;
+  int          csr_state = 0;
+  int          csr_waited = 0;
+  int          csr_completed = 0;
+  int          csr_abort_requests = 0;
+  int          csr_aborts_done = 0;
   logic [31:0] csr_result_data;
   logic [1:0]  csr_result_response;
-  bit          csr_result_timeout;
+  bit          csr_result_timeout = 0;
 
   localparam int CSR_IDLE     = 0;
   localparam int CSR_ADDRESS  = 1;
@@ -681,6 +765,8 @@ module tb_top;
     expect_read(ADDR_INJECT_LO, 32'h1200_5600, OKAY);
     expect_write(ADDR_INJECT_HI, 32'hFFFF_FFA5, 4'hF, OKAY);
     expect_read(ADDR_INJECT_HI, 32'h0000_00A5, OKAY);
+    expect_write(ADDR_INJECT_HI, 32'hFFFF_FF3C, 4'b1110, OKAY);
+    expect_read(ADDR_INJECT_HI, 32'h0000_00A5, OKAY);
     expect_write(ADDR_INJECT_CTRL, 32'd0, 4'hF, OKAY);
     expect_read(ADDR_INJECT_CTRL, 32'd0, OKAY);
     expect_write(ADDR_STATUS, 32'hFFFF_FFFF, 4'hF, OKAY);
@@ -696,7 +782,9 @@ module tb_top;
     expect_read(12'h01C, 32'd0, SLVERR);
     expect_read(12'h080, 32'd0, SLVERR);
     expect_read(12'h800, 32'd0, SLVERR);
-    expect_read(ADDR_ID, 32'h4D52_4C01, OKAY);
+    expect_read(ADDR_ID | 12'h3, 32'h4D52_4C01, OKAY);
+    expect_write(ADDR_INJECT_HI | 12'h2, 32'h0000_005A, 4'h1, OKAY);
+    expect_read(ADDR_INJECT_HI | 12'h1, 32'h0000_005A, OKAY);
     for (int s = 0; s < SLICES; s++) begin
       expect_read(ADDR_SLICE_FREE + 12'(4 * s), {21'd0, dut.slice_free_chunks[s]}, OKAY);
       expect_read(ADDR_SLICE_EPOCH + 12'(4 * s), {24'd0, dut.slice_epoch[s]}, OKAY);
@@ -940,8 +1028,13 @@ module tb_top;
     longint first;
     int     ticks;
     begin_test("aging");
+    for (int s = 0; s < SLICES; s++) begin
+      tick_log[s].delete();
+    end
+    wait_cycles(3000);
     expect_write(ADDR_TICK_PERIOD, 32'd1024, 4'hF, OKAY);
-    wait_cycles(5);
+    wait_cycles(20);
+    check(tick_log[0].size() == 1, "no tick when the period drops below the count");
     for (int s = 0; s < SLICES; s++) begin
       tick_log[s].delete();
     end
@@ -1239,6 +1332,12 @@ module tb_top;
     test_request_fairness();
     test_merge_fairness();
     test_credits();
+`ifdef REAL_SLICE
+    // Records would change the lists, and the stub controls are missing
+    for (int delay = 0; delay < 2; delay++) begin
+      test_reg_reset(delay);
+    end
+`else
     test_intake();
     test_injection();
     test_aging();
@@ -1254,9 +1353,11 @@ module tb_top;
     test_both_resets(333);
     test_injection_cut(1'b1);
     test_injection_cut(1'b0);
+`endif
 
-    if (stub_errors > 0) begin
-      $display("%0d stub errors", stub_errors);
+    if (errors + stub_errors != errors_counted) begin
+      $display("FAIL errors outside the tests");
+      tests_failed = tests_failed + 1;
     end
     $display("%0d passed, %0d failed", tests_passed, tests_failed);
     $finish;

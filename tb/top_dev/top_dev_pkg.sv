@@ -5,21 +5,26 @@
 package top_dev_pkg;
 
   // Bench time and stub controls
-  longint      cycle;
-  logic [7:0]  hold_records;
-  int          stub_errors;
+  longint      cycle = 0;
+  logic [7:0]  hold_records = '0;
+  int          stub_errors = 0;
 
   // Merge arbitration, as the bound checkers saw it
-  int          merge_contended;
-  int          merge_violations;
+  int          merge_contended = 0;
+  int          merge_violations = 0;
 
   // What the stubs saw
   logic [27:0] received [8][$];
   longint      tick_log [8][$];
 
-  // Walk table: group g has (7g + 3) mod 16 members, member j has ID {j, g[7:0]}
+  // Walk table: group g has (7g + 3) mod 16 members, member j has ID {j, g[7:0]}.
+  // Real slices start with every group empty.
   function automatic int members_of(int group);
+`ifdef REAL_SLICE
+    return 0;
+`else
     return (group * 7 + 3) % 16;
+`endif
   endfunction
 
   function automatic int chunks_of(int group);
