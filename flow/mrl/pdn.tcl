@@ -1,0 +1,49 @@
+# ============================================================================
+# pdn.tcl  Top power grid, M1 to M9, joined to the slices
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+
+# Rails and the M5 and M6 straps feed the strip logic, as in the slice. M7
+# straps cross the whole die and carry the slices, and M8 and M9 are a
+# power-only mesh under the bumps. Straps of one net alternate with the
+# other's at half pitch.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.700
+add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 2.400 -pitch 8.0  -offset 2.000
+add_pdn_stripe -grid top -layer M9 -width 1.600 -spacing 2.400 -pitch 8.0  -offset 2.000
+
+# The default via arrays above M6 break the deck's cut spacing: V6 and V7
+# cuts need 45 nm and V8 cuts 57 nm between them.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# Slices
+# ----------------------------------------------------------------------------
+
+# Each slice brings its M6 straps out as pins. The top's M7 straps pass over
+# it, and this grid only drops vias from them onto those pins.
+define_pdn_grid -name slice -voltage_domains CORE -macro -cells mrl_slice -grid_over_boundary
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
