@@ -6,7 +6,6 @@
     "rtl/mrl_counters.sv",
     "rtl/mrl_csr.sv",
     "rtl/mrl_clock_gate.sv",
-    "rtl/mrl_skid_buffer.sv",
     "rtl/mrl_gated_skid.sv",
     "rtl/mrl_fifo.sv",
     "rtl/mrl_record_queue.sv",
@@ -21,6 +20,7 @@
     "rtl/mrl_ram_256x32.sv",
     "rtl/mrl_ram_256x64.sv",
     "rtl/mrl_response_lane.sv",
+    "rtl/mrl_skid_buffer.sv",
     "rtl/mrl_editor.sv",
     "rtl/mrl_free_lists.sv",
     "rtl/mrl_retire_queue.sv",

@@ -3,12 +3,12 @@
   "files": [
     "rtl/mrl_pkg.sv",
     "rtl/mrl_clock_gate.sv",
-    "rtl/mrl_skid_buffer.sv",
     "rtl/mrl_fifo.sv",
     "rtl/mrl_bank_arbiter.sv",
     "rtl/mrl_ram_256x32.sv",
     "rtl/mrl_ram_256x64.sv",
     "rtl/mrl_response_lane.sv",
+    "rtl/mrl_skid_buffer.sv",
     "rtl/mrl_editor.sv",
     "rtl/mrl_free_lists.sv",
     "rtl/mrl_retire_queue.sv",

@@ -161,10 +161,10 @@ package mrl_ref_model_pkg;
           void'(versions.pop_front());
           base++;
         end
-        while (seen_at.size() > 8) begin
-          void'(seen_at.pop_front());
-          void'(seen_version.pop_front());
-        end
+      end
+      while (seen_at.size() > 16) begin
+        void'(seen_at.pop_front());
+        void'(seen_version.pop_front());
       end
     endfunction
   endclass

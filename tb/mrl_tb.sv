@@ -207,6 +207,7 @@ module mrl_tb;
   req_mode_e   req_mode[CHANNELS];
   ready_mode_e ready_mode[CHANNELS];
   int          ready_percent;
+  int          request_percent;
   int          random_groups[$];
   walk_record  directed[CHANNELS][$];
   walk_record  presented[CHANNELS];
@@ -218,6 +219,8 @@ module mrl_tb;
   int          latency_max;
   bit          latency_enable;
 
+  longint      rec_ready_seen;
+  longint      req_ready_seen[CHANNELS];
   logic [59:0] last_rsp_data[CHANNELS];
   bit          last_rsp_stalled[CHANNELS];
   bit          last_req_stalled[CHANNELS];
@@ -245,7 +248,8 @@ module mrl_tb;
   function automatic walk_record next_request(int c);
     walk_record request;
     int         tag;
-    if (directed[c].size() == 0 && (req_mode[c] != REQ_RANDOM || random_groups.size() == 0)) begin
+    if (directed[c].size() == 0 && (req_mode[c] != REQ_RANDOM || random_groups.size() == 0
+                                    || $urandom_range(99) >= request_percent)) begin
       return null;
     end
     tag = free_tag(c);
@@ -330,12 +334,27 @@ module mrl_tb;
     if (!rst_n && core_rst_seen) begin
       core_rst_seen    = 1'b0;
       core_assert_edge = cycle;
+      if (verbose > 0) begin
+        note("rst_n low");
+      end
     end
     if (rst_n && !core_rst_seen) begin
       core_rst_seen     = 1'b1;
       core_release_edge = cycle;
       abandon_walks();
       model.reset_core(cycle);
+      rec_ready_seen = -1;
+      for (int c = 0; c < CHANNELS; c++) begin
+        req_ready_seen[c] = -1;
+      end
+    end
+    if (core_rst_seen && rec_tready && rec_ready_seen < 0) begin
+      rec_ready_seen = cycle;
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (core_rst_seen && req_ready[c] && req_ready_seen[c] < 0) begin
+        req_ready_seen[c] = cycle;
+      end
     end
 
     // Ports while the core is in reset
@@ -379,7 +398,7 @@ module mrl_tb;
       logic [59:0] chunk;
       walk_record  walk;
       chunk = channel_chunk(c);
-      if (last_rsp_stalled[c] && !core_quiet_window() && cycle != core_assert_edge + CORE_RESET_DEPTH + 1) begin
+      if (last_rsp_stalled[c] && core_rst_seen && cycle > core_release_edge + CORE_RESET_DEPTH + 1) begin
         if (!rsp_valid[c]) begin
           fail($sformatf("channel %0d: rsp_valid fell before rsp_ready", c));
         end else if (chunk != last_rsp_data[c]) begin
@@ -685,15 +704,31 @@ module mrl_tb;
     csr_rready  = 1'b0;
   endtask
 
+  // Each ready must have risen within the specified time after rst_n rose.
   task automatic wait_ready();
     logic [31:0] status;
-    while (!(rec_tready && req_ready == 4'hF) && cycle < core_release_edge + READY_AFTER_RESET + 2) begin
+    bit          risen;
+    longint      limit;
+    while (!core_rst_seen) begin
       @(posedge clk);
     end
-    check(rec_tready && req_ready == 4'hF,
-          $sformatf("readies not high %0d cycles after rst_n rose", READY_AFTER_RESET));
-    while (!(rec_tready && req_ready == 4'hF)) begin
+    @(posedge clk);
+    limit = core_release_edge + READY_AFTER_RESET + 1;
+    do begin
       @(posedge clk);
+      risen = rec_ready_seen >= 0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        risen &= req_ready_seen[c] >= 0;
+      end
+    end while (!risen && cycle <= limit);
+    if (verbose > 0) begin
+      note($sformatf("release %0d, rec_tready seen %0d, req_ready seen %0d", core_release_edge, rec_ready_seen, req_ready_seen[0]));
+    end
+    check(risen && rec_ready_seen <= limit,
+          $sformatf("rec_tready not high within %0d cycles after rst_n rose", READY_AFTER_RESET));
+    for (int c = 0; c < CHANNELS; c++) begin
+      check(req_ready_seen[c] >= 0 && req_ready_seen[c] <= limit,
+            $sformatf("req_ready[%0d] not high within %0d cycles after rst_n rose", c, READY_AFTER_RESET));
     end
     csr_get(CSR_STATUS, status);
     check(status[STATUS_INIT_DONE] && !status[STATUS_CORE_IN_RESET],
@@ -824,6 +859,74 @@ module mrl_tb;
     end
   endtask
 
+  // Parks walks of one group on channel 3 and edits that group until its
+  // retire queue is full. The editor then holds, the slice's record queue
+  // fills and rec_tready stays low until release_intake.
+  task automatic stall_intake(input int group);
+    int     members[$];
+    int     low = 0;
+    longint start;
+    grow_group(group, 24);
+    wait_sent();
+    settle_group(group);
+    ready_mode[3] = READY_LOW;
+    for (int i = 0; i < 8; i++) begin
+      walk_record parked = new(3, -1, group);
+      directed[3].push_back(parked);
+    end
+    wait_cycles(60);
+    model.member_ids(group, members);
+    for (int i = 0; i < 20; i++) begin
+      send(prune_word(group, members[i]));
+    end
+    start = cycle;
+    while (low < 50 && cycle - start < 4000) begin
+      @(posedge clk);
+      low = rec_tready ? 0 : low + 1;
+    end
+    check(low >= 50, $sformatf("parked walks on group %0d did not stall the intake", group));
+  endtask
+
+  task automatic release_intake();
+    ready_mode[3] = READY_HIGH;
+    wait_sent();
+  endtask
+
+  // Joins new members to many groups at once, one member per group in
+  // turn, so that consecutive records go to different slices.
+  task automatic grow_groups(input int groups[$], input int sizes[$], input int lifetime = 127);
+    int largest = 0;
+    foreach (sizes[i]) begin
+      if (sizes[i] > largest) begin
+        largest = sizes[i];
+      end
+    end
+    for (int round = 1; round <= largest; round++) begin
+      foreach (groups[i]) begin
+        if (sizes[i] >= round) begin
+          grow_group(groups[i], round, lifetime);
+        end
+      end
+    end
+  endtask
+
+  // Groups from every slice in turn.
+  function automatic void spread_groups(ref int groups[$], input int per_slice, input int first, input int step);
+    groups.delete();
+    for (int i = 0; i < per_slice; i++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        groups.push_back(s * GROUPS_PER_SLICE + first + i * step);
+      end
+    end
+  endfunction
+
+  function automatic void random_sizes(ref int sizes[$], input int count, input int low, input int high);
+    sizes.delete();
+    for (int i = 0; i < count; i++) begin
+      sizes.push_back($urandom_range(high, low));
+    end
+  endfunction
+
   task automatic check_counters(input string where);
     csr_expect(CSR_RECORDS_ACCEPTED, model.counters.records_accepted, {where, " RECORDS_ACCEPTED"});
     csr_expect(CSR_REFUSED_OPCODE, model.counters.refused_opcode, {where, " REFUSED_OPCODE"});
@@ -896,6 +999,7 @@ module mrl_tb;
 
   task automatic run_workload();
     int     groups[$];
+    int     sizes[$];
     int     busy_groups[$];
     longint total;
     longint per_channel[CHANNELS];
@@ -903,15 +1007,11 @@ module mrl_tb;
     int     rate;
 
     // Churn with walks running
-    for (int s = 0; s < SLICES; s++) begin
-      for (int i = 0; i < 24; i++) begin
-        groups.push_back(s * GROUPS_PER_SLICE + i * 10);
-      end
-    end
-    foreach (groups[i]) begin
-      grow_group(groups[i], $urandom_range(16, 1));
-    end
-    random_requests(groups);
+    spread_groups(groups, 24, 0, 10);
+    random_sizes(sizes, groups.size(), 1, 16);
+    grow_groups(groups, sizes);
+    random_requests(groups, 4'b0001);
+    request_percent = 50;
     ready_percent = 80;
     all_ready(READY_RANDOM);
     for (int round = 0; round < 3; round++) begin
@@ -923,13 +1023,13 @@ module mrl_tb;
           send(prune_word(groups[i], members[$urandom_range(members.size() - 1)]));
         end
       end
-      foreach (groups[i]) begin
-        grow_group(groups[i], $urandom_range(16, 1));
-      end
+      random_sizes(sizes, groups.size(), 1, 16);
+      grow_groups(groups, sizes);
     end
     wait_sent();
     fence();
     all_ready(READY_HIGH);
+    request_percent = 100;
 
     // Walk rate
     foreach (groups[i]) begin
@@ -958,16 +1058,14 @@ module mrl_tb;
   task automatic run_latency();
     walk_record result;
     int         groups[$];
+    int         sizes[$];
+    int         latency_sizes[4] = '{1, 4, 16, 0};
 
-    for (int s = 0; s < SLICES; s++) begin
-      grow_group(s * GROUPS_PER_SLICE + 1, 1);
-      grow_group(s * GROUPS_PER_SLICE + 2, 4);
-      grow_group(s * GROUPS_PER_SLICE + 3, 16);
-      groups.push_back(s * GROUPS_PER_SLICE + 1);
-      groups.push_back(s * GROUPS_PER_SLICE + 2);
-      groups.push_back(s * GROUPS_PER_SLICE + 3);
-      groups.push_back(s * GROUPS_PER_SLICE + 4);
+    spread_groups(groups, 4, 1, 1);
+    foreach (groups[i]) begin
+      sizes.push_back(latency_sizes[i / SLICES]);
     end
+    grow_groups(groups, sizes);
     fence();
     wait_cycles(100);
 
@@ -1113,6 +1211,7 @@ module mrl_tb;
     fence(8'h02);
 
     // List cap: the first eight members end up in the last chunks
+    note("list cap");
     for (int i = 0; i < 256; i++) begin
       int member = 100 + 13 * i;
       send(join_word(capped, member, (i < 8) ? 2 : 127));
@@ -1120,7 +1219,7 @@ module mrl_tb;
         short_lived.push_back(member);
       end
     end
-    for (int i = 0; i < 128; i++) begin
+    for (int i = 0; i < 64; i++) begin
       int member = 50 + 7 * i;
       send(join_word(second, member, (i < 4) ? 2 : 127));
       if (i < 4) begin
@@ -1136,6 +1235,7 @@ module mrl_tb;
     check_counters("list cap");
 
     // Reserve: fill the slice to 64 free chunks, with walks running
+    note("reserve");
     remaining = model.free_chunks(1) - 64;
     for (int g = GROUPS_PER_SLICE + 6; remaining > 0; g++) begin
       int count = (remaining >= 4) ? 13 : 4 * remaining - 3;
@@ -1147,11 +1247,13 @@ module mrl_tb;
       int walked[$] = fill;
       walked.push_back(capped);
       walked.push_back(second);
-      random_requests(walked, 4'b1100);
+      request_percent = 20;
+      random_requests(walked, 4'b1000);
     end
     wait_sent();
     settle_group(fill[fill.size() - 1]);
     drain_walks();
+    request_percent = 100;
     wait_cycles(400);
     check(model.free_chunks(1) == 64, $sformatf("fill left %0d free chunks in the model", model.free_chunks(1)));
     check_free_chunks(1);
@@ -1166,6 +1268,7 @@ module mrl_tb;
     check_counters("reserve");
 
     // Prune deep in the longest list from the reserve
+    note("prune deep in the longest list from the reserve");
     model.member_ids(capped, members);
     deep = -1;
     for (int i = members.size() - 12; i >= 0; i--) begin
@@ -1181,6 +1284,7 @@ module mrl_tb;
     check_free_chunks(1);
 
     // Age out the short-lived members deep in both long lists
+    note("age out the short-lived members deep in both long lists");
     set_tick_period(TICK_PERIOD_MIN);
     start = cycle;
     epoch = 0;
@@ -1196,9 +1300,9 @@ module mrl_tb;
     end
     check(result.ids.size() == 255 - 8, $sformatf("group %0d holds %0d members after aging", capped, result.ids.size()));
     walk(second, 0, result);
-    check(result.ids.size() == 124, $sformatf("group %0d holds %0d members after aging", second, result.ids.size()));
-    foreach (short_lived[i]) begin
-      check(!holds(result.ids, short_lived[i]), $sformatf("member %0d outlived its lifetime", short_lived[i]));
+    check(result.ids.size() == 60, $sformatf("group %0d holds %0d members after aging", second, result.ids.size()));
+    for (int i = 8; i < short_lived.size(); i++) begin
+      check(!holds(result.ids, short_lived[i]), $sformatf("member %0d of group %0d outlived its lifetime", short_lived[i], second));
     end
     check(model.settle_expired(cycle) == 12, "walks did not show all twelve expiry prunes");
     wait_cycles(400);
@@ -1259,8 +1363,10 @@ module mrl_tb;
     // Epochs are read epoch_before and epoch_after each walk, so its head read lies between them
     set_tick_period(TICK_PERIOD_MIN);
     start = cycle;
+    epoch_after[0] = 0;
     epoch_after[1] = 0;
-    while (epoch_after[1] < 130 && cycle - start < 380000) begin
+    epoch_after[2] = 0;
+    while ((epoch_after[0] < 130 || epoch_after[1] < 130 || epoch_after[2] < 130) && cycle - start < 400000) begin
       for (int s = 0; s < 3; s++) begin
         read_epoch(s + 2, epoch_before[s]);
       end
@@ -1331,13 +1437,26 @@ module mrl_tb;
       wait_cycles(400);
     end
 
+    // A slice with one chunk to sweep takes every tick
+    begin
+      int idle_epoch;
+      longint ticks = (cycle - start) / TICK_PERIOD_MIN;
+      read_epoch(0, idle_epoch);
+      $display("slice 0 took %0d ticks of about %0d", idle_epoch, ticks);
+      check(idle_epoch + 2 >= ticks, $sformatf("idle slice 0 reached epoch %0d after about %0d ticks", idle_epoch, ticks));
+    end
+
     foreach (lifetimes[member]) begin
       check(seen_present[member] && seen_absent[member], $sformatf("member %0d was not seen both live and expired", member));
     end
     check(seen_present[0] && seen_absent[0], "the large group was not seen both live and expired");
     check(seen_present[200] && seen_absent[200] && seen_present[201] && seen_absent[201],
           "the late members were not seen both live and expired");
-    check(model.settle_expired(cycle) == 167, "walks did not show every expiry prune");
+    // The fence markers joined at epoch 0 expire at epoch 128 as well.
+    for (int s = 2; s <= 4; s++) begin
+      walk(s * GROUPS_PER_SLICE + GROUPS_PER_SLICE - 1, 0, big_walk);
+    end
+    check(model.settle_expired(cycle) == 170, "walks did not show every expiry prune");
     wait_cycles(100);
     csr_expect(CSR_EXPIRY_PRUNES, model.counters.expiry_prunes, "EXPIRY_PRUNES");
     csr_get(CSR_TICKS_SKIPPED, skipped);
@@ -1368,19 +1487,15 @@ module mrl_tb;
   // the channels were held must be applied once they are released.
   task automatic run_held(input bit [CHANNELS-1:0] held, input int percent);
     int     groups[$];
+    int     sizes[$];
     longint total;
     longint during[CHANNELS];
     longint baseline[CHANNELS];
     int     window = 3000;
 
-    for (int s = 0; s < SLICES; s++) begin
-      for (int i = 0; i < 8; i++) begin
-        groups.push_back(s * GROUPS_PER_SLICE + 20 + i);
-      end
-    end
-    foreach (groups[i]) begin
-      grow_group(groups[i], $urandom_range(16, 1));
-    end
+    spread_groups(groups, 8, 20, 1);
+    random_sizes(sizes, groups.size(), 1, 16);
+    grow_groups(groups, sizes);
     fence();
     all_ready(READY_HIGH);
     random_requests(groups);
@@ -1553,23 +1668,30 @@ module mrl_tb;
     settle_group(side);
     check_counters("parser stream");
 
-    // Injection while the intake is stalled by slow joins
-    for (int i = 0; i < 40; i++) begin
-      send(join_word(slow, 300 + i, 127));
-    end
-    wait_cycles(20);
+    // Refusals from the parser
+    send(record_word(stream, 900, 10, 2));
+    send(record_word(stream, 901, 0, OPCODE_JOIN));
+    send(record_word(stream, 902, 200, OPCODE_JOIN));
+    wait_sent();
+    settle_group(stream);
+    check_counters("parser refusals");
+
+    // Injection while the intake is stalled
+    stall_intake(slow);
     csr_set(CSR_INJECT_LO, join_word(side, 61, 127), "INJECT_LO");
     csr_set(CSR_INJECT_HI, 0, "INJECT_HI");
     csr_set(CSR_INJECT_CTRL, 1, "INJECT_CTRL while stalled");
     void'(model.record_accepted(join_word(side, 61, 127), cycle));
     csr_read(CSR_STATUS, data, response);
-    if (data[STATUS_INJECT_BUSY]) begin
-      expect_response(CSR_INJECT_CTRL, 1, 4'hF, RESP_SLVERR, "INJECT_CTRL while busy");
-      expect_response(CSR_INJECT_LO, 32'h0, 4'hF, RESP_SLVERR, "INJECT_LO while busy");
-      csr_expect(CSR_INJECT_LO, join_word(side, 61, 127), "INJECT_LO kept while busy");
-    end else begin
-      fail("the intake took the injection although slow joins filled it");
-    end
+    check(data[STATUS_INJECT_BUSY], "the intake took an injection while it was stalled");
+    expect_response(CSR_INJECT_CTRL, 1, 4'hF, RESP_SLVERR, "INJECT_CTRL while busy");
+    expect_response(CSR_INJECT_LO, 32'h0, 4'hF, RESP_SLVERR, "INJECT_LO while busy");
+    expect_response(CSR_INJECT_HI, 32'h0, 4'hF, RESP_SLVERR, "INJECT_HI while busy");
+    csr_expect(CSR_INJECT_LO, join_word(side, 61, 127), "INJECT_LO kept while busy");
+    wait_cycles(500);
+    csr_read(CSR_STATUS, data, response);
+    check(data[STATUS_INJECT_BUSY], "the injection passed the stalled intake");
+    release_intake();
     wait_inject_idle(20000);
     wait_sent();
     settle_group(slow);
@@ -1629,12 +1751,19 @@ module mrl_tb;
     int marker_group = 7 * GROUPS_PER_SLICE + 90;
     edit_stream_on = 0;
     wait_sent();
-    send(join_word(marker_group, 42, 127));
-    if (release_gap >= 0) begin
-      pulse_resets(1, registers, CORE_RESET_MIN, 2 * REG_RESET_MIN + release_gap);
-    end else begin
-      pulse_resets(1, registers, CORE_RESET_MIN - release_gap, 2 * REG_RESET_MIN);
-    end
+    fork
+      begin
+        if (release_gap >= 0) begin
+          pulse_resets(1, registers, CORE_RESET_MIN, 2 * REG_RESET_MIN + release_gap);
+        end else begin
+          pulse_resets(1, registers, CORE_RESET_MIN - release_gap, 2 * REG_RESET_MIN);
+        end
+      end
+      begin
+        wait_cycles(CORE_RESET_DEPTH + 2);
+        send(join_word(marker_group, 42, 127));
+      end
+    join
     wait_ready();
     wait_sent();
     check(records_sent > 0 && last_record_cycle > core_release_edge, {name, ": record offered through the reset was not taken after it"});
@@ -1684,6 +1813,7 @@ module mrl_tb;
 
   task automatic run_resets();
     int          groups[$];
+    int          sizes[$];
     int          handshake_group = 6 * GROUPS_PER_SLICE + 60;
     int          prune_group     = 6 * GROUPS_PER_SLICE + 61;
     logic [31:0] data;
@@ -1696,14 +1826,9 @@ module mrl_tb;
     walk_record  result;
 
     // Traffic on every port
-    for (int s = 0; s < SLICES; s++) begin
-      for (int i = 0; i < 4; i++) begin
-        groups.push_back(s * GROUPS_PER_SLICE + 30 + i);
-      end
-    end
-    foreach (groups[i]) begin
-      grow_group(groups[i], $urandom_range(16, 1));
-    end
+    spread_groups(groups, 4, 30, 1);
+    random_sizes(sizes, groups.size(), 1, 16);
+    grow_groups(groups, sizes);
     fence();
     set_tick_period(777777);
     ready_percent = 70;
@@ -1740,9 +1865,8 @@ module mrl_tb;
     check_lists_empty();
 
     // Register reset alone, in traffic and in a read
-    foreach (groups[i]) begin
-      grow_group(groups[i], $urandom_range(16, 1));
-    end
+    random_sizes(sizes, groups.size(), 1, 16);
+    grow_groups(groups, sizes);
     random_requests(groups);
     edit_stream_on = 1;
     fork
@@ -1833,6 +1957,9 @@ module mrl_tb;
       wait_cycles(100);
       csr_get(CSR_RECORDS_ACCEPTED, accepted_after);
       csr_get(CSR_PRUNES_MISSED, missed_after);
+      if (accepted_after != accepted_before) begin
+        void'(model.record_accepted(prune_word(prune_group, 81), csr_write_taken));
+      end
       walk(prune_group, 0, result);
       $display("register reset %0d cycles into the injection: %0d records taken", offset, accepted_after - accepted_before);
       if (accepted_after == accepted_before) begin
@@ -1841,11 +1968,49 @@ module mrl_tb;
         check(accepted_after == accepted_before + 1 && missed_after == missed_before && !holds(result.ids, 81),
               $sformatf("offset %0d: injection cut by a register reset applied %0d times (%0d missed)",
                         offset, accepted_after - accepted_before, missed_after - missed_before));
-        void'(model.record_accepted(prune_word(prune_group, 81), cycle));
       end
       csr_expect(CSR_STATUS, 32'h1, "STATUS after the register reset");
       check_register_defaults("after register reset in the handshake");
     end
+    // Resets while the request waits at a stalled intake
+    for (int offset = 0; offset < 12; offset += 4) begin
+      logic [31:0] status;
+      int          stalled = 6 * GROUPS_PER_SLICE + 70 + offset;
+
+      // Core reset: the pending record is dropped and inject_lost set
+      stall_intake(stalled);
+      csr_set(CSR_INJECT_LO, join_word(handshake_group, 78, 127), "INJECT_LO");
+      csr_set(CSR_INJECT_HI, 0, "INJECT_HI");
+      csr_set(CSR_INJECT_CTRL, 1, "INJECT_CTRL at a stalled intake");
+      wait_cycles(offset);
+      pulse_resets(1, 0);
+      ready_mode[3] = READY_HIGH;
+      record_queue.delete();
+      wait_ready();
+      wait_inject_idle();
+      csr_get(CSR_STATUS, status);
+      check(status[STATUS_INJECT_LOST], $sformatf("inject_lost not set by a core reset %0d cycles into a waiting injection", offset));
+      csr_set(CSR_STATUS, 32'h8, "STATUS inject_lost clear");
+      csr_expect(CSR_RECORDS_ACCEPTED, 0, "RECORDS_ACCEPTED after a core reset at a stalled intake");
+
+      // Register reset: the record is never applied
+      stall_intake(stalled);
+      csr_get(CSR_RECORDS_ACCEPTED, accepted_before);
+      csr_set(CSR_INJECT_LO, join_word(handshake_group, 79, 127), "INJECT_LO");
+      csr_set(CSR_INJECT_HI, 0, "INJECT_HI");
+      csr_set(CSR_INJECT_CTRL, 1, "INJECT_CTRL at a stalled intake");
+      wait_cycles(offset);
+      pulse_resets(0, 1);
+      wait_cycles(20);
+      csr_expect(CSR_STATUS, 32'h1, "STATUS after a register reset at a stalled intake");
+      release_intake();
+      settle_group(stalled);
+      wait_cycles(200);
+      walk(handshake_group, 0, result);
+      check(!holds(result.ids, 79), $sformatf("injection cut by a register reset %0d cycles in was applied after the intake drained", offset));
+      check_counters("register reset at a stalled intake");
+    end
+
     wait_cycles(100);
     check_counters("end of resets");
   endtask
@@ -1863,6 +2028,7 @@ module mrl_tb;
     latency_max       = 0;
     latency_enable    = 0;
     ready_percent     = 100;
+    request_percent   = 100;
     csr_ready_delay   = 0;
     csr_write_taken   = -1;
     edit_stream_on    = 0;
@@ -1872,6 +2038,7 @@ module mrl_tb;
     reg_assert_edge   = 1;
     core_release_edge = 0;
     reg_release_edge  = 0;
+    rec_ready_seen    = -1;
     for (int c = 0; c < CHANNELS; c++) begin
       req_mode[c]         = REQ_IDLE;
       ready_mode[c]       = READY_HIGH;
@@ -1880,6 +2047,7 @@ module mrl_tb;
       walks_done[c]       = 0;
       presented[c]        = null;
       last_rsp_stalled[c] = 0;
+      req_ready_seen[c]   = -1;
     end
     for (int s = 0; s < SLICES; s++) begin
       fence_member[s] = -1;
