@@ -162,6 +162,7 @@ module mrl
     .clk               (clk),
     .rst               (core_rst),
     .port_rst          (port_rst),
+    .scan_en           (scan_en),
     .req_valid         (req_valid),
     .req_ready         (req_ready),
     .req_group         (req_group),

@@ -1,5 +1,5 @@
 // ============================================================================
-// mrl_gated_skid.sv  Skid buffer on a gated clock
+// mrl_gated_skid.sv  Two-entry buffer with registered ready, gated storage
 // ============================================================================
 
 module mrl_gated_skid #(
@@ -16,31 +16,73 @@ module mrl_gated_skid #(
   output logic [WIDTH-1:0] out_data
 );
 
-  logic clock_enable;
-  logic gated_clk;
+  // Same behaviour as mrl_skid_buffer. Each data register has its own clock
+  // gate, so that the registers need no hold multiplexer.
+  logic             main_valid;
+  logic             skid_valid;
+  logic             skid_valid_next;
+  logic             in_fire;
+  logic             out_fire;
+  logic             main_load;
+  logic             skid_load;
+  logic             main_clk;
+  logic             skid_clk;
+  logic [WIDTH-1:0] main_data;
+  logic [WIDTH-1:0] skid_data;
 
-  // The buffer is idle only when it is empty, ready and offered nothing. Its
-  // state cannot change then, so the clock is stopped.
-  assign clock_enable = rst || in_valid || out_valid || !in_ready;
+  assign in_fire   = in_valid && in_ready;
+  assign out_fire  = main_valid && out_ready;
+  assign out_valid = main_valid;
+  assign out_data  = main_data;
 
-  mrl_clock_gate u_clock_gate (
+  // Control
+  always_comb begin
+    skid_valid_next = skid_valid;
+    if (out_fire || !main_valid) begin
+      skid_valid_next = 1'b0;
+    end else if (in_fire) begin
+      skid_valid_next = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      main_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      in_ready   <= 1'b0;
+    end else begin
+      if (out_fire || !main_valid) begin
+        main_valid <= skid_valid || in_fire;
+      end
+      skid_valid <= skid_valid_next;
+      in_ready   <= !skid_valid_next;
+    end
+  end
+
+  // Storage
+  assign main_load = (out_fire || !main_valid) && (skid_valid || in_fire);
+  assign skid_load = in_fire && main_valid && !out_fire;
+
+  mrl_clock_gate u_main_gate (
     .clk         (clk),
-    .enable      (clock_enable),
+    .enable      (main_load),
     .test_enable (scan_en),
-    .gated_clk   (gated_clk)
+    .gated_clk   (main_clk)
   );
 
-  mrl_skid_buffer #(
-    .WIDTH (WIDTH)
-  ) u_buffer (
-    .clk       (gated_clk),
-    .rst       (rst),
-    .in_valid  (in_valid),
-    .in_ready  (in_ready),
-    .in_data   (in_data),
-    .out_valid (out_valid),
-    .out_ready (out_ready),
-    .out_data  (out_data)
+  mrl_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
   );
+
+  always_ff @(posedge main_clk) begin
+    main_data <= skid_valid ? skid_data : in_data;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= in_data;
+  end
 
 endmodule

@@ -8,6 +8,7 @@ module mrl_request_xbar
   input  logic                                 clk,
   input  logic                                 rst,
   input  logic                                 port_rst,
+  input  logic                                 scan_en,
   input  logic [CHANNELS-1:0]                  req_valid,
   output logic [CHANNELS-1:0]                  req_ready,
   input  logic [CHANNELS*GROUP_BITS-1:0]       req_group,
@@ -34,11 +35,12 @@ module mrl_request_xbar
   logic [CHANNELS-1:0][TAG_BITS-1:0]   head_tag;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
-    mrl_skid_buffer #(
+    mrl_gated_skid #(
       .WIDTH (ENTRY_BITS)
     ) u_buffer (
       .clk       (clk),
       .rst       (port_rst),
+      .scan_en   (scan_en),
       .in_valid  (req_valid[c]),
       .in_ready  (req_ready[c]),
       .in_data   ({req_tag[c*TAG_BITS +: TAG_BITS], req_group[c*GROUP_BITS +: GROUP_BITS]}),
