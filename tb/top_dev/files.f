@@ -2,7 +2,6 @@ rtl/mrl_pkg.sv
 rtl/mrl_sync2.sv
 rtl/mrl_clock_gate.sv
 rtl/mrl_fifo.sv
-rtl/mrl_skid_buffer.sv
 rtl/mrl_round_robin.sv
 rtl/mrl_gated_skid.sv
 rtl/mrl_merge.sv

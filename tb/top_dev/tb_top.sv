@@ -292,6 +292,31 @@ module tb_top;
     end
   end
 
+  // A response chunk stays on the pins until it is taken, and the last one
+  // taken stays there while rsp_valid is low. Resets and scan shift, which
+  // opens every clock gate, are left out.
+  logic         last_scan_en;
+  logic         last_port_rst;
+  logic [3:0]   last_rsp_valid;
+  logic [3:0]   last_rsp_ready;
+  logic [239:0] last_rsp_data;
+
+  always @(posedge clk) begin
+    if (core_reset_reached && !dut.port_rst && !last_port_rst && !scan_en && !last_scan_en) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (!rsp_valid[c] || (last_rsp_valid[c] && !last_rsp_ready[c])) begin
+          check(rsp_data[60*c +: 60] === last_rsp_data[60*c +: 60],
+                $sformatf("channel %0d: rsp_data changed without a transfer", c));
+        end
+      end
+    end
+    last_scan_en   = scan_en;
+    last_port_rst  = dut.port_rst;
+    last_rsp_valid = rsp_valid;
+    last_rsp_ready = rsp_ready;
+    last_rsp_data  = rsp_data;
+  end
+
   // ==========================================================================
   // Records
   // ==========================================================================
