@@ -84,6 +84,7 @@
   "spec": "doc/specification.rst",
   "model": "model/mrl_ref_model.sv",
   "macros": [
+    "mrl_slice",
     "fakeram_256x64",
     "fakeram7_256x32"
   ],
