@@ -113,6 +113,8 @@ module tb_top;
   // Results
   // ==========================================================================
 
+  bit core_reset_reached = 0;
+  bit reg_reset_reached  = 0;
   int tests_passed = 0;
   int tests_failed = 0;
   int errors = 0;
@@ -385,9 +387,6 @@ module tb_top;
   // Registers hold random values until the first reset has reached them. Both
   // pins are low from time zero, and the reset registers themselves start
   // random, so their first few values are not trusted either.
-  bit core_reset_reached = 0;
-  bit reg_reset_reached  = 0;
-
   always @(posedge clk) begin
     if (dut.core_rst && cycle >= 6) begin
       core_reset_reached <= 1'b1;
@@ -1300,7 +1299,7 @@ module tb_top;
       wait_ready();
       wait_cycles(40);
       delivered = 0;
-      foreach (received[4][i]) begin
+      for (int i = 0; i < received[4].size(); i++) begin
         if (received[4][i][19:8] == record[22:11]) begin
           delivered = delivered + 1;
         end
