@@ -214,14 +214,24 @@ module mrl_response_lane #(
   // Checks
   // ==========================================================================
 
-  lane_reserve_room: assert property (@(posedge clk) disable iff (rst) reserve |-> room)
+  // The state before the first reset is arbitrary, so checks start once
+  // the reset has reached this unit
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  lane_reserve_room: assert property (@(posedge clk) disable iff (rst || !checks_armed) reserve |-> room)
     else $error("lane read issued without room");
 
-  lane_no_overflow: assert property (@(posedge clk) disable iff (rst)
+  lane_no_overflow: assert property (@(posedge clk) disable iff (rst || !checks_armed)
       push |-> (pop || buffer_count != COUNT_BITS'(BUFFER)))
     else $error("lane buffer overflow");
 
-  lane_write_reserved: assert property (@(posedge clk) disable iff (rst)
+  lane_write_reserved: assert property (@(posedge clk) disable iff (rst || !checks_armed)
       write_valid |-> reserved != '0)
     else $error("lane write without a reserved slot");
 

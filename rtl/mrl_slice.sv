@@ -622,8 +622,18 @@ module mrl_slice #(
     end
   end
 
+  // The state before the first reset is arbitrary, so checks start once
+  // the reset has reached this unit
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_check
-    lane_single_grant: assert property (@(posedge clk) disable iff (rst) $onehot0(lane_grants[lane]))
+    lane_single_grant: assert property (@(posedge clk) disable iff (rst || !checks_armed) $onehot0(lane_grants[lane]))
       else $error("two reads granted to lane %0d in one cycle", lane);
   end
 

@@ -43,7 +43,17 @@ module mrl_slice_request #(
   assign allocate    = new_valid ? lowest_free : '0;
 
   // The top sends a request only while it holds a credit for a free context.
-  request_has_context: assert property (@(posedge clk) disable iff (rst) new_valid |-> (free != '0))
+  // The state before the first reset is arbitrary, so checks start once
+  // the reset has reached this unit
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  request_has_context: assert property (@(posedge clk) disable iff (rst || !checks_armed) new_valid |-> (free != '0))
     else $error("walk request arrived with every context busy");
 
 endmodule

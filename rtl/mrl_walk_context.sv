@@ -106,10 +106,20 @@ module mrl_walk_context (
     pointer   <= head_return ? head_pointer : chunk_next;
   end
 
-  context_allocated_free: assert property (@(posedge clk) disable iff (rst) allocate |-> !busy)
+  // The state before the first reset is arbitrary, so checks start once
+  // the reset has reached this unit
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  context_allocated_free: assert property (@(posedge clk) disable iff (rst || !checks_armed) allocate |-> !busy)
     else $error("walk context allocated while busy");
 
-  context_single_event: assert property (@(posedge clk) disable iff (rst)
+  context_single_event: assert property (@(posedge clk) disable iff (rst || !checks_armed)
       $onehot0({allocate, head_return, chunk_return, null_return, wait_issued, head_retry_granted}))
     else $error("walk context received two events in one cycle");
 
