@@ -153,12 +153,10 @@ module mrl_tb;
     end
   end
 
+  // The limit is set by the main block at time 0, before this block looks at it.
   initial begin
-    watchdog_cycles = 200000;
-    wait (cycle > 2);
-    while (cycle < watchdog_cycles) begin
-      @(posedge clk);
-    end
+    #1;
+    wait (cycle >= watchdog_cycles);
     fail($sformatf("watchdog: run %s still busy after %0d cycles", test_name, watchdog_cycles));
     $display("BENCH FAIL");
     $finish;
@@ -175,6 +173,7 @@ module mrl_tb;
   longint reg_release_edge;
   bit     core_rst_seen;
   bit     reg_rst_seen;
+  bit     powered_up;
   bit     scramble_inputs;
 
   // From the edge after the reset reaches the registers until the slices
@@ -223,8 +222,6 @@ module mrl_tb;
   longint      req_ready_seen[CHANNELS];
   logic [59:0] last_rsp_data[CHANNELS];
   bit          last_rsp_stalled[CHANNELS];
-  bit          last_req_stalled[CHANNELS];
-  bit          last_rec_stalled;
 
   // ==========================================================================
   // Record and request drivers, response scoreboard
@@ -340,6 +337,7 @@ module mrl_tb;
     end
     if (rst_n && !core_rst_seen) begin
       core_rst_seen     = 1'b1;
+      powered_up        = 1'b1;
       core_release_edge = cycle;
       abandon_walks();
       model.reset_core(cycle);
@@ -393,8 +391,8 @@ module mrl_tb;
       rec_tdata  <= {$urandom, $urandom};
     end
 
-    // Responses
-    for (int c = 0; c < CHANNELS; c++) begin
+    // Responses, judged once the first reset has acted
+    for (int c = 0; c < CHANNELS && powered_up; c++) begin
       logic [59:0] chunk;
       walk_record  walk;
       chunk = channel_chunk(c);
@@ -409,10 +407,12 @@ module mrl_tb;
       last_rsp_data[c]    = chunk;
       if (rsp_valid[c]) begin
         walk = open_walks[c][int'(chunk[58:52])];
-        if (walk != null && walk.first_valid < 0) begin
-          walk.first_valid = cycle;
-          if (latency_enable && cycle - walk.accepted > latency_max) begin
-            latency_max = int'(cycle - walk.accepted);
+        if (walk != null) begin
+          if (walk.first_valid < 0) begin
+            walk.first_valid = cycle;
+            if (latency_enable && cycle - walk.accepted > latency_max) begin
+              latency_max = int'(cycle - walk.accepted);
+            end
           end
         end
       end
@@ -1731,22 +1731,6 @@ module mrl_tb;
     end
   endtask
 
-  task automatic check_lists_empty();
-    walk_record results[$];
-    for (int g = 0; g < GROUPS; g++) begin
-      walk_record result = new(g % CHANNELS, -1, g);
-      directed[g % CHANNELS].push_back(result);
-      results.push_back(result);
-    end
-    foreach (results[i]) begin
-      while (!results[i].done && cycle < watchdog_cycles) begin
-        @(posedge clk);
-      end
-      check(results[i].ok && results[i].ids.size() == 0,
-            $sformatf("group %0d returned %0d members after a core reset", results[i].group, results[i].ids.size()));
-    end
-  endtask
-
   task automatic reset_core_in_traffic(input string name, input bit registers, input int release_gap);
     int marker_group = 7 * GROUPS_PER_SLICE + 90;
     edit_stream_on = 0;
@@ -1862,7 +1846,7 @@ module mrl_tb;
     expect_response(CSR_INJECT_CTRL, 1, 4'hF, RESP_SLVERR, "INJECT_CTRL before initialization");
     wait_ready();
     drain_walks();
-    check_lists_empty();
+    check_lists_empty_except(-1);
 
     // Register reset alone, in traffic and in a read
     random_sizes(sizes, groups.size(), 1, 16);
@@ -2034,6 +2018,7 @@ module mrl_tb;
     edit_stream_on    = 0;
     core_rst_seen     = 1'b0;
     reg_rst_seen      = 1'b0;
+    powered_up        = 1'b0;
     core_assert_edge  = 1;
     reg_assert_edge   = 1;
     core_release_edge = 0;
@@ -2065,7 +2050,7 @@ module mrl_tb;
     void'($urandom(seed));
 
     case (test_name)
-      "workload":     watchdog_cycles = 120000;
+      "workload":     watchdog_cycles = 80000;
       "latency":      watchdog_cycles = 30000;
       "one_group":    watchdog_cycles = 60000;
       "same_bank":    watchdog_cycles = 200000;
