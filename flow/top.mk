@@ -10,13 +10,14 @@ TOP_FLOW_DIR    = flow/mrl
 TOP_WORK        = $(abspath $(TOP_DIR))
 TOP_RESULTS     = $(TOP_WORK)/results/asap7/mrl/base
 SLICE_VIEW_DIR ?= $(SLICE_VIEWS_DIR)
-SLICE_LEF       = $(SLICE_VIEW_DIR)/mrl_slice.lef
-SLICE_LIB_SLOW  = $(SLICE_VIEW_DIR)/mrl_slice_slow.lib
+TOP_VIEWS       = $(TOP_DIR)/views
+SLICE_LEF       = $(TOP_VIEWS)/mrl_slice.lef
+SLICE_LIB_SLOW  = $(TOP_VIEWS)/mrl_slice_slow.lib
 
 TOP_FLOW        = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                     DESIGN_CONFIG=$(abspath $(TOP_FLOW_DIR)/config.mk) \
                     WORK_HOME=$(TOP_WORK) TOP_BUILD=$(TOP_WORK) \
-                    SLICE_VIEW_DIR=$(abspath $(SLICE_VIEW_DIR)) \
+                    SLICE_VIEW_DIR=$(abspath $(TOP_VIEWS)) \
                     OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOP_THREADS)
 
 TOP_TARGETS     = top-floorplan top-place top-bumps top-report top-picture
@@ -26,7 +27,23 @@ $(TOP_TARGETS) $(TOP_DIR)/outline.mk: TOOL_THREADS = $(TOP_THREADS)
 # Outline
 # ----------------------------------------------------------------------------
 
-$(TOP_DIR)/outline.mk: $(TOP_FLOW_DIR)/outline.tcl $(TOP_FLOW_DIR)/write_outline.tcl $(SLICE_LEF) \
+# The slice's views are copied, never built from here, so that a top run
+# leaves the slice's results alone. The stamp is touched only when a view
+# has changed, which then redoes the outline and the floorplan.
+$(TOP_VIEWS)/stamp: FORCE
+	@test -s $(SLICE_VIEW_DIR)/mrl_slice.lef && test -s $(SLICE_VIEW_DIR)/mrl_slice_slow.lib \
+	  || (echo "top: no slice views in $(SLICE_VIEW_DIR), make slice-views first"; exit 1)
+	@mkdir -p $(TOP_VIEWS)
+	@for view in mrl_slice.lef mrl_slice_slow.lib; do \
+	   if ! cmp -s $(SLICE_VIEW_DIR)/$$view $(TOP_VIEWS)/$$view; then \
+	     cp $(SLICE_VIEW_DIR)/$$view $(TOP_VIEWS)/$$view; touch $@; \
+	   fi; \
+	 done; test -e $@ || touch $@
+
+.PHONY: FORCE
+FORCE:
+
+$(TOP_DIR)/outline.mk: $(TOP_FLOW_DIR)/outline.tcl $(TOP_FLOW_DIR)/write_outline.tcl $(TOP_VIEWS)/stamp \
                        $(KIT_DIR)/config.mk
 	mkdir -p $(TOP_DIR)
 	TECH_LEF=$(KIT_LEF_DIR)/asap7_tech_1x_201209.lef SLICE_LEF=$(SLICE_LEF) OUTLINE_MK=$@ \
@@ -42,7 +59,7 @@ TOP_HOOKS       = $(addprefix $(TOP_FLOW_DIR)/,config.mk outline.tcl slices.tcl 
 
 # The flow tracks its own inputs only, so a changed hook or outline clears
 # the floorplan and placement results.
-$(TOP_DIR)/hooks.stamp: $(TOP_HOOKS) $(TOP_DIR)/outline.mk $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIB_SLOW)
+$(TOP_DIR)/hooks.stamp: $(TOP_HOOKS) $(TOP_DIR)/outline.mk $(TOP_SDC) $(TOP_VIEWS)/stamp
 	$(TOP_FLOW) clean_floorplan clean_place
 	touch $@
 

@@ -5,7 +5,7 @@
 TOP_ROOT       := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_FLOW       := $(TOP_ROOT)/flow/mrl
 TOP_BUILD      ?= $(TOP_ROOT)/build/mrl
-SLICE_VIEW_DIR ?= $(TOP_ROOT)/build/mrl_slice/views
+SLICE_VIEW_DIR ?= $(TOP_BUILD)/views
 
 # ----------------------------------------------------------------------------
 # Design and kit
