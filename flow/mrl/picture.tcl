@@ -16,5 +16,6 @@ foreach control {Nets/Power Nets/Ground Layers/M2 Layers/M3 Layers/M4 Layers/M5 
 if {[info exists ::env(TOP_AREA)]} {
   lappend options -area $::env(TOP_AREA)
 }
-set resolution [expr {[info exists ::env(TOP_RESOLUTION)] ? $::env(TOP_RESOLUTION) : 0.5}]
+# Standard cells are drawn only at about 0.2 um a pixel or finer
+set resolution [expr {[info exists ::env(TOP_RESOLUTION)] ? $::env(TOP_RESOLUTION) : 0.2}]
 save_image -resolution $resolution {*}$options $::env(TOP_IMAGE)
