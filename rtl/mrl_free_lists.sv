@@ -46,25 +46,16 @@ module mrl_free_lists (
     end
   end
 
-  // Fullest bank
-  // Registered from the counts of the previous cycle. The editor applies the
-  // bank fallback to it, so a stale choice still finds a free chunk.
+  // Fullest bank, the lowest on a tie
   logic [1:0] upper_pick;
   logic [1:0] lower_pick;
   logic [8:0] upper_count;
   logic [8:0] lower_count;
 
-  assign lower_pick  = (count[1] > count[0]) ? 2'd1 : 2'd0;
-  assign upper_pick  = (count[3] > count[2]) ? 2'd3 : 2'd2;
-  assign lower_count = count[lower_pick];
-  assign upper_count = count[upper_pick];
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      fullest_bank <= 2'd0;
-    end else begin
-      fullest_bank <= (upper_count > lower_count) ? upper_pick : lower_pick;
-    end
-  end
+  assign lower_pick   = (count[1] > count[0]) ? 2'd1 : 2'd0;
+  assign upper_pick   = (count[3] > count[2]) ? 2'd3 : 2'd2;
+  assign lower_count  = count[lower_pick];
+  assign upper_count  = count[upper_pick];
+  assign fullest_bank = (upper_count > lower_count) ? upper_pick : lower_pick;
 
 endmodule

@@ -28,6 +28,7 @@ module tb_maint;
   int walks_enabled  = 0;
   int tick_period    = 0;
   int tick_random    = 0;
+  bit tick_request   = 1'b0;
 
   always #1 clk = ~clk;
 
@@ -107,6 +108,14 @@ module tb_maint;
   int          scan_length;
   logic [9:0]  scan_snap [MAX_CHUNK];
 
+  // Directed walks and the head swap race
+  int          force_group [CONTEXTS];
+  int          force_stall [CONTEXTS];
+  int          swap_race   = 0;
+  int          race_walker = -1;
+  bit          race_done   = 1'b0;
+  int          n_races     = 0;
+
   int ed_wait [9];
   int sc_wait [9];
   int hot_groups [16];
@@ -127,6 +136,8 @@ module tb_maint;
   bit          ref_has   [256][ID_SPACE];
   logic [7:0]  ref_exp   [256][ID_SPACE];
   int          ref_count [256];
+  logic [9:0]  ref_chain     [256][MAX_CHUNK];
+  int          ref_chain_len [256];
   record_t     pending_q     [$];
   record_t     outstanding_q [$];
   int          dirty_group;
@@ -147,6 +158,8 @@ module tb_maint;
   int n_structure      = 0;
   int n_conservation   = 0;
   int max_retire       = 0;
+  int n_expiry_dropped = 0;
+  int n_done_at_swap   = 0;
   logic [7:0] last_epoch = 8'd0;
   int         last_take  = 0;
 
@@ -189,6 +202,8 @@ module tb_maint;
       end
       if (!init_done) begin
         editor_grant[m] = ed_req[m];
+      end else if (m == 8 && race_walker >= 0 && pick >= 0) begin
+        walk_grant[pick] = 1'b1;
       end else if (ed_req[m] && ed_wait[m] >= 15) begin
         editor_grant[m] = 1'b1;
       end else if (sc_req[m] && sc_wait[m] >= 15) begin
@@ -271,6 +286,7 @@ module tb_maint;
     head   = head_mem[group];
     length = follow_list(head, chain);
     if (!head[10]) begin
+      ref_chain_len[group] = 0;
       if (head != 32'd0 || ref_count[group] != 0) begin
         fail($sformatf("group %0d: empty head word %h with %0d reference members", group, head, ref_count[group]));
       end
@@ -321,6 +337,71 @@ module tb_maint;
     end
     if (seen != ref_count[group]) begin
       fail($sformatf("group %0d: %0d members stored, %0d in the reference", group, seen, ref_count[group]));
+    end
+    ref_chain_len[group] = length;
+    for (int i = 0; i < length; i++) begin
+      ref_chain[group][i] = chain[i];
+    end
+  endtask
+
+  // Bank rule for the chunks an edit added. A chunk away from the wanted
+  // bank is allowed only when every bank before it in order is empty now.
+  function automatic bit bank_allowed(int wanted, int chosen);
+    for (int step = 0; step < 4; step++) begin
+      int b;
+      b = (wanted + step) % 4;
+      if (b == chosen) begin
+        return 1'b1;
+      end
+      if (dut.u_free_lists.count[b] != 9'd0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic check_banks(int group);
+    logic [9:0] chain [MAX_CHUNK];
+    int         length;
+    int         old_length;
+    int         shift;
+    length     = follow_list(head_mem[group], chain);
+    old_length = ref_chain_len[group];
+    if (length <= 0) begin
+      return;
+    end
+    if (old_length == 0) begin
+      // First chunk of an empty list: the bank with the most free chunks
+      // before the allocation, the lowest on a tie
+      for (int b = 0; b < 4; b++) begin
+        int chosen_count;
+        chosen_count = int'(dut.u_free_lists.count[chain[0][9:8]]) + 1;
+        if (int'(dut.u_free_lists.count[b]) > chosen_count
+            || (int'(dut.u_free_lists.count[b]) == chosen_count && b < int'(chain[0][9:8]))) begin
+          fail($sformatf("group %0d: first chunk in bank %0d, bank %0d had more free chunks", group, chain[0][9:8], b));
+        end
+      end
+      return;
+    end
+    if (length == old_length + 1 && chain[1] == ref_chain[group][0]) begin
+      if (!bank_allowed((int'(chain[1][9:8]) + 3) % 4, int'(chain[0][9:8]))) begin
+        fail($sformatf("group %0d: front chunk in bank %0d before bank %0d", group, chain[0][9:8], chain[1][9:8]));
+      end
+      return;
+    end
+    shift = (length < old_length) ? 1 : 0;
+    for (int i = 0; i < length && i + shift < old_length; i++) begin
+      bit shared;
+      shared = 1'b0;
+      for (int j = 0; j < old_length; j++) begin
+        if (ref_chain[group][j] == chain[i]) begin
+          shared = 1'b1;
+        end
+      end
+      if (!shared && !bank_allowed(int'(ref_chain[group][i + shift][9:8]), int'(chain[i][9:8]))) begin
+        fail($sformatf("group %0d: copy %0d in bank %0d, original in bank %0d", group, i, chain[i][9:8],
+                       ref_chain[group][i + shift][9:8]));
+      end
     end
   endtask
 
@@ -471,6 +552,7 @@ module tb_maint;
         end
         ref_has[record.group][record.id] = 1'b1;
         ref_count[record.group]++;
+        check_banks(record.group);
       end
       ref_exp[record.group][record.id] = expiry;
       check_group(record.group);
@@ -498,6 +580,7 @@ module tb_maint;
       end
       ref_has[record.group][record.id] = 1'b0;
       ref_count[record.group]--;
+      check_banks(record.group);
       check_group(record.group);
     end
     if (evt_prune_missed) begin
@@ -530,6 +613,7 @@ module tb_maint;
         if (removed != 1) begin
           fail($sformatf("expiry prune of group %0d removed %0d members", dirty_group, removed));
         end
+        check_banks(dirty_group);
         check_group(dirty_group);
       end
     end
@@ -601,7 +685,13 @@ module tb_maint;
       case (walk_state[w])
         W_IDLE: begin
           ctx_done[w] <= 1'b0;
-          if (walks_enabled != 0 && init_done && int'($urandom_range(99)) < walk_start_pct) begin
+          if (force_group[w] >= 0) begin
+            walk_group[w]  = 8'(force_group[w]);
+            force_group[w] = -1;
+            walk_state[w]  = W_HEAD;
+            walk_macro[w]  = 8;
+            walk_addr[w]   = walk_group[w];
+          end else if (walks_enabled != 0 && init_done && int'($urandom_range(99)) < walk_start_pct) begin
             walk_group[w] = pick_group();
             walk_state[w] = W_HEAD;
             walk_macro[w] = 8;
@@ -621,6 +711,10 @@ module tb_maint;
             walk_pos[w]     = 0;
             walk_wait[w]    = 2;
             walk_state[w]   = W_HEAD_DATA;
+            if (race_walker == w) begin
+              race_walker = -1;
+              n_races++;
+            end
             for (int i = 0; i < MAX_CHUNK; i++) begin
               walk_snap[w][i] = chain[i];
               if (i < walk_length[w]) begin
@@ -642,7 +736,14 @@ module tb_maint;
             end
             if (walk_head[w][10] && walk_length[w] > 0) begin
               walk_pointer[w] = walk_head[w][9:0];
-              next_chunk(w);
+              if (force_stall[w] > 0) begin
+                walk_wait[w]   = force_stall[w];
+                force_stall[w] = 0;
+                walk_state[w]  = W_STALL;
+                walk_macro[w]  = -1;
+              end else begin
+                next_chunk(w);
+              end
             end else begin
               finish_walk(w);
             end
@@ -849,6 +950,10 @@ module tb_maint;
     if (tick_random > 0 && int'($urandom_range(tick_random - 1)) == 0) begin
       next_tick = 1'b1;
     end
+    if (tick_request) begin
+      next_tick    = 1'b1;
+      tick_request = 1'b0;
+    end
     tick <= next_tick;
   endtask
 
@@ -858,6 +963,9 @@ module tb_maint;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    if (cycle > 3000000) begin
+      $fatal(1, "tb_maint %s: no end after 3,000,000 cycles", test_name);
+    end
     if (!rst) begin
       handle_events();
       check_epoch_change();
@@ -869,6 +977,31 @@ module tb_maint;
       if (dut.u_retire_queue.full) begin
         n_retire_full++;
       end
+      // Start a walk on the edited group while its head write waits, so that
+      // its head read lands one cycle before the swap
+      if (swap_race != 0 && ed_req[8] && ed_we[8] && !race_done && race_walker < 0) begin
+        for (int w = 0; w < CONTEXTS; w++) begin
+          if (race_walker < 0 && walk_state[w] == W_IDLE && force_group[w] < 0) begin
+            force_group[w] = int'(ed_addr[8]);
+            force_stall[w] = int'($urandom_range(40));
+            race_walker    = w;
+            race_done      = 1'b1;
+          end
+        end
+      end
+      if (ed_gnt[8] && ed_req[8] && ed_we[8]) begin
+        race_done = 1'b0;
+        for (int w = 0; w < CONTEXTS; w++) begin
+          if (ctx_done[w] && ctx_group[w] == ed_addr[8]) begin
+            n_done_at_swap++;
+          end
+        end
+      end
+      if (int'(dut.u_editor.state) == 3 && dut.u_editor.edit_conditional && dut.u_editor.match != 4'b0000
+          && !dut.u_editor.expired[dut.u_editor.match_slot]) begin
+        n_expiry_dropped++;
+      end
+
       // Records and expiry prunes that both wait are taken in turn
       if (dut.u_editor.record_take || dut.u_editor.prune_pop) begin
         int take;
@@ -1114,6 +1247,92 @@ module tb_maint;
     end
   endtask
 
+  // One accepted tick
+  task automatic take_tick();
+    logic [7:0] start;
+    start = epoch;
+    while (epoch == start) begin
+      tick_request = 1'b1;
+      repeat (20) @(posedge clk);
+    end
+  endtask
+
+  // Head read one cycle before the swap, for every edit
+  task automatic test_swap_race();
+    walks_enabled  = 1;
+    walk_start_pct = 10;
+    swap_race      = 1;
+    tick_period    = 2500;
+    churn(2000, 32, 20, 3, 45);
+    if (n_races < 100) begin
+      fail($sformatf("only %0d head reads raced a head swap", n_races));
+    end
+  endtask
+
+  // Walk parked across the expiry prune that empties its list
+  task automatic test_parked_walk();
+    int free_before;
+    send(20, 5, 1, 1'b0);
+    wait_queue(0);
+    drain(10000);
+    force_group[0] = 20;
+    force_stall[0] = 6000;
+    while (walk_state[0] != W_STALL) begin
+      @(posedge clk);
+    end
+    free_before = int'(free_chunks);
+    take_tick();
+    take_tick();
+    run(3000);
+    if (ref_count[20] != 0 || n_expiry != 1) begin
+      fail("the expired member of group 20 was not pruned");
+    end
+    if (int'(free_chunks) != free_before || dut.u_retire_queue.empty) begin
+      fail("the chunk read by the parked walk was freed");
+    end
+    while (walk_state[0] != W_IDLE) begin
+      @(posedge clk);
+    end
+    drain(10000);
+    if (free_chunks != 11'd1024) begin
+      fail("the pruned chunk was not freed after the walk");
+    end
+
+    // Prunes that copy nothing: the only member, and a one-member head
+    send(30, 1, 9, 1'b0);
+    send(30, 1, 0, 1'b1);
+    for (int id = 1; id <= 5; id++) begin
+      send(31, id, 9, 1'b0);
+    end
+    send(31, 5, 0, 1'b1);
+    wait_queue(0);
+    drain(10000);
+
+    // Expiry prunes that meet a refresh of the same member
+    for (int trial = 0; trial < 6; trial++) begin
+      int group;
+      group = 40 + trial;
+      for (int id = 0; id < 10; id++) begin
+        send(group, id, 1, 1'b0);
+      end
+      wait_queue(0);
+      drain(20000);
+      take_tick();
+      take_tick();
+      while (dut.prune_empty) begin
+        @(posedge clk);
+      end
+      repeat (trial * 5) @(posedge clk);
+      send(group, 9, 50, 1'b0);
+      send(group, 8, 50, 1'b0);
+      wait_queue(0);
+      drain(20000);
+    end
+    if (n_expiry_dropped == 0) begin
+      fail("no expiry prune met a refreshed member");
+    end
+  endtask
+
   // Ticks faster than a sweep are skipped
   task automatic test_tick_skip();
     walks_enabled = 1;
@@ -1146,6 +1365,8 @@ module tb_maint;
       void'($urandom(seed));
     end
     for (int w = 0; w < CONTEXTS; w++) begin
+      force_group[w] = -1;
+      force_stall[w] = 0;
       walk_state[w] = W_IDLE;
       walk_macro[w] = -1;
       walk_addr[w]  = 8'd0;
@@ -1207,6 +1428,8 @@ module tb_maint;
       "hold":         test_hold();
       "tick_skip":    test_tick_skip();
       "scan_race":    test_scan_race();
+      "swap_race":    test_swap_race();
+      "parked_walk":  test_parked_walk();
       default:        fail({"unknown test ", test_name});
     endcase
 
@@ -1225,7 +1448,8 @@ module tb_maint;
              test_name, cycle, n_join_applied, n_join_refused, n_prune_applied, n_prune_missed, n_expiry);
     $display("tb_maint %s: ticks taken %0d, skipped %0d, walks %0d, scanner restarts %0d, hold cycles %0d, retire queue peak %0d",
              test_name, n_ticks_taken, n_tick_skipped, n_walks, n_scan_restarts, n_hold_cycles, max_retire);
-    $display("tb_maint %s: %0d list checks, %0d conservation checks", test_name, n_structure, n_conservation);
+    $display("tb_maint %s: %0d list checks, %0d conservation checks, %0d raced swaps, %0d walks done at a swap, %0d expiry prunes dropped",
+             test_name, n_structure, n_conservation, n_races, n_done_at_swap, n_expiry_dropped);
     if (errors == 0) begin
       $display("tb_maint %s: PASS", test_name);
     end else begin
