@@ -2,7 +2,7 @@
 # mrl.toml  Sign-off configuration of the top level
 # ============================================================================
 
-include        = "signoff/mrl.limits.toml"
+include        = ["signoff/mrl.limits.toml", "flow/mrl/bump_sources.toml"]
 design         = "design.json"
 related_clocks = [["clk", "reg_clk"]]
 
