@@ -216,7 +216,9 @@ module mrl_response_lane #(
 
   // The state before the first reset is arbitrary, so checks start once
   // the reset has reached this unit
+  /* verilator lint_off PROCASSINIT */
   logic checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -624,7 +624,9 @@ module mrl_slice #(
 
   // The state before the first reset is arbitrary, so checks start once
   // the reset has reached this unit
+  /* verilator lint_off PROCASSINIT */
   logic checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk) begin
     if (rst) begin

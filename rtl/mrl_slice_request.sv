@@ -45,7 +45,9 @@ module mrl_slice_request #(
   // The top sends a request only while it holds a credit for a free context.
   // The state before the first reset is arbitrary, so checks start once
   // the reset has reached this unit
+  /* verilator lint_off PROCASSINIT */
   logic checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk) begin
     if (rst) begin

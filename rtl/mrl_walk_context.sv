@@ -108,7 +108,9 @@ module mrl_walk_context (
 
   // The state before the first reset is arbitrary, so checks start once
   // the reset has reached this unit
+  /* verilator lint_off PROCASSINIT */
   logic checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk) begin
     if (rst) begin
