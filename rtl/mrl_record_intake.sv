@@ -147,14 +147,15 @@ module mrl_record_intake
                      && !queue_full[stage_slice];
   assign stage_leaves = stage_accept || (stage_valid && (stage_bad_opcode || stage_bad_lifetime));
 
-  // Events
+  // Events. A record counts as accepted when it enters the decode stage,
+  // refused or not, so one that waits there for its queue counts once.
   always_ff @(posedge clk) begin
     if (rst) begin
       accepted         <= 1'b0;
       refused_opcode   <= 1'b0;
       refused_lifetime <= 1'b0;
     end else begin
-      accepted         <= stage_accept;
+      accepted         <= stage_load;
       refused_opcode   <= stage_valid && stage_bad_opcode;
       refused_lifetime <= stage_valid && stage_bad_lifetime;
     end
