@@ -7,7 +7,7 @@
 package mrl_pkg;
 
   // Sizing
-  localparam int WALK_CONTEXTS     = 8;
+  localparam int WALK_CONTEXTS     = 16;
   localparam int CHANNELS          = 4;
   localparam int SLICES            = 8;
   localparam int SLICE_SCAN_CHAINS = 10;
