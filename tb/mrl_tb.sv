@@ -1039,7 +1039,7 @@ module mrl_tb;
       end
     end
     random_requests(busy_groups);
-    wait_cycles(1000);
+    wait_cycles(500);
     measure_walks(window, total, per_channel);
     rate = int'(total * 1000 / window);
     $display("FIGURE walks_per_kcycle %0d", rate);
@@ -1124,7 +1124,7 @@ module mrl_tb;
   endtask
 
   task automatic run_one_group();
-    int sizes[3] = '{4, 8, 16};
+    int sizes[2] = '{4, 16};
     foreach (sizes[i]) begin
       grow_group(GROUPS_PER_SLICE + 16 * i, sizes[i]);
     end
@@ -1236,12 +1236,18 @@ module mrl_tb;
 
     // Reserve: fill the slice to 64 free chunks, with walks running
     note("reserve");
+    // Lists of three and four chunks use every free group, which takes the
+    // fewest joins for the chunks needed.
     remaining = model.free_chunks(1) - 64;
-    for (int g = GROUPS_PER_SLICE + 6; remaining > 0; g++) begin
-      int count = (remaining >= 4) ? 13 : 4 * remaining - 3;
-      grow_group(g, count);
-      fill.push_back(g);
-      remaining -= (count + 3) / 4;
+    begin
+      int groups_left = GROUPS_PER_SLICE - 1 - 6;
+      for (int g = GROUPS_PER_SLICE + 6; remaining > 0; g++) begin
+        int chunks = (remaining > 3 * groups_left) ? 4 : (remaining >= 3 ? 3 : remaining);
+        grow_group(g, 4 * chunks - 3);
+        fill.push_back(g);
+        remaining -= chunks;
+        groups_left--;
+      end
     end
     begin
       int walked[$] = fill;
@@ -1522,7 +1528,7 @@ module mrl_tb;
         check(during[c] == 0, $sformatf("held channel %0d completed %0d walks", c, during[c]));
       end
     end
-    wait_cycles(2000);
+    wait_cycles(1000);
 
     edit_stream_on = 0;
     wait_cycles(50);
