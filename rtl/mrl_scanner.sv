@@ -38,7 +38,6 @@ module mrl_scanner (
     HEAD_WAIT,
     CHUNK_WAIT,
     CHECK,
-    NEXT_GROUP,
     RESTART_WAIT
   } state_t;
 
@@ -68,6 +67,7 @@ module mrl_scanner (
   logic        live_end;
   logic [3:0]  live_expired;
   logic [3:0]  live_todo;
+  logic        group_end;
 
   // Memory ports
   assign sc_req = {head_req, timer_req, list_req};
@@ -134,6 +134,11 @@ module mrl_scanner (
     return (age != 8'd0) && (!age[7] || age == 8'd128);
   endfunction
 
+  // End of a group walk
+  assign group_end = ((state == HEAD_WAIT) && head_arrive[1] && !head_rdata[10])
+                  || ((state == CHUNK_WAIT) && !chunk_pending && (live_todo == 4'b0000) && live_end)
+                  || ((state == CHECK) && (todo == 4'b0000) && chunk_end);
+
   // Expired member selection
   assign todo = chunk_mask & expired & ~queued;
 
@@ -189,17 +194,12 @@ module mrl_scanner (
 
       case (state)
         HEAD_WAIT: begin
-          if (head_arrive[1]) begin
-            if (head_rdata[10]) begin
-              bank      <= head_rdata[9:8];
-              row       <= head_rdata[7:0];
-              list_req  <= 4'b0001 << head_rdata[9:8];
-              timer_req <= 4'b0001 << head_rdata[9:8];
-              state     <= CHUNK_WAIT;
-            end else begin
-              scan_release <= 1'b1;
-              state        <= NEXT_GROUP;
-            end
+          if (head_arrive[1] && head_rdata[10]) begin
+            bank      <= head_rdata[9:8];
+            row       <= head_rdata[7:0];
+            list_req  <= 4'b0001 << head_rdata[9:8];
+            timer_req <= 4'b0001 << head_rdata[9:8];
+            state     <= CHUNK_WAIT;
           end
         end
 
@@ -207,10 +207,7 @@ module mrl_scanner (
           if (!chunk_pending) begin
             if (live_todo != 4'b0000) begin
               state <= CHECK;
-            end else if (live_end) begin
-              scan_release <= 1'b1;
-              state        <= NEXT_GROUP;
-            end else begin
+            end else if (!live_end) begin
               bank      <= live_next[9:8];
               row       <= live_next[7:0];
               list_req  <= 4'b0001 << live_next[9:8];
@@ -228,26 +225,12 @@ module mrl_scanner (
               scan_release <= 1'b1;
               state        <= RESTART_WAIT;
             end
-          end else if (chunk_end) begin
-            scan_release <= 1'b1;
-            state        <= NEXT_GROUP;
-          end else begin
+          end else if (!chunk_end) begin
             bank      <= chunk_next[9:8];
             row       <= chunk_next[7:0];
             list_req  <= 4'b0001 << chunk_next[9:8];
             timer_req <= 4'b0001 << chunk_next[9:8];
             state     <= CHUNK_WAIT;
-          end
-        end
-
-        NEXT_GROUP: begin
-          if (scan_group == 8'd255) begin
-            scan_active <= 1'b0;
-            state       <= IDLE;
-          end else begin
-            scan_group <= scan_group + 8'd1;
-            head_req   <= 1'b1;
-            state      <= HEAD_WAIT;
           end
         end
 
@@ -260,7 +243,7 @@ module mrl_scanner (
           end
         end
 
-        // Idle, and the one unused encoding
+        // Idle, and the unused encodings
         default: begin
           if (tick_accept) begin
             scan_group  <= 8'd0;
@@ -270,6 +253,22 @@ module mrl_scanner (
           end
         end
       endcase
+
+      // The next group's head read is requested in the cycle the last read
+      // data of a group is in, so a step stays at three cycles. The release
+      // pulse then sees the new group number. That is safe, because the
+      // scanner cannot have read the new group's head before that cycle.
+      if (group_end) begin
+        scan_release <= 1'b1;
+        if (scan_group == 8'd255) begin
+          scan_active <= 1'b0;
+          state       <= IDLE;
+        end else begin
+          scan_group <= scan_group + 8'd1;
+          head_req   <= 1'b1;
+          state      <= HEAD_WAIT;
+        end
+      end
     end
   end
 

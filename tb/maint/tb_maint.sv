@@ -1356,6 +1356,48 @@ module tb_maint;
     end
   endtask
 
+  // A nearly idle slice takes every tick at the shortest period
+  task automatic test_idle_ticks();
+    int     chunks;
+    int     ticks_before;
+    int     skipped_before;
+    longint sweep_start;
+    longint sweep_longest;
+    load_pct = 0;
+    for (int id = 0; id < 8; id++) begin
+      send(5, id, 127, 1'b0);
+      send(200, id, 127, 1'b0);
+    end
+    wait_queue(0);
+    drain(10000);
+    chunks         = 4;
+    ticks_before   = n_ticks_taken;
+    skipped_before = n_tick_skipped;
+    sweep_start    = 0;
+    sweep_longest  = 0;
+    tick_period    = 1024;
+    repeat (40 * 1024) begin
+      @(posedge clk);
+      if (int'(dut.u_scanner.state) != 0 && sweep_start == 0) begin
+        sweep_start = cycle;
+      end else if (int'(dut.u_scanner.state) == 0 && sweep_start != 0) begin
+        if (cycle - sweep_start > sweep_longest) begin
+          sweep_longest = cycle - sweep_start;
+        end
+        sweep_start = 0;
+      end
+    end
+    tick_period = 0;
+    $display("tb_maint idle_ticks: longest sweep %0d cycles, %0d ticks taken, %0d skipped",
+             sweep_longest, n_ticks_taken - ticks_before, n_tick_skipped - skipped_before);
+    if (n_tick_skipped != skipped_before || n_ticks_taken - ticks_before < 39) begin
+      fail($sformatf("idle slice skipped %0d ticks at period 1024", n_tick_skipped - skipped_before));
+    end
+    if (sweep_longest > 3 * (256 + chunks) + 4) begin
+      fail($sformatf("sweep of 256 heads and %0d chunks took %0d cycles", chunks, sweep_longest));
+    end
+  endtask
+
   initial begin
     int seed;
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1430,6 +1472,7 @@ module tb_maint;
       "scan_race":    test_scan_race();
       "swap_race":    test_swap_race();
       "parked_walk":  test_parked_walk();
+      "idle_ticks":   test_idle_ticks();
       default:        fail({"unknown test ", test_name});
     endcase
 
