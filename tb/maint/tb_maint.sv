@@ -160,6 +160,8 @@ module tb_maint;
   int max_retire       = 0;
   int n_expiry_dropped = 0;
   int n_done_at_swap   = 0;
+  int n_fallback       = 0;
+  int n_fallback_far   = 0;
   logic [7:0] last_epoch = 8'd0;
   int         last_take  = 0;
 
@@ -351,6 +353,12 @@ module tb_maint;
       int b;
       b = (wanted + step) % 4;
       if (b == chosen) begin
+        if (step != 0) begin
+          n_fallback++;
+        end
+        if (step > 1) begin
+          n_fallback_far++;
+        end
         return 1'b1;
       end
       if (dut.u_free_lists.count[b] != 9'd0) begin
@@ -1356,6 +1364,83 @@ module tb_maint;
     end
   endtask
 
+  // Bank 0 runs out while the other banks keep free chunks. One member in
+  // every group spreads 64 chunks over each bank, and pruning those outside
+  // bank 0 leaves it 64 chunks short. Lists of four chunks then take one
+  // chunk of every bank until bank 0 is empty, and have their heads in
+  // bank 2. Front chunks in front of those heads want bank 1 until it is
+  // empty too, and a head copy in bank 0 must then skip two banks.
+  task automatic test_fallback();
+    int fronts;
+    walks_enabled = 1;
+    for (int g = 0; g < 256; g++) begin
+      send(g, 1, 100, 1'b0);
+      wait_queue(4);
+    end
+    wait_queue(0);
+    drain(100000);
+    for (int g = 0; g < 256; g++) begin
+      if (head_mem[g][9:8] != 2'd0) begin
+        send(g, 1, 0, 1'b1);
+        wait_queue(4);
+      end
+    end
+    wait_queue(0);
+    drain(100000);
+    if (dut.u_free_lists.count[0] != 9'd192 || free_chunks != 11'd960) begin
+      fail($sformatf("setup left bank 0 with %0d and the slice with %0d free chunks",
+                     dut.u_free_lists.count[0], free_chunks));
+    end
+
+    // Lists of four chunks
+    for (int g = 0; g < 256; g++) begin
+      if (!head_mem[g][10]) begin
+        for (int id = 0; id < 13; id++) begin
+          send(g, 100 + id, 100, 1'b0);
+          wait_queue(4);
+        end
+      end
+    end
+    wait_queue(0);
+    drain(200000);
+    if (dut.u_free_lists.count[0] != 9'd0) begin
+      fail($sformatf("bank 0 still holds %0d free chunks", dut.u_free_lists.count[0]));
+    end
+
+    // Front chunks that want bank 1
+    fronts = 0;
+    for (int g = 0; g < 256 && fronts < 100; g++) begin
+      if (head_mem[g][10] && head_mem[g][9:8] == 2'd2 && head_mem[g][26:20] == 7'd4) begin
+        for (int id = 0; id < 4; id++) begin
+          send(g, 200 + id, 100, 1'b0);
+          wait_queue(4);
+        end
+        fronts++;
+      end
+    end
+    wait_queue(0);
+    drain(200000);
+    if (dut.u_free_lists.count[1] != 9'd0 || free_chunks < 11'd70) begin
+      fail($sformatf("after %0d front chunks bank 1 holds %0d and the slice %0d free chunks",
+                     fronts, dut.u_free_lists.count[1], free_chunks));
+    end
+
+    // Head copies that want bank 0
+    for (int g = 0; g < 256; g++) begin
+      if (head_mem[g][10] && head_mem[g][9:8] == 2'd0) begin
+        send(g, 300, 100, 1'b0);
+        wait_queue(4);
+      end
+    end
+    wait_queue(0);
+    drain(200000);
+    $display("tb_maint fallback: %0d chunks taken from a later bank, %0d of them two or more banks on",
+             n_fallback, n_fallback_far);
+    if (n_fallback < 20 || n_fallback_far == 0) begin
+      fail("too few allocations fell back to a later bank");
+    end
+  endtask
+
   // A nearly idle slice takes every tick at the shortest period
   task automatic test_idle_ticks();
     int     chunks;
@@ -1473,6 +1558,7 @@ module tb_maint;
       "swap_race":    test_swap_race();
       "parked_walk":  test_parked_walk();
       "idle_ticks":   test_idle_ticks();
+      "fallback":     test_fallback();
       default:        fail({"unknown test ", test_name});
     endcase
 
