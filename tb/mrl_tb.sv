@@ -630,6 +630,44 @@ module mrl_tb;
     csr_rready = 1'b0;
   endtask
 
+  // Write whose address and data channels open some reg_clk cycles apart,
+  // the address first when lead is positive and the data first when negative.
+  task automatic csr_write_apart(input logic [11:0] address, input logic [31:0] data, input int lead,
+                                 output logic [1:0] response);
+    bit address_done = 0;
+    bit data_done    = 0;
+    int waited       = 0;
+    @(negedge clk);
+    csr_awaddr = address;
+    csr_wdata  = data;
+    csr_wstrb  = 4'hF;
+    csr_bready = 1'b1;
+    csr_awvalid = (lead >= 0);
+    csr_wvalid  = (lead <= 0);
+    response = RESP_NONE;
+    while (waited < 100) begin
+      @(posedge reg_clk);
+      waited++;
+      if (csr_awvalid && csr_awready) begin
+        address_done = 1;
+      end
+      if (csr_wvalid && csr_wready) begin
+        data_done = 1;
+      end
+      if (csr_bvalid && csr_bready) begin
+        response = csr_bresp;
+        break;
+      end
+      @(negedge clk);
+      csr_awvalid = !address_done && (lead >= 0 || waited >= -lead);
+      csr_wvalid  = !data_done && (lead <= 0 || waited >= lead);
+    end
+    @(negedge clk);
+    csr_awvalid = 1'b0;
+    csr_wvalid  = 1'b0;
+    csr_bready  = 1'b0;
+  endtask
+
   task automatic csr_expect(input logic [11:0] address, input logic [31:0] expected, input string name);
     logic [31:0] data;
     logic [1:0]  response;
@@ -1627,6 +1665,29 @@ module mrl_tb;
     csr_expect(CSR_TICK_PERIOD, 1024, "TICK_PERIOD merged below 1024");
     expect_response(CSR_TICK_PERIOD, 32'h0C00_0000, 4'b1000, RESP_OKAY, "TICK_PERIOD byte 3");
     csr_expect(CSR_TICK_PERIOD, 32'h0C00_0400, "TICK_PERIOD after byte 3");
+
+    // Address and data in either order
+    csr_write_apart(CSR_TICK_PERIOD, 40000, 3, response);
+    check(response == RESP_OKAY, $sformatf("write with the address first: response %0d", response));
+    csr_expect(CSR_TICK_PERIOD, 40000, "TICK_PERIOD written address first");
+    csr_write_apart(CSR_TICK_PERIOD, 50000, -3, response);
+    check(response == RESP_OKAY, $sformatf("write with the data first: response %0d", response));
+    csr_expect(CSR_TICK_PERIOD, 50000, "TICK_PERIOD written data first");
+    csr_write_apart(CSR_ID, 50000, -2, response);
+    check(response == RESP_SLVERR, $sformatf("write to ID with the data first: response %0d", response));
+
+    // Epochs advance together in idle slices
+    csr_set(CSR_TICK_PERIOD, 2048, "TICK_PERIOD");
+    wait_cycles(5000);
+    csr_set(CSR_TICK_PERIOD, TICK_PERIOD_RESET, "TICK_PERIOD");
+    begin
+      int first_epoch;
+      read_epoch(0, first_epoch);
+      check(first_epoch >= 1, "no tick reached slice 0 at TICK_PERIOD 2048");
+      for (int s = 1; s < SLICES; s++) begin
+        csr_expect(CSR_SLICE_EPOCH + 12'(4 * s), first_epoch, $sformatf("SLICE_EPOCH[%0d]", s));
+      end
+    end
 
     // Write and read of one register in the same cycle
     csr_set(CSR_TICK_PERIOD, 60000, "TICK_PERIOD");
