@@ -688,6 +688,11 @@ module mrl_tb;
     check(response == RESP_OKAY, $sformatf("read of 0x%03h: response %0d", address, response));
   endtask
 
+  task automatic load_injection(input logic [39:0] word);
+    csr_set(CSR_INJECT_LO, word[31:0], "INJECT_LO");
+    csr_set(CSR_INJECT_HI, {24'b0, word[39:32]}, "INJECT_HI");
+  endtask
+
   task automatic set_tick_period(input int value);
     csr_set(CSR_TICK_PERIOD, value, "TICK_PERIOD");
     model.tick_period_written(value);
@@ -1603,8 +1608,7 @@ module mrl_tb;
   endtask
 
   task automatic inject(input logic [39:0] word, input string name);
-    csr_set(CSR_INJECT_LO, word[31:0], {name, " INJECT_LO"});
-    csr_set(CSR_INJECT_HI, {24'b0, word[39:32]}, {name, " INJECT_HI"});
+    load_injection(word);
     csr_set(CSR_INJECT_CTRL, 1, {name, " INJECT_CTRL"});
     void'(model.record_accepted(word, cycle));
     wait_inject_idle();
@@ -1718,7 +1722,7 @@ module mrl_tb;
     inject(prune_word(side, 999), "missed prune");
     settle_group(side);
     check(model.is_member(side, 55), "injected join was not predicted as applied");
-    csr_set(CSR_INJECT_LO, join_word(side, 58, 10), "INJECT_LO");
+    load_injection(join_word(side, 58, 10));
     expect_response(CSR_INJECT_CTRL, 0, 4'hF, RESP_OKAY, "INJECT_CTRL with bit 0 clear");
     expect_response(CSR_INJECT_CTRL, 1, 4'b1110, RESP_OKAY, "INJECT_CTRL with strobe 0 low");
     wait_cycles(100);
@@ -1745,8 +1749,7 @@ module mrl_tb;
 
     // Injection while the intake is stalled
     stall_intake(slow);
-    csr_set(CSR_INJECT_LO, join_word(side, 61, 127), "INJECT_LO");
-    csr_set(CSR_INJECT_HI, 0, "INJECT_HI");
+    load_injection(join_word(side, 61, 127));
     csr_set(CSR_INJECT_CTRL, 1, "INJECT_CTRL while stalled");
     void'(model.record_accepted(join_word(side, 61, 127), cycle));
     csr_read(CSR_STATUS, data, response);
@@ -1754,7 +1757,10 @@ module mrl_tb;
     expect_response(CSR_INJECT_CTRL, 1, 4'hF, RESP_SLVERR, "INJECT_CTRL while busy");
     expect_response(CSR_INJECT_LO, 32'h0, 4'hF, RESP_SLVERR, "INJECT_LO while busy");
     expect_response(CSR_INJECT_HI, 32'h0, 4'hF, RESP_SLVERR, "INJECT_HI while busy");
-    csr_expect(CSR_INJECT_LO, join_word(side, 61, 127), "INJECT_LO kept while busy");
+    begin
+      logic [39:0] waiting = join_word(side, 61, 127);
+      csr_expect(CSR_INJECT_LO, waiting[31:0], "INJECT_LO kept while busy");
+    end
     wait_cycles(500);
     csr_read(CSR_STATUS, data, response);
     check(data[STATUS_INJECT_BUSY], "the injection passed the stalled intake");
@@ -1957,8 +1963,7 @@ module mrl_tb;
     for (int offset = 0; offset < 12; offset++) begin
 
       // Core reset: the record is dropped or cleared with the core
-      csr_set(CSR_INJECT_LO, join_word(handshake_group, 77, 127), "INJECT_LO");
-      csr_set(CSR_INJECT_HI, 0, "INJECT_HI");
+      load_injection(join_word(handshake_group, 77, 127));
       csr_write_taken = -1;
       fork
         begin
@@ -1992,8 +1997,7 @@ module mrl_tb;
       wait_cycles(20);
       csr_get(CSR_RECORDS_ACCEPTED, accepted_before);
       csr_get(CSR_PRUNES_MISSED, missed_before);
-      csr_set(CSR_INJECT_LO, prune_word(prune_group, 81), "INJECT_LO");
-      csr_set(CSR_INJECT_HI, 0, "INJECT_HI");
+      load_injection(prune_word(prune_group, 81));
       csr_write_taken = -1;
       fork
         csr_write(CSR_INJECT_CTRL, 1, response, 4'hF, 40);
@@ -2030,8 +2034,7 @@ module mrl_tb;
 
       // Core reset: the pending record is dropped and inject_lost set
       stall_intake(stalled);
-      csr_set(CSR_INJECT_LO, join_word(handshake_group, 78, 127), "INJECT_LO");
-      csr_set(CSR_INJECT_HI, 0, "INJECT_HI");
+      load_injection(join_word(handshake_group, 78, 127));
       csr_set(CSR_INJECT_CTRL, 1, "INJECT_CTRL at a stalled intake");
       wait_cycles(offset);
       pulse_resets(1, 0);
@@ -2047,8 +2050,7 @@ module mrl_tb;
       // Register reset: the record is never applied
       stall_intake(stalled);
       csr_get(CSR_RECORDS_ACCEPTED, accepted_before);
-      csr_set(CSR_INJECT_LO, join_word(handshake_group, 79, 127), "INJECT_LO");
-      csr_set(CSR_INJECT_HI, 0, "INJECT_HI");
+      load_injection(join_word(handshake_group, 79, 127));
       csr_set(CSR_INJECT_CTRL, 1, "INJECT_CTRL at a stalled intake");
       wait_cycles(offset);
       pulse_resets(0, 1);
