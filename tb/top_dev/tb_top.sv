@@ -339,12 +339,12 @@ module tb_top;
     opcode   = record[32:31];
     lifetime = record[30:23];
     clamped  = lifetime[7] ? 7'd127 : lifetime[6:0];
+    expected_count[RECORDS_ACCEPTED] = expected_count[RECORDS_ACCEPTED] + 1;
     if (opcode[1]) begin
       expected_count[REFUSED_OPCODE] = expected_count[REFUSED_OPCODE] + 1;
     end else if (opcode == 2'd0 && lifetime == 8'd0) begin
       expected_count[REFUSED_LIFETIME] = expected_count[REFUSED_LIFETIME] + 1;
     end else begin
-      expected_count[RECORDS_ACCEPTED] = expected_count[RECORDS_ACCEPTED] + 1;
       expected_records[record[10:8]].push_back({opcode == 2'd1, clamped, record[22:11], record[7:0]});
     end
   endfunction
