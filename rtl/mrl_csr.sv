@@ -98,6 +98,7 @@ module mrl_csr
   logic [3:0]  write_strobe;
   logic        write_control;
   logic        write_send;
+  logic        write_staging;
   logic        write_refused;
   logic        inject_start;
   logic [31:0] tick_period_merged;
@@ -128,8 +129,11 @@ module mrl_csr
                       && (write_word[2:0] <= WORD_INJECT_CTRL);
   assign write_send    = write_control && (write_word[2:0] == WORD_INJECT_CTRL)
                       && write_strobe[0] && write_data[0];
+  assign write_staging = write_control && ((write_word[2:0] == WORD_INJECT_LO)
+                                        || (write_word[2:0] == WORD_INJECT_HI));
   assign write_refused = !write_control
-                      || (write_send && (inject_busy || core_in_reset || !slices_ready));
+                      || (write_send && (inject_busy || core_in_reset || !slices_ready))
+                      || (write_staging && inject_busy);
   assign inject_start  = write_fire && write_send && !write_refused;
 
   always_ff @(posedge reg_clk) begin
@@ -152,7 +156,7 @@ module mrl_csr
       tick_period <= TICK_PERIOD_RESET;
       inject_low  <= '0;
       inject_high <= '0;
-    end else if (write_fire && write_control) begin
+    end else if (write_fire && !write_refused) begin
       if (write_word[2:0] == WORD_TICK_PERIOD) begin
         tick_period <= (tick_period_merged[31:10] == '0) ? TICK_PERIOD_MIN
                                                          : tick_period_merged;
@@ -170,13 +174,9 @@ module mrl_csr
   // Record injection
   // --------------------------------------------------------------------------
 
-  // The record is copied at the send, so the staging registers can be
-  // written again while it is in flight.
-  always_ff @(posedge reg_clk) begin
-    if (inject_start) begin
-      inject_record <= {inject_high[0], inject_low};
-    end
-  end
+  // The staging registers refuse writes while an injection is busy, so they
+  // hold the record for the core until the handshake ends.
+  assign inject_record = {inject_high[0], inject_low};
 
   // Four-phase handshake with the core. A core reset drops it.
   always_ff @(posedge reg_clk) begin

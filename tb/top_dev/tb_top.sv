@@ -1012,6 +1012,8 @@ module tb_top;
 
   task automatic test_injection();
     logic [31:0] status;
+    logic [31:0] data;
+    logic [1:0]  response;
     logic [39:0] record;
     int          count_before;
     begin_test("injection");
@@ -1034,8 +1036,14 @@ module tb_top;
     inject(record, OKAY);
     read_status(status);
     check(status[2], "inject_busy not set while blocked");
-    inject(make_record(4 * 256, 1, 1, 0), SLVERR);
-    expect_write(ADDR_INJECT_LO, 32'hDEAD_BEEF, 4'hF, OKAY);
+    // The staging registers hold the record until the handshake ends
+    expect_write(ADDR_INJECT_LO, 32'hDEAD_BEEF, 4'hF, SLVERR);
+    expect_write(ADDR_INJECT_HI, 32'h0000_00FF, 4'hF, SLVERR);
+    expect_write(ADDR_INJECT_CTRL, 32'd1, 4'hF, SLVERR);
+    csr_read(ADDR_INJECT_LO, data, response);
+    check(data == record[31:0] && response == OKAY, $sformatf("INJECT_LO changed while busy: %h", data));
+    csr_read(ADDR_INJECT_HI, data, response);
+    check(data == {24'd0, record[39:32]} && response == OKAY, $sformatf("INJECT_HI changed while busy: %h", data));
     // Stream records 0 to 4 wait in the queue, 5 in the decode stage and 6 and
     // 7 in the stream buffer, so the injection lands between 5 and 6.
     model_record(record);
