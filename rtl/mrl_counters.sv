@@ -110,8 +110,13 @@ module mrl_counters
 
   // Slice status
   always_ff @(posedge clk) begin
-    slice_free  <= slice_free_in;
-    slice_epoch <= slice_epoch_in;
+    if (rst) begin
+      slice_free  <= '0;
+      slice_epoch <= '0;
+    end else begin
+      slice_free  <= slice_free_in;
+      slice_epoch <= slice_epoch_in;
+    end
   end
 
 endmodule

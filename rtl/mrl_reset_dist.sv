@@ -38,11 +38,16 @@ module mrl_reset_dist
   // core domain leaves reset on the same edge. These registers must not be
   // merged in synthesis.
   always_ff @(posedge clk) begin
-    stage_a       <= !core_rst_n_sync;
-    slice_rst     <= {SLICES{stage_a}};
-    top_stage_b   <= stage_a;
-    core_rst      <= top_stage_b;
-    core_in_reset <= top_stage_b;
+    stage_a     <= !core_rst_n_sync;
+    slice_rst   <= {SLICES{stage_a}};
+    top_stage_b <= stage_a;
+    core_rst    <= top_stage_b;
+  end
+
+  // The status flag follows stage C by one cycle, so it reads 1 in exactly
+  // the cycles in which every core register holds its reset value.
+  always_ff @(posedge clk) begin
+    core_in_reset <= core_rst;
   end
 
   // Slice initialization

@@ -118,9 +118,16 @@ module mrl_slice #(
     end
   end
 
+  // The free lists exist only once the initializer has linked them, so the
+  // free count reads 0 until then.
   always_ff @(posedge clk) begin
-    free_chunks <= maint_free_chunks;
-    epoch       <= maint_epoch;
+    if (rst) begin
+      free_chunks <= '0;
+      epoch       <= '0;
+    end else begin
+      free_chunks <= maint_init_done ? maint_free_chunks : '0;
+      epoch       <= maint_epoch;
+    end
   end
 
   // ==========================================================================
