@@ -5,22 +5,28 @@
 # Included after tools/tools.mk and flow/flow.mk, whose kit, synthesis and
 # tool variables it uses.
 
-TOP_THREADS     = 4
+TOP_THREADS     = 6
 TOP_FLOW_DIR    = flow/mrl
 TOP_WORK        = $(abspath $(TOP_DIR))
 TOP_RESULTS     = $(TOP_WORK)/results/asap7/mrl/base
 SLICE_VIEW_DIR ?= $(SLICE_VIEWS_DIR)
+SLICE_GDS_DIR  ?= $(SLICE_FINAL_DIR)
 TOP_VIEWS       = $(TOP_DIR)/views
 SLICE_LEF       = $(TOP_VIEWS)/mrl_slice.lef
 SLICE_LIB_SLOW  = $(TOP_VIEWS)/mrl_slice_slow.lib
+TOP_VIEW_FILES  = mrl_slice.lef mrl_slice_slow.lib mrl_slice_typical.lib mrl_slice_fast.lib
+
+TOP_SCAN_CHAINS = $(shell sed -n 's/.*TOP_SCAN_CHAINS *= *\([0-9][0-9]*\).*/\1/p' $(RTL_PACKAGE))
 
 TOP_FLOW        = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                     DESIGN_CONFIG=$(abspath $(TOP_FLOW_DIR)/config.mk) \
                     WORK_HOME=$(TOP_WORK) TOP_BUILD=$(TOP_WORK) \
                     SLICE_VIEW_DIR=$(abspath $(TOP_VIEWS)) \
+                    TOP_SCAN_CHAINS=$(TOP_SCAN_CHAINS) \
                     OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOP_THREADS)
 
-TOP_TARGETS     = top-floorplan top-place top-bumps top-report top-picture
+TOP_TARGETS     = top-floorplan top-place top-bumps top-report top-picture \
+                  top-cts top-route top-final top-gds
 $(TOP_TARGETS) $(TOP_DIR)/outline.mk: TOOL_THREADS = $(TOP_THREADS)
 
 # ----------------------------------------------------------------------------
@@ -31,14 +37,20 @@ $(TOP_TARGETS) $(TOP_DIR)/outline.mk: TOOL_THREADS = $(TOP_THREADS)
 # leaves the slice's results alone. The stamp is touched only when a view
 # has changed, which then redoes the outline and the floorplan.
 $(TOP_VIEWS)/stamp: FORCE
-	@test -s $(SLICE_VIEW_DIR)/mrl_slice.lef && test -s $(SLICE_VIEW_DIR)/mrl_slice_slow.lib \
-	  || (echo "top: no slice views in $(SLICE_VIEW_DIR), make slice-views first"; exit 1)
+	@for view in $(TOP_VIEW_FILES); do \
+	   test -s $(SLICE_VIEW_DIR)/$$view \
+	     || { echo "top: no $$view in $(SLICE_VIEW_DIR), make slice-views first"; exit 1; }; \
+	 done
+	@test -s $(SLICE_GDS_DIR)/mrl_slice.gds \
+	  || (echo "top: no slice GDS in $(SLICE_GDS_DIR), make slice-final first"; exit 1)
 	@mkdir -p $(TOP_VIEWS)
-	@for view in mrl_slice.lef mrl_slice_slow.lib; do \
+	@for view in $(TOP_VIEW_FILES); do \
 	   if ! cmp -s $(SLICE_VIEW_DIR)/$$view $(TOP_VIEWS)/$$view; then \
 	     cp $(SLICE_VIEW_DIR)/$$view $(TOP_VIEWS)/$$view; touch $@; \
 	   fi; \
 	 done; test -e $@ || touch $@
+	@cmp -s $(SLICE_GDS_DIR)/mrl_slice.gds $(TOP_VIEWS)/mrl_slice.gds \
+	  || cp $(SLICE_GDS_DIR)/mrl_slice.gds $(TOP_VIEWS)/mrl_slice.gds
 
 .PHONY: FORCE
 FORCE:
@@ -55,7 +67,9 @@ $(TOP_DIR)/outline.mk: $(TOP_FLOW_DIR)/outline.tcl $(TOP_FLOW_DIR)/write_outline
 # Floorplan and placement
 # ----------------------------------------------------------------------------
 
-TOP_HOOKS       = $(addprefix $(TOP_FLOW_DIR)/,config.mk outline.tcl slices.tcl pins.tcl guides.tcl pdn.tcl)
+TOP_HOOKS       = $(addprefix $(TOP_FLOW_DIR)/,config.mk outline.tcl floorplan.tcl slices.tcl pins.tcl \
+                    guides.tcl pdn.tcl global_place.tcl scan_swap.tcl scan_stitch.tcl scan_tree.tcl \
+                    parasitics.tcl)
 
 # The flow tracks its own inputs only, so a changed hook or outline clears
 # the floorplan and placement results.
@@ -110,3 +124,75 @@ top-bumps: top-floorplan
 	  $(PNR_RUN) $(TOP_FLOW_DIR)/bump_sources.tcl > $(TOP_DIR)/bumps.log 2>&1 \
 	  || (tail -20 $(TOP_DIR)/bumps.log; exit 1)
 	grep -h "^bumps:" $(TOP_DIR)/bumps.log
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# ----------------------------------------------------------------------------
+
+# From the tree on, repair sees the slow and the fast corner together
+TOP_LATE_FLOW     = $(TOP_FLOW) CORNERS="slow fast" PNR_CTS_TCL=$(PNR_CTS_TCL)
+TOP_REPORTS       = $(TOP_WORK)/reports/asap7/mrl/base
+TOP_FINAL_DIR     = $(TOP_DIR)/final
+TOP_HOOKS_CTS     = $(addprefix $(TOP_FLOW_DIR)/,cts.tcl clock_trunk.tcl post_cts.tcl stage_report.tcl) \
+                    $(PNR_CTS_TCL)
+TOP_HOOKS_ROUTE   = $(addprefix $(TOP_FLOW_DIR)/,global_route.tcl detail_route.tcl)
+TOP_HOOKS_FINAL   = $(TOP_FLOW_DIR)/final.tcl
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_HOOKS_CTS)
+	$(TOP_LATE_FLOW) do-4_1_cts do-4_cts
+	cat $(TOP_REPORTS)/top_cts.rpt
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_HOOKS_ROUTE)
+	$(TOP_LATE_FLOW) do-5_1_grt
+	cat $(TOP_REPORTS)/top_global_route.rpt
+
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_LATE_FLOW) do-5_2_route
+	cat $(TOP_REPORTS)/top_detail_route.rpt
+
+# The late stages start from the placed top as it stands, so that a change
+# of the RTL leaves them alone until top-place is asked for again.
+$(TOP_RESULTS)/3_place.odb:
+	$(MAKE) --no-print-directory -f Makefile top-place
+
+.PHONY: top-cts top-route top-final top-gds top-signoff
+top-cts: $(TOP_RESULTS)/4_cts.odb
+
+# The router's report lists one violation a marker; none may remain
+top-route: $(TOP_RESULTS)/5_2_route.odb
+	@count=$$(grep -c '^violation type' $(TOP_REPORTS)/5_route_drc.rpt || true); \
+	 echo "router violations: $$count"; test "$$count" -eq 0
+
+# Fill, extraction and final reports. Sign-off reads the DEF.
+$(TOP_FINAL_DIR)/mrl.def: $(TOP_RESULTS)/5_2_route.odb $(TOP_HOOKS_FINAL)
+	$(TOP_LATE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill \
+	  do-6_1_fill.sdc do-6_final.sdc do-6_report
+	mkdir -p $(TOP_FINAL_DIR)
+	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL_DIR)/mrl.def
+	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL_DIR)/mrl.v
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL_DIR)/mrl.sdc
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_FINAL_DIR)/mrl.spef
+	cat $(TOP_REPORTS)/top_final.rpt
+
+top-final: top-route $(TOP_FINAL_DIR)/mrl.def
+
+# The layout is streamed with the slice's own GDS merged in
+$(TOP_FINAL_DIR)/mrl.gds: $(TOP_FINAL_DIR)/mrl.def $(TOP_VIEWS)/mrl_slice.gds
+	$(TOP_LATE_FLOW) do-gds
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+top-gds: top-final $(TOP_FINAL_DIR)/mrl.gds
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# A whole run of the top holds the machine's memory, so it is never started
+# beside another whole run.
+TOP_SIGNOFF_DIR   = $(BUILD_DIR)/signoff/mrl
+
+top-signoff: $(TOP_FINAL_DIR)/mrl.def $(TOP_FINAL_DIR)/mrl.gds
+	@if pgrep -af "[s]ignoff run" | grep -v -e "--only" -e "--early" | grep -q .; then \
+	   echo "top: another whole sign-off run is going"; exit 1; \
+	 fi
+	$(SIGNOFF) run signoff/mrl.toml -j $(SIGNOFF_JOBS) --out $(TOP_SIGNOFF_DIR)

@@ -35,6 +35,8 @@ export SDC_FILE             = $(TOP_ROOT)/constraints/mrl_func.sdc
 
 export ADDITIONAL_LEFS      = $(SLICE_VIEW_DIR)/mrl_slice.lef
 export ADDITIONAL_LIBS      = $(SLICE_VIEW_DIR)/mrl_slice_slow.lib
+export ADDITIONAL_GDS       = $(SLICE_VIEW_DIR)/mrl_slice.gds
+export LAYER_PARASITICS_FILE = $(TOP_FLOW)/parasitics.tcl
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -43,7 +45,7 @@ export ADDITIONAL_LIBS      = $(SLICE_VIEW_DIR)/mrl_slice_slow.lib
 # DIE_AREA and CORE_AREA, derived from the slice abstract
 include $(TOP_BUILD)/outline.mk
 
-export POST_FLOORPLAN_TCL   = $(TOP_FLOW)/slices.tcl
+export POST_FLOORPLAN_TCL   = $(TOP_FLOW)/floorplan.tcl
 export IO_CONSTRAINTS       = $(TOP_FLOW)/pins.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/guides.tcl
 export PDN_TCL              = $(TOP_FLOW)/pdn.tcl
@@ -71,3 +73,63 @@ export MAX_ROUTING_LAYER    = M7
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY        = 0.60
+export SKIP_REPORT_METRICS  = 1
+
+# Scan chains and the scan enable tree, after global placement
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
+export TOP_SCAN_CHAINS     ?= 28
+export TOP_SCAN_MAX_LENGTH  = 400
+export TOP_SCAN_ENABLE_FANOUT = 24
+export TOP_SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+# From the clock tree on, repair sees the slow and the fast corner together
+# (CORNERS is given by the make call of those stages), each with the slice
+# view of its own corner.
+export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(SLICE_VIEW_DIR)/mrl_slice_slow.lib
+export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(SLICE_VIEW_DIR)/mrl_slice_fast.lib
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export PRE_CTS_TCL          = $(TOP_FLOW)/cts.tcl
+export POST_CTS_TCL         = $(TOP_FLOW)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_CONSTRAINTS      = $(SDC_FILE)
+
+# Trunk buffers stand at most one segment apart along the centre channel
+export TOP_TRUNK_BUFFER     = BUFx12f_ASAP7_75t_L
+export TOP_TRUNK_SEGMENT    = 75
+
+# Insertion from each clock pin to the top's registers in ps, and the delay
+# stage that evens out the taps and reaches these targets
+export TOP_CLK_INSERTION    = 595
+export TOP_REG_CLK_INSERTION = 714
+export TOP_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
+export TOP_CLOCK_DELAY_STAGE = 24
+
+# Limits of the trees below the taps and of the register clock's tree in ps.
+# The names are those that the tree options read.
+export SLICE_CLOCK_MAX_SKEW = 20
+export SLICE_CLOCK_MAX_SLEW = 50
+
+# Repair margins in ps
+export SETUP_SLACK_MARGIN   = 20
+export HOLD_SLACK_MARGIN    = 12
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/detail_route.tcl
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+
+export POST_FINAL_REPORT_TCL = $(TOP_FLOW)/final.tcl

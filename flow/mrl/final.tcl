@@ -1,0 +1,25 @@
+# ============================================================================
+# final.tcl  Figures of the finished top, extracted
+# ============================================================================
+
+source [file join [file dirname [info script]] stage_report.tcl]
+
+# Each corner reads the extracted file on its own, since the stock report
+# reads it once for all corners.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+set_propagated_clock [all_clocks]
+
+top_stage_report final $::env(REPORTS_DIR)/top_final.rpt
+
+foreach corner {slow fast} {
+  report_checks -path_delay max -corner $corner -group_path_count 10 \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+    > $::env(REPORTS_DIR)/top_final_setup_$corner.rpt
+  report_checks -path_delay min -corner $corner -group_path_count 10 \
+    -format full_clock_expanded -digits 1 \
+    > $::env(REPORTS_DIR)/top_final_hold_$corner.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > $::env(REPORTS_DIR)/top_final_limits.rpt

@@ -1,0 +1,145 @@
+# ============================================================================
+# post_cts.tcl  Clock insertion, constraints and repair after the tree
+# ============================================================================
+
+source [file join [file dirname [info script]] stage_report.tcl]
+
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Registers by tap
+# ----------------------------------------------------------------------------
+
+# Follows a register's clock pin back through the tree and the clock gates
+# to the trunk tap that feeds it, if any.
+proc top_tap_of {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    if {[regexp {^clk_tap([0-3]_[a-z]+)_net$} [$net getName] -> tap]} {
+      return $tap
+    }
+    set driver "NULL"
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set tap_pins [dict create]
+foreach pin [all_registers -clock_pins -clock clk] {
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set tap [top_tap_of [$inst findITerm CLK]]
+  if {$tap ne ""} {
+    dict lappend tap_pins $tap $pin
+  }
+}
+
+proc top_pins_mean {pins} {
+  return [top_mean [lmap pin $pins {get_property $pin arrival_max_rise}]]
+}
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+# The tree below each tap is balanced on its own, and the taps differ by
+# their load and by the wire from the trunk. Delay stages go in front of the
+# early taps until each tap's register mean is within half a stage of the
+# latest one.
+set delay_cell $::env(TOP_CLOCK_DELAY_CELL)
+set half_stage [expr {$::env(TOP_CLOCK_DELAY_STAGE) / 2.0}]
+
+set latest 0.0
+dict for {tap pins} $tap_pins {
+  set latest [expr {max($latest, [top_pins_mean $pins])}]
+}
+dict for {tap pins} $tap_pins {
+  set buffer [$block findInst clk_tap$tap]
+  set input [sta::db_to_sta_pin [$buffer findITerm A]]
+  lassign [$buffer getLocation] x y
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set stages 0
+  while {$latest - [top_pins_mean $pins] > $half_stage && $stages < 8} {
+    insert_buffer -buffer_cell $delay_cell -load_pins $input -location $location \
+      -buffer_name clk_tap${tap}_delay -net_name clk_tap${tap}_delay
+    estimate_parasitics -placement
+    incr stages
+  }
+  puts [format "post cts: tap %-8s register mean %.1f ps after %d delay stages, latest tap %.1f ps" \
+    $tap [top_pins_mean $pins] $stages $latest]
+}
+
+# ----------------------------------------------------------------------------
+# Insertion
+# ----------------------------------------------------------------------------
+
+# Both clocks have an insertion target from the pin, which the trees alone
+# fall short of. Delay stages go in at each clock pin until the mean of the
+# clock's top registers is within half a stage of its target. The slices'
+# clock pins are balanced against these registers through their views'
+# insertion, so their registers follow.
+foreach {clock target} [list clk $::env(TOP_CLK_INSERTION) reg_clk $::env(TOP_REG_CLK_INSERTION)] {
+  set pins {}
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    set master [get_property [get_property $pin instance] ref_name]
+    if {$master ne "mrl_slice" && ![string match ICG* $master]} {
+      lappend pins $pin
+    }
+  }
+  set port [$block findBTerm $clock]
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set location [list 1.5 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set stages 0
+  while {$target - [top_pins_mean $pins] > $half_stage && $stages < 40} {
+    insert_buffer -buffer_cell $delay_cell -net [[$port getNet] getName] -location $location \
+      -buffer_name ${clock}_delay -net_name ${clock}_delay
+    estimate_parasitics -placement
+    incr stages
+  }
+  puts [format "post cts: %s register mean %.1f ps after %d delay stages, target %.1f ps" \
+    $clock [top_pins_mean $pins] $stages $target]
+}
+
+# ----------------------------------------------------------------------------
+# Constraints against the built tree
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the registers' mean clock arrival, which the
+# constraints can only find once the tree stands.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_CONSTRAINTS)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+check_setup -verbose
+
+top_stage_report cts_tree $::env(REPORTS_DIR)/top_cts_tree.rpt
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+top_stage_report cts $::env(REPORTS_DIR)/top_cts.rpt

@@ -1,0 +1,106 @@
+# ============================================================================
+# scan_tree.tcl  Buffer tree on the scan enable
+# ============================================================================
+
+# Runs after the last global placement, since its timing-driven start
+# removes buffers. The buffers and inverter pairs that placement put on the
+# net are taken out first, and every scan enable pin goes back on the port's
+# net. Loads are then split by place, x and y in turn, until each group fits
+# one buffer, which goes to the centre of its group. Levels are added until
+# the root net is within the fanout too.
+set block   [ord::get_db_block]
+set fanout  $::env(TOP_SCAN_ENABLE_FANOUT)
+set buffer  $::env(TOP_SCAN_ENABLE_BUFFER)
+
+set port [$block findBTerm scan_en]
+if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+  error "scan tree: no net on port scan_en"
+}
+set net [$port getNet]
+
+# Repeaters already on the net, and the pins behind them
+set repeaters {}
+set sinks {}
+set pending [list $net 0]
+while {[llength $pending] > 0} {
+  set pending [lassign $pending current inverted]
+  foreach iterm [$current getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|HB|INV)} $master]} {
+      if {$inverted} {
+        error "scan tree: [$inst getName]/[[$iterm getMTerm] getName] gets the scan enable inverted"
+      }
+      lappend sinks $iterm
+      continue
+    }
+    lappend repeaters $inst
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet] [expr {$inverted ^ [string match INV* $master]}]
+      }
+    }
+  }
+}
+foreach iterm $sinks {
+  if {[$iterm getNet] ne $net} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+foreach inst $repeaters {
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      odb::dbNet_destroy [$output getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+}
+
+proc split_by_place {loads fanout axis} {
+  if {[llength $loads] <= $fanout} {
+    return [list $loads]
+  }
+  set sorted [lsort -integer -index [expr {$axis + 1}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  set other [expr {1 - $axis}]
+  return [concat \
+    [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $fanout $other] \
+    [split_by_place [lrange $sorted $half end] $fanout $other]]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set level 0
+while {1} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend loads [list $iterm \
+        [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  if {[llength $loads] <= $fanout} {
+    break
+  }
+  set groups [split_by_place $loads $fanout 0]
+  foreach group $groups {
+    set pins {}
+    set x 0
+    set y 0
+    foreach load $group {
+      lappend pins [sta::db_to_sta_pin [lindex $load 0]]
+      incr x [lindex $load 1]
+      incr y [lindex $load 2]
+    }
+    set count [llength $group]
+    insert_buffer -buffer_cell $buffer -load_pins $pins \
+      -location [list [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}]] \
+      -buffer_name scan_enable_l$level -net_name scan_enable_l$level
+  }
+  puts "scan tree: level $level, [llength $loads] loads under [llength $groups] buffers"
+  incr level
+}
