@@ -68,14 +68,9 @@ module mrl_request_xbar
     logic                              granted;
     logic [1:0]                        channel;
 
-    // Credit returns
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        done <= '0;
-      end else begin
-        done <= slice_walk_done[s];
-      end
-    end
+    // Credit returns go straight into the context counters, so a context
+    // freed by a walk_done pulse in one cycle can be granted in the next.
+    assign done = slice_walk_done[s];
 
     // A channel may take a context only while it holds under half of them and
     // one free context is left for every other channel that holds none.
