@@ -18,6 +18,10 @@ module mrl_response_lane #(
   output logic [CONTEXT_BITS-1:0]                             candidate_context,
   output logic                                                candidate_null,
   output logic [mrl_pkg::POINTER_BITS-1:0]                    candidate_pointer,
+  input  logic                                                blocked_valid,
+  input  logic [CONTEXT_BITS-1:0]                             blocked_context,
+  input  logic                                                blocked_null,
+  input  logic [mrl_pkg::POINTER_BITS-1:0]                    blocked_pointer,
   input  logic                                                reserve,
   output logic                                                room,
   input  logic                                                write_valid,
@@ -50,6 +54,8 @@ module mrl_response_lane #(
   logic                     pick_null;
   logic [POINTER_BITS-1:0]  pick_pointer;
   logic                     keep;
+  logic                     take_pick;
+  logic                     take_new;
 
   always_comb begin
     for (int k = 0; k < WALK_CONTEXTS; k++) begin
@@ -85,26 +91,35 @@ module mrl_response_lane #(
     end
   end
 
-  // A context parked this cycle is seen from the next cycle on, which keeps the
-  // candidate register off the path of the fresh pointer and its grants.
-  assign keep = candidate_valid && !candidate_served;
+  // Contexts parked earlier go first. A read that the lane turned away in
+  // this cycle is taken next, straight from the returned word. A read that
+  // lost its bank is seen from the next cycle on, which keeps the candidate
+  // register off the path of the fresh pointer and its grants.
+  assign keep      = candidate_valid && !candidate_served;
+  assign take_pick = !keep && pick_valid;
+  assign take_new  = !keep && !pick_valid && blocked_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       candidate_valid   <= 1'b0;
       candidate_context <= '0;
     end else begin
-      candidate_valid <= keep || pick_valid;
-      if (!keep && pick_valid) begin
+      candidate_valid <= keep || pick_valid || blocked_valid;
+      if (take_pick) begin
         candidate_context <= pick_context;
+      end else if (take_new) begin
+        candidate_context <= blocked_context;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!keep && pick_valid) begin
+    if (take_pick) begin
       candidate_null    <= pick_null;
       candidate_pointer <= pick_pointer;
+    end else if (take_new) begin
+      candidate_null    <= blocked_null;
+      candidate_pointer <= blocked_pointer;
     end
   end
 

@@ -746,10 +746,37 @@ module mrl_slice #(
     logic                     arrive_valid;
     logic [CONTEXT_BITS-1:0]  arrive_context;
     chunk_t                   arrive_chunk;
+    logic [LIST_BANKS-1:0]    chunk_blocked;
+    logic                     head_blocked;
+    logic                     blocked_valid;
+    logic [CONTEXT_BITS-1:0]  blocked_context;
+    logic                     blocked_null;
+    logic [POINTER_BITS-1:0]  blocked_pointer;
 
     always_comb begin
       for (int k = 0; k < WALK_CONTEXTS; k++) begin
         waiting[k] = ctx_waiting[k] && (ctx_channel[k] == 2'(lane));
+      end
+    end
+
+    // A returned read that finds its lane taken is offered to the lane's
+    // candidate register at once, so that it retries one cycle later and
+    // alternates with the walk that took the lane. A retry two cycles later
+    // keeps both walks in step and they meet again at every chunk. The
+    // condition uses only registered state, not the bank grants.
+    always_comb begin
+      for (int bank = 0; bank < LIST_BANKS; bank++) begin
+        chunk_blocked[bank] = list_tag2_valid[bank] && list_tag2_lane[bank][lane] && !list_end[bank]
+                           && (!lane_open[lane] || list_tag2_behind_head[bank]);
+      end
+      head_blocked    = head_tag2_valid && head_tag2_lane[lane] && !lane_open[lane];
+      blocked_valid   = (chunk_blocked != '0) || head_blocked;
+      blocked_context = (chunk_blocked != '0) ? '0 : head_tag2_context;
+      blocked_null    = (chunk_blocked == '0) && !head_nonempty;
+      blocked_pointer = (chunk_blocked != '0) ? '0 : head_pointer;
+      for (int bank = 0; bank < LIST_BANKS; bank++) begin
+        blocked_context = blocked_context | (list_tag2_context[bank] & {CONTEXT_BITS{chunk_blocked[bank]}});
+        blocked_pointer = blocked_pointer | (list_next[bank] & {POINTER_BITS{chunk_blocked[bank]}});
       end
     end
 
@@ -787,6 +814,10 @@ module mrl_slice #(
       .candidate_context (cand_context[lane]),
       .candidate_null    (cand_null[lane]),
       .candidate_pointer (cand_pointer[lane]),
+      .blocked_valid     (blocked_valid),
+      .blocked_context   (blocked_context),
+      .blocked_null      (blocked_null),
+      .blocked_pointer   (blocked_pointer),
       .reserve           (reserve[lane]),
       .room              (room[lane]),
       .write_valid       (arrive_valid),
