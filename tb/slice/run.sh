@@ -6,7 +6,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
-build=build/rtl_slice
+build=${BUILD:-build/rtl_slice}
 # The join bench needs the maintenance unit, the default bench its stub.
 bench=${SLICE_BENCH:-stub}
 if [ "$bench" = join ]; then
