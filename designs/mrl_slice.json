@@ -58,16 +58,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +seed=1",
       "+test=latency +seed=2",
+      "+test=csr +seed=9",
+      "+test=workload +seed=1",
+      "+test=resets +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=held_channel +seed=7",
+      "+test=two_held +seed=8",
       "+test=one_group +seed=3",
       "+test=same_bank +seed=4",
       "+test=edits +seed=5",
-      "+test=aging +seed=6",
-      "+test=held_channel +seed=7",
-      "+test=two_held +seed=8",
-      "+test=csr +seed=9",
-      "+test=resets +seed=10 +verilator+rand+reset+2 +verilator+seed+10"
+      "+test=aging +seed=6"
     ]
   },
   "spec": "doc/specification.rst",
