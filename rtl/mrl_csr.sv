@@ -88,10 +88,19 @@ module mrl_csr
   // Write channel
   // --------------------------------------------------------------------------
 
-  // AW and W are taken together. The readies rise for one cycle after both
-  // valids are seen, so they never depend on a valid of the same cycle, and
-  // the address and data are captured while the master holds them.
-  logic        write_open;
+  // The address and the data are taken independently and held until the
+  // other arrives. The write acts in the cycle in which the later of the
+  // two is taken, straight from the pins if it is taken in that cycle.
+  logic        address_fire;
+  logic        data_fire;
+  logic        address_held;
+  logic        data_held;
+  logic        address_held_next;
+  logic        data_held_next;
+  logic        bvalid_next;
+  logic [9:0]  held_word;
+  logic [31:0] held_data;
+  logic [3:0]  held_strobe;
   logic        write_fire;
   logic [9:0]  write_word;
   logic [31:0] write_data;
@@ -103,25 +112,40 @@ module mrl_csr
   logic        inject_start;
   logic [31:0] tick_period_merged;
 
+  assign address_fire      = csr_awvalid && csr_awready;
+  assign data_fire         = csr_wvalid && csr_wready;
+  assign write_fire        = (address_held || address_fire) && (data_held || data_fire);
+  assign address_held_next = (address_held || address_fire) && !write_fire;
+  assign data_held_next    = (data_held || data_fire) && !write_fire;
+  assign bvalid_next       = write_fire || (csr_bvalid && !csr_bready);
+
+  assign write_word   = address_held ? held_word : csr_awaddr[11:2];
+  assign write_data   = data_held ? held_data : csr_wdata;
+  assign write_strobe = data_held ? held_strobe : csr_wstrb;
+
   always_ff @(posedge reg_clk) begin
     if (reg_port_rst) begin
-      write_open <= 1'b0;
+      address_held <= 1'b0;
+      data_held    <= 1'b0;
+      csr_awready  <= 1'b0;
+      csr_wready   <= 1'b0;
     end else begin
-      write_open <= !write_open && !csr_bvalid && csr_awvalid && csr_wvalid;
+      address_held <= address_held_next;
+      data_held    <= data_held_next;
+      csr_awready  <= !address_held_next && !bvalid_next;
+      csr_wready   <= !data_held_next && !bvalid_next;
     end
   end
 
   always_ff @(posedge reg_clk) begin
-    if (!write_open) begin
-      write_word   <= csr_awaddr[11:2];
-      write_data   <= csr_wdata;
-      write_strobe <= csr_wstrb;
+    if (address_fire) begin
+      held_word <= csr_awaddr[11:2];
+    end
+    if (data_fire) begin
+      held_data   <= csr_wdata;
+      held_strobe <= csr_wstrb;
     end
   end
-
-  assign csr_awready = write_open;
-  assign csr_wready  = write_open;
-  assign write_fire  = write_open && csr_awvalid && csr_wvalid;
 
   // Writable registers are words 1 to 5, everything else answers SLVERR
   assign write_control = (write_word[9:3] == '0)
@@ -140,11 +164,11 @@ module mrl_csr
     if (reg_port_rst) begin
       csr_bvalid <= 1'b0;
       csr_bresp  <= RESP_OKAY;
-    end else if (write_fire) begin
-      csr_bvalid <= 1'b1;
-      csr_bresp  <= write_refused ? RESP_SLVERR : RESP_OKAY;
-    end else if (csr_bready) begin
-      csr_bvalid <= 1'b0;
+    end else begin
+      csr_bvalid <= bvalid_next;
+      if (write_fire) begin
+        csr_bresp <= write_refused ? RESP_SLVERR : RESP_OKAY;
+      end
     end
   end
 
@@ -211,28 +235,24 @@ module mrl_csr
   // Read channel
   // --------------------------------------------------------------------------
 
-  logic        read_open;
   logic        read_fire;
+  logic        rvalid_next;
   logic [9:0]  read_word;
   logic [31:0] read_value;
   logic        read_error;
 
+  // The read address is decoded from the pins in the cycle it is taken.
+  assign read_fire   = csr_arvalid && csr_arready;
+  assign read_word   = csr_araddr[11:2];
+  assign rvalid_next = read_fire || (csr_rvalid && !csr_rready);
+
   always_ff @(posedge reg_clk) begin
     if (reg_port_rst) begin
-      read_open <= 1'b0;
+      csr_arready <= 1'b0;
     end else begin
-      read_open <= !read_open && !csr_rvalid && csr_arvalid;
+      csr_arready <= !rvalid_next;
     end
   end
-
-  always_ff @(posedge reg_clk) begin
-    if (!read_open) begin
-      read_word <= csr_araddr[11:2];
-    end
-  end
-
-  assign csr_arready = read_open;
-  assign read_fire   = read_open && csr_arvalid;
 
   // Core values are levels from clk registers, stable for the sampling edge
   always_comb begin
@@ -264,12 +284,12 @@ module mrl_csr
       csr_rvalid <= 1'b0;
       csr_rdata  <= '0;
       csr_rresp  <= RESP_OKAY;
-    end else if (read_fire) begin
-      csr_rvalid <= 1'b1;
-      csr_rdata  <= read_value;
-      csr_rresp  <= read_error ? RESP_SLVERR : RESP_OKAY;
-    end else if (csr_rready) begin
-      csr_rvalid <= 1'b0;
+    end else begin
+      csr_rvalid <= rvalid_next;
+      if (read_fire) begin
+        csr_rdata <= read_value;
+        csr_rresp <= read_error ? RESP_SLVERR : RESP_OKAY;
+      end
     end
   end
 

@@ -442,22 +442,31 @@ module tb_top;
   int ar_transfers = 0;
   int r_transfers = 0;
 
+  // A port that was idle in the previous cycle must be ready in this one.
+  bit port_was_idle = 0;
+
   always @(posedge reg_clk) begin
+    if (port_was_idle) begin
+      check(csr_awready && csr_wready && csr_arready, "register port not ready while idle");
+    end
     if (dut.reg_port_rst || !reg_reset_reached) begin
       aw_transfers = 0;
       w_transfers  = 0;
       b_transfers  = 0;
       ar_transfers = 0;
       r_transfers  = 0;
+      port_was_idle = 0;
     end else begin
       aw_transfers = aw_transfers + int'(csr_awvalid && csr_awready);
       w_transfers  = w_transfers  + int'(csr_wvalid && csr_wready);
       b_transfers  = b_transfers  + int'(csr_bvalid && csr_bready);
       ar_transfers = ar_transfers + int'(csr_arvalid && csr_arready);
       r_transfers  = r_transfers  + int'(csr_rvalid && csr_rready);
-      check(aw_transfers == w_transfers, "write address and data taken apart");
-      check(aw_transfers - b_transfers inside {0, 1}, "more than one write outstanding");
+      check(aw_transfers - b_transfers inside {0, 1}, "more than one write address outstanding");
+      check(w_transfers - b_transfers inside {0, 1}, "more than one write data outstanding");
       check(ar_transfers - r_transfers inside {0, 1}, "more than one read outstanding");
+      port_was_idle = !csr_bvalid && !csr_rvalid && aw_transfers == b_transfers
+                   && w_transfers == b_transfers && ar_transfers == r_transfers;
     end
   end
 
@@ -499,7 +508,7 @@ module tb_top;
   end
 
   always @(posedge reg_clk) begin
-    if (reg_reset_reached && dut.reg_port_rst) begin
+    if (reg_reset_reached && dut.reg_rst) begin
       check(!csr_awready && !csr_wready && !csr_arready, "register port ready in reset");
       check(!csr_bvalid && !csr_rvalid, "register response in reset");
     end
@@ -840,14 +849,26 @@ module tb_top;
     csr_wvalid  <= 1'b0;
     repeat (4) @(posedge reg_clk);
     expect_read(ADDR_TICK_PERIOD, 32'd3000, OKAY);
-    // A write address alone is not taken
+    // A write address alone is taken and held until its data arrives
     @(posedge reg_clk);
+    check(csr_awready && csr_wready, "write channels not ready while idle");
     csr_awvalid <= 1'b1;
     csr_awaddr  <= ADDR_TICK_PERIOD;
-    repeat (4) @(posedge reg_clk);
-    check(!csr_awready && !csr_bvalid, "write address taken without data");
+    @(posedge reg_clk);
     csr_awvalid <= 1'b0;
-    expect_write(ADDR_TICK_PERIOD, 32'd850000, 4'hF, OKAY);
+    repeat (4) @(posedge reg_clk);
+    check(!csr_awready && csr_wready && !csr_bvalid, "write address alone not held");
+    csr_bready = 1'b0;
+    csr_wvalid <= 1'b1;
+    csr_wdata  <= 32'd850000;
+    csr_wstrb  <= 4'hF;
+    @(posedge reg_clk);
+    csr_wvalid <= 1'b0;
+    repeat (2) @(posedge reg_clk);
+    check(csr_bvalid && csr_bresp == OKAY, "write with the data after the address");
+    csr_bready = 1'b1;
+    repeat (2) @(posedge reg_clk);
+    expect_read(ADDR_TICK_PERIOD, 32'd850000, OKAY);
     end_test("registers");
   endtask
 
@@ -1194,7 +1215,8 @@ module tb_top;
   endtask
 
   // Register reset alone while the core is busy and a read is in flight, then
-  // a read offered in the first cycle after the reset ends
+  // a read offered in the first cycle after the reset ends. A read offered
+  // before the reset reaches the port may be taken and lost with it.
   task automatic test_reg_reset(int delay);
     logic [31:0] data;
     logic [1:0]  response;
@@ -1210,15 +1232,9 @@ module tb_top;
     wait_cycles(100);
     csr_operations.push_back({1'b0, ADDR_ID, 36'd0});
     repeat (delay) @(posedge clk);
-    fork
-      reg_reset(REG_RESET_MIN);
-      begin
-        // The master resets too and offers its next read at once
-        wait_cycles(1);
-        ticket = csr_completed + csr_operations.size() + 1;
-        csr_operations.push_back({1'b0, ADDR_TICK_PERIOD, 36'd0});
-      end
-    join
+    reg_reset(REG_RESET_MIN);
+    ticket = csr_completed + csr_operations.size() + 1;
+    csr_operations.push_back({1'b0, ADDR_TICK_PERIOD, 36'd0});
     wait (csr_completed >= ticket);
     check(!csr_result_timeout && csr_result_data == 32'd850000 && csr_result_response == OKAY,
           $sformatf("first read after register reset: %h", csr_result_data));
