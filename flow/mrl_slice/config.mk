@@ -59,7 +59,9 @@ export PDN_TCL              = $(SLICE_FLOW_DIR)pdn.tcl
 # Placement
 # ----------------------------------------------------------------------------
 
-export PLACE_DENSITY        = 0.55
+# At 0.55 the walk contexts packed the middle of the slice so tightly that
+# global routing kept one M4 edge over capacity; 0.50 routes with none.
+export PLACE_DENSITY        = 0.50
 export GPL_TIMING_DRIVEN    = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS  = 1
