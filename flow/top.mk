@@ -68,7 +68,7 @@ $(TOP_DIR)/outline.mk: $(TOP_FLOW_DIR)/outline.tcl $(TOP_FLOW_DIR)/write_outline
 # ----------------------------------------------------------------------------
 
 TOP_HOOKS       = $(addprefix $(TOP_FLOW_DIR)/,config.mk outline.tcl floorplan.tcl slices.tcl pins.tcl \
-                    guides.tcl pdn.tcl global_place.tcl scan_swap.tcl scan_stitch.tcl scan_tree.tcl \
+                    guides.tcl pdn.tcl global_place.tcl scan_swap.tcl scan_stitch.tcl scan_ports.tcl scan_tree.tcl \
                     parasitics.tcl)
 
 # The flow tracks its own inputs only, so a changed hook or outline clears
@@ -133,9 +133,9 @@ top-bumps: top-floorplan
 TOP_LATE_FLOW     = $(TOP_FLOW) CORNERS="slow fast" PNR_CTS_TCL=$(PNR_CTS_TCL)
 TOP_REPORTS       = $(TOP_WORK)/reports/asap7/mrl/base
 TOP_FINAL_DIR     = $(TOP_DIR)/final
-TOP_HOOKS_CTS     = $(addprefix $(TOP_FLOW_DIR)/,cts.tcl clock_trunk.tcl post_cts.tcl stage_report.tcl) \
+TOP_HOOKS_CTS     = $(addprefix $(TOP_FLOW_DIR)/,config.mk cts.tcl clock_trunk.tcl post_cts.tcl stage_report.tcl) \
                     $(PNR_CTS_TCL)
-TOP_HOOKS_ROUTE   = $(addprefix $(TOP_FLOW_DIR)/,global_route.tcl detail_route.tcl)
+TOP_HOOKS_ROUTE   = $(addprefix $(TOP_FLOW_DIR)/,global_route.tcl detail_route.tcl route_eco.tcl)
 TOP_HOOKS_FINAL   = $(TOP_FLOW_DIR)/final.tcl
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_HOOKS_CTS)
@@ -146,7 +146,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_HOOKS_ROUTE)
 	$(TOP_LATE_FLOW) do-5_1_grt
 	cat $(TOP_REPORTS)/top_global_route.rpt
 
-$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_HOOKS_ROUTE)
 	$(TOP_LATE_FLOW) do-5_2_route
 	cat $(TOP_REPORTS)/top_detail_route.rpt
 

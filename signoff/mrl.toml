@@ -50,11 +50,13 @@ sdc  = ["constraints/mrl_shift.sdc"]
 
 # ---- Macros ----------------------------------------------------------------
 
+# The top is built against copies of the slice's views and GDS, taken when
+# its floorplan was made, so that a slice rebuilt meanwhile stays apart.
 [[macro]]
 name = "mrl_slice"
-lef  = "build/mrl_slice/views/mrl_slice.lef"
-gds  = "build/mrl_slice/final/mrl_slice.gds"
-lib  = { slow = "build/mrl_slice/views/mrl_slice_slow.lib", typical = "build/mrl_slice/views/mrl_slice_typical.lib", fast = "build/mrl_slice/views/mrl_slice_fast.lib" }
+lef  = "build/mrl/views/mrl_slice.lef"
+gds  = "build/mrl/views/mrl_slice.gds"
+lib  = { slow = "build/mrl/views/mrl_slice_slow.lib", typical = "build/mrl/views/mrl_slice_typical.lib", fast = "build/mrl/views/mrl_slice_fast.lib" }
 
 [[macro]]
 name  = "fakeram_256x64"

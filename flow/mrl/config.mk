@@ -81,6 +81,8 @@ export TOP_SCAN_CHAINS     ?= 28
 export TOP_SCAN_MAX_LENGTH  = 400
 export TOP_SCAN_ENABLE_FANOUT = 24
 export TOP_SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_R
+export TOP_SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_R
+export TOP_SCAN_PORT_SEGMENT = 100
 
 # ----------------------------------------------------------------------------
 # Corners
@@ -100,26 +102,31 @@ export PRE_CTS_TCL          = $(TOP_FLOW)/cts.tcl
 export POST_CTS_TCL         = $(TOP_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_CONSTRAINTS      = $(SDC_FILE)
+export TOP_PORT_BUFFER      = BUFx2_ASAP7_75t_R
 
 # Trunk buffers stand at most one segment apart along the centre channel
 export TOP_TRUNK_BUFFER     = BUFx12f_ASAP7_75t_L
 export TOP_TRUNK_SEGMENT    = 75
 
 # Insertion from each clock pin to the top's registers in ps, and the delay
-# stage that evens out the taps and reaches these targets
+# cell that evens out the taps and reaches these targets. The placement
+# estimate read the core clock 29 to 31 ps slower than extraction in the
+# first routed runs, so the core clock's stages aim that much above its
+# target.
 export TOP_CLK_INSERTION    = 595
+export TOP_CLK_ALLOWANCE    = 30
 export TOP_REG_CLK_INSERTION = 714
 export TOP_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
-export TOP_CLOCK_DELAY_STAGE = 24
 
 # Limits of the trees below the taps and of the register clock's tree in ps.
 # The names are those that the tree options read.
 export SLICE_CLOCK_MAX_SKEW = 20
 export SLICE_CLOCK_MAX_SLEW = 50
 
-# Repair margins in ps
+# Repair margins in ps. Extraction read hold 12 to 34 ps worse than the
+# global route estimates that repair works on last.
 export SETUP_SLACK_MARGIN   = 20
-export HOLD_SLACK_MARGIN    = 12
+export HOLD_SLACK_MARGIN    = 20
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -127,6 +134,11 @@ export HOLD_SLACK_MARGIN    = 12
 
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/detail_route.tcl
+
+# Margins of the repair on the routed, extracted top in ps. Sign-off read
+# hold at the fast corner 7 ps worse than the flow's own final report.
+export TOP_ECO_SETUP_MARGIN = 10
+export TOP_ECO_HOLD_MARGIN  = 12
 
 # ----------------------------------------------------------------------------
 # Finishing

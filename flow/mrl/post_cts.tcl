@@ -63,11 +63,23 @@ proc top_pins_mean {pins} {
 
 # The tree below each tap is balanced on its own, and the taps differ by
 # their load and by the wire from the trunk. Delay stages go in front of the
-# early taps until each tap's register mean is within half a stage of the
-# latest one.
-set delay_cell $::env(TOP_CLOCK_DELAY_CELL)
-set half_stage [expr {$::env(TOP_CLOCK_DELAY_STAGE) / 2.0}]
+# early taps, one at a time, as long as each brings the tap's register mean
+# nearer the latest tap's. A stage that overshoots is taken out again.
+proc top_remove_stage {buffer} {
+  set input  [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  set loads [$output getITerms]
+  foreach iterm $loads {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
 
+set delay_cell $::env(TOP_CLOCK_DELAY_CELL)
 set latest 0.0
 dict for {tap pins} $tap_pins {
   set latest [expr {max($latest, [top_pins_mean $pins])}]
@@ -78,10 +90,16 @@ dict for {tap pins} $tap_pins {
   lassign [$buffer getLocation] x y
   set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   set stages 0
-  while {$latest - [top_pins_mean $pins] > $half_stage && $stages < 8} {
-    insert_buffer -buffer_cell $delay_cell -load_pins $input -location $location \
-      -buffer_name clk_tap${tap}_delay -net_name clk_tap${tap}_delay
+  while {$stages < 12} {
+    set gap [expr {$latest - [top_pins_mean $pins]}]
+    set stage [insert_buffer -buffer_cell $delay_cell -load_pins $input -location $location \
+      -buffer_name clk_tap${tap}_delay -net_name clk_tap${tap}_delay]
     estimate_parasitics -placement
+    if {abs($latest - [top_pins_mean $pins]) >= abs($gap)} {
+      top_remove_stage [$block findInst [get_full_name $stage]]
+      estimate_parasitics -placement
+      break
+    }
     incr stages
   }
   puts [format "post cts: tap %-8s register mean %.1f ps after %d delay stages, latest tap %.1f ps" \
@@ -93,11 +111,13 @@ dict for {tap pins} $tap_pins {
 # ----------------------------------------------------------------------------
 
 # Both clocks have an insertion target from the pin, which the trees alone
-# fall short of. Delay stages go in at each clock pin until the mean of the
-# clock's top registers is within half a stage of its target. The slices'
+# may fall short of. Delay stages go in at each clock pin while each brings
+# the mean of the clock's top registers nearer its target. The slices'
 # clock pins are balanced against these registers through their views'
 # insertion, so their registers follow.
-foreach {clock target} [list clk $::env(TOP_CLK_INSERTION) reg_clk $::env(TOP_REG_CLK_INSERTION)] {
+set aims [list clk [expr {$::env(TOP_CLK_INSERTION) + $::env(TOP_CLK_ALLOWANCE)}] \
+               reg_clk $::env(TOP_REG_CLK_INSERTION)]
+foreach {clock target} $aims {
   set pins {}
   foreach pin [all_registers -clock_pins -clock $clock] {
     set master [get_property [get_property $pin instance] ref_name]
@@ -109,15 +129,63 @@ foreach {clock target} [list clk $::env(TOP_CLK_INSERTION) reg_clk $::env(TOP_RE
   set box [[lindex [$port getBPins] 0] getBBox]
   set location [list 1.5 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
   set stages 0
-  while {$target - [top_pins_mean $pins] > $half_stage && $stages < 40} {
-    insert_buffer -buffer_cell $delay_cell -net [[$port getNet] getName] -location $location \
-      -buffer_name ${clock}_delay -net_name ${clock}_delay
+  while {$stages < 40} {
+    set gap [expr {$target - [top_pins_mean $pins]}]
+    set stage [insert_buffer -buffer_cell $delay_cell -net [[$port getNet] getName] -location $location \
+      -buffer_name ${clock}_delay -net_name ${clock}_delay]
     estimate_parasitics -placement
+    if {abs($target - [top_pins_mean $pins]) >= abs($gap)} {
+      top_remove_stage [$block findInst [get_full_name $stage]]
+      estimate_parasitics -placement
+      break
+    }
     incr stages
   }
-  puts [format "post cts: %s register mean %.1f ps after %d delay stages, target %.1f ps" \
+  puts [format "post cts: %s register mean %.1f ps after %d delay stages, aim %.1f ps" \
     $clock [top_pins_mean $pins] $stages $target]
 }
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Sign-off wants a buffer at every port that switches, and placement repair
+# took out the buffers of two record inputs. An input whose net reaches
+# more than one buffer gets a new one, and every buffer right at a signal
+# port is kept from now on.
+set port_buffers {}
+set added 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$port getIoType] ne "INPUT"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} {
+    continue
+  }
+  set first [[lindex $iterms 0] getInst]
+  if {[llength $iterms] > 1 || ![string match BUF* [[$first getMaster] getName]]} {
+    set first [insert_buffer -buffer_cell $::env(TOP_PORT_BUFFER) -net [$net getName] \
+      -buffer_name port_buffer -net_name port_buffer]
+    set first [$block findInst [get_full_name $first]]
+    incr added
+  }
+  lappend port_buffers [get_cells [$first getName]]
+}
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$port getIoType] ne "OUTPUT"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend port_buffers [get_cells [[$iterm getInst] getName]]
+    }
+  }
+}
+set_dont_touch $port_buffers
+puts "post cts: [llength $port_buffers] port buffers kept, $added of them added"
 
 # ----------------------------------------------------------------------------
 # Constraints against the built tree

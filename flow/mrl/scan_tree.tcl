@@ -73,6 +73,7 @@ proc split_by_place {loads fanout axis} {
 }
 
 set dbu [$block getDbUnitsPerMicron]
+set leaves {}
 set level 0
 while {1} {
   set loads {}
@@ -97,10 +98,18 @@ while {1} {
       incr y [lindex $load 2]
     }
     set count [llength $group]
-    insert_buffer -buffer_cell $buffer -load_pins $pins \
+    set inst [insert_buffer -buffer_cell $buffer -load_pins $pins \
       -location [list [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}]] \
-      -buffer_name scan_enable_l$level -net_name scan_enable_l$level
+      -buffer_name scan_enable_l$level -net_name scan_enable_l$level]
+    if {$level == 0} {
+      lappend leaves $inst
+    }
   }
   puts "scan tree: level $level, [llength $loads] loads under [llength $groups] buffers"
   incr level
 }
+
+# The constraints hold the scan enable constant in the functional mode, so
+# timing repair saw the leaves as free, merged them and made them smaller,
+# and 41 flops hung on one BUFx2. The leaf buffers are kept as built.
+set_dont_touch $leaves

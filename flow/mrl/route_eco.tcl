@@ -1,0 +1,76 @@
+# ============================================================================
+# route_eco.tcl  Timing repair on the routed top, extracted
+# ============================================================================
+
+# The global route estimates read the core clock tree up to 85 ps slower
+# than extraction, so repair there missed hold on paths from clk to reg_clk
+# and left the port paths a few ps short. One round of repair on extracted
+# parasitics follows detailed routing. Only the nets of new, moved or
+# resized cells lose their wires and are routed again.
+
+proc top_route_slack {label} {
+  foreach corner {slow fast} {
+    puts [format "route eco: %-6s %s setup %.1f ps, hold %.1f ps" $label $corner \
+      [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+  }
+}
+
+# Timing sees extracted wires only once they are read back, corner by corner
+proc top_route_extract {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_eco.spef
+  }
+}
+
+define_process_corner -ext_model_index 0 X
+top_route_extract
+set_propagated_clock [all_clocks]
+top_route_slack before
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+global_route -start_incremental
+repair_timing -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
+detailed_placement
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+}
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "route eco: [dict size $changed] nets routed again"
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
+
+top_route_extract
+top_route_slack after
