@@ -271,6 +271,7 @@ module mrl_editor (
   logic [63:0] copy_word;
   logic [31:0] copy_timers;
   logic [3:0]  copy_mask;
+  logic [31:0] refresh_timers;
   logic [31:0] new_head;
 
   // Head word fields
@@ -316,30 +317,43 @@ module mrl_editor (
   // Copy contents
   // A join copy takes the new ID in the head's first free slot. A prune copy
   // of chunk p takes the donor in the pruned slot, and the head copy gives up
-  // its last ID. Every copy but the last links to the next copy.
+  // its last ID. Every copy but the last links to the next copy. Slots are
+  // written at constant offsets, because a part-select write at a computed
+  // offset does not survive the Yosys reading that mutation runs simulate.
   always_comb begin
     copy_word   = {1'b0, chunk_word};
     copy_timers = timer_word;
     copy_mask   = chunk_word[51:48];
-    if (!edit_prune) begin
-      copy_word[12*head_fill[1:0] +: 12] = edit_id;
-      copy_mask[head_fill[1:0]]          = 1'b1;
-      copy_timers[8*head_fill[1:0] +: 8] = new_expiry;
-    end else begin
-      if (chunk_index == found_index) begin
-        copy_word[12*found_slot +: 12] = donor_id;
-        copy_timers[8*found_slot +: 8] = donor_timer;
+    for (int k = 0; k < 4; k++) begin
+      if (!edit_prune && head_fill[1:0] == 2'(k)) begin
+        copy_word[12*k +: 12] = edit_id;
+        copy_mask[k]          = 1'b1;
+        copy_timers[8*k +: 8] = new_expiry;
       end
-      if (chunk_index == 6'd0) begin
-        copy_word[12*donor_slot +: 12] = 12'd0;
-        copy_mask[donor_slot]          = 1'b0;
-        copy_timers[8*donor_slot +: 8] = 8'd0;
+      if (edit_prune && chunk_index == found_index && found_slot == 2'(k)) begin
+        copy_word[12*k +: 12] = donor_id;
+        copy_timers[8*k +: 8] = donor_timer;
+      end
+      if (edit_prune && chunk_index == 6'd0 && donor_slot == 2'(k)) begin
+        copy_word[12*k +: 12] = 12'd0;
+        copy_mask[k]          = 1'b0;
+        copy_timers[8*k +: 8] = 8'd0;
       end
     end
     copy_word[51:48] = copy_mask;
     if (chunk_index != found_index) begin
       copy_word[61:52] = alloc_pointer;
       copy_word[62]    = 1'b0;
+    end
+  end
+
+  // Timer word of a refresh
+  always_comb begin
+    refresh_timers = timer_word;
+    for (int k = 0; k < 4; k++) begin
+      if (match_slot == 2'(k)) begin
+        refresh_timers[8*k +: 8] = new_expiry;
+      end
     end
   end
 
@@ -448,12 +462,11 @@ module mrl_editor (
             need        <= {1'b0, chunk_index} + {6'd0, head_fill != 3'd1};
             if (!edit_prune) begin
               // Refresh in place: walks never read timer words
-              timer_wdata                  <= timer_word;
-              timer_wdata[8*match_slot +: 8] <= new_expiry;
-              timer_req                    <= 4'b0001 << bank;
-              timer_we                     <= 1'b1;
-              resume                       <= FINISH;
-              state                        <= ACCESS;
+              timer_wdata <= refresh_timers;
+              timer_req   <= 4'b0001 << bank;
+              timer_we    <= 1'b1;
+              resume      <= FINISH;
+              state       <= ACCESS;
             end else if (edit_conditional && !expired[match_slot]) begin
               state <= IDLE;
             end else begin
