@@ -243,6 +243,7 @@ module mrl_slice_xtb;
     int         lifetime;
     bit         prune;
     logic [7:0] epoch;
+    longint     accepted;
   } record_t;
 
   record_t record_queue [$];
@@ -257,6 +258,9 @@ module mrl_slice_xtb;
   int  record_gap_pct  = 10;
   int  held_cycles     = 0;
 
+  longint last_record_event = 0;
+  longint last_expiry_event = 0;
+
   logic [7:0] epoch_seen = 8'd0;
 
   function automatic void send_join(int group, int id, int lifetime);
@@ -266,6 +270,7 @@ module mrl_slice_xtb;
     record.lifetime = lifetime;
     record.prune    = 1'b0;
     record.epoch    = 8'd0;
+    record.accepted = 0;
     record_queue.push_back(record);
   endfunction
 
@@ -276,6 +281,7 @@ module mrl_slice_xtb;
     record.lifetime = 0;
     record.prune    = 1'b1;
     record.epoch    = 8'd0;
+    record.accepted = 0;
     record_queue.push_back(record);
   endfunction
 
@@ -629,15 +635,24 @@ module mrl_slice_xtb;
     if (count > 1) begin
       fail("more than one edit event in a cycle");
     end
+    // Records and expiry prunes that both wait are taken in turn, so two
+    // expiry prunes never follow each other while a record waits. The
+    // margin covers the record's way to the editor and the event's way out.
     if (evt_expiry_pruned) begin
       expiry_pruned++;
       sweep_seen++;
+      if (last_expiry_event > last_record_event && sent_queue.size() != 0
+          && sent_queue[0].accepted + 10 <= last_expiry_event) begin
+        fail($sformatf("two expiry prunes in a row while a record accepted at cycle %0d waited", sent_queue[0].accepted));
+      end
+      last_expiry_event = cycle;
     end
     if (evt_tick_skipped) begin
       ticks_skipped++;
     end
     if (count == 1 && !evt_expiry_pruned) begin
       record_t record;
+      last_record_event = cycle;
       if (sent_queue.size() == 0) begin
         fail("edit event without a record in flight");
       end else begin
@@ -782,8 +797,9 @@ module mrl_slice_xtb;
   task automatic drive_records();
     if (rec_valid && rec_ready) begin
       record_t record;
-      record       = record_queue.pop_front();
-      record.epoch = epoch_seen;
+      record          = record_queue.pop_front();
+      record.epoch    = epoch_seen;
+      record.accepted = cycle;
       sent_queue.push_back(record);
     end else if (rec_valid) begin
       held_cycles++;
@@ -1077,8 +1093,65 @@ module mrl_slice_xtb;
       run(300);
     end
     wait_records();
-    quiesce();
+
+    // A sweep ends within 19 cycles a step even while walks take every
+    // slot, so the tick after that time is taken.
+    phase("sweep under one request a cycle");
+    run(1000);
     advance_epoch();
+    run(19 * (GROUPS + used_chunks()) + 100);
+    begin
+      logic [7:0] start;
+      start         = epoch_seen;
+      tick_requests = 1;
+      run(8);
+      if (epoch_seen == start) begin
+        fail("a sweep under one request a cycle took longer than 19 cycles a step");
+      end
+    end
+    quiesce();
+
+    // Sixteen walks parked on four held lanes fill every context. Deep
+    // prunes of the groups of eight contexts at a time must keep each old
+    // segment until its walk ends, while joins that add front chunks take
+    // whatever chunks are free.
+    phase("walks parked in every context");
+    for (int g = 200; g < 216; g++) begin
+      for (int id = 0; id < 25; id++) begin
+        send_join(g, id, 127);
+      end
+      wait_queue(3);
+    end
+    for (int g = 220; g < 244; g++) begin
+      for (int id = 0; id < 4; id++) begin
+        send_join(g, id, 127);
+      end
+      wait_queue(3);
+    end
+    quiesce();
+    for (int round = 0; round < 2; round++) begin
+      set_ready(0);
+      run(8);
+      for (int k = 0; k < 16; k++) begin
+        walk(k % LANES, 200 + k);
+      end
+      run(400);
+      if (free_contexts != 0) begin
+        fail($sformatf("%0d contexts free with sixteen walks parked", free_contexts));
+      end
+      for (int k = 8 * round; k < 8 * round + 8; k++) begin
+        send_prune(200 + k, list_ids[200 + k][head_size(list_ids[200 + k].size()) + 4 * 4 + 1]);
+      end
+      for (int g = 220 + 12 * round; g < 232 + 12 * round; g++) begin
+        send_join(g, 100 + round, 127);
+      end
+      run(3000);
+      if (!records_idle()) begin
+        fail("prunes and front chunks did not go on while eight retire entries were pinned");
+      end
+      set_ready(100);
+      quiesce();
+    end
   endtask
 
   // Bank 0 runs out of free chunks, eight retire entries are pinned by a
@@ -1278,6 +1351,35 @@ module mrl_slice_xtb;
     end
     quiesce();
 
+    // Refreshes write single timer words while the scanner reads list and
+    // timer words together, so the scanner's timer read is sometimes held
+    // back after its list read. Each list has a head chunk that lives and a
+    // second chunk that expires, so stale timers would show.
+    phase("refreshes during sweeps");
+    for (int round = 0; round < 3; round++) begin
+      for (int g = 150; g < 200; g++) begin
+        for (int id = 0; id < 8; id++) begin
+          send_join(g, id, (id < 4) ? 1 : 127);
+        end
+        wait_queue(3);
+      end
+      wait_records();
+      advance_epoch();
+      advance_epoch();
+      for (int i = 0; i < 400; i++) begin
+        send_join(150 + below(50), 4 + below(4), 127);
+        wait_queue(3);
+      end
+      settle();
+    end
+    for (int g = 150; g < 200; g++) begin
+      foreach (list_ids[g][i]) begin
+        send_prune(g, list_ids[g][i]);
+      end
+      wait_queue(3);
+    end
+    quiesce();
+
     phase("records against expiry prunes");
     for (int trial = 0; trial < 8; trial++) begin
       int group;
@@ -1442,7 +1544,7 @@ module mrl_slice_xtb;
         test_store();
       end
       "aging": begin
-        watchdog = 300000;
+        watchdog = 500000;
         test_aging();
       end
       default: begin
