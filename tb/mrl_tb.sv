@@ -1373,6 +1373,11 @@ module mrl_tb;
     int         other  = 2 * GROUPS_PER_SLICE + 11;
     int         life   = 3 * GROUPS_PER_SLICE + 10;
     int         late   = 4 * GROUPS_PER_SLICE + 10;
+    int         race   = 5 * GROUPS_PER_SLICE + 10;
+    int         race_epoch;
+    bit         race_sent = 0;
+    bit         race_done = 0;
+    logic [31:0] expiry_count;
     int         lifetimes[int];
     int         late_low;
     int         late_high;
@@ -1403,7 +1408,14 @@ module mrl_tb;
     send(join_word(life, 104, 255));
     send(join_word(life, 105, 2));
     grow_group(big, 160, 1);
-    fence(8'h1C);
+    grow_group(race, 100, 1);
+    fence(8'h3C);
+
+    // The fence markers would expire at epoch 128 in the middle of the last checks.
+    for (int s = 2; s <= 5; s++) begin
+      send(prune_word(s * GROUPS_PER_SLICE + GROUPS_PER_SLICE - 1, 4000 + fence_member[s]));
+      fence_member[s] = -1;
+    end
     check(!model.is_member(life, 100), "join with lifetime 0 was not predicted as refused");
     csr_expect(CSR_REFUSED_LIFETIME, 1, "REFUSED_LIFETIME");
     walk(big, 0, big_walk);
@@ -1415,10 +1427,34 @@ module mrl_tb;
     epoch_after[0] = 0;
     epoch_after[1] = 0;
     epoch_after[2] = 0;
-    while ((epoch_after[0] < 130 || epoch_after[1] < 130 || epoch_after[2] < 130) && cycle - start < 400000) begin
+    race_epoch = 0;
+    while ((epoch_after[1] < 130 || !race_done || !seen_absent.exists(200) || !seen_absent.exists(201))
+           && cycle - start < 400000) begin
       for (int s = 0; s < 3; s++) begin
         read_epoch(s + 2, epoch_before[s]);
       end
+
+      // Refreshes that meet the expiry prunes of their own members
+      read_epoch(5, race_epoch);
+      if (!race_sent && race_epoch >= 2) begin
+        int members[$];
+        model.member_ids(race, members);
+        foreach (members[i]) begin
+          send(join_word(race, members[i], 127));
+        end
+        race_sent = 1;
+      end else if (race_sent && !race_done && race_epoch >= 4) begin
+        int members[$];
+        wait_sent();
+        settle_group(race, 3);
+        model.member_ids(race, members);
+        check(members.size() == 100, $sformatf("group %0d holds %0d members after refreshes met expiry prunes", race, members.size()));
+        foreach (members[i]) begin
+          send(prune_word(race, members[i]));
+        end
+        race_done = 1;
+      end
+
       fork
         walk(big, 0, big_walk);
         walk(life, 1, life_walk);
@@ -1457,7 +1493,7 @@ module mrl_tb;
       end
 
       // Joins at a later epoch last at least their lifetime
-      if (!late_joined && epoch_before[2] >= 5) begin
+      if (!late_joined && epoch_before[2] >= 10 && race_done) begin
         late_low = epoch_before[2];
         send(join_word(late, 200, 3));
         send(join_word(late, 201, 6));
@@ -1501,13 +1537,16 @@ module mrl_tb;
     check(seen_present[0] && seen_absent[0], "the large group was not seen both live and expired");
     check(seen_present[200] && seen_absent[200] && seen_present[201] && seen_absent[201],
           "the late members were not seen both live and expired");
-    // The fence markers joined at epoch 0 expire at epoch 128 as well.
-    for (int s = 2; s <= 4; s++) begin
-      walk(s * GROUPS_PER_SLICE + GROUPS_PER_SLICE - 1, 0, big_walk);
-    end
-    check(model.settle_expired(cycle) == 170, "walks did not show every expiry prune");
+    check(model.settle_expired(cycle) == 167, "walks did not show every expiry prune");
+    check(race_done, "the refreshes never met the expiry prunes");
     wait_cycles(100);
-    csr_expect(CSR_EXPIRY_PRUNES, model.counters.expiry_prunes, "EXPIRY_PRUNES");
+
+    // Members of the race group pruned before their refresh count as expiry
+    // prunes too, and no walk saw them gone.
+    csr_get(CSR_EXPIRY_PRUNES, expiry_count);
+    $display("%0d of 100 refreshed members were pruned before their refresh", expiry_count - model.counters.expiry_prunes);
+    check(expiry_count >= model.counters.expiry_prunes && expiry_count <= model.counters.expiry_prunes + 100,
+          $sformatf("EXPIRY_PRUNES read %0d, expected %0d plus at most 100", expiry_count, model.counters.expiry_prunes));
     csr_get(CSR_TICKS_SKIPPED, skipped);
     $display("slices 2 to 4 reached epochs %0d %0d %0d, %0d ticks skipped", epoch_after[0], epoch_after[1], epoch_after[2], skipped);
   endtask
@@ -1739,7 +1778,8 @@ module mrl_tb;
     settle_group(side);
     check_counters("parser stream");
 
-    // Refusals from the parser
+    // Refusals from the parser, and a prune of an empty list
+    send(prune_word(5 * GROUPS_PER_SLICE + 42, 900));
     send(record_word(stream, 900, 10, 2));
     send(record_word(stream, 901, 0, OPCODE_JOIN));
     send(record_word(stream, 902, 200, OPCODE_JOIN));
