@@ -110,11 +110,10 @@ export TOP_TRUNK_SEGMENT    = 75
 
 # Insertion from each clock pin to the top's registers in ps, and the delay
 # cell that evens out the taps and reaches these targets. The placement
-# estimate read the core clock 29 to 31 ps slower than extraction in the
-# first routed runs, so the core clock's stages aim that much above its
-# target.
+# estimate read the core clock 16 to 31 ps slower than extraction in the
+# routed runs, so the core clock's stages aim 15 ps above its target.
 export TOP_CLK_INSERTION    = 595
-export TOP_CLK_ALLOWANCE    = 30
+export TOP_CLK_ALLOWANCE    = 15
 export TOP_REG_CLK_INSERTION = 714
 export TOP_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
 
