@@ -87,11 +87,16 @@ set_output_delay {*}$reg_clk_mean -min 0    $csr_out
 set_input_delay  {*}$clk_mean -max [expr {0.40 * 1176.5}] [get_ports scan_en]
 set_input_delay  {*}$clk_mean -min 0                      [get_ports scan_en]
 
-# Every scan port gets 40% of the period of its own chain's clock, counted
+# Every scan port gets 25% of the period of its own chain's clock, counted
 # from that clock's mean arrival. The chain's clock is found from the
 # registers behind the port, and before stitching every port counts as clk.
+# The scan ports carry no data in this mode, since scan_en is held low. The
+# wire from the east edge to the far slices' scan pins takes up to 560 um,
+# and with the repeaters of the scan shift check it missed a 40% budget by
+# up to 106 ps, so the functional budget is 25%. The shift mode keeps 40%
+# of its 10 ns period.
 set scan_mean   [dict create clk $clk_mean reg_clk $reg_clk_mean]
-set scan_budget [dict create clk [expr {0.40 * 1176.5}] reg_clk [expr {0.40 * 2353}]]
+set scan_budget [dict create clk [expr {0.25 * 1176.5}] reg_clk [expr {0.25 * 2353}]]
 
 set reg_clk_registers {}
 foreach cell [all_registers -clock reg_clk -cells] {

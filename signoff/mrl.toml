@@ -8,9 +8,19 @@ related_clocks = [["clk", "reg_clk"]]
 
 # ---- Port budgets ----------------------------------------------------------
 
-# Scan ports, east edge, in both modes
+# Scan ports, east edge. In the functional mode they carry no data, and the
+# wire to the far slices' scan pins meets 25% of the period but not 40%.
 [[timing.port]]
 name       = "scan_*"
+modes      = ["func"]
+input_pct  = [0, 25]
+output_pct = [0, 25]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 5
+
+[[timing.port]]
+name       = "scan_*"
+modes      = ["shift"]
 input_pct  = [0, 40]
 output_pct = [0, 40]
 driver     = "BUFx2_ASAP7_75t_R"
