@@ -13,27 +13,29 @@ module mrl_aging
 
   localparam int COLUMNS = SLICES / 2;
 
-  logic [31:0]        period_limit;
-  logic [31:0]        cycle_count;
+  logic [31:0]        period;
+  logic [31:0]        cycle_number;
   logic               tick_root;
   logic [COLUMNS-1:0] tick_column;
 
-  // The period comes from the register clock and is at least 1024.
+  // The period comes from the register clock and is at least 1024. It is
+  // taken without arithmetic, because the crossing has one core cycle.
   always_ff @(posedge clk) begin
-    period_limit <= tick_period - 32'd1;
+    period <= tick_period;
   end
 
-  // Tick counter, also wraps at once when the period is shortened
+  // Tick counter. The count runs from 1, so reaching the period needs no
+  // decrement, and a shortened period ticks at once.
   always_ff @(posedge clk) begin
     if (rst) begin
-      cycle_count <= '0;
-      tick_root   <= 1'b0;
-    end else if (cycle_count >= period_limit) begin
-      cycle_count <= '0;
-      tick_root   <= 1'b1;
+      cycle_number <= 32'd1;
+      tick_root    <= 1'b0;
+    end else if (cycle_number >= period) begin
+      cycle_number <= 32'd1;
+      tick_root    <= 1'b1;
     end else begin
-      cycle_count <= cycle_count + 32'd1;
-      tick_root   <= 1'b0;
+      cycle_number <= cycle_number + 32'd1;
+      tick_root    <= 1'b0;
     end
   end
 
