@@ -218,6 +218,12 @@ module mrl_tb;
   int          latency_max;
   bit          latency_enable;
 
+  logic        next_rec_tvalid;
+  logic [39:0] next_rec_tdata;
+  logic [3:0]  next_req_valid;
+  logic [43:0] next_req_group;
+  logic [27:0] next_req_tag;
+  logic [3:0]  next_rsp_ready;
   longint      rec_ready_seen;
   longint      req_ready_seen[CHANNELS];
   logic [59:0] last_rsp_data[CHANNELS];
@@ -381,14 +387,14 @@ module mrl_tb;
       end
     end
     if (scramble_inputs) begin
-      rec_tvalid <= 1'($urandom);
-      rec_tdata  <= {$urandom, $urandom};
+      next_rec_tvalid = 1'($urandom);
+      next_rec_tdata  = 40'({$urandom, $urandom});
     end else if (record_queue.size() > 0) begin
-      rec_tvalid <= 1'b1;
-      rec_tdata  <= record_queue[0];
+      next_rec_tvalid = 1'b1;
+      next_rec_tdata  = record_queue[0];
     end else begin
-      rec_tvalid <= 1'b0;
-      rec_tdata  <= {$urandom, $urandom};
+      next_rec_tvalid = 1'b0;
+      next_rec_tdata  = 40'({$urandom, $urandom});
     end
 
     // Responses, judged once the first reset has acted
@@ -442,33 +448,44 @@ module mrl_tb;
         presented[c] = next_request(c);
       end
       if (scramble_inputs) begin
-        req_valid[c]           <= 1'($urandom);
-        req_group[11*c +: 11]  <= 11'($urandom);
-        req_tag[7*c +: 7]      <= 7'($urandom);
+        next_req_valid[c]          = 1'($urandom);
+        next_req_group[11*c +: 11] = 11'($urandom);
+        next_req_tag[7*c +: 7]     = 7'($urandom);
       end else if (presented[c] != null) begin
-        req_valid[c]           <= 1'b1;
-        req_group[11*c +: 11]  <= presented[c].group[10:0];
-        req_tag[7*c +: 7]      <= presented[c].tag[6:0];
+        next_req_valid[c]          = 1'b1;
+        next_req_group[11*c +: 11] = presented[c].group[10:0];
+        next_req_tag[7*c +: 7]     = presented[c].tag[6:0];
       end else begin
-        req_valid[c]           <= 1'b0;
-        req_group[11*c +: 11]  <= 11'($urandom);
-        req_tag[7*c +: 7]      <= 7'($urandom);
+        next_req_valid[c]          = 1'b0;
+        next_req_group[11*c +: 11] = 11'($urandom);
+        next_req_tag[7*c +: 7]     = 7'($urandom);
       end
     end
 
     // Response readies
     for (int c = 0; c < CHANNELS; c++) begin
       if (scramble_inputs) begin
-        rsp_ready[c] <= 1'($urandom);
+        next_rsp_ready[c] = 1'($urandom);
       end else begin
         case (ready_mode[c])
-          READY_HIGH:   rsp_ready[c] <= 1'b1;
-          READY_RANDOM: rsp_ready[c] <= ($urandom_range(99) < ready_percent);
-          default:      rsp_ready[c] <= 1'b0;
+          READY_HIGH:   next_rsp_ready[c] = 1'b1;
+          READY_RANDOM: next_rsp_ready[c] = ($urandom_range(99) < ready_percent);
+          default:      next_rsp_ready[c] = 1'b0;
         endcase
       end
     end
 
+  end
+
+  // Inputs change on the falling edge, so every rising edge of either clock
+  // samples settled values, also for registers on gated clocks.
+  always @(negedge clk) begin
+    rec_tvalid = next_rec_tvalid;
+    rec_tdata  = next_rec_tdata;
+    req_valid  = next_req_valid;
+    req_group  = next_req_group;
+    req_tag    = next_req_tag;
+    rsp_ready  = next_rsp_ready;
   end
 
   // ==========================================================================
@@ -517,18 +534,20 @@ module mrl_tb;
     csr_last_bresp     = csr_bresp;
     csr_last_r         = {csr_rresp, csr_rdata};
 
-    if (scramble_inputs && !reg_rst_n) begin
-      csr_awvalid <= 1'($urandom);
-      csr_awaddr  <= 12'($urandom);
-      csr_wvalid  <= 1'($urandom);
-      csr_wdata   <= $urandom;
-      csr_wstrb   <= 4'($urandom);
-      csr_arvalid <= 1'($urandom);
-      csr_araddr  <= 12'($urandom);
-      csr_bready  <= 1'($urandom);
-      csr_rready  <= 1'($urandom);
-    end
+  end
 
+  always @(negedge clk) begin
+    if (scramble_inputs && !reg_rst_n) begin
+      csr_awvalid = 1'($urandom);
+      csr_awaddr  = 12'($urandom);
+      csr_wvalid  = 1'($urandom);
+      csr_wdata   = $urandom;
+      csr_wstrb   = 4'($urandom);
+      csr_arvalid = 1'($urandom);
+      csr_araddr  = 12'($urandom);
+      csr_bready  = 1'($urandom);
+      csr_rready  = 1'($urandom);
+    end
   end
 
   // Inputs change on the falling edge of clk and are sampled on rising edges
@@ -719,11 +738,17 @@ module mrl_tb;
     rst_n       = 1'b0;
     reg_rst_n   = 1'b0;
     rec_tvalid  = 1'($urandom);
-    rec_tdata   = {$urandom, $urandom};
+    rec_tdata   = 40'({$urandom, $urandom});
     req_valid   = 4'($urandom);
-    req_group   = {$urandom, $urandom};
-    req_tag     = $urandom;
+    req_group   = 44'({$urandom, $urandom});
+    req_tag     = 28'($urandom);
     rsp_ready   = 4'($urandom);
+    next_rec_tvalid = rec_tvalid;
+    next_rec_tdata  = rec_tdata;
+    next_req_valid  = req_valid;
+    next_req_group  = req_group;
+    next_req_tag    = req_tag;
+    next_rsp_ready  = rsp_ready;
     csr_awvalid = 1'($urandom);
     csr_awaddr  = 12'($urandom);
     csr_wvalid  = 1'($urandom);
