@@ -55,3 +55,12 @@ reason = "scan flops are swapped in after the floorplan and chained by location 
 
 [power]
 workload = "test=workload,seed=1"
+
+# ---- Slice port bench ------------------------------------------------------
+
+# Drives the slice through its own ports, for the paths that the top bench
+# reaches only rarely (bank fallback, reserve, retire queue full, scanner abort)
+[[extra_bench]]
+top      = "mrl_slice_xtb"
+files    = ["tb/slice_tb/mrl_slice_xtb.sv"]
+plusargs = ["+test=lists +seed=1", "+test=store +seed=2", "+test=aging +seed=3"]
