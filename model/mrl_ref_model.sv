@@ -59,13 +59,31 @@ package mrl_ref_model_pkg;
   // one never hides the refreshed one.
   class mrl_member;
     int     id;
+    int     lifetime;
+    longint joined_at;
     longint safe_until;
     longint gone_at;
 
-    function new(int member_id, longint safe_cycle);
+    function new(int member_id, int member_lifetime, longint cycle, int tick_period);
       id         = member_id;
-      safe_until = safe_cycle;
+      lifetime   = member_lifetime;
+      joined_at  = cycle;
+      safe_until = cycle + longint'(member_lifetime) * tick_period;
       gone_at    = NEVER;
+    endfunction
+
+    // A shorter period from a later cycle on can bring the expiry forward.
+    // At most one tick per old period has passed since the join, the next can
+    // come one cycle after the change, and the rest one new period apart.
+    function void period_lowered(longint cycle, int old_period, int new_period);
+      longint passed = 1 + (cycle - joined_at) / old_period;
+      longint bound  = cycle;
+      if (passed <= lifetime) begin
+        bound = cycle + 1 + (lifetime - passed) * longint'(new_period);
+      end
+      if (bound < safe_until) begin
+        safe_until = bound;
+      end
     endfunction
   endclass
 
@@ -202,9 +220,17 @@ package mrl_ref_model_pkg;
     endfunction
 
     // The shortest tick period in force bounds how soon a member can expire.
-    function void tick_period_written(int unsigned value);
+    // A period that only rises later keeps the shorter one as the bound.
+    function void tick_period_written(int unsigned value, longint cycle);
       int unsigned taken = (value < MIN_TICK_PERIOD) ? MIN_TICK_PERIOD : value;
       if (taken < tick_period_min) begin
+        for (int g = 0; g < GROUPS; g++) begin
+          foreach (groups[g].versions[v]) begin
+            foreach (groups[g].versions[v].members[m]) begin
+              groups[g].versions[v].members[m].period_lowered(cycle, tick_period_min, taken);
+            end
+          end
+        end
         tick_period_min = taken;
       end
     endfunction
@@ -361,7 +387,7 @@ package mrl_ref_model_pkg;
         if (lifetime > MAX_LIFETIME) begin
           lifetime = MAX_LIFETIME;
         end
-        joined = new(member, cycle + longint'(lifetime) * tick_period_min);
+        joined = new(member, lifetime, cycle, tick_period_min);
         if (index >= 0) begin
           next = current.copy(cycle);
           next.members[index] = joined;

@@ -714,7 +714,7 @@ module mrl_tb;
 
   task automatic set_tick_period(input int value);
     csr_set(CSR_TICK_PERIOD, value, "TICK_PERIOD");
-    model.tick_period_written(value);
+    model.tick_period_written(value, csr_write_taken);
   endtask
 
   task automatic read_epoch(input int slice, output int epoch);
@@ -1191,6 +1191,67 @@ module mrl_tb;
     drain_walks();
   endtask
 
+  // Walks held back by a slow channel, edits and sweeps all meet in slice 1.
+  // The head rows set every address bit, some lists are empty, and two
+  // members of each list expire during the phase.
+  task automatic contend_in_slice();
+    int rows[12] = '{8'h0F, 8'h33, 8'h5A, 8'hA5, 8'hCC, 8'hF0, 8'hFE, 8'h81, 8'h42, 8'h24, 8'h18, 8'h7E};
+    int groups[$];
+    int short_lived[$];
+    int epoch;
+    int first_epoch;
+    longint start;
+
+    foreach (rows[i]) begin
+      groups.push_back(GROUPS_PER_SLICE + rows[i]);
+      if (i >= 9) begin
+        continue;
+      end
+      for (int m = 0; m < 2; m++) begin
+        send(join_word(groups[i], 3000 + 2 * i + m, 2));
+        short_lived.push_back(3000 + 2 * i + m);
+      end
+      grow_group(groups[i], $urandom_range(16, 3));
+    end
+    fence(8'h02);
+
+    set_tick_period(TICK_PERIOD_MIN);
+    read_epoch(1, first_epoch);
+    ready_percent = 40;
+    all_ready(READY_RANDOM);
+    random_requests(groups);
+    edit_stream_on = 1;
+    fork
+      edit_stream(groups);
+    join_none
+    start = cycle;
+    epoch = first_epoch;
+    while (epoch < first_epoch + 4 && cycle - start < 30000) begin
+      wait_cycles(1000);
+      read_epoch(1, epoch);
+    end
+    check(epoch >= first_epoch + 4, $sformatf("slice 1 took only %0d ticks under contention", epoch - first_epoch));
+    edit_stream_on = 0;
+    set_tick_period(TICK_PERIOD_RESET);
+    all_ready(READY_HIGH);
+    drain_walks();
+    wait_sent();
+
+    // Members joined before the first tick with lifetime 2 are gone by now
+    foreach (groups[i]) begin
+      walk_record result;
+      walk(groups[i], 0, result);
+      foreach (short_lived[m]) begin
+        check(!holds(result.ids, short_lived[m]),
+              $sformatf("member %0d of group %0d outlived its lifetime under contention", short_lived[m], groups[i]));
+      end
+    end
+    void'(model.settle_expired(cycle));
+    foreach (groups[i]) begin
+      settle_group(groups[i]);
+    end
+  endtask
+
   task automatic run_one_group();
     int sizes[2] = '{4, 16};
     foreach (sizes[i]) begin
@@ -1200,6 +1261,7 @@ module mrl_tb;
     foreach (sizes[i]) begin
       measure_one_group(GROUPS_PER_SLICE + 16 * i, $sformatf("one_group_%0d_chunks_walks_per_kcycle", (sizes[i] + 3) / 4));
     end
+    contend_in_slice();
   endtask
 
   // Bank 0 of slice 2 is emptied by lists that run 0, 3, 2, 1 and then 0
@@ -1258,8 +1320,6 @@ module mrl_tb;
     int      deep;
     longint  start;
     walk_record result;
-
-    model.tick_period_written(TICK_PERIOD_MIN);
 
     // Compaction, one edit at a time
     grow_group(compact, 16);
@@ -1417,8 +1477,6 @@ module mrl_tb;
     walk_record big_walk;
     walk_record life_walk;
     walk_record late_walk;
-
-    model.tick_period_written(TICK_PERIOD_MIN);
 
     // Joins at epoch 0, epoch_before the first tick
     send(join_word(life, 100, 0));
