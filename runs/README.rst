@@ -1,0 +1,85 @@
+..
+   ============================================================================
+   README.rst  Table of the flow runs
+   ============================================================================
+
+=========
+Flow runs
+=========
+
+Each run that decided something is listed here, failed ones too, with a
+record of its cause and fix. Runs are named by level and order, S for the
+slice ``mrl_slice`` and T for the top ``mrl``. Setup WNS is at the slow
+corner. Hold is at the fast corner from the clock tree on, and at the slow
+corner with ideal clocks before it. Overflow is the global-route overflow
+after its repair rounds, DRC the router's violations (sign-off rows give
+judged violations). A commit marked "wt" carried uncommitted edits of
+others, and "n/r" marks a figure that the run did not report. New runs are
+added at the end of their level.
+
+1 Run table
+===========
+
+The runs are listed below.
+
+===  =====  ===============================  ========  ========  =========  =========  =========  ==============  ==========  =========================
+Run  Level  Stage reached                    WNS (ps)  TNS (ps)  Hold (ps)  Overflow   DRC        Cells / util.   Commit      Record
+===  =====  ===============================  ========  ========  =========  =========  =========  ==============  ==========  =========================
+S1   slice  global placement                 +124.8    0         +16.3      n/r        n/r        8,347 / 38.5%   f54b415 wt  slice_first_placement.rst
+S2   slice  floorplan check, 7 fails to 0    n/r       n/r       n/r        n/r        n/r        8,347 / 38.5%   6fe4a3b     slice_first_placement.rst
+S3   slice  global placement, clean build    +108.4    0         +16.4      n/r        n/r        8,399 / 38.5%   6fe4a3b     slice_first_placement.rst
+S4   slice  clock tree, SRAM clocks hung     n/r       n/r       TNS -373   n/r        n/r        n/r             4661220 wt  slice_sram_clocks.rst
+S5   slice  clock tree, SRAM clocks on tree  n/r       n/r       TNS -283   n/r        n/r        n/r             7f1316f     slice_sram_clocks.rst
+S6   slice  detailed route, pin access       n/r       n/r       n/r        0          276 pins,  n/r             e4e7eb7     slice_m4_tracks.rst
+                                                                                       then 0
+S7   slice  sign-off, FAIL                   +122.6    0         +9.996     0          0          9,070 / 38.9%   7f1316f wt  slice_signoff.rst
+S8   slice  final, hold margin trials        +264      0         +11.8      0          0          14,447 / n/r    283d5dc     slice_hold_margin.rst
+S9   slice  sign-off, FAIL                   +206      0         +13.4      0          0          14,747 / 44.7%  42bf8c3 wt  slice_signoff.rst
+S10  slice  power and IR, M5 pitch halved    +231.4    0         +11.3      0          0          14,871 / n/r    c9af2bb     slice_ir_drop.rst
+S11  slice  sign-off, FAIL (RTL moved)       +241.6    0         +10.03     0          0          14,871 / n/r    c9af2bb wt  slice_signoff.rst
+S12  slice  global placement, 4 contexts     +106.3    n/r       n/r        n/r        n/r        12,418 / 42.8%  365498b     walk_contexts.rst
+S13  slice  global placement, 8 contexts     +163.8    n/r       n/r        n/r        n/r        13,867 / 44.1%  365498b     walk_contexts.rst
+S14  slice  global placement, 16 contexts    +135.7    n/r       n/r        n/r        n/r        15,923 / 46.1%  365498b     walk_contexts.rst
+S15  slice  sign-off, FAIL                   +154.1    0         +13.6      1          0          17,110 / 46.9%  08a4d2c wt  slice_density.rst
+S16  slice  global route, density trials     +205.3    n/r       n/r        0          n/r        17,134 / n/r    8020beb     slice_density.rst
+S17  slice  sign-off, FAIL                   +219.5    0         +9.6       0          0          17,138 / 46.9%  8020beb wt  slice_signoff.rst
+T1   top    detailed placement               n/r       n/r       n/r        20% over   n/r        46,314 / n/r    none        top_floorplan.rst
+T2   top    detailed placement               n/r       n/r       n/r        32% over   n/r        52,228 / n/r    none        top_floorplan.rst
+T3   top    detailed placement               n/r       n/r       n/r        49% over   n/r        64,174 / n/r    none        top_floorplan.rst
+T4   top    detailed placement failed        n/r       n/r       n/r        n/r        n/r        n/r             none        top_floorplan.rst
+T5   top    detailed placement               +48.9     0         n/r        1% over    n/r        40,478 / n/r    none        top_floorplan.rst
+T6   top    detailed placement               n/r       n/r       n/r        n/r        n/r        49,489 / n/r    none        top_floorplan.rst
+T7   top    detailed placement failed        n/r       n/r       n/r        n/r        n/r        n/r             none        top_floorplan.rst
+T8   top    detailed placement               -279.5    -13,751   n/r        n/r        n/r        41,840 / n/r    none        top_floorplan.rst
+T9   top    detailed placement               -460.0    n/r       n/r        n/r        n/r        46,627 / n/r    none        top_floorplan.rst
+T10  top    detailed placement               -4.1      -4.1      n/r        17 gcells  n/r        41,193 / n/r    fb64aa4     top_floorplan.rst
+T11  top    detailed placement               -42.7     -311.4    +33.0      6 gcells   n/r        41,387 / 13.5%  fb64aa4     top_floorplan.rst
+T12  top    early sign-off, PARTIAL          -40.2     -220.1    -1.7       6 gcells   n/r        32,627 / 11.3%  74977fb     top_floorplan.rst
+T13  top    clock tree trial                 n/r       n/r       n/r        n/r        n/r        n/r             none        top_clock_trunk.rst
+T14  top    clock trunk trials               n/r       n/r       n/r        n/r        n/r        n/r             2f8d463     top_clock_trunk.rst
+===  =====  ===============================  ========  ========  =========  =========  =========  ==============  ==========  =========================
+
+The slice's top-level utilization is that of its core (15,518 um2) and the
+top's that of its strips. The top runs T1 to T12 have no routing, so their
+overflow is the congestion of a global route that was allowed to overflow.
+RTL faults found along the way are listed in rtl_bugs.rst, and the first
+runs of the project's own checks in project_checks.rst.
+
+2 Cell counts
+=============
+
+The plan estimates 24,000 cells for a slice and 17,000 for the top, counted
+as placed without taps and fill. The counts at the first synthesis and after
+the first clock tree are compared with it below.
+
+=====  =======  =====================================  ===========================================  ======
+Level  Planned  First synthesis                        After the first clock tree and hold repair   Runs
+=====  =======  =====================================  ===========================================  ======
+slice  24,000   7,117 (8 contexts, editor incomplete)  8,878 (8,591 before repair)                  S1, S7
+slice  24,000   14,884 (16 contexts)                   16,991 (16,396 before repair), final 17,138  S17
+top    17,000   31,606 (slices as black boxes)         not recorded yet                             T1
+top    17,000   25,087 (gated skid data registers)     not recorded yet                             T12
+=====  =======  =====================================  ===========================================  ======
+
+No value of ``WALK_CONTEXTS`` brings the slice near 24,000 cells
+(walk_contexts.rst). The top is above its estimate at every stage recorded.
