@@ -2,12 +2,13 @@
 # bump_sources.tcl  Bump source points on the top's M9 straps
 # ============================================================================
 
-# Each rail has its 16 um pads on a 50 um grid, the VSS grid offset from the
-# VDD grid by 25 um in x and y. The array is centred on the die. A pad feeds
-# every M9 strap of its net whose centre line passes under it, at points
-# 4 um apart along the strap.
+# Each rail has its 16 um pads on a 40 um grid, the VSS grid offset from the
+# VDD grid by half a pitch in x and y. The array is centred on the die. A
+# pad feeds every M9 strap of its net whose centre line passes under it, at
+# points 4 um apart along the strap. On a 50 um grid the routed top dropped
+# 2.97% of VDD and 2.59% of VSS, over the top's 2.5%.
 set pad_size   16.0
-set pad_pitch  50.0
+set pad_pitch  40.0
 set point_step  4.0
 
 read_db $::env(TOP_DB)

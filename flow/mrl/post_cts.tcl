@@ -150,9 +150,9 @@ foreach {clock target} $aims {
 # ----------------------------------------------------------------------------
 
 # Sign-off wants a buffer at every port that switches, and placement repair
-# took out the buffers of two record inputs. An input whose net reaches
-# more than one buffer gets a new one, and every buffer right at a signal
-# port is kept from now on.
+# took out the buffers of two record inputs. An input that reaches more
+# than one cell, or one that is no buffer, gets a new buffer, and every
+# buffer right at a signal port is kept from now on.
 set port_buffers {}
 set added 0
 foreach port [$block getBTerms] {
