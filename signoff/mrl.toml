@@ -84,6 +84,18 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chained by location after global placement"
 
+# ---- Unread inputs ---------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["csr_awaddr[0]", "csr_awaddr[1]", "csr_araddr[0]", "csr_araddr[1]"]
+reason = "every register is a 32-bit word, so the byte address bits of the register port select nothing"
+
+[[allow]]
+what   = "unread_input"
+names  = ["rec_tdata[33]", "rec_tdata[34]", "rec_tdata[35]", "rec_tdata[36]", "rec_tdata[37]", "rec_tdata[38]", "rec_tdata[39]"]
+reason = "the record's source protocol field and its reserved bits are carried for the parser and ignored by the list logic"
+
 # ---- Crossings -------------------------------------------------------------
 
 [[crossing]]
@@ -92,11 +104,6 @@ from   = ["rst_n", "reg_rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each taken by a two-stage synchronizer on its own clock"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "reg_rst_n"]
-modes  = ["shift"]
-reason = "scan_en is held high, so the synchronizers' first stages shift their scan inputs and the raw resets reach no register"
 
 # ---- Power -----------------------------------------------------------------
 
