@@ -51,9 +51,12 @@ Scan chains (provisional)     10           28          108
 
 Cells are counted at the first synthesis and again after the first clock tree,
 because placement, hold repair and the tree add cells. The slice parameter
-``WALK_CONTEXTS`` (4 to 16, default 8) is then set once, to the value that
-brings the placed slice nearest 24,000 cells. The top takes the value from the
-package and instantiates the slices without an override.
+``WALK_CONTEXTS`` (4 to 16) is set once, to the value that brings the placed
+slice nearest 24,000 cells. It is 16, because no value in the range comes near
+24,000 and 16 comes nearest (15,923 placed cells before the clock tree, run
+S14 of the run table, and 17,138 on the routed slice of run S17). The top
+takes the value from the package and instantiates the slices without an
+override.
 
 ---------------------------
 2 Clocks, modes and resets
@@ -322,31 +325,37 @@ addressed bank to its address pins. This pointer chase is the slice's critical
 path, planned at about 700 ps of logic and wire against about 985 ps available,
 and it fixes each walk at one chunk every two cycles.
 
-The cycles from an accepted request to its first chunk, without contention, are
-planned as follows. Cycle 0 is the cycle in which ``req_valid`` and
-``req_ready`` are both high.
+The latency of a walk is counted from the clock edge at which ``req_valid``
+and ``req_ready`` are both high at the pins (the end of cycle 0) to the edge
+after which ``rsp_valid`` is first high. Without contention it is 11 cycles as
+built. The register that holds the request or its data in each cycle is
+listed below.
 
-=====  ====================================================================
-Cycle  Event
-=====  ====================================================================
-0      request accepted into the channel skid buffer
-1      crossbar grant, registered toward the slice
-2      slice input register, context allocated, head read requested
-3      head read at H
-4      head word in the bank register, first chunk read requested
-5      chunk read at its list bank
-6      chunk in the bank register, next pointer to the next bank
-7      slice lane register (``lane_valid``)
-8      column merge register
-9      centre merge register
-10     output register, ``rsp_valid`` high
-=====  ====================================================================
+=====  ========================================================================
+Cycle  Register or event
+=====  ========================================================================
+0      request handshake at the pins
+1      main register of the channel skid buffer, crossbar grant
+2      grant register of the top toward the slice
+3      slice input register, context allocated, head read requested
+4      head read at H
+5      head word in the bank register, first chunk read requested
+6      chunk read at its list bank
+7      chunk in the bank register, next pointer to the next bank
+8      slice lane register (``lane_valid``)
+9      input register of the column merge
+10     input register of the centre merge
+11     output register, ``rsp_valid`` high
+=====  ========================================================================
 
-The specification's limit is 12 cycles, so 2 cycles remain for a stage that
-layout may need. A read requested in cycle N is at the macro in cycle N+1 and
-in the bank register in cycle N+2. For an empty group the context requests a
-null read in cycle 4, which uses no bank but takes a lane slot and a lane
-grant, and delivers {mask 0000, last 1, tag} to the lane in cycle 7.
+The architecture planned 10 cycles with one register between the crossbar
+grant and the slice's input. The slice boundary is registered on both sides
+(MRL interface, section 9.1), which adds cycle 2. The specification's limit
+is 12 cycles, so 1 cycle remains for a stage that layout may need. A read
+requested in cycle N is at the macro in cycle N+1 and in the bank register in
+cycle N+2. For an empty group the context requests a null read in cycle 5,
+which uses no bank but takes a lane slot and a lane grant, and delivers
+{mask 0000, last 1, tag} to the lane in cycle 8.
 
 4.3 Walk rules
 ~~~~~~~~~~~~~~
@@ -411,8 +420,11 @@ version of the list. The only write in place is a timer word, which walks do
 not read.
 
 The editor applies the records of its slice one at a time in arrival order.
-When a record and an expiry prune from the scanner both wait, it takes them in
-turn. Each edit ends with the head swap of section 5.4.
+A held record stays in the editor, and no later record passes it. When a record and an expiry prune from the scanner both
+wait, the editor takes them in turn, so two expiry prunes never follow each
+other while a record waits. Each edit ends with the head swap of section 5.4.
+The rules of sections 5.1 to 5.7 and 6.1 were fixed with the protocol models
+(MRL protocol models, section 6).
 
 5.2 Join
 ~~~~~~~~
@@ -454,7 +466,9 @@ slot j of chunk p (p = 0 for the head chunk), and let the head chunk hold n IDs.
 * The last copy links to the old successor of chunk p, or ends the list.
 
 A prune needs p+1 new chunks, or p when the head copy is dropped. Prunes may
-use the reserve.
+use the reserve. A prune that needs no chunk (p = 0 with one ID in the head
+chunk) writes no copy and goes straight to the head swap. An editor that
+waited there for a copy write would stall.
 
 5.4 Head swap and snapshot
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -464,11 +478,21 @@ head word in one access (head pointer, non-empty, members and chunks). A walk
 whose head read is granted before this write returns the old version, and one
 granted after it returns the new one. Both are complete versions.
 
-In the cycle of the head write the editor takes a snapshot of the walks that
-may still read the old chunks. The snapshot holds every busy walk context on
-group g, less those freed in that cycle, and the scanner when its walk is on
-group g. Walks on other groups are not recorded, so a walk parked on a held
-channel pins only the old chunks of its own group.
+In the cycle in which the head write is granted, the editor takes a snapshot
+of the walks that may still read the old chunks. The snapshot holds every busy
+walk context on group g, less those whose ``ctx_done`` is in that cycle, and
+the scanner when its walk is on group g. Walks on other groups are not
+recorded, so a walk parked on a held channel pins only the old chunks of its
+own group.
+
+A walk context counts as on its group from the cycle in which it is allocated
+and its head read is presented, not from the arrival of its head word. A
+context allocated one cycle before the head swap would otherwise be left out
+and read a freed chunk. It stays on the group until its ``ctx_done``. The
+scanner counts as on a group from the grant of its head read until its walk of
+that group ends or is abandoned. A ``ctx_done`` clears the context's bit in
+every entry of the retire queue in the same cycle, and the bit is clear before
+the context can be allocated again.
 
 5.5 Retire queue
 ~~~~~~~~~~~~~~~~
@@ -479,10 +503,11 @@ chunk (the old head) for a join that copied the head. A join that adds a new
 chunk in front retires nothing. The queue has 8 entries. A freed context clears
 its bit in every entry, and the scanner's bit is cleared when its walk of that
 group ends or is abandoned. An entry whose snapshot is empty is freed by the
-editor between records and while it holds, oldest entry first, one chunk at a
-time. Each chunk is read for its old next pointer and then written as the new
-head of its own bank's free list. When the retire queue is full, the editor
-holds.
+editor between records and while it holds, one chunk at a time. Any such entry
+may be freed first. The RTL takes the oldest entry whose snapshot is empty,
+so one walk held on its channel does not stop the others from retiring. Each
+chunk is read for its old next pointer and then written as the new head of its
+own bank's free list.
 
 5.6 Free lists and allocation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -494,7 +519,8 @@ pointer and a count. The bank for a new chunk is chosen as follows.
   bank (b - 1) mod 4 when the old head is in bank b. For an empty list it is
   taken from the bank with the most free chunks, the lowest bank on a tie.
 * Every copy (a head copy of a join, a prune copy) is taken from the bank of
-  its original.
+  its original. The copy of chunk i+1 is allocated once the next pointer of
+  chunk i is known.
 * When the chosen bank's free list is empty, the next bank in the order b+1,
   b+2, b+3 (mod 4) that has a free chunk is used.
 
@@ -522,6 +548,12 @@ prune                                          fewer than copies     not empty  
 any record that retires chunks                 any                   full                        held
 =============================================  ====================  ==========================  =========================
 
+A join is checked in this order: the cap, then the reserve, then a full
+retire queue. A join that links a new chunk in front retires nothing, so it
+does not wait for room in the retire queue. A record is held before anything
+is allocated for it, and the editor goes on freeing retired chunks while it
+holds.
+
 A held record stays in the editor, so the slice's record queue fills and
 ``rec_tready`` falls. No record is dropped. When the retire queue is empty at
 least 64 chunks are free, so a prune can always proceed once it has drained.
@@ -539,7 +571,9 @@ in the top sends a one-cycle ``tick`` to all slices with equal latency every
 finished, its prune queue is empty and the editor is not applying an expiry
 prune. It then increments its epoch and starts a sweep. Otherwise it ignores
 the tick and counts it (``TICKS_SKIPPED``). The slices' epochs may therefore
-differ, and each slice's timers count in its own epoch.
+differ, and each slice's timers count in its own epoch. Expiry is judged
+against the epoch, which moves only at an accepted tick, so a member can
+become expired only then.
 
 6.2 Expiry rule and lifetime
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -635,8 +669,10 @@ c' with U[c'] = 0:
 One context of every slice thus stays free for each channel that has none, and
 two held channels cannot take every context. The crossbar takes a credit in the
 grant cycle. A ``walk_done`` pulse at the slice boundary in cycle t returns it
-for a grant in cycle t+1, so a walk of k chunks holds its credit for 5 + 2k
-cycles from the grant.
+for a grant in cycle t+1. With the grant in cycle G, the slice input register
+holds the request in cycle G+2, the last of k chunks reaches its bank register
+in G+4+2k and ``walk_done`` is high in G+5+2k. A walk of k chunks therefore
+holds its credit for 6 + 2k cycles from the grant.
 
 7.3 Response crossbar
 ~~~~~~~~~~~~~~~~~~~~~
@@ -678,7 +714,7 @@ Resource                                    Capacity                      Load
 ==========================================  ============================  ========
 Response channels, 2.5 chunks a walk        1.6 walks a cycle             62%
 Request crossbar, 4 channels to 8 slices    3.3 distinct slices a cycle   30%
-Walk contexts, 10 cycles a walk             64 contexts                   16%
+Walk contexts, 11 cycles a walk             128 contexts                  9%
 List banks of one slice                     4 reads a cycle               8%
 ==========================================  ============================  ========
 
@@ -691,38 +727,46 @@ request skid buffers and the slots taken by edits and sweeps.
 ~~~~~~~~~~~
 
 The ``latency`` run prints ``FIGURE first_chunk_cycles``, the largest number of
-cycles from an accepted request to its first chunk without contention. The
-specification's limit is 12 cycles, and the plan of section 4.2 gives 10.
+cycles from the request handshake at the pins to the first cycle in which
+``rsp_valid`` is high, without contention. The specification's limit is 12
+cycles. The design gives 11 (section 4.2), and the testbench measures 11
+(run S17).
 
 8.3 One-group ceiling
 ~~~~~~~~~~~~~~~~~~~~~
 
 All requests for one group go to one slice, which takes one request and one
 head read a cycle. For a group of k chunks with at most m of them in one bank,
-the ceiling in walks a cycle is the least of three terms:
+the ceiling in walks a cycle is the least of four terms:
 
 * 1, the request input and the head table,
 * 1/m, the busiest list bank,
-* ``WALK_CONTEXTS``/(5 + 2k), the credits of section 7.2.
+* 4/k, the four response lanes and channels, one chunk a cycle each,
+* ``WALK_CONTEXTS``/(6 + 2k), the credits of section 7.2.
 
 While the editor or scanner has work, the first two terms can lose one slot in
 16. The ``one_group`` run offers requests for one group on all four channels in
 every cycle, with ``rsp_ready`` high, and measures the rate over 10,000 cycles
 after the first 1,000. It must lie between 90% and 100% of the ceiling. With
-``WALK_CONTEXTS`` = 8 the ceilings are as follows.
+``WALK_CONTEXTS`` = 16 the ceilings are as follows.
 
 ======  ======  ==================
 k       m       walks a cycle
 ======  ======  ==================
 1       1       1.000
-2       1       0.889
+2       1       1.000
 2       2       0.500
-3       1       0.727
-4       1       0.615
-8       2       0.381
-16      4       0.216
-64      16      0.060
+3       1       1.000
+4       1       1.000
+8       2       0.500
+16      4       0.250
+64      16      0.0625
 ======  ======  ==================
+
+For k of 4 or less the credit term never binds, and for longer lists the bank
+term is the least. The testbench checks the band for k = 1 and k = 4 with
+m = 1 (1,000 walks per 1,000 cycles each) and for k = 2 with m = 2 (500), in
+run S17. Lists longer than four chunks are not yet checked.
 
 A list built by joins after reset has m = k/4 rounded up (section 5.6). The
 ``same_bank`` run places two chunks of one group in one bank through the
@@ -757,6 +801,26 @@ The die is 569 x 286 um, a ratio of 1.99. Each macro input pin has room for
 about five hold buffers, since hold repair adds about 2,500 buffers on the 506
 macro inputs of a slice.
 
+The slice as built is smaller than the estimate (17,138 cells on the routed
+slice of run S17), and the outline is derived from its abstract. This trial
+outline, listed below, stands until RTL freeze. The die adds the strips of
+section 9.2 and the channels to the slice array.
+
+=============================================================  ==============================
+Item                                                           Trial outline
+=============================================================  ==============================
+Slice die                                                      130.356 x 127.44 um
+Slice core, 2.16 um inside the die on every side               126.036 x 123.12 um (15,518 um2)
+Slice utilization, run S17                                     46.9%
+Die width, 30.24 + 4 x 130.356 + 3 x 11.772 + 7.02 um          594.000 um
+Die height, 10.26 + 2 x 127.44 + 11.880 + 19.98 um             297.000 um
+=============================================================  ==============================
+
+The die is 594 x 297 um, a ratio of 2.0000. Its figures rest on the slice of
+run S17 and the top placement of run T11 of the run table. The slice
+utilization is below the 54% aimed at, because the slice has fewer cells than
+estimated and the outline was not shrunk before RTL freeze.
+
 9.2 Die arrangement
 ~~~~~~~~~~~~~~~~~~~
 
@@ -766,15 +830,21 @@ them. The north row holds ``u_slice0`` to ``u_slice3`` and the south row
 ``u_slice4`` to ``u_slice7``, both from west to east, so column k holds slices
 k and k+4. The top logic stands in strips around the array, as follows.
 
-=========  ======  ==============================================================
-Strip      Width   Content
-=========  ======  ==============================================================
-north      10 um   record intake and the record queues of the north row
-centre     12 um   record queues of the south row, core clock trunk
-south      20 um   request and response crossbars
-west       22 um   register block, clock and reset pins, synchronizers, aging unit
-east       7 um    scan pins
-=========  ======  ==============================================================
+=========  =======  ============  ==============================================================
+Strip      Planned  Trial (um)    Content
+=========  =======  ============  ==============================================================
+north      10 um    10.26         record intake and the record queues of the north row
+centre     12 um    11.880        record queues of the south row, core clock trunk
+south      20 um    19.98         request and response crossbars
+west       22 um    30.24         register block, clock and reset pins, synchronizers, aging unit
+east       7 um     7.02          scan pins
+=========  =======  ============  ==============================================================
+
+The column channels of the trial outline are 11.772 um wide. Only the
+register block, the reset synchronizers and the aging unit are guided into
+the west strip. The placer keeps the other units near their pins without
+guides, because fences on them took rows from the units that needed them
+(run T10).
 
 The top's pins are on the following edges: parser north, replication south,
 register port, clocks and resets west, and scan east. Each slice has its
@@ -788,14 +858,35 @@ pitch) over the slice below it.
 9.3 Slice arrangement
 ~~~~~~~~~~~~~~~~~~~~~
 
-The macros have their pins on M4 along one vertical edge. The list banks form
-two facing columns at the west and east edges of the slice. L0 and L2 stand in
-the west column, mirrored so that their pins face east, and L1 and L3 in the
-east column in R0. The walk contexts, bank arbiters and response lanes lie
-between the columns. The timer banks and the head table stand in a row along
-the north edge between the columns, the timer banks in facing pairs (T0 with
-T1, T2 with T3), with the editor and scanner below them. Every macro stands
-flush with the core edge with its pins facing the logic.
+The macros have their pins on M4 along their west edge in R0. The list banks
+form two facing columns at the west and east edges of the slice, with the walk
+contexts, bank arbiters and response lanes between them. The west column is
+flipped about the y axis so that its pins face east. The upper bank of each
+column is also flipped about the x axis, so that the address and control pins
+of both banks of a column meet at its middle. The list banks are placed as
+follows.
+
+=====  ============  ===========  ================================================
+Bank   Position      Orientation  Pins
+=====  ============  ===========  ================================================
+L0     west, lower   MY           face east
+L2     west, upper   R180         face east, address pins toward the middle
+L1     east, lower   R0           face west
+L3     east, upper   MX           face west, address pins toward the middle
+=====  ============  ===========  ================================================
+
+A bank flipped about the x axis brings its M4 pins half a track off the grid,
+where the router finds no access to them. L2 and L3 are therefore moved up
+onto the next M4 track that also leaves the wide-metal spacing of M4
+(0.072 um) to the bank below, to y = 44.232 um (run S6).
+
+The timer banks and the head table stand in a row along the north edge
+between the columns, with the editor and scanner below them. From west to
+east the head table faces west, then T0 (MY) faces T2 (R0) across a channel,
+and T1 (MY) faces T3 (R0) across another. The row is centred between the
+columns on the site grid. Every macro stands flush with the core edge with
+its pins facing the logic, and a soft keep-out along its pin edge leaves room
+for about five hold buffers per input pin.
 
 9.4 Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -803,7 +894,10 @@ flush with the core edge with its pins facing the logic.
 The slices route on M1 to M6, with pins on M4 to M6. The top routes signals on
 M1 to M7, and M8 and M9 carry power only. The slice grid has M1 and M2 rails
 and M5 and M6 straps, which also cross the macros and reach their M4 supply
-pins. Its M6 straps are brought out as pins. The top grid has M7, M8 and M9
+pins. Its M6 straps are brought out as pins. The M5 straps are 2.7 um apart,
+so that at least three straps of each net cross every timer bank. At 5.4 um
+the slice dropped 0.494% against its 0.5%, and at 2.7 um it drops 0.224%
+(runs S10 and S17). The top grid has M7, M8 and M9
 straps and joins the slices' M6 straps from M7.
 
 The static IR drop limit of 3% per rail is shared out between the levels,
@@ -812,7 +906,10 @@ since their drops add. The specification's limits are 0.5% within a slice and
 macro. The macros of a slice draw 28.5 mW, about 1.9 W/mm2 over its core, so
 the top's share is the harder one. At the top the supplies are fed at bumps,
 each modelled as source points on the M9 straps under its 16 um pad, with each
-rail on a 50 um grid, or finer if the drop needs it.
+rail on a 50 um grid, or finer if the drop needs it. The routed top needs the
+finer grid, so each rail has its pads on a 40 um grid, with the VSS grid offset
+from the VDD grid by half a pitch (120 VDD and 98 VSS pads). The top's drop on
+this grid is not yet recorded in a run.
 
 --------------------------------
 10 Clocking, timing and test
@@ -828,6 +925,17 @@ south row cross it on M7 to reach the clock pins on its south edge. The
 register clock has its own tree in the west strip. The insertion targets are
 those of section 2.1, which bound the skew to 100 ps.
 
+Inside a slice the tree builder balances the SRAM clock pins with the
+registers. Taking them off the tree and hanging them on its leaves left them
+up to 47 ps late (run S4). The flow stops when a macro clock pin is more than
+20 ps from the mean register arrival. The slice brings about 190 ps from its
+clock pin to its flops at the slow corner (190.2 ps in run S17), so the top's
+trunk must bring the slice clock pins near 405 ps. The trunk in the flow has
+three taps for each column, one in each of the north, centre and south
+strips, and balances them. On placement parasitics it put the slice clock pins
+at 393 to 427 ps and the top registers at 596 to 640 ps (run T14). This is a
+trial, and insertion on the routed top is not yet measured.
+
 10.2 Timing constraints
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -835,7 +943,8 @@ Every mode takes 35 ps of setup and 8 ps of hold uncertainty, 5% OCV on cells
 and nets, and 10% on the typical-only macros. The port budgets are given in the
 MRL interface, sections 2 and 9. The slice closes with about 10 ps of hold
 margin, since flat timing reads hold inside a block a few picoseconds worse than
-the block alone. Its timing views are written one corner a session, from an SDC
+the block alone. Its hold is repaired to 15 ps on estimated parasitics, because
+extraction takes about 5 ps of it at the fast corner (run S8). Its timing views are written one corner a session, from an SDC
 without ``set_driving_cell``, and flat timing across both levels judges every
 path that crosses the slice boundary. From placement on, no stage's setup slack
 on the worst 1,000 endpoints may exceed the sign-off slack by more than 35 ps
@@ -871,11 +980,22 @@ SLVT cells are at most 28% of the cells of each level.
 11 Protocol model results
 --------------------------
 
-The results of the protocol models are given in MRL protocol models.
+Two Murphi models check the list update rules of one slice at a reduced size,
+one at the level of messages and one cycle by cycle (MRL protocol models,
+sections 2 and 3). Both pass ownership, data, order, reserve and deadlock
+checks, and each catches a broken rule when one is switched on (MRL protocol
+models, section 5). No property failed on the rules as stated here. Building
+the cycle model found one editor stall, a prune that needs no copy, which
+section 5.3 now covers. The decisions that the models fixed are stated in
+sections 5.1 to 5.7 and 6.1. The models hold one group, so the rule that a
+snapshot records only walks on its own group is checked by the testbench
+alone (MRL protocol models, section 7).
 
 ---------
 12 Status
 ---------
 
-RTL freeze has not been declared. The outline, the chain counts and
-``WALK_CONTEXTS`` are provisional until then.
+RTL freeze has not been declared. The outline of section 9.1 is a trial, and
+the chain counts are provisional until then. ``WALK_CONTEXTS`` is set to 16.
+The slice has passed every sign-off check but the mutation score and two
+gate-level runs (run S17), and the top has not yet had a whole sign-off run.
