@@ -944,9 +944,10 @@ and nets, and 10% on the typical-only macros. The port budgets are given in the
 MRL interface, sections 2 and 9. The slice closes with about 10 ps of hold
 margin, since flat timing reads hold inside a block a few picoseconds worse than
 the block alone. Its hold is repaired to 15 ps on estimated parasitics, because
-extraction takes about 5 ps of it at the fast corner (run S8). Its timing views are written one corner a session, from an SDC
-without ``set_driving_cell``, and flat timing across both levels judges every
-path that crosses the slice boundary. From placement on, no stage's setup slack
+extraction takes about 5 ps of it at the fast corner (run S8). Its timing
+views are written one corner a session, from an SDC without
+``set_driving_cell``, and flat timing across both levels judges every path
+that crosses the slice boundary. From placement on, no stage's setup slack
 on the worst 1,000 endpoints may exceed the sign-off slack by more than 35 ps
 (3% of the period).
 
