@@ -219,15 +219,19 @@ Offset              Name                  Access  Reset           Fields
 The slice index s runs from 0 to 7. ``TICK_PERIOD``, ``INJECT_LO`` and
 ``INJECT_HI`` are cleared by the register reset. The counters,
 ``SLICE_FREE`` and ``SLICE_EPOCH`` are core values and show their reset values
-during and after a core reset. A write with some strobes low to
-``TICK_PERIOD`` merges the written bytes with the old value and then applies
-the lower bound.
+during and after a core reset. ``SLICE_FREE`` reads 0 until its slice has
+initialized. A write with some strobes low to ``TICK_PERIOD`` merges the
+written bytes with the old value and then applies the lower bound. A write to
+``INJECT_HI`` takes effect only with strobe 0 high. All 8 bits of
+``INJECT_HI`` read back as written, but only bit 0 (record bit 32) reaches
+the intake, because the source protocol and reserved fields are not used.
 
 5.3 STATUS
 ~~~~~~~~~~
 
 The fields of ``STATUS`` are listed below. A write to ``STATUS`` answers OKAY
-and affects only bit 3.
+and affects only bit 3, which it clears when bit 3 of the data and strobe 0
+are high.
 
 =====  =================  ======  ================================================================
 Bit    Name               Access  Meaning
@@ -351,7 +355,7 @@ Every port of ``mrl_slice`` is registered on both sides of the boundary, and
 every port is on ``clk``. The slice budget is 40% of the period (470 ps) as
 input and output delay from the mean clock arrival, which leaves the top 60%
 for its wires and registers. The ports are listed below, with the width for
-``WALK_CONTEXTS`` = 8 and ten scan chains.
+ten scan chains. No width depends on ``WALK_CONTEXTS``.
 
 =========================  ===  =====  =====  ===================================================================
 Port                       Dir  Width  Edge   Description
