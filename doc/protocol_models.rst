@@ -1,6 +1,12 @@
-===============
-Protocol models
-===============
+..
+   ==========================================================================
+   protocol_models.rst
+   Murphi models of the slice's list update rules
+   ==========================================================================
+
+===================
+MRL protocol models
+===================
 
 1. Design
 =========
@@ -41,7 +47,7 @@ IDs per chunk             2           4
 Banks x chunks            2 x 2       4 x 256
 List cap (chunks)         2           64
 Reserve (chunks)          2           64
-Walk contexts             2           8
+Walk contexts             2           16
 Record queue              1           4
 Prune queue               1           4
 Retire queue              1           8
