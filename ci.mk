@@ -6,6 +6,7 @@ SIGNOFF          ?= signoff
 BUILD_DIR        ?= build
 CI_DIR            = $(BUILD_DIR)/ci
 CI_JOBS          ?= 2
+CI_MUTANT_JOBS   ?= 8
 SLICE_PLACED_DEF ?= $(BUILD_DIR)/mrl_slice/place/mrl_slice.def
 TOP_NETLIST      ?= $(BUILD_DIR)/mrl/synth/mrl.v
 
@@ -33,10 +34,10 @@ ci:
 # ---- Sources and testbench -------------------------------------------------
 
 ci-slice-bench:
-	$(SIGNOFF) run signoff/mrl_slice.toml -j $(CI_JOBS) --only lock,design,bench --out $(CI_DIR)/mrl_slice.bench
+	$(SIGNOFF) run signoff/mrl_slice.toml -j $(CI_MUTANT_JOBS) --only lock,design,bench,mutants --out $(CI_DIR)/mrl_slice.bench
 
 ci-top-bench:
-	$(SIGNOFF) run signoff/mrl.toml -j $(CI_JOBS) --only lock,design,bench --out $(CI_DIR)/mrl.bench
+	$(SIGNOFF) run signoff/mrl.toml -j $(CI_MUTANT_JOBS) --only lock,design,bench,mutants --out $(CI_DIR)/mrl.bench
 
 # ---- Slice through global placement ----------------------------------------
 
