@@ -40,7 +40,7 @@ S11  slice  sign-off, FAIL (RTL moved)       +241.6    0         +10.03     0   
 S12  slice  global placement, 4 contexts     +106.3    n/r       n/r        n/r        n/r        12,418 / 42.8%  365498b     walk_contexts.rst
 S13  slice  global placement, 8 contexts     +163.8    n/r       n/r        n/r        n/r        13,867 / 44.1%  365498b     walk_contexts.rst
 S14  slice  global placement, 16 contexts    +135.7    n/r       n/r        n/r        n/r        15,923 / 46.1%  365498b     walk_contexts.rst
-S15  slice  sign-off, FAIL                   +154.1    0         +13.6      1          0          17,110 / 46.9%  08a4d2c wt  slice_density.rst
+S15  slice  sign-off, FAIL                   +154.1    0         +13.6      1          0          17,110 / 46.9%  998ce3f wt  slice_density.rst
 S16  slice  global route, density trials     +205.3    n/r       n/r        0          n/r        17,134 / n/r    8020beb     slice_density.rst
 S17  slice  sign-off, FAIL                   +219.5    0         +9.6       0          0          17,138 / 46.9%  8020beb wt  slice_signoff.rst
 T1   top    detailed placement               n/r       n/r       n/r        20% over   n/r        46,314 / n/r    none        top_floorplan.rst
