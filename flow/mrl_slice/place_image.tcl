@@ -8,7 +8,8 @@ foreach lef $::env(SLICE_LEFS) {
 read_def $::env(SLICE_DEF)
 
 # Cells, macros and pins, without the supply grid
-save_image -resolution 0.1 \
+set resolution [expr {[info exists ::env(SLICE_RESOLUTION)] ? $::env(SLICE_RESOLUTION) : 0.1}]
+save_image -resolution $resolution \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(SLICE_IMAGE)
