@@ -18,7 +18,7 @@ SIGNOFF ?= signoff
 # Function
 # ----------------------------------------------------------------------------
 
-.PHONY: help bench bench-slice
+.PHONY: help bench bench-slice signoff
 
 help:
 	@echo "make ci         checks run on every landing"
@@ -45,3 +45,32 @@ images:
 	QT_QPA_PLATFORM=offscreen TOP_DEF=$(TOP_DIR)/final/mrl.def TOP_LEFS="$(TOP_LEFS)" TOP_RESOLUTION=0.25 \
 	TOP_IMAGE=doc/images/mrl_routed.png openroad -no_init -exit $(TOP_FLOW_DIR)/picture.tcl \
 	  > $(BUILD_DIR)/images_top.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Every level to GDS, then sign-off and the project's own checks
+# ----------------------------------------------------------------------------
+
+# Every step runs even after an earlier one failed, so that one pass shows
+# every miss. The layouts are built first, since each later step reads them.
+SIGNOFF_STEPS = slice-final slice-views top-gds slice-signoff top-signoff \
+                slice-floorplan-check check-top-floorplan check-slvt check-clock-slice check-clock \
+                check-flat-timing check-scan-slice check-scan-top check-x-control check-x-control-netlist \
+                check-cases
+SIGNOFF_RESULTS = $(BUILD_DIR)/signoff/results.txt
+
+signoff:
+	@mkdir -p $(dir $(SIGNOFF_RESULTS))
+	@rm -f $(SIGNOFF_RESULTS)
+	@for step in $(SIGNOFF_STEPS); do \
+	    start=$$(date +%s); \
+	    echo "---- $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then verdict=PASS; else verdict=FAIL; fi; \
+	    echo "$$verdict $$step $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_RESULTS); \
+	done
+	@for level in mrl_slice mrl; do \
+	    echo "$$level: $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+	      $(BUILD_DIR)/signoff/$$level/report.json 2>/dev/null || echo 'no verdict')"; \
+	 done
+	@failed=$$(grep -c '^FAIL' $(SIGNOFF_RESULTS)); \
+	 echo "$$(grep -c '^PASS' $(SIGNOFF_RESULTS)) passed, $$failed failed"; \
+	 test $$failed -eq 0

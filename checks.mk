@@ -146,7 +146,7 @@ check-flat-timing:
 # Top outline, channels and pin edges
 # ----------------------------------------------------------------------------
 
-TOP_FLOORPLAN_DEF ?= $(TOP_DIR)/place_dp/mrl.def
+TOP_FLOORPLAN_DEF ?= $(TOP_FINAL_DIR)/mrl.def
 TOP_SLICE_LEF     ?= $(SLICE_VIEWS_DIR)/mrl_slice.lef
 
 .PHONY: check-top-floorplan
