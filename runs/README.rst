@@ -43,6 +43,7 @@ S14  slice  global placement, 16 contexts    +135.7    n/r       n/r        n/r 
 S15  slice  sign-off, FAIL                   +154.1    0         +13.6      1          0          17,110 / 46.9%  998ce3f wt  slice_density.rst
 S16  slice  global route, density trials     +205.3    n/r       n/r        0          n/r        17,134 / n/r    8020beb     slice_density.rst
 S17  slice  sign-off, FAIL                   +219.5    0         +9.6       0          0          17,138 / 46.9%  8020beb wt  slice_signoff.rst
+S18  slice  sign-off, PASS                   +219.5    0         +9.6       0          0          17,138 / 46.9%  922fcc5     slice_signoff.rst
 T1   top    detailed placement               n/r       n/r       n/r        20% over   n/r        46,314 / n/r    none        top_floorplan.rst
 T2   top    detailed placement               n/r       n/r       n/r        32% over   n/r        52,228 / n/r    none        top_floorplan.rst
 T3   top    detailed placement               n/r       n/r       n/r        49% over   n/r        64,174 / n/r    none        top_floorplan.rst
@@ -57,6 +58,7 @@ T11  top    detailed placement               -42.7     -311.4    +33.0      6 gc
 T12  top    early sign-off, PARTIAL          -40.2     -220.1    -1.7       6 gcells   n/r        32,627 / 11.3%  74977fb     top_floorplan.rst
 T13  top    clock tree trial                 n/r       n/r       n/r        n/r        n/r        n/r             none        top_clock_trunk.rst
 T14  top    clock trunk trials               n/r       n/r       n/r        n/r        n/r        n/r             2f8d463     top_clock_trunk.rst
+T15  top    final and GDS                    +64.2     0         +18.7      2 tracks   0          47,531 / n/r    922fcc5     top_signoff.rst
 ===  =====  ===============================  ========  ========  =========  =========  =========  ==============  ==========  =========================
 
 The slice's top-level utilization is that of its core (15,518 um2) and the
@@ -79,7 +81,13 @@ slice  24,000   7,117 (8 contexts, editor incomplete)  8,878 (8,591 before repai
 slice  24,000   14,884 (16 contexts)                   16,991 (16,396 before repair), final 17,138  S17
 top    17,000   31,606 (slices as black boxes)         not recorded yet                             T1
 top    17,000   25,087 (gated skid data registers)     not recorded yet                             T12
+top    17,000   25,437 (commit 922fcc5)                37,982 (12,548 buffers), final 47,531        T15
 =====  =======  =====================================  ===========================================  ======
 
 No value of ``WALK_CONTEXTS`` brings the slice near 24,000 cells
 (walk_contexts.rst). The top is above its estimate at every stage recorded.
+Its placed count in T15 is 33,840 (8,417 buffers), and the clock tree, the
+repair of long wires at global routing (6,675 buffers on 1,021 long nets)
+and hold repair (3,223 buffers) bring it to 47,531, above the
+specification's ceiling of 34,000. Sign-off's size check judges the
+synthesized netlist (25,437 cells) and passes.

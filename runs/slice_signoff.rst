@@ -9,9 +9,13 @@ Run record: whole sign-off of the slice
 
 Every whole run used ``make -f flow/flow.mk slice-signoff``, which runs
 ``signoff run signoff/mrl_slice.toml -j 4 --out build/signoff/mrl_slice`` on
-the final layout and views of the flow. Five whole runs have been made. None
-has signed off. Each judged a work tree in which others were editing the RTL
-or the testbench, which caused the failure of run S11.
+the final layout and views of the flow. Six whole runs have been made. The
+first five judged a work tree in which the RTL or the testbench was being
+edited, which caused the failure of run S11, and none of them signed off.
+Run S18 judged commit 922fcc5, built from an empty build folder, and signed
+off. Only the Makefile, the project checks' make include and the top's rows
+of the pending list changed while it ran, and the slice's checks read none
+of them.
 
 The verdicts are listed below.
 
@@ -29,24 +33,27 @@ S15  17,110 cells, 16 contexts,      17 m 11 s  FAIL     bench and gatesim on st
      tree)
 S17  17,138 cells, density 0.50      24 m 36 s  FAIL     mutants 80%, gatesim 18 of 20, record
      (8020beb, work tree)
+S18  17,138 cells, density 0.50      21 m 44 s  PASS     none
+     (922fcc5, clean)
 ===  ==============================  =========  =======  ==================================================
 
 The figures of the runs are compared below. Setup is at the slow corner and
 hold at the fast corner, in ps.
 
-============================  ========  ========  ======  ========  ========
-Figure                        S7        S9        S11     S15       S17
-============================  ========  ========  ======  ========  ========
-Setup slack                   +122.6    +206      +241.6  +154.1    +219.5
-Hold slack                    +9.996    +13.4     +10.03  +13.6     +9.6
-Clock latency                 194.7     n/r       n/r     188.0     190.2
-Clock skew                    10.6      n/r       n/r     15.7      18.2
-DRC (judged / stock markers)  0/11,782  0/13,131  0/n/r   0/21,746  0/21,168
-Power (mW)                    n/r       53.0      n/r     53.31     53.29
-IR drop (%)                   n/r       n/r       n/r     0.230     0.224
-Bench walks per 1,000 cycles  fail      1,334     n/r     1,378     1,280
-First chunk (cycles)          fail      11        n/r     11        11
-============================  ========  ========  ======  ========  ========
+============================  ========  ========  ======  ========  ========  ========
+Figure                        S7        S9        S11     S15       S17       S18
+============================  ========  ========  ======  ========  ========  ========
+Setup slack                   +122.6    +206      +241.6  +154.1    +219.5    +219.5
+Hold slack                    +9.996    +13.4     +10.03  +13.6     +9.6      +9.6
+Clock latency                 194.7     n/r       n/r     188.0     190.2     190.2
+Clock skew                    10.6      n/r       n/r     15.7      18.2      18.2
+DRC (judged / stock markers)  0/11,782  0/13,131  0/n/r   0/21,746  0/21,168  0/21,168
+Power (mW)                    n/r       53.0      n/r     53.31     53.29     53.31
+IR drop (%)                   n/r       n/r       n/r     0.230     0.224     0.224
+Bench walks per 1,000 cycles  fail      1,334     n/r     1,378     1,280     1,297
+First chunk (cycles)          fail      11        n/r     11        11        11
+Mutants all / control (%)     n/r       n/r       n/r     n/r       80 / n/r  90 / 85
+============================  ========  ========  ======  ========  ========  ========
 
 Run S7
 ======
@@ -146,3 +153,47 @@ the 35 ps allowed.
 Not run or unchecked: no whole run has been recorded with ``--record``, so
 the record check stays open. The typical corner is timed only by sign-off
 and the views. Hold at the fast corner is 9.6 ps (slice_hold_margin.rst).
+
+Run S18
+=======
+
+The whole flow and the run were started from an empty build folder on
+commit 922fcc5, with ``make slice-final slice-views
+TOOL_THREADS=8`` (48 s to the views) and ``signoff run signoff/mrl_slice.toml
+-j 4 --record --out build/signoff/mrl_slice``. The pending list held no slice
+row. Every check passed, and the record check wrote the 17 main figures to
+``runs/signoff.csv`` for later runs to be compared with.
+
+::
+
+   PASS  bench        13 of 13 items passed, 695 s
+   PASS  coverage     3 of 3 items passed, 874 s
+   PASS  drc          3 of 3 items passed, 1041 s
+   PASS  gatesim      20 of 20 items passed, 1073 s
+   PASS  mutants      2 of 2 items passed, 1300 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS mrl_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The layout figures equal those of S17 to the last digit, since the RTL,
+constraints and flow of the two runs are the same and the flow repeats
+exactly. The mutation score reached 90% (27 of 30) and 85% on control
+(17 of 20) with the slice's own extra bench (commit f0034ff), and gatesim
+passed all 20 runs, so the aging failure of S17 on the netlists, whose cause
+was not found then, did not recur on the finished testbench. Line and branch
+coverage are 100% by the design's own bench. The three surviving mutants of
+each score are listed below.
+
+::
+
+   survivor 0 (all): rtl/mrl_bank_arbiter.sv:104: '!retry_above[lower]' stuck at 1, in the logic of u_head_arbiter.retry_above_pick
+   survivor 11 (all): rtl/mrl_clock_gate.sv:12: ... clk inverted at pin CLK of g_context[13].u_context.u_static_gate.u_icg
+   survivor 28 (all): rtl/mrl_response_lane.sv:99: g_lane[1].u_lane.keep stuck at 0 in '!keep', in the logic of g_lane[1].u_lane.take_pick
+   survivor 90 (control): rtl/mrl_slice.sv:334: rst stuck at 0 as the condition of 'if (rst) begin', in the logic of head_tag2_valid
+   survivor 95 (control): rtl/mrl_scanner.sv:98: '(timer_req & ~sc_gnt[7:4]) != 4'b0000' stuck at 0, in the logic of u_maint.u_scanner.chunk_pending
+   survivor 101 (control): rtl/mrl_bank_arbiter.sv:59: g_list[1].u_arbiter.sc_wait[0] stuck at 0 (Yosys's $dff, pin Q, bit 0 of 5)
+
+Sign-off notes what it left out or estimated: the macros' power is only
+what their Liberty states (typical views), so power and IR drop are
+estimates; activity comes from a run without cell delays, so glitch power is
+left out; the deck ran on 37 of the die's 182 windows; and the testbench runs
+took 51 s, above the 40 s aimed at.
