@@ -44,6 +44,7 @@ S15  slice  sign-off, FAIL                   +154.1    0         +13.6      1   
 S16  slice  global route, density trials     +205.3    n/r       n/r        0          n/r        17,134 / n/r    8020beb     slice_density.rst
 S17  slice  sign-off, FAIL                   +219.5    0         +9.6       0          0          17,138 / 46.9%  8020beb wt  slice_signoff.rst
 S18  slice  sign-off, PASS                   +219.5    0         +9.6       0          0          17,138 / 46.9%  922fcc5     slice_signoff.rst
+S19  slice  final, 54% outline trial         +193.8    0         +14.1      3 tracks   0          17,142 / 54.0%  7bc96e8     slice_outline.rst
 T1   top    detailed placement               n/r       n/r       n/r        20% over   n/r        46,314 / n/r    none        top_floorplan.rst
 T2   top    detailed placement               n/r       n/r       n/r        32% over   n/r        52,228 / n/r    none        top_floorplan.rst
 T3   top    detailed placement               n/r       n/r       n/r        49% over   n/r        64,174 / n/r    none        top_floorplan.rst
