@@ -1,0 +1,582 @@
+# ============================================================================
+# rc_fit.tcl  Per-layer wire R and C against extraction
+# ============================================================================
+
+source [file join [file dirname [info script]] timing_load.tcl]
+
+set check "rc fit"
+set min_length 20.0
+set tolerance 0.10
+set required 0.90
+
+proc give_up {text} {
+  say "rc fit: cannot run: $text"
+  say "RC FIT FAIL"
+  exit 1
+}
+
+# ----------------------------------------------------------------------------
+# Settings files
+# ----------------------------------------------------------------------------
+
+# Reads set_layer_rc and set_wire_rc from a file, and its sources, in an
+# interpreter of its own, so that a file holding anything else fails here
+# rather than half-applied in the timer. Values stay in the kit's units.
+proc read_rc_file {path} {
+  set reader [interp create]
+  $reader eval {
+    set layers {}
+    proc set_layer_rc {args} {
+      global layers
+      set name ""
+      set values {}
+      foreach {option value} $args {
+        switch -- $option {
+          -layer - -via { set name $value }
+          -resistance { dict set values resistance $value }
+          -capacitance { dict set values capacitance $value }
+          default { error "set_layer_rc: unknown option $option" }
+        }
+      }
+      if {$name eq ""} {
+        error "set_layer_rc without -layer or -via"
+      }
+      foreach {key value} $values {
+        if {![string is double -strict $value]} {
+          error "set_layer_rc $name: $key '$value' is not a number"
+        }
+        dict set layers $name $key $value
+      }
+    }
+    proc set_wire_rc {args} {}
+  }
+  if {[catch {$reader eval [list source $path]} message]} {
+    interp delete $reader
+    give_up "$path: $message"
+  }
+  set layers [$reader eval {set layers}]
+  interp delete $reader
+  return $layers
+}
+
+proc merge_rc {base over} {
+  dict for {name values} $over {
+    dict for {key value} $values {
+      dict set base $name $key $value
+    }
+  }
+  return $base
+}
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+foreach {variable what} {
+  RC_DB "routed database" RC_SPEF "extracted parasitics" RC_BASE "flow wire settings"
+} {
+  require_file $check [env_or_empty $variable] $what
+}
+set layers [env_or_empty RC_LAYERS]
+if {$layers eq ""} {
+  set layers {M2 M3 M4 M5 M6 M7}
+}
+
+# The flow's own settings, then the fixed layers of another level
+set base [read_rc_file $::env(RC_BASE)]
+set fixed {}
+if {[env_or_empty RC_FIXED] ne ""} {
+  require_file $check $::env(RC_FIXED) "fixed layer settings"
+  set fixed [read_rc_file $::env(RC_FIXED)]
+}
+
+# The Liberty files set the units of the settings files
+foreach library [env_or_empty RC_LIBS] {
+  require_file $check $library "Liberty file"
+  read_liberty $library
+}
+if {[env_or_empty RC_LIBS] eq ""} {
+  give_up "no Liberty files, which give the settings their units"
+}
+set ohm_scale [sta::resistance_ui_sta 1.0]
+set ff_scale [expr {[sta::capacitance_ui_sta 1.0] * 1e15}]
+
+read_db $::env(RC_DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+say "rc fit: $::env(RC_DB) against $::env(RC_SPEF)"
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+
+# Total capacitance (fF), the sum of the resistors (ohm) and the coupling
+# capacitance of every net. A net's resistors form a tree, so their sum is
+# its wire and via resistance.
+set spef [open $::env(RC_SPEF)]
+set names {}
+set extracted {}
+set section header
+set cap_scale ""
+set res_scale ""
+set number 0
+set unit_scale {FF 1.0 PF 1e3 NF 1e6 OHM 1.0 KOHM 1e3}
+while {[gets $spef line] >= 0} {
+  incr number
+  set line [string trim $line]
+  if {$line eq "" || [string match //* $line]} {
+    continue
+  }
+  set words [regexp -all -inline {\S+} $line]
+  set head [lindex $words 0]
+  switch -exact -- $head {
+    *C_UNIT - *R_UNIT {
+      set unit [string toupper [lindex $words 2]]
+      if {![dict exists $unit_scale $unit]} {
+        give_up "$::env(RC_SPEF) line $number: unit $unit not known"
+      }
+      set scale [expr {[lindex $words 1] * [dict get $unit_scale $unit]}]
+      if {$head eq "*C_UNIT"} {
+        set cap_scale $scale
+      } else {
+        set res_scale $scale
+      }
+    }
+    *NAME_MAP { set section names }
+    *PORTS { set section ports }
+    *D_NET {
+      set net [lindex $words 1]
+      if {[dict exists $names $net]} {
+        set net [dict get $names $net]
+      }
+      set net [string map {\\ {}} $net]
+      dict set extracted $net [list [expr {[lindex $words 2] * $cap_scale}] 0.0 0.0]
+      set section net
+    }
+    *CONN { set section net }
+    *CAP { set section capacitors }
+    *RES { set section resistors }
+    *END { set section between }
+    default {
+      if {$section eq "names" && [llength $words] == 2} {
+        dict set names $head [lindex $words 1]
+      } elseif {$section eq "resistors" && [llength $words] == 4 && [string is double -strict [lindex $words 3]]} {
+        lassign [dict get $extracted $net] cap res coupled
+        dict set extracted $net [list $cap [expr {$res + [lindex $words 3] * $res_scale}] $coupled]
+      } elseif {$section eq "capacitors" && [llength $words] in {3 4} && [string is double -strict [lindex $words end]]} {
+        if {[llength $words] == 4} {
+          lassign [dict get $extracted $net] cap res coupled
+          dict set extracted $net [list $cap $res [expr {$coupled + [lindex $words 3] * $cap_scale}]]
+        }
+      } elseif {$section in {header ports net}} {
+        continue
+      } else {
+        close $spef
+        give_up "$::env(RC_SPEF) line $number not understood: $line"
+      }
+    }
+  }
+}
+close $spef
+if {$cap_scale eq "" || $res_scale eq "" || [dict size $extracted] == 0} {
+  give_up "$::env(RC_SPEF) has no units or no nets"
+}
+
+# ----------------------------------------------------------------------------
+# Routed wires
+# ----------------------------------------------------------------------------
+
+# Length on each layer (um, along the wire's centre line) and vias by cut
+set wires {}
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set lengths {}
+  set vias {}
+  set last ""
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      set last ""
+    } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$last ne ""} {
+        set step [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+        dict incr lengths [[$decoder getLayer] getName] $step
+      }
+      set last $point
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+      dict incr vias [[[[$decoder getTechVia] getBottomLayer] getUpperLayer] getName]
+    } elseif {$op == $odb::dbWireDecoder_VIA} {
+      dict incr vias [[[[$decoder getVia] getBottomLayer] getUpperLayer] getName]
+    }
+  }
+  set micron {}
+  dict for {layer step} $lengths {
+    dict set micron $layer [expr {double($step) / $dbu}]
+  }
+  dict set wires [string map {\\ {}} [$net getName]] [list $micron $vias]
+}
+if {[dict size $wires] == 0} {
+  give_up "$::env(RC_DB) has no routed wires"
+}
+
+# Nets over the length limit, each with its extraction
+set judged {}
+set missing {}
+dict for {net entry} $wires {
+  set total [tcl::mathop::+ 0.0 {*}[dict values [lindex $entry 0]]]
+  if {$total <= $min_length} {
+    continue
+  }
+  if {![dict exists $extracted $net]} {
+    lappend missing $net
+    continue
+  }
+  dict set judged $net [concat $entry [dict get $extracted $net]]
+}
+if {[llength $missing]} {
+  give_up "[llength $missing] nets over $min_length um are not in the extraction, [lindex $missing 0] first"
+}
+if {[dict size $judged] == 0} {
+  give_up "no net over $min_length um"
+}
+say [format "rc fit: %d routed nets, %d extracted, %d over %.0f um" \
+  [dict size $wires] [dict size $extracted] [dict size $judged] $min_length]
+
+# ----------------------------------------------------------------------------
+# Fit
+# ----------------------------------------------------------------------------
+
+# Solves the normal equations of a least-squares fit by Gaussian elimination
+proc solve {matrix vector} {
+  set size [llength $vector]
+  for {set col 0} {$col < $size} {incr col} {
+    set pivot $col
+    for {set row [expr {$col + 1}]} {$row < $size} {incr row} {
+      if {abs([lindex $matrix $row $col]) > abs([lindex $matrix $pivot $col])} {
+        set pivot $row
+      }
+    }
+    if {abs([lindex $matrix $pivot $col]) < 1e-30} {
+      return {}
+    }
+    foreach name {matrix vector} {
+      set swap [lindex [set $name] $col]
+      lset $name $col [lindex [set $name] $pivot]
+      lset $name $pivot $swap
+    }
+    for {set row 0} {$row < $size} {incr row} {
+      if {$row == $col} {
+        continue
+      }
+      set factor [expr {[lindex $matrix $row $col] / [lindex $matrix $col $col]}]
+      for {set k $col} {$k < $size} {incr k} {
+        lset matrix $row $k [expr {[lindex $matrix $row $k] - $factor * [lindex $matrix $col $k]}]
+      }
+      lset vector $row [expr {[lindex $vector $row] - $factor * [lindex $vector $col]}]
+    }
+  }
+  set result {}
+  for {set k 0} {$k < $size} {incr k} {
+    lappend result [expr {[lindex $vector $k] / [lindex $matrix $k $k]}]
+  }
+  return $result
+}
+
+# Fits one quantity per um on the given layers so that the relative error
+# over the nets is least, every net weighing the same. The layers left out
+# keep the values in $known, and vias add their resistance as they are.
+proc fit_layers {nets fitted known quantity} {
+  global ohm_scale ff_scale
+  set size [llength $fitted]
+  set matrix [lrepeat $size [lrepeat $size 0.0]]
+  set vector [lrepeat $size 0.0]
+  dict for {net entry} $nets {
+    lassign $entry lengths vias cap res coupled
+    set target [expr {$quantity eq "capacitance" ? $cap : $res}]
+    set rest 0.0
+    dict for {layer length} $lengths {
+      if {$layer ni $fitted && [dict exists $known $layer $quantity]} {
+        set rest [expr {$rest + $length * [dict get $known $layer $quantity]}]
+      }
+    }
+    if {$quantity eq "resistance"} {
+      dict for {cut count} $vias {
+        if {[dict exists $known $cut resistance]} {
+          set rest [expr {$rest + $count * [dict get $known $cut resistance]}]
+        }
+      }
+    }
+    set scale [expr {$quantity eq "capacitance" ? $ff_scale : $ohm_scale}]
+    set rest [expr {$rest * $scale}]
+    set row {}
+    foreach layer $fitted {
+      lappend row [expr {([dict exists $lengths $layer] ? [dict get $lengths $layer] : 0.0) / $target}]
+    }
+    set right [expr {($target - $rest) / $target}]
+    for {set i 0} {$i < $size} {incr i} {
+      for {set j 0} {$j < $size} {incr j} {
+        lset matrix $i $j [expr {[lindex $matrix $i $j] + [lindex $row $i] * [lindex $row $j]}]
+      }
+      lset vector $i [expr {[lindex $vector $i] + [lindex $row $i] * $right}]
+    }
+  }
+  set values {}
+  foreach layer $fitted value [solve $matrix $vector] {
+    if {$value eq "" || $value <= 0.0} {
+      give_up "no positive $quantity fits $layer"
+    }
+    dict set values $layer [expr {$value / $scale}]
+  }
+  return $values
+}
+
+# Layers of this level with wire on the judged nets
+set used {}
+dict for {net entry} $judged {
+  foreach layer [dict keys [lindex $entry 0]] {
+    dict incr used $layer
+  }
+}
+set fit_layers {}
+set unfitted {}
+foreach layer $layers {
+  if {[dict exists $fixed $layer capacitance]} {
+    continue
+  }
+  if {[dict exists $used $layer]} {
+    lappend fit_layers $layer
+  } else {
+    lappend unfitted $layer
+  }
+}
+
+set known [merge_rc $base $fixed]
+set fit {}
+if {[llength $fit_layers]} {
+  dict for {layer value} [fit_layers $judged $fit_layers $known capacitance] {
+    dict set fit $layer capacitance $value
+  }
+  dict for {layer value} [fit_layers $judged $fit_layers $known resistance] {
+    dict set fit $layer resistance $value
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Fitted table
+# ----------------------------------------------------------------------------
+
+proc value_of {rc layer quantity} {
+  if {[dict exists $rc $layer $quantity]} {
+    return [dict get $rc $layer $quantity]
+  }
+  return ""
+}
+
+say [format "%-6s %11s %10s %10s %11s %10s" Layer "R ohm/um" "C fF/um" "Nets used" "Flow R" "Flow C"]
+foreach layer $layers {
+  set flow_r [value_of $base $layer resistance]
+  set flow_c [value_of $base $layer capacitance]
+  set flow [format "%11s %10s" \
+    [if {$flow_r eq ""} {string cat -} else {format %.2f [expr {$flow_r * $ohm_scale}]}] \
+    [if {$flow_c eq ""} {string cat -} else {format %.4f [expr {$flow_c * $ff_scale}]}]]
+  if {[dict exists $fit $layer]} {
+    say [format "%-6s %11.2f %10.4f %10d %s" $layer [expr {[dict get $fit $layer resistance] * $ohm_scale}] \
+      [expr {[dict get $fit $layer capacitance] * $ff_scale}] [dict get $used $layer] $flow]
+  } elseif {[dict exists $fixed $layer capacitance]} {
+    say [format "%-6s %11.2f %10.4f %10s %s" $layer [expr {[value_of $fixed $layer resistance] * $ohm_scale}] \
+      [expr {[dict get $fixed $layer capacitance] * $ff_scale}] "fixed" $flow]
+  } else {
+    say [format "%-6s %11s %10s %10s %s" $layer unfitted - 0 $flow]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Settings file
+# ----------------------------------------------------------------------------
+
+set written [env_or_empty RC_FIT_OUT]
+if {$written ne ""} {
+  set units [format "%s/um and %s/um" [dict get {1.0 ohm 1000.0 kohm} $ohm_scale] [dict get {1.0 fF 1000.0 pF} $ff_scale]]
+  set sources {}
+  set fixed_nets {}
+  if {$fixed ne ""} {
+    set reader [open $::env(RC_FIXED)]
+    foreach line [split [read $reader] \n] {
+      if {[regexp {^# (Fitted|  with) } $line]} {
+        lappend sources $line
+      }
+      if {[regexp {^set_layer_rc -layer (\S+) .*;# (\S+)} $line -> layer nets]} {
+        dict set fixed_nets $layer $nets
+      }
+    }
+    close $reader
+  }
+  if {[llength $fit_layers]} {
+    lappend sources "# Fitted: $fit_layers on $::env(RC_DB)" "#   with $::env(RC_SPEF)"
+  }
+  set out [open $written w]
+  puts $out "# [string repeat = 76]"
+  puts $out "# [file tail $written]  Wire R and C per layer, fitted to extraction"
+  puts $out "# [string repeat = 76]"
+  puts $out ""
+  puts $out "# Generated by scripts/rc_fit.tcl (make rc-fit), in $units. The"
+  puts $out "# comment after each line counts the nets over [format %.0f $min_length] um that its fit used."
+  puts $out [join $sources \n]
+  puts $out ""
+  foreach layer $layers {
+    if {[dict exists $fit $layer]} {
+      set values [dict get $fit $layer]
+      set nets [dict get $used $layer]
+    } elseif {[dict exists $fixed $layer capacitance]} {
+      set values [dict get $fixed $layer]
+      set nets [expr {[dict exists $fixed_nets $layer] ? [dict get $fixed_nets $layer] : "fixed"}]
+    } else {
+      puts $out "# $layer keeps the flow's value: [$block getName] routes no net on it."
+      continue
+    }
+    puts $out [format "set_layer_rc -layer %-3s -resistance %.4E -capacitance %.4E  ;# %s" \
+      $layer [dict get $values resistance] [dict get $values capacitance] $nets]
+  }
+  close $out
+  say "rc fit: wrote $written"
+}
+
+# ----------------------------------------------------------------------------
+# Estimates against extraction
+# ----------------------------------------------------------------------------
+
+# The file judged is the one given, else this fit. Its values are laid over
+# the flow's own, as the flow would source it after them.
+set judged_file [env_or_empty RC_FILE]
+if {$judged_file eq ""} {
+  set judged_file $written
+}
+if {$judged_file eq ""} {
+  give_up "neither RC_FILE nor RC_FIT_OUT names a settings file to judge"
+}
+require_file $check $judged_file "settings file to judge"
+set judged_rc [read_rc_file $judged_file]
+set applied [merge_rc $base $judged_rc]
+say "rc fit: judged $judged_file over $::env(RC_BASE)"
+set apart 0.0
+set apart_at ""
+dict for {layer values} $fit {
+  dict for {quantity value} $values {
+    set given [value_of $judged_rc $layer $quantity]
+    set difference [expr {$given eq "" ? 1.0 : abs($given - $value) / $value}]
+    if {$difference > $apart} {
+      set apart $difference
+      set apart_at "$layer $quantity"
+    }
+  }
+}
+if {$apart > 0.01} {
+  say [format "rc fit: the judged file is up to %.1f%% from this fit (%s); make rc-fit writes it again" [expr {100 * $apart}] $apart_at]
+}
+foreach layer $layers {
+  if {![dict exists $judged_rc $layer capacitance]} {
+    say "rc fit: $layer keeps the flow's value in $judged_file"
+  }
+}
+
+# The flow's own estimate, from its global route
+source $::env(RC_BASE)
+source $judged_file
+if {![grt::have_routes]} {
+  give_up "$::env(RC_DB) holds no global route"
+}
+estimate_parasitics -global_routing
+set corner [sta::cmd_corner]
+set timer_nets {}
+foreach net [get_nets -hierarchical *] {
+  dict set timer_nets [string map {\\ {}} [get_full_name $net]] $net
+}
+
+set within_routed 0
+set within_global 0
+set within_load 0
+set within_res 0
+set worst {}
+set coupling {}
+dict for {net entry} $judged {
+  lassign $entry lengths vias cap res coupled
+  lappend coupling [expr {$coupled / $cap}]
+  set estimate 0.0
+  set resistance 0.0
+  dict for {layer length} $lengths {
+    set value [value_of $applied $layer capacitance]
+    if {$value eq ""} {
+      give_up "$layer has no capacitance in $judged_file or $::env(RC_BASE)"
+    }
+    set estimate [expr {$estimate + $length * $value * $ff_scale}]
+    set resistance [expr {$resistance + $length * [value_of $applied $layer resistance] * $ohm_scale}]
+  }
+  dict for {cut count} $vias {
+    set value [value_of $applied $cut resistance]
+    if {$value ne ""} {
+      set resistance [expr {$resistance + $count * $value * $ohm_scale}]
+    }
+  }
+  if {abs($estimate - $cap) <= $tolerance * $cap} {
+    incr within_routed
+  }
+  if {abs($resistance - $res) <= $tolerance * $res} {
+    incr within_res
+  }
+  lappend worst [list [expr {$estimate / $cap}] $net]
+
+  if {![dict exists $timer_nets $net]} {
+    give_up "the timer has no net $net"
+  }
+  set object [dict get $timer_nets $net]
+  set global [expr {[$object wire_capacitance $corner max] * 1e15}]
+  set pins [expr {[$object pin_capacitance $corner max] * 1e15}]
+  if {abs($global - $cap) <= $tolerance * $cap} {
+    incr within_global
+  }
+  if {abs($estimate - $cap) <= $tolerance * ($cap + $pins)} {
+    incr within_load
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+set count [dict size $judged]
+set ratios [lsort -real -index 0 $worst]
+set low [lindex $ratios [expr {int(0.1 * $count)}] 0]
+set middle [lindex $ratios [expr {int(0.5 * $count)}] 0]
+set high [lindex $ratios [expr {int(0.9 * $count)}] 0]
+say [format "rc fit: estimate over extracted, 10th, 50th and 90th percentile: %.3f %.3f %.3f" $low $middle $high]
+set coupling [lsort -real $coupling]
+say [format "rc fit: coupling share of extracted capacitance, 10th, 50th and 90th percentile: %.2f %.2f %.2f" \
+  [lindex $coupling [expr {int(0.1 * $count)}]] [lindex $coupling [expr {int(0.5 * $count)}]] \
+  [lindex $coupling [expr {int(0.9 * $count)}]]]
+say [format "rc fit: resistance on routed wires within %.0f%% for %d of %d nets (%.1f%%)" \
+  [expr {100 * $tolerance}] $within_res $count [expr {100.0 * $within_res / $count}]]
+say [format "rc fit: wire capacitance with the pins' own added on both sides, within %.0f%% for %d of %d nets (%.1f%%)" \
+  [expr {100 * $tolerance}] $within_load $count [expr {100.0 * $within_load / $count}]]
+
+set failures {}
+foreach {label within} [list "routed wires" $within_routed "global route" $within_global] {
+  set share [expr {double($within) / $count}]
+  say [format "rc fit: %s, capacitance within %.0f%% of extracted for %d of %d nets over %.0f um (%.1f%%, %.0f%% required)" \
+    $label [expr {100 * $tolerance}] $within $count $min_length [expr {100 * $share}] [expr {100 * $required}]]
+  if {$share < $required} {
+    lappend failures $label
+  }
+}
+if {[llength $failures]} {
+  say "rc fit: [join $failures { and }] below [expr {round(100 * $required)}]%"
+}
+say "RC FIT [expr {[llength $failures] ? {FAIL} : {PASS}}]"
+exit [expr {[llength $failures] ? 1 : 0}]
