@@ -9,7 +9,7 @@ CHECK_DIR        = $(BUILD_DIR)/checks
 CHECK_THREADS    = 2
 CHECK_TARGETS    = check-scan-slice check-scan-top check-x-control check-x-control-netlist \
                    check-slvt check-clock-slice check-clock check-flat-timing check-top-floorplan \
-                   check-cases
+                   check-rc-fit check-stage-margins check-cases
 $(CHECK_TARGETS): TOOL_THREADS = $(CHECK_THREADS)
 
 # ----------------------------------------------------------------------------
@@ -154,6 +154,99 @@ check-top-floorplan:
 	python3 -B scripts/check_top_floorplan.py --def $(TOP_FLOORPLAN_DEF) --lef $(TOP_SLICE_LEF)
 
 # ----------------------------------------------------------------------------
+# Wire R and C per layer against extraction
+# ----------------------------------------------------------------------------
+
+# The slice gives M2 to M6. M7 is routed only at the top, so it is fitted
+# there, with the slice's layers held, once the top's whole sign-off run has
+# finished. rc-fit writes the settings file into the source tree, so that
+# its difference shows in review.
+RC_FILE        ?= flow/mrl_slice/layer_rc.tcl
+RC_DIR          = $(CHECK_DIR)/rc_fit
+RC_SLICE_DB    ?= $(SLICE_BACK_RESULTS)/6_final.odb
+RC_TOP_DB      ?= $(TOP_RESULTS)/6_final.odb
+RC_SLICE_LIBS   = $(call corner_cell_libs,SS) $(MACRO_LIBS)
+RC_TOP_LIBS     = $(call corner_cell_libs,SS) $(SLICE_LIB_SLOW)
+TOP_SIGNOFF_DONE = $(wildcard $(TOP_SIGNOFF_DIR)/report.json)
+
+# $(1) level, $(2) database, $(3) sign-off folder, $(4) wire settings, $(5) Liberty files, $(6) more
+define rc_fit
+	env PLATFORM_DIR=$(KIT_DIR) RC_DB=$(2) RC_SPEF=$(3)/parasitics/SS.spef RC_BASE=$(4) RC_LIBS="$(5)" \
+	  CHECK_REPORT=$(RC_DIR)/$(1).rpt $(6) $(PNR_RUN) scripts/rc_fit.tcl > $(RC_DIR)/$(1).log 2>&1
+endef
+
+.PHONY: rc-fit check-rc-fit
+rc-fit: TOOL_THREADS = $(CHECK_THREADS)
+rc-fit:
+	@mkdir -p $(RC_DIR)
+	@$(call rc_fit,mrl_slice,$(RC_SLICE_DB),$(SLICE_SIGNOFF_DIR),flow/mrl_slice/parasitics.tcl,$(RC_SLICE_LIBS),RC_FIT_OUT=$(RC_FILE)); \
+	 cat $(RC_DIR)/mrl_slice.rpt; grep -q "^rc fit: wrote" $(RC_DIR)/mrl_slice.rpt
+	@if [ -n "$(TOP_SIGNOFF_DONE)" ]; then \
+	   $(call rc_fit,mrl,$(RC_TOP_DB),$(TOP_SIGNOFF_DIR),flow/mrl/parasitics.tcl,$(RC_TOP_LIBS),RC_FIXED=$(RC_FILE) RC_FIT_OUT=$(RC_DIR)/layer_rc.tcl); \
+	   cat $(RC_DIR)/mrl.rpt; grep -q "^rc fit: wrote" $(RC_DIR)/mrl.rpt && cp $(RC_DIR)/layer_rc.tcl $(RC_FILE); \
+	 else \
+	   echo "rc fit: M7 is not fitted, since the top's whole sign-off run has not finished"; \
+	 fi
+
+check-rc-fit:
+	@mkdir -p $(RC_DIR)
+	@status=0; \
+	 $(call rc_fit,mrl_slice,$(RC_SLICE_DB),$(SLICE_SIGNOFF_DIR),flow/mrl_slice/parasitics.tcl,$(RC_SLICE_LIBS),RC_FILE=$(RC_FILE)) \
+	   || { status=1; echo "log: $(RC_DIR)/mrl_slice.log"; }; \
+	 cat $(RC_DIR)/mrl_slice.rpt; \
+	 if [ -n "$(TOP_SIGNOFF_DONE)" ]; then \
+	   $(call rc_fit,mrl,$(RC_TOP_DB),$(TOP_SIGNOFF_DIR),flow/mrl/parasitics.tcl,$(RC_TOP_LIBS),RC_FIXED=$(RC_FILE) RC_FILE=$(RC_FILE)) \
+	     || { status=1; echo "log: $(RC_DIR)/mrl.log"; }; \
+	   cat $(RC_DIR)/mrl.rpt; \
+	 else \
+	   echo "rc fit: the top is not judged and M7 is not fitted, since its whole sign-off run has not finished"; \
+	 fi; \
+	 exit $$status
+
+# ----------------------------------------------------------------------------
+# Setup slack of each flow stage against sign-off
+# ----------------------------------------------------------------------------
+
+# Each stage is timed at the slow corner as the flow estimates it there:
+# placement wires up to the clock tree, the global route after it, and the
+# flow's own extraction once routed. Sign-off's slacks are read from its
+# timing folder once its whole run has finished.
+STAGE_DIR    = $(CHECK_DIR)/stage_margins
+STAGE_NAMES  = 3_place 4_cts 5_1_grt 6_final
+
+# $(1) level, $(2) results folder, $(3) sign-off folder, $(4) wire settings, $(5) Liberty files
+define stage_margins
+	if [ ! -f $(3)/report.json ]; then \
+	   echo "stage margins: $(1): cannot run: sign-off of $(1) has not finished ($(3)/report.json)"; status=1; \
+	 else \
+	   for stage in $(STAGE_NAMES); do \
+	     case $$stage in 3_place|4_cts) parasitics=placement;; 5_1_grt) parasitics=global_route;; \
+	                     *) parasitics=$(2)/$$stage.spef;; esac; \
+	     run=$(STAGE_DIR)/$(1)_$$stage; \
+	     env PLATFORM_DIR=$(KIT_DIR) STAGE_NAME=$$stage STAGE_DB=$(2)/$$stage.odb STAGE_SDC=$(2)/$$stage.sdc \
+	       STAGE_PARASITICS=$$parasitics STAGE_WIRE_RC=$(4) CHECK_LIBS="$(5)" \
+	       STAGE_REFERENCE=$(3)/timing/func/SS/sta.tsv CHECK_REPORT=$$run.rpt \
+	       $(PNR_RUN) scripts/stage_margins.tcl > $$run.log 2>&1 || { status=1; echo "log: $$run.log"; }; \
+	     rows="$$rows$$(grep -h "^stage margins: " $$run.rpt | tail -1 | sed 's/^stage margins: /$(1) /')\n"; \
+	   done; \
+	 fi
+endef
+
+.PHONY: check-stage-margins
+check-stage-margins:
+	@mkdir -p $(STAGE_DIR)
+	@status=0; rows=""; \
+	 $(call stage_margins,mrl_slice,$(SLICE_BACK_RESULTS),$(SLICE_SIGNOFF_DIR),flow/mrl_slice/parasitics.tcl,$(call corner_cell_libs,SS) $(MACRO_LIBS)); \
+	 if [ -f $(TOP_RESULTS)/3_place.odb ]; then \
+	   $(call stage_margins,mrl,$(TOP_RESULTS),$(TOP_SIGNOFF_DIR),flow/mrl/parasitics.tcl,$(call corner_cell_libs,SS) $(SLICE_LIB_SLOW)); \
+	 else \
+	   echo "stage margins: mrl: no top databases in $(TOP_RESULTS), not compared"; \
+	 fi; \
+	 printf "%-9s %-8s %9s %12s %9s %9s  %s\n" level stage endpoints "optimism ps" "over" "limit ps" verdict; \
+	 printf "$$rows"; \
+	 exit $$status
+
+# ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
 
@@ -166,7 +259,7 @@ check-cases:
 	@failed=0; \
 	 expect_fail() { name=$$1; shift; \
 	   if "$$@" > $(CHECK_DIR)/cases/$$name.log 2>&1; then echo "case $$name: passed, expected a failure"; failed=1; \
-	   else echo "case $$name: $$(grep -E '^(scan shift|x control|slvt share|top floorplan|flat timing|clock insertion): ' \
+	   else echo "case $$name: $$(grep -E '^(scan shift|x control|slvt share|top floorplan|flat timing|clock insertion|rc fit|stage margins): ' \
 	     $(CHECK_DIR)/cases/$$name.log | tail -1)"; fi; }; \
 	 for netlist in scan_enable_open scan_crossed scan_clock_mix; do \
 	   expect_fail $$netlist env TOOL_THREADS=$(TOOL_THREADS) python3 -B scripts/scan_shift.py --top scan_pair \
@@ -187,4 +280,11 @@ check-cases:
 	   CHECK_LIBS="$(call corner_cell_libs,SS) $(MACRO_LIBS)" CHECK_LEFS="$(CHECK_TECH_LEF) $(CASE_LEFS)" \
 	   CHECK_SLICE_NETLIST=$(SLICE_FINAL_DIR)/mrl_slice.v CHECK_SLICE_SPEF=$(SLICE_FINAL_DIR)/mrl_slice.spef \
 	   CHECK_SKEW_LIMIT_PS=5 $(PNR_RUN) scripts/clock_insertion.tcl; \
+	 expect_fail rc_fit_units env PLATFORM_DIR=$(KIT_DIR) RC_DB=$(RC_SLICE_DB) RC_SPEF=$(SLICE_SIGNOFF_DIR)/parasitics/SS.spef \
+	   RC_BASE=flow/mrl_slice/parasitics.tcl RC_LIBS="$(RC_SLICE_LIBS)" RC_FILE=tests/cases/layer_rc_units.tcl \
+	   $(PNR_RUN) scripts/rc_fit.tcl; \
+	 expect_fail stage_margins_fast_cells env PLATFORM_DIR=$(KIT_DIR) STAGE_NAME=6_final \
+	   STAGE_DB=$(SLICE_BACK_RESULTS)/6_final.odb STAGE_SDC="$(SLICE_BACK_RESULTS)/6_final.sdc tests/cases/stage_fast_cells.sdc" \
+	   STAGE_PARASITICS=$(SLICE_BACK_RESULTS)/6_final.spef CHECK_LIBS="$(RC_SLICE_LIBS)" \
+	   STAGE_REFERENCE=$(SLICE_SIGNOFF_DIR)/timing/func/SS/sta.tsv $(PNR_RUN) scripts/stage_margins.tcl; \
 	 exit $$failed
