@@ -506,6 +506,8 @@ set within_load 0
 set within_res 0
 set worst {}
 set coupling {}
+set estimate_sum 0.0
+set extracted_sum 0.0
 dict for {net entry} $judged {
   lassign $entry lengths vias cap res coupled
   lappend coupling [expr {$coupled / $cap}]
@@ -532,6 +534,8 @@ dict for {net entry} $judged {
     incr within_res
   }
   lappend worst [list [expr {$estimate / $cap}] $net]
+  set estimate_sum [expr {$estimate_sum + $estimate}]
+  set extracted_sum [expr {$extracted_sum + $cap}]
 
   if {![dict exists $timer_nets $net]} {
     give_up "the timer has no net $net"
@@ -556,7 +560,8 @@ set ratios [lsort -real -index 0 $worst]
 set low [lindex $ratios [expr {int(0.1 * $count)}] 0]
 set middle [lindex $ratios [expr {int(0.5 * $count)}] 0]
 set high [lindex $ratios [expr {int(0.9 * $count)}] 0]
-say [format "rc fit: estimate over extracted, 10th, 50th and 90th percentile: %.3f %.3f %.3f" $low $middle $high]
+say [format "rc fit: estimate over extracted, 10th, 50th and 90th percentile: %.3f %.3f %.3f, over all nets together %.3f" \
+  $low $middle $high [expr {$estimate_sum / $extracted_sum}]]
 set coupling [lsort -real $coupling]
 say [format "rc fit: coupling share of extracted capacitance, 10th, 50th and 90th percentile: %.2f %.2f %.2f" \
   [lindex $coupling [expr {int(0.1 * $count)}]] [lindex $coupling [expr {int(0.5 * $count)}]] \
