@@ -65,8 +65,9 @@ T15  top    final and GDS                    +64.2     0         +18.7      2 tr
 The slice's top-level utilization is that of its core (15,518 um2) and the
 top's that of its strips. The top runs T1 to T12 have no routing, so their
 overflow is the congestion of a global route that was allowed to overflow.
-RTL faults found along the way are listed in rtl_bugs.rst, and the first
-runs of the project's own checks in project_checks.rst.
+RTL faults found along the way are listed in rtl_bugs.rst, the first runs
+of the project's own checks in project_checks.rst, and the wire RC fit and
+stage margins measured on S18 in flow_figures.rst.
 
 2 Cell counts
 =============
