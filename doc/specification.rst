@@ -911,6 +911,29 @@ finer grid, so each rail has its pads on a 40 um grid, with the VSS grid offset
 from the VDD grid by half a pitch (120 VDD and 98 VSS pads). The top's drop on
 this grid is not yet recorded in a run.
 
+The flow's wire estimates must bring the estimated capacitance of 90% of the
+nets over 20 um within 10% of extraction. The values per layer fitted to the
+slice's extraction (run S18) are given below. They are not yet read by the
+flow, which still takes the platform's.
+
+=====  ==========  =========  ===============  ==============
+Layer  R (ohm/um)  C (fF/um)  Platform R       Platform C
+                              (ohm/um)         (fF/um)
+=====  ==========  =========  ===============  ==============
+M2     31.21       0.2086     46.23            0.1845
+M3     31.89       0.1242     36.33            0.1540
+M4     18.18       0.1191     20.31            0.1894
+M5     19.12       0.1260     19.30            0.1716
+M6     11.99       0.1450     11.86            0.1761
+M7     unfitted    unfitted   12.53            0.1470
+=====  ==========  =========  ===============  ==============
+
+The fitted resistance holds for every net. The fitted capacitance brings
+37.1% of the nets within 10% on routed wires and 46.1% by global route, so
+the figure is not met. Coupling makes up 20% to 62% of a net's extracted
+capacitance, which no single value per layer can follow. M7 is fitted on
+the top once its extraction is read.
+
 --------------------------------
 10 Clocking, timing and test
 --------------------------------
@@ -950,6 +973,23 @@ views are written one corner a session, from an SDC without
 that crosses the slice boundary. From placement on, no stage's setup slack
 on the worst 1,000 endpoints may exceed the sign-off slack by more than 35 ps
 (3% of the period).
+
+The slice's stages read the slacks below against sign-off in run S18, over
+the worst 1,000 endpoints of the stage and of sign-off together.
+
+=========  ========================  =====================  ============
+Stage      Parasitics                Largest optimism (ps)  Over 35.3 ps
+=========  ========================  =====================  ============
+Placement  placement, ideal clock    154.8                  40
+Tree       placement                 21.1                   0
+Global     global route              19.2                   0
+route
+Routed     the flow's extraction     -0.7                   0
+=========  ========================  =====================  ============
+
+Placement misses, because ideal clocks see neither the lane clock gates,
+which are clocked about 95 ps ahead of the registers' mean arrival, nor the
+derates on the tree. The top is not yet compared.
 
 10.3 Scan
 ~~~~~~~~~
