@@ -410,7 +410,7 @@ if {$written ne ""} {
   if {$fixed ne ""} {
     set reader [open $::env(RC_FIXED)]
     foreach line [split [read $reader] \n] {
-      if {[regexp {^# (Fitted|  with) } $line]} {
+      if {[regexp {^# (Fitted:|  with) } $line]} {
         lappend sources $line
       }
       if {[regexp {^set_layer_rc -layer (\S+) .*;# (\S+)} $line -> layer nets]} {
