@@ -18,15 +18,33 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and the M5 and M6 straps feed the strip logic, as in the slice. M7
 # straps cross the whole die and carry the slices, and M8 and M9 are a
-# power-only mesh under the bumps. Straps of one net alternate with the
-# other's at half pitch.
+# power-only mesh under the bumps. On M5, M6, M8 and M9 the straps of one net
+# alternate with the other's at half pitch.
+#
+# M7 runs in VDD and VSS pairs at a fourteenth of the slice pitch (142.128
+# um), so every slice sees the same grid and one pair runs over the middle of
+# each slice. Drop analysis feeds a slice's whole current into the middle of
+# its M6 pins, and with alternating straps 0.2 to 5.8 um away the slices'
+# drop ranged from 0.7% to 2.7% by column.
+set block        [ord::get_db_block]
+set dbu          [$block getDbUnitsPerMicron]
+set west_slice   [[$block findInst u_slice0] getBBox]
+set next_slice   [[$block findInst u_slice1] getBBox]
+set slice_pitch  [expr {([$next_slice xMin] - [$west_slice xMin]) / double($dbu)}]
+set slice_middle [expr {([$west_slice xMin] + [$west_slice xMax]) / 2.0 / $dbu}]
+set core_west    [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set m7_pitch     [format %.3f [expr {$slice_pitch / 14.0}]]
+set m7_first     [expr {$slice_middle - (0.544 + 0.400) / 2.0 - $core_west}]
+set m7_offset    [format %.3f [expr {fmod($m7_first, $m7_pitch)}]]
+puts "pdn: M7 pairs every $m7_pitch um from $m7_offset um"
+
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.700
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.400 -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 2.400 -pitch 8.0  -offset 2.000
 add_pdn_stripe -grid top -layer M9 -width 1.600 -spacing 2.400 -pitch 8.0  -offset 2.000
 
