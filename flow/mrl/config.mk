@@ -110,11 +110,14 @@ export TOP_TRUNK_SEGMENT    = 75
 
 # Insertion from each clock pin to the top's registers in ps, and the delay
 # cell that evens out the taps and reaches these targets. The placement
-# estimate read the core clock 16 to 31 ps slower than extraction in the
-# routed runs, so the core clock's stages aim 15 ps above its target.
+# estimate reads both clocks slower than sign-off's extraction, so each
+# clock's stages aim above its target. With the core clock 15 ps above, the
+# flat check read 538.2 to 599.4 ps for clk and 670.0 to 672.9 ps for
+# reg_clk (run T17).
 export TOP_CLK_INSERTION    = 595
-export TOP_CLK_ALLOWANCE    = 15
+export TOP_CLK_ALLOWANCE    = 40
 export TOP_REG_CLK_INSERTION = 714
+export TOP_REG_CLK_ALLOWANCE = 35
 export TOP_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
 
 # Limits of the trees below the taps and of the register clock's tree in ps.

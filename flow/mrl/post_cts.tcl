@@ -116,7 +116,7 @@ dict for {tap pins} $tap_pins {
 # clock pins are balanced against these registers through their views'
 # insertion, so their registers follow.
 set aims [list clk [expr {$::env(TOP_CLK_INSERTION) + $::env(TOP_CLK_ALLOWANCE)}] \
-               reg_clk $::env(TOP_REG_CLK_INSERTION)]
+               reg_clk [expr {$::env(TOP_REG_CLK_INSERTION) + $::env(TOP_REG_CLK_ALLOWANCE)}]]
 foreach {clock target} $aims {
   set pins {}
   foreach pin [all_registers -clock_pins -clock $clock] {
