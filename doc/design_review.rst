@@ -31,29 +31,29 @@ A serious fault breaks the function or a target of the specification, and a
 moderate one loses rate or margin or breaks a corner case. The column "covered
 by" names the testbench run, sign-off check or script that covers the case.
 The status gives the latest result and the run of the run table that made
-it. Run S17 is the latest whole sign-off run of the slice, which runs the top
-testbench on the RTL with all eight slices and on the slice's netlists. A
-case whose test has not yet run is marked as not yet run. The findings are
+it. Run S18 is the latest whole sign-off run of the slice, which runs the top
+testbench on the RTL with all eight slices and on the slice's netlists, and
+run T17 the latest whole sign-off run of the top. The findings are
 listed below.
 
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
 | No.  | Severity | Failing case                               | Fix                                    | Covered by                 | Status                       |
 +======+==========+============================================+========================================+============================+==============================+
-| R1   | serious  | Lists fragmented under churn. A prune left | A prune fills its hole with the last   | workload (after churn),    | pass, run S17 (workload      |
-|      |          | its hole and a join filled only the head,  | ID of the head copy and drops a head   | edits (compaction)         | 1,280 walks per 1,000        |
+| R1   | serious  | Lists fragmented under churn. A prune left | A prune fills its hole with the last   | workload (after churn),    | pass, run S18 (workload      |
+|      |          | its hole and a join filled only the head,  | ID of the head copy and drops a head   | edits (compaction)         | 1,297 walks per 1,000        |
 |      |          | so groups of 1 to 16 members settled near  | copy left empty. Every chunk but the   |                            | cycles, edits)               |
 |      |          | 4 chunks a walk instead of 2.5. Four lanes | head stays full.                       |                            |                              |
 |      |          | then carried less than one walk a cycle,   |                                        |                            |                              |
 |      |          | and a slice needed more chunks than its    |                                        |                            |                              |
 |      |          | 1,024.                                     |                                        |                            |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
-| R2   | serious  | A full store could not shrink. With one    | Lists are capped at 256 members (64    | edits (cap, reserve)       | pass, run S17 (edits)        |
+| R2   | serious  | A full store could not shrink. With one    | Lists are capped at 256 members (64    | edits (cap, reserve)       | pass, run S18 (edits)        |
 |      |          | free chunk, a prune that needed two copies | chunks) and 64 free chunks are kept    |                            |                              |
 |      |          | was dropped, and the scanner's prune of    | for prunes. A join that would need the |                            |                              |
 |      |          | the same member was dropped at every sweep | reserve is refused and counted.        |                            |                              |
 |      |          | until the member read as live again.       |                                        |                            |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
-| R3   | serious  | One held response channel stopped all      | A channel holds at most half of a      | held_channel               | pass, run S17 (held_channel) |
+| R3   | serious  | One held response channel stopped all      | A channel holds at most half of a      | held_channel               | pass, run S18 (held_channel) |
 |      |          | four. Its parked walks filled a slice's    | slice's contexts and the top tracks    |                            |                              |
 |      |          | contexts, the other channels waited for    | credits per channel. A snapshot        |                            |                              |
 |      |          | that slice, every head swap recorded the   | records only walks on the edited       |                            |                              |
@@ -61,77 +61,77 @@ listed below.
 |      |          | were dropped.                              | short while chunks retire is held, not |                            |                              |
 |      |          |                                            | dropped.                               |                            |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
-| R4   | serious  | The scanner waited for the editor while    | The scanner never waits with a walk    | aging (large group         | pass on RTL, run S17. The    |
-|      |          | its open walk pinned the chunks that its   | open. With its prune queue full it     | expiring at one tick)      | aging run fails on both      |
-|      |          | own prunes had retired, for example when   | ends the walk and restarts the group   |                            | netlists in S17.             |
+| R4   | serious  | The scanner waited for the editor while    | The scanner never waits with a walk    | aging (large group         | pass on the RTL and on both  |
+|      |          | its open walk pinned the chunks that its   | open. With its prune queue full it     | expiring at one tick)      | netlists, run S18 (aging,    |
+|      |          | own prunes had retired, for example when   | ends the walk and restarts the group   |                            | gatesim 20 of 20)            |
 |      |          | 160 members of one group expired at one    | later.                                 |                            |                              |
 |      |          | tick, and the editor waited for the        |                                        |                            |                              |
 |      |          | scanner.                                   |                                        |                            |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
-| R5   | serious  | The kit's macro models OR each write into  | The project's macro models overwrite   | every run on the project's | pass on RTL, run S17         |
-|      |          | the stored word and have no write mask. An | the whole word. Every partial update   | models, resets (random     | (resets). Gate level 18 of   |
-|      |          | empty head written over an unknown word    | is a read, a merge and a write of the  | start, netlist runs from   | 20 runs pass in S17.         |
+| R5   | serious  | The kit's macro models OR each write into  | The project's macro models overwrite   | every run on the project's | pass, run S18 (resets, and   |
+|      |          | the stored word and have no write mask. An | the whole word. Every partial update   | models, resets (random     | 20 of 20 gate-level runs     |
+|      |          | empty head written over an unknown word    | is a read, a merge and a write of the  | start, netlist runs from   | from random macro contents)  |
 |      |          | stayed unknown, and a head swap from 0x005 | whole word.                            | random macro contents)     |                              |
 |      |          | to 0x10A stored 0x10F.                     |                                        |                            |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
-| R6   | serious  | The IR split left the top too little. The  | The split is 0.5% in the slice and     | signoff ir at both levels  | slice pass, 0.224%, run S17. |
-|      |          | macros draw about 1.9 W/mm2 over a slice,  | 2.5% at the top. Bumps are modelled as |                            | Top not yet run.             |
-|      |          | and with point sources for the bumps the   | source points under each 16 um pad, on |                            |                              |
-|      |          | top's drop alone exceeded its share.       | a 50 um grid per rail or finer.        |                            |                              |
+| R6   | serious  | The IR split left the top too little. The  | The split is 0.5% in the slice and     | signoff ir at both levels  | slice pass, 0.224%, run S18. |
+|      |          | macros draw about 1.9 W/mm2 over a slice,  | 2.5% at the top. Bumps are modelled as |                            | Top pass, 1.69%, run T17,    |
+|      |          | and with point sources for the bumps the   | source points under each 16 um pad, on |                            | with M7 pairs over the       |
+|      |          | top's drop alone exceeded its share.       | a 50 um grid per rail or finer.        |                            | slices (2.70% in T16).       |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
 | R7   | serious  | Cell count and outline were sized at       | Cells are counted after the first      | cell counts at synthesis   | counts recorded in the run   |
-|      |          | synthesis but are judged after layout.     | clock tree as well, WALK_CONTEXTS is   | and after the first clock  | table (runs S1, S7 and S17). |
-|      |          | Hold buffers on 506 macro inputs and on    | set from the placed count, and the     | tree in runs/, utilization | Top count after the clock    |
-|      |          | flops put a slice of 24,000 synthesized    | outline is sized from the expected     | script                     | tree not yet run.            |
-|      |          | cells near 27,000 placed, with utilization | routed area (about 15,400 um2 a slice, |                            |                              |
+|      |          | synthesis but are judged after layout.     | clock tree as well, WALK_CONTEXTS is   | and after the first clock  | table (runs S1, S7, S17,     |
+|      |          | Hold buffers on 506 macro inputs and on    | set from the placed count, and the     | tree in runs/, utilization | T15, T17). The routed top    |
+|      |          | flops put a slice of 24,000 synthesized    | outline is sized from the expected     | script                     | has 48,034 cells, above its  |
+|      |          | cells near 27,000 placed, with utilization | routed area (about 15,400 um2 a slice, |                            | ceiling of 34,000 (T17).     |
 |      |          | of 57 to 61%.                              | 569 x 286 um die).                     |                            |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
-| R8   | serious  | The top left reset cycles before the       | Every core register leaves reset at    | resets                     | pass, run S17 (resets)       |
+| R8   | serious  | The top left reset cycles before the       | Every core register leaves reset at    | resets                     | pass, run S18 (resets)       |
 |      |          | slices. Its readies rose while slices were | the same depth, readies wait for every |                            |                              |
 |      |          | still in reset, and after a short reset    | slice's init_done, and the minimum     |                            |                              |
 |      |          | old walks pushed chunks into the cleared   | reset length covers the synchronizer,  |                            |                              |
 |      |          | top, so the engine got a list without      | the depth and the clearing.            |                            |                              |
 |      |          | last.                                      |                                        |                            |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
-| R9   | moderate | Two walks of one channel each saw room in  | The arbiters grant at most one read    | slice assertion that no    | pass, run S17 (assertion and |
+| R9   | moderate | Two walks of one channel each saw room in  | The arbiters grant at most one read    | slice assertion that no    | pass, run S18 (assertion and |
 |      |          | their lane and won different banks in one  | per lane per cycle, and lane room      | lane buffer overflows,     | workload)                    |
 |      |          | cycle, so two chunks reached a lane        | counts reads in flight.                | workload                   |                              |
 |      |          | register that takes one.                   |                                        |                            |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
-| R10  | moderate | Hold is read differently at the two        | The slice closes with about 10 ps of   | flat timing script at both | slice alone pass at both     |
-|      |          | levels. Flat timing read hold inside a     | hold margin, its views are written one | corners                    | corners (flat timing check   |
-|      |          | block a few ps worse than the block alone, | corner a session without               |                            | on the routed slice). Top    |
-|      |          | and a view written with a driving cell on  | set_driving_cell, and flat timing      |                            | not yet run.                 |
+| R10  | moderate | Hold is read differently at the two        | The slice closes with about 10 ps of   | flat timing script at both | pass. Flat timing of T17 in  |
+|      |          | levels. Flat timing read hold inside a     | hold margin, its views are written one | corners                    | both modes at both corners,  |
+|      |          | block a few ps worse than the block alone, | corner a session without               |                            | setup +48.9 ps, hold +13.9   |
+|      |          | and a view written with a driving cell on  | set_driving_cell, and flat timing      |                            | ps at the fast corner.       |
 |      |          | the clock port read it about 23 ps better. | judges the boundary paths.             |                            |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
-| R11  | moderate | One busy group could not reach one walk a  | The arbiters are work-conserving, the  | one_group                  | pass, run S17 (1,000 of      |
+| R11  | moderate | One busy group could not reach one walk a  | The arbiters are work-conserving, the  | one_group                  | pass, run S18 (1,000 of      |
 |      |          | cycle. A slice takes one request and one   | guaranteed share is one slot in 16     |                            | 1,000 for one and four       |
 |      |          | head read a cycle, and a guaranteed share  | while the editor or scanner has work,  |                            | chunks)                      |
 |      |          | of one slot in four for the editor and     | and the ceiling is stated.             |                            |                              |
 |      |          | scanner left 0.75.                         |                                        |                            |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
-| R12  | moderate | Lifetimes of 0 and of 128 to 255 expired   | Lifetimes above 127 are taken as 127,  | aging (lifetimes 0, 1,     | pass, run S17 (aging)        |
+| R12  | moderate | Lifetimes of 0 and of 128 to 255 expired   | Lifetimes above 127 are taken as 127,  | aging (lifetimes 0, 1,     | pass, run S18 (aging)        |
 |      |          | at once. A join at epoch e with lifetime   | and 0 is refused and counted.          | 127, 128, 255)             |                              |
 |      |          | 130 gave (e - expiry) mod 256 = 126, which |                                        |                            |                              |
 |      |          | read as expired.                           |                                        |                            |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
-| S1   | serious  | Two held response channels, each holding   | One context of each slice is reserved  | two_held                   | pass, run S17 (two_held)     |
+| S1   | serious  | Two held response channels, each holding   | One context of each slice is reserved  | two_held                   | pass, run S18 (two_held)     |
 |      |          | half of a slice's contexts, took every     | for every channel. A channel takes a   |                            |                              |
 |      |          | context and stopped the other two          | further one only while the other       |                            |                              |
 |      |          | channels.                                  | channels' reserved contexts remain.    |                            |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
-| S2   | moderate | A busy group whose chunks share a bank was | Each list bank has its own free list.  | same_bank, one_group       | pass, run S17 (same_bank 500 |
+| S2   | moderate | A busy group whose chunks share a bank was | Each list bank has its own free list.  | same_bank, one_group       | pass, run S18 (same_bank 500 |
 |      |          | served at half the packet rate or less,    | A new head comes from the bank before  |                            | of 500, one_group)           |
 |      |          | because each walk read that bank twice.    | its successor's, a copy from its       |                            |                              |
 |      |          |                                            | original's bank, and any bank when     |                            |                              |
 |      |          |                                            | that one is empty. The ceiling is      |                            |                              |
 |      |          |                                            | stated by list length and bank spread. |                            |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
-| S3   | moderate | Members expired up to one tick early,      | A member is expired when (epoch -      | aging (lifetimes 1 and     | pass, run S17 (aging)        |
+| S3   | moderate | Members expired up to one tick early,      | A member is expired when (epoch -      | aging (lifetimes 1 and     | pass, run S18 (aging)        |
 |      |          | because a member counted as expired        | expiry) mod 256 is 1 to 128.           | 127)                       |                              |
 |      |          | already at the epoch equal to its expiry.  |                                        |                            |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
-| S4   | serious  | Expired members became live again when a   | Each slice keeps its own epoch and     | aging, held_channel        | pass, run S17 (aging,        |
+| S4   | serious  | Expired members became live again when a   | Each slice keeps its own epoch and     | aging, held_channel        | pass, run S18 (aging,        |
 |      |          | held response blocked the editor for 128   | ignores a tick while its previous      |                            | held_channel)                |
 |      |          | ticks. The sweep's prunes waited while the | sweep or any of its expiry prunes is   |                            |                              |
 |      |          | epoch moved past expiry + 128.             | unfinished. Skipped ticks are counted. |                            |                              |
