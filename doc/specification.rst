@@ -898,7 +898,9 @@ pins. Its M6 straps are brought out as pins. The M5 straps are 2.7 um apart,
 so that at least three straps of each net cross every timer bank. At 5.4 um
 the slice dropped 0.494% against its 0.5%, and at 2.7 um it drops 0.224%
 (runs S10 and S17). The top grid has M7, M8 and M9
-straps and joins the slices' M6 straps from M7.
+straps and joins the slices' M6 straps from M7. Its M7 straps run in VDD and
+VSS pairs every 10.152 um, a fourteenth of the slice pitch, with one pair
+over the middle of every slice, so that every slice sees the same grid.
 
 The static IR drop limit of 3% per rail is shared out between the levels,
 since their drops add. The specification's limits are 0.5% within a slice and
@@ -908,8 +910,11 @@ the top's share is the harder one. At the top the supplies are fed at bumps,
 each modelled as source points on the M9 straps under its 16 um pad, with each
 rail on a 50 um grid, or finer if the drop needs it. The routed top needs the
 finer grid, so each rail has its pads on a 40 um grid, with the VSS grid offset
-from the VDD grid by half a pitch (120 VDD and 98 VSS pads). The top's drop on
-this grid is not yet recorded in a run.
+from the VDD grid by half a pitch (120 VDD and 98 VSS pads). On this grid the
+top drops 1.65% on VDD and 1.69% on VSS, both at slice pins (run T17).
+Sign-off draws each slice's current at the middle of its M6 pins, and with
+M7 straps that alternated at half pitch the drop followed their distance from
+that line and reached 2.70% (run T16).
 
 The flow's wire estimates must bring the estimated capacitance of 90% of the
 nets over 20 um within 10% of extraction. The values per layer fitted to the
