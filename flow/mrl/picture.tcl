@@ -9,8 +9,13 @@ read_def $::env(TOP_DEF)
 
 # Supply straps hide the cells at this scale, so the picture leaves out the
 # supply nets and the layers above M1.
+# The placement picture shows cells alone, the routed one the signal layers
+set hidden {Nets/Power Nets/Ground Layers/M8 Layers/M9}
+if {![info exists ::env(TOP_SHOW_ROUTING)]} {
+  lappend hidden Layers/M2 Layers/M3 Layers/M4 Layers/M5 Layers/M6 Layers/M7
+}
 set options {}
-foreach control {Nets/Power Nets/Ground Layers/M2 Layers/M3 Layers/M4 Layers/M5 Layers/M6 Layers/M7 Layers/M8 Layers/M9} {
+foreach control $hidden {
   lappend options -display_option [list $control false]
 }
 if {[info exists ::env(TOP_AREA)]} {
