@@ -78,7 +78,8 @@
       "+test=one_group +seed=3",
       "+test=same_bank +seed=4",
       "+test=edits +seed=5",
-      "+test=aging +seed=6"
+      "+test=aging +seed=6",
+      "+test=slices +seed=11 +verilator+rand+reset+2 +verilator+seed+11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -228,6 +228,8 @@ module mrl_tb;
   longint      req_ready_seen[CHANNELS];
   logic [59:0] last_rsp_data[CHANNELS];
   bit          last_rsp_stalled[CHANNELS];
+  bit          merge_trace_on;
+  int          merge_trace[CHANNELS][$];
 
   // ==========================================================================
   // Record and request drivers, response scoreboard
@@ -305,6 +307,9 @@ module mrl_tb;
     end
     if (walk.chunks == 0) begin
       walk.first_taken = cycle;
+    end
+    if (merge_trace_on) begin
+      merge_trace[c].push_back(slice_of(walk.group));
     end
     for (int k = 0; k < 4; k++) begin
       if (mask[k]) begin
@@ -2191,6 +2196,115 @@ module mrl_tb;
     check_counters("end of resets");
   endtask
 
+  // ---- slices ---------------------------------------------------------------
+
+  // Directed walks on several channels, returned once every one was accepted.
+  task automatic offer_walks(input walk_record walks[$], input int limit = 4000);
+    int     open;
+    longint start = cycle;
+    foreach (walks[i]) begin
+      directed[walks[i].channel].push_back(walks[i]);
+    end
+    do begin
+      @(posedge clk);
+      open = 0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        open += directed[c].size() + (presented[c] != null);
+      end
+    end while (open > 0 && cycle - start < limit);
+    check(open == 0, $sformatf("%0d directed walks still not accepted", open));
+  endtask
+
+  // Chunks of every slice wait behind all four held channels. Once they are
+  // released, each column merge must take its two slices in turn and the
+  // centre merge the four columns in turn, for as long as every slice still
+  // has chunks on their way. The first chunks, already past the merges, and
+  // the last ones of each slice are not judged.
+  task automatic merge_order(input int groups[SLICES], input int walks_each);
+    localparam int PASSED  = 12;
+    localparam int PENDING = 12;
+    walk_record walks[$];
+    int         total[SLICES];
+    int         expected      = 0;
+    int         column_checks = 0;
+    int         centre_checks = 0;
+
+    note("merge order");
+    all_ready(READY_LOW);
+    for (int w = 0; w < walks_each; w++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        for (int c = 0; c < CHANNELS; c++) begin
+          walk_record request = new(c, -1, groups[s]);
+          walks.push_back(request);
+        end
+      end
+    end
+    offer_walks(walks);
+    wait_cycles(300);
+    for (int c = 0; c < CHANNELS; c++) begin
+      merge_trace[c].delete();
+    end
+    merge_trace_on = 1;
+    all_ready(READY_HIGH);
+    drain_walks();
+    merge_trace_on = 0;
+
+    for (int s = 0; s < SLICES; s++) begin
+      total[s] = walks_each * ((model.member_count(groups[s]) + 3) / 4);
+      expected += total[s];
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      int left[SLICES] = total;
+      int last_of_column[SLICES / 2] = '{default: -1};
+      check(merge_trace[c].size() == expected,
+            $sformatf("channel %0d took %0d chunks after the release, %0d expected", c, merge_trace[c].size(), expected));
+      foreach (merge_trace[c][i]) begin
+        int slice    = merge_trace[c][i];
+        int column   = slice % (SLICES / 2);
+        bit all_busy = 1;
+        left[slice]--;
+        for (int s = 0; s < SLICES; s++) begin
+          all_busy &= left[s] >= PENDING;
+        end
+        if (i >= PASSED && left[column] >= PENDING && left[column + SLICES / 2] >= PENDING
+            && last_of_column[column] >= 0) begin
+          column_checks++;
+          check(slice != last_of_column[column],
+                $sformatf("channel %0d chunk %0d: column %0d sent slice %0d twice while slice %0d waited",
+                          c, i, column, slice, (slice + SLICES / 2) % SLICES));
+        end
+        if (i >= PASSED && all_busy) begin
+          int previous = merge_trace[c][i - 1] % (SLICES / 2);
+          centre_checks++;
+          check(column == (previous + 1) % (SLICES / 2),
+                $sformatf("channel %0d chunk %0d: column %0d followed column %0d while every column waited",
+                          c, i, column, previous));
+        end
+        last_of_column[column] = slice;
+      end
+    end
+    $display("merge order: %0d column and %0d centre turns checked", column_checks, centre_checks);
+    check(column_checks >= 64 && centre_checks >= 32, "too few merge turns were judged");
+  endtask
+
+  task automatic run_slices();
+    int merge_groups[SLICES];
+    int sizes[$];
+    int group_list[$];
+
+    for (int s = 0; s < SLICES; s++) begin
+      merge_groups[s] = s * GROUPS_PER_SLICE + 120;
+      group_list.push_back(merge_groups[s]);
+      sizes.push_back(32);
+    end
+    grow_groups(group_list, sizes);
+    fence();
+
+    merge_order(merge_groups, 3);
+    wait_cycles(100);
+    check_counters("end of slices");
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -2208,6 +2322,7 @@ module mrl_tb;
     csr_ready_delay   = 0;
     csr_write_taken   = -1;
     edit_stream_on    = 0;
+    merge_trace_on    = 0;
     core_rst_seen     = 1'b0;
     reg_rst_seen      = 1'b0;
     powered_up        = 1'b0;
@@ -2252,6 +2367,7 @@ module mrl_tb;
       "two_held":     watchdog_cycles = 60000;
       "csr":          watchdog_cycles = 60000;
       "resets":       watchdog_cycles = 150000;
+      "slices":       watchdog_cycles = 80000;
       default:        watchdog_cycles = 1000;
     endcase
 
@@ -2270,6 +2386,7 @@ module mrl_tb;
       "two_held":     run_held(4'b0011, 25);
       "csr":          run_csr();
       "resets":       run_resets();
+      "slices":       run_slices();
       default:        fail($sformatf("unknown run %s", test_name));
     endcase
 
