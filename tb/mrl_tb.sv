@@ -2287,13 +2287,63 @@ module mrl_tb;
     check(column_checks >= 64 && centre_checks >= 32, "too few merge turns were judged");
   endtask
 
+  // Walks parked on held channel 3 pin the old chunks of one group in every
+  // slice while the group is pruned, until every retire queue is full and
+  // the intake stops. Once released, every retired chunk must be free again.
+  task automatic retire_in_every_slice(input int groups[SLICES]);
+    int         members[SLICES][$];
+    walk_record walks[$];
+    int         low = 0;
+    longint     start;
+
+    note("retire queues of every slice");
+    foreach (groups[s]) begin
+      grow_group(groups[s], 24);
+    end
+    wait_sent();
+    foreach (groups[s]) begin
+      settle_group(groups[s]);
+      model.member_ids(groups[s], members[s]);
+    end
+    ready_mode[3] = READY_LOW;
+    for (int i = 0; i < 8; i++) begin
+      foreach (groups[s]) begin
+        walk_record parked = new(3, -1, groups[s]);
+        walks.push_back(parked);
+      end
+    end
+    offer_walks(walks);
+    wait_cycles(60);
+    for (int i = 0; i < 20; i++) begin
+      foreach (groups[s]) begin
+        send(prune_word(groups[s], members[s][i]));
+      end
+    end
+    start = cycle;
+    while (low < 50 && cycle - start < 4000) begin
+      @(posedge clk);
+      low = rec_tready ? 0 : low + 1;
+    end
+    check(low >= 50, "walks parked in every slice did not stall the intake");
+    release_intake();
+    foreach (groups[s]) begin
+      settle_group(groups[s]);
+    end
+    wait_cycles(400);
+    for (int s = 0; s < SLICES; s++) begin
+      check_free_chunks(s);
+    end
+  endtask
+
   task automatic run_slices();
     int merge_groups[SLICES];
+    int retire_groups[SLICES];
     int sizes[$];
     int group_list[$];
 
     for (int s = 0; s < SLICES; s++) begin
-      merge_groups[s] = s * GROUPS_PER_SLICE + 120;
+      merge_groups[s]  = s * GROUPS_PER_SLICE + 120;
+      retire_groups[s] = s * GROUPS_PER_SLICE + 121;
       group_list.push_back(merge_groups[s]);
       sizes.push_back(32);
     end
@@ -2301,6 +2351,7 @@ module mrl_tb;
     fence();
 
     merge_order(merge_groups, 3);
+    retire_in_every_slice(retire_groups);
     wait_cycles(100);
     check_counters("end of slices");
   endtask
