@@ -2335,15 +2335,87 @@ module mrl_tb;
     end
   endtask
 
+  // Every slice ages two groups. One holds only members of lifetime 1 in
+  // all four banks, so each chunk of its sweep queues prunes. The other has
+  // members joined after the first tick, whose expiry epochs reach 128 and
+  // above, and loses one member of its second chunk, so that a member of the
+  // head moves with its timer. Three ticks after the joins every short-lived
+  // member must be gone and every long-lived one present.
+  task automatic age_every_slice(input int short_groups[SLICES], input int long_groups[SLICES]);
+    int     epoch[SLICES];
+    int     joined_by[SLICES];
+    bit     behind;
+    longint start;
+
+    note("aging in every slice");
+    set_tick_period(TICK_PERIOD_MIN);
+    start = cycle;
+    do begin
+      wait_cycles(200);
+      behind = 0;
+      for (int s = 0; s < SLICES; s++) begin
+        read_epoch(s, epoch[s]);
+        behind |= epoch[s] < 1;
+      end
+    end while (behind && cycle - start < 12 * TICK_PERIOD_MIN);
+    check(!behind, "a slice took no tick at the shortest period");
+
+    for (int i = 0; i < 16; i++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        send(join_word(short_groups[s], 2000 + i, 1));
+        if (i < 8) begin
+          send(join_word(long_groups[s], 2100 + i, 127));
+        end
+      end
+    end
+    wait_sent();
+    for (int s = 0; s < SLICES; s++) begin
+      settle_group(long_groups[s]);
+      send(prune_word(long_groups[s], member_at(long_groups[s], 5)));
+    end
+    wait_sent();
+    for (int s = 0; s < SLICES; s++) begin
+      settle_group(long_groups[s]);
+      read_epoch(s, joined_by[s]);
+    end
+
+    start = cycle;
+    do begin
+      wait_cycles(500);
+      behind = 0;
+      for (int s = 0; s < SLICES; s++) begin
+        read_epoch(s, epoch[s]);
+        behind |= epoch[s] < joined_by[s] + 3;
+      end
+    end while (behind && cycle - start < 12 * TICK_PERIOD_MIN);
+    check(!behind, "a slice stopped taking ticks while its lists aged");
+    set_tick_period(TICK_PERIOD_RESET);
+
+    for (int s = 0; s < SLICES; s++) begin
+      walk_record result;
+      walk(short_groups[s], s % CHANNELS, result);
+      check(result.ids.size() == 0,
+            $sformatf("slice %0d: %0d members of lifetime 1 outlived three ticks", s, result.ids.size()));
+      walk(long_groups[s], s % CHANNELS, result);
+      check(result.ids.size() == 7,
+            $sformatf("slice %0d: %0d of 7 members of lifetime 127 left after three ticks", s, result.ids.size()));
+    end
+    void'(model.settle_expired(cycle));
+  endtask
+
   task automatic run_slices();
     int merge_groups[SLICES];
     int retire_groups[SLICES];
+    int short_groups[SLICES];
+    int long_groups[SLICES];
     int sizes[$];
     int group_list[$];
 
     for (int s = 0; s < SLICES; s++) begin
       merge_groups[s]  = s * GROUPS_PER_SLICE + 120;
       retire_groups[s] = s * GROUPS_PER_SLICE + 121;
+      short_groups[s]  = s * GROUPS_PER_SLICE + 122;
+      long_groups[s]   = s * GROUPS_PER_SLICE + 123;
       group_list.push_back(merge_groups[s]);
       sizes.push_back(32);
     end
@@ -2352,6 +2424,7 @@ module mrl_tb;
 
     merge_order(merge_groups, 3);
     retire_in_every_slice(retire_groups);
+    age_every_slice(short_groups, long_groups);
     wait_cycles(100);
     check_counters("end of slices");
   endtask
