@@ -1172,27 +1172,42 @@ module mrl_tb;
     return int'(ceiling * 1000.0);
   endfunction
 
-  task automatic measure_one_group(input int group, input string figure);
+  // The figure is printed only when it is named. Requests of the four
+  // channels meet in one slice, so each lane must take near a quarter of the
+  // walks (round robin among lanes at the banks, among channels at the crossbar).
+  // The channels can start some cycles apart, so that their walks are not in step.
+  task automatic measure_one_group(input int group, input string figure, input int window = 10000,
+                                   input int warmup = 1000, input int stagger = 0);
     longint total;
     longint per_channel[CHANNELS];
     int     ceiling = ceiling_per_kcycle(group);
-    int     window  = 10000;
     int     rate;
     int     group_list[$];
 
     group_list.push_back(group);
     all_ready(READY_HIGH);
-    random_requests(group_list);
-    wait_cycles(1000);
+    random_groups = group_list;
+    for (int c = 0; c < CHANNELS; c++) begin
+      req_mode[c] = REQ_RANDOM;
+      wait_cycles(stagger);
+    end
+    wait_cycles(warmup);
     measure_walks(window, total, per_channel);
     rate = int'(total * 1000 / window);
-    $display("FIGURE %s %0d", figure, rate);
-    $display("group %0d: %0d chunks, %0d in the busiest bank, ceiling %0d walks per 1000 cycles",
-             group, (model.member_count(group) + 3) / 4, model.chunks_in_busiest_bank(group), ceiling);
+    if (figure != "") begin
+      $display("FIGURE %s %0d", figure, rate);
+    end
+    $display("group %0d: %0d chunks, %0d in the busiest bank, ceiling %0d, %0d walks per 1000 cycles (%0d %0d %0d %0d by channel)",
+             group, (model.member_count(group) + 3) / 4, model.chunks_in_busiest_bank(group), ceiling, rate,
+             per_channel[0], per_channel[1], per_channel[2], per_channel[3]);
     check(total * 1000 <= longint'(ceiling) * window + 1000 * mrl_pkg::WALK_CONTEXTS,
           $sformatf("group %0d served at %0d walks per 1000 cycles, above its ceiling of %0d", group, rate, ceiling));
     check(rate * 10 >= ceiling * 9,
           $sformatf("group %0d served at %0d walks per 1000 cycles, below 90%% of its ceiling of %0d", group, rate, ceiling));
+    for (int c = 0; c < CHANNELS; c++) begin
+      check(per_channel[c] * CHANNELS * 10 >= total * 8,
+            $sformatf("group %0d: channel %0d took %0d of %0d walks", group, c, per_channel[c], total));
+    end
     drain_walks();
   endtask
 
@@ -2287,6 +2302,16 @@ module mrl_tb;
     check(column_checks >= 64 && centre_checks >= 32, "too few merge turns were judged");
   endtask
 
+  // One group of four chunks in each slice in turn takes requests on all
+  // four channels, which start one cycle apart. The rate must reach the band
+  // of the one-group ceiling, with every lane of that slice taking its share.
+  task automatic lane_rates(input int groups[SLICES]);
+    note("one group in each slice");
+    for (int s = 0; s < SLICES; s++) begin
+      measure_one_group(groups[s], "", 500, 200, 1);
+    end
+  endtask
+
   // Walks parked on held channel 3 pin the old chunks of one group in every
   // slice while the group is pruned, until every retire queue is full and
   // the intake stops. Once released, every retired chunk must be free again.
@@ -2405,6 +2430,7 @@ module mrl_tb;
 
   task automatic run_slices();
     int merge_groups[SLICES];
+    int rate_groups[SLICES];
     int retire_groups[SLICES];
     int short_groups[SLICES];
     int long_groups[SLICES];
@@ -2413,16 +2439,20 @@ module mrl_tb;
 
     for (int s = 0; s < SLICES; s++) begin
       merge_groups[s]  = s * GROUPS_PER_SLICE + 120;
+      rate_groups[s]   = s * GROUPS_PER_SLICE + 124;
       retire_groups[s] = s * GROUPS_PER_SLICE + 121;
       short_groups[s]  = s * GROUPS_PER_SLICE + 122;
       long_groups[s]   = s * GROUPS_PER_SLICE + 123;
       group_list.push_back(merge_groups[s]);
       sizes.push_back(32);
+      group_list.push_back(rate_groups[s]);
+      sizes.push_back(16);
     end
     grow_groups(group_list, sizes);
     fence();
 
     merge_order(merge_groups, 3);
+    lane_rates(rate_groups);
     retire_in_every_slice(retire_groups);
     age_every_slice(short_groups, long_groups);
     wait_cycles(100);
