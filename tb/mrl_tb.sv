@@ -1312,6 +1312,36 @@ module mrl_tb;
     check(model.chunks_in_busiest_bank(target) == 2 && model.member_count(target) == 5,
           "same_bank construction did not place both chunks of the group in one bank");
     measure_one_group(target, "same_bank_walks_per_kcycle");
+    fullest_bank(target);
+  endtask
+
+  // With bank 0 still empty, the target's chunks go back to bank 1 and two
+  // single members move one chunk of bank 2 elsewhere, which leaves 128 free
+  // chunks in bank 1 and bank 3 and 127 in bank 2. A new list must then start
+  // in bank 1, the lowest of the fullest, so that its second chunk wants bank
+  // 0, falls back to bank 1 and halves the group's ceiling again.
+  task automatic fullest_bank(input int target);
+    int late   = 2 * GROUPS_PER_SLICE + 201;
+    int spare  = 2 * GROUPS_PER_SLICE + 202;
+    int fresh  = 2 * GROUPS_PER_SLICE + 203;
+    int members[$];
+
+    note("fullest bank");
+    model.member_ids(target, members);
+    foreach (members[i]) begin
+      send(prune_word(target, members[i]));
+    end
+    send(join_word(late, 1, 127));
+    send(join_word(spare, 2, 127));
+    send(prune_word(late, 1));
+    for (int i = 0; i < 5; i++) begin
+      send(join_word(fresh, 10 + i, 127));
+    end
+    wait_sent();
+    settle_group(fresh);
+    check(model.bank_of_chunk(fresh, 1) == 1 && model.chunks_in_busiest_bank(fresh) == 2,
+          "a new list after the fallback did not start in the lowest of the fullest banks");
+    measure_one_group(fresh, "", 2000, 300);
   endtask
 
   // ---- edits ----------------------------------------------------------------
