@@ -766,11 +766,18 @@ k       m       walks a cycle
 For k of 4 or less the credit term never binds, and for longer lists the bank
 term is the least. The testbench checks the band for k = 1 and k = 4 with
 m = 1 (1,000 walks per 1,000 cycles each) and for k = 2 with m = 2 (500), in
-run S17. Lists longer than four chunks are not yet checked.
+run S17. Lists longer than four chunks are not yet checked. The ``slices``
+run checks the band for k = 4 with m = 1 in every slice, with the four
+channels started one cycle apart. In every one-group measurement each channel
+must take at least 80% of an even share of the walks, because lanes and
+channels are served in round-robin order.
 
 A list built by joins after reset has m = k/4 rounded up (section 5.6). The
 ``same_bank`` run places two chunks of one group in one bank through the
-fallback of section 5.6 and checks the ceiling for m = 2.
+fallback of section 5.6 and checks the ceiling for m = 2. It then starts a new
+list while banks 1 and 3 hold the most free chunks, so that the list must
+start in bank 1, fall back to bank 1 for its second chunk and keep the
+ceiling of m = 2.
 
 -----------
 9 Floorplan
