@@ -34,10 +34,10 @@ ci:
 # ---- Sources and testbench -------------------------------------------------
 
 ci-slice-bench:
-	$(SIGNOFF) run signoff/mrl_slice.toml -j $(CI_MUTANT_JOBS) --only lock,design,bench,mutants --out $(CI_DIR)/mrl_slice.bench
+	$(SIGNOFF) run signoff/mrl_slice.toml -j $(CI_MUTANT_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/mrl_slice.bench
 
 ci-top-bench:
-	$(SIGNOFF) run signoff/mrl.toml -j $(CI_MUTANT_JOBS) --only lock,design,bench,mutants --out $(CI_DIR)/mrl.bench
+	$(SIGNOFF) run signoff/mrl.toml -j $(CI_MUTANT_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/mrl.bench
 
 # ---- Slice through global placement ----------------------------------------
 
