@@ -33,7 +33,7 @@ by" names the testbench run, sign-off check or script that covers the case.
 The status gives the latest result and the run of the run table that made
 it. Run S18 is the latest whole sign-off run of the slice, which runs the top
 testbench on the RTL with all eight slices and on the slice's netlists, and
-run T17 the latest whole sign-off run of the top. The findings are
+run T19 the latest whole sign-off run of the top. The findings are
 listed below.
 
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
@@ -75,15 +75,15 @@ listed below.
 |      |          | to 0x10A stored 0x10F.                     |                                        |                            |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
 | R6   | serious  | The IR split left the top too little. The  | The split is 0.5% in the slice and     | signoff ir at both levels  | slice pass, 0.224%, run S18. |
-|      |          | macros draw about 1.9 W/mm2 over a slice,  | 2.5% at the top. Bumps are modelled as |                            | Top pass, 1.69%, run T17,    |
-|      |          | and with point sources for the bumps the   | source points under each 16 um pad, on |                            | with M7 pairs over the       |
-|      |          | top's drop alone exceeded its share.       | a 50 um grid per rail or finer.        |                            | slices (2.70% in T16).       |
+|      |          | macros draw about 1.9 W/mm2 over a slice,  | 2.5% at the top. Bumps are modelled as |                            | Top pass, 1.69%, runs T17    |
+|      |          | and with point sources for the bumps the   | source points under each 16 um pad, on |                            | and T19, with M7 pairs over  |
+|      |          | top's drop alone exceeded its share.       | a 50 um grid per rail or finer.        |                            | the slices (2.70% in T16).   |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
 | R7   | serious  | Cell count and outline were sized at       | Cells are counted after the first      | cell counts at synthesis   | counts recorded in the run   |
 |      |          | synthesis but are judged after layout.     | clock tree as well, WALK_CONTEXTS is   | and after the first clock  | table (runs S1, S7, S17,     |
-|      |          | Hold buffers on 506 macro inputs and on    | set from the placed count, and the     | tree in runs/, utilization | T15, T17). The routed top    |
-|      |          | flops put a slice of 24,000 synthesized    | outline is sized from the expected     | script                     | has 48,034 cells, above its  |
-|      |          | cells near 27,000 placed, with utilization | routed area (about 15,400 um2 a slice, |                            | ceiling of 34,000 (T17).     |
+|      |          | Hold buffers on 506 macro inputs and on    | set from the placed count, and the     | tree in runs/, utilization | T15, T19). The routed top    |
+|      |          | flops put a slice of 24,000 synthesized    | outline is sized from the expected     | script                     | has 48,067 cells, above its  |
+|      |          | cells near 27,000 placed, with utilization | routed area (about 15,400 um2 a slice, |                            | ceiling of 34,000 (T19).     |
 |      |          | of 57 to 61%.                              | 569 x 286 um die).                     |                            |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
 | R8   | serious  | The top left reset cycles before the       | Every core register leaves reset at    | resets                     | pass, run S18 (resets)       |
@@ -98,9 +98,9 @@ listed below.
 |      |          | cycle, so two chunks reached a lane        | counts reads in flight.                | workload                   |                              |
 |      |          | register that takes one.                   |                                        |                            |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
-| R10  | moderate | Hold is read differently at the two        | The slice closes with about 10 ps of   | flat timing script at both | pass. Flat timing of T17 in  |
+| R10  | moderate | Hold is read differently at the two        | The slice closes with about 10 ps of   | flat timing script at both | pass. Flat timing of T19 in  |
 |      |          | levels. Flat timing read hold inside a     | hold margin, its views are written one | corners                    | both modes at both corners,  |
-|      |          | block a few ps worse than the block alone, | corner a session without               |                            | setup +48.9 ps, hold +13.9   |
+|      |          | block a few ps worse than the block alone, | corner a session without               |                            | setup +50.3 ps, hold +13.9   |
 |      |          | and a view written with a driving cell on  | set_driving_cell, and flat timing      |                            | ps at the fast corner.       |
 |      |          | the clock port read it about 23 ps better. | judges the boundary paths.             |                            |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+

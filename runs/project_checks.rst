@@ -41,3 +41,31 @@ Not run: the top's scan shift, four-state run on the top netlist, SLVT share,
 clock insertion and flat timing need a routed top, and each target failed
 with "cannot run" for want of its input. The top floorplan check must be
 run again on the die derived from the routed slice (run T11).
+
+Runs on the signed-off slice and the routed top
+===============================================
+
+The checks were run again on the slice of run S18 and on the top of runs
+T17 and T19, with the netlists and parasitics that sign-off wrote for each
+level (``make check-TARGET`` in a clean checkout of each commit). The
+results are listed below.
+
+=======================  ======================================  =========================================================
+Check                    Input                                   Result
+=======================  ======================================  =========================================================
+Scan shift               routed slice (S18), routed top (T19)    PASS, 10 slice chains of 350 to 352 flops, 108 chains in all
+Unknown control outputs  RTL, top netlist with the slice (T19)   PASS, 0 unknown control outputs from cycles 13 and 14
+SLVT share               routed slice (S18), routed top (T19)    PASS, 0.12% slice, 5.31% top, 1.46% in all
+Clock insertion, slice   routed slice (S18)                      PASS, 188.5 to 209.3 ps, spread 20.8 ps
+Clock insertion, top     sign-off netlists and SS parasitics     T17 FAIL, clk 538.2 to 599.4 ps and reg_clk 670.0 to
+                                                                 672.9 ps. T19 PASS, clk 561.5 to 620.2 ps (skew 58.7 ps)
+                                                                 and reg_clk 719.9 to 722.2 ps
+Flat timing              both levels' sign-off netlists and      T17 and T19 PASS in both modes at both corners. T19:
+                         parasitics, eight slice copies          setup +50.3 ps slow, hold +13.9 ps fast
+Top floorplan            routed top (T19)                        PASS, die 594 x 297 um, channels 11.772 and 11.880 um,
+                                                                 697 of 697 pins on their edge
+Bad inputs               ``make check-cases``                    every case failed as intended (10 cases)
+=======================  ======================================  =========================================================
+
+The clock insertion miss of T17 was fixed in commit 255bf77 by raising the
+aims of the top's clock delay stages (top_signoff.rst).
