@@ -17,9 +17,10 @@ holds one block for each pipe, 16 in all. Each block takes join and prune
 records from its parser, answers list requests from its egress replication
 engine, and is configured through an AXI4-Lite port. It is delivered as a hard
 block on ASAP7, built from the top level ``mrl`` and eight placed copies of
-the slice ``mrl_slice``. Its trial outline is 594 x 297 um, derived from the
-routed slice (130.356 x 127.44 um), and it stands until RTL freeze (MRL
-specification, section 9.1). The behaviour at its ports is given
+the slice ``mrl_slice``. Its outline is 594 x 297 um, derived from the
+routed slice (130.356 x 127.44 um). At RTL freeze, 54% slice utilization
+gives 559.44 x 279.72 um, which replaces it once the slice's macro placement
+has been refitted (MRL specification, section 9.1). The behaviour at its ports is given
 in the MRL interface and its design in the MRL specification.
 
 ---------------
@@ -106,7 +107,7 @@ with ``scan_en`` high. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``.
 Bits [27:0] are the top's chains, and bits [28+10s+9:28+10s] are the chains of
 slice s. No chain mixes the two clocks, and the chains on ``reg_clk`` are the
 highest of the top's chains (bit 27 while the top has one). The chain count is
-provisional until RTL freeze. Clock gates pass the clock while ``scan_en`` is
+fixed at RTL freeze. Clock gates pass the clock while ``scan_en`` is
 high, so every register shifts.
 
 --------
@@ -171,6 +172,6 @@ No view of the block has yet passed a whole sign-off run.
 The SRAM macros (``fakeram_256x64`` and ``fakeram7_256x32``) have typical-corner
 views only. Their timing carries a 10% derate at every corner, and every figure
 that rests on them is an estimate. These are the block's timing at both corners,
-the Liberty views, the macro powers above, and the IR drop. The outline and the
-chain count are provisional until RTL freeze, which has not been declared. The
-number of walk contexts is fixed at 16.
+the Liberty views, the macro powers above, and the IR drop. RTL freeze is
+declared, so the chain count and the number of walk contexts (16) are fixed,
+and the outline is expected to shrink as section 1 states.

@@ -826,7 +826,24 @@ Die height, 10.26 + 2 x 127.44 + 11.880 + 19.98 um             297.000 um
 The die is 594 x 297 um, a ratio of 2.0000. Its figures rest on the slice of
 run S17 and the top placement of run T11 of the run table. The slice
 utilization is below the 54% aimed at, because the slice has fewer cells than
-estimated and the outline was not shrunk before RTL freeze.
+estimated.
+
+At RTL freeze the routed slice (run S18) holds 7,285.5 um2 of cells, taps and
+macros, and 54% utilization gives the outline below. The die keeps the
+strips of section 9.2, with 1.728 um less on the west, and stays exactly twice
+as wide as tall. The slice routes at this outline with +193.8 ps of setup
+slack (run S19). The outline replaces the trial once the macro placement has
+been refitted to it, since the north row of macros then leaves 3.3 um at each
+end between the macro columns.
+
+=============================================================  ==============================
+Item                                                           Outline at 54%
+=============================================================  ==============================
+Slice core                                                     117.828 x 114.48 um (13,489 um2)
+Slice die, 2.16 um outside the core on every side              122.148 x 118.8 um
+Die width, 28.512 + 4 x 122.148 + 3 x 11.772 + 7.02 um         559.440 um
+Die height, 10.26 + 2 x 118.8 + 11.880 + 19.98 um              279.720 um
+=============================================================  ==============================
 
 9.2 Die arrangement
 ~~~~~~~~~~~~~~~~~~~
@@ -1048,7 +1065,10 @@ alone (MRL protocol models, section 7).
 12 Status
 ---------
 
-RTL freeze has not been declared. The outline of section 9.1 is a trial, and
-the chain counts are provisional until then. ``WALK_CONTEXTS`` is set to 16.
-The slice has passed every sign-off check but the mutation score and two
-gate-level runs (run S17), and the top has not yet had a whole sign-off run.
+RTL freeze is declared. The RTL last changed in commit c823d0a, both levels
+have had a whole sign-off run on it (runs S18 and T19), line and branch
+coverage is 100% in the slice and at least 90% at the top, and the mutation
+scores pass at both levels. From freeze on, CI also runs coverage, and every
+change of the RTL names its reason: a report, a review finding or a failing
+test. ``WALK_CONTEXTS`` is 16 and the scan chain counts are 10 a slice and 28
+at the top. The outline at 54% utilization (section 9.1) is not yet applied.

@@ -60,6 +60,10 @@ T12  top    early sign-off, PARTIAL          -40.2     -220.1    -1.7       6 gc
 T13  top    clock tree trial                 n/r       n/r       n/r        n/r        n/r        n/r             none        top_clock_trunk.rst
 T14  top    clock trunk trials               n/r       n/r       n/r        n/r        n/r        n/r             2f8d463     top_clock_trunk.rst
 T15  top    final and GDS                    +64.2     0         +18.7      2 tracks   0          47,531 / n/r    922fcc5     top_signoff.rst
+T16  top    sign-off, stopped, IR 2.70%      pass      pass      pass       n/r        not run    47,531 / n/r    922fcc5     top_signoff.rst
+T17  top    sign-off, stopped, clock check   pass      pass      pass       7 tracks   not run    48,034 / n/r    2e44148     top_signoff.rst
+T18  top    sign-off, stopped in DRC         pass      pass      pass       7 tracks   not run    48,067 / n/r    255bf77     top_signoff.rst
+T19  top    sign-off, PASS                   +44.5     0         +18.3      7 tracks   0          48,067 / n/r    c798876     top_signoff.rst
 ===  =====  ===============================  ========  ========  =========  =========  =========  ==============  ==========  =========================
 
 The slice's top-level utilization is that of its core (15,518 um2) and the
@@ -83,7 +87,7 @@ slice  24,000   7,117 (8 contexts, editor incomplete)  8,878 (8,591 before repai
 slice  24,000   14,884 (16 contexts)                   16,991 (16,396 before repair), final 17,138  S17
 top    17,000   31,606 (slices as black boxes)         not recorded yet                             T1
 top    17,000   25,087 (gated skid data registers)     not recorded yet                             T12
-top    17,000   25,437 (commit 922fcc5)                37,982 (12,548 buffers), final 47,531        T15
+top    17,000   25,429 (commit 922fcc5)                37,982 (12,548 buffers), final 47,531        T15
 =====  =======  =====================================  ===========================================  ======
 
 No value of ``WALK_CONTEXTS`` brings the slice near 24,000 cells
@@ -92,4 +96,4 @@ Its placed count in T15 is 33,840 (8,417 buffers), and the clock tree, the
 repair of long wires at global routing (6,675 buffers on 1,021 long nets)
 and hold repair (3,223 buffers) bring it to 47,531, above the
 specification's ceiling of 34,000. Sign-off's size check judges the
-synthesized netlist (25,437 cells) and passes.
+synthesized netlist (25,429 cells) and passes.
