@@ -7,11 +7,11 @@
 Run record: RTL freeze figures
 ==============================
 
-RTL freeze was declared at commit FREEZE_COMMIT, once both levels had had a
-whole sign-off run (S18 and T19), line and branch coverage had reached 90%
-at both levels and the mutation scores passed at both levels. From then on
-CI also runs coverage, and every change of the RTL names its reason: a
-report, a review finding or a failing test.
+RTL freeze was declared at commit 01603eb, on the RTL of commit c823d0a,
+once both levels had had a whole sign-off run (S18 and T19), line and branch
+coverage had reached 100% at both levels and the mutation scores passed at
+both levels. From then on CI also runs coverage, and every change of the RTL
+names its reason: a report, a review finding or a failing test.
 
 1 Cell counts
 =============
