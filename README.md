@@ -28,6 +28,10 @@ notes (`doc/integration.rst`).
 
 ![Routed slice, 130.356 x 127.44 um](doc/images/mrl_slice_routed.png)
 
+Both pictures are drawn by `make images` from the routed slice of run S18
+and the routed top of run T19, with the top's signal layers and the slice's
+routing shown.
+
 ## 1 Status
 
 Both levels are signed off: each passed a whole run of the sign-off command
@@ -133,7 +137,7 @@ link to a scratch folder.
 | `make slice-final slice-views` | the routed slice, its GDS and its timing views |
 | `make top-gds` | the routed top and its merged GDS, from the slice's views |
 | `make images` | the layout pictures above, from the routed levels |
-| `make check-*` | the project's own checks (`checks.mk`) |
+| `make check-*` | the project's own checks (`checks.mk`), among them `check-rc-fit` and `check-stage-margins` for the flow figures |
 
 The project needs these tools on the machine:
 
