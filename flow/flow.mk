@@ -7,6 +7,14 @@ include tools/tools.mk
 FLOW_HOME     ?= /opt/orfs/flow
 BUILD_DIR     ?= build
 
+# The flow repeats exactly only at a fixed thread count, so each level pins
+# its own. The slice's runs from S18 on used eight, the top's six.
+SLICE_THREADS  = 8
+SLICE_TARGETS  = slice-synth slice-floorplan slice-place slice-equiv slice-cts slice-route \
+                 slice-final slice-views
+$(SLICE_TARGETS): TOOL_THREADS = $(SLICE_THREADS)
+top-synth: TOOL_THREADS = $(TOP_THREADS)
+
 # ----------------------------------------------------------------------------
 # Kit
 # ----------------------------------------------------------------------------
