@@ -1312,7 +1312,59 @@ module mrl_tb;
     check(model.chunks_in_busiest_bank(target) == 2 && model.member_count(target) == 5,
           "same_bank construction did not place both chunks of the group in one bank");
     measure_one_group(target, "same_bank_walks_per_kcycle");
+    sweep_under_load(target);
     fullest_bank(target);
+  endtask
+
+  // Walks of the group keep its banks and the head table busy in every cycle
+  // while the slice sweeps. A step waits at most 19 cycles on a macro that
+  // walks load and takes 3 on the others, so a tick period above that bound
+  // lets the sweep end before the next tick, which must then be taken.
+  task automatic sweep_under_load(input int group);
+    int          slice = slice_of(group);
+    bit          loaded[4];
+    int          bound = 19 * GROUPS_PER_SLICE;
+    int          period;
+    int          epoch_before;
+    int          epoch_after;
+    logic [31:0] skipped_before;
+    logic [31:0] skipped_after;
+    int          group_list[$];
+
+    note("sweep under load");
+    for (int i = 0; i < (model.member_count(group) + 3) / 4; i++) begin
+      loaded[model.bank_of_chunk(group, i)] = 1;
+    end
+    for (int g = slice * GROUPS_PER_SLICE; g < (slice + 1) * GROUPS_PER_SLICE; g++) begin
+      for (int i = 0; i < (model.member_count(g) + 3) / 4; i++) begin
+        bound += loaded[model.bank_of_chunk(g, i)] ? 19 : 3;
+      end
+    end
+    period = bound + 200;
+
+    group_list.push_back(group);
+    random_groups = group_list;
+    for (int c = 0; c < CHANNELS; c++) begin
+      req_mode[c] = REQ_RANDOM;
+    end
+    wait_cycles(500);
+
+    // One tick at once, the next one period later
+    csr_get(CSR_TICKS_SKIPPED, skipped_before);
+    read_epoch(slice, epoch_before);
+    set_tick_period(period);
+    wait_cycles(period + period / 2);
+    read_epoch(slice, epoch_after);
+    csr_get(CSR_TICKS_SKIPPED, skipped_after);
+    $display("slice %0d swept under load with a period of %0d cycles: epoch %0d to %0d, %0d ticks skipped",
+             slice, period, epoch_before, epoch_after, skipped_after - skipped_before);
+    check(skipped_after == skipped_before,
+          $sformatf("%0d ticks skipped while walks loaded slice %0d, with a period of %0d cycles above its sweep",
+                    skipped_after - skipped_before, slice, period));
+    check(epoch_after == epoch_before + 2,
+          $sformatf("slice %0d went from epoch %0d to %0d in one and a half tick periods", slice, epoch_before, epoch_after));
+    set_tick_period(TICK_PERIOD_RESET);
+    drain_walks();
   endtask
 
   // With bank 0 still empty, the target's chunks go back to bank 1 and two
