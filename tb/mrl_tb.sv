@@ -1262,8 +1262,10 @@ module mrl_tb;
       walk_record result;
       walk(groups[i], 0, result);
       foreach (short_lived[m]) begin
-        check(!holds(result.ids, short_lived[m]),
-              $sformatf("member %0d of group %0d outlived its lifetime under contention", short_lived[m], groups[i]));
+        if (!stream_joined.exists(stream_key(groups[i], short_lived[m]))) begin
+          check(!holds(result.ids, short_lived[m]),
+                $sformatf("member %0d of group %0d outlived its lifetime under contention", short_lived[m], groups[i]));
+        end
       end
     end
     void'(model.settle_expired(cycle));
@@ -1740,6 +1742,14 @@ module mrl_tb;
 
   bit edit_stream_on;
 
+  // The stream can join a short-lived ID of one group to another group, and
+  // the lifetime checks leave such pairs out.
+  bit stream_joined[int];
+
+  function automatic int stream_key(int group, int member);
+    return group * 4096 + member;
+  endfunction
+
   task automatic edit_stream(input int groups[$]);
     while (edit_stream_on) begin
       int group = groups[$urandom_range(groups.size() - 1)];
@@ -1749,7 +1759,9 @@ module mrl_tb;
         send(prune_word(group, members[$urandom_range(members.size() - 1)]));
       end
       if (members.size() < 16) begin
-        send(join_word(group, $urandom_range(3999), 127));
+        int member = $urandom_range(3999);
+        stream_joined[stream_key(group, member)] = 1;
+        send(join_word(group, member, 127));
       end
       wait_cycles(40);
     end
