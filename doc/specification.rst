@@ -774,10 +774,12 @@ channels are served in round-robin order.
 
 A list built by joins after reset has m = k/4 rounded up (section 5.6). The
 ``same_bank`` run places two chunks of one group in one bank through the
-fallback of section 5.6 and checks the ceiling for m = 2. It then starts a new
-list while banks 1 and 3 hold the most free chunks, so that the list must
-start in bank 1, fall back to bank 1 for its second chunk and keep the
-ceiling of m = 2.
+fallback of section 5.6 and checks the ceiling for m = 2. While walks of that
+group keep bank 1 and the head table busy, slice 2 is swept with a tick period
+just above the sweep's bound of section 6.4, and the next tick must be taken.
+The run then starts a new list while banks 1 and 3 hold the most free chunks,
+so that the list must start in bank 1, fall back to bank 1 for its second
+chunk and keep the ceiling of m = 2.
 
 -----------
 9 Floorplan
