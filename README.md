@@ -19,10 +19,9 @@ slow corner (SS, 0.63 V, 100 C). It has two levels: the top `mrl` (record
 intake and queues, request and response crossbars, aging unit, AXI4-Lite
 register block, reset distribution) and eight placed copies `u_slice0` to
 `u_slice7` of the hardened slice `mrl_slice`, each holding 256 groups in nine
-SRAM macros. The design is described in the MRL specification
-(`doc/specification.rst`), its ports and registers in the MRL interface
-(`doc/interface.rst`), and its placement in a chip in the MRL integration
-notes (`doc/integration.rst`).
+SRAM macros. The design is described in the MRL specification, its ports
+and registers in the MRL interface, and its placement in a chip in the MRL
+integration notes, all in `doc/`.
 
 ![Routed top, 594 x 297 um, with its eight slices](doc/images/mrl_routed.png)
 
@@ -44,9 +43,9 @@ is declared. The RTL has not changed since commit c823d0a, line and branch
 coverage is 100% at both levels, and the mutation scores pass at both
 levels. The figures below come from runs S18 and T19 unless a row names
 another run. `make signoff` rebuilt both levels from an empty build folder
-on commit 2ddba31 to the same layouts, byte for byte, and both passed again
-with every main figure within 2% of `runs/signoff.csv` (runs S20 and T20,
-`runs/make_signoff.rst`). Its project checks all passed but the two flow
+on commit 2ddba31 to the same DEF files, byte for byte, and both passed again
+with every main figure within 2% of `runs/signoff.csv` (runs S20 and T20 of
+the run table). Its project checks all passed but the two flow
 figures.
 
 The work stands as follows.
@@ -61,15 +60,15 @@ The work stands as follows.
 | Whole sign-off run of the top | SIGNOFF PASS (T19) |
 | Flat timing across both levels, both modes, both corners | pass (T19, section 2) |
 | Project checks: scan shift, unknown outputs, SLVT share, clock insertion, floorplans | pass (section 2) |
-| RTL freeze | declared, with its figures in `runs/rtl_freeze.rst` |
+| RTL freeze | declared, with its figures in the run record of the freeze figures |
 | Slice outline at 54% utilization | derived and tried (S19), not yet applied |
 | Wire RC fit and stage margins | measured, both missed (section 3) |
 
 ## 2 Targets and results
 
 The targets of the specification are compared below with the latest result
-and the run that gave it. Runs are named as in the run table
-(`runs/README.rst`): S for the slice and T for the top. Setup slack is at the
+and the run that gave it. Runs are named as in the run table in `runs/`,
+S for the slice and T for the top, each with its run record there. Setup slack is at the
 slow corner and hold slack at the fast corner.
 
 | Item | Target | Slice `mrl_slice` | Top `mrl` |
@@ -108,9 +107,9 @@ The items below are open. Each names the run or check that shows it.
 |---|---|
 | Top cell count | 48,067 routed cells against the specification's ceiling of 34,000 (T19). The flow adds about 14,000 buffers after placement: the clock tree, long-wire repair at global routing (6,675 buffers on 1,021 nets in T15) and hold repair. |
 | Placed top timing | worst setup slack at placement -92.5 ps against -59 ps (T19 build), with ideal clocks. The routed top meets setup by +62.5 ps in the flow. |
-| Slice utilization | 46.9% against 54% (S18). The outline that gives 54% (117.828 x 114.48 um core) routes clean with +193.8 ps in trial S19, but the macro placement script must be refitted first (`runs/slice_outline.rst`). The top's die then shrinks with it. |
-| Wire RC fit | 37.1% of nets over 20 um within 10% of extracted capacitance with fitted values, against 90% (`runs/flow_figures.rst`). Coupling is 20% to 62% of a net's capacitance, which a single value per layer cannot follow. The fitted values are not yet read by the flow. |
-| Stage margins | the placement stage reads up to 154.8 ps more setup slack than sign-off on the slice, against 35.3 ps, because its ideal clocks miss the lane clock gates' early clock (`runs/flow_figures.rst`). Later stages are within 21.1 ps. The top is not yet compared. |
+| Slice utilization | 46.9% against 54% (S18). The outline that gives 54% (117.828 x 114.48 um core) routes clean with +193.8 ps in trial S19, but the macro placement script must be refitted first (run record of the slice outline). The top's die then shrinks with it. |
+| Wire RC fit | 37.1% of nets over 20 um within 10% of extracted capacitance with fitted values, against 90% (run record of the flow figures). Coupling is 20% to 62% of a net's capacitance, which a single value per layer cannot follow. The fitted values are not yet read by the flow. |
+| Stage margins | the placement stage reads up to 154.8 ps more setup slack than sign-off on the slice, against 35.3 ps, because its ideal clocks miss the lane clock gates' early clock (run record of the flow figures). Later stages are within 21.1 ps. The top is not yet compared. |
 | Testbench run time | 51 to 64 s against 40 s, which sign-off notes as making gatesim and mutants slow. |
 | Slice scan chains | 10 chains of up to 352 flops, so the quarter kept in reserve at synthesis has been used (the limit of 400 still holds). |
 | Latency | 11 cycles to the first chunk, one more than the plan's 10, within the limit of 12 (MRL specification, section 4.2). |
@@ -149,7 +148,7 @@ The project needs these tools on the machine:
   specification's locked limits in `signoff/`. Only its verdict SIGNOFF PASS
   counts as signed off.
 - The synthesis, place-and-route, simulation and equivalence tools named in
-  `tools/README.rst`, with their versions. Every reference to them stays in
+  the tools' notes in `tools/`, with their versions. Every reference to them stays in
   `tools/`.
 - OpenROAD with its flow scripts (at `$FLOW_HOME`), the ASAP7 kit that comes
   with them, KLayout, Verilator and Python 3.
