@@ -67,3 +67,10 @@ min = 1000
 [[goal]]
 figure = "bench_first_chunk_cycles"  # acceptance to first chunk without contention
 max = 12
+
+# Outline at RTL freeze: the 54% slice in two rows of four, channels of at
+# most 12 um and the edge strips, twice as wide as tall (about 560 x 280 um,
+# 157,000 um2). The bound leaves 2% for the strips.
+[[goal]]
+figure = "die_area_um2"
+max = 160000

@@ -25,3 +25,10 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0                   # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.035]
+
+# Outline at RTL freeze. Cells, taps and macros of the routed slice take
+# 7,285.5 um2, so 54% utilization gives a 117.828 x 114.48 um core inside a
+# 122.148 x 118.8 um die (14,511 um2). The bound leaves 0.6% for the grids.
+[[goal]]
+figure = "die_area_um2"
+max = 14600
