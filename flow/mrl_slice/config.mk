@@ -32,17 +32,23 @@ export SDC_FILE             = $(SLICE_SDC)
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Core of 2334 sites by 456 rows (126.036 x 123.12 um) inside a 2.16 um
-# margin, a multiple of both the row height and the M4 pitch, so that the
-# macros' M4 pins stand on tracks.
-export DIE_AREA             = 0 0 130.356 127.44
-export CORE_AREA            = 2.16 2.16 128.196 125.28
+# Core of 2182 sites by 424 rows (117.828 x 114.48 um) inside a 2.16 um
+# margin. The height is a multiple of the row height and of the M4 pitch, so
+# that the macros' M4 pins stand on tracks, and the width a multiple of the
+# site and of the M3 pitch.
+export DIE_AREA             = 0 0 122.148 118.8
+export CORE_AREA            = 2.16 2.16 119.988 116.64
 export MAX_ROUTING_LAYER    = M6
 export POST_FLOORPLAN_TCL   = $(SLICE_FLOW_DIR)scan_swap.tcl
 
 # Macros
 export MACRO_PLACEMENT_TCL  = $(SLICE_FLOW_DIR)macro_place.tcl
-export SLICE_TIMER_CHANNEL  = 18.0
+# The north row overlaps the list columns by 11.6 um. Its pin channels of
+# 15.66 um keep row pieces of 14.58 um between the halos, and leave 5.6 um
+# at each end, so that the 5 um in front of the end macros and the columns
+# is free of macros.
+export SLICE_TIMER_CHANNEL  = 15.66
+export SLICE_MACRO_FACING   = 5.0
 export MACRO_PLACE_HALO     = 0.54 0.54
 export MACRO_ROWS_HALO_X    = 0.54
 export MACRO_ROWS_HALO_Y    = 0.54

@@ -77,9 +77,15 @@ set channel [expr {round($::env(SLICE_TIMER_CHANNEL) * $dbu)}]
 set row_length [expr {5 * $row_width + 2 * $channel}]
 set west_end [expr {$core_left + $list_width}]
 set gap [expr {($east_x - $west_end - $row_length) / 2 / $site_width * $site_width}]
-if {$gap < 0} {
-  error "north row of macros is [expr {$row_length / double($dbu)}] um long,\
-    wider than the [expr {($east_x - $west_end) / double($dbu)}] um between the columns"
+
+# The row sits lower than the top of the columns, so the head table faces
+# the west column and the east column faces the last timer bank. Each end
+# gap must hold the strip in front of those pins free of macros.
+set facing [expr {round($::env(SLICE_MACRO_FACING) * $dbu)}]
+if {$gap < $facing} {
+  error "north row of macros is [expr {$row_length / double($dbu)}] um long and leaves\
+    [expr {$gap / double($dbu)}] um at its ends, under the [expr {$facing / double($dbu)}] um\
+    kept in front of the pins"
 }
 set row_y [expr {$core_top - $row_height}]
 set x [expr {$west_end + $gap}]
