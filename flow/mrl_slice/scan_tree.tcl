@@ -74,6 +74,7 @@ proc split_by_place {loads fanout axis} {
 
 set dbu [$block getDbUnitsPerMicron]
 set level 0
+set leaves {}
 while {1} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -97,10 +98,19 @@ while {1} {
       incr y [lindex $load 2]
     }
     set count [llength $group]
-    insert_buffer -buffer_cell $buffer -load_pins $pins \
+    set inst [insert_buffer -buffer_cell $buffer -load_pins $pins \
       -location [list [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}]] \
-      -buffer_name scan_enable_l$level -net_name scan_enable_l$level
+      -buffer_name scan_enable_l$level -net_name scan_enable_l$level]
+    if {$level == 0} {
+      lappend leaves $inst
+    }
   }
   puts "scan tree: level $level, [llength $loads] loads under [llength $groups] buffers"
   incr level
 }
+
+# The constraints hold the scan enable constant in the functional mode, so
+# timing repair after the tree took out 68 of the 256 leaves and hung up to
+# 88 scan enable pins on one BUFx4 (0.445 ns of slew). The leaves are kept
+# as built.
+set_dont_touch $leaves
