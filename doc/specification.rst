@@ -810,42 +810,27 @@ The die is 569 x 286 um, a ratio of 1.99. Each macro input pin has room for
 about five hold buffers, since hold repair adds about 2,500 buffers on the 506
 macro inputs of a slice.
 
-The slice as built is smaller than the estimate (17,138 cells on the routed
-slice of run S17), and the outline is derived from its abstract. This trial
-outline, listed below, stands until RTL freeze. The die adds the strips of
-section 9.2 and the channels to the slice array.
-
-=============================================================  ==============================
-Item                                                           Trial outline
-=============================================================  ==============================
-Slice die                                                      130.356 x 127.44 um
-Slice core, 2.16 um inside the die on every side               126.036 x 123.12 um (15,518 um2)
-Slice utilization, run S17                                     46.9%
-Die width, 30.24 + 4 x 130.356 + 3 x 11.772 + 7.02 um          594.000 um
-Die height, 10.26 + 2 x 127.44 + 11.880 + 19.98 um             297.000 um
-=============================================================  ==============================
-
-The die is 594 x 297 um, a ratio of 2.0000. Its figures rest on the slice of
-run S17 and the top placement of run T11 of the run table. The slice
-utilization is below the 54% aimed at, because the slice has fewer cells than
-estimated.
-
-At RTL freeze the routed slice (run S18) holds 7,285.5 um2 of cells, taps and
-macros, and 54% utilization gives the outline below. The die keeps the
-strips of section 9.2, with 1.728 um less on the west, and stays exactly twice
-as wide as tall. The slice routes at this outline with +193.8 ps of setup
-slack (run S19). The outline replaces the trial once the macro placement has
-been refitted to it, since the north row of macros then leaves 3.3 um at each
-end between the macro columns.
+The slice as built is smaller than the estimate. Runs S1 to S20 and T1 to
+T20 used a trial outline of 130.356 x 127.44 um, at which the routed slice
+used 46.9% of its core, in a die of 594 x 297 um. At RTL freeze the routed
+slice of run S18 held 7,285.5 um2 of cells, taps and macros, and 54%
+utilization gives the outline below. The height of the core is a multiple of
+2.16 um (rows and M4 tracks) and its width a multiple of the 0.054 um site
+and of the 0.036 um M3 pitch. The die keeps the strips of section 9.2, with
+1.728 um less on the west, and stays exactly twice as wide as tall.
 
 =============================================================  ==============================
 Item                                                           Outline at 54%
 =============================================================  ==============================
 Slice core                                                     117.828 x 114.48 um (13,489 um2)
-Slice die, 2.16 um outside the core on every side              122.148 x 118.8 um
+Slice die, 2.16 um outside the core on every side              122.148 x 118.8 um (14,511 um2)
+Slice utilization, run S21                                     53.94%
 Die width, 28.512 + 4 x 122.148 + 3 x 11.772 + 7.02 um         559.440 um
 Die height, 10.26 + 2 x 118.8 + 11.880 + 19.98 um              279.720 um
 =============================================================  ==============================
+
+The die is 559.44 x 279.72 um (156,486 um2). The top derives it from the
+slice's abstract, so these figures follow the slice LEF of run S21.
 
 9.2 Die arrangement
 ~~~~~~~~~~~~~~~~~~~
@@ -857,16 +842,16 @@ them. The north row holds ``u_slice0`` to ``u_slice3`` and the south row
 k and k+4. The top logic stands in strips around the array, as follows.
 
 =========  =======  ============  ==============================================================
-Strip      Planned  Trial (um)    Content
+Strip      Planned  Built (um)    Content
 =========  =======  ============  ==============================================================
 north      10 um    10.26         record intake and the record queues of the north row
 centre     12 um    11.880        record queues of the south row, core clock trunk
 south      20 um    19.98         request and response crossbars
-west       22 um    30.24         register block, clock and reset pins, synchronizers, aging unit
+west       22 um    28.512        register block, clock and reset pins, synchronizers, aging unit
 east       7 um     7.02          scan pins
 =========  =======  ============  ==============================================================
 
-The column channels of the trial outline are 11.772 um wide. Only the
+The column channels are 11.772 um wide. Only the
 register block, the reset synchronizers and the aging unit are guided into
 the west strip. The placer keeps the other units near their pins without
 guides, because fences on them took rows from the units that needed them
@@ -878,7 +863,7 @@ record, tick, status, reset and scan pins on its north edge, and its request,
 response and clock pins on its south edge, so data crosses every slice from
 north to south as it crosses the die. Wires between a strip and the far row
 pass over the near row on M7. The widest such bus, about 270 signals from a
-north-row slice to the south strip, takes 14% of the 1,968 M7 tracks (64 nm
+north-row slice to the south strip, takes 14% of the 1,908 M7 tracks (64 nm
 pitch) over the slice below it.
 
 9.3 Slice arrangement
@@ -914,6 +899,44 @@ columns on the site grid. Every macro stands flush with the core edge with
 its pins facing the logic, and a soft keep-out along its pin edge leaves room
 for about five hold buffers per input pin.
 
+The core is 114.48 um tall, and the columns (84.072 um) and the row (42 um)
+together are 11.6 um taller, so the row overlaps the columns. In the overlap
+the head table faces the west column and the east column faces T3, across
+the gaps at the ends of the row. Rows shorter than 14 um get no taps, so no
+rows stand in these gaps. Every pin channel must therefore hold rows, and
+each end gap must keep the 5 um in front of the pins on both of its sides
+free of macros. The pin channel is derived as follows.
+
+===============================================================  ================
+Item                                                             Width (um)
+===============================================================  ================
+Space between the columns, 117.828 - 2 x 16.72                   84.388
+Five macros of the row, 5 x 8.36                                 41.8
+Smallest channel, a 14 um row piece and two 0.54 um halos        15.08
+Largest channel, (84.388 - 41.8 - 2 x 5.0) / 2                   16.294
+Channel (``SLICE_TIMER_CHANNEL``), 290 sites                     15.66
+Row pieces in each channel                                       14.58
+End gaps, west and east, on the site grid                        5.616 and 5.652
+===============================================================  ================
+
+In the overlap only read data pins face the gaps: ``rd_out[0]`` to
+``rd_out[22]`` of the head table and ``rd_out[0]`` to ``rd_out[41]`` of L2
+and L3. Every input pin of every macro therefore faces rows, and the rows
+cover 63% of the 5 um in front of the head table, L2 and L3 and 88% to 89%
+in front of the other macros (run S21).
+
+The keep-out along a pin edge is deep enough for five hold buffers
+(``BUFx2_ASAP7_75t_R``, 0.0729 um2) per input pin at half density, over the
+42 um height of the macro, rounded up to the site. It depends on the pin
+count alone, so the outline leaves it unchanged.
+
+======================  ======  ===========
+Macro                   Inputs  Keep-out
+======================  ======  ===========
+``fakeram_256x64``      74      1.296 um
+``fakeram7_256x32``     42      0.756 um
+======================  ======  ===========
+
 9.4 Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -923,9 +946,9 @@ and M5 and M6 straps, which also cross the macros and reach their M4 supply
 pins. Its M6 straps are brought out as pins. The M5 straps are 2.7 um apart,
 so that at least three straps of each net cross every timer bank. At 5.4 um
 the slice dropped 0.494% against its 0.5%, and at 2.7 um it drops 0.224%
-(runs S10 and S17). The top grid has M7, M8 and M9
+(runs S10, S17 and S21). The top grid has M7, M8 and M9
 straps and joins the slices' M6 straps from M7. Its M7 straps run in VDD and
-VSS pairs every 10.152 um, a fourteenth of the slice pitch, with one pair
+VSS pairs every 9.566 um, a fourteenth of the slice pitch, with one pair
 over the middle of every slice, so that every slice sees the same grid.
 
 The static IR drop limit of 3% per rail is shared out between the levels,
