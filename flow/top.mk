@@ -22,7 +22,7 @@ TOP_FLOW        = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                     DESIGN_CONFIG=$(abspath $(TOP_FLOW_DIR)/config.mk) \
                     WORK_HOME=$(TOP_WORK) TOP_BUILD=$(TOP_WORK) \
                     SLICE_VIEW_DIR=$(abspath $(TOP_VIEWS)) \
-                    TOP_SCAN_CHAINS=$(TOP_SCAN_CHAINS) \
+                    TOP_SCAN_CHAINS=$(TOP_SCAN_CHAINS) PNR_TOP_TCL=$(PNR_TOP_TCL) \
                     OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOP_THREADS)
 
 TOP_TARGETS     = top-floorplan top-place top-bumps top-report top-picture \
@@ -69,7 +69,7 @@ $(TOP_DIR)/outline.mk: $(TOP_FLOW_DIR)/outline.tcl $(TOP_FLOW_DIR)/write_outline
 
 TOP_HOOKS       = $(addprefix $(TOP_FLOW_DIR)/,config.mk outline.tcl floorplan.tcl slices.tcl pins.tcl \
                     guides.tcl pdn.tcl global_place.tcl scan_swap.tcl scan_stitch.tcl scan_ports.tcl scan_tree.tcl \
-                    parasitics.tcl)
+                    parasitics.tcl) $(PNR_TOP_TCL)
 
 # The flow tracks its own inputs only, so a changed hook or outline clears
 # the floorplan and placement results.
