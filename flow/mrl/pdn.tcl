@@ -21,11 +21,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # power-only mesh under the bumps. On M5, M6, M8 and M9 the straps of one net
 # alternate with the other's at half pitch.
 #
-# M7 runs in VDD and VSS pairs at a fourteenth of the slice pitch (142.128
-# um), so every slice sees the same grid and one pair runs over the middle of
-# each slice. Drop analysis feeds a slice's whole current into the middle of
-# its M6 pins, and with alternating straps 0.2 to 5.8 um away the slices'
-# drop ranged from 0.7% to 2.7% by column.
+# M7 runs in VDD and VSS pairs at a fourteenth of the slice pitch, so every
+# slice sees the same grid and one pair runs over the middle of each slice.
+# Drop analysis feeds a slice's whole current into the middle of its M6
+# pins, and with alternating straps 0.2 to 5.8 um away the slices' drop
+# ranged from 0.7% to 2.7% by column.
 set block        [ord::get_db_block]
 set dbu          [$block getDbUnitsPerMicron]
 set west_slice   [[$block findInst u_slice0] getBBox]
