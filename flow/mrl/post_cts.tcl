@@ -173,16 +173,33 @@ foreach port [$block getBTerms] {
   }
   lappend port_buffers [get_cells [$first getName]]
 }
+
+# An output that a slice drives straight gets a buffer at its port, so that
+# the slice pin drives the long wire and the buffer only the port. Placed at
+# the slice pin, a BUFx2 drove up to 340 um to the east edge (0.483 ns).
+set core [$block getCoreArea]
 foreach port [$block getBTerms] {
   set net [$port getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$port getIoType] ne "OUTPUT"} {
     continue
   }
+  set buffered 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
       lappend port_buffers [get_cells [[$iterm getInst] getName]]
+      set buffered 1
     }
   }
+  if {$buffered || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+  set first [insert_buffer -buffer_cell $::env(TOP_PORT_BUFFER) -net [$net getName] \
+    -location [list $x $y] -buffer_name port_buffer -net_name port_buffer]
+  lappend port_buffers [get_cells [get_full_name $first]]
+  incr added
 }
 set_dont_touch $port_buffers
 puts "post cts: [llength $port_buffers] port buffers kept, $added of them added"
