@@ -67,6 +67,9 @@ T17  top    sign-off, stopped, clock check   pass      pass      pass       7 tr
 T18  top    sign-off, stopped in DRC         pass      pass      pass       7 tracks   not run    48,067 / n/r    255bf77     top_signoff.rst
 T19  top    sign-off, PASS                   +44.5     0         +18.3      7 tracks   0          48,067 / n/r    c798876     top_signoff.rst
 T20  top    make signoff, PASS               +44.5     0         +18.3      7 tracks   0          48,067 / n/r    2ddba31     make_signoff.rst
+T21  top    partial sign-off, PARTIAL        +55.5     0         +13.6      102        0          49,028 / n/r    b886a55 wt  top_outline.rst
+T22  top    partial sign-off, FAIL           +134.9    0         +18.8      109        0          42,734 / n/r    2d4d56c wt  top_outline.rst
+T23  top    partial sign-off, PARTIAL        +132.6    0         +16.3      68         0          41,913 / n/r    3ead66b     top_outline.rst
 ===  =====  ===============================  ========  ========  =========  =========  =========  ==============  ==========  =========================
 
 The slice's top-level utilization is that of its core (15,518 um2) and the
@@ -99,4 +102,8 @@ Its placed count in T15 is 33,840 (8,417 buffers), and the clock tree, the
 repair of long wires at global routing (6,675 buffers on 1,021 long nets)
 and hold repair (3,223 buffers) bring it to 47,531, above the
 specification's ceiling of 34,000. Sign-off's size check judges the
-synthesized netlist (25,429 cells) and passes.
+synthesized netlist (25,429 cells) and passes. On the 54% slice the top
+routes with 41,913 cells (T23), since the router's crosstalk cures, which
+put 7,043 buffers on nets into and over the slices in T21, are turned off.
+Hold repair (7,165 buffers) is then the largest addition
+(top_outline.rst).
