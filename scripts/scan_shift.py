@@ -20,7 +20,8 @@ SHIFT_HALF_PERIOD_NS = 5
 SCAN_FLOP = re.compile(r'^SDF')
 PLAIN_FLOP = re.compile(r'^(DFF|DHL|DLL)')
 BUFFER = re.compile(r'^(BUF|HB)')
-INVERTER = re.compile(r'^INV')
+# Timing repair also takes the clock inverters (CKINVDC) for data paths
+INVERTER = re.compile(r'^(CK)?INV')
 CLOCK_GATE = re.compile(r'^ICG')
 
 
