@@ -137,6 +137,19 @@ shift   slow    +1,079.3   +32.7
 shift   fast    +1,129.1   +12.8
 ======  ======  =========  =========
 
+The scan shift check first failed 23 of T23's 108 chains (6 in T22). Timing
+repair had put clock inverters (CKINVDCx16) on these scan paths, which the
+check did not follow.
+
+::
+
+   34      0  -             true       FAIL after scan_in[34] the scan path reaches nothing
+   23 chains fail, 8092 flops off the chains
+
+The check now takes them for inverters (commit 1eee32c) and passes on T23,
+with 108 chains and 37,183 flops shifted through in 416 cycles. It passes on
+T22 too, and still fails its three bad cases.
+
 The partial sign-off run of T23 gave SIGNOFF PARTIAL, with placement,
 macros, grid, routing, slack, electrical, clocks and ir passed and antenna
 not applicable, since the kit has no antenna rules. The clocks reached the
@@ -152,4 +165,5 @@ drop of the new die with the slices' power has not been measured.
 
 Not run: whole sign-off runs of the slice and the top, and with them the
 bench, gate-level simulation, equivalence, power, DRC, LVS, the goals and
-the record. The scan shift simulation was not run on T23.
+the record. The check of unknown control outputs on the netlist and the
+stage margins were not run on T23.
