@@ -70,6 +70,7 @@ T20  top    make signoff, PASS               +44.5     0         +18.3      7 tr
 T21  top    partial sign-off, PARTIAL        +55.5     0         +13.6      102        0          49,028 / n/r    b886a55 wt  top_outline.rst
 T22  top    partial sign-off, FAIL           +134.9    0         +18.8      109        0          42,734 / n/r    2d4d56c wt  top_outline.rst
 T23  top    partial sign-off, PARTIAL        +132.6    0         +16.3      68         0          41,913 / n/r    3ead66b     top_outline.rst
+T24  top    partial sign-off, FAIL (bench)   +99.9     0         +8.9       173        0          40,389 / n/r    e2ef2e0 wt  top_outline.rst
 ===  =====  ===============================  ========  ========  =========  =========  =========  ==============  ==========  =========================
 
 The slice's top-level utilization is that of its core (15,518 um2) and the

@@ -103,9 +103,28 @@ the 2,402 scan inputs there that got hold buffers, 2,367 are fed by a flop
 about 2 um away that hangs on another leaf of the clock tree. The chains
 are stitched by place before the tree is built, so a chain crosses from
 one leaf to the next at almost every flop, and the skew between leaves
-(up to 54 ps) must be padded. Reordering the chains by clock leaf after
-the tree would remove most of these buffers, and has not been tried. A
-further 2,220 hold buffers lie on data inputs of the response crossbar.
+(up to 54 ps) must be padded. A further 2,220 hold buffers lie on data
+inputs of the response crossbar.
+
+Run T24 tried a script, not committed, that reordered each of the 28 top
+chains after the tree so that the flops of one leaf follow each other. The
+chains then changed leaf 2,532 times instead of 4,396, since a leaf holds
+only about 3.6 flops of a chain on average. Hold repair put 5,479 buffers
+and the top routed with 40,389 cells, +91.6 ps of setup and +19.5 ps of
+hold, and the scan shift check passed. The workload of the partial sign-off
+run then failed on the final netlist, on channel 0 of the response path,
+and the drop check could not run.
+
+::
+
+   ERROR ir           0 of 1 items passed, 216 s
+         error run: the workload test=workload,seed=1 fails on the final netlist: BENCH FAIL, after: BENCH ERROR cycle 2993: channel 0 tag 101 accepted at 2974: group 788: 1 interfaces returned (first 1533)
+
+With the scan enable held low the chain order cannot change the function,
+so the fault more likely lies in the repair that followed, which rebuilds
+logic. It was not traced, since no equivalence check of the top's final
+netlist was run. The reorder was dropped, and the build of T23 was made
+again from the committed scripts, with a DEF equal to T23's to the byte.
 
 The global route of the smaller die overflows more than T19's (7 tracks),
 and the router cleared every overflow in all three builds.
@@ -163,7 +182,8 @@ on the same GDS, and S21 had a partial run only, so each slice was read at
 0 mW. T19 drew 53.31 mW a slice and dropped 1.69% on a 98-pad rail. The
 drop of the new die with the slices' power has not been measured.
 
-Not run: whole sign-off runs of the slice and the top, and with them the
+Not run: an equivalence check of the top's final netlist in T23 and T24,
+whole sign-off runs of the slice and the top, and with them the
 bench, gate-level simulation, equivalence, power, DRC, LVS, the goals and
 the record. The check of unknown control outputs on the netlist and the
 stage margins were not run on T23.
