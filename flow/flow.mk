@@ -102,8 +102,9 @@ SLICE_PLACE_DIR   = $(SLICE_DIR)/place
 SLICE_PLACED_DEF  = $(SLICE_PLACE_DIR)/mrl_slice.def
 SLICE_SCAN_CHAINS = $(shell sed -n 's/.*SLICE_SCAN_CHAINS *= *\([0-9][0-9]*\).*/\1/p' $(RTL_PACKAGE))
 SLICE_FLOW_FILES  = flow/mrl_slice/config.mk $(addprefix flow/mrl_slice/, \
-                      macro_place.tcl parasitics.tcl pdn.tcl pins.tcl scan_stitch.tcl \
-                      scan_swap.tcl scan_tree.tcl tapcell.tcl)
+                      macro_place.tcl parasitics.tcl pdn.tcl pins.tcl pre_tree.tcl scan_stitch.tcl \
+                      scan_swap.tcl scan_tree.tcl tapcell.tcl tree_latency.tcl) \
+                    constraints/mrl_slice_pre_tree.sdc
 
 SLICE_ORFS_CALL = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/mrl_slice/config.mk) \
@@ -199,6 +200,7 @@ SLICE_BACK_ORFS = $(SLICE_ORFS_CALL) WORK_HOME=$(abspath $(SLICE_BACK_DIR)) \
   CORNERS="slow fast" PNR_CTS_TCL=$(PNR_CTS_TCL)
 
 SLICE_HOOKS_CTS   = flow/mrl_slice/cts.tcl flow/mrl_slice/post_cts.tcl \
+                    flow/mrl_slice/pre_tree_clear.tcl flow/mrl_slice/tree_latency.tcl \
                     flow/mrl_slice/stage_report.tcl $(PNR_CTS_TCL)
 SLICE_HOOKS_ROUTE = flow/mrl_slice/global_route.tcl flow/mrl_slice/detail_route.tcl
 SLICE_HOOKS_FINAL = flow/mrl_slice/final.tcl

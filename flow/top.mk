@@ -69,7 +69,7 @@ $(TOP_DIR)/outline.mk: $(TOP_FLOW_DIR)/outline.tcl $(TOP_FLOW_DIR)/write_outline
 
 TOP_HOOKS       = $(addprefix $(TOP_FLOW_DIR)/,config.mk outline.tcl floorplan.tcl slices.tcl pins.tcl \
                     guides.tcl pdn.tcl global_place.tcl scan_swap.tcl scan_stitch.tcl scan_ports.tcl scan_tree.tcl \
-                    parasitics.tcl)
+                    parasitics.tcl pre_tree.tcl tree_latency.tcl) constraints/mrl_pre_tree.sdc
 
 # The flow tracks its own inputs only, so a changed hook or outline clears
 # the floorplan and placement results.
@@ -133,7 +133,8 @@ top-bumps: top-floorplan
 TOP_LATE_FLOW     = $(TOP_FLOW) CORNERS="slow fast" PNR_CTS_TCL=$(PNR_CTS_TCL)
 TOP_REPORTS       = $(TOP_WORK)/reports/asap7/mrl/base
 TOP_FINAL_DIR     = $(TOP_DIR)/final
-TOP_HOOKS_CTS     = $(addprefix $(TOP_FLOW_DIR)/,config.mk cts.tcl clock_trunk.tcl post_cts.tcl stage_report.tcl) \
+TOP_HOOKS_CTS     = $(addprefix $(TOP_FLOW_DIR)/,config.mk cts.tcl clock_trunk.tcl post_cts.tcl stage_report.tcl \
+                      pre_tree_clear.tcl tree_latency.tcl) \
                     $(PNR_CTS_TCL) $(TOP_SDC)
 TOP_HOOKS_ROUTE   = $(addprefix $(TOP_FLOW_DIR)/,global_route.tcl detail_route.tcl route_eco.tcl)
 TOP_HOOKS_FINAL   = $(TOP_FLOW_DIR)/final.tcl

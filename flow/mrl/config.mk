@@ -98,6 +98,11 @@ export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(SLICE_VIEW_DIR)/mrl_slice_f
 # Clock tree
 # ----------------------------------------------------------------------------
 
+# The stages before the tree read its planned latencies, which cts.tcl
+# removes again
+export PRE_FLOORPLAN_TCL    = $(TOP_FLOW)/pre_tree.tcl
+export TOP_PRE_TREE_SDC     = $(TOP_ROOT)/constraints/mrl_pre_tree.sdc
+
 export PRE_CTS_TCL          = $(TOP_FLOW)/cts.tcl
 export POST_CTS_TCL         = $(TOP_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -2,6 +2,9 @@
 # cts.tcl  Trunk and gated branches before the clock tree
 # ============================================================================
 
+# Planned latencies off
+source [file join [file dirname [info script]] pre_tree_clear.tcl]
+
 # ----------------------------------------------------------------------------
 # Placement guides
 # ----------------------------------------------------------------------------

@@ -95,6 +95,11 @@ export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Clock tree
 # ----------------------------------------------------------------------------
 
+# The stages before the tree read its planned latencies, which cts.tcl
+# removes again
+export PRE_FLOORPLAN_TCL    = $(SLICE_FLOW_DIR)pre_tree.tcl
+export SLICE_PRE_TREE_SDC   = $(abspath $(SLICE_FLOW_DIR)../../constraints/mrl_slice_pre_tree.sdc)
+
 export PRE_CTS_TCL          = $(SLICE_FLOW_DIR)cts.tcl
 export POST_CTS_TCL         = $(SLICE_FLOW_DIR)post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
