@@ -214,10 +214,29 @@ check-rc-fit:
 STAGE_DIR    = $(CHECK_DIR)/stage_margins
 STAGE_NAMES  = 3_place 4_cts 5_1_grt 6_final
 
+# A stage database written after the next one, or a layout written after
+# sign-off read it, belongs to another build, and the level is not compared.
+# $(1) results folder, $(2) sign-off folder
+define stage_order
+	order=""; previous=""; \
+	 for stage in $(STAGE_NAMES); do \
+	   if [ -n "$$previous" ] && [ $(1)/$$previous.odb -nt $(1)/$$stage.odb ]; then \
+	     order="$$previous.odb is newer than $$stage.odb"; \
+	   fi; \
+	   previous=$$stage; \
+	 done; \
+	 if [ -z "$$order" ] && [ $(1)/6_final.odb -nt $(2)/report.json ]; then \
+	   order="6_final.odb is newer than the sign-off run"; \
+	 fi
+endef
+
 # $(1) level, $(2) results folder, $(3) sign-off folder, $(4) wire settings, $(5) Liberty files
 define stage_margins
-	if [ ! -f $(3)/report.json ]; then \
+	$(call stage_order,$(2),$(3)); \
+	 if [ ! -f $(3)/report.json ]; then \
 	   echo "stage margins: $(1): cannot run: sign-off of $(1) has not finished ($(3)/report.json)"; status=1; \
+	 elif [ -n "$$order" ]; then \
+	   echo "stage margins: $(1): cannot run: $$order in $(2), so they are not one build"; status=1; \
 	 else \
 	   for stage in $(STAGE_NAMES); do \
 	     case $$stage in 3_place|4_cts) parasitics=placement;; 5_1_grt) parasitics=global_route;; \
@@ -240,7 +259,7 @@ check-stage-margins:
 	 if [ -f $(TOP_RESULTS)/3_place.odb ]; then \
 	   $(call stage_margins,mrl,$(TOP_RESULTS),$(TOP_SIGNOFF_DIR),flow/mrl/parasitics.tcl,$(call corner_cell_libs,SS) $(SLICE_LIB_SLOW)); \
 	 else \
-	   echo "stage margins: mrl: no top databases in $(TOP_RESULTS), not compared"; \
+	   echo "stage margins: mrl: cannot run: no top databases in $(TOP_RESULTS)"; status=1; \
 	 fi; \
 	 printf "%-9s %-8s %9s %12s %9s %9s  %s\n" level stage endpoints "optimism ps" "over" "limit ps" verdict; \
 	 printf "$$rows"; \
