@@ -18,10 +18,12 @@ set_clock_latency -max 713.0 [get_clocks reg_clk]
 
 # ---- Slices ----------------------------------------------------------------
 
-# The slice views add the slice's own insertion behind this pin
+# The timer takes the view's own insertion for a clock without slew off an
+# ideal latency at this pin, so these are the slice registers' arrivals: the
+# pin's arrival plus 155.3 ps early and 183.7 ps late.
 set slice_clocks [get_pins u_slice*/clk]
-set_clock_latency -min 344.3 $slice_clocks
-set_clock_latency -max 394.5 $slice_clocks
+set_clock_latency -min 499.6 $slice_clocks
+set_clock_latency -max 578.2 $slice_clocks
 
 # ---- Clock gates -----------------------------------------------------------
 
