@@ -1048,6 +1048,96 @@ connects them.
 
 SLVT cells are at most 28% of the cells of each level.
 
+10.5 Clock latencies before the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Until the clock tree is built, floorplan, placement and resizing time the
+design with ideal clocks that carry the latencies of the tree to come. Each
+group of clock sinks gets the mean early and the mean late arrival that
+sign-off timing reads at its pins on a routed layout at the slow corner,
+the slice of run S18 and the top of run T20. These arrivals already carry
+the 5% derate on the cells and nets of the tree. The root registers of the
+slice arrive at 181.3 ps early and 192.3 ps late without it, and at
+0.95 x 181.3 = 172.2 ps and 1.05 x 192.3 = 201.9 ps with it. Setup is then
+checked from a late launch to an early capture, as in sign-off, and no
+uncertainty is added. A latency on a clock gate's output holds for every
+register behind the gate, and the clock's own latency holds for the
+remaining registers and for the port budgets, which count from the
+registers' mean arrival once the tree stands.
+
+The slice's values are listed below.
+
+=====================================================  =====  ==========  =========
+Sinks                                                  Pins   Early (ps)  Late (ps)
+=====================================================  =====  ==========  =========
+Registers on the root tree (``clk``)                   1,703  172.2       201.9
+Clock gates of the lanes, list banks and head bank     21     92.5        108.6
+Clock gates of the timer banks and static contexts     20     122.3       143.2
+Context park gates                                     16     129.5       152.0
+Registers behind the gates other than park gates       1,639  176.8       208.3
+Registers behind the park gates                        176    181.3       214.3
+SRAM clock pins                                        9      180.3       207.0
+=====================================================  =====  ==========  =========
+
+The top's values are listed below. The slices are sinks with an insertion
+of their own, which their views state (``min_clock_tree_path`` and
+``max_clock_tree_path``, 155.3 and 183.7 ps for a clock without slew). The
+timer takes that insertion off an ideal latency at a slice clock pin, so the
+pin gets the arrival of the slice's registers, which is its own arrival in
+T20 (344.3 ps early, 394.5 ps late) plus the view's insertion.
+
+=====================================================  =====  ==========  =========
+Sinks                                                  Pins   Early (ps)  Late (ps)
+=====================================================  =====  ==========  =========
+Registers on the trunk taps (``clk``)                  1,454  517.7       594.1
+Registers on ``reg_clk``                               167    622.0       713.0
+Slice clock pins                                       8      499.6       578.2
+Clock gates of the record queues and column merges     72     421.6       483.6
+Clock gates of the centre merges                       32     441.5       506.1
+Clock gates of the outputs and the record stream       10     450.8       516.2
+Clock gates of the request buffers                     8      470.1       538.9
+Registers behind the record queue gates                968    507.6       586.2
+Registers behind the other gates                       6,450  517.1       597.5
+=====================================================  =====  ==========  =========
+
+An ideal latency gets no credit for the part of the tree that launch and
+capture share, which sign-off gives back, so the model reads setup
+pessimistic. The routed layouts were timed with the model in place of their
+trees and compared with sign-off over the worst endpoints, as listed below.
+
+=============  =========  =====================  =================
+Layout         Endpoints  Mean difference (ps)   Largest optimism
+=============  =========  =====================  =================
+Slice, S18     1,011      -8.8                   11.4 ps
+Top, T20       1,157      -36.5                  52.6 ps
+=============  =========  =====================  =================
+
+The top's tree is three times as deep, so a register that captures its own
+or a neighbour's data loses up to 79 ps that sign-off gives back. The one
+endpoint over 35.3 ps is the enable of a centre merge gate that the tree
+clocks 54 ps ahead of its group's mean. Mid values with a further setup
+uncertainty would centre the difference but leave a spread of 24 ps (one
+standard deviation) either side, which the margin cannot hold. An ideal clock also has no slew
+at the register, which makes clock-to-output about 15 ps faster and setup
+about 20 ps slower than on the built tree. The two nearly cancel, and no
+clock transition is set.
+
+The values stand in ``constraints/mrl_slice_pre_tree.sdc`` and
+``constraints/mrl_pre_tree.sdc``, which sign-off does not read. The floorplan
+reads them and writes them into the SDC that every placement stage reads,
+and the clock tree stage removes every latency before it builds the tree.
+The flow stops when a clock gate, SRAM or slice has no early and late
+latency at the floorplan, and when any latency is left at the tree. The
+values come from one layout and must be measured again when the tree
+changes, for example with the 54% outline.
+
+With the model, the placement stage of the slice reads at most 130.5 ps and
+that of the top 283.8 ps above sign-off (runs M1 and M4, run record of the
+stage margins). The clock accounts for little of this. The rest is delay
+that the flow adds after placement, by resizing and new buffering after the
+tree in the slice, and by hold buffers and slew repair on long wires at the
+top.
+
 --------------------------
 11 Protocol model results
 --------------------------

@@ -9,7 +9,8 @@ Flow runs
 
 Each run that decided something is listed here, failed ones too, with a
 record of its cause and fix. Runs are named by level and order, S for the
-slice ``mrl_slice`` and T for the top ``mrl``. Setup WNS is at the slow
+slice ``mrl_slice`` and T for the top ``mrl``. The stage margin runs M1 to
+M4 stand with the level that they rebuilt. Setup WNS is at the slow
 corner. Hold is at the fast corner from the clock tree on, and at the slow
 corner with ideal clocks before it. Overflow is the global-route overflow
 after its repair rounds, DRC the router's violations (sign-off rows give
@@ -46,6 +47,8 @@ S17  slice  sign-off, FAIL                   +219.5    0         +9.6       0   
 S18  slice  sign-off, PASS                   +219.5    0         +9.6       0          0          17,138 / 46.9%  922fcc5     slice_signoff.rst
 S19  slice  final, 54% outline trial         +193.8    0         +14.1      3 tracks   0          17,142 / 54.0%  7bc96e8     slice_outline.rst
 S20  slice  make signoff, PASS               +219.5    0         +9.6       1 track    0          17,138 / 46.9%  2ddba31     make_signoff.rst
+M1   slice  final, slack only, PARTIAL       +255.1    0         +14.3      n/r        0          17,214 / 47.0%  597d9ae     stage_margins.rst
+M2   slice  final, repair trial, PARTIAL     +104.7    0         +13.6      n/r        0          17,320 / 47.0%  597d9ae     stage_margins.rst
 T1   top    detailed placement               n/r       n/r       n/r        20% over   n/r        46,314 / n/r    none        top_floorplan.rst
 T2   top    detailed placement               n/r       n/r       n/r        32% over   n/r        52,228 / n/r    none        top_floorplan.rst
 T3   top    detailed placement               n/r       n/r       n/r        49% over   n/r        64,174 / n/r    none        top_floorplan.rst
@@ -66,14 +69,17 @@ T17  top    sign-off, stopped, clock check   pass      pass      pass       7 tr
 T18  top    sign-off, stopped in DRC         pass      pass      pass       7 tracks   not run    48,067 / n/r    255bf77     top_signoff.rst
 T19  top    sign-off, PASS                   +44.5     0         +18.3      7 tracks   0          48,067 / n/r    c798876     top_signoff.rst
 T20  top    make signoff, PASS               +44.5     0         +18.3      7 tracks   0          48,067 / n/r    2ddba31     make_signoff.rst
+M3   top    final, slack only, PARTIAL       +48.9     0         +18.6      n/r        0          47,938 / n/r    597d9ae     stage_margins.rst
+M4   top    final, slack only, PARTIAL       +31.5     0         +17.7      n/r        0          48,280 / n/r    393720a     stage_margins.rst
 ===  =====  ===============================  ========  ========  =========  =========  =========  ==============  ==========  =========================
 
 The slice's top-level utilization is that of its core (15,518 um2) and the
 top's that of its strips. The top runs T1 to T12 have no routing, so their
 overflow is the congestion of a global route that was allowed to overflow.
 RTL faults found along the way are listed in rtl_bugs.rst, the first runs
-of the project's own checks in project_checks.rst, and the wire RC fit and
-stage margins measured on S18 in flow_figures.rst.
+of the project's own checks in project_checks.rst, the wire RC fit and
+stage margins measured on S18 in flow_figures.rst, and the stage margins
+with the planned clock tree (runs M1 to M4) in stage_margins.rst.
 
 2 Cell counts
 =============
