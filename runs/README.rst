@@ -10,7 +10,7 @@ Flow runs
 Each run that decided something is listed here, failed ones too, with a
 record of its cause and fix. Runs are named by level and order, S for the
 slice ``mrl_slice`` and T for the top ``mrl``. The stage margin runs M1 to
-M4 stand with the level that they rebuilt. Setup WNS is at the slow
+M5 stand with the level that they rebuilt. Setup WNS is at the slow
 corner. Hold is at the fast corner from the clock tree on, and at the slow
 corner with ideal clocks before it. Overflow is the global-route overflow
 after its repair rounds, DRC the router's violations (sign-off rows give
@@ -49,6 +49,7 @@ S19  slice  final, 54% outline trial         +193.8    0         +14.1      3 tr
 S20  slice  make signoff, PASS               +219.5    0         +9.6       1 track    0          17,138 / 46.9%  2ddba31     make_signoff.rst
 M1   slice  final, slack only, PARTIAL       +255.1    0         +14.3      n/r        0          17,214 / 47.0%  597d9ae     stage_margins.rst
 M2   slice  final, repair trial, PARTIAL     +104.7    0         +13.6      n/r        0          17,320 / 47.0%  597d9ae     stage_margins.rst
+M5   slice  final, repair trial, PARTIAL     +185.8    0         +13.3      n/r        0          17,383 / 47.1%  597d9ae     stage_margins.rst
 T1   top    detailed placement               n/r       n/r       n/r        20% over   n/r        46,314 / n/r    none        top_floorplan.rst
 T2   top    detailed placement               n/r       n/r       n/r        32% over   n/r        52,228 / n/r    none        top_floorplan.rst
 T3   top    detailed placement               n/r       n/r       n/r        49% over   n/r        64,174 / n/r    none        top_floorplan.rst
@@ -79,7 +80,7 @@ overflow is the congestion of a global route that was allowed to overflow.
 RTL faults found along the way are listed in rtl_bugs.rst, the first runs
 of the project's own checks in project_checks.rst, the wire RC fit and
 stage margins measured on S18 in flow_figures.rst, and the stage margins
-with the planned clock tree (runs M1 to M4) in stage_margins.rst.
+with the planned clock tree (runs M1 to M5) in stage_margins.rst.
 
 2 Cell counts
 =============

@@ -4,7 +4,7 @@
    ============================================================================
 
 =====================================
-Run record: stage margins, M1 to M4
+Run record: stage margins, M1 to M5
 =====================================
 
 From placement on, no stage may read a setup slack more than 35.3 ps (3% of
@@ -16,7 +16,7 @@ early and late latencies of the built tree for each group of sinks, as
 derived in the MRL specification, section 10.5. The clock tree stage removes
 them again, and sign-off never reads them. Runs M1 (slice, commit 597d9ae)
 and M4 (top, commit 393720a) rebuilt the layout from the floorplan on with
-this model. Run M2 was a trial of the slice's repair settings, and run M3 a
+this model. Runs M2 and M5 were trials of the slice's repair, and run M3 a
 first top run whose slice pins had too little latency.
 
 1 Runs
@@ -36,6 +36,8 @@ M2   slice  as M1, with ``SKIP_BUFFER_REMOVAL=1 SKIP_VT_SWAP=1 SKIP_PIN_SWAP=1``
 M3   top    ``make top-place top-final top-gds TOP_THREADS=4``, with the slice views of S20,
             then ``signoff run signoff/mrl.toml``
 M4   top    as M3
+M5   slice  as M1, with ``POST_RESIZE_TCL`` naming a trial hook that runs the flow's setup
+            repair after resizing
 ===  =====  ==================================================================================
 
 The floorplan logs show the model in place, and every SDC from the tree on
@@ -57,15 +59,15 @@ count of endpoints over 35.3 ps. S18 is the record of the flow figures. The
 column "S18, model" times the placement of S18 with the model added, without
 a rebuild, and so isolates the clock model.
 
-=========  ===========  ===========  ===========  ===========
-Stage      S18          S18, model   M1           M2
-=========  ===========  ===========  ===========  ===========
-3_place    154.8 / 40   57.8 / 16    130.5 / 84   53.9 / 10
-4_cts      21.1 / 0                  44.1 / 1     18.4 / 0
-5_1_grt    19.2 / 0                  6.8 / 0      10.5 / 0
-6_final    -0.7 / 0                  -1.1 / 0     0.7 / 0
-Sign-off   +219.5 ps                 +255.1 ps    +104.7 ps
-=========  ===========  ===========  ===========  ===========
+=========  ===========  ===========  ===========  ===========  ===========
+Stage      S18          S18, model   M1           M2           M5
+=========  ===========  ===========  ===========  ===========  ===========
+3_place    154.8 / 40   57.8 / 16    130.5 / 84   53.9 / 10    68.5 / 17
+4_cts      21.1 / 0                  44.1 / 1     18.4 / 0     16.3 / 0
+5_1_grt    19.2 / 0                  6.8 / 0      10.5 / 0     14.4 / 0
+6_final    -0.7 / 0                  -1.1 / 0     0.7 / 0      -1.5 / 0
+Sign-off   +219.5 ps                 +255.1 ps    +104.7 ps    +185.8 ps
+=========  ===========  ===========  ===========  ===========  ===========
 
 On the same placement the model takes the largest optimism from 154.8 to
 57.8 ps, and the clock gate enables, which led the list in S18, fall to
@@ -99,8 +101,16 @@ reads its capture clock 23 ps later on the tree's estimate than extracted.
 
 Run M2 took buffer removal, threshold swaps and pin swaps away from the
 repair. The placement stage then came within 53.9 ps, but the routed slice
-lost 150 ps of setup slack (+104.7 against +255.1 ps at sign-off). M2 is not
-taken into the flow.
+lost 150 ps of setup slack (+104.7 against +255.1 ps at sign-off). Run M5
+instead ran the flow's setup repair once more after resizing, so that
+placement already sees the sized logic. Placement then came within 68.5 ps
+with 17 endpoints over, all but two of them clock gate enables. In M5 the
+tree clocks the lane entry gates about 12 ps later and the registers about
+19 ps later than in S18. The tree stage also moves the gates toward their
+registers. It moved ``g_lane[0].u_lane.g_entry[1].u_entry_gate`` 32 um away
+from the cell that drives its enable, which added 37 ps to that cell and
+18 ps to the gate's setup time. The routed slice lost 70 ps against M1 (+185.8 ps). Neither trial
+is taken into the flow.
 
 3 Top
 =====
@@ -205,9 +215,9 @@ layout newer than its sign-off run. It failed on both as intended::
 5 Not run
 =========
 
-No whole sign-off run was made of M1 to M4, only parasitics and slack, so
+No whole sign-off run was made of M1 to M5, only parasitics and slack, so
 their hold, skew, clocks, DRC and the project checks other than this one are
-unjudged. All four used four threads, so a plain make with the pinned
+unjudged. All five used four threads, so a plain make with the pinned
 counts gives other layouts. M3 and M4 used the slice views of S20, not views
 of M1. The model's values were not derived for the 54% outline, and hold before
 the tree, which the flow does not repair, was not judged. The bad inputs
