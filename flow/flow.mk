@@ -195,6 +195,9 @@ SLICE_SIGNOFF_DIR  = $(BUILD_DIR)/signoff/mrl_slice
 SIGNOFF           ?= signoff
 SIGNOFF_JOBS      ?= 4
 
+# Extra flags of the whole runs, such as --release or --record
+SIGNOFF_FLAGS     ?=
+
 SLICE_BACK_ORFS = $(SLICE_ORFS_CALL) WORK_HOME=$(abspath $(SLICE_BACK_DIR)) \
   CORNERS="slow fast" PNR_CTS_TCL=$(PNR_CTS_TCL)
 
@@ -276,4 +279,4 @@ slice-views: $(SLICE_VIEWS)
 
 # Whole sign-off run of the finished slice
 slice-signoff: $(SLICE_FINAL_DEF) $(SLICE_FINAL_GDS)
-	$(SIGNOFF) run signoff/mrl_slice.toml -j $(SIGNOFF_JOBS) --out $(SLICE_SIGNOFF_DIR)
+	$(SIGNOFF) run signoff/mrl_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SLICE_SIGNOFF_DIR)

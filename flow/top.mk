@@ -195,4 +195,4 @@ top-signoff: $(TOP_FINAL_DIR)/mrl.def $(TOP_FINAL_DIR)/mrl.gds
 	@if pgrep -af "[s]ignoff run" | grep -v -e "--only" -e "--early" | grep -q .; then \
 	   echo "top: another whole sign-off run is going"; exit 1; \
 	 fi
-	$(SIGNOFF) run signoff/mrl.toml -j $(SIGNOFF_JOBS) --out $(TOP_SIGNOFF_DIR)
+	$(SIGNOFF) run signoff/mrl.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(TOP_SIGNOFF_DIR)
