@@ -237,17 +237,24 @@ slice-route: $(SLICE_BACK_RESULTS)/5_2_route.odb
 SLICE_FINAL_DEF = $(SLICE_FINAL_DIR)/mrl_slice.def
 SLICE_FINAL_GDS = $(SLICE_FINAL_DIR)/mrl_slice.gds
 
-$(SLICE_FINAL_DEF) $(SLICE_FINAL_GDS) &: $(SLICE_BACK_RESULTS)/5_2_route.odb $(SLICE_HOOKS_FINAL)
+$(SLICE_FINAL_DEF): $(SLICE_BACK_RESULTS)/5_2_route.odb $(SLICE_HOOKS_FINAL)
 	$(SLICE_BACK_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill \
 	  do-6_1_fill.sdc do-6_final.sdc do-6_report
-	$(SLICE_BACK_ORFS) do-gds
 	mkdir -p $(SLICE_FINAL_DIR)
 	cp $(SLICE_BACK_RESULTS)/6_final.def $(SLICE_FINAL_DEF)
-	cp $(SLICE_BACK_RESULTS)/6_final.gds $(SLICE_FINAL_GDS)
 	cp $(SLICE_BACK_RESULTS)/6_final.v $(SLICE_FINAL_DIR)/mrl_slice.v
 	cp $(SLICE_BACK_RESULTS)/6_final.sdc $(SLICE_FINAL_DIR)/mrl_slice.sdc
 	cp $(SLICE_BACK_RESULTS)/6_final.spef $(SLICE_FINAL_DIR)/mrl_slice.spef
 	cat $(SLICE_BACK_REPORTS)/slice_final.rpt
+
+# The stream is written again without time stamps, so that the same
+# database always gives the same bytes and the top's copy stays equal to the
+# slice's own.
+GDS_WRITE = python3 flow/write_gds.py
+
+$(SLICE_FINAL_GDS): $(SLICE_FINAL_DEF) flow/write_gds.py
+	$(SLICE_BACK_ORFS) do-gds
+	$(GDS_WRITE) $(SLICE_BACK_RESULTS)/6_final.gds $@
 
 slice-final: $(SLICE_FINAL_DEF) $(SLICE_FINAL_GDS)
 

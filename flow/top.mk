@@ -176,10 +176,11 @@ $(TOP_FINAL_DIR)/mrl.def: $(TOP_RESULTS)/5_2_route.odb $(TOP_HOOKS_FINAL)
 
 top-final: top-route $(TOP_FINAL_DIR)/mrl.def
 
-# The layout is streamed with the slice's own GDS merged in
-$(TOP_FINAL_DIR)/mrl.gds: $(TOP_FINAL_DIR)/mrl.def $(TOP_VIEWS)/mrl_slice.gds
+# The layout is streamed with the slice's own GDS merged in, then written
+# again without time stamps
+$(TOP_FINAL_DIR)/mrl.gds: $(TOP_FINAL_DIR)/mrl.def $(TOP_VIEWS)/mrl_slice.gds flow/write_gds.py
 	$(TOP_LATE_FLOW) do-gds
-	cp $(TOP_RESULTS)/6_final.gds $@
+	$(GDS_WRITE) $(TOP_RESULTS)/6_final.gds $@
 
 top-gds: top-final $(TOP_FINAL_DIR)/mrl.gds
 
