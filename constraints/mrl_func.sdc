@@ -27,7 +27,13 @@ set_timing_derate -late  -net_delay  1.05
 # ---- Port environment ------------------------------------------------------
 
 set_load 5 [all_outputs]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+
+# Timing views are written with SDC_FOR_VIEWS=1, which leaves every driver
+# out, because write_timing_model folds a port's driving cell into every arc.
+set with_drivers [expr {![info exists ::env(SDC_FOR_VIEWS)] || !$::env(SDC_FOR_VIEWS)}]
+if {$with_drivers} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 # ---- Asynchronous resets ---------------------------------------------------
 
