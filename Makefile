@@ -8,6 +8,7 @@ SHELL := /bin/bash
 -include tools/tools.mk
 -include flow/flow.mk
 -include flow/top.mk
+-include flow/handoff.mk
 -include checks.mk
 -include formal/model.mk
 -include ci.mk

@@ -1,0 +1,109 @@
+# ============================================================================
+# handoff.mk  Hand-off views of the routed top
+# ============================================================================
+
+# Included after flow/flow.mk and flow/top.mk, whose build folders, corner
+# libraries and view rules it uses.
+
+HANDOFF_DIR      = $(BUILD_DIR)/handoff
+HANDOFF_LOGS     = $(HANDOFF_DIR)/logs
+HANDOFF_THREADS  = 2
+HANDOFF_CORNERS  = slow typical fast
+HANDOFF_LIBS     = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/mrl_$(corner).lib)
+
+# Modes and their constraints, as the top's sign-off configuration names them
+HANDOFF_MODE_SDC := $(shell python3 -c 'import sys, tomllib; \
+  print(" ".join(m["name"] + "=" + ",".join(m["sdc"]) for m in tomllib.load(open(sys.argv[1], "rb"))["mode"]))' \
+  signoff/mrl.toml 2>/dev/null)
+HANDOFF_MODES    = $(foreach entry,$(HANDOFF_MODE_SDC),$(firstword $(subst =, ,$(entry))))
+handoff_mode_sdc = $(subst $(comma), ,$(patsubst $(1)=%,%,$(filter $(1)=%,$(HANDOFF_MODE_SDC))))
+comma           := ,
+HANDOFF_SDCS     = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/mrl_$(mode).sdc)
+
+HANDOFF_VIEWS    = $(HANDOFF_DIR)/mrl.gds $(HANDOFF_DIR)/mrl.v \
+                   $(HANDOFF_DIR)/mrl.spef $(HANDOFF_DIR)/mrl_slice.spef \
+                   $(HANDOFF_LIBS) $(HANDOFF_SDCS)
+
+TOP_FINAL_ODB    = $(TOP_RESULTS)/6_final.odb
+
+$(HANDOFF_VIEWS) $(HANDOFF_DIR)/slice.stamp: TOOL_THREADS = $(HANDOFF_THREADS)
+
+# ----------------------------------------------------------------------------
+# Slice behind the top
+# ----------------------------------------------------------------------------
+
+# The slice's netlist and parasitics are handed off beside the top's, so
+# they must belong to the slice whose views and GDS the top was built with.
+# The GDS carries no time stamp, so equal bytes mean the same layout.
+$(HANDOFF_DIR)/slice.stamp: $(SLICE_FINAL_DEF) $(SLICE_FINAL_GDS) $(SLICE_VIEWS) $(TOP_FINAL_DIR)/mrl.gds
+	@mkdir -p $(HANDOFF_DIR)
+	@for view in $(TOP_VIEW_FILES); do \
+	   cmp -s $(SLICE_VIEW_DIR)/$$view $(TOP_VIEWS)/$$view \
+	     || { echo "handoff: $(SLICE_VIEW_DIR)/$$view is not the view the top was built with; make top-place top-gds"; exit 1; }; \
+	 done
+	@cmp -s $(SLICE_FINAL_GDS) $(TOP_VIEWS)/mrl_slice.gds \
+	  || { echo "handoff: $(SLICE_FINAL_GDS) is not the slice GDS merged into the top; make top-gds"; exit 1; }
+	@touch $@
+
+# ----------------------------------------------------------------------------
+# Layout, netlist and parasitics
+# ----------------------------------------------------------------------------
+
+$(HANDOFF_DIR)/mrl.gds: $(TOP_FINAL_DIR)/mrl.gds $(HANDOFF_DIR)/slice.stamp
+	cp $< $@
+
+# One file holds the top and the slice module that it instantiates
+$(HANDOFF_DIR)/mrl.v: $(TOP_FINAL_DIR)/mrl.def $(HANDOFF_DIR)/slice.stamp
+	cat $(TOP_FINAL_DIR)/mrl.v $(SLICE_FINAL_DIR)/mrl_slice.v > $@
+
+# The flow's own extraction, which the Liberty views are written from. The
+# kit's extraction rules hold one corner, which every timing corner reads.
+$(HANDOFF_DIR)/mrl.spef: $(TOP_FINAL_DIR)/mrl.def $(HANDOFF_DIR)/slice.stamp
+	cp $(TOP_FINAL_DIR)/mrl.spef $@
+
+$(HANDOFF_DIR)/mrl_slice.spef: $(SLICE_FINAL_DEF) $(HANDOFF_DIR)/slice.stamp
+	cp $(SLICE_FINAL_DIR)/mrl_slice.spef $@
+
+# ----------------------------------------------------------------------------
+# Timing views and constraints
+# ----------------------------------------------------------------------------
+
+# $(1) corner
+handoff_view_env = VIEW_CORNER=$(1) VIEW_ODB=$(TOP_FINAL_ODB) VIEW_SPEF=$(TOP_FINAL_DIR)/mrl.spef \
+  VIEW_LIBS="$(call corner_cell_libs,$(VIEW_CORNER_$(1))) $(TOP_VIEWS)/mrl_slice_$(1).lib"
+
+# Liberty, one corner a session, from the functional constraints without
+# driving cells. The LEF comes with the slow view.
+$(HANDOFF_DIR)/mrl_%.lib: $(TOP_FINAL_DIR)/mrl.def $(HANDOFF_DIR)/slice.stamp $(TOP_SDC) $(TOP_FLOW_DIR)/views.tcl
+	@mkdir -p $(HANDOFF_LOGS)
+	$(call handoff_view_env,$*) VIEW_SDC=$(TOP_SDC) SDC_FOR_VIEWS=1 VIEW_LIB=$@ \
+	VIEW_LEF=$(if $(filter slow,$*),$(HANDOFF_DIR)/mrl.lef) \
+	  $(PNR_RUN) $(TOP_FLOW_DIR)/views.tcl > $(HANDOFF_LOGS)/$*.log 2>&1 \
+	  || (tail -20 $(HANDOFF_LOGS)/$*.log; exit 1)
+
+# Constraints of each mode as sign-off reads them, driving cells included,
+# with the port budgets' reference registers resolved at the slow corner
+$(HANDOFF_DIR)/mrl_%.sdc: $(TOP_FINAL_DIR)/mrl.def $(HANDOFF_DIR)/slice.stamp $(TOP_FLOW_DIR)/views.tcl \
+                          signoff/mrl.toml $(wildcard constraints/mrl_*.sdc)
+	@mkdir -p $(HANDOFF_LOGS)
+	@test -n "$(call handoff_mode_sdc,$*)" || { echo "handoff: no mode $* in signoff/mrl.toml"; exit 1; }
+	$(call handoff_view_env,slow) VIEW_SDC="$(call handoff_mode_sdc,$*)" VIEW_SDC_OUT=$@ \
+	  $(PNR_RUN) $(TOP_FLOW_DIR)/views.tcl > $(HANDOFF_LOGS)/sdc_$*.log 2>&1 \
+	  || (tail -20 $(HANDOFF_LOGS)/sdc_$*.log; exit 1)
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+
+# The levels are brought up to date first, each by its own targets and at
+# its own pinned thread count. A level built as a prerequisite of a view
+# would take the views' thread count and no longer repeat its layout.
+.PHONY: handoff handoff-views
+handoff:
+	$(MAKE) --no-print-directory slice-final slice-views top-gds
+	$(MAKE) --no-print-directory handoff-views
+
+handoff-views: $(HANDOFF_VIEWS)
+	@test -n "$(HANDOFF_MODES)" || { echo "handoff: no modes read from signoff/mrl.toml"; exit 1; }
+	@test -s $(HANDOFF_DIR)/mrl.lef || { echo "handoff: no LEF written"; exit 1; }
+	@ls -l $(HANDOFF_DIR) | grep -v '^total'
