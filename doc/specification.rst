@@ -1063,8 +1063,59 @@ sections 5.1 to 5.7 and 6.1. The models hold one group, so the rule that a
 snapshot records only walks on its own group is checked by the testbench
 alone (MRL protocol models, section 7).
 
+--------------
+12 Kit set-up
+--------------
+
+The flow runs on a copy of the ASAP7 platform of the installed
+OpenROAD-flow-scripts, which the kit set-up writes into the build folder
+before synthesis.
+The copy links every file of the installed platform unchanged (Liberty, LEF,
+GDS, extraction rules, KLayout technology) and replaces only its settings
+file. The new settings file includes the stock one and then narrows it in
+the five groups below, so the set-up changes nothing else. Every cell and
+pattern that it names is looked up in the installed slow-corner Liberty,
+and the set-up stops if one is missing. Settings that belong to one level,
+such as the slice's top routing layer of M6, are made in that level's flow
+settings, not here.
+
+The stock and project values are compared below. A stock value written
+with a threshold suffix follows the first threshold named in the flow
+settings, which is LVT at both levels.
+
+====================  ==================================  ===============================  ===========================================
+Item                  Stock platform                      Project kit set-up               Reason
+====================  ==================================  ===============================  ===========================================
+Lowest signal layer   M2, a level may change it           M2, a level may change it        M1 holds the cell pins and rails.
+Lowest clock layer    M4, a level may change it           M4, a level may change it        M4 and above have under half the
+                                                                                           resistance of M2 (section 9.4).
+Highest signal layer  M7, a level may set M8 or M9        M7, and the flow stops if a      M8 and M9 carry power only.
+                                                          level sets M8 or M9
+Don't-use cells       ``*x1p*_ASAP7*``, ``*xp*_ASAP7*``,  the stock list                   Synthesis and repair may not use the scan
+                      ``SDF*``, ``ICG*``                                                   flops and clock gates, which the flow swaps
+                                                                                           in and the RTL instantiates.
+                                                          ``DFFHQx4_ASAP7_75t_*``,         Q-output flops with no scan twin, which
+                                                          ``DFFLQx4_ASAP7_75t_*``          the scan swap could not replace.
+                                                          ``DFFASRHQNx1_ASAP7_75t_*``      Asynchronous set and reset, which no scan
+                                                                                           flop has.
+                                                          ``DHLx*_ASAP7_75t_*``,           Latches. The design has none, so none may
+                                                          ``DLLx*_ASAP7_75t_*``            be inferred or added by repair.
+Clock-tree buffers    none, the tree builder chooses      ``BUFx4_ASAP7_75t_L``,           One threshold through the tree, so that its
+                      from the whole library              ``BUFx8_ASAP7_75t_L``,           delay moves alike across corners, and drive
+                                                          ``BUFx12_ASAP7_75t_L``           enough to hold the clock slew limit.
+Hold buffer           ``BUFx2_ASAP7_75t_`` and the        ``BUFx2_ASAP7_75t_R``            The RVT buffer is slower than the LVT one,
+                      first threshold (LVT)                                                so each buffer mends more hold.
+Tie cells             ``TIEHIx1_ASAP7_75t_`` and          ``TIEHIx1_ASAP7_75t_L`` (H) and  Named in full, so that they do not change
+                      ``TIELOx1_ASAP7_75t_`` with the     ``TIELOx1_ASAP7_75t_L`` (L)      with the order of the thresholds.
+                      first threshold (LVT)
+====================  ==================================  ===============================  ===========================================
+
+The set-up also writes the same values into a make include that synthesis
+reads, so that synthesis bars the same cells and ties to the same cells as
+the layout flow.
+
 ---------
-12 Status
+13 Status
 ---------
 
 RTL freeze is declared. The RTL last changed in commit c823d0a, both levels
