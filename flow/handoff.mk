@@ -107,3 +107,20 @@ handoff-views: $(HANDOFF_VIEWS)
 	@test -n "$(HANDOFF_MODES)" || { echo "handoff: no modes read from signoff/mrl.toml"; exit 1; }
 	@test -s $(HANDOFF_DIR)/mrl.lef || { echo "handoff: no LEF written"; exit 1; }
 	@ls -l $(HANDOFF_DIR) | grep -v '^total'
+
+# ----------------------------------------------------------------------------
+# Pin map of the integration notes
+# ----------------------------------------------------------------------------
+
+# The table is committed beside its generator, so it is written into the
+# source tree and its difference shows in review.
+PORT_MAP = doc/port_map.rst
+
+.PHONY: port-map
+port-map: TOOL_THREADS = $(HANDOFF_THREADS)
+port-map: $(TOP_FINAL_DIR)/mrl.def scripts/port_map.tcl $(TOP_SDC)
+	@mkdir -p $(HANDOFF_LOGS)
+	MAP_DEF=$(TOP_FINAL_DIR)/mrl.def MAP_LEFS="$(TOP_LEFS)" MAP_LIBS="$(TOP_LIBS)" MAP_SDC=$(TOP_SDC) MAP_RST=$(PORT_MAP) \
+	  $(PNR_RUN) scripts/port_map.tcl > $(HANDOFF_LOGS)/port_map.log 2>&1 \
+	  || (tail -20 $(HANDOFF_LOGS)/port_map.log; exit 1)
+	grep -h "^port_map:" $(HANDOFF_LOGS)/port_map.log
