@@ -29,7 +29,7 @@ set_timing_derate -late  -net_delay  1.05
 set_load 5 [all_outputs]
 
 # Timing views are written with SDC_FOR_VIEWS=1, which leaves every driver
-# out, because write_timing_model folds a port's driving cell into every arc.
+# out, so that no port's driving cell can be folded into a view's arcs.
 set with_drivers [expr {![info exists ::env(SDC_FOR_VIEWS)] || !$::env(SDC_FOR_VIEWS)}]
 if {$with_drivers} {
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
