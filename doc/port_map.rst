@@ -3,7 +3,8 @@
    port_map.rst
    Top pins by edge and their registers
    ==========================================================================
-   Written by scripts/port_map.tcl from mrl.def; not edited by hand.
+
+.. Written by scripts/port_map.tcl from the routed top's DEF, not edited by hand.
 
 ===============  ======  ====  =====  =====  ==================  =============================================================================================================
 Port             Dir     Pins  Edge   Layer  Position (um)       Registers behind

@@ -154,7 +154,8 @@ puts $out "   ==================================================================
 puts $out "   port_map.rst"
 puts $out "   Top pins by edge and their registers"
 puts $out "   =========================================================================="
-puts $out "   Written by scripts/port_map.tcl from [file tail $::env(MAP_DEF)]; not edited by hand."
+puts $out ""
+puts $out ".. Written by scripts/port_map.tcl from the routed top's DEF, not edited by hand."
 puts $out ""
 puts $out $rule
 puts $out [table_line $head $widths]
