@@ -157,50 +157,59 @@ check-top-floorplan:
 # Wire R and C per layer against extraction
 # ----------------------------------------------------------------------------
 
-# The slice gives M2 to M6. M7 is routed only at the top, so it is fitted
-# there, with the slice's layers held, once the top's whole sign-off run has
-# finished. rc-fit writes the settings file into the source tree, so that
-# its difference shows in review.
-RC_FILE        ?= flow/mrl_slice/layer_rc.tcl
-RC_DIR          = $(CHECK_DIR)/rc_fit
+# Each level has its own file, fitted to its own extraction: the slice
+# routes M2 to M6, the top M2 to M7. rc-fit writes both into the source
+# tree, so that their difference shows in review. RC_LENGTHS names the
+# lengths that capacitance is fitted on (routed or global_route), and
+# RC_FIT_BAND the band of the trimmed refit (0 for plain least squares).
+RC_LENGTHS     ?= global_route
+RC_FIT_BAND    ?= 0.15
+RC_SLICE_FILE  ?= flow/mrl_slice/layer_rc.tcl
+RC_TOP_FILE    ?= flow/mrl/layer_rc.tcl
+RC_DIR         ?= $(CHECK_DIR)/rc_fit
 RC_SLICE_DB    ?= $(SLICE_BACK_RESULTS)/6_final.odb
 RC_TOP_DB      ?= $(TOP_RESULTS)/6_final.odb
+RC_SLICE_SPEF  ?= $(SLICE_SIGNOFF_DIR)/parasitics/SS.spef
+RC_TOP_SPEF    ?= $(TOP_SIGNOFF_DIR)/parasitics/SS.spef
 RC_SLICE_LIBS   = $(call corner_cell_libs,SS) $(MACRO_LIBS)
 RC_TOP_LIBS     = $(call corner_cell_libs,SS) $(SLICE_LIB_SLOW)
-TOP_SIGNOFF_DONE = $(wildcard $(TOP_SIGNOFF_DIR)/report.json)
 
-# $(1) level, $(2) database, $(3) sign-off folder, $(4) wire settings, $(5) Liberty files, $(6) more
+# $(1) level, $(2) database, $(3) extraction, $(4) wire settings, $(5) Liberty files, $(6) more
 define rc_fit
-	env PLATFORM_DIR=$(KIT_DIR) RC_DB=$(2) RC_SPEF=$(3)/parasitics/SS.spef RC_BASE=$(4) RC_LIBS="$(5)" \
-	  CHECK_REPORT=$(RC_DIR)/$(1).rpt $(6) $(PNR_RUN) scripts/rc_fit.tcl > $(RC_DIR)/$(1).log 2>&1
+	env PLATFORM_DIR=$(KIT_DIR) RC_DB=$(2) RC_SPEF=$(3) RC_BASE=$(4) RC_LIBS="$(5)" \
+	  RC_LENGTHS=$(RC_LENGTHS) RC_FIT_BAND=$(RC_FIT_BAND) CHECK_REPORT=$(RC_DIR)/$(1).rpt $(6) \
+	  $(PNR_RUN) scripts/rc_fit.tcl > $(RC_DIR)/$(1).log 2>&1
+endef
+
+# Both levels together, from the counts in their reports
+define rc_fit_overall
+	awk '/^rc fit: .*, capacitance within/ { label = $$3 " " $$4; sub(",", "", label); \
+	       within[label] += $$11; nets[label] += $$13; seen[FILENAME] = 1 } \
+	     END { if (length(seen) < 2) { print "rc fit: both levels: not judged, since a level did not run"; exit } \
+	       for (label in nets) printf "rc fit: both levels, %s, %d of %d nets within 10%% (%.1f%%)\n", \
+	       label, within[label], nets[label], 100 * within[label] / nets[label] }' \
+	  $(RC_DIR)/mrl_slice.rpt $(RC_DIR)/mrl.rpt | sort
 endef
 
 .PHONY: rc-fit check-rc-fit
 rc-fit: TOOL_THREADS = $(CHECK_THREADS)
 rc-fit:
 	@mkdir -p $(RC_DIR)
-	@$(call rc_fit,mrl_slice,$(RC_SLICE_DB),$(SLICE_SIGNOFF_DIR),flow/mrl_slice/parasitics.tcl,$(RC_SLICE_LIBS),RC_FIT_OUT=$(RC_FILE)); \
+	@$(call rc_fit,mrl_slice,$(RC_SLICE_DB),$(RC_SLICE_SPEF),flow/mrl_slice/parasitics.tcl,$(RC_SLICE_LIBS),RC_FIT_OUT=$(RC_SLICE_FILE)); \
 	 cat $(RC_DIR)/mrl_slice.rpt; grep -q "^rc fit: wrote" $(RC_DIR)/mrl_slice.rpt
-	@if [ -n "$(TOP_SIGNOFF_DONE)" ]; then \
-	   $(call rc_fit,mrl,$(RC_TOP_DB),$(TOP_SIGNOFF_DIR),flow/mrl/parasitics.tcl,$(RC_TOP_LIBS),RC_FIXED=$(RC_FILE) RC_FIT_OUT=$(RC_DIR)/layer_rc.tcl); \
-	   cat $(RC_DIR)/mrl.rpt; grep -q "^rc fit: wrote" $(RC_DIR)/mrl.rpt && cp $(RC_DIR)/layer_rc.tcl $(RC_FILE); \
-	 else \
-	   echo "rc fit: M7 is not fitted, since the top's whole sign-off run has not finished"; \
-	 fi
+	@$(call rc_fit,mrl,$(RC_TOP_DB),$(RC_TOP_SPEF),flow/mrl/parasitics.tcl,$(RC_TOP_LIBS),RC_FIT_OUT=$(RC_TOP_FILE)); \
+	 cat $(RC_DIR)/mrl.rpt; grep -q "^rc fit: wrote" $(RC_DIR)/mrl.rpt
 
 check-rc-fit:
 	@mkdir -p $(RC_DIR)
 	@status=0; \
-	 $(call rc_fit,mrl_slice,$(RC_SLICE_DB),$(SLICE_SIGNOFF_DIR),flow/mrl_slice/parasitics.tcl,$(RC_SLICE_LIBS),RC_FILE=$(RC_FILE)) \
+	 $(call rc_fit,mrl_slice,$(RC_SLICE_DB),$(RC_SLICE_SPEF),flow/mrl_slice/parasitics.tcl,$(RC_SLICE_LIBS),RC_FILE=$(RC_SLICE_FILE)) \
 	   || { status=1; echo "log: $(RC_DIR)/mrl_slice.log"; }; \
 	 cat $(RC_DIR)/mrl_slice.rpt; \
-	 if [ -n "$(TOP_SIGNOFF_DONE)" ]; then \
-	   $(call rc_fit,mrl,$(RC_TOP_DB),$(TOP_SIGNOFF_DIR),flow/mrl/parasitics.tcl,$(RC_TOP_LIBS),RC_FIXED=$(RC_FILE) RC_FILE=$(RC_FILE)) \
-	     || { status=1; echo "log: $(RC_DIR)/mrl.log"; }; \
-	   cat $(RC_DIR)/mrl.rpt; \
-	 else \
-	   echo "rc fit: the top is not judged and M7 is not fitted, since its whole sign-off run has not finished"; \
-	 fi; \
+	 $(call rc_fit,mrl,$(RC_TOP_DB),$(RC_TOP_SPEF),flow/mrl/parasitics.tcl,$(RC_TOP_LIBS),RC_FILE=$(RC_TOP_FILE)) \
+	   || { status=1; echo "log: $(RC_DIR)/mrl.log"; }; \
+	 cat $(RC_DIR)/mrl.rpt; \
+	 $(rc_fit_overall); \
 	 exit $$status
 
 # ----------------------------------------------------------------------------
@@ -280,7 +289,7 @@ check-cases:
 	   CHECK_LIBS="$(call corner_cell_libs,SS) $(MACRO_LIBS)" CHECK_LEFS="$(CHECK_TECH_LEF) $(CASE_LEFS)" \
 	   CHECK_SLICE_NETLIST=$(SLICE_FINAL_DIR)/mrl_slice.v CHECK_SLICE_SPEF=$(SLICE_FINAL_DIR)/mrl_slice.spef \
 	   CHECK_SKEW_LIMIT_PS=5 $(PNR_RUN) scripts/clock_insertion.tcl; \
-	 expect_fail rc_fit_units env PLATFORM_DIR=$(KIT_DIR) RC_DB=$(RC_SLICE_DB) RC_SPEF=$(SLICE_SIGNOFF_DIR)/parasitics/SS.spef \
+	 expect_fail rc_fit_units env PLATFORM_DIR=$(KIT_DIR) RC_DB=$(RC_SLICE_DB) RC_SPEF=$(RC_SLICE_SPEF) \
 	   RC_BASE=flow/mrl_slice/parasitics.tcl RC_LIBS="$(RC_SLICE_LIBS)" RC_FILE=tests/cases/layer_rc_units.tcl \
 	   $(PNR_RUN) scripts/rc_fit.tcl; \
 	 expect_fail stage_margins_fast_cells env PLATFORM_DIR=$(KIT_DIR) STAGE_NAME=6_final \

@@ -82,13 +82,16 @@ if {$layers eq ""} {
   set layers {M2 M3 M4 M5 M6 M7}
 }
 
-# The flow's own settings, then the fixed layers of another level
-set base [read_rc_file $::env(RC_BASE)]
-set fixed {}
-if {[env_or_empty RC_FIXED] ne ""} {
-  require_file $check $::env(RC_FIXED) "fixed layer settings"
-  set fixed [read_rc_file $::env(RC_FIXED)]
+# Lengths that the capacitance is fitted on
+set fit_lengths [env_or_empty RC_LENGTHS]
+if {$fit_lengths eq ""} {
+  set fit_lengths routed
 }
+if {$fit_lengths ni {routed global_route}} {
+  give_up "RC_LENGTHS is '$fit_lengths', not routed or global_route"
+}
+
+set base [read_rc_file $::env(RC_BASE)]
 
 # The Liberty files set the units of the settings files
 foreach library [env_or_empty RC_LIBS] {
@@ -251,6 +254,63 @@ say [format "rc fit: %d routed nets, %d extracted, %d over %.0f um" \
   [dict size $wires] [dict size $extracted] [dict size $judged] $min_length]
 
 # ----------------------------------------------------------------------------
+# Global route lengths
+# ----------------------------------------------------------------------------
+
+if {![grt::have_routes]} {
+  give_up "$::env(RC_DB) holds no global route"
+}
+set corner [sta::cmd_corner]
+set timer_nets {}
+foreach net [get_nets -hierarchical *] {
+  dict set timer_nets [string map {\\ {}} [get_full_name $net]] $net
+}
+dict for {net entry} $judged {
+  if {![dict exists $timer_nets $net]} {
+    give_up "the timer has no net $net"
+  }
+}
+
+# The flow's estimate is linear in the layer capacitances, so the length
+# that it gives a net on one layer is the net's wire capacitance with
+# 1 fF/um on that layer and none on the others. The sum is checked against
+# the real estimate further down.
+set probe_layers [concat M1 $layers]
+set guided {}
+foreach probe $probe_layers {
+  foreach layer $probe_layers {
+    set_layer_rc -layer $layer -capacitance [expr {$layer eq $probe ? 1.0 / $ff_scale : 0.0}]
+  }
+  estimate_parasitics -global_routing
+  dict for {net entry} $judged {
+    set length [expr {[[dict get $timer_nets $net] wire_capacitance $corner max] * 1e15}]
+    if {$length > 0.0} {
+      dict set guided $net $probe $length
+    }
+  }
+}
+set guided_total 0.0
+set routed_total 0.0
+dict for {net entry} $judged {
+  if {![dict exists $guided $net]} {
+    dict set guided $net {}
+  }
+  set guided_total [expr {$guided_total + [tcl::mathop::+ 0.0 {*}[dict values [dict get $guided $net]]]}]
+  set routed_total [expr {$routed_total + [tcl::mathop::+ 0.0 {*}[dict values [lindex $entry 0]]]}]
+}
+say [format "rc fit: nets over %.0f um, %.0f um routed and %.0f um in the global route" \
+  $min_length $routed_total $guided_total]
+
+# The capacitance fit takes its lengths from here
+set fit_nets {}
+dict for {net entry} $judged {
+  if {$fit_lengths eq "global_route"} {
+    lset entry 0 [dict get $guided $net]
+  }
+  dict set fit_nets $net $entry
+}
+
+# ----------------------------------------------------------------------------
 # Fit
 # ----------------------------------------------------------------------------
 
@@ -292,7 +352,7 @@ proc solve {matrix vector} {
 
 # Fits one quantity per um on the given layers so that the relative error
 # over the nets is least, every net weighing the same. The layers left out
-# keep the values in $known, and vias add their resistance as they are.
+# keep the flow's values, and vias add their resistance as they are.
 proc fit_layers {nets fitted known quantity} {
   global ohm_scale ff_scale
   set size [llength $fitted]
@@ -346,31 +406,72 @@ dict for {net entry} $judged {
   }
 }
 set fit_layers {}
-set unfitted {}
 foreach layer $layers {
-  if {[dict exists $fixed $layer capacitance]} {
-    continue
-  }
   if {[dict exists $used $layer]} {
     lappend fit_layers $layer
-  } else {
-    lappend unfitted $layer
   }
 }
 
-set known [merge_rc $base $fixed]
+# A least-squares fit is pulled by the nets that no value per layer can
+# reach, while the figure counts the nets within 10%. With a band given,
+# the fit is repeated on the nets within that band of the last fit until
+# that set of nets stops changing.
+proc trimmed_fit {nets fitted known band} {
+  global ff_scale
+  set values [fit_layers $nets $fitted $known capacitance]
+  set inside [dict keys $nets]
+  set rounds 0
+  while {$band > 0.0 && $rounds < 20} {
+    set applied $known
+    dict for {layer value} $values {
+      dict set applied $layer capacitance $value
+    }
+    set kept {}
+    dict for {net entry} $nets {
+      lassign $entry lengths vias cap
+      set estimate 0.0
+      dict for {layer length} $lengths {
+        if {[dict exists $applied $layer capacitance]} {
+          set estimate [expr {$estimate + $length * [dict get $applied $layer capacitance] * $ff_scale}]
+        }
+      }
+      if {abs($estimate - $cap) <= $band * $cap} {
+        dict set kept $net $entry
+      }
+    }
+    if {[dict keys $kept] eq $inside} {
+      break
+    }
+    set inside [dict keys $kept]
+    set values [fit_layers $kept $fitted $known capacitance]
+    incr rounds
+  }
+  say [format "rc fit: capacitance fitted on %d of %d nets after %d rounds, band %.0f%%" \
+    [llength $inside] [dict size $nets] $rounds [expr {100 * $band}]]
+  return $values
+}
+
+set fit_band [env_or_empty RC_FIT_BAND]
+if {$fit_band eq ""} {
+  set fit_band 0.0
+}
+if {![string is double -strict $fit_band] || $fit_band < 0.0} {
+  give_up "RC_FIT_BAND is '$fit_band', not a fraction"
+}
+
 set fit {}
 if {[llength $fit_layers]} {
-  dict for {layer value} [fit_layers $judged $fit_layers $known capacitance] {
+  dict for {layer value} [trimmed_fit $fit_nets $fit_layers $base $fit_band] {
     dict set fit $layer capacitance $value
   }
-  dict for {layer value} [fit_layers $judged $fit_layers $known resistance] {
+  dict for {layer value} [fit_layers $judged $fit_layers $base resistance] {
     dict set fit $layer resistance $value
   }
 }
+say "rc fit: capacitance fitted on [string map {_ { }} $fit_lengths] lengths, resistance on routed wires"
 
 # ----------------------------------------------------------------------------
-# Fitted table
+# Settings file
 # ----------------------------------------------------------------------------
 
 proc value_of {rc layer quantity} {
@@ -380,48 +481,9 @@ proc value_of {rc layer quantity} {
   return ""
 }
 
-say [format "%-6s %11s %10s %10s %11s %10s" Layer "R ohm/um" "C fF/um" "Nets used" "Flow R" "Flow C"]
-foreach layer $layers {
-  set flow_r [value_of $base $layer resistance]
-  set flow_c [value_of $base $layer capacitance]
-  set flow [format "%11s %10s" \
-    [if {$flow_r eq ""} {string cat -} else {format %.2f [expr {$flow_r * $ohm_scale}]}] \
-    [if {$flow_c eq ""} {string cat -} else {format %.4f [expr {$flow_c * $ff_scale}]}]]
-  if {[dict exists $fit $layer]} {
-    say [format "%-6s %11.2f %10.4f %10d %s" $layer [expr {[dict get $fit $layer resistance] * $ohm_scale}] \
-      [expr {[dict get $fit $layer capacitance] * $ff_scale}] [dict get $used $layer] $flow]
-  } elseif {[dict exists $fixed $layer capacitance]} {
-    say [format "%-6s %11.2f %10.4f %10s %s" $layer [expr {[value_of $fixed $layer resistance] * $ohm_scale}] \
-      [expr {[dict get $fixed $layer capacitance] * $ff_scale}] "fixed" $flow]
-  } else {
-    say [format "%-6s %11s %10s %10s %s" $layer unfitted - 0 $flow]
-  }
-}
-
-# ----------------------------------------------------------------------------
-# Settings file
-# ----------------------------------------------------------------------------
-
 set written [env_or_empty RC_FIT_OUT]
 if {$written ne ""} {
   set units [format "%s/um and %s/um" [dict get {1.0 ohm 1000.0 kohm} $ohm_scale] [dict get {1.0 fF 1000.0 pF} $ff_scale]]
-  set sources {}
-  set fixed_nets {}
-  if {$fixed ne ""} {
-    set reader [open $::env(RC_FIXED)]
-    foreach line [split [read $reader] \n] {
-      if {[regexp {^# (Fitted:|  with) } $line]} {
-        lappend sources $line
-      }
-      if {[regexp {^set_layer_rc -layer (\S+) .*;# (\S+)} $line -> layer nets]} {
-        dict set fixed_nets $layer $nets
-      }
-    }
-    close $reader
-  }
-  if {[llength $fit_layers]} {
-    lappend sources "# Fitted: $fit_layers on $::env(RC_DB)" "#   with $::env(RC_SPEF)"
-  }
   set out [open $written w]
   puts $out "# [string repeat = 76]"
   puts $out "# [file tail $written]  Wire R and C per layer, fitted to extraction"
@@ -429,21 +491,24 @@ if {$written ne ""} {
   puts $out ""
   puts $out "# Generated by scripts/rc_fit.tcl (make rc-fit), in $units. The"
   puts $out "# comment after each line counts the nets over [format %.0f $min_length] um that its fit used."
-  puts $out [join $sources \n]
+  set method "[string map {_ { }} $fit_lengths] lengths"
+  if {$fit_band > 0.0} {
+    append method [format ", trimmed to a band of %.0f%%" [expr {100 * $fit_band}]]
+  }
+  set here "[pwd]/"
+  puts $out "# Capacitance is fitted on the $method,"
+  puts $out "# resistance on the routed wires."
+  puts $out "# Fitted on [string map [list $here {}] $::env(RC_DB)]"
+  puts $out "#   with [string map [list $here {}] $::env(RC_SPEF)]"
   puts $out ""
   foreach layer $layers {
-    if {[dict exists $fit $layer]} {
-      set values [dict get $fit $layer]
-      set nets [dict get $used $layer]
-    } elseif {[dict exists $fixed $layer capacitance]} {
-      set values [dict get $fixed $layer]
-      set nets [expr {[dict exists $fixed_nets $layer] ? [dict get $fixed_nets $layer] : "fixed"}]
-    } else {
+    if {![dict exists $fit $layer]} {
       puts $out "# $layer keeps the flow's value: [$block getName] routes no net on it."
       continue
     }
+    set values [dict get $fit $layer]
     puts $out [format "set_layer_rc -layer %-3s -resistance %.4E -capacitance %.4E  ;# %s" \
-      $layer [dict get $values resistance] [dict get $values capacitance] $nets]
+      $layer [dict get $values resistance] [dict get $values capacitance] [dict get $used $layer]]
   }
   close $out
   say "rc fit: wrote $written"
@@ -490,24 +555,18 @@ foreach layer $layers {
 # The flow's own estimate, from its global route
 source $::env(RC_BASE)
 source $judged_file
-if {![grt::have_routes]} {
-  give_up "$::env(RC_DB) holds no global route"
-}
 estimate_parasitics -global_routing
-set corner [sta::cmd_corner]
-set timer_nets {}
-foreach net [get_nets -hierarchical *] {
-  dict set timer_nets [string map {\\ {}} [get_full_name $net]] $net
-}
 
 set within_routed 0
 set within_global 0
 set within_load 0
 set within_res 0
+set by_layer {}
 set worst {}
 set coupling {}
 set estimate_sum 0.0
 set extracted_sum 0.0
+set linear_error 0.0
 dict for {net entry} $judged {
   lassign $entry lengths vias cap res coupled
   lappend coupling [expr {$coupled / $cap}]
@@ -527,9 +586,8 @@ dict for {net entry} $judged {
       set resistance [expr {$resistance + $count * $value * $ohm_scale}]
     }
   }
-  if {abs($estimate - $cap) <= $tolerance * $cap} {
-    incr within_routed
-  }
+  set routed_ok [expr {abs($estimate - $cap) <= $tolerance * $cap}]
+  incr within_routed $routed_ok
   if {abs($resistance - $res) <= $tolerance * $res} {
     incr within_res
   }
@@ -537,23 +595,65 @@ dict for {net entry} $judged {
   set estimate_sum [expr {$estimate_sum + $estimate}]
   set extracted_sum [expr {$extracted_sum + $cap}]
 
-  if {![dict exists $timer_nets $net]} {
-    give_up "the timer has no net $net"
-  }
   set object [dict get $timer_nets $net]
   set global [expr {[$object wire_capacitance $corner max] * 1e15}]
   set pins [expr {[$object pin_capacitance $corner max] * 1e15}]
-  if {abs($global - $cap) <= $tolerance * $cap} {
-    incr within_global
-  }
+  set global_ok [expr {abs($global - $cap) <= $tolerance * $cap}]
+  incr within_global $global_ok
   if {abs($estimate - $cap) <= $tolerance * ($cap + $pins)} {
     incr within_load
   }
+
+  # The probed lengths must give the same estimate
+  set probed 0.0
+  dict for {layer length} [dict get $guided $net] {
+    set probed [expr {$probed + $length * [value_of $applied $layer capacitance] * $ff_scale}]
+  }
+  set linear_error [expr {max($linear_error, abs($probed - $global) / max($global, 1e-6))}]
+
+  # Share by the layer that holds most of the routed wire
+  set main ""
+  dict for {layer length} $lengths {
+    if {$main eq "" || $length > [dict get $lengths $main]} {
+      set main $layer
+    }
+  }
+  if {![dict exists $by_layer $main]} {
+    dict set by_layer $main {0 0 0}
+  }
+  lassign [dict get $by_layer $main] nets routed_in global_in
+  dict set by_layer $main [list [incr nets] [incr routed_in $routed_ok] [incr global_in $global_ok]]
+}
+if {$linear_error > 0.001} {
+  give_up [format "the global route estimate differs by %.2f%% from its probed layer lengths" [expr {100 * $linear_error}]]
 }
 
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
+
+say [format "%-6s %11s %10s %10s %11s %10s %10s %12s %12s" Layer "R ohm/um" "C fF/um" "Nets used" \
+  "Flow R" "Flow C" "Main layer" "Routed in" "Global in"]
+foreach layer [concat M1 $layers] {
+  set flow_r [value_of $base $layer resistance]
+  set flow_c [value_of $base $layer capacitance]
+  set flow [format "%11s %10s" \
+    [if {$flow_r eq ""} {string cat -} else {format %.2f [expr {$flow_r * $ohm_scale}]}] \
+    [if {$flow_c eq ""} {string cat -} else {format %.4f [expr {$flow_c * $ff_scale}]}]]
+  set shares [format "%10s %12s %12s" 0 - -]
+  if {[dict exists $by_layer $layer]} {
+    lassign [dict get $by_layer $layer] nets routed_in global_in
+    set shares [format "%10d %11.1f%% %11.1f%%" $nets [expr {100.0 * $routed_in / $nets}] [expr {100.0 * $global_in / $nets}]]
+  }
+  if {[dict exists $fit $layer]} {
+    say [format "%-6s %11.2f %10.4f %10d %s %s" $layer [expr {[dict get $fit $layer resistance] * $ohm_scale}] \
+      [expr {[dict get $fit $layer capacitance] * $ff_scale}] [dict get $used $layer] $flow $shares]
+  } elseif {$layer in $layers} {
+    say [format "%-6s %11s %10s %10s %s %s" $layer unfitted - 0 $flow $shares]
+  } elseif {[dict exists $by_layer $layer]} {
+    say [format "%-6s %11s %10s %10s %s %s" $layer - - - $flow $shares]
+  }
+}
 
 set count [dict size $judged]
 set ratios [lsort -real -index 0 $worst]
