@@ -289,12 +289,27 @@ foreach probe $probe_layers {
     }
   }
 }
+proc add_lengths {name lengths} {
+  upvar $name sums
+  dict for {layer length} $lengths {
+    dict set sums $layer [expr {([dict exists $sums $layer] ? [dict get $sums $layer] : 0.0) + $length}]
+  }
+}
+
+proc sum_of {sums layer} {
+  expr {[dict exists $sums $layer] ? [dict get $sums $layer] : 0.0}
+}
+
 set guided_total 0.0
 set routed_total 0.0
+set routed_by_layer {}
+set guided_by_layer {}
 dict for {net entry} $judged {
   if {![dict exists $guided $net]} {
     dict set guided $net {}
   }
+  add_lengths routed_by_layer [lindex $entry 0]
+  add_lengths guided_by_layer [dict get $guided $net]
   set guided_total [expr {$guided_total + [tcl::mathop::+ 0.0 {*}[dict values [dict get $guided $net]]]}]
   set routed_total [expr {$routed_total + [tcl::mathop::+ 0.0 {*}[dict values [lindex $entry 0]]]}]
 }
@@ -563,6 +578,7 @@ set within_load 0
 set within_res 0
 set by_layer {}
 set worst {}
+set global_ratios {}
 set coupling {}
 set estimate_sum 0.0
 set extracted_sum 0.0
@@ -599,6 +615,7 @@ dict for {net entry} $judged {
   set global [expr {[$object wire_capacitance $corner max] * 1e15}]
   set pins [expr {[$object pin_capacitance $corner max] * 1e15}]
   set global_ok [expr {abs($global - $cap) <= $tolerance * $cap}]
+  lappend global_ratios [expr {$global / $cap}]
   incr within_global $global_ok
   if {abs($estimate - $cap) <= $tolerance * ($cap + $pins)} {
     incr within_load
@@ -632,8 +649,8 @@ if {$linear_error > 0.001} {
 # Verdict
 # ----------------------------------------------------------------------------
 
-say [format "%-6s %11s %10s %10s %11s %10s %10s %12s %12s" Layer "R ohm/um" "C fF/um" "Nets used" \
-  "Flow R" "Flow C" "Main layer" "Routed in" "Global in"]
+say [format "%-6s %11s %10s %10s %11s %10s %10s %12s %12s %10s %10s" Layer "R ohm/um" "C fF/um" "Nets used" \
+  "Flow R" "Flow C" "Main layer" "Routed in" "Global in" "Routed um" "Global um"]
 foreach layer [concat M1 $layers] {
   set flow_r [value_of $base $layer resistance]
   set flow_c [value_of $base $layer capacitance]
@@ -645,12 +662,13 @@ foreach layer [concat M1 $layers] {
     lassign [dict get $by_layer $layer] nets routed_in global_in
     set shares [format "%10d %11.1f%% %11.1f%%" $nets [expr {100.0 * $routed_in / $nets}] [expr {100.0 * $global_in / $nets}]]
   }
+  append shares [format " %10.0f %10.0f" [sum_of $routed_by_layer $layer] [sum_of $guided_by_layer $layer]]
   if {[dict exists $fit $layer]} {
     say [format "%-6s %11.2f %10.4f %10d %s %s" $layer [expr {[dict get $fit $layer resistance] * $ohm_scale}] \
       [expr {[dict get $fit $layer capacitance] * $ff_scale}] [dict get $used $layer] $flow $shares]
   } elseif {$layer in $layers} {
     say [format "%-6s %11s %10s %10s %s %s" $layer unfitted - 0 $flow $shares]
-  } elseif {[dict exists $by_layer $layer]} {
+  } elseif {[sum_of $routed_by_layer $layer] + [sum_of $guided_by_layer $layer] > 0.0} {
     say [format "%-6s %11s %10s %10s %s %s" $layer - - - $flow $shares]
   }
 }
@@ -660,8 +678,12 @@ set ratios [lsort -real -index 0 $worst]
 set low [lindex $ratios [expr {int(0.1 * $count)}] 0]
 set middle [lindex $ratios [expr {int(0.5 * $count)}] 0]
 set high [lindex $ratios [expr {int(0.9 * $count)}] 0]
-say [format "rc fit: estimate over extracted, 10th, 50th and 90th percentile: %.3f %.3f %.3f, over all nets together %.3f" \
+say [format "rc fit: routed wires, estimate over extracted, 10th, 50th and 90th percentile: %.3f %.3f %.3f, over all nets together %.3f" \
   $low $middle $high [expr {$estimate_sum / $extracted_sum}]]
+set global_ratios [lsort -real $global_ratios]
+say [format "rc fit: global route, estimate over extracted, 10th, 50th and 90th percentile: %.3f %.3f %.3f" \
+  [lindex $global_ratios [expr {int(0.1 * $count)}]] [lindex $global_ratios [expr {int(0.5 * $count)}]] \
+  [lindex $global_ratios [expr {int(0.9 * $count)}]]]
 set coupling [lsort -real $coupling]
 say [format "rc fit: coupling share of extracted capacitance, 10th, 50th and 90th percentile: %.2f %.2f %.2f" \
   [lindex $coupling [expr {int(0.1 * $count)}]] [lindex $coupling [expr {int(0.5 * $count)}]] \
