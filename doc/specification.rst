@@ -942,28 +942,39 @@ Sign-off draws each slice's current at the middle of its M6 pins, and with
 M7 straps that alternated at half pitch the drop followed their distance from
 that line and reached 2.70% (run T16).
 
-The flow's wire estimates must bring the estimated capacitance of 90% of the
-nets over 20 um within 10% of extraction. The values per layer fitted to the
-slice's extraction (run S18) are given below. They are not yet read by the
-flow, which still takes the platform's.
+9.5 Wire parasitics
+~~~~~~~~~~~~~~~~~~~
 
-=====  ==========  =========  ===============  ==============
-Layer  R (ohm/um)  C (fF/um)  Platform R       Platform C
-                              (ohm/um)         (fF/um)
-=====  ==========  =========  ===============  ==============
-M2     31.21       0.2086     46.23            0.1845
-M3     31.89       0.1242     36.33            0.1540
-M4     18.18       0.1191     20.31            0.1894
-M5     19.12       0.1260     19.30            0.1716
-M6     11.99       0.1450     11.86            0.1761
-M7     unfitted    unfitted   12.53            0.1470
-=====  ==========  =========  ===============  ==============
+Before routing, the flow estimates each wire from its global route with a
+resistance and capacitance per layer. Each level reads values fitted to its
+own sign-off extraction on its nets over 20 um, with capacitance fitted on
+the global route's lengths per layer and resistance on the routed wires and
+vias. The estimate must bring the wire capacitance of 90% of these nets
+within 10% of extraction. The values of both levels are listed below beside
+the platform's (runs S20 and T20, fitted by ``make rc-fit``).
 
-The fitted resistance holds for every net. The fitted capacitance brings
-37.1% of the nets within 10% on routed wires and 46.1% by global route, so
-the figure is not met. Coupling makes up 20% to 62% of a net's extracted
-capacitance, which no single value per layer can follow. M7 is fitted on
-the top once its extraction is read.
+=====  ==========  =========  ==========  =========  ==========  =========
+Layer  Slice R     Slice C    Top R       Top C      Platform R  Platform C
+       (ohm/um)    (fF/um)    (ohm/um)    (fF/um)    (ohm/um)    (fF/um)
+=====  ==========  =========  ==========  =========  ==========  =========
+M2     31.21       0.1746     29.93       0.1630     46.23       0.1845
+M3     31.89       0.1339     31.63       0.1176     36.33       0.1540
+M4     18.18       0.1427     18.24       0.1637     20.31       0.1894
+M5     19.12       0.1484     19.10       0.1482     19.30       0.1716
+M6     11.99       0.1426     12.04       0.1669     11.86       0.1761
+M7     none        none       12.54       0.1314     12.53       0.1470
+=====  ==========  =========  ==========  =========  ==========  =========
+
+Resistance is within 10% for every net. Capacitance is within 10% by global
+route for 54.1% of the slice's 2,085 nets and 53.2% of the top's 10,965,
+53.4% together, so the figure is not met. Coupling to neighbouring wires
+makes up 20% to 62% of a net's extracted capacitance in the slice and 26% to
+75% at the top (10th to 90th percentile), which one value per layer cannot
+follow. A routing rule of double spacing on M4 to M6 for nets spanning
+20 um or more narrowed it to 14% to 53% in the slice and gave 56.2% there
+(run S22), and it is not used. With these values the rebuilt slice has
+43.1 ps and the rebuilt top 9.1 ps less setup slack at sign-off than with
+the platform's (runs S23 and T22).
 
 --------------------------------
 10 Clocking, timing and test

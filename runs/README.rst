@@ -46,6 +46,9 @@ S17  slice  sign-off, FAIL                   +219.5    0         +9.6       0   
 S18  slice  sign-off, PASS                   +219.5    0         +9.6       0          0          17,138 / 46.9%  922fcc5     slice_signoff.rst
 S19  slice  final, 54% outline trial         +193.8    0         +14.1      3 tracks   0          17,142 / 54.0%  7bc96e8     slice_outline.rst
 S20  slice  make signoff, PASS               +219.5    0         +9.6       1 track    0          17,138 / 46.9%  2ddba31     make_signoff.rst
+S21  slice  final, spacing rule M2 to M6     +202.7    0         +13.3      78 tracks  0          17,203 / 47.0%  0176d34     rc_fit.rst
+S22  slice  final, spacing rule M4 to M6     +195.6    0         +11.0      1 track    0          17,098 / 46.9%  0176d34     rc_fit.rst
+S23  slice  sign-off slack, fitted RC        +176.4    0         +13.8      8 tracks   0          17,136 / 46.9%  6edc862 wt  rc_fit.rst
 T1   top    detailed placement               n/r       n/r       n/r        20% over   n/r        46,314 / n/r    none        top_floorplan.rst
 T2   top    detailed placement               n/r       n/r       n/r        32% over   n/r        52,228 / n/r    none        top_floorplan.rst
 T3   top    detailed placement               n/r       n/r       n/r        49% over   n/r        64,174 / n/r    none        top_floorplan.rst
@@ -66,6 +69,8 @@ T17  top    sign-off, stopped, clock check   pass      pass      pass       7 tr
 T18  top    sign-off, stopped in DRC         pass      pass      pass       7 tracks   not run    48,067 / n/r    255bf77     top_signoff.rst
 T19  top    sign-off, PASS                   +44.5     0         +18.3      7 tracks   0          48,067 / n/r    c798876     top_signoff.rst
 T20  top    make signoff, PASS               +44.5     0         +18.3      7 tracks   0          48,067 / n/r    2ddba31     make_signoff.rst
+T21  top    sign-off slack, platform RC      +43.9     0         +17.7      3 tracks   0          48,220 / n/r    6edc862     rc_fit.rst
+T22  top    sign-off slack, fitted RC        +34.8     0         +15.1      2 tracks   0          47,207 / n/r    6edc862 wt  rc_fit.rst
 ===  =====  ===============================  ========  ========  =========  =========  =========  ==============  ==========  =========================
 
 The slice's top-level utilization is that of its core (15,518 um2) and the
@@ -73,7 +78,9 @@ top's that of its strips. The top runs T1 to T12 have no routing, so their
 overflow is the congestion of a global route that was allowed to overflow.
 RTL faults found along the way are listed in rtl_bugs.rst, the first runs
 of the project's own checks in project_checks.rst, and the wire RC fit and
-stage margins measured on S18 in flow_figures.rst.
+stage margins measured on S18 in flow_figures.rst. The rows of S21 and S22
+give the flow's own final figures, and S23, T21 and T22 give sign-off's
+slacks.
 
 2 Cell counts
 =============

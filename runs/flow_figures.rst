@@ -77,6 +77,10 @@ bundle. A single value per layer can only centre the spread, which remains
 0.72 to 1.22 around the fit. Meeting the figure needs an estimate that
 counts a wire's neighbours, which ``set_layer_rc`` cannot express.
 
+Two further attempts, a fit on the global route's own lengths and a
+spacing rule on long nets, and the fit of the top are recorded in the run
+record of the wire RC fit. The values above are those of the first attempt.
+
 2 Effect of the fitted values
 =============================
 

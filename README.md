@@ -108,7 +108,7 @@ The items below are open. Each names the run or check that shows it.
 | Top cell count | 48,067 routed cells against the specification's ceiling of 34,000 (T19). The flow adds about 14,000 buffers after placement: the clock tree, long-wire repair at global routing (6,675 buffers on 1,021 nets in T15) and hold repair. |
 | Placed top timing | worst setup slack at placement -92.5 ps against -59 ps (T19 build), with ideal clocks. The routed top meets setup by +62.5 ps in the flow. |
 | Slice utilization | 46.9% against 54% (S18). The outline that gives 54% (117.828 x 114.48 um core) routes clean with +193.8 ps in trial S19, but the macro placement script must be refitted first (run record of the slice outline). The top's die then shrinks with it. |
-| Wire RC fit | 37.1% of nets over 20 um within 10% of extracted capacitance with fitted values, against 90% (run record of the flow figures). Coupling is 20% to 62% of a net's capacitance, which a single value per layer cannot follow. The fitted values are not yet read by the flow. |
+| Wire RC fit | 53.4% of nets over 20 um within 10% of extracted capacitance by global route (54.1% slice, 53.2% top), against 90%, after three attempts (run record of the wire RC fit). Coupling is 20% to 62% of a net's capacitance in the slice and 26% to 75% at the top, which a single value per layer cannot follow. |
 | Stage margins | the placement stage reads up to 154.8 ps more setup slack than sign-off on the slice, against 35.3 ps, because its ideal clocks miss the lane clock gates' early clock (run record of the flow figures). Later stages are within 21.1 ps. The top is not yet compared. |
 | Testbench run time | 51 to 64 s against 40 s, which sign-off notes as making gatesim and mutants slow. |
 | Slice scan chains | 10 chains of up to 352 flops, so the quarter kept in reserve at synthesis has been used (the limit of 400 still holds). |
