@@ -102,7 +102,7 @@ SLICE_PLACE_DIR   = $(SLICE_DIR)/place
 SLICE_PLACED_DEF  = $(SLICE_PLACE_DIR)/mrl_slice.def
 SLICE_SCAN_CHAINS = $(shell sed -n 's/.*SLICE_SCAN_CHAINS *= *\([0-9][0-9]*\).*/\1/p' $(RTL_PACKAGE))
 SLICE_FLOW_FILES  = flow/mrl_slice/config.mk $(addprefix flow/mrl_slice/, \
-                      macro_place.tcl parasitics.tcl pdn.tcl pins.tcl scan_stitch.tcl \
+                      layer_rc.tcl macro_place.tcl parasitics.tcl pdn.tcl pins.tcl scan_stitch.tcl \
                       scan_swap.tcl scan_tree.tcl tapcell.tcl)
 
 SLICE_ORFS_CALL = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

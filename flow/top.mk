@@ -69,7 +69,7 @@ $(TOP_DIR)/outline.mk: $(TOP_FLOW_DIR)/outline.tcl $(TOP_FLOW_DIR)/write_outline
 
 TOP_HOOKS       = $(addprefix $(TOP_FLOW_DIR)/,config.mk outline.tcl floorplan.tcl slices.tcl pins.tcl \
                     guides.tcl pdn.tcl global_place.tcl scan_swap.tcl scan_stitch.tcl scan_ports.tcl scan_tree.tcl \
-                    parasitics.tcl)
+                    parasitics.tcl layer_rc.tcl)
 
 # The flow tracks its own inputs only, so a changed hook or outline clears
 # the floorplan and placement results.

@@ -4,6 +4,9 @@
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# Per-layer values fitted to this level's extraction
+source [file join [file dirname [info script]] layer_rc.tcl]
+
 # The platform estimates clock wires at about 51 ohm/um, while the tree is
 # routed on M5 at about 19 ohm/um.
 set_wire_rc -clock -layer M5
