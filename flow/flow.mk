@@ -102,8 +102,8 @@ SLICE_PLACE_DIR   = $(SLICE_DIR)/place
 SLICE_PLACED_DEF  = $(SLICE_PLACE_DIR)/mrl_slice.def
 SLICE_SCAN_CHAINS = $(shell sed -n 's/.*SLICE_SCAN_CHAINS *= *\([0-9][0-9]*\).*/\1/p' $(RTL_PACKAGE))
 SLICE_FLOW_FILES  = flow/mrl_slice/config.mk $(addprefix flow/mrl_slice/, \
-                      macro_place.tcl parasitics.tcl pdn.tcl pins.tcl pre_tree.tcl scan_stitch.tcl \
-                      scan_swap.tcl scan_tree.tcl tapcell.tcl tree_latency.tcl) \
+                      layer_rc.tcl macro_place.tcl parasitics.tcl pdn.tcl pins.tcl pre_tree.tcl \
+                      scan_stitch.tcl scan_swap.tcl scan_tree.tcl tapcell.tcl tree_latency.tcl) \
                     constraints/mrl_slice_pre_tree.sdc
 
 SLICE_ORFS_CALL = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -196,6 +196,9 @@ SLICE_SIGNOFF_DIR  = $(BUILD_DIR)/signoff/mrl_slice
 SIGNOFF           ?= signoff
 SIGNOFF_JOBS      ?= 4
 
+# Extra flags of the whole runs, such as --release or --record
+SIGNOFF_FLAGS     ?=
+
 SLICE_BACK_ORFS = $(SLICE_ORFS_CALL) WORK_HOME=$(abspath $(SLICE_BACK_DIR)) \
   CORNERS="slow fast" PNR_CTS_TCL=$(PNR_CTS_TCL)
 
@@ -239,17 +242,24 @@ slice-route: $(SLICE_BACK_RESULTS)/5_2_route.odb
 SLICE_FINAL_DEF = $(SLICE_FINAL_DIR)/mrl_slice.def
 SLICE_FINAL_GDS = $(SLICE_FINAL_DIR)/mrl_slice.gds
 
-$(SLICE_FINAL_DEF) $(SLICE_FINAL_GDS) &: $(SLICE_BACK_RESULTS)/5_2_route.odb $(SLICE_HOOKS_FINAL)
+$(SLICE_FINAL_DEF): $(SLICE_BACK_RESULTS)/5_2_route.odb $(SLICE_HOOKS_FINAL)
 	$(SLICE_BACK_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill \
 	  do-6_1_fill.sdc do-6_final.sdc do-6_report
-	$(SLICE_BACK_ORFS) do-gds
 	mkdir -p $(SLICE_FINAL_DIR)
 	cp $(SLICE_BACK_RESULTS)/6_final.def $(SLICE_FINAL_DEF)
-	cp $(SLICE_BACK_RESULTS)/6_final.gds $(SLICE_FINAL_GDS)
 	cp $(SLICE_BACK_RESULTS)/6_final.v $(SLICE_FINAL_DIR)/mrl_slice.v
 	cp $(SLICE_BACK_RESULTS)/6_final.sdc $(SLICE_FINAL_DIR)/mrl_slice.sdc
 	cp $(SLICE_BACK_RESULTS)/6_final.spef $(SLICE_FINAL_DIR)/mrl_slice.spef
 	cat $(SLICE_BACK_REPORTS)/slice_final.rpt
+
+# The stream is written again without time stamps, so that the same
+# database always gives the same bytes and the top's copy stays equal to the
+# slice's own.
+GDS_WRITE = python3 flow/write_gds.py
+
+$(SLICE_FINAL_GDS): $(SLICE_FINAL_DEF) flow/write_gds.py
+	$(SLICE_BACK_ORFS) do-gds
+	$(GDS_WRITE) $(SLICE_BACK_RESULTS)/6_final.gds $@
 
 slice-final: $(SLICE_FINAL_DEF) $(SLICE_FINAL_GDS)
 
@@ -278,4 +288,4 @@ slice-views: $(SLICE_VIEWS)
 
 # Whole sign-off run of the finished slice
 slice-signoff: $(SLICE_FINAL_DEF) $(SLICE_FINAL_GDS)
-	$(SIGNOFF) run signoff/mrl_slice.toml -j $(SIGNOFF_JOBS) --out $(SLICE_SIGNOFF_DIR)
+	$(SIGNOFF) run signoff/mrl_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SLICE_SIGNOFF_DIR)

@@ -47,6 +47,9 @@ S17  slice  sign-off, FAIL                   +219.5    0         +9.6       0   
 S18  slice  sign-off, PASS                   +219.5    0         +9.6       0          0          17,138 / 46.9%  922fcc5     slice_signoff.rst
 S19  slice  final, 54% outline trial         +193.8    0         +14.1      3 tracks   0          17,142 / 54.0%  7bc96e8     slice_outline.rst
 S20  slice  make signoff, PASS               +219.5    0         +9.6       1 track    0          17,138 / 46.9%  2ddba31     make_signoff.rst
+S31  slice  final, spacing rule M2 to M6     +202.7    0         +13.3      78 tracks  0          17,203 / 47.0%  0176d34     rc_fit.rst
+S32  slice  final, spacing rule M4 to M6     +195.6    0         +11.0      1 track    0          17,098 / 46.9%  0176d34     rc_fit.rst
+S33  slice  sign-off slack, fitted RC        +176.4    0         +13.8      8 tracks   0          17,136 / 46.9%  6edc862 wt  rc_fit.rst
 M1   slice  final, slack only, PARTIAL       +255.1    0         +14.3      n/r        0          17,214 / 47.0%  597d9ae     stage_margins.rst
 M2   slice  final, repair trial, PARTIAL     +104.7    0         +13.6      n/r        0          17,320 / 47.0%  597d9ae     stage_margins.rst
 M5   slice  final, repair trial, PARTIAL     +185.8    0         +13.3      n/r        0          17,383 / 47.1%  597d9ae     stage_margins.rst
@@ -70,6 +73,8 @@ T17  top    sign-off, stopped, clock check   pass      pass      pass       7 tr
 T18  top    sign-off, stopped in DRC         pass      pass      pass       7 tracks   not run    48,067 / n/r    255bf77     top_signoff.rst
 T19  top    sign-off, PASS                   +44.5     0         +18.3      7 tracks   0          48,067 / n/r    c798876     top_signoff.rst
 T20  top    make signoff, PASS               +44.5     0         +18.3      7 tracks   0          48,067 / n/r    2ddba31     make_signoff.rst
+T31  top    sign-off slack, platform RC      +43.9     0         +17.7      3 tracks   0          48,220 / n/r    6edc862     rc_fit.rst
+T32  top    sign-off slack, fitted RC        +34.8     0         +15.1      2 tracks   0          47,207 / n/r    6edc862 wt  rc_fit.rst
 M3   top    final, slack only, PARTIAL       +48.9     0         +18.6      n/r        0          47,938 / n/r    597d9ae     stage_margins.rst
 M4   top    final, slack only, PARTIAL       +31.5     0         +17.7      n/r        0          48,280 / n/r    393720a     stage_margins.rst
 ===  =====  ===============================  ========  ========  =========  =========  =========  ==============  ==========  =========================
@@ -78,9 +83,11 @@ The slice's top-level utilization is that of its core (15,518 um2) and the
 top's that of its strips. The top runs T1 to T12 have no routing, so their
 overflow is the congestion of a global route that was allowed to overflow.
 RTL faults found along the way are listed in rtl_bugs.rst, the first runs
-of the project's own checks in project_checks.rst, the wire RC fit and
-stage margins measured on S18 in flow_figures.rst, and the stage margins
-with the planned clock tree (runs M1 to M5) in stage_margins.rst.
+of the project's own checks in project_checks.rst, and the wire RC fit and
+stage margins measured on S18 in flow_figures.rst. The rows of S31 and S32
+give the flow's own final figures, and S33, T31 and T32 give sign-off's
+slacks. The stage margins with the planned clock tree (runs M1 to M5) are
+recorded in stage_margins.rst, whose rows give sign-off's slacks.
 
 2 Cell counts
 =============
