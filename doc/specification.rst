@@ -1142,8 +1142,8 @@ latency at the floorplan, and when any latency is left at the tree. The
 values come from one layout and must be measured again when the tree
 changes, for example with the 54% outline.
 
-With the model, the placement stage of the slice reads at most 130.5 ps and
-that of the top 283.8 ps above sign-off (runs M1 and M4, run record of the
+With the model, the placement stage of the slice reads at most 132.2 ps and
+that of the top 349.6 ps above sign-off (runs M6 and M7, run record of the
 stage margins). The clock accounts for little of this. The rest is delay
 that the flow adds after placement, by resizing and new buffering after the
 tree in the slice, and by hold buffers and slew repair on long wires at the

@@ -10,7 +10,7 @@ Flow runs
 Each run that decided something is listed here, failed ones too, with a
 record of its cause and fix. Runs are named by level and order, S for the
 slice ``mrl_slice`` and T for the top ``mrl``. The stage margin runs M1 to
-M5 stand with the level that they rebuilt. Setup WNS is at the slow
+M7 stand with the level that they rebuilt. Setup WNS is at the slow
 corner. Hold is at the fast corner from the clock tree on, and at the slow
 corner with ideal clocks before it. Overflow is the global-route overflow
 after its repair rounds, DRC the router's violations (sign-off rows give
@@ -53,6 +53,7 @@ S33  slice  sign-off slack, fitted RC        +176.4    0         +13.8      8 tr
 M1   slice  final, slack only, PARTIAL       +255.1    0         +14.3      n/r        0          17,214 / 47.0%  597d9ae     stage_margins.rst
 M2   slice  final, repair trial, PARTIAL     +104.7    0         +13.6      n/r        0          17,320 / 47.0%  597d9ae     stage_margins.rst
 M5   slice  final, repair trial, PARTIAL     +185.8    0         +13.3      n/r        0          17,383 / 47.1%  597d9ae     stage_margins.rst
+M6   slice  final, slack only, PARTIAL       +220.1    0         +13.9      n/r        0          17,277 / 47.0%  e88f049     stage_margins.rst
 T1   top    detailed placement               n/r       n/r       n/r        20% over   n/r        46,314 / n/r    none        top_floorplan.rst
 T2   top    detailed placement               n/r       n/r       n/r        32% over   n/r        52,228 / n/r    none        top_floorplan.rst
 T3   top    detailed placement               n/r       n/r       n/r        49% over   n/r        64,174 / n/r    none        top_floorplan.rst
@@ -77,6 +78,7 @@ T31  top    sign-off slack, platform RC      +43.9     0         +17.7      3 tr
 T32  top    sign-off slack, fitted RC        +34.8     0         +15.1      2 tracks   0          47,207 / n/r    6edc862 wt  rc_fit.rst
 M3   top    final, slack only, PARTIAL       +48.9     0         +18.6      n/r        0          47,938 / n/r    597d9ae     stage_margins.rst
 M4   top    final, slack only, PARTIAL       +31.5     0         +17.7      n/r        0          48,280 / n/r    393720a     stage_margins.rst
+M7   top    final, slack only, PARTIAL       +39.7     0         +19.2      n/r        0          48,248 / n/r    e88f049     stage_margins.rst
 ===  =====  ===============================  ========  ========  =========  =========  =========  ==============  ==========  =========================
 
 The slice's top-level utilization is that of its core (15,518 um2) and the
@@ -86,7 +88,7 @@ RTL faults found along the way are listed in rtl_bugs.rst, the first runs
 of the project's own checks in project_checks.rst, and the wire RC fit and
 stage margins measured on S18 in flow_figures.rst. The rows of S31 and S32
 give the flow's own final figures, and S33, T31 and T32 give sign-off's
-slacks. The stage margins with the planned clock tree (runs M1 to M5) are
+slacks. The stage margins with the planned clock tree (runs M1 to M7) are
 recorded in stage_margins.rst, whose rows give sign-off's slacks.
 
 2 Cell counts

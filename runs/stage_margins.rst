@@ -4,7 +4,7 @@
    ============================================================================
 
 =====================================
-Run record: stage margins, M1 to M5
+Run record: stage margins, M1 to M7
 =====================================
 
 From placement on, no stage may read a setup slack more than 35.3 ps (3% of
@@ -17,7 +17,9 @@ derived in the MRL specification, section 10.5. The clock tree stage removes
 them again, and sign-off never reads them. Runs M1 (slice, commit 597d9ae)
 and M4 (top, commit 393720a) rebuilt the layout from the floorplan on with
 this model. Runs M2 and M5 were trials of the slice's repair, and run M3 a
-first top run whose slice pins had too little latency.
+first top run whose slice pins had too little latency. Runs M6 and M7
+repeated M1 and M4 once the fitted wire values were in the flow (commit
+e88f049).
 
 1 Runs
 ======
@@ -38,6 +40,8 @@ M3   top    ``make top-place top-final top-gds TOP_THREADS=4``, with the slice v
 M4   top    as M3
 M5   slice  as M1, with ``POST_RESIZE_TCL`` naming a trial hook that runs the flow's setup
             repair after resizing
+M6   slice  as M1, on the fitted wire values
+M7   top    as M4, on the fitted wire values
 ===  =====  ==================================================================================
 
 The floorplan logs show the model in place, and every SDC from the tree on
@@ -197,7 +201,35 @@ one leaf of the tree. The placed top with the model therefore reads far
 below the -59 ps aimed at, while sign-off's timing of the same layout reads
 +31.5 ps.
 
-4 Checks of the model
+4 Fitted wire values
+====================
+
+The fitted layer values change the estimates of global routing and the
+tree's wires, but not the placement's, which come from the flow's signal
+wire setting. The placed databases of M6 and M7 are byte for byte those of
+M1 and M4, so the model does not depend on the layer values. The later
+stages and the sign-off layouts differ, and the check then reads as listed
+below.
+
+=========  ============  ============  ============  ============
+Stage      M1            M6            M4            M7
+=========  ============  ============  ============  ============
+3_place    130.5 / 84    132.2 / 256   283.8 / 267   349.6 / 300
+4_cts      44.1 / 1      31.4 / 0      242.2 / 415   292.6 / 741
+5_1_grt    6.8 / 0       34.8 / 0      253.5 / 12    181.6 / 25
+6_final    -1.1 / 0      3.1 / 0       16.8 / 0      38.7 / 1
+Sign-off   +255.1 ps     +220.1 ps     +31.5 ps      +39.7 ps
+=========  ============  ============  ============  ============
+
+The slice's tree and global route stages now pass, the latter with 0.5 ps
+to spare. Its placement misses on the same retire queue paths as in M1 (237
+of the 256). At the top every endpoint over the margin at placement, at the
+tree and at global routing again has hold or slew repair buffers on
+sign-off's path (300 of 300, 741 of 741 and 25 of 25). The routed top's own
+extraction reads one scan input of slice 0 (``u_slice0/scan_in[2]``) 38.7 ps
+kinder than sign-off, which was not looked into.
+
+5 Checks of the model
 =====================
 
 The floorplan stage stops when a clock gate, SRAM or slice has no early and
@@ -212,13 +244,13 @@ layout newer than its sign-off run. It failed on both as intended::
    stage margins: mrl: cannot run: 3_place.odb is newer than 4_cts.odb in .../mrl_t20/results/asap7/mrl/base, so they are not one build
    stage margins: mrl_slice: cannot run: 6_final.odb is newer than the sign-off run in .../mrl_slice/back/results/asap7/mrl_slice/base, so they are not one build
 
-5 Not run
+6 Not run
 =========
 
-No whole sign-off run was made of M1 to M5, only parasitics and slack, so
+No whole sign-off run was made of M1 to M7, only parasitics and slack, so
 their hold, skew, clocks, DRC and the project checks other than this one are
-unjudged. All five used four threads, so a plain make with the pinned
-counts gives other layouts. M3 and M4 used the slice views of S20, not views
-of M1. The model's values were not derived for the 54% outline, and hold before
+unjudged. All seven used four threads, so a plain make with the pinned
+counts gives other layouts. M3, M4 and M7 used the slice views of S20, not
+views of M1 or M6. The model's values were not derived for the 54% outline, and hold before
 the tree, which the flow does not repair, was not judged. The bad inputs
 above were run by hand and are not in ``check-cases``.
