@@ -47,6 +47,7 @@ S17  slice  sign-off, FAIL                   +219.5    0         +9.6       0   
 S18  slice  sign-off, PASS                   +219.5    0         +9.6       0          0          17,138 / 46.9%  922fcc5     slice_signoff.rst
 S19  slice  final, 54% outline trial         +193.8    0         +14.1      3 tracks   0          17,142 / 54.0%  7bc96e8     slice_outline.rst
 S20  slice  make signoff, PASS               +219.5    0         +9.6       1 track    0          17,138 / 46.9%  2ddba31     make_signoff.rst
+S21  slice  partial sign-off, PARTIAL        +207.6    0         +11.0      0          0          17,094 / 53.9%  953caed     slice_outline.rst
 S31  slice  final, spacing rule M2 to M6     +202.7    0         +13.3      78 tracks  0          17,203 / 47.0%  0176d34     rc_fit.rst
 S32  slice  final, spacing rule M4 to M6     +195.6    0         +11.0      1 track    0          17,098 / 46.9%  0176d34     rc_fit.rst
 S33  slice  sign-off slack, fitted RC        +176.4    0         +13.8      8 tracks   0          17,136 / 46.9%  6edc862 wt  rc_fit.rst
