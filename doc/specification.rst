@@ -968,28 +968,39 @@ Sign-off draws each slice's current at the middle of its M6 pins, and with
 M7 straps that alternated at half pitch the drop followed their distance from
 that line and reached 2.70% (run T16).
 
-The flow's wire estimates must bring the estimated capacitance of 90% of the
-nets over 20 um within 10% of extraction. The values per layer fitted to the
-slice's extraction (run S18) are given below. They are not yet read by the
-flow, which still takes the platform's.
+9.5 Wire parasitics
+~~~~~~~~~~~~~~~~~~~
 
-=====  ==========  =========  ===============  ==============
-Layer  R (ohm/um)  C (fF/um)  Platform R       Platform C
-                              (ohm/um)         (fF/um)
-=====  ==========  =========  ===============  ==============
-M2     31.21       0.2086     46.23            0.1845
-M3     31.89       0.1242     36.33            0.1540
-M4     18.18       0.1191     20.31            0.1894
-M5     19.12       0.1260     19.30            0.1716
-M6     11.99       0.1450     11.86            0.1761
-M7     unfitted    unfitted   12.53            0.1470
-=====  ==========  =========  ===============  ==============
+Before routing, the flow estimates each wire from its global route with a
+resistance and capacitance per layer. Each level reads values fitted to its
+own sign-off extraction on its nets over 20 um, with capacitance fitted on
+the global route's lengths per layer and resistance on the routed wires and
+vias. The estimate must bring the wire capacitance of 90% of these nets
+within 10% of extraction. The values of both levels are listed below beside
+the platform's (runs S20 and T20, fitted by ``make rc-fit``).
 
-The fitted resistance holds for every net. The fitted capacitance brings
-37.1% of the nets within 10% on routed wires and 46.1% by global route, so
-the figure is not met. Coupling makes up 20% to 62% of a net's extracted
-capacitance, which no single value per layer can follow. M7 is fitted on
-the top once its extraction is read.
+=====  ==========  =========  ==========  =========  ==========  =========
+Layer  Slice R     Slice C    Top R       Top C      Platform R  Platform C
+       (ohm/um)    (fF/um)    (ohm/um)    (fF/um)    (ohm/um)    (fF/um)
+=====  ==========  =========  ==========  =========  ==========  =========
+M2     31.21       0.1746     29.93       0.1630     46.23       0.1845
+M3     31.89       0.1339     31.63       0.1176     36.33       0.1540
+M4     18.18       0.1427     18.24       0.1637     20.31       0.1894
+M5     19.12       0.1484     19.10       0.1482     19.30       0.1716
+M6     11.99       0.1426     12.04       0.1669     11.86       0.1761
+M7     none        none       12.54       0.1314     12.53       0.1470
+=====  ==========  =========  ==========  =========  ==========  =========
+
+Resistance is within 10% for every net. Capacitance is within 10% by global
+route for 54.1% of the slice's 2,085 nets and 53.2% of the top's 10,965,
+53.4% together, so the figure is not met. Coupling to neighbouring wires
+makes up 20% to 62% of a net's extracted capacitance in the slice and 26% to
+75% at the top (10th to 90th percentile), which one value per layer cannot
+follow. A routing rule of double spacing on M4 to M6 for nets spanning
+20 um or more narrowed it to 14% to 53% in the slice and gave 56.2% there
+(run S32), and it is not used. With these values the rebuilt slice has
+43.1 ps and the rebuilt top 9.1 ps less setup slack at sign-off than with
+the platform's (runs S33 and T32).
 
 --------------------------------
 10 Clocking, timing and test
@@ -1074,6 +1085,96 @@ connects them.
 
 SLVT cells are at most 28% of the cells of each level.
 
+10.5 Clock latencies before the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Until the clock tree is built, floorplan, placement and resizing time the
+design with ideal clocks that carry the latencies of the tree to come. Each
+group of clock sinks gets the mean early and the mean late arrival that
+sign-off timing reads at its pins on a routed layout at the slow corner,
+the slice of run S18 and the top of run T20. These arrivals already carry
+the 5% derate on the cells and nets of the tree. The root registers of the
+slice arrive at 181.3 ps early and 192.3 ps late without it, and at
+0.95 x 181.3 = 172.2 ps and 1.05 x 192.3 = 201.9 ps with it. Setup is then
+checked from a late launch to an early capture, as in sign-off, and no
+uncertainty is added. A latency on a clock gate's output holds for every
+register behind the gate, and the clock's own latency holds for the
+remaining registers and for the port budgets, which count from the
+registers' mean arrival once the tree stands.
+
+The slice's values are listed below.
+
+=====================================================  =====  ==========  =========
+Sinks                                                  Pins   Early (ps)  Late (ps)
+=====================================================  =====  ==========  =========
+Registers on the root tree (``clk``)                   1,703  172.2       201.9
+Clock gates of the lanes, list banks and head bank     21     92.5        108.6
+Clock gates of the timer banks and static contexts     20     122.3       143.2
+Context park gates                                     16     129.5       152.0
+Registers behind the gates other than park gates       1,639  176.8       208.3
+Registers behind the park gates                        176    181.3       214.3
+SRAM clock pins                                        9      180.3       207.0
+=====================================================  =====  ==========  =========
+
+The top's values are listed below. The slices are sinks with an insertion
+of their own, which their views state (``min_clock_tree_path`` and
+``max_clock_tree_path``, 155.3 and 183.7 ps for a clock without slew). The
+timer takes that insertion off an ideal latency at a slice clock pin, so the
+pin gets the arrival of the slice's registers, which is its own arrival in
+T20 (344.3 ps early, 394.5 ps late) plus the view's insertion.
+
+=====================================================  =====  ==========  =========
+Sinks                                                  Pins   Early (ps)  Late (ps)
+=====================================================  =====  ==========  =========
+Registers on the trunk taps (``clk``)                  1,454  517.7       594.1
+Registers on ``reg_clk``                               167    622.0       713.0
+Slice clock pins                                       8      499.6       578.2
+Clock gates of the record queues and column merges     72     421.6       483.6
+Clock gates of the centre merges                       32     441.5       506.1
+Clock gates of the outputs and the record stream       10     450.8       516.2
+Clock gates of the request buffers                     8      470.1       538.9
+Registers behind the record queue gates                968    507.6       586.2
+Registers behind the other gates                       6,450  517.1       597.5
+=====================================================  =====  ==========  =========
+
+An ideal latency gets no credit for the part of the tree that launch and
+capture share, which sign-off gives back, so the model reads setup
+pessimistic. The routed layouts were timed with the model in place of their
+trees and compared with sign-off over the worst endpoints, as listed below.
+
+=============  =========  =====================  =================
+Layout         Endpoints  Mean difference (ps)   Largest optimism
+=============  =========  =====================  =================
+Slice, S18     1,011      -8.8                   11.4 ps
+Top, T20       1,157      -36.5                  52.6 ps
+=============  =========  =====================  =================
+
+The top's tree is three times as deep, so a register that captures its own
+or a neighbour's data loses up to 79 ps that sign-off gives back. The one
+endpoint over 35.3 ps is the enable of a centre merge gate that the tree
+clocks 54 ps ahead of its group's mean. Mid values with a further setup
+uncertainty would centre the difference but leave a spread of 24 ps (one
+standard deviation) either side, which the margin cannot hold. An ideal clock also has no slew
+at the register, which makes clock-to-output about 15 ps faster and setup
+about 20 ps slower than on the built tree. The two nearly cancel, and no
+clock transition is set.
+
+The values stand in ``constraints/mrl_slice_pre_tree.sdc`` and
+``constraints/mrl_pre_tree.sdc``, which sign-off does not read. The floorplan
+reads them and writes them into the SDC that every placement stage reads,
+and the clock tree stage removes every latency before it builds the tree.
+The flow stops when a clock gate, SRAM or slice has no early and late
+latency at the floorplan, and when any latency is left at the tree. The
+values come from one layout and must be measured again when the tree
+changes, for example with the 54% outline.
+
+With the model, the placement stage of the slice reads at most 132.2 ps and
+that of the top 349.6 ps above sign-off (runs M6 and M7, run record of the
+stage margins). The clock accounts for little of this. The rest is delay
+that the flow adds after placement, by resizing and new buffering after the
+tree in the slice, and by hold buffers and slew repair on long wires at the
+top.
+
 --------------------------
 11 Protocol model results
 --------------------------
@@ -1089,8 +1190,59 @@ sections 5.1 to 5.7 and 6.1. The models hold one group, so the rule that a
 snapshot records only walks on its own group is checked by the testbench
 alone (MRL protocol models, section 7).
 
+--------------
+12 Kit set-up
+--------------
+
+The flow runs on a copy of the ASAP7 platform of the installed
+OpenROAD-flow-scripts, which the kit set-up writes into the build folder
+before synthesis.
+The copy links every file of the installed platform unchanged (Liberty, LEF,
+GDS, extraction rules, KLayout technology) and replaces only its settings
+file. The new settings file includes the stock one and then narrows it in
+the five groups below, so the set-up changes nothing else. Every cell and
+pattern that it names is looked up in the installed slow-corner Liberty,
+and the set-up stops if one is missing. Settings that belong to one level,
+such as the slice's top routing layer of M6, are made in that level's flow
+settings, not here.
+
+The stock and project values are compared below. A stock value written
+with a threshold suffix follows the first threshold named in the flow
+settings, which is LVT at both levels.
+
+====================  ==================================  ===============================  ===========================================
+Item                  Stock platform                      Project kit set-up               Reason
+====================  ==================================  ===============================  ===========================================
+Lowest signal layer   M2, a level may change it           M2, a level may change it        M1 holds the cell pins and rails.
+Lowest clock layer    M4, a level may change it           M4, a level may change it        M4 and above have under half the
+                                                                                           resistance of M2 (section 9.4).
+Highest signal layer  M7, a level may set M8 or M9        M7, and the flow stops if a      M8 and M9 carry power only.
+                                                          level sets M8 or M9
+Don't-use cells       ``*x1p*_ASAP7*``, ``*xp*_ASAP7*``,  the stock list                   Synthesis and repair may not use the scan
+                      ``SDF*``, ``ICG*``                                                   flops and clock gates, which the flow swaps
+                                                                                           in and the RTL instantiates.
+                                                          ``DFFHQx4_ASAP7_75t_*``,         Q-output flops with no scan twin, which
+                                                          ``DFFLQx4_ASAP7_75t_*``          the scan swap could not replace.
+                                                          ``DFFASRHQNx1_ASAP7_75t_*``      Asynchronous set and reset, which no scan
+                                                                                           flop has.
+                                                          ``DHLx*_ASAP7_75t_*``,           Latches. The design has none, so none may
+                                                          ``DLLx*_ASAP7_75t_*``            be inferred or added by repair.
+Clock-tree buffers    none, the tree builder chooses      ``BUFx4_ASAP7_75t_L``,           One threshold through the tree, so that its
+                      from the whole library              ``BUFx8_ASAP7_75t_L``,           delay moves alike across corners, and drive
+                                                          ``BUFx12_ASAP7_75t_L``           enough to hold the clock slew limit.
+Hold buffer           ``BUFx2_ASAP7_75t_`` and the        ``BUFx2_ASAP7_75t_R``            The RVT buffer is slower than the LVT one,
+                      first threshold (LVT)                                                so each buffer mends more hold.
+Tie cells             ``TIEHIx1_ASAP7_75t_`` and          ``TIEHIx1_ASAP7_75t_L`` (H) and  Named in full, so that they do not change
+                      ``TIELOx1_ASAP7_75t_`` with the     ``TIELOx1_ASAP7_75t_L`` (L)      with the order of the thresholds.
+                      first threshold (LVT)
+====================  ==================================  ===============================  ===========================================
+
+The set-up also writes the same values into a make include that synthesis
+reads, so that synthesis bars the same cells and ties to the same cells as
+the layout flow.
+
 ---------
-12 Status
+13 Status
 ---------
 
 RTL freeze is declared. The RTL last changed in commit c823d0a, both levels

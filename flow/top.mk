@@ -69,7 +69,8 @@ $(TOP_DIR)/outline.mk: $(TOP_FLOW_DIR)/outline.tcl $(TOP_FLOW_DIR)/write_outline
 
 TOP_HOOKS       = $(addprefix $(TOP_FLOW_DIR)/,config.mk outline.tcl floorplan.tcl slices.tcl pins.tcl \
                     guides.tcl pdn.tcl global_place.tcl scan_swap.tcl scan_stitch.tcl scan_ports.tcl scan_tree.tcl \
-                    parasitics.tcl) $(PNR_TOP_TCL)
+                    parasitics.tcl layer_rc.tcl pre_tree.tcl tree_latency.tcl) constraints/mrl_pre_tree.sdc \
+                    $(PNR_TOP_TCL)
 
 # The flow tracks its own inputs only, so a changed hook or outline clears
 # the floorplan and placement results.
@@ -133,7 +134,8 @@ top-bumps: top-floorplan
 TOP_LATE_FLOW     = $(TOP_FLOW) CORNERS="slow fast" PNR_CTS_TCL=$(PNR_CTS_TCL)
 TOP_REPORTS       = $(TOP_WORK)/reports/asap7/mrl/base
 TOP_FINAL_DIR     = $(TOP_DIR)/final
-TOP_HOOKS_CTS     = $(addprefix $(TOP_FLOW_DIR)/,config.mk cts.tcl clock_trunk.tcl post_cts.tcl stage_report.tcl) \
+TOP_HOOKS_CTS     = $(addprefix $(TOP_FLOW_DIR)/,config.mk cts.tcl clock_trunk.tcl post_cts.tcl stage_report.tcl \
+                      pre_tree_clear.tcl tree_latency.tcl) \
                     $(PNR_CTS_TCL) $(TOP_SDC)
 TOP_HOOKS_ROUTE   = $(addprefix $(TOP_FLOW_DIR)/,global_route.tcl detail_route.tcl route_eco.tcl)
 TOP_HOOKS_FINAL   = $(TOP_FLOW_DIR)/final.tcl
@@ -176,10 +178,11 @@ $(TOP_FINAL_DIR)/mrl.def: $(TOP_RESULTS)/5_2_route.odb $(TOP_HOOKS_FINAL)
 
 top-final: top-route $(TOP_FINAL_DIR)/mrl.def
 
-# The layout is streamed with the slice's own GDS merged in
-$(TOP_FINAL_DIR)/mrl.gds: $(TOP_FINAL_DIR)/mrl.def $(TOP_VIEWS)/mrl_slice.gds
+# The layout is streamed with the slice's own GDS merged in, then written
+# again without time stamps
+$(TOP_FINAL_DIR)/mrl.gds: $(TOP_FINAL_DIR)/mrl.def $(TOP_VIEWS)/mrl_slice.gds flow/write_gds.py
 	$(TOP_LATE_FLOW) do-gds
-	cp $(TOP_RESULTS)/6_final.gds $@
+	$(GDS_WRITE) $(TOP_RESULTS)/6_final.gds $@
 
 top-gds: top-final $(TOP_FINAL_DIR)/mrl.gds
 
@@ -195,4 +198,4 @@ top-signoff: $(TOP_FINAL_DIR)/mrl.def $(TOP_FINAL_DIR)/mrl.gds
 	@if pgrep -af "[s]ignoff run" | grep -v -e "--only" -e "--early" | grep -q .; then \
 	   echo "top: another whole sign-off run is going"; exit 1; \
 	 fi
-	$(SIGNOFF) run signoff/mrl.toml -j $(SIGNOFF_JOBS) --out $(TOP_SIGNOFF_DIR)
+	$(SIGNOFF) run signoff/mrl.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(TOP_SIGNOFF_DIR)

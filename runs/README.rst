@@ -9,7 +9,8 @@ Flow runs
 
 Each run that decided something is listed here, failed ones too, with a
 record of its cause and fix. Runs are named by level and order, S for the
-slice ``mrl_slice`` and T for the top ``mrl``. Setup WNS is at the slow
+slice ``mrl_slice`` and T for the top ``mrl``. The stage margin runs M1 to
+M7 stand with the level that they rebuilt. Setup WNS is at the slow
 corner. Hold is at the fast corner from the clock tree on, and at the slow
 corner with ideal clocks before it. Overflow is the global-route overflow
 after its repair rounds, DRC the router's violations (sign-off rows give
@@ -47,6 +48,13 @@ S18  slice  sign-off, PASS                   +219.5    0         +9.6       0   
 S19  slice  final, 54% outline trial         +193.8    0         +14.1      3 tracks   0          17,142 / 54.0%  7bc96e8     slice_outline.rst
 S20  slice  make signoff, PASS               +219.5    0         +9.6       1 track    0          17,138 / 46.9%  2ddba31     make_signoff.rst
 S21  slice  partial sign-off, PARTIAL        +207.6    0         +11.0      0          0          17,094 / 53.9%  953caed     slice_outline.rst
+S31  slice  final, spacing rule M2 to M6     +202.7    0         +13.3      78 tracks  0          17,203 / 47.0%  0176d34     rc_fit.rst
+S32  slice  final, spacing rule M4 to M6     +195.6    0         +11.0      1 track    0          17,098 / 46.9%  0176d34     rc_fit.rst
+S33  slice  sign-off slack, fitted RC        +176.4    0         +13.8      8 tracks   0          17,136 / 46.9%  6edc862 wt  rc_fit.rst
+M1   slice  final, slack only, PARTIAL       +255.1    0         +14.3      n/r        0          17,214 / 47.0%  597d9ae     stage_margins.rst
+M2   slice  final, repair trial, PARTIAL     +104.7    0         +13.6      n/r        0          17,320 / 47.0%  597d9ae     stage_margins.rst
+M5   slice  final, repair trial, PARTIAL     +185.8    0         +13.3      n/r        0          17,383 / 47.1%  597d9ae     stage_margins.rst
+M6   slice  final, slack only, PARTIAL       +220.1    0         +13.9      n/r        0          17,277 / 47.0%  e88f049     stage_margins.rst
 T1   top    detailed placement               n/r       n/r       n/r        20% over   n/r        46,314 / n/r    none        top_floorplan.rst
 T2   top    detailed placement               n/r       n/r       n/r        32% over   n/r        52,228 / n/r    none        top_floorplan.rst
 T3   top    detailed placement               n/r       n/r       n/r        49% over   n/r        64,174 / n/r    none        top_floorplan.rst
@@ -67,6 +75,11 @@ T17  top    sign-off, stopped, clock check   pass      pass      pass       7 tr
 T18  top    sign-off, stopped in DRC         pass      pass      pass       7 tracks   not run    48,067 / n/r    255bf77     top_signoff.rst
 T19  top    sign-off, PASS                   +44.5     0         +18.3      7 tracks   0          48,067 / n/r    c798876     top_signoff.rst
 T20  top    make signoff, PASS               +44.5     0         +18.3      7 tracks   0          48,067 / n/r    2ddba31     make_signoff.rst
+T31  top    sign-off slack, platform RC      +43.9     0         +17.7      3 tracks   0          48,220 / n/r    6edc862     rc_fit.rst
+T32  top    sign-off slack, fitted RC        +34.8     0         +15.1      2 tracks   0          47,207 / n/r    6edc862 wt  rc_fit.rst
+M3   top    final, slack only, PARTIAL       +48.9     0         +18.6      n/r        0          47,938 / n/r    597d9ae     stage_margins.rst
+M4   top    final, slack only, PARTIAL       +31.5     0         +17.7      n/r        0          48,280 / n/r    393720a     stage_margins.rst
+M7   top    final, slack only, PARTIAL       +39.7     0         +19.2      n/r        0          48,248 / n/r    e88f049     stage_margins.rst
 T21  top    partial sign-off, PARTIAL        +55.5     0         +13.6      102        0          49,028 / n/r    b886a55 wt  top_outline.rst
 T22  top    partial sign-off, FAIL           +134.9    0         +18.8      109        0          42,734 / n/r    2d4d56c wt  top_outline.rst
 T23  top    partial sign-off, PARTIAL        +132.6    0         +16.3      68         0          41,913 / n/r    3ead66b     top_outline.rst
@@ -78,7 +91,10 @@ top's that of its strips. The top runs T1 to T12 have no routing, so their
 overflow is the congestion of a global route that was allowed to overflow.
 RTL faults found along the way are listed in rtl_bugs.rst, the first runs
 of the project's own checks in project_checks.rst, and the wire RC fit and
-stage margins measured on S18 in flow_figures.rst.
+stage margins measured on S18 in flow_figures.rst. The rows of S31 and S32
+give the flow's own final figures, and S33, T31 and T32 give sign-off's
+slacks. The stage margins with the planned clock tree (runs M1 to M7) are
+recorded in stage_margins.rst, whose rows give sign-off's slacks.
 
 2 Cell counts
 =============
