@@ -80,6 +80,10 @@ T32  top    sign-off slack, fitted RC        +34.8     0         +15.1      2 tr
 M3   top    final, slack only, PARTIAL       +48.9     0         +18.6      n/r        0          47,938 / n/r    597d9ae     stage_margins.rst
 M4   top    final, slack only, PARTIAL       +31.5     0         +17.7      n/r        0          48,280 / n/r    393720a     stage_margins.rst
 M7   top    final, slack only, PARTIAL       +39.7     0         +19.2      n/r        0          48,248 / n/r    e88f049     stage_margins.rst
+T21  top    partial sign-off, PARTIAL        +55.5     0         +13.6      102        0          49,028 / n/r    b886a55 wt  top_outline.rst
+T22  top    partial sign-off, FAIL           +134.9    0         +18.8      109        0          42,734 / n/r    2d4d56c wt  top_outline.rst
+T23  top    partial sign-off, PARTIAL        +132.6    0         +16.3      68         0          41,913 / n/r    3ead66b     top_outline.rst
+T24  top    partial sign-off, FAIL (bench)   +99.9     0         +8.9       173        0          40,389 / n/r    e2ef2e0 wt  top_outline.rst
 ===  =====  ===============================  ========  ========  =========  =========  =========  ==============  ==========  =========================
 
 The slice's top-level utilization is that of its core (15,518 um2) and the
@@ -115,4 +119,8 @@ Its placed count in T15 is 33,840 (8,417 buffers), and the clock tree, the
 repair of long wires at global routing (6,675 buffers on 1,021 long nets)
 and hold repair (3,223 buffers) bring it to 47,531, above the
 specification's ceiling of 34,000. Sign-off's size check judges the
-synthesized netlist (25,429 cells) and passes.
+synthesized netlist (25,429 cells) and passes. On the 54% slice the top
+routes with 41,913 cells (T23), since the router's crosstalk cures, which
+put 7,043 buffers on nets into and over the slices in T21, are turned off.
+Hold repair (7,165 buffers) is then the largest addition
+(top_outline.rst).
