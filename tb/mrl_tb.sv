@@ -1166,8 +1166,8 @@ module mrl_tb;
     if (1.0 / busiest < ceiling) begin
       ceiling = 1.0 / busiest;
     end
-    if (real'(mrl_pkg::WALK_CONTEXTS) / (5 + 2 * chunks) < ceiling) begin
-      ceiling = real'(mrl_pkg::WALK_CONTEXTS) / (5 + 2 * chunks);
+    if (real'(mrl_pkg::WALK_CONTEXTS) / (6 + 2 * chunks) < ceiling) begin
+      ceiling = real'(mrl_pkg::WALK_CONTEXTS) / (6 + 2 * chunks);
     end
     return int'(ceiling * 1000.0);
   endfunction
@@ -1275,14 +1275,26 @@ module mrl_tb;
   endtask
 
   task automatic run_one_group();
-    int sizes[2] = '{4, 16};
+    int sizes[4] = '{4, 16, 12, 32};
+    int three    = GROUPS_PER_SLICE + 32;
+    int eight    = GROUPS_PER_SLICE + 48;
     foreach (sizes[i]) begin
       grow_group(GROUPS_PER_SLICE + 16 * i, sizes[i]);
     end
     fence();
-    foreach (sizes[i]) begin
+    for (int i = 0; i < 2; i++) begin
       measure_one_group(GROUPS_PER_SLICE + 16 * i, $sformatf("one_group_%0d_chunks_walks_per_kcycle", (sizes[i] + 3) / 4));
     end
+
+    // Three banks, channels started apart
+    check(model.chunks_in_busiest_bank(three) == 1, "the group of three chunks has two of them in one bank");
+    for (int apart = 2; apart <= 4; apart++) begin
+      measure_one_group(three, $sformatf("one_group_3_chunks_%0d_apart_walks_per_kcycle", apart), 2000, 300, apart);
+    end
+
+    // Two chunks in every bank
+    check(model.chunks_in_busiest_bank(eight) == 2, "the group of eight chunks does not hold two chunks in every bank");
+    measure_one_group(eight, "one_group_8_chunks_walks_per_kcycle", 3000, 500);
     contend_in_slice();
   endtask
 
@@ -2607,7 +2619,7 @@ module mrl_tb;
     case (test_name)
       "workload":     watchdog_cycles = 80000;
       "latency":      watchdog_cycles = 30000;
-      "one_group":    watchdog_cycles = 60000;
+      "one_group":    watchdog_cycles = 80000;
       "same_bank":    watchdog_cycles = 200000;
       "edits":        watchdog_cycles = 400000;
       "aging":        watchdog_cycles = 420000;
