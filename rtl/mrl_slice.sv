@@ -355,8 +355,11 @@ module mrl_slice #(
   // ==========================================================================
 
   // Each lane offers at most one read a cycle: its parked candidate first, then
-  // a returned head word, then a returned chunk. The choice uses only registered
-  // state, so the fresh pointer passes just the bank decode and the arbiter.
+  // a returned head word, then a returned chunk. A returned read may go when
+  // the candidate wins no bank, so a candidate that waits for a busy bank does
+  // not idle another bank. The candidate grants come from registered state
+  // through the retry arbitration alone, so the fresh pointer still passes
+  // just the bank decode and the arbiter.
   logic [LIST_BANKS-1:0]                    list_tag2_valid;
   logic [LIST_BANKS-1:0]                    list_tag2_behind_head;
   logic [LIST_BANKS-1:0][CONTEXT_BITS-1:0]  list_tag2_context;
@@ -371,6 +374,7 @@ module mrl_slice #(
   logic [LANES-1:0]                         cand_null;
   logic [LANES-1:0][POINTER_BITS-1:0]       cand_pointer;
   logic [LANES-1:0]                         lane_open;
+  logic [LANES-1:0]                         cand_served;
   logic [LANES-1:0]                         cand_go;
   logic [LANES-1:0]                         cand_read;
   logic [LANES-1:0]                         cand_null_go;
@@ -391,7 +395,7 @@ module mrl_slice #(
   assign cand_go      = cand_valid & room;
   assign cand_read    = cand_go & ~cand_null;
   assign cand_null_go = cand_go & cand_null;
-  assign lane_open    = room & ~cand_valid;
+  assign lane_open    = room & ~cand_served;
   assign head_go      = head_tag2_valid && ((head_tag2_lane & lane_open) != '0);
   assign head_want    = head_go && head_nonempty;
   assign head_null    = head_go && !head_nonempty;
@@ -600,7 +604,6 @@ module mrl_slice #(
   // Grants back to the walks
   // ==========================================================================
 
-  logic [LANES-1:0]      cand_served;
   logic [LIST_BANKS-1:0] chunk_issued;
   logic                  head_issued;
   logic [LANES-1:0]      reserve;
@@ -763,7 +766,7 @@ module mrl_slice #(
     // candidate register at once, so that it retries one cycle later and
     // alternates with the walk that took the lane. A retry two cycles later
     // keeps both walks in step and they meet again at every chunk. The
-    // condition uses only registered state, not the bank grants.
+    // condition uses the candidate grants and no fresh grant.
     always_comb begin
       for (int bank = 0; bank < LIST_BANKS; bank++) begin
         chunk_blocked[bank] = list_tag2_valid[bank] && list_tag2_lane[bank][lane] && !list_end[bank]
