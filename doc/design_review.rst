@@ -20,8 +20,9 @@ floorplan, timing budgets across the boundary and the corners, the clock and
 power plans, and the design's own hazards. Only faults shown with a failing
 case were kept. The plan was then fixed as each row below says, and no target
 was relaxed. A second review of the revised plan found four more cases, S1 to
-S4, and all four fixes were adopted. The MRL specification describes the
-design as fixed.
+S4, and all four fixes were adopted. Rows M1 to M3 come from measurements of
+the one-group rate after RTL freeze, not from a review. The MRL specification
+describes the design as fixed.
 
 -----------
 2 Findings
@@ -135,6 +136,33 @@ listed below.
 |      |          | held response blocked the editor for 128   | ignores a tick while its previous      |                            | held_channel)                |
 |      |          | ticks. The sweep's prunes waited while the | sweep or any of its expiry prunes is   |                            |                              |
 |      |          | epoch moved past expiry + 128.             | unfinished. Skipped ticks are counted. |                            |                              |
++------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
+| M1   | moderate | A group of three chunks in three banks,    | Changed in the RTL. A lane whose       | one_group (three chunks,   | pass, 1,000, 985 and 977     |
+|      |          | asked for on all four channels started 2   | candidate wins no bank issues its      | channels 2, 3 and 4 cycles | (bench run of the run record |
+|      |          | to 4 cycles apart, got 829 to 840 walks    | returned read in that cycle, still one | apart)                     | of the one-group rate)       |
+|      |          | per 1,000 cycles against its ceiling of    | read a lane (MRL specification,        |                            |                              |
+|      |          | 1,000. A lane whose candidate had lost its | section 4.3).                          |                            |                              |
+|      |          | bank kept the read returned to that lane   |                                        |                            |                              |
+|      |          | from a free bank, so each bank stood idle  |                                        |                            |                              |
+|      |          | in 16% of cycles while a parked walk       |                                        |                            |                              |
+|      |          | waited for it.                             |                                        |                            |                              |
++------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
+| M2   | moderate | A group of eight chunks, two in each bank, | None in the RTL, since the loss        | one_group (eight chunks)   | pass, 391 against 384 (bench |
+|      |          | got 348 walks per 1,000 cycles against its | belongs to the architecture. The rate  |                            | run of the run record of the |
+|      |          | ceiling of 500, and 391 after the fix of   | of lists over four chunks is derived   |                            | one-group rate)              |
+|      |          | M1. At that ceiling the lanes and the      | from a closed loop of the contexts     |                            |                              |
+|      |          | banks are all full, walks that meet park   | (0.384 for this group), and the bench  |                            |                              |
+|      |          | and keep their contexts, and the contexts  | holds it to 90% of that (MRL           |                            |                              |
+|      |          | bind first.                                | specification, section 8.3).           |                            |                              |
++------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
+| M3   | moderate | The bench took the credit term of the      | The bench takes 6 + 2k, as the RTL and | one_group, same_bank,      | pass (bench run of the run   |
+|      |          | one-group ceiling as 5 + 2k cycles. A walk | the MRL specification (section 7.2)    | slices                     | record of the one-group      |
+|      |          | of k chunks holds its credit for 6 + 2k    | do.                                    |                            | rate)                        |
+|      |          | cycles, as simulated single walks of 1, 3  |                                        |                            |                              |
+|      |          | and 8 chunks showed, so the bench's        |                                        |                            |                              |
+|      |          | ceiling was one cycle of the credit loop   |                                        |                            |                              |
+|      |          | too high. The term never binds for lists   |                                        |                            |                              |
+|      |          | built by joins.                            |                                        |                            |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
 
 

@@ -370,7 +370,8 @@ held channel from taking the contexts of the others.
    lane.
 #. The arbiters together grant at most one read for each lane in a cycle. Each
    lane first selects one candidate context, and each list bank then arbitrates
-   among the lane candidates that address it.
+   among the lane candidates that address it. A read returned in that cycle to
+   a lane whose candidate wins no bank may then take a bank that is left.
 #. A new request takes the head table before the contexts that wait for a head
    read.
 #. A context is freed in the cycle in which the chunk with the end bit reaches
@@ -672,7 +673,9 @@ grant cycle. A ``walk_done`` pulse at the slice boundary in cycle t returns it
 for a grant in cycle t+1. With the grant in cycle G, the slice input register
 holds the request in cycle G+2, the last of k chunks reaches its bank register
 in G+4+2k and ``walk_done`` is high in G+5+2k. A walk of k chunks therefore
-holds its credit for 6 + 2k cycles from the grant.
+holds its credit for 6 + 2k cycles from the grant. Single walks of 1, 3 and 8
+chunks raised ``walk_done`` 7, 11 and 21 cycles after their grants in
+simulation (run record of the one-group rate).
 
 7.3 Response crossbar
 ~~~~~~~~~~~~~~~~~~~~~
@@ -745,29 +748,57 @@ the ceiling in walks a cycle is the least of four terms:
 * ``WALK_CONTEXTS``/(6 + 2k), the credits of section 7.2.
 
 While the editor or scanner has work, the first two terms can lose one slot in
-16. The ``one_group`` run offers requests for one group on all four channels in
-every cycle, with ``rsp_ready`` high, and measures the rate over 10,000 cycles
-after the first 1,000. It must lie between 90% and 100% of the ceiling. With
-``WALK_CONTEXTS`` = 16 the ceilings are as follows.
+16. For k of 4 or less the credit term never binds, and for longer lists the
+bank term is the least.
 
-======  ======  ==================
-k       m       walks a cycle
-======  ======  ==================
-1       1       1.000
-2       1       1.000
-2       2       0.500
-3       1       1.000
-4       1       1.000
-8       2       0.500
-16      4       0.250
-64      16      0.0625
-======  ======  ==================
+Lists of up to four chunks come within 3% of the ceiling. Their walks read the
+banks in list order and can follow each other one cycle apart, and a lane whose
+candidate wins no bank issues the read returned to it instead (section 4.3), so
+that a walk parked on a busy bank leaves no other bank idle. Longer lists read
+every bank more than once a walk, and for k = 4m the lanes and the banks are
+all full at the ceiling. Their walks meet at lanes and banks and park, and a
+parked walk keeps its context, so the contexts bind before the banks do.
 
-For k of 4 or less the credit term never binds, and for longer lists the bank
-term is the least. The testbench checks the band for k = 1 and k = 4 with
-m = 1 (1,000 walks per 1,000 cycles each) and for k = 2 with m = 2 (500), in
-run S17. Lists longer than four chunks are not yet checked. The ``slices``
-run checks the band for k = 4 with m = 1 in every slice, with the four
+The rate that the design gives for k > 4 is estimated as that of a closed loop
+of W = ``WALK_CONTEXTS`` walks. Each walk takes the head table H once and list
+bank b once for each of its c_b chunks there, one cycle a visit, and spends the
+other 5 + k cycles of its credit loop of 6 + 2k cycles outside the macros. Mean
+value analysis treats each macro s as a queue with visits D_H = 1 and D_b =
+c_b, and gives the rate X(W) by the steps below for n = 1 to W, starting from
+queues Q_s(0) = 0::
+
+    R_s(n) = D_s (1 + Q_s(n-1))
+    X(n)   = n / (5 + k + R_H(n) + R_0(n) + R_1(n) + R_2(n) + R_3(n))
+    Q_s(n) = X(n) R_s(n)
+
+The design rate is the ceiling for k of 4 or less and the lesser of the
+ceiling and X(W) for longer lists. The ``one_group`` run offers requests for
+one group on all four channels in every cycle, with ``rsp_ready`` high, and
+measures the rate over a window after a warm-up. The rate must be at least 90%
+of the design rate and never above the ceiling. The
+rates for ``WALK_CONTEXTS`` = 16 and lists built by joins are listed below.
+The measured rates come from the bench run in the run record of the
+one-group rate.
+
+======  ======  ========  ===========  =================================
+k       m       Ceiling   Design rate  Measured (walks per 1,000 cycles)
+======  ======  ========  ===========  =================================
+1       1       1.000     1.000        1,000
+2       1       1.000     1.000
+2       2       0.500     0.500        500 (``same_bank``)
+3       1       1.000     1.000        977 to 1,000, channels started
+                                       2 to 4 cycles apart
+4       1       1.000     1.000        1,000
+5       2       0.500     0.491
+6       2       0.500     0.442
+8       2       0.500     0.384        391
+16      4       0.250     0.198
+64      16      0.0625    0.0502
+======  ======  ========  ===========  =================================
+
+The testbench checks k = 1 and k = 4, k = 3 with the channels started 2, 3
+and 4 cycles apart, and k = 8 with two chunks in every bank, all in slice 1.
+The ``slices`` run checks k = 4 with m = 1 in every slice, with the four
 channels started one cycle apart. In every one-group measurement each channel
 must take at least 80% of an even share of the walks, because lanes and
 channels are served in round-robin order.

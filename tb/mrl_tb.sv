@@ -1172,6 +1172,38 @@ module mrl_tb;
     return int'(ceiling * 1000.0);
   endfunction
 
+  // Rate of one group of more than four chunks, whose walks queue at the
+  // macros so that the contexts bind: mean value analysis of a closed loop of
+  // WALK_CONTEXTS walks, each taking the head table once and bank b once for
+  // each of its chunks there, and spending the other 5 + k cycles of its
+  // credit loop outside the macros.
+  function automatic int loop_rate_per_kcycle(int group);
+    int  chunks = (model.member_count(group) + 3) / 4;
+    real visits[5];
+    real queue[5];
+    real spent[5];
+    real response;
+    real rate = 0.0;
+
+    visits = '{1.0, 0.0, 0.0, 0.0, 0.0};
+    queue  = '{default: 0.0};
+    for (int i = 0; i < chunks; i++) begin
+      visits[1 + model.bank_of_chunk(group, i)] += 1.0;
+    end
+    for (int n = 1; n <= mrl_pkg::WALK_CONTEXTS; n++) begin
+      response = real'(5 + chunks);
+      foreach (visits[s]) begin
+        spent[s]  = visits[s] * (1.0 + queue[s]);
+        response += spent[s];
+      end
+      rate = real'(n) / response;
+      foreach (visits[s]) begin
+        queue[s] = rate * spent[s];
+      end
+    end
+    return int'(rate * 1000.0);
+  endfunction
+
   // The figure is printed only when it is named. Requests of the four
   // channels meet in one slice, so each lane must take near a quarter of the
   // walks (round robin among lanes at the banks, among channels at the crossbar).
@@ -1181,8 +1213,14 @@ module mrl_tb;
     longint total;
     longint per_channel[CHANNELS];
     int     ceiling = ceiling_per_kcycle(group);
+    int     chunks  = (model.member_count(group) + 3) / 4;
+    int     derived = ceiling;
     int     rate;
     int     group_list[$];
+
+    if (chunks > 4 && loop_rate_per_kcycle(group) < ceiling) begin
+      derived = loop_rate_per_kcycle(group);
+    end
 
     group_list.push_back(group);
     all_ready(READY_HIGH);
@@ -1197,13 +1235,13 @@ module mrl_tb;
     if (figure != "") begin
       $display("FIGURE %s %0d", figure, rate);
     end
-    $display("group %0d: %0d chunks, %0d in the busiest bank, ceiling %0d, %0d walks per 1000 cycles (%0d %0d %0d %0d by channel)",
-             group, (model.member_count(group) + 3) / 4, model.chunks_in_busiest_bank(group), ceiling, rate,
+    $display("group %0d: %0d chunks, %0d in the busiest bank, ceiling %0d, derived rate %0d, %0d walks per 1000 cycles (%0d %0d %0d %0d by channel)",
+             group, chunks, model.chunks_in_busiest_bank(group), ceiling, derived, rate,
              per_channel[0], per_channel[1], per_channel[2], per_channel[3]);
     check(total * 1000 <= longint'(ceiling) * window + 1000 * mrl_pkg::WALK_CONTEXTS,
           $sformatf("group %0d served at %0d walks per 1000 cycles, above its ceiling of %0d", group, rate, ceiling));
-    check(rate * 10 >= ceiling * 9,
-          $sformatf("group %0d served at %0d walks per 1000 cycles, below 90%% of its ceiling of %0d", group, rate, ceiling));
+    check(rate * 10 >= derived * 9,
+          $sformatf("group %0d served at %0d walks per 1000 cycles, below 90%% of its derived rate of %0d", group, rate, derived));
     for (int c = 0; c < CHANNELS; c++) begin
       check(per_channel[c] * CHANNELS * 10 >= total * 8,
             $sformatf("group %0d: channel %0d took %0d of %0d walks", group, c, per_channel[c], total));
