@@ -624,6 +624,7 @@ module mrl_slice_xtb;
   int           tick_requests     = 0;
   int           tick_period       = 0;
   int           ticks_sent        = 0;
+  bit           early_credits     = 1'b0;
   int           ticks_taken       = 0;
   int           ticks_skipped     = 0;
   longint       last_tick         = 0;
@@ -744,11 +745,17 @@ module mrl_slice_xtb;
 
   task automatic drive_requests();
     int channel;
-    // A credit comes back one cycle after its pulse, as in the crossbar
+    // A credit comes back one cycle after its pulse, as in the crossbar, or
+    // in the cycle of the pulse while early_credits is set
     for (int c = 0; c < LANES; c++) begin
       in_use[c]     -= returning[c];
       free_contexts += returning[c];
       returning[c]   = int'(walk_done[c]);
+      if (early_credits) begin
+        in_use[c]     -= returning[c];
+        free_contexts += returning[c];
+        returning[c]   = 0;
+      end
     end
 
     req_valid <= 1'b0;
@@ -1026,6 +1033,18 @@ module mrl_slice_xtb;
   // Tests
   // ==========================================================================
 
+  // Edits of six groups and a sweep, which want the head table while walks
+  // take it
+  task automatic edit_heads_under_walks();
+    tick_requests = 1;
+    for (int round = 0; round < 48; round++) begin
+      send_join(244 + round % 6, 3000 + round, 127);
+      send_prune(244 + round % 6, 3000 + round);
+      wait_queue(3);
+    end
+    wait_records();
+  endtask
+
   // Empty groups walked while lanes are busy, then list churn, then one
   // list at the cap, then one hot group at one request a cycle
   task automatic test_lists();
@@ -1152,6 +1171,43 @@ module mrl_slice_xtb;
       set_ready(100);
       quiesce();
     end
+
+    // Requests on every channel keep the head table busy, so the editor and
+    // the scanner get it only when overdue, and each such slot turns an
+    // allocation away. A context turned away retries its head read only in
+    // a cycle without a request. Credits come back in the cycle of their
+    // walk_done pulse here, one cycle before the crossbar returns them, which
+    // the slice allows because the context is free by then. Fewer cycles are
+    // then left without a request, so more than eight contexts retry at once.
+    phase("head reads retried by more than eight contexts");
+    hot_groups    = '{250, 251, 252, 253};
+    hot_pct       = 100;
+    early_credits = 1'b1;
+    set_ready(40);
+    set_rate(100);
+    edit_heads_under_walks();
+    quiesce();
+
+    // Contexts 9 to 13 are parked on held lane 3, so context 14 is taken
+    // while they are busy and retries beside context 8 without them.
+    phase("head reads retried by contexts 8 and 14");
+    set_ready(0);
+    run(8);
+    for (int k = 0; k < 16; k++) begin
+      walk((k >= 9 && k <= 13) ? 3 : k % 3, 200 + k);
+    end
+    run(100);
+    if (free_contexts != 0) begin
+      fail($sformatf("%0d contexts free with sixteen walks parked", free_contexts));
+    end
+    for (int c = 0; c < 3; c++) begin
+      ready_pct[c]    = 60;
+      channel_rate[c] = 100;
+    end
+    edit_heads_under_walks();
+    set_ready(100);
+    quiesce();
+    early_credits = 1'b0;
   endtask
 
   // Bank 0 runs out of free chunks, eight retire entries are pinned by a
