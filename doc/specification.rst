@@ -796,8 +796,9 @@ k       m       Ceiling   Design rate  Measured (walks per 1,000 cycles)
 64      16      0.0625    0.0502
 ======  ======  ========  ===========  =================================
 
-The testbench checks k = 1 and k = 4, k = 3 with the channels started 2, 3
-and 4 cycles apart, and k = 8 with two chunks in every bank, all in slice 1.
+The testbench checks k = 1 and k = 4 in slice 1, and k = 3 with the channels
+started 2, 3 and 4 cycles apart and k = 8 with two chunks in every bank in
+slice 3.
 The ``slices`` run checks k = 4 with m = 1 in every slice, with the four
 channels started one cycle apart. In every one-group measurement each channel
 must take at least 80% of an even share of the walks, because lanes and

@@ -1312,15 +1312,19 @@ module mrl_tb;
     end
   endtask
 
+  // The groups of three and eight chunks stand in slice 3, so that slice 1
+  // holds only the two smaller groups when the contention phase starts.
   task automatic run_one_group();
-    int sizes[4] = '{4, 16, 12, 32};
-    int three    = GROUPS_PER_SLICE + 32;
-    int eight    = GROUPS_PER_SLICE + 48;
+    int sizes[2] = '{4, 16};
+    int three    = 3 * GROUPS_PER_SLICE + 16;
+    int eight    = 3 * GROUPS_PER_SLICE + 32;
     foreach (sizes[i]) begin
       grow_group(GROUPS_PER_SLICE + 16 * i, sizes[i]);
     end
+    grow_group(three, 12);
+    grow_group(eight, 32);
     fence();
-    for (int i = 0; i < 2; i++) begin
+    foreach (sizes[i]) begin
       measure_one_group(GROUPS_PER_SLICE + 16 * i, $sformatf("one_group_%0d_chunks_walks_per_kcycle", (sizes[i] + 3) / 4));
     end
 
