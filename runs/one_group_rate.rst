@@ -198,9 +198,9 @@ change are listed below.
 The changed lane path has not been synthesized, placed or timed. Its
 request to the list banks now waits for the retry grants of all four banks,
 which adds logic ahead of the fresh pointer's arbiter on the slice's
-critical path, so the slice's closure runs must time it. Slice coverage
-was run (``--only lock,design,coverage``) and stays at 100% of lines and
-branches. Gate-level runs and the top's mutants were not run on the changed
-RTL. The derived rate
+critical path, so the slice's closure runs must time it. Coverage was run
+at both levels (``--only lock,design,coverage``) and passed, with 100% of the
+slice's lines and branches. Gate-level runs and the top's mutants were not
+run on the changed RTL. The derived rate
 is an estimate that treats each macro as a queue, and only k = 8 is held to
 it by the bench.
