@@ -149,6 +149,26 @@ while {1} {
   incr level
 }
 
+# Port driver
+# The root buffer stands at the centre of its loads, about 170 um from the
+# port on the east edge, and the port's own BUFx2 drove that wire at 0.39 ns
+# of slew. A trunk buffer beside the port drives it instead.
+set core   [$block getCoreArea]
+set margin [expr {2 * $dbu}]
+set pin    [$port getBBox]
+set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin] + $margin), [$core xMax] - $margin)}]
+set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin] + $margin), [$core yMax] - $margin)}]
+set pins {}
+foreach iterm [$net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend pins [sta::db_to_sta_pin $iterm]
+  }
+}
+insert_buffer -buffer_cell $trunk_buffer -load_pins $pins \
+  -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+  -buffer_name scan_enable_l$level -net_name scan_enable_l$level
+puts "scan tree: port driver $trunk_buffer at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}]) for [llength $pins] loads"
+
 # The constraints hold the scan enable constant in the functional mode, so
 # timing repair saw the tree as free, merged its leaves, made its buffers
 # smaller and hung 41 flops on one BUFx2. Every buffer of the tree is kept
