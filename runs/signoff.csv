@@ -19,18 +19,22 @@ mrl,timed_endpoints,38158
 mrl,wire_length_um,713645
 mrl_slice,bench_first_chunk_cycles,11
 mrl_slice,bench_one_group_1_chunks_walks_per_kcycle,1000
+mrl_slice,bench_one_group_3_chunks_2_apart_walks_per_kcycle,1000
+mrl_slice,bench_one_group_3_chunks_3_apart_walks_per_kcycle,985
+mrl_slice,bench_one_group_3_chunks_4_apart_walks_per_kcycle,977
 mrl_slice,bench_one_group_4_chunks_walks_per_kcycle,1000
+mrl_slice,bench_one_group_8_chunks_walks_per_kcycle,391
 mrl_slice,bench_same_bank_walks_per_kcycle,500
-mrl_slice,bench_walks_per_kcycle,1297
-mrl_slice,cell_area_um2,2655.41
-mrl_slice,core_area_um2,15517.6
-mrl_slice,die_area_um2,16612.6
+mrl_slice,bench_walks_per_kcycle,1295
+mrl_slice,cell_area_um2,2671.71
+mrl_slice,core_area_um2,13488.9
+mrl_slice,die_area_um2,14511.2
 mrl_slice,excepted_endpoints,0
 mrl_slice,exceptions,2
-mrl_slice,hold_slack_ns,0.009601
+mrl_slice,hold_slack_ns,0.012634
 mrl_slice,period_ns,1.1765
-mrl_slice,power_mw,53.3123
-mrl_slice,setup_slack_ns,0.219476
-mrl_slice,synth_cells,14875
+mrl_slice,power_mw,53.3514
+mrl_slice,setup_slack_ns,0.208897
+mrl_slice,synth_cells,14998
 mrl_slice,timed_endpoints,15768
-mrl_slice,wire_length_um,140969
+mrl_slice,wire_length_um,135616
