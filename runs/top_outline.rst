@@ -187,3 +187,25 @@ whole sign-off runs of the slice and the top, and with them the
 bench, gate-level simulation, equivalence, power, DRC, LVS, the goals and
 the record. The check of unknown control outputs on the netlist and the
 stage margins were not run on T23.
+
+4 Runs S22 and T25, after the merge of main
+===========================================
+
+After main (fitted wire values, clock latencies before the tree) was merged
+into this branch (commit b7ca4fe), the slice and the top were built again
+and judged by the same partial sign-off runs. The slice (S22) passed its
+floorplan check 32 of 32 and all 8 checks, with 17,308 cells, +184.2 ps of
+setup and +13.7 ps of hold in the flow's final report. Its final layout
+uses 54.035% of the core without fill, just over the 54% aimed at, while the
+check judges the placed slice at 53.2%. The top (T25) routed with 42,455
+cells, +123.3 ps of setup and +19.1 ps of hold and no router violation, and
+its electrical check failed on one input net.
+
+::
+
+   FAIL  electrical   11 of 13 items passed
+         fail slew/func/SS: 2 pins over; worst load_slew18127/A 0.4035 ns (at most 0.32), port_buffer12586/Y 0.3293 ns (at most 0.32)
+
+The port buffer (BUFx2) of an input on the east edge drives 178 um of wire
+to the first repair buffer. It is not mended yet. The clock insertion, flat
+timing and scan shift checks were not run on T25.
