@@ -1277,10 +1277,12 @@ the layout flow.
 13 Status
 ---------
 
-RTL freeze is declared. The RTL last changed in commit c823d0a, both levels
-have had a whole sign-off run on it (runs S18 and T19), line and branch
-coverage is 100% in the slice and at least 90% at the top, and the mutation
-scores pass at both levels. From freeze on, CI also runs coverage, and every
-change of the RTL names its reason: a report, a review finding or a failing
-test. ``WALK_CONTEXTS`` is 16 and the scan chain counts are 10 a slice and 28
-at the top. The outline at 54% utilization (section 9.1) is not yet applied.
+RTL freeze is declared. The RTL changed once under freeze, in commit
+aa9ad61, for the one-group rate of section 8.3, with the failing
+``one_group`` measurement as its reason. Line and branch coverage is 100% at
+both levels and the mutation scores pass at both levels. From freeze on, CI
+also runs coverage, and every change of the RTL names its reason: a report,
+a review finding or a failing test. ``WALK_CONTEXTS`` is 16 and the scan
+chain counts are 10 a slice and 28 at the top. The outline at 54%
+utilization of section 9.1 is applied, and both levels were signed off on
+it in runs S23 and T27.

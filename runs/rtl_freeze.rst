@@ -68,3 +68,16 @@ The west strip gives up the 1.728 um that make the die exactly 2:1. Trial
 S19 routed the slice at this outline clean with +193.8 ps of setup slack.
 The macro placement script must place the east column flush and keep the
 north row's pin channels clear before the outline is changed (slice_outline.rst).
+
+Changes under freeze
+====================
+
+The RTL has changed once since freeze, in commit aa9ad61, with a failing
+test as its reason. The ``one_group`` run measured a group of three chunks in
+three banks, asked for on four channels started 2 to 4 cycles apart, at 829
+to 840 walks per 1,000 cycles against the ceiling of 1,000. A lane whose
+parked candidate won no bank took no returned read in that cycle, so a bank
+stood idle in 16% of the cycles while a walk waited for it. The lane now
+issues the read returned to it in that case, and the run reads 977 to 1,000
+(run record of the one-group rate). Both levels were built again on it and
+signed off in runs S23 and T27.
