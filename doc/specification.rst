@@ -1033,6 +1033,10 @@ follow. A routing rule of double spacing on M4 to M6 for nets spanning
 (run S32), and it is not used. With these values the rebuilt slice has
 43.1 ps and the rebuilt top 9.1 ps less setup slack at sign-off than with
 the platform's (runs S33 and T32).
+On the signed-off layouts of runs S23 and T27, which were built with these
+values, the estimate is within 10% for 54.9% of the slice's 1,935 nets and
+53.4% of the top's 8,945, 53.6% together. The three attempts and their
+figures per layer are in the run record of the wire RC fit.
 
 --------------------------------
 10 Clocking, timing and test
@@ -1206,6 +1210,34 @@ stage margins). The clock accounts for little of this. The rest is delay
 that the flow adds after placement, by resizing and new buffering after the
 tree in the slice, and by hold buffers and slew repair on long wires at the
 top.
+
+10.6 Stage margins
+~~~~~~~~~~~~~~~~~~
+
+From placement on, no stage of the flow may read more setup slack than
+sign-off by over 3% of the period (35.3 ps) on the worst 1,000 endpoints.
+``make check-stage-margins`` compares each stage database with sign-off's
+timing of the routed level. The figures of the signed-off layouts are
+listed below.
+
+=======  ====================  ==========  ===============  ========  =======
+Level    Stage                 Endpoints   Optimism (ps)    Over      Verdict
+=======  ====================  ==========  ===============  ========  =======
+Slice    Placement             1,047       54.1             37        miss
+Slice    Clock tree            1,044       28.1             0         pass
+Slice    Global route          1,014       13.9             0         pass
+Slice    Routed                1,012       1.4              0         pass
+Top      Placement             1,481       230.5            281       miss
+Top      Clock tree            1,254       240.9            144       miss
+Top      Global route          1,145       229.0            10        miss
+Top      Routed                1,090       24.3             0         pass
+=======  ====================  ==========  ===============  ========  =======
+
+The slice's figures were measured on the layout of run S23 and the top's on
+that of run T28. Neither level meets the figure at every stage, so both stand
+in the pending list with these figures. The flow reads the planned clock
+latencies of section 10.5 before the tree, and the remainder is the delay
+that repair and hold buffering add after placement.
 
 --------------------------
 11 Protocol model results

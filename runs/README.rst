@@ -48,6 +48,9 @@ S18  slice  sign-off, PASS                   +219.5    0         +9.6       0   
 S19  slice  final, 54% outline trial         +193.8    0         +14.1      3 tracks   0          17,142 / 54.0%  7bc96e8     slice_outline.rst
 S20  slice  make signoff, PASS               +219.5    0         +9.6       1 track    0          17,138 / 46.9%  2ddba31     make_signoff.rst
 S21  slice  partial sign-off, PARTIAL        +207.6    0         +11.0      0          0          17,094 / 53.9%  953caed     slice_outline.rst
+S22  slice  partial sign-off, PARTIAL        +184.2    0         +13.7      n/r        0          17,308 / 54.0%  b7ca4fe     top_outline.rst
+S23  slice  sign-off, PASS, recorded         +208.9    0         +12.6      n/r        0          17,385 / 54.1%  9940aa4     closure.rst
+S24  slice  release sign-off, PASS           +208.9    0         +12.6      n/r        0          17,385 / 54.1%  7586fb1     closure.rst
 S31  slice  final, spacing rule M2 to M6     +202.7    0         +13.3      78 tracks  0          17,203 / 47.0%  0176d34     rc_fit.rst
 S32  slice  final, spacing rule M4 to M6     +195.6    0         +11.0      1 track    0          17,098 / 46.9%  0176d34     rc_fit.rst
 S33  slice  sign-off slack, fitted RC        +176.4    0         +13.8      8 tracks   0          17,136 / 46.9%  6edc862 wt  rc_fit.rst
@@ -84,6 +87,10 @@ T21  top    partial sign-off, PARTIAL        +55.5     0         +13.6      102 
 T22  top    partial sign-off, FAIL           +134.9    0         +18.8      109        0          42,734 / n/r    2d4d56c wt  top_outline.rst
 T23  top    partial sign-off, PARTIAL        +132.6    0         +16.3      68         0          41,913 / n/r    3ead66b     top_outline.rst
 T24  top    partial sign-off, FAIL (bench)   +99.9     0         +8.9       173        0          40,389 / n/r    e2ef2e0 wt  top_outline.rst
+T25  top    partial sign-off, FAIL           +123.3    0         +19.1      n/r        0          42,455 / n/r    b7ca4fe     top_outline.rst
+T26  top    electrical and slack, FAIL       +129.9    0         +18.8      n/r        0          n/r             9940aa4     closure.rst
+T27  top    sign-off, PASS, recorded         +146.4    0         +18.4      n/r        0          43,164 / n/r    647e70e     closure.rst
+T28  top    release sign-off, PASS           +146.4    0         +18.4      n/r        0          43,164 / n/r    ddeb0ed     closure.rst
 ===  =====  ===============================  ========  ========  =========  =========  =========  ==============  ==========  =========================
 
 The slice's top-level utilization is that of its core (15,518 um2) and the

@@ -23,30 +23,31 @@ SRAM macros. The design is described in the MRL specification, its ports
 and registers in the MRL interface, and its placement in a chip in the MRL
 integration notes, all in `doc/`.
 
-![Routed top, 594 x 297 um, with its eight slices](doc/images/mrl_routed.png)
+![Routed top, 559.44 x 279.72 um, with its eight slices](doc/images/mrl_routed.png)
 
-![Routed slice, 130.356 x 127.44 um](doc/images/mrl_slice_routed.png)
-
-Both pictures are drawn by `make images` from the routed slice of run S18
-and the routed top of run T19, with the top's signal layers and the slice's
-routing shown.
+The picture is drawn by `make images` from the routed top of run T27, with
+its signal layers shown.
 
 ## 1 Status
 
-Both levels are signed off: each passed a whole run of the sign-off command
-(SIGNOFF PASS), the slice `mrl_slice` in run S18 on commit 922fcc5 and the
-top `mrl` in run T19 on commit c798876, with the slice's views and GDS of
-S18. The block is not yet accepted, because the two flow figures of the
-requirements, the wire RC fit and the stage margins, do not hold, and the
-slice outline is not yet shrunk to 54% utilization (section 3). RTL freeze
-is declared. The RTL has not changed since commit c823d0a, line and branch
-coverage is 100% at both levels, and the mutation scores pass at both
-levels. The figures below come from runs S18 and T19 unless a row names
-another run. `make signoff` rebuilt both levels from an empty build folder
-on commit 2ddba31 to the same DEF files, byte for byte, and both passed again
-with every main figure within 2% of `runs/signoff.csv` (runs S20 and T20 of
-the run table). Its project checks all passed but the two flow
-figures.
+Both levels pass a whole run of the sign-off command on the 54% slice
+outline: the slice `mrl_slice` in run S23 and the top `mrl` in run T27, both
+on the layouts built from commit 9940aa4, and both recorded with `--record`
+into `runs/signoff.csv`. Both die-area goals are met. The layouts were then
+built again in a fresh clone with an empty build folder to the same bytes,
+and judged by whole runs with `--release` (runs S24 and T28). Both passed (SIGNOFF PASS, 29 and 30 checks, with every
+main figure within 2% of the record). This is release 1.0, tagged `v1.0`.
+The release runs and the project checks ran in a fresh clone of commit
+ddeb0ed, whose design files equal those of `v1.0`, which adds only documents,
+run records and the pending list.
+
+The block is not signed off on two flow figures of the requirements, which
+stay in `signoff/pending` with their figures after three attempts each: the
+wire RC fit and the stage margins (section 3). The top's routed cell count
+is also above the specification's ceiling. The RTL changed once under
+freeze, in commit aa9ad61, for the one-group rate, with a failing test as its
+reason. The figures below come from runs S23 and T27 unless a row names
+another run.
 
 The work stands as follows.
 
@@ -54,71 +55,73 @@ The work stands as follows.
 |---|---|
 | Specification, interface, review table, protocol models | done |
 | Reference model, RTL of both levels, top testbench (11 runs) | done, every run passes |
-| Constraints, kit set-up, synthesis, floorplans and placement of both levels | done |
-| Scan, clock trees, routing, views and GDS of both levels | done |
-| Whole sign-off run of the slice | SIGNOFF PASS (S18) |
-| Whole sign-off run of the top | SIGNOFF PASS (T19) |
-| Flat timing across both levels, both modes, both corners | pass (T19, section 2) |
-| Project checks: scan shift, unknown outputs, SLVT share, clock insertion, floorplans | pass (section 2) |
-| RTL freeze | declared, with its figures in the run record of the freeze figures |
-| Slice outline at 54% utilization | derived and tried (S19), not yet applied |
-| Wire RC fit and stage margins | measured, both missed (section 3) |
+| Slice outline at 54% utilization | applied, 54.1% of the core on the final layout (S23) |
+| Whole sign-off run of the slice | SIGNOFF PASS (S23, recorded) |
+| Whole sign-off run of the top | SIGNOFF PASS (T27, recorded) |
+| Flat timing across both levels, both modes, both corners | pass (T27 build, section 2) |
+| Project checks: scan shift, unknown outputs, SLVT share, clock insertion, floorplans | pass (T27 build, and again in the clone of the release runs) |
+| Hand-off views (`make handoff`) | built in the clone of the release runs, from the layouts of S24 and T28 |
+| Wire RC fit and stage margins | missed after three attempts each, in `signoff/pending` (section 3) |
 
 ## 2 Targets and results
 
 The targets of the specification are compared below with the latest result
 and the run that gave it. Runs are named as in the run table in `runs/`,
-S for the slice and T for the top, each with its run record there. Setup slack is at the
-slow corner and hold slack at the fast corner.
+S for the slice and T for the top, each with its run record there. Setup
+slack is at the slow corner and hold slack at the fast corner. A row marked
+"build" was read from the flow's reports or the project's checks on the
+layouts that the run judged.
 
 | Item | Target | Slice `mrl_slice` | Top `mrl` |
 |---|---|---|---|
-| Clock `clk`, setup slack at SS | 850 MHz (1,176.5 ps), slack at least 0 | +219.5 ps (S18) | +44.5 ps (T19) |
-| Hold slack, fast corner | at least 0, about 10 ps kept in the slice | +9.6 ps (S18) | +18.3 ps (T19) |
-| Placed worst / total setup slack at SS | worst no worse than -59 ps | +131.1 / 0 ps (S18 build) | -92.5 / -2,033.3 ps (T19 build), missed |
-| Cells, first synthesis | | 14,875 (S18 build) | 25,429 (T19 build) |
-| Cells, placed | 24,000 a slice, 17,000 top, 209,000 block | 16,184 (S18 build) | 33,817 (T19 build) |
-| Cells, routed | ceiling 48,000 a slice, 34,000 top | 17,138 (S18) | 48,067 (T19), above the ceiling |
-| Block cells, routed | 209,000 | | 185,171 (8 x 17,138 + 48,067) |
+| Clock `clk`, setup slack at SS | 850 MHz (1,176.5 ps), slack at least 0 | +208.9 ps (S23) | +146.4 ps (T27) |
+| Hold slack, fast corner | at least 0, about 10 ps kept in the slice | +12.6 ps (S23) | +18.4 ps (T27) |
+| Placed worst / total setup slack at SS | worst no worse than -59 ps | +131.1 / 0 ps (S18 build) | -245.9 / -532.1 ps with the planned clock latencies (T27 build), missed |
+| Cells, first synthesis | | 14,998 (S23 build) | 25,429 (T27 build) |
+| Cells, placed | 24,000 a slice, 17,000 top, 209,000 block | 16,184 (S18 build) | 33,214 (T27 build) |
+| Cells, routed | ceiling 48,000 a slice, 34,000 top | 17,385 (S23 build) | 43,164 (T27 build), above the ceiling |
+| Block cells, routed | 209,000 | | 182,244 (8 x 17,385 + 43,164) |
 | `WALK_CONTEXTS` | 4 to 16, placed slice nearest 24,000 | 16 (runs S12 to S14) | |
-| Slice utilization | 54% | 46.9% (S18), 54.0% in trial S19 | |
-| Die | twice as wide as tall, channels at most 12 um | 130.356 x 127.44 um | 594 x 297 um, channels 11.772 and 11.880 um (T19) |
-| `clk` insertion, pin to every register | 595 +- 50 ps at SS | 188.5 to 209.3 ps inside the slice | 561.5 to 620.2 ps through the slices (T19, project check) |
-| `reg_clk` insertion | 714 +- 50 ps at SS | | 719.9 to 722.2 ps (T19, project check) |
-| Clock skew | at most 100 ps | 18.2 ps (S18) | 47.5 ps at the top's registers, 58.7 ps through the slices (T19) |
-| Static IR drop | 0.5% slice, 2.5% top, 3% block | 0.224% (S18) | 1.685% (T19) |
-| Power, workload | | 53.3 mW (S18) | 433.7 mW, 426.5 mW of it in the slices (T19) |
-| SLVT share | at most 28% at each level and in all | 0.12% (S18 build) | 5.31% top, 1.46% in all (T19) |
-| Scan | chains of at most 400 flops, clocks never mixed | 10 chains of 350 to 352 flops | 108 chains flushed by the scan shift check (T19) |
-| Walks per 1,000 cycles, workload | at least 1,000 | 1,297 (S18) | same bench |
-| First chunk latency | at most 12 cycles | 11 cycles (S18) | same bench |
-| One group alone | stated ceiling | 1,000 for 1 and 4 chunks, 500 for one bank (S18) | same bench |
-| Line and branch coverage | 90% | 100% and 100% (S18) | 100% and 100% (T19) |
-| Mutants caught, all and control | 85% and 70% | 90% and 85% (S18), 86.7% and 90% with the bench of commit c0d3a7e | 96.7% and 95% (T19 and commit c0d3a7e) |
-| DRC and LVS | clean | clean (S18) | clean (T19) |
-| Flat timing across the slice boundary | slack at least 0, both modes and corners | | setup +50.3 ps (slow), hold +13.9 ps (fast) (T19, project check) |
-| Testbench run time | under 40 s | 51 s (S18), missed | 58 s (T19), missed |
+| Slice utilization | 54% | 54.1% final, 53.2% placed (S23 build) | |
+| Die | twice as wide as tall, channels at most 12 um; at most 14,600 and 160,000 um2 | 122.148 x 118.8 um, 14,511 um2 (S23) | 559.44 x 279.72 um, 156,487 um2, channels 11.772 and 11.880 um (T27) |
+| `clk` insertion, pin to every register | 595 +- 50 ps at SS | 199.7 to 216.9 ps inside the slice (S23 build) | 573.3 to 636.5 ps through the slices (T27, project check) |
+| `reg_clk` insertion | 714 +- 50 ps at SS | | 717.1 to 720.0 ps (T27, project check) |
+| Clock skew | at most 100 ps | 17.2 ps (S23 build) | 48.5 ps at the top's registers (T27 build), 63.2 ps through the slices (T27, project check) |
+| Static IR drop | 0.5% slice, 2.5% top, 3% block | 0.224% (S23) | 1.740% (T27) |
+| Power, workload | | 53.35 mW (S23) | 433.7 mW, 426.8 mW of it in the slices (T27) |
+| SLVT share | at most 28% at each level and in all | 0.72% (S23 build) | 3.86% top, 1.47% in all (T27 build) |
+| Scan | chains of at most 400 flops, clocks never mixed | 10 chains of 350 to 352 flops | 108 chains, 37,183 flops, flushed by the scan shift check (T27 build) |
+| Walks per 1,000 cycles, workload | at least 1,000 | 1,295 (S23) | same bench |
+| First chunk latency | at most 12 cycles | 11 cycles (S23) | same bench |
+| One group alone | 90% to 100% of the stated or derived ceiling | 1,000 for 1 and 4 chunks, 977 to 1,000 for 3 chunks on staggered channels, 391 for 8 chunks (derived 384), 500 for one bank (S23) | same bench |
+| Line and branch coverage | 90% | 100% and 100% (S23) | 100% and 100% (T27) |
+| Mutants caught, all and control | 85% and 70% | 93.3% and 90% (S23) | 96.7% and 95% (T27) |
+| DRC and LVS | clean | clean (S23) | clean (T27) |
+| Flat timing across the slice boundary | slack at least 0, both modes and corners | | setup +148.6 ps (slow), hold +13.8 ps (fast) (T27, project check) |
+| Wire RC fit | 90% of nets over 20 um within 10% | 54.9% by the global route (S23 build, check-rc-fit), missed | 53.4% by the global route (T27 build, check-rc-fit), missed |
+| Stage margins | at most 35.3 ps from placement on | placement 54.1 ps, later stages at most 28.1 ps (S23 build, check-stage-margins), missed | placement 230.5 ps, tree 240.9 ps, global route 229.0 ps, routed 24.3 ps (T28 build, check-stage-margins), missed |
+| Testbench run time | under 40 s | 49 s (S23), missed | 55 s (T27), missed |
 
 ## 3 Open items
 
-The items below are open. Each names the run or check that shows it.
+The items below are open. Each names the run or check that shows it. The
+flow figures stand in `signoff/pending` under the project's own keys.
 
 | Item | State and cause |
 |---|---|
-| Top cell count | 48,067 routed cells against the specification's ceiling of 34,000 (T19). The flow adds about 14,000 buffers after placement: the clock tree, long-wire repair at global routing (6,675 buffers on 1,021 nets in T15) and hold repair. |
-| Placed top timing | worst setup slack at placement -92.5 ps against -59 ps (T19 build), with ideal clocks. The routed top meets setup by +62.5 ps in the flow. |
-| Slice utilization | 46.9% against 54% (S18). The outline that gives 54% (117.828 x 114.48 um core) routes clean with +193.8 ps in trial S19, but the macro placement script must be refitted first (run record of the slice outline). The top's die then shrinks with it. |
-| Wire RC fit | 53.4% of nets over 20 um within 10% of extracted capacitance by global route (54.1% slice, 53.2% top), against 90%, after three attempts (run record of the wire RC fit). Coupling is 20% to 62% of a net's capacitance in the slice and 26% to 75% at the top, which a single value per layer cannot follow. |
-| Stage margins | the placement stage reads up to 154.8 ps more setup slack than sign-off on the slice, against 35.3 ps, because its ideal clocks miss the lane clock gates' early clock (run record of the flow figures). Later stages are within 21.1 ps. The top is not yet compared. |
-| Testbench run time | 51 to 64 s against 40 s, which sign-off notes as making gatesim and mutants slow. |
+| Wire RC fit | 53.6% of the nets over 20 um of both levels within 10% of extracted capacitance by the flow's global-route estimate, against 90% (S23 and T27 builds). Three attempts were made: a least-squares fit on routed lengths, a trimmed fit on the global route's own lengths, which the flow now reads, and a spacing rule on long nets, which reached 56.2% on the slice and is left off (run record of the wire RC fit). Coupling is 27% to 75% of a net's capacitance at the top, which a single value per layer cannot follow. |
+| Stage margins | the flow's stages read more setup slack than sign-off on the worst 1,000 endpoints: in the slice the placement stage by 54.1 ps (S23 build), down from 154.8 ps once placement reads the planned clock latencies, and at the top placement, the tree and global routing by 230.5, 240.9 and 229.0 ps (T28 build), against 35.3 ps. The rest is delay that repair and hold buffering add after placement, which the earlier stages cannot see (run record of the stage margins, MRL specification, section 10.6). |
+| Top cell count | 43,164 routed cells against the specification's ceiling of 34,000 (T27 build). The router's crosstalk cures on nets into and over the slices, which no limit asks for, are off at the top and saved about 7,000 buffers (run record of the top on the 54% slice). Hold buffers are most of the rest (about 7,000), half of them on scan paths in the response crossbar whose neighbouring flops hang on different clock leaves. A trial that reordered the chains by clock leaf (T24) cut the count to 40,389 but failed the workload on its final netlist, cause not traced, and was dropped. |
+| Placed top timing | worst setup slack at placement -245.9 ps against -59 ps (T27 build). Placement now reads the planned clock latencies, and its worst endpoints are scan ports timed before the chains are stitched. The routed top meets setup by +146.4 ps at sign-off. |
+| Slice utilization | the final slice uses 54.1% of its core, a tenth of a point over the 54% aimed at, because repair after the tree adds cells. The floorplan check judges the placed slice at 53.2% and passes. |
+| Testbench run time | 49 to 55 s against 40 s, which sign-off notes as making gatesim and mutants slow. |
 | Slice scan chains | 10 chains of up to 352 flops, so the quarter kept in reserve at synthesis has been used (the limit of 400 still holds). |
 | Latency | 11 cycles to the first chunk, one more than the plan's 10, within the limit of 12 (MRL specification, section 4.2). |
 | Power estimates | the SRAMs' power is what their typical-only Liberty states, so power and IR drop are estimates, as sign-off notes. |
-| One-group rate | a group of three chunks in distinct banks, asked for on all four channels started 2 to 4 cycles apart, gets 826 to 847 walks per 1,000 cycles, below 90% of its ceiling of 1,000, and a group of eight chunks gets 349 against 500. The bench measures one and four chunks (1,000) and one bank (500), which pass. Found by probing with the bench's one-group measurement and not yet fixed. |
-| Bench ceiling | the bench computes the credit term of the one-group ceiling as 5 + 2k cycles, where the MRL specification (section 7.2) states 6 + 2k. It does not bind for four chunks or fewer. |
-| Surviving mutants | at the top, 1 of 30 (the initializer's count, equivalent there, since nothing else uses the macros during initialization) and 1 of 20 in control logic (a lane's head-block term, which delays a retry by one cycle and stays within the rate band). In the slice, with the bench of commit c0d3a7e, 4 of 30 and 2 of 20: the context clock gate's edge, a head-block term and a lane's candidate swap, which change only the order or the cycle within what the specification leaves free, the head arbiter's retry pick above client 8, which no stress sequence tried has reached, and two terms (a reset of the head tag pipeline and the scanner's timer lag) that are equivalent by reasoning, since nothing can observe them. |
-| Sign-off's own notes | the DRC deck ran on a sample of windows (37 of 182 in S18, 360 of 1,800 in T19), ASAP7 has no LVS deck so the GDS's metal and vias were traced to the cells' pins, and equivalence rests on random cycles for 5 of 27,927 compare points at the top (T19). |
-| Slice GDS | the layout writer stamps the time into the GDS, so a rebuilt slice differs from the one that signed off, and the top's levels check does not count it until the slice is judged again. Runs T17 to T19 took the GDS of run S18, whose other inputs were equal to the rebuilt ones. |
+| One-group rate of long lists | for lists over four chunks the design gives less than the bank ceiling, because parked walks hold their contexts. The MRL specification (section 8.3) derives the rate from a closed loop of the walk contexts, and the bench holds k = 8 to 90% of it (391 against 384). The derivation is an estimate that treats each SRAM as a queue, and only k = 8 is checked. |
+| Surviving mutants | in the slice (S23), 2 of 30 and 2 of 20: a head-block term, which delays a retry by one cycle, and the context clock gate's edge and a reset of the head tag pipeline, which are equivalent by reasoning, and the scanner's pending-timer term, which no sequence tried reaches. At the top (T27), 1 of 30 (the initializer's count, equivalent there) and 1 of 20 (a lane's head-block term). The reasoning is in the run record of the one-group rate. |
+| Sign-off's own notes | the DRC deck ran on a sample of windows (36 of 156 in S23, 314 of 1,568 in T27), ASAP7 has no LVS deck so the GDS's metal and vias were traced to the cells' pins, and the SRAMs' timing views are typical only. |
+| Clock latencies before the tree | the values in the flow-only constraints were measured on the routed slice of S18 and the top of T20, before the 54% outline, and were not measured again on S23 and T27. |
 
 ## 4 Building and testing
 
@@ -134,12 +137,14 @@ link to a scratch folder.
 | Target | Result |
 |---|---|
 | `make ci` | the checks run on every landing |
-| `make signoff` | both levels from a clean checkout to GDS, a whole sign-off run of each, then every project check |
+| `make signoff` | both levels from a clean checkout to GDS, a whole sign-off run of each, then every project check; `SIGNOFF_FLAGS=--release` or `--record` is passed to both whole runs |
 | `make bench` | the top testbench through sign-off |
 | `make model` | the two protocol models (needs the Murphi model checker, Debian package rumur) |
 | `make slice-final slice-views` | the routed slice, its GDS and its timing views |
 | `make top-gds` | the routed top and its merged GDS, from the slice's views |
-| `make images` | the layout pictures above, from the routed levels |
+| `make images` | the layout picture above, from the routed levels |
+| `make handoff` | the top's hand-off views (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC) in `build/handoff` |
+| `make port-map` | the generated pin map in `doc/port_map.rst`, from the routed top |
 | `make check-*` | the project's own checks (`checks.mk`), among them `check-rc-fit` and `check-stage-margins` for the flow figures |
 
 The project needs these tools on the machine:
