@@ -76,9 +76,9 @@ layouts that the run judged.
 |---|---|---|---|
 | Clock `clk`, setup slack at SS | 850 MHz (1,176.5 ps), slack at least 0 | +208.9 ps (S23) | +146.4 ps (T27) |
 | Hold slack, fast corner | at least 0, about 10 ps kept in the slice | +12.6 ps (S23) | +18.4 ps (T27) |
-| Placed worst / total setup slack at SS | worst no worse than -59 ps | +131.1 / 0 ps (S18 build) | -245.9 / -532.1 ps with the planned clock latencies (T27 build), missed |
+| Placed worst / total setup slack at SS | worst no worse than -59 ps | +105.9 / 0 ps with the planned clock latencies (S24 build) | -245.9 / -532.1 ps with the planned clock latencies (T27 build), missed |
 | Cells, first synthesis | | 14,998 (S23 build) | 25,429 (T27 build) |
-| Cells, placed | 24,000 a slice, 17,000 top, 209,000 block | 16,184 (S18 build) | 33,214 (T27 build) |
+| Cells, placed | 24,000 a slice, 17,000 top, 209,000 block | 16,317 (S24 build) | 33,214 (T27 build) |
 | Cells, routed | ceiling 48,000 a slice, 34,000 top | 17,385 (S23 build) | 43,164 (T27 build), above the ceiling |
 | Block cells, routed | 209,000 | | 182,244 (8 x 17,385 + 43,164) |
 | `WALK_CONTEXTS` | 4 to 16, placed slice nearest 24,000 | 16 (runs S12 to S14) | |
