@@ -275,6 +275,64 @@ check-stage-margins:
 	 exit $$status
 
 # ----------------------------------------------------------------------------
+# Hold buffers of the top
+# ----------------------------------------------------------------------------
+
+# The cells of every stage are listed first, so that each hold buffer is
+# known by the stage that added it and each repair buffer by its net. The
+# routed top is then timed on its extraction at the fast corner, the two
+# stages that repaired hold on estimates are timed again as their repair saw
+# them, and the routed top once more at the slow corner.
+HOLD_DIR        = $(CHECK_DIR)/hold_buffers
+HOLD_RESULTS   ?= $(TOP_RESULTS)
+HOLD_VIEWS     ?= $(TOP_VIEWS)
+HOLD_STAGES     = 1_synth 3_place 4_cts 5_1_grt 5_2_route 6_final
+HOLD_PORTS     ?= rsp_ready[0]
+HOLD_MARGIN_PS  = $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *\([0-9.]*\).*/\1/p' flow/mrl/config.mk)
+HOLD_LIBS_fast  = $(call corner_cell_libs,FF) $(MACRO_LIBS) $(HOLD_VIEWS)/mrl_slice_fast.lib
+HOLD_LIBS_slow  = $(call corner_cell_libs,SS) $(MACRO_LIBS) $(HOLD_VIEWS)/mrl_slice_slow.lib
+# name:database:parasitics:corner
+HOLD_RUNS       = routed_fast:6_final:$(HOLD_RESULTS)/6_final.spef:fast \
+                  global_route_fast:5_1_grt:global_route:fast \
+                  tree_fast:4_cts:placement:fast \
+                  routed_slow:6_final:$(HOLD_RESULTS)/6_final.spef:slow
+
+.PHONY: report-hold-buffers
+report-hold-buffers: TOOL_THREADS = $(CHECK_THREADS)
+report-hold-buffers:
+	@mkdir -p $(HOLD_DIR)
+	@rm -f $(HOLD_DIR)/*.rpt $(HOLD_DIR)/*.cells
+	@status=0; previous=""; cells=""; reports=""; \
+	 for stage in $(HOLD_STAGES); do \
+	   env REPAIR_STAGE=$$stage REPAIR_DB=$(HOLD_RESULTS)/$$stage.odb REPAIR_BEFORE=$$previous \
+	     REPAIR_NAMES=$(HOLD_DIR)/$$stage.cells CHECK_REPORT=$(HOLD_DIR)/cells_$$stage.rpt \
+	     $(PNR_RUN) scripts/repair_cells.tcl > $(HOLD_DIR)/cells_$$stage.log 2>&1 \
+	     || { status=1; echo "log: $(HOLD_DIR)/cells_$$stage.log"; }; \
+	   reports="$$reports $(HOLD_DIR)/cells_$$stage.rpt"; \
+	   [ $$status -eq 0 ] || break; \
+	   previous=$(HOLD_DIR)/$$stage.cells; \
+	   case $$stage in 4_cts|5_1_grt|5_2_route) cells="$$cells $$stage:$$previous";; esac; \
+	 done; \
+	 if [ $$status -eq 0 ]; then \
+	   for run in $(HOLD_RUNS); do \
+	     IFS=: read name stage parasitics corner <<< "$$run"; \
+	     case $$corner in fast) libs="$(HOLD_LIBS_fast)";; slow) libs="$(HOLD_LIBS_slow)";; esac; \
+	     env HOLD_DB=$(HOLD_RESULTS)/$$stage.odb HOLD_PARASITICS=$$parasitics HOLD_CORNER=$$corner \
+	       HOLD_WIRE_RC=flow/mrl/parasitics.tcl PLATFORM_DIR=$(KIT_DIR) CHECK_SDC=constraints/mrl_func.sdc \
+	       CHECK_LIBS="$$libs" HOLD_STAGE_CELLS="$$cells" HOLD_PORTS="$(HOLD_PORTS)" \
+	       HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) HOLD_DETAIL=$(HOLD_DIR)/paths_$$name.tsv \
+	       CHECK_REPORT=$(HOLD_DIR)/paths_$$name.rpt \
+	       $(PNR_RUN) scripts/hold_buffers.tcl > $(HOLD_DIR)/paths_$$name.log 2>&1 \
+	       || { status=1; echo "log: $(HOLD_DIR)/paths_$$name.log"; }; \
+	     reports="$$reports $(HOLD_DIR)/paths_$$name.rpt"; \
+	   done; \
+	 fi; \
+	 cat $$reports > $(CHECK_DIR)/hold_buffers.rpt 2>/dev/null; \
+	 grep -h "^\(repair cells\|hold buffers\): \|^\(REPAIR CELLS\|HOLD BUFFERS\) " $(CHECK_DIR)/hold_buffers.rpt; \
+	 echo "report: $(CHECK_DIR)/hold_buffers.rpt"; \
+	 exit $$status
+
+# ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
 
@@ -287,7 +345,7 @@ check-cases:
 	@failed=0; \
 	 expect_fail() { name=$$1; shift; \
 	   if "$$@" > $(CHECK_DIR)/cases/$$name.log 2>&1; then echo "case $$name: passed, expected a failure"; failed=1; \
-	   else echo "case $$name: $$(grep -E '^(scan shift|x control|slvt share|top floorplan|flat timing|clock insertion|rc fit|stage margins): ' \
+	   else echo "case $$name: $$(grep -E '^(scan shift|x control|slvt share|top floorplan|flat timing|clock insertion|rc fit|stage margins|hold buffers): ' \
 	     $(CHECK_DIR)/cases/$$name.log | tail -1)"; fi; }; \
 	 for netlist in scan_enable_open scan_crossed scan_clock_mix; do \
 	   expect_fail $$netlist env TOOL_THREADS=$(TOOL_THREADS) python3 -B scripts/scan_shift.py --top scan_pair \
@@ -315,4 +373,8 @@ check-cases:
 	   STAGE_DB=$(SLICE_BACK_RESULTS)/6_final.odb STAGE_SDC="$(SLICE_BACK_RESULTS)/6_final.sdc tests/cases/stage_fast_cells.sdc" \
 	   STAGE_PARASITICS=$(SLICE_BACK_RESULTS)/6_final.spef CHECK_LIBS="$(RC_SLICE_LIBS)" \
 	   STAGE_REFERENCE=$(SLICE_SIGNOFF_DIR)/timing/func/SS/sta.tsv $(PNR_RUN) scripts/stage_margins.tcl; \
+	 expect_fail hold_buffers_slow_library env HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) HOLD_DB=$(HOLD_RESULTS)/6_final.odb \
+	   HOLD_PARASITICS=$(HOLD_RESULTS)/6_final.spef CHECK_SDC=constraints/mrl_func.sdc \
+	   CHECK_LIBS="$(call corner_cell_libs,SS) $(MACRO_LIBS) $(HOLD_VIEWS)/mrl_slice_fast.lib" \
+	   $(PNR_RUN) scripts/hold_buffers.tcl; \
 	 exit $$failed
