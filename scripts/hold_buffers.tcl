@@ -279,12 +279,13 @@ proc path_record {end delays probe} {
     [lmap pin $capture_pins {get_full_name $pin}]]
   dict create \
     start [get_full_name $start_pin] end [get_full_name $end_pin] \
-    start_kind $start_kind end_kind [kind_of $end_pin] \
+    start_pin $start_pin end_pin $end_pin start_kind $start_kind end_kind [kind_of $end_pin] \
     launch_clock $launch_clock capture_clock [get_name [$end target_clk]] \
     launch_pin $launch_pin capture_pin $capture_pin \
     launch_net [net_of $launch_pin] capture_net [net_of $capture_pin] \
     launch_early [get_property $launch_pin arrival_min_rise] capture_late [ps [$end target_clk_arrival]] \
     launch_slew [get_property $launch_pin slew_min_rise] \
+    start_arrival [ps [[lindex [$end points] 0] arrival]] \
     crpr [expr {-[ps [$end check_crpr]]}] margin [ps [$end margin]] \
     required [ps [$end required]] arrival [ps [$end arrival]] slack [ps [$end slack]] \
     common $common depth [depth_of $common [net_of $launch_pin] [net_of $capture_pin]] \
@@ -476,6 +477,16 @@ proc split_clocks {path} {
     set view_early [expr {$view_min * $launch_early / [get_property $launch_pin arrival_min_rise]}]
   }
   set launch_register [expr {$launch_early + $view_early}]
+
+  # The slice's own arc from its clk pin, early and without derates
+  set arc_early 0.0
+  set arc_nominal 0.0
+  if {[dict get $path start_kind] eq "slice"} {
+    set end [lindex [sta::find_timing_paths -path_delay min -from [dict get $path start_pin] \
+      -to [dict get $path end_pin] -group_path_count 1 -endpoint_path_count 1] 0]
+    set arc_early [expr {[dict get $path start_arrival] - $launch_early}]
+    set arc_nominal [expr {[ps [[lindex [$end points] 0] arrival]] - [get_property $launch_pin arrival_min_rise]}]
+  }
   set skew [expr {$capture_nominal - $launch_nominal - $view_nominal}]
   set derate [expr {$launch_nominal + $view_nominal - $launch_register \
     + [dict get $path capture_late] - $capture_nominal}]
@@ -484,8 +495,8 @@ proc split_clocks {path} {
     + [dict get $path crpr] - [dict get $path margin]}]
   set data [expr {[dict get $path arrival] - $launch_register - [dict get $path hold_delay]}]
   set need [expr {$skew + $derate_after + $uncertainty + [dict get $path margin] - $data}]
-  foreach field {launch_nominal capture_nominal view_nominal launch_register skew derate derate_after
-                 uncertainty data need} {
+  foreach field {launch_nominal capture_nominal view_nominal launch_register arc_early arc_nominal skew
+                 derate derate_after uncertainty data need} {
     dict set path $field [set $field]
   }
   return $path
@@ -696,6 +707,8 @@ if {[dict exists $members slice_top]} {
   set slew [field_mean [dict get $members slice_top] launch_slew]
   say [format "hold buffers: view insertion %.1f ps min, %.1f ps max at the mean slice clock slew of %.1f ps" \
     [table_at [dict get $insertion min] $slew] [table_at [dict get $insertion max] $slew] $slew]
+  say [format "hold buffers: slice arcs from clk to the launching pin %.1f ps early, %.1f ps without derates" \
+    [field_mean [dict get $members slice_top] arc_early] [field_mean [dict get $members slice_top] arc_nominal]]
 }
 group_table {"Other top register paths by the capturing unit."} \
   [grouped other {apply {{path} {group_of [dict get $path end]}}}]
