@@ -285,6 +285,23 @@ dict for {type label} $types {
 }
 say [format "%-34s %7d" total [dict size $added]]
 
+# The flow's steps name their cells by a prefix and a count
+set prefixes [dict create]
+dict for {type cells} $by_type {
+  foreach name $cells {
+    if {[regexp {[.$\\]|^_} $name] || ![regexp {^[A-Za-z]+(?:_[A-Za-z]+)*} $name prefix]} {
+      set prefix "(other names)"
+    }
+    dict incr prefixes "[dict get $types $type]\t$prefix"
+  }
+}
+say ""
+say [format "%-34s %-24s %7s" "added at $stage, by name" prefix cells]
+foreach key [lsort [dict keys $prefixes]] {
+  lassign [split $key \t] label prefix
+  say [format "%-34s %-24s %7d" $label $prefix [dict get $prefixes $key]]
+}
+
 set ranked {}
 dict for {net kinds} $by_net {
   lappend ranked [list $net [llength $kinds] [lindex $kinds 0]]
