@@ -146,6 +146,7 @@ link to a scratch folder.
 | `make handoff` | the top's hand-off views (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC) in `build/handoff` |
 | `make port-map` | the generated pin map in `doc/port_map.rst`, from the routed top |
 | `make check-*` | the project's own checks (`checks.mk`), among them `check-rc-fit` and `check-stage-margins` for the flow figures |
+| `make report-hold-buffers` | the top's hold buffers by path class and the cells that each stage added, in `build/checks/hold_buffers.rpt` (run record of the top's hold buffers) |
 
 The project needs these tools on the machine:
 
