@@ -32,7 +32,11 @@ remove_args=()
 for port in $EQUIV_REMOVE_PORTS; do
   remove_args+=(--remove-port "$port")
 done
-gatesyn ref --top "$top" "${lib_args[@]}" "${remove_args[@]}" \
+box_args=()
+for box in ${EQUIV_BLACKBOXES:-}; do
+  box_args+=(--blackbox "$box")
+done
+gatesyn ref --top "$top" "${lib_args[@]}" "${remove_args[@]}" "${box_args[@]}" \
   --findings "$work/in/ref.found" -o "$work/in/ref.v" "$@"
 
 # Netlist copy in which the scan outputs are inner wires
@@ -62,6 +66,14 @@ fi
 
 libs=$(for lib in $EQUIV_LIBS $EQUIV_MACRO_LIBS; do printf "'%s', " "$(realpath "$lib")"; done)
 constants=$(printf "%s, " $EQUIV_CONSTANTS | sed 's/=/: /g')
+clocks=$(printf "'%s', " ${EQUIV_CLOCKS:-clk})
+
+# With more than one clock the control rule is off, so glitches and
+# crossings between the clocks are not judged here
+control_rule=""
+if [ "$(echo ${EQUIV_CLOCKS:-clk} | wc -w)" -gt 1 ]; then
+  control_rule="control_rule: off"
+fi
 cat > "$work/job.yaml" <<EOF
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -72,7 +84,8 @@ liberty_files: [${libs%, }]
 mode: replace
 golden_x: $golden_x
 coarse_cells: true
-clock: ['clk']
+clock: [${clocks%, }]
+$control_rule
 constants: {${constants%, }}
 hints: ['in/stages']
 report_json: report.json
