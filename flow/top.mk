@@ -134,7 +134,8 @@ top-bumps: top-floorplan
 TOP_LATE_FLOW     = $(TOP_FLOW) CORNERS="slow fast" PNR_CTS_TCL=$(PNR_CTS_TCL)
 TOP_REPORTS       = $(TOP_WORK)/reports/asap7/mrl/base
 TOP_FINAL_DIR     = $(TOP_DIR)/final
-TOP_HOOKS_CTS     = $(addprefix $(TOP_FLOW_DIR)/,config.mk cts.tcl clock_trunk.tcl post_cts.tcl stage_report.tcl \
+TOP_HOOKS_CTS     = $(addprefix $(TOP_FLOW_DIR)/,config.mk cts.tcl clock_trunk.tcl post_cts.tcl scan_restitch.tcl \
+                      stage_report.tcl \
                       pre_tree_clear.tcl tree_latency.tcl) \
                     $(PNR_CTS_TCL) $(TOP_SDC)
 TOP_HOOKS_ROUTE   = $(addprefix $(TOP_FLOW_DIR)/,global_route.tcl detail_route.tcl route_eco.tcl)
@@ -199,3 +200,22 @@ top-signoff: $(TOP_FINAL_DIR)/mrl.def $(TOP_FINAL_DIR)/mrl.gds
 	   echo "top: another whole sign-off run is going"; exit 1; \
 	 fi
 	$(SIGNOFF) run signoff/mrl.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(TOP_SIGNOFF_DIR)
+
+# ----------------------------------------------------------------------------
+# Equivalence of the routed top
+# ----------------------------------------------------------------------------
+
+# Scan is held off and the scan outputs are left out. The slices are black
+# boxes, proved on their own by slice-equiv and by sign-off.
+TOP_EQUIV_DIR     = $(TOP_DIR)/equiv
+TOP_EQUIV_NETLIST ?= $(TOP_FINAL_DIR)/mrl.v
+
+.PHONY: top-equiv
+top-equiv: TOOL_THREADS = $(TOP_THREADS)
+top-equiv:
+	test -s $(TOP_EQUIV_NETLIST)
+	EQUIV_LIBS="$(call slow_cell_libs,$(SYNTH_VTS))" EQUIV_MACRO_LIBS="" \
+	EQUIV_BLACKBOXES=mrl_slice EQUIV_CLOCKS="clk reg_clk" \
+	EQUIV_REMOVE_PORTS=scan_out EQUIV_CONSTANTS=scan_en=0 \
+	TOOL_THREADS=$(TOOL_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
+	$(EQUIV_RUN) mrl $(TOP_EQUIV_NETLIST) $(TOP_SYNTH)/stages $(TOP_EQUIV_DIR) $(RTL_FILES)
