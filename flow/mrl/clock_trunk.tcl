@@ -107,6 +107,7 @@ set run_net   [trunk_run clk_trunk_run $root_x $middle_x $root_net]
 set middle    [trunk_buffer clk_trunk_middle $middle_x $::top_trunk_y $run_net]
 
 set taps [dict create]
+set column_nets [dict create]
 foreach half {0 1} {
   set x [lindex $half_x $half]
   set arm [trunk_run clk_trunk_arm$half $middle_x $x $middle]
@@ -115,6 +116,7 @@ foreach half {0 1} {
     set column_x [lindex $tap_x $column]
     set branch [trunk_run clk_trunk_branch$column $x $column_x $half_net]
     set column_net [trunk_buffer clk_trunk_column$column $column_x $::top_trunk_y $branch]
+    dict set column_nets $column $column_net
     foreach row {south centre north} {
       dict set taps $column $row \
         [trunk_buffer clk_tap${column}_$row $column_x [dict get $tap_y $row] $column_net]
@@ -127,9 +129,12 @@ foreach half {0 1} {
 # ----------------------------------------------------------------------------
 
 # Every sink moves to the tap of its column and row. The west strip hangs on
-# column 0 and the east strip on column 3, each by height. A slice goes by
-# the height of its clock pin.
+# column 0 and the east strip on column 3, each by height. A slice gets a
+# tap of its own beside the one of its row, so that its registers can be
+# balanced against the top's registers that take its data, apart from the
+# top's registers on the same row.
 set counts [dict create]
+set ::top_slice_taps {}
 foreach iterm $sinks {
   if {![$iterm isInputSignal] || [$iterm getInst] eq "NULL"} {
     continue
@@ -138,11 +143,6 @@ foreach iterm $sinks {
   set box [expr {[[$inst getMaster] isBlock] ? [$iterm getBBox] : [$inst getBBox]}]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
-  if {[regexp {^u_slice([0-7])$} [$inst getName] -> index]} {
-    set column [expr {$index % 4}]
-  } else {
-    set column [expr {max(0, min(3, int(floor(($x - $x0 + [dict get $outline channel_x] / 2.0) / $pitch_x))))}]
-  }
   if {$y <= $south_edge + 0.5} {
     set row south
   } elseif {$y >= $north_edge} {
@@ -151,6 +151,15 @@ foreach iterm $sinks {
     set row centre
   }
   $iterm disconnect
+  if {[regexp {^u_slice([0-7])$} [$inst getName] -> index]} {
+    set column [expr {$index % 4}]
+    set tap [trunk_buffer clk_tap${column}_slice$index [expr {[lindex $tap_x $column] + 2.0}] \
+      [dict get $tap_y $row] [dict get $column_nets $column]]
+    $iterm connect $tap
+    lappend ::top_slice_taps [$tap getName]
+    continue
+  }
+  set column [expr {max(0, min(3, int(floor(($x - $x0 + [dict get $outline channel_x] / 2.0) / $pitch_x))))}]
   $iterm connect [dict get $taps $column $row]
   dict incr counts "$column $row"
 }

@@ -107,6 +107,70 @@ dict for {tap pins} $tap_pins {
 }
 
 # ----------------------------------------------------------------------------
+# Slices against the top's registers
+# ----------------------------------------------------------------------------
+
+# A slice's registers take its clock pin's arrival plus the insertion that
+# its view states, midway between the view's shortest and longest tree path.
+# Each slice tap gets delay stages while they bring the slice's registers
+# nearer the mean of the top's registers, so that data between the levels
+# is launched and taken at about the same time and hold needs no padding
+# for skew between them.
+proc top_slice_view_insertion {} {
+  foreach library $::env(ADDITIONAL_LIBS) {
+    set text [read [set channel [open $library]]]
+    close $channel
+    set values {}
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+      set pattern [string map [list TYPE $type] {timing_type : TYPE;\s*cell_rise\(\w+\) \{\s*values\("([0-9.]+)}]
+      if {![regexp $pattern $text -> value]} {
+        error "post cts: no $type in $library"
+      }
+      lappend values $value
+    }
+    return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+  }
+  error "post cts: no slice view in ADDITIONAL_LIBS"
+}
+
+set slice_insertion [top_slice_view_insertion]
+set top_pins {}
+dict for {tap pins} $tap_pins {
+  lappend top_pins {*}$pins
+}
+set top_mean [top_pins_mean $top_pins]
+foreach net_name $::top_slice_taps {
+  set net [$block findNet $net_name]
+  set slice_pin ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set slice_pin [sta::db_to_sta_pin $iterm]
+    } else {
+      set buffer [$iterm getInst]
+    }
+  }
+  set input [sta::db_to_sta_pin [$buffer findITerm A]]
+  lassign [$buffer getLocation] x y
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set name [$buffer getName]
+  set stages 0
+  while {$stages < 12} {
+    set gap [expr {$top_mean - [get_property $slice_pin arrival_max_rise] - $slice_insertion}]
+    set stage [insert_buffer -buffer_cell $delay_cell -load_pins $input -location $location \
+      -buffer_name ${name}_delay -net_name ${name}_delay]
+    estimate_parasitics -placement
+    if {abs($top_mean - [get_property $slice_pin arrival_max_rise] - $slice_insertion) >= abs($gap)} {
+      top_remove_stage [$block findInst [get_full_name $stage]]
+      estimate_parasitics -placement
+      break
+    }
+    incr stages
+  }
+  puts [format "post cts: %-18s registers at %.1f ps after %d delay stages, top registers %.1f ps" \
+    $name [expr {[get_property $slice_pin arrival_max_rise] + $slice_insertion}] $stages $top_mean]
+}
+
+# ----------------------------------------------------------------------------
 # Insertion
 # ----------------------------------------------------------------------------
 
