@@ -21,7 +21,10 @@ power plans, and the design's own hazards. Only faults shown with a failing
 case were kept. The plan was then fixed as each row below says, and no target
 was relaxed. A second review of the revised plan found four more cases, S1 to
 S4, and all four fixes were adopted. Rows M1 to M3 come from measurements of
-the one-group rate after RTL freeze, not from a review. The MRL specification
+the one-group rate after RTL freeze, not from a review. Rows C1 to C8 come
+from a review of the changed clocking and scan sections (slice taps, hold
+repair margins and chains stitched again by clock leaf) for release 1.1,
+against the requirements and the changed plan alone. The MRL specification
 describes the design as fixed.
 
 -----------
@@ -163,6 +166,60 @@ listed below.
 |      |          | ceiling was one cycle of the credit loop   |                                        |                            |                              |
 |      |          | too high. The term never binds for lists   |                                        |                            |                              |
 |      |          | built by joins.                            |                                        |                            |                              |
++------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
+| C1   | moderate | The slice taps are balanced on the         | Seen in run T38: the clock insertion   | check-clock (clock         | pass, run T39 (558.2 to      |
+|      |          | midpoint of the view's shortest and        | check read 580.4 to 650.1 ps. The core | insertion through the      | 627.4 ps); failed in T38     |
+|      |          | longest tree path, which is not the mean   | clock's aim was lowered from 40 to 20  | slices)                    | (650.1 ps)                   |
+|      |          | arrival of the slice's registers, and the  | ps above 595 ps, and the check judges  |                            |                              |
+|      |          | stages come in steps of about 20 ps. The   | every build.                           |                            |                              |
+|      |          | slices can then end late enough to break   |                                        |                            |                              |
+|      |          | the 595 +- 50 ps insertion through the     |                                        |                            |                              |
+|      |          | slices.                                    |                                        |                            |                              |
++------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
+| C2   | moderate | The slices are balanced against the mean   | None in the flow. The boundary is      | check-flat-timing, make    | flat timing on the release   |
+|      |          | of all top registers, not against the      | judged where it binds, by flat timing  | report-hold-buffers        | build, release runs (README, |
+|      |          | registers that exchange data with them,    | across both levels in both modes at    |                            | section 2)                   |
+|      |          | and at the slow corner only, while hold    | both corners, and by the hold buffer   |                            |                              |
+|      |          | binds at the fast corner.                  | report by class.                       |                            |                              |
++------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
+| C3   | minor    | A slice and the top registers of its row   | None. The paths from the slices needed | make report-hold-buffers,  | pass, run T39 (sign-off hold |
+|      |          | now share the clock path only down to the  | no hold buffers on extraction in       | sign-off slack             | +14.6 ps)                    |
+|      |          | column buffer, so the slice tap and its    | release 1.0, and the cost is a few ps  |                            |                              |
+|      |          | stages carry derate on the boundary paths  | of derate.                             |                            |                              |
+|      |          | that pessimism removal does not take back. |                                        |                            |                              |
++------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
+| C4   | moderate | The planned slice latencies before the     | Not fixed in release 1.1. The          | check-stage-margins        | open, in the README's open   |
+|      |          | tree (section 10.5) date from run T20,     | latencies before the tree are to be    |                            | items                        |
+|      |          | when the slices hung on the row taps, so   | measured again on the release build,   |                            |                              |
+|      |          | placement reads the boundary paths against | and the stage margins stay in the      |                            |                              |
+|      |          | a slice about 16 ps earlier than built.    | pending list.                          |                            |                              |
++------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
+| C5   | moderate | With the hold margin kept only on the      | The repair on the extracted top        | sign-off slack, check-     | hold passes in run T39       |
+|      |          | extracted top, the stages before routing   | extracts and times again after routing | stage-margins              | (+14.6 ps); stage margins    |
+|      |          | see no hold buffers that routing later     | (route_eco.tcl), and sign-off judges   |                            | missed, in the pending list  |
+|      |          | adds, which the stage margins count, and   | both modes at both corners. The stage  |                            |                              |
+|      |          | buffers added after routing change         | margins are measured on the release    |                            |                              |
+|      |          | coupling against a small hold margin.      | build.                                 |                            |                              |
++------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
+| C6   | moderate | Halving the leaf set cannot give 27 chains | The text now states the cut: a set for | scan_restitch.tcl (stops   | pass, run T39 (311 to 341    |
+|      |          | of at most 400 flops: 16 groups hold 554.5 | n chains is cut into sets for n/2      | on a chain over 400),      | flops a clk chain)           |
+|      |          | flops each.                                | (rounded down) and n - n/2 chains,     | check-scan-top             |                              |
+|      |          |                                            | with the flops shared in that ratio,   |                            |                              |
+|      |          |                                            | as the script does. Chains of the      |                            |                              |
+|      |          |                                            | release build hold 314 to 342 flops.   |                            |                              |
++------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
+| C7   | minor    | If the tree stage's repair ran before the  | The restitch runs right after the tree | check-scan-top, make top-  | pass, run T39 (108 chains    |
+|      |          | restitch, buffers on the old scan inputs   | is balanced and before any repair of   | equiv                      | flushed)                     |
+|      |          | would be left driving nothing or end in    | that stage, removes scan buffers left  |                            |                              |
+|      |          | the wrong chain, and the equivalence proof | without loads, and the scan shift      |                            |                              |
+|      |          | with scan held off does not cover the      | check flushes every chain of the       |                            |                              |
+|      |          | chains.                                    | routed netlist.                        |                            |                              |
++------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
+| C8   | moderate | The plan gave the hold gap from clk to     | Section 2.1 now gives both figures.    | sign-off slack, make       | pass, run T39 (sign-off hold |
+|      |          | reg_clk as 119 ps. With the derates and no | Hold repair pads these paths (65 paths | report-hold-buffers        | +14.6 ps)                    |
+|      |          | shared clock path the late capture stands  | and 234 buffers in release 1.0).       |                            |                              |
+|      |          | about 195 ps after the early launch at the |                                        |                            |                              |
+|      |          | slow corner.                               |                                        |                            |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
 
 

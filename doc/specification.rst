@@ -79,8 +79,11 @@ The rising edges of ``reg_clk`` coincide with alternate rising edges of
 between them without synchronizers. The insertion delay is measured from the
 pin to every register, through the slices for ``clk``, at the slow corner. Note
 that a path from ``clk`` to ``reg_clk`` sees the capture clock about 119 ps
-later than the launch clock, so hold repair must add that delay on these
-paths.
+later than the launch clock between the two targets, and the two clocks share
+no clock path, so with the derates of section 10.2 the late capture stands
+about 195 ps after the early launch at the slow corner (517.7 ps and 713.0 ps,
+section 10.5). Hold repair pads these paths for that gap less their data
+delay.
 
 2.2 Modes
 ~~~~~~~~~
@@ -1060,8 +1063,26 @@ clock pin to its flops at the slow corner (190.2 ps in run S17), so the top's
 trunk must bring the slice clock pins near 405 ps. The trunk in the flow has
 three taps for each column, one in each of the north, centre and south
 strips, and balances them. On placement parasitics it put the slice clock pins
-at 393 to 427 ps and the top registers at 596 to 640 ps (run T14). This is a
-trial, and insertion on the routed top is not yet measured.
+at 393 to 427 ps and the top registers at 596 to 640 ps (run T14).
+
+Each slice has a tap of its own beside the tap of its row, fed from the same
+column buffer, and no top register hangs on it. A slice's registers are
+clocked at its pin's arrival plus the insertion that its view states, taken
+midway between the view's shortest and longest tree path (185.3 ps at the
+slow corner for the slice of run S23). After the tree is built, delay stages
+go in front of each slice tap while they bring that sum nearer the mean
+arrival of the top's registers. With the slices on the row taps, their
+registers ran about 35 ps ahead of the top's registers on the flow's
+estimates of the routed top of release 1.0 (416.4 ps mean at the slice pins
+plus 185.3 ps, against 636.0 ps),
+and hold repair padded the 836 paths from the slices into the response
+crossbar with 1,645 buffers (run record of the top's hold buffers). Data
+between the levels is now launched and taken within about one delay stage
+(20 ps) of each other on average. The view's midpoint is not the mean of
+the slice's registers, and the top registers that take a slice's data need
+not sit at the top's mean, so the result is judged by the clock insertion
+check through the slices and by flat timing across the boundary at both
+corners, not by the balance itself.
 
 10.2 Timing constraints
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1071,7 +1092,14 @@ and nets, and 10% on the typical-only macros. The port budgets are given in the
 MRL interface, sections 2 and 9. The slice closes with about 10 ps of hold
 margin, since flat timing reads hold inside a block a few picoseconds worse than
 the block alone. Its hold is repaired to 15 ps on estimated parasitics, because
-extraction takes about 5 ps of it at the fast corner (run S8). Its timing
+extraction takes about 5 ps of it at the fast corner (run S8). The top's
+hold is repaired to a margin only on the routed, extracted top, to 12 ps,
+because sign-off reads hold there about 7 ps worse than the flow. Before
+that, after the tree and after global routing, repair mends only paths that
+fail on the estimates. Padded to 20 ps on those estimates, as before, 2,792
+scan paths that met hold got buffers, and the paths from the slices got
+1,403 buffers that extraction showed they did not need (run record of the
+top's hold buffers). The slice's timing
 views are written one corner a session, from an SDC without
 ``set_driving_cell``, and flat timing across both levels judges every path
 that crosses the slice boundary. From placement on, no stage's setup slack
@@ -1115,6 +1143,24 @@ The block has 28 + 8 x 10 = 108 chains. Chains are stitched by location after
 global placement, and ``scan_en`` gets a buffer tree. In the RTL the slices'
 ``scan_out`` and the top's own chain outputs are tied to 0, and scan insertion
 connects them.
+
+Once the top's tree is built, its chains are stitched again by clock leaf,
+the clock net at a flop's clock pin. The restitch runs right after the
+tree is built and balanced, before any repair of that stage. The leaves of
+each clock are cut into as many compact groups as that clock has chains: a
+set for n chains is cut across its longer side into sets for n/2 and n - n/2
+chains (n/2 rounded down), with the flops shared in that ratio and whole
+leaves on each side, and each group is matched by height to a chain's ports. A chain runs through its leaves in a loop that
+starts and ends near its port wiring, in the direction whose steps to a later
+leaf add up to less, and takes every flop of a leaf before it moves to the
+next. A chain then crosses between leaves about 25 times instead of at nearly
+every flop, and every shift path inside a leaf shares its clock path down to
+the leaf buffer. Chains keep their ports, their clock and the repeaters at
+their ports, and hold at most 400 flops (311 to 341 on the ``clk`` chains
+of run T39, the build of release 1.1). Only scan inputs and chain ends move,
+so the functional
+netlist is unchanged, which the equivalence check of the routed top with scan
+held off confirms (``make top-equiv``).
 
 10.4 Cell mix
 ~~~~~~~~~~~~~

@@ -91,6 +91,13 @@ T25  top    partial sign-off, FAIL           +123.3    0         +19.1      n/r 
 T26  top    electrical and slack, FAIL       +129.9    0         +18.8      n/r        0          n/r             9940aa4     closure.rst
 T27  top    sign-off, PASS, recorded         +146.4    0         +18.4      n/r        0          43,164 / n/r    647e70e     closure.rst
 T28  top    release sign-off, PASS           +146.4    0         +18.4      n/r        0          43,164 / n/r    ddeb0ed     closure.rst
+T33  top    slack and electrical, PARTIAL    +157.5    0         +19.6      n/r        0          39,132 / n/r    9360dc8     top_hold_fixes.rst
+T34  top    slack and electrical, FAIL       +139.7    0         +19.6      n/r        0          36,631 / n/r    c1af371     top_hold_fixes.rst
+T35  top    final, placement not timed       +53.1     0         +19.1      n/r        0          36,933 / n/r    c1af371 wt  top_hold_fixes.rst
+T36  top    final, hold margin 0             +129.9    0         +15.2      n/r        0          36,557 / n/r    c1af371 wt  top_hold_fixes.rst
+T37  top    slack and electrical, FAIL       +153.2    0         +15.1      n/r        0          36,142 / n/r    c1af371 wt  top_hold_fixes.rst
+T38  top    clock insertion, FAIL            +153.4    0         +15.1      n/r        0          36,146 / n/r    c1af371 wt  top_hold_fixes.rst
+T39  top    slack, electrical, clocks, PASS  +118.7    0         +14.6      n/r        0          36,129 / n/r    c1af371 wt  top_hold_fixes.rst
 ===  =====  ===============================  ========  ========  =========  =========  =========  ==============  ==========  =========================
 
 The slice's top-level utilization is that of its core (15,518 um2) and the

@@ -119,9 +119,11 @@ export TOP_TRUNK_SEGMENT    = 75
 # estimate reads both clocks slower than sign-off's extraction, so each
 # clock's stages aim above its target. With the core clock 15 ps above, the
 # flat check read 538.2 to 599.4 ps for clk and 670.0 to 672.9 ps for
-# reg_clk (run T17).
+# reg_clk (run T17). Once the slices had taps of their own and followed the
+# top's registers, an aim 40 ps above gave 580.4 to 650.1 ps through the
+# slices (run T38), so the core clock now aims 20 ps above.
 export TOP_CLK_INSERTION    = 595
-export TOP_CLK_ALLOWANCE    = 40
+export TOP_CLK_ALLOWANCE    = 20
 export TOP_REG_CLK_INSERTION = 714
 export TOP_REG_CLK_ALLOWANCE = 35
 export TOP_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
@@ -131,10 +133,14 @@ export TOP_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
 export SLICE_CLOCK_MAX_SKEW = 20
 export SLICE_CLOCK_MAX_SLEW = 50
 
-# Repair margins in ps. Extraction read hold 12 to 34 ps worse than the
-# global route estimates that repair works on last.
+# Repair margins in ps. Hold is padded to a margin only on the extracted,
+# routed top (TOP_ECO_HOLD_MARGIN below). Padded to 20 ps on the estimates
+# of the tree and the global route, 2,792 scan paths that met hold got
+# buffers, and 1,403 buffers went on paths from the slices that extraction
+# read at 26 ps of slack without them (run record of the top's hold
+# buffers).
 export SETUP_SLACK_MARGIN   = 20
-export HOLD_SLACK_MARGIN    = 20
+export HOLD_SLACK_MARGIN    = -1
 
 # ----------------------------------------------------------------------------
 # Routing

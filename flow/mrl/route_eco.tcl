@@ -40,6 +40,11 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# Sign-off read pins at the end of long wires from placement buffers up to
+# 4% over the slew limit that this extraction put more than 10% under it,
+# so slew and load are repaired with a fifth of the limit to spare.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
 detailed_placement
 
