@@ -138,7 +138,9 @@ export SLICE_CLOCK_MAX_SLEW = 50
 # of the tree and the global route, 2,792 scan paths that met hold got
 # buffers, and 1,403 buffers went on paths from the slices that extraction
 # read at 26 ps of slack without them (run record of the top's hold
-# buffers).
+# buffers). At 0 the router's repair still pads paths that meet hold
+# narrowly (1,210 buffers at global routing for 13 failing endpoints in run
+# T36), and a margin just under 0 ends that.
 export SETUP_SLACK_MARGIN   = 20
 export HOLD_SLACK_MARGIN    = -1
 
