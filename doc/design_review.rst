@@ -35,10 +35,11 @@ A serious fault breaks the function or a target of the specification, and a
 moderate one loses rate or margin or breaks a corner case. The column "covered
 by" names the testbench run, sign-off check or script that covers the case.
 The status gives the latest result and the run of the run table that made
-it. Run S18 is the latest whole sign-off run of the slice, which runs the top
-testbench on the RTL with all eight slices and on the slice's netlists, and
-run T19 the latest whole sign-off run of the top. The findings are
-listed below.
+it. Run S18 was the latest whole sign-off run of the slice when rows R1 to
+S4 were closed, which runs the top testbench on the RTL with all eight slices
+and on the slice's netlists, and run T19 that of the top. Rows C1 to C8 name
+the runs of release 1.1, whose whole sign-off runs are S25 and T40. The
+findings are listed below.
 
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
 | No.  | Severity | Failing case                               | Fix                                    | Covered by                 | Status                       |
@@ -176,9 +177,9 @@ listed below.
 |      |          | the 595 +- 50 ps insertion through the     |                                        |                            |                              |
 |      |          | slices.                                    |                                        |                            |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
-| C2   | moderate | The slices are balanced against the mean   | None in the flow. The boundary is      | check-flat-timing, make    | flat timing on the release   |
-|      |          | of all top registers, not against the      | judged where it binds, by flat timing  | report-hold-buffers        | build, release runs (README, |
-|      |          | registers that exchange data with them,    | across both levels in both modes at    |                            | section 2)                   |
+| C2   | moderate | The slices are balanced against the mean   | None in the flow. The boundary is      | check-flat-timing, make    | pass, run T40 (flat timing:  |
+|      |          | of all top registers, not against the      | judged where it binds, by flat timing  | report-hold-buffers        | hold +13.8 ps fast, setup    |
+|      |          | registers that exchange data with them,    | across both levels in both modes at    |                            | +117.9 ps slow)              |
 |      |          | and at the slow corner only, while hold    | both corners, and by the hold buffer   |                            |                              |
 |      |          | binds at the fast corner.                  | report by class.                       |                            |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
@@ -194,7 +195,7 @@ listed below.
 |      |          | placement reads the boundary paths against | and the stage margins stay in the      |                            |                              |
 |      |          | a slice about 16 ps earlier than built.    | pending list.                          |                            |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
-| C5   | moderate | With the hold margin kept only on the      | The repair on the extracted top        | sign-off slack, check-     | hold passes in run T39       |
+| C5   | moderate | With the hold margin kept only on the      | The repair on the extracted top        | sign-off slack, check-     | hold passes in run T40       |
 |      |          | extracted top, the stages before routing   | extracts and times again after routing | stage-margins              | (+14.6 ps); stage margins    |
 |      |          | see no hold buffers that routing later     | (route_eco.tcl), and sign-off judges   |                            | missed, in the pending list  |
 |      |          | adds, which the stage margins count, and   | both modes at both corners. The stage  |                            |                              |

@@ -1038,7 +1038,9 @@ follow. A routing rule of double spacing on M4 to M6 for nets spanning
 the platform's (runs S33 and T32).
 On the signed-off layouts of runs S23 and T27, which were built with these
 values, the estimate is within 10% for 54.9% of the slice's 1,935 nets and
-53.4% of the top's 8,945, 53.6% together. The three attempts and their
+53.4% of the top's 8,945, 53.6% together. On those of release 1.1 (runs S25
+and T40) the figures are 54.9% of the slice's nets and 52.3% of the top's
+9,100, 52.8% together. The three attempts and their
 figures per layer are in the run record of the wire RC fit.
 
 --------------------------------
@@ -1273,17 +1275,22 @@ Slice    Placement             1,047       54.1             37        miss
 Slice    Clock tree            1,044       28.1             0         pass
 Slice    Global route          1,014       13.9             0         pass
 Slice    Routed                1,012       1.4              0         pass
-Top      Placement             1,481       230.5            281       miss
-Top      Clock tree            1,254       240.9            144       miss
-Top      Global route          1,145       229.0            10        miss
-Top      Routed                1,090       24.3             0         pass
+Top      Placement             1,440       719.9            235       miss
+Top      Clock tree            1,389       247.3            174       miss
+Top      Global route          1,200       277.6            83        miss
+Top      Routed                1,077       35.0             0         pass
 =======  ====================  ==========  ===============  ========  =======
 
-The slice's figures were measured on the layout of run S23 and the top's on
-that of run T28. Neither level meets the figure at every stage, so both stand
-in the pending list with these figures. The flow reads the planned clock
-latencies of section 10.5 before the tree, and the remainder is the delay
-that repair and hold buffering add after placement.
+The figures were measured on the layouts of release 1.1, the slice of run
+S25 and the top of run T40. Neither level meets the figure at every stage,
+so both stand in the pending list with these figures. The flow reads the
+planned clock latencies of section 10.5 before the tree, and the remainder
+is the delay that repair and hold buffering add after placement. At the
+top, release 1.0 read 230.5, 240.9 and 229.0 ps before routing (run T28).
+Two changes of release 1.1 raised the figures. The chains stitched again by
+clock leaf begin at other flops, which placement times as fed by their
+neighbour and sign-off as fed by a scan port, and the hold buffers that the
+repair on the extracted top adds are missing from the stages before it.
 
 --------------------------
 11 Protocol model results
@@ -1363,4 +1370,4 @@ also runs coverage, and every change of the RTL names its reason: a report,
 a review finding or a failing test. ``WALK_CONTEXTS`` is 16 and the scan
 chain counts are 10 a slice and 28 at the top. The outline at 54%
 utilization of section 9.1 is applied, and both levels were signed off on
-it in runs S23 and T27.
+it in runs S23 and T27 (release 1.0) and S25 and T40 (release 1.1).

@@ -54,6 +54,8 @@ S24  slice  release sign-off, PASS           +208.9    0         +12.6      n/r 
 S31  slice  final, spacing rule M2 to M6     +202.7    0         +13.3      78 tracks  0          17,203 / 47.0%  0176d34     rc_fit.rst
 S32  slice  final, spacing rule M4 to M6     +195.6    0         +11.0      1 track    0          17,098 / 46.9%  0176d34     rc_fit.rst
 S33  slice  sign-off slack, fitted RC        +176.4    0         +13.8      8 tracks   0          17,136 / 46.9%  6edc862 wt  rc_fit.rst
+S25  slice  make signoff, PASS, recorded     +208.9    0         +12.6      n/r        0          17,385 / 54.1%  f929cf8     releases.rst
+S26  slice  release sign-off, PASS           +208.9    0         +12.6      n/r        0          17,385 / 54.1%  f929cf8     releases.rst
 M1   slice  final, slack only, PARTIAL       +255.1    0         +14.3      n/r        0          17,214 / 47.0%  597d9ae     stage_margins.rst
 M2   slice  final, repair trial, PARTIAL     +104.7    0         +13.6      n/r        0          17,320 / 47.0%  597d9ae     stage_margins.rst
 M5   slice  final, repair trial, PARTIAL     +185.8    0         +13.3      n/r        0          17,383 / 47.1%  597d9ae     stage_margins.rst
@@ -98,6 +100,7 @@ T36  top    final, hold margin 0             +129.9    0         +15.2      n/r 
 T37  top    slack and electrical, FAIL       +153.2    0         +15.1      n/r        0          36,142 / n/r    c1af371 wt  top_hold_fixes.rst
 T38  top    clock insertion, FAIL            +153.4    0         +15.1      n/r        0          36,146 / n/r    c1af371 wt  top_hold_fixes.rst
 T39  top    slack, electrical, clocks, PASS  +118.7    0         +14.6      n/r        0          36,129 / n/r    c1af371 wt  top_hold_fixes.rst
+T40  top    make signoff, PASS, recorded     +118.7    0         +14.6      n/r        0          36,129 / n/r    f929cf8     releases.rst
 ===  =====  ===============================  ========  ========  =========  =========  =========  ==============  ==========  =========================
 
 The slice's top-level utilization is that of its core (15,518 um2) and the

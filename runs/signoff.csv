@@ -8,19 +8,19 @@ mrl,bench_one_group_4_chunks_walks_per_kcycle,1000
 mrl,bench_one_group_8_chunks_walks_per_kcycle,391
 mrl,bench_same_bank_walks_per_kcycle,500
 mrl,bench_walks_per_kcycle,1295
-mrl,cell_area_um2,6550.71
+mrl,cell_area_um2,5958.77
 mrl,core_area_um2,154679
 mrl,die_area_um2,156487
 mrl,excepted_endpoints,8
 mrl,exceptions,6
-mrl,hold_slack_ns,0.018402
+mrl,hold_slack_ns,0.014621
 mrl,max_delays_ns,1.1765
 mrl,period_ns,1.1765
-mrl,power_mw,433.73
-mrl,setup_slack_ns,0.146401
+mrl,power_mw,433.284
+mrl,setup_slack_ns,0.118698
 mrl,synth_cells,25429
 mrl,timed_endpoints,38158
-mrl,wire_length_um,650853
+mrl,wire_length_um,660691
 mrl_slice,bench_first_chunk_cycles,11
 mrl_slice,bench_one_group_1_chunks_walks_per_kcycle,1000
 mrl_slice,bench_one_group_3_chunks_2_apart_walks_per_kcycle,1000
