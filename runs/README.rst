@@ -101,6 +101,7 @@ T37  top    slack and electrical, FAIL       +153.2    0         +15.1      n/r 
 T38  top    clock insertion, FAIL            +153.4    0         +15.1      n/r        0          36,146 / n/r    c1af371 wt  top_hold_fixes.rst
 T39  top    slack, electrical, clocks, PASS  +118.7    0         +14.6      n/r        0          36,129 / n/r    c1af371 wt  top_hold_fixes.rst
 T40  top    make signoff, PASS, recorded     +118.7    0         +14.6      n/r        0          36,129 / n/r    f929cf8     releases.rst
+T41  top    release sign-off, PASS           +118.7    0         +14.6      n/r        0          36,129 / n/r    f929cf8     releases.rst
 ===  =====  ===============================  ========  ========  =========  =========  =========  ==============  ==========  =========================
 
 The slice's top-level utilization is that of its core (15,518 um2) and the

@@ -50,8 +50,8 @@ Recorded whole runs            S25 (slice) and T40 (top), made by one
                                SIGNOFF PASS at both levels (28 and 29 checks)
 Release runs                   S26 and T41 on the same layouts, with
                                ``--release``: S26 SIGNOFF PASS (29 checks,
-                               record 23 of 23); T41 had not
-                               finished when this record was written
+                               record 23 of 23), T41 SIGNOFF PASS (30
+                               checks, record 24 of 24)
 Project checks                 in that ``make signoff``: 16 steps pass,
                                ``check-rc-fit`` (52.8%) and
                                ``check-stage-margins`` fail, as the pending list

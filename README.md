@@ -35,9 +35,9 @@ layouts were built from a clean checkout of that commit with an empty build
 folder by one uninterrupted `make signoff SIGNOFF_JOBS=12
 SIGNOFF_FLAGS=--record`, whose whole sign-off runs passed at both levels and
 were recorded into `runs/signoff.csv`: the slice `mrl_slice` in run S25 and
-the top `mrl` in run T40. The same layouts were then judged by whole runs with
-`--release`: the slice passed (run S26), and the top's run (T41) had not
-finished at this commit. Releases are listed by commit, with the runs
+the top `mrl` in run T40. The same layouts then passed whole runs with
+`--release` (runs S26 and T41, SIGNOFF PASS with 29 and 30 checks, every
+main figure within 2% of the record). Releases are listed by commit, with the runs
 that judged them, in the run record of the releases in `runs/`. Of the 18
 steps of that `make signoff`, 16 passed, and `check-rc-fit` and
 `check-stage-margins` failed as `signoff/pending` states. The commits after
@@ -79,7 +79,7 @@ The work stands as follows.
 | Reference model, RTL of both levels, top testbench (11 runs) | done, every run passes |
 | Slice outline at 54% utilization | applied, 54.1% of the core on the final layout (S25) |
 | Whole sign-off run of the slice | SIGNOFF PASS (S25, recorded), and with `--release` (S26) |
-| Whole sign-off run of the top | SIGNOFF PASS (T40, recorded); `--release` (T41) not finished at this commit |
+| Whole sign-off run of the top | SIGNOFF PASS (T40, recorded), and with `--release` (T41) |
 | Flat timing across both levels, both modes, both corners | pass (T40 build, section 2) |
 | `make signoff` from a clean checkout of commit f929cf8 | 16 steps pass in 85 minutes; `check-rc-fit` and `check-stage-margins` fail, as `signoff/pending` lists them |
 | Hand-off views (`make handoff`) | built in the clone of that `make signoff`, from the layouts of S25 and T40 |
