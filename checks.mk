@@ -162,15 +162,15 @@ check-top-floorplan:
 # tree, so that their difference shows in review. RC_LENGTHS names the
 # lengths that capacitance is fitted on (routed or global_route), and
 # RC_FIT_BAND the band of the trimmed refit (0 for plain least squares).
-RC_LENGTHS     ?= global_route
-RC_FIT_BAND    ?= 0.15
-RC_SLICE_FILE  ?= flow/mrl_slice/layer_rc.tcl
-RC_TOP_FILE    ?= flow/mrl/layer_rc.tcl
-RC_DIR         ?= $(CHECK_DIR)/rc_fit
-RC_SLICE_DB    ?= $(SLICE_BACK_RESULTS)/6_final.odb
-RC_TOP_DB      ?= $(TOP_RESULTS)/6_final.odb
-RC_SLICE_SPEF  ?= $(SLICE_SIGNOFF_DIR)/parasitics/SS.spef
-RC_TOP_SPEF    ?= $(TOP_SIGNOFF_DIR)/parasitics/SS.spef
+RC_LENGTHS      ?= global_route
+RC_FIT_BAND     ?= 0.15
+RC_SLICE_FILE   ?= flow/mrl_slice/layer_rc.tcl
+RC_TOP_FILE     ?= flow/mrl/layer_rc.tcl
+RC_DIR          ?= $(CHECK_DIR)/rc_fit
+RC_SLICE_DB     ?= $(SLICE_BACK_RESULTS)/6_final.odb
+RC_TOP_DB       ?= $(TOP_RESULTS)/6_final.odb
+RC_SLICE_SPEF   ?= $(SLICE_SIGNOFF_DIR)/parasitics/SS.spef
+RC_TOP_SPEF     ?= $(TOP_SIGNOFF_DIR)/parasitics/SS.spef
 RC_SLICE_LIBS   = $(call corner_cell_libs,SS) $(MACRO_LIBS)
 RC_TOP_LIBS     = $(call corner_cell_libs,SS) $(SLICE_LIB_SLOW)
 
@@ -211,6 +211,37 @@ check-rc-fit:
 	 cat $(RC_DIR)/mrl.rpt; \
 	 $(rc_fit_overall); \
 	 exit $$status
+
+# ----------------------------------------------------------------------------
+# Causes of the wire RC fit error
+# ----------------------------------------------------------------------------
+
+# The router writes each level's nets and wire shapes, and the table splits
+# each net's estimate error into its causes. Same inputs as check-rc-fit.
+CAUSES_DIR   = $(CHECK_DIR)/rc_causes
+
+# $(1) level, $(2) database, $(3) extraction, $(4) wire settings, $(5) Liberty files
+define rc_causes
+	env PLATFORM_DIR=$(KIT_DIR) RC_DB=$(2) RC_SPEF=$(3) RC_BASE=$(4) RC_LIBS="$(5)" \
+	  RC_NETS=$(CAUSES_DIR)/$(1)_nets.tsv RC_SHAPES=$(CAUSES_DIR)/$(1)_shapes.tsv \
+	  CHECK_REPORT=$(CAUSES_DIR)/$(1)_data.rpt $(PNR_RUN) scripts/rc_causes.tcl > $(CAUSES_DIR)/$(1).log 2>&1
+endef
+
+.PHONY: report-rc-causes
+report-rc-causes: TOOL_THREADS = $(CHECK_THREADS)
+report-rc-causes:
+	@mkdir -p $(CAUSES_DIR)
+	@rm -f $(CAUSES_DIR)/*.tsv $(CHECK_DIR)/rc_causes.rpt
+	@status=0; \
+	 $(call rc_causes,mrl_slice,$(RC_SLICE_DB),$(RC_SLICE_SPEF),flow/mrl_slice/parasitics.tcl,$(RC_SLICE_LIBS)) \
+	   || { status=1; echo "log: $(CAUSES_DIR)/mrl_slice.log"; }; \
+	 cat $(CAUSES_DIR)/mrl_slice_data.rpt; \
+	 $(call rc_causes,mrl,$(RC_TOP_DB),$(RC_TOP_SPEF),flow/mrl/parasitics.tcl,$(RC_TOP_LIBS)) \
+	   || { status=1; echo "log: $(CAUSES_DIR)/mrl.log"; }; \
+	 cat $(CAUSES_DIR)/mrl_data.rpt; \
+	 [ $$status -eq 0 ] || exit 1; \
+	 python3 -B scripts/rc_causes.py --level mrl_slice:$(CAUSES_DIR)/mrl_slice_nets.tsv:$(CAUSES_DIR)/mrl_slice_shapes.tsv \
+	   --level mrl:$(CAUSES_DIR)/mrl_nets.tsv:$(CAUSES_DIR)/mrl_shapes.tsv --report $(CHECK_DIR)/rc_causes.rpt
 
 # ----------------------------------------------------------------------------
 # Setup slack of each flow stage against sign-off
@@ -345,7 +376,7 @@ check-cases:
 	@failed=0; \
 	 expect_fail() { name=$$1; shift; \
 	   if "$$@" > $(CHECK_DIR)/cases/$$name.log 2>&1; then echo "case $$name: passed, expected a failure"; failed=1; \
-	   else echo "case $$name: $$(grep -E '^(scan shift|x control|slvt share|top floorplan|flat timing|clock insertion|rc fit|stage margins|hold buffers): ' \
+	   else echo "case $$name: $$(grep -E '^(scan shift|x control|slvt share|top floorplan|flat timing|clock insertion|rc fit|rc causes|stage margins|hold buffers): ' \
 	     $(CHECK_DIR)/cases/$$name.log | tail -1)"; fi; }; \
 	 for netlist in scan_enable_open scan_crossed scan_clock_mix; do \
 	   expect_fail $$netlist env TOOL_THREADS=$(TOOL_THREADS) python3 -B scripts/scan_shift.py --top scan_pair \
@@ -369,6 +400,10 @@ check-cases:
 	 expect_fail rc_fit_units env PLATFORM_DIR=$(KIT_DIR) RC_DB=$(RC_SLICE_DB) RC_SPEF=$(RC_SLICE_SPEF) \
 	   RC_BASE=flow/mrl_slice/parasitics.tcl RC_LIBS="$(RC_SLICE_LIBS)" RC_FILE=tests/cases/layer_rc_units.tcl \
 	   $(PNR_RUN) scripts/rc_fit.tcl; \
+	 expect_fail rc_causes_unparsed env PLATFORM_DIR=$(KIT_DIR) RC_DB=$(RC_SLICE_DB) \
+	   RC_SPEF=tests/cases/rc_causes_unparsed.spef RC_BASE=flow/mrl_slice/parasitics.tcl RC_LIBS="$(RC_SLICE_LIBS)" \
+	   RC_NETS=$(CHECK_DIR)/cases/rc_causes_nets.tsv RC_SHAPES=$(CHECK_DIR)/cases/rc_causes_shapes.tsv \
+	   $(PNR_RUN) scripts/rc_causes.tcl; \
 	 expect_fail stage_margins_fast_cells env PLATFORM_DIR=$(KIT_DIR) STAGE_NAME=6_final \
 	   STAGE_DB=$(SLICE_BACK_RESULTS)/6_final.odb STAGE_SDC="$(SLICE_BACK_RESULTS)/6_final.sdc tests/cases/stage_fast_cells.sdc" \
 	   STAGE_PARASITICS=$(SLICE_BACK_RESULTS)/6_final.spef CHECK_LIBS="$(RC_SLICE_LIBS)" \
