@@ -162,8 +162,12 @@ check-top-floorplan:
 # tree, so that their difference shows in review. RC_LENGTHS names the
 # lengths that capacitance is fitted on (routed or global_route), and
 # RC_FIT_BAND the band of the trimmed refit (0 for plain least squares).
+# A level's method "share" then moves each layer's capacitance to the value
+# that brings the most nets within 10%.
 RC_LENGTHS      ?= global_route
 RC_FIT_BAND     ?= 0.15
+RC_SLICE_METHOD ?= least_squares
+RC_TOP_METHOD   ?= least_squares
 RC_SLICE_FILE   ?= flow/mrl_slice/layer_rc.tcl
 RC_TOP_FILE     ?= flow/mrl/layer_rc.tcl
 RC_DIR          ?= $(CHECK_DIR)/rc_fit
@@ -195,18 +199,18 @@ endef
 rc-fit: TOOL_THREADS = $(CHECK_THREADS)
 rc-fit:
 	@mkdir -p $(RC_DIR)
-	@$(call rc_fit,mrl_slice,$(RC_SLICE_DB),$(RC_SLICE_SPEF),flow/mrl_slice/parasitics.tcl,$(RC_SLICE_LIBS),RC_FIT_OUT=$(RC_SLICE_FILE)); \
+	@$(call rc_fit,mrl_slice,$(RC_SLICE_DB),$(RC_SLICE_SPEF),flow/mrl_slice/parasitics.tcl,$(RC_SLICE_LIBS),RC_FIT_OUT=$(RC_SLICE_FILE) RC_FIT_METHOD=$(RC_SLICE_METHOD)); \
 	 cat $(RC_DIR)/mrl_slice.rpt; grep -q "^rc fit: wrote" $(RC_DIR)/mrl_slice.rpt
-	@$(call rc_fit,mrl,$(RC_TOP_DB),$(RC_TOP_SPEF),flow/mrl/parasitics.tcl,$(RC_TOP_LIBS),RC_FIT_OUT=$(RC_TOP_FILE)); \
+	@$(call rc_fit,mrl,$(RC_TOP_DB),$(RC_TOP_SPEF),flow/mrl/parasitics.tcl,$(RC_TOP_LIBS),RC_FIT_OUT=$(RC_TOP_FILE) RC_FIT_METHOD=$(RC_TOP_METHOD)); \
 	 cat $(RC_DIR)/mrl.rpt; grep -q "^rc fit: wrote" $(RC_DIR)/mrl.rpt
 
 check-rc-fit:
 	@mkdir -p $(RC_DIR)
 	@status=0; \
-	 $(call rc_fit,mrl_slice,$(RC_SLICE_DB),$(RC_SLICE_SPEF),flow/mrl_slice/parasitics.tcl,$(RC_SLICE_LIBS),RC_FILE=$(RC_SLICE_FILE)) \
+	 $(call rc_fit,mrl_slice,$(RC_SLICE_DB),$(RC_SLICE_SPEF),flow/mrl_slice/parasitics.tcl,$(RC_SLICE_LIBS),RC_FILE=$(RC_SLICE_FILE) RC_FIT_METHOD=$(RC_SLICE_METHOD)) \
 	   || { status=1; echo "log: $(RC_DIR)/mrl_slice.log"; }; \
 	 cat $(RC_DIR)/mrl_slice.rpt; \
-	 $(call rc_fit,mrl,$(RC_TOP_DB),$(RC_TOP_SPEF),flow/mrl/parasitics.tcl,$(RC_TOP_LIBS),RC_FILE=$(RC_TOP_FILE)) \
+	 $(call rc_fit,mrl,$(RC_TOP_DB),$(RC_TOP_SPEF),flow/mrl/parasitics.tcl,$(RC_TOP_LIBS),RC_FILE=$(RC_TOP_FILE) RC_FIT_METHOD=$(RC_TOP_METHOD)) \
 	   || { status=1; echo "log: $(RC_DIR)/mrl.log"; }; \
 	 cat $(RC_DIR)/mrl.rpt; \
 	 $(rc_fit_overall); \

@@ -474,9 +474,88 @@ if {![string is double -strict $fit_band] || $fit_band < 0.0} {
   give_up "RC_FIT_BAND is '$fit_band', not a fraction"
 }
 
+# The figure counts nets within the tolerance, which neither fit above
+# maximizes. Along one layer each net is within it for one interval of that
+# layer's value, so the value inside the most intervals is found exactly by a
+# sweep. Layers are taken in turn until no layer gains a net.
+proc share_fit {nets fitted known values} {
+  global ff_scale tolerance
+  set applied $known
+  dict for {layer value} $values {
+    dict set applied $layer capacitance $value
+  }
+  set rounds 0
+  set best 0
+  while {$rounds < 20} {
+    set gained 0
+    foreach layer $fitted {
+      set events {}
+      set fixed 0
+      dict for {net entry} $nets {
+        lassign $entry lengths vias cap
+        set rest 0.0
+        set own 0.0
+        dict for {name length} $lengths {
+          if {$name eq $layer} {
+            set own $length
+          } elseif {[dict exists $applied $name capacitance]} {
+            set rest [expr {$rest + $length * [dict get $applied $name capacitance] * $ff_scale}]
+          }
+        }
+        if {$own > 0.0} {
+          lappend events [list [expr {((1.0 - $tolerance) * $cap - $rest) / $own}] 1] \
+            [list [expr {((1.0 + $tolerance) * $cap - $rest) / $own}] -1]
+        } elseif {abs($rest - $cap) <= $tolerance * $cap} {
+          incr fixed
+        }
+      }
+      set events [lsort -real -index 0 [lsort -integer -decreasing -index 1 $events]]
+      set inside 0
+      set most 0
+      set chosen ""
+      for {set k 0} {$k < [llength $events] - 1} {incr k} {
+        incr inside [lindex $events $k 1]
+        set here [lindex $events $k 0]
+        if {$inside > $most && $here > 0.0} {
+          set most $inside
+          set chosen [expr {($here + [lindex $events [expr {$k + 1}] 0]) / 2.0}]
+        }
+      }
+      if {$chosen ne "" && $most + $fixed > $best} {
+        set best [expr {$most + $fixed}]
+        dict set applied $layer capacitance [expr {$chosen / $ff_scale}]
+        set gained 1
+      }
+    }
+    incr rounds
+    if {!$gained} {
+      break
+    }
+  }
+  say [format "rc fit: capacitance set layer by layer for the most nets within %.0f%%, %d of %d after %d rounds" \
+    [expr {100 * $tolerance}] $best [dict size $nets] $rounds]
+  set result {}
+  foreach layer $fitted {
+    dict set result $layer [dict get $applied $layer capacitance]
+  }
+  return $result
+}
+
+set fit_method [env_or_empty RC_FIT_METHOD]
+if {$fit_method eq ""} {
+  set fit_method least_squares
+}
+if {$fit_method ni {least_squares share}} {
+  give_up "RC_FIT_METHOD is '$fit_method', not least_squares or share"
+}
+
 set fit {}
 if {[llength $fit_layers]} {
-  dict for {layer value} [trimmed_fit $fit_nets $fit_layers $base $fit_band] {
+  set values [trimmed_fit $fit_nets $fit_layers $base $fit_band]
+  if {$fit_method eq "share"} {
+    set values [share_fit $fit_nets $fit_layers $base $values]
+  }
+  dict for {layer value} $values {
     dict set fit $layer capacitance $value
   }
   dict for {layer value} [fit_layers $judged $fit_layers $base resistance] {
@@ -512,6 +591,9 @@ if {$written ne ""} {
   }
   set here "[pwd]/"
   puts $out "# Capacitance is fitted on the $method,"
+  if {$fit_method eq "share"} {
+    puts $out "# then set layer by layer to bring the most nets within [format %.0f [expr {100 * $tolerance}]]%,"
+  }
   puts $out "# resistance on the routed wires."
   puts $out "# Fitted on [string map [list $here {}] $::env(RC_DB)]"
   puts $out "#   with [string map [list $here {}] $::env(RC_SPEF)]"
