@@ -102,6 +102,7 @@ T38  top    clock insertion, FAIL            +153.4    0         +15.1      n/r 
 T39  top    slack, electrical, clocks, PASS  +118.7    0         +14.6      n/r        0          36,129 / n/r    c1af371 wt  top_hold_fixes.rst
 T40  top    make signoff, PASS, recorded     +118.7    0         +14.6      n/r        0          36,129 / n/r    f929cf8     releases.rst
 T41  top    release sign-off, PASS           +118.7    0         +14.6      n/r        0          36,129 / n/r    f929cf8     releases.rst
+T42  top    slack, RC fit by share, PARTIAL  +138.3    0         +13.9      n/r        0          36,818 / n/r    fb167a4 wt  rc_causes.rst
 ===  =====  ===============================  ========  ========  =========  =========  =========  ==============  ==========  =========================
 
 The slice's top-level utilization is that of its core (15,518 um2) and the
@@ -112,7 +113,9 @@ of the project's own checks in project_checks.rst, and the wire RC fit and
 stage margins measured on S18 in flow_figures.rst. The rows of S31 and S32
 give the flow's own final figures, and S33, T31 and T32 give sign-off's
 slacks. The stage margins with the planned clock tree (runs M1 to M7) are
-recorded in stage_margins.rst, whose rows give sign-off's slacks.
+recorded in stage_margins.rst, whose rows give sign-off's slacks. T42 is
+the top rebuilt from the placement of release 1.1 with the fourth RC fit,
+and its row gives sign-off's slacks (rc_causes.rst).
 
 2 Cell counts
 =============
