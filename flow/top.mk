@@ -82,8 +82,13 @@ $(TOP_DIR)/hooks.stamp: $(TOP_HOOKS) $(TOP_DIR)/outline.mk $(TOP_SDC) $(TOP_VIEW
 top-floorplan: $(TOP_NETLIST) $(TOP_DIR)/hooks.stamp
 	$(TOP_FLOW) floorplan
 
+# The flow copies the floorplan's constraints to 3_place.sdc, while the
+# scan ports take their chains' clocks only once the chains are stitched, so
+# the constraints written then replace the copy.
 top-place: top-floorplan
 	$(TOP_FLOW) place
+	cmp -s $(TOP_RESULTS)/3_3_place_gp.sdc $(TOP_RESULTS)/3_place.sdc \
+	  || cp $(TOP_RESULTS)/3_3_place_gp.sdc $(TOP_RESULTS)/3_place.sdc
 
 # ----------------------------------------------------------------------------
 # Reports at placement

@@ -10,6 +10,12 @@
 # chain changes leaf only between groups. Chains keep their ports, their
 # clock and their port repeaters, and no chain exceeds the length limit.
 
+# Every chain also keeps the flop at each of its ports, the first after
+# scan_in and the last before scan_out, so that placement already times the
+# port paths that sign-off times. A new flop at a port was fed by its
+# neighbour at placement and by the port's wire at sign-off, and read up to
+# 720 ps more slack at placement (scan inputs of run T40).
+
 set block      [ord::get_db_block]
 set dbu        [$block getDbUnitsPerMicron]
 set max_length $::env(TOP_SCAN_MAX_LENGTH)
@@ -137,10 +143,20 @@ proc restitch_clock_port {iterm} {
   error "scan restitch: [[$iterm getInst] getName] has a clock from no port"
 }
 
+set chain_ends [dict create]
+foreach entry $chains {
+  dict set chain_ends [[dict get $entry first] getName] 1
+  dict set chain_ends [[dict get $entry last] getName] 1
+}
+
 set leaves [dict create]
 set flop_count 0
 foreach inst [$block getInsts] {
   if {![restitch_is_scan_flop $inst]} {
+    continue
+  }
+  if {[dict exists $chain_ends [$inst getName]]} {
+    incr flop_count
     continue
   }
   set clock_pin [$inst findITerm CLK]
@@ -215,7 +231,7 @@ proc restitch_bisect {entries groups} {
 }
 
 # Leaves of a group in a loop around its centre, from the angle of the
-# chain's head, so that the chain leaves and returns near its port wiring.
+# chain's first flop, so that the chain leaves and returns near its ends.
 # Of the two directions, the one whose steps to a later leaf add up to
 # less is taken, since a step to a later clock is what hold pads.
 proc restitch_loop {entries start} {
@@ -299,18 +315,18 @@ dict for {clock entries} $chains_by_clock {
   }}} $entries]
 
   foreach part $parts entry $entries {
-    set driver [restitch_driver [dict get $entry head]]
-    if {$driver ne "NULL"} {
-      set start [restitch_xy [$driver getInst]]
-    } else {
-      set start [restitch_xy [dict get $entry first]]
-    }
-    set members {}
+    set first [dict get $entry first]
+    set last [dict get $entry last]
+    set start [restitch_xy $first]
+    set members [list $first]
     set point $start
     foreach group [restitch_loop $part $start] {
       set walked [restitch_walk [lindex $group 1] $point]
       lappend members {*}$walked
       set point [restitch_xy [lindex $walked end]]
+    }
+    if {$last ne $first} {
+      lappend members $last
     }
     if {[llength $members] > $max_length} {
       error "scan restitch: chain [dict get $entry index] would hold [llength $members] flops, limit $max_length"
