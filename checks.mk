@@ -288,7 +288,7 @@ HOLD_RESULTS   ?= $(TOP_RESULTS)
 HOLD_VIEWS     ?= $(TOP_VIEWS)
 HOLD_STAGES     = 1_synth 3_place 4_cts 5_1_grt 5_2_route 6_final
 HOLD_PORTS     ?= rsp_ready[0]
-HOLD_MARGIN_PS  = $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *\([0-9.]*\).*/\1/p' flow/mrl/config.mk)
+HOLD_MARGIN_PS  = $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *\(-\{0,1\}[0-9.]*\).*/\1/p' flow/mrl/config.mk)
 HOLD_LIBS_fast  = $(call corner_cell_libs,FF) $(MACRO_LIBS) $(HOLD_VIEWS)/mrl_slice_fast.lib
 HOLD_LIBS_slow  = $(call corner_cell_libs,SS) $(MACRO_LIBS) $(HOLD_VIEWS)/mrl_slice_slow.lib
 # name:database:parasitics:corner
