@@ -140,7 +140,9 @@ export SLICE_CLOCK_MAX_SLEW = 50
 # read at 26 ps of slack without them (run record of the top's hold
 # buffers). At 0 the router's repair still pads paths that meet hold
 # narrowly (1,210 buffers at global routing for 13 failing endpoints in run
-# T36), and a margin just under 0 ends that.
+# T36), and a margin just under 0 ends that. The paths whose hold need the
+# clock plan fixes (clk to reg_clk registers, and the ports) are padded with
+# the extracted top's margin right after the tree's repair (hold_plan.tcl).
 export SETUP_SLACK_MARGIN   = 20
 export HOLD_SLACK_MARGIN    = -1
 

@@ -294,6 +294,7 @@ top_stage_report cts_tree $::env(REPORTS_DIR)/top_cts_tree.rpt
 # ----------------------------------------------------------------------------
 
 repair_timing_helper
+source [file join [file dirname [info script]] hold_plan.tcl]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
