@@ -14,6 +14,7 @@ PNR_EXE       = $(shell command -v $(PNR))
 PNR_RUN       = $(PNR_EXE) -no_init -threads $(TOOL_THREADS) -exit
 PNR_CTS_TCL   = $(abspath tools/cts_options.tcl)
 PNR_TOP_TCL   = $(abspath tools/repair_options.tcl)
+PNR_HOLD_TCL  = $(abspath tools/hold_options.tcl)
 
 # Simulation of the project's own checks
 SIM          ?= poppy
