@@ -13,6 +13,13 @@
 
 set hold_margin $::env(TOP_ECO_HOLD_MARGIN)
 
+# Options of the router's own hold repair
+set hold_options {}
+if {[info exists ::env(PNR_HOLD_TCL)] && $::env(PNR_HOLD_TCL) ne ""} {
+  source $::env(PNR_HOLD_TCL)
+  set hold_options $::env(TOP_HOLD_REPAIR_ARGS)
+}
+
 # ----------------------------------------------------------------------------
 # Path classes
 # ----------------------------------------------------------------------------
@@ -69,7 +76,7 @@ foreach {class held} [list "clk to reg_clk" $held_ports "input ports" $held_betw
   }
   set buffers [hold_plan_buffers]
   set worst [worst_slack -min]
-  repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $hold_margin -verbose
+  repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $hold_margin {*}$hold_options
   puts [format "hold plan: %-14s hold %.1f to %.1f ps, %d buffers for a margin of %s ps" $class \
     $worst [worst_slack -min] [expr {[hold_plan_buffers] - $buffers}] $hold_margin]
   foreach exception $exceptions {

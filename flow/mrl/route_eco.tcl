@@ -45,7 +45,14 @@ global_route -start_incremental
 # 4% over the slew limit that this extraction put more than 10% under it,
 # so slew and load are repaired with a fifth of the limit to spare.
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
+# Options of the router's own hold repair
+set hold_options {}
+if {[info exists ::env(PNR_HOLD_TCL)] && $::env(PNR_HOLD_TCL) ne ""} {
+  source $::env(PNR_HOLD_TCL)
+  set hold_options $::env(TOP_HOLD_REPAIR_ARGS)
+}
+repair_timing -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -hold_margin $::env(TOP_ECO_HOLD_MARGIN) \
+  {*}$hold_options
 detailed_placement
 
 set changed {}
