@@ -102,6 +102,9 @@ T38  top    clock insertion, FAIL            +153.4    0         +15.1      n/r 
 T39  top    slack, electrical, clocks, PASS  +118.7    0         +14.6      n/r        0          36,129 / n/r    c1af371 wt  top_hold_fixes.rst
 T40  top    make signoff, PASS, recorded     +118.7    0         +14.6      n/r        0          36,129 / n/r    f929cf8     releases.rst
 T41  top    release sign-off, PASS           +118.7    0         +14.6      n/r        0          36,129 / n/r    f929cf8     releases.rst
+U1   top    slack and electrical, PARTIAL    +140.6    0         +15.5      n/r        0          36,178 / n/r    877a814     top_margin_fixes.rst
+U2   top    slack and electrical, PARTIAL    +136.8    0         +15.6      n/r        0          36,145 / n/r    1b3cfcf     top_margin_fixes.rst
+U3   top    slack and electrical, PARTIAL    +147.2    0         +6.2       n/r        0          35,272 / n/r    11cd3f9     top_margin_fixes.rst
 ===  =====  ===============================  ========  ========  =========  =========  =========  ==============  ==========  =========================
 
 The slice's top-level utilization is that of its core (15,518 um2) and the
@@ -112,7 +115,9 @@ of the project's own checks in project_checks.rst, and the wire RC fit and
 stage margins measured on S18 in flow_figures.rst. The rows of S31 and S32
 give the flow's own final figures, and S33, T31 and T32 give sign-off's
 slacks. The stage margins with the planned clock tree (runs M1 to M7) are
-recorded in stage_margins.rst, whose rows give sign-off's slacks.
+recorded in stage_margins.rst, whose rows give sign-off's slacks. Runs U1
+to U3 rebuilt the top for its stage margins, with sign-off's slacks in their
+rows (top_margin_fixes.rst).
 
 2 Cell counts
 =============
