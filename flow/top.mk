@@ -82,8 +82,13 @@ $(TOP_DIR)/hooks.stamp: $(TOP_HOOKS) $(TOP_DIR)/outline.mk $(TOP_SDC) $(TOP_VIEW
 top-floorplan: $(TOP_NETLIST) $(TOP_DIR)/hooks.stamp
 	$(TOP_FLOW) floorplan
 
+# The flow copies the floorplan's constraints to 3_place.sdc, while the
+# scan ports take their chains' clocks only once the chains are stitched, so
+# the constraints written then replace the copy.
 top-place: top-floorplan
 	$(TOP_FLOW) place
+	cmp -s $(TOP_RESULTS)/3_3_place_gp.sdc $(TOP_RESULTS)/3_place.sdc \
+	  || cp $(TOP_RESULTS)/3_3_place_gp.sdc $(TOP_RESULTS)/3_place.sdc
 
 # ----------------------------------------------------------------------------
 # Reports at placement
@@ -131,14 +136,15 @@ top-bumps: top-floorplan
 # ----------------------------------------------------------------------------
 
 # From the tree on, repair sees the slow and the fast corner together
-TOP_LATE_FLOW     = $(TOP_FLOW) CORNERS="slow fast" PNR_CTS_TCL=$(PNR_CTS_TCL)
+TOP_LATE_FLOW     = $(TOP_FLOW) CORNERS="slow fast" PNR_CTS_TCL=$(PNR_CTS_TCL) PNR_HOLD_TCL=$(PNR_HOLD_TCL)
 TOP_REPORTS       = $(TOP_WORK)/reports/asap7/mrl/base
 TOP_FINAL_DIR     = $(TOP_DIR)/final
 TOP_HOOKS_CTS     = $(addprefix $(TOP_FLOW_DIR)/,config.mk cts.tcl clock_trunk.tcl post_cts.tcl scan_restitch.tcl \
-                      stage_report.tcl \
+                      hold_plan.tcl stage_report.tcl \
                       pre_tree_clear.tcl tree_latency.tcl) \
-                    $(PNR_CTS_TCL) $(TOP_SDC)
-TOP_HOOKS_ROUTE   = $(addprefix $(TOP_FLOW_DIR)/,global_route.tcl detail_route.tcl route_eco.tcl)
+                    $(PNR_CTS_TCL) $(PNR_HOLD_TCL) $(TOP_SDC)
+TOP_HOOKS_ROUTE   = $(addprefix $(TOP_FLOW_DIR)/,global_route.tcl detail_route.tcl route_eco.tcl) \
+                    $(PNR_HOLD_TCL)
 TOP_HOOKS_FINAL   = $(TOP_FLOW_DIR)/final.tcl
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_HOOKS_CTS)

@@ -103,6 +103,9 @@ T39  top    slack, electrical, clocks, PASS  +118.7    0         +14.6      n/r 
 T40  top    make signoff, PASS, recorded     +118.7    0         +14.6      n/r        0          36,129 / n/r    f929cf8     releases.rst
 T41  top    release sign-off, PASS           +118.7    0         +14.6      n/r        0          36,129 / n/r    f929cf8     releases.rst
 T42  top    slack, RC fit by share, PARTIAL  +138.3    0         +13.9      n/r        0          36,818 / n/r    fb167a4 wt  rc_causes.rst
+U1   top    slack and electrical, PARTIAL    +140.6    0         +15.5      n/r        0          36,178 / n/r    877a814     top_margin_fixes.rst
+U2   top    slack and electrical, PARTIAL    +136.8    0         +15.6      n/r        0          36,145 / n/r    1b3cfcf     top_margin_fixes.rst
+U3   top    slack and electrical, PARTIAL    +147.2    0         +6.2       n/r        0          35,272 / n/r    11cd3f9     top_margin_fixes.rst
 ===  =====  ===============================  ========  ========  =========  =========  =========  ==============  ==========  =========================
 
 The slice's top-level utilization is that of its core (15,518 um2) and the
@@ -115,7 +118,9 @@ give the flow's own final figures, and S33, T31 and T32 give sign-off's
 slacks. The stage margins with the planned clock tree (runs M1 to M7) are
 recorded in stage_margins.rst, whose rows give sign-off's slacks. T42 is
 the top rebuilt from the placement of release 1.1 with the fourth RC fit,
-and its row gives sign-off's slacks (rc_causes.rst).
+and its row gives sign-off's slacks (rc_causes.rst). Runs U1 to U3 rebuilt
+the top for its stage margins, with sign-off's slacks in their rows
+(top_margin_fixes.rst).
 
 2 Cell counts
 =============
