@@ -333,6 +333,91 @@ report-hold-buffers:
 	 exit $$status
 
 # ----------------------------------------------------------------------------
+# Causes of the stage margins
+# ----------------------------------------------------------------------------
+
+# The endpoints over the margin at every stage are listed first, sign-off's
+# worst path of each is timed again on its layout, and each stage then times
+# the same path and splits the optimism into clock, changed cells and wire.
+# The cell lists name the stage that added each cell.
+CAUSE_DIR          = $(CHECK_DIR)/margin_causes
+CAUSE_CELL_STAGES  = 3_place 4_cts 5_1_grt 5_2_route 6_final
+CAUSE_SDC_mrl        = constraints/mrl_func.sdc
+CAUSE_SDC_mrl_slice  = constraints/mrl_slice_func.sdc
+
+# Sign-off's layout database is written by the open timer that sign-off
+# runs, which the router cannot read, and that timer also places the port
+# budgets on another reference register. Its paths are timed again by it.
+SIGNOFF_TIMER_RUN    = openroad -no_init -threads $(TOOL_THREADS) -exit
+
+# $(1) level, $(2) results folder, $(3) sign-off folder, $(4) wire settings, $(5) Liberty files
+define margin_causes
+	$(call stage_order,$(2),$(3)); \
+	 if [ ! -f $(3)/report.json ]; then \
+	   echo "margin causes: $(1): cannot run: sign-off of $(1) has not finished ($(3)/report.json)"; status=1; \
+	 elif [ -n "$$order" ]; then \
+	   echo "margin causes: $(1): cannot run: $$order in $(2), so they are not one build"; status=1; \
+	 else \
+	   previous=""; cells=""; \
+	   for stage in $(CAUSE_CELL_STAGES); do \
+	     [ $$status -eq 0 ] || break; \
+	     env REPAIR_STAGE=$$stage REPAIR_DB=$(2)/$$stage.odb REPAIR_BEFORE=$$previous \
+	       REPAIR_NAMES=$(CAUSE_DIR)/$(1)_$$stage.cells CHECK_REPORT=$(CAUSE_DIR)/$(1)_cells_$$stage.rpt \
+	       $(PNR_RUN) scripts/repair_cells.tcl > $(CAUSE_DIR)/$(1)_cells_$$stage.log 2>&1 \
+	       || { status=1; echo "log: $(CAUSE_DIR)/$(1)_cells_$$stage.log"; }; \
+	     previous=$(CAUSE_DIR)/$(1)_$$stage.cells; cells="$$cells $$stage:$$previous"; \
+	   done; \
+	   for step in list classify; do \
+	     [ $$status -eq 0 ] || break; \
+	     for stage in $(STAGE_NAMES); do \
+	       case $$stage in 3_place|4_cts) parasitics=placement;; 5_1_grt) parasitics=global_route;; \
+	                       *) parasitics=$(2)/$$stage.spef;; esac; \
+	       run=$(CAUSE_DIR)/$(1)_$${step}_$$stage; \
+	       env PLATFORM_DIR=$(KIT_DIR) MARGIN_STEP=$$step STAGE_NAME=$$stage STAGE_DB=$(2)/$$stage.odb \
+	         STAGE_SDC=$(2)/$$stage.sdc STAGE_PARASITICS=$$parasitics STAGE_WIRE_RC=$(4) CHECK_LIBS="$(5)" \
+	         MARGIN_REFERENCE=$(3)/timing/func/SS/sta.tsv MARGIN_ENDPOINTS=$(CAUSE_DIR)/$(1)_$$stage.endpoints \
+	         MARGIN_PATHS=$(CAUSE_DIR)/$(1)_signoff.paths MARGIN_SUMMARY=$(CAUSE_DIR)/$(1)_$$stage.summary \
+	         CHECK_REPORT=$$run.rpt $(PNR_RUN) scripts/margin_causes.tcl > $$run.log 2>&1 \
+	         || { status=1; echo "log: $$run.log"; }; \
+	     done; \
+	     if [ $$step = list ] && [ $$status -eq 0 ]; then \
+	       cat $(foreach stage,$(STAGE_NAMES),$(CAUSE_DIR)/$(1)_$(stage).endpoints) > $(CAUSE_DIR)/$(1).endpoints; \
+	       env MARGIN_STEP=signoff MARGIN_DB=$(3)/layout/final.odb MARGIN_SPEF=$(3)/parasitics/SS.spef \
+	         MARGIN_SDC=$(CAUSE_SDC_$(1)) CHECK_LIBS="$(5)" MARGIN_REFERENCE=$(3)/timing/func/SS/sta.tsv \
+	         MARGIN_ENDPOINTS=$(CAUSE_DIR)/$(1).endpoints MARGIN_PATHS=$(CAUSE_DIR)/$(1)_signoff.paths \
+	         MARGIN_CELLS="$$cells" CHECK_REPORT=$(CAUSE_DIR)/$(1)_signoff.rpt \
+	         $(SIGNOFF_TIMER_RUN) scripts/margin_causes.tcl > $(CAUSE_DIR)/$(1)_signoff.log 2>&1 \
+	         || { status=1; echo "log: $(CAUSE_DIR)/$(1)_signoff.log"; }; \
+	     fi; \
+	   done; \
+	   env MARGIN_STEP=table MARGIN_LEVEL=$(1) \
+	     MARGIN_SUMMARIES="$(foreach stage,$(STAGE_NAMES),$(CAUSE_DIR)/$(1)_$(stage).summary)" \
+	     CHECK_REPORT=$(CAUSE_DIR)/$(1)_table.rpt $(PNR_RUN) scripts/margin_causes.tcl \
+	     > $(CAUSE_DIR)/$(1)_table.log 2>&1 || { status=1; echo "log: $(CAUSE_DIR)/$(1)_table.log"; }; \
+	   reports="$$reports $(CAUSE_DIR)/$(1)_table.rpt $(CAUSE_DIR)/$(1)_signoff.rpt \
+	     $(foreach stage,$(STAGE_NAMES),$(CAUSE_DIR)/$(1)_classify_$(stage).rpt)"; \
+	 fi
+endef
+
+.PHONY: report-margin-causes
+report-margin-causes: TOOL_THREADS = $(CHECK_THREADS)
+report-margin-causes:
+	@mkdir -p $(CAUSE_DIR)
+	@rm -f $(CAUSE_DIR)/*.rpt $(CAUSE_DIR)/*.summary $(CAUSE_DIR)/*.paths $(CAUSE_DIR)/*.endpoints
+	@status=0; reports=""; \
+	 $(call margin_causes,mrl_slice,$(SLICE_BACK_RESULTS),$(SLICE_SIGNOFF_DIR),flow/mrl_slice/parasitics.tcl,$(call corner_cell_libs,SS) $(MACRO_LIBS)); \
+	 if [ -f $(TOP_RESULTS)/3_place.odb ]; then \
+	   $(call margin_causes,mrl,$(TOP_RESULTS),$(TOP_SIGNOFF_DIR),flow/mrl/parasitics.tcl,$(call corner_cell_libs,SS) $(SLICE_LIB_SLOW)); \
+	 else \
+	   echo "margin causes: mrl: cannot run: no top databases in $(TOP_RESULTS)"; status=1; \
+	 fi; \
+	 cat $$reports > $(CHECK_DIR)/margin_causes.rpt 2>/dev/null; \
+	 cat $(CAUSE_DIR)/*_table.rpt 2>/dev/null | grep -v "^MARGIN CAUSES"; \
+	 grep -h "^margin causes: .*\(cannot run\|not classified\|deviation\)" $(CHECK_DIR)/margin_causes.rpt $(CAUSE_DIR)/*.rpt 2>/dev/null | sort -u | head -20; \
+	 echo "report: $(CHECK_DIR)/margin_causes.rpt"; \
+	 exit $$status
+
+# ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
 
@@ -345,7 +430,7 @@ check-cases:
 	@failed=0; \
 	 expect_fail() { name=$$1; shift; \
 	   if "$$@" > $(CHECK_DIR)/cases/$$name.log 2>&1; then echo "case $$name: passed, expected a failure"; failed=1; \
-	   else echo "case $$name: $$(grep -E '^(scan shift|x control|slvt share|top floorplan|flat timing|clock insertion|rc fit|stage margins|hold buffers): ' \
+	   else echo "case $$name: $$(grep -E '^(scan shift|x control|slvt share|top floorplan|flat timing|clock insertion|rc fit|stage margins|hold buffers|margin causes): ' \
 	     $(CHECK_DIR)/cases/$$name.log | tail -1)"; fi; }; \
 	 for netlist in scan_enable_open scan_crossed scan_clock_mix; do \
 	   expect_fail $$netlist env TOOL_THREADS=$(TOOL_THREADS) python3 -B scripts/scan_shift.py --top scan_pair \
@@ -373,6 +458,11 @@ check-cases:
 	   STAGE_DB=$(SLICE_BACK_RESULTS)/6_final.odb STAGE_SDC="$(SLICE_BACK_RESULTS)/6_final.sdc tests/cases/stage_fast_cells.sdc" \
 	   STAGE_PARASITICS=$(SLICE_BACK_RESULTS)/6_final.spef CHECK_LIBS="$(RC_SLICE_LIBS)" \
 	   STAGE_REFERENCE=$(SLICE_SIGNOFF_DIR)/timing/func/SS/sta.tsv $(PNR_RUN) scripts/stage_margins.tcl; \
+	 expect_fail margin_paths_empty env PLATFORM_DIR=$(KIT_DIR) MARGIN_STEP=classify STAGE_NAME=3_place \
+	   STAGE_DB=$(SLICE_BACK_RESULTS)/3_place.odb STAGE_SDC=$(SLICE_BACK_RESULTS)/3_place.sdc \
+	   STAGE_PARASITICS=placement STAGE_WIRE_RC=flow/mrl_slice/parasitics.tcl CHECK_LIBS="$(RC_SLICE_LIBS)" \
+	   MARGIN_REFERENCE=$(SLICE_SIGNOFF_DIR)/timing/func/SS/sta.tsv MARGIN_PATHS=tests/cases/margin_paths_empty.tsv \
+	   $(PNR_RUN) scripts/margin_causes.tcl; \
 	 expect_fail hold_buffers_slow_library env HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) HOLD_DB=$(HOLD_RESULTS)/6_final.odb \
 	   HOLD_PARASITICS=$(HOLD_RESULTS)/6_final.spef CHECK_SDC=constraints/mrl_func.sdc \
 	   CHECK_LIBS="$(call corner_cell_libs,SS) $(MACRO_LIBS) $(HOLD_VIEWS)/mrl_slice_fast.lib" \
