@@ -170,6 +170,7 @@ link to a scratch folder.
 | `make check-*` | the project's own checks (`checks.mk`), among them `check-rc-fit` and `check-stage-margins` for the flow figures |
 | `make top-equiv` | the routed top proved equal to its RTL with scan held off and the slices boxed |
 | `make report-hold-buffers` | the top's hold buffers by path class and the cells that each stage added, in `build/checks/hold_buffers.rpt` (run record of the top's hold buffers) |
+| `make report-margin-causes` | every endpoint over the stage margin at both levels, by the cause of its optimism with its split in ps, in `build/checks/margin_causes.rpt` (run record of the stage margin causes) |
 
 The project needs these tools on the machine:
 
