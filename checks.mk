@@ -213,6 +213,38 @@ check-rc-fit:
 	 exit $$status
 
 # ----------------------------------------------------------------------------
+# Placement wire value from the global route
+# ----------------------------------------------------------------------------
+
+# Sums the global route's R and C of a level's long nets over their
+# placement length and writes the set_wire_rc line that would match them.
+# The file stays in the build folder, because placement on this value
+# failed sign-off (run record of the placement wires).
+# PLACEMENT_RC_LEVEL=mrl_slice reads the slice's own build.
+PLACEMENT_RC_LEVEL  ?= mrl
+PLACEMENT_RC_FILE   ?= $(RC_DIR)/placement_rc_$(PLACEMENT_RC_LEVEL).tcl
+PLACEMENT_RC_DB_mrl        = $(TOP_RESULTS)/5_1_grt.odb
+PLACEMENT_RC_DB_mrl_slice  = $(SLICE_BACK_RESULTS)/5_1_grt.odb
+PLACEMENT_RC_DB     ?= $(PLACEMENT_RC_DB_$(PLACEMENT_RC_LEVEL))
+PLACEMENT_RC_LIBS_mrl       = $(RC_TOP_LIBS)
+PLACEMENT_RC_LIBS_mrl_slice = $(RC_SLICE_LIBS)
+PLACEMENT_RC_LAYERS_mrl       = M2 M3 M4 M5 M6 M7
+PLACEMENT_RC_LAYERS_mrl_slice = M2 M3 M4 M5 M6
+
+.PHONY: placement-rc
+placement-rc: TOOL_THREADS = $(CHECK_THREADS)
+placement-rc:
+	@mkdir -p $(RC_DIR)
+	@env PLATFORM_DIR=$(KIT_DIR) PLACEMENT_RC_DB=$(PLACEMENT_RC_DB) \
+	   PLACEMENT_RC_BASE=flow/$(PLACEMENT_RC_LEVEL)/parasitics.tcl \
+	   PLACEMENT_RC_LAYERS="$(PLACEMENT_RC_LAYERS_$(PLACEMENT_RC_LEVEL))" \
+	   PLACEMENT_RC_LIBS="$(PLACEMENT_RC_LIBS_$(PLACEMENT_RC_LEVEL))" PLACEMENT_RC_OUT=$(PLACEMENT_RC_FILE) \
+	   CHECK_REPORT=$(RC_DIR)/placement_$(PLACEMENT_RC_LEVEL).rpt \
+	   $(PNR_RUN) scripts/placement_rc.tcl > $(RC_DIR)/placement_$(PLACEMENT_RC_LEVEL).log 2>&1; \
+	 status=$$?; cat $(RC_DIR)/placement_$(PLACEMENT_RC_LEVEL).rpt; \
+	 [ $$status -eq 0 ] || echo "log: $(RC_DIR)/placement_$(PLACEMENT_RC_LEVEL).log"; exit $$status
+
+# ----------------------------------------------------------------------------
 # Setup slack of each flow stage against sign-off
 # ----------------------------------------------------------------------------
 
