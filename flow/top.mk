@@ -134,7 +134,7 @@ top-bumps: top-floorplan
 TOP_LATE_FLOW     = $(TOP_FLOW) CORNERS="slow fast" PNR_CTS_TCL=$(PNR_CTS_TCL)
 TOP_REPORTS       = $(TOP_WORK)/reports/asap7/mrl/base
 TOP_FINAL_DIR     = $(TOP_DIR)/final
-TOP_HOOKS_CTS     = $(addprefix $(TOP_FLOW_DIR)/,config.mk cts.tcl clock_trunk.tcl post_cts.tcl scan_restitch.tcl \
+TOP_HOOKS_CTS     = $(addprefix $(TOP_FLOW_DIR)/,config.mk cts.tcl clock_trunk.tcl post_cts.tcl tree_repair.tcl scan_restitch.tcl \
                       stage_report.tcl \
                       pre_tree_clear.tcl tree_latency.tcl) \
                     $(PNR_CTS_TCL) $(TOP_SDC)

@@ -105,7 +105,8 @@ export PRE_FLOORPLAN_TCL    = $(TOP_FLOW)/pre_tree.tcl
 export TOP_PRE_TREE_SDC     = $(TOP_ROOT)/constraints/mrl_pre_tree.sdc
 
 export PRE_CTS_TCL          = $(TOP_FLOW)/cts.tcl
-export POST_CTS_TCL         = $(TOP_FLOW)/post_cts.tcl
+# tree_repair.tcl runs post_cts.tcl, then repairs slew and load
+export POST_CTS_TCL         = $(TOP_FLOW)/tree_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_CONSTRAINTS      = $(SDC_FILE)
 export TOP_PORT_BUFFER      = BUFx2_ASAP7_75t_R
