@@ -102,6 +102,10 @@ T38  top    clock insertion, FAIL            +153.4    0         +15.1      n/r 
 T39  top    slack, electrical, clocks, PASS  +118.7    0         +14.6      n/r        0          36,129 / n/r    c1af371 wt  top_hold_fixes.rst
 T40  top    make signoff, PASS, recorded     +118.7    0         +14.6      n/r        0          36,129 / n/r    f929cf8     releases.rst
 T41  top    release sign-off, PASS           +118.7    0         +14.6      n/r        0          36,129 / n/r    f929cf8     releases.rst
+P1   top    final, repeat of T40             +106.6    0         +14.7      n/r        0          36,129 / n/r    1b2f67c     placement_wires.rst
+P2   top    slack and electrical, FAIL       +131.8    0         +14.2      n/r        0          34,816 / n/r    944bbca wt  placement_wires.rst
+P3   top    slack and electrical, PARTIAL    +141.8    0         +15.1      n/r        0          36,129 / n/r    1b2f67c wt  placement_wires.rst
+P4   top    slack and electrical, PARTIAL    +141.8    0         +15.1      n/r        0          36,129 / n/r    196db84     placement_wires.rst
 ===  =====  ===============================  ========  ========  =========  =========  =========  ==============  ==========  =========================
 
 The slice's top-level utilization is that of its core (15,518 um2) and the
@@ -112,7 +116,10 @@ of the project's own checks in project_checks.rst, and the wire RC fit and
 stage margins measured on S18 in flow_figures.rst. The rows of S31 and S32
 give the flow's own final figures, and S33, T31 and T32 give sign-off's
 slacks. The stage margins with the planned clock tree (runs M1 to M7) are
-recorded in stage_margins.rst, whose rows give sign-off's slacks.
+recorded in stage_margins.rst, whose rows give sign-off's slacks. The
+placement wire runs P1 to P4 are recorded in placement_wires.rst. P1 gives
+the flow's own final figures, since its DEF is that of T40, and P2 to P4
+give sign-off's slacks.
 
 2 Cell counts
 =============
