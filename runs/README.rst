@@ -106,6 +106,10 @@ T42  top    slack, RC fit by share, PARTIAL  +138.3    0         +13.9      n/r 
 U1   top    slack and electrical, PARTIAL    +140.6    0         +15.5      n/r        0          36,178 / n/r    877a814     top_margin_fixes.rst
 U2   top    slack and electrical, PARTIAL    +136.8    0         +15.6      n/r        0          36,145 / n/r    1b3cfcf     top_margin_fixes.rst
 U3   top    slack and electrical, PARTIAL    +147.2    0         +6.2       n/r        0          35,272 / n/r    11cd3f9     top_margin_fixes.rst
+P1   top    final, repeat of T40             +106.6    0         +14.7      n/r        0          36,129 / n/r    1b2f67c     placement_wires.rst
+P2   top    slack and electrical, FAIL       +131.8    0         +14.2      n/r        0          34,816 / n/r    944bbca wt  placement_wires.rst
+P3   top    slack and electrical, PARTIAL    +141.8    0         +15.1      n/r        0          36,129 / n/r    1b2f67c wt  placement_wires.rst
+P4   top    slack and electrical, PARTIAL    +141.8    0         +15.1      n/r        0          36,129 / n/r    196db84     placement_wires.rst
 ===  =====  ===============================  ========  ========  =========  =========  =========  ==============  ==========  =========================
 
 The slice's top-level utilization is that of its core (15,518 um2) and the
@@ -120,7 +124,10 @@ recorded in stage_margins.rst, whose rows give sign-off's slacks. T42 is
 the top rebuilt from the placement of release 1.1 with the fourth RC fit,
 and its row gives sign-off's slacks (rc_causes.rst). Runs U1 to U3 rebuilt
 the top for its stage margins, with sign-off's slacks in their rows
-(top_margin_fixes.rst).
+(top_margin_fixes.rst). The
+placement wire runs P1 to P4 are recorded in placement_wires.rst. P1 gives
+the flow's own final figures, since its DEF is that of T40, and P2 to P4
+give sign-off's slacks.
 
 2 Cell counts
 =============

@@ -294,6 +294,14 @@ top_stage_report cts_tree $::env(REPORTS_DIR)/top_cts_tree.rpt
 # ----------------------------------------------------------------------------
 
 repair_timing_helper
+
+# Output port buffers placed above and gates remapped by the setup repair
+# come after placement's slew and load repair, and global routing repaired
+# them before (27 of its 32 signal nets in release 1.1).
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
 source [file join [file dirname [info script]] hold_plan.tcl]
 detailed_placement
 check_placement -verbose
