@@ -126,6 +126,10 @@ export SLICE_MACRO_CLOCK_OFFSET = 20
 export SETUP_SLACK_MARGIN   = 20
 export HOLD_SLACK_MARGIN    = 15
 
+# Cells within this many ps of the worst setup slack stay free for the
+# repairs of the tree and the global route
+export SLICE_FREE_SLACK     = 100
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

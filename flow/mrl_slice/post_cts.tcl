@@ -53,9 +53,55 @@ slice_stage_report cts_tree $::env(REPORTS_DIR)/slice_cts_tree.rpt
 # Repair
 # ----------------------------------------------------------------------------
 
+# Cells whose paths meet with more than SLICE_FREE_SLACK above the worst
+# slack keep their size and logic through the repairs of the tree and the
+# global route, which then work on the worst paths and pad hold. The repair
+# sizes all cells together for area, also on paths that meet, and at release
+# 1.1 it rebuilt the select of 28 lane data registers, which then took 77 ps
+# more than placement had timed them with.
+set bound [expr {[worst_slack -max] + $::env(SLICE_FREE_SLACK)}]
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set slack ""
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set pin_slack [get_property [sta::db_to_sta_pin $iterm] slack_max]
+    if {[string is double -strict $pin_slack] && ($slack eq "" || $pin_slack < $slack)} {
+      set slack $pin_slack
+    }
+  }
+  if {$slack eq "" || $slack >= $bound} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+puts [format "post cts: %d cells kept as placed, slack %.1f ps or more" [llength $held] $bound]
+
 repair_timing_helper
+detailed_placement
+
+# Global routing reads hold at the fast corner a few ps worse than the
+# placement estimate, and its repair padded lane counters whose setup the
+# tree stage had timed without that padding. Hold is therefore repaired once
+# more, to the same margin, on a trial global route here.
+global_route -congestion_iterations 30
+estimate_parasitics -global_routing
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# The cells stay as placed through the repair on the global route, and are
+# freed after it.
+set names [open $::env(OBJECTS_DIR)/slice_held_cells.txt w]
+foreach inst $held {
+  puts $names [$inst getName]
+}
+close $names
 
 slice_stage_report cts $::env(REPORTS_DIR)/slice_cts.rpt

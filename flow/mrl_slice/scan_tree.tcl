@@ -1,5 +1,5 @@
 # ============================================================================
-# scan_tree.tcl  Buffer tree on the scan enable
+# scan_tree.tcl  Scan enable tree and clock gates after placement
 # ============================================================================
 
 # Runs after the last global placement, since its timing-driven start
@@ -114,3 +114,35 @@ while {1} {
 # 88 scan enable pins on one BUFx4 (0.445 ns of slew). The leaves are kept
 # as built.
 set_dont_touch $leaves
+
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# The tree builder moves every clock gate onto the mean place of its
+# registers, 20 to 25 um away from the lane entry gates' enable logic, and
+# their enable paths were timed about 45 ps too short at placement. Each gate
+# is put there now, so that resizing and placement time the wire that the
+# tree will leave.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+      incr count
+    }
+  }
+  if {$count > 0} {
+    $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+    incr moved
+  }
+}
+puts "clock gates: $moved moved onto their registers"
