@@ -10,11 +10,11 @@ Flow runs
 Each run that decided something is listed here, failed ones too, with a
 record of its cause and fix. Runs are named by level and order, S for the
 slice ``mrl_slice`` and T for the top ``mrl``. The stage margin runs M1 to
-M7 stand with the level that they rebuilt. Setup WNS is at the slow
-corner. Hold is at the fast corner from the clock tree on, and at the slow
-corner with ideal clocks before it. Overflow is the global-route overflow
-after its repair rounds, DRC the router's violations (sign-off rows give
-judged violations). A commit marked "wt" carried uncommitted edits of
+M7 and the margin trials Q1 to Q9 stand with the level that they rebuilt.
+Setup WNS is at the slow corner. Hold is at the fast corner from the clock
+tree on, and at the slow corner with ideal clocks before it. Overflow is the
+global-route overflow after its repair rounds, DRC the router's violations
+(sign-off rows give judged violations). A commit marked "wt" carried uncommitted edits of
 others, and "n/r" marks a figure that the run did not report. New runs are
 added at the end of their level.
 
@@ -60,6 +60,15 @@ M1   slice  final, slack only, PARTIAL       +255.1    0         +14.3      n/r 
 M2   slice  final, repair trial, PARTIAL     +104.7    0         +13.6      n/r        0          17,320 / 47.0%  597d9ae     stage_margins.rst
 M5   slice  final, repair trial, PARTIAL     +185.8    0         +13.3      n/r        0          17,383 / 47.1%  597d9ae     stage_margins.rst
 M6   slice  final, slack only, PARTIAL       +220.1    0         +13.9      n/r        0          17,277 / 47.0%  e88f049     stage_margins.rst
+Q1   slice  final, margin trial, PARTIAL     +213.6    0         +13.5      n/r        n/r        17,341 / 54.1%  none        slice_margin_fixes.rst
+Q2   slice  final, margin trial, PARTIAL     +88.8     0         +13.1      n/r        n/r        17,415 / 54.0%  none        slice_margin_fixes.rst
+Q3   slice  final, margin trial, PARTIAL     +143.3    0         +13.2      n/r        n/r        17,449 / 54.0%  none        slice_margin_fixes.rst
+Q4   slice  final, margin trial, PARTIAL     +144.5    0         +13.3      n/r        n/r        n/r             none        slice_margin_fixes.rst
+Q5   slice  final, margin trial, PARTIAL     +94.3     0         +13.2      n/r        n/r        17,501 / 54.1%  none        slice_margin_fixes.rst
+Q6   slice  final, margin trial, PARTIAL     +178.9    0         +13.1      n/r        0          17,494 / 54.1%  d8c2bfa     slice_margin_fixes.rst
+Q7   slice  final, margin trial, PARTIAL     +143.1    0         +13.5      n/r        n/r        17,492 / 54.1%  none        slice_margin_fixes.rst
+Q8   slice  final, margin trial, PARTIAL     +113.1    0         +13.4      n/r        n/r        17,657 / 54.2%  none        slice_margin_fixes.rst
+Q9   slice  final, margin trial, PARTIAL     +110.8    0         +13.3      n/r        n/r        17,505 / 54.1%  none        slice_margin_fixes.rst
 T1   top    detailed placement               n/r       n/r       n/r        20% over   n/r        46,314 / n/r    none        top_floorplan.rst
 T2   top    detailed placement               n/r       n/r       n/r        32% over   n/r        52,228 / n/r    none        top_floorplan.rst
 T3   top    detailed placement               n/r       n/r       n/r        49% over   n/r        64,174 / n/r    none        top_floorplan.rst
