@@ -1030,8 +1030,15 @@ Resistance is within 10% for every net. Capacitance is within 10% by global
 route for 54.1% of the slice's 2,085 nets and 53.2% of the top's 10,965,
 53.4% together, so the figure is not met. Coupling to neighbouring wires
 makes up 20% to 62% of a net's extracted capacitance in the slice and 26% to
-75% at the top (10th to 90th percentile), which one value per layer cannot
-follow. A routing rule of double spacing on M4 to M6 for nets spanning
+75% at the top (10th to 90th percentile). What sets it is how full the
+tracks beside each wire are. Between the emptiest and the fullest quarter
+of the nets, extracted capacitance per routed micron runs from 0.83 to 1.22
+times the fitted value in the slice and from 0.89 to 1.40 at the top, where
+the buses between the slices run on M4 and M6 with about half their
+neighbouring tracks taken. One value per layer cannot follow that. The
+global route's length error, vias and pins do not limit the fit, since the
+fitted values absorb the length error and removing it alone lowers the
+share (run record of the causes of the RC fit). A routing rule of double spacing on M4 to M6 for nets spanning
 20 um or more narrowed it to 14% to 53% in the slice and gave 56.2% there
 (run S32), and it is not used. With these values the rebuilt slice has
 43.1 ps and the rebuilt top 9.1 ps less setup slack at sign-off than with
@@ -1041,7 +1048,20 @@ values, the estimate is within 10% for 54.9% of the slice's 1,935 nets and
 53.4% of the top's 8,945, 53.6% together. On those of release 1.1 (runs S25
 and T40) the figures are 54.9% of the slice's nets and 52.3% of the top's
 9,100, 52.8% together. The three attempts and their
-figures per layer are in the run record of the wire RC fit.
+figures per layer are in the run record of the wire RC fit. A fourth, a fit
+of each layer's capacitance to the value that brings the most nets within
+10%, reached 53.5% on a rebuilt top at 689 more cells (run T42) and is not
+used.
+
+Placement estimates signal wires with one value for every layer, the
+platform's 32.3 ohm/um and 0.1733 fF/um, since it has no route. On the long
+nets of release 1.1 that value read capacitance within 1% of the global
+route but resistance half again as high. A value taken from the global
+route per placed micron (21.6 ohm/um, 0.1743 fF/um) was tried. It cut the
+routed top to 34,053 cells, but placement then read up to 293.4 ps more
+setup slack than sign-off, against 213.8 ps without it, and sign-off hold
+fell to +4.2 ps, so the platform's value stays (runs I1 and I2, run record
+of the combined fixes).
 
 --------------------------------
 10 Clocking, timing and test
@@ -1058,7 +1078,11 @@ register clock has its own tree in the west strip. The insertion targets are
 those of section 2.1, which bound the skew to 100 ps.
 
 Inside a slice the tree builder balances the SRAM clock pins with the
-registers. Taking them off the tree and hanging them on its leaves left them
+registers. It also moves each clock gate onto the mean place of its
+registers, so the flow puts every gate there right after global placement,
+and resizing and placement time the enable wire that the tree leaves
+(about 20 to 25 um for the lane entry gates, run record of the slice's
+placement margin). Taking them off the tree and hanging them on its leaves left them
 up to 47 ps late (run S4). The flow stops when a macro clock pin is more than
 20 ps from the mean register arrival. The slice brings about 190 ps from its
 clock pin to its flops at the slow corner (190.2 ps in run S17), so the top's
@@ -1095,18 +1119,46 @@ MRL interface, sections 2 and 9. The slice closes with about 10 ps of hold
 margin, since flat timing reads hold inside a block a few picoseconds worse than
 the block alone. Its hold is repaired to 15 ps on estimated parasitics, because
 extraction takes about 5 ps of it at the fast corner (run S8). The top's
-hold is repaired to a margin only on the routed, extracted top, to 12 ps,
-because sign-off reads hold there about 7 ps worse than the flow. Before
-that, after the tree and after global routing, repair mends only paths that
-fail on the estimates. Padded to 20 ps on those estimates, as before, 2,792
+hold is padded to a margin of 12 ps only where the clock plan or the
+extracted top decides it, because sign-off reads hold at the fast corner a
+few picoseconds worse than the flow. The paths whose hold need is set by
+the clock plan, from the input ports, whose minimum delay of 0 counts from
+the registers' mean clock arrival, and from ``clk`` registers to
+``reg_clk`` registers, which are clocked about 119 ps later, are padded
+right after the tree's setup repair, so that the tree and the global route
+time their buffers. Every other hold path is held out by false paths on
+the hold side while that repair runs, and the flow stops unless the
+constraints read exactly as before once they are taken back. The remaining
+hold need is padded on the routed, extracted top. Before that, after the
+tree and after global routing, repair mends only paths that fail on the
+estimates. Padded to 20 ps on those estimates, as in release 1.0, 2,792
 scan paths that met hold got buffers, and the paths from the slices got
 1,403 buffers that extraction showed they did not need (run record of the
-top's hold buffers). The slice's timing
-views are written one corner a session, from an SDC without
-``set_driving_cell``, and flat timing across both levels judges every path
-that crosses the slice boundary. From placement on, no stage's setup slack
-on the worst 1,000 endpoints may exceed the sign-off slack by more than 35 ps
-(3% of the period).
+top's hold buffers). Both repairs to a margin pad only the ends that miss
+it. The router's repair otherwise pads ends that already meet the margin,
+and on the routed top it put in 1,054 buffers for 70 ends under 12 ps (run
+U2 in the run record of the top's stage margin fixes).
+
+The slice's timing views are written one corner a session, from an SDC
+without ``set_driving_cell``, and flat timing across both levels judges
+every path that crosses the slice boundary. From placement on, no stage's
+setup slack on the worst 1,000 endpoints may exceed the sign-off slack by
+more than 35 ps (3% of the period).
+
+The repairs after the tree change cells that placement has timed. At the
+top, slew and load are repaired right after the tree's setup repair, since
+the output port buffers and the gates that the setup repair remaps come
+after placement's own repair, and global routing repaired 27 of its 32
+signal nets for that reason in release 1.1 (run record of the placement
+wires). In the slice, every cell whose paths meet by more than 100 ps over
+the worst slack keeps its size and logic through the repairs of the tree
+and the global route, which then work on the worst paths and pad hold. The
+repair had rebuilt the 22-load select of the lane data registers for area
+on paths that met by 320 ps, which added 77 ps that placement could not
+see. Hold is repaired once more at the tree stage on a trial global route,
+to the same margin, because global routing read hold a few ps worse than
+the placement estimate and padded paths whose setup the tree had timed
+without that padding (run record of the slice's placement margin).
 
 The slice's stages read the slacks below against sign-off in run S18, over
 the worst 1,000 endpoints of the stage and of sign-off together.
@@ -1142,7 +1194,11 @@ top, ``reg_clk``       about 250       300        1
 =====================  ==============  =========  =======
 
 The block has 28 + 8 x 10 = 108 chains. Chains are stitched by location after
-global placement, and ``scan_en`` gets a buffer tree. In the RTL the slices'
+global placement, and ``scan_en`` gets a buffer tree. The functional
+constraints find a scan port's clock from the registers behind it, so the
+top reads them again, with the planned latencies of section 10.5, once its
+chains stand, and placement times the ports of the ``reg_clk`` chain on
+``reg_clk``. In the RTL the slices'
 ``scan_out`` and the top's own chain outputs are tied to 0, and scan insertion
 connects them.
 
@@ -1157,9 +1213,12 @@ starts and ends near its port wiring, in the direction whose steps to a later
 leaf add up to less, and takes every flop of a leaf before it moves to the
 next. A chain then crosses between leaves about 25 times instead of at nearly
 every flop, and every shift path inside a leaf shares its clock path down to
-the leaf buffer. Chains keep their ports, their clock and the repeaters at
-their ports, and hold at most 400 flops (311 to 341 on the ``clk`` chains
-of run T39, the build of release 1.1). Only scan inputs and chain ends move,
+the leaf buffer. Chains keep their ports, their clock, the repeaters at
+their ports and the flop at each port: the first flop after ``scan_in`` and
+the last before ``scan_out`` are taken out of the leaf groups and put back
+at the chain's ends, so that placement and sign-off time the same port
+paths. Chains hold at most 400 flops (311 to 341 on the ``clk`` chains of
+run T39, the build of release 1.1). Only scan inputs and chain ends move,
 so the functional
 netlist is unchanged, which the equivalence check of the routed top with scan
 held off confirms (``make top-equiv``).

@@ -119,6 +119,10 @@ P1   top    final, repeat of T40             +106.6    0         +14.7      n/r 
 P2   top    slack and electrical, FAIL       +131.8    0         +14.2      n/r        0          34,816 / n/r    944bbca wt  placement_wires.rst
 P3   top    slack and electrical, PARTIAL    +141.8    0         +15.1      n/r        0          36,129 / n/r    1b2f67c wt  placement_wires.rst
 P4   top    slack and electrical, PARTIAL    +141.8    0         +15.1      n/r        0          36,129 / n/r    196db84     placement_wires.rst
+I1   top    slack and electrical, PARTIAL    +105.9    0         +4.2       n/r        0          34,053 / n/r    a0d014d     combined_fixes.rst
+I2   top    slack and electrical, PARTIAL    +144.6    0         +7.6       n/r        0          35,168 / n/r    af5398a wt  combined_fixes.rst
+I3   top    slack and electrical, FAIL       +93.4     0         -6.5       n/r        0          33,859 / n/r    ba64dfd     combined_fixes.rst
+I4   top    slack and electrical, PARTIAL    +146.2    0         +6.2       n/r        0          35,505 / n/r    f651d56     combined_fixes.rst
 ===  =====  ===============================  ========  ========  =========  =========  =========  ==============  ==========  =========================
 
 The slice's top-level utilization is that of its core (15,518 um2) and the
@@ -136,7 +140,8 @@ the top for its stage margins, with sign-off's slacks in their rows
 (top_margin_fixes.rst). The
 placement wire runs P1 to P4 are recorded in placement_wires.rst. P1 gives
 the flow's own final figures, since its DEF is that of T40, and P2 to P4
-give sign-off's slacks.
+give sign-off's slacks. Runs I1 to I4 combined the fixes and
+give sign-off's slacks (combined_fixes.rst).
 
 2 Cell counts
 =============
