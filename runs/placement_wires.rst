@@ -102,8 +102,11 @@ placed on the derived value (``set_wire_rc -signal -resistance 2.1612E-02
 -capacitance 1.7427E-01``, sourced after ``layer_rc.tcl``). P3 ran a trial
 hook, outside the repository, that ran the tree stage's script and then
 ``repair_design``, ``detailed_placement`` and a new placement estimate. P4
-is the same step as committed in ``flow/mrl/tree_repair.tcl``, and its DEF
-is identical to that of P3. The figures are compared below.
+ran the same step from a hook of its own that wrapped the tree stage's
+script, and its DEF is identical to that of P3. In release 1.2 the step
+stands in the tree stage's script itself, right after its setup repair and
+before the hold padding of the clock plan (run record of the combined
+fixes). The figures are compared below.
 
 ===================================  ======================  =====================  ======================
 Figure                               Release 1.1 (T40, P1)   P2, derived value      P3 and P4, tree repair
@@ -132,7 +135,9 @@ That buffer was placed by placement's repair in front of ``scan_out[16]``
 and is then kept as the port's buffer, so no later repair may change it.
 With the lighter resistance, placement added 101 fewer slew buffers and
 global routing 14 more, and hold buffers rose by 303, so the derived value
-is not used. Its generator stays as ``make placement-rc``, which writes the
+is not used. With the fixes of the scan ports and the hold plan it was tried
+again (runs I1 and I3, run record of the combined fixes) and again raised the
+placement margin, and I3 failed hold at sign-off. Its generator stays as ``make placement-rc``, which writes the
 value into the build folder. ``PLACEMENT_RC_LEVEL=mrl_slice`` reads the
 slice's build (1,783 nets, route 2.1% longer than placement, 0.02197 kohm/um
 and 0.1473 fF/um against the platform's 0.0323 and 0.1733).
