@@ -24,8 +24,11 @@ S4, and all four fixes were adopted. Rows M1 to M3 come from measurements of
 the one-group rate after RTL freeze, not from a review. Rows C1 to C8 come
 from a review of the changed clocking and scan sections (slice taps, hold
 repair margins and chains stitched again by clock leaf) for release 1.1,
-against the requirements and the changed plan alone. The MRL specification
-describes the design as fixed.
+against the requirements and the changed plan alone. Rows D1 to D7 come
+from the same kind of review of the sections changed for release 1.2 (wire
+parasitics, clock trees, timing constraints and scan), against the
+requirements and those sections alone. The MRL specification describes the
+design as fixed.
 
 -----------
 2 Findings
@@ -221,6 +224,60 @@ findings are listed below.
 |      |          | shared clock path the late capture stands  | and 234 buffers in release 1.0).       |                            |                              |
 |      |          | about 195 ps after the early launch at the |                                        |                            |                              |
 |      |          | slow corner.                               |                                        |                            |                              |
++------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
+| D1   | serious  | The slice taps are balanced against the    | None in release 1.2. The core clock    | check-clock (clock         | pass, run T43 (553.0 to      |
+|      |          | mean of the top's registers, not against   | aims 20 ps above 595 ps since release  | insertion through the      | 622.0 ps through the slices, |
+|      |          | 595 ps. With the figures of release 1.0    | 1.1 (row C1), which put the mean at    | slices)                    | skew 69.0 ps)                |
+|      |          | (slice pins at 416.4 ps, view midpoint     | 600.6 ps in run T43, and the clock     |                            |                              |
+|      |          | 185.3 ps, top registers at 636.0 ps) the   | insertion check judges every register  |                            |                              |
+|      |          | stages stop at 641.7 ps, and the longest   | through the slices against 595 +- 50   |                            |                              |
+|      |          | slice register lands near 656 ps, past 645 | ps on each build.                      |                            |                              |
+|      |          | ps.                                        |                                        |                            |                              |
++------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
+| D2   | serious  | Port budgets count from the mean arrival   | None in the flow. The budgets follow   | check-clock, sign-off      | pass, run T43 (mean 600.6 ps |
+|      |          | of the block's registers, not from the 595 | sign-off's own rule that port budgets  | slack                      | for clk, 719.3 ps for        |
+|      |          | and 714 ps at which the parser and the     | count from the registers' mean         |                            | reg_clk); offset stated in   |
+|      |          | replication engine are clocked. With the   | arrival, and the insertion check holds |                            | the integration notes        |
+|      |          | top's mean at 636.0 ps (release 1.0) an    | that mean within the limit of 595 +-   |                            |                              |
+|      |          | input arrives 41 ps earlier than modelled, | 50 ps. The offset of the mean from 595 |                            |                              |
+|      |          | which the 12 ps hold margin does not       | and 714 ps is given in the integration |                            |                              |
+|      |          | cover.                                     | notes for the chip's budget.           |                            |                              |
++------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
+| D3   | moderate | The bound of 100 ps over the worst slack   | The text now states that the set is    | check-stage-margins        | pass after the tree, run S34 |
+|      |          | that keeps slice cells as placed is not    | taken once, right after the tree on    |                            | (tree 20.1 ps, global route  |
+|      |          | tied to the stage margin. A path at the    | its clocks, and freed after the global |                            | 19.4 ps); placement 45.3 ps, |
+|      |          | worst slack plus 95 ps stays free, the     | route's repair. The bound is not tied  |                            | in the pending list          |
+|      |          | global route's repair can rebuild its      | to the margin, and the stage margin    |                            |                              |
+|      |          | logic for area (77 ps in the plan's own    | check judges each build.               |                            |                              |
+|      |          | example), and the tree stage then reads it |                                        |                            |                              |
+|      |          | 77 ps optimistic.                          |                                        |                            |                              |
++------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
+| D4   | moderate | The planned latencies before the tree date | Not fixed in release 1.2, as row C4.   | check-stage-margins, make  | open (row C4); the cause     |
+|      |          | from run T20 and no longer match the tree  | The latencies are to be measured again | report-margin-causes       | report finds the clock       |
+|      |          | with slice taps: slice registers are       | on the release build, with a flow stop |                            | estimate the main cause of   |
+|      |          | modelled 16 to 18 ps ahead of the trunk    | on a group whose model differs from    |                            | no endpoint over the margin  |
+|      |          | registers, which the taps now put level,   | the built tree's mean by more than     |                            | (release 1.1 build)          |
+|      |          | so placement reads the slice-to-crossbar   | about 10 ps.                           |                            |                              |
+|      |          | paths about 16 ps optimistic.              |                                        |                            |                              |
++------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
+| D5   | moderate | A restitch that left a flop twice in a     | Not fixed in the flow in release 1.2.  | check-scan-top (make       | pass, run T43 (108 chains    |
+|      |          | chain, a chain over 400 flops or a scan    | The restitch stops on a chain over 400 | signoff)                   | flushed, top chains of 167   |
+|      |          | input on its old neighbour passes the      | flops or an end without a driver, and  |                            | to 353 flops, slice chains   |
+|      |          | flow, since the equivalence check runs     | the scan shift check flushes all 108   |                            | of 350 to 352)               |
+|      |          | with scan held off and the CI check reads  | chains of the routed netlist in make   |                            |                              |
+|      |          | the placed design before the restitch.     | signoff. A trace of every chain right  |                            |                              |
+|      |          |                                            | after the restitch is left open.       |                            |                              |
++------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
+| D6   | minor    | The chain counts rest on the flop          | The text now says that the reserve is  | check-scan-slice, check-   | pass, run T43 (108 chains    |
+|      |          | estimates, so the stated reserve of a      | used and gives the chain lengths. The  | scan-top                   | flushed, top chains of 167   |
+|      |          | quarter is not there: 3,518 slice          | limit of 400 holds.                    |                            | to 353 flops, slice chains   |
+|      |          | registers on 10 chains make 352 a chain.   |                                        |                            | of 350 to 352)               |
++------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
+| D7   | minor    | The order of the top's hold padding of the | The text now gives the order: setup    | make report-hold-buffers,  | pass, run T43 (electrical);  |
+|      |          | clock plan and its slew and load repair is | repair, slew and load repair, then the | sign-off electrical        | one long-wire buffer added   |
+|      |          | not stated. Padding first lets the repair  | hold padding. The global route's       |                            | at global routing (run I4    |
+|      |          | speed up the pads, and repair first leaves | repair added one long-wire buffer in   |                            | build)                       |
+|      |          | the pads to global routing.                | run I4.                                |                            |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
 
 

@@ -1146,13 +1146,18 @@ setup slack on the worst 1,000 endpoints may exceed the sign-off slack by
 more than 35 ps (3% of the period).
 
 The repairs after the tree change cells that placement has timed. At the
-top, slew and load are repaired right after the tree's setup repair, since
+top, slew and load are repaired right after the tree's setup repair and
+before the hold padding of the clock plan, since
 the output port buffers and the gates that the setup repair remaps come
 after placement's own repair, and global routing repaired 27 of its 32
 signal nets for that reason in release 1.1 (run record of the placement
-wires). In the slice, every cell whose paths meet by more than 100 ps over
-the worst slack keeps its size and logic through the repairs of the tree
-and the global route, which then work on the worst paths and pad hold. The
+wires). The hold buffers of the clock plan are left to the global route's
+repair, which added one long-wire buffer in run I4. In the slice, every
+cell whose paths meet by more than 100 ps over the worst slack keeps its
+size and logic through the repairs of the tree and the global route, which
+then work on the worst paths and pad hold. The set is taken once, right
+after the tree is built and on its clocks, before the tree's setup repair,
+and is freed after the global route's repair. The
 repair had rebuilt the 22-load select of the lane data registers for area
 on paths that met by 320 ps, which added 77 ps that placement could not
 see. Hold is repaired once more at the tree stage on a trial global route,
@@ -1192,6 +1197,11 @@ slice, ``clk``         about 3,000     300        10
 top, ``clk``           about 7,900     300        27
 top, ``reg_clk``       about 250       300        1
 =====================  ==============  =========  =======
+
+The first synthesis gave more flops than these estimates, so the reserve
+is used: the slice's chains hold 350 to 352 flops and the top's ``clk``
+chains up to 345 (run U3). Every chain stays within 400 flops, which the
+scan shift check confirms on each routed level.
 
 The block has 28 + 8 x 10 = 108 chains. Chains are stitched by location after
 global placement, and ``scan_en`` gets a buffer tree. The functional

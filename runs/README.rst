@@ -69,6 +69,8 @@ Q6   slice  final, margin trial, PARTIAL     +178.9    0         +13.1      n/r 
 Q7   slice  final, margin trial, PARTIAL     +143.1    0         +13.5      n/r        n/r        17,492 / 54.1%  none        slice_margin_fixes.rst
 Q8   slice  final, margin trial, PARTIAL     +113.1    0         +13.4      n/r        n/r        17,657 / 54.2%  none        slice_margin_fixes.rst
 Q9   slice  final, margin trial, PARTIAL     +110.8    0         +13.3      n/r        n/r        17,505 / 54.1%  none        slice_margin_fixes.rst
+S34  slice  make signoff, PASS, recorded     +178.9    0         +13.1      n/r        0          17,494 / 54.1%  b34cc86     releases.rst
+S35  slice  release sign-off, PASS           +178.9    0         +13.1      n/r        0          17,494 / 54.1%  b34cc86     releases.rst
 T1   top    detailed placement               n/r       n/r       n/r        20% over   n/r        46,314 / n/r    none        top_floorplan.rst
 T2   top    detailed placement               n/r       n/r       n/r        32% over   n/r        52,228 / n/r    none        top_floorplan.rst
 T3   top    detailed placement               n/r       n/r       n/r        49% over   n/r        64,174 / n/r    none        top_floorplan.rst
@@ -123,6 +125,8 @@ I1   top    slack and electrical, PARTIAL    +105.9    0         +4.2       n/r 
 I2   top    slack and electrical, PARTIAL    +144.6    0         +7.6       n/r        0          35,168 / n/r    af5398a wt  combined_fixes.rst
 I3   top    slack and electrical, FAIL       +93.4     0         -6.5       n/r        0          33,859 / n/r    ba64dfd     combined_fixes.rst
 I4   top    slack and electrical, PARTIAL    +146.2    0         +6.2       n/r        0          35,505 / n/r    f651d56     combined_fixes.rst
+T43  top    make signoff, PASS, recorded     +146.2    0         +6.2       n/r        0          35,505 / n/r    b34cc86     releases.rst
+T44  top    release sign-off, RELSTATE_T     +146.2    0         +6.2       n/r        0          35,505 / n/r    b34cc86     releases.rst
 ===  =====  ===============================  ========  ========  =========  =========  =========  ==============  ==========  =========================
 
 The slice's top-level utilization is that of its core (15,518 um2) and the
