@@ -1047,7 +1047,9 @@ On the signed-off layouts of runs S23 and T27, which were built with these
 values, the estimate is within 10% for 54.9% of the slice's 1,935 nets and
 53.4% of the top's 8,945, 53.6% together. On those of release 1.1 (runs S25
 and T40) the figures are 54.9% of the slice's nets and 52.3% of the top's
-9,100, 52.8% together. The three attempts and their
+9,100, 52.8% together, and on those of release 1.2 (runs S34 and T43)
+54.2% of the slice's 1,901 nets and 54.7% of the top's 9,091, 54.6%
+together. The three attempts and their
 figures per layer are in the run record of the wire RC fit. A fourth, a fit
 of each layer's capacitance to the value that brings the most nets within
 10%, reached 53.5% on a rebuilt top at 689 more cells (run T42) and is not
@@ -1227,11 +1229,10 @@ the leaf buffer. Chains keep their ports, their clock, the repeaters at
 their ports and the flop at each port: the first flop after ``scan_in`` and
 the last before ``scan_out`` are taken out of the leaf groups and put back
 at the chain's ends, so that placement and sign-off time the same port
-paths. Chains hold at most 400 flops (311 to 341 on the ``clk`` chains of
-run T39, the build of release 1.1). Only scan inputs and chain ends move,
-so the functional
-netlist is unchanged, which the equivalence check of the routed top with scan
-held off confirms (``make top-equiv``).
+paths. Chains hold at most 400 flops (302 to 353 on the ``clk`` chains of
+the build of run T43, release 1.2). Only scan inputs and chain ends move,
+so the functional netlist is unchanged, which the equivalence check of the
+routed top with scan held off confirms (``make top-equiv``).
 
 10.4 Cell mix
 ~~~~~~~~~~~~~
@@ -1340,26 +1341,31 @@ listed below.
 =======  ====================  ==========  ===============  ========  =======
 Level    Stage                 Endpoints   Optimism (ps)    Over      Verdict
 =======  ====================  ==========  ===============  ========  =======
-Slice    Placement             1,047       54.1             37        miss
-Slice    Clock tree            1,044       28.1             0         pass
-Slice    Global route          1,014       13.9             0         pass
-Slice    Routed                1,012       1.4              0         pass
-Top      Placement             1,440       719.9            235       miss
-Top      Clock tree            1,389       247.3            174       miss
-Top      Global route          1,200       277.6            83        miss
-Top      Routed                1,077       35.0             0         pass
+Slice    Placement             1,013       45.3             5         miss
+Slice    Clock tree            1,010       20.1             0         pass
+Slice    Global route          1,004       19.4             0         pass
+Slice    Routed                1,002       6.1              0         pass
+Top      Placement             1,455       238.6            209       miss
+Top      Clock tree            1,318       86.6             98        miss
+Top      Global route          1,093       54.9             17        miss
+Top      Routed                1,081       29.1             0         pass
 =======  ====================  ==========  ===============  ========  =======
 
-The figures were measured on the layouts of release 1.1, the slice of run
-S25 and the top of run T40. Neither level meets the figure at every stage,
-so both stand in the pending list with these figures. The flow reads the
-planned clock latencies of section 10.5 before the tree, and the remainder
-is the delay that repair and hold buffering add after placement. At the
-top, release 1.0 read 230.5, 240.9 and 229.0 ps before routing (run T28).
-Two changes of release 1.1 raised the figures. The chains stitched again by
-clock leaf begin at other flops, which placement times as fed by their
-neighbour and sign-off as fed by a scan port, and the hold buffers that the
-repair on the extracted top adds are missing from the stages before it.
+The figures were measured on the layouts of release 1.2, the slice of run
+S34 and the top of run T43. Neither level meets the figure at every stage,
+so both stand in the pending list with these figures. Release 1.1 read
+54.1 ps at the slice's placement and 719.9, 247.3 and 277.6 ps at the top
+before routing. On its layouts the endpoints over the margin came mostly
+from cells added or changed after the stage: chains that began at other
+flops once stitched again, hold buffers of later stages, and the repair
+after the tree. The planned clock latencies were the main cause at none of
+them (run record of the stage margin causes). Release 1.2 removes the
+first and moves the hold padding that the clock plan needs to the tree
+(sections 10.2 and 10.3). What remains at the top is the hold buffering at
+the tree and the global route, which placement cannot time, repair and
+resizing after placement, and wires that the estimates read lighter than
+extraction. In the slice five input port paths and an SRAM address input
+remain at placement, which the tree's hold repair pads.
 
 --------------------------
 11 Protocol model results
@@ -1439,4 +1445,5 @@ also runs coverage, and every change of the RTL names its reason: a report,
 a review finding or a failing test. ``WALK_CONTEXTS`` is 16 and the scan
 chain counts are 10 a slice and 28 at the top. The outline at 54%
 utilization of section 9.1 is applied, and both levels were signed off on
-it in runs S23 and T27 (release 1.0) and S25 and T40 (release 1.1).
+it in runs S23 and T27 (release 1.0), S25 and T40 (release 1.1), and S34
+and T43 (release 1.2).

@@ -84,7 +84,35 @@ runs sign-off read the top's hold 4 to 8 ps below the flow's 12 ps, so the
 margin was left at 12 ps, and a layout with a larger gap fails sign-off
 rather than passing unseen.
 
-4 Not run
+4 Causes on the release layout
+==============================
+
+``make report-margin-causes`` was run on the build of I4, whose layouts
+are byte-equal to those of release 1.2 (runs S34 and T43), against the
+partial sign-off runs of I4 and Q6. The endpoints over 35.3 ps are counted
+below by the dominant cause of their optimism, with the worst optimism in
+ps. The slice has none over after placement::
+
+   class                                  3_place           4_cts         5_1_grt
+   slice: hold buffers, 4_cts            4 / 45.3               -               -
+   slice: rewired                        1 / 39.2               -               -
+   top:   clock estimate                 1 / 60.4               -               -
+   top:   hold buffers, 4_cts           82 / 238.6              -               -
+   top:   hold buffers, 5_1_grt         43 / 126.1      54 / 57.6               -
+   top:   repair buffers, 4_cts         32 / 194.3              -               -
+   top:   resizing or Vt swap           27 / 210.2              -               -
+   top:   rewired                       11 / 148.1              -               -
+   top:   wire estimate                 13 / 128.9      44 / 86.6       17 / 54.9
+
+Chain order, which led release 1.1 at placement with 719.9 ps, is gone. At
+placement the top's endpoints over the margin now carry hold buffers that
+the tree adds for the clock plan and the global route adds after it, and
+cells that the tree's repair adds or resizes. After the tree the worst are
+wire estimates, and every endpoint over the margin at global routing is
+one. The slice's five are input port paths padded for hold at the tree and
+an SRAM address input rewired there.
+
+5 Not run
 =========
 
 Power, clock insertion, flat timing, IR drop and whole sign-off runs were

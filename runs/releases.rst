@@ -98,3 +98,100 @@ Setup at the top fell by 27.7 ps, and its cause was not traced. The stage
 margins grew for the two causes that the run record of the fixes gives.
 Every figure but the stage margins, the wire RC fit and the top's cell
 count meets its limit.
+
+3 Release 1.2
+=============
+
+=============================  ==================================================
+Item                           Value
+=============================  ==================================================
+Files                          commit b34cc86
+Recorded whole runs            S34 (slice) and T43 (top), made by one
+                               uninterrupted ``make signoff SIGNOFF_JOBS=12
+                               SIGNOFF_FLAGS=--record`` from a clean checkout of
+                               b34cc86 with an empty build folder, 42 minutes,
+                               SIGNOFF PASS at both levels (28 and 29 checks)
+Release runs                   S35 and T45 on the same layouts, with
+                               ``--release``: S35 SIGNOFF PASS (29 checks,
+                               record 23 of 23), T45 TOPRELEASE; T44 failed,
+                               see below
+Project checks                 in that ``make signoff``: 16 steps pass,
+                               ``check-rc-fit`` (54.6%) and
+                               ``check-stage-margins`` fail, as the pending list
+                               states; ``make top-equiv`` then proved the routed
+                               top equal to its RTL with scan held off
+Record                         stage_margin_causes.rst, rc_causes.rst,
+                               top_margin_fixes.rst, placement_wires.rst,
+                               slice_margin_fixes.rst, combined_fixes.rst
+=============================  ==================================================
+
+Release 1.2 changes the flow of both levels at the causes of the stage
+margins that the run record of the stage margin causes measured on release
+1.1. The RTL, the testbench, the constraints and every limit are unchanged.
+
+* The top's chains keep the flop at each scan port through the restitch by
+  clock leaf, and placement reads the constraints again once the chains
+  stand, so that every scan port has its own chain's clock (MRL
+  specification, section 10.3).
+* The top's hold need that the clock plan sets, on the input ports and from
+  ``clk`` to ``reg_clk`` registers, is padded to 12 ps right after the
+  tree's setup repair, and both hold repairs to a margin pad only the ends
+  that miss it (section 10.2).
+* The top's slew and load are repaired after the tree's setup repair.
+* The slice's clock gates are put on their registers after placement, and
+  cells on paths more than 100 ps above the worst slack keep their size
+  through the repairs of the tree and the global route (sections 10.1 and
+  10.2).
+* ``make report-margin-causes``, ``make report-rc-causes`` and ``make
+  placement-rc`` report the causes of the two flow figures.
+
+The first release run of the top, T44, ran beside S35 and failed two
+checks, because S35 had emptied the slice's sign-off folder, which the top's
+run reads for the slice's own verdict and power::
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail mrl_slice: no run of its own has judged this GDS; see 'signoff help levels'
+   FAIL  record       23 of 24 items passed, 0 s
+           fail power_mw: 6.6047, recorded as 433.12 (within 8.66)
+
+T45 repeated it on the same layouts once S35 had finished. A top run must
+not start before the slice's run that it reads has ended.
+
+The layouts of the release are byte-equal to those of runs I4 (top) and Q6
+(slice). The main figures of the two releases are compared below. Setup is
+at the slow corner and hold at the fast corner, at sign-off.
+
+=====================================  ==================  ==================
+Figure                                 Release 1.1         Release 1.2
+=====================================  ==================  ==================
+Top cells, routed                      36,129              35,505
+Top hold buffers                       1,888               1,532
+Slice cells, routed                    17,385              17,494
+Top setup / hold                       +118.7 / +14.6 ps   +146.2 / +6.2 ps
+Slice setup / hold                     +208.9 / +12.6 ps   +178.9 / +13.1 ps
+Slice stage margins, placement         54.1 ps             45.3 ps
+Slice stage margins, tree              28.1 ps             20.1 ps
+Slice stage margins, global route      13.9 ps             19.4 ps
+Slice stage margins, routed            1.4 ps              6.1 ps
+Top stage margins, placement           719.9 ps            238.6 ps
+Top stage margins, tree                247.3 ps            86.6 ps
+Top stage margins, global route        277.6 ps            54.9 ps
+Top stage margins, routed              35.0 ps             29.1 ps
+Placed top, worst setup                -245.9 ps           -50.8 ps
+Wire RC fit, both levels               52.8%               54.6%
+Block power, workload                  433.3 mW            433.1 mW
+Top drop, worse rail                   1.740%              1.738%
+Slice drop, worse rail                 0.224%              0.302%
+``clk`` insertion through the slices   558.2 to 627.4 ps   553.0 to 622.0 ps
+Flat timing, ``func``, setup / hold    +117.9 / +13.8 ps   +131.4 / +9.3 ps
+=====================================  ==================  ==================
+
+The top's setup fell by 27.7 ps from release 1.0 to 1.1 on one path whose
+cells kept slower thresholds after the tree (run record of the stage margin
+causes), and release 1.2 gains 27.5 ps of it back. The slice's setup falls
+by 30.0 ps with the held cells and the moved clock gates, and the slice's
+tree is one level shallower (184 leaf buffers against 231, run record of
+the slice's placement margin); which of the two costs the setup was not traced. The top's hold at
+sign-off falls to +6.2 ps, since the hold repairs no longer pad ends that
+meet their margin. The stage margins and the wire RC fit stay in the pending
+list with their causes, and every other figure meets its limit.
