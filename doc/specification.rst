@@ -1364,8 +1364,9 @@ first and moves the hold padding that the clock plan needs to the tree
 (sections 10.2 and 10.3). What remains at the top is the hold buffering at
 the tree and the global route, which placement cannot time, repair and
 resizing after placement, and wires that the estimates read lighter than
-extraction. In the slice five input port paths and an SRAM address input
-remain at placement, which the tree's hold repair pads.
+extraction. In the slice four input port paths and an SRAM address input
+remain at placement. The tree pads the port paths for hold and rewires the
+address input.
 
 --------------------------
 11 Protocol model results
