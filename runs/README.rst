@@ -127,7 +127,7 @@ I3   top    slack and electrical, FAIL       +93.4     0         -6.5       n/r 
 I4   top    slack and electrical, PARTIAL    +146.2    0         +6.2       n/r        0          35,505 / n/r    f651d56     combined_fixes.rst
 T43  top    make signoff, PASS, recorded     +146.2    0         +6.2       n/r        0          35,505 / n/r    b34cc86     releases.rst
 T44  top    release sign-off, FAIL           +146.2    0         +6.2       n/r        0          35,505 / n/r    b34cc86     releases.rst
-T45  top    release sign-off, RELSTATE_T     +146.2    0         +6.2       n/r        0          35,505 / n/r    b34cc86     releases.rst
+T45  top    release sign-off, PASS           +146.2    0         +6.2       n/r        0          35,505 / n/r    b34cc86     releases.rst
 ===  =====  ===============================  ========  ========  =========  =========  =========  ==============  ==========  =========================
 
 The slice's top-level utilization is that of its core (15,518 um2) and the

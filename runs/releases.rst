@@ -113,7 +113,8 @@ Recorded whole runs            S34 (slice) and T43 (top), made by one
                                SIGNOFF PASS at both levels (28 and 29 checks)
 Release runs                   S35 and T45 on the same layouts, with
                                ``--release``: S35 SIGNOFF PASS (29 checks,
-                               record 23 of 23), T45 TOPRELEASE; T44 failed,
+                               record 23 of 23), T45 SIGNOFF PASS (30
+                               checks, record 24 of 24); T44 failed,
                                see below
 Project checks                 in that ``make signoff``: 16 steps pass,
                                ``check-rc-fit`` (54.6%) and
@@ -124,6 +125,20 @@ Record                         stage_margin_causes.rst, rc_causes.rst,
                                top_margin_fixes.rst, placement_wires.rst,
                                slice_margin_fixes.rst, combined_fixes.rst
 =============================  ==================================================
+
+The whole runs and the project checks of that ``make signoff`` ended as
+follows::
+
+   SIGNOFF PASS mrl_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mrl: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   FAIL check-rc-fit 9 s
+   FAIL check-stage-margins 8 s
+   16 passed, 2 failed
+
+The release runs ended as follows::
+
+   SIGNOFF PASS mrl_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mrl: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Release 1.2 changes the flow of both levels at the causes of the stage
 margins that the run record of the stage margin causes measured on release

@@ -37,7 +37,7 @@ SIGNOFF_FLAGS=--record` (42 minutes), whose whole sign-off runs passed at
 both levels and were recorded into `runs/signoff.csv`: the slice
 `mrl_slice` in run S34 (28 checks) and the top `mrl` in run T43 (29
 checks). The same layouts then passed whole runs with `--release` (runs S35
-and T45, SIGNOFF PASS with 29 and TOPCHECKS checks, record TOPRECORD). Of the 18 steps
+and T45, SIGNOFF PASS with 29 and 30 checks, record 23 of 23 and 24 of 24; the top's first release run T44 failed, as the run record of the releases explains). Of the 18 steps
 of that `make signoff`, 16 passed, and `check-rc-fit` and
 `check-stage-margins` failed as `signoff/pending` states. The commits after
 b34cc86 change only documents, run records, the picture, the pin map and
