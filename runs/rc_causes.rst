@@ -204,7 +204,7 @@ Slice                                S25, +208.9 ps,       unchanged
 The new values lower M5 by 4%, and the clock estimate before routing takes
 M5's value, so the tree changes and hold repair grows from 1,888 to 2,710
 buffers. The fit gains 0.9 points at the top, far from 90%, and costs 689
-cells over release 1.1's 36,129 without a trade that the job allows, so the
+cells over release 1.1's 36,129 for too small a gain, so the
 committed files keep the values of release 1.1 and both levels keep
 ``least_squares``. The figure stays in ``signoff/pending``, now with the
 cause of section 6.
