@@ -206,7 +206,7 @@ SLICE_HOOKS_CTS   = flow/mrl_slice/cts.tcl flow/mrl_slice/post_cts.tcl \
                     flow/mrl_slice/pre_tree_clear.tcl flow/mrl_slice/tree_latency.tcl \
                     flow/mrl_slice/stage_report.tcl $(PNR_CTS_TCL)
 SLICE_HOOKS_ROUTE = flow/mrl_slice/global_route.tcl flow/mrl_slice/detail_route.tcl
-SLICE_HOOKS_FINAL = flow/mrl_slice/final.tcl
+SLICE_HOOKS_FINAL = flow/mrl_slice/final.tcl flow/extraction.tcl flow/rcx.tcl
 
 $(SLICE_BACK_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/3_3_place_gp.odb
 	rm -rf $(SLICE_BACK_DIR)

@@ -144,8 +144,8 @@ TOP_HOOKS_CTS     = $(addprefix $(TOP_FLOW_DIR)/,config.mk cts.tcl clock_trunk.t
                       pre_tree_clear.tcl tree_latency.tcl) \
                     $(PNR_CTS_TCL) $(PNR_HOLD_TCL) $(TOP_SDC)
 TOP_HOOKS_ROUTE   = $(addprefix $(TOP_FLOW_DIR)/,global_route.tcl detail_route.tcl route_eco.tcl) \
-                    $(PNR_HOLD_TCL)
-TOP_HOOKS_FINAL   = $(TOP_FLOW_DIR)/final.tcl
+                    flow/extraction.tcl flow/rcx.tcl $(PNR_HOLD_TCL)
+TOP_HOOKS_FINAL   = $(TOP_FLOW_DIR)/final.tcl flow/extraction.tcl flow/rcx.tcl
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_HOOKS_CTS)
 	$(TOP_LATE_FLOW) do-4_1_cts do-4_cts

@@ -3,6 +3,10 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] stage_report.tcl]
+source [file join [file dirname [info script]] .. extraction.tcl]
+
+# The stock report's extracted file is replaced by the sign-off extractor's
+rcx_write_spef $::env(RESULTS_DIR)/6_final.def $::env(RESULTS_DIR)/6_final.spef
 
 # Each corner reads the extracted file on its own, since the stock report
 # reads it once for all corners.

@@ -15,16 +15,17 @@ proc top_route_slack {label} {
   }
 }
 
+source [file join [file dirname [info script]] .. extraction.tcl]
+
 # Timing sees extracted wires only once they are read back, corner by corner
 proc top_route_extract {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+  write_def $::env(OBJECTS_DIR)/5_2_route_eco.def
+  rcx_write_spef $::env(OBJECTS_DIR)/5_2_route_eco.def $::env(RESULTS_DIR)/5_2_route_eco.spef
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_eco.spef
   }
 }
 
-define_process_corner -ext_model_index 0 X
 top_route_extract
 set_propagated_clock [all_clocks]
 top_route_slack before
