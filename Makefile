@@ -56,7 +56,7 @@ images:
 SIGNOFF_STEPS = slice-final slice-views top-gds slice-signoff top-signoff \
                 slice-floorplan-check check-top-floorplan check-slvt check-clock-slice check-clock \
                 check-flat-timing check-scan-slice check-scan-top check-x-control check-x-control-netlist \
-                check-rc-fit check-stage-margins check-cases
+                check-rc-fit check-stage-margins check-hold-gap check-cases
 SIGNOFF_RESULTS = $(BUILD_DIR)/signoff/results.txt
 
 signoff:

@@ -9,7 +9,7 @@ CHECK_DIR        = $(BUILD_DIR)/checks
 CHECK_THREADS    = 2
 CHECK_TARGETS    = check-scan-slice check-scan-top check-x-control check-x-control-netlist \
                    check-slvt check-clock-slice check-clock check-flat-timing check-top-floorplan \
-                   check-rc-fit check-stage-margins check-cases
+                   check-rc-fit check-stage-margins check-hold-gap check-cases
 $(CHECK_TARGETS): TOOL_THREADS = $(CHECK_THREADS)
 
 # ----------------------------------------------------------------------------
@@ -342,6 +342,33 @@ check-stage-margins:
 	 exit $$status
 
 # ----------------------------------------------------------------------------
+# Routed hold of the top against sign-off
+# ----------------------------------------------------------------------------
+
+# The flow's extracted top is timed at the fast corner as sign-off times it,
+# and the gap on the worst 100 hold endpoints of either side must stay under
+# the hold margin of the routed repair.
+GAP_DIR        = $(CHECK_DIR)/hold_gap
+GAP_RESULTS   ?= $(TOP_RESULTS)
+GAP_MARGIN_PS  = $(shell sed -n 's/^export TOP_ECO_HOLD_MARGIN *= *\([0-9.]*\).*/\1/p' flow/mrl/config.mk)
+GAP_LIBS       = $(call corner_cell_libs,FF) $(MACRO_LIBS) $(TOP_VIEWS)/mrl_slice_fast.lib
+
+.PHONY: check-hold-gap
+check-hold-gap: TOOL_THREADS = $(CHECK_THREADS)
+check-hold-gap:
+	@mkdir -p $(GAP_DIR)
+	@if [ ! -f $(TOP_SIGNOFF_DIR)/report.json ]; then \
+	   echo "hold gap: cannot run: sign-off of mrl has not finished ($(TOP_SIGNOFF_DIR)/report.json)"; exit 1; \
+	 elif [ $(GAP_RESULTS)/6_final.odb -nt $(TOP_SIGNOFF_DIR)/report.json ]; then \
+	   echo "hold gap: cannot run: 6_final.odb is newer than the sign-off run"; exit 1; \
+	 fi; \
+	 env GAP_DB=$(GAP_RESULTS)/6_final.odb GAP_SPEF=$(GAP_RESULTS)/6_final.spef GAP_SDC=constraints/mrl_func.sdc \
+	   GAP_MARGIN=$(GAP_MARGIN_PS) GAP_REFERENCE=$(TOP_SIGNOFF_DIR)/timing/func/FF/sta.tsv \
+	   CHECK_LIBS="$(GAP_LIBS)" CHECK_REPORT=$(GAP_DIR)/hold_gap.rpt \
+	   $(PNR_RUN) scripts/hold_gap.tcl > $(GAP_DIR)/hold_gap.log 2>&1; status=$$?; \
+	 cat $(GAP_DIR)/hold_gap.rpt; exit $$status
+
+# ----------------------------------------------------------------------------
 # Hold buffers of the top
 # ----------------------------------------------------------------------------
 
@@ -497,7 +524,7 @@ check-cases:
 	@failed=0; \
 	 expect_fail() { name=$$1; shift; \
 	   if "$$@" > $(CHECK_DIR)/cases/$$name.log 2>&1; then echo "case $$name: passed, expected a failure"; failed=1; \
-	   else echo "case $$name: $$(grep -E '^(scan shift|x control|slvt share|top floorplan|flat timing|clock insertion|rc fit|rc causes|stage margins|hold buffers|margin causes): ' \
+	   else echo "case $$name: $$(grep -E '^(scan shift|x control|slvt share|top floorplan|flat timing|clock insertion|rc fit|rc causes|stage margins|hold buffers|margin causes|hold gap): ' \
 	     $(CHECK_DIR)/cases/$$name.log | tail -1)"; fi; }; \
 	 for netlist in scan_enable_open scan_crossed scan_clock_mix; do \
 	   expect_fail $$netlist env TOOL_THREADS=$(TOOL_THREADS) python3 -B scripts/scan_shift.py --top scan_pair \
@@ -538,4 +565,7 @@ check-cases:
 	   HOLD_PARASITICS=$(HOLD_RESULTS)/6_final.spef CHECK_SDC=constraints/mrl_func.sdc \
 	   CHECK_LIBS="$(call corner_cell_libs,SS) $(MACRO_LIBS) $(HOLD_VIEWS)/mrl_slice_fast.lib" \
 	   $(PNR_RUN) scripts/hold_buffers.tcl; \
+	 expect_fail hold_gap_no_margin env GAP_DB=$(GAP_RESULTS)/6_final.odb GAP_SPEF=$(GAP_RESULTS)/6_final.spef \
+	   GAP_SDC=constraints/mrl_func.sdc GAP_MARGIN=0 GAP_REFERENCE=$(TOP_SIGNOFF_DIR)/timing/func/FF/sta.tsv \
+	   CHECK_LIBS="$(GAP_LIBS)" $(PNR_RUN) scripts/hold_gap.tcl; \
 	 exit $$failed

@@ -33,33 +33,9 @@ if {$step ni {list signoff classify table}} {
 # Common inputs
 # ----------------------------------------------------------------------------
 
-# Sign-off lists every setup endpoint as: slack max ROLE PORT SLACK_NS PIN
-# START, and ends its list with a line 'end'.
 proc read_reference {file} {
   global check
-  require_file $check $file "sign-off slacks"
-  set reference {}
-  set finished 0
-  set facts [open $file]
-  while {[gets $facts line] >= 0} {
-    set fields [split $line \t]
-    if {[lindex $fields 0] eq "end"} {
-      set finished 1
-    }
-    if {[lindex $fields 0] ne "slack" || [lindex $fields 1] ne "max"} {
-      continue
-    }
-    if {[llength $fields] != 7 || ![string is double -strict [lindex $fields 4]]} {
-      close $facts
-      give_up "$file: line not understood: $line"
-    }
-    dict set reference [lindex $fields 5] [expr {[lindex $fields 4] * 1e3}]
-  }
-  close $facts
-  if {!$finished || [dict size $reference] == 0} {
-    give_up "$file is incomplete"
-  }
-  return $reference
+  return [signoff_slacks $check $file max]
 }
 
 proc read_libraries {} {
@@ -352,10 +328,6 @@ if {[dict size $stage_slack] == 0} {
 }
 
 # Endpoints as the stage margins check picks them
-proc worst_of {slacks count} {
-  set order [lsort -real -stride 2 -index 1 $slacks]
-  return [dict keys [lrange $order 0 [expr {2 * $count - 1}]]]
-}
 set compared [lsort -unique [concat [worst_of $stage_slack $endpoints] [worst_of $reference $endpoints]]]
 set over {}
 foreach pin $compared {

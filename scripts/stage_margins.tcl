@@ -82,29 +82,7 @@ if {[dict size $stage_slack] == 0} {
 # Sign-off slacks
 # ----------------------------------------------------------------------------
 
-# Sign-off lists every setup endpoint as: slack max ROLE PORT SLACK_NS PIN
-# START, and ends its list with a line 'end'.
-set reference {}
-set finished 0
-set facts [open $::env(STAGE_REFERENCE)]
-while {[gets $facts line] >= 0} {
-  set fields [split $line \t]
-  if {[lindex $fields 0] eq "end"} {
-    set finished 1
-  }
-  if {[lindex $fields 0] ne "slack" || [lindex $fields 1] ne "max"} {
-    continue
-  }
-  if {[llength $fields] != 7 || ![string is double -strict [lindex $fields 4]]} {
-    close $facts
-    give_up "$::env(STAGE_REFERENCE): line not understood: $line"
-  }
-  dict set reference [lindex $fields 5] [expr {[lindex $fields 4] * 1e3}]
-}
-close $facts
-if {!$finished || [dict size $reference] == 0} {
-  give_up "$::env(STAGE_REFERENCE) is incomplete"
-}
+set reference [signoff_slacks $check $::env(STAGE_REFERENCE) max]
 
 # ----------------------------------------------------------------------------
 # Comparison
@@ -112,10 +90,6 @@ if {!$finished || [dict size $reference] == 0} {
 
 # The worst endpoints of either side are compared, so that an endpoint that
 # the stage reads too kindly is caught even where it looks safe there.
-proc worst_of {slacks count} {
-  set order [lsort -real -stride 2 -index 1 $slacks]
-  return [dict keys [lrange $order 0 [expr {2 * $count - 1}]]]
-}
 set compared [lsort -unique [concat [worst_of $stage_slack $endpoints] [worst_of $reference $endpoints]]]
 
 set unmatched {}

@@ -25,6 +25,44 @@ proc require_file {check path what} {
   }
 }
 
+# Sign-off lists every endpoint as: slack SIDE ROLE PORT SLACK_NS PIN START,
+# and ends its list with a line 'end'. Returns each pin's slack in ps.
+proc signoff_slacks {check file side} {
+  require_file $check $file "sign-off slacks"
+  set slacks {}
+  set finished 0
+  set facts [open $file]
+  while {[gets $facts line] >= 0} {
+    set fields [split $line \t]
+    if {[lindex $fields 0] eq "end"} {
+      set finished 1
+    }
+    if {[lindex $fields 0] ne "slack" || [lindex $fields 1] ne $side} {
+      continue
+    }
+    if {[llength $fields] != 7 || ![string is double -strict [lindex $fields 4]]} {
+      close $facts
+      say "$check: cannot run: $file: line not understood: $line"
+      say "[string toupper $check] FAIL"
+      exit 1
+    }
+    dict set slacks [lindex $fields 5] [expr {[lindex $fields 4] * 1e3}]
+  }
+  close $facts
+  if {!$finished || [dict size $slacks] == 0} {
+    say "$check: cannot run: $file is incomplete"
+    say "[string toupper $check] FAIL"
+    exit 1
+  }
+  return $slacks
+}
+
+# The pins of the given number of worst slacks
+proc worst_of {slacks count} {
+  set order [lsort -real -stride 2 -index 1 $slacks]
+  return [dict keys [lrange $order 0 [expr {2 * $count - 1}]]]
+}
+
 proc env_or_empty {name} {
   if {[info exists ::env($name)]} {
     return $::env($name)
