@@ -350,6 +350,7 @@ check-stage-margins:
 # the hold margin of the routed repair.
 GAP_DIR        = $(CHECK_DIR)/hold_gap
 GAP_RESULTS   ?= $(TOP_RESULTS)
+GAP_SPEF      ?= $(GAP_RESULTS)/6_final.spef
 GAP_MARGIN_PS  = $(shell sed -n 's/^export TOP_ECO_HOLD_MARGIN *= *\([0-9.]*\).*/\1/p' flow/mrl/config.mk)
 GAP_LIBS       = $(call corner_cell_libs,FF) $(MACRO_LIBS) $(TOP_VIEWS)/mrl_slice_fast.lib
 
@@ -362,7 +363,7 @@ check-hold-gap:
 	 elif [ $(GAP_RESULTS)/6_final.odb -nt $(TOP_SIGNOFF_DIR)/report.json ]; then \
 	   echo "hold gap: cannot run: 6_final.odb is newer than the sign-off run"; exit 1; \
 	 fi; \
-	 env GAP_DB=$(GAP_RESULTS)/6_final.odb GAP_SPEF=$(GAP_RESULTS)/6_final.spef GAP_SDC=constraints/mrl_func.sdc \
+	 env GAP_DB=$(GAP_RESULTS)/6_final.odb GAP_SPEF=$(GAP_SPEF) GAP_SDC=constraints/mrl_func.sdc \
 	   GAP_MARGIN=$(GAP_MARGIN_PS) GAP_REFERENCE=$(TOP_SIGNOFF_DIR)/timing/func/FF/sta.tsv \
 	   CHECK_LIBS="$(GAP_LIBS)" CHECK_REPORT=$(GAP_DIR)/hold_gap.rpt \
 	   $(PNR_RUN) scripts/hold_gap.tcl > $(GAP_DIR)/hold_gap.log 2>&1; status=$$?; \
@@ -565,7 +566,7 @@ check-cases:
 	   HOLD_PARASITICS=$(HOLD_RESULTS)/6_final.spef CHECK_SDC=constraints/mrl_func.sdc \
 	   CHECK_LIBS="$(call corner_cell_libs,SS) $(MACRO_LIBS) $(HOLD_VIEWS)/mrl_slice_fast.lib" \
 	   $(PNR_RUN) scripts/hold_buffers.tcl; \
-	 expect_fail hold_gap_no_margin env GAP_DB=$(GAP_RESULTS)/6_final.odb GAP_SPEF=$(GAP_RESULTS)/6_final.spef \
-	   GAP_SDC=constraints/mrl_func.sdc GAP_MARGIN=0 GAP_REFERENCE=$(TOP_SIGNOFF_DIR)/timing/func/FF/sta.tsv \
+	 expect_fail hold_gap_slow_data env GAP_DB=$(GAP_RESULTS)/6_final.odb GAP_SPEF=$(GAP_RESULTS)/6_final.spef \
+	   GAP_SDC="constraints/mrl_func.sdc tests/cases/hold_gap_slow_data.sdc" GAP_MARGIN=$(GAP_MARGIN_PS) GAP_REFERENCE=$(TOP_SIGNOFF_DIR)/timing/func/FF/sta.tsv \
 	   CHECK_LIBS="$(GAP_LIBS)" $(PNR_RUN) scripts/hold_gap.tcl; \
 	 exit $$failed

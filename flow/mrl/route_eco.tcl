@@ -52,8 +52,43 @@ if {[info exists ::env(PNR_HOLD_TCL)] && $::env(PNR_HOLD_TCL) ne ""} {
   source $::env(PNR_HOLD_TCL)
   set hold_options $::env(TOP_HOLD_REPAIR_ARGS)
 }
+# Drivers of wires over 50 um keep their size. Hold repair otherwise slows
+# a path by putting the smallest hold buffer in place of such a driver,
+# which left four pins 30% over the slew limit on the routed top, unseen by
+# the slew repair on the extracted wires.
+set units [$block getDbUnitsPerMicron]
+set held {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver NULL
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+    set box [$iterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  if {$driver eq "NULL" || [$driver isDoNotTouch] || ![llength $xs]} {
+    continue
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                   + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($units)}]
+  if {$span > 50.0} {
+    $driver setDoNotTouch 1
+    lappend held $driver
+  }
+}
+puts "route eco: [llength $held] drivers of wires over 50 um kept at their size"
 repair_timing -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -hold_margin $::env(TOP_ECO_HOLD_MARGIN) \
   {*}$hold_options
+foreach driver $held {
+  $driver setDoNotTouch 0
+}
 detailed_placement
 
 set changed {}
