@@ -153,10 +153,12 @@ export HOLD_SLACK_MARGIN    = -1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/detail_route.tcl
 
-# Margins of the repair on the routed, extracted top in ps. Sign-off read
-# hold at the fast corner 7 ps worse than the flow's own final report.
+# Margins of the repair on the routed, extracted top in ps. With both
+# extractions alike, sign-off reads the top's hold at most 1.7 ps below the
+# flow on the worst endpoints (check-hold-gap), and 8 ps keeps hold at
+# sign-off above 6 ps.
 export TOP_ECO_SETUP_MARGIN = 10
-export TOP_ECO_HOLD_MARGIN  = 12
+export TOP_ECO_HOLD_MARGIN  = 8
 
 # ----------------------------------------------------------------------------
 # Finishing
