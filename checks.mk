@@ -485,6 +485,57 @@ report-margin-causes:
 	 exit $$status
 
 # ----------------------------------------------------------------------------
+# Nets of the wire-estimate margins
+# ----------------------------------------------------------------------------
+
+# Every endpoint that report-margin-causes classes as a wire estimate at the
+# tree or the global route has the nets of sign-off's path timed again as
+# that stage timed them, with the length behind each estimate, and set
+# against the routed wires and sign-off's extraction. The adjacent-track
+# occupancy is measured on the shapes that report-rc-causes writes, and a
+# level with no such endpoint needs neither.
+WIRE_DIR     = $(CHECK_DIR)/wire_causes
+WIRE_STAGES  = 4_cts 5_1_grt
+
+# $(1) level, $(2) results folder, $(3) sign-off folder, $(4) wire settings, $(5) Liberty files
+define wire_causes
+	tables=""; \
+	 for stage in $(WIRE_STAGES); do \
+	   case $$stage in 4_cts) parasitics=placement;; *) parasitics=global_route;; esac; \
+	   run=$(WIRE_DIR)/$(1)_$$stage; \
+	   env PLATFORM_DIR=$(KIT_DIR) WIRE_STEP=stage STAGE_NAME=$$stage STAGE_DB=$(2)/$$stage.odb \
+	     STAGE_SDC=$(2)/$$stage.sdc STAGE_PARASITICS=$$parasitics STAGE_WIRE_RC=$(4) CHECK_LIBS="$(5)" \
+	     WIRE_CLASSES=$(CAUSE_DIR)/$(1)_classify_$$stage.rpt WIRE_PATHS=$(CAUSE_DIR)/$(1)_signoff.paths \
+	     WIRE_EARLIER="$$tables" WIRE_OUT=$$run.tsv CHECK_REPORT=$$run.rpt \
+	     $(PNR_RUN) scripts/wire_causes.tcl > $$run.log 2>&1 || { status=1; echo "log: $$run.log"; }; \
+	   tables="$$tables $$run.tsv"; \
+	 done; \
+	 level="$(1):$$(echo $$tables | tr ' ' ,)"; \
+	 if [ $$status -eq 0 ] && grep -q "^net" $$tables; then \
+	   env WIRE_STEP=routed WIRE_DB=$(2)/6_final.odb WIRE_SPEF=$(3)/parasitics/SS.spef CHECK_LIBS="$(5)" \
+	     WIRE_STAGES="$$tables" WIRE_OUT=$(WIRE_DIR)/$(1)_routed.tsv CHECK_REPORT=$(WIRE_DIR)/$(1)_routed.rpt \
+	     $(PNR_RUN) scripts/wire_causes.tcl > $(WIRE_DIR)/$(1)_routed.log 2>&1 \
+	     || { status=1; echo "log: $(WIRE_DIR)/$(1)_routed.log"; }; \
+	   $(call rc_causes,$(1),$(2)/6_final.odb,$(3)/parasitics/SS.spef,$(4),$(5)) \
+	     || { status=1; echo "log: $(CAUSES_DIR)/$(1).log"; }; \
+	   level="$$level:$(WIRE_DIR)/$(1)_routed.tsv:$(CAUSES_DIR)/$(1)_nets.tsv:$(CAUSES_DIR)/$(1)_shapes.tsv"; \
+	 fi; \
+	 levels="$$levels --level $$level"
+endef
+
+.PHONY: report-wire-causes
+report-wire-causes: TOOL_THREADS = $(CHECK_THREADS)
+report-wire-causes: report-margin-causes
+	@mkdir -p $(WIRE_DIR) $(CAUSES_DIR)
+	@rm -f $(WIRE_DIR)/*.tsv $(WIRE_DIR)/*.rpt $(CHECK_DIR)/wire_causes.rpt
+	@status=0; levels=""; \
+	 $(call wire_causes,mrl_slice,$(SLICE_BACK_RESULTS),$(SLICE_SIGNOFF_DIR),flow/mrl_slice/parasitics.tcl,$(call corner_cell_libs,SS) $(MACRO_LIBS)); \
+	 $(call wire_causes,mrl,$(TOP_RESULTS),$(TOP_SIGNOFF_DIR),flow/mrl/parasitics.tcl,$(call corner_cell_libs,SS) $(SLICE_LIB_SLOW)); \
+	 grep -h "^wire causes: " $(WIRE_DIR)/*.rpt; \
+	 [ $$status -eq 0 ] || exit 1; \
+	 python3 -B scripts/wire_causes.py $$levels --report $(CHECK_DIR)/wire_causes.rpt
+
+# ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
 
@@ -497,7 +548,7 @@ check-cases:
 	@failed=0; \
 	 expect_fail() { name=$$1; shift; \
 	   if "$$@" > $(CHECK_DIR)/cases/$$name.log 2>&1; then echo "case $$name: passed, expected a failure"; failed=1; \
-	   else echo "case $$name: $$(grep -E '^(scan shift|x control|slvt share|top floorplan|flat timing|clock insertion|rc fit|rc causes|stage margins|hold buffers|margin causes): ' \
+	   else echo "case $$name: $$(grep -E '^(scan shift|x control|slvt share|top floorplan|flat timing|clock insertion|rc fit|rc causes|stage margins|hold buffers|margin causes|wire causes): ' \
 	     $(CHECK_DIR)/cases/$$name.log | tail -1)"; fi; }; \
 	 for netlist in scan_enable_open scan_crossed scan_clock_mix; do \
 	   expect_fail $$netlist env TOOL_THREADS=$(TOOL_THREADS) python3 -B scripts/scan_shift.py --top scan_pair \
@@ -534,6 +585,9 @@ check-cases:
 	   STAGE_PARASITICS=placement STAGE_WIRE_RC=flow/mrl_slice/parasitics.tcl CHECK_LIBS="$(RC_SLICE_LIBS)" \
 	   MARGIN_REFERENCE=$(SLICE_SIGNOFF_DIR)/timing/func/SS/sta.tsv MARGIN_PATHS=tests/cases/margin_paths_empty.tsv \
 	   $(PNR_RUN) scripts/margin_causes.tcl; \
+	 expect_fail wire_classes_unparsed env WIRE_STEP=stage STAGE_NAME=4_cts \
+	   WIRE_CLASSES=tests/cases/wire_classes_unparsed.rpt WIRE_PATHS=tests/cases/margin_paths_empty.tsv \
+	   WIRE_OUT=$(CHECK_DIR)/cases/wire_classes.tsv $(PNR_RUN) scripts/wire_causes.tcl; \
 	 expect_fail hold_buffers_slow_library env HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) HOLD_DB=$(HOLD_RESULTS)/6_final.odb \
 	   HOLD_PARASITICS=$(HOLD_RESULTS)/6_final.spef CHECK_SDC=constraints/mrl_func.sdc \
 	   CHECK_LIBS="$(call corner_cell_libs,SS) $(MACRO_LIBS) $(HOLD_VIEWS)/mrl_slice_fast.lib" \
