@@ -128,6 +128,8 @@ I4   top    slack and electrical, PARTIAL    +146.2    0         +6.2       n/r 
 T43  top    make signoff, PASS, recorded     +146.2    0         +6.2       n/r        0          35,505 / n/r    b34cc86     releases.rst
 T44  top    release sign-off, FAIL           +146.2    0         +6.2       n/r        0          35,505 / n/r    b34cc86     releases.rst
 T45  top    release sign-off, PASS           +146.2    0         +6.2       n/r        0          35,505 / n/r    b34cc86     releases.rst
+W1   top    slack and electrical, PARTIAL    +150.5    0         +10.7      n/r        0          36,236 / n/r    none        wire_causes.rst
+W2   top    slack and electrical, PARTIAL    +115.3    0         +1.9       n/r        0          36,381 / n/r    d11f740     wire_causes.rst
 ===  =====  ===============================  ========  ========  =========  =========  =========  ==============  ==========  =========================
 
 The slice's top-level utilization is that of its core (15,518 um2) and the
@@ -146,7 +148,9 @@ the top for its stage margins, with sign-off's slacks in their rows
 placement wire runs P1 to P4 are recorded in placement_wires.rst. P1 gives
 the flow's own final figures, since its DEF is that of T40, and P2 to P4
 give sign-off's slacks. Runs I1 to I4 combined the fixes and
-give sign-off's slacks (combined_fixes.rst).
+give sign-off's slacks (combined_fixes.rst). Runs W1 and W2 repaired the
+tree's setup on a trial global route and give sign-off's slacks
+(wire_causes.rst).
 
 2 Cell counts
 =============
