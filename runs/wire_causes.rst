@@ -32,10 +32,11 @@ capacitance at both sides. The length behind each estimate is probed with
 length per layer after it) and checked against the estimate within 0.1%.
 On the routed top with sign-off's extraction it reads each net's routed
 length per layer, the length inside a slice outline, its fanout and its
-ports. ``scripts/wire_causes.py`` takes the occupancy of the two adjacent
-tracks from the shapes of ``make report-rc-causes``, through that report's
-own function, once for all signal wires and once for clock wires alone,
-and writes ``build/checks/wire_causes.rpt``. A net's part of an endpoint's
+ports. The router step of ``make report-rc-causes`` (``scripts/rc_causes.tcl``)
+writes the routed top's shapes, and ``scripts/wire_causes.py`` measures the
+occupancy of the two adjacent tracks with that report's own function, once
+for all signal wires and once for clock wires alone, and writes
+``build/checks/wire_causes.rpt``. A net's part of an endpoint's
 optimism is sign-off's cell and wire delay over the stage's. The parts add
 up to the wire part of the margin causes within 9 ps on 42 of the 44
 endpoints at the tree and on all 17 at global routing. The slew that a net
@@ -89,9 +90,9 @@ quarters 12.3%::
    3             0.37  0.52    65     785.7  30.2%        1.22    1.13
    4             0.52  1.00    92    1498.0  57.5%        1.31    1.25
 
-Most paths are chains of inverters and buffers placed on 50 to 80 um nets
-of M2, M4 and M6 in the channels, each adding 10 to 30 ps, such as the worst
-endpoint::
+Most paths are chains of inverters and buffers from placement's repair,
+on nets of 50 to 80 um on M2, M4 and M6, each adding 10 to 30 ps, such as
+the worst endpoint::
 
    u_counters.slice_free[42]$_SDFF_PP0_/D: optimism 86.6 ps, wire part 88.1 ps, nets on the path +85.1 ps (6 of 6 nets timed at both)
      net                            adds      cell      wire  C stage  C sign  C grt  L est  L rte layers        fo  slice   occ clock  class
@@ -183,8 +184,10 @@ Routed cells                           35,505        36,236        36,381
 =====================================  ============  ============  ============
 
 On the whole top the global route reads setup far more favourably than the
-placement value, whose resistance is 1.7 to 2.7 times that of M4 to M7, so
-the tree's repair met its margin on 7 endpoints where it had repaired 187.
+placement value, so the tree's repair found 7 endpoints under its margin
+where it had repaired 187. The placement value's resistance is 1.7 to 2.7
+times the fitted values of M4 to M7, but resistance and capacitance were
+not separated here.
 The paths that it left are the free-chunk counters of ``u_counters``. Their
 slowest stage kept a weak cell (``HB1xp67``), whose output failed slew on
 the routed top, and the routed repair put a buffer there
