@@ -293,15 +293,7 @@ top_stage_report cts_tree $::env(REPORTS_DIR)/top_cts_tree.rpt
 # Repair
 # ----------------------------------------------------------------------------
 
-# Setup is repaired on a trial global route, and hold on the placement
-# estimate as before. On the nets of the tree's wire-estimate margin paths
-# extraction reads 23% more wire capacitance than the placement estimate,
-# and 4% more than the global route.
-global_route -congestion_iterations 30
-estimate_parasitics -global_routing
-repair_timing_helper -setup
-estimate_parasitics -placement
-repair_timing_helper -hold
+repair_timing_helper
 
 # Output port buffers placed above and gates remapped by the setup repair
 # come after placement's slew and load repair, and global routing repaired
