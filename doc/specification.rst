@@ -1065,6 +1065,16 @@ setup slack than sign-off, against 213.8 ps without it, and sign-off hold
 fell to +4.2 ps, so the platform's value stays (runs I1 and I2, run record
 of the combined fixes).
 
+Routed levels are extracted by the extractor that sign-off runs, with the
+kit's rules file and the cut resistances of the platform (17.2, 11.8, 8.2
+and 6.3 ohms a cut from V1 to V8), from a DEF of the layout. That file
+serves the top's repair on the routed layout, the final reports of both
+levels, the slice's timing views and the hand-off SPEF. The router's own
+extractor read other ground capacitance on many nets (6.48 against 4.74 fF
+on one input port net), which put the flow's routed hold of the top up to
+10.9 ps above sign-off's in release 1.2 (run record of the routed hold
+against sign-off).
+
 --------------------------------
 10 Clocking, timing and test
 --------------------------------
@@ -1121,9 +1131,10 @@ MRL interface, sections 2 and 9. The slice closes with about 10 ps of hold
 margin, since flat timing reads hold inside a block a few picoseconds worse than
 the block alone. Its hold is repaired to 15 ps on estimated parasitics, because
 extraction takes about 5 ps of it at the fast corner (run S8). The top's
-hold is padded to a margin of 12 ps only where the clock plan or the
-extracted top decides it, because sign-off reads hold at the fast corner a
-few picoseconds worse than the flow. The paths whose hold need is set by
+hold is padded to a margin of 8 ps on the routed, extracted top. With the
+extraction of section 9.5, sign-off reads the top's hold at most 1.7 ps
+below the flow on the worst 100 endpoints, and ``check-hold-gap`` fails
+when that gap reaches the margin (run X3). The paths whose hold need is set by
 the clock plan, from the input ports, whose minimum delay of 0 counts from
 the registers' mean clock arrival, and from ``clk`` registers to
 ``reg_clk`` registers, which are clocked about 119 ps later, are padded
