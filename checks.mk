@@ -485,6 +485,40 @@ report-margin-causes:
 	 exit $$status
 
 # ----------------------------------------------------------------------------
+# Planned clock latencies of the slice
+# ----------------------------------------------------------------------------
+
+# Measured on the routed slice of a sign-off folder, whose layout database
+# only the sign-off timer reads. CLOCK_PLAN_RUN=$(PNR_RUN) with the flow's
+# CLOCK_PLAN_DB=$(SLICE_BACK_RESULTS)/6_final.odb reads the flow's own.
+CLOCK_PLAN_SLICE_SDC    = constraints/mrl_slice_latency.sdc
+CLOCK_PLAN_SLICE_GROUPS = flow/mrl_slice/clock_groups.tcl
+CLOCK_PLAN_DB          ?= $(SLICE_SIGNOFF_DIR)/layout/final.odb
+CLOCK_PLAN_SPEF        ?= $(SLICE_SIGNOFF_DIR)/parasitics/SS.spef
+CLOCK_PLAN_RUN         ?= $(SIGNOFF_TIMER_RUN)
+CLOCK_PLAN_ENV          = PLAN_DB=$(CLOCK_PLAN_DB) PLAN_SPEF=$(CLOCK_PLAN_SPEF) \
+                          PLAN_LIBS="$(call corner_cell_libs,SS) $(MACRO_LIBS)" \
+                          PLAN_SDC=constraints/mrl_slice_func.sdc PLAN_GROUPS=$(CLOCK_PLAN_SLICE_GROUPS)
+
+.PHONY: clock-plan-slice check-clock-plan-slice
+clock-plan-slice check-clock-plan-slice: TOOL_THREADS = $(CHECK_THREADS)
+clock-plan-slice:
+	@mkdir -p $(CHECK_DIR)
+	@env $(CLOCK_PLAN_ENV) PLAN_OUT=$(CLOCK_PLAN_SLICE_SDC) PLAN_TARGET=clock-plan-slice \
+	   CHECK_REPORT=$(CHECK_DIR)/clock_plan_slice.rpt \
+	   $(CLOCK_PLAN_RUN) scripts/clock_plan.tcl > $(CHECK_DIR)/clock_plan_slice.log 2>&1; \
+	 status=$$?; cat $(CHECK_DIR)/clock_plan_slice.rpt; \
+	 [ $$status -eq 0 ] || echo "log: $(CHECK_DIR)/clock_plan_slice.log"; exit $$status
+
+check-clock-plan-slice:
+	@mkdir -p $(CHECK_DIR)
+	@env $(CLOCK_PLAN_ENV) PLAN_CHECK=$(CLOCK_PLAN_SLICE_SDC) \
+	   CHECK_REPORT=$(CHECK_DIR)/check_clock_plan_slice.rpt \
+	   $(CLOCK_PLAN_RUN) scripts/clock_plan.tcl > $(CHECK_DIR)/check_clock_plan_slice.log 2>&1; \
+	 status=$$?; cat $(CHECK_DIR)/check_clock_plan_slice.rpt; \
+	 [ $$status -eq 0 ] || echo "log: $(CHECK_DIR)/check_clock_plan_slice.log"; exit $$status
+
+# ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
 
@@ -497,7 +531,7 @@ check-cases:
 	@failed=0; \
 	 expect_fail() { name=$$1; shift; \
 	   if "$$@" > $(CHECK_DIR)/cases/$$name.log 2>&1; then echo "case $$name: passed, expected a failure"; failed=1; \
-	   else echo "case $$name: $$(grep -E '^(scan shift|x control|slvt share|top floorplan|flat timing|clock insertion|rc fit|rc causes|stage margins|hold buffers|margin causes): ' \
+	   else echo "case $$name: $$(grep -E '^(scan shift|x control|slvt share|top floorplan|flat timing|clock insertion|rc fit|rc causes|stage margins|hold buffers|margin causes|clock plan): ' \
 	     $(CHECK_DIR)/cases/$$name.log | tail -1)"; fi; }; \
 	 for netlist in scan_enable_open scan_crossed scan_clock_mix; do \
 	   expect_fail $$netlist env TOOL_THREADS=$(TOOL_THREADS) python3 -B scripts/scan_shift.py --top scan_pair \
@@ -538,4 +572,6 @@ check-cases:
 	   HOLD_PARASITICS=$(HOLD_RESULTS)/6_final.spef CHECK_SDC=constraints/mrl_func.sdc \
 	   CHECK_LIBS="$(call corner_cell_libs,SS) $(MACRO_LIBS) $(HOLD_VIEWS)/mrl_slice_fast.lib" \
 	   $(PNR_RUN) scripts/hold_buffers.tcl; \
+	 expect_fail clock_plan_s18 env $(CLOCK_PLAN_ENV) PLAN_CHECK=tests/cases/clock_plan_s18.sdc \
+	   $(CLOCK_PLAN_RUN) scripts/clock_plan.tcl; \
 	 exit $$failed
