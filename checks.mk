@@ -490,33 +490,71 @@ report-margin-causes:
 
 # Measured on the routed slice of a sign-off folder, whose layout database
 # only the sign-off timer reads. CLOCK_PLAN_RUN=$(PNR_RUN) with the flow's
-# CLOCK_PLAN_DB=$(SLICE_BACK_RESULTS)/6_final.odb reads the flow's own.
-CLOCK_PLAN_SLICE_SDC    = constraints/mrl_slice_latency.sdc
+# CLOCK_PLAN_DB=$(SLICE_BACK_RESULTS)/6_final.odb reads the flow's own, and
+# CLOCK_PLAN_SPEF_DIR its folder. The placement stages read the slow
+# corner's file, their hold repair the fast corner's.
+CLOCK_PLAN_SDC_slow     = constraints/mrl_slice_latency.sdc
+CLOCK_PLAN_SDC_fast     = constraints/mrl_slice_latency_fast.sdc
 CLOCK_PLAN_SLICE_GROUPS = flow/mrl_slice/clock_groups.tcl
 CLOCK_PLAN_DB          ?= $(SLICE_SIGNOFF_DIR)/layout/final.odb
-CLOCK_PLAN_SPEF        ?= $(SLICE_SIGNOFF_DIR)/parasitics/SS.spef
+CLOCK_PLAN_SPEF_DIR    ?= $(SLICE_SIGNOFF_DIR)/parasitics
+CLOCK_PLAN_SPEF_slow    = $(CLOCK_PLAN_SPEF_DIR)/SS.spef
+CLOCK_PLAN_SPEF_fast    = $(CLOCK_PLAN_SPEF_DIR)/FF.spef
 CLOCK_PLAN_RUN         ?= $(SIGNOFF_TIMER_RUN)
-CLOCK_PLAN_ENV          = PLAN_DB=$(CLOCK_PLAN_DB) PLAN_SPEF=$(CLOCK_PLAN_SPEF) \
-                          PLAN_LIBS="$(call corner_cell_libs,SS) $(MACRO_LIBS)" \
-                          PLAN_SDC=constraints/mrl_slice_func.sdc PLAN_GROUPS=$(CLOCK_PLAN_SLICE_GROUPS)
+
+# $(1) corner
+define clock_plan_env
+PLAN_DB=$(CLOCK_PLAN_DB) PLAN_SPEF=$(CLOCK_PLAN_SPEF_$(1)) PLAN_CORNER=$(1) \
+	  PLAN_LIBS="$(call corner_cell_libs,$(CHECK_CORNER_$(1))) $(MACRO_LIBS)" \
+	  PLAN_SDC=constraints/mrl_slice_func.sdc PLAN_GROUPS=$(CLOCK_PLAN_SLICE_GROUPS)
+endef
+
+# $(1) corner, $(2) PLAN_OUT or PLAN_CHECK, $(3) report name
+define clock_plan
+	env $(call clock_plan_env,$(1)) $(2)=$(CLOCK_PLAN_SDC_$(1)) PLAN_TARGET=clock-plan-slice \
+	  CHECK_REPORT=$(CHECK_DIR)/$(3)_$(1).rpt $(CLOCK_PLAN_RUN) scripts/clock_plan.tcl \
+	  > $(CHECK_DIR)/$(3)_$(1).log 2>&1 || { status=1; echo "log: $(CHECK_DIR)/$(3)_$(1).log"; }; \
+	 cat $(CHECK_DIR)/$(3)_$(1).rpt
+endef
 
 .PHONY: clock-plan-slice check-clock-plan-slice
 clock-plan-slice check-clock-plan-slice: TOOL_THREADS = $(CHECK_THREADS)
 clock-plan-slice:
 	@mkdir -p $(CHECK_DIR)
-	@env $(CLOCK_PLAN_ENV) PLAN_OUT=$(CLOCK_PLAN_SLICE_SDC) PLAN_TARGET=clock-plan-slice \
-	   CHECK_REPORT=$(CHECK_DIR)/clock_plan_slice.rpt \
-	   $(CLOCK_PLAN_RUN) scripts/clock_plan.tcl > $(CHECK_DIR)/clock_plan_slice.log 2>&1; \
-	 status=$$?; cat $(CHECK_DIR)/clock_plan_slice.rpt; \
-	 [ $$status -eq 0 ] || echo "log: $(CHECK_DIR)/clock_plan_slice.log"; exit $$status
+	@status=0; \
+	 $(call clock_plan,slow,PLAN_OUT,clock_plan_slice); \
+	 $(call clock_plan,fast,PLAN_OUT,clock_plan_slice); \
+	 exit $$status
 
 check-clock-plan-slice:
 	@mkdir -p $(CHECK_DIR)
-	@env $(CLOCK_PLAN_ENV) PLAN_CHECK=$(CLOCK_PLAN_SLICE_SDC) \
-	   CHECK_REPORT=$(CHECK_DIR)/check_clock_plan_slice.rpt \
-	   $(CLOCK_PLAN_RUN) scripts/clock_plan.tcl > $(CHECK_DIR)/check_clock_plan_slice.log 2>&1; \
-	 status=$$?; cat $(CHECK_DIR)/check_clock_plan_slice.rpt; \
-	 [ $$status -eq 0 ] || echo "log: $(CHECK_DIR)/check_clock_plan_slice.log"; exit $$status
+	@status=0; \
+	 $(call clock_plan,slow,PLAN_CHECK,check_clock_plan_slice); \
+	 $(call clock_plan,fast,PLAN_CHECK,check_clock_plan_slice); \
+	 exit $$status
+
+# Cells and hold buffers of every stage of the slice, each added cell known
+# by the stage that added it
+SLICE_HOLD_DIR     = $(CHECK_DIR)/hold_buffers_slice
+SLICE_HOLD_STAGES  = 3_place 4_cts 5_1_grt 5_2_route 6_final
+
+.PHONY: report-hold-buffers-slice
+report-hold-buffers-slice: TOOL_THREADS = $(CHECK_THREADS)
+report-hold-buffers-slice:
+	@mkdir -p $(SLICE_HOLD_DIR)
+	@rm -f $(SLICE_HOLD_DIR)/*.rpt $(SLICE_HOLD_DIR)/*.cells
+	@status=0; previous=""; \
+	 for stage in $(SLICE_HOLD_STAGES); do \
+	   env REPAIR_STAGE=$$stage REPAIR_DB=$(SLICE_BACK_RESULTS)/$$stage.odb REPAIR_BEFORE=$$previous \
+	     REPAIR_NAMES=$(SLICE_HOLD_DIR)/$$stage.cells CHECK_REPORT=$(SLICE_HOLD_DIR)/cells_$$stage.rpt \
+	     $(PNR_RUN) scripts/repair_cells.tcl > $(SLICE_HOLD_DIR)/cells_$$stage.log 2>&1 \
+	     || { status=1; echo "log: $(SLICE_HOLD_DIR)/cells_$$stage.log"; break; }; \
+	   previous=$(SLICE_HOLD_DIR)/$$stage.cells; \
+	 done; \
+	 cat $(SLICE_HOLD_DIR)/cells_*.rpt > $(CHECK_DIR)/hold_buffers_slice.rpt 2>/dev/null; \
+	 grep -h "^repair cells: " $(CHECK_DIR)/hold_buffers_slice.rpt | grep "cells\|added"; \
+	 echo "report: $(CHECK_DIR)/hold_buffers_slice.rpt"; \
+	 exit $$status
 
 # ----------------------------------------------------------------------------
 # Bad inputs
@@ -572,6 +610,6 @@ check-cases:
 	   HOLD_PARASITICS=$(HOLD_RESULTS)/6_final.spef CHECK_SDC=constraints/mrl_func.sdc \
 	   CHECK_LIBS="$(call corner_cell_libs,SS) $(MACRO_LIBS) $(HOLD_VIEWS)/mrl_slice_fast.lib" \
 	   $(PNR_RUN) scripts/hold_buffers.tcl; \
-	 expect_fail clock_plan_s18 env $(CLOCK_PLAN_ENV) PLAN_CHECK=tests/cases/clock_plan_s18.sdc \
+	 expect_fail clock_plan_s18 env $(call clock_plan_env,slow) PLAN_CHECK=tests/cases/clock_plan_s18.sdc \
 	   $(CLOCK_PLAN_RUN) scripts/clock_plan.tcl; \
 	 exit $$failed

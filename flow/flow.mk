@@ -104,7 +104,7 @@ SLICE_SCAN_CHAINS = $(shell sed -n 's/.*SLICE_SCAN_CHAINS *= *\([0-9][0-9]*\).*/
 SLICE_FLOW_FILES  = flow/mrl_slice/config.mk $(addprefix flow/mrl_slice/, \
                       layer_rc.tcl macro_place.tcl parasitics.tcl pdn.tcl pins.tcl pre_tree.tcl \
                       scan_stitch.tcl scan_swap.tcl scan_tree.tcl tapcell.tcl tree_latency.tcl) \
-                    constraints/mrl_slice_pre_tree.sdc
+                    constraints/mrl_slice_pre_tree.sdc constraints/mrl_slice_latency.sdc
 
 SLICE_ORFS_CALL = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/mrl_slice/config.mk) \
