@@ -214,7 +214,8 @@ $(SLICE_BACK_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/3_3_place_gp.odb
 	cp $(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_RESULTS)/2_floorplan.sdc $(SLICE_BACK_RESULTS)/
 
 # Resizing and detailed placement
-$(SLICE_BACK_RESULTS)/3_place.odb: $(SLICE_BACK_RESULTS)/3_3_place_gp.odb
+$(SLICE_BACK_RESULTS)/3_place.odb: $(SLICE_BACK_RESULTS)/3_3_place_gp.odb flow/mrl_slice/place_hold.tcl \
+                                    constraints/mrl_slice_latency_fast.sdc
 	$(SLICE_BACK_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # Clock tree, then repair against the built tree

@@ -82,6 +82,12 @@ export PRE_IO_PLACEMENT_TCL = $(SLICE_FLOW_DIR)pins.tcl
 export IO_PLACER_H          = M4
 export IO_PLACER_V          = M5
 
+# Input port hold, padded after resizing against the planned latencies
+export POST_RESIZE_TCL      = $(SLICE_FLOW_DIR)place_hold.tcl
+export SLICE_PORT_HOLD_MARGIN = 25
+export SLICE_PORT_SETUP_MARGIN = 20
+export SLICE_PRE_TREE_FAST_SDC = $(abspath $(SLICE_FLOW_DIR)../../constraints/mrl_slice_latency_fast.sdc)
+
 # Scan enable tree, after the last global placement
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW_DIR)scan_tree.tcl
 export SLICE_SCAN_ENABLE_FANOUT = 24
