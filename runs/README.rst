@@ -10,7 +10,8 @@ Flow runs
 Each run that decided something is listed here, failed ones too, with a
 record of its cause and fix. Runs are named by level and order, S for the
 slice ``mrl_slice`` and T for the top ``mrl``. The stage margin runs M1 to
-M7 and the margin trials Q1 to Q9 stand with the level that they rebuilt.
+M7, the margin trials Q1 to Q9 and the clock plan trials R1 to R7 stand with
+the level that they rebuilt.
 Setup WNS is at the slow corner. Hold is at the fast corner from the clock
 tree on, and at the slow corner with ideal clocks before it. Overflow is the
 global-route overflow after its repair rounds, DRC the router's violations
@@ -71,6 +72,13 @@ Q8   slice  final, margin trial, PARTIAL     +113.1    0         +13.4      n/r 
 Q9   slice  final, margin trial, PARTIAL     +110.8    0         +13.3      n/r        n/r        17,505 / 54.1%  none        slice_margin_fixes.rst
 S34  slice  make signoff, PASS, recorded     +178.9    0         +13.1      n/r        0          17,494 / 54.1%  b34cc86     releases.rst
 S35  slice  release sign-off, PASS           +178.9    0         +13.1      n/r        0          17,494 / 54.1%  b34cc86     releases.rst
+R1   slice  partial sign-off, PARTIAL        +143.5    0         +13.6      n/r        0          17,359 / 54.0%  d1f48d1     slice_clock_plan.rst
+R2   slice  partial sign-off, PARTIAL        +126.4    0         +14.1      n/r        0          17,645 / 54.1%  none        slice_clock_plan.rst
+R3   slice  partial sign-off, PARTIAL        +180.2    0         +13.5      n/r        0          17,651 / 54.2%  none        slice_clock_plan.rst
+R4   slice  partial sign-off, PARTIAL        +134.5    0         +14.4      n/r        0          17,797 / 54.2%  none        slice_clock_plan.rst
+R5   slice  partial sign-off, PARTIAL        +182.0    0         +13.8      n/r        0          17,698 / 54.2%  84d3720     slice_clock_plan.rst
+R6   slice  partial sign-off, PARTIAL        +188.4    0         +13.3      n/r        0          17,740 / 54.2%  none        slice_clock_plan.rst
+R7   slice  final, placement hold trial      +112.5    0         +14.1      n/r        n/r        n/r             none        slice_clock_plan.rst
 T1   top    detailed placement               n/r       n/r       n/r        20% over   n/r        46,314 / n/r    none        top_floorplan.rst
 T2   top    detailed placement               n/r       n/r       n/r        32% over   n/r        52,228 / n/r    none        top_floorplan.rst
 T3   top    detailed placement               n/r       n/r       n/r        49% over   n/r        64,174 / n/r    none        top_floorplan.rst

@@ -82,9 +82,12 @@ export PRE_IO_PLACEMENT_TCL = $(SLICE_FLOW_DIR)pins.tcl
 export IO_PLACER_H          = M4
 export IO_PLACER_V          = M5
 
-# Input port hold, padded after resizing against the planned latencies
-export POST_RESIZE_TCL      = $(SLICE_FLOW_DIR)place_hold.tcl
-export SLICE_PORT_HOLD_MARGIN = 25
+# Hold of the input ports and SRAM inputs, padded after resizing against
+# the fast corner's planned latencies. The margin in ps is the repair's 15
+# and 10 more, because the built tree clocks a register up to about 8 ps
+# after the mean of its group at the fast corner.
+export POST_RESIZE_TCL         = $(SLICE_FLOW_DIR)place_hold.tcl
+export SLICE_PORT_HOLD_MARGIN  = 25
 export SLICE_PORT_SETUP_MARGIN = 20
 export SLICE_PRE_TREE_FAST_SDC = $(abspath $(SLICE_FLOW_DIR)../../constraints/mrl_slice_latency_fast.sdc)
 
