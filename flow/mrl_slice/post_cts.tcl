@@ -82,7 +82,13 @@ foreach inst [$block getInsts] {
 }
 puts [format "post cts: %d cells kept as placed, slack %.1f ps or more" [llength $held] $bound]
 
-repair_timing_helper
+# Hold buffers stay off the endpoints within SLICE_HOLD_SETUP_GAP of the
+# worst setup slack, so that padding never makes the worst paths worse
+repair_timing_helper -setup
+proc hold_setup_margin {} {
+  expr {max($::env(SETUP_SLACK_MARGIN), [worst_slack -max] + $::env(SLICE_HOLD_SETUP_GAP))}
+}
+repair_timing_helper -hold -setup_margin [hold_setup_margin]
 detailed_placement
 
 # Global routing reads hold at the fast corner a few ps worse than the
@@ -91,7 +97,7 @@ detailed_placement
 # more, to the same margin, on a trial global route here.
 global_route -congestion_iterations 30
 estimate_parasitics -global_routing
-repair_timing_helper -hold
+repair_timing_helper -hold -setup_margin [hold_setup_margin]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
