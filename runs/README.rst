@@ -10,7 +10,7 @@ Flow runs
 Each run that decided something is listed here, failed ones too, with a
 record of its cause and fix. Runs are named by level and order, S for the
 slice ``mrl_slice`` and T for the top ``mrl``. The stage margin runs M1 to
-M7, the margin trials Q1 to Q9 and the clock plan trials R1 to R7 stand with
+M7, the margin trials Q1 to Q9 and the clock plan trials R1 to R8 stand with
 the level that they rebuilt.
 Setup WNS is at the slow corner. Hold is at the fast corner from the clock
 tree on, and at the slow corner with ideal clocks before it. Overflow is the
@@ -79,6 +79,7 @@ R4   slice  partial sign-off, PARTIAL        +134.5    0         +14.4      n/r 
 R5   slice  partial sign-off, PARTIAL        +182.0    0         +13.8      n/r        0          17,698 / 54.2%  84d3720     slice_clock_plan.rst
 R6   slice  partial sign-off, PARTIAL        +188.4    0         +13.3      n/r        0          17,740 / 54.2%  none        slice_clock_plan.rst
 R7   slice  final, placement hold trial      +112.5    0         +14.1      n/r        n/r        n/r             none        slice_clock_plan.rst
+R8   slice  partial sign-off, PARTIAL        +182.7    0         +13.8      n/r        0          17,713 / 54.2%  810d7a3     slice_clock_plan.rst
 T1   top    detailed placement               n/r       n/r       n/r        20% over   n/r        46,314 / n/r    none        top_floorplan.rst
 T2   top    detailed placement               n/r       n/r       n/r        32% over   n/r        52,228 / n/r    none        top_floorplan.rst
 T3   top    detailed placement               n/r       n/r       n/r        49% over   n/r        64,174 / n/r    none        top_floorplan.rst

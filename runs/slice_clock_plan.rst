@@ -1,10 +1,10 @@
 ..
    ============================================================================
-   slice_clock_plan.rst  Slice clock plan and hold before the tree, R1 to R7
+   slice_clock_plan.rst  Slice clock plan and hold before the tree, R1 to R8
    ============================================================================
 
 ===============================================================
-Run record: slice clock plan and hold before the tree, R1 to R7
+Run record: slice clock plan and hold before the tree, R1 to R8
 ===============================================================
 
 Up to the clock tree the slice is timed with ideal clocks, and every group
@@ -37,7 +37,7 @@ then ran ``signoff run signoff/mrl_slice.toml --only slack,electrical
 --out build/partial/RUN -j 4`` and ``make check-stage-margins
 SLICE_SIGNOFF_DIR=build/partial/RUN``. A rebuild of the unchanged files
 gave a DEF byte-equal to release 1.2, and a rebuild at commit 84d3720 one
-byte-equal to R5.
+byte-equal to R5. R8 was built from commit 810d7a3.
 
 1 Clock plan
 ============
@@ -82,11 +82,12 @@ R3      release 1.2 values    5.3         3.3
 R4      release 1.2 values    7.2         4.1
 R5      R4 values             10.7        3.7
 R6      R5 values             9.5         5.0
+R8      R4 values             10.7        3.6
 ======  ====================  ==========  ==========
 
 In R2 and R4 the whole tree moved later. In R5 the context gates moved by
-10.7 ps against 2 to 5 ps for the other groups. R5 was built from the
-values of R4, so the check fails against R5's own layout.
+10.7 ps against 2 to 5 ps for the other groups. R5 and R8 were built from
+the values of R4, so the check fails against their own layouts.
 
 2 Hold before the tree
 ======================
@@ -116,6 +117,7 @@ Run       Placement  Tree  Global route  Total   Port   SRAM
 1.2       0          911   51            962     117    59
 R1        0          797   20            817     107    32
 R5        333        776   29            1138    36     233
+R8        333        783   37            1153    31     221
 ========  =========  ====  ============  ======  =====  =====
 
 The trials are listed below.
@@ -131,6 +133,8 @@ R3   R7, repaired against the fast corner's latencies
 R4   R3 at a 25 ps margin
 R5   R4, both latency files measured on R4 (commit 84d3720)
 R6   R5, both latency files measured on R5
+R8   R5, the tree's hold repairs apart from its setup repair, with a setup margin
+     of the worst setup slack and 30 ps (commit 810d7a3)
 ===  ==========================================================================
 
 R2 cleared the record skid, and the head SRAM's address came up instead
@@ -143,6 +147,14 @@ endpoints): the built tree clocks ``u_record_skid.main_data[19]`` at
 that offset and left one endpoint 0.1 ps over. R5 meets the margin at
 placement and at the tree. R6 shows how far the result moves with the
 tree, with two head SRAM address pins padded at the tree again (48.2 ps).
+
+In R5 five of the 111 endpoints within 30 ps of sign-off's worst setup
+slack are SRAM address pins behind a hold buffer, three from placement and
+two from the tree, against none of 22 in R1. The tree's hold repair could
+take an endpoint's setup slack down to the flow's 20 ps margin. R8 runs it
+apart from the setup repair, with a setup margin of the worst setup slack
+and 30 ps (``SLICE_HOLD_SETUP_GAP``), so that the tree pads no endpoint near
+the worst. R8 has three such endpoints of 78, all padded at placement.
 
 3 Figures
 =========
@@ -162,37 +174,41 @@ R3     52.5 / 6     24.0 / 0     33.8 / 0     1.1 / 0     +180.2    +13.5    17,
 R4     35.4 / 1     15.9 / 0     31.3 / 0     3.0 / 0     +134.5    +14.4    17,797 / 54.2%
 R5     15.7 / 0     10.1 / 0     40.8 / 4     -2.7 / 0    +182.0    +13.8    17,698 / 54.2%
 R6     48.2 / 2     23.8 / 0     39.9 / 10    1.3 / 0     +188.4    +13.3    17,740 / 54.2%
+R8     18.7 / 0     9.8 / 0      35.8 / 3     -1.4 / 0    +182.7    +13.8    17,713 / 54.2%
 =====  ===========  ===========  ===========  ==========  ========  =======  ===============
 
 The worst setup paths of sign-off carry no hold buffer in any run. They
 are lane candidate and editor paths, and their slack follows the
-placement, from +126.4 to +188.4 ps over these seven builds. R5 reads as
-follows in ``make check-stage-margins`` and ``make report-margin-causes``::
+placement, from +126.4 to +188.4 ps over these eight builds. The flow
+holds R8, which reads as follows in ``make check-stage-margins``::
 
-   mrl_slice 3_place       1063         15.7         0      35.3  PASS
-   mrl_slice 4_cts         1051         10.1         0      35.3  PASS
-   mrl_slice 5_1_grt       1028         40.8         4      35.3  FAIL
-   mrl_slice 6_final       1021         -2.7         0      35.3  PASS
+   mrl_slice 3_place       1053         18.7         0      35.3  PASS
+   mrl_slice 4_cts         1041          9.8         0      35.3  PASS
+   mrl_slice 5_1_grt       1034         35.8         3      35.3  FAIL
+   mrl_slice 6_final       1013         -1.4         0      35.3  PASS
+
+``make report-margin-causes`` finds the three endpoints over the margin at
+global routing in the class "wire estimate", with no hold buffer or clock
+among the causes. In R5 the four such endpoints were address bit 0 of the
+four timer SRAMs, each driven by an AO32x1, with 38 ps of optimism in the
+global route's wire estimate::
 
    5_1_grt      40.8      2.8      0.0     37.9      0.0  wire estimate   same pins   g_timer[3].u_ram.u_macro/addr_in[0]
-
-The flow holds R5. Its four endpoints over the margin at global routing
-are address bit 0 of the four timer SRAMs, with 38 ps of optimism in the
-global route's wire estimate. They are not hold buffers or clock plan.
 
 4 Open and not run
 ==================
 
 Only slack and electrical were judged, so the slice's routing, DRC, LVS,
-power, IR drop and the project's other checks are unjudged on R1 to R7,
+power, IR drop and the project's other checks are unjudged on R1 to R8,
 and no whole sign-off was run. No top was built on these slices. The
-global route stage misses the margin in R5 (40.8 ps, wire estimate), and
-two builds of the same method (R5, R6) differ by 32 ps at placement. The
-placement repair pads far more than the tree needs: 185 SRAM inputs carry
-a placement hold buffer in R5, where the tree of R1 padded 32. Of the 111
-endpoints within 30 ps of sign-off's worst setup slack in R5, five are
-SRAM address pins behind a hold buffer (three from placement, two from the
-tree), against none of 22 in R1. The hold repairs of the tree and the
-global route keep their setup margin of 20 ps. ``check-clock-plan-slice``
-fails against R5 (10.7 ps, context gates) and against release 1.2
-(7.2 ps), because the tree moves with every build.
+global route stage misses the margin in R8 by 0.5 ps (35.8 ps, wire
+estimate), and two builds of the same method (R5, R6) differ by 32 ps at
+placement, so one build meeting the margin does not show that the next
+will. The placement repair pads far more than the tree needs: 185 SRAM
+inputs carry a placement hold buffer in R8, where the tree of R1 padded
+32, and the slice holds 1,153 hold buffers against 962 at release 1.2. The
+setup margin of 30 ps over the worst slack was tried once (R8), and the
+flow's own repair on the global route keeps the 20 ps margin.
+``check-clock-plan-slice`` fails against R8 (10.7 ps, context gates) and
+against release 1.2 (7.2 ps), because the tree moves with every build. R8
+was not built a second time.

@@ -138,6 +138,9 @@ export HOLD_SLACK_MARGIN    = 15
 # Cells within this many ps of the worst setup slack stay free for the
 # repairs of the tree and the global route
 export SLICE_FREE_SLACK     = 100
+
+# The tree's hold repairs leave the endpoints within this many ps of the
+# worst setup slack alone
 export SLICE_HOLD_SETUP_GAP = 30
 
 # ----------------------------------------------------------------------------

@@ -83,7 +83,8 @@ foreach inst [$block getInsts] {
 puts [format "post cts: %d cells kept as placed, slack %.1f ps or more" [llength $held] $bound]
 
 # Hold buffers stay off the endpoints within SLICE_HOLD_SETUP_GAP of the
-# worst setup slack, so that padding never makes the worst paths worse
+# worst setup slack, so that padding never makes the worst paths worse. The
+# setup margin given here replaces the flow's, which the helper puts first.
 repair_timing_helper -setup
 proc hold_setup_margin {} {
   expr {max($::env(SETUP_SLACK_MARGIN), [worst_slack -max] + $::env(SLICE_HOLD_SETUP_GAP))}
