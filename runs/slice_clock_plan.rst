@@ -37,7 +37,8 @@ then ran ``signoff run signoff/mrl_slice.toml --only slack,electrical
 --out build/partial/RUN -j 4`` and ``make check-stage-margins
 SLICE_SIGNOFF_DIR=build/partial/RUN``. A rebuild of the unchanged files
 gave a DEF byte-equal to release 1.2, and a rebuild at commit 84d3720 one
-byte-equal to R5. R8 was built from commit 810d7a3.
+byte-equal to R5. R8 was built from commit 810d7a3, and a rebuild at commit
+8e85bee gave a DEF byte-equal to it.
 
 1 Clock plan
 ============
@@ -65,9 +66,9 @@ check-cases`` fails them as a stale file::
 
 The error is almost the same on every group, and a shift of the whole tree
 moves every launch, every capture and the port reference together, so it
-changes no slack before the tree. R1, with the
-release 1.2 values and nothing else changed, read 47.8 ps at placement
-against 45.3 ps. The groups of release 1.2 are kept.
+changes no slack before the tree. R1, with the release 1.2 values and
+nothing else changed, read 47.8 ps at placement against 45.3 ps. The
+groups of release 1.2 are kept.
 
 The tree moves from build to build. The largest difference that
 ``check-clock-plan-slice`` finds between the file a run was built with and
@@ -85,16 +86,17 @@ R6      R5 values             9.5         5.0
 R8      R4 values             10.7        3.6
 ======  ====================  ==========  ==========
 
-In R2 and R4 the whole tree moved later. In R5 the context gates moved by
-10.7 ps against 2 to 5 ps for the other groups. R5 and R8 were built from
+In R2 and R4 the whole tree moved later. In R5 and R8 the context gates
+moved by 10.7 ps against 2 to 5 ps for most other groups. R5 and R8 were built from
 the values of R4, so the check fails against their own layouts.
 
 2 Hold before the tree
 ======================
 
-The tree's repair pads three kinds of hold need. The input ports carry a
-minimum delay of 0 from the mean clock arrival, and the SRAMs a hold time
-of 50 ps, so these two needs stand before any tree is built. Placement did
+The tree's repair pads the hold needs that the built tree's skew makes
+between registers, and two more. The input ports carry a minimum delay of
+0 from the mean clock arrival, and the SRAMs a hold time of 50 ps, so these
+two needs stand before any tree is built. Placement did
 not repair hold, so every such buffer came in at the tree, on paths that
 placement had timed without it. Removing the needs by clock design would
 mean clocking the registers behind the input ports and the SRAMs well
@@ -141,8 +143,8 @@ R2 cleared the record skid, and the head SRAM's address came up instead
 (51.7 ps), padded at the tree. R7 found 345 endpoints and added 436
 buffers, because at the slow corner's latencies every path into an SRAM
 reads 32 ps of spread at the fast corner. The fast corner's latencies (R3)
-brought that to 217 buffers, but the record skid came back (52.5 ps over 6
-endpoints): the built tree clocks ``u_record_skid.main_data[19]`` at
+brought that to 217 buffers, but the record skid came back with 52.5 ps
+over 6 endpoints. The built tree clocks ``u_record_skid.main_data[19]`` at
 117.5 ps late, 7.6 ps after its group's mean. A 25 ps margin (R4) covers
 that offset and left one endpoint 0.1 ps over. R5 meets the margin at
 placement and at the tree. R6 shows how far the result moves with the
@@ -188,10 +190,9 @@ holds R8, which reads as follows in ``make check-stage-margins``::
    mrl_slice 6_final       1013         -1.4         0      35.3  PASS
 
 ``make report-margin-causes`` finds the three endpoints over the margin at
-global routing in the class "wire estimate", with no hold buffer or clock
-among the causes. In R5 the four such endpoints were address bit 0 of the
-four timer SRAMs, each driven by an AO32x1, with 38 ps of optimism in the
-global route's wire estimate::
+global routing with the wire estimate as their dominant cause, as in R5.
+There the four were address bit 0 of the four timer SRAMs, each driven by
+an AO32x1, with 38 ps of optimism in the global route's wire estimate::
 
    5_1_grt      40.8      2.8      0.0     37.9      0.0  wire estimate   same pins   g_timer[3].u_ram.u_macro/addr_in[0]
 
@@ -210,5 +211,4 @@ inputs carry a placement hold buffer in R8, where the tree of R1 padded
 setup margin of 30 ps over the worst slack was tried once (R8), and the
 flow's own repair on the global route keeps the 20 ps margin.
 ``check-clock-plan-slice`` fails against R8 (10.7 ps, context gates) and
-against release 1.2 (7.2 ps), because the tree moves with every build. R8
-was not built a second time.
+against release 1.2 (7.2 ps), because the tree moves with every build.
