@@ -562,6 +562,76 @@ report-wire-causes: report-margin-causes
 	 grep -h "^wire causes: " $(WIRE_DIR)/*.rpt; \
 	 [ $$status -eq 0 ] || exit 1; \
 	 python3 -B scripts/wire_causes.py $$levels --report $(CHECK_DIR)/wire_causes.rpt
+# Planned clock latencies of the slice
+# ----------------------------------------------------------------------------
+
+# Measured on the routed slice of a sign-off folder, whose layout database
+# only the sign-off timer reads. CLOCK_PLAN_RUN=$(PNR_RUN) with the flow's
+# CLOCK_PLAN_DB=$(SLICE_BACK_RESULTS)/6_final.odb reads the flow's own, and
+# CLOCK_PLAN_SPEF_DIR its folder. The placement stages read the slow
+# corner's file, their hold repair the fast corner's.
+CLOCK_PLAN_SDC_slow     = constraints/mrl_slice_latency.sdc
+CLOCK_PLAN_SDC_fast     = constraints/mrl_slice_latency_fast.sdc
+CLOCK_PLAN_SLICE_GROUPS = flow/mrl_slice/clock_groups.tcl
+CLOCK_PLAN_DB          ?= $(SLICE_SIGNOFF_DIR)/layout/final.odb
+CLOCK_PLAN_SPEF_DIR    ?= $(SLICE_SIGNOFF_DIR)/parasitics
+CLOCK_PLAN_SPEF_slow    = $(CLOCK_PLAN_SPEF_DIR)/SS.spef
+CLOCK_PLAN_SPEF_fast    = $(CLOCK_PLAN_SPEF_DIR)/FF.spef
+CLOCK_PLAN_RUN         ?= $(SIGNOFF_TIMER_RUN)
+
+# $(1) corner
+define clock_plan_env
+PLAN_DB=$(CLOCK_PLAN_DB) PLAN_SPEF=$(CLOCK_PLAN_SPEF_$(1)) PLAN_CORNER=$(1) \
+	  PLAN_LIBS="$(call corner_cell_libs,$(CHECK_CORNER_$(1))) $(MACRO_LIBS)" \
+	  PLAN_SDC=constraints/mrl_slice_func.sdc PLAN_GROUPS=$(CLOCK_PLAN_SLICE_GROUPS)
+endef
+
+# $(1) corner, $(2) PLAN_OUT or PLAN_CHECK, $(3) report name
+define clock_plan
+	env $(call clock_plan_env,$(1)) $(2)=$(CLOCK_PLAN_SDC_$(1)) PLAN_TARGET=clock-plan-slice \
+	  CHECK_REPORT=$(CHECK_DIR)/$(3)_$(1).rpt $(CLOCK_PLAN_RUN) scripts/clock_plan.tcl \
+	  > $(CHECK_DIR)/$(3)_$(1).log 2>&1 || { status=1; echo "log: $(CHECK_DIR)/$(3)_$(1).log"; }; \
+	 cat $(CHECK_DIR)/$(3)_$(1).rpt
+endef
+
+.PHONY: clock-plan-slice check-clock-plan-slice
+clock-plan-slice check-clock-plan-slice: TOOL_THREADS = $(CHECK_THREADS)
+clock-plan-slice:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	 $(call clock_plan,slow,PLAN_OUT,clock_plan_slice); \
+	 $(call clock_plan,fast,PLAN_OUT,clock_plan_slice); \
+	 exit $$status
+
+check-clock-plan-slice:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	 $(call clock_plan,slow,PLAN_CHECK,check_clock_plan_slice); \
+	 $(call clock_plan,fast,PLAN_CHECK,check_clock_plan_slice); \
+	 exit $$status
+
+# Cells and hold buffers of every stage of the slice, each added cell known
+# by the stage that added it
+SLICE_HOLD_DIR     = $(CHECK_DIR)/hold_buffers_slice
+SLICE_HOLD_STAGES  = 3_place 4_cts 5_1_grt 5_2_route 6_final
+
+.PHONY: report-hold-buffers-slice
+report-hold-buffers-slice: TOOL_THREADS = $(CHECK_THREADS)
+report-hold-buffers-slice:
+	@mkdir -p $(SLICE_HOLD_DIR)
+	@rm -f $(SLICE_HOLD_DIR)/*.rpt $(SLICE_HOLD_DIR)/*.cells
+	@status=0; previous=""; \
+	 for stage in $(SLICE_HOLD_STAGES); do \
+	   env REPAIR_STAGE=$$stage REPAIR_DB=$(SLICE_BACK_RESULTS)/$$stage.odb REPAIR_BEFORE=$$previous \
+	     REPAIR_NAMES=$(SLICE_HOLD_DIR)/$$stage.cells CHECK_REPORT=$(SLICE_HOLD_DIR)/cells_$$stage.rpt \
+	     $(PNR_RUN) scripts/repair_cells.tcl > $(SLICE_HOLD_DIR)/cells_$$stage.log 2>&1 \
+	     || { status=1; echo "log: $(SLICE_HOLD_DIR)/cells_$$stage.log"; break; }; \
+	   previous=$(SLICE_HOLD_DIR)/$$stage.cells; \
+	 done; \
+	 cat $(SLICE_HOLD_DIR)/cells_*.rpt > $(CHECK_DIR)/hold_buffers_slice.rpt 2>/dev/null; \
+	 grep -h "^repair cells: " $(CHECK_DIR)/hold_buffers_slice.rpt | grep "cells\|added"; \
+	 echo "report: $(CHECK_DIR)/hold_buffers_slice.rpt"; \
+	 exit $$status
 
 # ----------------------------------------------------------------------------
 # Bad inputs
@@ -576,7 +646,7 @@ check-cases:
 	@failed=0; \
 	 expect_fail() { name=$$1; shift; \
 	   if "$$@" > $(CHECK_DIR)/cases/$$name.log 2>&1; then echo "case $$name: passed, expected a failure"; failed=1; \
-	   else echo "case $$name: $$(grep -E '^(scan shift|x control|slvt share|top floorplan|flat timing|clock insertion|rc fit|rc causes|stage margins|hold buffers|margin causes|hold gap|wire causes): ' \
+	   else echo "case $$name: $$(grep -E '^(scan shift|x control|slvt share|top floorplan|flat timing|clock insertion|rc fit|rc causes|stage margins|hold buffers|margin causes|hold gap|wire causes|clock plan): ' \
 	     $(CHECK_DIR)/cases/$$name.log | tail -1)"; fi; }; \
 	 for netlist in scan_enable_open scan_crossed scan_clock_mix; do \
 	   expect_fail $$netlist env TOOL_THREADS=$(TOOL_THREADS) python3 -B scripts/scan_shift.py --top scan_pair \
@@ -623,4 +693,6 @@ check-cases:
 	 expect_fail hold_gap_slow_data env GAP_DB=$(GAP_RESULTS)/6_final.odb GAP_SPEF=$(GAP_RESULTS)/6_final.spef \
 	   GAP_SDC="constraints/mrl_func.sdc tests/cases/hold_gap_slow_data.sdc" GAP_MARGIN=$(GAP_MARGIN_PS) GAP_REFERENCE=$(TOP_SIGNOFF_DIR)/timing/func/FF/sta.tsv \
 	   CHECK_LIBS="$(GAP_LIBS)" $(PNR_RUN) scripts/hold_gap.tcl; \
+	 expect_fail clock_plan_s18 env $(call clock_plan_env,slow) PLAN_CHECK=tests/cases/clock_plan_s18.sdc \
+	   $(CLOCK_PLAN_RUN) scripts/clock_plan.tcl; \
 	 exit $$failed

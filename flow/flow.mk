@@ -104,7 +104,7 @@ SLICE_SCAN_CHAINS = $(shell sed -n 's/.*SLICE_SCAN_CHAINS *= *\([0-9][0-9]*\).*/
 SLICE_FLOW_FILES  = flow/mrl_slice/config.mk $(addprefix flow/mrl_slice/, \
                       layer_rc.tcl macro_place.tcl parasitics.tcl pdn.tcl pins.tcl pre_tree.tcl \
                       scan_stitch.tcl scan_swap.tcl scan_tree.tcl tapcell.tcl tree_latency.tcl) \
-                    constraints/mrl_slice_pre_tree.sdc
+                    constraints/mrl_slice_pre_tree.sdc constraints/mrl_slice_latency.sdc
 
 SLICE_ORFS_CALL = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/mrl_slice/config.mk) \
@@ -214,7 +214,8 @@ $(SLICE_BACK_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/3_3_place_gp.odb
 	cp $(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_RESULTS)/2_floorplan.sdc $(SLICE_BACK_RESULTS)/
 
 # Resizing and detailed placement
-$(SLICE_BACK_RESULTS)/3_place.odb: $(SLICE_BACK_RESULTS)/3_3_place_gp.odb
+$(SLICE_BACK_RESULTS)/3_place.odb: $(SLICE_BACK_RESULTS)/3_3_place_gp.odb flow/mrl_slice/place_hold.tcl \
+                                    constraints/mrl_slice_latency_fast.sdc
 	$(SLICE_BACK_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # Clock tree, then repair against the built tree
