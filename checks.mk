@@ -562,6 +562,8 @@ report-wire-causes: report-margin-causes
 	 grep -h "^wire causes: " $(WIRE_DIR)/*.rpt; \
 	 [ $$status -eq 0 ] || exit 1; \
 	 python3 -B scripts/wire_causes.py $$levels --report $(CHECK_DIR)/wire_causes.rpt
+
+# ----------------------------------------------------------------------------
 # Planned clock latencies of the slice
 # ----------------------------------------------------------------------------
 
