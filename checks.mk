@@ -9,7 +9,7 @@ CHECK_DIR        = $(BUILD_DIR)/checks
 CHECK_THREADS    = 2
 CHECK_TARGETS    = check-scan-slice check-scan-top check-x-control check-x-control-netlist \
                    check-slvt check-clock-slice check-clock check-flat-timing check-top-floorplan \
-                   check-rc-fit check-stage-margins check-cases
+                   check-rc-fit check-stage-margins check-clock-plan-top check-cases
 $(CHECK_TARGETS): TOOL_THREADS = $(CHECK_THREADS)
 
 # ----------------------------------------------------------------------------
@@ -483,6 +483,39 @@ report-margin-causes:
 	 grep -h "^margin causes: .*\(cannot run\|not classified\|deviation\)" $(CHECK_DIR)/margin_causes.rpt $(CAUSE_DIR)/*.rpt 2>/dev/null | sort -u | head -20; \
 	 echo "report: $(CHECK_DIR)/margin_causes.rpt"; \
 	 exit $$status
+
+# ----------------------------------------------------------------------------
+# Planned clock latencies of the top
+# ----------------------------------------------------------------------------
+
+# Measured on the routed top at the slow corner, with sign-off's extraction
+# once it has run. The file is written into the source tree and committed,
+# so that its difference shows in review. The check compares it with the
+# routed top within CLOCK_PLAN_TOP_PS.
+CLOCK_PLAN_TOP_FILE ?= constraints/mrl_latency.sdc
+CLOCK_PLAN_TOP_DB   ?= $(TOP_RESULTS)/6_final.odb
+CLOCK_PLAN_TOP_SPEF ?= $(TOP_SIGNOFF_DIR)/parasitics/SS.spef
+CLOCK_PLAN_TOP_PS   ?= 10
+CLOCK_PLAN_TOP_ENV   = LATENCY_DB=$(CLOCK_PLAN_TOP_DB) LATENCY_SPEF=$(CLOCK_PLAN_TOP_SPEF) \
+                       LATENCY_SDC=constraints/mrl_func.sdc LATENCY_LIBS="$(RC_TOP_LIBS)" \
+                       LATENCY_SLICE_LIB=$(SLICE_LIB_SLOW)
+
+.PHONY: clock-plan-top check-clock-plan-top
+clock-plan-top: TOOL_THREADS = $(CHECK_THREADS)
+clock-plan-top:
+	@mkdir -p $(CHECK_DIR)
+	@env $(CLOCK_PLAN_TOP_ENV) LATENCY_FILE=$(CLOCK_PLAN_TOP_FILE) \
+	   $(PNR_RUN) flow/mrl/clock_latency.tcl > $(CHECK_DIR)/clock_plan_top.log 2>&1; \
+	 status=$$?; grep -h "^clock plan\|^CLOCK PLAN" $(CHECK_DIR)/clock_plan_top.log; \
+	 [ $$status -eq 0 ] || echo "log: $(CHECK_DIR)/clock_plan_top.log"; exit $$status
+
+check-clock-plan-top: TOOL_THREADS = $(CHECK_THREADS)
+check-clock-plan-top:
+	@mkdir -p $(CHECK_DIR)
+	@env $(CLOCK_PLAN_TOP_ENV) LATENCY_FILE=$(CLOCK_PLAN_TOP_FILE) LATENCY_CHECK_PS=$(CLOCK_PLAN_TOP_PS) \
+	   $(PNR_RUN) flow/mrl/clock_latency.tcl > $(CHECK_DIR)/check_clock_plan_top.log 2>&1; \
+	 status=$$?; grep -h "^clock plan\|^CLOCK PLAN" $(CHECK_DIR)/check_clock_plan_top.log; \
+	 [ $$status -eq 0 ] || echo "log: $(CHECK_DIR)/check_clock_plan_top.log"; exit $$status
 
 # ----------------------------------------------------------------------------
 # Bad inputs

@@ -2,7 +2,7 @@
 # clock_trunk.tcl  Core clock trunk along the centre channel
 # ============================================================================
 
-source [file join [file dirname [info script]] outline.tcl]
+source [file join [file dirname [info script]] clock_taps.tcl]
 
 set outline [top_outline_from_db]
 set block   [ord::get_db_block]
@@ -140,16 +140,8 @@ foreach iterm $sinks {
     continue
   }
   set inst [$iterm getInst]
-  set box [expr {[[$inst getMaster] isBlock] ? [$iterm getBBox] : [$inst getBBox]}]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
-  if {$y <= $south_edge + 0.5} {
-    set row south
-  } elseif {$y >= $north_edge} {
-    set row north
-  } else {
-    set row centre
-  }
+  lassign [top_sink_point $iterm] x y
+  lassign [top_tap_of_point $outline $x $y] column row
   $iterm disconnect
   if {[regexp {^u_slice([0-7])$} [$inst getName] -> index]} {
     set column [expr {$index % 4}]
@@ -159,7 +151,6 @@ foreach iterm $sinks {
     lappend ::top_slice_taps [$tap getName]
     continue
   }
-  set column [expr {max(0, min(3, int(floor(($x - $x0 + [dict get $outline channel_x] / 2.0) / $pitch_x))))}]
   $iterm connect [dict get $taps $column $row]
   dict incr counts "$column $row"
 }

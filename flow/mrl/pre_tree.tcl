@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] tree_latency.tcl]
+source [file join [file dirname [info script]] clock_groups.tcl]
 
 # Written into the floorplan's SDC, which every placement stage reads
 read_sdc $::env(TOP_PRE_TREE_SDC)
