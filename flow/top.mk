@@ -22,7 +22,7 @@ TOP_FLOW        = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                     DESIGN_CONFIG=$(abspath $(TOP_FLOW_DIR)/config.mk) \
                     WORK_HOME=$(TOP_WORK) TOP_BUILD=$(TOP_WORK) \
                     SLICE_VIEW_DIR=$(abspath $(TOP_VIEWS)) \
-                    TOP_SCAN_CHAINS=$(TOP_SCAN_CHAINS) PNR_TOP_TCL=$(PNR_TOP_TCL) \
+                    TOP_SCAN_CHAINS=$(TOP_SCAN_CHAINS) PNR_TOP_TCL=$(PNR_TOP_TCL) PNR_HOLD_TCL=$(PNR_HOLD_TCL) \
                     OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOP_THREADS)
 
 TOP_TARGETS     = top-floorplan top-place top-bumps top-report top-picture \
@@ -69,7 +69,8 @@ $(TOP_DIR)/outline.mk: $(TOP_FLOW_DIR)/outline.tcl $(TOP_FLOW_DIR)/write_outline
 
 TOP_HOOKS       = $(addprefix $(TOP_FLOW_DIR)/,config.mk outline.tcl floorplan.tcl slices.tcl pins.tcl \
                     guides.tcl pdn.tcl global_place.tcl scan_swap.tcl scan_stitch.tcl scan_ports.tcl scan_tree.tcl \
-                    parasitics.tcl layer_rc.tcl pre_tree.tcl tree_latency.tcl) constraints/mrl_pre_tree.sdc \
+                    parasitics.tcl layer_rc.tcl pre_tree.tcl tree_latency.tcl clock_taps.tcl clock_groups.tcl \
+                    place_hold.tcl hold_plan.tcl) constraints/mrl_pre_tree.sdc constraints/mrl_latency.sdc \
                     $(PNR_TOP_TCL)
 
 # The flow tracks its own inputs only, so a changed hook or outline clears
@@ -83,12 +84,13 @@ top-floorplan: $(TOP_NETLIST) $(TOP_DIR)/hooks.stamp
 	$(TOP_FLOW) floorplan
 
 # The flow copies the floorplan's constraints to 3_place.sdc, while the
-# scan ports take their chains' clocks only once the chains are stitched, so
-# the constraints written then replace the copy.
+# scan ports take their chains' clocks only once the chains are stitched,
+# and the registers their taps' latencies only once they are placed, so the
+# constraints written after legalization replace the copy.
 top-place: top-floorplan
 	$(TOP_FLOW) place
-	cmp -s $(TOP_RESULTS)/3_3_place_gp.sdc $(TOP_RESULTS)/3_place.sdc \
-	  || cp $(TOP_RESULTS)/3_3_place_gp.sdc $(TOP_RESULTS)/3_place.sdc
+	cmp -s $(TOP_RESULTS)/3_5_place_dp.sdc $(TOP_RESULTS)/3_place.sdc \
+	  || cp $(TOP_RESULTS)/3_5_place_dp.sdc $(TOP_RESULTS)/3_place.sdc
 
 # ----------------------------------------------------------------------------
 # Reports at placement
@@ -139,7 +141,7 @@ top-bumps: top-floorplan
 TOP_LATE_FLOW     = $(TOP_FLOW) CORNERS="slow fast" PNR_CTS_TCL=$(PNR_CTS_TCL) PNR_HOLD_TCL=$(PNR_HOLD_TCL)
 TOP_REPORTS       = $(TOP_WORK)/reports/asap7/mrl/base
 TOP_FINAL_DIR     = $(TOP_DIR)/final
-TOP_HOOKS_CTS     = $(addprefix $(TOP_FLOW_DIR)/,config.mk cts.tcl clock_trunk.tcl post_cts.tcl scan_restitch.tcl \
+TOP_HOOKS_CTS     = $(addprefix $(TOP_FLOW_DIR)/,config.mk cts.tcl clock_trunk.tcl clock_taps.tcl post_cts.tcl scan_restitch.tcl \
                       hold_plan.tcl stage_report.tcl \
                       pre_tree_clear.tcl tree_latency.tcl) \
                     $(PNR_CTS_TCL) $(PNR_HOLD_TCL) $(TOP_SDC)

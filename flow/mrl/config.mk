@@ -77,6 +77,11 @@ export SKIP_REPORT_METRICS  = 1
 
 # Scan chains and the scan enable tree, after global placement
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
+
+# Hold paths that the clock plan decides, padded after legalization with
+# the planned latencies of each register's tap
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_hold.tcl
+export TOP_PLACE_HOLD_MARGIN = 12
 export TOP_SCAN_CHAINS     ?= 28
 export TOP_SCAN_MAX_LENGTH  = 400
 export TOP_SCAN_ENABLE_FANOUT = 24

@@ -11,7 +11,9 @@
 # false paths while this repair runs, because on estimates a margin there
 # buffered thousands of paths that extraction showed to meet hold.
 
-set hold_margin $::env(TOP_ECO_HOLD_MARGIN)
+# Placement pads these paths first with its own margin, and the tree pads
+# what its built clocks add with the extracted top's margin
+set hold_margin [expr {[info exists ::top_hold_plan_margin] ? $::top_hold_plan_margin : $::env(TOP_ECO_HOLD_MARGIN)}]
 
 # Options of the router's own hold repair
 set hold_options {}
