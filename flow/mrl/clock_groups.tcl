@@ -91,6 +91,13 @@ proc top_tap_groups {} {
   set block   [ord::get_db_block]
   set outline [top_outline_from_db]
   set groups  [dict create]
+
+  # Every tap has a group, empty while the registers are not yet placed
+  foreach column {0 1 2 3} {
+    foreach row {south centre north} {
+      dict set groups tap${column}_$row {}
+    }
+  }
   foreach pin [all_registers -clock_pins -clock clk] {
     set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
     set master [[$inst getMaster] getName]

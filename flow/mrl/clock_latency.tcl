@@ -74,7 +74,8 @@ dict for {name group} [top_clock_groups] {
     }
   }
   if {[llength $sinks] == 0} {
-    latency_fail "group $name has no sinks on the routed top"
+    puts "clock plan: group $name has no sinks on the routed top, left out"
+    continue
   }
   set early [mean [lmap pin $sinks {get_property $pin arrival_min_rise}]]
   set late  [mean [lmap pin $sinks {get_property $pin arrival_max_rise}]]

@@ -82,6 +82,7 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
 # the planned latencies of each register's tap
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_hold.tcl
 export TOP_PLACE_HOLD_MARGIN = 12
+export TOP_PLACE_SETUP_MARGIN = 20
 export TOP_SCAN_CHAINS     ?= 28
 export TOP_SCAN_MAX_LENGTH  = 400
 export TOP_SCAN_ENABLE_FANOUT = 24

@@ -16,6 +16,10 @@ estimate_parasitics -placement
 # capture, so the planned early and late latencies already give their
 # sign-off need, and placement times the buffers that they take
 set ::top_hold_plan_margin $::env(TOP_PLACE_HOLD_MARGIN)
+
+# The placement stages drop the repair's setup margin, so it comes back
+# under a name of its own
+set ::env(SETUP_SLACK_MARGIN) $::env(TOP_PLACE_SETUP_MARGIN)
 source [file join [file dirname [info script]] hold_plan.tcl]
 unset ::top_hold_plan_margin
 detailed_placement
