@@ -485,36 +485,70 @@ report-margin-causes:
 	 exit $$status
 
 # ----------------------------------------------------------------------------
+# Planned clock latencies of the slice
+# ----------------------------------------------------------------------------
+
+# Measured on the routed slice of a sign-off folder, whose layout database
+# only the sign-off timer reads. CLOCK_PLAN_RUN=$(PNR_RUN) with the flow's
+# CLOCK_PLAN_DB=$(SLICE_BACK_RESULTS)/6_final.odb reads the flow's own.
+CLOCK_PLAN_SLICE_SDC    = constraints/mrl_slice_latency.sdc
+CLOCK_PLAN_SLICE_GROUPS = flow/mrl_slice/clock_groups.tcl
+CLOCK_PLAN_DB          ?= $(SLICE_SIGNOFF_DIR)/layout/final.odb
+CLOCK_PLAN_SPEF        ?= $(SLICE_SIGNOFF_DIR)/parasitics/SS.spef
+CLOCK_PLAN_RUN         ?= $(SIGNOFF_TIMER_RUN)
+CLOCK_PLAN_ENV          = PLAN_DB=$(CLOCK_PLAN_DB) PLAN_SPEF=$(CLOCK_PLAN_SPEF) \
+                          PLAN_LIBS="$(call corner_cell_libs,SS) $(MACRO_LIBS)" \
+                          PLAN_SDC=constraints/mrl_slice_func.sdc PLAN_GROUPS=$(CLOCK_PLAN_SLICE_GROUPS)
+
+.PHONY: clock-plan-slice check-clock-plan-slice
+clock-plan-slice check-clock-plan-slice: TOOL_THREADS = $(CHECK_THREADS)
+clock-plan-slice:
+	@mkdir -p $(CHECK_DIR)
+	@env $(CLOCK_PLAN_ENV) PLAN_OUT=$(CLOCK_PLAN_SLICE_SDC) PLAN_TARGET=clock-plan-slice \
+	   CHECK_REPORT=$(CHECK_DIR)/clock_plan_slice.rpt \
+	   $(CLOCK_PLAN_RUN) scripts/clock_plan.tcl > $(CHECK_DIR)/clock_plan_slice.log 2>&1; \
+	 status=$$?; cat $(CHECK_DIR)/clock_plan_slice.rpt; \
+	 [ $$status -eq 0 ] || echo "log: $(CHECK_DIR)/clock_plan_slice.log"; exit $$status
+
+check-clock-plan-slice:
+	@mkdir -p $(CHECK_DIR)
+	@env $(CLOCK_PLAN_ENV) PLAN_CHECK=$(CLOCK_PLAN_SLICE_SDC) \
+	   CHECK_REPORT=$(CHECK_DIR)/check_clock_plan_slice.rpt \
+	   $(CLOCK_PLAN_RUN) scripts/clock_plan.tcl > $(CHECK_DIR)/check_clock_plan_slice.log 2>&1; \
+	 status=$$?; cat $(CHECK_DIR)/check_clock_plan_slice.rpt; \
+	 [ $$status -eq 0 ] || echo "log: $(CHECK_DIR)/check_clock_plan_slice.log"; exit $$status
+
+# ----------------------------------------------------------------------------
 # Planned clock latencies of the top
 # ----------------------------------------------------------------------------
 
-# Measured on the routed top at the slow corner, with sign-off's extraction
-# once it has run. The file is written into the source tree and committed,
-# so that its difference shows in review. The check compares it with the
-# routed top within CLOCK_PLAN_TOP_PS.
-CLOCK_PLAN_TOP_FILE ?= constraints/mrl_latency.sdc
-CLOCK_PLAN_TOP_DB   ?= $(TOP_RESULTS)/6_final.odb
-CLOCK_PLAN_TOP_SPEF ?= $(TOP_SIGNOFF_DIR)/parasitics/SS.spef
-CLOCK_PLAN_TOP_PS   ?= 10
-CLOCK_PLAN_TOP_ENV   = LATENCY_DB=$(CLOCK_PLAN_TOP_DB) LATENCY_SPEF=$(CLOCK_PLAN_TOP_SPEF) \
-                       LATENCY_SDC=constraints/mrl_func.sdc LATENCY_LIBS="$(RC_TOP_LIBS)" \
-                       LATENCY_SLICE_LIB=$(SLICE_LIB_SLOW)
+# Measured like the slice's, on the routed top of a sign-off folder. The
+# planned file is written into the source tree and committed, so that its
+# difference shows in review.
+CLOCK_PLAN_TOP_SDC    = constraints/mrl_latency.sdc
+CLOCK_PLAN_TOP_GROUPS = flow/mrl/clock_groups.tcl
+CLOCK_PLAN_TOP_DB    ?= $(TOP_SIGNOFF_DIR)/layout/final.odb
+CLOCK_PLAN_TOP_SPEF  ?= $(TOP_SIGNOFF_DIR)/parasitics/SS.spef
+CLOCK_PLAN_TOP_ENV    = PLAN_DB=$(CLOCK_PLAN_TOP_DB) PLAN_SPEF=$(CLOCK_PLAN_TOP_SPEF) \
+                        PLAN_LIBS="$(RC_TOP_LIBS)" PLAN_SDC=constraints/mrl_func.sdc \
+                        PLAN_GROUPS=$(CLOCK_PLAN_TOP_GROUPS)
 
 .PHONY: clock-plan-top check-clock-plan-top
-clock-plan-top: TOOL_THREADS = $(CHECK_THREADS)
+clock-plan-top check-clock-plan-top: TOOL_THREADS = $(CHECK_THREADS)
 clock-plan-top:
 	@mkdir -p $(CHECK_DIR)
-	@env $(CLOCK_PLAN_TOP_ENV) LATENCY_FILE=$(CLOCK_PLAN_TOP_FILE) \
-	   $(PNR_RUN) flow/mrl/clock_latency.tcl > $(CHECK_DIR)/clock_plan_top.log 2>&1; \
-	 status=$$?; grep -h "^clock plan\|^CLOCK PLAN" $(CHECK_DIR)/clock_plan_top.log; \
+	@env $(CLOCK_PLAN_TOP_ENV) PLAN_OUT=$(CLOCK_PLAN_TOP_SDC) PLAN_TARGET=clock-plan-top \
+	   CHECK_REPORT=$(CHECK_DIR)/clock_plan_top.rpt \
+	   $(CLOCK_PLAN_RUN) scripts/clock_plan.tcl > $(CHECK_DIR)/clock_plan_top.log 2>&1; \
+	 status=$$?; cat $(CHECK_DIR)/clock_plan_top.rpt; \
 	 [ $$status -eq 0 ] || echo "log: $(CHECK_DIR)/clock_plan_top.log"; exit $$status
 
-check-clock-plan-top: TOOL_THREADS = $(CHECK_THREADS)
 check-clock-plan-top:
 	@mkdir -p $(CHECK_DIR)
-	@env $(CLOCK_PLAN_TOP_ENV) LATENCY_FILE=$(CLOCK_PLAN_TOP_FILE) LATENCY_CHECK_PS=$(CLOCK_PLAN_TOP_PS) \
-	   $(PNR_RUN) flow/mrl/clock_latency.tcl > $(CHECK_DIR)/check_clock_plan_top.log 2>&1; \
-	 status=$$?; grep -h "^clock plan\|^CLOCK PLAN" $(CHECK_DIR)/check_clock_plan_top.log; \
+	@env $(CLOCK_PLAN_TOP_ENV) PLAN_CHECK=$(CLOCK_PLAN_TOP_SDC) \
+	   CHECK_REPORT=$(CHECK_DIR)/check_clock_plan_top.rpt \
+	   $(CLOCK_PLAN_RUN) scripts/clock_plan.tcl > $(CHECK_DIR)/check_clock_plan_top.log 2>&1; \
+	 status=$$?; cat $(CHECK_DIR)/check_clock_plan_top.rpt; \
 	 [ $$status -eq 0 ] || echo "log: $(CHECK_DIR)/check_clock_plan_top.log"; exit $$status
 
 # ----------------------------------------------------------------------------
@@ -567,10 +601,12 @@ check-cases:
 	   STAGE_PARASITICS=placement STAGE_WIRE_RC=flow/mrl_slice/parasitics.tcl CHECK_LIBS="$(RC_SLICE_LIBS)" \
 	   MARGIN_REFERENCE=$(SLICE_SIGNOFF_DIR)/timing/func/SS/sta.tsv MARGIN_PATHS=tests/cases/margin_paths_empty.tsv \
 	   $(PNR_RUN) scripts/margin_causes.tcl; \
-	 expect_fail clock_plan_top_stale env $(CLOCK_PLAN_TOP_ENV) LATENCY_FILE=tests/cases/mrl_latency_stale.sdc \
-	   LATENCY_CHECK_PS=$(CLOCK_PLAN_TOP_PS) $(PNR_RUN) flow/mrl/clock_latency.tcl; \
+	 expect_fail clock_plan_top_stale env $(CLOCK_PLAN_TOP_ENV) PLAN_CHECK=tests/cases/mrl_latency_stale.sdc \
+	   $(CLOCK_PLAN_RUN) scripts/clock_plan.tcl; \
 	 expect_fail hold_buffers_slow_library env HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) HOLD_DB=$(HOLD_RESULTS)/6_final.odb \
 	   HOLD_PARASITICS=$(HOLD_RESULTS)/6_final.spef CHECK_SDC=constraints/mrl_func.sdc \
 	   CHECK_LIBS="$(call corner_cell_libs,SS) $(MACRO_LIBS) $(HOLD_VIEWS)/mrl_slice_fast.lib" \
 	   $(PNR_RUN) scripts/hold_buffers.tcl; \
+	 expect_fail clock_plan_s18 env $(CLOCK_PLAN_ENV) PLAN_CHECK=tests/cases/clock_plan_s18.sdc \
+	   $(CLOCK_PLAN_RUN) scripts/clock_plan.tcl; \
 	 exit $$failed

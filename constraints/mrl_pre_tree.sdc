@@ -3,20 +3,25 @@
 # ============================================================================
 
 # Flow only, read after the functional constraints from the floorplan to
-# the last placement stage, with the groups of clock_groups.tcl loaded.
-# Sign-off never reads it. The clock tree stage removes every latency again
-# before the tree is built.
+# the last placement stage, with the procs of clock_taps.tcl loaded. Sign-off
+# never reads it. The clock tree stage removes every latency again before
+# the tree is built.
 
-# ---- Groups ----------------------------------------------------------------
-
-# Registers are sorted onto their taps by location, so the groups are found
-# again at each read
-unset -nocomplain ::top_clock_group_cache
-
-# ---- Latencies -------------------------------------------------------------
+# ---- Planned latencies -----------------------------------------------------
 
 # Clocks (the port budgets count from them), registers by trunk tap, clock
-# gates by group, registers behind the gates, and the slices. A slice's
-# value includes its view's own insertion, since the timer adds none for a
-# clock without slew off an ideal latency at the pin.
-source [file join [file dirname $::env(TOP_PRE_TREE_SDC)] mrl_latency.sdc]
+# gates and the registers behind them by gate group, and the slices' clock
+# pins. Registers are sorted onto their taps by location, so the taps are
+# found again at each read.
+unset -nocomplain ::top_tap_cache
+set latency_file [file join [file dirname $::env(TOP_PRE_TREE_SDC)] mrl_latency.sdc]
+source $latency_file
+
+# ---- Slices ----------------------------------------------------------------
+
+# The timer adds none of a view's own insertion for a clock without slew
+# off an ideal latency at its pin, so the slices' latencies are their
+# registers' arrivals: the planned pin arrival plus the view's insertion.
+lassign [top_slice_view_insertion] view_early view_late
+set_clock_latency -min [expr {[top_planned_latency $latency_file slices min] + $view_early}] $slices
+set_clock_latency -max [expr {[top_planned_latency $latency_file slices max] + $view_late}] $slices
