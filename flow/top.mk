@@ -142,10 +142,11 @@ TOP_LATE_FLOW     = $(TOP_FLOW) CORNERS="slow fast" PNR_CTS_TCL=$(PNR_CTS_TCL) P
 TOP_REPORTS       = $(TOP_WORK)/reports/asap7/mrl/base
 TOP_FINAL_DIR     = $(TOP_DIR)/final
 TOP_HOOKS_CTS     = $(addprefix $(TOP_FLOW_DIR)/,config.mk cts.tcl clock_trunk.tcl clock_taps.tcl post_cts.tcl scan_restitch.tcl \
-                      hold_plan.tcl stage_report.tcl \
+                      hold_plan.tcl hold_repair.tcl stage_report.tcl \
                       pre_tree_clear.tcl tree_latency.tcl) \
                     $(PNR_CTS_TCL) $(PNR_HOLD_TCL) $(TOP_SDC)
-TOP_HOOKS_ROUTE   = $(addprefix $(TOP_FLOW_DIR)/,global_route.tcl detail_route.tcl route_eco.tcl) \
+TOP_HOOKS_ROUTE   = $(addprefix $(TOP_FLOW_DIR)/,pre_global_route.tcl hold_repair.tcl global_route.tcl \
+                      detail_route.tcl route_eco.tcl) \
                     $(PNR_HOLD_TCL)
 TOP_HOOKS_FINAL   = $(TOP_FLOW_DIR)/final.tcl
 

@@ -152,10 +152,15 @@ export SLICE_CLOCK_MAX_SLEW = 50
 export SETUP_SLACK_MARGIN   = 20
 export HOLD_SLACK_MARGIN    = -1
 
+# Setup margin that the hold repairs of the tree and the global route keep,
+# so that their buffers stay off the ends near the worst setup slack
+export TOP_HOLD_SETUP_MARGIN = 20
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
+export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/detail_route.tcl
 

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] stage_report.tcl]
+source [file join [file dirname [info script]] hold_repair.tcl]
 
 estimate_parasitics -placement
 
@@ -293,7 +294,7 @@ top_stage_report cts_tree $::env(REPORTS_DIR)/top_cts_tree.rpt
 # Repair
 # ----------------------------------------------------------------------------
 
-repair_timing_helper
+top_repair_timing
 
 # Output port buffers placed above and gates remapped by the setup repair
 # come after placement's slew and load repair, and global routing repaired
