@@ -2,6 +2,59 @@
 # place_hold.tcl  Hold of the clock plan padded at placement
 # ============================================================================
 
+source [file join [file dirname [info script]] clock_taps.tcl]
+
+# ----------------------------------------------------------------------------
+# Clock gates on the tap of their registers
+# ----------------------------------------------------------------------------
+
+# A gate that the placer left on another tap than most of its registers
+# clocks them through a branch from that tap, so a path from its registers
+# to their neighbours on the other gate crosses two taps (skid_data[42] to
+# main_data[42] of response channel 0, 82 ps apart in run I3). Such a gate
+# moves to the middle of its registers on their own tap.
+set block   [ord::get_db_block]
+set outline [top_outline_from_db]
+set units   [$block getDbUnitsPerMicron]
+set moved   0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gate_tap [top_tap_of_point $outline {*}[top_sink_point [$inst findITerm CLK]]]
+  set points [dict create]
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set point [top_sink_point $iterm]
+      dict lappend points [top_tap_of_point $outline {*}$point] $point
+    }
+  }
+  set tap ""
+  set count 0
+  dict for {candidate list} $points {
+    if {[llength $list] > $count} {
+      set tap $candidate
+      set count [llength $list]
+    }
+  }
+  if {$tap eq "" || $tap eq $gate_tap} {
+    continue
+  }
+  set x [expr {[tcl::mathop::+ {*}[lmap point [dict get $points $tap] {lindex $point 0}]] / $count}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point [dict get $points $tap] {lindex $point 1}]] / $count}]
+  $inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+  incr moved
+  puts "place hold: [$inst getName] moved from tap [join $gate_tap _] to [join $tap _] ($count registers)"
+}
+if {$moved} {
+  detailed_placement
+}
+puts "place hold: $moved clock gates moved onto their registers' tap"
+
+# ----------------------------------------------------------------------------
+# Planned latencies
+# ----------------------------------------------------------------------------
+
 # The planned latencies are assigned again after legalization, so that
 # every register carries the latency of the tap that it will hang on
 read_sdc $::env(TOP_CONSTRAINTS)
