@@ -154,7 +154,7 @@ export HOLD_SLACK_MARGIN    = -1
 
 # Setup margin that the hold repairs of the tree and the global route keep,
 # so that their buffers stay off the ends near the worst setup slack
-export TOP_HOLD_SETUP_MARGIN = 100
+export TOP_HOLD_SETUP_MARGIN = 20
 
 # ----------------------------------------------------------------------------
 # Routing
