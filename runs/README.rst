@@ -128,6 +128,12 @@ I4   top    slack and electrical, PARTIAL    +146.2    0         +6.2       n/r 
 T43  top    make signoff, PASS, recorded     +146.2    0         +6.2       n/r        0          35,505 / n/r    b34cc86     releases.rst
 T44  top    release sign-off, FAIL           +146.2    0         +6.2       n/r        0          35,505 / n/r    b34cc86     releases.rst
 T45  top    release sign-off, PASS           +146.2    0         +6.2       n/r        0          35,505 / n/r    b34cc86     releases.rst
+V1   top    slack and electrical, PARTIAL    +136.2    0         +0.2       n/r        0          35,419 / n/r    4bc1f12     top_clock_plan.rst
+V2   top    slack and electrical, PARTIAL    +137.4    0         +0.9       n/r        0          35,142 / n/r    fd40705     top_clock_plan.rst
+V3   top    slack and electrical, PARTIAL    +103.8    0         +0.7       n/r        0          35,334 / n/r    none        top_clock_plan.rst
+V4   top    slack and electrical, PARTIAL    +130.0    0         +7.6       n/r        0          35,290 / n/r    7023c57     top_clock_plan.rst
+V5   top    final, equal to V4               +130.0    0         +7.6       n/r        0          35,290 / n/r    776594a     top_clock_plan.rst
+V6   top    slack and electrical, PARTIAL    +94.1     0         +6.8       n/r        0          35,417 / n/r    none        top_clock_plan.rst
 ===  =====  ===============================  ========  ========  =========  =========  =========  ==============  ==========  =========================
 
 The slice's top-level utilization is that of its core (15,518 um2) and the
