@@ -77,12 +77,6 @@ export SKIP_REPORT_METRICS  = 1
 
 # Scan chains and the scan enable tree, after global placement
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
-
-# Hold paths that the clock plan decides, padded after legalization with
-# the planned latencies of each register's tap
-export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_hold.tcl
-export TOP_PLACE_HOLD_MARGIN = 12
-export TOP_PLACE_SETUP_MARGIN = 20
 export TOP_SCAN_CHAINS     ?= 28
 export TOP_SCAN_MAX_LENGTH  = 400
 export TOP_SCAN_ENABLE_FANOUT = 24
@@ -90,6 +84,13 @@ export TOP_SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_R
 export TOP_SCAN_ENABLE_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
 export TOP_SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_R
 export TOP_SCAN_PORT_SEGMENT = 100
+
+# Clock gates go onto their registers' tap, and the hold paths that the
+# clock plan decides are padded, after legalization with the planned
+# latencies of each register's tap. Margins in ps.
+export POST_DETAIL_PLACE_TCL  = $(TOP_FLOW)/place_hold.tcl
+export TOP_PLACE_HOLD_MARGIN  = 12
+export TOP_PLACE_SETUP_MARGIN = 20
 
 # ----------------------------------------------------------------------------
 # Corners
@@ -147,14 +148,11 @@ export SLICE_CLOCK_MAX_SLEW = 50
 # buffers). At 0 the router's repair still pads paths that meet hold
 # narrowly (1,210 buffers at global routing for 13 failing endpoints in run
 # T36), and a margin just under 0 ends that. The paths whose hold need the
-# clock plan fixes (clk to reg_clk registers, and the ports) are padded with
-# the extracted top's margin right after the tree's repair (hold_plan.tcl).
+# clock plan fixes (clk to reg_clk registers, and the ports) are padded at
+# placement (TOP_PLACE_HOLD_MARGIN) and again with the extracted top's
+# margin right after the tree's repair (hold_plan.tcl).
 export SETUP_SLACK_MARGIN   = 20
 export HOLD_SLACK_MARGIN    = -1
-
-# Setup margin that the hold repairs of the tree and the global route keep,
-# so that their buffers stay off the ends near the worst setup slack
-export TOP_HOLD_SETUP_MARGIN = 20
 
 # ----------------------------------------------------------------------------
 # Routing
