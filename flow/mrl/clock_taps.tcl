@@ -1,8 +1,12 @@
 # ============================================================================
-# clock_taps.tcl  Trunk tap of a sink by its location
+# clock_taps.tcl  Trunk taps and sink groups of the planned top tree
 # ============================================================================
 
 source [file join [file dirname [info script]] outline.tcl]
+
+# ----------------------------------------------------------------------------
+# Tap by location
+# ----------------------------------------------------------------------------
 
 # Returns {column row} of the tap that a sink at (x, y) um hangs on. The
 # west strip hangs on column 0 and the east strip on column 3. The south

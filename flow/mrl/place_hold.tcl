@@ -1,5 +1,5 @@
 # ============================================================================
-# place_hold.tcl  Hold of the clock plan padded at placement
+# place_hold.tcl  Gate taps and clock-plan hold padded at placement
 # ============================================================================
 
 source [file join [file dirname [info script]] clock_taps.tcl]
