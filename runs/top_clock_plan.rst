@@ -53,14 +53,16 @@ layout (largest difference 0.0 ps). On the layout of V2 it fails by up
 to 22.5 ps (``tap0_south``, 20 registers), since each build balances its own
 tree. The case ``clock_plan_top_stale`` in ``make check-cases`` gives the
 values of T20 in today's groups, and the check fails on them by up to
-59.7 ps.
+59.7 ps on the release layout and 65.1 ps on that of V4.
 
 2 Hold needs of the clock plan
 ==============================
 
-The 1,098 hold buffers that the tree's repair added in release 1.2 sit in
-front of 509 endpoints. Their worst hold paths, timed on the tree database,
-fall into the classes below (467 endpoints, 42 names not found).
+The 1,145 hold buffers of the tree in release 1.2 sit in front of 509
+endpoints. A session script (not kept) timed the worst hold path of each
+on the tree database at the slow corner and sorted its launch and capture
+registers by the tap or gate group that clocks them. The 467 endpoints
+whose names it found fall into the classes below.
 
 ==========================================  =========
 Launch to capture                           Endpoints
@@ -105,16 +107,17 @@ V1   latencies per tap from release 1.2, ports and ``clk`` to            4bc1f12
      ``reg_clk`` padded at placement to 12 ps
 V2   tree and global route repair setup alone, then hold on the ends     fd40705
      that miss the margin only, with a 20 ps setup margin
-V3   hold repairs keep a 100 ps setup margin, placement pads to 30 ps    86ae12b
+V3   hold repairs keep a 100 ps setup margin, placement pads to 30 ps    none
 V4   as V3 with placement at 12 ps, clock gates moved onto the tap of    7023c57
      their registers
 V5   as V4 with the hold repairs' setup margin at 20 ps                  776594a
 V6   as V5 with placement at 30 ps                                       none
 ===  ==================================================================  =======
 
-The 30 ps placement margin of V3 and V6 was never committed. V5 built a
-tree and a routed top byte-equal to those of V4, so the hold repairs'
-setup margin changed nothing, and the flow's own 20 ps is kept. The flow
+The 30 ps placement margin of V3 and V6 was never committed (the 100 ps
+setup margin of V3 is in 86ae12b). V5 built a tree database byte-equal to
+that of V4 and the same routed top, so the hold repairs' setup margin
+changed nothing, and the flow's own 20 ps is kept. The flow
 of V5, whose figures are those of V4, is the result.
 
 4 Figures
@@ -174,7 +177,21 @@ Which cells that repair slows changes from build to build (27 endpoints in
 1.2, 103 to 280 here) with every change before it, so the runs do not
 separate the effect of each fix on that class.
 
-5 Not run and open
+5 Result
+========
+
+The flow of V5 (figures of V4) is kept. Against release 1.2 it has 482
+fewer hold buffers, 215 fewer routed cells and sign-off hold +7.6 ps
+against +6.2 ps, and it gives up 16.2 ps of sign-off setup (+130.0 ps
+against +146.2 ps). ``make check-clock`` on the layout of V4 reads the
+clock insertion below (release 1.2: ``clk`` 553.0 to 622.0 ps)::
+
+   clock    registers  macros    min ps   mean ps    max ps   skew ps    target
+   clk          37016      72     562.5     606.9     627.9      65.4   595+-50
+   reg_clk        167       0     719.6     720.1     720.8       1.2   714+-50
+   CLOCK INSERTION PASS
+
+6 Not run and open
 ==================
 
 No whole sign-off, power, IR drop, flat timing or equivalence run was made
@@ -182,3 +199,6 @@ on V1 to V6. The routed stage's extraction and hold margin were left as in
 release 1.2. No run meets the 35.3 ps stage margin at placement, the tree
 or the global route, and no run keeps sign-off setup at the release's
 +146.2 ps. V1 to V3 read sign-off hold below the release's +6.2 ps.
+``make check-clock`` ran on V4 alone. The cells that the tree's setup
+repair resizes on paths that met, which now lead the placement and tree
+margins, are left for a change of that repair.
