@@ -114,6 +114,13 @@ export TOP_PRE_TREE_SDC     = $(TOP_ROOT)/constraints/mrl_pre_tree.sdc
 export PRE_CTS_TCL          = $(TOP_FLOW)/cts.tcl
 export POST_CTS_TCL         = $(TOP_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# The repairs of the tree and the global route swap the threshold of cells
+# on paths that met, which placement never sees. In run V4 that slowed the
+# counters by up to 511.6 ps after placement (stage margin 474.3 ps), and
+# without the swaps run V7 read 167.1 ps with sign-off setup +148.2 ps.
+export SKIP_VT_SWAP         = 1
+
 export TOP_CONSTRAINTS      = $(SDC_FILE)
 export TOP_PORT_BUFFER      = BUFx2_ASAP7_75t_R
 
