@@ -134,6 +134,7 @@ V3   top    slack and electrical, PARTIAL    +103.8    0         +0.7       n/r 
 V4   top    slack and electrical, PARTIAL    +130.0    0         +7.6       n/r        0          35,290 / n/r    7023c57     top_clock_plan.rst
 V5   top    final, equal to V4               +130.0    0         +7.6       n/r        0          35,290 / n/r    776594a     top_clock_plan.rst
 V6   top    slack and electrical, PARTIAL    +94.1     0         +6.8       n/r        0          35,417 / n/r    none        top_clock_plan.rst
+V7   top    slack and electrical, PARTIAL    +148.2    0         +5.9       n/r        0          35,055 / n/r    edbcef5     top_clock_plan.rst
 ===  =====  ===============================  ========  ========  =========  =========  =========  ==============  ==========  =========================
 
 The slice's top-level utilization is that of its core (15,518 um2) and the

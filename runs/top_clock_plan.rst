@@ -12,10 +12,10 @@ Until the tree is built, the top is timed with planned clock latencies
 one late value for every trunk register, one per gate group and one for the
 slices, measured on the top of run T20. At placement 82 endpoints over the
 stage margin (up to 238.6 ps) carried hold buffers that the tree added, and
-43 more carried buffers of the global route. Runs V1 to V6 measured the
+43 more carried buffers of the global route. Runs V1 to V7 measured the
 planned latencies again per trunk tap, padded the hold needs of the clock
-plan at placement, and split the later hold repairs from the setup
-repairs. Each rebuilt the top from its floorplan with six threads, from the
+plan at placement, split the later hold repairs from the setup
+repairs, and kept those repairs from swapping thresholds. Each rebuilt the top from its floorplan with six threads, from the
 synthesized netlist, the slice views and the slice layout of release 1.2
 (runs S34 and T43), which stayed unchanged. Each layout was judged by
 ``signoff run signoff/mrl.toml --only slack,electrical -j 4``, by ``make
@@ -112,13 +112,14 @@ V4   as V3 with placement at 12 ps, clock gates moved onto the tap of    7023c57
      their registers
 V5   as V4 with the hold repairs' setup margin at 20 ps                  776594a
 V6   as V5 with placement at 30 ps                                       none
+V7   as V5, the repairs of the tree and the global route swap no         edbcef5
+     thresholds
 ===  ==================================================================  =======
 
 The 30 ps placement margin of V3 and V6 was never committed (the 100 ps
 setup margin of V3 is in 86ae12b). V5 built a tree database byte-equal to
 that of V4 and the same routed top, so the hold repairs' setup margin
-changed nothing, and the flow's own 20 ps is kept. The flow
-of V5, whose figures are those of V4, is the result.
+changed nothing, and the flow's own 20 ps is kept.
 
 4 Figures
 =========
@@ -129,76 +130,84 @@ The placed top is read with the planned latencies of each run. Sign-off
 setup is at the slow corner and hold at the fast corner, from each build's
 partial run. Hold buffers are counted by the stage that added them.
 
-======================================  ============  ============  ============  ============  ============  ============
-Figure                                  1.2           V1            V2            V3            V4            V6
-======================================  ============  ============  ============  ============  ============  ============
-Stage margin, placement (ps / over)     238.6 / 209   242.7 / 299   246.6 / 281   273.0 / 395   474.3 / 401   636.7 / 357
-Stage margin, tree (ps / over)          86.6 / 98     110.8 / 164   115.1 / 253   88.8 / 100    139.8 / 522   119.2 / 275
-Stage margin, global route (ps / over)  54.9 / 17     50.2 / 9      62.8 / 7      52.1 / 19     66.0 / 16     79.9 / 21
-Stage margin, routed (ps / over)        29.1 / 0      15.4 / 0      21.3 / 0      23.8 / 0      22.6 / 0      27.4 / 0
-Placed top, worst setup (ps)            -50.8         +11.3         +11.3         +11.3         +11.3         +11.3
-Sign-off setup (ps)                     +146.2        +136.2        +137.4        +103.8        +130.0        +94.1
-Sign-off hold (ps)                      +6.2          +0.2          +0.9          +0.7          +7.6          +6.8
-Routed cells                            35,505        35,419        35,142        35,334        35,290        35,417
-Hold buffers, placement                 0             194           194           205           194           205
-Hold buffers, tree                      1,145         513           388           360           349           302
-Hold buffers, global route              352           399           117           83            308           234
-Hold buffers, routed                    35            57            188           187           199           234
-Hold buffers, all                       1,532         1,163         887           835           1,050         975
-======================================  ============  ============  ============  ============  ============  ============
+======================================  ============  ============  ============  ============  ============  ============  ============
+Figure                                  1.2           V1            V2            V3            V4            V6            V7
+======================================  ============  ============  ============  ============  ============  ============  ============
+Stage margin, placement (ps / over)     238.6 / 209   242.7 / 299   246.6 / 281   273.0 / 395   474.3 / 401   636.7 / 357   167.1 / 191
+Stage margin, tree (ps / over)          86.6 / 98     110.8 / 164   115.1 / 253   88.8 / 100    139.8 / 522   119.2 / 275   90.9 / 107
+Stage margin, global route (ps / over)  54.9 / 17     50.2 / 9      62.8 / 7      52.1 / 19     66.0 / 16     79.9 / 21     67.1 / 39
+Stage margin, routed (ps / over)        29.1 / 0      15.4 / 0      21.3 / 0      23.8 / 0      22.6 / 0      27.4 / 0      31.5 / 0
+Placed top, worst setup (ps)            -50.8         +11.3         +11.3         +11.3         +11.3         +11.3         +11.3
+Sign-off setup (ps)                     +146.2        +136.2        +137.4        +103.8        +130.0        +94.1         +148.2
+Sign-off hold (ps)                      +6.2          +0.2          +0.9          +0.7          +7.6          +6.8          +5.9
+Routed cells                            35,505        35,419        35,142        35,334        35,290        35,417        35,055
+Hold buffers, placement                 0             194           194           205           194           205           194
+Hold buffers, tree                      1,145         513           388           360           349           302           355
+Hold buffers, global route              352           399           117           83            308           234           219
+Hold buffers, routed                    35            57            188           187           199           234           257
+Hold buffers, all                       1,532         1,163         887           835           1,050         975           1,025
+======================================  ============  ============  ============  ============  ============  ============  ============
 
 The endpoints over the margin whose optimism comes from hold buffers are
 counted below by the stage that added the buffers (count / worst ps, from
 ``make report-margin-causes``).
 
-===================================  ============  ============  ============  ============  ============  ============
-Class and stage timed                1.2           V1            V2            V3            V4            V6
-===================================  ============  ============  ============  ============  ============  ============
-Tree hold buffers, at placement      82 / 238.6    51 / 132.3    48 / 101.2    8 / 130.6     40 / 93.5     2 / 72.7
-Route hold buffers, at placement     43 / 126.1    12 / 130.6    1 / 58.8      3 / 85.8      8 / 166.4     6 / 141.8
-Route hold buffers, at the tree      54 / 57.6     34 / 71.0     3 / 115.1     12 / 83.0     14 / 139.8    30 / 119.2
-Resizing or Vt swap, at placement    27 / 210.2    103 / 242.7   112 / 246.6   280 / 273.0   257 / 474.3   171 / 262.4
-Resizing or Vt swap, at the tree     0             16 / 50.1     140 / 56.2    0             338 / 134.0   153 / 105.8
-===================================  ============  ============  ============  ============  ============  ============
+===================================  ============  ============  ============  ============  ============  ============  ============
+Class and stage timed                1.2           V1            V2            V3            V4            V6            V7
+===================================  ============  ============  ============  ============  ============  ============  ============
+Tree hold buffers, at placement      82 / 238.6    51 / 132.3    48 / 101.2    8 / 130.6     40 / 93.5     2 / 72.7      58 / 120.3
+Route hold buffers, at placement     43 / 126.1    12 / 130.6    1 / 58.8      3 / 85.8      8 / 166.4     6 / 141.8     1 / 57.5
+Route hold buffers, at the tree      54 / 57.6     34 / 71.0     3 / 115.1     12 / 83.0     14 / 139.8    30 / 119.2    6 / 90.9
+Resizing or Vt swap, at placement    27 / 210.2    103 / 242.7   112 / 246.6   280 / 273.0   257 / 474.3   171 / 262.4   31 / 167.1
+Resizing or Vt swap, at the tree     0             16 / 50.1     140 / 56.2    0             338 / 134.0   153 / 105.8   0
+===================================  ============  ============  ============  ============  ============  ============  ============
 
 Padding at placement and the split repairs cut the hold buffers by 369 to
 697, and the endpoints that tree hold buffers put over the placement
-margin from 82 to between 2 and 51. A 30 ps placement margin left 8 and 2
+margin from 82 to between 2 and 58. A 30 ps placement margin left 8 and 2
 of them (V3, V6) against 48 and 40 at 12 ps (V2, V4), but sign-off setup
-then fell to +103.8 and +94.1 ps, so the flow keeps 12 ps. The placement and tree margins did not fall,
-because the tree's setup repair, which sizes every cell for slack and area
-and not only those of failing paths, now leads them. In V4 it slowed the
-counter paths of ``u_counters`` by up to 511.6 ps after placement::
+then fell to +103.8 and +94.1 ps, so the flow keeps 12 ps.
+
+Up to V6 the placement and tree margins did not fall, because the repairs
+of the tree and the global route swapped thresholds of cells on paths that
+met, which placement never sees. In V4 that slowed the counter paths of
+``u_counters`` by up to 511.6 ps after placement::
 
    stage    optimism    clock    cells     wire    other  class                endpoint
    3_place     474.3    -28.5    511.6     -8.9      0.0  resizing or Vt swap  u_counters.counter_value[163]$_SDFF_PP0_/D
 
-Which cells that repair slows changes from build to build (27 endpoints in
-1.2, 103 to 280 here) with every change before it, so the runs do not
-separate the effect of each fix on that class.
+Which cells those repairs slowed changed from build to build (27 endpoints
+in 1.2, 103 to 280 in V1 to V6) with every change before them. V7 keeps
+them from swapping thresholds (``SKIP_VT_SWAP``), the tree's repair then
+resizes 7,138 cells and swaps none, and the class falls to 31 endpoints
+(167.1 ps) at placement and none at the tree.
 
 5 Result
 ========
 
-The flow of V5 (figures of V4) is kept. Against release 1.2 it has 482
-fewer hold buffers, 215 fewer routed cells and sign-off hold +7.6 ps
-against +6.2 ps, and it gives up 16.2 ps of sign-off setup (+130.0 ps
-against +146.2 ps). ``make check-clock`` on the layout of V4 reads the
-clock insertion below (release 1.2: ``clk`` 553.0 to 622.0 ps)::
+The flow of V7 is kept. Against release 1.2 it lowers the placement
+margin from 238.6 to 167.1 ps, has 507 fewer hold buffers and 450 fewer
+routed cells, and keeps sign-off setup (+148.2 ps against +146.2 ps).
+Sign-off hold reads +5.9 ps against +6.2 ps, on the SI pin of
+``main_data[14]`` in the output buffer of response channel 0. The global
+route margin rose from 54.9 to 67.1 ps, and its 16 worst endpoints carry
+hold buffers that the routed top's repair adds (up to 67.1 ps). ``make check-clock`` on the layout of V7
+reads the clock insertion below (release 1.2: ``clk`` 553.0 to 622.0 ps)::
 
    clock    registers  macros    min ps   mean ps    max ps   skew ps    target
-   clk          37016      72     562.5     606.9     627.9      65.4   595+-50
-   reg_clk        167       0     719.6     720.1     720.8       1.2   714+-50
+   clk          37016      72     563.3     606.9     627.4      64.1   595+-50
+   reg_clk        167       0     718.5     719.2     720.4       1.9   714+-50
    CLOCK INSERTION PASS
 
 6 Not run and open
 ==================
 
 No whole sign-off, power, IR drop, flat timing or equivalence run was made
-on V1 to V6. The routed stage's extraction and hold margin were left as in
+on V1 to V7. The routed stage's extraction and hold margin were left as in
 release 1.2. No run meets the 35.3 ps stage margin at placement, the tree
 or the global route, and no run keeps sign-off setup at the release's
-+146.2 ps. V1 to V3 read sign-off hold below the release's +6.2 ps.
-``make check-clock`` ran on V4 alone. The cells that the tree's setup
-repair resizes on paths that met, which now lead the placement and tree
-margins, are left for a change of that repair.
++146.2 ps but V7, which reads hold 0.3 ps below the release.
+``make check-clock`` ran on V4 and V7 alone (V4: ``clk`` 562.5 to
+627.9 ps). The tree's hold buffers (58 endpoints, up to 120.3 ps) and its
+setup repair buffers and rewiring now lead the placement margin, and wire
+estimates the tree margin.
