@@ -9,7 +9,7 @@ CHECK_DIR        = $(BUILD_DIR)/checks
 CHECK_THREADS    = 2
 CHECK_TARGETS    = check-scan-slice check-scan-top check-x-control check-x-control-netlist \
                    check-slvt check-clock-slice check-clock check-flat-timing check-top-floorplan \
-                   check-rc-fit check-stage-margins check-hold-gap check-cases
+                   check-rc-fit check-stage-margins check-hold-gap check-clock-plan-slice check-clock-plan-top check-cases
 $(CHECK_TARGETS): TOOL_THREADS = $(CHECK_THREADS)
 
 # ----------------------------------------------------------------------------
@@ -636,6 +636,39 @@ report-hold-buffers-slice:
 	 exit $$status
 
 # ----------------------------------------------------------------------------
+# Planned clock latencies of the top
+# ----------------------------------------------------------------------------
+
+# Measured like the slice's, on the routed top of a sign-off folder. The
+# planned file is written into the source tree and committed, so that its
+# difference shows in review.
+CLOCK_PLAN_TOP_SDC    = constraints/mrl_latency.sdc
+CLOCK_PLAN_TOP_GROUPS = flow/mrl/clock_groups.tcl
+CLOCK_PLAN_TOP_DB    ?= $(TOP_SIGNOFF_DIR)/layout/final.odb
+CLOCK_PLAN_TOP_SPEF  ?= $(TOP_SIGNOFF_DIR)/parasitics/SS.spef
+CLOCK_PLAN_TOP_ENV    = PLAN_DB=$(CLOCK_PLAN_TOP_DB) PLAN_SPEF=$(CLOCK_PLAN_TOP_SPEF) \
+                        PLAN_LIBS="$(RC_TOP_LIBS)" PLAN_SDC=constraints/mrl_func.sdc \
+                        PLAN_GROUPS=$(CLOCK_PLAN_TOP_GROUPS)
+
+.PHONY: clock-plan-top check-clock-plan-top
+clock-plan-top check-clock-plan-top: TOOL_THREADS = $(CHECK_THREADS)
+clock-plan-top:
+	@mkdir -p $(CHECK_DIR)
+	@env $(CLOCK_PLAN_TOP_ENV) PLAN_OUT=$(CLOCK_PLAN_TOP_SDC) PLAN_TARGET=clock-plan-top \
+	   CHECK_REPORT=$(CHECK_DIR)/clock_plan_top.rpt \
+	   $(CLOCK_PLAN_RUN) scripts/clock_plan.tcl > $(CHECK_DIR)/clock_plan_top.log 2>&1; \
+	 status=$$?; cat $(CHECK_DIR)/clock_plan_top.rpt; \
+	 [ $$status -eq 0 ] || echo "log: $(CHECK_DIR)/clock_plan_top.log"; exit $$status
+
+check-clock-plan-top:
+	@mkdir -p $(CHECK_DIR)
+	@env $(CLOCK_PLAN_TOP_ENV) PLAN_CHECK=$(CLOCK_PLAN_TOP_SDC) \
+	   CHECK_REPORT=$(CHECK_DIR)/check_clock_plan_top.rpt \
+	   $(CLOCK_PLAN_RUN) scripts/clock_plan.tcl > $(CHECK_DIR)/check_clock_plan_top.log 2>&1; \
+	 status=$$?; cat $(CHECK_DIR)/check_clock_plan_top.rpt; \
+	 [ $$status -eq 0 ] || echo "log: $(CHECK_DIR)/check_clock_plan_top.log"; exit $$status
+
+# ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
 
@@ -688,6 +721,8 @@ check-cases:
 	 expect_fail wire_classes_unparsed env WIRE_STEP=stage STAGE_NAME=4_cts \
 	   WIRE_CLASSES=tests/cases/wire_classes_unparsed.rpt WIRE_PATHS=tests/cases/margin_paths_empty.tsv \
 	   WIRE_OUT=$(CHECK_DIR)/cases/wire_classes.tsv $(PNR_RUN) scripts/wire_causes.tcl; \
+	 expect_fail clock_plan_top_stale env $(CLOCK_PLAN_TOP_ENV) PLAN_CHECK=tests/cases/mrl_latency_stale.sdc \
+	   $(CLOCK_PLAN_RUN) scripts/clock_plan.tcl; \
 	 expect_fail hold_buffers_slow_library env HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) HOLD_DB=$(HOLD_RESULTS)/6_final.odb \
 	   HOLD_PARASITICS=$(HOLD_RESULTS)/6_final.spef CHECK_SDC=constraints/mrl_func.sdc \
 	   CHECK_LIBS="$(call corner_cell_libs,SS) $(MACRO_LIBS) $(HOLD_VIEWS)/mrl_slice_fast.lib" \

@@ -139,6 +139,16 @@ T44  top    release sign-off, FAIL           +146.2    0         +6.2       n/r 
 T45  top    release sign-off, PASS           +146.2    0         +6.2       n/r        0          35,505 / n/r    b34cc86     releases.rst
 W1   top    slack and electrical, PARTIAL    +150.5    0         +10.7      n/r        0          36,236 / n/r    none        wire_causes.rst
 W2   top    slack and electrical, PARTIAL    +115.3    0         +1.9       n/r        0          36,381 / n/r    d11f740     wire_causes.rst
+V1   top    slack and electrical, PARTIAL    +136.2    0         +0.2       n/r        0          35,419 / n/r    4bc1f12     top_clock_plan.rst
+V2   top    slack and electrical, PARTIAL    +137.4    0         +0.9       n/r        0          35,142 / n/r    fd40705     top_clock_plan.rst
+V3   top    slack and electrical, PARTIAL    +103.8    0         +0.7       n/r        0          35,334 / n/r    none        top_clock_plan.rst
+V4   top    slack and electrical, PARTIAL    +130.0    0         +7.6       n/r        0          35,290 / n/r    7023c57     top_clock_plan.rst
+V5   top    final, equal to V4               +130.0    0         +7.6       n/r        0          35,290 / n/r    776594a     top_clock_plan.rst
+V6   top    slack and electrical, PARTIAL    +94.1     0         +6.8       n/r        0          35,417 / n/r    none        top_clock_plan.rst
+V7   top    slack and electrical, PARTIAL    +148.2    0         +5.9       n/r        0          35,055 / n/r    edbcef5     top_clock_plan.rst
+X1   top    slack and electrical, FAIL       +137.3    0         +11.9      n/r        0          35,606 / n/r    a69bff1     top_hold_gap.rst
+X2   top    slack and electrical, PARTIAL    +137.3    0         +11.9      n/r        0          35,606 / n/r    e8443e8     top_hold_gap.rst
+X3   top    slack and electrical, PARTIAL    +134.9    0         +8.2       n/r        0          35,499 / n/r    cdea08c     top_hold_gap.rst
 ===  =====  ===============================  ========  ========  =========  =========  =========  ==============  ==========  =========================
 
 The slice's top-level utilization is that of its core (15,518 um2) and the

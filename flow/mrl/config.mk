@@ -85,6 +85,13 @@ export TOP_SCAN_ENABLE_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
 export TOP_SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_R
 export TOP_SCAN_PORT_SEGMENT = 100
 
+# Clock gates go onto their registers' tap, and the hold paths that the
+# clock plan decides are padded, after legalization with the planned
+# latencies of each register's tap. Margins in ps.
+export POST_DETAIL_PLACE_TCL  = $(TOP_FLOW)/place_hold.tcl
+export TOP_PLACE_HOLD_MARGIN  = 12
+export TOP_PLACE_SETUP_MARGIN = 20
+
 # ----------------------------------------------------------------------------
 # Corners
 # ----------------------------------------------------------------------------
@@ -107,6 +114,13 @@ export TOP_PRE_TREE_SDC     = $(TOP_ROOT)/constraints/mrl_pre_tree.sdc
 export PRE_CTS_TCL          = $(TOP_FLOW)/cts.tcl
 export POST_CTS_TCL         = $(TOP_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# The repairs of the tree and the global route swap the threshold of cells
+# on paths that met, which placement never sees. In run V4 that slowed the
+# counters by up to 511.6 ps after placement (stage margin 474.3 ps), and
+# without the swaps run V7 read 167.1 ps with sign-off setup +148.2 ps.
+export SKIP_VT_SWAP         = 1
+
 export TOP_CONSTRAINTS      = $(SDC_FILE)
 export TOP_PORT_BUFFER      = BUFx2_ASAP7_75t_R
 
@@ -141,8 +155,9 @@ export SLICE_CLOCK_MAX_SLEW = 50
 # buffers). At 0 the router's repair still pads paths that meet hold
 # narrowly (1,210 buffers at global routing for 13 failing endpoints in run
 # T36), and a margin just under 0 ends that. The paths whose hold need the
-# clock plan fixes (clk to reg_clk registers, and the ports) are padded with
-# the extracted top's margin right after the tree's repair (hold_plan.tcl).
+# clock plan fixes (clk to reg_clk registers, and the ports) are padded at
+# placement (TOP_PLACE_HOLD_MARGIN) and again with the extracted top's
+# margin right after the tree's repair (hold_plan.tcl).
 export SETUP_SLACK_MARGIN   = 20
 export HOLD_SLACK_MARGIN    = -1
 
@@ -150,6 +165,7 @@ export HOLD_SLACK_MARGIN    = -1
 # Routing
 # ----------------------------------------------------------------------------
 
+export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/detail_route.tcl
 
