@@ -1103,6 +1103,14 @@ three taps for each column, one in each of the north, centre and south
 strips, and balances them. On placement parasitics it put the slice clock pins
 at 393 to 427 ps and the top registers at 596 to 640 ps (run T14).
 
+A clock gate of the top hangs on the tap of its own place, and its
+registers on the taps of theirs. After legalization, a gate that stands on
+another tap than most of its registers is moved to the middle of those
+registers (10 of 122 gates in run V4), so that the gates of one skid buffer
+share a tap. The output skid buffer of response channel 0 had its two
+gates on taps 82 ps apart in run I3, whose hold failed at sign-off, and its
+worst hold path rose from +0.7 to +7.6 ps with the move (run V4).
+
 Each slice has a tap of its own beside the tap of its row, fed from the same
 column buffer, and no top register hangs on it. A slice's registers are
 clocked at its pin's arrival plus the insertion that its view states, taken
@@ -1134,23 +1142,36 @@ extraction takes about 5 ps of it at the fast corner (run S8). The top's
 hold is padded to a margin of 8 ps on the routed, extracted top. With the
 extraction of section 9.5, sign-off reads the top's hold at most 1.7 ps
 below the flow on the worst 100 endpoints, and ``check-hold-gap`` fails
-when that gap reaches the margin (run X3). The paths whose hold need is set by
-the clock plan, from the input ports, whose minimum delay of 0 counts from
-the registers' mean clock arrival, and from ``clk`` registers to
-``reg_clk`` registers, which are clocked about 119 ps later, are padded
-right after the tree's setup repair, so that the tree and the global route
-time their buffers. Every other hold path is held out by false paths on
-the hold side while that repair runs, and the flow stops unless the
-constraints read exactly as before once they are taken back. The remaining
-hold need is padded on the routed, extracted top. Before that, after the
-tree and after global routing, repair mends only paths that fail on the
-estimates. Padded to 20 ps on those estimates, as in release 1.0, 2,792
-scan paths that met hold got buffers, and the paths from the slices got
-1,403 buffers that extraction showed they did not need (run record of the
-top's hold buffers). Both repairs to a margin pad only the ends that miss
-it. The router's repair otherwise pads ends that already meet the margin,
-and on the routed top it put in 1,054 buffers for 70 ends under 12 ps (run
-U2 in the run record of the top's stage margin fixes).
+when that gap reaches the margin (run X3).
+
+Two hold needs stand before any tree is built. The input ports carry a
+minimum delay of 0 from the registers' mean clock arrival, and ``clk``
+registers feed ``reg_clk`` registers that are clocked about 119 ps later.
+In the slice the SRAMs add a hold time of 50 ps. These needs are padded
+where placement times them. At the top, after legalization, every register
+takes the planned latency of its trunk tap (section 10.5), and the port and
+``clk`` to ``reg_clk`` paths are repaired to 12 ps with every other hold path
+held out by false paths on the hold side. The flow stops unless the
+constraints read exactly as before once they are taken back. In the slice,
+after resizing, the input port paths and the SRAM inputs are repaired to
+25 ps against the fast corner's planned latencies, the repair's 15 ps and
+10 ps more, because the built tree clocks a register up to about 8 ps after
+its group's mean at the fast corner. The top repeats the padding of these
+paths right after the tree's setup repair, to the routed repair's margin.
+
+After the tree and after global routing, setup is repaired first and hold
+then only on the ends that miss the margin, so that the hold buffers pad
+what the built tree adds. At the top these repairs swap no thresholds.
+Swaps on paths that met setup slowed the counters by up to 511.6 ps after
+placement, which placement never saw (run V4). The slice's hold repairs at
+the tree leave every endpoint within 30 ps of the worst setup slack alone.
+The remaining hold need of the top is padded on the routed, extracted top.
+Every repair to a margin pads only the ends that miss it. The router's
+repair otherwise pads ends that already meet the margin, and on the routed
+top it put in 1,054 buffers for 70 ends under 12 ps (run U2 in the run
+record of the top's stage margin fixes). Padded to 20 ps on the estimates
+of the tree and the global route, as in release 1.0, 2,792 scan paths that
+met hold got buffers (run record of the top's hold buffers).
 
 The slice's timing views are written one corner a session, from an SDC
 without ``set_driving_cell``, and flat timing across both levels judges
@@ -1256,89 +1277,56 @@ SLVT cells are at most 28% of the cells of each level.
 Until the clock tree is built, floorplan, placement and resizing time the
 design with ideal clocks that carry the latencies of the tree to come. Each
 group of clock sinks gets the mean early and the mean late arrival that
-sign-off timing reads at its pins on a routed layout at the slow corner,
-the slice of run S18 and the top of run T20. These arrivals already carry
-the 5% derate on the cells and nets of the tree. The root registers of the
-slice arrive at 181.3 ps early and 192.3 ps late without it, and at
-0.95 x 181.3 = 172.2 ps and 1.05 x 192.3 = 201.9 ps with it. Setup is then
-checked from a late launch to an early capture, as in sign-off, and no
-uncertainty is added. A latency on a clock gate's output holds for every
-register behind the gate, and the clock's own latency holds for the
-remaining registers and for the port budgets, which count from the
+sign-off timing reads at its pins on a routed layout, with the 5% derate of
+the tree's cells and nets in it. Setup is then checked from a late launch
+to an early capture, as in sign-off, and no uncertainty is added. A latency
+on a clock gate's output holds for every register behind the gate, and the
+clock's own latency holds for the port budgets, which count from the
 registers' mean arrival once the tree stands.
 
-The slice's values are listed below.
+The values are measured, not written by hand. ``make clock-plan-slice`` and
+``make clock-plan-top`` time the routed layout of a sign-off run with the
+groups of ``flow/mrl_slice/clock_groups.tcl`` and ``flow/mrl/clock_groups.tcl``
+and write ``constraints/mrl_slice_latency.sdc`` (slow corner),
+``constraints/mrl_slice_latency_fast.sdc`` (fast corner) and
+``constraints/mrl_latency.sdc``. The pre-tree constraints of each level read
+them, and sign-off never does. The slice has seven groups: its root
+registers, three groups of clock gates, the registers behind the gates, the
+registers behind the park gates and the SRAM clock pins. The top has its
+two clocks, the registers of each of the twelve trunk taps, five groups of
+clock gates, the registers behind each gate group and the slices. A slice
+is measured at its clock pin, and the pre-tree constraints add the
+insertion that its view states (``min_clock_tree_path`` and
+``max_clock_tree_path``), because the timer takes that insertion off an
+ideal latency at the pin.
 
-=====================================================  =====  ==========  =========
-Sinks                                                  Pins   Early (ps)  Late (ps)
-=====================================================  =====  ==========  =========
-Registers on the root tree (``clk``)                   1,703  172.2       201.9
-Clock gates of the lanes, list banks and head bank     21     92.5        108.6
-Clock gates of the timer banks and static contexts     20     122.3       143.2
-Context park gates                                     16     129.5       152.0
-Registers behind the gates other than park gates       1,639  176.8       208.3
-Registers behind the park gates                        176    181.3       214.3
-SRAM clock pins                                        9      180.3       207.0
-=====================================================  =====  ==========  =========
+Before the tree, each register of the top is put on the tap that the trunk
+will hang it on, by the trunk's own rule of column and row
+(``flow/mrl/clock_taps.tcl``), after global placement and again after
+legalization, and takes that tap's latency. The taps' means differ by up
+to 25 ps at the slow corner. Both levels measured 6 to 10 ps (slice) and up
+to 51 ps (the top's slices, 36 ps on ``reg_clk``) away from the values of
+runs S18 and T20 that release 1.2 read.
 
-The top's values are listed below. The slices are sinks with an insertion
-of their own, which their views state (``min_clock_tree_path`` and
-``max_clock_tree_path``, 155.3 and 183.7 ps for a clock without slew). The
-timer takes that insertion off an ideal latency at a slice clock pin, so the
-pin gets the arrival of the slice's registers, which is its own arrival in
-T20 (344.3 ps early, 394.5 ps late) plus the view's insertion.
-
-=====================================================  =====  ==========  =========
-Sinks                                                  Pins   Early (ps)  Late (ps)
-=====================================================  =====  ==========  =========
-Registers on the trunk taps (``clk``)                  1,454  517.7       594.1
-Registers on ``reg_clk``                               167    622.0       713.0
-Slice clock pins                                       8      499.6       578.2
-Clock gates of the record queues and column merges     72     421.6       483.6
-Clock gates of the centre merges                       32     441.5       506.1
-Clock gates of the outputs and the record stream       10     450.8       516.2
-Clock gates of the request buffers                     8      470.1       538.9
-Registers behind the record queue gates                968    507.6       586.2
-Registers behind the other gates                       6,450  517.1       597.5
-=====================================================  =====  ==========  =========
+``make check-clock-plan-slice`` and ``make check-clock-plan-top`` compare the
+committed files with the routed layout of a sign-off run and fail when any
+group differs by more than 5 ps, when a group is missing or empty, or when
+a line cannot be read. 5 ps is a seventh of the stage margin. Each build
+balances its own tree, and a rebuild from measured values moved single
+groups by up to 10.7 ps in the slice and 23.6 ps at the top (runs R5, R8
+and J1, run records of the clock plans). The stale values of S18 and T20
+fail the check by 10.5 and 65.1 ps (``make check-cases``).
 
 An ideal latency gets no credit for the part of the tree that launch and
 capture share, which sign-off gives back, so the model reads setup
-pessimistic. The routed layouts were timed with the model in place of their
-trees and compared with sign-off over the worst endpoints, as listed below.
-
-=============  =========  =====================  =================
-Layout         Endpoints  Mean difference (ps)   Largest optimism
-=============  =========  =====================  =================
-Slice, S18     1,011      -8.8                   11.4 ps
-Top, T20       1,157      -36.5                  52.6 ps
-=============  =========  =====================  =================
-
-The top's tree is three times as deep, so a register that captures its own
-or a neighbour's data loses up to 79 ps that sign-off gives back. The one
-endpoint over 35.3 ps is the enable of a centre merge gate that the tree
-clocks 54 ps ahead of its group's mean. Mid values with a further setup
-uncertainty would centre the difference but leave a spread of 24 ps (one
-standard deviation) either side, which the margin cannot hold. An ideal clock also has no slew
-at the register, which makes clock-to-output about 15 ps faster and setup
-about 20 ps slower than on the built tree. The two nearly cancel, and no
-clock transition is set.
-
-The values stand in ``constraints/mrl_slice_pre_tree.sdc`` and
-``constraints/mrl_pre_tree.sdc``, which sign-off does not read. The floorplan
-reads them and writes them into the SDC that every placement stage reads,
-and the clock tree stage removes every latency before it builds the tree.
-The flow stops when a clock gate, SRAM or slice has no early and late
-latency at the floorplan, and when any latency is left at the tree. The
-values come from one layout and must be measured again when the tree
-changes, for example with the 54% outline.
-
-With the model, the placement stage of the slice reads at most 132.2 ps and
-that of the top 349.6 ps above sign-off (runs M6 and M7, run record of the
-stage margins). The clock accounts for little of this. The rest is delay
-that the flow adds after placement, by resizing and new buffering after the
-tree in the slice, and by hold buffers and slew repair on long wires at the
-top.
+pessimistic. On the routed slice of S18 and top of T20, timed with the
+model in place of their trees, setup was 8.8 ps and 36.5 ps below sign-off
+on average over the worst endpoints, with the largest optimism 11.4 and
+52.6 ps. An ideal clock also has no slew at the register, which makes
+clock-to-output about 15 ps faster and setup about 20 ps slower than on the
+built tree. The two nearly cancel, and no clock transition is set. The
+flow stops when a clock gate, SRAM or slice has no early and late latency
+at the floorplan, and when any latency is left at the tree.
 
 10.6 Stage margins
 ~~~~~~~~~~~~~~~~~~
