@@ -27,7 +27,10 @@ repair margins and chains stitched again by clock leaf) for release 1.1,
 against the requirements and the changed plan alone. Rows D1 to D7 come
 from the same kind of review of the sections changed for release 1.2 (wire
 parasitics, clock trees, timing constraints and scan), against the
-requirements and those sections alone. The MRL specification describes the
+requirements and those sections alone. Rows E1 to E8 come from the same
+kind of review of the sections changed for release 1.3 (the extraction of
+routed levels, clock trees, timing constraints and the clock latencies
+before the tree). The MRL specification describes the
 design as fixed.
 
 -----------
@@ -278,6 +281,69 @@ findings are listed below.
 |      |          | not stated. Padding first lets the repair  | hold padding. The global route's       |                            | at global routing (run I4    |
 |      |          | speed up the pads, and repair first leaves | repair added one long-wire buffer in   |                            | build)                       |
 |      |          | the pads to global routing.                | run I4.                                |                            |                              |
++------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
+| E1   | serious  | The stage margins cannot be shown to hold  | The text now says the model is         | check-stage-margins (make  | miss at the top's placement, |
+|      |          | with the latency model: on the top of T20  | pessimistic on average but not at      | signoff)                   | tree and global route and at |
+|      |          | the model alone read one endpoint 52.6 ps  | every endpoint, and that the           |                            | the slice's global route     |
+|      |          | optimistic, over the 35.3 ps limit before  | comparison was not repeated with the   |                            | (runs S36, T46), in the      |
+|      |          | any wire error, and the text called the    | values per tap. Each build is judged   |                            | pending list                 |
+|      |          | model pessimistic.                         | by the stage margin check, and the     |                            |                              |
+|      |          |                                            | misses stay in the pending list.       |                            |                              |
++------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
+| E2   | serious  | Port budgets count from the registers'     | Not changed: the port budgets are held | check-clock (make signoff) | pass, run T46; offset in the |
+|      |          | mean arrival, not from 595 ps. With the    | for this release. The clock insertion  |                            | integration notes            |
+|      |          | mean away from 595 ps a chip-level output  | check keeps the mean within 595 +- 50  |                            |                              |
+|      |          | budget shrinks and an input with minimum   | ps, and the integration notes give the |                            |                              |
+|      |          | delay 0 needs hold that the block does not | offset of the mean for the chip's      |                            |                              |
+|      |          | pad.                                       | budget (as row D2).                    |                            |                              |
++------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
+| E3   | moderate | The clock plan check allows 5 ps per       | The text now gives the procedure       | check-clock-plan-slice,    | fail on the release build    |
+|      |          | group, but a rebuild moves single groups   | (measure on a signed-off build,        | check-clock-plan-top (make | (runs S36, T46), in the      |
+|      |          | by up to 10.7 ps in the slice and 23.6 ps  | rebuild, check) and states that the    | signoff)                   | pending list; a rebuild from |
+|      |          | at the top, so values measured on one      | check can fail one build later. The    |                            | values measured on J1 moved  |
+|      |          | build can fail on the next, and the text   | stale figures are now stated as an     |                            | further (run J2)             |
+|      |          | gave no procedure. Two sets of stale-value | offset and as the check's largest      |                            |                              |
+|      |          | figures read as a contradiction.           | difference. The tolerance stays at 5   |                            |                              |
+|      |          |                                            | ps, and the miss is listed. Rows C4    |                            |                              |
+|      |          |                                            | and D4 are answered by the measured    |                            |                              |
+|      |          |                                            | values and the check.                  |                            |                              |
++------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
+| E4   | moderate | The hold gap check passes a gap just under | The text now names the worst 100 hold  | check-hold-gap, check-     | pass, run T46                |
+|      |          | the 8 ps margin, leaving little hold, and  | endpoints of either side and states    | flat-timing (make signoff) |                              |
+|      |          | paths across the slice boundary are padded | that flat timing of both levels at     |                            |                              |
+|      |          | against the slice view's midpoint tree,    | both corners judges the boundary       |                            |                              |
+|      |          | which only flat timing sees. The set of    | paths. The measured gap is at most 1.7 |                            |                              |
+|      |          | endpoints compared was not named.          | ps.                                    |                            |                              |
++------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
+| E5   | moderate | A slice SRAM clock pin may sit 20 ps from  | The placement padding covers the need  | sign-off hold of the slice | pass, run S36                |
+|      |          | the mean arrival, more than the 10 ps that | known before the tree, and the tree's  |                            |                              |
+|      |          | the placement padding adds, and the tree's | hold repair pads what the built tree   |                            |                              |
+|      |          | hold repair skips endpoints within 30 ps   | adds. The text now states that the     |                            |                              |
+|      |          | of the worst setup slack, so an SRAM input | global route's repair pads what the    |                            |                              |
+|      |          | could keep too little hold.                | tree's repair leaves.                  |                            |                              |
++------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
+| E6   | moderate | The text did not say which extractor the   | The text now says that the slice's     | check-stage-margins        | slice routed stage within    |
+|      |          | slice's routed stage, the RC fit and the   | final file and views come from sign-   | (routed stage), check-rc-  | the margin (run S36); RC fit |
+|      |          | slice's hold margin rest on. The router's  | off's extractor, that the slice has no | fit                        | in the pending list          |
+|      |          | extractor read 37% more capacitance on one | repair on routed parasitics, and that  |                            |                              |
+|      |          | net.                                       | the fit and the hold margin were       |                            |                              |
+|      |          |                                            | measured against sign-off's own        |                            |                              |
+|      |          |                                            | extraction.                            |                            |                              |
++------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
+| E7   | minor    | The pre-tree model said no uncertainty is  | The wording now keeps the constraints' | check-stage-margins, sign- | hold pass, run T46; output-  |
+|      |          | added, the top pads hold before the tree   | uncertainty. The text states that the  | off hold                   | path offset open             |
+|      |          | at the slow corner only, and an ideal      | top's padding at placement times the   |                            |                              |
+|      |          | clock reads register-to-output paths about | slow corner and the repeat after the   |                            |                              |
+|      |          | 15 ps fast.                                | tree both corners. The output-path     |                            |                              |
+|      |          |                                            | offset is not corrected and is left    |                            |                              |
+|      |          |                                            | open.                                  |                            |                              |
++------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
+| E8   | minor    | The text gave four cut resistances for     | The cut resistances are now given per  | none (text)                | text fixed                   |
+|      |          | eight via layers, tap means within 25 ps   | via layer, the 82 ps are the two       |                            |                              |
+|      |          | beside gates 82 ps apart, registers behind | gates' clock arrivals in run I3,       |                            |                              |
+|      |          | a gate hung on taps, and the margin as 35  | registers behind a gate are clocked    |                            |                              |
+|      |          | and 35.3 ps.                               | through it, and the margin reads 35.3  |                            |                              |
+|      |          |                                            | ps.                                    |                            |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
 
 

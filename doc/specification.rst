@@ -1066,10 +1066,14 @@ fell to +4.2 ps, so the platform's value stays (runs I1 and I2, run record
 of the combined fixes).
 
 Routed levels are extracted by the extractor that sign-off runs, with the
-kit's rules file and the cut resistances of the platform (17.2, 11.8, 8.2
-and 6.3 ohms a cut from V1 to V8), from a DEF of the layout. That file
-serves the top's repair on the routed layout, the final reports of both
-levels, the slice's timing views and the hand-off SPEF. The router's own
+kit's rules file and the cut resistances of the platform (17.2 ohms a cut on
+V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7 and 6.3 on V8), from a DEF of
+the layout. That file serves the top's repair on the routed layout, the
+final reports of both levels, the slice's timing views and the hand-off
+SPEF. The slice has no repair on routed parasitics, so its routed stage is
+timed only in the final report. The fitted values above and the slice's
+hold margin of section 10.2 were measured against sign-off's own
+extraction. The router's own
 extractor read other ground capacitance on many nets (6.48 against 4.74 fF
 on one input port net), which put the flow's routed hold of the top up to
 10.9 ps above sign-off's in release 1.2 (run record of the routed hold
@@ -1103,13 +1107,14 @@ three taps for each column, one in each of the north, centre and south
 strips, and balances them. On placement parasitics it put the slice clock pins
 at 393 to 427 ps and the top registers at 596 to 640 ps (run T14).
 
-A clock gate of the top hangs on the tap of its own place, and its
-registers on the taps of theirs. After legalization, a gate that stands on
+A clock gate of the top hangs on the tap of its own place, and the
+registers behind it are clocked through it. After legalization, a gate that stands on
 another tap than most of its registers is moved to the middle of those
 registers (10 of 122 gates in run V4), so that the gates of one skid buffer
-share a tap. The output skid buffer of response channel 0 had its two
-gates on taps 82 ps apart in run I3, whose hold failed at sign-off, and its
-worst hold path rose from +0.7 to +7.6 ps with the move (run V4).
+share a tap. In run I3, whose hold failed at sign-off, the two gates of
+the output skid buffer of response channel 0 were clocked 82 ps apart.
+With the move, the worst hold path of that buffer rose from +0.7 to
++7.6 ps (run V4).
 
 Each slice has a tap of its own beside the tap of its row, fed from the same
 column buffer, and no top register hangs on it. A slice's registers are
@@ -1141,8 +1146,10 @@ the block alone. Its hold is repaired to 15 ps on estimated parasitics, because
 extraction takes about 5 ps of it at the fast corner (run S8). The top's
 hold is padded to a margin of 8 ps on the routed, extracted top. With the
 extraction of section 9.5, sign-off reads the top's hold at most 1.7 ps
-below the flow on the worst 100 endpoints, and ``check-hold-gap`` fails
-when that gap reaches the margin (run X3).
+below the flow on the worst 100 hold endpoints of either side, and
+``check-hold-gap`` fails when that gap reaches the margin (run X3). Paths
+across the slice boundary are judged once more by flat timing of both
+levels at both corners (``check-flat-timing``).
 
 Two hold needs stand before any tree is built. The input ports carry a
 minimum delay of 0 from the registers' mean clock arrival, and ``clk``
@@ -1158,13 +1165,16 @@ after resizing, the input port paths and the SRAM inputs are repaired to
 10 ps more, because the built tree clocks a register up to about 8 ps after
 its group's mean at the fast corner. The top repeats the padding of these
 paths right after the tree's setup repair, to the routed repair's margin.
+The top's padding at placement times the slow corner's planned latencies
+only, and the repeat after the tree times both corners.
 
 After the tree and after global routing, setup is repaired first and hold
 then only on the ends that miss the margin, so that the hold buffers pad
 what the built tree adds. At the top these repairs swap no thresholds.
 Swaps on paths that met setup slowed the counters by up to 511.6 ps after
 placement, which placement never saw (run V4). The slice's hold repairs at
-the tree leave every endpoint within 30 ps of the worst setup slack alone.
+the tree leave every endpoint within 30 ps of the worst setup slack alone,
+and the global route's repair pads what they leave.
 The remaining hold need of the top is padded on the routed, extracted top.
 Every repair to a margin pads only the ends that miss it. The router's
 repair otherwise pads ends that already meet the margin, and on the routed
@@ -1177,7 +1187,7 @@ The slice's timing views are written one corner a session, from an SDC
 without ``set_driving_cell``, and flat timing across both levels judges
 every path that crosses the slice boundary. From placement on, no stage's
 setup slack on the worst 1,000 endpoints may exceed the sign-off slack by
-more than 35 ps (3% of the period).
+more than 35.3 ps (3% of the period).
 
 The repairs after the tree change cells that placement has timed. At the
 top, slew and load are repaired right after the tree's setup repair and
@@ -1198,23 +1208,6 @@ see. Hold is repaired once more at the tree stage on a trial global route,
 to the same margin, because global routing read hold a few ps worse than
 the placement estimate and padded paths whose setup the tree had timed
 without that padding (run record of the slice's placement margin).
-
-The slice's stages read the slacks below against sign-off in run S18, over
-the worst 1,000 endpoints of the stage and of sign-off together.
-
-=========  ========================  =====================  ============
-Stage      Parasitics                Largest optimism (ps)  Over 35.3 ps
-=========  ========================  =====================  ============
-Placement  placement, ideal clock    154.8                  40
-Tree       placement                 21.1                   0
-Global     global route              19.2                   0
-route
-Routed     the flow's extraction     -0.7                   0
-=========  ========================  =====================  ============
-
-Placement misses, because ideal clocks see neither the lane clock gates,
-which are clocked about 95 ps ahead of the registers' mean arrival, nor the
-derates on the tree. The top is not yet compared.
 
 10.3 Scan
 ~~~~~~~~~
@@ -1279,7 +1272,8 @@ design with ideal clocks that carry the latencies of the tree to come. Each
 group of clock sinks gets the mean early and the mean late arrival that
 sign-off timing reads at its pins on a routed layout, with the 5% derate of
 the tree's cells and nets in it. Setup is then checked from a late launch
-to an early capture, as in sign-off, and no uncertainty is added. A latency
+to an early capture, as in sign-off, with the uncertainty of the
+constraints and no more. A latency
 on a clock gate's output holds for every register behind the gate, and the
 clock's own latency holds for the port budgets, which count from the
 registers' mean arrival once the tree stands.
@@ -1304,25 +1298,32 @@ Before the tree, each register of the top is put on the tap that the trunk
 will hang it on, by the trunk's own rule of column and row
 (``flow/mrl/clock_taps.tcl``), after global placement and again after
 legalization, and takes that tap's latency. The taps' means differ by up
-to 25 ps at the slow corner. Both levels measured 6 to 10 ps (slice) and up
-to 51 ps (the top's slices, 36 ps on ``reg_clk``) away from the values of
-runs S18 and T20 that release 1.2 read.
+to 25 ps at the slow corner. On the release 1.2 layouts the slice's groups
+arrived 6 to 10 ps earlier than the values of run S18 that release 1.2
+read, and the top's slices 51 ps and its ``reg_clk`` registers 36 ps later
+than those of run T20.
 
 ``make check-clock-plan-slice`` and ``make check-clock-plan-top`` compare the
 committed files with the routed layout of a sign-off run and fail when any
 group differs by more than 5 ps, when a group is missing or empty, or when
-a line cannot be read. 5 ps is a seventh of the stage margin. Each build
-balances its own tree, and a rebuild from measured values moved single
-groups by up to 10.7 ps in the slice and 23.6 ps at the top (runs R5, R8
-and J1, run records of the clock plans). The stale values of S18 and T20
-fail the check by 10.5 and 65.1 ps (``make check-cases``).
+a line cannot be read. 5 ps is a seventh of the stage margin. The values
+are measured on one build and read by the next, so a change of the
+floorplan, the tree or the flow is followed by a measurement on its
+signed-off build, a rebuild, and the check on the rebuilt layout. Each
+build balances its own tree, and a rebuild from measured values moved
+single groups by up to 10.7 ps in the slice and 23.6 ps at the top (runs
+R5, R8 and J1, run records of the clock plans), so the check can fail on a
+build whose values were measured one build earlier. The stale values of
+S18 and T20 fail it by up to 10.5 ps and 65.1 ps (``make check-cases``).
 
 An ideal latency gets no credit for the part of the tree that launch and
 capture share, which sign-off gives back, so the model reads setup
-pessimistic. On the routed slice of S18 and top of T20, timed with the
-model in place of their trees, setup was 8.8 ps and 36.5 ps below sign-off
-on average over the worst endpoints, with the largest optimism 11.4 and
-52.6 ps. An ideal clock also has no slew at the register, which makes
+pessimistic on average, but not at every endpoint. On the routed slice of
+S18 and top of T20, timed with the model of that time in place of their
+trees, setup was 8.8 ps and 36.5 ps below sign-off on average over the
+worst endpoints, and the largest optimism was 11.4 and 52.6 ps, the latter
+at the enable of a gate that the tree clocked 54 ps ahead of its group.
+This comparison was not repeated with the values per tap. An ideal clock also has no slew at the register, which makes
 clock-to-output about 15 ps faster and setup about 20 ps slower than on the
 built tree. The two nearly cancel, and no clock transition is set. The
 flow stops when a clock gate, SRAM or slice has no early and late latency
