@@ -1298,7 +1298,9 @@ Before the tree, each register of the top is put on the tap that the trunk
 will hang it on, by the trunk's own rule of column and row
 (``flow/mrl/clock_taps.tcl``), after global placement and again after
 legalization, and takes that tap's latency. The taps' means differ by up
-to 25 ps at the slow corner. On the release 1.2 layouts the slice's groups
+to 37 ps at the slow corner (510.2 to 542.3 ps early, 586.2 to 623.1 ps
+late). The committed values were measured on the sign-off layouts of
+release 1.2 for the top and of run R4 for the slice. On the release 1.2 layouts the slice's groups
 arrived 6 to 10 ps earlier than the values of run S18 that release 1.2
 read, and the top's slices 51 ps and its ``reg_clk`` registers 36 ps later
 than those of run T20.
