@@ -714,9 +714,10 @@ check-cases:
 	   STAGE_PARASITICS=$(SLICE_BACK_RESULTS)/6_final.spef CHECK_LIBS="$(RC_SLICE_LIBS)" \
 	   STAGE_REFERENCE=$(SLICE_SIGNOFF_DIR)/timing/func/SS/sta.tsv $(PNR_RUN) scripts/stage_margins.tcl; \
 	 expect_fail margin_paths_empty env PLATFORM_DIR=$(KIT_DIR) MARGIN_STEP=classify STAGE_NAME=3_place \
-	   STAGE_DB=$(SLICE_BACK_RESULTS)/3_place.odb STAGE_SDC=$(SLICE_BACK_RESULTS)/3_place.sdc \
-	   STAGE_PARASITICS=placement STAGE_WIRE_RC=flow/mrl_slice/parasitics.tcl CHECK_LIBS="$(RC_SLICE_LIBS)" \
-	   MARGIN_REFERENCE=$(SLICE_SIGNOFF_DIR)/timing/func/SS/sta.tsv MARGIN_PATHS=tests/cases/margin_paths_empty.tsv \
+	   STAGE_DB=$(TOP_RESULTS)/3_place.odb STAGE_SDC=$(TOP_RESULTS)/3_place.sdc \
+	   STAGE_PARASITICS=placement STAGE_WIRE_RC=flow/mrl/parasitics.tcl \
+	   CHECK_LIBS="$(call corner_cell_libs,SS) $(SLICE_LIB_SLOW)" \
+	   MARGIN_REFERENCE=$(TOP_SIGNOFF_DIR)/timing/func/SS/sta.tsv MARGIN_PATHS=tests/cases/margin_paths_empty.tsv \
 	   $(PNR_RUN) scripts/margin_causes.tcl; \
 	 expect_fail wire_classes_unparsed env WIRE_STEP=stage STAGE_NAME=4_cts \
 	   WIRE_CLASSES=tests/cases/wire_classes_unparsed.rpt WIRE_PATHS=tests/cases/margin_paths_empty.tsv \
@@ -730,6 +731,6 @@ check-cases:
 	 expect_fail hold_gap_slow_data env GAP_DB=$(GAP_RESULTS)/6_final.odb GAP_SPEF=$(GAP_RESULTS)/6_final.spef \
 	   GAP_SDC="constraints/mrl_func.sdc tests/cases/hold_gap_slow_data.sdc" GAP_MARGIN=$(GAP_MARGIN_PS) GAP_REFERENCE=$(TOP_SIGNOFF_DIR)/timing/func/FF/sta.tsv \
 	   CHECK_LIBS="$(GAP_LIBS)" $(PNR_RUN) scripts/hold_gap.tcl; \
-	 expect_fail clock_plan_s18 env $(call clock_plan_env,slow) PLAN_CHECK=tests/cases/clock_plan_s18.sdc \
+	 expect_fail clock_plan_slice_late env $(call clock_plan_env,slow) PLAN_CHECK=tests/cases/clock_plan_slice_late.sdc \
 	   $(CLOCK_PLAN_RUN) scripts/clock_plan.tcl; \
 	 exit $$failed
