@@ -285,12 +285,12 @@ findings are listed below.
 | E1   | serious  | The stage margins cannot be shown to hold  | The text now says the model is         | check-stage-margins (make  | miss at the top's placement, |
 |      |          | with the latency model: on the top of T20  | pessimistic on average but not at      | signoff)                   | tree and global route and at |
 |      |          | the model alone read one endpoint 52.6 ps  | every endpoint, and that the           |                            | the slice's global route     |
-|      |          | optimistic, over the 35.3 ps limit before  | comparison was not repeated with the   |                            | (runs S36, T46), in the      |
+|      |          | optimistic, over the 35.3 ps limit before  | comparison was not repeated with the   |                            | (runs S37, T47), in the      |
 |      |          | any wire error, and the text called the    | values per tap. Each build is judged   |                            | pending list                 |
 |      |          | model pessimistic.                         | by the stage margin check, and the     |                            |                              |
 |      |          |                                            | misses stay in the pending list.       |                            |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
-| E2   | serious  | Port budgets count from the registers'     | Not changed: the port budgets are held | check-clock (make signoff) | pass, run T46; offset in the |
+| E2   | serious  | Port budgets count from the registers'     | Not changed: the port budgets are held | check-clock (make signoff) | pass, run T47; offset in the |
 |      |          | mean arrival, not from 595 ps. With the    | for this release. The clock insertion  |                            | integration notes            |
 |      |          | mean away from 595 ps a chip-level output  | check keeps the mean within 595 +- 50  |                            |                              |
 |      |          | budget shrinks and an input with minimum   | ps, and the integration notes give the |                            |                              |
@@ -298,7 +298,7 @@ findings are listed below.
 |      |          | pad.                                       | budget (as row D2).                    |                            |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
 | E3   | moderate | The clock plan check allows 5 ps per       | The text now gives the procedure       | check-clock-plan-slice,    | fail on the release build    |
-|      |          | group, but a rebuild moves single groups   | (measure on a signed-off build,        | check-clock-plan-top (make | (runs S36, T46), in the      |
+|      |          | group, but a rebuild moves single groups   | (measure on a signed-off build,        | check-clock-plan-top (make | (runs S37, T47), in the      |
 |      |          | by up to 10.7 ps in the slice and 23.6 ps  | rebuild, check) and states that the    | signoff)                   | pending list; a rebuild from |
 |      |          | at the top, so values measured on one      | check can fail one build later. The    |                            | values measured on J1 moved  |
 |      |          | build can fail on the next, and the text   | stale figures are now stated as an     |                            | further (run J2)             |
@@ -308,14 +308,14 @@ findings are listed below.
 |      |          |                                            | and D4 are answered by the measured    |                            |                              |
 |      |          |                                            | values and the check.                  |                            |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
-| E4   | moderate | The hold gap check passes a gap just under | The text now names the worst 100 hold  | check-hold-gap, check-     | pass, run T46                |
+| E4   | moderate | The hold gap check passes a gap just under | The text now names the worst 100 hold  | check-hold-gap, check-     | pass, run T47                |
 |      |          | the 8 ps margin, leaving little hold, and  | endpoints of either side and states    | flat-timing (make signoff) |                              |
 |      |          | paths across the slice boundary are padded | that flat timing of both levels at     |                            |                              |
 |      |          | against the slice view's midpoint tree,    | both corners judges the boundary       |                            |                              |
 |      |          | which only flat timing sees. The set of    | paths. The measured gap is at most 1.7 |                            |                              |
 |      |          | endpoints compared was not named.          | ps.                                    |                            |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
-| E5   | moderate | A slice SRAM clock pin may sit 20 ps from  | The placement padding covers the need  | sign-off hold of the slice | pass, run S36                |
+| E5   | moderate | A slice SRAM clock pin may sit 20 ps from  | The placement padding covers the need  | sign-off hold of the slice | pass, run S37                |
 |      |          | the mean arrival, more than the 10 ps that | known before the tree, and the tree's  |                            |                              |
 |      |          | the placement padding adds, and the tree's | hold repair pads what the built tree   |                            |                              |
 |      |          | hold repair skips endpoints within 30 ps   | adds. The text now states that the     |                            |                              |
@@ -323,14 +323,14 @@ findings are listed below.
 |      |          | could keep too little hold.                | tree's repair leaves.                  |                            |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
 | E6   | moderate | The text did not say which extractor the   | The text now says that the slice's     | check-stage-margins        | slice routed stage within    |
-|      |          | slice's routed stage, the RC fit and the   | final file and views come from sign-   | (routed stage), check-rc-  | the margin (run S36); RC fit |
+|      |          | slice's routed stage, the RC fit and the   | final file and views come from sign-   | (routed stage), check-rc-  | the margin (run S37); RC fit |
 |      |          | slice's hold margin rest on. The router's  | off's extractor, that the slice has no | fit                        | in the pending list          |
 |      |          | extractor read 37% more capacitance on one | repair on routed parasitics, and that  |                            |                              |
 |      |          | net.                                       | the fit and the hold margin were       |                            |                              |
 |      |          |                                            | measured against sign-off's own        |                            |                              |
 |      |          |                                            | extraction.                            |                            |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
-| E7   | minor    | The pre-tree model said no uncertainty is  | The wording now keeps the constraints' | check-stage-margins, sign- | hold pass, run T46; output-  |
+| E7   | minor    | The pre-tree model said no uncertainty is  | The wording now keeps the constraints' | check-stage-margins, sign- | hold pass, run T47; output-  |
 |      |          | added, the top pads hold before the tree   | uncertainty. The text states that the  | off hold                   | path offset open             |
 |      |          | at the slow corner only, and an ideal      | top's padding at placement times the   |                            |                              |
 |      |          | clock reads register-to-output paths about | slow corner and the repeat after the   |                            |                              |

@@ -210,3 +210,82 @@ the slice's placement margin); which of the two costs the setup was not traced. 
 sign-off falls to +6.2 ps, since the hold repairs no longer pad ends that
 meet their margin. The stage margins and the wire RC fit stay in the pending
 list with their causes, and every other figure meets its limit.
+
+4 Release 1.3
+=============
+
+=============================  ==================================================
+Item                           Value
+=============================  ==================================================
+Files                          commit e92615c
+Recorded whole runs            S37 (slice) and T47 (top), made by one
+                               uninterrupted ``make signoff SIGNOFF_JOBS=12
+                               SIGNOFF_FLAGS=--record`` from a clean checkout of
+                               e92615c with an empty build folder
+Release runs                   S38 and T48 on the same layouts, with
+                               ``--release``, T48 started after S38 had ended
+Project checks                 in that ``make signoff``, see below
+Record                         top_hold_gap.rst, slice_clock_plan.rst,
+                               top_clock_plan.rst, wire_causes.rst
+=============================  ==================================================
+
+Release 1.3 removes the causes of the stage margins that release 1.2 left,
+and the gap between the flow's and sign-off's hold at the top. The RTL, the
+testbench, the port budgets, the uncertainty, the derates and every limit
+are unchanged.
+
+* Every routed level is extracted by the extractor that sign-off runs, from
+  a DEF of the layout, for the top's routed repair, the final reports, the
+  slice's views and the hand-off SPEF. The router's own extractor read
+  other capacitance and put the flow's routed hold of the top up to 10.9 ps
+  above sign-off's. The routed repair keeps the drivers of wires over 50 um
+  at their size while it pads hold, and pads to 8 ps instead of 12 ps (MRL
+  specification, sections 9.5 and 10.2, run record of the routed hold
+  against sign-off).
+* The planned clock latencies are measured on a routed layout by ``make
+  clock-plan-slice`` and ``make clock-plan-top`` into generated files that
+  the pre-tree constraints read, per trunk tap at the top, and
+  ``check-clock-plan-slice`` and ``check-clock-plan-top`` compare them with
+  the routed trees (section 10.5).
+* The hold needs that the clock plan sets before any tree are padded where
+  placement times them: the top's ports and ``clk`` to ``reg_clk`` paths
+  after legalization, the slice's input ports and SRAM inputs after
+  resizing. The repairs after the tree and the global route repair setup
+  first and then hold only on the ends that miss the margin, the top's swap
+  no thresholds, and a top clock gate is moved onto its registers' tap
+  (sections 10.1 and 10.2).
+* ``make report-wire-causes`` lists the nets behind the wire-estimate
+  margins (run record of the wire-estimate causes). Timing the tree's
+  repair on a global route was tried and not taken (runs W1 and W2).
+
+Two builds of the merged flow came before the release. J1 was built from
+commit 4fac8a8 with the latencies of release 1.2 (top) and R4 (slice). J2
+was built with latencies measured on J1, and its trees moved again by up to
+10.0 ps in the slice and 38.7 ps at the top, with higher margins, so the
+values of J1 are kept (commit 6afd6ce). Both were judged by partial
+sign-off runs (``--only slack,electrical``) and the project's checks.
+
+=====================================  ==================  ==================
+Figure                                 J1                  J2
+=====================================  ==================  ==================
+Slice stage margins, place / tree /    18.7 / 9.8 /        73.7 / 11.5 /
+global route / routed                  35.8 / 0.2 ps       13.8 / 0.1 ps
+Top stage margins, place / tree /      167.9 / 133.0 /     262.1 / 142.5 /
+global route / routed                  61.5 / 3.0 ps       68.8 / 4.7 ps
+Slice setup / hold                     +182.7 / +13.8 ps   +141.7 / +14.2 ps
+Top setup / hold                       +138.0 / +8.2 ps    +122.7 / +8.4 ps
+Top cells, routed                      34,966              34,824
+Clock plan, slice / top, largest       10.7 / 23.6 ps      10.0 / 38.7 ps
+difference
+=====================================  ==================  ==================
+
+The first ``make signoff`` of the release, from a clean checkout of commit
+6afd6ce, passed both whole runs (S36 and T46, SIGNOFF PASS with 28 and 29
+checks) and failed ``check-cases``: two bad inputs passed on the new
+layouts. The values of run S18 lie within 5 ps of the rebuilt slice's tree,
+which arrives about 10 ps later than that of release 1.2, and the empty
+path list of the margin causes found nothing to classify, since the slice
+has no placement endpoint over the margin. Commit e92615c replaces them
+with the slice's measured values plus 30 ps and runs the empty list on the
+top's placement. The layouts of S36 and T46 are those of J1, and the
+release's layouts were built again from e92615c.

@@ -126,7 +126,8 @@ changed nothing, and the flow's own 20 ps is kept.
 
 The builds are compared below with release 1.2 (runs S34 and T43, build of
 I4). Stage margins are the largest optimism and the endpoints over 35.3 ps.
-The placed top is read with the planned latencies of each run. Sign-off
+The placed top was read with the planned latencies once, by ``make
+top-report`` on the build of V1, and not on V2 to V7 (n/r). Sign-off
 setup is at the slow corner and hold at the fast corner, from each build's
 partial run. Hold buffers are counted by the stage that added them.
 
@@ -137,7 +138,7 @@ Stage margin, placement (ps / over)     238.6 / 209   242.7 / 299   246.6 / 281 
 Stage margin, tree (ps / over)          86.6 / 98     110.8 / 164   115.1 / 253   88.8 / 100    139.8 / 522   119.2 / 275   90.9 / 107
 Stage margin, global route (ps / over)  54.9 / 17     50.2 / 9      62.8 / 7      52.1 / 19     66.0 / 16     79.9 / 21     67.1 / 39
 Stage margin, routed (ps / over)        29.1 / 0      15.4 / 0      21.3 / 0      23.8 / 0      22.6 / 0      27.4 / 0      31.5 / 0
-Placed top, worst setup (ps)            -50.8         +11.3         +11.3         +11.3         +11.3         +11.3         +11.3
+Placed top, worst setup (ps)            -50.8         +11.3         n/r           n/r           n/r           n/r           n/r
 Sign-off setup (ps)                     +146.2        +136.2        +137.4        +103.8        +130.0        +94.1         +148.2
 Sign-off hold (ps)                      +6.2          +0.2          +0.9          +0.7          +7.6          +6.8          +5.9
 Routed cells                            35,505        35,419        35,142        35,334        35,290        35,417        35,055

@@ -25,64 +25,68 @@ integration notes, all in `doc/`.
 
 ![Routed top, 559.44 x 279.72 um, with its eight slices](doc/images/mrl_routed.png)
 
-The picture is drawn by `make images` from the routed top of run T43, with
+The picture is drawn by `make images` from the routed top of run T47, with
 its signal layers shown.
 
 ## 1 Status
 
-The current release is 1.2, which holds the files of commit b34cc86. Its
+The current release is 1.3, which holds the files of commit e92615c. Its
 layouts were built from a clean checkout of that commit with an empty build
 folder by one uninterrupted `make signoff SIGNOFF_JOBS=12
-SIGNOFF_FLAGS=--record` (42 minutes), whose whole sign-off runs passed at
+SIGNOFF_FLAGS=--record` (@@MIN@@ minutes), whose whole sign-off runs passed at
 both levels and were recorded into `runs/signoff.csv`: the slice
-`mrl_slice` in run S34 (28 checks) and the top `mrl` in run T43 (29
-checks). The same layouts then passed whole runs with `--release` (runs S35
-and T45, SIGNOFF PASS with 29 and 30 checks, record 23 of 23 and 24 of 24; the top's first release run T44 failed, as the run record of the releases explains). Of the 18 steps
-of that `make signoff`, 16 passed, and `check-rc-fit` and
-`check-stage-margins` failed as `signoff/pending` states. The commits after
-b34cc86 change only documents, run records, the picture, the pin map and
+`mrl_slice` in run S37 (28 checks) and the top `mrl` in run T47 (29
+checks). The same layouts then passed whole runs with `--release` (runs S38
+and T48, @@RELEASE@@). Of the 21 steps of that `make signoff`, 17 passed, and
+`check-rc-fit`, `check-stage-margins`, `check-clock-plan-slice` and
+`check-clock-plan-top` failed as `signoff/pending` states. The commits after
+e92615c change only documents, run records, the picture, the pin map and
 the pending list. Releases are listed by commit, with the runs that judged
-them, in the run record of the releases in `runs/`. Release 1.1 (commit
-f929cf8) was judged by runs S25, T40, S26 and T41, and release 1.0 (commit
-4254d8e) by S23, T27, S24 and T28.
+them, in the run record of the releases in `runs/`. Release 1.2 (commit
+b34cc86) was judged by runs S34, T43, S35 and T45, release 1.1 (commit
+f929cf8) by S25, T40, S26 and T41, and release 1.0 (commit 4254d8e) by
+S23, T27, S24 and T28.
 
-Release 1.2 changes the flow of both levels to remove causes of the stage
-margins that the run records measured (run records of the stage margin
-causes and of the combined fixes). At the top, the chains keep the flop at
-each scan port when they are stitched again by clock leaf, placement times
-every scan port on its own chain's clock, the hold need that the clock plan
-sets is padded right after the tree, the hold repairs pad only the ends that
-miss their margin, and slew and load are repaired after the tree's setup
-repair. In the slice, clock gates are put on their registers after
-placement, and cells on paths with ample slack keep their size through the
-repairs of the tree and the global route. The RTL, the testbench, the
-constraints, the uncertainty, the derates and every limit are those of
-release 1.1.
+Release 1.3 changes the flow of both levels at the causes of the stage
+margins that release 1.2 left, and at the gap between the flow's and
+sign-off's hold. Every routed level is now extracted by the extractor that
+sign-off runs, so the top's routed repair reads hold as sign-off does, and
+it pads to 8 ps instead of 12 ps. The planned clock latencies before the
+tree are measured on a routed layout into generated files, per trunk tap at
+the top, and checked against the routed trees. The hold needs that the
+clock plan sets before the tree are padded where placement times them, and
+the repairs after the tree and the global route pad hold only where the
+built tree misses the margin. The RTL, the testbench, the port budgets, the
+uncertainty, the derates and every limit are those of release 1.2.
 
 The block is not signed off on two flow figures of the requirements, which
 stay in `signoff/pending` with their figures and measured causes: the wire
-RC fit, after four attempts, and the stage margins (section 3). The top's
-routed cell count is also above the specification's ceiling after four
-attempts. The RTL changed once under freeze, in commit aa9ad61, for the
-one-group rate, with a failing test as its reason. The figures below come
-from runs S34 and T43 unless a row names another run.
+RC fit, which this release did not work on, and the stage margins (section
+3). The top's routed cell count is still above the specification's ceiling,
+the placed top misses its target of -59 ps, and the measured clock
+latencies move from build to build by more than the check's 5 ps. The RTL
+changed once under freeze, in commit aa9ad61, for the one-group rate, with
+a failing test as its reason. The figures below come from runs S37 and T47
+unless a row names another run.
 
-The changes from release 1.1 are listed below. Stage margins are the
+The changes from release 1.2 are listed below. Stage margins are the
 largest optimism of a stage over sign-off on the worst 1,000 endpoints,
-against 35.3 ps.
+against 35.3 ps. The hold gap is the flow's routed hold less sign-off's on
+the top's worst 100 hold endpoints.
 
-| Figure | Release 1.1 | Release 1.2 |
+| Figure | Release 1.2 | Release 1.3 |
 |---|---|---|
-| Slice stage margins, placement / tree / global route / routed | 54.1 / 28.1 / 13.9 / 1.4 ps (S25) | 45.3 / 20.1 / 19.4 / 6.1 ps (S34), placement over 35.3 ps |
-| Top stage margins, placement / tree / global route / routed | 719.9 / 247.3 / 277.6 / 35.0 ps (T40) | 238.6 / 86.6 / 54.9 / 29.1 ps (T43), all but routed over 35.3 ps |
-| Wire RC fit, nets within 10% by global route, both levels | 52.8% (S25, T40) | 54.6% (S34, T43) |
-| Placed top, worst setup slack with the planned latencies | -245.9 ps (T40 build) | -50.8 ps (T43 build) |
-| Top cells, routed | 36,129 (T40) | 35,505 (T43) |
-| Top hold buffers | 1,888 (T40 build) | 1,532 (T43 build) |
-| Slice cells, routed | 17,385 (S25) | 17,494 (S34) |
-| Block power, workload, of it the top's own cells | 433.3 mW, 6.5 mW (T40) | 433.1 mW, 6.6 mW (T43) |
-| Top setup / hold at sign-off | +118.7 / +14.6 ps (T40) | +146.2 / +6.2 ps (T43) |
-| Slice setup / hold at sign-off | +208.9 / +12.6 ps (S25) | +178.9 / +13.1 ps (S34) |
+| Slice stage margins, placement / tree / global route / routed | 45.3 / 20.1 / 19.4 / 6.1 ps (S34) | 18.7 / 9.8 / 35.8 / 0.2 ps (S37), global route over 35.3 ps |
+| Top stage margins, placement / tree / global route / routed | 238.6 / 86.6 / 54.9 / 29.1 ps (T43) | 167.9 / 133.0 / 61.5 / 3.0 ps (T47), all but routed over 35.3 ps |
+| Placed top, worst setup slack with the planned latencies | -50.8 ps (T43 build) | -117.0 ps (T47 build), target -59 ps missed |
+| Hold gap, flow less sign-off, largest / mean | 10.9 / 1.3 ps (T43 build) | 0.2 / 0.0 ps (T47 build) |
+| Top cells, routed | 35,505 (T43) | 34,966 (T47) |
+| Top hold buffers, placement / tree / global route / routed | 0 / 1,145 / 352 / 35, 1,532 in all (T43 build) | 192 / 243 / 185 / 136, 756 in all (T47 build) |
+| Slice hold buffers, placement / tree / global route | 0 / 911 / 51, 962 in all (S34 build) | 333 / 783 / 37, 1,153 in all (S37 build) |
+| Slice cells, routed | 17,494 (S34) | 17,713 (S37) |
+| Block power, workload, of it the top's own cells | 433.1 mW, 6.6 mW (T43) | 433.2 mW, 6.6 mW (T47) |
+| Top setup / hold at sign-off | +146.2 / +6.2 ps (T43) | +138.0 / +8.2 ps (T47) |
+| Slice setup / hold at sign-off | +178.9 / +13.1 ps (S34) | +182.7 / +13.8 ps (S37) |
 
 The work stands as follows.
 
@@ -90,13 +94,13 @@ The work stands as follows.
 |---|---|
 | Specification, interface, review table, protocol models | done |
 | Reference model, RTL of both levels, top testbench (11 runs) | done, every run passes |
-| Slice outline at 54% utilization | applied, 54.1% of the core on the final layout (S34) |
-| Whole sign-off run of the slice | SIGNOFF PASS (S34, recorded), and with `--release` (S35) |
-| Whole sign-off run of the top | SIGNOFF PASS (T43, recorded), and with `--release` (T45) |
-| Flat timing across both levels, both modes, both corners | pass (T43 build, section 2) |
-| `make signoff` from a clean checkout of commit b34cc86 | 16 steps pass in 42 minutes; `check-rc-fit` and `check-stage-margins` fail, as `signoff/pending` lists them |
-| Hand-off views (`make handoff`) | built in the clone of that `make signoff`, from the layouts of S34 and T43 |
-| Wire RC fit and stage margins | missed, in `signoff/pending` with their measured causes (section 3) |
+| Slice outline at 54% utilization | applied, 54.2% of the core on the final layout (S37) |
+| Whole sign-off run of the slice | SIGNOFF PASS (S37, recorded), and with `--release` (S38) |
+| Whole sign-off run of the top | SIGNOFF PASS (T47, recorded), and with `--release` (T48) |
+| Flat timing across both levels, both modes, both corners | pass (T47 build, section 2) |
+| `make signoff` from a clean checkout of commit e92615c | 17 of 21 steps pass in @@MIN@@ minutes; `check-rc-fit`, `check-stage-margins`, `check-clock-plan-slice` and `check-clock-plan-top` fail, as `signoff/pending` lists them |
+| Hand-off views (`make handoff`) | built in the clone of that `make signoff`, from the layouts of S37 and T47 |
+| Wire RC fit, stage margins, clock plan | missed, in `signoff/pending` with their measured causes (section 3) |
 
 ## 2 Targets and results
 
@@ -109,33 +113,35 @@ layouts that the run judged.
 
 | Item | Target | Slice `mrl_slice` | Top `mrl` |
 |---|---|---|---|
-| Clock `clk`, setup slack at SS | 850 MHz (1,176.5 ps), slack at least 0 | +178.9 ps (S34) | +146.2 ps (T43) |
-| Hold slack, fast corner | at least 0, about 10 ps kept in the slice | +13.1 ps (S34) | +6.2 ps (T43) |
-| Placed worst / total setup slack at SS | worst no worse than -59 ps | +105.9 / 0 ps at global placement, +81.0 ps at the placement stage, with the planned clock latencies (S34 build) | -50.8 / -77.8 ps with the planned clock latencies (T43 build) |
-| Cells, first synthesis | | 14,998 (S34 build) | 25,429 (T43 build) |
-| Cells, placed | 24,000 a slice, 17,000 top, 209,000 block | 16,317 (S34 build) | 33,165 (T43 build) |
-| Cells, routed | ceiling 48,000 a slice, 34,000 top | 17,494 (S34 build) | 35,505 (T43 build), above the ceiling |
-| Block cells, routed | 209,000 | | 175,457 (8 x 17,494 + 35,505) |
+| Clock `clk`, setup slack at SS | 850 MHz (1,176.5 ps), slack at least 0 | +182.7 ps (S37) | +138.0 ps (T47) |
+| Hold slack, fast corner | at least 0, about 10 ps kept in the slice | +13.8 ps (S37) | +8.2 ps (T47) |
+| Placed worst / total setup slack at SS | worst no worse than -59 ps | +75.9 / 0 ps at global placement, +53.8 ps at the placement stage, with the planned clock latencies (S37 build) | -117.0 / -169.9 ps with the planned clock latencies (T47 build), missed |
+| Cells, first synthesis | | 14,998 (S37 build) | 25,429 (T47 build) |
+| Cells, placed | 24,000 a slice, 17,000 top, 209,000 block | 16,322 (S37 build) | 33,545 (T47 build) |
+| Cells, routed | ceiling 48,000 a slice, 34,000 top | 17,713 (S37 build) | 34,966 (T47 build), above the ceiling |
+| Block cells, routed | 209,000 | | 176,670 (8 x 17,713 + 34,966) |
 | `WALK_CONTEXTS` | 4 to 16, placed slice nearest 24,000 | 16 (runs S12 to S14) | |
-| Slice utilization | 54% | 54.1% final, 53.2% placed (S34 build) | |
-| Die | twice as wide as tall, channels at most 12 um; at most 14,600 and 160,000 um2 | 122.148 x 118.8 um, 14,511 um2 (S34) | 559.44 x 279.72 um, 156,487 um2, channels 11.772 and 11.880 um (T43) |
-| `clk` insertion, pin to every register | 595 +- 50 ps at SS | 180.9 to 198.7 ps inside the slice (S34 build) | 553.0 to 622.0 ps through the slices, mean 600.6 ps (T43, project check) |
-| `reg_clk` insertion | 714 +- 50 ps at SS | | 718.4 to 720.3 ps (T43, project check) |
-| Clock skew | at most 100 ps | 17.9 ps (S34 build) | 62.6 ps at the top's registers (T43 build), 69.0 ps through the slices (T43, project check) |
-| Static IR drop | 0.5% slice, 2.5% top, 3% block | 0.302% (S34) | 1.738% (T43), 2.04% for both levels |
-| Power, workload | | 53.31 mW (S34) | 433.1 mW, 426.5 mW of it in the slices (T43) |
-| SLVT share | at most 28% at each level and in all | 0.54% (S34 build) | 4.11% top, 1.27% in all (T43 build) |
-| Scan | chains of at most 400 flops, clocks never mixed | 10 chains of 350 to 352 flops | 108 chains, the top's 28 chains of 167 to 353 flops stitched by clock leaf with the flop at each port kept, flushed by the scan shift check (T43 build) |
-| Walks per 1,000 cycles, workload | at least 1,000 | 1,295 (S34) | same bench |
-| First chunk latency | at most 12 cycles | 11 cycles (S34) | same bench |
-| One group alone | 90% to 100% of the stated or derived ceiling | 1,000 for 1 and 4 chunks, 977 to 1,000 for 3 chunks on staggered channels, 391 for 8 chunks (derived 384), 500 for one bank (S34) | same bench |
-| Line and branch coverage | 90% | 100% and 100% (S34) | 100% and 100% (T43) |
-| Mutants caught, all and control | 85% and 70% | 93.3% and 90% (S34) | 96.7% and 95% (T43) |
-| DRC and LVS | clean | clean (S34) | clean (T43) |
-| Flat timing across the slice boundary | slack at least 0, both modes and corners | | setup +131.4 ps (slow), hold +9.3 ps (fast) in the functional mode, +983.6 and +9.3 ps in the shift mode (T43, project check) |
-| Wire RC fit | 90% of nets over 20 um within 10% | 54.2% by the global route (S34 build, check-rc-fit), missed | 54.7% by the global route (T43 build, check-rc-fit), missed |
-| Stage margins | at most 35.3 ps from placement on | placement 45.3 ps, later stages at most 20.1 ps (S34 build, check-stage-margins), missed | placement 238.6 ps, tree 86.6 ps, global route 54.9 ps, routed 29.1 ps (T43 build, check-stage-margins), missed |
-| Testbench run time | 53 and 59 s against 40 s (S34, T43), which sign-off notes as making gatesim and mutants slow. |
+| Slice utilization | 54% | 54.2% final, 53.2% placed (S37 build) | |
+| Die | twice as wide as tall, channels at most 12 um; at most 14,600 and 160,000 um2 | 122.148 x 118.8 um, 14,511 um2 (S37) | 559.44 x 279.72 um, 156,487 um2, channels 11.772 and 11.880 um (T47) |
+| `clk` insertion, pin to every register | 595 +- 50 ps at SS | 183.9 to 201.7 ps inside the slice (S37 build) | 563.6 to 622.6 ps through the slices, mean 602.3 ps (T47, project check) |
+| `reg_clk` insertion | 714 +- 50 ps at SS | | 720.3 to 723.3 ps (T47, project check) |
+| Clock skew | at most 100 ps | 17.8 ps (S37 build) | 43.0 ps at the top's registers (T47 build), 59.1 ps through the slices (T47, project check) |
+| Static IR drop | 0.5% slice, 2.5% top, 3% block | 0.301% (S37) | 1.739% (T47), 2.04% for both levels |
+| Power, workload | | 53.32 mW (S37) | 433.2 mW, 426.6 mW of it in the slices (T47) |
+| SLVT share | at most 28% at each level and in all | 0.47% (S37 build) | 3.47% top, 1.07% in all (T47 build) |
+| Scan | chains of at most 400 flops, clocks never mixed | 10 chains of 350 to 352 flops | 108 chains, the top's 28 chains of 167 (`reg_clk`) and 320 to 341 flops stitched by clock leaf with the flop at each port kept, flushed by the scan shift check (T47 build) |
+| Walks per 1,000 cycles, workload | at least 1,000 | 1,295 (S37) | same bench |
+| First chunk latency | at most 12 cycles | 11 cycles (S37) | same bench |
+| One group alone | 90% to 100% of the stated or derived ceiling | 1,000 for 1 and 4 chunks, 977 to 1,000 for 3 chunks on staggered channels, 391 for 8 chunks (derived 384), 500 for one bank (S37) | same bench |
+| Line and branch coverage | 90% | 100% and 100% (S37) | 100% and 100% (T47) |
+| Mutants caught, all and control | 85% and 70% | 93.3% and 90% (S37) | 96.7% and 95% (T47) |
+| DRC and LVS | clean | clean (S37) | clean (T47) |
+| Flat timing across the slice boundary | slack at least 0, both modes and corners | | setup +130.2 ps (slow), hold +8.2 ps (fast) in the functional mode, +1,023.9 and +8.2 ps in the shift mode (T47, project check) |
+| Wire RC fit | 90% of nets over 20 um within 10% | 54.1% by the global route (S37 build, check-rc-fit), missed | 54.3% by the global route (T47 build, check-rc-fit), missed |
+| Stage margins | at most 35.3 ps from placement on | placement 18.7 ps, tree 9.8 ps, global route 35.8 ps, routed 0.2 ps (S37 build, check-stage-margins), missed at global route | placement 167.9 ps, tree 133.0 ps, global route 61.5 ps, routed 3.0 ps (T47 build, check-stage-margins), missed |
+| Planned clock latencies against the routed tree | at most 5 ps a group (project check) | 10.7 ps at the slow corner, 3.6 ps at the fast (S37, check-clock-plan-slice), missed | 23.6 ps (T47, check-clock-plan-top), missed |
+| Routed hold, flow less sign-off | under the routed repair's 8 ps margin on the worst 100 hold endpoints (project check) | | largest 0.2 ps (T47, check-hold-gap) |
+| Testbench run time | 59 and 62 s against 40 s (S37, T47), which sign-off notes as making gatesim and mutants slow. |
 
 ## 3 Open items
 
@@ -144,19 +150,22 @@ flow figures stand in `signoff/pending` under the project's own keys.
 
 | Item | State and cause |
 |---|---|
-| Wire RC fit | 54.6% of the nets over 20 um of both levels within 10% of extracted capacitance by the flow's global-route estimate, against 90% (S34 and T43 builds, 52.8% in release 1.1). Four attempts were made: a least-squares fit on routed lengths, a trimmed fit on the global route's own lengths, which the flow reads, a spacing rule on long nets (56.2% on the slice, left off) and a fit for the most nets within 10% (53.5% at 689 more top cells, left off). The fit is limited by how full the tracks beside each wire are. Extracted capacitance per routed micron runs from 0.83 to 1.22 times the fitted value on the slice and from 0.89 to 1.40 on the top between the emptiest and the fullest quarter of the nets, which one value per layer cannot follow, while the global route's length error, vias and pins do not limit the fit (release 1.1 layouts, run record of the causes of the RC fit). |
-| Stage margins | the flow's stages read more setup slack than sign-off on the worst 1,000 endpoints: in the slice the placement stage by 45.3 ps (S34 build, 54.1 ps in release 1.1), and at the top placement, the tree and global routing by 238.6, 86.6 and 54.9 ps (T43 build, 719.9, 247.3 and 277.6 ps in release 1.1), against 35.3 ps. On release 1.1 the endpoints over the margin came mostly from cells added or changed after the stage, and the planned clock latencies were the main cause at none (run record of the stage margin causes). On the release layout, the top's endpoints over the margin at placement carry hold buffers of the tree and the global route and cells that the tree's repair adds or resizes, which placement cannot time, and after the tree the worst are wire estimates (86.6 ps at the tree, all 17 at global routing), while chain order is gone; the slice's five are input port paths padded for hold at the tree and an SRAM address input (make report-margin-causes, run record of the combined fixes, MRL specification, section 10.6). |
-| Top cell count | 35,505 routed cells against the specification's ceiling of 34,000 (T43 build), from 36,129 in release 1.1 and 43,164 in release 1.0, after four attempts: chains stitched again by clock leaf and slice clock taps, placement without timing drive, the fixes of release 1.2, and a placement wire value taken from the global route, which reached 33,859 cells but failed hold at sign-off (run I3) and is left off. Hold buffers fell from 1,888 to 1,532. Placement already holds 33,165 cells. |
-| Flow and sign-off hold at the top | sign-off reads the top's hold 4 to 8 ps below the flow's final report, and on one trial layout 18.6 ps below it, where it failed (run I3, run record of the combined fixes). The cause was not traced, and the release layout passes at +6.2 ps. |
-| Slice utilization | the final slice uses 54.1% of its core (S34), a tenth of a point over the 54% aimed at, because repair after the tree adds cells. The floorplan check judges the placed slice at 53.2% and passes. |
-| Testbench run time | 49 to 55 s against 40 s, which sign-off notes as making gatesim and mutants slow. |
-| Scan chains | 10 slice chains of up to 352 flops, so the quarter kept in reserve at synthesis has been used, and top chains of up to 353 flops (the limit of 400 still holds). The flow checks the top's chains after the restitch for length only, and the scan shift check of `make signoff` flushes every chain of the routed netlist (review row D5). |
+| Wire RC fit | 54.3% of the nets over 20 um of both levels within 10% of extracted capacitance by the flow's global-route estimate, against 90% (S37 and T47 builds, 54.6% in release 1.2). Four attempts were made: a least-squares fit on routed lengths, a trimmed fit on the global route's own lengths, which the flow reads, a spacing rule on long nets (56.2% on the slice, left off) and a fit for the most nets within 10% (53.5% at 689 more top cells, left off). The fit is limited by how full the tracks beside each wire are. Extracted capacitance per routed micron runs from 0.83 to 1.22 times the fitted value on the slice and from 0.89 to 1.40 on the top between the emptiest and the fullest quarter of the nets, which one value per layer cannot follow, while the global route's length error, vias and pins do not limit the fit (release 1.1 layouts, run record of the causes of the RC fit). Release 1.3 did not work on it. |
+| Stage margins | the flow's stages read more setup slack than sign-off on the worst 1,000 endpoints: the slice's global route by 35.8 ps (3 endpoints, S37 build; placement 45.3 ps in release 1.2, now 18.7 ps), and the top's placement, tree and global route by 167.9, 133.0 and 61.5 ps (T47 build; 238.6, 86.6 and 54.9 ps in release 1.2), against 35.3 ps. The hold needs of the clock plan are now padded at placement, and the repairs after the tree pad only what the built tree adds (top hold buffers 1,532 to 756), so hold buffers of later stages no longer lead at the top's placement. What remains is resizing and buffering by the tree's setup repair, and wire estimates after the tree: the placement estimate reads a full-track net's capacitance 23% low in the median, and long M7 wires over the slices add to the global route's error (run records of the top's clock plan and of the wire-estimate causes). Timing the tree's repair on a global route raised the margins (runs W1 and W2). The builds are noisy: J2, built from latencies measured on J1, read 73.7 ps at the slice's placement and 262.1 ps at the top's (run record of the releases). |
+| Placed top | -117.0 ps worst and -169.9 ps total setup slack at placement with the planned latencies (T47 build), against a target of -59 ps (release 1.2: -50.8 ps). The worst path runs between two record queue FIFOs over long wires with slew buffers, and only three endpoints fail. It was not traced further in this release. |
+| Planned clock latencies | the measured values miss the routed trees of the release by up to 10.7 ps in the slice (context gates) and 23.6 ps at the top (a tap), against the check's 5 ps. Each build balances its own tree, and a rebuild from values measured one build earlier moved single groups by up to 10.7 ps in the slice and 38.7 ps at the top (runs R5, R8, J2). The values of release 1.2 (top) and run R4 (slice) are kept (MRL specification, section 10.5). |
+| Top cell count | 34,966 routed cells against the specification's ceiling of 34,000 (T47 build), from 35,505 in release 1.2. Hold buffers fell from 1,532 to 756, and placement holds 33,545 cells. |
+| Slice hold buffers | 1,153 in the slice (S37 build) against 962 in release 1.2, because the placement padding of the SRAM inputs pads 185 inputs that the tree's repair alone padded at 32 (run record of the slice clock plan). |
+| Top setup at sign-off | +138.0 ps (T47) against +146.2 ps in release 1.2. The worst path runs inside the top's counters, and the repairs took other choices with the slice's new views and the new routed parasitics. Hold rose from +6.2 to +8.2 ps, and the flow's routed timing is now sign-off's (run record of the routed hold against sign-off). |
+| Slice utilization | the final slice uses 54.2% of its core (S37), two tenths of a point over the 54% aimed at, because repair after the tree adds cells. The floorplan check judges the placed slice at 53.2% and passes. |
+| Testbench run time | 59 and 62 s against 40 s, which sign-off notes as making gatesim and mutants slow. |
+| Scan chains | 10 slice chains of up to 352 flops, so the quarter kept in reserve at synthesis has been used, and top chains of up to 341 flops (the limit of 400 still holds). The flow checks the top's chains after the restitch for length only, and the scan shift check of `make signoff` flushes every chain of the routed netlist (review row D5). |
 | Latency | 11 cycles to the first chunk, one more than the plan's 10, within the limit of 12 (MRL specification, section 4.2). |
 | Power estimates | the SRAMs' power is what their typical-only Liberty states, so power and IR drop are estimates, as sign-off notes. |
 | One-group rate of long lists | for lists over four chunks the design gives less than the bank ceiling, because parked walks hold their contexts. The MRL specification (section 8.3) derives the rate from a closed loop of the walk contexts, and the bench holds k = 8 to 90% of it (391 against 384). The derivation is an estimate that treats each SRAM as a queue, and only k = 8 is checked. |
-| Surviving mutants | in the slice (S34), 2 of 30 and 2 of 20: a head-block term, which delays a retry by one cycle, and the context clock gate's edge and a reset of the head tag pipeline, which are equivalent by reasoning, and the scanner's pending-timer term, which no sequence tried reaches. At the top (T43), 1 of 30 (the initializer's count, equivalent there) and 1 of 20 (a lane's head-block term). The reasoning is in the run record of the one-group rate. |
-| Sign-off's own notes | the DRC deck ran on a sample of windows (36 of 156 in S34, 314 of 1,568 in T43), ASAP7 has no LVS deck so the GDS's metal and vias were traced to the cells' pins, and the SRAMs' timing views are typical only. |
-| Clock latencies before the tree | the values in the flow-only constraints were measured on the routed slice of S18 and the top of T20, before the 54% outline, the slice taps and the slice's clock gates placed on their registers, and were not measured again, so placement reads the paths across the slice boundary against a slice about 16 ps earlier than built (review rows C4 and D4). |
+| Surviving mutants | in the slice (S37), 2 of 30 and 2 of 20: a head-block term, which delays a retry by one cycle, and the context clock gate's edge and a reset of the head tag pipeline, which are equivalent by reasoning, and the scanner's pending-timer term, which no sequence tried reaches. At the top (T47), 1 of 30 (the initializer's count, equivalent there) and 1 of 20 (a lane's head-block term). The reasoning is in the run record of the one-group rate. |
+| Sign-off's own notes | the DRC deck ran on a sample of windows (@@DRCS@@ in S37, @@DRCT@@ in T47), ASAP7 has no LVS deck so the GDS's metal and vias were traced to the cells' pins, and the SRAMs' timing views are typical only. |
+| Review rows | E2 (port budgets counted from the registers' mean arrival, not from 595 ps) and E7 (register-to-output paths read about 15 ps fast with an ideal clock) are answered in text only, and the model comparison of section 10.5 was not repeated with the values per tap (MRL design review). |
 
 ## 4 Building and testing
 
@@ -186,6 +195,9 @@ link to a scratch folder.
 | `make report-margin-causes` | every endpoint over the stage margin at both levels, by the cause of its optimism with its split in ps, in `build/checks/margin_causes.rpt` (run record of the stage margin causes) |
 | `make report-rc-causes` | the wire capacitance error of every net over 20 um at both levels, split into the global route's length, the value per layer, the neighbouring tracks, vias and pins, in `build/checks/rc_causes.rpt` (run record of the causes of the RC fit) |
 | `make placement-rc` | the placement wire value that the global route's R and C per placed micron give, written into the build folder (run record of the placement wires) |
+| `make clock-plan-slice`, `make clock-plan-top` | the planned clock latencies before the tree, measured on the routed layout of a sign-off folder into `constraints/mrl_slice_latency.sdc`, `constraints/mrl_slice_latency_fast.sdc` and `constraints/mrl_latency.sdc` (generated files); `check-clock-plan-slice` and `check-clock-plan-top` compare them with the routed trees |
+| `make check-hold-gap` | the flow's routed hold of the top against sign-off's on the worst 100 hold endpoints (run record of the routed hold against sign-off) |
+| `make report-wire-causes` | the nets behind the wire-estimate stage margins, each with its estimate against extraction, layers, length, length over a slice and adjacent-track occupancy, in `build/checks/wire_causes.rpt` (run record of the wire-estimate causes) |
 
 The project needs these tools on the machine:
 
@@ -196,7 +208,8 @@ The project needs these tools on the machine:
   the tools' notes in `tools/`, with their versions. Every reference to them stays in
   `tools/`.
 - OpenROAD with its flow scripts (at `$FLOW_HOME`), the ASAP7 kit that comes
-  with them, KLayout, Verilator and Python 3.
+  with them, KLayout, Verilator and Python 3. OpenROAD's extractor gives the
+  parasitics of every routed level.
 
 ## 5 Repository
 
@@ -206,7 +219,7 @@ The project needs these tools on the machine:
 | `model/` | reference model and the project's SRAM models |
 | `tb/` | top testbench and slice benches |
 | `formal/` | protocol models in Murphi |
-| `constraints/` | SDC by level and mode |
+| `constraints/` | SDC by level and mode, and the generated planned clock latencies |
 | `flow/` | kit set-up and the layout scripts of both levels |
 | `tools/` | tool commands, synthesis and equivalence scripts, versions |
 | `scripts/` | project checks (scan shift, unknown outputs, SLVT share, clock insertion, flat timing, floorplans) |
