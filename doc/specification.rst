@@ -1343,32 +1343,33 @@ listed below.
 =======  ====================  ==========  ===============  ========  =======
 Level    Stage                 Endpoints   Optimism (ps)    Over      Verdict
 =======  ====================  ==========  ===============  ========  =======
-Slice    Placement             1,013       45.3             5         miss
-Slice    Clock tree            1,010       20.1             0         pass
-Slice    Global route          1,004       19.4             0         pass
-Slice    Routed                1,002       6.1              0         pass
-Top      Placement             1,455       238.6            209       miss
-Top      Clock tree            1,318       86.6             98        miss
-Top      Global route          1,093       54.9             17        miss
-Top      Routed                1,081       29.1             0         pass
+Slice    Placement             1,053       18.7             0         pass
+Slice    Clock tree            1,041       9.8              0         pass
+Slice    Global route          1,034       35.8             3         miss
+Slice    Routed                1,005       0.2              0         pass
+Top      Placement             1,305       167.9            143       miss
+Top      Clock tree            1,216       133.0            52        miss
+Top      Global route          1,216       61.5             5         miss
+Top      Routed                1,014       3.0              0         pass
 =======  ====================  ==========  ===============  ========  =======
 
-The figures were measured on the layouts of release 1.2, the slice of run
-S34 and the top of run T43. Neither level meets the figure at every stage,
-so both stand in the pending list with these figures. Release 1.1 read
-54.1 ps at the slice's placement and 719.9, 247.3 and 277.6 ps at the top
-before routing. On its layouts the endpoints over the margin came mostly
-from cells added or changed after the stage: chains that began at other
-flops once stitched again, hold buffers of later stages, and the repair
-after the tree. The planned clock latencies were the main cause at none of
-them (run record of the stage margin causes). Release 1.2 removes the
-first and moves the hold padding that the clock plan needs to the tree
-(sections 10.2 and 10.3). What remains at the top is the hold buffering at
-the tree and the global route, which placement cannot time, repair and
-resizing after placement, and wires that the estimates read lighter than
-extraction. In the slice four input port paths and an SRAM address input
-remain at placement. The tree pads the port paths for hold and rewires the
-address input.
+The figures were measured on the layouts of release 1.3, the slice of run
+S37 and the top of run T47. Neither level meets the figure at every stage,
+so both stand in the pending list with these figures. Release 1.2 read
+45.3 ps at the slice's placement and 238.6, 86.6 and 54.9 ps at the top
+before routing, where the endpoints over the margin carried hold buffers
+that the tree and the global route added for needs that the clock plan set
+before any tree, and cells that the tree's repair added or resized. Release
+1.3 pads those hold needs at placement (section 10.2) and extracts the
+routed levels as sign-off does (section 9.5), which brings the routed
+stages to within 3 ps. What remains at the top is the resizing and
+buffering of the tree's setup repair, and wire estimates after the tree.
+Placement reads a full-track net's capacitance 23% low in the median, and
+long M7 wires over the slices add to the global route's error (run record
+of the wire-estimate causes). Timing the tree's repair on a global route
+raised the margins and is not used (runs W1 and W2). In the slice three
+wire estimates remain at the global route. The figures move from build to
+build by tens of ps (build J2 in the run record of the releases).
 
 --------------------------
 11 Protocol model results
@@ -1448,5 +1449,5 @@ also runs coverage, and every change of the RTL names its reason: a report,
 a review finding or a failing test. ``WALK_CONTEXTS`` is 16 and the scan
 chain counts are 10 a slice and 28 at the top. The outline at 54%
 utilization of section 9.1 is applied, and both levels were signed off on
-it in runs S23 and T27 (release 1.0), S25 and T40 (release 1.1), and S34
-and T43 (release 1.2).
+it in runs S23 and T27 (release 1.0), S25 and T40 (release 1.1), S34
+and T43 (release 1.2), and S37 and T47 (release 1.3).
