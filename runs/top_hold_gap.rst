@@ -92,17 +92,20 @@ sign-off by chance of the gap. Its bad-input case
 ``hold_gap_slow_data`` reads every early path 30% slow, and the check
 fails on it (192 endpoints over the margin).
 
-================================  ====================  ====================  ====================
-Figure                            Release 1.2 (T43)     T43, sign-off SPEF    X3
-================================  ====================  ====================  ====================
-Endpoints compared                118                   101                   103
-Largest gap (ps)                  10.9                  0.0                   1.7
-Mean gap (ps)                     1.3                   -0.1                  0.1
-Smallest gap (ps)                 -2.0                  -0.6                  -0.4
-Routed repair's hold margin       12 ps                 12 ps                 8 ps
-================================  ====================  ====================  ====================
+================================  ====================  ====================  ====================  ====================
+Figure                            Release 1.2 (T43)     T43, sign-off SPEF    X3                    Release 1.3 (T47)
+================================  ====================  ====================  ====================  ====================
+Endpoints compared                118                   101                   103                   102
+Largest gap (ps)                  10.9                  0.0                   1.7                   0.2
+Mean gap (ps)                     1.3                   -0.1                  0.1                   0.0
+Smallest gap (ps)                 -2.0                  -0.6                  -0.4                  -0.4
+Routed repair's hold margin       12 ps                 12 ps                 8 ps                  8 ps
+Hold at sign-off (ps)             +6.2                  +6.2                  +8.2                  +8.2
+================================  ====================  ====================  ====================  ====================
 
-The middle column is the layout of T43 timed with sign-off's own file in
+The release column is ``check-hold-gap`` in the ``make signoff`` of release
+1.3, whose top also carries the clock plan fixes. The second column is the
+layout of T43 timed with sign-off's own file in
 place of the flow's (``GAP_SPEF``), which leaves the timer alone as the
 difference. The largest gaps before the fix were the input ports of the
 record stream and an output skid buffer::
