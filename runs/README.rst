@@ -80,6 +80,9 @@ R5   slice  partial sign-off, PARTIAL        +182.0    0         +13.8      n/r 
 R6   slice  partial sign-off, PARTIAL        +188.4    0         +13.3      n/r        0          17,740 / 54.2%  none        slice_clock_plan.rst
 R7   slice  final, placement hold trial      +112.5    0         +14.1      n/r        n/r        n/r             none        slice_clock_plan.rst
 R8   slice  partial sign-off, PARTIAL        +182.7    0         +13.8      n/r        0          17,713 / 54.2%  810d7a3     slice_clock_plan.rst
+S36  slice  make signoff, PASS                +182.7    0         +13.8      n/r        0          17,713 / 54.2%  6afd6ce     releases.rst
+S37  slice  make signoff, PASS, recorded     +182.7    0         +13.8      n/r        0          17,713 / 54.2%  e92615c     releases.rst
+S38  slice  release sign-off, @@S38@@        +182.7    0         +13.8      n/r        0          17,713 / 54.2%  e92615c     releases.rst
 T1   top    detailed placement               n/r       n/r       n/r        20% over   n/r        46,314 / n/r    none        top_floorplan.rst
 T2   top    detailed placement               n/r       n/r       n/r        32% over   n/r        52,228 / n/r    none        top_floorplan.rst
 T3   top    detailed placement               n/r       n/r       n/r        49% over   n/r        64,174 / n/r    none        top_floorplan.rst
@@ -149,6 +152,11 @@ V7   top    slack and electrical, PARTIAL    +148.2    0         +5.9       n/r 
 X1   top    slack and electrical, FAIL       +137.3    0         +11.9      n/r        0          35,606 / n/r    a69bff1     top_hold_gap.rst
 X2   top    slack and electrical, PARTIAL    +137.3    0         +11.9      n/r        0          35,606 / n/r    e8443e8     top_hold_gap.rst
 X3   top    slack and electrical, PARTIAL    +134.9    0         +8.2       n/r        0          35,499 / n/r    cdea08c     top_hold_gap.rst
+J1   both   slack and electrical, PARTIAL    +138.0    0         +8.2       n/r        0          34,966 / n/r    4fac8a8     releases.rst
+J2   both   slack and electrical, PARTIAL    +122.7    0         +8.4       n/r        0          34,824 / n/r    8b8e4b9     releases.rst
+T46  top    make signoff, PASS, cases FAIL   +138.0    0         +8.2       n/r        0          34,966 / n/r    6afd6ce     releases.rst
+T47  top    make signoff, PASS, recorded     +138.0    0         +8.2       n/r        0          34,966 / n/r    e92615c     releases.rst
+T48  top    release sign-off, @@T48@@        +138.0    0         +8.2       n/r        0          34,966 / n/r    e92615c     releases.rst
 ===  =====  ===============================  ========  ========  =========  =========  =========  ==============  ==========  =========================
 
 The slice's top-level utilization is that of its core (15,518 um2) and the
@@ -158,7 +166,8 @@ RTL faults found along the way are listed in rtl_bugs.rst, the first runs
 of the project's own checks in project_checks.rst, and the wire RC fit and
 stage margins measured on S18 in flow_figures.rst. The rows of S31 and S32
 give the flow's own final figures, and S33, T31 and T32 give sign-off's
-slacks. The stage margins with the planned clock tree (runs M1 to M7) are
+slacks. Rows J1 and J2 give the top's slacks, and the slice's stand in
+releases.rst. The stage margins with the planned clock tree (runs M1 to M7) are
 recorded in stage_margins.rst, whose rows give sign-off's slacks. T42 is
 the top rebuilt from the placement of release 1.1 with the fourth RC fit,
 and its row gives sign-off's slacks (rc_causes.rst). Runs U1 to U3 rebuilt
