@@ -287,5 +287,7 @@ which arrives about 10 ps later than that of release 1.2, and the empty
 path list of the margin causes found nothing to classify, since the slice
 has no placement endpoint over the margin. Commit e92615c replaces them
 with the slice's measured values plus 30 ps and runs the empty list on the
-top's placement. The layouts of S36 and T46 are those of J1, and the
-release's layouts were built again from e92615c.
+top's placement. The release's layouts were built again from e92615c, and
+their DEF and GDS are byte-equal at both levels to those of S36 and T46.
+Those match J1 in cell counts and the flow's routed slacks, and J1's
+layouts were not kept to be compared byte for byte.
