@@ -291,3 +291,62 @@ top's placement. The release's layouts were built again from e92615c, and
 their DEF and GDS are byte-equal at both levels to those of S36 and T46.
 Those match J1 in cell counts and the flow's routed slacks, and J1's
 layouts were not kept to be compared byte for byte.
+
+``make report-margin-causes`` sorts the endpoints over 35.3 ps on the
+release layouts by the dominant cause of their optimism, with the worst
+optimism in ps (release 1.2 in the run record of the combined fixes,
+section 4)::
+
+   class                                  3_place           4_cts         5_1_grt
+   slice: wire estimate                         -               -        3 / 35.8
+   top:   hold buffers, 4_cts            13 / 104.8               -               -
+   top:   hold buffers, 5_1_grt          15 / 102.6      17 / 133.0               -
+   top:   repair buffers, 4_cts          27 / 122.0               -               -
+   top:   repair buffers, 5_1_grt          1 / 74.6               -               -
+   top:   resizing or Vt swap            16 / 167.9               -               -
+   top:   rewired                        23 / 163.4               -               -
+   top:   wire estimate                  48 / 120.8       35 / 71.8        5 / 61.5
+
+Hold buffers lead 28 endpoints at the top's placement, against 125 in
+release 1.2, and the clock estimate leads none. The tree stage's worst
+endpoints carry hold buffers that the global route adds, the rest of the
+tree and every endpoint at the global route are wire estimates, and so are
+the slice's three.
+
+The main figures of the two releases are compared below. Setup is at the
+slow corner and hold at the fast corner, at sign-off.
+
+=====================================  ==================  ==================
+Figure                                 Release 1.2         Release 1.3
+=====================================  ==================  ==================
+Top cells, routed                      35,505              34,966
+Top hold buffers                       1,532               756
+Slice cells, routed                    17,494              17,713
+Slice hold buffers                     962                 1,153
+Top setup / hold                       +146.2 / +6.2 ps    +138.0 / +8.2 ps
+Slice setup / hold                     +178.9 / +13.1 ps   +182.7 / +13.8 ps
+Slice stage margins, placement         45.3 ps             18.7 ps
+Slice stage margins, tree              20.1 ps             9.8 ps
+Slice stage margins, global route      19.4 ps             35.8 ps
+Slice stage margins, routed            6.1 ps              0.2 ps
+Top stage margins, placement           238.6 ps            167.9 ps
+Top stage margins, tree                86.6 ps             133.0 ps
+Top stage margins, global route        54.9 ps             61.5 ps
+Top stage margins, routed              29.1 ps             3.0 ps
+Hold gap, flow less sign-off, largest  10.9 ps             0.2 ps
+Placed top, worst setup                -50.8 ps            -117.0 ps
+Wire RC fit, both levels               54.6%               54.3%
+Block power, workload                  433.1 mW            433.2 mW
+Top drop, worse rail                   1.738%              1.739%
+Slice drop, worse rail                 0.302%              0.301%
+``clk`` insertion through the slices   553.0 to 622.0 ps   563.6 to 622.6 ps
+Flat timing, ``func``, setup / hold    +131.4 / +9.3 ps    +130.2 / +8.2 ps
+=====================================  ==================  ==================
+
+The top's setup falls by 8.2 ps and the placed top by 66.2 ps, and the
+slice's global route misses the margin by 0.5 ps. The slice holds 191 more
+hold buffers, which its placement padding puts on SRAM inputs that the
+tree's repair alone padded less often. These are the trades of the release,
+and each stands in the pending list or the README's open items. The
+placed top was read by ``make top-report`` on a clone of commit 6afd6ce
+whose layouts are byte-equal to the release's.
