@@ -1362,8 +1362,12 @@ that the tree and the global route added for needs that the clock plan set
 before any tree, and cells that the tree's repair added or resized. Release
 1.3 pads those hold needs at placement (section 10.2) and extracts the
 routed levels as sign-off does (section 9.5), which brings the routed
-stages to within 3 ps. What remains at the top is the resizing and
-buffering of the tree's setup repair, and wire estimates after the tree.
+stages to within 3 ps. At the top's placement the 143 endpoints over the
+margin are led by wire estimates (48), by the buffers, resizing and
+rewiring of the tree's setup repair (67) and by hold buffers of the tree
+and the global route (28, against 125 in release 1.2). At the tree, 17
+endpoints carry the global route's hold buffers and 35 are wire estimates,
+and the global route's 5 are wire estimates.
 Placement reads a full-track net's capacitance 23% low in the median, and
 long M7 wires over the slices add to the global route's error (run record
 of the wire-estimate causes). Timing the tree's repair on a global route

@@ -349,4 +349,4 @@ hold buffers, which its placement padding puts on SRAM inputs that the
 tree's repair alone padded less often. These are the trades of the release,
 and each stands in the pending list or the README's open items. The
 placed top was read by ``make top-report`` on a clone of commit 6afd6ce
-whose layouts are byte-equal to the release's.
+whose final layouts are byte-equal to the release's.

@@ -151,7 +151,7 @@ flow figures stand in `signoff/pending` under the project's own keys.
 | Item | State and cause |
 |---|---|
 | Wire RC fit | 54.3% of the nets over 20 um of both levels within 10% of extracted capacitance by the flow's global-route estimate, against 90% (S37 and T47 builds, 54.6% in release 1.2). Four attempts were made: a least-squares fit on routed lengths, a trimmed fit on the global route's own lengths, which the flow reads, a spacing rule on long nets (56.2% on the slice, left off) and a fit for the most nets within 10% (53.5% at 689 more top cells, left off). The fit is limited by how full the tracks beside each wire are. Extracted capacitance per routed micron runs from 0.83 to 1.22 times the fitted value on the slice and from 0.89 to 1.40 on the top between the emptiest and the fullest quarter of the nets, which one value per layer cannot follow, while the global route's length error, vias and pins do not limit the fit (release 1.1 layouts, run record of the causes of the RC fit). Release 1.3 did not work on it. |
-| Stage margins | the flow's stages read more setup slack than sign-off on the worst 1,000 endpoints: the slice's global route by 35.8 ps (3 endpoints, S37 build; placement 45.3 ps in release 1.2, now 18.7 ps), and the top's placement, tree and global route by 167.9, 133.0 and 61.5 ps (T47 build; 238.6, 86.6 and 54.9 ps in release 1.2), against 35.3 ps. The hold needs of the clock plan are now padded at placement, and the repairs after the tree pad only what the built tree adds (top hold buffers 1,532 to 756), so hold buffers of later stages no longer lead at the top's placement. What remains is resizing and buffering by the tree's setup repair, and wire estimates after the tree: the placement estimate reads a full-track net's capacitance 23% low in the median, and long M7 wires over the slices add to the global route's error (run records of the top's clock plan and of the wire-estimate causes). Timing the tree's repair on a global route raised the margins (runs W1 and W2). The builds are noisy: J2, built from latencies measured on J1, read 73.7 ps at the slice's placement and 262.1 ps at the top's (run record of the releases). |
+| Stage margins | the flow's stages read more setup slack than sign-off on the worst 1,000 endpoints: the slice's global route by 35.8 ps (3 endpoints, S37 build; placement 45.3 ps in release 1.2, now 18.7 ps), and the top's placement, tree and global route by 167.9, 133.0 and 61.5 ps (T47 build; 238.6, 86.6 and 54.9 ps in release 1.2), against 35.3 ps. The hold needs of the clock plan are now padded at placement, and the repairs after the tree pad only what the built tree adds (top hold buffers 1,532 to 756). Of the top's 143 endpoints over the margin at placement, hold buffers of the tree and the global route lead 28 (125 in release 1.2), the tree's repair buffers, resizing and rewiring 67 and wire estimates 48. At the tree, 17 carry hold buffers of the global route (up to 133.0 ps) and 35 are wire estimates, and at the global route all 5 are wire estimates, as are the slice's 3 (make report-margin-causes, run record of the releases). Of the wire estimates, the placement estimate reads a full-track net's capacitance 23% low in the median (release 1.2 layouts), and long M7 wires over the slices add to the global route's error (run records of the top's clock plan and of the wire-estimate causes). Timing the tree's repair on a global route raised the margins (runs W1 and W2). The builds are noisy: J2, built from latencies measured on J1, read 73.7 ps at the slice's placement and 262.1 ps at the top's (run record of the releases). |
 | Placed top | -117.0 ps worst and -169.9 ps total setup slack at placement with the planned latencies (T47 build), against a target of -59 ps (release 1.2: -50.8 ps). The worst path runs between two record queue FIFOs over long wires with slew buffers, and only three endpoints fail. It was not traced further in this release. |
 | Planned clock latencies | the measured values miss the routed trees of the release by up to 10.7 ps in the slice (context gates) and 23.6 ps at the top (a tap), against the check's 5 ps. Each build balances its own tree, and a rebuild from values measured one build earlier moved single groups by up to 10.7 ps in the slice and 38.7 ps at the top (runs R5, R8, J2). The values of release 1.2 (top) and run R4 (slice) are kept (MRL specification, section 10.5). |
 | Top cell count | 34,966 routed cells against the specification's ceiling of 34,000 (T47 build), from 35,505 in release 1.2. Hold buffers fell from 1,532 to 756, and placement holds 33,545 cells. |
