@@ -1146,8 +1146,9 @@ the block alone. Its hold is repaired to 15 ps on estimated parasitics, because
 extraction takes about 5 ps of it at the fast corner (run S8). The top's
 hold is padded to a margin of 8 ps on the routed, extracted top. With the
 extraction of section 9.5, sign-off reads the top's hold at most 1.7 ps
-below the flow on the worst 100 hold endpoints of either side, and
-``check-hold-gap`` fails when that gap reaches the margin (run X3). Paths
+below the flow on the worst 100 hold endpoints of either side (run X3, and
+0.2 ps in run T47), and ``check-hold-gap`` fails when that gap reaches the
+margin. Paths
 across the slice boundary are judged once more by flat timing of both
 levels at both corners (``check-flat-timing``).
 

@@ -33,7 +33,7 @@ its signal layers shown.
 The current release is 1.3, which holds the files of commit e92615c. Its
 layouts were built from a clean checkout of that commit with an empty build
 folder by one uninterrupted `make signoff SIGNOFF_JOBS=12
-SIGNOFF_FLAGS=--record` (@@MIN@@ minutes), whose whole sign-off runs passed at
+SIGNOFF_FLAGS=--record` (46 minutes), whose whole sign-off runs passed at
 both levels and were recorded into `runs/signoff.csv`: the slice
 `mrl_slice` in run S37 (28 checks) and the top `mrl` in run T47 (29
 checks). The same layouts then passed whole runs with `--release` (runs S38
@@ -98,7 +98,7 @@ The work stands as follows.
 | Whole sign-off run of the slice | SIGNOFF PASS (S37, recorded), and with `--release` (S38) |
 | Whole sign-off run of the top | SIGNOFF PASS (T47, recorded), and with `--release` (T48) |
 | Flat timing across both levels, both modes, both corners | pass (T47 build, section 2) |
-| `make signoff` from a clean checkout of commit e92615c | 17 of 21 steps pass in @@MIN@@ minutes; `check-rc-fit`, `check-stage-margins`, `check-clock-plan-slice` and `check-clock-plan-top` fail, as `signoff/pending` lists them |
+| `make signoff` from a clean checkout of commit e92615c | 17 of 21 steps pass in 46 minutes; `check-rc-fit`, `check-stage-margins`, `check-clock-plan-slice` and `check-clock-plan-top` fail, as `signoff/pending` lists them |
 | Hand-off views (`make handoff`) | built in the clone of that `make signoff`, from the layouts of S37 and T47 |
 | Wire RC fit, stage margins, clock plan | missed, in `signoff/pending` with their measured causes (section 3) |
 
@@ -164,7 +164,7 @@ flow figures stand in `signoff/pending` under the project's own keys.
 | Power estimates | the SRAMs' power is what their typical-only Liberty states, so power and IR drop are estimates, as sign-off notes. |
 | One-group rate of long lists | for lists over four chunks the design gives less than the bank ceiling, because parked walks hold their contexts. The MRL specification (section 8.3) derives the rate from a closed loop of the walk contexts, and the bench holds k = 8 to 90% of it (391 against 384). The derivation is an estimate that treats each SRAM as a queue, and only k = 8 is checked. |
 | Surviving mutants | in the slice (S37), 2 of 30 and 2 of 20: a head-block term, which delays a retry by one cycle, and the context clock gate's edge and a reset of the head tag pipeline, which are equivalent by reasoning, and the scanner's pending-timer term, which no sequence tried reaches. At the top (T47), 1 of 30 (the initializer's count, equivalent there) and 1 of 20 (a lane's head-block term). The reasoning is in the run record of the one-group rate. |
-| Sign-off's own notes | the DRC deck ran on a sample of windows (@@DRCS@@ in S37, @@DRCT@@ in T47), ASAP7 has no LVS deck so the GDS's metal and vias were traced to the cells' pins, and the SRAMs' timing views are typical only. |
+| Sign-off's own notes | the DRC deck ran on a sample of windows (36 of 156 in S37, 314 of 1,568 in T47), ASAP7 has no LVS deck so the GDS's metal and vias were traced to the cells' pins, and the SRAMs' timing views are typical only. |
 | Review rows | E2 (port budgets counted from the registers' mean arrival, not from 595 ps) and E7 (register-to-output paths read about 15 ps fast with an ideal clock) are answered in text only, and the model comparison of section 10.5 was not repeated with the values per tap (MRL design review). |
 
 ## 4 Building and testing
