@@ -196,6 +196,7 @@ link to a scratch folder.
 | `make report-rc-causes` | the wire capacitance error of every net over 20 um at both levels, split into the global route's length, the value per layer, the neighbouring tracks, vias and pins, in `build/checks/rc_causes.rpt` (run record of the causes of the RC fit) |
 | `make placement-rc` | the placement wire value that the global route's R and C per placed micron give, written into the build folder (run record of the placement wires) |
 | `make clock-plan-slice`, `make clock-plan-top` | the planned clock latencies before the tree, measured on the routed layout of a sign-off folder into `constraints/mrl_slice_latency.sdc`, `constraints/mrl_slice_latency_fast.sdc` and `constraints/mrl_latency.sdc` (generated files); `check-clock-plan-slice` and `check-clock-plan-top` compare them with the routed trees |
+| `make report-hold-buffers-slice` | the slice's hold buffers and cells by the stage that added them, in `build/checks/hold_buffers_slice.rpt` (run record of the slice clock plan) |
 | `make check-hold-gap` | the flow's routed hold of the top against sign-off's on the worst 100 hold endpoints (run record of the routed hold against sign-off) |
 | `make report-wire-causes` | the nets behind the wire-estimate stage margins, each with its estimate against extraction, layers, length, length over a slice and adjacent-track occupancy, in `build/checks/wire_causes.rpt` (run record of the wire-estimate causes) |
 
