@@ -1274,8 +1274,7 @@ group of clock sinks gets the mean early and the mean late arrival that
 sign-off timing reads at its pins on a routed layout, with the 5% derate of
 the tree's cells and nets in it. Setup is then checked from a late launch
 to an early capture, as in sign-off, with the uncertainty of the
-constraints and no more. A latency
-on a clock gate's output holds for every register behind the gate, and the
+constraints and no more. A latency on a clock gate's output holds for every register behind the gate, and the
 clock's own latency holds for the port budgets, which count from the
 registers' mean arrival once the tree stands.
 
@@ -1301,8 +1300,8 @@ will hang it on, by the trunk's own rule of column and row
 legalization, and takes that tap's latency. The taps' means differ by up
 to 37 ps at the slow corner (510.2 to 542.3 ps early, 586.2 to 623.1 ps
 late). The committed values were measured on the sign-off layouts of
-release 1.2 for the top and of run R4 for the slice. On the release 1.2 layouts the slice's groups
-arrived 6 to 10 ps earlier than the values of run S18 that release 1.2
+release 1.2 for the top and of run R4 for the slice. On the release 1.2
+layouts the slice's groups arrived 6 to 10 ps earlier than the values of run S18 that release 1.2
 read, and the top's slices 51 ps and its ``reg_clk`` registers 36 ps later
 than those of run T20.
 
@@ -1316,8 +1315,11 @@ signed-off build, a rebuild, and the check on the rebuilt layout. Each
 build balances its own tree, and a rebuild from measured values moved
 single groups by up to 10.7 ps in the slice and 23.6 ps at the top (runs
 R5, R8 and J1, run records of the clock plans), so the check can fail on a
-build whose values were measured one build earlier. The stale values of
-S18 and T20 fail it by up to 10.5 ps and 65.1 ps (``make check-cases``).
+build whose values were measured one build earlier. On the release
+layouts the values of T20 fail it by 62.7 ps, and the slice's measured
+values with 30 ps added by 28.1 ps (``make check-cases``). The values of
+S18 failed it by 10.5 ps on the slice of release 1.2 but pass on the
+release slice, whose tree arrives about 10 ps later.
 
 An ideal latency gets no credit for the part of the tree that launch and
 capture share, which sign-off gives back, so the model reads setup
@@ -1326,8 +1328,8 @@ S18 and top of T20, timed with the model of that time in place of their
 trees, setup was 8.8 ps and 36.5 ps below sign-off on average over the
 worst endpoints, and the largest optimism was 11.4 and 52.6 ps, the latter
 at the enable of a gate that the tree clocked 54 ps ahead of its group.
-This comparison was not repeated with the values per tap. An ideal clock also has no slew at the register, which makes
-clock-to-output about 15 ps faster and setup about 20 ps slower than on the
+This comparison was not repeated with the values per tap. An ideal clock
+also has no slew at the register, which makes clock-to-output about 15 ps faster and setup about 20 ps slower than on the
 built tree. The two nearly cancel, and no clock transition is set. The
 flow stops when a clock gate, SRAM or slice has no early and late latency
 at the floorplan, and when any latency is left at the tree.

@@ -82,7 +82,7 @@ R7   slice  final, placement hold trial      +112.5    0         +14.1      n/r 
 R8   slice  partial sign-off, PARTIAL        +182.7    0         +13.8      n/r        0          17,713 / 54.2%  810d7a3     slice_clock_plan.rst
 S36  slice  make signoff, PASS                +182.7    0         +13.8      n/r        0          17,713 / 54.2%  6afd6ce     releases.rst
 S37  slice  make signoff, PASS, recorded     +182.7    0         +13.8      n/r        0          17,713 / 54.2%  e92615c     releases.rst
-S38  slice  release sign-off, @@S38@@        +182.7    0         +13.8      n/r        0          17,713 / 54.2%  e92615c     releases.rst
+S38  slice  release sign-off, PASS           +182.7    0         +13.8      n/r        0          17,713 / 54.2%  e92615c     releases.rst
 T1   top    detailed placement               n/r       n/r       n/r        20% over   n/r        46,314 / n/r    none        top_floorplan.rst
 T2   top    detailed placement               n/r       n/r       n/r        32% over   n/r        52,228 / n/r    none        top_floorplan.rst
 T3   top    detailed placement               n/r       n/r       n/r        49% over   n/r        64,174 / n/r    none        top_floorplan.rst

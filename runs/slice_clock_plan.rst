@@ -64,6 +64,12 @@ check-cases`` fails them as a stale file::
 
    case clock_plan_s18: clock plan: 7 groups of clock_plan_s18.sdc against the routed tree, largest difference 10.5 ps, tolerance 5.0 ps
 
+That case was read on the slice of release 1.2. On the slice of R8, whose
+tree arrives about 10 ps later, the S18 values came within 5 ps and the
+case passed in the first ``make signoff`` of release 1.3 (run S36). It was
+replaced by the measured values with 30 ps added to every group
+(``clock_plan_slice_late``), which fail by 28.1 ps on the release slice.
+
 The error is almost the same on every group, and a shift of the whole tree
 moves every launch, every capture and the port reference together, so it
 changes no slack before the tree. R1, with the release 1.2 values and
