@@ -141,7 +141,7 @@ layouts that the run judged.
 | Stage margins | at most 35.3 ps from placement on | placement 18.7 ps, tree 9.8 ps, global route 35.8 ps, routed 0.2 ps (S37 build, check-stage-margins), missed at global route | placement 167.9 ps, tree 133.0 ps, global route 61.5 ps, routed 3.0 ps (T47 build, check-stage-margins), missed |
 | Planned clock latencies against the routed tree | at most 5 ps a group (project check) | 10.7 ps at the slow corner, 3.6 ps at the fast (S37, check-clock-plan-slice), missed | 23.6 ps (T47, check-clock-plan-top), missed |
 | Routed hold, flow less sign-off | under the routed repair's 8 ps margin on the worst 100 hold endpoints (project check) | | largest 0.2 ps (T47, check-hold-gap) |
-| Testbench run time | 59 and 62 s against 40 s (S37, T47), which sign-off notes as making gatesim and mutants slow. |
+| Testbench run time | 67 and 54 s against 40 s (S37, T47), which sign-off notes as making gatesim and mutants slow. |
 
 ## 3 Open items
 
@@ -158,7 +158,7 @@ flow figures stand in `signoff/pending` under the project's own keys.
 | Slice hold buffers | 1,153 in the slice (S37 build) against 962 in release 1.2, because the placement padding of the SRAM inputs pads 185 inputs that the tree's repair alone padded at 32 (run record of the slice clock plan). |
 | Top setup at sign-off | +138.0 ps (T47) against +146.2 ps in release 1.2. The worst path runs inside the top's counters, and the repairs took other choices with the slice's new views and the new routed parasitics. Hold rose from +6.2 to +8.2 ps, and the flow's routed timing is now sign-off's (run record of the routed hold against sign-off). |
 | Slice utilization | the final slice uses 54.2% of its core (S37), two tenths of a point over the 54% aimed at, because repair after the tree adds cells. The floorplan check judges the placed slice at 53.2% and passes. |
-| Testbench run time | 59 and 62 s against 40 s, which sign-off notes as making gatesim and mutants slow. |
+| Testbench run time | 67 and 54 s against 40 s (S37, T47), which sign-off notes as making gatesim and mutants slow. |
 | Scan chains | 10 slice chains of up to 352 flops, so the quarter kept in reserve at synthesis has been used, and top chains of up to 341 flops (the limit of 400 still holds). The flow checks the top's chains after the restitch for length only, and the scan shift check of `make signoff` flushes every chain of the routed netlist (review row D5). |
 | Latency | 11 cycles to the first chunk, one more than the plan's 10, within the limit of 12 (MRL specification, section 4.2). |
 | Power estimates | the SRAMs' power is what their typical-only Liberty states, so power and IR drop are estimates, as sign-off notes. |
