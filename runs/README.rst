@@ -156,7 +156,7 @@ J1   both   slack and electrical, PARTIAL    +138.0    0         +8.2       n/r 
 J2   both   slack and electrical, PARTIAL    +122.7    0         +8.4       n/r        0          34,824 / n/r    8b8e4b9     releases.rst
 T46  top    make signoff, PASS, cases FAIL   +138.0    0         +8.2       n/r        0          34,966 / n/r    6afd6ce     releases.rst
 T47  top    make signoff, PASS, recorded     +138.0    0         +8.2       n/r        0          34,966 / n/r    e92615c     releases.rst
-T48  top    release sign-off, @@T48@@        +138.0    0         +8.2       n/r        0          34,966 / n/r    e92615c     releases.rst
+T48  top    release sign-off, PASS           +138.0    0         +8.2       n/r        0          34,966 / n/r    e92615c     releases.rst
 ===  =====  ===============================  ========  ========  =========  =========  =========  ==============  ==========  =========================
 
 The slice's top-level utilization is that of its core (15,518 um2) and the

@@ -221,13 +221,40 @@ Files                          commit e92615c
 Recorded whole runs            S37 (slice) and T47 (top), made by one
                                uninterrupted ``make signoff SIGNOFF_JOBS=12
                                SIGNOFF_FLAGS=--record`` from a clean checkout of
-                               e92615c with an empty build folder
+                               e92615c with an empty build folder, 46 minutes,
+                               SIGNOFF PASS at both levels (28 and 29 checks)
 Release runs                   S38 and T48 on the same layouts, with
-                               ``--release``, T48 started after S38 had ended
-Project checks                 in that ``make signoff``, see below
+                               ``--release``, T48 started after S38 had ended:
+                               S38 SIGNOFF PASS (29 checks, record 23 of 23),
+                               T48 SIGNOFF PASS (30 checks, record 24 of 24)
+Project checks                 in that ``make signoff``: 17 of 21 steps pass,
+                               ``check-rc-fit`` (54.3%),
+                               ``check-stage-margins``,
+                               ``check-clock-plan-slice`` and
+                               ``check-clock-plan-top`` fail, as the pending
+                               list states; ``make top-equiv`` then proved the
+                               routed top equal to its RTL with scan held off
 Record                         top_hold_gap.rst, slice_clock_plan.rst,
                                top_clock_plan.rst, wire_causes.rst
 =============================  ==================================================
+
+The whole runs and the project checks of that ``make signoff`` ended as
+follows::
+
+   SIGNOFF PASS mrl_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mrl: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   FAIL check-rc-fit 9 s
+   FAIL check-stage-margins 7 s
+   PASS check-hold-gap 7 s
+   FAIL check-clock-plan-slice 44 s
+   FAIL check-clock-plan-top 35 s
+   PASS check-cases 76 s
+   17 passed, 4 failed
+
+The release runs ended as follows::
+
+   SIGNOFF PASS mrl_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mrl: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Release 1.3 removes the causes of the stage margins that release 1.2 left,
 and the gap between the flow's and sign-off's hold at the top. The RTL, the

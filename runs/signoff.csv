@@ -8,19 +8,19 @@ mrl,bench_one_group_4_chunks_walks_per_kcycle,1000
 mrl,bench_one_group_8_chunks_walks_per_kcycle,391
 mrl,bench_same_bank_walks_per_kcycle,500
 mrl,bench_walks_per_kcycle,1295
-mrl,cell_area_um2,5925.21
+mrl,cell_area_um2,5929.29
 mrl,core_area_um2,154679
 mrl,die_area_um2,156487
 mrl,excepted_endpoints,8
 mrl,exceptions,6
-mrl,hold_slack_ns,0.006187
+mrl,hold_slack_ns,0.008218
 mrl,max_delays_ns,1.1765
 mrl,period_ns,1.1765
-mrl,power_mw,433.124
-mrl,setup_slack_ns,0.146237
+mrl,power_mw,433.193
+mrl,setup_slack_ns,0.138014
 mrl,synth_cells,25429
 mrl,timed_endpoints,38158
-mrl,wire_length_um,660269
+mrl,wire_length_um,660975
 mrl_slice,bench_first_chunk_cycles,11
 mrl_slice,bench_one_group_1_chunks_walks_per_kcycle,1000
 mrl_slice,bench_one_group_3_chunks_2_apart_walks_per_kcycle,1000
@@ -30,15 +30,15 @@ mrl_slice,bench_one_group_4_chunks_walks_per_kcycle,1000
 mrl_slice,bench_one_group_8_chunks_walks_per_kcycle,391
 mrl_slice,bench_same_bank_walks_per_kcycle,500
 mrl_slice,bench_walks_per_kcycle,1295
-mrl_slice,cell_area_um2,2673.33
+mrl_slice,cell_area_um2,2688.51
 mrl_slice,core_area_um2,13488.9
 mrl_slice,die_area_um2,14511.2
 mrl_slice,excepted_endpoints,0
 mrl_slice,exceptions,2
-mrl_slice,hold_slack_ns,0.01311
+mrl_slice,hold_slack_ns,0.013847
 mrl_slice,period_ns,1.1765
-mrl_slice,power_mw,53.3149
-mrl_slice,setup_slack_ns,0.178922
+mrl_slice,power_mw,53.3231
+mrl_slice,setup_slack_ns,0.18268
 mrl_slice,synth_cells,14998
 mrl_slice,timed_endpoints,15768
-mrl_slice,wire_length_um,135086
+mrl_slice,wire_length_um,136564

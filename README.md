@@ -37,7 +37,7 @@ SIGNOFF_FLAGS=--record` (46 minutes), whose whole sign-off runs passed at
 both levels and were recorded into `runs/signoff.csv`: the slice
 `mrl_slice` in run S37 (28 checks) and the top `mrl` in run T47 (29
 checks). The same layouts then passed whole runs with `--release` (runs S38
-and T48, @@RELEASE@@). Of the 21 steps of that `make signoff`, 17 passed, and
+and T48, SIGNOFF PASS with 29 and 30 checks, record 23 of 23 and 24 of 24). Of the 21 steps of that `make signoff`, 17 passed, and
 `check-rc-fit`, `check-stage-margins`, `check-clock-plan-slice` and
 `check-clock-plan-top` failed as `signoff/pending` states. The commits after
 e92615c change only documents, run records, the picture, the pin map and
