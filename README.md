@@ -40,8 +40,8 @@ checks). The same layouts then passed whole runs with `--release` (runs S38
 and T48, SIGNOFF PASS with 29 and 30 checks, record 23 of 23 and 24 of 24). Of the 21 steps of that `make signoff`, 17 passed, and
 `check-rc-fit`, `check-stage-margins`, `check-clock-plan-slice` and
 `check-clock-plan-top` failed as `signoff/pending` states. The commits after
-e92615c change only documents, run records, the picture, the pin map and
-the pending list. Releases are listed by commit, with the runs that judged
+e92615c change only documents, run records, the recorded sign-off figures
+(`runs/signoff.csv`), the pictures and the pending list. Releases are listed by commit, with the runs that judged
 them, in the run record of the releases in `runs/`. Release 1.2 (commit
 b34cc86) was judged by runs S34, T43, S35 and T45, release 1.1 (commit
 f929cf8) by S25, T40, S26 and T41, and release 1.0 (commit 4254d8e) by
