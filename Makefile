@@ -12,6 +12,7 @@ SHELL := /bin/bash
 -include checks.mk
 -include formal/model.mk
 -include ci.mk
+-include eco/eco1.mk
 
 SIGNOFF ?= signoff
 

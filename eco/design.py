@@ -1,0 +1,29 @@
+#!/usr/bin/env python3
+# ============================================================================
+# design.py  Design file of an ECO from the frozen one
+# ============================================================================
+
+import json
+import os
+import sys
+
+frozen, source, out = sys.argv[1:4]
+
+with open(frozen) as handle:
+    design = json.load(handle)
+
+
+def moved(path):
+    patched = os.path.join(source, path)
+    if not os.path.exists(patched):
+        sys.exit(f"design.py: {patched} is missing from the patched copy")
+    return patched
+
+
+design["files"] = [moved(path) for path in design["files"]]
+design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
+design["model"] = moved(design["model"])
+
+with open(out, "w") as handle:
+    json.dump(design, handle, indent=2)
+    handle.write("\n")
