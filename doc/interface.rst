@@ -196,7 +196,7 @@ The registers are listed below. Reserved bits read as 0 and ignore writes.
 ==================  ====================  ======  ==============  ============================================================
 Offset              Name                  Access  Reset           Fields
 ==================  ====================  ======  ==============  ============================================================
-0x000               ``ID``                RO      0x4D524C01      [31:0] block identifier
+0x000               ``ID``                RO      0x4D524C02      [31:0] block identifier, section 5.5
 0x004               ``TICK_PERIOD``       RW      850,000         [31:0] aging tick period in ``clk`` cycles, a value
                                                                   below 1,024 is stored as 1,024
 0x008               ``STATUS``            RO,     see 5.3         [3:0] status bits, section 5.3
@@ -204,7 +204,9 @@ Offset              Name                  Access  Reset           Fields
 0x00C               ``INJECT_LO``         RW      0               [31:0] record bits [31:0]
 0x010               ``INJECT_HI``         RW      0               [7:0] record bits [39:32]
 0x014               ``INJECT_CTRL``       WO      0               [0] write 1 to send the record, reads return 0
-0x020               ``RECORDS_ACCEPTED``  RO      0               [31:0] counter, section 7
+0x018               ``COUNTER_CTRL``      RW      0               [0] ``clear_on_read``, section 7.1
+0x020               ``RECORDS_ACCEPTED``  RO      0               [31:0] counter, section 7, cleared by a read while
+                                                                  ``clear_on_read`` is 1
 0x024               ``REFUSED_OPCODE``    RO      0               [31:0] counter
 0x028               ``REFUSED_LIFETIME``  RO      0               [31:0] counter
 0x02C               ``JOINS_REFUSED``     RO      0               [31:0] counter
@@ -216,8 +218,9 @@ Offset              Name                  Access  Reset           Fields
 0x060 + 4s          ``SLICE_EPOCH[s]``    RO      0               [7:0] epoch of slice s
 ==================  ====================  ======  ==============  ============================================================
 
-The slice index s runs from 0 to 7. ``TICK_PERIOD``, ``INJECT_LO`` and
-``INJECT_HI`` are cleared by the register reset. The counters,
+The slice index s runs from 0 to 7. ``TICK_PERIOD``, ``INJECT_LO``,
+``INJECT_HI`` and ``COUNTER_CTRL`` are cleared by the register reset, and a
+core reset leaves them unchanged. The counters,
 ``SLICE_FREE`` and ``SLICE_EPOCH`` are core values and show their reset values
 during and after a core reset. ``SLICE_FREE`` reads 0 until its slice has
 initialized. A write with some strobes low to ``TICK_PERIOD`` merges the
@@ -225,6 +228,8 @@ written bytes with the old value and then applies the lower bound. A write to
 ``INJECT_HI`` takes effect only with strobe 0 high. All 8 bits of
 ``INJECT_HI`` read back as written, but only bit 0 (record bit 32) reaches
 the intake, because the source protocol and reserved fields are not used.
+A write to ``COUNTER_CTRL`` answers OKAY and takes effect only with strobe 0
+high. Its reserved bits read as 0.
 
 5.3 STATUS
 ~~~~~~~~~~
@@ -245,6 +250,19 @@ Bit    Name               Access  Meaning
 
 When a core reset sets ``inject_lost`` in the same cycle as a write of 1
 clears it, the bit stays set.
+
+5.4 Register revisions
+~~~~~~~~~~~~~~~~~~~~~~
+
+``ID`` identifies the register map. Its revisions are listed below.
+
+==============  ===========================  ==========================================================
+``ID``          Releases                     Register map
+==============  ===========================  ==========================================================
+0x4D524C01      1.0 to 1.3                   as above, without ``COUNTER_CTRL``, whose offset answered
+                                             SLVERR, and with counters that only wrap
+0x4D524C02      1.4 (ECO 1)                  ``COUNTER_CTRL`` added, counters cleared on read
+==============  ===========================  ==========================================================
 
 ------------------
 6 Record injection
@@ -303,6 +321,47 @@ Counter                 Event
 
 A join that refreshes a present member and a conditional prune that is dropped
 are not counted.
+
+7.1 Clear on read
+~~~~~~~~~~~~~~~~~
+
+Each counter takes its events as one increment at one ``clk`` edge, its
+increment edge, so several events in one cycle give one increment. A read whose
+address is accepted in the ``reg_clk`` cycle that ends at edge R returns the
+counter with the increments of every edge before R. While ``clear_on_read`` is
+0 the counter goes on counting and wraps.
+
+While ``clear_on_read`` is 1 at the read, the same read clears the counter
+that it returns. The clear acts at the second ``clk`` edge after R (R + 2), at
+which the counter is loaded with the increments of edges R, R + 1 and R + 2
+only. The value read and the counter after the clear therefore hold every
+increment exactly once, and an event whose increment edge is R or later counts
+toward the next read. A read of an unmapped address, or of any other register,
+clears nothing. The next read is accepted at edge R + 4 at the earliest,
+because ``csr_arready`` is low while ``csr_rvalid`` is high, so two clears
+never overlap.
+
+The request passes from the register domain to the core domain in two
+registers. ``counter_clear`` and the counter's index are loaded at edge R and
+held for one ``reg_clk`` cycle. The core domain samples them at edge R + 1,
+acts on the first ``clk`` cycle in which the request is seen, and keeps the
+increments of edges R and R + 1 in a register of each counter for the load at
+R + 2. The table below gives the outcome wherever the clear meets another
+event.
+
+=======================================================  ====================================================================
+Case                                                     Outcome
+=======================================================  ====================================================================
+event whose increment edge is R - 1                      counted in the value read
+event whose increment edge is R, R + 1 or R + 2          counted in the counter after the clear, so in the next read
+write of ``COUNTER_CTRL`` that takes effect at edge R    the read uses the bit as it was before the write
+core reset that clears the core domain at R + 1 or       the clear is dropped or overridden, the counter reads 0 and then
+R + 2                                                    counts the events after the reset, so none of them is lost
+read during a core reset                                 returns 0 and clears nothing that a later read could see
+register reset that begins before the read is accepted   no read, no clear
+register reset after edge R                              the clear acts at R + 2, but the read data are lost if the reset
+                                                         ends the transaction before ``csr_rready``, so those counts are lost
+=======================================================  ====================================================================
 
 --------------------
 8 Requests that meet

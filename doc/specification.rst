@@ -182,7 +182,9 @@ is only read for a valid ID, after the join that wrote it.
 
 Values that cross between the clocks (configuration, status and counters) are
 sampled in every cycle, so a reset only changes the value that the next sample
-sees. The one transfer that spans several cycles is the record injection,
+sees. The clear of a counter read while ``clear_on_read`` is 1 spans three
+``clk`` edges, and the outcome of a reset that meets it is given in the MRL
+interface, section 7.1. The one transfer that spans more cycles is the record injection,
 a four-phase handshake of ``inject_req`` (register domain) and ``inject_ack``
 (core domain), described in the MRL interface, section 6. The outcome of a
 reset that cuts it depends on its phase, as listed below.
@@ -701,6 +703,15 @@ effect at once. The tick reaches all slices through registers of equal depth.
 The register block runs on ``reg_clk`` and holds configuration, status, record
 injection and the read side of the counters. The counters themselves are in the
 core domain. The registers are specified in the MRL interface, section 5.
+
+A read of a counter while ``COUNTER_CTRL.clear_on_read`` is 1 loads a clear
+request and the counter's index into four ``reg_clk`` registers. These are the
+only register-domain signals that the change of ECO 1 takes into the core
+domain, and each is registered once on ``clk`` (``clear_seen``,
+``clear_slot``) before the decode fans out to the 256 counter bits, so only
+four paths between the clocks carry the hold need of section 2.1. Each counter
+keeps its last step and the sum of its last two steps, which a clear loads in
+place of the counter ahead of the counter's adder (MRL interface, section 7.1).
 
 -------------
 8 Performance
