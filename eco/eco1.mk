@@ -29,8 +29,10 @@ $(ECO1_RTL_FILES): $(ECO1_SRC)/stamp
 
 # The design file names the patched copies, so that sign-off of the ECO runs
 # the patched testbench on the patched RTL.
-$(ECO1_DESIGN): design.json $(ECO1_SRC)/stamp eco/design.py
-	python3 eco/design.py design.json $(ECO1_SRC) $@
+ECO1_RUNS       = eco/eco1_runs.json
+
+$(ECO1_DESIGN): design.json $(ECO1_SRC)/stamp eco/design.py $(wildcard $(ECO1_RUNS))
+	python3 eco/design.py design.json $(ECO1_SRC) $@ $(wildcard $(ECO1_RUNS))
 
 .PHONY: eco1-source eco1-synth
 eco1-source: $(ECO1_DESIGN)

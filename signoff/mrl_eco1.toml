@@ -1,0 +1,147 @@
+# ============================================================================
+# mrl_eco1.toml  Sign-off configuration of the top with ECO 1
+# ============================================================================
+
+include        = ["signoff/mrl.limits.toml", "flow/mrl/bump_sources.toml"]
+design         = "build/eco1/design.json"
+related_clocks = [["clk", "reg_clk"]]
+
+# ---- Port budgets ----------------------------------------------------------
+
+# Scan ports, east edge. In the functional mode they carry no data, and the
+# wire to the far slices' scan pins meets 25% of the period but not 40%.
+[[timing.port]]
+name       = "scan_*"
+modes      = ["func"]
+input_pct  = [0, 25]
+output_pct = [0, 25]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 5
+
+[[timing.port]]
+name       = "scan_*"
+modes      = ["shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 5
+
+# In shift mode the functional ports keep their functional budgets.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+# Clock and reset pins
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# ---- Build results ---------------------------------------------------------
+
+[files]
+synth = "build/eco1/synth/mrl.v"
+def   = "build/eco1/final/mrl.def"
+gds   = "build/eco1/final/mrl.gds"
+
+# ---- Frozen release 1.3 top ------------------------------------------------
+
+# The ECO starts from the routed top of release 1.3 as make rebuilds it. Its
+# cells stay where they are and its clock tree keeps its cells, places and
+# sinks, so only the cells of the patch are new.
+[frozen]
+start  = "build/mrl/final/mrl.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_csr.clear_on_read*", "u_csr.counter_clear*", "u_counters.clear_seen*",
+          "u_counters.clear_slot*", "u_counters.g_counter*"]
+reason = "the flops that ECO 1 adds (COUNTER_CTRL, the clear request and its core-domain registers, and each counter's last steps) are new sinks of the clock tree"
+
+# ---- Targets of ECO 1 ------------------------------------------------------
+
+[[goal]]
+figure = "cells_moved"             # no start cell moves
+max = 0
+
+[[goal]]
+figure = "cells_added"             # about three times the 300 gates of the change
+max = 1000
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2000
+
+[[goal]]
+figure = "setup_slack_ns"          # release 1.3: +0.138 ns
+min = 0.100
+
+[[goal]]
+figure = "hold_slack_ns"           # release 1.3: +0.0082 ns
+min = 0.005
+
+# ---- Modes -----------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/mrl_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mrl_shift.sdc"]
+
+# ---- Macros ----------------------------------------------------------------
+
+# The top is built against copies of the slice's views and GDS, taken when
+# its floorplan was made, so that a slice rebuilt meanwhile stays apart.
+[[macro]]
+name = "mrl_slice"
+lef  = "build/mrl/views/mrl_slice.lef"
+gds  = "build/mrl/views/mrl_slice.gds"
+lib  = { slow = "build/mrl/views/mrl_slice_slow.lib", typical = "build/mrl/views/mrl_slice_typical.lib", fast = "build/mrl/views/mrl_slice_fast.lib" }
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["model/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["model/fakeram7_256x32.sv"]
+
+# ---- Scan ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and chained by location after global placement"
+
+# ---- Unread inputs ---------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["csr_awaddr[0]", "csr_awaddr[1]", "csr_araddr[0]", "csr_araddr[1]"]
+reason = "every register is a 32-bit word, so the byte address bits of the register port select nothing"
+
+[[allow]]
+what   = "unread_input"
+names  = ["rec_tdata[33]", "rec_tdata[34]", "rec_tdata[35]", "rec_tdata[36]", "rec_tdata[37]", "rec_tdata[38]", "rec_tdata[39]"]
+reason = "the record's source protocol field and its reserved bits are carried for the parser and ignored by the list logic"
+
+# ---- Crossings -------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each taken by a two-stage synchronizer on its own clock"
+
+
+# ---- Power -----------------------------------------------------------------
+
+# The bump sources on the M9 straps (one 16 um pad each, 50 um apart on each
+# rail) are listed here once the top's power grid places its straps.
+[power]
+workload = "test=workload,seed=1"
