@@ -205,8 +205,7 @@ Offset              Name                  Access  Reset           Fields
 0x010               ``INJECT_HI``         RW      0               [7:0] record bits [39:32]
 0x014               ``INJECT_CTRL``       WO      0               [0] write 1 to send the record, reads return 0
 0x018               ``COUNTER_CTRL``      RW      0               [0] ``clear_on_read``, section 7.1
-0x020               ``RECORDS_ACCEPTED``  RO      0               [31:0] counter, section 7, cleared by a read while
-                                                                  ``clear_on_read`` is 1
+0x020               ``RECORDS_ACCEPTED``  RO      0               [31:0] counter, section 7
 0x024               ``REFUSED_OPCODE``    RO      0               [31:0] counter
 0x028               ``REFUSED_LIFETIME``  RO      0               [31:0] counter
 0x02C               ``JOINS_REFUSED``     RO      0               [31:0] counter
@@ -229,7 +228,8 @@ written bytes with the old value and then applies the lower bound. A write to
 ``INJECT_HI`` read back as written, but only bit 0 (record bit 32) reaches
 the intake, because the source protocol and reserved fields are not used.
 A write to ``COUNTER_CTRL`` answers OKAY and takes effect only with strobe 0
-high. Its reserved bits read as 0.
+high. Its reserved bits read as 0. While ``clear_on_read`` is 1, a read of any
+of the eight counters (0x020 to 0x03C) also clears that counter (section 7.1).
 
 5.3 STATUS
 ~~~~~~~~~~
@@ -325,11 +325,15 @@ are not counted.
 7.1 Clear on read
 ~~~~~~~~~~~~~~~~~
 
-Each counter takes its events as one increment at one ``clk`` edge, its
-increment edge, so several events in one cycle give one increment. A read whose
-address is accepted in the ``reg_clk`` cycle that ends at edge R returns the
-counter with the increments of every edge before R. While ``clear_on_read`` is
-0 the counter goes on counting and wraps.
+Each counter takes the events of one cycle as one increment, equal to their
+number, at one ``clk`` edge, its increment edge. ``csr_rdata`` is loaded
+straight from the counter registers through the read multiplexer, with no
+register between, so a read whose address is accepted in the ``reg_clk``
+cycle that ends at edge R returns the counter with the increments of every
+edge before R. The register domain never forces a counter read, so a read
+during a core reset returns 0 because the counter holds 0. Counters wrap at
+2^32 whatever the value of ``clear_on_read``, so with clearing the counts are
+exact as long as fewer than 2^32 events fall between two reads of a counter.
 
 While ``clear_on_read`` is 1 at the read, the same read clears the counter
 that it returns. The clear acts at the second ``clk`` edge after R (R + 2), at
@@ -341,26 +345,43 @@ clears nothing. The next read is accepted at edge R + 4 at the earliest,
 because ``csr_arready`` is low while ``csr_rvalid`` is high, so two clears
 never overlap.
 
-The request passes from the register domain to the core domain in two
-registers. ``counter_clear`` and the counter's index are loaded at edge R and
-held for one ``reg_clk`` cycle. The core domain samples them at edge R + 1,
-acts on the first ``clk`` cycle in which the request is seen, and keeps the
-increments of edges R and R + 1 in a register of each counter for the load at
-R + 2. The table below gives the outcome wherever the clear meets another
-event.
+The request passes from the register domain to the core domain as follows.
+``counter_clear`` and the counter's index are loaded at edge R and held for
+one ``reg_clk`` cycle. The core domain samples them at every ``clk`` edge into
+``clear_seen`` and ``clear_slot``, and ``clear_seen_last`` holds the previous
+sample of ``clear_seen``. The clear acts at the edge after the cycle in which
+``clear_seen`` is 1 and ``clear_seen_last`` is 0, so exactly once, at R + 2.
+The core reset clears ``clear_seen`` and ``clear_seen_last``, and the register
+reset clears ``counter_clear``. Each counter keeps its last increment and the
+sum of its last two, which the clear loads in place of the counter ahead of
+the counter's adder, together with the increment of the clear's own edge.
+
+The register reset in the table below is counted from the first ``reg_clk``
+edge at which it holds ``csr_arready`` low, which is up to three ``reg_clk``
+edges after ``reg_rst_n`` falls (MRL specification, section 2.3). The table
+gives the outcome wherever the clear meets another event.
 
 =======================================================  ====================================================================
 Case                                                     Outcome
 =======================================================  ====================================================================
 event whose increment edge is R - 1                      counted in the value read
 event whose increment edge is R, R + 1 or R + 2          counted in the counter after the clear, so in the next read
+write of ``COUNTER_CTRL`` that takes effect at R - 2     the read uses the new bit
 write of ``COUNTER_CTRL`` that takes effect at edge R    the read uses the bit as it was before the write
-core reset that clears the core domain at R + 1 or       the clear is dropped or overridden, the counter reads 0 and then
-R + 2                                                    counts the events after the reset, so none of them is lost
-read during a core reset                                 returns 0 and clears nothing that a later read could see
-register reset that begins before the read is accepted   no read, no clear
+write of ``COUNTER_CTRL`` that takes effect at R + 2     the clear requested at R still acts at R + 2
+write of ``COUNTER_CTRL`` with strobe 0 low              no effect on the bit or on any clear
+core reset whose clearing edges include R + 2            the counter is cleared by the reset, reads 0 and then counts the
+                                                         events after the reset
+core reset whose last clearing edge is R + 1             ``clear_seen`` rises at R + 2 and the clear acts at R + 3 on the
+                                                         counter that restarted from 0, loading the increments of R + 1 to
+                                                         R + 3, so no event after the reset is lost or counted twice
+core reset whose last clearing edge is R or earlier      as without a reset, on the counter that restarted from 0
+read during a core reset                                 returns 0; the clear acts on a counter that holds only increments
+                                                         after the reset, so it loses none of them
+register reset from R or earlier                         no read, no clear
 register reset after edge R                              the clear acts at R + 2, but the read data are lost if the reset
-                                                         ends the transaction before ``csr_rready``, so those counts are lost
+                                                         ends the transaction before ``csr_rready``, so the counts of the
+                                                         value read are lost, the one exception to exact counting
 =======================================================  ====================================================================
 
 --------------------

@@ -706,10 +706,17 @@ core domain. The registers are specified in the MRL interface, section 5.
 
 A read of a counter while ``COUNTER_CTRL.clear_on_read`` is 1 loads a clear
 request and the counter's index into four ``reg_clk`` registers. These are the
-only register-domain signals that the change of ECO 1 takes into the core
-domain, and each is registered once on ``clk`` (``clear_seen``,
-``clear_slot``) before the decode fans out to the 256 counter bits, so only
-four paths between the clocks carry the hold need of section 2.1. Each counter
+only register-domain signals that ECO 1 takes into the core domain, and each
+is registered once on ``clk`` (``clear_seen``, ``clear_slot``) before the
+decode fans out to the 256 counter bits. They run from ``reg_clk`` to
+``clk``, so the capture clock stands about 119 ps before the launch clock and
+the paths lose that much of the 1,176.5 ps period for setup, with a few gates
+of logic. The hold need of section 2.1 is on the paths from ``clk`` to
+``reg_clk``, which are the counter, ``SLICE_FREE`` and ``SLICE_EPOCH`` bits
+into ``csr_rdata``. ECO 1 keeps their number, since it replaces the read
+logic of two ``csr_rdata`` bits instead of adding to it. A hold miss there
+would now count an event twice, in the value read and after the clear, so
+these paths stay under sign-off's hold check at both corners. Each counter
 keeps its last step and the sum of its last two steps, which a clear loads in
 place of the counter ahead of the counter's adder (MRL interface, section 7.1).
 
