@@ -13,6 +13,7 @@ SHELL := /bin/bash
 -include formal/model.mk
 -include ci.mk
 -include eco/eco1.mk
+-include eco/eco1_layout.mk
 
 SIGNOFF ?= signoff
 

@@ -1,0 +1,556 @@
+# ============================================================================
+# eco1_edit.tcl  Netlist edit of ECO 1 on the routed top
+# ============================================================================
+
+read_db $::env(ECO1_START_DB)
+source $::env(ECO1_CONES)
+
+set db     [ord::get_db]
+set block  [ord::get_db_block]
+set units  [$block getDbUnitsPerMicron]
+set added   {}
+set removed 0
+set touched [dict create]
+
+proc master {name} {
+  set cell [$::db findMaster $name]
+  if {$cell eq "NULL"} {
+    error "eco1 edit: no cell $name"
+  }
+  return $cell
+}
+
+# Instance names keep the escaped brackets of the netlist they came from
+proc plain {name} {
+  string map {\\ ""} $name
+}
+
+proc escaped {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
+proc net_name {name} {
+  regsub -all {[^A-Za-z0-9_.]} $name _
+}
+
+proc touch {net} {
+  if {$net ne "NULL"} {
+    dict set ::touched [$net getName] 1
+  }
+}
+
+proc new_net {name} {
+  set name [net_name $name]
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+  }
+  return $net
+}
+
+proc new_inst {master_name name} {
+  if {[$::block findInst $name] ne "NULL"} {
+    error "eco1 edit: $name exists already"
+  }
+  set inst [odb::dbInst_create $::block [master $master_name] $name]
+  lappend ::added $inst
+  return $inst
+}
+
+proc connect {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco1 edit: [$inst getName] has no pin $pin"
+  }
+  $iterm connect $net
+  touch $net
+}
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc loads {net} {
+  set result {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend result $iterm
+    }
+  }
+  return $result
+}
+
+proc is_flop {inst} {
+  string match SDFH* [[$inst getMaster] getName]
+}
+
+# ----------------------------------------------------------------------------
+# Registers of the routed top
+# ----------------------------------------------------------------------------
+
+set flops_by_rtl [dict create]
+foreach inst [$block getInsts] {
+  if {[is_flop $inst]} {
+    dict set flops_by_rtl [lindex [split [plain [$inst getName]] \$] 0] $inst
+  }
+}
+
+proc routed_flop {name} {
+  set rtl [lindex [split $name \$] 0]
+  if {![dict exists $::flops_by_rtl $rtl]} {
+    error "eco1 edit: no register $rtl in the routed top"
+  }
+  return [dict get $::flops_by_rtl $rtl]
+}
+
+# ----------------------------------------------------------------------------
+# New registers
+# ----------------------------------------------------------------------------
+
+# The scan flop takes the name of the synthesized register. Its threshold
+# and clock leaf follow once it has a place.
+set new_flops [dict create]
+foreach entry $eco1_registers {
+  lassign $entry kind name synth_master clock d_net qn_net
+  if {$kind ne "new"} {
+    continue
+  }
+  set rtl [lindex [split $name \$] 0]
+  if {[dict exists $flops_by_rtl $rtl]} {
+    error "eco1 edit: $rtl is already in the routed top"
+  }
+  set inst [new_inst SDFHx1_ASAP7_75t_R [escaped $name]]
+  connect $inst QN [new_net "eco1_$rtl"]
+  dict set new_flops $name [list $inst $clock]
+  dict set flops_by_rtl $rtl $inst
+}
+
+# ----------------------------------------------------------------------------
+# Cone leaves
+# ----------------------------------------------------------------------------
+
+# An input port's leaf is the net after its input buffer
+proc port_net {name} {
+  set port [$::block findBTerm $name]
+  if {$port eq "NULL"} {
+    error "eco1 edit: no port $name"
+  }
+  set net [$port getNet]
+  set buffers [loads $net]
+  if {[llength $buffers] == 1 && [string match BUF* [[[[lindex $buffers 0] getInst] getMaster] getName]]} {
+    return [[[[lindex $buffers 0] getInst] findITerm Y] getNet]
+  }
+  return $net
+}
+
+set leaf_nets [dict create]
+foreach entry $eco1_leaves {
+  lassign $entry synth_net kind ref pin
+  switch $kind {
+    register {
+      set net [[[routed_flop $ref] findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        error "eco1 edit: $ref has no QN net"
+      }
+    }
+    port {
+      set net [port_net $ref]
+    }
+    macro {
+      set net [[[$block findInst $ref] findITerm $pin] getNet]
+    }
+    const {
+      set tie [new_inst [expr {$ref ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}] "eco1_tie_$synth_net"]
+      set net [new_net "eco1_tie_$synth_net"]
+      connect $tie [expr {$ref ? "H" : "L"}] $net
+    }
+  }
+  dict set leaf_nets $synth_net $net
+}
+
+proc cone_net {synth_net} {
+  if {[dict exists $::leaf_nets $synth_net]} {
+    return [dict get $::leaf_nets $synth_net]
+  }
+  return [new_net "eco1_$synth_net"]
+}
+
+# ----------------------------------------------------------------------------
+# Cone cells
+# ----------------------------------------------------------------------------
+
+foreach entry $eco1_cells {
+  lassign $entry name cell pins
+  set inst [new_inst $cell "eco1[string trimright $name _]"]
+  foreach {pin synth_net} $pins {
+    connect $inst $pin [cone_net $synth_net]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Register inputs and the sweep of the old cones
+# ----------------------------------------------------------------------------
+
+set changed_flops {}
+foreach entry $eco1_registers {
+  lassign $entry kind name synth_master clock d_net qn_net
+  if {$kind eq "new"} {
+    connect [lindex [dict get $new_flops $name] 0] D [cone_net $d_net]
+    continue
+  }
+  set inst [routed_flop $name]
+  set d [$inst findITerm D]
+  set old [$d getNet]
+  $d disconnect
+  touch $old
+  connect $inst D [cone_net $d_net]
+  lappend changed_flops $inst
+  lappend sweep [$old getName]
+}
+
+# Gates whose outputs no longer drive anything go, until none is left
+set new_names [dict create]
+foreach inst $added {
+  dict set new_names [$inst getName] 1
+}
+while {[llength $sweep]} {
+  set net [$block findNet [lindex $sweep 0]]
+  set sweep [lrange $sweep 1 end]
+  if {$net eq "NULL"} {
+    continue
+  }
+  if {[llength [loads $net]] || [llength [$net getBTerms]]} {
+    continue
+  }
+  set output [driver $net]
+  if {$output eq "NULL"} {
+    odb::dbNet_destroy $net
+    continue
+  }
+  set inst [$output getInst]
+  if {[is_flop $inst] || [[$inst getMaster] isBlock] || [dict exists $new_names [$inst getName]]} {
+    continue
+  }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set pin_net [$iterm getNet]
+    if {$pin_net ne "NULL" && [$iterm isInputSignal] && [$pin_net getSigType] eq "SIGNAL"} {
+      lappend inputs [$pin_net getName]
+      touch $pin_net
+    }
+  }
+  dict unset touched [$net getName]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr removed
+  lappend sweep {*}$inputs
+}
+
+# ----------------------------------------------------------------------------
+# Counter clear
+# ----------------------------------------------------------------------------
+
+proc qn_of {rtl} {
+  [[dict get $::flops_by_rtl $rtl] findITerm QN] getNet
+}
+
+proc gate {cell name pins} {
+  set inst [new_inst $cell $name]
+  foreach {pin net} $pins {
+    connect $inst $pin $net
+  }
+  return $inst
+}
+
+# Decode of the counter being cleared, from the new flops' QN outputs
+set seen [new_net eco1_clear_seen]
+gate INVx1_ASAP7_75t_R eco1_clear_seen_inv [list A [qn_of u_counters.clear_seen] Y $seen]
+set now [new_net eco1_clear_now]
+gate AND2x2_ASAP7_75t_R eco1_clear_now_and [list A $seen B [qn_of u_counters.clear_seen_last] Y $now]
+for {set k 0} {$k < 3} {incr k} {
+  set slot_n($k) [qn_of "u_counters.clear_slot\[$k\]"]
+  set slot($k) [new_net "eco1_clear_slot_$k"]
+  gate INVx1_ASAP7_75t_R "eco1_clear_slot_inv_$k" [list A $slot_n($k) Y $slot($k)]
+}
+
+# Classes of a load's forward cone: 1 reaches a counter's D, 2 anything else
+proc reach {inst} {
+  if {[info exists ::reach_memo($inst)]} {
+    return $::reach_memo($inst)
+  }
+  set ::reach_memo($inst) 0
+  set result 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]]} {
+      set result [expr {$result | 2}]
+    }
+    foreach load [loads $net] {
+      set result [expr {$result | [reach_pin $load]}]
+    }
+  }
+  set ::reach_memo($inst) $result
+  return $result
+}
+
+proc reach_pin {iterm} {
+  set inst [$iterm getInst]
+  if {[is_flop $inst]} {
+    if {[[$iterm getMTerm] getName] eq "D" && [string match "u_counters.counter_value\\\[*" [plain [$inst getName]]]} {
+      return 1
+    }
+    return 2
+  }
+  if {[[$inst getMaster] isBlock]} {
+    return 2
+  }
+  return [reach $inst]
+}
+
+# Adder loads of a counter bit's net, as triples of net, polarity (0 for the
+# QN side) and loads. A buffer or inverter that feeds both the adder and
+# other logic is looked through, so that its own adder loads get a gate on
+# its output in that output's polarity.
+proc adder_loads {net polarity} {
+  set adder {}
+  set groups {}
+  foreach load [loads $net] {
+    set class [reach_pin $load]
+    set inst [$load getInst]
+    set cell [[$inst getMaster] getName]
+    if {$class == 3 && [regexp {^(BUF|INV)x} $cell]} {
+      set flip [string match INV* $cell]
+      lappend groups {*}[adder_loads [[$inst findITerm Y] getNet] [expr {$polarity ^ $flip}]]
+      incr ::split_buffers
+    } elseif {$class == 3} {
+      error "eco1 edit: [$inst getName]/[[$load getMTerm] getName] on [$net getName]\
+        reaches both the counters and other logic"
+    } elseif {$class == 1} {
+      lappend adder $load
+    }
+  }
+  if {[llength $adder]} {
+    set groups [linsert $groups 0 $net $polarity $adder]
+  }
+  return $groups
+}
+
+# Recent bits in true polarity, for gates on the true side of a counter bit
+proc recent_true {i bit} {
+  set net [$::block findNet "eco1_recent_${i}_$bit"]
+  if {$net eq "NULL"} {
+    set net [new_net "eco1_recent_${i}_$bit"]
+    gate INVx1_ASAP7_75t_R "eco1_recent_inv_${i}_$bit" \
+      [list A [qn_of "u_counters.g_counter\[$i\].recent\[$bit\]"] Y $net]
+  }
+  return $net
+}
+
+set split_buffers 0
+set recent_width {2 2 2 5 5 5 7 5}
+set moved_loads 0
+for {set i 0} {$i < 8} {incr i} {
+  set literals [list $now]
+  for {set k 0} {$k < 3} {incr k} {
+    lappend literals [expr {($i >> $k) & 1 ? $slot($k) : $slot_n($k)}]
+  }
+  set clear [new_net "eco1_clear_$i"]
+  set clear_n [new_net "eco1_clear_n_$i"]
+  gate AND4x1_ASAP7_75t_R "eco1_clear_and_$i" [list A [lindex $literals 0] B [lindex $literals 1] \
+    C [lindex $literals 2] D [lindex $literals 3] Y $clear]
+  gate INVx1_ASAP7_75t_R "eco1_clear_inv_$i" [list A $clear Y $clear_n]
+
+  for {set bit 0} {$bit < 32} {incr bit} {
+    set index [expr {32 * $i + $bit}]
+    set flop [dict get $flops_by_rtl "u_counters.counter_value\[$index\]"]
+    set qn [[$flop findITerm QN] getNet]
+    set groups [adder_loads $qn 0]
+    if {![llength $groups]} {
+      error "eco1 edit: no adder load on [$qn getName] of counter bit $index"
+    }
+
+    # Base value: the steps since the read while clearing, else the count
+    set copy 0
+    foreach {source polarity adder} $groups {
+      set suffix [expr {$copy ? "_$copy" : ""}]
+      set gated [new_net "eco1_counter_base_$index$suffix"]
+      set name "eco1_counter_base_$index$suffix"
+      set lower [expr {$bit < [lindex $recent_width $i]}]
+      if {$lower && !$polarity} {
+        set recent_n [qn_of "u_counters.g_counter\[$i\].recent\[$bit\]"]
+        gate AO22x1_ASAP7_75t_L $name [list A1 $source A2 $clear_n B1 $recent_n B2 $clear Y $gated]
+      } elseif {$lower} {
+        gate AO22x1_ASAP7_75t_L $name [list A1 $source A2 $clear_n B1 [recent_true $i $bit] B2 $clear Y $gated]
+      } elseif {!$polarity} {
+        gate OR2x2_ASAP7_75t_L $name [list A $source B $clear Y $gated]
+      } else {
+        gate AND2x2_ASAP7_75t_L $name [list A $source B $clear_n Y $gated]
+      }
+      foreach load $adder {
+        $load disconnect
+        $load connect $gated
+        incr moved_loads
+      }
+      touch $source
+      incr copy
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Places, thresholds, clocks and scan enable
+# ----------------------------------------------------------------------------
+
+# Each new cell starts at the mean of the placed pins around it, then the
+# detailed placer makes it legal.
+proc pin_xy {iterm} {
+  set inst [$iterm getInst]
+  if {[info exists ::xy($inst)]} {
+    return $::xy($inst)
+  }
+  if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} {
+    return {}
+  }
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc tcl::mathfunc::avg {args} {
+  expr {[tcl::mathop::+ {*}$args] / double([llength $args])}
+}
+
+for {set round 0} {$round < 6} {incr round} {
+  foreach inst $added {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $inst} {
+          set point [pin_xy $other]
+          if {[llength $point]} {
+            lappend xs [lindex $point 0]
+            lappend ys [lindex $point 1]
+          }
+        }
+      }
+    }
+    if {[llength $xs]} {
+      set ::xy($inst) [list [expr {round([tcl::mathfunc::avg {*}$xs])}] \
+                            [expr {round([tcl::mathfunc::avg {*}$ys])}]]
+    }
+  }
+}
+
+set core [$block getCoreArea]
+foreach inst $added {
+  if {![info exists ::xy($inst)]} {
+    set ::xy($inst) [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+  }
+  lassign $::xy($inst) x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# Clock leaves that reach their port through buffers only, never through a
+# clock gate, and the scan enable nets, by the places of their flops
+proc leaf_clock {net} {
+  if {[info exists ::leaf_clock_memo($net)]} {
+    return $::leaf_clock_memo($net)
+  }
+  set start $net
+  set clock ""
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      set clock [[lindex [$net getBTerms] 0] getName]
+      break
+    }
+    set output [driver $net]
+    if {$output eq "NULL"} {
+      break
+    }
+    set inst [$output getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    set net [$input getNet]
+  }
+  set ::leaf_clock_memo($start) $clock
+  return $clock
+}
+
+set sinks {}
+foreach inst [$block getInsts] {
+  if {![is_flop $inst] || [dict exists $new_flops [plain [$inst getName]]]} {
+    continue
+  }
+  set clock [leaf_clock [[$inst findITerm CLK] getNet]]
+  lassign [$inst getLocation] x y
+  lappend sinks [list $inst $x $y $clock]
+}
+
+proc nearest {x y clock} {
+  set best ""
+  set best_distance inf
+  foreach sink $::sinks {
+    lassign $sink inst sx sy sink_clock
+    if {$clock ne "" && $sink_clock ne $clock} {
+      continue
+    }
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $inst
+    }
+  }
+  return $best
+}
+
+dict for {name entry} $new_flops {
+  lassign $entry inst clock
+  lassign [$inst getLocation] x y
+  set neighbour [nearest $x $y $clock]
+  if {$neighbour eq ""} {
+    error "eco1 edit: no $clock leaf for $name"
+  }
+  set vt [lindex [split [[$neighbour getMaster] getName] _] end]
+  $inst swapMaster [master "SDFHx1_ASAP7_75t_$vt"]
+  connect $inst CLK [[$neighbour findITerm CLK] getNet]
+  connect $inst SE [[$neighbour findITerm SE] getNet]
+}
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+set out $::env(ECO1_LAYOUT_DIR)
+set handle [open $out/1_edit.touched w]
+puts $handle [join [lsort [dict keys $touched]] \n]
+close $handle
+
+puts [format "eco1 edit: %d cells added (%d flops), %d removed, %d adder loads moved, %d shared buffers\
+  looked through, %d nets touched" [llength $added] [dict size $new_flops] $removed $moved_loads $split_buffers \
+  [dict size $touched]]
+write_db $out/1_edit.odb
+write_def $out/1_edit.def
+set physical {}
+foreach lib [$db getLibs] {
+  foreach cell [$lib getMasters] {
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} [$cell getName]]} {
+      lappend physical [$cell getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $out/1_edit.v

@@ -1,0 +1,48 @@
+# ============================================================================
+# eco1_layout.mk  ECO 1 on the routed top, stage by stage
+# ============================================================================
+
+ECO1_START_DIR  = $(TOP_RESULTS)
+ECO1_START_DB   = $(ECO1_START_DIR)/6_final.odb
+ECO1_LAYOUT     = $(ECO1_DIR)/layout
+ECO1_FINAL      = $(ECO1_DIR)/final
+ECO1_CONES      = $(ECO1_LAYOUT)/cones.tcl
+
+ECO1_ENV        = ECO1_START_DB=$(abspath $(ECO1_START_DB)) ECO1_CONES=$(abspath $(ECO1_CONES)) \
+                  ECO1_LAYOUT_DIR=$(abspath $(ECO1_LAYOUT))
+
+# $(1) stage, $(2) script
+define eco1_stage
+	mkdir -p $(ECO1_LAYOUT)
+	$(ECO1_ENV) $(PNR_RUN) $(2) > $(ECO1_LAYOUT)/$(1).log 2>&1 || (tail -30 $(ECO1_LAYOUT)/$(1).log; exit 1)
+	grep -h "^eco1" $(ECO1_LAYOUT)/$(1).log
+endef
+
+.PHONY: eco1-edit eco1-equiv
+
+# ---- Netlist edit ----------------------------------------------------------
+
+$(ECO1_CONES): $(ECO1_NETLIST) eco/eco1_cones.txt eco/eco1_cones.py
+	mkdir -p $(ECO1_LAYOUT)
+	python3 eco/eco1_cones.py $(ECO1_NETLIST) eco/eco1_cones.txt $@
+
+$(ECO1_LAYOUT)/1_edit.odb: $(ECO1_CONES) $(ECO1_START_DB) eco/eco1_edit.tcl
+	$(call eco1_stage,1_edit,eco/eco1_edit.tcl)
+
+eco1-edit: TOOL_THREADS = $(TOP_THREADS)
+eco1-edit: $(ECO1_LAYOUT)/1_edit.odb
+
+# ---- Equivalence -----------------------------------------------------------
+
+# Against the patched RTL, with scan held off, as for the frozen top
+ECO1_EQUIV_NETLIST ?= $(ECO1_LAYOUT)/1_edit.v
+ECO1_EQUIV_DIR     ?= $(ECO1_DIR)/equiv
+
+eco1-equiv: TOOL_THREADS = $(TOP_THREADS)
+eco1-equiv: $(ECO1_NETLIST)
+	test -s $(ECO1_EQUIV_NETLIST)
+	EQUIV_LIBS="$(call slow_cell_libs,$(SYNTH_VTS))" EQUIV_MACRO_LIBS="" \
+	EQUIV_BLACKBOXES=mrl_slice EQUIV_CLOCKS="clk reg_clk" \
+	EQUIV_REMOVE_PORTS=scan_out EQUIV_CONSTANTS=scan_en=0 \
+	TOOL_THREADS=$(TOOL_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
+	$(EQUIV_RUN) mrl $(ECO1_EQUIV_NETLIST) $(ECO1_SYNTH)/stages $(ECO1_EQUIV_DIR) $(ECO1_RTL_FILES)
