@@ -539,6 +539,9 @@ set out $::env(ECO1_LAYOUT_DIR)
 set handle [open $out/1_edit.touched w]
 puts $handle [join [lsort [dict keys $touched]] \n]
 close $handle
+set handle [open $out/1_edit.added w]
+puts $handle [join [lmap inst $added {$inst getName}] \n]
+close $handle
 
 puts [format "eco1 edit: %d cells added (%d flops), %d removed, %d adder loads moved, %d shared buffers\
   looked through, %d nets touched" [llength $added] [dict size $new_flops] $removed $moved_loads $split_buffers \

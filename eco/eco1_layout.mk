@@ -9,7 +9,7 @@ ECO1_FINAL      = $(ECO1_DIR)/final
 ECO1_CONES      = $(ECO1_LAYOUT)/cones.tcl
 
 ECO1_ENV        = ECO1_START_DB=$(abspath $(ECO1_START_DB)) ECO1_CONES=$(abspath $(ECO1_CONES)) \
-                  ECO1_LAYOUT_DIR=$(abspath $(ECO1_LAYOUT))
+                  ECO1_LAYOUT_DIR=$(abspath $(ECO1_LAYOUT)) TOP_SCAN_CHAINS=$(TOP_SCAN_CHAINS)
 
 # $(1) stage, $(2) script
 define eco1_stage
@@ -35,7 +35,7 @@ eco1-edit: $(ECO1_LAYOUT)/1_edit.odb
 # ---- Equivalence -----------------------------------------------------------
 
 # Against the patched RTL, with scan held off, as for the frozen top
-ECO1_EQUIV_NETLIST ?= $(ECO1_LAYOUT)/1_edit.v
+ECO1_EQUIV_NETLIST ?= $(ECO1_LAYOUT)/3_scan.v
 ECO1_EQUIV_DIR     ?= $(ECO1_DIR)/equiv
 
 eco1-equiv: TOOL_THREADS = $(TOP_THREADS)
@@ -46,3 +46,21 @@ eco1-equiv: $(ECO1_NETLIST)
 	EQUIV_REMOVE_PORTS=scan_out EQUIV_CONSTANTS=scan_en=0 \
 	TOOL_THREADS=$(TOOL_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
 	$(EQUIV_RUN) mrl $(ECO1_EQUIV_NETLIST) $(ECO1_SYNTH)/stages $(ECO1_EQUIV_DIR) $(ECO1_RTL_FILES)
+
+# ---- Placement -------------------------------------------------------------
+
+.PHONY: eco1-place
+$(ECO1_LAYOUT)/2_place.odb: $(ECO1_LAYOUT)/1_edit.odb eco/eco1_place.tcl
+	$(call eco1_stage,2_place,eco/eco1_place.tcl)
+
+eco1-place: TOOL_THREADS = $(TOP_THREADS)
+eco1-place: $(ECO1_LAYOUT)/2_place.odb
+
+# ---- Scan ------------------------------------------------------------------
+
+.PHONY: eco1-scan
+$(ECO1_LAYOUT)/3_scan.odb: $(ECO1_LAYOUT)/2_place.odb eco/eco1_scan.tcl
+	$(call eco1_stage,3_scan,eco/eco1_scan.tcl)
+
+eco1-scan: TOOL_THREADS = $(TOP_THREADS)
+eco1-scan: $(ECO1_LAYOUT)/3_scan.odb
