@@ -7,14 +7,15 @@ ECO1_START_DB   = $(ECO1_START_DIR)/6_final.odb
 ECO1_LAYOUT     = $(ECO1_DIR)/layout
 ECO1_FINAL      = $(ECO1_DIR)/final
 ECO1_CONES      = $(ECO1_LAYOUT)/cones.tcl
+ECO1_PADDING   ?= 2
 
 ECO1_ENV        = ECO1_START_DB=$(abspath $(ECO1_START_DB)) ECO1_CONES=$(abspath $(ECO1_CONES)) \
                   ECO1_LAYOUT_DIR=$(abspath $(ECO1_LAYOUT)) TOP_SCAN_CHAINS=$(TOP_SCAN_CHAINS)
 
-# $(1) stage, $(2) script
+# $(1) stage, $(2) script, $(3) settings of the stage
 define eco1_stage
 	mkdir -p $(ECO1_LAYOUT)
-	$(ECO1_ENV) $(PNR_RUN) $(2) > $(ECO1_LAYOUT)/$(1).log 2>&1 || (tail -30 $(ECO1_LAYOUT)/$(1).log; exit 1)
+	$(ECO1_ENV) $(3) $(PNR_RUN) $(2) > $(ECO1_LAYOUT)/$(1).log 2>&1 || (tail -30 $(ECO1_LAYOUT)/$(1).log; exit 1)
 	grep -h "^eco1" $(ECO1_LAYOUT)/$(1).log
 endef
 
@@ -51,7 +52,7 @@ eco1-equiv: $(ECO1_NETLIST)
 
 .PHONY: eco1-place
 $(ECO1_LAYOUT)/2_place.odb: $(ECO1_LAYOUT)/1_edit.odb eco/eco1_place.tcl
-	$(call eco1_stage,2_place,eco/eco1_place.tcl)
+	$(call eco1_stage,2_place,eco/eco1_place.tcl,ECO1_PADDING=$(ECO1_PADDING))
 
 eco1-place: TOOL_THREADS = $(TOP_THREADS)
 eco1-place: $(ECO1_LAYOUT)/2_place.odb
@@ -64,3 +65,16 @@ $(ECO1_LAYOUT)/3_scan.odb: $(ECO1_LAYOUT)/2_place.odb eco/eco1_scan.tcl
 
 eco1-scan: TOOL_THREADS = $(TOP_THREADS)
 eco1-scan: $(ECO1_LAYOUT)/3_scan.odb
+
+# ---- Routing ---------------------------------------------------------------
+
+ECO1_ROUTE_ENV  = MIN_ROUTING_LAYER=$(KIT_MIN_LAYER) MIN_CLK_ROUTING_LAYER=$(KIT_MIN_CLOCK_LAYER) \
+                  MAX_ROUTING_LAYER=M7 $(if $(ECO1_EXTRA_NETS),ECO1_EXTRA_NETS="$(ECO1_EXTRA_NETS)")
+
+.PHONY: eco1-route
+$(ECO1_LAYOUT)/4_route.odb: $(ECO1_LAYOUT)/3_scan.odb eco/eco1_route.tcl
+	$(call eco1_stage,4_route,eco/eco1_route.tcl,$(ECO1_ROUTE_ENV) ECO1_ROUTE_FROM=3_scan \
+	  ECO1_ROUTE_STAGE=4_route ECO1_TOUCHED="1_edit.touched 3_scan.touched" ECO1_ADDED=1_edit.added)
+
+eco1-route: TOOL_THREADS = $(TOP_THREADS)
+eco1-route: $(ECO1_LAYOUT)/4_route.odb

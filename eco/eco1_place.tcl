@@ -31,6 +31,11 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The new cells sit among routed wires near the register port, where the
+# router found more nets than tracks around tightly packed new cells. Two
+# sites of padding each side leave their pins room.
+set new_insts [lmap name [dict keys $added] {$block findInst $name}]
+set_placement_padding -instances $new_insts -left $::env(ECO1_PADDING) -right $::env(ECO1_PADDING)
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
