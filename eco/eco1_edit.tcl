@@ -166,7 +166,7 @@ foreach entry $eco1_leaves {
     }
     const {
       set tie [new_inst [expr {$ref ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}] "eco1_tie_$synth_net"]
-      set net [new_net "eco1_tie_$synth_net"]
+      set net [new_net "eco1_tie_net_$synth_net"]
       connect $tie [expr {$ref ? "H" : "L"}] $net
     }
   }
@@ -381,7 +381,7 @@ for {set i 0} {$i < 8} {incr i} {
     set copy 0
     foreach {source polarity adder} $groups {
       set suffix [expr {$copy ? "_$copy" : ""}]
-      set gated [new_net "eco1_counter_base_$index$suffix"]
+      set gated [new_net "eco1_counter_base_net_$index$suffix"]
       set name "eco1_counter_base_$index$suffix"
       set lower [expr {$bit < [lindex $recent_width $i]}]
       if {$lower && !$polarity} {

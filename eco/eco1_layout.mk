@@ -8,6 +8,7 @@ ECO1_LAYOUT     = $(ECO1_DIR)/layout
 ECO1_FINAL      = $(ECO1_DIR)/final
 ECO1_CONES      = $(ECO1_LAYOUT)/cones.tcl
 ECO1_PADDING   ?= 2
+ECO1_ROUTE_ROUNDS ?= 4
 
 ECO1_ENV        = ECO1_START_DB=$(abspath $(ECO1_START_DB)) ECO1_CONES=$(abspath $(ECO1_CONES)) \
                   ECO1_LAYOUT_DIR=$(abspath $(ECO1_LAYOUT)) TOP_SCAN_CHAINS=$(TOP_SCAN_CHAINS)
@@ -69,12 +70,32 @@ eco1-scan: $(ECO1_LAYOUT)/3_scan.odb
 # ---- Routing ---------------------------------------------------------------
 
 ECO1_ROUTE_ENV  = MIN_ROUTING_LAYER=$(KIT_MIN_LAYER) MIN_CLK_ROUTING_LAYER=$(KIT_MIN_CLOCK_LAYER) \
-                  MAX_ROUTING_LAYER=M7 $(if $(ECO1_EXTRA_NETS),ECO1_EXTRA_NETS="$(ECO1_EXTRA_NETS)")
+                  MAX_ROUTING_LAYER=M7
 
 .PHONY: eco1-route
-$(ECO1_LAYOUT)/4_route.odb: $(ECO1_LAYOUT)/3_scan.odb eco/eco1_route.tcl
+$(ECO1_LAYOUT)/4_route.odb: $(ECO1_LAYOUT)/3_scan.odb eco/eco1_route.tcl eco/eco1_routing.tcl
 	$(call eco1_stage,4_route,eco/eco1_route.tcl,$(ECO1_ROUTE_ENV) ECO1_ROUTE_FROM=3_scan \
-	  ECO1_ROUTE_STAGE=4_route ECO1_TOUCHED="1_edit.touched 3_scan.touched" ECO1_ADDED=1_edit.added)
+	  ECO1_ROUTE_STAGE=4_route ECO1_TOUCHED="1_edit.touched 3_scan.touched" ECO1_ADDED=1_edit.added \
+	  ECO1_ROUTE_ROUNDS=$(ECO1_ROUTE_ROUNDS))
 
 eco1-route: TOOL_THREADS = $(TOP_THREADS)
 eco1-route: $(ECO1_LAYOUT)/4_route.odb
+
+# ---- Repair ----------------------------------------------------------------
+
+ECO1_REPAIR_ENV = $(ECO1_ROUTE_ENV) ECO1_ROUTE_ROUNDS=$(ECO1_ROUTE_ROUNDS) \
+                  ECO1_SLOW_LIBS="$(call corner_cell_libs,SS) $(SLICE_VIEW_DIR)/mrl_slice_slow.lib" \
+                  ECO1_FAST_LIBS="$(call corner_cell_libs,FF) $(SLICE_VIEW_DIR)/mrl_slice_fast.lib" \
+                  ECO1_SDC=$(abspath $(ECO1_START_DIR)/6_final.sdc) \
+                  LAYER_PARASITICS_FILE=$(abspath $(TOP_FLOW_DIR)/parasitics.tcl) \
+                  TECH_LEF=$(abspath $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef) \
+                  SC_LEF="$(abspath $(filter-out %tech_1x_201209.lef,$(CELL_LEFS)))" \
+                  ADDITIONAL_LEFS=$(abspath $(SLICE_LEF)) RCX_RULES=$(abspath $(KIT_DIR)/rcx_patterns.rules) \
+                  PNR_HOLD_TCL=$(PNR_HOLD_TCL) TOP_ECO_SETUP_MARGIN=10 TOP_ECO_HOLD_MARGIN=8
+
+.PHONY: eco1-repair
+$(ECO1_LAYOUT)/5_repair.odb: $(ECO1_LAYOUT)/4_route.odb eco/eco1_repair.tcl eco/eco1_routing.tcl
+	$(call eco1_stage,5_repair,eco/eco1_repair.tcl,$(ECO1_REPAIR_ENV))
+
+eco1-repair: TOOL_THREADS = $(TOP_THREADS)
+eco1-repair: $(ECO1_LAYOUT)/5_repair.odb
