@@ -84,8 +84,8 @@ eco1-route: $(ECO1_LAYOUT)/4_route.odb
 # ---- Repair ----------------------------------------------------------------
 
 ECO1_REPAIR_ENV = $(ECO1_ROUTE_ENV) ECO1_ROUTE_ROUNDS=$(ECO1_ROUTE_ROUNDS) \
-                  ECO1_SLOW_LIBS="$(call corner_cell_libs,SS) $(SLICE_VIEW_DIR)/mrl_slice_slow.lib" \
-                  ECO1_FAST_LIBS="$(call corner_cell_libs,FF) $(SLICE_VIEW_DIR)/mrl_slice_fast.lib" \
+                  ECO1_SLOW_LIBS="$(call corner_cell_libs,SS) $(TOP_VIEWS)/mrl_slice_slow.lib" \
+                  ECO1_FAST_LIBS="$(call corner_cell_libs,FF) $(TOP_VIEWS)/mrl_slice_fast.lib" \
                   ECO1_SDC=$(abspath $(ECO1_START_DIR)/6_final.sdc) \
                   LAYER_PARASITICS_FILE=$(abspath $(TOP_FLOW_DIR)/parasitics.tcl) \
                   TECH_LEF=$(abspath $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef) \
@@ -99,3 +99,47 @@ $(ECO1_LAYOUT)/5_repair.odb: $(ECO1_LAYOUT)/4_route.odb eco/eco1_repair.tcl eco/
 
 eco1-repair: TOOL_THREADS = $(TOP_THREADS)
 eco1-repair: $(ECO1_LAYOUT)/5_repair.odb
+
+# ---- Fill ------------------------------------------------------------------
+
+# The stage before fill is the repair, or the route where no repair ran
+ECO1_FILL_FROM ?= 5_repair
+ECO1_FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
+                    DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+
+.PHONY: eco1-fill
+$(ECO1_LAYOUT)/6_fill.odb: $(ECO1_LAYOUT)/$(ECO1_FILL_FROM).odb eco/eco1_fill.tcl
+	$(call eco1_stage,6_fill,eco/eco1_fill.tcl,ECO1_FILL_FROM=$(ECO1_FILL_FROM) FILL_CELLS="$(ECO1_FILL_CELLS)")
+
+eco1-fill: TOOL_THREADS = $(TOP_THREADS)
+eco1-fill: $(ECO1_LAYOUT)/6_fill.odb
+
+# ---- Final views -----------------------------------------------------------
+
+# The filled top is handed to the frozen flow as the fill result of a flow
+# variant of its own, whose final report and stream steps then write the
+# DEF, netlist, SPEF and GDS with the slice GDS merged, as for the release.
+ECO1_VARIANT    = eco1
+ECO1_RESULTS    = $(TOP_WORK)/results/asap7/mrl/$(ECO1_VARIANT)
+ECO1_REPORTS    = $(TOP_WORK)/reports/asap7/mrl/$(ECO1_VARIANT)
+
+.PHONY: eco1-final eco1-gds
+$(ECO1_FINAL)/mrl.def: $(ECO1_LAYOUT)/6_fill.odb $(TOP_HOOKS_FINAL)
+	mkdir -p $(ECO1_RESULTS) $(ECO1_FINAL)
+	cp $(ECO1_LAYOUT)/6_fill.odb $(ECO1_RESULTS)/6_1_fill.odb
+	cp $(ECO1_START_DIR)/6_final.sdc $(ECO1_RESULTS)/6_1_fill.sdc
+	$(TOP_LATE_FLOW) FLOW_VARIANT=$(ECO1_VARIANT) do-6_report
+	cp $(ECO1_RESULTS)/6_final.def $(ECO1_FINAL)/mrl.def
+	cp $(ECO1_RESULTS)/6_final.v $(ECO1_FINAL)/mrl.v
+	cp $(ECO1_RESULTS)/6_final.sdc $(ECO1_FINAL)/mrl.sdc
+	cp $(ECO1_RESULTS)/6_final.spef $(ECO1_FINAL)/mrl.spef
+	cat $(ECO1_REPORTS)/top_final.rpt
+
+$(ECO1_FINAL)/mrl.gds: $(ECO1_FINAL)/mrl.def $(TOP_VIEWS)/mrl_slice.gds flow/write_gds.py
+	$(TOP_LATE_FLOW) FLOW_VARIANT=$(ECO1_VARIANT) do-gds
+	$(GDS_WRITE) $(ECO1_RESULTS)/6_final.gds $@
+
+eco1-final: TOOL_THREADS = $(TOP_THREADS)
+eco1-final: $(ECO1_FINAL)/mrl.def
+eco1-gds: TOOL_THREADS = $(TOP_THREADS)
+eco1-gds: eco1-final $(ECO1_FINAL)/mrl.gds
