@@ -87,7 +87,7 @@ ECO1_REPAIR_ENV = $(ECO1_ROUTE_ENV) ECO1_ROUTE_ROUNDS=$(ECO1_ROUTE_ROUNDS) \
                   ECO1_SLOW_LIBS="$(call corner_cell_libs,SS) $(TOP_VIEWS)/mrl_slice_slow.lib" \
                   ECO1_FAST_LIBS="$(call corner_cell_libs,FF) $(TOP_VIEWS)/mrl_slice_fast.lib" \
                   ECO1_SDC=$(abspath $(ECO1_START_DIR)/6_final.sdc) \
-                  LAYER_PARASITICS_FILE=$(abspath $(TOP_FLOW_DIR)/parasitics.tcl) \
+                  LAYER_PARASITICS_FILE=$(abspath $(TOP_FLOW_DIR)/parasitics.tcl) PLATFORM_DIR=$(abspath $(KIT_DIR)) \
                   TECH_LEF=$(abspath $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef) \
                   SC_LEF="$(abspath $(filter-out %tech_1x_201209.lef,$(CELL_LEFS)))" \
                   ADDITIONAL_LEFS=$(abspath $(SLICE_LEF)) RCX_RULES=$(abspath $(KIT_DIR)/rcx_patterns.rules) \
