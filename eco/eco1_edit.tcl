@@ -362,13 +362,21 @@ for {set i 0} {$i < 8} {incr i} {
   for {set k 0} {$k < 3} {incr k} {
     lappend literals [expr {($i >> $k) & 1 ? $slot($k) : $slot_n($k)}]
   }
-  set clear [new_net "eco1_clear_$i"]
-  set clear_n [new_net "eco1_clear_n_$i"]
-  gate AND4x1_ASAP7_75t_R "eco1_clear_and_$i" [list A [lindex $literals 0] B [lindex $literals 1] \
-    C [lindex $literals 2] D [lindex $literals 3] Y $clear]
-  gate INVx1_ASAP7_75t_R "eco1_clear_inv_$i" [list A $clear Y $clear_n]
+
+  # The decode is copied for groups of bits, since it lies in series with
+  # the counter's adder and a buffer tree for 32 loads would add to it.
+  set copies $::env(ECO1_DECODE_COPIES)
+  for {set copy 0} {$copy < $copies} {incr copy} {
+    set clear_copy($copy) [new_net "eco1_clear_${i}_$copy"]
+    set clear_n_copy($copy) [new_net "eco1_clear_n_${i}_$copy"]
+    gate AND4x1_ASAP7_75t_R "eco1_clear_and_${i}_$copy" [list A [lindex $literals 0] B [lindex $literals 1] \
+      C [lindex $literals 2] D [lindex $literals 3] Y $clear_copy($copy)]
+    gate INVx1_ASAP7_75t_R "eco1_clear_inv_${i}_$copy" [list A $clear_copy($copy) Y $clear_n_copy($copy)]
+  }
 
   for {set bit 0} {$bit < 32} {incr bit} {
+    set clear $clear_copy([expr {$bit * $copies / 32}])
+    set clear_n $clear_n_copy([expr {$bit * $copies / 32}])
     set index [expr {32 * $i + $bit}]
     set flop [dict get $flops_by_rtl "u_counters.counter_value\[$index\]"]
     set qn [[$flop findITerm QN] getNet]

@@ -8,6 +8,7 @@ ECO1_LAYOUT     = $(ECO1_DIR)/layout
 ECO1_FINAL      = $(ECO1_DIR)/final
 ECO1_CONES      = $(ECO1_LAYOUT)/cones.tcl
 ECO1_PADDING   ?= 2
+ECO1_DECODE_COPIES ?= 4
 ECO1_ROUTE_ROUNDS ?= 4
 
 ECO1_ENV        = ECO1_START_DB=$(abspath $(ECO1_START_DB)) ECO1_CONES=$(abspath $(ECO1_CONES)) \
@@ -29,7 +30,7 @@ $(ECO1_CONES): $(ECO1_NETLIST) eco/eco1_cones.txt eco/eco1_cones.py
 	python3 eco/eco1_cones.py $(ECO1_NETLIST) eco/eco1_cones.txt $@
 
 $(ECO1_LAYOUT)/1_edit.odb: $(ECO1_CONES) $(ECO1_START_DB) eco/eco1_edit.tcl
-	$(call eco1_stage,1_edit,eco/eco1_edit.tcl)
+	$(call eco1_stage,1_edit,eco/eco1_edit.tcl,ECO1_DECODE_COPIES=$(ECO1_DECODE_COPIES))
 
 eco1-edit: TOOL_THREADS = $(TOP_THREADS)
 eco1-edit: $(ECO1_LAYOUT)/1_edit.odb
