@@ -129,6 +129,7 @@ $(ECO1_FINAL)/mrl.def: $(ECO1_LAYOUT)/6_fill.odb $(TOP_HOOKS_FINAL)
 	mkdir -p $(ECO1_RESULTS) $(ECO1_FINAL)
 	cp $(ECO1_LAYOUT)/6_fill.odb $(ECO1_RESULTS)/6_1_fill.odb
 	cp $(ECO1_START_DIR)/6_final.sdc $(ECO1_RESULTS)/6_1_fill.sdc
+	cp $(ECO1_START_DIR)/6_final.sdc $(ECO1_RESULTS)/6_final.sdc
 	$(TOP_LATE_FLOW) FLOW_VARIANT=$(ECO1_VARIANT) do-6_report
 	cp $(ECO1_RESULTS)/6_final.def $(ECO1_FINAL)/mrl.def
 	cp $(ECO1_RESULTS)/6_final.v $(ECO1_FINAL)/mrl.v
