@@ -78,9 +78,24 @@ if {[info exists ::env(PNR_HOLD_TCL)] && $::env(PNR_HOLD_TCL) ne ""} {
 }
 repair_timing -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -hold_margin $::env(TOP_ECO_HOLD_MARGIN) {*}$hold_options
 
-set locked {}
 foreach inst $held {
   $inst setDoNotTouch 0
+}
+
+# Start cells may then change threshold in place, which keeps their pins and
+# wires, so the counter paths behind the clear gating gain without a move.
+if {$::env(ECO1_VT_SWAP)} {
+  repair_timing -setup -setup_margin $::env(ECO1_VT_MARGIN) -match_cell_footprint \
+    -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -skip_remap \
+    -skip_cell_moves -skip_placing_again -skip_size_down
+}
+
+proc cell_kind {name} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $name ""
+}
+
+set locked {}
+foreach inst $held {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -95,11 +110,17 @@ foreach inst $locked {
 set nets [dict create]
 set new_cells 0
 set moved 0
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   if {[dict exists $start $name]} {
+    lassign [dict get $start $name] master x y
     if {[dict get $start $name] eq $now} {
+      continue
+    }
+    if {[list [cell_kind $master] $x $y] eq [list [cell_kind [lindex $now 0]] {*}[lrange $now 1 2]]} {
+      incr swapped
       continue
     }
     incr moved
@@ -120,7 +141,8 @@ puts $handle [join [lmap inst [$block getInsts] {
   expr {[dict exists $start [$inst getName]] || [dict exists $added [$inst getName]] ? [continue] : [$inst getName]}
 }] \n]
 close $handle
-puts "eco1 repair: $new_cells repair cells added, cells_moved $moved, [dict size $nets] nets to route"
+puts "eco1 repair: $new_cells repair cells added, $swapped start cells of another threshold,\
+  cells_moved $moved, [dict size $nets] nets to route"
 global_route -end_incremental
 
 # ----------------------------------------------------------------------------
