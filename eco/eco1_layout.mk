@@ -11,6 +11,7 @@ ECO1_PADDING   ?= 2
 ECO1_DECODE_COPIES ?= 4
 ECO1_VT_SWAP   ?= 1
 ECO1_VT_MARGIN ?= 110
+ECO1_SETUP_MARGIN ?= 10
 ECO1_ROUTE_ROUNDS ?= 4
 
 ECO1_ENV        = ECO1_START_DB=$(abspath $(ECO1_START_DB)) ECO1_CONES=$(abspath $(ECO1_CONES)) \
@@ -94,7 +95,7 @@ ECO1_REPAIR_ENV = $(ECO1_ROUTE_ENV) ECO1_ROUTE_ROUNDS=$(ECO1_ROUTE_ROUNDS) \
                   TECH_LEF=$(abspath $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef) \
                   SC_LEF="$(abspath $(filter-out %tech_1x_201209.lef,$(CELL_LEFS)))" \
                   ADDITIONAL_LEFS=$(abspath $(SLICE_LEF)) RCX_RULES=$(abspath $(KIT_DIR)/rcx_patterns.rules) \
-                  PNR_HOLD_TCL=$(PNR_HOLD_TCL) TOP_ECO_SETUP_MARGIN=10 TOP_ECO_HOLD_MARGIN=8 \
+                  PNR_HOLD_TCL=$(PNR_HOLD_TCL) TOP_ECO_SETUP_MARGIN=$(ECO1_SETUP_MARGIN) TOP_ECO_HOLD_MARGIN=8 \
                   ECO1_VT_SWAP=$(ECO1_VT_SWAP) ECO1_VT_MARGIN=$(ECO1_VT_MARGIN)
 
 .PHONY: eco1-repair

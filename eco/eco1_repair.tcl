@@ -82,16 +82,23 @@ foreach inst $held {
   $inst setDoNotTouch 0
 }
 
-# Start cells may then change threshold in place, which keeps their pins and
-# wires, so the counter paths behind the clear gating gain without a move.
-if {$::env(ECO1_VT_SWAP)} {
-  repair_timing -setup -setup_margin $::env(ECO1_VT_MARGIN) -match_cell_footprint \
-    -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -skip_remap \
-    -skip_cell_moves -skip_placing_again -skip_size_down
-}
-
 proc cell_kind {name} {
   regsub {_ASAP7_75t_(L|R|SL)$} $name ""
+}
+
+# Start cells may then change threshold in place, which keeps their pins and
+# wires, so the counter paths behind the clear gating gain without a move.
+# A start cell of another size would be placed anew, so none is kept.
+if {$::env(ECO1_VT_SWAP)} {
+  repair_timing -setup -setup_margin $::env(ECO1_VT_MARGIN) -sequence vt_swap
+  foreach inst $held {
+    lassign [dict get $start [$inst getName]] master x y
+    if {[cell_kind [[$inst getMaster] getName]] ne [cell_kind $master]} {
+      puts "eco1 repair: [$inst getName] back to $master"
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      $inst setLocation $x $y
+    }
+  }
 }
 
 set locked {}
