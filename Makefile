@@ -59,7 +59,7 @@ SIGNOFF_STEPS = slice-final slice-views top-gds slice-signoff top-signoff \
                 slice-floorplan-check check-top-floorplan check-slvt check-clock-slice check-clock \
                 check-flat-timing check-scan-slice check-scan-top check-x-control check-x-control-netlist \
                 check-rc-fit check-stage-margins check-hold-gap check-clock-plan-slice check-clock-plan-top \
-                check-cases
+                check-cases eco1-gds eco1-signoff eco1-checks
 SIGNOFF_RESULTS = $(BUILD_DIR)/signoff/results.txt
 
 signoff:
@@ -71,7 +71,7 @@ signoff:
 	    if $(MAKE) --no-print-directory $$step; then verdict=PASS; else verdict=FAIL; fi; \
 	    echo "$$verdict $$step $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_RESULTS); \
 	done
-	@for level in mrl_slice mrl; do \
+	@for level in mrl_slice mrl mrl_eco1; do \
 	    echo "$$level: $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
 	      $(BUILD_DIR)/signoff/$$level/report.json 2>/dev/null || echo 'no verdict')"; \
 	 done

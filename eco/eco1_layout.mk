@@ -149,3 +149,26 @@ eco1-final: TOOL_THREADS = $(TOP_THREADS)
 eco1-final: $(ECO1_FINAL)/mrl.def
 eco1-gds: TOOL_THREADS = $(TOP_THREADS)
 eco1-gds: eco1-final $(ECO1_FINAL)/mrl.gds
+
+# ---- Sign-off and project checks -------------------------------------------
+
+ECO1_SIGNOFF_DIR = $(BUILD_DIR)/signoff/mrl_eco1
+ECO1_CHECKS      = check-scan-top check-x-control-netlist check-flat-timing check-clock \
+                   check-slvt check-top-floorplan check-hold-gap
+ECO1_CHECK_VARS  = TOP_FINAL_DIR=$(ECO1_FINAL) TOP_SIGNOFF_DIR=$(ECO1_SIGNOFF_DIR) \
+                   CHECK_DIR=$(BUILD_DIR)/checks/eco1
+
+.PHONY: eco1-signoff eco1-checks
+eco1-signoff: $(ECO1_FINAL)/mrl.def $(ECO1_FINAL)/mrl.gds $(ECO1_DESIGN)
+	@if pgrep -af "[s]ignoff run" | grep -v -e "--only" -e "--early" | grep -q .; then \
+	   echo "eco1: another whole sign-off run is going"; exit 1; \
+	 fi
+	$(SIGNOFF) run signoff/mrl_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO1_SIGNOFF_DIR)
+
+# The top's own checks, run on the top with ECO 1 and its sign-off folder
+eco1-checks:
+	@mkdir -p $(BUILD_DIR)/checks/eco1
+	@failed=0; for check in $(ECO1_CHECKS); do \
+	   echo "---- eco1 $$check"; \
+	   $(MAKE) --no-print-directory $$check $(ECO1_CHECK_VARS) || failed=$$((failed + 1)); \
+	 done; echo "eco1 checks: $$failed failed"; test $$failed -eq 0
