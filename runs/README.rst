@@ -80,7 +80,7 @@ R5   slice  partial sign-off, PARTIAL        +182.0    0         +13.8      n/r 
 R6   slice  partial sign-off, PARTIAL        +188.4    0         +13.3      n/r        0          17,740 / 54.2%  none        slice_clock_plan.rst
 R7   slice  final, placement hold trial      +112.5    0         +14.1      n/r        n/r        n/r             none        slice_clock_plan.rst
 R8   slice  partial sign-off, PARTIAL        +182.7    0         +13.8      n/r        0          17,713 / 54.2%  810d7a3     slice_clock_plan.rst
-S36  slice  make signoff, PASS                +182.7    0         +13.8      n/r        0          17,713 / 54.2%  6afd6ce     releases.rst
+S36  slice  make signoff, PASS               +182.7    0         +13.8      n/r        0          17,713 / 54.2%  6afd6ce     releases.rst
 S37  slice  make signoff, PASS, recorded     +182.7    0         +13.8      n/r        0          17,713 / 54.2%  e92615c     releases.rst
 S38  slice  release sign-off, PASS           +182.7    0         +13.8      n/r        0          17,713 / 54.2%  e92615c     releases.rst
 T1   top    detailed placement               n/r       n/r       n/r        20% over   n/r        46,314 / n/r    none        top_floorplan.rst
@@ -157,6 +157,7 @@ J2   both   slack and electrical, PARTIAL    +122.7    0         +8.4       n/r 
 T46  top    make signoff, PASS, cases FAIL   +138.0    0         +8.2       n/r        0          34,966 / n/r    6afd6ce     releases.rst
 T47  top    make signoff, PASS, recorded     +138.0    0         +8.2       n/r        0          34,966 / n/r    e92615c     releases.rst
 T48  top    release sign-off, PASS           +138.0    0         +8.2       n/r        0          34,966 / n/r    e92615c     releases.rst
+E1   top    ECO 1 sign-off, FAIL             +50.4     n/r       +8.1       n/r        0          35,544 / 79.0%  853a850     eco1.rst
 ===  =====  ===============================  ========  ========  =========  =========  =========  ==============  ==========  =========================
 
 The slice's top-level utilization is that of its core (15,518 um2) and the
