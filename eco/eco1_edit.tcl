@@ -259,6 +259,10 @@ proc qn_of {rtl} {
   [[dict get $::flops_by_rtl $rtl] findITerm QN] getNet
 }
 
+proc has_flop {rtl} {
+  dict exists $::flops_by_rtl $rtl
+}
+
 proc gate {cell name pins} {
   set inst [new_inst $cell $name]
   foreach {pin net} $pins {
@@ -267,104 +271,138 @@ proc gate {cell name pins} {
   return $inst
 }
 
-# Decode of the counter being cleared, from the new flops' QN outputs
-set seen [new_net eco1_clear_seen]
-gate INVx1_ASAP7_75t_R eco1_clear_seen_inv [list A [qn_of u_counters.clear_seen] Y $seen]
-set now [new_net eco1_clear_now]
-gate AND2x2_ASAP7_75t_R eco1_clear_now_and [list A $seen B [qn_of u_counters.clear_seen_last] Y $now]
-for {set k 0} {$k < 3} {incr k} {
-  set slot_n($k) [qn_of "u_counters.clear_slot\[$k\]"]
-  set slot($k) [new_net "eco1_clear_slot_$k"]
-  gate INVx1_ASAP7_75t_R "eco1_clear_slot_inv_$k" [list A $slot_n($k) Y $slot($k)]
+proc inverted {net name} {
+  set out [new_net $name]
+  gate INVx1_ASAP7_75t_R "${name}_inv" [list A $net Y $out]
+  return $out
 }
 
-# Classes of a load's forward cone: 1 reaches a counter's D, 2 anything else
-proc reach {inst} {
-  if {[info exists ::reach_memo($inst)]} {
-    return $::reach_memo($inst)
+# Decode of the counter being cleared. The core reset is folded in, since a
+# clear seen in the first cycle of a core reset must not load the counter.
+set seen [inverted [qn_of u_counters.clear_seen] eco1_clear_seen]
+set now [new_net eco1_clear_now]
+gate AND3x1_ASAP7_75t_R eco1_clear_now_and [list A $seen B [qn_of u_counters.clear_seen_last] \
+  C [qn_of u_reset_dist.core_rst] Y $now]
+for {set k 0} {$k < 3} {incr k} {
+  set slot_n($k) [qn_of "u_counters.clear_slot\[$k\]"]
+  set slot($k) [inverted $slot_n($k) "eco1_clear_slot_$k"]
+}
+
+# Operand bits of the restart value, in true polarity. A step bit is taken
+# from the D input of its last-step register where there is one, so that
+# the step register's own output, on the counters' critical path, gets no
+# new load.
+proc recent_bit {i bit} {
+  set rtl "u_counters.g_counter\[$i\].recent\[$bit\]"
+  if {![has_flop $rtl]} {
+    return ""
   }
-  set ::reach_memo($inst) 0
-  set result 0
+  inverted [qn_of $rtl] "eco1_recent_${i}_$bit"
+}
+
+proc step_bit {i bit} {
+  foreach rtl [list "u_counters.g_counter\[$i\].step_last\[$bit\]" "u_counters.g_counter\[$i\].step_last"] {
+    if {[has_flop $rtl] && ($bit == 0 || [string match *\] $rtl])} {
+      return [[[dict get $::flops_by_rtl $rtl] findITerm D] getNet]
+    }
+  }
+  set rtl "u_counters.step\[[expr {6 * $i + $bit}]\]"
+  if {$bit >= 6 || ![has_flop $rtl]} {
+    return ""
+  }
+  inverted [qn_of $rtl] "eco1_step_${i}_$bit"
+}
+
+# Ripple sum of the two steps since the read and the step of the clear
+# cycle, which is the value a cleared counter restarts from
+proc restart_sum {i} {
+  set sum {}
+  set carry ""
+  for {set bit 0} {$bit < 32} {incr bit} {
+    set terms {}
+    foreach term [list [recent_bit $i $bit] [step_bit $i $bit] $carry] {
+      if {$term ne ""} {
+        lappend terms $term
+      }
+    }
+    set name "eco1_restart_${i}_$bit"
+    switch [llength $terms] {
+      0 {
+        break
+      }
+      1 {
+        lappend sum [lindex $terms 0]
+        set carry ""
+      }
+      2 {
+        set out [new_net $name]
+        set carry [new_net "${name}_carry"]
+        gate XOR2x1_ASAP7_75t_R "${name}_xor" [list A [lindex $terms 0] B [lindex $terms 1] Y $out]
+        gate AND2x2_ASAP7_75t_R "${name}_and" [list A [lindex $terms 0] B [lindex $terms 1] Y $carry]
+        lappend sum $out
+      }
+      3 {
+        set half [new_net "${name}_half"]
+        set out [new_net $name]
+        set carry [new_net "${name}_carry"]
+        gate XOR2x1_ASAP7_75t_R "${name}_xor0" [list A [lindex $terms 0] B [lindex $terms 1] Y $half]
+        gate XOR2x1_ASAP7_75t_R "${name}_xor1" [list A $half B [lindex $terms 2] Y $out]
+        gate MAJx2_ASAP7_75t_R "${name}_maj" [list A [lindex $terms 0] B [lindex $terms 1] \
+          C [lindex $terms 2] Y $carry]
+        lappend sum $out
+      }
+    }
+  }
+  return $sum
+}
+
+# Pins of a cell that the core reset reaches through buffers and inverters
+# alone, each with 0 where the pin sees the reset's QN (low in reset) and 1
+# where it sees the reset itself
+proc reset_pins {inst} {
+  set result {}
   foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
       continue
     }
     set net [$iterm getNet]
-    if {[llength [$net getBTerms]]} {
-      set result [expr {$result | 2}]
-    }
-    foreach load [loads $net] {
-      set result [expr {$result | [reach_pin $load]}]
+    set parity 0
+    for {set depth 0} {$depth < 16} {incr depth} {
+      set output [driver $net]
+      if {$output eq "NULL"} {
+        break
+      }
+      set source [$output getInst]
+      set cell [[$source getMaster] getName]
+      if {[is_flop $source]} {
+        if {[string match u_reset_dist.core_rst* [plain [$source getName]]]} {
+          lappend result $iterm $parity
+        }
+        break
+      }
+      if {[string match INV* $cell]} {
+        set parity [expr {!$parity}]
+      } elseif {![string match BUF* $cell]} {
+        break
+      }
+      set net [[$source findITerm A] getNet]
     }
   }
-  set ::reach_memo($inst) $result
   return $result
 }
 
-proc reach_pin {iterm} {
-  set inst [$iterm getInst]
-  if {[is_flop $inst]} {
-    if {[[$iterm getMTerm] getName] eq "D" && [string match "u_counters.counter_value\\\[*" [plain [$inst getName]]]} {
-      return 1
-    }
-    return 2
-  }
-  if {[[$inst getMaster] isBlock]} {
-    return 2
-  }
-  return [reach $inst]
-}
-
-# Adder loads of a counter bit's net, as triples of net, polarity (0 for the
-# QN side) and loads. A buffer or inverter that feeds both the adder and
-# other logic is looked through, so that its own adder loads get a gate on
-# its output in that output's polarity.
-proc adder_loads {net polarity} {
-  set adder {}
-  set groups {}
-  foreach load [loads $net] {
-    set class [reach_pin $load]
-    set inst [$load getInst]
-    set cell [[$inst getMaster] getName]
-    if {$class == 3 && [regexp {^(BUF|INV)x} $cell]} {
-      set flip [string match INV* $cell]
-      lappend groups {*}[adder_loads [[$inst findITerm Y] getNet] [expr {$polarity ^ $flip}]]
-      incr ::split_buffers
-    } elseif {$class == 3} {
-      error "eco1 edit: [$inst getName]/[[$load getMTerm] getName] on [$net getName]\
-        reaches both the counters and other logic"
-    } elseif {$class == 1} {
-      lappend adder $load
-    }
-  }
-  if {[llength $adder]} {
-    set groups [linsert $groups 0 $net $polarity $adder]
-  }
-  return $groups
-}
-
-# Recent bits in true polarity, for gates on the true side of a counter bit
-proc recent_true {i bit} {
-  set net [$::block findNet "eco1_recent_${i}_$bit"]
-  if {$net eq "NULL"} {
-    set net [new_net "eco1_recent_${i}_$bit"]
-    gate INVx1_ASAP7_75t_R "eco1_recent_inv_${i}_$bit" \
-      [list A [qn_of "u_counters.g_counter\[$i\].recent\[$bit\]"] Y $net]
-  }
-  return $net
-}
-
-set split_buffers 0
-set recent_width {2 2 2 5 5 5 7 5}
-set moved_loads 0
+# The clear joins the core reset at the gate that already holds each counter
+# bit at zero, so that it stays off the adder's carry path. The bits that the
+# restart sum reaches then take it in through an AO21 after that gate.
+set gated_bits 0
+set reset_gates [dict create]
 for {set i 0} {$i < 8} {incr i} {
   set literals [list $now]
   for {set k 0} {$k < 3} {incr k} {
     lappend literals [expr {($i >> $k) & 1 ? $slot($k) : $slot_n($k)}]
   }
 
-  # The decode is copied for groups of bits, since it lies in series with
-  # the counter's adder and a buffer tree for 32 loads would add to it.
+  # One decode copy for each quarter of the counter
   set copies $::env(ECO1_DECODE_COPIES)
   for {set copy 0} {$copy < $copies} {incr copy} {
     set clear_copy($copy) [new_net "eco1_clear_${i}_$copy"]
@@ -374,42 +412,50 @@ for {set i 0} {$i < 8} {incr i} {
     gate INVx1_ASAP7_75t_R "eco1_clear_inv_${i}_$copy" [list A $clear_copy($copy) Y $clear_n_copy($copy)]
   }
 
+  set sum [restart_sum $i]
   for {set bit 0} {$bit < 32} {incr bit} {
-    set clear $clear_copy([expr {$bit * $copies / 32}])
-    set clear_n $clear_n_copy([expr {$bit * $copies / 32}])
+    set copy [expr {$bit * $copies / 32}]
     set index [expr {32 * $i + $bit}]
     set flop [dict get $flops_by_rtl "u_counters.counter_value\[$index\]"]
-    set qn [[$flop findITerm QN] getNet]
-    set groups [adder_loads $qn 0]
-    if {![llength $groups]} {
-      error "eco1 edit: no adder load on [$qn getName] of counter bit $index"
+    set d [$flop findITerm D]
+    set next [$d getNet]
+    set output [driver $next]
+    if {$output eq "NULL"} {
+      error "eco1 edit: counter bit $index has no driver on [$next getName]"
+    }
+    set pins [reset_pins [$output getInst]]
+    if {![llength $pins]} {
+      error "eco1 edit: the core reset reaches no pin of [[$output getInst] getName] at counter bit $index"
     }
 
-    # Base value: the steps since the read while clearing, else the count
-    set copy 0
-    foreach {source polarity adder} $groups {
-      set suffix [expr {$copy ? "_$copy" : ""}]
-      set gated [new_net "eco1_counter_base_net_$index$suffix"]
-      set name "eco1_counter_base_$index$suffix"
-      set lower [expr {$bit < [lindex $recent_width $i]}]
-      if {$lower && !$polarity} {
-        set recent_n [qn_of "u_counters.g_counter\[$i\].recent\[$bit\]"]
-        gate AO22x1_ASAP7_75t_L $name [list A1 $source A2 $clear_n B1 $recent_n B2 $clear Y $gated]
-      } elseif {$lower} {
-        gate AO22x1_ASAP7_75t_L $name [list A1 $source A2 $clear_n B1 [recent_true $i $bit] B2 $clear Y $gated]
-      } elseif {!$polarity} {
-        gate OR2x2_ASAP7_75t_L $name [list A $source B $clear Y $gated]
-      } else {
-        gate AND2x2_ASAP7_75t_L $name [list A $source B $clear_n Y $gated]
+    # Reset pin nets shared by a quarter get one gate
+    foreach {pin parity} $pins {
+      set reset [$pin getNet]
+      set key "$i $copy [$reset getName] $parity"
+      if {![dict exists $reset_gates $key]} {
+        set net [new_net "eco1_reset_or_clear_${i}_${copy}_[dict size $reset_gates]"]
+        set name "eco1_reset_or_clear_gate_${i}_${copy}_[dict size $reset_gates]"
+        if {$parity} {
+          gate OR2x2_ASAP7_75t_R $name [list A $reset B $clear_copy($copy) Y $net]
+        } else {
+          gate AND2x2_ASAP7_75t_R $name [list A $reset B $clear_n_copy($copy) Y $net]
+        }
+        dict set reset_gates $key $net
       }
-      foreach load $adder {
-        $load disconnect
-        $load connect $gated
-        incr moved_loads
-      }
-      touch $source
-      incr copy
+      $pin disconnect
+      touch $reset
+      $pin connect [dict get $reset_gates $key]
     }
+
+    if {$bit < [llength $sum]} {
+      set loaded [new_net "eco1_counter_next_$index"]
+      gate AO21x1_ASAP7_75t_R "eco1_counter_restart_$index" \
+        [list A1 [lindex $sum $bit] A2 $clear_copy($copy) B $next Y $loaded]
+      $d disconnect
+      touch $next
+      connect $flop D $loaded
+    }
+    incr gated_bits
   }
 }
 
@@ -551,9 +597,8 @@ set handle [open $out/1_edit.added w]
 puts $handle [join [lmap inst $added {$inst getName}] \n]
 close $handle
 
-puts [format "eco1 edit: %d cells added (%d flops), %d removed, %d adder loads moved, %d shared buffers\
-  looked through, %d nets touched" [llength $added] [dict size $new_flops] $removed $moved_loads $split_buffers \
-  [dict size $touched]]
+puts [format "eco1 edit: %d cells added (%d flops), %d removed, %d counter bits gated, %d nets touched" \
+  [llength $added] [dict size $new_flops] $removed $gated_bits [dict size $touched]]
 write_db $out/1_edit.odb
 write_def $out/1_edit.def
 set physical {}
