@@ -155,7 +155,7 @@ eco1-gds: eco1-final $(ECO1_FINAL)/mrl.gds
 ECO1_SIGNOFF_DIR = $(BUILD_DIR)/signoff/mrl_eco1
 ECO1_CHECKS      = check-scan-top check-x-control-netlist check-flat-timing check-clock \
                    check-slvt check-top-floorplan check-hold-gap
-ECO1_CHECK_VARS  = TOP_FINAL_DIR=$(ECO1_FINAL) TOP_SIGNOFF_DIR=$(ECO1_SIGNOFF_DIR) \
+ECO1_CHECK_VARS  = TOP_FINAL_DIR=$(ECO1_FINAL) TOP_SIGNOFF_DIR=$(ECO1_SIGNOFF_DIR) GAP_RESULTS=$(ECO1_RESULTS) \
                    CHECK_DIR=$(BUILD_DIR)/checks/eco1
 
 .PHONY: eco1-signoff eco1-checks
