@@ -8,12 +8,12 @@ SHELL := /bin/bash
 -include tools/tools.mk
 -include flow/flow.mk
 -include flow/top.mk
--include flow/handoff.mk
 -include checks.mk
 -include formal/model.mk
 -include ci.mk
 -include eco/eco1.mk
 -include eco/eco1_layout.mk
+-include flow/handoff.mk
 
 SIGNOFF ?= signoff
 
@@ -45,7 +45,7 @@ images:
 	SLICE_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" SLICE_DEF=$(SLICE_DIR)/final/mrl_slice.def \
 	SLICE_IMAGE=doc/images/mrl_slice_routed.png SLICE_RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -exit flow/mrl_slice/place_image.tcl > $(BUILD_DIR)/images_slice.log 2>&1
-	QT_QPA_PLATFORM=offscreen TOP_DEF=$(TOP_DIR)/final/mrl.def TOP_LEFS="$(TOP_LEFS)" TOP_RESOLUTION=0.25 TOP_SHOW_ROUTING=1 \
+	QT_QPA_PLATFORM=offscreen TOP_DEF=$(ECO1_FINAL)/mrl.def TOP_LEFS="$(TOP_LEFS)" TOP_RESOLUTION=0.25 TOP_SHOW_ROUTING=1 \
 	TOP_IMAGE=doc/images/mrl_routed.png openroad -no_init -exit $(TOP_FLOW_DIR)/picture.tcl \
 	  > $(BUILD_DIR)/images_top.log 2>&1
 

@@ -2,10 +2,25 @@
 # handoff.mk  Hand-off views of the routed top
 # ============================================================================
 
-# Included after flow/flow.mk and flow/top.mk, whose build folders, corner
-# libraries and view rules it uses.
+# Included after flow/flow.mk, flow/top.mk and the ECO's make files, whose
+# build folders, corner libraries and view rules it uses.
 
-HANDOFF_DIR      = $(BUILD_DIR)/handoff
+# Release 1.4 is the top with ECO 1. HANDOFF_RELEASE=1.3 writes the views of
+# the frozen top into a folder of their own.
+HANDOFF_RELEASE ?= 1.4
+ifeq ($(HANDOFF_RELEASE),1.3)
+HANDOFF_DIR       = $(BUILD_DIR)/handoff_1.3
+HANDOFF_FINAL_DIR = $(TOP_FINAL_DIR)
+HANDOFF_ODB       = $(TOP_RESULTS)/6_final.odb
+HANDOFF_LAYOUT    = top-gds
+else ifeq ($(HANDOFF_RELEASE),1.4)
+HANDOFF_DIR       = $(BUILD_DIR)/handoff
+HANDOFF_FINAL_DIR = $(ECO1_FINAL)
+HANDOFF_ODB       = $(ECO1_RESULTS)/6_final.odb
+HANDOFF_LAYOUT    = top-gds eco1-gds
+else
+$(error HANDOFF_RELEASE is $(HANDOFF_RELEASE), not 1.3 or 1.4)
+endif
 HANDOFF_LOGS     = $(HANDOFF_DIR)/logs
 HANDOFF_THREADS  = 2
 HANDOFF_CORNERS  = slow typical fast
@@ -24,8 +39,6 @@ HANDOFF_VIEWS    = $(HANDOFF_DIR)/mrl.gds $(HANDOFF_DIR)/mrl.v \
                    $(HANDOFF_DIR)/mrl.spef $(HANDOFF_DIR)/mrl_slice.spef \
                    $(HANDOFF_LIBS) $(HANDOFF_SDCS)
 
-TOP_FINAL_ODB    = $(TOP_RESULTS)/6_final.odb
-
 $(HANDOFF_VIEWS) $(HANDOFF_DIR)/slice.stamp: TOOL_THREADS = $(HANDOFF_THREADS)
 
 # ----------------------------------------------------------------------------
@@ -35,7 +48,7 @@ $(HANDOFF_VIEWS) $(HANDOFF_DIR)/slice.stamp: TOOL_THREADS = $(HANDOFF_THREADS)
 # The slice's netlist and parasitics are handed off beside the top's, so
 # they must belong to the slice whose views and GDS the top was built with.
 # The GDS carries no time stamp, so equal bytes mean the same layout.
-$(HANDOFF_DIR)/slice.stamp: $(SLICE_FINAL_DEF) $(SLICE_FINAL_GDS) $(SLICE_VIEWS) $(TOP_FINAL_DIR)/mrl.gds
+$(HANDOFF_DIR)/slice.stamp: $(SLICE_FINAL_DEF) $(SLICE_FINAL_GDS) $(SLICE_VIEWS) $(HANDOFF_FINAL_DIR)/mrl.gds
 	@mkdir -p $(HANDOFF_DIR)
 	@for view in $(TOP_VIEW_FILES); do \
 	   cmp -s $(SLICE_VIEW_DIR)/$$view $(TOP_VIEWS)/$$view \
@@ -49,17 +62,17 @@ $(HANDOFF_DIR)/slice.stamp: $(SLICE_FINAL_DEF) $(SLICE_FINAL_GDS) $(SLICE_VIEWS)
 # Layout, netlist and parasitics
 # ----------------------------------------------------------------------------
 
-$(HANDOFF_DIR)/mrl.gds: $(TOP_FINAL_DIR)/mrl.gds $(HANDOFF_DIR)/slice.stamp
+$(HANDOFF_DIR)/mrl.gds: $(HANDOFF_FINAL_DIR)/mrl.gds $(HANDOFF_DIR)/slice.stamp
 	cp $< $@
 
 # One file holds the top and the slice module that it instantiates
-$(HANDOFF_DIR)/mrl.v: $(TOP_FINAL_DIR)/mrl.def $(HANDOFF_DIR)/slice.stamp
-	cat $(TOP_FINAL_DIR)/mrl.v $(SLICE_FINAL_DIR)/mrl_slice.v > $@
+$(HANDOFF_DIR)/mrl.v: $(HANDOFF_FINAL_DIR)/mrl.def $(HANDOFF_DIR)/slice.stamp
+	cat $(HANDOFF_FINAL_DIR)/mrl.v $(SLICE_FINAL_DIR)/mrl_slice.v > $@
 
 # The flow's own extraction, which the Liberty views are written from. The
 # kit's extraction rules hold one corner, which every timing corner reads.
-$(HANDOFF_DIR)/mrl.spef: $(TOP_FINAL_DIR)/mrl.def $(HANDOFF_DIR)/slice.stamp
-	cp $(TOP_FINAL_DIR)/mrl.spef $@
+$(HANDOFF_DIR)/mrl.spef: $(HANDOFF_FINAL_DIR)/mrl.def $(HANDOFF_DIR)/slice.stamp
+	cp $(HANDOFF_FINAL_DIR)/mrl.spef $@
 
 $(HANDOFF_DIR)/mrl_slice.spef: $(SLICE_FINAL_DEF) $(HANDOFF_DIR)/slice.stamp
 	cp $(SLICE_FINAL_DIR)/mrl_slice.spef $@
@@ -69,12 +82,12 @@ $(HANDOFF_DIR)/mrl_slice.spef: $(SLICE_FINAL_DEF) $(HANDOFF_DIR)/slice.stamp
 # ----------------------------------------------------------------------------
 
 # $(1) corner
-handoff_view_env = VIEW_CORNER=$(1) VIEW_ODB=$(TOP_FINAL_ODB) VIEW_SPEF=$(TOP_FINAL_DIR)/mrl.spef \
+handoff_view_env = VIEW_CORNER=$(1) VIEW_ODB=$(HANDOFF_ODB) VIEW_SPEF=$(HANDOFF_FINAL_DIR)/mrl.spef \
   VIEW_LIBS="$(call corner_cell_libs,$(VIEW_CORNER_$(1))) $(TOP_VIEWS)/mrl_slice_$(1).lib"
 
 # Liberty, one corner a session, from the functional constraints without
 # driving cells. The LEF comes with the slow view.
-$(HANDOFF_DIR)/mrl_%.lib: $(TOP_FINAL_DIR)/mrl.def $(HANDOFF_DIR)/slice.stamp $(TOP_SDC) $(TOP_FLOW_DIR)/views.tcl
+$(HANDOFF_DIR)/mrl_%.lib: $(HANDOFF_FINAL_DIR)/mrl.def $(HANDOFF_DIR)/slice.stamp $(TOP_SDC) $(TOP_FLOW_DIR)/views.tcl
 	@mkdir -p $(HANDOFF_LOGS)
 	$(call handoff_view_env,$*) VIEW_SDC=$(TOP_SDC) SDC_FOR_VIEWS=1 VIEW_LIB=$@ \
 	VIEW_LEF=$(if $(filter slow,$*),$(HANDOFF_DIR)/mrl.lef) \
@@ -83,7 +96,7 @@ $(HANDOFF_DIR)/mrl_%.lib: $(TOP_FINAL_DIR)/mrl.def $(HANDOFF_DIR)/slice.stamp $(
 
 # Constraints of each mode as sign-off reads them, driving cells included,
 # with the port budgets' reference registers resolved at the slow corner
-$(HANDOFF_DIR)/mrl_%.sdc: $(TOP_FINAL_DIR)/mrl.def $(HANDOFF_DIR)/slice.stamp $(TOP_FLOW_DIR)/views.tcl \
+$(HANDOFF_DIR)/mrl_%.sdc: $(HANDOFF_FINAL_DIR)/mrl.def $(HANDOFF_DIR)/slice.stamp $(TOP_FLOW_DIR)/views.tcl \
                           signoff/mrl.toml $(wildcard constraints/mrl_*.sdc)
 	@mkdir -p $(HANDOFF_LOGS)
 	@test -n "$(call handoff_mode_sdc,$*)" || { echo "handoff: no mode $* in signoff/mrl.toml"; exit 1; }
@@ -100,7 +113,7 @@ $(HANDOFF_DIR)/mrl_%.sdc: $(TOP_FINAL_DIR)/mrl.def $(HANDOFF_DIR)/slice.stamp $(
 # would take the views' thread count and no longer repeat its layout.
 .PHONY: handoff handoff-views
 handoff:
-	$(MAKE) --no-print-directory slice-final slice-views top-gds
+	$(MAKE) --no-print-directory slice-final slice-views $(HANDOFF_LAYOUT)
 	$(MAKE) --no-print-directory handoff-views
 
 handoff-views: $(HANDOFF_VIEWS)
@@ -118,9 +131,9 @@ PORT_MAP = doc/port_map.rst
 
 .PHONY: port-map
 port-map: TOOL_THREADS = $(HANDOFF_THREADS)
-port-map: $(TOP_FINAL_DIR)/mrl.def scripts/port_map.tcl $(TOP_SDC)
+port-map: $(HANDOFF_FINAL_DIR)/mrl.def scripts/port_map.tcl $(TOP_SDC)
 	@mkdir -p $(HANDOFF_LOGS)
-	MAP_DEF=$(TOP_FINAL_DIR)/mrl.def MAP_LEFS="$(TOP_LEFS)" MAP_LIBS="$(TOP_LIBS)" MAP_SDC=$(TOP_SDC) MAP_RST=$(PORT_MAP) \
+	MAP_DEF=$(HANDOFF_FINAL_DIR)/mrl.def MAP_LEFS="$(TOP_LEFS)" MAP_LIBS="$(TOP_LIBS)" MAP_SDC=$(TOP_SDC) MAP_RST=$(PORT_MAP) \
 	  $(PNR_RUN) scripts/port_map.tcl > $(HANDOFF_LOGS)/port_map.log 2>&1 \
 	  || (tail -20 $(HANDOFF_LOGS)/port_map.log; exit 1)
 	grep -h "^port_map:" $(HANDOFF_LOGS)/port_map.log
