@@ -353,8 +353,8 @@ sample of ``clear_seen``. The clear acts at the edge after the cycle in which
 ``clear_seen`` is 1 and ``clear_seen_last`` is 0, so exactly once, at R + 2.
 The core reset clears ``clear_seen`` and ``clear_seen_last``, and the register
 reset clears ``counter_clear``. Each counter keeps its last increment and the
-sum of its last two, which the clear loads in place of the counter ahead of
-the counter's adder, together with the increment of the clear's own edge.
+sum of its last two, which the clear loads in place of the counter, together
+with the increment of the clear's own edge.
 
 The register reset in the table below is counted from the first ``reg_clk``
 edge at which it holds ``csr_arready`` low, which is up to three ``reg_clk``

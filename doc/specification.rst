@@ -717,8 +717,9 @@ into ``csr_rdata``. ECO 1 keeps their number, since it replaces the read
 logic of two ``csr_rdata`` bits instead of adding to it. A hold miss there
 would now count an event twice, in the value read and after the clear, so
 these paths stay under sign-off's hold check at both corners. Each counter
-keeps its last step and the sum of its last two steps, which a clear loads in
-place of the counter ahead of the counter's adder (MRL interface, section 7.1).
+keeps its last step and the sum of its last two steps, which a clear loads,
+with the step of the clear's own edge, in place of the counter's next value
+(MRL interface, section 7.1).
 
 -------------
 8 Performance

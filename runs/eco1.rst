@@ -10,9 +10,9 @@ Run record: ECO 1 on the routed top of release 1.3
 ECO 1 adds ``COUNTER_CTRL`` (0x018, bit 0 ``clear_on_read``) and changes
 ``ID`` to 0x4D524C02 (MRL interface, sections 5.2, 5.4 and 7.1). The frozen
 design of release 1.3 is left as it is, and the change is made on its routed
-top database. This record covers the first build of the ECO (run E1) and its
-whole sign-off run. Release 1.4 was not made: the ECO misses its setup target
-and two of the runs that its test patch adds fail.
+top database. This record covers the first build of the ECO (run E1), the
+second build that moved the clear off the counters' carry path (run E2) and
+the release runs of the top with ECO 1 (section 4).
 
 1 Method
 ========
@@ -41,149 +41,152 @@ the four changed ones (``csr_rdata[0]``, ``csr_rdata[1]``, ``csr_rresp[1]``,
 ``csr_bresp[1]``) take their fan-in cones from the synthesized patched
 netlist, listed in ``eco/eco1_cones.txt``. Leaves are found by register and
 port name in the routed database, and the 83 gates of the four old cones are
-swept. The 256 counter bits get a hand edit instead, a gate on each register
-output ahead of the existing adder that selects the sum of the last two steps
-while the counter is cleared, because copying their cones would copy eight
-32-bit adders (about 1,000 cells, the whole cell budget). The adder's loads are
-found by tracing each load's forward cone; the read multiplexer and the scan
-input stay on the register. Five counter outputs reach both through a shared
-repair buffer or inverter pair, so the edit looks through those and gates their
-outputs in the right polarity. The clear decode is copied for each quarter of a
-counter: with one copy a clear net had 35 pins, and the incremental route left
-1,288 to 2,192 violations, against none with four copies.
+swept. The 256 counter bits get a hand edit instead, because copying their
+cones would copy eight 32-bit adders (about 1,000 cells, the whole cell
+budget).
+
+In run E2 the hand edit works at the gate that already holds each counter
+bit at zero during a core reset. The edit traces each input of that gate back
+through buffers and inverters, and the input that reaches the core reset
+register is given the reset or the clear of its counter quarter (an AND2 on
+the reset's low-active side, an OR2 on its high-active side, shared by the
+bits of a quarter on the same reset net). The bits that the restart value can
+reach take that value in through an AO21 after the gate. The restart value is
+a ripple sum of the two registered steps since the read and the step of the
+clear's edge, built from XOR2, AND2 and MAJ cells, and the step bits are taken
+from the D inputs of the new last-step registers so that the step registers'
+own outputs get no new load. The clear decode (one AND4 and one inverter per
+quarter, 32 in all) includes the core reset, so that a clear seen in the
+first cycle of a core reset does not load the counter. The RTL patch is
+unchanged, and equivalence proves the edited netlist equal to its
+synthesis.
+
+Run E1 had put a gate on each counter register's output ahead of the existing
+adder instead. That placed the clear decode in series with the adder's carry
+path, which cost the 87.6 ps of setup described in section 2.
 
 The 68 new flops are stitched after the nearest chained flop of their own
-clock, so chains 2, 3, 7 and 9 (``clk``) and 24 (``reg_clk``) grow to at most
-382 flops, with no clock mixed and no port added. The repair first sizes only
+clock, so chains 2, 7 and 9 (``clk``) and 24 (``reg_clk``) grow to at most
+378 flops, with no clock mixed and no port added. The repair first sizes only
 the ECO's own cells, then lets start cells change threshold voltage in place,
-aiming 110 ps past setup. Letting them change size too reached +101.3 ps at
-the flow but moved 16 start cells, so it was not kept.
+aiming 110 ps past setup.
 
-2 Results
-=========
+2 Runs E1 and E2
+================
 
-Run E1 is the ECO built on the release 1.3 top by the stages above (commit
-9d4122d). A clean clone of commit e0ffa90 rebuilt both levels with an empty
-build folder (``make slice-final slice-views top-gds``): the top's DEF, GDS
-and netlist are byte-equal to those of run T47 and the slice's DEF and GDS to
-those of run S37, and the SPEF differs only in its date line. ``make
-eco1-gds`` in the same clone then rebuilt the ECO's DEF, GDS and netlist
-byte-equal to run E1's, in 3 minutes 20 seconds. The whole sign-off run of
-``signoff/mrl_eco1.toml`` on run E1 (``-j 12``, no ``--record``) took 33
-minutes and ended SIGNOFF FAIL with 23 checks passed. The figures below come
-from that run, and those of release 1.3 from run T47.
+Run E1 is the first build (commit 9d4122d), judged by a whole sign-off run on
+commit 853a850. A clean clone of commit e0ffa90 rebuilt both levels with an
+empty build folder (``make slice-final slice-views top-gds``): the top's DEF,
+GDS and netlist are byte-equal to those of run T47 and the slice's DEF and GDS
+to those of run S37, and the SPEF differs only in its date line. Run E2 is
+the build of commit f3cd8ee, judged by a whole sign-off run of
+``signoff/mrl_eco1.toml`` on commit cc5e68b (``-j 8``, 38 minutes, no
+``--record``), with the slice's run S37 in its build folder for the levels
+check. The figures of release 1.3 come from run T47.
 
-==============================  =================  =================  =============
-Figure                          Release 1.3 (T47)  ECO 1 (E1)         ECO target
-==============================  =================  =================  =============
-cells added / removed           n/a                661 / 83           at most 1,000
-cells resized / moved           n/a                49 / 0             moved 0
-nets rerouted                   n/a                1,798              at most 2,000
-new flops                       n/a                68 (5 on reg_clk)
-placed cells at the top         34,966             35,544
-synthesized cells               25,429             25,837
-setup, func, slow corner        +138.0 ps          +50.4 ps           at least +100
-hold, func, fast corner         +8.2 ps            +8.1 ps            at least +5
-setup, shift, slow corner       +1,023.9 ps        +1,023.9 ps
-longest chain                   341                382                at most 400
-router violations, DRC          0, clean           0, clean
-equivalence with the synthesis  n/a                6 of 6 items pass
-frozen                          n/a                7 of 7 items pass
-==============================  =================  =================  =============
+==============================  =================  =================  =================  =============
+Figure                          Release 1.3 (T47)  ECO 1 (E1)         ECO 1 (E2)         ECO target
+==============================  =================  =================  =================  =============
+cells added / removed           n/a                661 / 83           756 / 83           at most 1,000
+cells resized / moved           n/a                49 / 0             13 / 0             moved 0
+nets rerouted                   n/a                1,798              1,663              at most 2,000
+new flops                       n/a                68 (5 on reg_clk)  68 (5 on reg_clk)
+repair cells                    n/a                58                 60
+placed cells at the top         34,966             35,544             35,639
+synthesized cells               25,429             25,837             25,837
+setup, func, slow corner        +138.0 ps          +50.4 ps           +104.2 ps          at least +100
+hold, func, fast corner         +8.2 ps            +8.1 ps            +8.2 ps            at least +5
+longest chain                   341                382                378                at most 400
+power, workload                 433.2 mW           n/r                433.3 mW
+IR drop                         1.739%             n/r                1.739%             at most 2.5%
+router violations, DRC, LVS     0, clean, clean    0, clean, clean    0, clean, clean
+equivalence with the synthesis  n/a                6 of 6 items pass  6 of 6 items pass
+frozen                          n/a                7 of 7 items pass  7 of 7 items pass
+==============================  =================  =================  =================  =============
 
-The 661 added cells are 68 flops, 535 gates of the cones, the gating and the
-decode, and 58 repair buffers. The 49 resized cells are start cells that
-changed threshold voltage in place. The worst setup path in the flow's final
-report runs from ``u_counters.clear_seen`` through the clear decode and the new
-gate into the adder of counter 5 (``counter_value[191]``). The clear leaves its
-flop, passes an inverter, an AND2 with a fanout of 32, the AND4 of the quarter's
-decode and an inverter, and reaches the gate at 816 ps, about 150 ps after a
-counter's own output, and the gate then sits in series with the 32-bit adder,
-whose path had +138 ps in release 1.3. The second path, counter to counter,
-reads -18.5 ps before the threshold swaps, because the counter bit's output now
-drives the gate through a weak repair inverter with 122 ps of slew. The lines
-below are from the flow's report of stage 5_repair before the threshold swaps.
+The 756 added cells of run E2 are 68 flops, 205 gates of the copied cones,
+119 reset-or-clear gates, 57 AO21 gates, 178 cells of the eight restart sums
+and their input inverters, 69 cells of the clear decode and 60 repair cells. The 13
+resized cells changed threshold voltage only.
+
+The worst setup path of run E1 ran from ``u_counters.clear_seen`` through the
+clear decode (an AND2 with a fanout of 32 and the AND4 of a quarter) into the
+gate ahead of counter 5's adder. The clear reached the gate about 150 ps after
+a counter's own output, in series with the 32-bit adder. The lines below are
+from the flow's report of that stage.
 
 ::
 
-    eco1 repair: before slow setup -428.7 ps, hold -81.4 ps
-    eco1 repair: after  slow setup -22.0 ps, hold 9.2 ps
     eco1_clear_now_and/Y (AND2x6_ASAP7_75t_SL)   fanout 32   714.7 ps
     eco1_clear_and_5_0/Y (AND4x2_ASAP7_75t_L)     fanout 9    795.8 ps
     eco1_counter_base_160/Y (AO22x1_ASAP7_75t_L)              870.4 ps
 
-A clear registered for each counter in the core domain, loaded from the
-request and its index one edge before the clear, would start the gate's select
-at a flop and remove the decode from the path. That changes the RTL patch, and
-it was not made in this run.
+In run E2 the clear reaches only the reset input of the last gate and the
+AO21 of the low bits, so the worst paths are the counters' own adders again,
+as in release 1.3. Sign-off's worst path runs from ``counter_value[97]`` to
+``counter_value[127]`` (counter 3) at +104.2 ps. The launching register's
+clock-to-output is 134.0 ps, since its clock leaf now carries 16 registers
+with 51.8 ps of slew, and the path's last gate is the start cell that takes
+the reset, with no ECO cell in series. The next paths are counter 2 at
++111.5 ps and counter 7 at +114.0 ps. A first version of this edit, with an
+AND2 after each counter's last gate, read +96.9 ps, because the AND2 added
+30.6 ps to the carry path. Release 1.3's worst path, ``step[25]`` to
+``counter_value[159]``, read +138.0 ps.
 
-3 What failed or was not run
-============================
+::
 
-The whole sign-off run failed the checks below.
+    u_counters.counter_value[97]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_R)   0.1340   0.7699
+    rebuffer15005/Y (INVx1_ASAP7_75t_SL)                              0.0386   0.8085
+    ...
+    _30241_/Y (OA211x2_ASAP7_75t_L)                                   0.0314   1.5726
+                                        1.6768   data required time
+                                        0.1042   slack (MET)
 
-===========  ==================================================================
-Check        Cause
-===========  ==================================================================
-design       the design file holds 16 runs, the 11 of the frozen bench and the
-             five of the ECO's test patch, against at most 12
-bench        clear_sum fails its own check on its traffic (JOINS_REFUSED gets no
-             event, because a group grown to 256 members stalls the intake, not
-             traced) and clear_reset_edges fails with a register reset that
-             reaches the register domain at R + 2: the counter keeps 5 events
-             where the test expects the clear to leave 2
-coverage,    each stops at the failing clear_sum run, so no mutant was run and
-mutants      no survivor is known
-gatesim      the same two runs, on the synthesized and the final netlist
-goals        setup +50.4 ps against +100 ps
-levels       the run's build folder held no whole run of the slice, since the
-             slice's own run S37 was made in the release 1.3 build
-record       no row of ``runs/signoff.csv`` for the ECO, since no run was made
-             with ``--record``
-===========  ==================================================================
-
-In clear_reset_edges the test counts the register reset from the three
-``reg_clk`` edges of the MRL specification, section 2.3, to the register
-reset's register. The port registers, ``counter_clear`` among them, take the
-reset one edge earlier, at R, which the interface's table then gives as "no
-read, no clear". Section 2.3 does not say that the port registers are reset
-one edge ahead, so either the specification or the test must change; neither
-was changed here, and the run stays in as a failing run.
-
-The power and IR drop of this run (6.72 mW, 0.359%) leave out the slices,
-whose power comes from the slice's own sign-off run, absent from this build
-folder, so they are not comparable with run T47's 433.2 mW and 1.739%. The
-top's own checks (scan shift, unknown outputs after reset, flat timing, clock
-insertion and skew, SLVT share, floorplan and hold gap) are run on the ECO by
-``make eco1-checks``, which ``make signoff`` calls; the results of the ones run
-for this record are in section 4. Release 1.4, its ``make signoff`` and the
-``--release`` runs were not made.
-
-4 Project checks on the top with ECO 1
+3 Project checks on the top with ECO 1
 ======================================
 
-The top's own checks were run on run E1 with the ECO's final folder and
-sign-off folder (``make CHECK ... TOP_FINAL_DIR=build/eco1/final
-TOP_SIGNOFF_DIR=build/signoff/mrl_eco1``), each by hand and not through
-``make eco1-checks``. The slice's side came from the sign-off folder of run
-S37, since the run's build folder held no slice run. The results are listed
-below.
+``make eco1-checks`` ran the top's own checks on run E2, with the ECO's final
+folder, its sign-off folder and the ECO's own final database and parasitics
+for the flow's side of the hold gap (4 minutes). All seven pass.
 
 ============================  ==========  ========================================================
 Check                         Result      Figures
 ============================  ==========  ========================================================
-scan shift                    pass        108 chains, 37,251 flops, 446 shift cycles, none failing
+scan shift                    pass        108 chains, 37,251 flops, 442 shift cycles, none failing
 unknown outputs after reset   pass        four-state run of the final netlists
 flat timing                   pass        both modes at both corners; setup across a slice boundary
-                                          +129.0 ps (func, slow)
+                                          +128.4 ps (func, slow)
 clock insertion and skew      pass        clk 564.2 to 622.6 ps, skew 58.5 ps; reg_clk 720.3 to
-                                          743.3 ps, skew 22.9 ps (the latest is ``counter_clear``)
-SLVT share                    pass        3.65% at the top, 1.11% in all
-floorplan                     pass        die 559.440 x 279.720 um, 697 of 697 pins on their edge
-hold gap                      cannot run  the check takes the flow's side from the frozen top's
-                                          database, which has no new pins (``step_last[2]/SI`` is
-                                          timed on one side only), so it fails
+                                          743.5 ps, skew 23.2 ps (the latest is ``counter_clear``)
+SLVT share                    pass        3.47% at the top, 1.08% in all
+floorplan                     pass        die 559.440 x 279.720 um, every pin on its edge
+hold gap                      pass        largest 0.1 ps on 103 endpoints against the 8 ps margin
 ============================  ==========  ========================================================
 
-The hold gap check was not adapted to the ECO, so its figure is missing and
-the item stays failed.
+In run E1 the hold gap check could not run, because it took the flow's side
+from the frozen top's database, which has no pins of the new flops. It now
+takes the ECO's own final database.
+
+4 Release runs
+==============
+
+The release runs of the top with ECO 1 are listed in the run record of the
+releases (release 1.4).
+
+5 What failed or was not run
+============================
+
+The whole run of E2 failed bench, coverage, mutants and gatesim, and record.
+Its build folder held a patched copy made before the test patch, so the bench
+ran the frozen testbench on the patched RTL and both netlists, and the
+``csr`` and ``resets`` runs failed on the new ``ID`` alone. The other nine
+runs passed on the patched RTL, the synthesized netlist and the final
+netlist, with ``clear_on_read`` at 0. The bench of the test patch was run in
+the release runs (section 4). Record failed because no run of the ECO had
+been made with ``--record``.
+
+The whole run of E1 failed design (16 runs against at most 12), bench and
+gatesim (two of the five added runs failed, see the run record of the
+releases), coverage and mutants (which stop at a failing run), goals (setup
++50.4 ps against +100 ps), levels (no slice run in its build folder) and
+record.
