@@ -356,10 +356,12 @@ reset clears ``counter_clear``. Each counter keeps its last increment and the
 sum of its last two, which the clear loads in place of the counter ahead of
 the counter's adder, together with the increment of the clear's own edge.
 
-The register reset in the table below is counted from the first ``reg_clk``
-edge at which it holds ``csr_arready`` low, which is up to three ``reg_clk``
-edges after ``reg_rst_n`` falls (MRL specification, section 2.3). The table
-gives the outcome wherever the clear meets another event.
+The register reset in the table below is counted from the edge at which it
+clears the register port, ``csr_arready`` and ``counter_clear`` among its
+registers. That is the second ``reg_clk`` edge after the synchronizer samples
+``reg_rst_n`` low, one edge ahead of the configuration (MRL specification,
+section 2.3). The table gives the outcome wherever the clear meets another
+event.
 
 =======================================================  ====================================================================
 Case                                                     Outcome

@@ -115,10 +115,32 @@ The synchronized core reset is inverted to active high and distributed through
 three register stages, which have no reset themselves. Stage A is one register
 in the top. Stage B has one register for each slice and one for the top's own
 logic. Stage C is one register inside each slice and one in the top for its
-logic. Every core register, in the top and in every slice, therefore enters and
-leaves reset in the same cycle, 5 ``clk`` edges after the synchronizer samples
-the pin. The register reset passes its synchronizer and one more register, 3
-``reg_clk`` edges in all.
+logic. Every core register behind the ports, in the top and in every slice,
+therefore enters and leaves reset in the same cycle, 5 ``clk`` edges after the
+synchronizer samples the pin. The register reset passes its synchronizer and
+one more register, 3 ``reg_clk`` edges in all.
+
+The registers at the ports take their reset one edge ahead of the rest of
+their domain, so that no port accepts a transfer in the cycle in which the
+logic behind it enters reset. The edge at which each group of registers is
+cleared is listed below, counted from the edge at which the synchronizer
+samples the pin low.
+
+===================================  ===============================  ===============
+Registers                            Reset taken from                 Cleared at edge
+===================================  ===============================  ===============
+Core registers, top and slices       stage C                          5th ``clk``
+Intake and crossbar port buffers     stage B, held until every        4th ``clk``
+                                     slice has initialized
+Register domain                      register after the synchronizer  3rd ``reg_clk``
+Register port and ``counter_clear``  synchronizer output              2nd ``reg_clk``
+===================================  ===============================  ===============
+
+The register port's registers are the AXI4-Lite handshake and response
+registers. The port therefore stops accepting, drops a response that has not
+been taken and loses a clear request that has not yet reached the core domain
+one ``reg_clk`` edge before the configuration returns to its defaults (MRL
+interface, section 7.1).
 
 A transfer that completes at a port after the pin falls and before the reset
 reaches the registers (at most 6 ``clk`` or 4 ``reg_clk`` cycles) is lost with
