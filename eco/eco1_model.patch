@@ -1,6 +1,6 @@
 diff -ruN a/model/mrl_ref_model.sv b/model/mrl_ref_model.sv
---- a/model/mrl_ref_model.sv	2026-12-24 14:52:35.268719624 +0000
-+++ b/model/mrl_ref_model.sv	2026-12-24 14:52:35.444877553 +0000
+--- a/model/mrl_ref_model.sv	2026-12-24 18:12:15.668684320 +0000
++++ b/model/mrl_ref_model.sv	2026-12-24 18:17:18.380153042 +0000
 @@ -20,6 +20,7 @@
    localparam int     MIN_TICK_PERIOD   = 1024;
    localparam int     RESET_TICK_PERIOD = 850000;
@@ -31,7 +31,7 @@ diff -ruN a/model/mrl_ref_model.sv b/model/mrl_ref_model.sv
      // Core reset
      function void reset_core(longint cycle);
        for (int g = 0; g < GROUPS; g++) begin
-@@ -217,6 +227,70 @@
+@@ -217,6 +227,54 @@
        end
        counters       = '{default: 0};
        counters_exact = 1;
@@ -83,22 +83,6 @@ diff -ruN a/model/mrl_ref_model.sv b/model/mrl_ref_model.sv
 +        cleared[index] += longint'(value);
 +        clearing_reads[index]++;
 +      end
-+    endfunction
-+
-+    // Every event is returned by exactly one clearing read once the block is
-+    // quiet and the last read has returned the rest.
-+    function bit counter_settled(int index, logic [31:0] last_value, output string reason);
-+      longint left = counter_left(index);
-+      reason = "";
-+      if (!counter_predicted(index)) begin
-+        return 1;
-+      end
-+      if (longint'(last_value) != left) begin
-+        reason = $sformatf("counter %0d read %0d, expected %0d: %0d events, %0d returned by %0d clearing reads before",
-+                           index, last_value, left, events_counted(index), cleared[index], clearing_reads[index]);
-+        return 0;
-+      end
-+      return 1;
      endfunction
  
      // The shortest tick period in force bounds how soon a member can expire.

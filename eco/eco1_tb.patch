@@ -1,6 +1,6 @@
 diff -ruN a/tb/mrl_tb.sv b/tb/mrl_tb.sv
---- a/tb/mrl_tb.sv	2026-12-24 14:52:35.269437339 +0000
-+++ b/tb/mrl_tb.sv	2026-12-24 15:29:37.758473833 +0000
+--- a/tb/mrl_tb.sv	2026-12-24 18:12:15.669650562 +0000
++++ b/tb/mrl_tb.sv	2026-12-24 18:25:58.134626046 +0000
 @@ -1910,13 +1910,14 @@
      int          stream = 5 * GROUPS_PER_SLICE + 40;
      int          side   = 5 * GROUPS_PER_SLICE + 41;
@@ -18,7 +18,7 @@ diff -ruN a/tb/mrl_tb.sv b/tb/mrl_tb.sv
      csr_expect(CSR_ID | 12'h003, ID_VALUE, "ID with address bits [1:0] set");
      csr_expect(CSR_TICK_PERIOD, TICK_PERIOD_RESET, "TICK_PERIOD");
      csr_expect(CSR_STATUS, 32'h1, "STATUS");
-@@ -2070,6 +2071,673 @@
+@@ -2070,6 +2071,764 @@
      csr_ready_delay = 0;
    endtask
  
@@ -75,13 +75,16 @@ diff -ruN a/tb/mrl_tb.sv b/tb/mrl_tb.sv
 +  task automatic check_cleared_counters(input string where);
 +    logic [31:0] data;
 +    logic [1:0]  response;
-+    string       reason;
 +    for (int i = 0; i < COUNTERS; i++) begin
 +      longint events = model.events_counted(i);
 +      int     reads  = model.clearing_reads[i];
 +      csr_read(counter_address(i), data, response);
 +      check(response == RESP_OKAY, $sformatf("%s %s: response %0d", where, counter_names[i], response));
-+      check(model.counter_settled(i, data, reason), $sformatf("%s %s: %s", where, counter_names[i], reason));
++      if (model.counter_predicted(i)) begin
++        check(longint'(data) == model.counter_left(i),
++              $sformatf("%s %s read %0d, expected %0d: %0d events, %0d returned by %0d clearing reads before", where,
++                        counter_names[i], data, model.counter_left(i), events, model.cleared[i], reads));
++      end
 +      model.counter_read(i, data, 1);
 +      if (model.counter_predicted(i)) begin
 +        $display("%s %s: %0d events, %0d clearing reads summing to %0d", where, counter_names[i],
@@ -157,16 +160,60 @@ diff -ruN a/tb/mrl_tb.sv b/tb/mrl_tb.sv
 +    end
 +  endtask
 +
++  // Joins of members that the capped group cannot take. Each one is refused
++  // only after the editor has searched all 64 chunks of the list, so they are
++  // kept rare to avoid stalling the intake for every slice.
++  int capped_group;
++
++  task automatic refused_joins();
++    int member = 4000;
++    while (mixed_stream_on) begin
++      wait_cycles($urandom_range(400, 250));
++      send(join_word(capped_group, member, 127));
++      member = member == 4089 ? 4000 : member + 1;
++    end
++  endtask
++
++  // Each slice sees every tick and either takes it (its epoch counts it) or
++  // counts it as skipped. With no tick after the period is raised, the sum of
++  // the epochs and of TICKS_SKIPPED is eight times the ticks sent.
++  task automatic check_ticks(input string where, input longint skipped, input longint lowered, input longint raised);
++    int     epoch;
++    longint taken = 0;
++    longint least = (raised - lowered) / TICK_PERIOD_MIN - 1;
++    longint most  = (raised - lowered) / TICK_PERIOD_MIN + 1;
++    for (int s = 0; s < SLICES; s++) begin
++      read_epoch(s, epoch);
++      taken += epoch;
++    end
++    $display("%s: %0d ticks taken by all slices, %0d skipped, %0d to %0d sent to each", where, taken, skipped, least, most);
++    check((taken + skipped) % SLICES == 0 && (taken + skipped) / SLICES >= least && (taken + skipped) / SLICES <= most,
++          $sformatf("%s: %0d ticks taken and %0d skipped in %0d slices, against %0d to %0d ticks sent", where, taken,
++                    skipped, SLICES, least, most));
++  endtask
++
 +  task automatic run_clear_sum();
-+    int groups[$];
-+    int sizes[$];
-+    int expiring[$];
-+    walk_record result;
++    int          groups[$];
++    int          sizes[$];
++    int          expiring[$];
++    longint      lowered;
++    longint      raised;
++    walk_record  result;
 +
 +    set_counter_ctrl(1);
-+    set_tick_period(TICK_PERIOD_MIN);
 +
-+    // Members that expire while the traffic runs
++    // A list at the cap of 256 members, grown before the traffic because
++    // its last joins each search a list of up to 64 chunks.
++    capped_group = 2 * GROUPS_PER_SLICE + 200;
++    grow_group(capped_group, 256);
++    wait_sent();
++    settle_group(capped_group);
++
++    set_tick_period(TICK_PERIOD_MIN);
++    lowered = csr_write_taken;
++
++    // Members that expire while the traffic runs. The walk before their
++    // expiry sets the model's floor, so a later empty walk shows them gone.
 +    for (int s = 0; s < SLICES; s++) begin
 +      expiring.push_back(s * GROUPS_PER_SLICE + 120);
 +    end
@@ -174,6 +221,10 @@ diff -ruN a/tb/mrl_tb.sv b/tb/mrl_tb.sv
 +      for (int k = 0; k < 1 + i % 3; k++) begin
 +        send(join_word(expiring[i], 100 + k, 1));
 +      end
++    end
++    wait_sent();
++    foreach (expiring[i]) begin
++      settle_group(expiring[i]);
 +    end
 +
 +    // Traffic with clearing reads
@@ -188,6 +239,7 @@ diff -ruN a/tb/mrl_tb.sv b/tb/mrl_tb.sv
 +    fork
 +      counter_reader();
 +      mixed_stream(groups);
++      refused_joins();
 +    join_none
 +
 +    wait_cycles(4500);
@@ -195,22 +247,32 @@ diff -ruN a/tb/mrl_tb.sv b/tb/mrl_tb.sv
 +    note($sformatf("traffic stopped, %0d records waiting, rec_tready %0d", record_queue.size(), rec_tready));
 +    mixed_stream_on = 0;
 +    wait_sent();
-+    note("records sent");
 +    stop_counter_reader();
 +    drain_walks();
-+    note("walks drained");
 +    all_ready(READY_HIGH);
++    // A slice that skipped ticks prunes later, so each group is walked until
++    // its expired members are gone.
 +    foreach (expiring[i]) begin
-+      walk(expiring[i], 0, result);
++      longint start = cycle;
++      do begin
++        walk(expiring[i], 0, result);
++      end while (result.ids.size() > 0 && cycle - start < 8000);
 +      check(result.done && result.ids.size() == 0,
-+            $sformatf("group %0d returned %0d members after their lifetime", expiring[i], result.ids.size()));
++            $sformatf("group %0d returned %0d members 8000 cycles after the traffic", expiring[i], result.ids.size()));
 +    end
 +    void'(model.settle_expired(cycle));
-+    check(model.counters.expiry_prunes > 0 && model.counters.prunes_missed > 0 &&
-+          model.counters.refused_opcode > 0 && model.counters.refused_lifetime > 0,
-+          "the traffic left a counter without events");
-+    wait_cycles(50);
++    for (int i = 0; i < COUNTERS - 1; i++) begin
++      check(model.counter_predicted(i) && model.events_counted(i) > 0,
++            $sformatf("the traffic left %s without events or unpredicted", counter_names[i]));
++    end
++
++    // No more ticks, then the last sweep ends
++    set_tick_period(TICK_PERIOD_RESET);
++    raised = csr_write_taken;
++    wait_cycles(3000);
 +    check_cleared_counters("clear_sum");
++    check(model.cleared[COUNTERS - 1] > 0, "no tick was skipped under the traffic");
++    check_ticks("clear_sum", model.cleared[COUNTERS - 1], lowered, raised);
 +  endtask
 +
 +  // ---- timed reads ------------------------------------------------------------
@@ -572,15 +634,19 @@ diff -ruN a/tb/mrl_tb.sv b/tb/mrl_tb.sv
 +    end
 +
 +    // Register reset reaching its registers at R - 2 to R + 4, with records
-+    // counted at R - 3, R and R + 1, and the data taken or left.
++    // counted at R - 3, R and R + 1, and the data taken or left. The port
++    // registers, counter_clear among them, take it one reg_clk edge earlier,
++    // at R + port, and the outcome follows that edge.
 +    for (int trial = 0; trial < 5; trial++) begin
 +      int     offset      = trial < 2 ? 2 * trial - 2 : (trial < 4 ? 2 : 4);
++      int     port        = offset - 2 * (REG_RESET_DEPTH - REG_PORT_RESET_DEPTH);
 +      bit     rready_hold = trial != 3;
 +      longint handshakes[$];
 +      longint read_edge;
 +      int     prior;
 +      int     total;
 +      logic [31:0] counter_now;
++      logic [1:0]  timed_response;
 +      set_counter_ctrl(1);
 +      read_counter(OPCODE_INDEX, data, response);
 +      settled_records(2);
@@ -590,7 +656,7 @@ diff -ruN a/tb/mrl_tb.sv b/tb/mrl_tb.sv
 +      total  = prior + 2;
 +      fork
 +        reset_reaching(0, read_edge + offset);
-+        timed_read(OPCODE_INDEX, handshakes, read_edge, data, response, accepted, rready_hold);
++        timed_read(OPCODE_INDEX, handshakes, read_edge, data, timed_response, accepted, rready_hold);
 +      join
 +      model.reset_registers();
 +      csr_read(CSR_COUNTER_CTRL, counter_now, response);
@@ -598,26 +664,21 @@ diff -ruN a/tb/mrl_tb.sv b/tb/mrl_tb.sv
 +            $sformatf("first access after the register reset at R+(%0d): COUNTER_CTRL 0x%08h response %0d", offset, counter_now, response));
 +      csr_read(counter_address(OPCODE_INDEX), counter_now, response);
 +      check(response == RESP_OKAY, $sformatf("REFUSED_OPCODE after the register reset at R+(%0d): response %0d", offset, response));
-+      if (offset < 0) begin
-+        check(!accepted && counter_now == total,
-+              $sformatf("register reset at R+(%0d): read accepted %0d, counter %0d, expected no read and %0d", offset,
-+                        accepted, counter_now, total));
-+      end else if (offset == 0) begin
-+        check(counter_now == total || counter_now == 2,
-+              $sformatf("register reset at R: counter %0d, expected %0d without the clear or 2 with it", counter_now, total));
-+        note($sformatf("register reset at R: read accepted %0d, counter %0d after it (%s)", accepted, counter_now,
-+                       counter_now == total ? "no clear" : "cleared"));
++      if (port <= 0) begin
++        check(!(port < 0 && accepted) && timed_response == RESP_NONE && counter_now == total,
++              $sformatf("port registers reset at R+(%0d): read accepted %0d response %0d, counter %0d, expected no read and %0d",
++                        port, accepted, timed_response, counter_now, total));
 +      end else begin
 +        check(accepted && counter_now == 2,
-+              $sformatf("register reset at R+(%0d): read accepted %0d, counter %0d, expected the clear to leave 2",
-+                        offset, accepted, counter_now));
++              $sformatf("port registers reset at R+(%0d): read accepted %0d, counter %0d, expected the clear to leave 2",
++                        port, accepted, counter_now));
 +        if (!rready_hold) begin
-+          check(response == RESP_OKAY && data == prior,
-+                $sformatf("register reset at R+(%0d) with rready high: read %0d response %0d, expected %0d", offset,
-+                          data, response, prior));
++          check(timed_response == RESP_OKAY && data == prior,
++                $sformatf("port registers reset at R+(%0d) with rready high: read %0d response %0d, expected %0d", port,
++                          data, timed_response, prior));
 +        end
 +      end
-+      if (accepted && response != RESP_OKAY && counter_now == 2) begin
++      if (accepted && timed_response != RESP_OKAY && counter_now == 2) begin
 +        model.counter_read(OPCODE_INDEX, prior, 1);
 +      end
 +    end
@@ -689,10 +750,40 @@ diff -ruN a/tb/mrl_tb.sv b/tb/mrl_tb.sv
 +    check_cleared_counters("clear_resets");
 +  endtask
 +
++  // ---- clear on read, all cases --------------------------------------------
++
++  // Every case ends with a quiet block and clear_on_read at 1. Both resets at
++  // their minimum length then bring the block and the model back to the state
++  // after power-up, so no case depends on the one before it.
++  task automatic restart_case(input string name);
++    wait_sent();
++    drain_walks();
++    all_ready(READY_HIGH);
++    ready_percent = 100;
++    pulse_resets(1, 1);
++    model.reset_registers();
++    wait_ready();
++    csr_expect(CSR_COUNTER_CTRL, 0, {"COUNTER_CTRL before ", name});
++    note($sformatf("case %s started", name));
++  endtask
++
++  task automatic run_clear_on_read();
++    csr_expect(CSR_ID, 32'h4D52_4C02, "ID");
++    run_clear_sum();
++    restart_case("clear_edges");
++    run_clear_edges();
++    restart_case("counter_ctrl");
++    run_counter_ctrl();
++    restart_case("clear_resets");
++    run_clear_resets();
++    restart_case("clear_reset_edges");
++    run_clear_reset_edges();
++  endtask
++
    // ---- resets ---------------------------------------------------------------
  
    // Both pins change on a falling edge of clk. Eight clk cycles hold a pin
-@@ -2147,6 +2815,7 @@
+@@ -2147,6 +2906,7 @@
      csr_expect(CSR_TICK_PERIOD, TICK_PERIOD_RESET, {name, " TICK_PERIOD"});
      csr_expect(CSR_INJECT_LO, 0, {name, " INJECT_LO"});
      csr_expect(CSR_INJECT_HI, 0, {name, " INJECT_HI"});
@@ -700,7 +791,7 @@ diff -ruN a/tb/mrl_tb.sv b/tb/mrl_tb.sv
    endtask
  
    // Reads ID from the first cycle after reg_rst_n rises.
-@@ -2625,6 +3294,10 @@
+@@ -2625,6 +3385,10 @@
      csr_write_taken   = -1;
      edit_stream_on    = 0;
      merge_trace_on    = 0;
@@ -711,33 +802,25 @@ diff -ruN a/tb/mrl_tb.sv b/tb/mrl_tb.sv
      core_rst_seen     = 1'b0;
      reg_rst_seen      = 1'b0;
      powered_up        = 1'b0;
-@@ -2670,6 +3343,11 @@
+@@ -2670,6 +3434,7 @@
        "csr":          watchdog_cycles = 60000;
        "resets":       watchdog_cycles = 150000;
        "slices":       watchdog_cycles = 80000;
-+      "clear_sum":         watchdog_cycles = 30000;
-+      "clear_edges":       watchdog_cycles = 40000;
-+      "counter_ctrl":      watchdog_cycles = 20000;
-+      "clear_resets":      watchdog_cycles = 30000;
-+      "clear_reset_edges": watchdog_cycles = 40000;
++      "clear_on_read": watchdog_cycles = 100000;
        default:        watchdog_cycles = 1000;
      endcase
  
-@@ -2689,6 +3367,11 @@
+@@ -2689,6 +3454,7 @@
        "csr":          run_csr();
        "resets":       run_resets();
        "slices":       run_slices();
-+      "clear_sum":         run_clear_sum();
-+      "clear_edges":       run_clear_edges();
-+      "counter_ctrl":      run_counter_ctrl();
-+      "clear_resets":      run_clear_resets();
-+      "clear_reset_edges": run_clear_reset_edges();
++      "clear_on_read": run_clear_on_read();
        default:        fail($sformatf("unknown run %s", test_name));
      endcase
  
 diff -ruN a/tb/mrl_tb_pkg.sv b/tb/mrl_tb_pkg.sv
---- a/tb/mrl_tb_pkg.sv	2026-12-24 14:52:35.269588413 +0000
-+++ b/tb/mrl_tb_pkg.sv	2026-12-24 15:29:37.757052087 +0000
+--- a/tb/mrl_tb_pkg.sv	2026-12-24 18:12:15.669807225 +0000
++++ b/tb/mrl_tb_pkg.sv	2026-12-24 18:17:16.281148019 +0000
 @@ -14,6 +14,7 @@
    localparam logic [11:0] CSR_INJECT_LO        = 12'h00C;
    localparam logic [11:0] CSR_INJECT_HI        = 12'h010;
@@ -758,3 +841,14 @@ diff -ruN a/tb/mrl_tb_pkg.sv b/tb/mrl_tb_pkg.sv
  
    localparam int          STATUS_INIT_DONE     = 0;
    localparam int          STATUS_CORE_IN_RESET = 1;
+@@ -58,6 +60,10 @@
+   localparam int CORE_RESET_MIN    = 8;
+   localparam int REG_RESET_MIN     = 4;
+ 
++  // The register port's own registers take the register reset one edge
++  // ahead of the rest of the register domain.
++  localparam int REG_PORT_RESET_DEPTH = 2;
++
+   localparam int OPCODE_JOIN       = 0;
+   localparam int OPCODE_PRUNE      = 1;
+ 
