@@ -41,10 +41,8 @@ ci-top-bench:
 
 # The top with ECO 1: the patches applied to a copy and the patched RTL
 # synthesized, then the early check of the ECO's configuration on that
-# netlist, which holds the lock. Its design check fails while the ECO's test
-# patch adds five runs to the eleven of the frozen bench, one bench holding at
-# most twelve (signoff/pending, eco1_bench), so design and bench run in make
-# signoff only.
+# netlist, which holds the lock. Design, bench, coverage and mutants of the
+# ECO run in make signoff only.
 ci-eco1-design:
 	$(MAKE) --no-print-directory eco1-source eco1-synth
 	$(SIGNOFF) run signoff/mrl_eco1.toml -j $(CI_JOBS) --early $(ECO1_NETLIST) --out $(CI_DIR)/mrl_eco1.early

@@ -158,6 +158,7 @@ T46  top    make signoff, PASS, cases FAIL   +138.0    0         +8.2       n/r 
 T47  top    make signoff, PASS, recorded     +138.0    0         +8.2       n/r        0          34,966 / n/r    e92615c     releases.rst
 T48  top    release sign-off, PASS           +138.0    0         +8.2       n/r        0          34,966 / n/r    e92615c     releases.rst
 E1   top    ECO 1 sign-off, FAIL             +50.4     n/r       +8.1       n/r        0          35,544 / 79.0%  853a850     eco1.rst
+E2   top    ECO 1 function, PARTIAL, pass    n/r       n/r       n/r        n/r        n/r        n/r             cccbe56     eco1.rst
 ===  =====  ===============================  ========  ========  =========  =========  =========  ==============  ==========  =========================
 
 The slice's top-level utilization is that of its core (15,518 um2) and the
