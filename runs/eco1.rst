@@ -288,5 +288,14 @@ slice served 1,612 walks of mixed lists in 3,000 cycles on channel 3 alone
 against 1,582 without it, and the same 3,000 for lists of one chunk, so no
 rate that the specification states tells them apart. It stays a survivor.
 
+A second draw of the same design (``--only mutants --seed 2``) caught 25 of
+30 (83.3%, against 85%, 3 proved equivalent) and 14 of 20 in control logic
+(70%, 2 proved equivalent). Its four mutants in the ECO's registers and
+counters were caught. Its 11 survivors all lie in logic of release 1.3: the
+maintenance wait counters and the retry term of the bank arbiters (six), the
+retire queue's age order, the request crossbar's per-channel credit bound, a
+column merge's arbiter, and two donor terms of the editor. They were not
+worked on. The sign-off draw is the first one.
+
 Gate-level runs of the joined run, on the synthesized and the final netlist,
 were not made.
