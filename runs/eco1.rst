@@ -11,8 +11,9 @@ ECO 1 adds ``COUNTER_CTRL`` (0x018, bit 0 ``clear_on_read``) and changes
 ``ID`` to 0x4D524C02 (MRL interface, sections 5.2, 5.4 and 7.1). The frozen
 design of release 1.3 is left as it is, and the change is made on its routed
 top database. This record covers the first build of the ECO (run E1), the
-second build that moved the clear off the counters' carry path (run E2) and
-the release runs of the top with ECO 1 (section 4).
+second build that moved the clear off the counters' carry path (run E2), the
+testbench of the ECO (run E3) and the release runs of the top with ECO 1
+(section 5).
 
 1 Method
 ========
@@ -167,26 +168,138 @@ In run E1 the hold gap check could not run, because it took the flow's side
 from the frozen top's database, which has no pins of the new flops. It now
 takes the ECO's own final database.
 
-4 Release runs
+4 Testbench of the ECO, run E3
+==============================
+
+Run E3 is ``signoff run signoff/mrl_eco1.toml --only
+design,bench,coverage,mutants -j 6`` on commit cccbe56, after ``make
+eco1-source``. The RTL patch is that of run E1. Design, bench, coverage and
+mutants pass (SIGNOFF PARTIAL, since the other checks were left out).
+
+The five runs of the test patch are now one run, ``+test=clear_on_read``,
+which takes the cases clear_sum, clear_edges, counter_ctrl, clear_resets and
+clear_reset_edges in turn. Each case ends with a quiet block, and both resets
+at their minimum length then put the block and the model back into the state
+after power-up, so that ``clear_on_read``, ``TICK_PERIOD`` and the counters
+left by one case do not reach the next. The run takes 69,033 ``clk`` cycles
+and 9.5 s.
+
+clear_sum had two faults of its own. Its traffic joins only groups of fewer
+than 12 members, so no join met the cap or the reserve and
+``JOINS_REFUSED`` stayed at 0. A join of a new member searches the whole list
+before it is refused at the cap, and growing a group to 256 members takes
+about 39,000 cycles, during which that slice's record queue is full and holds
+the intake for every slice (MRL specification, sections 5.2 and 7.1). The
+group is therefore grown and settled before the traffic, and during it a join
+of a new member is sent to it every 250 to 400 cycles, which the editor
+refuses without filling the queue. The model also counted none of the 15
+expiry prunes, because the first walk of an expiring group came after the
+expiry and matched the empty version before the joins. Each expiring group
+is now walked before its members expire and again until they are gone.
+``TICKS_SKIPPED``, which the model does not predict, is checked against the
+epochs: with ticks stopped, the epochs of the eight slices and the skipped
+ticks add up to eight times the ticks sent. The counts of the case are listed
+below, each returned exactly by its clearing reads.
+
+==================  ======  ==============
+Counter             Events  Clearing reads
+==================  ======  ==============
+RECORDS_ACCEPTED    634     59
+REFUSED_OPCODE      21      59
+REFUSED_LIFETIME    27      59
+JOINS_REFUSED       15      59
+PRUNES_MISSED       26      59
+EXPIRY_PRUNES       15      59
+WALKS_COMPLETED     8,776   59
+TICKS_SKIPPED       2       59, with 38 ticks taken by the slices
+==================  ======  ==============
+
+clear_reset_edges now counts each register reset from the edge at which the
+port registers take it, which section 2.3 of the MRL specification gives as
+the second ``reg_clk`` edge after the synchronizer samples the pin, one edge
+ahead of the configuration. The stimulus is unchanged. The case also kept
+the timed read's response in a variable that the next register reads
+overwrote, so a read whose data the reset lost was never taken out of the
+model's count. The outcomes are listed below, with the register reset at R +
+offset and the port registers at R + offset - 2.
+
+==========  ============  ======================  ======================
+Offset      Port reset    Expected before (E1)    Expected now, and seen
+==========  ============  ======================  ======================
+-2          R - 4         no read, no clear       no read, no clear
+0           R - 2         either                  no read, no clear
++2, held    R             clear, data lost        no read, no clear
++2, taken   R             clear, data returned    no read, no clear
++4, held    R + 2         clear, data lost        clear, data lost
+==========  ============  ======================  ======================
+
+Before, the two trials at +2 failed with 5 events left where a clear was
+expected to leave 2. The first read of ``COUNTER_CTRL`` after every reset
+returns 0, and every other case passes as before.
+
+The run was seen to fail once on a bad input, the frozen RTL of release 1.3
+without the RTL patch: ``ID`` reads 0x4D524C01, the write of
+``COUNTER_CTRL`` answers SLVERR and the counters read under traffic exceed
+the events not yet returned (25 errors).
+
+The figures of run E3 are listed below.
+
+==========================  ==========================================================
+Check                       Result
+==========================  ==========================================================
+design                      pass, 12 runs
+bench                       16 of 16 items, the 12 runs took 73 s against 40 s aimed at
+coverage                    pass, 3 of 3 items
+mutants, all                96.7%, 29 of 30 caught, 2 proved equivalent, 2 set aside
+mutants, control            95%, 19 of 20 caught, 2 proved equivalent
+==========================  ==========================================================
+
+One of the 56 mutants drawn lies in the logic of the ECO (17,
+``clear_seen`` inverted), and the joined run catches it. Both survivors are
+those of run T47. Survivor 19 holds the initializer's
+``remaining != 0`` at 0, so a row advances without waiting for its grants.
+During initialization the ports are held in reset and no tick can come, so
+the initializer is the only client of each macro and is granted at once,
+and the mutant changes nothing that a test can reach. Survivor 109 takes the
+head-block term out of slice 6's lane 3, so a head word that finds its lane
+taken retries one cycle later. The order of walks is free (MRL
+specification, section 4.3). A trial run with the mutant on lane 3 of every
+slice served 1,612 walks of mixed lists in 3,000 cycles on channel 3 alone
+against 1,582 without it, and the same 3,000 for lists of one chunk, so no
+rate that the specification states tells them apart. It stays a survivor.
+
+A second draw of the same design (``--only mutants --seed 2``) caught 25 of
+30 (83.3%, against 85%, 3 proved equivalent) and 14 of 20 in control logic
+(70%, 2 proved equivalent). Its four mutants in the ECO's registers and
+counters were caught. Its 11 survivors all lie in logic of release 1.3: the
+maintenance wait counters and the retry term of the bank arbiters (six), the
+retire queue's age order, the request crossbar's per-channel credit bound, a
+column merge's arbiter, and two donor terms of the editor. They were not
+worked on. The sign-off draw is the first one.
+
+Gate-level runs of the joined run, on the synthesized and the final netlist,
+were not made.
+
+5 Release runs
 ==============
 
 The release runs of the top with ECO 1 are listed in the run record of the
 releases (release 1.4).
 
-5 What failed or was not run
+6 What failed or was not run
 ============================
 
 The whole run of E2 failed bench, coverage, mutants and gatesim, and record.
-Its build folder held a patched copy made before the test patch, so the bench
+Its build folder held a copy of the sources with only the RTL patch applied,
+so the bench
 ran the frozen testbench on the patched RTL and both netlists, and the
 ``csr`` and ``resets`` runs failed on the new ``ID`` alone. The other nine
 runs passed on the patched RTL, the synthesized netlist and the final
-netlist, with ``clear_on_read`` at 0. The bench of the test patch was run in
-the release runs (section 4). Record failed because no run of the ECO had
-been made with ``--record``.
+netlist, with ``clear_on_read`` at 0. The test patch's run was judged in
+run E3 (section 4) and in the release runs (section 5). Record failed
+because no run of the ECO had been made with ``--record``.
 
 The whole run of E1 failed design (16 runs against at most 12), bench and
-gatesim (two of the five added runs failed, see the run record of the
-releases), coverage and mutants (which stop at a failing run), goals (setup
+gatesim (two of the five added runs failed, section 4), coverage and mutants (which stop at a failing run), goals (setup
 +50.4 ps against +100 ps), levels (no slice run in its build folder) and
 record.
