@@ -39,12 +39,13 @@ ci-slice-bench:
 ci-top-bench:
 	$(SIGNOFF) run signoff/mrl.toml -j $(CI_MUTANT_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/mrl.bench
 
-# The top with ECO 1: the patches applied to a copy and the patched RTL
-# synthesized, then the early check of the ECO's configuration on that
-# netlist, which holds the lock. Design, bench, coverage and mutants of the
-# ECO run in make signoff only.
+# The top with ECO 1: the patches applied to a copy, the lock and the design
+# file of the ECO's configuration, then the early check on the synthesized
+# patched RTL. The ECO's bench, coverage and mutants run in make signoff,
+# since CI already takes about 1,350 s against the 20 minutes it aims at.
 ci-eco1-design:
 	$(MAKE) --no-print-directory eco1-source eco1-synth
+	$(SIGNOFF) run signoff/mrl_eco1.toml -j $(CI_JOBS) --only lock,design --out $(CI_DIR)/mrl_eco1.design
 	$(SIGNOFF) run signoff/mrl_eco1.toml -j $(CI_JOBS) --early $(ECO1_NETLIST) --out $(CI_DIR)/mrl_eco1.early
 
 # ---- Slice through global placement ----------------------------------------
