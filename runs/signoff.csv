@@ -21,6 +21,28 @@ mrl,setup_slack_ns,0.138014
 mrl,synth_cells,25429
 mrl,timed_endpoints,38158
 mrl,wire_length_um,660975
+mrl_eco1,bench_first_chunk_cycles,11
+mrl_eco1,bench_one_group_1_chunks_walks_per_kcycle,1000
+mrl_eco1,bench_one_group_3_chunks_2_apart_walks_per_kcycle,1000
+mrl_eco1,bench_one_group_3_chunks_3_apart_walks_per_kcycle,985
+mrl_eco1,bench_one_group_3_chunks_4_apart_walks_per_kcycle,977
+mrl_eco1,bench_one_group_4_chunks_walks_per_kcycle,1000
+mrl_eco1,bench_one_group_8_chunks_walks_per_kcycle,391
+mrl_eco1,bench_same_bank_walks_per_kcycle,500
+mrl_eco1,bench_walks_per_kcycle,1295
+mrl_eco1,cell_area_um2,6009.51
+mrl_eco1,core_area_um2,154679
+mrl_eco1,die_area_um2,156487
+mrl_eco1,excepted_endpoints,8
+mrl_eco1,exceptions,6
+mrl_eco1,hold_slack_ns,0.008218
+mrl_eco1,max_delays_ns,1.1765
+mrl_eco1,period_ns,1.1765
+mrl_eco1,power_mw,433.303
+mrl_eco1,setup_slack_ns,0.104221
+mrl_eco1,synth_cells,25837
+mrl_eco1,timed_endpoints,38430
+mrl_eco1,wire_length_um,676584
 mrl_slice,bench_first_chunk_cycles,11
 mrl_slice,bench_one_group_1_chunks_walks_per_kcycle,1000
 mrl_slice,bench_one_group_3_chunks_2_apart_walks_per_kcycle,1000
