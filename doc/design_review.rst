@@ -348,36 +348,36 @@ findings are listed below.
 |      |          | and 35.3 ps.                               | through it, and the margin reads 35.3  |                            |                              |
 |      |          |                                            | ps.                                    |                            |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
-| F1   | moderate | The text named the four clear-request      | Section 7.4 of the specification now   | sign-off hold of the ECO's | open: the ECO's sign-off run |
-|      |          | paths as carrying the hold need, but they  | gives the direction of both groups of  | configuration at both      | was not made                 |
-|      |          | run from reg_clk to clk and lose about 119 | paths, that ECO 1 keeps the number of  | corners, clear_edges       |                              |
-|      |          | ps of setup instead. The hold need is on   | clk to reg_clk paths, and that a hold  |                            |                              |
+| F1   | moderate | The text named the four clear-request      | Section 7.4 of the specification now   | sign-off hold of the ECO's | hold +8.2 ps at both         |
+|      |          | paths as carrying the hold need, but they  | gives the direction of both groups of  | configuration at both      | corners in runs E4 and E5;   |
+|      |          | run from reg_clk to clk and lose about 119 | paths, that ECO 1 keeps the number of  | corners, clear_edges       | no annotated simulation,     |
+|      |          | ps of setup instead. The hold need is on   | clk to reg_clk paths, and that a hold  |                            | open                         |
 |      |          | the counter bits into csr_rdata, where a   | miss there counts an event twice. No   |                            |                              |
 |      |          | miss would now count an event twice, in    | netlist simulation with timing         |                            |                              |
 |      |          | the value read and after the clear.        | annotation was added.                  |                            |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
-| F2   | moderate | The text did not say how the clear acts    | Interface 7.1 now names                | clear_sum,                 | runs added, results in the   |
-|      |          | only once while the request is seen at two | clear_seen_last and the reset of each  | clear_reset_edges          | ECO run record               |
+| F2   | moderate | The text did not say how the clear acts    | Interface 7.1 now names                | clear_sum,                 | pass, run clear_on_read in   |
+|      |          | only once while the request is seen at two | clear_seen_last and the reset of each  | clear_reset_edges          | E4 and E5 (ECO run record)   |
 |      |          | clk edges, and a core reset whose last     | register, and its table has the R + 3  |                            |                              |
 |      |          | clearing edge is R + 1 moves the clear to  | row.                                   |                            |                              |
 |      |          | R + 3.                                     |                                        |                            |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
-| F3   | moderate | Whether a counter read passes a sampling   | Interface 7.1 now states that          | clear_edges                | runs added, results in the   |
-|      |          | register was ambiguous. With one, the      | csr_rdata is loaded straight from the  |                            | ECO run record               |
+| F3   | moderate | Whether a counter read passes a sampling   | Interface 7.1 now states that          | clear_edges                | pass, run clear_on_read in   |
+|      |          | register was ambiguous. With one, the      | csr_rdata is loaded straight from the  |                            | E4 and E5 (ECO run record)   |
 |      |          | clear would lose the increments of edges R | counter registers through the read     |                            |                              |
 |      |          | - 2 and R - 1.                             | multiplexer.                           |                            |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
-| F4   | moderate | Measured from the pin, a register reset    | The register reset is now counted from | clear_resets               | runs added, results in the   |
-|      |          | may begin after a read was accepted, so    | the first reg_clk edge at which it     |                            | ECO run record               |
+| F4   | moderate | Measured from the pin, a register reset    | The register reset is now counted from | clear_resets               | pass, run clear_on_read in   |
+|      |          | may begin after a read was accepted, so    | the first reg_clk edge at which it     |                            | E4 and E5 (ECO run record)   |
 |      |          | the row for a reset before the read gave   | holds csr_arready low, and the lost    |                            |                              |
 |      |          | the wrong outcome, and the counts of a     | read data are named as the one         |                            |                              |
 |      |          | lost read went unstated.                   | exception to exact counting.           |                            |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
-| F5   | minor    | Writes of COUNTER_CTRL at R - 2, at R + 2  | Interface 7.1 has a row for each.      | counter_ctrl               | runs added, results in the   |
-|      |          | and with strobe 0 low were not covered.    |                                        |                            | ECO run record               |
+| F5   | minor    | Writes of COUNTER_CTRL at R - 2, at R + 2  | Interface 7.1 has a row for each.      | counter_ctrl               | pass, run clear_on_read in   |
+|      |          | and with strobe 0 low were not covered.    |                                        |                            | E4 and E5 (ECO run record)   |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
-| F6   | minor    | A read during a core reset did not say     | Interface 7.1 now says that no counter | clear_resets,              | runs added, results in the   |
-|      |          | whether the register domain forces the     | read is forced and the clear is never  | clear_reset_edges          | ECO run record               |
+| F6   | minor    | A read during a core reset did not say     | Interface 7.1 now says that no counter | clear_resets,              | pass, run clear_on_read in   |
+|      |          | whether the register domain forces the     | read is forced and the clear is never  | clear_reset_edges          | E4 and E5 (ECO run record)   |
 |      |          | value to 0 or gates the clear.             | gated, so the value read is the        |                            |                              |
 |      |          |                                            | counter's own.                         |                            |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+

@@ -83,6 +83,8 @@ R8   slice  partial sign-off, PARTIAL        +182.7    0         +13.8      n/r 
 S36  slice  make signoff, PASS               +182.7    0         +13.8      n/r        0          17,713 / 54.2%  6afd6ce     releases.rst
 S37  slice  make signoff, PASS, recorded     +182.7    0         +13.8      n/r        0          17,713 / 54.2%  e92615c     releases.rst
 S38  slice  release sign-off, PASS           +182.7    0         +13.8      n/r        0          17,713 / 54.2%  e92615c     releases.rst
+S39  slice  make signoff, PASS, recorded     +182.7    0         +13.8      n/r        0          17,713 / 54.2%  4c04d74     releases.rst
+S40  slice  release sign-off, PASS           +182.7    0         +13.8      n/r        0          17,713 / 54.2%  4c04d74     releases.rst
 T1   top    detailed placement               n/r       n/r       n/r        20% over   n/r        46,314 / n/r    none        top_floorplan.rst
 T2   top    detailed placement               n/r       n/r       n/r        32% over   n/r        52,228 / n/r    none        top_floorplan.rst
 T3   top    detailed placement               n/r       n/r       n/r        49% over   n/r        64,174 / n/r    none        top_floorplan.rst
@@ -160,6 +162,10 @@ T48  top    release sign-off, PASS           +138.0    0         +8.2       n/r 
 E1   top    ECO 1 sign-off, FAIL             +50.4     n/r       +8.1       n/r        0          35,544 / 79.0%  853a850     eco1.rst
 E2   top    ECO 1 sign-off, FAIL, bench old  +104.2    0         +8.2       n/r        0          35,639 / n/r    cc5e68b     eco1.rst
 E3   top    ECO 1 function, PARTIAL, pass    n/r       n/r       n/r        n/r        n/r        n/r             cccbe56     eco1.rst
+T49  top    make signoff, PASS, recorded     +138.0    0         +8.2       n/r        0          34,966 / n/r    4c04d74     releases.rst
+E4   top    ECO 1 make signoff, PASS, rec.   +104.2    0         +8.2       n/r        0          35,639 / n/r    4c04d74     eco1.rst
+T50  top    release sign-off, PASS           +138.0    0         +8.2       n/r        0          34,966 / n/r    4c04d74     releases.rst
+E5   top    ECO 1 release sign-off, PASS     +104.2    0         +8.2       n/r        0          35,639 / n/r    4c04d74     eco1.rst
 ===  =====  ===============================  ========  ========  =========  =========  =========  ==============  ==========  =========================
 
 The slice's top-level utilization is that of its core (15,518 um2) and the

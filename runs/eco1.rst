@@ -283,11 +283,35 @@ were not made.
 5 Release runs
 ==============
 
-The release runs of the top with ECO 1 are listed in the run record of the
-releases (release 1.4).
+Release 1.4 (commit 4c04d74) was built from a clean checkout with an empty
+build folder by one uninterrupted ``make signoff SIGNOFF_JOBS=12
+SIGNOFF_FLAGS=--record`` (85 minutes). It rebuilt the slice and the frozen
+top byte-equal to runs S37 and T47 (DEF, GDS and netlist), built the ECO
+byte-equal to run E2, and recorded the whole runs S39, T49 and E4. Run E4,
+the whole run of ``signoff/mrl_eco1.toml`` on the top with ECO 1, ended
+SIGNOFF PASS with 30 checks (29 minutes), and its figures are those of run
+E2 in section 2. The bench and gatesim of E4 ran the joined
+``clear_on_read`` run on the patched RTL, the synthesized netlist and the
+final netlist, and its mutants caught 96.7% of all and 95% in control logic.
+``make eco1-checks`` then passed all seven of the top's checks on it, with
+the figures of section 3. The release run E5 judged the same layouts with
+``--release`` after S40 and T50, and passed with 31 checks, record 24 of 24
+(29 minutes).
+
+::
+
+    SIGNOFF PASS mrl_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS mrl_eco1: 31 passed; not applicable: antenna, rebuilt, faults
 
 6 What failed or was not run
 ============================
+
+Every check of the ECO's configuration passed in runs E4 and E5. No netlist
+simulation with annotated timing was run on the clear's transfer between the
+clocks (review row F1), the second draw of mutants in run E3 fell short of
+85%, and CI runs the ECO's lock and design checks and its early check but
+not its bench (section 4 and the README). The testbench's twelve runs took
+84 s in run E4, against the 40 s that sign-off aims at.
 
 The whole run of E2 failed bench, coverage, mutants and gatesim, and record.
 Its build folder held a copy of the sources with only the RTL patch applied,

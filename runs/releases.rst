@@ -377,3 +377,91 @@ tree's repair alone padded less often. These are the trades of the release,
 and each stands in the pending list or the README's open items. The
 placed top was read by ``make top-report`` on a clone of commit 6afd6ce
 whose final layouts are byte-equal to the release's.
+
+5 Release 1.4
+=============
+
+=============================  ==================================================
+Item                           Value
+=============================  ==================================================
+Files                          commit 4c04d74
+Product                        the top with ECO 1 over the slices of release 1.3
+Recorded whole runs            S39 (slice), T49 (frozen top) and E4 (top with
+                               ECO 1), made by one uninterrupted ``make signoff
+                               SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` from a
+                               clean checkout of 4c04d74 with an empty build
+                               folder, 85 minutes, SIGNOFF PASS in all three
+                               (28, 29 and 30 checks)
+Release runs                   S40, T50 and E5 on the same layouts, with
+                               ``--release``, one after the other: S40
+                               SIGNOFF PASS (29 checks, record 23 of 23), T50
+                               SIGNOFF PASS (30 checks, record 24 of 24), E5
+                               SIGNOFF PASS (31 checks, record 24 of 24)
+Project checks                 in that ``make signoff``: 20 of 24 steps pass,
+                               ``check-rc-fit``,
+                               ``check-stage-margins``,
+                               ``check-clock-plan-slice`` and
+                               ``check-clock-plan-top`` fail as in release
+                               1.3 and as the pending list states;
+                               ``make eco1-checks`` passes all seven of the
+                               top's checks on the top with ECO 1
+Hand-off                       ``make handoff`` in that clone, from S39 and E4,
+                               and ``make handoff HANDOFF_RELEASE=1.3``
+Record                         eco1.rst, placed_top_trace.rst
+=============================  ==================================================
+
+The whole runs and the project checks of that ``make signoff`` ended as
+follows::
+
+   SIGNOFF PASS mrl_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mrl: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   FAIL check-rc-fit 17 s
+   FAIL check-stage-margins 13 s
+   PASS check-hold-gap 10 s
+   FAIL check-clock-plan-slice 53 s
+   FAIL check-clock-plan-top 40 s
+   PASS check-cases 110 s
+   PASS eco1-gds 106 s
+   SIGNOFF PASS mrl_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+   PASS eco1-signoff 1720 s
+   PASS eco1-checks 206 s
+   20 passed, 4 failed
+
+The release runs ended as follows::
+
+   SIGNOFF PASS mrl_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mrl: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS mrl_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+Release 1.4 is the first functional ECO of the block. Its RTL, model and
+testbench changes are patches in ``eco/`` that make applies to a copy, and
+its layout is a series of scripted stages on the routed top of release 1.3
+(run record of ECO 1). The frozen slice and top of that ``make signoff`` are
+byte-equal to those of runs S37 and T47 (DEF, GDS and netlist), and the top
+with ECO 1 is byte-equal to that of run E2. The slice's and the frozen top's
+configurations, limits and scripts are those of release 1.3.
+
+=====================================  ==================  ==================
+Figure                                 Release 1.3 (T47)   Release 1.4 (E4)
+=====================================  ==================  ==================
+Top setup / hold                       +138.0 / +8.2 ps    +104.2 / +8.2 ps
+Cells added / removed / resized        n/a                 756 / 83 / 13
+Cells moved / nets rerouted            n/a                 0 / 1,663
+Routed top cells                       34,966              35,639
+Top flops on chains, longest chain     37,183, 341         37,251, 378
+``clk`` insertion through the slices   563.6 to 622.6 ps   564.2 to 622.6 ps
+``reg_clk`` insertion                  720.3 to 723.3 ps   720.3 to 743.5 ps
+Flat timing, ``func``, setup / hold    +130.2 / +8.2 ps    +128.4 / +8.2 ps
+Hold gap, flow less sign-off, largest  0.2 ps              0.1 ps
+Block power, workload                  433.2 mW            433.3 mW
+Top drop, worse rail                   1.739%              1.739%
+Testbench runs                         11                  12
+=====================================  ==================  ==================
+
+The placed top's worst path of release 1.3 was traced for this release and
+left as it was (run record of the placed top's worst path): global placement
+leaves queue 6's and queue 7's full-flag logic over slice 2, the slew repair
+after it buffers two nets whose estimates lead round the slice, and
+legalization moves the logic into strips 121.8 um apart while the buffers
+stay, so three slew buffers on the last net cost 139.5 ps and one buffer
+placed 50 um from its gate 121.3 ps.

@@ -23,84 +23,92 @@ SRAM macros. The design is described in the MRL specification, its ports
 and registers in the MRL interface, and its placement in a chip in the MRL
 integration notes, all in `doc/`.
 
-![Routed top, 559.44 x 279.72 um, with its eight slices](doc/images/mrl_routed.png)
+![Routed top with ECO 1, 559.44 x 279.72 um, with its eight slices](doc/images/mrl_routed.png)
 
-The picture is drawn by `make images` from the routed top of run T47, with
-its signal layers shown.
+The picture is drawn by `make images` from the routed top with ECO 1 of run
+E4, with its signal layers shown.
 
 ## 1 Status
 
-The current release is 1.3, which holds the files of commit e92615c. Its
-layouts were built from a clean checkout of that commit with an empty build
-folder by one uninterrupted `make signoff SIGNOFF_JOBS=12
-SIGNOFF_FLAGS=--record` (46 minutes), whose whole sign-off runs passed at
-both levels and were recorded into `runs/signoff.csv`: the slice
-`mrl_slice` in run S37 (28 checks) and the top `mrl` in run T47 (29
-checks). The same layouts then passed whole runs with `--release` (runs S38
-and T48, SIGNOFF PASS with 29 and 30 checks, record 23 of 23 and 24 of 24). Of the 21 steps of that `make signoff`, 17 passed, and
-`check-rc-fit`, `check-stage-margins`, `check-clock-plan-slice` and
-`check-clock-plan-top` failed as `signoff/pending` states. The commits after
-e92615c change only documents, run records, the recorded sign-off figures
-(`runs/signoff.csv`), the pictures and the pending list. Releases are listed by commit, with the runs that judged
-them, in the run record of the releases in `runs/`. Release 1.2 (commit
-b34cc86) was judged by runs S34, T43, S35 and T45, release 1.1 (commit
-f929cf8) by S25, T40, S26 and T41, and release 1.0 (commit 4254d8e) by
-S23, T27, S24 and T28.
+The current release is 1.4, which holds the files of commit 4c04d74. Its
+product is the top with ECO 1 over the eight slices of release 1.3. ECO 1
+adds the register `COUNTER_CTRL`, whose bit 0 makes a read of a counter
+clear it, and changes `ID` to 0x4D524C02 (MRL interface, sections 5.2, 5.4
+and 7.1). The frozen design of release 1.3 is rebuilt unchanged, and the ECO
+is a series of scripted stages on its routed top database (run record of ECO
+1). The layouts of release 1.4 were built from a clean checkout of 4c04d74
+with an empty build folder by one uninterrupted `make signoff
+SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record` (85 minutes), which rebuilt both
+levels, built the ECO and signed off all three configurations, recorded into
+`runs/signoff.csv`: the slice `mrl_slice` in run S39 (SIGNOFF PASS, 28
+checks), the frozen top `mrl` in run T49 (29 checks) and the top with ECO 1
+`mrl_eco1` in run E4 (30 checks). The same layouts then passed whole runs
+with `--release`, one after the other: S40 (SIGNOFF PASS, 29 checks, record
+23 of 23), T50 (30 checks, record 24 of 24) and E5 (31 checks, record 24 of
+24). Of the 24 steps of that `make signoff`, 20 passed, and `check-rc-fit`,
+`check-stage-margins`, `check-clock-plan-slice` and `check-clock-plan-top`
+failed as in release 1.3 and as `signoff/pending` states. The commits after
+4c04d74 change only documents, run records, the recorded sign-off figures,
+the pictures and the pending list. Releases are listed by commit, with the
+runs that judged them, in the run record of the releases in `runs/`. Release
+1.3 (commit e92615c) was judged by runs S37, T47, S38 and T48, release 1.2
+(commit b34cc86) by S34, T43, S35 and T45, release 1.1 (commit f929cf8) by
+S25, T40, S26 and T41, and release 1.0 (commit 4254d8e) by S23, T27, S24 and
+T28.
 
-Release 1.3 changes the flow of both levels at the causes of the stage
+ECO 1 copies the fan-in cones of its 68 new and four changed registers from
+the synthesized patched RTL, and edits the 256 counter bits by hand. The
+clear of a counter joins the core reset at the gate that already holds each
+counter bit at zero, and the value that a cleared counter restarts from
+enters after that gate, so the clear stays off the counters' carry path. A
+first build (run E1) that gated each counter ahead of its adder missed the
+ECO's setup goal by 49.6 ps. The frozen slice and top rebuilt byte-equal to
+runs S37 and T47 (DEF, GDS and netlist), so the slices and their views are
+those of release 1.3. The ECO's own targets, its figures and those of
+release 1.3 are compared below.
+
+| Figure | Release 1.3 (T47) | Release 1.4, top with ECO 1 (E4) | ECO target |
+|---|---|---|---|
+| Sign-off of the top | SIGNOFF PASS | SIGNOFF PASS (E4, 30 checks) | SIGNOFF PASS |
+| Cells added / removed / resized / moved | | 756 / 83 / 13 / 0 | added at most 1,000, moved 0 |
+| Nets rerouted | | 1,663 | at most 2,000 |
+| Setup, functional mode, slow corner | +138.0 ps | +104.2 ps | at least +100 ps |
+| Hold, fast corner | +8.2 ps | +8.2 ps | at least +5 ps |
+| Worst setup path | `step[25]` to `counter_value[159]` | `counter_value[97]` to `counter_value[127]` | |
+| Repair cells of the ECO | | 60 | |
+| Routed cells at the top | 34,966 | 35,639 | |
+| Scan | 108 chains, longest 341 | 68 new flops in chains of their own clock, longest 378, scan shift check passes | at most 400 |
+| `clk` insertion and skew | 563.6 to 622.6 ps, 59.1 ps | 564.2 to 622.6 ps, 58.5 ps | 595 +- 50 ps, at most 100 ps |
+| `reg_clk` insertion | 720.3 to 723.3 ps | 720.3 to 743.5 ps | 714 +- 50 ps |
+| Power, workload / top drop | 433.2 mW / 1.739% | 433.3 mW / 1.739% | drop at most 2.5% |
+| Testbench on the patched RTL | 11 runs | 12 runs (11 frozen, `clear_on_read`), mutants 96.7% and 95% | at most 12 runs |
+
+Release 1.3 changed the flow of both levels at the causes of the stage
 margins that release 1.2 left, and at the gap between the flow's and
-sign-off's hold. Every routed level is now extracted by the extractor that
+sign-off's hold. Every routed level is extracted by the extractor that
 sign-off runs, so the top's routed repair reads hold as sign-off does, and
 it pads to 8 ps instead of 12 ps. The planned clock latencies before the
 tree are measured on a routed layout into generated files, per trunk tap at
 the top, and checked against the routed trees. The hold needs that the
 clock plan sets before the tree are padded where placement times them, and
 the repairs after the tree and the global route pad hold only where the
-built tree misses the margin. The RTL, the testbench, the port budgets, the
-uncertainty, the derates and every limit are those of release 1.2.
+built tree misses the margin. Release 1.4 keeps all of it, since its slices
+and its frozen top are those of release 1.3.
 
 The block is not signed off on two flow figures of the requirements, which
 stay in `signoff/pending` with their figures and measured causes: the wire
-RC fit, which this release did not work on, and the stage margins (section
-3). The top's routed cell count is still above the specification's ceiling,
-the placed top misses its target of -59 ps, and the measured clock
-latencies move from build to build by more than the check's 5 ps. The RTL
-changed once under freeze, in commit aa9ad61, for the one-group rate, with
-a failing test as its reason. The figures below come from runs S37 and T47
-unless a row names another run.
+RC fit and the stage margins (section 3). The top's routed cell count is
+still above the specification's ceiling, the placed top misses its target
+of -59 ps, and the measured clock latencies move from build to build by more
+than the check's 5 ps. The RTL changed once under freeze, in commit aa9ad61,
+for the one-group rate, with a failing test as its reason, and once after
+sign-off, by ECO 1. The figures below come from runs S37, T47 and E4 unless
+a row names another run.
 
-ECO 1 (counters cleared on read through the new register `COUNTER_CTRL`,
-and `ID` 0x4D524C02; MRL interface, sections 5.2, 5.4 and 7.1) is built as a
-series of stages on the routed top of release 1.3 (run E1, run record of ECO
-1, built from commit 9d4122d and judged by its whole sign-off run on
-commit 853a850), and it is not signed off. Its whole sign-off run of
-`signoff/mrl_eco1.toml` ended SIGNOFF FAIL with 23 checks passed: equivalence
-with the synthesized patched RTL, frozen (no start cell moved), hold, DRC, LVS
-and routing pass, setup is +50.4 ps against the ECO's goal of +100 ps, and two
-of the five runs that its test patch adds failed, so mutants did not run. The
-test patch now joins its cases into one run, and run E3 (design, bench,
-coverage and mutants of the same configuration on commit cccbe56) passes
-them with 96.7% and 95% of the mutants caught. The
-rebuilt release 1.3 layouts are byte-equal to those of runs S37 and T47, and
-`make eco1-gds` rebuilds run E1 byte-equal. Release 1.4 was not made. The
-product is therefore still release 1.3, and the misses of the ECO stand in
-`signoff/pending` (`eco1_setup`, `eco1_bench`, `eco1_release`).
-
-| Figure | Release 1.3 (T47) | ECO 1 (E1) | ECO target |
-|---|---|---|---|
-| Cells added / removed / resized / moved | | 661 / 83 / 49 / 0 | added at most 1,000, moved 0 |
-| Nets rerouted | | 1,798 | at most 2,000 |
-| Setup, functional mode, slow corner | +138.0 ps | +50.4 ps, missed | at least +100 ps |
-| Hold, fast corner | +8.2 ps | +8.1 ps | at least +5 ps |
-| Placed cells at the top | 34,966 | 35,544 | |
-| Scan | 108 chains, longest 341 | 68 new flops in chains of their own clock, longest 382, scan shift check passes | at most 400 |
-| SLVT share at the top / in all | 3.47% / 1.07% | 3.65% / 1.11% (project check) | at most 28% |
-| Testbench on the patched RTL | | 12 runs (11 frozen and `clear_on_read`), all pass; coverage passes; mutants 96.7% and 95% (run E3) | at most 12 runs |
-
-The changes from release 1.2 are listed below. Stage margins are the
-largest optimism of a stage over sign-off on the worst 1,000 endpoints,
-against 35.3 ps. The hold gap is the flow's routed hold less sign-off's on
-the top's worst 100 hold endpoints.
+The changes of release 1.3 from release 1.2 are listed below. Stage margins
+are the largest optimism of a stage over sign-off on the worst 1,000
+endpoints, against 35.3 ps. The hold gap is the flow's routed hold less
+sign-off's on the top's worst 100 hold endpoints.
 
 | Figure | Release 1.2 | Release 1.3 |
 |---|---|---|
@@ -120,56 +128,59 @@ The work stands as follows.
 
 | Item | State |
 |---|---|
-| Specification, interface, review table, protocol models | done |
+| Specification, interface, review table, protocol models | done, with ECO 1 in the interface's sections 5.2, 5.4 and 7.1 and the specification's sections 2.3, 2.6 and 7.4 |
 | Reference model, RTL of both levels, top testbench (11 runs) | done, every run passes |
-| Slice outline at 54% utilization | applied, 54.2% of the core on the final layout (S37) |
-| Whole sign-off run of the slice | SIGNOFF PASS (S37, recorded), and with `--release` (S38) |
-| Whole sign-off run of the top | SIGNOFF PASS (T47, recorded), and with `--release` (T48) |
-| Flat timing across both levels, both modes, both corners | pass (T47 build, section 2) |
-| `make signoff` from a clean checkout of commit e92615c | 17 of 21 steps pass in 46 minutes; `check-rc-fit`, `check-stage-margins`, `check-clock-plan-slice` and `check-clock-plan-top` fail, as `signoff/pending` lists them |
-| Hand-off views (`make handoff`) | built in the clone of that `make signoff`, from the layouts of S37 and T47 |
+| ECO 1 patches (RTL, model, testbench with the run `clear_on_read`) | done, 12 runs pass on the patched RTL and both netlists (bench and gatesim of E4) |
+| Slice outline at 54% utilization | applied, 54.2% of the core on the final layout (S37, S39) |
+| Whole sign-off run of the slice | SIGNOFF PASS (S39, recorded, and with `--release` (S40)) |
+| Whole sign-off run of the frozen top | SIGNOFF PASS (T49, recorded, and with `--release` (T50)) |
+| Whole sign-off run of the top with ECO 1 | SIGNOFF PASS (E4, recorded), and with `--release` (E5) |
+| Flat timing across both levels, both modes, both corners | pass on the top with ECO 1 (E4, section 2) |
+| `make signoff` from a clean checkout of commit 4c04d74 | 20 of 24 steps pass in 85 minutes, and all three configurations SIGNOFF PASS; `check-rc-fit`, `check-stage-margins`, `check-clock-plan-slice` and `check-clock-plan-top` fail, as `signoff/pending` lists them |
+| Hand-off views (`make handoff`) | built in the clone of that `make signoff`, from the layouts of S39 and E4, and release 1.3's with `HANDOFF_RELEASE=1.3` |
 | Wire RC fit, stage margins, clock plan | missed, in `signoff/pending` with their measured causes (section 3) |
 
 ## 2 Targets and results
 
 The targets of the specification are compared below with the latest result
 and the run that gave it. Runs are named as in the run table in `runs/`,
-S for the slice and T for the top, each with its run record there. Setup
+S for the slice, T for the frozen top and E for the top with ECO 1, each
+with its run record there. Setup
 slack is at the slow corner and hold slack at the fast corner. A row marked
 "build" was read from the flow's reports or the project's checks on the
 layouts that the run judged.
 
-| Item | Target | Slice `mrl_slice` | Top `mrl` |
-|---|---|---|---|
-| Clock `clk`, setup slack at SS | 850 MHz (1,176.5 ps), slack at least 0 | +182.7 ps (S37) | +138.0 ps (T47) |
-| Hold slack, fast corner | at least 0, about 10 ps kept in the slice | +13.8 ps (S37) | +8.2 ps (T47) |
-| Placed worst / total setup slack at SS | worst no worse than -59 ps | +75.9 / 0 ps at global placement, +53.8 ps at the placement stage, with the planned clock latencies (S37 build) | -117.0 / -169.9 ps with the planned clock latencies (T47 build), missed |
-| Cells, first synthesis | | 14,998 (S37 build) | 25,429 (T47 build) |
-| Cells, placed | 24,000 a slice, 17,000 top, 209,000 block | 16,322 (S37 build) | 33,545 (T47 build) |
-| Cells, routed | ceiling 48,000 a slice, 34,000 top | 17,713 (S37 build) | 34,966 (T47 build), above the ceiling |
-| Block cells, routed | 209,000 | | 176,670 (8 x 17,713 + 34,966) |
-| `WALK_CONTEXTS` | 4 to 16, placed slice nearest 24,000 | 16 (runs S12 to S14) | |
-| Slice utilization | 54% | 54.2% final, 53.2% placed (S37 build) | |
-| Die | twice as wide as tall, channels at most 12 um; at most 14,600 and 160,000 um2 | 122.148 x 118.8 um, 14,511 um2 (S37) | 559.44 x 279.72 um, 156,487 um2, channels 11.772 and 11.880 um (T47) |
-| `clk` insertion, pin to every register | 595 +- 50 ps at SS | 183.9 to 201.7 ps inside the slice (S37 build) | 563.6 to 622.6 ps through the slices, mean 602.3 ps (T47, project check) |
-| `reg_clk` insertion | 714 +- 50 ps at SS | | 720.3 to 723.3 ps (T47, project check) |
-| Clock skew | at most 100 ps | 17.8 ps (S37 build) | 43.0 ps at the top's registers (T47 build), 59.1 ps through the slices (T47, project check) |
-| Static IR drop | 0.5% slice, 2.5% top, 3% block | 0.301% (S37) | 1.739% (T47), 2.04% for both levels |
-| Power, workload | | 53.32 mW (S37) | 433.2 mW, 426.6 mW of it in the slices (T47) |
-| SLVT share | at most 28% at each level and in all | 0.47% (S37 build) | 3.47% top, 1.07% in all (T47 build) |
-| Scan | chains of at most 400 flops, clocks never mixed | 10 chains of 350 to 352 flops | 108 chains, the top's 28 chains of 167 (`reg_clk`) and 320 to 341 flops stitched by clock leaf with the flop at each port kept, flushed by the scan shift check (T47 build) |
-| Walks per 1,000 cycles, workload | at least 1,000 | 1,295 (S37) | same bench |
-| First chunk latency | at most 12 cycles | 11 cycles (S37) | same bench |
-| One group alone | 90% to 100% of the stated or derived ceiling | 1,000 for 1 and 4 chunks, 977 to 1,000 for 3 chunks on staggered channels, 391 for 8 chunks (derived 384), 500 for one bank (S37) | same bench |
-| Line and branch coverage | 90% | 100% and 100% (S37) | 100% and 100% (T47) |
-| Mutants caught, all and control | 85% and 70% | 93.3% and 90% (S37) | 96.7% and 95% (T47) |
-| DRC and LVS | clean | clean (S37) | clean (T47) |
-| Flat timing across the slice boundary | slack at least 0, both modes and corners | | setup +130.2 ps (slow), hold +8.2 ps (fast) in the functional mode, +1,023.9 and +8.2 ps in the shift mode (T47, project check) |
-| Wire RC fit | 90% of nets over 20 um within 10% | 54.1% by the global route (S37 build, check-rc-fit), missed | 54.3% by the global route (T47 build, check-rc-fit), missed |
-| Stage margins | at most 35.3 ps from placement on | placement 18.7 ps, tree 9.8 ps, global route 35.8 ps, routed 0.2 ps (S37 build, check-stage-margins), missed at global route | placement 167.9 ps, tree 133.0 ps, global route 61.5 ps, routed 3.0 ps (T47 build, check-stage-margins), missed |
-| Planned clock latencies against the routed tree | at most 5 ps a group (project check) | 10.7 ps at the slow corner, 3.6 ps at the fast (S37, check-clock-plan-slice), missed | 23.6 ps (T47, check-clock-plan-top), missed |
-| Routed hold, flow less sign-off | under the routed repair's 8 ps margin on the worst 100 hold endpoints (project check) | | largest 0.2 ps (T47, check-hold-gap) |
-| Testbench run time | 67 and 54 s against 40 s (S37, T47), which sign-off notes as making gatesim and mutants slow. |
+| Item | Target | Slice `mrl_slice` | Top `mrl`, release 1.3 | Top with ECO 1, release 1.4 |
+| --- | --- | --- | --- | --- |
+| Clock `clk`, setup slack at SS | 850 MHz (1,176.5 ps), slack at least 0 | +182.7 ps (S37) | +138.0 ps (T47) | +104.2 ps (E4) |
+| Hold slack, fast corner | at least 0, about 10 ps kept in the slice | +13.8 ps (S37) | +8.2 ps (T47) | +8.2 ps (E4) |
+| Placed worst / total setup slack at SS | worst no worse than -59 ps | +75.9 / 0 ps at global placement, +53.8 ps at the placement stage, with the planned clock latencies (S37 build) | -117.0 / -169.9 ps with the planned clock latencies (T47 build), missed | as release 1.3, since the ECO edits the routed top |
+| Cells, first synthesis |  | 14,998 (S37 build) | 25,429 (T47 build) | 25,837 (patched RTL, E4 build) |
+| Cells, placed | 24,000 a slice, 17,000 top, 209,000 block | 16,322 (S37 build) | 33,545 (T47 build) | 35,639 after the ECO's placement (E4 build) |
+| Cells, routed | ceiling 48,000 a slice, 34,000 top | 17,713 (S37 build) | 34,966 (T47 build), above the ceiling | 35,639 (E4 build), above the ceiling |
+| Block cells, routed | 209,000 |  | 176,670 (8 x 17,713 + 34,966) | 177,343 (8 x 17,713 + 35,639) |
+| `WALK_CONTEXTS` | 4 to 16, placed slice nearest 24,000 | 16 (runs S12 to S14) |  |  |
+| Slice utilization | 54% | 54.2% final, 53.2% placed (S37 build) |  |  |
+| Die | twice as wide as tall, channels at most 12 um; at most 14,600 and 160,000 um2 | 122.148 x 118.8 um, 14,511 um2 (S37) | 559.44 x 279.72 um, 156,487 um2, channels 11.772 and 11.880 um (T47) | 559.44 x 279.72 um, unchanged (E4, frozen outline) |
+| `clk` insertion, pin to every register | 595 +- 50 ps at SS | 183.9 to 201.7 ps inside the slice (S37 build) | 563.6 to 622.6 ps through the slices, mean 602.3 ps (T47, project check) | 564.2 to 622.6 ps through the slices, mean 602.3 ps (E4, project check) |
+| `reg_clk` insertion | 714 +- 50 ps at SS |  | 720.3 to 723.3 ps (T47, project check) | 720.3 to 743.5 ps (E4, project check) |
+| Clock skew | at most 100 ps | 17.8 ps (S37 build) | 43.0 ps at the top's registers (T47 build), 59.1 ps through the slices (T47, project check) | 58.5 ps through the slices, 23.2 ps on `reg_clk` (E4, project check) |
+| Static IR drop | 0.5% slice, 2.5% top, 3% block | 0.301% (S37) | 1.739% (T47), 2.04% for both levels | 1.739% (E4), 2.04% for both levels |
+| Power, workload |  | 53.32 mW (S37) | 433.2 mW, 426.6 mW of it in the slices (T47) | 433.3 mW, 426.6 mW of it in the slices (E4) |
+| SLVT share | at most 28% at each level and in all | 0.47% (S37 build) | 3.47% top, 1.07% in all (T47 build) | 3.47% top, 1.08% in all (E4, project check) |
+| Scan | chains of at most 400 flops, clocks never mixed | 10 chains of 350 to 352 flops | 108 chains, the top's 28 chains of 167 (`reg_clk`) and 320 to 341 flops stitched by clock leaf with the flop at each port kept, flushed by the scan shift check (T47 build) | 108 chains, the top's 28 chains of 172 (`reg_clk`) and 320 to 378 flops, the 68 new flops in chains of their own clock, flushed by the scan shift check (E4 build) |
+| Walks per 1,000 cycles, workload | at least 1,000 | 1,295 (S37) | same bench | 1,295 (E4) |
+| First chunk latency | at most 12 cycles | 11 cycles (S37) | same bench | 11 cycles (E4) |
+| One group alone | 90% to 100% of the stated or derived ceiling | 1,000 for 1 and 4 chunks, 977 to 1,000 for 3 chunks on staggered channels, 391 for 8 chunks (derived 384), 500 for one bank (S37) | same bench | same bench (E4) |
+| Line and branch coverage | 90% | 100% and 100% (S37) | 100% and 100% (T47) | 100% and 100% (E4) |
+| Mutants caught, all and control | 85% and 70% | 93.3% and 90% (S37) | 96.7% and 95% (T47) | 96.7% and 95% (E4) |
+| DRC and LVS | clean | clean (S37) | clean (T47) | clean (E4) |
+| Flat timing across the slice boundary | slack at least 0, both modes and corners |  | setup +130.2 ps (slow), hold +8.2 ps (fast) in the functional mode, +1,023.9 and +8.2 ps in the shift mode (T47, project check) | setup +128.4 ps (slow), hold +8.2 ps (fast) in the functional mode, +1,024.0 and +8.2 ps in the shift mode (E4, project check) |
+| Wire RC fit | 90% of nets over 20 um within 10% | 54.1% by the global route (S37 build, check-rc-fit), missed | 54.3% by the global route (T47 build, check-rc-fit), missed | as release 1.3 |
+| Stage margins | at most 35.3 ps from placement on | placement 18.7 ps, tree 9.8 ps, global route 35.8 ps, routed 0.2 ps (S37 build, check-stage-margins), missed at global route | placement 167.9 ps, tree 133.0 ps, global route 61.5 ps, routed 3.0 ps (T47 build, check-stage-margins), missed | as release 1.3 |
+| Planned clock latencies against the routed tree | at most 5 ps a group (project check) | 10.7 ps at the slow corner, 3.6 ps at the fast (S37, check-clock-plan-slice), missed | 23.6 ps (T47, check-clock-plan-top), missed | as release 1.3 |
+| Routed hold, flow less sign-off | under the routed repair's 8 ps margin on the worst 100 hold endpoints (project check) |  | largest 0.2 ps (T47, check-hold-gap) | largest 0.1 ps (E4, check-hold-gap) |
+| Testbench run time | 40 s (sign-off's note) | 81 s (S39) | 64 s (T49) | 84 s (E4) |
 
 ## 3 Open items
 
@@ -181,15 +192,14 @@ flow figures stand in `signoff/pending` under the project's own keys.
 | Wire RC fit | 54.3% of the nets over 20 um of both levels within 10% of extracted capacitance by the flow's global-route estimate, against 90% (S37 and T47 builds, 54.6% in release 1.2). Four attempts were made: a least-squares fit on routed lengths, a trimmed fit on the global route's own lengths, which the flow reads, a spacing rule on long nets (56.2% on the slice, left off) and a fit for the most nets within 10% (53.5% at 689 more top cells, left off). The fit is limited by how full the tracks beside each wire are. Extracted capacitance per routed micron runs from 0.83 to 1.22 times the fitted value on the slice and from 0.89 to 1.40 on the top between the emptiest and the fullest quarter of the nets, which one value per layer cannot follow, while the global route's length error, vias and pins do not limit the fit (release 1.1 layouts, run record of the causes of the RC fit). Release 1.3 did not work on it. |
 | Stage margins | the flow's stages read more setup slack than sign-off on the worst 1,000 endpoints: the slice's global route by 35.8 ps (3 endpoints, S37 build; placement 45.3 ps in release 1.2, now 18.7 ps), and the top's placement, tree and global route by 167.9, 133.0 and 61.5 ps (T47 build; 238.6, 86.6 and 54.9 ps in release 1.2), against 35.3 ps. The hold needs of the clock plan are now padded at placement, and the repairs after the tree pad only what the built tree adds (top hold buffers 1,532 to 756). Of the top's 143 endpoints over the margin at placement, hold buffers of the tree and the global route lead 28 (125 in release 1.2), the tree's repair buffers, resizing and rewiring 67 and wire estimates 48. At the tree, 17 carry hold buffers of the global route (up to 133.0 ps) and 35 are wire estimates, and at the global route all 5 are wire estimates, as are the slice's 3 (make report-margin-causes, run record of the releases). Of the wire estimates, the placement estimate reads a full-track net's capacitance 23% low in the median (release 1.2 layouts), and long M7 wires over the slices add to the global route's error (run records of the top's clock plan and of the wire-estimate causes). Timing the tree's repair on a global route raised the margins (runs W1 and W2). The builds are noisy: J2, built from latencies measured on J1, read 73.7 ps at the slice's placement and 262.1 ps at the top's (run record of the releases). |
 | Placed top | -117.0 ps worst and -169.9 ps total setup slack at placement with the planned latencies (T47 build), against a target of -59 ps (release 1.2: -50.8 ps). The path from queue 6's to queue 7's full flag (+121.4 ps in release 1.2) is left over slice 2 by global placement, so the repair after it buffers two nets whose estimates lead round the slice, and the buffers stay beside the slice when legalization moves the logic into strips 121.8 um apart. Three slew buffers on the last net cost 139.5 ps and one buffer placed 50 um from its gate 121.3 ps (run record of the placed top's worst path). No fix was tried. |
-| ECO 1 setup | +50.4 ps against the ECO's goal of +100 ps (run E1). The clear reaches the gate ahead of each counter's adder through a decode with a fanout of 32, about 150 ps after the counter's own output. A clear registered for each counter in the RTL patch is the fix, and it was not made (run record of ECO 1). |
-| ECO 1 testbench | the test patch's five cases run as one run, `clear_on_read`, and design, bench, coverage and mutants pass on the patched RTL (run E3). The specification's section 2.3 now states that the port registers take each reset one edge ahead. Gate-level runs of the joined run were not made, and the twelve runs take 73 s against the 40 s aimed at. CI runs the ECO's early check on its synthesized netlist, not its design check or testbench. |
+| ECO 1 testbench | the test patch's five cases run as one run, `clear_on_read`, and design, bench, coverage and mutants pass on the patched RTL (runs E3 and E4). Gatesim passes the joined run on the synthesized and the final netlist (E4). The twelve runs take 84 s against the 40 s aimed at (E4). A second draw of mutants (`--seed 2`, run E3) caught 83.3% of all, against 85%, and 70% in control logic; its 11 survivors all lie in logic of release 1.3 (bank arbiters, retire queue, request crossbar, a column merge, the editor) and were not worked on. The sign-off draw is the first one. CI runs the ECO's lock and design checks and its early check on the synthesized patched RTL, not its bench, since CI already takes about 1,350 s. |
 | Planned clock latencies | the measured values miss the routed trees of the release by up to 10.7 ps in the slice (context gates) and 23.6 ps at the top (a tap), against the check's 5 ps. Each build balances its own tree, and a rebuild from values measured one build earlier moved single groups by up to 10.7 ps in the slice and 38.7 ps at the top (runs R5, R8, J2). The values of release 1.2 (top) and run R4 (slice) are kept (MRL specification, section 10.5). |
-| Top cell count | 34,966 routed cells against the specification's ceiling of 34,000 (T47 build), from 35,505 in release 1.2. Hold buffers fell from 1,532 to 756, and placement holds 33,545 cells. |
+| Top cell count | 34,966 routed cells against the specification's ceiling of 34,000 (T47 build), from 35,505 in release 1.2. Hold buffers fell from 1,532 to 756, and placement holds 33,545 cells. ECO 1 adds 673 cells net (35,639, E4). |
 | Slice hold buffers | 1,153 in the slice (S37 build) against 962 in release 1.2, because the placement padding of the SRAM inputs pads 185 inputs that the tree's repair alone padded at 32 (run record of the slice clock plan). |
-| Top setup at sign-off | +138.0 ps (T47) against +146.2 ps in release 1.2. The worst path runs inside the top's counters, and the repairs took other choices with the slice's new views and the new routed parasitics. Hold rose from +6.2 to +8.2 ps, and the flow's routed timing is now sign-off's (run record of the routed hold against sign-off). |
+| Top setup at sign-off | +104.2 ps on the top with ECO 1 (E4) against +138.0 ps in release 1.3 (T47) and the ECO's goal of +100 ps. The worst path is counter 3's own adder, whose launching register's clock leaf now carries the ECO's new registers (clock-to-output 134.0 ps); no ECO cell lies in series with the adder (run record of ECO 1). |
 | Slice utilization | the final slice uses 54.2% of its core (S37), two tenths of a point over the 54% aimed at, because repair after the tree adds cells. The floorplan check judges the placed slice at 53.2% and passes. |
-| Testbench run time | 67 and 54 s against 40 s (S37, T47), which sign-off notes as making gatesim and mutants slow. |
-| Scan chains | 10 slice chains of up to 352 flops, so the quarter kept in reserve at synthesis has been used, and top chains of up to 341 flops (the limit of 400 still holds). The flow checks the top's chains after the restitch for length only, and the scan shift check of `make signoff` flushes every chain of the routed netlist (review row D5). |
+| Testbench run time | 81, 64 and 84 s against 40 s (S39, T49, E4), which sign-off notes as making gatesim and mutants slow. |
+| Scan chains | 10 slice chains of up to 352 flops, so the quarter kept in reserve at synthesis has been used, and top chains of up to 378 flops with ECO 1 (the limit of 400 still holds). The flow checks the top's chains after the restitch for length only, and the scan shift check of `make signoff` flushes every chain of the routed netlist (review row D5). |
 | Latency | 11 cycles to the first chunk, one more than the plan's 10, within the limit of 12 (MRL specification, section 4.2). |
 | Power estimates | the SRAMs' power is what their typical-only Liberty states, so power and IR drop are estimates, as sign-off notes. |
 | One-group rate of long lists | for lists over four chunks the design gives less than the bank ceiling, because parked walks hold their contexts. The MRL specification (section 8.3) derives the rate from a closed loop of the walk contexts, and the bench holds k = 8 to 90% of it (391 against 384). The derivation is an estimate that treats each SRAM as a queue, and only k = 8 is checked. |
@@ -203,10 +213,11 @@ The test command is `make ci`, which `.ci/run` calls after installing the
 system packages that it uses. It runs the testbench, coverage and mutants at
 both levels through sign-off, the slice's flow through global placement with
 its equivalence check and floorplan check, the top's synthesis, and the early
-sign-off check of both levels. For ECO 1 it applies the patches, synthesizes
-the patched RTL and runs the early check of `signoff/mrl_eco1.toml` on that
-netlist (lock and constraints), but not its design check or testbench, which
-fail (section 3). Its steps are listed in `ci.mk`.
+sign-off check of both levels. For ECO 1 it applies the patches, runs the
+lock and design checks of `signoff/mrl_eco1.toml`, synthesizes the patched
+RTL and runs the early check on that netlist. The ECO's testbench, coverage
+and mutants run in `make signoff` only, since CI already takes about 1,350 s
+against the 20 minutes it aims at. Its steps are listed in `ci.mk`.
 
 The main targets are listed below. Results go to `build/`, which can be a
 link to a scratch folder.
@@ -214,14 +225,14 @@ link to a scratch folder.
 | Target | Result |
 |---|---|
 | `make ci` | the checks run on every landing |
-| `make signoff` | both levels from a clean checkout to GDS, a whole sign-off run of each, then every project check; `SIGNOFF_FLAGS=--release` or `--record` is passed to both whole runs |
+| `make signoff` | both levels from a clean checkout to GDS, a whole sign-off run of each, every project check, then ECO 1 on the routed top, its whole sign-off run and the top's checks on it; `SIGNOFF_FLAGS=--release` or `--record` is passed to all three whole runs |
 | `make bench` | the top testbench through sign-off |
 | `make model` | the two protocol models (needs the Murphi model checker, Debian package rumur) |
 | `make slice-final slice-views` | the routed slice, its GDS and its timing views |
 | `make top-gds` | the routed top and its merged GDS, from the slice's views |
-| `make images` | the layout picture above, from the routed levels |
-| `make handoff` | the top's hand-off views (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC) in `build/handoff` |
-| `make port-map` | the generated pin map in `doc/port_map.rst`, from the routed top |
+| `make images` | the layout pictures, of the routed slice and of the top with ECO 1 |
+| `make handoff` | the hand-off views of the top with ECO 1 (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC) in `build/handoff`; with `HANDOFF_RELEASE=1.3` those of the frozen top in `build/handoff_1.3` |
+| `make port-map` | the generated pin map in `doc/port_map.rst`, from the routed top with ECO 1 |
 | `make check-*` | the project's own checks (`checks.mk`), among them `check-rc-fit` and `check-stage-margins` for the flow figures |
 | `make top-equiv` | the routed top proved equal to its RTL with scan held off and the slices boxed |
 | `make eco1-source`, `make eco1-synth` | the ECO 1 patches in `eco/` applied to a copy of the sources in `build/eco1/src`, its design file, and its synthesis |
@@ -261,6 +272,7 @@ The project needs these tools on the machine:
 | `tools/` | tool commands, synthesis and equivalence scripts, versions |
 | `scripts/` | project checks (scan shift, unknown outputs, SLVT share, clock insertion, flat timing, floorplans) |
 | `tests/cases/` | bad inputs on which each project check is seen to fail |
+| `eco/` | ECO 1: the RTL, model and testbench patches, the list of copied cones and the stages on the routed top |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `runs/` | run table and run records |
 | `doc/` | specification, interface, review table, protocol models, integration notes |
