@@ -277,8 +277,8 @@ retire queue's age order, the request crossbar's per-channel credit bound, a
 column merge's arbiter, and two donor terms of the editor. They were not
 worked on. The sign-off draw is the first one.
 
-Gate-level runs of the joined run, on the synthesized and the final netlist,
-were not made.
+Run E3 made no gate-level run of the joined run. Gatesim of run E4 ran it
+on the synthesized and the final netlist, and it passed (section 5).
 
 5 Release runs
 ==============
@@ -311,7 +311,9 @@ simulation with annotated timing was run on the clear's transfer between the
 clocks (review row F1), the second draw of mutants in run E3 fell short of
 85%, and CI runs the ECO's lock and design checks and its early check but
 not its bench (section 4 and the README). The testbench's twelve runs took
-84 s in run E4, against the 40 s that sign-off aims at.
+84 s in run E4, against the 40 s that sign-off aims at. The table of reset
+edges added to section 2.3 of the specification after the review of ECO 1
+describes release 1.3's reset distribution and was not reviewed.
 
 The whole run of E2 failed bench, coverage, mutants and gatesim, and record.
 Its build folder held a copy of the sources with only the RTL patch applied,
