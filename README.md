@@ -192,7 +192,7 @@ flow figures stand in `signoff/pending` under the project's own keys.
 | Wire RC fit | 54.3% of the nets over 20 um of both levels within 10% of extracted capacitance by the flow's global-route estimate, against 90% (S37 and T47 builds, 54.6% in release 1.2). Four attempts were made: a least-squares fit on routed lengths, a trimmed fit on the global route's own lengths, which the flow reads, a spacing rule on long nets (56.2% on the slice, left off) and a fit for the most nets within 10% (53.5% at 689 more top cells, left off). The fit is limited by how full the tracks beside each wire are. Extracted capacitance per routed micron runs from 0.83 to 1.22 times the fitted value on the slice and from 0.89 to 1.40 on the top between the emptiest and the fullest quarter of the nets, which one value per layer cannot follow, while the global route's length error, vias and pins do not limit the fit (release 1.1 layouts, run record of the causes of the RC fit). Release 1.3 did not work on it. |
 | Stage margins | the flow's stages read more setup slack than sign-off on the worst 1,000 endpoints: the slice's global route by 35.8 ps (3 endpoints, S37 build; placement 45.3 ps in release 1.2, now 18.7 ps), and the top's placement, tree and global route by 167.9, 133.0 and 61.5 ps (T47 build; 238.6, 86.6 and 54.9 ps in release 1.2), against 35.3 ps. The hold needs of the clock plan are now padded at placement, and the repairs after the tree pad only what the built tree adds (top hold buffers 1,532 to 756). Of the top's 143 endpoints over the margin at placement, hold buffers of the tree and the global route lead 28 (125 in release 1.2), the tree's repair buffers, resizing and rewiring 67 and wire estimates 48. At the tree, 17 carry hold buffers of the global route (up to 133.0 ps) and 35 are wire estimates, and at the global route all 5 are wire estimates, as are the slice's 3 (make report-margin-causes, run record of the releases). Of the wire estimates, the placement estimate reads a full-track net's capacitance 23% low in the median (release 1.2 layouts), and long M7 wires over the slices add to the global route's error (run records of the top's clock plan and of the wire-estimate causes). Timing the tree's repair on a global route raised the margins (runs W1 and W2). The builds are noisy: J2, built from latencies measured on J1, read 73.7 ps at the slice's placement and 262.1 ps at the top's (run record of the releases). |
 | Placed top | -117.0 ps worst and -169.9 ps total setup slack at placement with the planned latencies (T47 build), against a target of -59 ps (release 1.2: -50.8 ps). The path from queue 6's to queue 7's full flag (+121.4 ps in release 1.2) is left over slice 2 by global placement, so the repair after it buffers two nets whose estimates lead round the slice, and the buffers stay beside the slice when legalization moves the logic into strips 121.8 um apart. Three slew buffers on the last net cost 139.5 ps and one buffer placed 50 um from its gate 121.3 ps (run record of the placed top's worst path). No fix was tried. |
-| ECO 1 testbench | the test patch's five cases run as one run, `clear_on_read`, and design, bench, coverage and mutants pass on the patched RTL (runs E3 and E4). Gatesim passes the joined run on the synthesized and the final netlist (E4). The twelve runs take 84 s against the 40 s aimed at (E4). A second draw of mutants (`--seed 2`, run E3) caught 83.3% of all, against 85%, and 70% in control logic; its 11 survivors all lie in logic of release 1.3 (bank arbiters, retire queue, request crossbar, a column merge, the editor) and were not worked on. The sign-off draw is the first one. CI runs the ECO's lock and design checks and its early check on the synthesized patched RTL, not its bench, since CI already takes about 1,350 s. |
+| ECO 1 testbench | the test patch's five cases run as one run, `clear_on_read`, and design, bench, coverage and mutants pass on the patched RTL (runs E3 and E4). Gatesim passes the joined run on the synthesized and the final netlist (E4). The twelve runs take 84 s against the 40 s aimed at (E4). A second draw of mutants (`--seed 2`, run E3) caught 83.3% of all, against 85%, and 70% in control logic; its 11 survivors all lie in logic of release 1.3 (bank arbiters, retire queue, request crossbar, a column merge, the editor) and were not worked on. The sign-off draw is the first one. CI runs the ECO's lock and design checks and its early check on the synthesized patched RTL, not its bench, since CI takes 1,422 s (trial on commit daf34cb). |
 | Planned clock latencies | the measured values miss the routed trees of the release by up to 10.7 ps in the slice (context gates) and 23.6 ps at the top (a tap), against the check's 5 ps. Each build balances its own tree, and a rebuild from values measured one build earlier moved single groups by up to 10.7 ps in the slice and 38.7 ps at the top (runs R5, R8, J2). The values of release 1.2 (top) and run R4 (slice) are kept (MRL specification, section 10.5). |
 | Top cell count | 34,966 routed cells against the specification's ceiling of 34,000 (T47 build), from 35,505 in release 1.2. Hold buffers fell from 1,532 to 756, and placement holds 33,545 cells. ECO 1 adds 673 cells net (35,639, E4). |
 | Slice hold buffers | 1,153 in the slice (S37 build) against 962 in release 1.2, because the placement padding of the SRAM inputs pads 185 inputs that the tree's repair alone padded at 32 (run record of the slice clock plan). |
@@ -216,8 +216,9 @@ its equivalence check and floorplan check, the top's synthesis, and the early
 sign-off check of both levels. For ECO 1 it applies the patches, runs the
 lock and design checks of `signoff/mrl_eco1.toml`, synthesizes the patched
 RTL and runs the early check on that netlist. The ECO's testbench, coverage
-and mutants run in `make signoff` only, since CI already takes about 1,350 s
-against the 20 minutes it aims at. Its steps are listed in `ci.mk`.
+and mutants run in `make signoff` only, since CI takes 1,422 s with the
+ECO's steps against the 20 minutes it aims at (trial on commit daf34cb, an
+empty HOME and a fresh clone, 9 of 9 steps passed). Its steps are listed in `ci.mk`.
 
 The main targets are listed below. Results go to `build/`, which can be a
 link to a scratch folder.
