@@ -5,6 +5,7 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
+-include flow/grade.mk
 -include tools/tools.mk
 -include flow/flow.mk
 -include flow/top.mk
@@ -13,6 +14,7 @@ SHELL := /bin/bash
 -include ci.mk
 -include eco/eco1.mk
 -include eco/eco1_layout.mk
+-include flow/grade_build.mk
 -include flow/handoff.mk
 
 SIGNOFF ?= signoff

@@ -56,8 +56,16 @@ SIGNOFF_SDC_DIR ?= /opt/signoff
 SLICE_DIR      = $(BUILD_DIR)/mrl_slice
 SLICE_SYNTH    = $(SLICE_DIR)/synth
 SLICE_NETLIST  = $(SLICE_SYNTH)/mrl_slice.v
+SLICE_SDC     ?= constraints/mrl_slice_func$(GRADE_SUFFIX).sdc
+
+# A grade is built from release 1.4's sources, the copy with ECO 1 that
+# eco/eco1.mk writes into the grade's own build folder.
+ifneq ($(GRADE),)
+SLICE_RTL     ?= $(addprefix $(BUILD_DIR)/eco1/src/,$(RTL_FILES))
+TOP_RTL       ?= $(addprefix $(BUILD_DIR)/eco1/src/,$(RTL_FILES))
+endif
 SLICE_RTL     ?= $(RTL_FILES)
-SLICE_SDC     ?= constraints/mrl_slice_func.sdc
+TOP_RTL       ?= $(RTL_FILES)
 
 # $(1) top, $(2) output folder, $(3) RTL, $(4) SDC, $(5) black boxes
 define run_synthesis
@@ -84,10 +92,10 @@ slice-synth: $(SLICE_NETLIST)
 TOP_DIR        = $(BUILD_DIR)/mrl
 TOP_SYNTH      = $(TOP_DIR)/synth
 TOP_NETLIST    = $(TOP_SYNTH)/mrl.v
-TOP_SDC       ?= constraints/mrl_func.sdc
+TOP_SDC       ?= constraints/mrl_func$(GRADE_SUFFIX).sdc
 
-$(TOP_NETLIST): $(RTL_FILES) $(TOP_SDC) tools/synth.tcl $(KIT_DIR)/kit.mk
-	$(call run_synthesis,mrl,$(TOP_SYNTH),$(RTL_FILES),$(TOP_SDC),mrl_slice)
+$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(KIT_DIR)/kit.mk
+	$(call run_synthesis,mrl,$(TOP_SYNTH),$(TOP_RTL),$(TOP_SDC),mrl_slice)
 
 .PHONY: top-synth
 top-synth: $(TOP_NETLIST)
@@ -113,7 +121,7 @@ SLICE_ORFS_CALL = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(TOOL_THREADS) \
   SLICE_NETLIST=$(abspath $(SLICE_NETLIST)) \
   SLICE_SDC=$(abspath $(SLICE_SDC)) \
-  SLICE_SCAN_CHAINS=$(SLICE_SCAN_CHAINS)
+  SLICE_SCAN_CHAINS=$(SLICE_SCAN_CHAINS) GRADE=$(GRADE)
 SLICE_ORFS = $(SLICE_ORFS_CALL) WORK_HOME=$(abspath $(SLICE_ORFS_DIR))
 
 SLICE_PLACE_STAGES = do-1_synth do-2_1_floorplan do-2_2_floorplan_macro \
@@ -289,4 +297,4 @@ slice-views: $(SLICE_VIEWS)
 
 # Whole sign-off run of the finished slice
 slice-signoff: $(SLICE_FINAL_DEF) $(SLICE_FINAL_GDS)
-	$(SIGNOFF) run signoff/mrl_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SLICE_SIGNOFF_DIR)
+	$(SIGNOFF) run signoff/mrl_slice$(GRADE_SUFFIX).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SLICE_SIGNOFF_DIR)

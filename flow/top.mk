@@ -23,7 +23,8 @@ TOP_FLOW        = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                     WORK_HOME=$(TOP_WORK) TOP_BUILD=$(TOP_WORK) \
                     SLICE_VIEW_DIR=$(abspath $(TOP_VIEWS)) \
                     TOP_SCAN_CHAINS=$(TOP_SCAN_CHAINS) PNR_TOP_TCL=$(PNR_TOP_TCL) PNR_HOLD_TCL=$(PNR_HOLD_TCL) \
-                    OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOP_THREADS)
+                    OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOP_THREADS) \
+                    PLATFORM_DIR=$(abspath $(KIT_DIR)) GRADE=$(GRADE)
 
 TOP_TARGETS     = top-floorplan top-place top-bumps top-report top-picture \
                   top-cts top-route top-final top-gds
@@ -208,7 +209,7 @@ top-signoff: $(TOP_FINAL_DIR)/mrl.def $(TOP_FINAL_DIR)/mrl.gds
 	@if pgrep -af "[s]ignoff run" | grep -v -e "--only" -e "--early" | grep -q .; then \
 	   echo "top: another whole sign-off run is going"; exit 1; \
 	 fi
-	$(SIGNOFF) run signoff/mrl.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(TOP_SIGNOFF_DIR)
+	$(SIGNOFF) run signoff/mrl$(GRADE_SUFFIX).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(TOP_SIGNOFF_DIR)
 
 # ----------------------------------------------------------------------------
 # Equivalence of the routed top
@@ -227,4 +228,4 @@ top-equiv:
 	EQUIV_BLACKBOXES=mrl_slice EQUIV_CLOCKS="clk reg_clk" \
 	EQUIV_REMOVE_PORTS=scan_out EQUIV_CONSTANTS=scan_en=0 \
 	TOOL_THREADS=$(TOOL_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
-	$(EQUIV_RUN) mrl $(TOP_EQUIV_NETLIST) $(TOP_SYNTH)/stages $(TOP_EQUIV_DIR) $(RTL_FILES)
+	$(EQUIV_RUN) mrl $(TOP_EQUIV_NETLIST) $(TOP_SYNTH)/stages $(TOP_EQUIV_DIR) $(TOP_RTL)

@@ -27,7 +27,7 @@ export CORNER               = WC
 # The netlist comes from the project's synthesis with the slices as black
 # boxes, so the flow's own synthesis only copies it.
 export SYNTH_NETLIST_FILES  = $(TOP_BUILD)/synth/mrl.v
-export SDC_FILE             = $(TOP_ROOT)/constraints/mrl_func.sdc
+export SDC_FILE             = $(TOP_ROOT)/constraints/mrl_func$(if $(GRADE),_$(GRADE)).sdc
 
 # ----------------------------------------------------------------------------
 # Slice views
@@ -181,3 +181,12 @@ export TOP_ECO_HOLD_MARGIN  = 8
 # ----------------------------------------------------------------------------
 
 export POST_FINAL_REPORT_TCL = $(TOP_FLOW)/final.tcl
+
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+
+# A grade other than 850 MHz changes the settings that its own file names
+ifneq ($(GRADE),)
+include $(TOP_FLOW)/config_$(GRADE).mk
+endif

@@ -155,3 +155,12 @@ export POST_DETAIL_ROUTE_TCL = $(SLICE_FLOW_DIR)detail_route.tcl
 # ----------------------------------------------------------------------------
 
 export POST_FINAL_REPORT_TCL = $(SLICE_FLOW_DIR)final.tcl
+
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+
+# A grade other than 850 MHz changes the settings that its own file names
+ifneq ($(GRADE),)
+include $(SLICE_FLOW_DIR)config_$(GRADE).mk
+endif

@@ -1,0 +1,45 @@
+# ============================================================================
+# grade_build.mk  Constraints and design files of the speed grades
+# ============================================================================
+
+# Included after eco/eco1.mk, whose patched copy of the sources and design
+# file of release 1.4 a grade starts from.
+
+# ---- Constraints of the grades ---------------------------------------------
+
+# Written into the source tree beside the 850 MHz files, so that their
+# difference shows in review
+GRADE_SDC_MODES = mrl_func mrl_shift mrl_slice_func mrl_slice_shift
+
+.PHONY: grade-sdc
+grade-sdc:
+	@for grade in $(GRADES); do \
+	   for mode in $(GRADE_SDC_MODES); do \
+	     case $$mode in mrl_slice_*) level=mrl_slice;; *) level=mrl;; esac; \
+	     python3 -B flow/grade_sdc.py --grade $$grade \
+	       --base-limits signoff/$$level.limits.toml --grade-limits signoff/$${level}_$$grade.limits.toml \
+	       constraints/$$mode.sdc constraints/$${mode}_$$grade.sdc || exit 1; \
+	   done; \
+	 done
+
+# ---- Design files of a grade -----------------------------------------------
+
+# Release 1.4's design files (the sources with ECO 1 and its added run),
+# with the grade's clock periods and constraints
+GRADE_DESIGN       = $(BUILD_DIR)/design.json
+GRADE_SLICE_DESIGN = $(BUILD_DIR)/designs/mrl_slice.json
+
+$(GRADE_DESIGN): $(ECO1_DESIGN) flow/grade_design.py signoff/mrl$(GRADE_SUFFIX).limits.toml
+	python3 -B flow/grade_design.py --limits signoff/mrl$(GRADE_SUFFIX).limits.toml --sdc $(TOP_SDC) $< $@
+
+$(GRADE_SLICE_DESIGN): designs/mrl_slice.json $(ECO1_SRC)/stamp eco/design.py $(wildcard $(ECO1_RUNS)) \
+                       flow/grade_design.py signoff/mrl_slice$(GRADE_SUFFIX).limits.toml
+	mkdir -p $(dir $@)
+	python3 -B eco/design.py designs/mrl_slice.json $(ECO1_SRC) $@.patched $(wildcard $(ECO1_RUNS))
+	python3 -B flow/grade_design.py --limits signoff/mrl_slice$(GRADE_SUFFIX).limits.toml --sdc $(SLICE_SDC) \
+	  $@.patched $@
+
+.PHONY: grade-design
+grade-design:
+	@test -n "$(GRADE)" || { echo "grade-design: give GRADE, one of $(GRADES)"; exit 1; }
+	$(MAKE) --no-print-directory $(GRADE_DESIGN) $(GRADE_SLICE_DESIGN)
