@@ -1499,3 +1499,269 @@ chain counts are 10 a slice and 28 at the top. The outline at 54%
 utilization of section 9.1 is applied, and both levels were signed off on
 it in runs S23 and T27 (release 1.0), S25 and T40 (release 1.1), S34
 and T43 (release 1.2), and S37 and T47 (release 1.3).
+The status of the 935 MHz grade of section 14 is given in the README.
+
+-----------------------
+14 935 MHz speed grade
+-----------------------
+
+The 935 MHz grade is a second implementation of release 1.4 from the same
+sources, and keeps its function, ``ID``, registers, outline, pins and grid.
+It is built with ``make GRADE=935`` into a build folder of its own, with the
+constraints ``constraints/*_935.sdc`` and the sign-off configurations
+``signoff/mrl_slice_935.toml`` and ``signoff/mrl_935.toml``. The limits below
+are the specification's for the grade. Every figure at 935 MHz that rests on
+a layout is an estimate from the layouts of release 1.4 (the slice of run
+S39 and the top with ECO 1 of run E4) and the typical-only SRAM views.
+
+14.1 Clocks
+~~~~~~~~~~~
+
+The clocks of the grade are listed below beside those of release 1.4, at
+the same slow corner (SS, 0.63 V, 100 C).
+
+=================  ===========  ===========  ===========  ===========  ===========
+Clock              Release 1.4  Period       Grade        Period       Change
+=================  ===========  ===========  ===========  ===========  ===========
+``clk``            850 MHz      1,176.5 ps   935 MHz      1,069.5 ps   -107.0 ps
+``reg_clk``        425 MHz      2,353.0 ps   467.5 MHz    2,139.0 ps   -214.0 ps
+``shift`` mode     100 MHz      10,000 ps    100 MHz      10,000 ps    none
+=================  ===========  ===========  ===========  ===========  ===========
+
+``reg_clk`` is still ``clk`` divided by two outside the block and timed as
+synchronous. Uncertainty stays at 35 ps for setup and 8 ps for hold, with 5%
+OCV on cells and nets and 10% on the macros (section 10.2). The insertion
+targets stay at 595 ps on ``clk`` and 714 ps on ``reg_clk``, each within
+50 ps, with skew at most 100 ps, because the trees of the parser and the
+replication engine do not change.
+
+14.2 Port budgets
+~~~~~~~~~~~~~~~~~
+
+The port budgets of the MRL interface, section 2, stay in time, because the
+parser and the replication engine keep their own delays. A budget is the
+delay outside the block from the mean clock arrival at the port registers,
+and the block keeps the rest of the period (its inner share) less 35 ps, so
+the inner share shrinks by 107.0 ps on ``clk`` and 214.0 ps on ``reg_clk``.
+
+=============  ===========  ========  ===================  ===================  ==========
+Interface      Clock        Budget    Inner share,         Inner share,         Grade,
+                                      release 1.4          grade                less 35 ps
+=============  ===========  ========  ===================  ===================  ==========
+Record stream  ``clk``      530 ps    646.5 ps (55.0%)     539.5 ps (50.4%)     504.5 ps
+Replication    ``clk``      470 ps    706.5 ps (60.1%)     599.5 ps (56.1%)     564.5 ps
+Register port  ``reg_clk``  1,200 ps  1,153.0 ps (49.0%)   939.0 ps (43.9%)     904.0 ps
+=============  ===========  ========  ===================  ===================  ==========
+
+The scan ports keep 25% of the period of their chain's clock in ``func``
+mode (267.4 ps on ``clk``, 534.8 ps on ``reg_clk``) and 4,000 ps in
+``shift`` mode. A layout's delays do not depend on the period, so each port
+path of run E4 would lose the same amount. The worst slacks of its inputs
+and outputs are listed below with the estimates at the grade.
+
+=============  =====================================  ===================  ===================
+Interface      Worst input path (E4)                  Release 1.4,         Grade (estimate),
+                                                      input / output       input / output
+=============  =====================================  ===================  ===================
+Record stream  ``rec_tvalid`` to a clock gate          +223.2 / +355.2 ps   +116.2 / +248.2 ps
+Replication    ``rsp_ready[3]`` to a clock gate        +178.8 / +359.5 ps   +71.8 / +252.5 ps
+Register port  ``csr_araddr[4]`` to ``csr_rdata[1]``  +117.7 / +824.4 ps   -96.3 / +610.4 ps
+=============  =====================================  ===================  ===================
+
+The register port's read path, from the read address through the read data
+select to ``u_csr.csr_rdata``, would miss by 96.3 ps. The grade keeps the
+RTL, so its top must recover that time in synthesis and placement. The
+top's worst internal path, the adder of counter 3 (``counter_value[97]`` to
+``counter_value[127]``, +104.2 ps in run E4), would read -2.8 ps.
+
+14.3 Slice boundary
+~~~~~~~~~~~~~~~~~~~
+
+Every slice port is registered on both sides, and the slice's constraints
+give each port 40% of the period as its delay outside the slice (MRL
+interface, section 9.1). A path between a slice register and a top register
+has one period less 35 ps. The slice may take its own share of that, and the
+wire and top logic between the slice pin and the top register keep the rest.
+
+==================================================  ===========  ===========
+Item                                                Release 1.4  Grade
+==================================================  ===========  ===========
+Path between registers, period less 35 ps           1,141.5 ps   1,034.5 ps
+Slice port budget, 40% of the period                470.6 ps     427.8 ps
+Slice's own share, path less budget                 670.9 ps     606.7 ps
+Left for the wire and top logic (the budget)        470.6 ps     427.8 ps
+==================================================  ===========  ===========
+
+A slice port path loses 64.2 ps at the grade (107.0 ps of period less
+42.8 ps of budget), and a path timed across the boundary loses 107.0 ps.
+The slacks of release 1.4 and the estimates at the grade are listed below.
+
+=====================================================  =====  ==========  ==========
+Path                                                   Run    Release     Grade
+                                                              1.4         (estimate)
+=====================================================  =====  ==========  ==========
+Slice outputs, worst (``epoch[0]``)                    S39    +416.6 ps   +352.4 ps
+Slice inputs, worst (``lane_ready[3]``)                S39    +250.5 ps   +186.3 ps
+Slice pin to top register (``u_slice3/walk_done[0]``)  E4     +158.4 ps   +51.4 ps
+Top register to slice pin (``u_slice3/tick``)          E4     +239.1 ps   +132.1 ps
+Flat timing across the boundary, ``func`` mode         E4     +128.4 ps   +21.4 ps
+=====================================================  =====  ==========  ==========
+
+14.4 Pointer chase
+~~~~~~~~~~~~~~~~~~
+
+The requirements name the pointer chase as a known risk. In the cycle after
+a list read, the next pointer leaves the bank register and passes bank
+select and the arbiter of the addressed bank to its address pins (section
+4.2). Since commit aa9ad61 the fresh pointer's request also waits for the
+candidate grants, so the worst paths to the list banks' address pins in run
+S39 start at a lane's ``room`` register and pass the candidate selection and
+the arbiter. A path from a bank register ends at the same pins, so its slack
+is at least theirs. Each slack at the grade is that of run S39 less 107.0 ps.
+
+=============================================================  ===========  ===========
+Item (ps)                                                      Release 1.4  Grade
+                                                                            (estimate)
+=============================================================  ===========  ===========
+Planned allowance for logic and wire (section 4.2)             about 985    about 878
+Planned logic and wire                                         about 700    about 700
+Planned margin                                                 about 285    about 178
+List bank address pins, worst (``g_list[1]``, ``addr_in[3]``)  +200.1       +93.1
+Head table address pins, worst                                 +213.6       +106.6
+Slice, worst path (lane candidate, lane 2 to lane 0)           +182.7       +75.7
+=============================================================  ===========  ===========
+
+The loop keeps one chunk every two cycles. The estimate assumes the cells
+and wires of release 1.4 and the SRAM views' 10% derate.
+
+14.5 Clock crossings
+~~~~~~~~~~~~~~~~~~~~
+
+At the insertion targets a ``clk`` to ``reg_clk`` path is captured 119 ps
+after its launch (714 ps less 595 ps), and a ``reg_clk`` to ``clk`` path
+119 ps before it. Both are checked for hold against the coincident edge of
+the other clock, so the hold needs do not depend on the period and are those
+of release 1.4. A need is the least data delay beyond the capture register's
+hold time, the capture's offset plus 8 ps. The derated need takes the early
+launch and the late capture, 5% of each insertion delay, since the two
+clocks share no clock path.
+
+========================  =========  ===========  =====================  ===========  ===========
+Transfer                  Offset     Need at      Need at the limits     Need with    Hold slack,
+                                     targets      of +-50 ps             5% derate    fast (E4)
+========================  =========  ===========  =====================  ===========  ===========
+``clk`` to ``reg_clk``    +119 ps    127 ps       227 ps (545, 764 ps)   192.5 ps     +32.2 ps
+``reg_clk`` to ``clk``    -119 ps    none         none (664, 645 ps)     none         +30.0 ps
+========================  =========  ===========  =====================  ===========  ===========
+
+Hold is judged at the fast corner, where the top's ``clk`` and ``reg_clk``
+registers were clocked at 341.0 and 368.3 ps on average in run E4 (573.6 and
+710.2 ps at the slow corner). Hold repair pads the ``clk`` to ``reg_clk``
+paths as at 850 MHz.
+
+The setup side follows the period. A ``clk`` register that launches on the
+``clk`` edge between two ``reg_clk`` edges is captured by the next
+``reg_clk`` edge, and a ``reg_clk`` register by the next ``clk`` edge, each
+one ``clk`` period later. The window is that period plus the capture's
+offset, less 35 ps, and the derated window takes the late launch and the
+early capture.
+
+========================  =========  ===========  ===========  ==============
+Transfer                  Offset     Window,      Window,      Window, grade,
+                                     release 1.4  grade        5% derate
+========================  =========  ===========  ===========  ==============
+``clk`` to ``reg_clk``    +119 ps    1,260.5 ps   1,153.5 ps   1,088.1 ps
+``reg_clk`` to ``clk``    -119 ps    1,022.5 ps   915.5 ps     850.1 ps
+========================  =========  ===========  ===========  ==============
+
+Paths within one clock have 1,034.5 ps on ``clk`` and 2,104.0 ps on
+``reg_clk``. A ``clk`` to ``reg_clk`` path padded to its 192.5 ps hold need
+keeps the rest of its window. The worst ``reg_clk`` to ``clk`` setup path of
+run E4 (``u_csr.inject_low[1]`` to ``u_record_intake.inject_seen_record[1]``)
+has +468.4 ps, and would have +361.4 ps at the grade.
+
+14.6 Power and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+Power is judged at the typical corner on the ``workload`` run at the
+signed-off period. The SRAMs are accessed at the clock rate, so the
+specification's SRAM figures for the grade are those of 850 MHz times
+935/850, 4.4 mW per 256x64 and 2.75 mW per 256x32 macro. The dynamic power
+of the cells and of the macros' Liberty views scales with the frequency,
+and leakage does not. The power of release 1.4 scaled in this way is listed
+below in mW. All figures rest on the typical-only SRAM views, and the
+grade's on scaling too, so all are estimates.
+
+=====================================================  ========  ========  ==========
+Item                                                   Release   Scale     Grade
+                                                       1.4                 (estimate)
+=====================================================  ========  ========  ==========
+SRAMs, the specification's figures (4 x 4 + 5 x 2.5)   28.500    935/850   31.350
+SRAMs, Liberty views, dynamic (9 macros)               20.607    935/850   22.668
+SRAMs, Liberty views, leakage                          1.160     1         1.160
+Slice cells, dynamic                                   3.051     935/850   3.356
+Slice cells, leakage                                   0.005     1         0.005
+Slice (run S39)                                        53.323              58.539
+Eight slices                                           426.585             468.311
+Top's own cells, dynamic                               6.640     935/850   7.304
+Top's own cells, leakage                               0.078     1         0.078
+Block (run E4)                                         433.303             475.693
+=====================================================  ========  ========  ==========
+
+On the same grid the static drop scales with the current, by
+58.539/53.323 in the slice and 475.693/433.303 at the top, which carries
+the slices' current (both 1.098). The drops are listed below.
+
+==============  ========  ====================  ==========
+Level           Limit     Release 1.4           Grade
+                                                (estimate)
+==============  ========  ====================  ==========
+Slice           0.5%      0.301% (run S39)      0.330%
+Top             2.5%      1.739% (run E4)       1.909%
+Both levels     3%        2.040%                2.239%
+==============  ========  ====================  ==========
+
+14.7 Performance and stage margins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The walk rate and the first-chunk latency are counted in cycles on the RTL
+of release 1.4, so the testbench's figures hold at the grade, as below.
+
+========================  ======================  =====================  =====================
+Figure                    Limit or value          Release 1.4 (E4)       Grade
+========================  ======================  =====================  =====================
+Walks per 1,000 cycles    at least 1,000          1,295                  1,295
+First chunk               at most 12 cycles       11 cycles, 12.94 ns    11 cycles, 11.76 ns
+Stage margin              3% of the period        35.3 ps                32.1 ps
+``TICK_PERIOD`` at reset  850,000 cycles          1 ms                   0.909 ms
+========================  ======================  =====================  =====================
+
+Software that wants a 1 ms tick at the grade writes 935,000 to
+``TICK_PERIOD``. The stage margins of section 10.6 are not expected to
+follow the period, so against 32.1 ps the slice's global route (35.8 ps)
+and the top's stages before routing would miss, as at 850 MHz.
+
+14.8 What stays and what changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade shares and changes the items below.
+
+========================  =======  ========================================================
+Item                      Grade    Value
+========================  =======  ========================================================
+Function and registers    same     those of release 1.4, ``ID`` 0x4D524C02
+Outline                   same     slice 122.148 x 118.8 um at 54%, top 559.44 x 279.72 um
+Slice placement           same     two rows of four in R0, channels 11.772 and 11.880 um
+Pins and power grid       same     sections 9.2 and 9.4
+Layers                    same     slice M1 to M6, top M7, M8 and M9 power only
+SLVT share                same     at most 28% of the cells of each level
+Scan                      same     108 chains of at most 400 flops
+Clock insertion           same     595 and 714 ps, each within 50 ps, skew 100 ps
+Port budgets, IR shares   same     530, 470 and 1,200 ps, 0.5% slice and 2.5% top
+Constraints               changed  ``constraints/*_935.sdc``, periods and budgets above
+Flow settings             changed  the grade's own settings for each stage
+Planned clock latencies   changed  measured on the grade's own layouts (section 10.5)
+SRAM power figures        changed  4.4 mW per 256x64, 2.75 mW per 256x32 macro
+Sign-off                  changed  ``signoff/mrl_slice_935.toml``, ``signoff/mrl_935.toml``
+Build folder              changed  its own, made by ``make GRADE=935``
+========================  =======  ========================================================
