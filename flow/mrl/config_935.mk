@@ -2,3 +2,9 @@
 # config_935.mk  Flow settings of the top level, 935 MHz grade
 # ============================================================================
 
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Legal places before the repair after global placement
+export PRE_RESIZE_TCL       = $(TOP_FLOW)/pre_resize.tcl
