@@ -41,7 +41,8 @@ bench-slice:
 # Pictures of the routed levels for the README
 # ----------------------------------------------------------------------------
 
-.PHONY: images
+# With GRADE set, the grade's routed top is drawn beside release 1.4's
+.PHONY: images images-grade
 images:
 	mkdir -p doc/images
 	SLICE_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" SLICE_DEF=$(SLICE_DIR)/final/mrl_slice.def \
@@ -49,6 +50,13 @@ images:
 	openroad -no_init -exit flow/mrl_slice/place_image.tcl > $(BUILD_DIR)/images_slice.log 2>&1
 	QT_QPA_PLATFORM=offscreen TOP_DEF=$(ECO1_FINAL)/mrl.def TOP_LEFS="$(TOP_LEFS)" TOP_RESOLUTION=0.25 TOP_SHOW_ROUTING=1 \
 	TOP_IMAGE=doc/images/mrl_routed.png openroad -no_init -exit $(TOP_FLOW_DIR)/picture.tcl \
+	  > $(BUILD_DIR)/images_top.log 2>&1
+
+images-grade:
+	@test -n "$(GRADE)" || { echo "images-grade: give GRADE, one of $(GRADES)"; exit 1; }
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen TOP_DEF=$(TOP_FINAL_DIR)/mrl.def TOP_LEFS="$(TOP_LEFS)" TOP_RESOLUTION=0.25 TOP_SHOW_ROUTING=1 \
+	TOP_IMAGE=doc/images/mrl$(GRADE_SUFFIX)_routed.png openroad -no_init -exit $(TOP_FLOW_DIR)/picture.tcl \
 	  > $(BUILD_DIR)/images_top.log 2>&1
 
 # ----------------------------------------------------------------------------
