@@ -378,8 +378,8 @@ core reset whose last clearing edge is R + 1             ``clear_seen`` rises at
                                                          counter that restarted from 0, loading the increments of R + 1 to
                                                          R + 3, so no event after the reset is lost or counted twice
 core reset whose last clearing edge is R or earlier      as without a reset, on the counter that restarted from 0
-read during a core reset                                 returns 0; the clear acts on a counter that holds only increments
-                                                         after the reset, so it loses none of them
+read during a core reset                                 returns 0 with OKAY, and the clear follows the three rows above,
+                                                         so it never removes an increment made after the reset
 register reset from R or earlier                         no read, no clear
 register reset after edge R                              the clear acts at R + 2, but the read data are lost if the reset
                                                          ends the transaction before ``csr_rready``, so the counts of the
@@ -416,8 +416,9 @@ walks on one bank or one lane                     Arbitrated, one access or one 
 requests of several channels for one slice        One a cycle, in round-robin order among the channels that have credit.
 edit and a walk on the old list                   The old chunks stay unchanged until every walk recorded at the head swap has
                                                   ended.
-reset and a transfer at a port                    A transfer completed before the reset reaches the registers is lost with the
-                                                  domain's state. No transfer is accepted during the reset.
+reset and a transfer at a port                    A transfer accepted up to the edge at which the reset clears the port's
+                                                  registers has the outcome given in the MRL specification, section 2.3. No
+                                                  transfer is accepted after that edge until the ready signals rise again.
 reset and the injection handshake                 MRL specification, section 2.6.
 CSR write and read of one register, same cycle    The read returns the value before the write.
 W1C write and ``inject_lost`` set, same cycle     The bit stays set.

@@ -122,29 +122,67 @@ one more register, 3 ``reg_clk`` edges in all.
 
 The registers at the ports take their reset one edge ahead of the rest of
 their domain, so that no port accepts a transfer in the cycle in which the
-logic behind it enters reset. The edge at which each group of registers is
-cleared is listed below, counted from the edge at which the synchronizer
-samples the pin low.
+logic behind it enters reset, and they leave reset no earlier than their
+domain. The edges at which each group of registers is cleared first and last
+are listed below. The first is counted from the edge at which the
+synchronizer samples the pin low, the last from the edge at which it samples
+the pin high again, and both count that edge as edge 0. A group runs again
+from the edge after its last clearing edge.
 
-===================================  ===============================  ===============
-Registers                            Reset taken from                 Cleared at edge
-===================================  ===============================  ===============
-Core registers, top and slices       stage C                          5th ``clk``
-Intake and crossbar port buffers     stage B, held until every        4th ``clk``
-                                     slice has initialized
-Register domain                      register after the synchronizer  3rd ``reg_clk``
-Register port and ``counter_clear``  synchronizer output              2nd ``reg_clk``
-===================================  ===============================  ===============
+===================================  ===============================  ===============  ===============================
+Registers                            Reset taken from                 First cleared    Last cleared
+===================================  ===============================  ===============  ===============================
+Core registers, top and slices       stage C                          5th ``clk``      4th ``clk``
+Intake and crossbar port buffers     stage B, held until every        4th ``clk``      the edge at which ``init_done``
+                                     slice has initialized                             rises (section 2.7)
+Register domain                      register after the synchronizer  3rd ``reg_clk``  2nd ``reg_clk``
+Register port and ``counter_clear``  synchronizer output or the       2nd ``reg_clk``  2nd ``reg_clk``
+                                     register after it
+===================================  ===============================  ===============  ===============================
 
 The register port's registers are the AXI4-Lite handshake and response
-registers. The port therefore stops accepting, drops a response that has not
-been taken and loses a clear request that has not yet reached the core domain
-one ``reg_clk`` edge before the configuration returns to its defaults (MRL
-interface, section 7.1).
+registers and the clear request ``counter_clear``. Their reset is asserted
+while either the synchronizer output or the register after it is, so they
+are cleared one edge ahead of the register domain and leave reset on the
+same edge as the domain. ``csr_awready``, ``csr_wready`` and ``csr_arready``
+are cleared to 0 at the port's first clearing edge and stay 0 through its
+last. They rise at the 3rd ``reg_clk`` edge after the pin is sampled high,
+the first edge at which the register domain runs, so the first transfer is
+accepted at the 4th edge and always reaches registers out of reset.
 
-A transfer that completes at a port after the pin falls and before the reset
-reaches the registers (at most 6 ``clk`` or 4 ``reg_clk`` cycles) is lost with
-the rest of that domain's state.
+A transfer is accepted at the edge that ends a cycle in which its valid and
+ready signals are both high. Up to the port's first clearing edge (the 2nd
+``reg_clk`` edge) the ready signals still hold their values from before the
+reset, so a transfer can be accepted at that edge or earlier. The outcome at
+the register port, by the edge at which the transfer is accepted, is listed
+below.
+
+==========================  ==========================================  ==========================================
+Accepted at                 Effect                                      Response
+==========================  ==========================================  ==========================================
+1st ``reg_clk`` edge or     as without a reset, until the register      returned if taken at the 2nd edge or
+earlier                     domain is cleared at the 3rd edge           earlier, else dropped
+2nd edge                    a write acts on the register domain until   dropped
+                            the 3rd edge, and a read clears no counter
+3rd edge or later           none, because the ready signals are 0       none
+==========================  ==========================================  ==========================================
+
+Such a transfer can still act in the core domain, which a register reset
+alone does not clear. A counter read with ``clear_on_read`` at 1 that is
+accepted at the 1st edge or earlier clears its counter at the second ``clk``
+edge after the read (at the 2nd ``reg_clk`` edge at the latest), even when its
+data are dropped. The core has sampled every clear request that was loaded by
+then, so the port's reset never cuts one short (MRL interface, section 7.1).
+A ``TICK_PERIOD`` value written up to the 2nd edge is used by the core until
+the 3rd edge and can give one early tick in that time (MRL interface, section
+8). A send written to ``INJECT_CTRL`` up to the 2nd edge starts the record
+injection, which is then applied once or not at all (section 2.6).
+
+In the core domain a record or request accepted after the pin falls, up to
+the 4th ``clk`` edge at which the port buffers are cleared, is lost with the
+core state, which is cleared at the 5th. The ready signals of these ports
+are 0 from the 4th edge until every slice has initialized. Each reset must be
+held for at least the length of section 2.4.
 
 2.4 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -170,7 +208,10 @@ buffers to ``rsp_valid``, because all of its registers take the reset in the
 same cycle. A pulse at the pin can lose one cycle in the synchronizer, because
 either of its edges may be resolved one clock edge late, so a pulse of the
 minimum length holds the synchronized core reset for at least 7 cycles, against
-the 3 that clearing and sampling need.
+the 3 that clearing and sampling need. A shorter pulse is outside the
+specification. One that falls and rises between two edges of its clock
+resets nothing, and a core reset seen at only one ``clk`` edge clears the
+core but can end before the register domain samples ``core_in_reset``.
 
 2.5 Effect of each reset
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -185,7 +226,8 @@ Reset                  Core domain                                             R
                        initialize.                                             their reset values. A pending injection is dropped
                                                                                and ``STATUS.inject_lost`` is set.
 ``reg_rst_n`` alone    Keeps running, with the default tick period from the    Configuration returns to its defaults. AXI4-Lite
-                       next cycle.                                             transactions in progress are lost without a response.
+                       next cycle.                                             transactions in progress lose their responses
+                                                                               (section 2.3).
 both                   Cleared as for ``rst_n`` alone. The order in which the  Cleared as for ``reg_rst_n`` alone.
                        pins rise is free.
 =====================  ======================================================  ======================================================
@@ -194,10 +236,32 @@ No port accepts a transfer while the logic behind it is in reset.
 ``rec_tready`` and ``req_ready`` are low during the core reset and until every
 slice has initialized, and ``rsp_valid`` is low during the core reset.
 ``csr_awready``, ``csr_wready`` and ``csr_arready`` are low during the register
-reset. After a reset of the minimum length the behaviour does not depend on the
-state before it. The SRAM contents before the reset do not matter either,
+reset, from and to the edges given in section 2.3. After a reset of the
+minimum length the behaviour does not depend on the state before it. The SRAM contents before the reset do not matter either,
 because the initializer writes every head word and list word, and a timer slot
 is only read for a valid ID, after the join that wrote it.
+
+During a core reset alone the register port keeps running, because the
+register domain is not in reset. It answers accesses to the addresses that
+show core values as listed below, and every other register behaves as
+without a reset.
+
+==========================================  ==================================================================
+Access during ``rst_n`` alone               Outcome
+==========================================  ==================================================================
+read of a counter, ``SLICE_FREE`` or        OKAY, with the value that the core register holds, its reset
+``SLICE_EPOCH``                             value (0) from the 5th ``clk`` edge of the reset on
+read of ``STATUS``                          OKAY, ``core_in_reset`` 1 from the core's first clearing edge on,
+                                            ``init_done`` 0
+write to a counter, ``SLICE_FREE`` or       SLVERR and no effect, as at any time, because they are read-only
+``SLICE_EPOCH``
+write of 1 to ``INJECT_CTRL``               SLVERR and nothing sent while ``core_in_reset`` is 1 or
+                                            ``init_done`` is 0 (MRL interface, section 6)
+counter read with ``clear_on_read`` at 1,   OKAY with 0. The clear request reaches a core held in reset, which
+accepted at edge R                          ignores it unless its last clearing edge is R or R + 1, and then
+                                            clears the restarted counter at R + 2 or R + 3 (MRL interface,
+                                            section 7.1)
+==========================================  ==================================================================
 
 2.6 Transfers between the clocks cut by a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
