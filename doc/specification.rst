@@ -1576,7 +1576,10 @@ constraints ``constraints/*_935.sdc`` and the sign-off configurations
 ``signoff/mrl_slice_935.toml`` and ``signoff/mrl_935.toml``. The limits below
 are the specification's for the grade. Every figure at 935 MHz that rests on
 a layout is an estimate from the layouts of release 1.4 (the slice of run
-S39 and the top with ECO 1 of run E4) and the typical-only SRAM views.
+S39 and the top with ECO 1 of run E4) and the typical-only SRAM views. The
+figures of release 1.4 that rest on those SRAM views are estimates too
+(section 4.1). The grade's own layouts decide every estimate, and a miss
+stands in ``signoff/pending`` with its figure until it holds.
 
 14.1 Clocks
 ~~~~~~~~~~~
@@ -1597,7 +1600,10 @@ synchronous. Uncertainty stays at 35 ps for setup and 8 ps for hold, with 5%
 OCV on cells and nets and 10% on the macros (section 10.2). The insertion
 targets stay at 595 ps on ``clk`` and 714 ps on ``reg_clk``, each within
 50 ps, with skew at most 100 ps, because the trees of the parser and the
-replication engine do not change.
+replication engine do not change. The minimum reset lengths of section 2.4
+are counted in cycles and stay as they are, 8 ``clk`` cycles for ``rst_n``
+and 4 ``reg_clk`` cycles for ``reg_rst_n``, which is 8,556 ps for each at the
+grade.
 
 14.2 Port budgets
 ~~~~~~~~~~~~~~~~~
@@ -1633,10 +1639,16 @@ Register port  ``csr_araddr[4]`` to ``csr_rdata[1]``  +117.7 / +824.4 ps   -96.3
 =============  =====================================  ===================  ===================
 
 The register port's read path, from the read address through the read data
-select to ``u_csr.csr_rdata``, would miss by 96.3 ps. The grade keeps the
-RTL, so its top must recover that time in synthesis and placement. The
+select to ``u_csr.csr_rdata``, would miss by 96.3 ps, 9.6% of the path. The
 top's worst internal path, the adder of counter 3 (``counter_value[97]`` to
-``counter_value[127]``, +104.2 ps in run E4), would read -2.8 ps.
+``counter_value[127]``, +104.2 ps in run E4), would read -2.8 ps. Both
+estimates take the cells and wires of run E4, which was synthesized and
+placed for 850 MHz. The grade keeps the RTL and the port's cycle behaviour,
+so a read still returns its data one ``reg_clk`` cycle after its address is
+taken, and the grade's own synthesis and layout at 935 MHz decide both
+paths. A path that still misses is listed in ``signoff/pending`` with its
+slack. An RTL change for it would be a patch after that of ECO 1, with the
+path's report as its reason.
 
 14.3 Slice boundary
 ~~~~~~~~~~~~~~~~~~~
@@ -1685,7 +1697,7 @@ is at least theirs. Each slack at the grade is that of run S39 less 107.0 ps.
 
 =============================================================  ===========  ===========
 Item (ps)                                                      Release 1.4  Grade
-                                                                            (estimate)
+                                                               (estimate)   (estimate)
 =============================================================  ===========  ===========
 Planned allowance for logic and wire (section 4.2)             about 985    about 878
 Planned logic and wire                                         about 700    about 700
@@ -1695,8 +1707,10 @@ Head table address pins, worst                                 +213.6       +106
 Slice, worst path (lane candidate, lane 2 to lane 0)           +182.7       +75.7
 =============================================================  ===========  ===========
 
-The loop keeps one chunk every two cycles. The estimate assumes the cells
-and wires of release 1.4 and the SRAM views' 10% derate.
+The loop keeps one chunk every two cycles. The slacks of both columns end at
+SRAM address pins, whose setup comes from the typical-only SRAM views with a
+10% derate, so both are estimates. The grade's column also assumes the cells
+and wires of release 1.4.
 
 14.5 Clock crossings
 ~~~~~~~~~~~~~~~~~~~~
@@ -1706,75 +1720,98 @@ after its launch (714 ps less 595 ps), and a ``reg_clk`` to ``clk`` path
 119 ps before it. Both are checked for hold against the coincident edge of
 the other clock, so the hold needs do not depend on the period and are those
 of release 1.4. A need is the least data delay beyond the capture register's
-hold time, the capture's offset plus 8 ps. The derated need takes the early
-launch and the late capture, 5% of each insertion delay, since the two
-clocks share no clock path.
+hold time, the capture clock's delay less the launch clock's, plus 8 ps. The
+derated need takes 95% of the launch clock's delay and 105% of the capture
+clock's, since the two clocks share no clock path. The needs are listed
+below for clocks at the targets, at the limits of +-50 ps (the early launch
+and the late capture), and at the mean arrivals of the top's registers in
+run E4.
 
-========================  =========  ===========  =====================  ===========  ===========
-Transfer                  Offset     Need at      Need at the limits     Need with    Hold slack,
-                                     targets      of +-50 ps             5% derate    fast (E4)
-========================  =========  ===========  =====================  ===========  ===========
-``clk`` to ``reg_clk``    +119 ps    127 ps       227 ps (545, 764 ps)   192.5 ps     +32.2 ps
-``reg_clk`` to ``clk``    -119 ps    none         none (664, 645 ps)     none         +30.0 ps
-========================  =========  ===========  =====================  ===========  ===========
+=========================================  =======  ======================  ======================
+Clock arrivals, ``clk`` / ``reg_clk``      Derate   ``clk`` to ``reg_clk``  ``reg_clk`` to ``clk``
+=========================================  =======  ======================  ======================
+Targets, 595 / 714 ps                      none     127 ps                  none
+Limits, 545 / 764 ps and 645 / 664 ps      none     227 ps                  none
+Targets, 595 / 714 ps                      5%       192.5 ps                none
+Limits, 545 / 764 ps and 645 / 664 ps      5%       292.5 ps                54.5 ps
+Run E4, slow corner, 573.6 / 710.2 ps      5%       208.8 ps                none
+Run E4, fast corner, 341.0 / 368.3 ps      5%       70.8 ps                 16.2 ps
+=========================================  =======  ======================  ======================
 
-Hold is judged at the fast corner, where the top's ``clk`` and ``reg_clk``
-registers were clocked at 341.0 and 368.3 ps on average in run E4 (573.6 and
-710.2 ps at the slow corner). Hold repair pads the ``clk`` to ``reg_clk``
-paths as at 850 MHz.
+Sign-off checks hold at both corners, and the hold repair of section 10.2
+pads every path of either direction that misses its margin, from its
+measured slack, so the padding follows the trees as built and no single row
+of the table. A path padded to the 192.5 ps of the targets alone would miss
+by 16.3 ps at the slow corner of run E4. Run E4 passed hold at both corners,
+with +32.2 ps on the ``clk`` to ``reg_clk`` transfers and +30.0 ps on the
+``reg_clk`` to ``clk`` transfers at the fast corner.
 
 The setup side follows the period. A ``clk`` register that launches on the
 ``clk`` edge between two ``reg_clk`` edges is captured by the next
 ``reg_clk`` edge, and a ``reg_clk`` register by the next ``clk`` edge, each
-one ``clk`` period later. The window is that period plus the capture's
-offset, less 35 ps, and the derated window takes the late launch and the
-early capture.
+one ``clk`` period later. The window is that period plus the capture clock's
+delay less the launch clock's, less 35 ps, and the derated window takes 105%
+of the launch clock's delay and 95% of the capture clock's. At the limits
+the late launch and the early capture are 645 and 664 ps for ``clk`` to
+``reg_clk``, and 764 and 545 ps for ``reg_clk`` to ``clk``.
 
-========================  =========  ===========  ===========  ==============
-Transfer                  Offset     Window,      Window,      Window, grade,
-                                     release 1.4  grade        5% derate
-========================  =========  ===========  ===========  ==============
-``clk`` to ``reg_clk``    +119 ps    1,260.5 ps   1,153.5 ps   1,088.1 ps
-``reg_clk`` to ``clk``    -119 ps    1,022.5 ps   915.5 ps     850.1 ps
-========================  =========  ===========  ===========  ==============
+========================  =========  ===========  ===========  ==============  ==============
+Transfer                  Offset     Window,      Window,      Grade, 5%       Grade, 5%
+                                     release 1.4  grade        derate,         derate,
+                                                               targets         limits
+========================  =========  ===========  ===========  ==============  ==============
+``clk`` to ``reg_clk``    +119 ps    1,260.5 ps   1,153.5 ps   1,088.1 ps      988.1 ps
+``reg_clk`` to ``clk``    -119 ps    1,022.5 ps   915.5 ps     850.1 ps        750.1 ps
+========================  =========  ===========  ===========  ==============  ==============
 
 Paths within one clock have 1,034.5 ps on ``clk`` and 2,104.0 ps on
-``reg_clk``. A ``clk`` to ``reg_clk`` path padded to its 192.5 ps hold need
-keeps the rest of its window. The worst ``reg_clk`` to ``clk`` setup path of
-run E4 (``u_csr.inject_low[1]`` to ``u_record_intake.inject_seen_record[1]``)
-has +468.4 ps, and would have +361.4 ps at the grade.
+``reg_clk``. A ``clk`` to ``reg_clk`` path padded to its largest hold need
+(292.5 ps) keeps 695.6 ps of its narrowest window. The worst ``reg_clk`` to
+``clk`` setup path of run E4 (``u_csr.inject_low[1]`` to
+``u_record_intake.inject_seen_record[1]``) has +468.4 ps, and would have
++361.4 ps at the grade, or about +261 ps with both trees at the limits. The
+records of run E4 give no worst ``clk`` to ``reg_clk`` setup path, so that
+figure comes first from the grade's own top layout.
 
 14.6 Power and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Power is judged at the typical corner on the ``workload`` run at the
-signed-off period. The SRAMs are accessed at the clock rate, so the
-specification's SRAM figures for the grade are those of 850 MHz times
+signed-off period. Sign-off adds the specification's figure for each SRAM
+macro to the power of the macro's Liberty view, so that the IR drop is
+computed with at least the specified SRAM current. Its totals for runs S39
+and E4 therefore count each macro twice, and they are the input to the IR
+drop, not the block's power. The SRAMs are accessed at the clock rate, so
+the specification's SRAM figures for the grade are those of 850 MHz times
 935/850, 4.4 mW per 256x64 and 2.75 mW per 256x32 macro. The dynamic power
 of the cells and of the macros' Liberty views scales with the frequency,
 and leakage does not. The power of release 1.4 scaled in this way is listed
-below in mW. All figures rest on the typical-only SRAM views, and the
-grade's on scaling too, so all are estimates.
+below in mW, first without and then with the specification's figures. All
+figures rest on the typical-only SRAM views, and the grade's on scaling too,
+so all are estimates.
 
 =====================================================  ========  ========  ==========
 Item                                                   Release   Scale     Grade
                                                        1.4                 (estimate)
 =====================================================  ========  ========  ==========
-SRAMs, the specification's figures (4 x 4 + 5 x 2.5)   28.500    935/850   31.350
 SRAMs, Liberty views, dynamic (9 macros)               20.607    935/850   22.668
 SRAMs, Liberty views, leakage                          1.160     1         1.160
 Slice cells, dynamic                                   3.051     935/850   3.356
 Slice cells, leakage                                   0.005     1         0.005
-Slice (run S39)                                        53.323              58.539
-Eight slices                                           426.585             468.311
+Slice, power                                           24.823              27.189
 Top's own cells, dynamic                               6.640     935/850   7.304
 Top's own cells, leakage                               0.078     1         0.078
-Block (run E4)                                         433.303             475.693
+Block, power (eight slices and the top's cells)        205.302             224.894
+SRAMs, the specification's figures (4 x 4 + 5 x 2.5)   28.500    935/850   31.350
+Slice, sign-off's total (run S39)                      53.323              58.539
+Block, sign-off's total (run E4)                       433.303             475.693
 =====================================================  ========  ========  ==========
 
-On the same grid the static drop scales with the current, by
-58.539/53.323 in the slice and 475.693/433.303 at the top, which carries
-the slices' current (both 1.098). The drops are listed below.
+On the same grid the static drop scales with the current that sign-off
+draws, by 58.539/53.323 in the slice and 475.693/433.303 at the top, which
+carries the slices' current (both 1.098). Scaling only the specification's
+SRAM figures and the cells, without the views, gives 1.100 and moves no drop
+by more than 0.005 points. The drops are listed below.
 
 ==============  ========  ====================  ==========
 Level           Limit     Release 1.4           Grade
@@ -1802,8 +1839,11 @@ Stage margin              3% of the period        35.3 ps                32.1 ps
 
 Software that wants a 1 ms tick at the grade writes 935,000 to
 ``TICK_PERIOD``. The stage margins of section 10.6 are not expected to
-follow the period, so against 32.1 ps the slice's global route (35.8 ps)
-and the top's stages before routing would miss, as at 850 MHz.
+follow the period. Against 32.1 ps the slice's global route of release 1.4
+(35.8 ps on the worst 1,000 endpoints) would miss by 3.7 ps, and the top's
+stages before routing would miss as they do at 850 MHz. The grade's own
+layouts decide both figures, and until they hold each miss stands in
+``signoff/pending`` with its figure, as those of release 1.4 do.
 
 14.8 What stays and what changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
