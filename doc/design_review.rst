@@ -33,8 +33,10 @@ routed levels, clock trees, timing constraints and the clock latencies
 before the tree). Rows F1 to F8 come from a review of the sections changed
 for ECO 1 (the register map, the counters with their clear on read, the
 effect of resets and the register block), against the requirements, the
-change and those sections alone. The MRL specification describes the
-design as fixed.
+change and those sections alone. Rows G1 to G10 come from a review of the
+935 MHz grade (specification, section 14) and of the reset edges of section
+2.3, against the requirements and those sections alone. The MRL
+specification describes the design as fixed.
 
 -----------
 2 Findings
@@ -47,7 +49,9 @@ The status gives the latest result and the run of the run table that made
 it. Run S18 was the latest whole sign-off run of the slice when rows R1 to
 S4 were closed, which runs the top testbench on the RTL with all eight slices
 and on the slice's netlists, and run T19 that of the top. Rows C1 to C8 name
-the runs of release 1.1, whose whole sign-off runs are S25 and T40. The
+the runs of release 1.1, whose whole sign-off runs are S25 and T40. Rows G1
+to G6 name the grade's sign-off runs, P1 and later for the top and Q1 and
+later for the slice, which had not been run when the rows were written. The
 findings are listed below.
 
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
@@ -391,6 +395,107 @@ findings are listed below.
 |      |          | increment, and only one counter row of the | the clear once for all eight counters. |                            |                              |
 |      |          | map named the clear.                       |                                        |                            |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
+| G1   | serious  | At the grade the register port's read path | Kept as estimates. The grade keeps the | sign-off of mrl_935 and    | not run yet                  |
+|      |          | (csr_araddr[4] to csr_rdata[1]) has 904.0  | port's cycle behaviour, so no read     | mrl_slice_935 (runs P1, Q1 |                              |
+|      |          | ps against the 1,000.3 ps that it takes in | cycle is added. Section 14.2 now says  | and later)                 |                              |
+|      |          | run E4, so -96.3 ps, and the adder of      | that the grade's own synthesis and     |                            |                              |
+|      |          | counter 3 moves from +104.2 to -2.8 ps.    | layout decide both paths, that a miss  |                            |                              |
+|      |          | The text kept the RTL and gave no step     | is listed in signoff/pending with its  |                            |                              |
+|      |          | beyond recovering the time.                | slack, and that an RTL change would be |                            |                              |
+|      |          |                                            | a patch after ECO 1's with the path    |                            |                              |
+|      |          |                                            | report as its reason.                  |                            |                              |
++------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
+| G2   | serious  | At the grade the stage margin limit is     | Kept as an estimate. No refit is made  | make GRADE=935             | not run yet; release 1.4     |
+|      |          | 32.1 ps. The slice's global route read     | before the grade's own layouts show    | grade-checks, sign-off of  | misses in the pending list   |
+|      |          | 35.8 ps in release 1.4 (3.7 ps over) and   | their margins. Section 14.7 now says   | mrl_935 and mrl_slice_935  |                              |
+|      |          | the top's stages before routing miss too,  | that those layouts decide the figure   | (runs P1, Q1 and later)    |                              |
+|      |          | and the text only noted it, though both    | and that each miss stands in           |                            |                              |
+|      |          | flow figures are needed for acceptance.    | signoff/pending with its figure, as in |                            |                              |
+|      |          |                                            | release 1.4.                           |                            |                              |
++------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
+| G3   | moderate | The hold needs between the clocks were     | Section 14.5 now lists the needs at    | sign-off of mrl_935 and    | text fixed; run E4 passed    |
+|      |          | given at the targets only. At the limits   | the targets and the limits, with and   | mrl_slice_935 (runs P1, Q1 | hold at both corners; grade  |
+|      |          | with 5% derate clk to reg_clk needs 292.5  | without derate, and at both corners of | and later), hold at both   | not run yet                  |
+|      |          | ps, not 192.5 ps, and reg_clk to clk 54.5  | run E4 (208.8 and 70.8 ps, none and    | corners                    |                              |
+|      |          | ps, not none. A path padded to 192.5 ps    | 16.2 ps). It states that hold is       |                            |                              |
+|      |          | misses by 16.3 ps at the slow corner of    | signed off at both corners and that    |                            |                              |
+|      |          | run E4, and the text judged hold at the    | repair pads both directions from the   |                            |                              |
+|      |          | fast corner only.                          | measured slack.                        |                            |                              |
++------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
+| G4   | moderate | The setup windows between the clocks were  | Section 14.5 now lists the windows at  | sign-off of mrl_935 and    | text fixed; grade not run    |
+|      |          | given at the targets only. At the limits   | the limits. The worst reg_clk to clk   | mrl_slice_935 (runs P1, Q1 | yet                          |
+|      |          | with derate they are 988.1 ps (clk to      | path of run E4 keeps about +261 ps     | and later)                 |                              |
+|      |          | reg_clk) and 750.1 ps (reg_clk to clk),    | there. The records of run E4 give no   |                            |                              |
+|      |          | 100 ps less, and no worst clk to reg_clk   | worst clk to reg_clk setup path, so    |                            |                              |
+|      |          | setup path was given.                      | the grade's top layout gives it first. |                            |                              |
++------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
+| G5   | moderate | The slice total of run S39 (53.323 mW)     | Section 14.6 now says that sign-off    | sign-off of mrl_935 and    | text fixed; grade not run    |
+|      |          | holds both the specification's SRAM        | adds the specification's figure to     | mrl_slice_935 (runs P1, Q1 | yet                          |
+|      |          | figures (28.500 mW) and the Liberty views  | each macro's view for the IR drop, and | and later), power and IR   |                              |
+|      |          | of the same nine macros (21.767 mW), so    | lists the power without it (24.823 mW  | drop                       |                              |
+|      |          | the block total overstates the power by    | a slice and 205.302 mW for the block,  |                            |                              |
+|      |          | 228.0 mW (250.8 mW at the grade).          | 27.189 and 224.894 mW at the grade).   |                            |                              |
+|      |          |                                            | The drops still scale by sign-off's    |                            |                              |
+|      |          |                                            | totals (1.098), because sign-off draws |                            |                              |
+|      |          |                                            | that current. The 1.100 of the figures |                            |                              |
+|      |          |                                            | alone moves no drop by more than 0.005 |                            |                              |
+|      |          |                                            | points.                                |                            |                              |
++------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
+| G6   | minor    | The pointer-chase slacks of release 1.4    | The column is marked, and the opening  | none (text)                | text fixed                   |
+|      |          | (+200.1, +213.6 and +182.7 ps) end at SRAM | of section 14 now says so for every    |                            |                              |
+|      |          | address pins timed with the typical-only   | figure of release 1.4 that rests on    |                            |                              |
+|      |          | views, but were not marked as estimates.   | those views.                           |                            |                              |
++------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
+| G7   | moderate | Section 2.3 said that a transfer completed | Section 2.3 now gives the outcome by   | clear_on_read              | pass, runs resets and        |
+|      |          | after the pin falls is lost with its       | the edge at which the transfer is      | (clear_reset_edges, port   | clear_on_read in E4 and E5   |
+|      |          | domain's state, and that the port's reset  | accepted. At the 1st edge or earlier   | reset at R - 4 to R + 2,   |                              |
+|      |          | loses a clear request not yet in the core. | it acts as without a reset, and its    | data taken or left),       |                              |
+|      |          | A counter read with clear_on_read at 1     | response is returned if taken by the   | resets (register reset in  |                              |
+|      |          | that is accepted at the 1st reg_clk edge   | 2nd edge. At the 2nd edge a write acts | each cycle of the          |                              |
+|      |          | or earlier clears its counter at the       | until the 3rd edge, a read clears      | injection). No test writes |                              |
+|      |          | second clk edge after the read, in a core  | nothing, and no response is sent.      | TICK_PERIOD or INJECT_CTRL |                              |
+|      |          | that a register reset alone keeps. The     | Later transfers are not accepted. It   | exactly at the 2nd edge.   |                              |
+|      |          | core has sampled every request by the 2nd  | names the effects that stay in the     |                            |                              |
+|      |          | edge, so none is cut short. The finding's  | core: the counter clear, a TICK_PERIOD |                            |                              |
+|      |          | write to counter_clear is such a read,     | value used until the 3rd edge, and an  |                            |                              |
+|      |          | because counter_clear is the request that  | injection applied once or not at all.  |                            |                              |
+|      |          | a counter read loads.                      | The RTL is unchanged.                  |                            |                              |
++------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
+| G8   | moderate | With rst_n alone the register port keeps   | Section 2.5 now lists the outcome.     | resets (STATUS,            | pass, runs resets and        |
+|      |          | accepting accesses, and section 2.3 did    | Reads of the counters, SLICE_FREE and  | RECORDS_ACCEPTED,          | clear_on_read in E4 and E5   |
+|      |          | not say what it does with the addresses of | SLICE_EPOCH answer OKAY with the reset | SLICE_FREE[0] and          |                              |
+|      |          | core values while the core is in reset.    | value, STATUS shows core_in_reset,     | INJECT_CTRL during a       |                              |
+|      |          | Writes to these addresses answer SLVERR,   | writes to them answer SLVERR,          | 60-cycle core reset),      |                              |
+|      |          | because they are read-only, and no         | INJECT_CTRL answers SLVERR, and the    | clear_on_read              |                              |
+|      |          | register named counter_clear can be        | core ignores a clear request unless    | (clear_reset_edges, core   |                              |
+|      |          | written.                                   | its last clearing edge is the read's   | reset at R - 2 to R + 3).  |                              |
+|      |          |                                            | edge R or R + 1. The port stays open   | No test writes a read-only |                              |
+|      |          |                                            | because the register block behind it   | address during a core      |                              |
+|      |          |                                            | is not in reset. SLVERR on core        | reset.                     |                              |
+|      |          |                                            | addresses was not adopted, because the |                            |                              |
+|      |          |                                            | grade keeps the register behaviour of  |                            |                              |
+|      |          |                                            | release 1.4.                           |                            |                              |
++------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
+| G9   | minor    | Section 2.3 gave the entry edges only and  | Section 2.3 now gives the first and    | resets, clear_on_read      | pass, runs resets and        |
+|      |          | no ready values. The finding's case, a     | last clearing edge of each group, and  | (ready signals low from    | clear_on_read in E4 and E5;  |
+|      |          | write accepted at the 2nd edge after the   | states that the ready signals are 0    | the 4th edge of a register | exit edges not covered       |
+|      |          | pin is sampled high into registers still   | from the port's first clearing edge    | reset until the pin is     |                              |
+|      |          | in reset, does not occur. The port's reset | through its last. The RTL is           | sampled high, an access in |                              |
+|      |          | is asserted while the synchronizer output  | unchanged.                             | the first cycle after the  |                              |
+|      |          | or the register after it is, so the port   |                                        | reset). No testbench check |                              |
+|      |          | and the register domain are both cleared   |                                        | covers the exit edges      |                              |
+|      |          | last at the 2nd edge. The ready signals    |                                        | themselves.                |                              |
+|      |          | rise at the 3rd, and the first transfer is |                                        |                            |                              |
+|      |          | accepted at the 4th.                       |                                        |                            |                              |
++------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
+| G10  | minor    | Section 2.3 gave no minimum reset length,  | The lengths stand in section 2.4 (8    | resets (each reset at its  | pass, runs resets and        |
+|      |          | and a reg_rst_n pulse of 1.5 ns between    | clk cycles for rst_n and 4 reg_clk     | minimum length, alone,     | clear_on_read in E4 and E5   |
+|      |          | two reg_clk edges resets nothing.          | cycles for reg_rst_n). Section 2.3 now | together, in traffic and   |                              |
+|      |          |                                            | refers to it, 2.4 says what a shorter  | in each cycle of the       |                              |
+|      |          |                                            | pulse does, and section 14.1 gives     | injection), clear_on_read  |                              |
+|      |          |                                            | 8,556 ps for each at the grade.        | (clear_reset_edges)        |                              |
++------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
+
 
 
 -------------------
