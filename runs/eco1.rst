@@ -313,7 +313,9 @@ clocks (review row F1), the second draw of mutants in run E3 fell short of
 not its bench (section 4 and the README). The testbench's twelve runs took
 84 s in run E4, against the 40 s that sign-off aims at. The table of reset
 edges added to section 2.3 of the specification after the review of ECO 1
-describes release 1.3's reset distribution and was not reviewed.
+describes release 1.3's reset distribution and was not reviewed with the
+ECO. It was reviewed later with the 935 MHz grade, in rows G7 to G10 of the
+design review.
 
 The whole run of E2 failed bench, coverage, mutants and gatesim, and record.
 Its build folder held a copy of the sources with only the RTL patch applied,
