@@ -694,6 +694,9 @@ check-cases:
 	 expect_fail slvt_heavy python3 -B scripts/slvt_share.py --level slvt_heavy:1:tests/cases/slvt_heavy.def; \
 	 expect_fail top_floorplan_bad python3 -B scripts/check_top_floorplan.py \
 	   --def tests/cases/top_floorplan_bad.def --lef tests/cases/top_floorplan_slice.lef; \
+	 expect_fail top_floorplan_pin_moved python3 -B scripts/check_top_floorplan.py \
+	   --def tests/cases/top_floorplan_release.def --lef tests/cases/top_floorplan_pin_moved.lef \
+	   --reference-lef tests/cases/top_floorplan_release.lef --reference-def tests/cases/top_floorplan_release.def; \
 	 expect_fail flat_timing_tight env CHECK_LEVEL=mrl_slice CHECK_MODE=func CHECK_CORNER=slow \
 	   CHECK_SDC=tests/cases/flat_timing_tight.sdc CHECK_LIBS="$(call corner_cell_libs,SS) $(MACRO_LIBS)" \
 	   CHECK_LEFS="$(CHECK_TECH_LEF) $(CASE_LEFS)" CHECK_SLICE_NETLIST=$(SLICE_FINAL_DIR)/mrl_slice.v \
