@@ -29,8 +29,9 @@ TARGETS = {
 
 LAYER_ORDER = ['M1', 'M2', 'M3', 'M4', 'M5', 'M6', 'M7', 'M8', 'M9']
 
-# Cells that pass a signal on unchanged or inverted, and the pins they use
-REPEATER = re.compile(r'^(BUF|HB|INV)')
+# Cells that pass a signal on unchanged or inverted, and the pins they use.
+# Repair may also rebuffer a data net with a clock inverter (CKINVDC).
+REPEATER = re.compile(r'^(BUF|HB|INV|CKINVDC)')
 ORIENT_FLIPS_X = {'N': False, 'FN': True, 'S': True, 'FS': False}
 
 

@@ -24,6 +24,10 @@ BUFFER = re.compile(r'^(BUF|HB)')
 INVERTER = re.compile(r'^(CK)?INV')
 CLOCK_GATE = re.compile(r'^ICG')
 
+# Repair can string a dozen inverters along a scan wire of the top before
+# the slice's own input buffers, so the bound only stops a loop.
+MAX_REPEATERS = 64
+
 
 # ----------------------------------------------------------------------------
 # Chains from the netlist
@@ -39,7 +43,7 @@ def next_links(flat, net, inverted, depth=0):
         master = flat.cells[instance][0]
         if SCAN_FLOP.match(master) and pin == 'SI':
             found.append(('flop', instance, inverted))
-        elif (BUFFER.match(master) or INVERTER.match(master)) and pin == 'A' and depth < 16:
+        elif (BUFFER.match(master) or INVERTER.match(master)) and pin == 'A' and depth < MAX_REPEATERS:
             output = flat.find(flat.cells[instance][1]['Y'])
             found += next_links(flat, output, inverted ^ bool(INVERTER.match(master)), depth + 1)
     return found
