@@ -51,17 +51,20 @@ check-scan-top:
 # Four-state run for unknown control outputs
 # ----------------------------------------------------------------------------
 
+# A grade runs on its own copy of the sources, the package among them
 X_TOP_NETLIST   ?= $(TOP_FINAL_DIR)/mrl.v
 X_SLICE_NETLIST ?= $(SLICE_FINAL_DIR)/mrl_slice.v
 X_CONTROL_ARGS  ?=
+X_RTL           ?= $(TOP_RTL)
+X_PACKAGE        = $(filter $(RTL_PACKAGE) %/$(RTL_PACKAGE),$(X_RTL))
 
 .PHONY: check-x-control check-x-control-netlist
-check-x-control:
-	TOOL_THREADS=$(TOOL_THREADS) python3 -B scripts/x_control.py --package $(RTL_PACKAGE) --rtl $(RTL_FILES) \
+check-x-control: $(X_RTL)
+	TOOL_THREADS=$(TOOL_THREADS) python3 -B scripts/x_control.py --package $(X_PACKAGE) --rtl $(X_RTL) \
 	  --models $(MACRO_MODELS) --simulator $(SIM_RUN) --work $(CHECK_DIR)/x_rtl $(X_CONTROL_ARGS)
 
-check-x-control-netlist:
-	TOOL_THREADS=$(TOOL_THREADS) python3 -B scripts/x_control.py --package $(RTL_PACKAGE) \
+check-x-control-netlist: $(X_PACKAGE)
+	TOOL_THREADS=$(TOOL_THREADS) python3 -B scripts/x_control.py --package $(X_PACKAGE) \
 	  --netlist $(X_TOP_NETLIST) $(X_SLICE_NETLIST) --models $(MACRO_MODELS) \
 	  --simulator $(SIM_RUN) --work $(CHECK_DIR)/x_netlist $(X_CONTROL_ARGS)
 
@@ -94,7 +97,7 @@ check-clock-slice:
 	 else \
 	   source="CHECK_SLICE_DB=$(CLOCK_SLICE_DB)"; \
 	 fi; \
-	 env $(CLOCK_ENV) CHECK_LEVEL=mrl_slice CHECK_SDC=constraints/mrl_slice_func.sdc \
+	 env $(CLOCK_ENV) CHECK_LEVEL=mrl_slice CHECK_SDC=$(SLICE_SDC) \
 	   CHECK_PARASITICS_TCL=flow/mrl_slice/parasitics.tcl PLATFORM_DIR=$(KIT_DIR) $$source \
 	   CHECK_REPORT=$(CHECK_DIR)/clock_slice.rpt \
 	   $(PNR_RUN) scripts/clock_insertion.tcl > $(CHECK_DIR)/clock_slice.log 2>&1; \
@@ -103,7 +106,7 @@ check-clock-slice:
 
 check-clock:
 	@mkdir -p $(CHECK_DIR)
-	@env $(CLOCK_ENV) CHECK_LEVEL=mrl CHECK_SDC=constraints/mrl_func.sdc \
+	@env $(CLOCK_ENV) CHECK_LEVEL=mrl CHECK_SDC=$(TOP_SDC) \
 	   CHECK_TOP_NETLIST=$(TOP_SIGNOFF_DIR)/layout/final.v CHECK_TOP_SPEF=$(TOP_SIGNOFF_DIR)/parasitics/SS.spef \
 	   CHECK_SLICE_NETLIST=$(SLICE_SIGNOFF_DIR)/layout/final.v CHECK_SLICE_SPEF=$(SLICE_SIGNOFF_DIR)/parasitics/SS.spef \
 	   CHECK_REPORT=$(CHECK_DIR)/clock.rpt \
@@ -129,7 +132,7 @@ check-flat-timing:
 	                      fast) spef=$(CHECK_CORNER_fast); libs="$(call corner_cell_libs,$(CHECK_CORNER_fast))";; esac; \
 	     run=$(FLAT_DIR)/$${mode}_$$corner; \
 	     env CHECK_LEVEL=$(FLAT_LEVEL) CHECK_MODE=$$mode CHECK_CORNER=$$corner \
-	       CHECK_SDC=constraints/$(FLAT_LEVEL)_$$mode.sdc CHECK_LIBS="$$libs $(MACRO_LIBS)" \
+	       CHECK_SDC=constraints/$(FLAT_LEVEL)_$$mode$(GRADE_SUFFIX).sdc CHECK_LIBS="$$libs $(MACRO_LIBS)" \
 	       CHECK_LEFS="$(CHECK_TECH_LEF) $(CHECK_CELL_LEFS) $(MACRO_LEFS)" \
 	       CHECK_TOP_NETLIST=$(TOP_SIGNOFF_DIR)/layout/final.v \
 	       CHECK_TOP_SPEF=$(TOP_SIGNOFF_DIR)/parasitics/$$spef.spef \
@@ -146,12 +149,13 @@ check-flat-timing:
 # Top outline, channels and pin edges
 # ----------------------------------------------------------------------------
 
+# TOP_FLOORPLAN_ARGS adds the reference layout that a grade must match
 TOP_FLOORPLAN_DEF ?= $(TOP_FINAL_DIR)/mrl.def
 TOP_SLICE_LEF     ?= $(SLICE_VIEWS_DIR)/mrl_slice.lef
 
 .PHONY: check-top-floorplan
 check-top-floorplan:
-	python3 -B scripts/check_top_floorplan.py --def $(TOP_FLOORPLAN_DEF) --lef $(TOP_SLICE_LEF)
+	python3 -B scripts/check_top_floorplan.py --def $(TOP_FLOORPLAN_DEF) --lef $(strip $(TOP_SLICE_LEF) $(TOP_FLOORPLAN_ARGS))
 
 # ----------------------------------------------------------------------------
 # Wire R and C per layer against extraction
@@ -363,7 +367,7 @@ check-hold-gap:
 	 elif [ $(GAP_RESULTS)/6_final.odb -nt $(TOP_SIGNOFF_DIR)/report.json ]; then \
 	   echo "hold gap: cannot run: 6_final.odb is newer than the sign-off run"; exit 1; \
 	 fi; \
-	 env GAP_DB=$(GAP_RESULTS)/6_final.odb GAP_SPEF=$(GAP_SPEF) GAP_SDC=constraints/mrl_func.sdc \
+	 env GAP_DB=$(GAP_RESULTS)/6_final.odb GAP_SPEF=$(GAP_SPEF) GAP_SDC=$(TOP_SDC) \
 	   GAP_MARGIN=$(GAP_MARGIN_PS) GAP_REFERENCE=$(TOP_SIGNOFF_DIR)/timing/func/FF/sta.tsv \
 	   CHECK_LIBS="$(GAP_LIBS)" CHECK_REPORT=$(GAP_DIR)/hold_gap.rpt \
 	   $(PNR_RUN) scripts/hold_gap.tcl > $(GAP_DIR)/hold_gap.log 2>&1; status=$$?; \
@@ -413,7 +417,7 @@ report-hold-buffers:
 	     IFS=: read name stage parasitics corner <<< "$$run"; \
 	     case $$corner in fast) libs="$(HOLD_LIBS_fast)";; slow) libs="$(HOLD_LIBS_slow)";; esac; \
 	     env HOLD_DB=$(HOLD_RESULTS)/$$stage.odb HOLD_PARASITICS=$$parasitics HOLD_CORNER=$$corner \
-	       HOLD_WIRE_RC=flow/mrl/parasitics.tcl PLATFORM_DIR=$(KIT_DIR) CHECK_SDC=constraints/mrl_func.sdc \
+	       HOLD_WIRE_RC=flow/mrl/parasitics.tcl PLATFORM_DIR=$(KIT_DIR) CHECK_SDC=$(TOP_SDC) \
 	       CHECK_LIBS="$$libs" HOLD_STAGE_CELLS="$$cells" HOLD_PORTS="$(HOLD_PORTS)" \
 	       HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) HOLD_DETAIL=$(HOLD_DIR)/paths_$$name.tsv \
 	       CHECK_REPORT=$(HOLD_DIR)/paths_$$name.rpt \
@@ -437,8 +441,8 @@ report-hold-buffers:
 # The cell lists name the stage that added each cell.
 CAUSE_DIR          = $(CHECK_DIR)/margin_causes
 CAUSE_CELL_STAGES  = 3_place 4_cts 5_1_grt 5_2_route 6_final
-CAUSE_SDC_mrl        = constraints/mrl_func.sdc
-CAUSE_SDC_mrl_slice  = constraints/mrl_slice_func.sdc
+CAUSE_SDC_mrl        = $(TOP_SDC)
+CAUSE_SDC_mrl_slice  = $(SLICE_SDC)
 
 # Sign-off's layout database is written by the open timer that sign-off
 # runs, which the router cannot read, and that timer also places the port
@@ -585,7 +589,7 @@ CLOCK_PLAN_RUN         ?= $(SIGNOFF_TIMER_RUN)
 define clock_plan_env
 PLAN_DB=$(CLOCK_PLAN_DB) PLAN_SPEF=$(CLOCK_PLAN_SPEF_$(1)) PLAN_CORNER=$(1) \
 	  PLAN_LIBS="$(call corner_cell_libs,$(CHECK_CORNER_$(1))) $(MACRO_LIBS)" \
-	  PLAN_SDC=constraints/mrl_slice_func.sdc PLAN_GROUPS=$(CLOCK_PLAN_SLICE_GROUPS)
+	  PLAN_SDC=$(SLICE_SDC) PLAN_GROUPS=$(CLOCK_PLAN_SLICE_GROUPS)
 endef
 
 # $(1) corner, $(2) PLAN_OUT or PLAN_CHECK, $(3) report name
@@ -647,7 +651,7 @@ CLOCK_PLAN_TOP_GROUPS = flow/mrl/clock_groups.tcl
 CLOCK_PLAN_TOP_DB    ?= $(TOP_SIGNOFF_DIR)/layout/final.odb
 CLOCK_PLAN_TOP_SPEF  ?= $(TOP_SIGNOFF_DIR)/parasitics/SS.spef
 CLOCK_PLAN_TOP_ENV    = PLAN_DB=$(CLOCK_PLAN_TOP_DB) PLAN_SPEF=$(CLOCK_PLAN_TOP_SPEF) \
-                        PLAN_LIBS="$(RC_TOP_LIBS)" PLAN_SDC=constraints/mrl_func.sdc \
+                        PLAN_LIBS="$(RC_TOP_LIBS)" PLAN_SDC=$(TOP_SDC) \
                         PLAN_GROUPS=$(CLOCK_PLAN_TOP_GROUPS)
 
 .PHONY: clock-plan-top check-clock-plan-top
@@ -701,7 +705,7 @@ check-cases:
 	   CHECK_SDC=tests/cases/flat_timing_tight.sdc CHECK_LIBS="$(call corner_cell_libs,SS) $(MACRO_LIBS)" \
 	   CHECK_LEFS="$(CHECK_TECH_LEF) $(CASE_LEFS)" CHECK_SLICE_NETLIST=$(SLICE_FINAL_DIR)/mrl_slice.v \
 	   CHECK_SLICE_SPEF=$(SLICE_FINAL_DIR)/mrl_slice.spef $(PNR_RUN) scripts/flat_timing.tcl; \
-	 expect_fail clock_skew_limit env CHECK_LEVEL=mrl_slice CHECK_SDC=constraints/mrl_slice_func.sdc \
+	 expect_fail clock_skew_limit env CHECK_LEVEL=mrl_slice CHECK_SDC=$(SLICE_SDC) \
 	   CHECK_LIBS="$(call corner_cell_libs,SS) $(MACRO_LIBS)" CHECK_LEFS="$(CHECK_TECH_LEF) $(CASE_LEFS)" \
 	   CHECK_SLICE_NETLIST=$(SLICE_FINAL_DIR)/mrl_slice.v CHECK_SLICE_SPEF=$(SLICE_FINAL_DIR)/mrl_slice.spef \
 	   CHECK_SKEW_LIMIT_PS=5 $(PNR_RUN) scripts/clock_insertion.tcl; \
@@ -728,11 +732,11 @@ check-cases:
 	 expect_fail clock_plan_top_stale env $(CLOCK_PLAN_TOP_ENV) PLAN_CHECK=tests/cases/mrl_latency_stale.sdc \
 	   $(CLOCK_PLAN_RUN) scripts/clock_plan.tcl; \
 	 expect_fail hold_buffers_slow_library env HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) HOLD_DB=$(HOLD_RESULTS)/6_final.odb \
-	   HOLD_PARASITICS=$(HOLD_RESULTS)/6_final.spef CHECK_SDC=constraints/mrl_func.sdc \
+	   HOLD_PARASITICS=$(HOLD_RESULTS)/6_final.spef CHECK_SDC=$(TOP_SDC) \
 	   CHECK_LIBS="$(call corner_cell_libs,SS) $(MACRO_LIBS) $(HOLD_VIEWS)/mrl_slice_fast.lib" \
 	   $(PNR_RUN) scripts/hold_buffers.tcl; \
 	 expect_fail hold_gap_slow_data env GAP_DB=$(GAP_RESULTS)/6_final.odb GAP_SPEF=$(GAP_RESULTS)/6_final.spef \
-	   GAP_SDC="constraints/mrl_func.sdc tests/cases/hold_gap_slow_data.sdc" GAP_MARGIN=$(GAP_MARGIN_PS) GAP_REFERENCE=$(TOP_SIGNOFF_DIR)/timing/func/FF/sta.tsv \
+	   GAP_SDC="$(TOP_SDC) tests/cases/hold_gap_slow_data.sdc" GAP_MARGIN=$(GAP_MARGIN_PS) GAP_REFERENCE=$(TOP_SIGNOFF_DIR)/timing/func/FF/sta.tsv \
 	   CHECK_LIBS="$(GAP_LIBS)" $(PNR_RUN) scripts/hold_gap.tcl; \
 	 expect_fail clock_plan_slice_late env $(call clock_plan_env,slow) PLAN_CHECK=tests/cases/clock_plan_slice_late.sdc \
 	   $(CLOCK_PLAN_RUN) scripts/clock_plan.tcl; \

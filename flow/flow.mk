@@ -175,13 +175,15 @@ slice-equiv: $(SLICE_PLACED_DEF)
 # Floorplan and scan targets, picture
 # ----------------------------------------------------------------------------
 
-SLICE_CELL_LEFS = $(foreach vt,$(SYNTH_VTS),$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+# A grade is held to its own flow settings and its own copy of the package
+SLICE_CELL_LEFS        = $(foreach vt,$(SYNTH_VTS),$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+FLOORPLAN_CHECK_CONFIG = flow/mrl_slice/config.mk $(if $(GRADE),flow/mrl_slice/config_$(GRADE).mk)
 
 .PHONY: slice-floorplan-check slice-image
 slice-floorplan-check: $(SLICE_PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(SLICE_PLACED_DEF) \
-	  --lef $(SLICE_CELL_LEFS) $(MACRO_LEFS) --config flow/mrl_slice/config.mk \
-	  --kit $(KIT_DIR)/kit.mk --package $(RTL_PACKAGE) $(FLOORPLAN_CHECK_ARGS)
+	  --lef $(SLICE_CELL_LEFS) $(MACRO_LEFS) --config $(strip $(FLOORPLAN_CHECK_CONFIG)) \
+	  --kit $(KIT_DIR)/kit.mk --package $(filter $(RTL_PACKAGE) %/$(RTL_PACKAGE),$(SLICE_RTL)) $(FLOORPLAN_CHECK_ARGS)
 
 slice-image: $(SLICE_PLACED_DEF)
 	SLICE_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" SLICE_DEF=$(SLICE_PLACED_DEF) \

@@ -8,12 +8,13 @@
 # of flow/*/config_935.mk.
 GRADE          ?=
 GRADES          = 935
+grade_build_dir = build/g$(1)
 
 ifneq ($(GRADE),)
 ifeq ($(filter $(GRADE),$(GRADES)),)
 $(error GRADE is $(GRADE), not one of: $(GRADES))
 endif
 GRADE_SUFFIX    = _$(GRADE)
-BUILD_DIR      := build/g$(GRADE)
+BUILD_DIR      := $(call grade_build_dir,$(GRADE))
 endif
 

@@ -43,3 +43,39 @@ $(GRADE_SLICE_DESIGN): designs/mrl_slice.json $(ECO1_SRC)/stamp eco/design.py $(
 grade-design:
 	@test -n "$(GRADE)" || { echo "grade-design: give GRADE, one of $(GRADES)"; exit 1; }
 	$(MAKE) --no-print-directory $(GRADE_DESIGN) $(GRADE_SLICE_DESIGN)
+
+# ---- Sign-off design files -------------------------------------------------
+
+ifneq ($(GRADE),)
+slice-signoff: $(GRADE_SLICE_DESIGN)
+top-signoff: $(GRADE_DESIGN)
+endif
+
+# ---- Release layout that a grade keeps -------------------------------------
+
+# A grade keeps release 1.4's outline, slice places and pins, so its top
+# floorplan check compares them with the slice views and the top with ECO 1
+# in the release's own build folder.
+GRADE_RELEASE_DIR = build
+GRADE_RELEASE_LEF = $(GRADE_RELEASE_DIR)/mrl_slice/views/mrl_slice.lef
+GRADE_RELEASE_DEF = $(GRADE_RELEASE_DIR)/eco1/final/mrl.def
+
+ifneq ($(GRADE),)
+TOP_FLOORPLAN_ARGS = --reference-lef $(GRADE_RELEASE_LEF) --reference-def $(GRADE_RELEASE_DEF)
+endif
+
+# ---- Project checks of a grade ---------------------------------------------
+
+# Every grade of GRADES, or the one given
+GRADE_CHECKS = slice-floorplan-check check-top-floorplan check-slvt check-clock-slice check-clock \
+               check-flat-timing check-scan-slice check-scan-top check-x-control check-x-control-netlist \
+               check-rc-fit check-stage-margins check-hold-gap check-clock-plan-slice check-clock-plan-top
+
+.PHONY: grade-checks
+grade-checks:
+	@failed=0; for grade in $(or $(GRADE),$(GRADES)); do \
+	   for check in $(GRADE_CHECKS); do \
+	     echo "---- g$$grade $$check"; \
+	     $(MAKE) --no-print-directory GRADE=$$grade $$check || failed=$$((failed + 1)); \
+	   done; \
+	 done; echo "grade checks: $$failed failed"; test $$failed -eq 0

@@ -230,13 +230,15 @@ def check(args, targets):
 
     lef = read_lef_macros(args.lef)
     design = read_def(args.def_file)
-    settings = read_make_settings(args.config)
+    settings = {}
+    for config in args.config:
+        settings.update(read_make_settings(config))
     kit = read_make_settings(args.kit)
     chain_count = read_chain_count(args.package)
 
     core_values = settings.get('CORE_AREA', '').split()
     if len(core_values) != 4:
-        raise InputError(f'{args.config}: no CORE_AREA')
+        raise InputError(f'{" ".join(args.config)}: no CORE_AREA')
     core = tuple(float(v) for v in core_values)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
 
@@ -444,7 +446,8 @@ def main():
     parser = argparse.ArgumentParser(description='Checks a placed slice against its floorplan targets.')
     parser.add_argument('--def', dest='def_file', required=True)
     parser.add_argument('--lef', nargs='+', required=True)
-    parser.add_argument('--config', required=True, help='the slice flow config.mk')
+    parser.add_argument('--config', nargs='+', required=True,
+                        help='the slice flow config.mk, then any file that it includes, whose settings win')
     parser.add_argument('--kit', required=True, help='kit.mk of the kit set-up')
     parser.add_argument('--package', required=True, help='the RTL package with SLICE_SCAN_CHAINS')
     parser.add_argument('-D', dest='overrides', action='append', default=[], metavar='NAME=VALUE',

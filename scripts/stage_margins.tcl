@@ -115,6 +115,8 @@ foreach entry $optimism {
 }
 
 say [format "stage margins: %s, %s, against %s" $stage $::env(STAGE_DB) $::env(STAGE_REFERENCE)]
+say [format "stage margins: %s, limit %.1f ps, %g%% of the %g ps period of the fastest clock" $stage $limit \
+  [expr {100 * $share_of_period}] $period]
 say [format "stage margins: %s, worst setup slack %.1f ps, sign-off's %.1f ps" $stage \
   [tcl::mathfunc::min {*}[dict values $stage_slack]] [tcl::mathfunc::min {*}[dict values $reference]]]
 say [format "%-8s %9s %9s %9s  %s" stage sign-off "stage" optimism endpoint]
