@@ -57,14 +57,20 @@ images:
 
 # Every step runs even after an earlier one failed, so that one pass shows
 # every miss. The layouts are built first, since each later step reads them.
+# The speed grades follow release 1.4, each in its own build folder.
 SIGNOFF_STEPS = slice-final slice-views top-gds slice-signoff top-signoff \
                 slice-floorplan-check check-top-floorplan check-slvt check-clock-slice check-clock \
                 check-flat-timing check-scan-slice check-scan-top check-x-control check-x-control-netlist \
                 check-rc-fit check-stage-margins check-hold-gap check-clock-plan-slice check-clock-plan-top \
-                check-cases eco1-gds eco1-signoff eco1-checks
+                check-cases eco1-gds eco1-signoff eco1-checks $(GRADE_SIGNOFF_STEPS)
 SIGNOFF_RESULTS = $(BUILD_DIR)/signoff/results.txt
 
+# Name and sign-off folder of every level
+SIGNOFF_DIRS    = mrl_slice:$(BUILD_DIR)/signoff/mrl_slice mrl:$(BUILD_DIR)/signoff/mrl \
+                  mrl_eco1:$(BUILD_DIR)/signoff/mrl_eco1 $(GRADE_SIGNOFF_DIRS)
+
 signoff:
+	@test -z "$(GRADE)" || { echo "signoff: builds every grade itself, so give no GRADE"; exit 1; }
 	@mkdir -p $(dir $(SIGNOFF_RESULTS))
 	@rm -f $(SIGNOFF_RESULTS)
 	@for step in $(SIGNOFF_STEPS); do \
@@ -73,9 +79,9 @@ signoff:
 	    if $(MAKE) --no-print-directory $$step; then verdict=PASS; else verdict=FAIL; fi; \
 	    echo "$$verdict $$step $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_RESULTS); \
 	done
-	@for level in mrl_slice mrl mrl_eco1; do \
-	    echo "$$level: $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
-	      $(BUILD_DIR)/signoff/$$level/report.json 2>/dev/null || echo 'no verdict')"; \
+	@for level in $(SIGNOFF_DIRS); do \
+	    echo "$${level%%:*}: $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+	      $${level#*:}/report.json 2>/dev/null || echo 'no verdict')"; \
 	 done
 	@failed=$$(grep -c '^FAIL' $(SIGNOFF_RESULTS)); \
 	 echo "$$(grep -c '^PASS' $(SIGNOFF_RESULTS)) passed, $$failed failed"; \

@@ -79,3 +79,20 @@ grade-checks:
 	     $(MAKE) --no-print-directory GRADE=$$grade $$check || failed=$$((failed + 1)); \
 	   done; \
 	 done; echo "grade checks: $$failed failed"; test $$failed -eq 0
+
+# ---- Steps of make signoff -------------------------------------------------
+
+# Each grade is built, signed off and checked after release 1.4's steps, one
+# make target a step, named g935-slice-final and so on.
+GRADE_LAYOUT_STEPS  = slice-final slice-views top-gds slice-signoff top-signoff
+GRADE_STEP_TARGETS  = $(foreach grade,$(GRADES),$(addprefix g$(grade)-,$(GRADE_LAYOUT_STEPS)))
+GRADE_SIGNOFF_STEPS = $(GRADE_STEP_TARGETS) grade-checks
+GRADE_SIGNOFF_DIRS  = $(foreach grade,$(GRADES),mrl_slice_$(grade):$(call grade_build_dir,$(grade))/signoff/mrl_slice \
+                        mrl_$(grade):$(call grade_build_dir,$(grade))/signoff/mrl)
+
+step_grade = $(patsubst g%,%,$(firstword $(subst -, ,$(1))))
+
+.PHONY: $(GRADE_STEP_TARGETS)
+$(GRADE_STEP_TARGETS):
+	$(MAKE) --no-print-directory GRADE=$(call step_grade,$@) SIGNOFF_JOBS=$(SIGNOFF_JOBS) \
+	  SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' $(patsubst g$(call step_grade,$@)-%,%,$@)
