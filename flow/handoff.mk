@@ -6,9 +6,16 @@
 # build folders, corner libraries and view rules it uses.
 
 # Release 1.4 is the top with ECO 1. HANDOFF_RELEASE=1.3 writes the views of
-# the frozen top into a folder of their own.
+# the frozen top into a folder of their own. A speed grade is built from
+# release 1.4's sources, so its views come from its own routed top, in its
+# own build folder.
 HANDOFF_RELEASE ?= 1.4
-ifeq ($(HANDOFF_RELEASE),1.3)
+ifneq ($(GRADE),)
+HANDOFF_DIR       = $(BUILD_DIR)/handoff
+HANDOFF_FINAL_DIR = $(TOP_FINAL_DIR)
+HANDOFF_ODB       = $(TOP_RESULTS)/6_final.odb
+HANDOFF_LAYOUT    = top-gds
+else ifeq ($(HANDOFF_RELEASE),1.3)
 HANDOFF_DIR       = $(BUILD_DIR)/handoff_1.3
 HANDOFF_FINAL_DIR = $(TOP_FINAL_DIR)
 HANDOFF_ODB       = $(TOP_RESULTS)/6_final.odb
@@ -22,6 +29,7 @@ else
 $(error HANDOFF_RELEASE is $(HANDOFF_RELEASE), not 1.3 or 1.4)
 endif
 HANDOFF_LOGS     = $(HANDOFF_DIR)/logs
+HANDOFF_CONFIG   = signoff/mrl$(GRADE_SUFFIX).toml
 HANDOFF_THREADS  = 2
 HANDOFF_CORNERS  = slow typical fast
 HANDOFF_LIBS     = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/mrl_$(corner).lib)
@@ -29,7 +37,7 @@ HANDOFF_LIBS     = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/mrl_$(corn
 # Modes and their constraints, as the top's sign-off configuration names them
 HANDOFF_MODE_SDC := $(shell python3 -c 'import sys, tomllib; \
   print(" ".join(m["name"] + "=" + ",".join(m["sdc"]) for m in tomllib.load(open(sys.argv[1], "rb"))["mode"]))' \
-  signoff/mrl.toml 2>/dev/null)
+  $(HANDOFF_CONFIG) 2>/dev/null)
 HANDOFF_MODES    = $(foreach entry,$(HANDOFF_MODE_SDC),$(firstword $(subst =, ,$(entry))))
 handoff_mode_sdc = $(subst $(comma), ,$(patsubst $(1)=%,%,$(filter $(1)=%,$(HANDOFF_MODE_SDC))))
 comma           := ,
@@ -97,9 +105,9 @@ $(HANDOFF_DIR)/mrl_%.lib: $(HANDOFF_FINAL_DIR)/mrl.def $(HANDOFF_DIR)/slice.stam
 # Constraints of each mode as sign-off reads them, driving cells included,
 # with the port budgets' reference registers resolved at the slow corner
 $(HANDOFF_DIR)/mrl_%.sdc: $(HANDOFF_FINAL_DIR)/mrl.def $(HANDOFF_DIR)/slice.stamp $(TOP_FLOW_DIR)/views.tcl \
-                          signoff/mrl.toml $(wildcard constraints/mrl_*.sdc)
+                          $(HANDOFF_CONFIG) $(wildcard constraints/mrl_*.sdc)
 	@mkdir -p $(HANDOFF_LOGS)
-	@test -n "$(call handoff_mode_sdc,$*)" || { echo "handoff: no mode $* in signoff/mrl.toml"; exit 1; }
+	@test -n "$(call handoff_mode_sdc,$*)" || { echo "handoff: no mode $* in $(HANDOFF_CONFIG)"; exit 1; }
 	$(call handoff_view_env,slow) VIEW_SDC="$(call handoff_mode_sdc,$*)" VIEW_SDC_OUT=$@ \
 	  $(PNR_RUN) $(TOP_FLOW_DIR)/views.tcl > $(HANDOFF_LOGS)/sdc_$*.log 2>&1 \
 	  || (tail -20 $(HANDOFF_LOGS)/sdc_$*.log; exit 1)
@@ -111,13 +119,23 @@ $(HANDOFF_DIR)/mrl_%.sdc: $(HANDOFF_FINAL_DIR)/mrl.def $(HANDOFF_DIR)/slice.stam
 # The levels are brought up to date first, each by its own targets and at
 # its own pinned thread count. A level built as a prerequisite of a view
 # would take the views' thread count and no longer repeat its layout.
+# Release 1.4 hands off its speed grades after its own views.
+ifeq ($(GRADE),)
+ifeq ($(HANDOFF_RELEASE),1.4)
+HANDOFF_GRADES ?= $(GRADES)
+endif
+endif
+
 .PHONY: handoff handoff-views
 handoff:
 	$(MAKE) --no-print-directory slice-final slice-views $(HANDOFF_LAYOUT)
 	$(MAKE) --no-print-directory handoff-views
+	@for grade in $(HANDOFF_GRADES); do \
+	   $(MAKE) --no-print-directory GRADE=$$grade HANDOFF_GRADES= handoff || exit 1; \
+	 done
 
 handoff-views: $(HANDOFF_VIEWS)
-	@test -n "$(HANDOFF_MODES)" || { echo "handoff: no modes read from signoff/mrl.toml"; exit 1; }
+	@test -n "$(HANDOFF_MODES)" || { echo "handoff: no modes read from $(HANDOFF_CONFIG)"; exit 1; }
 	@test -s $(HANDOFF_DIR)/mrl.lef || { echo "handoff: no LEF written"; exit 1; }
 	@ls -l $(HANDOFF_DIR) | grep -v '^total'
 
