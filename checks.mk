@@ -118,9 +118,11 @@ check-clock:
 # Flat timing across both levels
 # ----------------------------------------------------------------------------
 
-# FLAT_LEVEL=mrl_slice times the slice alone with the same script
+# FLAT_LEVEL=mrl_slice times the slice alone with the same script. A
+# grade's suffix needs the braces, or the shell reads it into the name mode.
 FLAT_LEVEL ?= mrl
 FLAT_DIR    = $(CHECK_DIR)/flat_$(FLAT_LEVEL)
+FLAT_SDC    = constraints/$(FLAT_LEVEL)_$(if $(GRADE_SUFFIX),$${mode}$(GRADE_SUFFIX),$$mode).sdc
 
 .PHONY: check-flat-timing
 check-flat-timing:
@@ -132,7 +134,7 @@ check-flat-timing:
 	                      fast) spef=$(CHECK_CORNER_fast); libs="$(call corner_cell_libs,$(CHECK_CORNER_fast))";; esac; \
 	     run=$(FLAT_DIR)/$${mode}_$$corner; \
 	     env CHECK_LEVEL=$(FLAT_LEVEL) CHECK_MODE=$$mode CHECK_CORNER=$$corner \
-	       CHECK_SDC=constraints/$(FLAT_LEVEL)_$$mode$(GRADE_SUFFIX).sdc CHECK_LIBS="$$libs $(MACRO_LIBS)" \
+	       CHECK_SDC=$(FLAT_SDC) CHECK_LIBS="$$libs $(MACRO_LIBS)" \
 	       CHECK_LEFS="$(CHECK_TECH_LEF) $(CHECK_CELL_LEFS) $(MACRO_LEFS)" \
 	       CHECK_TOP_NETLIST=$(TOP_SIGNOFF_DIR)/layout/final.v \
 	       CHECK_TOP_SPEF=$(TOP_SIGNOFF_DIR)/parasitics/$$spef.spef \
