@@ -43,3 +43,56 @@ $(GRADE_SLICE_DESIGN): designs/mrl_slice.json $(ECO1_SRC)/stamp eco/design.py $(
 grade-design:
 	@test -n "$(GRADE)" || { echo "grade-design: give GRADE, one of $(GRADES)"; exit 1; }
 	$(MAKE) --no-print-directory $(GRADE_DESIGN) $(GRADE_SLICE_DESIGN)
+
+# ---- Sign-off design files -------------------------------------------------
+
+ifneq ($(GRADE),)
+slice-signoff: $(GRADE_SLICE_DESIGN)
+top-signoff: $(GRADE_DESIGN)
+endif
+
+# ---- Release layout that a grade keeps -------------------------------------
+
+# A grade keeps release 1.4's outline, slice places and pins, so its top
+# floorplan check compares them with the slice views and the top with ECO 1
+# in the release's own build folder.
+GRADE_RELEASE_DIR = build
+GRADE_RELEASE_LEF = $(GRADE_RELEASE_DIR)/mrl_slice/views/mrl_slice.lef
+GRADE_RELEASE_DEF = $(GRADE_RELEASE_DIR)/eco1/final/mrl.def
+
+ifneq ($(GRADE),)
+TOP_FLOORPLAN_ARGS = --reference-lef $(GRADE_RELEASE_LEF) --reference-def $(GRADE_RELEASE_DEF)
+endif
+
+# ---- Project checks of a grade ---------------------------------------------
+
+# Every grade of GRADES, or the one given
+GRADE_CHECKS = slice-floorplan-check check-top-floorplan check-slvt check-clock-slice check-clock \
+               check-flat-timing check-scan-slice check-scan-top check-x-control check-x-control-netlist \
+               check-rc-fit check-stage-margins check-hold-gap check-clock-plan-slice check-clock-plan-top
+
+.PHONY: grade-checks
+grade-checks:
+	@failed=0; for grade in $(or $(GRADE),$(GRADES)); do \
+	   for check in $(GRADE_CHECKS); do \
+	     echo "---- g$$grade $$check"; \
+	     $(MAKE) --no-print-directory GRADE=$$grade $$check || failed=$$((failed + 1)); \
+	   done; \
+	 done; echo "grade checks: $$failed failed"; test $$failed -eq 0
+
+# ---- Steps of make signoff -------------------------------------------------
+
+# Each grade is built, signed off and checked after release 1.4's steps, one
+# make target a step, named g935-slice-final and so on.
+GRADE_LAYOUT_STEPS  = slice-final slice-views top-gds slice-signoff top-signoff
+GRADE_STEP_TARGETS  = $(foreach grade,$(GRADES),$(addprefix g$(grade)-,$(GRADE_LAYOUT_STEPS)))
+GRADE_SIGNOFF_STEPS = $(GRADE_STEP_TARGETS) grade-checks
+GRADE_SIGNOFF_DIRS  = $(foreach grade,$(GRADES),mrl_slice_$(grade):$(call grade_build_dir,$(grade))/signoff/mrl_slice \
+                        mrl_$(grade):$(call grade_build_dir,$(grade))/signoff/mrl)
+
+step_grade = $(patsubst g%,%,$(firstword $(subst -, ,$(1))))
+
+.PHONY: $(GRADE_STEP_TARGETS)
+$(GRADE_STEP_TARGETS):
+	$(MAKE) --no-print-directory GRADE=$(call step_grade,$@) SIGNOFF_JOBS=$(SIGNOFF_JOBS) \
+	  SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' $(patsubst g$(call step_grade,$@)-%,%,$@)
