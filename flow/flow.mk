@@ -110,7 +110,7 @@ SLICE_PLACE_DIR   = $(SLICE_DIR)/place
 SLICE_PLACED_DEF  = $(SLICE_PLACE_DIR)/mrl_slice.def
 SLICE_SCAN_CHAINS = $(shell sed -n 's/.*SLICE_SCAN_CHAINS *= *\([0-9][0-9]*\).*/\1/p' $(RTL_PACKAGE))
 SLICE_FLOW_FILES  = flow/mrl_slice/config.mk $(if $(GRADE),flow/mrl_slice/config_$(GRADE).mk) $(addprefix flow/mrl_slice/, \
-                      layer_rc.tcl macro_place.tcl parasitics.tcl pdn.tcl pins.tcl pre_tree.tcl \
+                      layer_rc.tcl macro_place.tcl parasitics.tcl pdn.tcl pins.tcl pins_fixed.tcl pin_places.tcl pre_tree.tcl \
                       scan_stitch.tcl scan_swap.tcl scan_tree.tcl tapcell.tcl tree_latency.tcl) \
                     constraints/mrl_slice_pre_tree.sdc constraints/mrl_slice_latency.sdc
 

@@ -96,3 +96,19 @@ step_grade = $(patsubst g%,%,$(firstword $(subst -, ,$(1))))
 $(GRADE_STEP_TARGETS):
 	$(MAKE) --no-print-directory GRADE=$(call step_grade,$@) SIGNOFF_JOBS=$(SIGNOFF_JOBS) \
 	  SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' $(patsubst g$(call step_grade,$@)-%,%,$@)
+
+# ---- Pin places of release 1.4 ---------------------------------------------
+
+# A grade keeps the pins of release 1.4, whose routed slice and top with
+# ECO 1 are read here. The files are written into the source tree.
+.PHONY: pin-places
+pin-places:
+	@test -z "$(GRADE)" || { echo "pin-places: run without GRADE, from release 1.4's layouts"; exit 1; }
+	$(MAKE) --no-print-directory slice-final eco1-gds
+	PIN_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" PIN_DEF=$(SLICE_FINAL_DEF) PIN_RELEASE=1.4 \
+	PIN_PLACES=flow/mrl_slice/pin_places.tcl $(PNR_RUN) flow/write_pin_places.tcl \
+	  > $(BUILD_DIR)/pin_places_slice.log 2>&1 || (tail -20 $(BUILD_DIR)/pin_places_slice.log; exit 1)
+	PIN_LEFS="$(TOP_LEFS)" PIN_DEF=$(ECO1_FINAL)/mrl.def PIN_RELEASE=1.4 \
+	PIN_PLACES=flow/mrl/pin_places.tcl $(PNR_RUN) flow/write_pin_places.tcl \
+	  > $(BUILD_DIR)/pin_places_top.log 2>&1 || (tail -20 $(BUILD_DIR)/pin_places_top.log; exit 1)
+	grep -h "^pin places:" $(BUILD_DIR)/pin_places_slice.log $(BUILD_DIR)/pin_places_top.log

@@ -71,7 +71,7 @@ $(TOP_DIR)/outline.mk: $(TOP_FLOW_DIR)/outline.tcl $(TOP_FLOW_DIR)/write_outline
 TOP_HOOKS       = $(addprefix $(TOP_FLOW_DIR)/,config.mk outline.tcl floorplan.tcl slices.tcl pins.tcl \
                     guides.tcl pdn.tcl global_place.tcl scan_swap.tcl scan_stitch.tcl scan_ports.tcl scan_tree.tcl \
                     parasitics.tcl layer_rc.tcl pre_tree.tcl tree_latency.tcl clock_taps.tcl \
-                    place_hold.tcl place_gates.tcl hold_plan.tcl pre_resize.tcl $(if $(GRADE),config_$(GRADE).mk)) \
+                    place_hold.tcl place_gates.tcl hold_plan.tcl pre_resize.tcl pins_fixed.tcl pin_places.tcl $(if $(GRADE),config_$(GRADE).mk)) \
                     constraints/mrl_pre_tree.sdc constraints/mrl_latency.sdc $(PNR_TOP_TCL)
 
 # The flow tracks its own inputs only, so a changed hook or outline clears
