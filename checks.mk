@@ -204,6 +204,7 @@ endef
 .PHONY: rc-fit check-rc-fit
 rc-fit: TOOL_THREADS = $(CHECK_THREADS)
 rc-fit:
+	@test -z "$(GRADE)" || { echo "rc-fit: the fitted files serve every grade, so fit them without GRADE"; exit 1; }
 	@mkdir -p $(RC_DIR)
 	@$(call rc_fit,mrl_slice,$(RC_SLICE_DB),$(RC_SLICE_SPEF),flow/mrl_slice/parasitics.tcl,$(RC_SLICE_LIBS),RC_FIT_OUT=$(RC_SLICE_FILE) RC_FIT_METHOD=$(RC_SLICE_METHOD)); \
 	 cat $(RC_DIR)/mrl_slice.rpt; grep -q "^rc fit: wrote" $(RC_DIR)/mrl_slice.rpt
