@@ -11,6 +11,7 @@ SLICE_PLACED_DEF ?= $(BUILD_DIR)/mrl_slice/place/mrl_slice.def
 TOP_NETLIST      ?= $(BUILD_DIR)/mrl/synth/mrl.v
 
 # The 935 MHz grade is built into a folder of its own
+GRADE_DESIGN_FILE = build/g935/design.json
 GRADE_PLACED_DEF  = build/g935/mrl_slice/place/mrl_slice.def
 GRADE_NETLIST     = build/g935/mrl/synth/mrl.v
 
@@ -24,9 +25,9 @@ CI_BENCH_JOBS    ?= 7
 CI_JOBS          ?= 8
 
 CI_BENCH_LANE = top-bench
-CI_FLOW_LANE  = slice-place slice-equiv slice-floorplan-check top-synth design-935 \
-                slice-place-935 top-synth-935 eco1-design slice-early top-early \
-                slice-early-935 top-early-935 slice-bench
+CI_FLOW_LANE  = slice-place slice-equiv slice-floorplan-check top-synth slice-design-935 \
+                top-design-935 slice-place-935 top-synth-935 eco1-design slice-early \
+                top-early slice-early-935 top-early-935 slice-bench
 CI_STEPS      = $(CI_BENCH_LANE) $(CI_FLOW_LANE)
 CI_RUNS       = $(addprefix ci-run-,$(CI_STEPS))
 
@@ -35,8 +36,9 @@ CI_RUNS       = $(addprefix ci-run-,$(CI_STEPS))
 ci-run-slice-equiv:           ci-run-slice-place
 ci-run-slice-floorplan-check: ci-run-slice-equiv
 ci-run-top-synth:             ci-run-slice-floorplan-check
-ci-run-design-935:            ci-run-top-synth
-ci-run-slice-place-935:       ci-run-design-935
+ci-run-slice-design-935:      ci-run-top-synth
+ci-run-top-design-935:        ci-run-slice-design-935
+ci-run-slice-place-935:       ci-run-top-design-935
 ci-run-top-synth-935:         ci-run-slice-place-935
 ci-run-eco1-design:           ci-run-top-synth-935
 ci-run-slice-early:           ci-run-eco1-design
@@ -134,10 +136,13 @@ ci-top-early:
 # Release 1.4's sources with the grade's design files, constraints and
 # configurations: lock and design of both levels, the slice through global
 # placement, the top's synthesis and the early check of each level
-ci-design-935:
+ci-slice-design-935:
 	$(MAKE) --no-print-directory GRADE=935 grade-design
 	$(SIGNOFF) run signoff/mrl_slice_935.toml -j $(CI_JOBS) --only lock,design \
 	  --out $(CI_DIR)/mrl_slice_935.design
+
+ci-top-design-935:
+	test -s $(GRADE_DESIGN_FILE)
 	$(SIGNOFF) run signoff/mrl_935.toml -j $(CI_JOBS) --only lock,design --out $(CI_DIR)/mrl_935.design
 
 ci-slice-place-935:
