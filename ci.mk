@@ -26,26 +26,29 @@ CI_JOBS          ?= 8
 
 CI_BENCH_LANE = top-bench
 CI_FLOW_LANE  = slice-place slice-equiv slice-floorplan-check top-synth slice-design-935 \
-                top-design-935 slice-place-935 top-synth-935 eco1-design slice-early \
-                top-early slice-early-935 top-early-935 slice-bench
+                top-design-935 slice-place-935 slice-equiv-935 slice-floorplan-check-935 \
+                top-synth-935 eco1-design slice-early top-early slice-early-935 top-early-935 \
+                slice-bench
 CI_STEPS      = $(CI_BENCH_LANE) $(CI_FLOW_LANE)
 CI_RUNS       = $(addprefix ci-run-,$(CI_STEPS))
 
 # Each step waits for the one before it in its lane. Where a step reads what
 # another built, that one is earlier in the same lane.
-ci-run-slice-equiv:           ci-run-slice-place
-ci-run-slice-floorplan-check: ci-run-slice-equiv
-ci-run-top-synth:             ci-run-slice-floorplan-check
-ci-run-slice-design-935:      ci-run-top-synth
-ci-run-top-design-935:        ci-run-slice-design-935
-ci-run-slice-place-935:       ci-run-top-design-935
-ci-run-top-synth-935:         ci-run-slice-place-935
-ci-run-eco1-design:           ci-run-top-synth-935
-ci-run-slice-early:           ci-run-eco1-design
-ci-run-top-early:             ci-run-slice-early
-ci-run-slice-early-935:       ci-run-top-early
-ci-run-top-early-935:         ci-run-slice-early-935
-ci-run-slice-bench:           ci-run-top-early-935
+ci-run-slice-equiv:               ci-run-slice-place
+ci-run-slice-floorplan-check:     ci-run-slice-equiv
+ci-run-top-synth:                 ci-run-slice-floorplan-check
+ci-run-slice-design-935:          ci-run-top-synth
+ci-run-top-design-935:            ci-run-slice-design-935
+ci-run-slice-place-935:           ci-run-top-design-935
+ci-run-slice-equiv-935:           ci-run-slice-place-935
+ci-run-slice-floorplan-check-935: ci-run-slice-equiv-935
+ci-run-top-synth-935:             ci-run-slice-floorplan-check-935
+ci-run-eco1-design:               ci-run-top-synth-935
+ci-run-slice-early:               ci-run-eco1-design
+ci-run-top-early:                 ci-run-slice-early
+ci-run-slice-early-935:           ci-run-top-early
+ci-run-top-early-935:             ci-run-slice-early-935
+ci-run-slice-bench:               ci-run-top-early-935
 
 # A step's make runs without the lanes' job server, so that the flow's own
 # make calls inside it never run stages side by side.
@@ -135,7 +138,8 @@ ci-top-early:
 
 # Release 1.4's sources with the grade's design files, constraints and
 # configurations: lock and design of both levels, the slice through global
-# placement, the top's synthesis and the early check of each level
+# placement with its equivalence and floorplan checks, the top's synthesis
+# and the early check of each level
 ci-slice-design-935:
 	$(MAKE) --no-print-directory GRADE=935 grade-design
 	$(SIGNOFF) run signoff/mrl_slice_935.toml -j $(CI_JOBS) --only lock,design \
@@ -148,6 +152,14 @@ ci-top-design-935:
 ci-slice-place-935:
 	$(MAKE) --no-print-directory GRADE=935 slice-synth slice-place
 	test -s $(GRADE_PLACED_DEF)
+
+ci-slice-equiv-935:
+	test -s $(GRADE_PLACED_DEF)
+	$(MAKE) --no-print-directory GRADE=935 slice-equiv
+
+ci-slice-floorplan-check-935:
+	test -s $(GRADE_PLACED_DEF)
+	$(MAKE) --no-print-directory GRADE=935 slice-floorplan-check
 
 ci-top-synth-935:
 	$(MAKE) --no-print-directory GRADE=935 top-synth
