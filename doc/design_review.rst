@@ -50,7 +50,7 @@ it. Run S18 was the latest whole sign-off run of the slice when rows R1 to
 S4 were closed, which runs the top testbench on the RTL with all eight slices
 and on the slice's netlists, and run T19 that of the top. Rows C1 to C8 name
 the runs of release 1.1, whose whole sign-off runs are S25 and T40. Rows G1
-to G6 name the grade's sign-off runs, P1 and later for the top and Q1 and
+to G6 name the grade's sign-off runs, H3 and later for the top and K2 and
 later for the slice, which had not been run when the rows were written. The
 findings are listed below.
 
@@ -396,7 +396,7 @@ findings are listed below.
 |      |          | map named the clear.                       |                                        |                            |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
 | G1   | serious  | At the grade the register port's read path | Kept as estimates. The grade keeps the | sign-off of mrl_935 and    | not run yet                  |
-|      |          | (csr_araddr[4] to csr_rdata[1]) has 904.0  | port's cycle behaviour, so no read     | mrl_slice_935 (runs P1, Q1 |                              |
+|      |          | (csr_araddr[4] to csr_rdata[1]) has 904.0  | port's cycle behaviour, so no read     | mrl_slice_935 (runs H3, K2 |                              |
 |      |          | ps against the 1,000.3 ps that it takes in | cycle is added. Section 14.2 now says  | and later)                 |                              |
 |      |          | run E4, so -96.3 ps, and the adder of      | that the grade's own synthesis and     |                            |                              |
 |      |          | counter 3 moves from +104.2 to -2.8 ps.    | layout decide both paths, that a miss  |                            |                              |
@@ -408,13 +408,13 @@ findings are listed below.
 | G2   | serious  | At the grade the stage margin limit is     | Kept as an estimate. No refit is made  | make GRADE=935             | not run yet; release 1.4     |
 |      |          | 32.1 ps. The slice's global route read     | before the grade's own layouts show    | grade-checks, sign-off of  | misses in the pending list   |
 |      |          | 35.8 ps in release 1.4 (3.7 ps over) and   | their margins. Section 14.7 now says   | mrl_935 and mrl_slice_935  |                              |
-|      |          | the top's stages before routing miss too,  | that those layouts decide the figure   | (runs P1, Q1 and later)    |                              |
+|      |          | the top's stages before routing miss too,  | that those layouts decide the figure   | (runs H3, K2 and later)    |                              |
 |      |          | and the text only noted it, though both    | and that each miss stands in           |                            |                              |
 |      |          | flow figures are needed for acceptance.    | signoff/pending with its figure, as in |                            |                              |
 |      |          |                                            | release 1.4.                           |                            |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
 | G3   | moderate | The hold needs between the clocks were     | Section 14.5 now lists the needs at    | sign-off of mrl_935 and    | text fixed; run E4 passed    |
-|      |          | given at the targets only. At the limits   | the targets and the limits, with and   | mrl_slice_935 (runs P1, Q1 | hold at both corners; grade  |
+|      |          | given at the targets only. At the limits   | the targets and the limits, with and   | mrl_slice_935 (runs H3, K2 | hold at both corners; grade  |
 |      |          | with 5% derate clk to reg_clk needs 292.5  | without derate, and at both corners of | and later), hold at both   | not run yet                  |
 |      |          | ps, not 192.5 ps, and reg_clk to clk 54.5  | run E4 (208.8 and 70.8 ps, none and    | corners                    |                              |
 |      |          | ps, not none. A path padded to 192.5 ps    | 16.2 ps). It states that hold is       |                            |                              |
@@ -423,14 +423,14 @@ findings are listed below.
 |      |          | fast corner only.                          | measured slack.                        |                            |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
 | G4   | moderate | The setup windows between the clocks were  | Section 14.5 now lists the windows at  | sign-off of mrl_935 and    | text fixed; grade not run    |
-|      |          | given at the targets only. At the limits   | the limits. The worst reg_clk to clk   | mrl_slice_935 (runs P1, Q1 | yet                          |
+|      |          | given at the targets only. At the limits   | the limits. The worst reg_clk to clk   | mrl_slice_935 (runs H3, K2 | yet                          |
 |      |          | with derate they are 988.1 ps (clk to      | path of run E4 keeps about +261 ps     | and later)                 |                              |
 |      |          | reg_clk) and 750.1 ps (reg_clk to clk),    | there. The records of run E4 give no   |                            |                              |
 |      |          | 100 ps less, and no worst clk to reg_clk   | worst clk to reg_clk setup path, so    |                            |                              |
 |      |          | setup path was given.                      | the grade's top layout gives it first. |                            |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
 | G5   | moderate | The slice total of run S39 (53.323 mW)     | Section 14.6 now says that sign-off    | sign-off of mrl_935 and    | text fixed; grade not run    |
-|      |          | holds both the specification's SRAM        | adds the specification's figure to     | mrl_slice_935 (runs P1, Q1 | yet                          |
+|      |          | holds both the specification's SRAM        | adds the specification's figure to     | mrl_slice_935 (runs H3, K2 | yet                          |
 |      |          | figures (28.500 mW) and the Liberty views  | each macro's view for the IR drop, and | and later), power and IR   |                              |
 |      |          | of the same nine macros (21.767 mW), so    | lists the power without it (24.823 mW  | drop                       |                              |
 |      |          | the block total overstates the power by    | a slice and 205.302 mW for the block,  |                            |                              |

@@ -64,3 +64,24 @@ mrl_slice,setup_slack_ns,0.18268
 mrl_slice,synth_cells,14998
 mrl_slice,timed_endpoints,15768
 mrl_slice,wire_length_um,136564
+mrl_slice_935,bench_first_chunk_cycles,11
+mrl_slice_935,bench_one_group_1_chunks_walks_per_kcycle,1000
+mrl_slice_935,bench_one_group_3_chunks_2_apart_walks_per_kcycle,1000
+mrl_slice_935,bench_one_group_3_chunks_3_apart_walks_per_kcycle,985
+mrl_slice_935,bench_one_group_3_chunks_4_apart_walks_per_kcycle,977
+mrl_slice_935,bench_one_group_4_chunks_walks_per_kcycle,1000
+mrl_slice_935,bench_one_group_8_chunks_walks_per_kcycle,391
+mrl_slice_935,bench_same_bank_walks_per_kcycle,500
+mrl_slice_935,bench_walks_per_kcycle,1295
+mrl_slice_935,cell_area_um2,2670.9
+mrl_slice_935,core_area_um2,13488.9
+mrl_slice_935,die_area_um2,14511.2
+mrl_slice_935,excepted_endpoints,0
+mrl_slice_935,exceptions,2
+mrl_slice_935,hold_slack_ns,0.013951
+mrl_slice_935,period_ns,1.0695
+mrl_slice_935,power_mw,58.5316
+mrl_slice_935,setup_slack_ns,0.119526
+mrl_slice_935,synth_cells,14882
+mrl_slice_935,timed_endpoints,15768
+mrl_slice_935,wire_length_um,145508
