@@ -9,7 +9,8 @@ Flow runs
 
 Each run that decided something is listed here, failed ones too, with a
 record of its cause and fix. Runs are named by level and order, S for the
-slice ``mrl_slice`` and T for the top ``mrl``. The stage margin runs M1 to
+slice ``mrl_slice`` and T for the top ``mrl``, E for the top with ECO 1, and K
+and H for the slice and the top of the 935 MHz grade. The stage margin runs M1 to
 M7, the margin trials Q1 to Q9 and the clock plan trials R1 to R8 stand with
 the level that they rebuilt.
 Setup WNS is at the slow corner. Hold is at the fast corner from the clock
@@ -85,6 +86,11 @@ S37  slice  make signoff, PASS, recorded     +182.7    0         +13.8      n/r 
 S38  slice  release sign-off, PASS           +182.7    0         +13.8      n/r        0          17,713 / 54.2%  e92615c     releases.rst
 S39  slice  make signoff, PASS, recorded     +182.7    0         +13.8      n/r        0          17,713 / 54.2%  4c04d74     releases.rst
 S40  slice  release sign-off, PASS           +182.7    0         +13.8      n/r        0          17,713 / 54.2%  4c04d74     releases.rst
+K1   slice  final, 935 MHz                   +141.2    0         +14.4      n/r        0          17,449 / 54.1%  ba70afb     grade_935.rst
+K2   slice  sign-off, FAIL (record)          +141.6    0         +14.4      n/r        0          17,449 / 54.1%  ba70afb     grade_935.rst
+K3   slice  sign-off, stopped                n/r       n/r       n/r        n/r        n/r        17,449 / 54.1%  ba70afb     grade_935.rst
+K4   slice  final, release 1.4 pins          +119.0    0         +11.9      n/r        0          17,417 / 54.1%  c815e1b     grade_935.rst
+K5   slice  sign-off, PASS, recorded         +119.5    0         +14.0      n/r        0          17,417 / 54.1%  c815e1b     grade_935.rst
 T1   top    detailed placement               n/r       n/r       n/r        20% over   n/r        46,314 / n/r    none        top_floorplan.rst
 T2   top    detailed placement               n/r       n/r       n/r        32% over   n/r        52,228 / n/r    none        top_floorplan.rst
 T3   top    detailed placement               n/r       n/r       n/r        49% over   n/r        64,174 / n/r    none        top_floorplan.rst
@@ -166,6 +172,12 @@ T49  top    make signoff, PASS, recorded     +138.0    0         +8.2       n/r 
 E4   top    ECO 1 make signoff, PASS, rec.   +104.2    0         +8.2       n/r        0          35,639 / n/r    4c04d74     eco1.rst
 T50  top    release sign-off, PASS           +138.0    0         +8.2       n/r        0          34,966 / n/r    4c04d74     releases.rst
 E5   top    ECO 1 release sign-off, PASS     +104.2    0         +8.2       n/r        0          35,639 / n/r    4c04d74     eco1.rst
+H1   top    final, 935 MHz                   +62.6     0         +8.1       n/r        0          35,852 / n/r    ba70afb     grade_935.rst
+H2   top    final, legal before repair       +91.4     0         +8.1       n/r        0          35,595 / n/r    9216c12     grade_935.rst
+H3   top    sign-off, FAIL, stopped          n/r       n/r       n/r        n/r        n/r        35,595 / n/r    9216c12     grade_935.rst
+H4   top    final, scan enable leaves        +59.9     0         +8.2       n/r        0          35,557 / n/r    4bd6ba5     grade_935.rst
+H5   top    final, release 1.4 pins          +89.2     0         +8.1       n/r        0          35,480 / n/r    c815e1b     grade_935.rst
+H6   top    sign-off, stopped, 23 pass       +118.2    0         +8.1       n/r        0          35,480 / n/r    c815e1b     grade_935.rst
 ===  =====  ===============================  ========  ========  =========  =========  =========  ==============  ==========  =========================
 
 The slice's top-level utilization is that of its core (15,518 um2) and the
