@@ -1856,15 +1856,15 @@ Item                      Grade    Value
 Function and registers    same     those of release 1.4, ``ID`` 0x4D524C02
 Outline                   same     slice 122.148 x 118.8 um at 54%, top 559.44 x 279.72 um
 Slice placement           same     two rows of four in R0, channels 11.772 and 11.880 um
-Pins and power grid       same     sections 9.2 and 9.4
+Pins and power grid       same     sections 9.2 and 9.4, pins placed from release 1.4's layouts
 Layers                    same     slice M1 to M6, top M7, M8 and M9 power only
 SLVT share                same     at most 28% of the cells of each level
 Scan                      same     108 chains of at most 400 flops
 Clock insertion           same     595 and 714 ps, each within 50 ps, skew 100 ps
 Port budgets, IR shares   same     530, 470 and 1,200 ps, 0.5% slice and 2.5% top
 Constraints               changed  ``constraints/*_935.sdc``, periods and budgets above
-Flow settings             changed  the grade's own settings for each stage
-Planned clock latencies   changed  measured on the grade's own layouts (section 10.5)
+Flow settings             changed  ``flow/*/config_935.mk``, by stage
+Planned clock latencies   same     those of release 1.4 (section 10.5)
 SRAM power figures        changed  4.4 mW per 256x64, 2.75 mW per 256x32 macro
 Sign-off                  changed  ``signoff/mrl_slice_935.toml``, ``signoff/mrl_935.toml``
 Build folder              changed  its own, made by ``make GRADE=935``
