@@ -91,6 +91,8 @@ K2   slice  sign-off, FAIL (record)          +141.6    0         +14.4      n/r 
 K3   slice  sign-off, stopped                n/r       n/r       n/r        n/r        n/r        17,449 / 54.1%  ba70afb     grade_935.rst
 K4   slice  final, release 1.4 pins          +119.0    0         +11.9      n/r        0          17,417 / 54.1%  c815e1b     grade_935.rst
 K5   slice  sign-off, PASS, recorded         +119.5    0         +14.0      n/r        0          17,417 / 54.1%  c815e1b     grade_935.rst
+S41  slice  make signoff, PASS, recorded     +182.7    0         +13.8      n/r        0          17,713 / 54.2%  087e785     releases.rst
+K6   slice  make signoff, PASS, recorded     +119.5    0         +14.0      n/r        0          17,417 / 54.1%  087e785     grade_935.rst
 T1   top    detailed placement               n/r       n/r       n/r        20% over   n/r        46,314 / n/r    none        top_floorplan.rst
 T2   top    detailed placement               n/r       n/r       n/r        32% over   n/r        52,228 / n/r    none        top_floorplan.rst
 T3   top    detailed placement               n/r       n/r       n/r        49% over   n/r        64,174 / n/r    none        top_floorplan.rst
@@ -178,6 +180,9 @@ H3   top    sign-off, FAIL, stopped          n/r       n/r       n/r        n/r 
 H4   top    final, scan enable leaves        +59.9     0         +8.2       n/r        0          35,557 / n/r    4bd6ba5     grade_935.rst
 H5   top    final, release 1.4 pins          +89.2     0         +8.1       n/r        0          35,480 / n/r    c815e1b     grade_935.rst
 H6   top    sign-off, stopped, 23 pass       +118.2    0         +8.1       n/r        0          35,480 / n/r    c815e1b     grade_935.rst
+T51  top    make signoff, PASS, recorded     +138.0    0         +8.2       n/r        0          34,966 / n/r    087e785     releases.rst
+E6   top    ECO 1 make signoff, PASS, rec.   +104.2    0         +8.2       n/r        0          35,639 / n/r    087e785     releases.rst
+H7   top    make signoff, PASS, recorded     +118.2    0         +8.1       n/r        0          35,480 / n/r    087e785     grade_935.rst
 ===  =====  ===============================  ========  ========  =========  =========  =========  ==============  ==========  =========================
 
 The slice's top-level utilization is that of its core (15,518 um2) and the

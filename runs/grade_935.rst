@@ -14,7 +14,12 @@ the sources with ECO 1 that ``make eco1-source`` writes, into
 ``build/g935``, with the constraints ``constraints/*_935.sdc`` and the flow
 settings ``flow/*/config_935.mk``. Its runs are named K for the slice
 (``mrl_slice_935``) and H for the top (``mrl_935``). The RTL was not
-changed for the grade.
+changed for the grade. The grade's routed top (run H5, the layout that
+``make signoff`` rebuilt byte-equal) is drawn below by ``make GRADE=935
+images-grade``.
+
+.. image:: ../doc/images/mrl_935_routed.png
+   :width: 100%
 
 1 Runs
 ======
@@ -174,20 +179,26 @@ Slice power, drop                       53.32 mW, 0.301%                  58.53 
 Slice stage margins                     18.7 / 9.8 / 35.8 / 0.2 ps        48.1 / 24.0 / 36.7 / 3.4 ps
 (placement, tree, global route,         against 35.3 ps                   against 32.1 ps
 routed)
+Top stage margins                       167.9 / 133.0 / 61.5 / 3.0 ps     256.0 / 149.0 / 102.5 / 2.9 ps
+                                        (T47 build)                       (H7 build)
+Block power, top drop                   433.3 mW, 1.739%                  475.5 mW, 1.909% (H7)
+Hold gap, flow less sign-off            largest 0.1 ps                    largest 0.6 ps (H7)
 RC fit, both levels, global route       54.3%                             52.7% (slice 53.2%, top 52.6%)
 Mutants, slice, all / control           90.0% / 90%                       93.3% / 90%
 ======================================  ================================  ================================
 
-The worst paths were read from each sign-off run's setup report. The top's own power and drop, its stage margins and its hold gap need a
-finished sign-off run of the top, and are those of ``make signoff``
-(section 5).
+The worst paths were read from each sign-off run's setup report. The top's
+power and drop, its stage margins and its hold gap need a finished
+sign-off run of the top, and come from run H7 of ``make signoff``
+(section 5), whose layouts are byte-equal to K4 and H5.
 
 4 What failed or was not run
 ============================
 
-* The top's stage margins and hold gap were not checked on H5, since its
-  sign-off run H6 did not finish (``check-stage-margins`` and
-  ``check-hold-gap`` refuse an unfinished run).
+* The top's stage margins miss at placement, tree and global route (256.0,
+  149.0 and 102.5 ps against 32.1 ps, H7 build), more than in release 1.4
+  at placement (167.9 ps). Their causes were not traced
+  (``make report-margin-causes`` was not run on the grade).
 * ``check-clock-plan-top`` fails on H5 by 38.2 ps (the group of the slices'
   taps, planned 396.1 / 454.2 ps against 385.0 / 440.7 ps routed), as in
   release 1.4 (23.6 ps). The grade reads release 1.4's planned latencies.
@@ -198,3 +209,32 @@ finished sign-off run of the top, and are those of ``make signoff``
 * The top's routed cells (35,480) stay above the specification's ceiling of
   34,000.
 * No timing-annotated simulation of the grade was run.
+
+5 Release 1.5
+=============
+
+One uninterrupted ``make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record``
+in a fresh clone of commit 087e785 with an empty build folder took 138
+minutes. It rebuilt release 1.4 byte-equal to runs S39, T49 and E4 (DEF,
+GDS and netlist of the slice, the frozen top and the top with ECO 1), built
+the grade byte-equal to K4 and H5, and signed off all five configurations::
+
+   SIGNOFF PASS mrl_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mrl: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS mrl_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS mrl_slice_935: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mrl_935: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS g935-top-signoff 1699 s
+   FAIL grade-checks 305 s
+   25 passed, 5 failed
+
+The recorded runs are S41, T51 and E6 for release 1.4 and K6 and H7 for the
+grade. Of the 30 steps, ``check-rc-fit``, ``check-stage-margins``,
+``check-clock-plan-slice`` and ``check-clock-plan-top`` failed on release
+1.4 as in release 1.4's own ``make signoff``, and ``grade-checks`` failed 3
+of its 15 checks (``check-rc-fit``, ``check-stage-margins`` and
+``check-clock-plan-top``), each listed in ``signoff/pending``. The
+floorplan check with release 1.4 as reference, the scan shift, unknown
+outputs, flat timing, clock insertion, SLVT and hold gap checks passed on
+the grade, and ``check-cases`` passed with the new bad-input case
+``top_floorplan_pin_moved`` (a slice LEF with ``clk`` moved by 8.064 um).

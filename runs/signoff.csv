@@ -21,6 +21,28 @@ mrl,setup_slack_ns,0.138014
 mrl,synth_cells,25429
 mrl,timed_endpoints,38158
 mrl,wire_length_um,660975
+mrl_935,bench_first_chunk_cycles,11
+mrl_935,bench_one_group_1_chunks_walks_per_kcycle,1000
+mrl_935,bench_one_group_3_chunks_2_apart_walks_per_kcycle,1000
+mrl_935,bench_one_group_3_chunks_3_apart_walks_per_kcycle,985
+mrl_935,bench_one_group_3_chunks_4_apart_walks_per_kcycle,977
+mrl_935,bench_one_group_4_chunks_walks_per_kcycle,1000
+mrl_935,bench_one_group_8_chunks_walks_per_kcycle,391
+mrl_935,bench_same_bank_walks_per_kcycle,500
+mrl_935,bench_walks_per_kcycle,1295
+mrl_935,cell_area_um2,6003.91
+mrl_935,core_area_um2,154679
+mrl_935,die_area_um2,156487
+mrl_935,excepted_endpoints,8
+mrl_935,exceptions,6
+mrl_935,hold_slack_ns,0.008143
+mrl_935,max_delays_ns,1.0695
+mrl_935,period_ns,1.0695
+mrl_935,power_mw,475.523
+mrl_935,setup_slack_ns,0.118221
+mrl_935,synth_cells,25957
+mrl_935,timed_endpoints,38430
+mrl_935,wire_length_um,652050
 mrl_eco1,bench_first_chunk_cycles,11
 mrl_eco1,bench_one_group_1_chunks_walks_per_kcycle,1000
 mrl_eco1,bench_one_group_3_chunks_2_apart_walks_per_kcycle,1000
