@@ -395,43 +395,43 @@ findings are listed below.
 |      |          | increment, and only one counter row of the | the clear once for all eight counters. |                            |                              |
 |      |          | map named the clear.                       |                                        |                            |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
-| G1   | serious  | At the grade the register port's read path | Kept as estimates. The grade keeps the | sign-off of mrl_935 and    | not run yet                  |
-|      |          | (csr_araddr[4] to csr_rdata[1]) has 904.0  | port's cycle behaviour, so no read     | mrl_slice_935 (runs H3, K2 |                              |
-|      |          | ps against the 1,000.3 ps that it takes in | cycle is added. Section 14.2 now says  | and later)                 |                              |
-|      |          | run E4, so -96.3 ps, and the adder of      | that the grade's own synthesis and     |                            |                              |
+| G1   | serious  | At the grade the register port's read path | Kept as estimates. The grade keeps the | sign-off of mrl_935 and    | met at sign-off: register    |
+|      |          | (csr_araddr[4] to csr_rdata[1]) has 904.0  | port's cycle behaviour, so no read     | mrl_slice_935 (runs H3, K2 | port read path +159.5 ps,    |
+|      |          | ps against the 1,000.3 ps that it takes in | cycle is added. Section 14.2 now says  | and later)                 | counter path +120.5 ps (H6,  |
+|      |          | run E4, so -96.3 ps, and the adder of      | that the grade's own synthesis and     |                            | H7); no RTL patch            |
 |      |          | counter 3 moves from +104.2 to -2.8 ps.    | layout decide both paths, that a miss  |                            |                              |
 |      |          | The text kept the RTL and gave no step     | is listed in signoff/pending with its  |                            |                              |
 |      |          | beyond recovering the time.                | slack, and that an RTL change would be |                            |                              |
 |      |          |                                            | a patch after ECO 1's with the path    |                            |                              |
 |      |          |                                            | report as its reason.                  |                            |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
-| G2   | serious  | At the grade the stage margin limit is     | Kept as an estimate. No refit is made  | make GRADE=935             | not run yet; release 1.4     |
-|      |          | 32.1 ps. The slice's global route read     | before the grade's own layouts show    | grade-checks, sign-off of  | misses in the pending list   |
-|      |          | 35.8 ps in release 1.4 (3.7 ps over) and   | their margins. Section 14.7 now says   | mrl_935 and mrl_slice_935  |                              |
-|      |          | the top's stages before routing miss too,  | that those layouts decide the figure   | (runs H3, K2 and later)    |                              |
+| G2   | serious  | At the grade the stage margin limit is     | Kept as an estimate. No refit is made  | make GRADE=935             | missed, pending: slice 48.1  |
+|      |          | 32.1 ps. The slice's global route read     | before the grade's own layouts show    | grade-checks, sign-off of  | and 36.7 ps, top 256.0,      |
+|      |          | 35.8 ps in release 1.4 (3.7 ps over) and   | their margins. Section 14.7 now says   | mrl_935 and mrl_slice_935  | 149.0 and 102.5 ps (K6, H7   |
+|      |          | the top's stages before routing miss too,  | that those layouts decide the figure   | (runs H3, K2 and later)    | builds)                      |
 |      |          | and the text only noted it, though both    | and that each miss stands in           |                            |                              |
 |      |          | flow figures are needed for acceptance.    | signoff/pending with its figure, as in |                            |                              |
 |      |          |                                            | release 1.4.                           |                            |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
-| G3   | moderate | The hold needs between the clocks were     | Section 14.5 now lists the needs at    | sign-off of mrl_935 and    | text fixed; run E4 passed    |
-|      |          | given at the targets only. At the limits   | the targets and the limits, with and   | mrl_slice_935 (runs H3, K2 | hold at both corners; grade  |
-|      |          | with 5% derate clk to reg_clk needs 292.5  | without derate, and at both corners of | and later), hold at both   | not run yet                  |
-|      |          | ps, not 192.5 ps, and reg_clk to clk 54.5  | run E4 (208.8 and 70.8 ps, none and    | corners                    |                              |
+| G3   | moderate | The hold needs between the clocks were     | Section 14.5 now lists the needs at    | sign-off of mrl_935 and    | text fixed; hold met at both |
+|      |          | given at the targets only. At the limits   | the targets and the limits, with and   | mrl_slice_935 (runs H3, K2 | corners, slice +14.0 ps, top |
+|      |          | with 5% derate clk to reg_clk needs 292.5  | without derate, and at both corners of | and later), hold at both   | +8.1 ps, flat timing passes  |
+|      |          | ps, not 192.5 ps, and reg_clk to clk 54.5  | run E4 (208.8 and 70.8 ps, none and    | corners                    | (K6, H7)                     |
 |      |          | ps, not none. A path padded to 192.5 ps    | 16.2 ps). It states that hold is       |                            |                              |
 |      |          | misses by 16.3 ps at the slow corner of    | signed off at both corners and that    |                            |                              |
 |      |          | run E4, and the text judged hold at the    | repair pads both directions from the   |                            |                              |
 |      |          | fast corner only.                          | measured slack.                        |                            |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
-| G4   | moderate | The setup windows between the clocks were  | Section 14.5 now lists the windows at  | sign-off of mrl_935 and    | text fixed; grade not run    |
-|      |          | given at the targets only. At the limits   | the limits. The worst reg_clk to clk   | mrl_slice_935 (runs H3, K2 | yet                          |
-|      |          | with derate they are 988.1 ps (clk to      | path of run E4 keeps about +261 ps     | and later)                 |                              |
+| G4   | moderate | The setup windows between the clocks were  | Section 14.5 now lists the windows at  | sign-off of mrl_935 and    | text fixed; setup met at     |
+|      |          | given at the targets only. At the limits   | the limits. The worst reg_clk to clk   | mrl_slice_935 (runs H3, K2 | both levels and in flat      |
+|      |          | with derate they are 988.1 ps (clk to      | path of run E4 keeps about +261 ps     | and later)                 | timing (K6, H7)              |
 |      |          | reg_clk) and 750.1 ps (reg_clk to clk),    | there. The records of run E4 give no   |                            |                              |
 |      |          | 100 ps less, and no worst clk to reg_clk   | worst clk to reg_clk setup path, so    |                            |                              |
 |      |          | setup path was given.                      | the grade's top layout gives it first. |                            |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
-| G5   | moderate | The slice total of run S39 (53.323 mW)     | Section 14.6 now says that sign-off    | sign-off of mrl_935 and    | text fixed; grade not run    |
-|      |          | holds both the specification's SRAM        | adds the specification's figure to     | mrl_slice_935 (runs H3, K2 | yet                          |
-|      |          | figures (28.500 mW) and the Liberty views  | each macro's view for the IR drop, and | and later), power and IR   |                              |
+| G5   | moderate | The slice total of run S39 (53.323 mW)     | Section 14.6 now says that sign-off    | sign-off of mrl_935 and    | text fixed; block 475.5 mW,  |
+|      |          | holds both the specification's SRAM        | adds the specification's figure to     | mrl_slice_935 (runs H3, K2 | drop 0.338% slice and 1.909% |
+|      |          | figures (28.500 mW) and the Liberty views  | each macro's view for the IR drop, and | and later), power and IR   | top (K6, H7)                 |
 |      |          | of the same nine macros (21.767 mW), so    | lists the power without it (24.823 mW  | drop                       |                              |
 |      |          | the block total overstates the power by    | a slice and 205.302 mW for the block,  |                            |                              |
 |      |          | 228.0 mW (250.8 mW at the grade).          | 27.189 and 224.894 mW at the grade).   |                            |                              |
