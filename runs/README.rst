@@ -93,6 +93,8 @@ K4   slice  final, release 1.4 pins          +119.0    0         +11.9      n/r 
 K5   slice  sign-off, PASS, recorded         +119.5    0         +14.0      n/r        0          17,417 / 54.1%  c815e1b     grade_935.rst
 S41  slice  make signoff, PASS, recorded     +182.7    0         +13.8      n/r        0          17,713 / 54.2%  087e785     releases.rst
 K6   slice  make signoff, PASS, recorded     +119.5    0         +14.0      n/r        0          17,417 / 54.1%  087e785     grade_935.rst
+K7   slice  release sign-off, PASS           +119.5    0         +14.0      n/r        0          17,417 / 54.1%  087e785     grade_935.rst
+S42  slice  release sign-off, PASS           +182.7    0         +13.8      n/r        0          17,713 / 54.2%  087e785     releases.rst
 T1   top    detailed placement               n/r       n/r       n/r        20% over   n/r        46,314 / n/r    none        top_floorplan.rst
 T2   top    detailed placement               n/r       n/r       n/r        32% over   n/r        52,228 / n/r    none        top_floorplan.rst
 T3   top    detailed placement               n/r       n/r       n/r        49% over   n/r        64,174 / n/r    none        top_floorplan.rst
@@ -183,6 +185,8 @@ H6   top    sign-off, stopped, 23 pass       +118.2    0         +8.1       n/r 
 T51  top    make signoff, PASS, recorded     +138.0    0         +8.2       n/r        0          34,966 / n/r    087e785     releases.rst
 E6   top    ECO 1 make signoff, PASS, rec.   +104.2    0         +8.2       n/r        0          35,639 / n/r    087e785     releases.rst
 H7   top    make signoff, PASS, recorded     +118.2    0         +8.1       n/r        0          35,480 / n/r    087e785     grade_935.rst
+H8   top    release sign-off, PASS           +118.2    0         +8.1       n/r        0          35,480 / n/r    087e785     grade_935.rst
+E7   top    ECO 1 release sign-off, PASS     +104.2    0         +8.2       n/r        0          35,639 / n/r    087e785     releases.rst
 ===  =====  ===============================  ========  ========  =========  =========  =========  ==============  ==========  =========================
 
 The slice's top-level utilization is that of its core (15,518 um2) and the

@@ -238,3 +238,12 @@ floorplan check with release 1.4 as reference, the scan shift, unknown
 outputs, flat timing, clock insertion, SLVT and hold gap checks passed on
 the grade, and ``check-cases`` passed with the new bad-input case
 ``top_floorplan_pin_moved`` (a slice LEF with ``clk`` moved by 8.064 um).
+
+The same layouts then passed whole runs with ``--release`` in that clone,
+one after the other: K7 (``mrl_slice_935``, SIGNOFF PASS, 29 checks,
+record 23 of 23), H8 (``mrl_935``, 30 checks, record 24 of 24), S42
+(``mrl_slice``, 29 checks) and E7 (``mrl_eco1``, 31 checks). The release
+run of the frozen top ``mrl`` (T52) did not fit into the session and is
+still to be run on the same build. ``make GRADE=935 handoff`` wrote the
+grade's views from the layouts of K4 and H5 in the main checkout, with
+``mrl_func.sdc`` at 1,069.5 and 2,139 ps.

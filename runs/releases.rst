@@ -465,3 +465,65 @@ after it buffers two nets whose estimates lead round the slice, and
 legalization moves the logic into strips 121.8 um apart while the buffers
 stay, so three slew buffers on the last net cost 139.5 ps and one buffer
 placed 50 um from its gate 121.3 ps.
+
+6 Release 1.5
+=============
+
+Release 1.5 adds the 935 MHz speed grade of release 1.4 (MRL specification,
+section 14, run record of the 935 MHz grade) beside the 850 MHz block of
+release 1.4, whose files and layouts it keeps.
+
+=============================  ==================================================
+Item                           Value
+=============================  ==================================================
+Files                          commit 087e785
+Product                        release 1.4 (the top with ECO 1 over the slices
+                               of release 1.3) and its 935 MHz grade
+Recorded whole runs            S41 (slice), T51 (frozen top), E6 (top with ECO
+                               1), K6 (grade's slice) and H7 (grade's top),
+                               made by one uninterrupted ``make signoff
+                               SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` from a
+                               clean checkout of 087e785 with an empty build
+                               folder, 138 minutes
+Release runs                   K7, H8, S42 and E7 on the same layouts, with
+                               ``--release``, one after the other in that clone:
+                               K7 SIGNOFF PASS (29 checks, record 23 of 23), H8
+                               SIGNOFF PASS (30 checks, record 24 of 24), S42
+                               SIGNOFF PASS (29 checks, record 23 of 23), E7
+                               SIGNOFF PASS (31 checks, record 24 of 24); the
+                               release run of the frozen top ``mrl`` (T52) did
+                               not fit into the session and is left for the same
+                               build
+Project checks                 in that ``make signoff``: 25 of 30 steps pass,
+                               ``check-rc-fit``, ``check-stage-margins``,
+                               ``check-clock-plan-slice`` and
+                               ``check-clock-plan-top`` fail on release 1.4 as
+                               before, and ``grade-checks`` fails 3 of its 15
+                               checks (RC fit, stage margins, the top's clock
+                               plan), as the pending list states
+Layouts                        release 1.4's slice, frozen top and top with
+                               ECO 1 byte-equal to S39, T49 and E4 (DEF, GDS
+                               and netlist); the grade's slice and top
+                               byte-equal to K4 and H5
+Record                         grade_935.rst
+=============================  ==================================================
+
+The whole runs of that ``make signoff`` ended as follows::
+
+   SIGNOFF PASS mrl_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mrl: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS mrl_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS mrl_slice_935: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mrl_935: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   25 passed, 5 failed
+
+The release runs ended as follows::
+
+   SIGNOFF PASS mrl_slice_935: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mrl_935: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS mrl_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mrl_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+
+The grade's figures are compared with release 1.4 in the run record of the
+935 MHz grade, section 3.

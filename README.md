@@ -21,7 +21,10 @@ register block, reset distribution) and eight placed copies `u_slice0` to
 `u_slice7` of the hardened slice `mrl_slice`, each holding 256 groups in nine
 SRAM macros. The design is described in the MRL specification, its ports
 and registers in the MRL interface, and its placement in a chip in the MRL
-integration notes, all in `doc/`.
+integration notes, all in `doc/`. A second speed grade of release 1.4, built
+for 935 MHz from the same sources on the same outline and pins, drops into
+the chip in place of the 850 MHz block (MRL specification, section 14, and
+the run record of the 935 MHz grade, which shows its routed top).
 
 ![Routed top with ECO 1, 559.44 x 279.72 um, with its eight slices](doc/images/mrl_routed.png)
 
@@ -30,7 +33,23 @@ E4, with its signal layers shown.
 
 ## 1 Status
 
-The current release is 1.4, which holds the files of commit 4c04d74. Its
+Release 1.5 holds the files of commit 087e785. It adds a 935 MHz speed grade
+of release 1.4 (`clk` 1.0695 ns, `reg_clk` 2.139 ns) with the same function,
+`ID`, registers, outline, pins and power grid, built with `make GRADE=935`
+from release 1.4's sources into a build folder of its own, with its own
+constraints (`constraints/*_935.sdc`), flow settings by stage
+(`flow/*/config_935.mk`) and sign-off configurations `mrl_slice_935` and
+`mrl_935`. The RTL was not changed for the grade. One uninterrupted `make
+signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record` from a clean checkout of
+087e785 with an empty build folder (138 minutes) rebuilt release 1.4
+byte-equal to runs S39, T49 and E4 (DEF, GDS and netlist, ECO 1 included),
+built the grade, and signed off all five configurations: SIGNOFF PASS for `mrl_slice` (run S41, 28 checks), `mrl` (T51, 29), `mrl_eco1` (E6, 30), `mrl_slice_935` (K6, 28) and `mrl_935` (H7, 29), recorded into `runs/signoff.csv`.
+Of its 30 steps, 25 passed. `check-rc-fit`, `check-stage-margins`, `check-clock-plan-slice` and `check-clock-plan-top` failed on release 1.4 as before, and `grade-checks` failed 3 of its 15 checks (RC fit, stage margins and the top's clock plan), all listed in `signoff/pending`. The same layouts then passed whole runs with `--release`, one after the other: K7 (SIGNOFF PASS, 29 checks, record 23 of 23), H8 (30 checks, record 24 of 24), S42 (29 checks, record 23 of 23) and E7 (31 checks, record 24 of 24). The release run of the frozen top `mrl` (T52) did not fit into the session and is still to be run on the same build. The grade's closure, its figures against release 1.4
+and what failed are in the run record of the 935 MHz grade. The commits
+after 087e785 change only documents, run records, the recorded sign-off
+figures and the pending list.
+
+Release 1.4 holds the files of commit 4c04d74. Its
 product is the top with ECO 1 over the eight slices of release 1.3. ECO 1
 adds the register `COUNTER_CTRL`, whose bit 0 makes a read of a counter
 clear it, and changes `ID` to 0x4D524C02 (MRL interface, sections 5.2, 5.4
@@ -137,50 +156,55 @@ The work stands as follows.
 | Whole sign-off run of the top with ECO 1 | SIGNOFF PASS (E4, recorded), and with `--release` (E5) |
 | Flat timing across both levels, both modes, both corners | pass on the top with ECO 1 (E4, section 2) |
 | `make signoff` from a clean checkout of commit 4c04d74 | 20 of 24 steps pass in 85 minutes, and all three configurations SIGNOFF PASS; `check-rc-fit`, `check-stage-margins`, `check-clock-plan-slice` and `check-clock-plan-top` fail, as `signoff/pending` lists them |
-| Hand-off views (`make handoff`) | built in the clone of that `make signoff`, from the layouts of S39 and E4, and release 1.3's with `HANDOFF_RELEASE=1.3` |
+| Hand-off views (`make handoff`) | release 1.4's built in the clone of its `make signoff`, from the layouts of S39 and E4, and release 1.3's with `HANDOFF_RELEASE=1.3`; the grade's built by `make GRADE=935 handoff` from the layouts of K4 and H5, which release 1.5's `make signoff` rebuilt byte-equal |
 | Wire RC fit, stage margins, clock plan | missed, in `signoff/pending` with their measured causes (section 3) |
+| 935 MHz grade, specification section 14 and its review (rows G1 to G10) | done; the register port and counter paths that the review estimated to miss met at sign-off |
+| Whole sign-off runs of the grade's slice and top | SIGNOFF PASS (K6 and H7, recorded in `make signoff`), and with `--release` (K7, H8) |
+| Grade's project checks (`make grade-checks`) | 12 of 15 pass in `make signoff`: scan shift, unknown outputs (RTL and netlist), flat timing in both modes and corners, clock insertion at both levels, SLVT share, floorplan with release 1.4's outline and pins, hold gap and the slice's clock plan; RC fit, stage margins and the top's clock plan fail as pending |
+| CI with the grade's steps | 17 of 17 steps pass in 978 s (commit 2afbfcd) |
 
 ## 2 Targets and results
 
 The targets of the specification are compared below with the latest result
 and the run that gave it. Runs are named as in the run table in `runs/`,
-S for the slice, T for the frozen top and E for the top with ECO 1, each
-with its run record there. Setup
+S for the slice, T for the frozen top, E for the top with ECO 1, and K and
+H for the slice and the top of the 935 MHz grade, each with its run record
+there. The grade's column gives its own targets where they differ. Setup
 slack is at the slow corner and hold slack at the fast corner. A row marked
 "build" was read from the flow's reports or the project's checks on the
 layouts that the run judged.
 
-| Item | Target | Slice `mrl_slice` | Top `mrl`, release 1.3 | Top with ECO 1, release 1.4 |
-| --- | --- | --- | --- | --- |
-| Clock `clk`, setup slack at SS | 850 MHz (1,176.5 ps), slack at least 0 | +182.7 ps (S37) | +138.0 ps (T47) | +104.2 ps (E4) |
-| Hold slack, fast corner | at least 0, about 10 ps kept in the slice | +13.8 ps (S37) | +8.2 ps (T47) | +8.2 ps (E4) |
-| Placed worst / total setup slack at SS | worst no worse than -59 ps | +75.9 / 0 ps at global placement, +53.8 ps at the placement stage, with the planned clock latencies (S37 build) | -117.0 / -169.9 ps with the planned clock latencies (T47 build), missed | as release 1.3, since the ECO edits the routed top |
-| Cells, first synthesis |  | 14,998 (S37 build) | 25,429 (T47 build) | 25,837 (patched RTL, E4 build) |
-| Cells, placed | 24,000 a slice, 17,000 top, 209,000 block | 16,322 (S37 build) | 33,545 (T47 build) | 35,639 after the ECO's placement (E4 build) |
-| Cells, routed | ceiling 48,000 a slice, 34,000 top | 17,713 (S37 build) | 34,966 (T47 build), above the ceiling | 35,639 (E4 build), above the ceiling |
-| Block cells, routed | 209,000 |  | 176,670 (8 x 17,713 + 34,966) | 177,343 (8 x 17,713 + 35,639) |
-| `WALK_CONTEXTS` | 4 to 16, placed slice nearest 24,000 | 16 (runs S12 to S14) |  |  |
-| Slice utilization | 54% | 54.2% final, 53.2% placed (S37 build) |  |  |
-| Die | twice as wide as tall, channels at most 12 um; at most 14,600 and 160,000 um2 | 122.148 x 118.8 um, 14,511 um2 (S37) | 559.44 x 279.72 um, 156,487 um2, channels 11.772 and 11.880 um (T47) | 559.44 x 279.72 um, unchanged (E4, frozen outline) |
-| `clk` insertion, pin to every register | 595 +- 50 ps at SS | 183.9 to 201.7 ps inside the slice (S37 build) | 563.6 to 622.6 ps through the slices, mean 602.3 ps (T47, project check) | 564.2 to 622.6 ps through the slices, mean 602.3 ps (E4, project check) |
-| `reg_clk` insertion | 714 +- 50 ps at SS |  | 720.3 to 723.3 ps (T47, project check) | 720.3 to 743.5 ps (E4, project check) |
-| Clock skew | at most 100 ps | 17.8 ps (S37 build) | 43.0 ps at the top's registers (T47 build), 59.1 ps through the slices (T47, project check) | 58.5 ps through the slices, 23.2 ps on `reg_clk` (E4, project check) |
-| Static IR drop | 0.5% slice, 2.5% top, 3% block | 0.301% (S37) | 1.739% (T47), 2.04% for both levels | 1.739% (E4), 2.04% for both levels |
-| Power, workload |  | 53.32 mW (S37) | 433.2 mW, 426.6 mW of it in the slices (T47) | 433.3 mW, 426.6 mW of it in the slices (E4) |
-| SLVT share | at most 28% at each level and in all | 0.47% (S37 build) | 3.47% top, 1.07% in all (T47 build) | 3.47% top, 1.08% in all (E4, project check) |
-| Scan | chains of at most 400 flops, clocks never mixed | 10 chains of 350 to 352 flops | 108 chains, the top's 28 chains of 167 (`reg_clk`) and 320 to 341 flops stitched by clock leaf with the flop at each port kept, flushed by the scan shift check (T47 build) | 108 chains, the top's 28 chains of 172 (`reg_clk`) and 320 to 378 flops, the 68 new flops in chains of their own clock, flushed by the scan shift check (E4 build) |
-| Walks per 1,000 cycles, workload | at least 1,000 | 1,295 (S37) | same bench | 1,295 (E4) |
-| First chunk latency | at most 12 cycles | 11 cycles (S37) | same bench | 11 cycles (E4) |
-| One group alone | 90% to 100% of the stated or derived ceiling | 1,000 for 1 and 4 chunks, 977 to 1,000 for 3 chunks on staggered channels, 391 for 8 chunks (derived 384), 500 for one bank (S37) | same bench | same bench (E4) |
-| Line and branch coverage | 90% | 100% and 100% (S37) | 100% and 100% (T47) | 100% and 100% (E4) |
-| Mutants caught, all and control | 85% and 70% | 93.3% and 90% (S37) | 96.7% and 95% (T47) | 96.7% and 95% (E4) |
-| DRC and LVS | clean | clean (S37) | clean (T47) | clean (E4) |
-| Flat timing across the slice boundary | slack at least 0, both modes and corners |  | setup +130.2 ps (slow), hold +8.2 ps (fast) in the functional mode, +1,023.9 and +8.2 ps in the shift mode (T47, project check) | setup +128.4 ps (slow), hold +8.2 ps (fast) in the functional mode, +1,024.0 and +8.2 ps in the shift mode (E4, project check) |
-| Wire RC fit | 90% of nets over 20 um within 10% | 54.1% by the global route (S37 build, check-rc-fit), missed | 54.3% by the global route (T47 build, check-rc-fit), missed | as release 1.3 |
-| Stage margins | at most 35.3 ps from placement on | placement 18.7 ps, tree 9.8 ps, global route 35.8 ps, routed 0.2 ps (S37 build, check-stage-margins), missed at global route | placement 167.9 ps, tree 133.0 ps, global route 61.5 ps, routed 3.0 ps (T47 build, check-stage-margins), missed | as release 1.3 |
-| Planned clock latencies against the routed tree | at most 5 ps a group (project check) | 10.7 ps at the slow corner, 3.6 ps at the fast (S37, check-clock-plan-slice), missed | 23.6 ps (T47, check-clock-plan-top), missed | as release 1.3 |
-| Routed hold, flow less sign-off | under the routed repair's 8 ps margin on the worst 100 hold endpoints (project check) |  | largest 0.2 ps (T47, check-hold-gap) | largest 0.1 ps (E4, check-hold-gap) |
-| Testbench run time | 40 s (sign-off's note) | 81 s (S39) | 64 s (T49) | 84 s (E4) |
+| Item | Target | Slice `mrl_slice` | Top `mrl`, release 1.3 | Top with ECO 1, release 1.4 | 935 MHz grade, slice and top, release 1.5 |
+| --- | --- | --- | --- | --- | --- |
+| Clock `clk`, setup slack at SS | 850 MHz (1,176.5 ps), slack at least 0 | +182.7 ps (S37) | +138.0 ps (T47) | +104.2 ps (E4) | 935 MHz (1,069.5 ps): +119.5 ps slice (K6), +118.2 ps top (H7) |
+| Hold slack, fast corner | at least 0, about 10 ps kept in the slice | +13.8 ps (S37) | +8.2 ps (T47) | +8.2 ps (E4) | +14.0 ps slice (K6), +8.1 ps top (H7) |
+| Placed worst / total setup slack at SS | worst no worse than -59 ps | +75.9 / 0 ps at global placement, +53.8 ps at the placement stage, with the planned clock latencies (S37 build) | -117.0 / -169.9 ps with the planned clock latencies (T47 build), missed | as release 1.3, since the ECO edits the routed top | top +18.5 / 0 ps at the placement stage with the planned clock latencies (H5 build), against -53.5 ps |
+| Cells, first synthesis |  | 14,998 (S37 build) | 25,429 (T47 build) | 25,837 (patched RTL, E4 build) | 14,882 slice, 25,957 top (K4 and H5 builds) |
+| Cells, placed | 24,000 a slice, 17,000 top, 209,000 block | 16,322 (S37 build) | 33,545 (T47 build) | 35,639 after the ECO's placement (E4 build) | 34,013 top (H5 build) |
+| Cells, routed | ceiling 48,000 a slice, 34,000 top | 17,713 (S37 build) | 34,966 (T47 build), above the ceiling | 35,639 (E4 build), above the ceiling | 17,417 slice, 35,480 top (K4 and H5 builds), top above the ceiling |
+| Block cells, routed | 209,000 |  | 176,670 (8 x 17,713 + 34,966) | 177,343 (8 x 17,713 + 35,639) | 174,816 (8 x 17,417 + 35,480) |
+| `WALK_CONTEXTS` | 4 to 16, placed slice nearest 24,000 | 16 (runs S12 to S14) |  |  | 16, as release 1.4 |
+| Slice utilization | 54% | 54.2% final, 53.2% placed (S37 build) |  |  | 54.1% final, 53.2% placed (K4 build) |
+| Die | twice as wide as tall, channels at most 12 um; at most 14,600 and 160,000 um2 | 122.148 x 118.8 um, 14,511 um2 (S37) | 559.44 x 279.72 um, 156,487 um2, channels 11.772 and 11.880 um (T47) | 559.44 x 279.72 um, unchanged (E4, frozen outline) | as release 1.4, and all 352 slice and 699 top pins at release 1.4's places (check-top-floorplan) |
+| `clk` insertion, pin to every register | 595 +- 50 ps at SS | 183.9 to 201.7 ps inside the slice (S37 build) | 563.6 to 622.6 ps through the slices, mean 602.3 ps (T47, project check) | 564.2 to 622.6 ps through the slices, mean 602.3 ps (E4, project check) | 564.4 to 623.0 ps through the slices, mean 595.0 ps (H7, project check) |
+| `reg_clk` insertion | 714 +- 50 ps at SS |  | 720.3 to 723.3 ps (T47, project check) | 720.3 to 743.5 ps (E4, project check) | 722.0 to 724.0 ps (H7, project check) |
+| Clock skew | at most 100 ps | 17.8 ps (S37 build) | 43.0 ps at the top's registers (T47 build), 59.1 ps through the slices (T47, project check) | 58.5 ps through the slices, 23.2 ps on `reg_clk` (E4, project check) | 58.6 ps through the slices, 2.0 ps on `reg_clk` (H7, project check) |
+| Static IR drop | 0.5% slice, 2.5% top, 3% block | 0.301% (S37) | 1.739% (T47), 2.04% for both levels | 1.739% (E4), 2.04% for both levels | 0.338% slice (K6), 1.909% top (H7), 2.25% for both levels |
+| Power, workload |  | 53.32 mW (S37) | 433.2 mW, 426.6 mW of it in the slices (T47) | 433.3 mW, 426.6 mW of it in the slices (E4) | 475.5 mW block, 58.53 mW a slice (H7, K6) |
+| SLVT share | at most 28% at each level and in all | 0.47% (S37 build) | 3.47% top, 1.07% in all (T47 build) | 3.47% top, 1.08% in all (E4, project check) | 2.11% slice, 4.30% top, 2.56% in all (project check) |
+| Scan | chains of at most 400 flops, clocks never mixed | 10 chains of 350 to 352 flops | 108 chains, the top's 28 chains of 167 (`reg_clk`) and 320 to 341 flops stitched by clock leaf with the flop at each port kept, flushed by the scan shift check (T47 build) | 108 chains, the top's 28 chains of 172 (`reg_clk`) and 320 to 378 flops, the 68 new flops in chains of their own clock, flushed by the scan shift check (E4 build) | 108 chains of at most 378 flops, 37,251 flops, flushed by the scan shift check (H5 build) |
+| Walks per 1,000 cycles, workload | at least 1,000 | 1,295 (S37) | same bench | 1,295 (E4) | 1,295 (K6) |
+| First chunk latency | at most 12 cycles | 11 cycles (S37) | same bench | 11 cycles (E4) | 11 cycles (K6) |
+| One group alone | 90% to 100% of the stated or derived ceiling | 1,000 for 1 and 4 chunks, 977 to 1,000 for 3 chunks on staggered channels, 391 for 8 chunks (derived 384), 500 for one bank (S37) | same bench | same bench (E4) | as release 1.4 (K6) |
+| Line and branch coverage | 90% | 100% and 100% (S37) | 100% and 100% (T47) | 100% and 100% (E4) | 100% and 100% (K6, H7) |
+| Mutants caught, all and control | 85% and 70% | 93.3% and 90% (S37) | 96.7% and 95% (T47) | 96.7% and 95% (E4) | 93.3% and 90% slice (K6), 96.7% and 95% top (H7) |
+| DRC and LVS | clean | clean (S37) | clean (T47) | clean (E4) | clean (K6, H7) |
+| Flat timing across the slice boundary | slack at least 0, both modes and corners |  | setup +130.2 ps (slow), hold +8.2 ps (fast) in the functional mode, +1,023.9 and +8.2 ps in the shift mode (T47, project check) | setup +128.4 ps (slow), hold +8.2 ps (fast) in the functional mode, +1,024.0 and +8.2 ps in the shift mode (E4, project check) | setup +107.9 ps (slow), hold +8.1 ps (fast) in the functional mode, +912.2 and +8.1 ps in the shift mode (H7, project check) |
+| Wire RC fit | 90% of nets over 20 um within 10% | 54.1% by the global route (S37 build, check-rc-fit), missed | 54.3% by the global route (T47 build, check-rc-fit), missed | as release 1.3 | 52.7% by the global route (slice 53.2%, top 52.6%, check-rc-fit), missed |
+| Stage margins | at most 35.3 ps from placement on | placement 18.7 ps, tree 9.8 ps, global route 35.8 ps, routed 0.2 ps (S37 build, check-stage-margins), missed at global route | placement 167.9 ps, tree 133.0 ps, global route 61.5 ps, routed 3.0 ps (T47 build, check-stage-margins), missed | as release 1.3 | at most 32.1 ps: slice 48.1 / 24.0 / 36.7 / 3.4 ps (K6 build), top 256.0 / 149.0 / 102.5 / 2.9 ps (H7 build), missed |
+| Planned clock latencies against the routed tree | at most 5 ps a group (project check) | 10.7 ps at the slow corner, 3.6 ps at the fast (S37, check-clock-plan-slice), missed | 23.6 ps (T47, check-clock-plan-top), missed | as release 1.3 | slice 4.0 ps slow, 3.2 ps fast (passes), top 38.2 ps (check-clock-plan-top), missed |
+| Routed hold, flow less sign-off | under the routed repair's 8 ps margin on the worst 100 hold endpoints (project check) |  | largest 0.2 ps (T47, check-hold-gap) | largest 0.1 ps (E4, check-hold-gap) | largest 0.6 ps (H7, check-hold-gap) |
+| Testbench run time | 40 s (sign-off's note) | 81 s (S39) | 64 s (T49) | 84 s (E4) | 77 s slice (K6), 70 s top (H7) |
 
 ## 3 Open items
 
@@ -191,8 +215,8 @@ flow figures stand in `signoff/pending` under the project's own keys.
 |---|---|
 | Wire RC fit | 54.3% of the nets over 20 um of both levels within 10% of extracted capacitance by the flow's global-route estimate, against 90% (S37 and T47 builds, 54.6% in release 1.2). Four attempts were made: a least-squares fit on routed lengths, a trimmed fit on the global route's own lengths, which the flow reads, a spacing rule on long nets (56.2% on the slice, left off) and a fit for the most nets within 10% (53.5% at 689 more top cells, left off). The fit is limited by how full the tracks beside each wire are. Extracted capacitance per routed micron runs from 0.83 to 1.22 times the fitted value on the slice and from 0.89 to 1.40 on the top between the emptiest and the fullest quarter of the nets, which one value per layer cannot follow, while the global route's length error, vias and pins do not limit the fit (release 1.1 layouts, run record of the causes of the RC fit). Release 1.3 did not work on it. |
 | Stage margins | the flow's stages read more setup slack than sign-off on the worst 1,000 endpoints: the slice's global route by 35.8 ps (3 endpoints, S37 build; placement 45.3 ps in release 1.2, now 18.7 ps), and the top's placement, tree and global route by 167.9, 133.0 and 61.5 ps (T47 build; 238.6, 86.6 and 54.9 ps in release 1.2), against 35.3 ps. The hold needs of the clock plan are now padded at placement, and the repairs after the tree pad only what the built tree adds (top hold buffers 1,532 to 756). Of the top's 143 endpoints over the margin at placement, hold buffers of the tree and the global route lead 28 (125 in release 1.2), the tree's repair buffers, resizing and rewiring 67 and wire estimates 48. At the tree, 17 carry hold buffers of the global route (up to 133.0 ps) and 35 are wire estimates, and at the global route all 5 are wire estimates, as are the slice's 3 (make report-margin-causes, run record of the releases). Of the wire estimates, the placement estimate reads a full-track net's capacitance 23% low in the median (release 1.2 layouts), and long M7 wires over the slices add to the global route's error (run records of the top's clock plan and of the wire-estimate causes). Timing the tree's repair on a global route raised the margins (runs W1 and W2). The builds are noisy: J2, built from latencies measured on J1, read 73.7 ps at the slice's placement and 262.1 ps at the top's (run record of the releases). |
-| Placed top | -117.0 ps worst and -169.9 ps total setup slack at placement with the planned latencies (T47 build), against a target of -59 ps (release 1.2: -50.8 ps). The path from queue 6's to queue 7's full flag (+121.4 ps in release 1.2) is left over slice 2 by global placement, so the repair after it buffers two nets whose estimates lead round the slice, and the buffers stay beside the slice when legalization moves the logic into strips 121.8 um apart. Three slew buffers on the last net cost 139.5 ps and one buffer placed 50 um from its gate 121.3 ps (run record of the placed top's worst path). No fix was tried. |
-| ECO 1 testbench | the test patch's five cases run as one run, `clear_on_read`, and design, bench, coverage and mutants pass on the patched RTL (runs E3 and E4). Gatesim passes the joined run on the synthesized and the final netlist (E4). The twelve runs take 84 s against the 40 s aimed at (E4). A second draw of mutants (`--seed 2`, run E3) caught 83.3% of all, against 85%, and 70% in control logic; its 11 survivors all lie in logic of release 1.3 (bank arbiters, retire queue, request crossbar, a column merge, the editor) and were not worked on. The sign-off draw is the first one. CI runs the ECO's lock and design checks and its early check on the synthesized patched RTL, not its bench, since CI takes 1,422 s (trial on commit daf34cb). |
+| Placed top | -117.0 ps worst and -169.9 ps total setup slack at placement with the planned latencies (T47 build), against a target of -59 ps (release 1.2: -50.8 ps). The path from queue 6's to queue 7's full flag (+121.4 ps in release 1.2) is left over slice 2 by global placement, so the repair after it buffers two nets whose estimates lead round the slice, and the buffers stay beside the slice when legalization moves the logic into strips 121.8 um apart. Three slew buffers on the last net cost 139.5 ps and one buffer placed 50 um from its gate 121.3 ps (run record of the placed top's worst path). Release 1.4's top is frozen and keeps it. The grade's top legalizes its cells ahead of that repair and reads +18.5 ps at placement (run record of the 935 MHz grade). |
+| ECO 1 testbench | the test patch's five cases run as one run, `clear_on_read`, and design, bench, coverage and mutants pass on the patched RTL (runs E3 and E4). Gatesim passes the joined run on the synthesized and the final netlist (E4). The twelve runs take 84 s against the 40 s aimed at (E4). A second draw of mutants (`--seed 2`, run E3) caught 83.3% of all, against 85%, and 70% in control logic; its 11 survivors all lie in logic of release 1.3 (bank arbiters, retire queue, request crossbar, a column merge, the editor) and were not worked on. The sign-off draw is the first one. CI runs the ECO's lock and design checks and its early check on the synthesized patched RTL, not its bench, which would need about as much time and as many threads as the top's testbench (CI took 978 s on commit 2afbfcd). |
 | Planned clock latencies | the measured values miss the routed trees of the release by up to 10.7 ps in the slice (context gates) and 23.6 ps at the top (a tap), against the check's 5 ps. Each build balances its own tree, and a rebuild from values measured one build earlier moved single groups by up to 10.7 ps in the slice and 38.7 ps at the top (runs R5, R8, J2). The values of release 1.2 (top) and run R4 (slice) are kept (MRL specification, section 10.5). |
 | Top cell count | 34,966 routed cells against the specification's ceiling of 34,000 (T47 build), from 35,505 in release 1.2. Hold buffers fell from 1,532 to 756, and placement holds 33,545 cells. ECO 1 adds 673 cells net (35,639, E4). |
 | Slice hold buffers | 1,153 in the slice (S37 build) against 962 in release 1.2, because the placement padding of the SRAM inputs pads 185 inputs that the tree's repair alone padded at 32 (run record of the slice clock plan). |
@@ -205,6 +229,8 @@ flow figures stand in `signoff/pending` under the project's own keys.
 | One-group rate of long lists | for lists over four chunks the design gives less than the bank ceiling, because parked walks hold their contexts. The MRL specification (section 8.3) derives the rate from a closed loop of the walk contexts, and the bench holds k = 8 to 90% of it (391 against 384). The derivation is an estimate that treats each SRAM as a queue, and only k = 8 is checked. |
 | Surviving mutants | in the slice (S37), 2 of 30 and 2 of 20: a head-block term, which delays a retry by one cycle, and the context clock gate's edge and a reset of the head tag pipeline, which are equivalent by reasoning, and the scanner's pending-timer term, which no sequence tried reaches. At the top (T47), 1 of 30 (the initializer's count, equivalent there) and 1 of 20 (a lane's head-block term). The reasoning is in the run record of the one-group rate. |
 | Sign-off's own notes | the DRC deck ran on a sample of windows (36 of 156 in S37, 314 of 1,568 in T47), ASAP7 has no LVS deck so the GDS's metal and vias were traced to the cells' pins, and the SRAMs' timing views are typical only. |
+| 935 MHz grade | the grade signs off at both levels, and its top's placed timing (+18.5 ps) meets its target. The flow figures stay missed as in release 1.4: RC fit 52.7%, slice stage margins 48.1 ps at placement and 36.7 ps at global route against 32.1 ps, and the top's placement, tree and global route 256.0, 149.0 and 102.5 ps. The top's planned clock latencies miss its routed tree by 38.2 ps and its routed cells (35,480) exceed 34,000 (`signoff/pending`, keys ending in `_935`). No timing-annotated simulation of the grade was run (run record of the 935 MHz grade). |
+| Reset edges of specification 2.3 | reviewed (rows G7 to G10). During a core reset alone the register port answers reads of core values with their reset values (row G8), which may be read as a port accepting a transfer while the logic behind it is in reset. No test covers the reset exit edges themselves (G9), a write at the last clearing edge (G7) or a write to a read-only address during a core reset (G8). |
 | Review rows | E2 (port budgets counted from the registers' mean arrival, not from 595 ps) and E7 (register-to-output paths read about 15 ps fast with an ideal clock) are answered in text only, and the model comparison of section 10.5 was not repeated with the values per tap (MRL design review). |
 
 ## 4 Building and testing
@@ -215,10 +241,16 @@ both levels through sign-off, the slice's flow through global placement with
 its equivalence check and floorplan check, the top's synthesis, and the early
 sign-off check of both levels. For ECO 1 it applies the patches, runs the
 lock and design checks of `signoff/mrl_eco1.toml`, synthesizes the patched
-RTL and runs the early check on that netlist. The ECO's testbench, coverage
-and mutants run in `make signoff` only, since CI takes 1,422 s with the
-ECO's steps against the 20 minutes it aims at (trial on commit daf34cb, an
-empty HOME and a fresh clone, 9 of 9 steps passed). Its steps are listed in `ci.mk`.
+RTL and runs the early check on that netlist. For the 935 MHz grade it runs
+the lock and design checks of both grade configurations, the grade's slice
+through global placement with its equivalence and floorplan checks, the
+grade's top synthesis, and the early check of both grade levels. The top's
+testbench runs on 7 threads beside the other steps, which run in turn on 8
+threads, and each step's log is printed when it ends. The ECO's testbench,
+coverage and mutants run in `make signoff` only. A fresh clone of commit
+2afbfcd with an empty HOME ran the 17 steps in 978 s, all passing, beside a
+`make signoff` on the same machine (1,422 s for 9 steps before, on commit
+daf34cb). Its steps are listed in `ci.mk`.
 
 The main targets are listed below. Results go to `build/`, which can be a
 link to a scratch folder.
@@ -226,13 +258,17 @@ link to a scratch folder.
 | Target | Result |
 |---|---|
 | `make ci` | the checks run on every landing |
-| `make signoff` | both levels from a clean checkout to GDS, a whole sign-off run of each, every project check, then ECO 1 on the routed top, its whole sign-off run and the top's checks on it; `SIGNOFF_FLAGS=--release` or `--record` is passed to all three whole runs |
+| `make signoff` | both levels from a clean checkout to GDS, a whole sign-off run of each, every project check, then ECO 1 on the routed top, its whole sign-off run and the top's checks on it, then both levels of the 935 MHz grade, their whole sign-off runs and the grade's checks; `SIGNOFF_FLAGS=--release` or `--record` is passed to all five whole runs |
+| `make GRADE=935 ...` | any build, sign-off or check target for the 935 MHz grade, in `build/g935`, with `constraints/*_935.sdc`, `flow/*/config_935.mk` and `signoff/*_935.toml` |
+| `make grade-checks` | the project's checks on each grade (`GRADE=935` for one) |
+| `make grade-sdc`, `make pin-places` | the grade's constraints written from the 850 MHz files, and release 1.4's pin places written from its routed slice and top (generated files) |
+| `make GRADE=935 images-grade` | the picture of the grade's routed top, `doc/images/mrl_935_routed.png` |
 | `make bench` | the top testbench through sign-off |
 | `make model` | the two protocol models (needs the Murphi model checker, Debian package rumur) |
 | `make slice-final slice-views` | the routed slice, its GDS and its timing views |
 | `make top-gds` | the routed top and its merged GDS, from the slice's views |
 | `make images` | the layout pictures, of the routed slice and of the top with ECO 1 |
-| `make handoff` | the hand-off views of the top with ECO 1 (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC) in `build/handoff`; with `HANDOFF_RELEASE=1.3` those of the frozen top in `build/handoff_1.3` |
+| `make handoff` | the hand-off views of the top with ECO 1 (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC) in `build/handoff` and those of each grade in `build/g935/handoff`; with `HANDOFF_RELEASE=1.3` those of the frozen top in `build/handoff_1.3` |
 | `make port-map` | the generated pin map in `doc/port_map.rst`, from the routed top with ECO 1 |
 | `make check-*` | the project's own checks (`checks.mk`), among them `check-rc-fit` and `check-stage-margins` for the flow figures |
 | `make top-equiv` | the routed top proved equal to its RTL with scan held off and the slices boxed |
