@@ -187,6 +187,7 @@ E6   top    ECO 1 make signoff, PASS, rec.   +104.2    0         +8.2       n/r 
 H7   top    make signoff, PASS, recorded     +118.2    0         +8.1       n/r        0          35,480 / n/r    087e785     grade_935.rst
 H8   top    release sign-off, PASS           +118.2    0         +8.1       n/r        0          35,480 / n/r    087e785     grade_935.rst
 E7   top    ECO 1 release sign-off, PASS     +104.2    0         +8.2       n/r        0          35,639 / n/r    087e785     releases.rst
+T52  top    release sign-off, PASS           +138.0    0         +8.2       n/r        0          34,966 / n/r    087e785     releases.rst
 ===  =====  ===============================  ========  ========  =========  =========  =========  ==============  ==========  =========================
 
 The slice's top-level utilization is that of its core (15,518 um2) and the

@@ -243,7 +243,8 @@ The same layouts then passed whole runs with ``--release`` in that clone,
 one after the other: K7 (``mrl_slice_935``, SIGNOFF PASS, 29 checks,
 record 23 of 23), H8 (``mrl_935``, 30 checks, record 24 of 24), S42
 (``mrl_slice``, 29 checks) and E7 (``mrl_eco1``, 31 checks). The release
-run of the frozen top ``mrl`` (T52) did not fit into the session and is
-still to be run on the same build. ``make GRADE=935 handoff`` wrote the
+run of the frozen top ``mrl`` (T52) did not fit into that session; it was
+made in the next session on the same build and clone, and passed (SIGNOFF
+PASS, 30 checks, record 24 of 24). ``make GRADE=935 handoff`` wrote the
 grade's views from the layouts of K4 and H5 in the main checkout, with
 ``mrl_func.sdc`` at 1,069.5 and 2,139 ps.

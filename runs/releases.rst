@@ -491,9 +491,10 @@ Release runs                   K7, H8, S42 and E7 on the same layouts, with
                                SIGNOFF PASS (30 checks, record 24 of 24), S42
                                SIGNOFF PASS (29 checks, record 23 of 23), E7
                                SIGNOFF PASS (31 checks, record 24 of 24); the
-                               release run of the frozen top ``mrl`` (T52) did
-                               not fit into the session and is left for the same
-                               build
+                               release run of the frozen top ``mrl``, T52, did
+                               not fit into that session and was made in the
+                               next on the same build: SIGNOFF PASS (30 checks,
+                               record 24 of 24, 27 minutes)
 Project checks                 in that ``make signoff``: 25 of 30 steps pass,
                                ``check-rc-fit``, ``check-stage-margins``,
                                ``check-clock-plan-slice`` and
@@ -523,6 +524,7 @@ The release runs ended as follows::
    SIGNOFF PASS mrl_935: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    SIGNOFF PASS mrl_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS mrl_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS mrl: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 
 The grade's figures are compared with release 1.4 in the run record of the

@@ -44,7 +44,7 @@ signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record` from a clean checkout of
 087e785 with an empty build folder (138 minutes) rebuilt release 1.4
 byte-equal to runs S39, T49 and E4 (DEF, GDS and netlist, ECO 1 included),
 built the grade, and signed off all five configurations: SIGNOFF PASS for `mrl_slice` (run S41, 28 checks), `mrl` (T51, 29), `mrl_eco1` (E6, 30), `mrl_slice_935` (K6, 28) and `mrl_935` (H7, 29), recorded into `runs/signoff.csv`.
-Of its 30 steps, 25 passed. `check-rc-fit`, `check-stage-margins`, `check-clock-plan-slice` and `check-clock-plan-top` failed on release 1.4 as before, and `grade-checks` failed 3 of its 15 checks (RC fit, stage margins and the top's clock plan), all listed in `signoff/pending`. The same layouts then passed whole runs with `--release`, one after the other: K7 (SIGNOFF PASS, 29 checks, record 23 of 23), H8 (30 checks, record 24 of 24), S42 (29 checks, record 23 of 23) and E7 (31 checks, record 24 of 24). The release run of the frozen top `mrl` (T52) did not fit into the session and is still to be run on the same build. The grade's closure, its figures against release 1.4
+Of its 30 steps, 25 passed. `check-rc-fit`, `check-stage-margins`, `check-clock-plan-slice` and `check-clock-plan-top` failed on release 1.4 as before, and `grade-checks` failed 3 of its 15 checks (RC fit, stage margins and the top's clock plan), all listed in `signoff/pending`. The same layouts then passed whole runs with `--release`, one after the other: K7 (SIGNOFF PASS, 29 checks, record 23 of 23), H8 (30 checks, record 24 of 24), S42 (29 checks, record 23 of 23) and E7 (31 checks, record 24 of 24). The release run of the frozen top `mrl` (T52) did not fit into that session; it was made on the same build in the next session and passed (SIGNOFF PASS, 30 checks, record 24 of 24, 27 minutes). The grade's closure, its figures against release 1.4
 and what failed are in the run record of the 935 MHz grade. The commits
 after 087e785 change only documents, run records, the recorded sign-off
 figures and the pending list.
@@ -160,6 +160,7 @@ The work stands as follows.
 | Wire RC fit, stage margins, clock plan | missed, in `signoff/pending` with their measured causes (section 3) |
 | 935 MHz grade, specification section 14 and its review (rows G1 to G10) | done; the register port and counter paths that the review estimated to miss met at sign-off |
 | Whole sign-off runs of the grade's slice and top | SIGNOFF PASS (K6 and H7, recorded in `make signoff`), and with `--release` (K7, H8) |
+| `make signoff` from a clean checkout of commit 087e785 (release 1.5) | 25 of 30 steps pass in 138 minutes, and all five configurations SIGNOFF PASS (S41, T51, E6, K6, H7), with release 1.4's layouts byte-equal to S39, T49 and E4; then with `--release` on the same layouts, one after the other: K7, H8, S42, E7 and, in the next session, T52, all SIGNOFF PASS |
 | Grade's project checks (`make grade-checks`) | 12 of 15 pass in `make signoff`: scan shift, unknown outputs (RTL and netlist), flat timing in both modes and corners, clock insertion at both levels, SLVT share, floorplan with release 1.4's outline and pins, hold gap and the slice's clock plan; RC fit, stage margins and the top's clock plan fail as pending |
 | CI with the grade's steps | 17 of 17 steps pass in 978 s (commit 2afbfcd) |
 
