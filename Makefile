@@ -13,6 +13,7 @@ SHELL := /bin/bash
 -include formal/model.mk
 -include ci.mk
 -include eco/eco1.mk
+-include formal/reset_edges.mk
 -include eco/eco1_layout.mk
 -include flow/grade_build.mk
 -include flow/handoff.mk
@@ -70,7 +71,7 @@ SIGNOFF_STEPS = slice-final slice-views top-gds slice-signoff top-signoff \
                 slice-floorplan-check check-top-floorplan check-slvt check-clock-slice check-clock \
                 check-flat-timing check-scan-slice check-scan-top check-x-control check-x-control-netlist \
                 check-rc-fit check-stage-margins check-hold-gap check-clock-plan-slice check-clock-plan-top \
-                check-cases eco1-gds eco1-signoff eco1-checks $(GRADE_SIGNOFF_STEPS)
+                check-reset-edges check-cases eco1-gds eco1-signoff eco1-checks $(GRADE_SIGNOFF_STEPS)
 SIGNOFF_RESULTS = $(BUILD_DIR)/signoff/results.txt
 
 # Name and sign-off folder of every level
