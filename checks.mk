@@ -688,7 +688,7 @@ check-cases:
 	@failed=0; \
 	 expect_fail() { name=$$1; shift; \
 	   if "$$@" > $(CHECK_DIR)/cases/$$name.log 2>&1; then echo "case $$name: passed, expected a failure"; failed=1; \
-	   else echo "case $$name: $$(grep -E '^(scan shift|x control|slvt share|top floorplan|flat timing|clock insertion|rc fit|rc causes|stage margins|hold buffers|margin causes|hold gap|wire causes|clock plan): ' \
+	   else echo "case $$name: $$(grep -E '^(scan shift|x control|slvt share|top floorplan|flat timing|clock insertion|rc fit|rc causes|stage margins|hold buffers|margin causes|hold gap|wire causes|clock plan|reset edges): ' \
 	     $(CHECK_DIR)/cases/$$name.log | tail -1)"; fi; }; \
 	 for netlist in scan_enable_open scan_crossed scan_clock_mix; do \
 	   expect_fail $$netlist env TOOL_THREADS=$(TOOL_THREADS) python3 -B scripts/scan_shift.py --top scan_pair \
@@ -743,4 +743,7 @@ check-cases:
 	   CHECK_LIBS="$(GAP_LIBS)" $(PNR_RUN) scripts/hold_gap.tcl; \
 	 expect_fail clock_plan_slice_late env $(call clock_plan_env,slow) PLAN_CHECK=tests/cases/clock_plan_slice_late.sdc \
 	   $(CLOCK_PLAN_RUN) scripts/clock_plan.tcl; \
+	 for patch in $(RESET_EDGES_CASES); do \
+	   expect_fail $$patch $(MAKE) --no-print-directory reset-edges-case RESET_EDGES_CASE=$$patch; \
+	 done; \
 	 exit $$failed
