@@ -95,10 +95,12 @@ def run(args):
     passed = True
     for task, (status, failed, reached, unreached) in results.items():
         line = f'reset edges: {names.get(task, task)} {status}'
-        if failed:
-            line += f', failed: {", ".join(failed)}'
-        elif status == 'UNKNOWN':
+        if status == 'UNKNOWN':
             line += ', induction undecided'
+            if failed:
+                line += f' on {", ".join(failed)}'
+        elif failed:
+            line += f', failed: {", ".join(failed)}'
         elif status not in ('PASS', 'FAIL'):
             line += ', see the log'
         elif task == 'prove':
