@@ -686,64 +686,69 @@ CASE_LEFS = $(CHECK_CELL_LEFS) $(MACRO_LEFS)
 check-cases:
 	@mkdir -p $(CHECK_DIR)/cases
 	@failed=0; \
-	 expect_fail() { name=$$1; shift; \
+	 expect_fail() { name=$$1; reason=$$2; shift 2; \
 	   if "$$@" > $(CHECK_DIR)/cases/$$name.log 2>&1; then echo "case $$name: passed, expected a failure"; failed=1; \
-	   else echo "case $$name: $$(grep -E '^(scan shift|x control|slvt share|top floorplan|flat timing|clock insertion|rc fit|rc causes|stage margins|hold buffers|margin causes|hold gap|wire causes|clock plan|reset edges): ' \
-	     $(CHECK_DIR)/cases/$$name.log | tail -1)"; fi; }; \
+	   else last=$$(grep -E '^(scan shift|x control|slvt share|top floorplan|flat timing|clock insertion|rc fit|rc causes|stage margins|hold buffers|margin causes|hold gap|wire causes|clock plan|reset edges): ' \
+	     $(CHECK_DIR)/cases/$$name.log | tail -1); \
+	     if echo "$$last" | grep -qE -- "$$reason"; then echo "case $$name: $$last"; \
+	     else echo "case $$name: failed for another reason than the bad input: $${last:-no result line}"; failed=1; fi; \
+	   fi; }; \
+	 case_reason() { case $$1 in scan_enable_open) echo 'shifted data differs';; \
+	   scan_crossed) echo 'reaches scan_out';; scan_clock_mix) echo 'mixes the clocks';; esac; }; \
 	 for netlist in scan_enable_open scan_crossed scan_clock_mix; do \
-	   expect_fail $$netlist env TOOL_THREADS=$(TOOL_THREADS) python3 -B scripts/scan_shift.py --top scan_pair \
+	   expect_fail $$netlist "$$(case_reason $$netlist)" env TOOL_THREADS=$(TOOL_THREADS) python3 -B scripts/scan_shift.py --top scan_pair \
 	     --netlist tests/cases/$$netlist.v --lef $(CASE_LEFS) --simulator $(SIM_RUN) \
 	     --work $(CHECK_DIR)/cases/$$netlist; \
 	 done; \
-	 expect_fail x_control_from_power_up env TOOL_THREADS=$(TOOL_THREADS) python3 -B scripts/x_control.py \
+	 expect_fail x_control_from_power_up 'unknown control outputs after reset' env TOOL_THREADS=$(TOOL_THREADS) python3 -B scripts/x_control.py \
 	   --package $(RTL_PACKAGE) --rtl $(RTL_FILES) --models $(MACRO_MODELS) --simulator $(SIM_RUN) \
 	   --work $(CHECK_DIR)/cases/x_control --plusarg core_check_from=0; \
-	 expect_fail slvt_heavy python3 -B scripts/slvt_share.py --level slvt_heavy:1:tests/cases/slvt_heavy.def; \
-	 expect_fail top_floorplan_bad python3 -B scripts/check_top_floorplan.py \
+	 expect_fail slvt_heavy 'SLVT, limit 28%' python3 -B scripts/slvt_share.py --level slvt_heavy:1:tests/cases/slvt_heavy.def; \
+	 expect_fail top_floorplan_bad 'pins for the north edge lie on the south edge' python3 -B scripts/check_top_floorplan.py \
 	   --def tests/cases/top_floorplan_bad.def --lef tests/cases/top_floorplan_slice.lef; \
-	 expect_fail top_floorplan_pin_moved python3 -B scripts/check_top_floorplan.py \
+	 expect_fail top_floorplan_pin_moved 'slice pins not where the reference has them' python3 -B scripts/check_top_floorplan.py \
 	   --def tests/cases/top_floorplan_release.def --lef tests/cases/top_floorplan_pin_moved.lef \
 	   --reference-lef tests/cases/top_floorplan_release.lef --reference-def tests/cases/top_floorplan_release.def; \
-	 expect_fail flat_timing_tight env CHECK_LEVEL=mrl_slice CHECK_MODE=func CHECK_CORNER=slow \
+	 expect_fail flat_timing_tight 'func slow: setup WNS -' env CHECK_LEVEL=mrl_slice CHECK_MODE=func CHECK_CORNER=slow \
 	   CHECK_SDC=tests/cases/flat_timing_tight.sdc CHECK_LIBS="$(call corner_cell_libs,SS) $(MACRO_LIBS)" \
 	   CHECK_LEFS="$(CHECK_TECH_LEF) $(CASE_LEFS)" CHECK_SLICE_NETLIST=$(SLICE_FINAL_DIR)/mrl_slice.v \
 	   CHECK_SLICE_SPEF=$(SLICE_FINAL_DIR)/mrl_slice.spef $(PNR_RUN) scripts/flat_timing.tcl; \
-	 expect_fail clock_skew_limit env CHECK_LEVEL=mrl_slice CHECK_SDC=$(SLICE_SDC) \
+	 expect_fail clock_skew_limit 'skew [0-9.]+ ps, limit 5 ps' env CHECK_LEVEL=mrl_slice CHECK_SDC=$(SLICE_SDC) \
 	   CHECK_LIBS="$(call corner_cell_libs,SS) $(MACRO_LIBS)" CHECK_LEFS="$(CHECK_TECH_LEF) $(CASE_LEFS)" \
 	   CHECK_SLICE_NETLIST=$(SLICE_FINAL_DIR)/mrl_slice.v CHECK_SLICE_SPEF=$(SLICE_FINAL_DIR)/mrl_slice.spef \
 	   CHECK_SKEW_LIMIT_PS=5 $(PNR_RUN) scripts/clock_insertion.tcl; \
-	 expect_fail rc_fit_units env PLATFORM_DIR=$(KIT_DIR) RC_DB=$(RC_SLICE_DB) RC_SPEF=$(RC_SLICE_SPEF) \
+	 expect_fail rc_fit_units 'below 90%' env PLATFORM_DIR=$(KIT_DIR) RC_DB=$(RC_SLICE_DB) RC_SPEF=$(RC_SLICE_SPEF) \
 	   RC_BASE=flow/mrl_slice/parasitics.tcl RC_LIBS="$(RC_SLICE_LIBS)" RC_FILE=tests/cases/layer_rc_units.tcl \
 	   $(PNR_RUN) scripts/rc_fit.tcl; \
-	 expect_fail rc_causes_unparsed env PLATFORM_DIR=$(KIT_DIR) RC_DB=$(RC_SLICE_DB) \
+	 expect_fail rc_causes_unparsed 'rc_causes_unparsed.spef line [0-9]+ not understood' env PLATFORM_DIR=$(KIT_DIR) RC_DB=$(RC_SLICE_DB) \
 	   RC_SPEF=tests/cases/rc_causes_unparsed.spef RC_BASE=flow/mrl_slice/parasitics.tcl RC_LIBS="$(RC_SLICE_LIBS)" \
 	   RC_NETS=$(CHECK_DIR)/cases/rc_causes_nets.tsv RC_SHAPES=$(CHECK_DIR)/cases/rc_causes_shapes.tsv \
 	   $(PNR_RUN) scripts/rc_causes.tcl; \
-	 expect_fail stage_margins_fast_cells env PLATFORM_DIR=$(KIT_DIR) STAGE_NAME=6_final \
+	 expect_fail stage_margins_fast_cells '6_final .* FAIL' env PLATFORM_DIR=$(KIT_DIR) STAGE_NAME=6_final \
 	   STAGE_DB=$(SLICE_BACK_RESULTS)/6_final.odb STAGE_SDC="$(SLICE_BACK_RESULTS)/6_final.sdc tests/cases/stage_fast_cells.sdc" \
 	   STAGE_PARASITICS=$(SLICE_BACK_RESULTS)/6_final.spef CHECK_LIBS="$(RC_SLICE_LIBS)" \
 	   STAGE_REFERENCE=$(SLICE_SIGNOFF_DIR)/timing/func/SS/sta.tsv $(PNR_RUN) scripts/stage_margins.tcl; \
-	 expect_fail margin_paths_empty env PLATFORM_DIR=$(KIT_DIR) MARGIN_STEP=classify STAGE_NAME=3_place \
+	 expect_fail margin_paths_empty 'endpoints not classified' env PLATFORM_DIR=$(KIT_DIR) MARGIN_STEP=classify STAGE_NAME=3_place \
 	   STAGE_DB=$(TOP_RESULTS)/3_place.odb STAGE_SDC=$(TOP_RESULTS)/3_place.sdc \
 	   STAGE_PARASITICS=placement STAGE_WIRE_RC=flow/mrl/parasitics.tcl \
 	   CHECK_LIBS="$(call corner_cell_libs,SS) $(SLICE_LIB_SLOW)" \
 	   MARGIN_REFERENCE=$(TOP_SIGNOFF_DIR)/timing/func/SS/sta.tsv MARGIN_PATHS=tests/cases/margin_paths_empty.tsv \
 	   $(PNR_RUN) scripts/margin_causes.tcl; \
-	 expect_fail wire_classes_unparsed env WIRE_STEP=stage STAGE_NAME=4_cts \
+	 expect_fail wire_classes_unparsed 'wire_classes_unparsed.rpt line [0-9]+ not understood' env WIRE_STEP=stage STAGE_NAME=4_cts \
 	   WIRE_CLASSES=tests/cases/wire_classes_unparsed.rpt WIRE_PATHS=tests/cases/margin_paths_empty.tsv \
 	   WIRE_OUT=$(CHECK_DIR)/cases/wire_classes.tsv $(PNR_RUN) scripts/wire_causes.tcl; \
-	 expect_fail clock_plan_top_stale env $(CLOCK_PLAN_TOP_ENV) PLAN_CHECK=tests/cases/mrl_latency_stale.sdc \
+	 expect_fail clock_plan_top_stale 'mrl_latency_stale.sdc against the routed tree, largest difference' env $(CLOCK_PLAN_TOP_ENV) PLAN_CHECK=tests/cases/mrl_latency_stale.sdc \
 	   $(CLOCK_PLAN_RUN) scripts/clock_plan.tcl; \
-	 expect_fail hold_buffers_slow_library env HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) HOLD_DB=$(HOLD_RESULTS)/6_final.odb \
+	 expect_fail hold_buffers_slow_library 'is no fast-corner library' env HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) HOLD_DB=$(HOLD_RESULTS)/6_final.odb \
 	   HOLD_PARASITICS=$(HOLD_RESULTS)/6_final.spef CHECK_SDC=$(TOP_SDC) \
 	   CHECK_LIBS="$(call corner_cell_libs,SS) $(MACRO_LIBS) $(HOLD_VIEWS)/mrl_slice_fast.lib" \
 	   $(PNR_RUN) scripts/hold_buffers.tcl; \
-	 expect_fail hold_gap_slow_data env GAP_DB=$(GAP_RESULTS)/6_final.odb GAP_SPEF=$(GAP_RESULTS)/6_final.spef \
+	 expect_fail hold_gap_slow_data 'at or over the margin .* FAIL' env GAP_DB=$(GAP_RESULTS)/6_final.odb GAP_SPEF=$(GAP_RESULTS)/6_final.spef \
 	   GAP_SDC="$(TOP_SDC) tests/cases/hold_gap_slow_data.sdc" GAP_MARGIN=$(GAP_MARGIN_PS) GAP_REFERENCE=$(TOP_SIGNOFF_DIR)/timing/func/FF/sta.tsv \
 	   CHECK_LIBS="$(GAP_LIBS)" $(PNR_RUN) scripts/hold_gap.tcl; \
-	 expect_fail clock_plan_slice_late env $(call clock_plan_env,slow) PLAN_CHECK=tests/cases/clock_plan_slice_late.sdc \
+	 expect_fail clock_plan_slice_late 'clock_plan_slice_late.sdc against the routed tree, largest difference' env $(call clock_plan_env,slow) PLAN_CHECK=tests/cases/clock_plan_slice_late.sdc \
 	   $(CLOCK_PLAN_RUN) scripts/clock_plan.tcl; \
 	 for patch in $(RESET_EDGES_CASES); do \
-	   expect_fail $$patch $(MAKE) --no-print-directory reset-edges-case RESET_EDGES_CASE=$$patch; \
+	   expect_fail $$patch '^reset edges: caught, ' $(MAKE) --no-print-directory reset-edges-case RESET_EDGES_CASE=$$patch; \
 	 done; \
 	 exit $$failed
