@@ -27,7 +27,7 @@ CI_JOBS          ?= 8
 CI_BENCH_LANE = top-bench
 CI_FLOW_LANE  = slice-place slice-equiv slice-floorplan-check top-synth slice-design-935 \
                 top-design-935 slice-place-935 slice-equiv-935 slice-floorplan-check-935 \
-                top-synth-935 eco1-design slice-early top-early slice-early-935 top-early-935 \
+                top-synth-935 eco1-design reset-edges slice-early top-early slice-early-935 top-early-935 \
                 slice-bench
 CI_STEPS      = $(CI_BENCH_LANE) $(CI_FLOW_LANE)
 CI_RUNS       = $(addprefix ci-run-,$(CI_STEPS))
@@ -44,7 +44,8 @@ ci-run-slice-equiv-935:           ci-run-slice-place-935
 ci-run-slice-floorplan-check-935: ci-run-slice-equiv-935
 ci-run-top-synth-935:             ci-run-slice-floorplan-check-935
 ci-run-eco1-design:               ci-run-top-synth-935
-ci-run-slice-early:               ci-run-eco1-design
+ci-run-reset-edges:               ci-run-eco1-design
+ci-run-slice-early:               ci-run-reset-edges
 ci-run-top-early:                 ci-run-slice-early
 ci-run-slice-early-935:           ci-run-top-early
 ci-run-top-early-935:             ci-run-slice-early-935
@@ -105,6 +106,11 @@ ci-eco1-design:
 	$(MAKE) --no-print-directory eco1-source eco1-synth
 	$(SIGNOFF) run signoff/mrl_eco1.toml -j $(CI_JOBS) --only lock,design --out $(CI_DIR)/mrl_eco1.design
 	$(SIGNOFF) run signoff/mrl_eco1.toml -j $(CI_JOBS) --early $(ECO1_NETLIST) --out $(CI_DIR)/mrl_eco1.early
+
+# The formal proof of the register port's reset edges on the patched RTL
+# that eco1-design wrote. Its bad inputs run in check-cases (make signoff).
+ci-reset-edges:
+	$(MAKE) --no-print-directory check-reset-edges
 
 # ---- Slice through global placement ----------------------------------------
 

@@ -447,46 +447,54 @@ findings are listed below.
 |      |          | views, but were not marked as estimates.   | those views.                           |                            |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
 | G7   | moderate | Section 2.3 said that a transfer completed | Section 2.3 now gives the outcome by   | clear_on_read              | pass, runs resets and        |
-|      |          | after the pin falls is lost with its       | the edge at which the transfer is      | (clear_reset_edges, port   | clear_on_read in E4 and E5   |
-|      |          | domain's state, and that the port's reset  | accepted. At the 1st edge or earlier   | reset at R - 4 to R + 2,   |                              |
-|      |          | loses a clear request not yet in the core. | it acts as without a reset, and its    | data taken or left),       |                              |
-|      |          | A counter read with clear_on_read at 1     | response is returned if taken by the   | resets (register reset in  |                              |
-|      |          | that is accepted at the 1st reg_clk edge   | 2nd edge. At the 2nd edge a write acts | each cycle of the          |                              |
-|      |          | or earlier clears its counter at the       | until the 3rd edge, a read clears      | injection). No test writes |                              |
-|      |          | second clk edge after the read, in a core  | nothing, and no response is sent.      | TICK_PERIOD or INJECT_CTRL |                              |
-|      |          | that a register reset alone keeps. The     | Later transfers are not accepted. It   | exactly at the 2nd edge.   |                              |
-|      |          | core has sampled every request by the 2nd  | names the effects that stay in the     |                            |                              |
-|      |          | edge, so none is cut short. The finding's  | core: the counter clear, a TICK_PERIOD |                            |                              |
-|      |          | write to counter_clear is such a read,     | value used until the 3rd edge, and an  |                            |                              |
-|      |          | because counter_clear is the request that  | injection applied once or not at all.  |                            |                              |
-|      |          | a counter read loads.                      | The RTL is unchanged.                  |                            |                              |
+|      |          | after the pin falls is lost with its       | the edge at which the transfer is      | (clear_reset_edges, port   | clear_on_read in E4 and E5;  |
+|      |          | domain's state, and that the port's reset  | accepted. At the 1st edge or earlier   | reset at R - 4 to R + 2,   | proved by check-reset-edges  |
+|      |          | loses a clear request not yet in the core. | it acts as without a reset, and its    | data taken or left),       | on commit ed23646 (run       |
+|      |          | A counter read with clear_on_read at 1     | response is returned if taken by the   | resets (register reset in  | record of the reset-edge     |
+|      |          | that is accepted at the 1st reg_clk edge   | 2nd edge. At the 2nd edge a write acts | each cycle of the          | proof)                       |
+|      |          | or earlier clears its counter at the       | until the 3rd edge, a read clears      | injection), check-reset-   |                              |
+|      |          | second clk edge after the read, in a core  | nothing, and no response is sent.      | edges (tick_period_write,  |                              |
+|      |          | that a register reset alone keeps. The     | Later transfers are not accepted. It   | inject_send and            |                              |
+|      |          | core has sampled every request by the 2nd  | names the effects that stay in the     | clear_request, with a      |                              |
+|      |          | edge, so none is cut short. The finding's  | core: the counter clear, a TICK_PERIOD | TICK_PERIOD write, a send  |                              |
+|      |          | write to counter_clear is such a read,     | value used until the 3rd edge, and an  | and a clearing read each   |                              |
+|      |          | because counter_clear is the request that  | injection applied once or not at all.  | reached at the 2nd edge).  |                              |
+|      |          | a counter read loads.                      | The RTL is unchanged.                  | No testbench run writes    |                              |
+|      |          |                                            |                                        | TICK_PERIOD or INJECT_CTRL |                              |
+|      |          |                                            |                                        | exactly at the 2nd edge.   |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
 | G8   | moderate | With rst_n alone the register port keeps   | Section 2.5 now lists the outcome.     | resets (STATUS,            | pass, runs resets and        |
-|      |          | accepting accesses, and section 2.3 did    | Reads of the counters, SLICE_FREE and  | RECORDS_ACCEPTED,          | clear_on_read in E4 and E5   |
-|      |          | not say what it does with the addresses of | SLICE_EPOCH answer OKAY with the reset | SLICE_FREE[0] and          |                              |
-|      |          | core values while the core is in reset.    | value, STATUS shows core_in_reset,     | INJECT_CTRL during a       |                              |
+|      |          | accepting accesses, and section 2.3 did    | Reads of the counters, SLICE_FREE and  | RECORDS_ACCEPTED,          | clear_on_read in E4 and E5;  |
+|      |          | not say what it does with the addresses of | SLICE_EPOCH answer OKAY with the reset | SLICE_FREE[0] and          | proved by check-reset-edges  |
+|      |          | core values while the core is in reset.    | value, STATUS shows core_in_reset,     | INJECT_CTRL during a       | on commit ed23646            |
 |      |          | Writes to these addresses answer SLVERR,   | writes to them answer SLVERR,          | 60-cycle core reset),      |                              |
 |      |          | because they are read-only, and no         | INJECT_CTRL answers SLVERR, and the    | clear_on_read              |                              |
 |      |          | register named counter_clear can be        | core ignores a clear request unless    | (clear_reset_edges, core   |                              |
-|      |          | written.                                   | its last clearing edge is the read's   | reset at R - 2 to R + 3).  |                              |
-|      |          |                                            | edge R or R + 1. The port stays open   | No test writes a read-only |                              |
-|      |          |                                            | because the register block behind it   | address during a core      |                              |
-|      |          |                                            | is not in reset. SLVERR on core        | reset.                     |                              |
-|      |          |                                            | addresses was not adopted, because the |                            |                              |
-|      |          |                                            | grade keeps the register behaviour of  |                            |                              |
-|      |          |                                            | release 1.4.                           |                            |                              |
+|      |          | written.                                   | its last clearing edge is the read's   | reset at R - 2 to R + 3),  |                              |
+|      |          |                                            | edge R or R + 1. The port stays open   | check-reset-edges          |                              |
+|      |          |                                            | because the register block behind it   | (read_only_refused,        |                              |
+|      |          |                                            | is not in reset. SLVERR on core        | read_only_no_effect,       |                              |
+|      |          |                                            | addresses was not adopted, because the | inject_refused,            |                              |
+|      |          |                                            | grade keeps the register behaviour of  | inject_not_sent,           |                              |
+|      |          |                                            | release 1.4.                           | core_value_read,           |                              |
+|      |          |                                            |                                        | status_read and            |                              |
+|      |          |                                            |                                        | clear_taken_late). No      |                              |
+|      |          |                                            |                                        | testbench run writes a     |                              |
+|      |          |                                            |                                        | read-only address during a |                              |
+|      |          |                                            |                                        | core reset.                |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
 | G9   | minor    | Section 2.3 gave the entry edges only and  | Section 2.3 now gives the first and    | resets, clear_on_read      | pass, runs resets and        |
 |      |          | no ready values. The finding's case, a     | last clearing edge of each group, and  | (ready signals low from    | clear_on_read in E4 and E5;  |
-|      |          | write accepted at the 2nd edge after the   | states that the ready signals are 0    | the 4th edge of a register | exit edges not covered       |
-|      |          | pin is sampled high into registers still   | from the port's first clearing edge    | reset until the pin is     |                              |
-|      |          | in reset, does not occur. The port's reset | through its last. The RTL is           | sampled high, an access in |                              |
+|      |          | write accepted at the 2nd edge after the   | states that the ready signals are 0    | the 4th edge of a register | entry and exit edges proved  |
+|      |          | pin is sampled high into registers still   | from the port's first clearing edge    | reset until the pin is     | by check-reset-edges on      |
+|      |          | in reset, does not occur. The port's reset | through its last. The RTL is           | sampled high, an access in | commit ed23646               |
 |      |          | is asserted while the synchronizer output  | unchanged.                             | the first cycle after the  |                              |
-|      |          | or the register after it is, so the port   |                                        | reset). No testbench check |                              |
-|      |          | and the register domain are both cleared   |                                        | covers the exit edges      |                              |
-|      |          | last at the 2nd edge. The ready signals    |                                        | themselves.                |                              |
-|      |          | rise at the 3rd, and the first transfer is |                                        |                            |                              |
-|      |          | accepted at the 4th.                       |                                        |                            |                              |
+|      |          | or the register after it is, so the port   |                                        | reset), check-reset-edges  |                              |
+|      |          | and the register domain are both cleared   |                                        | (port_cleared,             |                              |
+|      |          | last at the 2nd edge. The ready signals    |                                        | port_handshake and         |                              |
+|      |          | rise at the 3rd, and the first transfer is |                                        | domain_cleared, from the   |                              |
+|      |          | accepted at the 4th.                       |                                        | entry edges through the    |                              |
+|      |          |                                            |                                        | exit edges).               |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
 | G10  | minor    | Section 2.3 gave no minimum reset length,  | The lengths stand in section 2.4 (8    | resets (each reset at its  | pass, runs resets and        |
 |      |          | and a reg_rst_n pulse of 1.5 ns between    | clk cycles for rst_n and 4 reg_clk     | minimum length, alone,     | clear_on_read in E4 and E5   |

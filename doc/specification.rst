@@ -148,7 +148,9 @@ same edge as the domain. ``csr_awready``, ``csr_wready`` and ``csr_arready``
 are cleared to 0 at the port's first clearing edge and stay 0 through its
 last. They rise at the 3rd ``reg_clk`` edge after the pin is sampled high,
 the first edge at which the register domain runs, so the first transfer is
-accepted at the 4th edge and always reaches registers out of reset.
+accepted at the 4th edge and always reaches registers out of reset. A pin
+that is sampled low again at the 1st edge starts a new reset, whose first
+clearing edge is that 3rd edge, so the ready signals then stay 0.
 
 A transfer is accepted at the edge that ends a cycle in which its valid and
 ready signals are both high. Up to the port's first clearing edge (the 2nd

@@ -197,8 +197,8 @@ sign-off run of the top, and come from run H7 of ``make signoff``
 
 * The top's stage margins miss at placement, tree and global route (256.0,
   149.0 and 102.5 ps against 32.1 ps, H7 build), more than in release 1.4
-  at placement (167.9 ps). Their causes were not traced
-  (``make report-margin-causes`` was not run on the grade).
+  at placement (167.9 ps). Their causes were traced after release 1.5 was
+  recorded (section 6) and not worked on.
 * ``check-clock-plan-top`` fails on H5 by 38.2 ps (the group of the slices'
   taps, planned 396.1 / 454.2 ps against 385.0 / 440.7 ps routed), as in
   release 1.4 (23.6 ps). The grade reads release 1.4's planned latencies.
@@ -248,3 +248,49 @@ made in the next session on the same build and clone, and passed (SIGNOFF
 PASS, 30 checks, record 24 of 24). ``make GRADE=935 handoff`` wrote the
 grade's views from the layouts of K4 and H5 in the main checkout, with
 ``mrl_func.sdc`` at 1,069.5 and 2,139 ps.
+
+6 Causes of the stage margins
+=============================
+
+``make GRADE=935 report-margin-causes`` was run on the layouts and sign-off
+folders of K7 and H8 (byte-equal to K4 and H5) after release 1.5 was
+recorded, in 172 s. It times sign-off's worst path of every endpoint over
+32.1 ps again on sign-off's layout and extraction (283 top and 3 slice
+paths, largest slack deviation 0.00 ps) and then on each stage database,
+and sorts the endpoints by the dominant part of the optimism, as the run
+record of the stage margin causes describes. The counts and the worst
+optimism of each class are listed below.
+
+==============================  =============  =============  =============
+Class, top                      Placement      Tree           Global route
+==============================  =============  =============  =============
+Repair buffers of the tree      115 / 256.0    0              0
+Wire estimate                   26 / 104.1     154 / 149.0    59 / 77.9
+Resizing or Vt swap             15 / 143.9     0              0
+Hold buffers of the tree        13 / 80.9      0              0
+Hold buffers of global routing  0              11 / 113.8     0
+Hold buffers of detailed route  0              0              1 / 102.5
+Clock estimate                  0              0              11 / 46.0
+Rewired                         1 / 69.0       0              0
+==============================  =============  =============  =============
+
+At placement the grade's top differs from release 1.4 mainly in the repair
+buffers that the tree stage adds: 115 endpoints against 67 for all repair,
+resizing and rewiring in release 1.4. They lie on the record queues (56),
+the response crossbar (24) and the record stream's skid buffer (15), and
+the worst is slice 7's ``req_group[7]`` input, where 290.2 ps of cells that
+the tree's repair added are missing from the placed path. The tree and the
+global route are led by wire estimates, as in release 1.4. In the slice,
+the endpoint over at placement is led by a hold buffer of the tree (48.1
+ps) and the two at the global route by wire estimates (36.7 ps). The report
+excerpt is::
+
+   class                                  3_place           4_cts         5_1_grt         6_final
+   clock estimate                               -               -       11 / 46.0               -
+   hold buffers, 4_cts                  13 / 80.9               -               -               -
+   hold buffers, 5_1_grt                        -      11 / 113.8               -               -
+   hold buffers, 5_2_route                      -               -       1 / 102.5               -
+   repair buffers, 4_cts              115 / 256.0               -               -               -
+   resizing or Vt swap                 15 / 143.9               -               -               -
+   rewired                               1 / 69.0               -               -               -
+   wire estimate                       26 / 104.1     154 / 149.0       59 / 77.9               -

@@ -46,8 +46,15 @@ byte-equal to runs S39, T49 and E4 (DEF, GDS and netlist, ECO 1 included),
 built the grade, and signed off all five configurations: SIGNOFF PASS for `mrl_slice` (run S41, 28 checks), `mrl` (T51, 29), `mrl_eco1` (E6, 30), `mrl_slice_935` (K6, 28) and `mrl_935` (H7, 29), recorded into `runs/signoff.csv`.
 Of its 30 steps, 25 passed. `check-rc-fit`, `check-stage-margins`, `check-clock-plan-slice` and `check-clock-plan-top` failed on release 1.4 as before, and `grade-checks` failed 3 of its 15 checks (RC fit, stage margins and the top's clock plan), all listed in `signoff/pending`. The same layouts then passed whole runs with `--release`, one after the other: K7 (SIGNOFF PASS, 29 checks, record 23 of 23), H8 (30 checks, record 24 of 24), S42 (29 checks, record 23 of 23) and E7 (31 checks, record 24 of 24). The release run of the frozen top `mrl` (T52) did not fit into that session; it was made on the same build in the next session and passed (SIGNOFF PASS, 30 checks, record 24 of 24, 27 minutes). The grade's closure, its figures against release 1.4
 and what failed are in the run record of the 935 MHz grade. The commits
-after 087e785 change only documents, run records, the recorded sign-off
-figures and the pending list.
+after 087e785 change no RTL, testbench, constraint or flow script. They add
+the formal proof of the register port's reset edges (`make
+check-reset-edges`, formal/ and its bad inputs in tests/cases, run record of
+the reset-edge proof), which `make signoff` and CI now run, make
+`check-cases` count a case as caught only when its check fails for the bad
+input's own reason, and otherwise change documents, run records, the
+recorded sign-off figures and the pending list. The grade's stage-margin
+causes were traced on the layouts of K7 and H8 (run record of the 935 MHz
+grade, section 6).
 
 Release 1.4 holds the files of commit 4c04d74. Its
 product is the top with ECO 1 over the eight slices of release 1.3. ECO 1
@@ -230,8 +237,8 @@ flow figures stand in `signoff/pending` under the project's own keys.
 | One-group rate of long lists | for lists over four chunks the design gives less than the bank ceiling, because parked walks hold their contexts. The MRL specification (section 8.3) derives the rate from a closed loop of the walk contexts, and the bench holds k = 8 to 90% of it (391 against 384). The derivation is an estimate that treats each SRAM as a queue, and only k = 8 is checked. |
 | Surviving mutants | in the slice (S37), 2 of 30 and 2 of 20: a head-block term, which delays a retry by one cycle, and the context clock gate's edge and a reset of the head tag pipeline, which are equivalent by reasoning, and the scanner's pending-timer term, which no sequence tried reaches. At the top (T47), 1 of 30 (the initializer's count, equivalent there) and 1 of 20 (a lane's head-block term). The reasoning is in the run record of the one-group rate. |
 | Sign-off's own notes | the DRC deck ran on a sample of windows (36 of 156 in S37, 314 of 1,568 in T47), ASAP7 has no LVS deck so the GDS's metal and vias were traced to the cells' pins, and the SRAMs' timing views are typical only. |
-| 935 MHz grade | the grade signs off at both levels, and its top's placed timing (+18.5 ps) meets its target. The flow figures stay missed as in release 1.4: RC fit 52.7%, slice stage margins 48.1 ps at placement and 36.7 ps at global route against 32.1 ps, and the top's placement, tree and global route 256.0, 149.0 and 102.5 ps. The top's planned clock latencies miss its routed tree by 38.2 ps and its routed cells (35,480) exceed 34,000 (`signoff/pending`, keys ending in `_935`). No timing-annotated simulation of the grade was run (run record of the 935 MHz grade). |
-| Reset edges of specification 2.3 | reviewed (rows G7 to G10). During a core reset alone the register port answers reads of core values with their reset values (row G8), which may be read as a port accepting a transfer while the logic behind it is in reset. No test covers the reset exit edges themselves (G9), a write at the last clearing edge (G7) or a write to a read-only address during a core reset (G8). |
+| 935 MHz grade | the grade signs off at both levels, and its top's placed timing (+18.5 ps) meets its target. The flow figures stay missed as in release 1.4: RC fit 52.7%, slice stage margins 48.1 ps at placement and 36.7 ps at global route against 32.1 ps, and the top's placement, tree and global route 256.0, 149.0 and 102.5 ps, led at placement by the repair buffers that the tree stage adds (115 of 170 endpoints) and at the tree and global route by wire estimates (run record of the 935 MHz grade, section 6). The top's planned clock latencies miss its routed tree by 38.2 ps and its routed cells (35,480) exceed 34,000 (`signoff/pending`, keys ending in `_935`). No timing-annotated simulation of the grade was run (run record of the 935 MHz grade). |
+| Reset edges of specification 2.3 | reviewed (rows G7 to G10). During a core reset alone the register port answers reads of core values with their reset values (row G8), which may be read as a port accepting a transfer while the logic behind it is in reset. No testbench run reaches the reset exit edges (G9), a write at the 2nd edge of a register reset (G7) or a write to a read-only address during a core reset (G8); `make check-reset-edges` proves these edges on the RTL of release 1.4 (22 assertions by k-induction, commit ed23646), with the slices cut and in the functional mode only, and no netlist is proved (run record of the reset-edge proof). |
 | Review rows | E2 (port budgets counted from the registers' mean arrival, not from 595 ps) and E7 (register-to-output paths read about 15 ps fast with an ideal clock) are answered in text only, and the model comparison of section 10.5 was not repeated with the values per tap (MRL design review). |
 
 ## 4 Building and testing
@@ -272,6 +279,7 @@ link to a scratch folder.
 | `make handoff` | the hand-off views of the top with ECO 1 (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC) in `build/handoff` and those of each grade in `build/g935/handoff`; with `HANDOFF_RELEASE=1.3` those of the frozen top in `build/handoff_1.3` |
 | `make port-map` | the generated pin map in `doc/port_map.rst`, from the routed top with ECO 1 |
 | `make check-*` | the project's own checks (`checks.mk`), among them `check-rc-fit` and `check-stage-margins` for the flow figures |
+| `make check-reset-edges` | the formal proof of the register port's reset edges on release 1.4's RTL (`formal/reset_edges.*`, needs SymbiYosys and Yices); its bad inputs run in `make check-cases` |
 | `make top-equiv` | the routed top proved equal to its RTL with scan held off and the slices boxed |
 | `make eco1-source`, `make eco1-synth` | the ECO 1 patches in `eco/` applied to a copy of the sources in `build/eco1/src`, its design file, and its synthesis |
 | `make eco1-gds` | ECO 1 on the routed top, stage by stage (`eco/eco1_layout.mk`), to `build/eco1/final` |
@@ -296,6 +304,8 @@ The project needs these tools on the machine:
 - OpenROAD with its flow scripts (at `$FLOW_HOME`), the ASAP7 kit that comes
   with them, KLayout, Verilator and Python 3. OpenROAD's extractor gives the
   parasitics of every routed level.
+- SymbiYosys with Yosys and the Yices solver, for the proof of the reset
+  edges, and the Murphi model checker rumur for the protocol models.
 
 ## 5 Repository
 
