@@ -169,7 +169,7 @@ The work stands as follows.
 | Whole sign-off runs of the grade's slice and top | SIGNOFF PASS (K6 and H7, recorded in `make signoff`), and with `--release` (K7, H8) |
 | `make signoff` from a clean checkout of commit 087e785 (release 1.5) | 25 of 30 steps pass in 138 minutes, and all five configurations SIGNOFF PASS (S41, T51, E6, K6, H7), with release 1.4's layouts byte-equal to S39, T49 and E4; then with `--release` on the same layouts, one after the other: K7, H8, S42, E7 and, in the next session, T52, all SIGNOFF PASS |
 | Grade's project checks (`make grade-checks`) | 12 of 15 pass in `make signoff`: scan shift, unknown outputs (RTL and netlist), flat timing in both modes and corners, clock insertion at both levels, SLVT share, floorplan with release 1.4's outline and pins, hold gap and the slice's clock plan; RC fit, stage margins and the top's clock plan fail as pending |
-| CI with the grade's steps | 17 of 17 steps pass in 978 s (commit 2afbfcd) |
+| CI with the grade's steps and the reset-edge proof | 18 of 18 steps pass in 732 s (commit ac3fc45) |
 
 ## 2 Targets and results
 
@@ -252,13 +252,16 @@ lock and design checks of `signoff/mrl_eco1.toml`, synthesizes the patched
 RTL and runs the early check on that netlist. For the 935 MHz grade it runs
 the lock and design checks of both grade configurations, the grade's slice
 through global placement with its equivalence and floorplan checks, the
-grade's top synthesis, and the early check of both grade levels. The top's
-testbench runs on 7 threads beside the other steps, which run in turn on 8
-threads, and each step's log is printed when it ends. The ECO's testbench,
-coverage and mutants run in `make signoff` only. A fresh clone of commit
-2afbfcd with an empty HOME ran the 17 steps in 978 s, all passing, beside a
-`make signoff` on the same machine (1,422 s for 9 steps before, on commit
-daf34cb). Its steps are listed in `ci.mk`.
+grade's top synthesis, and the early check of both grade levels. It also
+runs the formal proof of the register port's reset edges, whose bad inputs
+run in `make signoff`. The top's testbench runs on 7 threads beside the
+other steps, which run in turn on 8 threads, and each step's log is printed
+when it ends. The ECO's testbench, coverage and mutants run in `make
+signoff` only. A fresh clone of commit ac3fc45 with an empty HOME ran the
+18 steps in 732 s, all passing, with no other run on the machine (727 s
+for the steps themselves). Commit 2afbfcd ran its 17 steps in 978 s beside
+a `make signoff`, and commit daf34cb 9 steps in 1,422 s. Its steps are
+listed in `ci.mk`.
 
 The main targets are listed below. Results go to `build/`, which can be a
 link to a scratch folder.
