@@ -151,9 +151,10 @@ mix of two, under the following rules.
   acceptance and its first chunk.
 * If walk A's first chunk leaves the block before walk B's request is
   accepted, B returns the same version as A or a later one.
-* When no record has been accepted and no request offered for 10,000 cycles,
-  and no tick has been taken in that time, a walk returns the version after
-  every accepted record and expiry prune.
+* When no record has been accepted, no request offered and no tick taken for
+  10,000 cycles, and no response channel has held a chunk with ``rsp_ready``
+  low in that time, a walk returns the version after every accepted record and
+  expiry prune.
 
 The content of each version follows the join and prune rules of the MRL
 specification, sections 5.2 and 5.3, so a reference model can predict the
@@ -183,10 +184,11 @@ and 32-bit data. It takes one write and one read at a time, as follows.
 * Bytes whose strobe is 0 are not written.
 
 The responses are OKAY (0) and SLVERR (2). SLVERR is given, without any
-effect, to a write to an unmapped address or a read-only register, to a write
-to ``INJECT_CTRL`` that cannot send, and to a write to ``INJECT_LO`` or
-``INJECT_HI`` while ``inject_busy`` is 1. A read of an unmapped address returns
-0 with SLVERR. Every other access answers OKAY.
+effect, to a write to an unmapped address or a read-only register, to a send
+(a write to ``INJECT_CTRL`` with bit 0 and strobe 0 high) that cannot start,
+and to a write to ``INJECT_LO`` or ``INJECT_HI`` while ``inject_busy`` is 1.
+A read of an unmapped address returns 0 with SLVERR. Every other access
+answers OKAY.
 
 5.2 Register map
 ~~~~~~~~~~~~~~~~
@@ -247,6 +249,14 @@ Bit    Name               Access  Meaning
 3      ``inject_lost``    W1C     a core reset dropped an injection, cleared by writing 1 or by
                                   the register reset
 =====  =================  ======  ================================================================
+
+A read returns ``init_done`` and ``core_in_reset`` as they stand in the
+``clk`` cycle that ends at the edge at which its address is accepted.
+From the 5th ``clk`` edge after the synchronizer samples ``rst_n`` low,
+``core_in_reset`` is 1 in every cycle that follows a clearing edge of the core
+registers, up to the 5th edge after it samples the pin high, and ``init_done``
+is 0 until it rises at the last clearing edge of the port buffers (MRL
+specification, section 2.3).
 
 When a core reset sets ``inject_lost`` in the same cycle as a write of 1
 clears it, the bit stays set.

@@ -129,16 +129,16 @@ synchronizer samples the pin low, the last from the edge at which it samples
 the pin high again, and both count that edge as edge 0. A group runs again
 from the edge after its last clearing edge.
 
-===================================  ===============================  ===============  ===============================
-Registers                            Reset taken from                 First cleared    Last cleared
-===================================  ===============================  ===============  ===============================
-Core registers, top and slices       stage C                          5th ``clk``      4th ``clk``
-Intake and crossbar port buffers     stage B, held until every        4th ``clk``      the edge at which ``init_done``
-                                     slice has initialized                             rises (section 2.7)
-Register domain                      register after the synchronizer  3rd ``reg_clk``  2nd ``reg_clk``
-Register port and ``counter_clear``  synchronizer output or the       2nd ``reg_clk``  2nd ``reg_clk``
-                                     register after it
-===================================  ===============================  ===============  ===============================
+=========================================  ===============================  ===============  ===============================
+Registers                                  Reset taken from                 First cleared    Last cleared
+=========================================  ===============================  ===============  ===============================
+Core registers, top and slices             stage C                          5th ``clk``      4th ``clk``
+Intake, request and response port buffers  stage B, held until every        4th ``clk``      the edge at which ``init_done``
+                                           slice has initialized                             rises (section 2.7)
+Register domain                            register after the synchronizer  3rd ``reg_clk``  2nd ``reg_clk``
+Register port and ``counter_clear``        synchronizer output or the       2nd ``reg_clk``  2nd ``reg_clk``
+                                           register after it
+=========================================  ===============================  ===============  ===============================
 
 The register port's registers are the AXI4-Lite handshake and response
 registers and the clear request ``counter_clear``. Their reset is asserted
@@ -205,15 +205,17 @@ Register domain samples ``core_in_reset`` (one ``reg_clk``)  2 ``clk``
 Minimum length                                               8 ``clk``   4 ``reg_clk``
 ===========================================================  ==========  ==============
 
-One clearing cycle is enough for the whole response path, from the lane
-buffers to ``rsp_valid``, because all of its registers take the reset in the
-same cycle. A pulse at the pin can lose one cycle in the synchronizer, because
+One clearing cycle is enough for the whole response path. Its port buffer, the
+output buffer that drives ``rsp_valid`` (section 7.3), is cleared at the 4th
+``clk`` edge and the lanes and merges at the 5th. The output buffer's ready is
+0 from the 4th edge, so no chunk enters it from the merges before they are
+cleared. A pulse at the pin can lose one cycle in the synchronizer, because
 either of its edges may be resolved one clock edge late, so a pulse of the
 minimum length holds the synchronized core reset for at least 7 cycles, against
 the 3 that clearing and sampling need. A shorter pulse is outside the
-specification. One that falls and rises between two edges of its clock
-resets nothing, and a core reset seen at only one ``clk`` edge clears the
-core but can end before the register domain samples ``core_in_reset``.
+specification. One that falls and rises between two edges of its clock resets
+nothing, and a core reset seen at only one ``clk`` edge clears the core but can
+end before the register domain samples ``core_in_reset``.
 
 2.5 Effect of each reset
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -330,7 +332,8 @@ A response chunk has 60 bits, on ``rsp_data`` and on the slice's
 ========  ==========  ==============================================================
 Bits      Field       Values
 ========  ==========  ==============================================================
-[47:0]    IDs         ID k in [12k+11:12k]
+[47:0]    IDs         ID k in [12k+11:12k]. IDs outside the valid mask are
+                      undefined.
 [51:48]   valid mask  0001, 0011, 0111 or 1111, and 0000 only for an empty group
 [58:52]   tag         the tag of the request
 [59]      last        1 on the last chunk of the walk
@@ -420,9 +423,9 @@ and it fixes each walk at one chunk every two cycles.
 
 The latency of a walk is counted from the clock edge at which ``req_valid``
 and ``req_ready`` are both high at the pins (the end of cycle 0) to the edge
-after which ``rsp_valid`` is first high. Without contention it is 11 cycles as
-built. The register that holds the request or its data in each cycle is
-listed below.
+that ends the first cycle in which ``rsp_valid`` is high. Without contention
+it is 11 cycles as built. The register that holds the request or its data in
+each cycle is listed below.
 
 =====  ========================================================================
 Cycle  Register or event
