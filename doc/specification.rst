@@ -1100,18 +1100,21 @@ The static IR drop limit of 3% per rail is shared out between the levels,
 since their drops add. The specification's limits are 0.5% within a slice and
 2.5% at the top, with 4 mW for each 256x64 macro and 2.5 mW for each 256x32
 macro. The macros of a slice draw 28.5 mW, about 2.1 W/mm2 over its core, so
-the top's share is the harder one. At the top the supplies are fed at bumps,
-each modelled as source points on the M9 straps under its 16 um pad, with each
-rail on a 50 um grid, or finer if the drop needs it. The routed top needs the
-finer grid, so each rail has its pads on a 40 um grid, with the VSS grid offset
-from the VDD grid by half a pitch. The die of the 54% slice holds 98 VDD and
-98 VSS pads, and the trial die held 120 and 98. On the trial die the top
-dropped 1.65% on VDD and 1.69% on VSS, both at slice pins (run T17). On the
-die of the 54% slice the drop with the slices' power has not been measured
-yet, because the partial sign-off run of T23 read each slice at 0 mW.
-Sign-off draws each slice's current at the middle of its M6 pins, and with
-M7 straps that alternated at half pitch the drop followed their distance from
-that line and reached 2.70% (run T16).
+the top's share is the harder one.
+
+At the top the supplies are fed at the router chip's flip-chip bumps. They lie
+on one square array of 150 um pitch, within the range at which production
+solder and copper-pillar bumps are built on organic flip-chip substrates
+(about 130 to 200 um), and VDD and VSS alternate along both axes, so that the
+four nearest bumps of each bump carry the other net. The array is centred on
+the die, which then holds four columns and two rows, four bumps of each net.
+The chip places every copy of the block on the same array positions
+(integration notes, section 4.1). Only a 50 um landing pad at each bump is
+taken to feed the grid, less than the bump itself, so that the drop does not
+count on spreading in the chip's pad layer above M9. Sign-off feeds the M9
+straps of the pad's net under each pad, at points on a 4 um lattice. The four
+bumps of a net carry the block's whole current, about 0.62 A at the
+workload's power, or 0.16 A a bump.
 
 9.5 Wire parasitics
 ~~~~~~~~~~~~~~~~~~~

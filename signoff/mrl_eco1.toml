@@ -163,7 +163,7 @@ reason = "asynchronous reset pins, each taken by a two-stage synchronizer on its
 
 # ---- Power -----------------------------------------------------------------
 
-# The bump sources on the M9 straps (one 16 um pad each, 50 um apart on each
-# rail) are listed here once the top's power grid places its straps.
+# Bump sources on the M9 straps, from one 150 um array of both nets
+# (flow/mrl/bump_sources.toml, included above)
 [power]
 workload = "test=workload,seed=1"

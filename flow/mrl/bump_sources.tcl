@@ -2,14 +2,14 @@
 # bump_sources.tcl  Bump source points on the top's M9 straps
 # ============================================================================
 
-# Each rail has its 16 um pads on a 40 um grid, the VSS grid offset from the
-# VDD grid by half a pitch in x and y. The array is centred on the die. A
-# pad feeds every M9 strap of its net whose centre line passes under it, at
-# points 4 um apart along the strap. On a 50 um grid the routed top dropped
-# 2.97% of VDD and 2.59% of VSS, over the top's 2.5%.
-set pad_size   16.0
-set pad_pitch  40.0
-set point_step  4.0
+# The chip's flip-chip bumps lie on one square array of 150 um pitch, VDD
+# and VSS alternating in x and in y, with the array centred on the die.
+# Only the 50 um landing pad of each bump is taken to feed the grid. A pad
+# feeds the M9 straps of its net that lie under it, at points on a 4 um
+# lattice over the part of each strap under the pad.
+set bump_pitch 150.0
+set pad_size    50.0
+set point_step   4.0
 
 read_db $::env(TOP_DB)
 set block [ord::get_db_block]
@@ -34,7 +34,7 @@ foreach net_name {VDD VSS} {
         continue
       }
       dict lappend straps $net_name [list \
-        [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $units}] \
+        [expr {double([$wire xMin]) / $units}] [expr {double([$wire xMax]) / $units}] \
         [expr {double([$wire yMin]) / $units}] [expr {double([$wire yMax]) / $units}]]
     }
   }
@@ -44,45 +44,65 @@ foreach net_name {VDD VSS} {
 }
 
 # ----------------------------------------------------------------------------
+# Points along one side of a pad's overlap with a strap
+# ----------------------------------------------------------------------------
+
+# One point at the middle of an overlap shorter than a step, else points a
+# step apart and centred in it
+proc lattice_points {low high step} {
+  set span [expr {$high - $low}]
+  if {$span < $step} {
+    return [list [expr {($low + $high) / 2.0}]]
+  }
+  set count [expr {int(floor($span / $step))}]
+  set first [expr {$low + ($span - ($count - 1) * $step) / 2.0}]
+  set points {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend points [expr {$first + $index * $step}]
+  }
+  return $points
+}
+
+# ----------------------------------------------------------------------------
 # Pads and points
 # ----------------------------------------------------------------------------
 
-# Pad centres on a 25 um lattice, VDD where both indices are even and VSS
-# where both are odd
-set half [expr {$pad_pitch / 2.0}]
-set columns [expr {int(floor(($width - $pad_size) / $half))}]
-set rows    [expr {int(floor(($height - $pad_size) / $half))}]
-set x_start [expr {($width - $columns * $half) / 2.0}]
-set y_start [expr {($height - $rows * $half) / 2.0}]
+# Every lattice position whose whole pad lies on the die holds a bump,
+# VDD where the column and row indices add up to an even number
+set columns [expr {int(floor(($width - $pad_size) / $bump_pitch)) + 1}]
+set rows    [expr {int(floor(($height - $pad_size) / $bump_pitch)) + 1}]
+set x_start [expr {($width - ($columns - 1) * $bump_pitch) / 2.0}]
+set y_start [expr {($height - ($rows - 1) * $bump_pitch) / 2.0}]
+set half_pad [expr {$pad_size / 2.0}]
 
 set points [dict create VDD {} VSS {}]
-set pads   [dict create VDD 0 VSS 0]
-for {set column 0} {$column <= $columns} {incr column} {
-  for {set row 0} {$row <= $rows} {incr row} {
-    if {($column % 2) != ($row % 2)} {
-      continue
-    }
-    set net_name [expr {$column % 2 == 0 ? "VDD" : "VSS"}]
-    set pad_x [expr {$x_start + $column * $half}]
-    set pad_y [expr {$y_start + $row * $half}]
+set pads   [dict create VDD {} VSS {}]
+for {set column 0} {$column < $columns} {incr column} {
+  for {set row 0} {$row < $rows} {incr row} {
+    set net_name [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
+    set pad_x [expr {$x_start + $column * $bump_pitch}]
+    set pad_y [expr {$y_start + $row * $bump_pitch}]
     set fed 0
     foreach strap [dict get $straps $net_name] {
-      lassign $strap strap_x strap_low strap_high
-      if {abs($strap_x - $pad_x) > $pad_size / 2.0} {
+      lassign $strap strap_west strap_east strap_south strap_north
+      set west  [expr {max($strap_west, $pad_x - $half_pad)}]
+      set east  [expr {min($strap_east, $pad_x + $half_pad)}]
+      set south [expr {max($strap_south, $pad_y - $half_pad)}]
+      set north [expr {min($strap_north, $pad_y + $half_pad)}]
+      if {$west >= $east || $south >= $north} {
         continue
       }
-      for {set y [expr {$pad_y - $pad_size / 2.0 + $point_step / 2.0}]} {$y < $pad_y + $pad_size / 2.0} \
-          {set y [expr {$y + $point_step}]} {
-        if {$y >= $strap_low && $y <= $strap_high} {
-          dict lappend points $net_name [format {["M9", %.3f, %.3f]} $strap_x $y]
-          set fed 1
+      foreach x [lattice_points $west $east $point_step] {
+        foreach y [lattice_points $south $north $point_step] {
+          dict lappend points $net_name [format {["M9", %.3f, %.3f]} $x $y]
         }
       }
+      incr fed
     }
-    if {!$fed} {
+    if {$fed == 0} {
       error [format "bumps: %s pad at (%.1f, %.1f) is over no %s strap" $net_name $pad_x $pad_y $net_name]
     }
-    dict incr pads $net_name
+    dict lappend pads $net_name [format "(%.2f, %.2f) over %d straps" $pad_x $pad_y $fed]
   }
 }
 
@@ -92,8 +112,13 @@ for {set column 0} {$column <= $columns} {incr column} {
 
 set out [open $::env(TOP_BUMPS) w]
 puts $out "# Written by flow/mrl/bump_sources.tcl from the top's power grid; not edited by hand."
-puts $out [format "# %d VDD and %d VSS pads of %.0f um, each rail on a %.0f um grid, die %.3f x %.3f um." \
-  [dict get $pads VDD] [dict get $pads VSS] $pad_size $pad_pitch $width $height]
+puts $out [format "# %d VDD and %d VSS bumps on one %.0f um array, %.0f um landing pads, die %.3f x %.3f um." \
+  [llength [dict get $pads VDD]] [llength [dict get $pads VSS]] $bump_pitch $pad_size $width $height]
+foreach net_name {VDD VSS} {
+  foreach pad [dict get $pads $net_name] {
+    puts $out "# $net_name pad at $pad"
+  }
+}
 puts $out ""
 puts $out "\[power\]"
 foreach net_name {VDD VSS} {
@@ -104,4 +129,5 @@ foreach net_name {VDD VSS} {
 close $out
 
 puts [format "bumps: %d VDD pads (%d points), %d VSS pads (%d points)" \
-  [dict get $pads VDD] [llength [dict get $points VDD]] [dict get $pads VSS] [llength [dict get $points VSS]]]
+  [llength [dict get $pads VDD]] [llength [dict get $points VDD]] \
+  [llength [dict get $pads VSS]] [llength [dict get $points VSS]]]
