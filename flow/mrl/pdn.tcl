@@ -19,7 +19,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails and the M5 and M6 straps feed the strip logic, as in the slice. M7
 # straps cross the whole die and carry the slices, and M8 and M9 are a
 # power-only mesh under the bumps. On M5, M6, M8 and M9 the straps of one net
-# alternate with the other's at half pitch.
+# alternate with the other's.
+#
+# Each net has only four bumps, so M8 and M9 carry the current across the
+# die and hold as much metal as the rules allow. M8 straps stay below the
+# 0.5 um width from which the spacing rule rises to 0.5 um, so they keep the
+# minimum of 0.04 um and cover 92% of the layer. M9 has no width limit and
+# takes 6 um straps at the 1 um spacing of wide wires.
 #
 # M7 runs in VDD and VSS pairs at a fourteenth of the slice pitch, so every
 # slice sees the same grid and one pair runs over the middle of each slice.
@@ -45,8 +51,8 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.400 -pitch $m7_pitch -offset $m7_offset
-add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 2.400 -pitch 8.0  -offset 2.000
-add_pdn_stripe -grid top -layer M9 -width 1.600 -spacing 2.400 -pitch 8.0  -offset 2.000
+add_pdn_stripe -grid top -layer M8 -width 0.480 -spacing 0.040 -pitch 1.04 -offset 0.500
+add_pdn_stripe -grid top -layer M9 -width 6.000 -spacing 1.000 -pitch 14.0 -offset 1.000
 
 # The default via arrays above M6 break the deck's cut spacing: V6 and V7
 # cuts need 45 nm and V8 cuts 57 nm between them.
