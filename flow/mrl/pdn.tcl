@@ -22,10 +22,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # alternate with the other's.
 #
 # Each net has only four bumps, so M8 and M9 carry the current across the
-# die and hold as much metal as the rules allow. M8 straps stay below the
+# die with as much metal as the rules allow. The M8 straps stay below the
 # 0.5 um width from which the spacing rule rises to 0.5 um, so they keep the
-# minimum of 0.04 um and cover 92% of the layer. M9 has no width limit and
-# takes 6 um straps at the 1 um spacing of wide wires.
+# minimum spacing of 0.04 um and cover 92% of the layer. The M9 straps take
+# the kit's widest, 2 um, at the 1 um spacing of wide wires. Narrow M9
+# straps like those on M8 dropped more in sign-off's analysis.
 #
 # M7 runs in VDD and VSS pairs at a fourteenth of the slice pitch, so every
 # slice sees the same grid and one pair runs over the middle of each slice.
@@ -52,7 +53,7 @@ add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offs
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.400 -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid top -layer M8 -width 0.480 -spacing 0.040 -pitch 1.04 -offset 0.500
-add_pdn_stripe -grid top -layer M9 -width 6.000 -spacing 1.000 -pitch 14.0 -offset 1.000
+add_pdn_stripe -grid top -layer M9 -width 2.000 -spacing 1.000 -pitch 6.0  -offset 1.000
 
 # The default via arrays above M6 break the deck's cut spacing: V6 and V7
 # cuts need 45 nm and V8 cuts 57 nm between them.
