@@ -35,8 +35,12 @@ for ECO 1 (the register map, the counters with their clear on read, the
 effect of resets and the register block), against the requirements, the
 change and those sections alone. Rows G1 to G10 come from a review of the
 935 MHz grade (specification, section 14) and of the reset edges of section
-2.3, against the requirements and those sections alone. The MRL
-specification describes the design as fixed.
+2.3, against the requirements and those sections alone. Row B1 is the
+fault in the top's power feed that moved it to a flip-chip bump array, and
+rows B2 to B7 come from a review of the changed sections (specification,
+section 9.4, and integration notes, sections 4.1 and 4.2) against the
+requirements and those sections alone. The MRL specification describes the
+design as fixed.
 
 -----------
 2 Findings
@@ -92,10 +96,13 @@ findings are listed below.
 |      |          | stayed unknown, and a head swap from 0x005 | whole word.                            | random macro contents)     |                              |
 |      |          | to 0x10A stored 0x10F.                     |                                        |                            |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
-| R6   | serious  | The IR split left the top too little. The  | The split is 0.5% in the slice and     | signoff ir at both levels  | slice pass, 0.224%, run S18. |
-|      |          | macros draw about 1.9 W/mm2 over a slice,  | 2.5% at the top. Bumps are modelled as |                            | Top pass, 1.69%, runs T17    |
-|      |          | and with point sources for the bumps the   | source points under each 16 um pad, on |                            | and T19, with M7 pairs over  |
-|      |          | top's drop alone exceeded its share.       | a 50 um grid per rail or finer.        |                            | the slices (2.70% in T16).   |
+| R6   | serious  | The IR split left the top too little. The  | The split is 0.5% in the slice and     | signoff ir at both levels  | slice pass, 0.301%, run S44. |
+|      |          | macros draw about 1.9 W/mm2 over a slice,  | 2.5% at the top. The top is fed from   |                            | Top missed on the 150 um     |
+|      |          | and with point sources for the bumps the   | the chip's flip-chip bumps, one 150 um |                            | array, 4.58% (run E14),      |
+|      |          | top's drop alone exceeded its share.       | array of both nets (row B1).           |                            | pending. The 16 um pads on a |
+|      |          |                                            |                                        |                            | 40 um grid per rail that     |
+|      |          |                                            |                                        |                            | gave 1.739% (E4) are finer   |
+|      |          |                                            |                                        |                            | than a package builds.       |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
 | R7   | serious  | Cell count and outline were sized at       | Cells are counted after the first      | cell counts at synthesis   | counts recorded in the run   |
 |      |          | synthesis but are judged after layout.     | clock tree as well, WALK_CONTEXTS is   | and after the first clock  | table (runs S1, S7, S17,     |
@@ -502,6 +509,44 @@ findings are listed below.
 |      |          |                                            | refers to it, 2.4 says what a shorter  | in each cycle of the       |                              |
 |      |          |                                            | pulse does, and section 14.1 gives     | injection), clear_on_read  |                              |
 |      |          |                                            | 8,556 ps for each at the grade.        | (clear_reset_edges)        |                              |
++------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
+| B1   | serious  | The top's drop was judged on 16 um pads on | One 150 um array of both nets, VDD and | signoff ir of the three    | missed, 4.58% (run E14),     |
+|      |          | a 40 um grid per rail, with pads of        | VSS alternating, centred on the die,   | top configurations         | pending; 8.28% on release    |
+|      |          | opposite nets 28.3 um apart, which no      | fixed before any run (specification,   |                            | 1.4's grid (E8)              |
+|      |          | flip-chip or microbump array builds, and   | section 9.4; integration notes,        |                            |                              |
+|      |          | the grid had been made finer after a run   | section 4.1). M8 and M9 take as much   |                            |                              |
+|      |          | failed.                                    | metal as the kit's rules allow.        |                            |                              |
++------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
+| B2   | serious  | The M9 straps of 6 um break the kit deck's | The M9 straps are 2 um at 1 um         | signoff drc of the three   | pass with 2 um M9 straps,    |
+|      |          | maximum width of 2 um for M9 (rule         | spacing. Straps of 0.48 um at 0.04 um  | top configurations         | drc in runs T56, E14 and H9  |
+|      |          | M9.W.5), which sign-off judges.            | dropped more (run E11).                |                            |                              |
++------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
+| B3   | moderate | The current of each bump is given as an    | The integration notes (section 4.1)    | none                       | open, the current of each    |
+|      |          | average of 0.16 A, while the inner bumps   | say that the inner bumps carry more    |                            | bump is not measured         |
+|      |          | carry more, up to about 0.18 A in the      | and that sign-off gives no current for |                            |                              |
+|      |          | review's estimate, and the chip's bump     | each bump, so the chip sets the rating |                            |                              |
+|      |          | rating must cover the worst bump.          | from its own analysis.                 |                            |                              |
++------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
+| B4   | moderate | The array is centred on the die, while the | None. The array is the package's and   | signoff ir                 | not changed                  |
+|      |          | slices' load is centred 10.75 um east and  | was fixed before any drop was known,   |                            |                              |
+|      |          | 4.86 um north of it. Centring the array on | and the estimated gain does not close  |                            |                              |
+|      |          | the load lowered the worse rail by 6% to   | the miss.                              |                            |                              |
+|      |          | 7% in the review's estimate.               |                                        |                            |                              |
++------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
+| B5   | serious  | The top misses its 2.5% on this feed, and  | None. The pad is taken at 50 um so     | signoff ir                 | missed, pending (row B1)     |
+|      |          | the 50 um landing pad is the largest       | that the drop does not rest on the     |                            |                              |
+|      |          | single term of the drop in the review's    | chip's pad layer above M9, and the     |                            |                              |
+|      |          | estimate (an 80 um pad cut it by 27%).     | split of the 3% stays the              |                            |                              |
+|      |          |                                            | specification's. The miss is listed.   |                            |                              |
++------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
+| B6   | minor    | A copy of the block mirrored about either  | The integration notes (section 4.1)    | none (document)            | done                         |
+|      |          | axis swaps the nets of its bump positions, | say that the copies are placed         |                            |                              |
+|      |          | and the integration notes did not say how  | unmirrored.                            |                            |                              |
+|      |          | copies may be placed.                      |                                        |                            |                              |
++------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
+| B7   | minor    | The M7 pair pitch of 9.566 um is not a     | None. The pairs follow the slice       | signoff routing, drc       | not changed                  |
+|      |          | whole number of M7 tracks (149.47), so     | middles, and the routing and DRC       |                            |                              |
+|      |          | each pair can block one more signal track. | checks pass.                           |                            |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
 
 

@@ -1090,11 +1090,19 @@ M1 to M7, and M8 and M9 carry power only. The slice grid has M1 and M2 rails
 and M5 and M6 straps, which also cross the macros and reach their M4 supply
 pins. Its M6 straps are brought out as pins. The M5 straps are 2.7 um apart,
 so that at least three straps of each net cross every timer bank. At 5.4 um
-the slice dropped 0.494% against its 0.5%, and at 2.7 um it drops 0.224%
-(runs S10, S17 and S21). The top grid has M7, M8 and M9
-straps and joins the slices' M6 straps from M7. Its M7 straps run in VDD and
-VSS pairs every 9.566 um, a fourteenth of the slice pitch, with one pair
-over the middle of every slice, so that every slice sees the same grid.
+the slice dropped 0.494% against its 0.5%, and at 2.7 um 0.224% (runs S10, S17
+and S21), or 0.301% with the specification's SRAM power (run S44). The top
+grid has M7, M8 and M9 straps and joins the slices' M6 straps from M7. Its M7
+straps run in VDD and VSS pairs every 9.566 um, a fourteenth of the slice
+pitch, with one pair over the middle of every slice, so that every slice sees
+the same grid. M8 and M9 spread the current of the bumps over the die, so they
+hold as much metal as the rules allow. The M8 straps are 0.48 um wide at 0.04
+um spacing, below the width of 0.5 um from which the spacing rule rises to 0.5
+um, so each net has 46% of the layer. The M9 straps are 2 um wide, the kit's
+maximum, at the 1 um spacing of wide wires, 33% for each net. The M8 straps
+raise the extracted capacitance of the M7 wires under them, so that the top's
+fitted M7 value of section 9.5 reads 20.8% low on the layouts of release 1.6
+(check-rc-fit).
 
 The static IR drop limit of 3% per rail is shared out between the levels,
 since their drops add. The specification's limits are 0.5% within a slice and
@@ -1108,13 +1116,23 @@ solder and copper-pillar bumps are built on organic flip-chip substrates
 (about 130 to 200 um), and VDD and VSS alternate along both axes, so that the
 four nearest bumps of each bump carry the other net. The array is centred on
 the die, which then holds four columns and two rows, four bumps of each net.
-The chip places every copy of the block on the same array positions
-(integration notes, section 4.1). Only a 50 um landing pad at each bump is
+The chip places every copy of the block on the same array positions (MRL
+integration notes, section 4.1). Only a 50 um landing pad at each bump is
 taken to feed the grid, less than the bump itself, so that the drop does not
 count on spreading in the chip's pad layer above M9. Sign-off feeds the M9
 straps of the pad's net under each pad, at points on a 4 um lattice. The four
-bumps of a net carry the block's whole current, about 0.62 A at the
-workload's power, or 0.16 A a bump.
+bumps of a net carry the block's whole current, about 0.62 A at the workload's
+power, or 0.16 A a bump on average.
+
+The top does not meet its share on this feed. Sign-off takes 0.401 ohm per
+square for each of M7, M8 and M9, and most of the drop is the spread of each
+bump's current to slices up to 150 um away. The routed top with ECO 1 drops
+4.47% on VDD and 4.58% on VSS (run E14), so the block drops about 4.9% against
+3%. The miss stands in the pending list of sign-off. M8 is at its densest and
+M9 at its widest straps. Three times the M7 pairs gave 4.04% on the frozen top
+(run T55), at the cost of M7 tracks on the top's only signal layer over the
+slices, and ECO 1 could not be built on that layout (run T54), so that grid
+was not taken.
 
 9.5 Wire parasitics
 ~~~~~~~~~~~~~~~~~~~
@@ -1815,20 +1833,20 @@ Slice, sign-off's total (run S39)                      53.323              58.53
 Block, sign-off's total (run E4)                       433.303             475.693
 =====================================================  ========  ========  ==========
 
-On the same grid the static drop scales with the current that sign-off
-draws, by 58.539/53.323 in the slice and 475.693/433.303 at the top, which
-carries the slices' current (both 1.098). Scaling only the specification's
-SRAM figures and the cells, without the views, gives 1.100 and moves no drop
-by more than 0.005 points. The drops are listed below.
+The static drop follows the current that sign-off draws, which the grade
+raises by 58.539/53.323 in the slice and 475.693/433.303 at the top (both
+1.098). The drops measured on the layouts of release 1.6, with the top fed
+from the bump array of section 9.4, are listed below.
 
-==============  ========  ====================  ==========
-Level           Limit     Release 1.4           Grade
-                                                (estimate)
-==============  ========  ====================  ==========
-Slice           0.5%      0.301% (run S39)      0.330%
-Top             2.5%      1.739% (run E4)       1.909%
-Both levels     3%        2.040%                2.239%
-==============  ========  ====================  ==========
+==============  ========  ====================  ====================
+Level           Limit     Release 1.6           Grade
+==============  ========  ====================  ====================
+Slice           0.5%      0.301% (run S44)      0.338% (run K9)
+Top             2.5%      4.582% (run E14)      5.030% (run H9)
+Both levels     3%        4.883%                5.368%
+==============  ========  ====================  ====================
+
+The top misses its share at both frequencies, as section 9.4 explains.
 
 14.7 Performance and stage margins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

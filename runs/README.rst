@@ -95,6 +95,10 @@ S41  slice  make signoff, PASS, recorded     +182.7    0         +13.8      n/r 
 K6   slice  make signoff, PASS, recorded     +119.5    0         +14.0      n/r        0          17,417 / 54.1%  087e785     grade_935.rst
 K7   slice  release sign-off, PASS           +119.5    0         +14.0      n/r        0          17,417 / 54.1%  087e785     grade_935.rst
 S42  slice  release sign-off, PASS           +182.7    0         +13.8      n/r        0          17,713 / 54.2%  087e785     releases.rst
+S43  slice  sign-off, PASS                   +182.7    0         +13.8      n/r        0          17,713 / 54.2%  8359e7e     top_ir_bumps.rst
+K8   slice  sign-off, PASS                   +119.5    0         +14.0      n/r        0          17,417 / 54.1%  8359e7e     top_ir_bumps.rst
+S44  slice  make signoff, PASS, recorded     +182.7    0         +13.8      n/r        0          17,713 / 54.2%  f1375f4     top_ir_bumps.rst
+K9   slice  make signoff, PASS, recorded     +119.5    0         +14.0      n/r        0          17,417 / 54.1%  f1375f4     top_ir_bumps.rst
 T1   top    detailed placement               n/r       n/r       n/r        20% over   n/r        46,314 / n/r    none        top_floorplan.rst
 T2   top    detailed placement               n/r       n/r       n/r        32% over   n/r        52,228 / n/r    none        top_floorplan.rst
 T3   top    detailed placement               n/r       n/r       n/r        49% over   n/r        64,174 / n/r    none        top_floorplan.rst
@@ -188,6 +192,18 @@ H7   top    make signoff, PASS, recorded     +118.2    0         +8.1       n/r 
 H8   top    release sign-off, PASS           +118.2    0         +8.1       n/r        0          35,480 / n/r    087e785     grade_935.rst
 E7   top    ECO 1 release sign-off, PASS     +104.2    0         +8.2       n/r        0          35,639 / n/r    087e785     releases.rst
 T52  top    release sign-off, PASS           +138.0    0         +8.2       n/r        0          34,966 / n/r    087e785     releases.rst
+E8   top    IR, 150 um bumps, 8.28%          n/r       n/r       n/r        n/r        n/r        35,639 / n/r    80db6bf     top_ir_bumps.rst
+E9   top    IR, M8 2 um, M9 6 um, 4.36%      n/r       n/r       n/r        n/r        n/r        n/r             80db6bf wt  top_ir_bumps.rst
+E10  top    IR, M8 0.48 um, M9 6 um, 3.85%   n/r       n/r       n/r        n/r        n/r        n/r             20a8516     top_ir_bumps.rst
+T53  top    IR, grid of E10, 3.85%           +136.3    0         n/r        n/r        n/r        34,855 / n/r    20a8516     top_ir_bumps.rst
+T54  top    IR, E10 and M7 x3, 3.42%         +139.2    0         n/r        n/r        n/r        35,121 / n/r    80db6bf wt  top_ir_bumps.rst
+E11  top    IR, M9 0.48 um, 4.66%            n/r       n/r       n/r        n/r        n/r        n/r             30a0b46 wt  top_ir_bumps.rst
+E12  top    IR, M9 2 um, 4.58%               n/r       n/r       n/r        n/r        n/r        n/r             f1375f4     top_ir_bumps.rst
+T55  top    IR, E12 and M7 x3, 4.04%         +139.2    0         n/r        n/r        n/r        35,121 / n/r    f1375f4 wt  top_ir_bumps.rst
+T56  top    make signoff, OPEN (IR), rec.    +136.3    0         +8.1       n/r        0          34,855 / n/r    f1375f4     top_ir_bumps.rst
+E13  top    ECO 1 make signoff, FAIL         +105.8    0         +8.1       n/r        0          35,528 / n/r    f1375f4     top_ir_bumps.rst
+E14  top    ECO 1 sign-off, OPEN (IR)        +105.8    0         +8.1       n/r        0          35,528 / n/r    0a32440     top_ir_bumps.rst
+H9   top    sign-off, FAIL (slew), IR open   +71.7     0         +8.3       n/r        0          35,666 / n/r    f1375f4     top_ir_bumps.rst
 ===  =====  ===============================  ========  ========  =========  =========  =========  ==============  ==========  =========================
 
 The slice's top-level utilization is that of its core (15,518 um2) and the
