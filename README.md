@@ -207,7 +207,7 @@ The work stands as follows.
 | `make signoff` from a clean checkout of commit 087e785 (release 1.5) | 25 of 30 steps pass in 138 minutes, and all five configurations SIGNOFF PASS (S41, T51, E6, K6, H7), with release 1.4's layouts byte-equal to S39, T49 and E4; then with `--release` on the same layouts, one after the other: K7, H8, S42, E7 and, in the next session, T52, all SIGNOFF PASS |
 | `make signoff` from a clean checkout of commit f1375f4 (release 1.6) | 24 of 31 steps pass in 94 minutes: S44 and K9 SIGNOFF PASS, T56 SIGNOFF OPEN (drop), E13 failed its frozen check and was repeated as E14 (SIGNOFF OPEN, drop), the grade's top run was refused by the guard beside E14 and ran on its own as H9 (SIGNOFF FAIL, one pin over the slew limit, drop open); `check-rc-fit`, `check-stage-margins`, `check-clock-plan-slice` and `check-clock-plan-top` fail as `signoff/pending` lists them |
 | Grade's project checks (`make grade-checks`) | 12 of 15 pass on the layouts of K9 and H9: scan shift, unknown outputs (RTL and netlist), flat timing in both modes and corners, clock insertion at both levels, SLVT share, floorplan with release 1.4's outline and pins, hold gap and the slice's clock plan; RC fit, stage margins and the top's clock plan fail as pending |
-| CI with the grade's steps and the reset-edge proof | 18 of 18 steps pass in 732 s (commit ac3fc45) |
+| CI with the grade's steps and the reset-edge proof | 18 of 18 steps pass in 521 s on a fresh clone of commit 319a214 with an empty HOME and no other run on the machine |
 
 ## 2 Targets and results
 
@@ -296,9 +296,10 @@ runs the formal proof of the register port's reset edges, whose bad inputs
 run in `make signoff`. The top's testbench runs on 7 threads beside the
 other steps, which run in turn on 8 threads, and each step's log is printed
 when it ends. The ECO's testbench, coverage and mutants run in `make
-signoff` only. A fresh clone of commit ac3fc45 with an empty HOME ran the
-18 steps in 732 s, all passing, with no other run on the machine (727 s
-for the steps themselves). Commit 2afbfcd ran its 17 steps in 978 s beside
+signoff` only. A fresh clone of commit 319a214 with an empty HOME ran the
+18 steps in 521 s, all passing, with no other run on the machine (517 s
+for the steps themselves), and commit f1375f4 in 814 s beside a `make
+signoff`. Commit 2afbfcd ran its 17 steps in 978 s beside
 a `make signoff`, and commit daf34cb 9 steps in 1,422 s. Its steps are
 listed in `ci.mk`.
 
