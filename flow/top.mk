@@ -146,7 +146,7 @@ TOP_HOOKS_CTS     = $(addprefix $(TOP_FLOW_DIR)/,config.mk cts.tcl clock_trunk.t
                       hold_plan.tcl hold_repair.tcl stage_report.tcl \
                       pre_tree_clear.tcl tree_latency.tcl) \
                     $(PNR_CTS_TCL) $(PNR_HOLD_TCL) $(TOP_SDC)
-TOP_HOOKS_ROUTE   = $(addprefix $(TOP_FLOW_DIR)/,pre_global_route.tcl hold_repair.tcl global_route.tcl \
+TOP_HOOKS_ROUTE   = $(addprefix $(TOP_FLOW_DIR)/,pre_global_route.tcl route_rule.tcl hold_repair.tcl global_route.tcl \
                       detail_route.tcl route_eco.tcl) \
                     flow/extraction.tcl flow/rcx.tcl $(PNR_HOLD_TCL)
 TOP_HOOKS_FINAL   = $(TOP_FLOW_DIR)/final.tcl flow/extraction.tcl flow/rcx.tcl

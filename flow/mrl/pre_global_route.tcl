@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] hold_repair.tcl]
+source [file join [file dirname [info script]] route_rule.tcl]
 
 # The flow's global route stage calls its repair helper once, for setup and
 # hold together. It is replaced by the split repair for this stage alone.
