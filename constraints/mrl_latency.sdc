@@ -9,125 +9,125 @@
 
 # clk, 8872 sinks
 set clk [get_clocks clk]
-set_clock_latency -min  531.3 $clk
-set_clock_latency -max  614.8 $clk
+set_clock_latency -min  529.3 $clk
+set_clock_latency -max  612.0 $clk
 
 # reg_clk, 167 sinks
 set reg_clk [get_clocks reg_clk]
-set_clock_latency -min  658.0 $reg_clk
-set_clock_latency -max  755.2 $reg_clk
+set_clock_latency -min  667.1 $reg_clk
+set_clock_latency -max  765.7 $reg_clk
 
 # tap0_south, 20 sinks
 set tap0_south [top_tap_pins 0 south]
-set_clock_latency -min  510.2 $tap0_south
-set_clock_latency -max  586.2 $tap0_south
+set_clock_latency -min  532.7 $tap0_south
+set_clock_latency -max  612.8 $tap0_south
 
-# tap0_centre, 73 sinks
+# tap0_centre, 70 sinks
 set tap0_centre [top_tap_pins 0 centre]
-set_clock_latency -min  524.6 $tap0_centre
-set_clock_latency -max  599.2 $tap0_centre
+set_clock_latency -min  531.0 $tap0_centre
+set_clock_latency -max  604.5 $tap0_centre
 
-# tap0_north, 440 sinks
+# tap0_north, 459 sinks
 set tap0_north [top_tap_pins 0 north]
-set_clock_latency -min  536.4 $tap0_north
-set_clock_latency -max  617.3 $tap0_north
+set_clock_latency -min  542.9 $tap0_north
+set_clock_latency -max  622.9 $tap0_north
 
 # tap1_south, 407 sinks
 set tap1_south [top_tap_pins 1 south]
-set_clock_latency -min  530.6 $tap1_south
-set_clock_latency -max  611.4 $tap1_south
+set_clock_latency -min  521.3 $tap1_south
+set_clock_latency -max  599.4 $tap1_south
 
-# tap1_centre, 54 sinks
+# tap1_centre, 50 sinks
 set tap1_centre [top_tap_pins 1 centre]
-set_clock_latency -min  539.5 $tap1_centre
-set_clock_latency -max  619.3 $tap1_centre
+set_clock_latency -min  536.3 $tap1_centre
+set_clock_latency -max  614.5 $tap1_centre
 
-# tap1_north, 225 sinks
+# tap1_north, 216 sinks
 set tap1_north [top_tap_pins 1 north]
-set_clock_latency -min  537.1 $tap1_north
-set_clock_latency -max  617.3 $tap1_north
+set_clock_latency -min  536.5 $tap1_north
+set_clock_latency -max  615.7 $tap1_north
 
-# tap2_south, 58 sinks
+# tap2_south, 57 sinks
 set tap2_south [top_tap_pins 2 south]
-set_clock_latency -min  529.1 $tap2_south
-set_clock_latency -max  609.3 $tap2_south
+set_clock_latency -min  537.8 $tap2_south
+set_clock_latency -max  620.2 $tap2_south
 
-# tap2_centre, 44 sinks
+# tap2_centre, 47 sinks
 set tap2_centre [top_tap_pins 2 centre]
-set_clock_latency -min  542.1 $tap2_centre
-set_clock_latency -max  623.1 $tap2_centre
+set_clock_latency -min  537.6 $tap2_centre
+set_clock_latency -max  616.3 $tap2_centre
 
-# tap2_north, 41 sinks
+# tap2_north, 35 sinks
 set tap2_north [top_tap_pins 2 north]
-set_clock_latency -min  542.3 $tap2_north
-set_clock_latency -max  621.4 $tap2_north
+set_clock_latency -min  534.4 $tap2_north
+set_clock_latency -max  611.9 $tap2_north
 
-# tap3_south, 22 sinks
+# tap3_south, 23 sinks
 set tap3_south [top_tap_pins 3 south]
-set_clock_latency -min  536.9 $tap3_south
-set_clock_latency -max  615.0 $tap3_south
+set_clock_latency -min  524.8 $tap3_south
+set_clock_latency -max  605.5 $tap3_south
 
 # tap3_centre, 40 sinks
 set tap3_centre [top_tap_pins 3 centre]
-set_clock_latency -min  531.2 $tap3_centre
-set_clock_latency -max  612.3 $tap3_centre
+set_clock_latency -min  536.2 $tap3_centre
+set_clock_latency -max  614.1 $tap3_centre
 
 # tap3_north, 30 sinks
 set tap3_north [top_tap_pins 3 north]
-set_clock_latency -min  534.3 $tap3_north
-set_clock_latency -max  612.8 $tap3_north
+set_clock_latency -min  524.2 $tap3_north
+set_clock_latency -max  601.3 $tap3_north
 
 # queue_gates, 8 sinks
 set queue_gates [get_pins -hierarchical u_record_intake.g_queue*.u_icg/CLK]
-set_clock_latency -min  438.6 $queue_gates
-set_clock_latency -max  503.9 $queue_gates
+set_clock_latency -min  436.3 $queue_gates
+set_clock_latency -max  500.2 $queue_gates
 
 # column_gates, 64 sinks
 set column_gates [get_pins -hierarchical *.u_column_merge.*.u_icg/CLK]
-set_clock_latency -min  436.2 $column_gates
-set_clock_latency -max  502.0 $column_gates
+set_clock_latency -min  438.5 $column_gates
+set_clock_latency -max  504.3 $column_gates
 
 # centre_gates, 32 sinks
 set centre_gates [get_pins -hierarchical *.u_centre_merge.*.u_icg/CLK]
-set_clock_latency -min  451.1 $centre_gates
-set_clock_latency -max  518.9 $centre_gates
+set_clock_latency -min  444.4 $centre_gates
+set_clock_latency -max  511.3 $centre_gates
 
 # output_gates, 10 sinks
 set output_gates [get_pins -hierarchical {u_response_xbar.*.u_output.*.u_icg/CLK u_record_intake.u_stream.*.u_icg/CLK}]
-set_clock_latency -min  450.1 $output_gates
-set_clock_latency -max  518.0 $output_gates
+set_clock_latency -min  450.8 $output_gates
+set_clock_latency -max  518.2 $output_gates
 
 # request_gates, 8 sinks
 set request_gates [get_pins -hierarchical u_request_xbar.*.u_icg/CLK]
-set_clock_latency -min  471.2 $request_gates
-set_clock_latency -max  544.3 $request_gates
+set_clock_latency -min  461.1 $request_gates
+set_clock_latency -max  530.7 $request_gates
 
 # queue_gated, 968 sinks
 set queue_gated [get_pins -hierarchical u_record_intake.g_queue*.u_icg/GCLK]
-set_clock_latency -min  534.1 $queue_gated
-set_clock_latency -max  618.5 $queue_gated
+set_clock_latency -min  533.1 $queue_gated
+set_clock_latency -max  615.9 $queue_gated
 
 # column_gated, 3840 sinks
 set column_gated [get_pins -hierarchical *.u_column_merge.*.u_icg/GCLK]
-set_clock_latency -min  527.8 $column_gated
-set_clock_latency -max  611.5 $column_gated
+set_clock_latency -min  528.1 $column_gated
+set_clock_latency -max  611.3 $column_gated
 
 # centre_gated, 1920 sinks
 set centre_gated [get_pins -hierarchical *.u_centre_merge.*.u_icg/GCLK]
-set_clock_latency -min  534.9 $centre_gated
-set_clock_latency -max  619.7 $centre_gated
+set_clock_latency -min  527.9 $centre_gated
+set_clock_latency -max  611.9 $centre_gated
 
 # output_gated, 546 sinks
 set output_gated [get_pins -hierarchical {u_response_xbar.*.u_output.*.u_icg/GCLK u_record_intake.u_stream.*.u_icg/GCLK}]
-set_clock_latency -min  532.0 $output_gated
-set_clock_latency -max  616.5 $output_gated
+set_clock_latency -min  529.0 $output_gated
+set_clock_latency -max  612.5 $output_gated
 
 # request_gated, 144 sinks
 set request_gated [get_pins -hierarchical u_request_xbar.*.u_icg/GCLK]
-set_clock_latency -min  527.2 $request_gated
-set_clock_latency -max  612.8 $request_gated
+set_clock_latency -min  516.5 $request_gated
+set_clock_latency -max  598.3 $request_gated
 
 # slices, 8 sinks
 set slices [get_pins u_slice*/clk]
-set_clock_latency -min  396.1 $slices
-set_clock_latency -max  454.2 $slices
+set_clock_latency -min  386.7 $slices
+set_clock_latency -max  443.0 $slices

@@ -9,9 +9,9 @@
 # Fitted on build/mrl/results/asap7/mrl/base/6_final.odb
 #   with build/signoff/mrl/parasitics/SS.spef
 
-set_layer_rc -layer M2  -resistance 2.9926E-02 -capacitance 1.6296E-01  ;# 10632
-set_layer_rc -layer M3  -resistance 3.1630E-02 -capacitance 1.1762E-01  ;# 10862
-set_layer_rc -layer M4  -resistance 1.8236E-02 -capacitance 1.6370E-01  ;# 10494
-set_layer_rc -layer M5  -resistance 1.9099E-02 -capacitance 1.4821E-01  ;# 8759
-set_layer_rc -layer M6  -resistance 1.2036E-02 -capacitance 1.6694E-01  ;# 6268
-set_layer_rc -layer M7  -resistance 1.2545E-02 -capacitance 1.3145E-01  ;# 3008
+set_layer_rc -layer M2  -resistance 3.0106E-02 -capacitance 1.5833E-01  ;# 8839
+set_layer_rc -layer M3  -resistance 3.2163E-02 -capacitance 1.2296E-01  ;# 9098
+set_layer_rc -layer M4  -resistance 1.8213E-02 -capacitance 1.5910E-01  ;# 8993
+set_layer_rc -layer M5  -resistance 1.9084E-02 -capacitance 1.7330E-01  ;# 7686
+set_layer_rc -layer M6  -resistance 1.2014E-02 -capacitance 1.5649E-01  ;# 5508
+set_layer_rc -layer M7  -resistance 1.2555E-02 -capacitance 1.6641E-01  ;# 2653
