@@ -58,12 +58,13 @@ start  = "build/mrl/final/mrl.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # The flops that ECO 1 adds (COUNTER_CTRL, the clear request, its core-domain
 # registers and each counter's last steps) are new sinks of the clock tree.
-# The 83 gates after them are the old read and response logic of
+# The 71 cells after them are the old read and response logic of
 # csr_rdata[0], csr_rdata[1], csr_rresp[1] and csr_bresp[1], which the edit
 # replaces by the synthesized logic of the patched RTL and sweeps. The
 # repair buffers among them carry the names of the frozen top's own build,
-# so a rebuilt frozen top needs them listed again from the start and final
-# layouts that the frozen check compares.
+# so a rebuilt frozen top needs them listed again by
+# scripts/frozen_except.py from the start and final layouts, with the five
+# patterns above given as --pattern.
 except = ["u_csr.clear_on_read*", "u_csr.counter_clear*", "u_counters.clear_seen*",
           "u_counters.clear_slot*", "u_counters.g_counter*", "_29273_", "_29284_",
           "_29289_", "_29290_", "_29291_", "_29294_", "_29295_", "_29297_", "_29298_",
@@ -71,17 +72,14 @@ except = ["u_csr.clear_on_read*", "u_csr.counter_clear*", "u_counters.clear_seen
           "_29310_", "_29311_", "_29312_", "_29313_", "_29314_", "_29315_", "_29316_",
           "_29317_", "_29318_", "_29319_", "_29326_", "_29330_", "_29334_", "_29338_",
           "_29339_", "_29343_", "_29347_", "_29349_", "_29353_", "_29354_", "_29358_",
-          "_29364_", "_29365_", "_29367_", "_29368_", "hold13642", "hold13644",
-          "hold13646", "load_slew13390", "load_slew13504", "load_slew13517",
-          "rebuffer10063", "rebuffer11288", "rebuffer11289", "rebuffer11316",
-          "rebuffer11317", "rebuffer11379", "rebuffer11380", "rebuffer12129",
-          "rebuffer12185", "rebuffer12247", "rebuffer12248", "rebuffer12303",
-          "rebuffer12323", "rebuffer14517", "rebuffer14518", "rebuffer14943",
-          "rebuffer14963", "rebuffer14968", "rebuffer14969", "rebuffer14976",
-          "rebuffer14988", "rebuffer15957", "rebuffer16002", "rebuffer16009",
-          "rebuffer16011", "rebuffer16056", "rebuffer16103", "rebuffer2229",
-          "rebuffer2231", "rebuffer2233", "rebuffer2234", "rebuffer2374",
-          "rebuffer2375", "rebuffer7839", "rebuffer8368", "rebuffer9522"]
+          "_29364_", "_29365_", "_29367_", "_29368_", "hold13623", "hold13635",
+          "load_slew13363", "rebuffer2372", "rebuffer2373", "rebuffer3191",
+          "rebuffer7843", "rebuffer9526", "rebuffer11331", "rebuffer11332",
+          "rebuffer11346", "rebuffer11347", "rebuffer12102", "rebuffer12159",
+          "rebuffer12267", "rebuffer12287", "rebuffer14477", "rebuffer14478",
+          "rebuffer14937", "rebuffer14946", "rebuffer15112", "rebuffer15117",
+          "rebuffer15122", "rebuffer15124", "rebuffer15464", "rebuffer15470",
+          "rebuffer15677", "rebuffer15703", "rebuffer15934", "rebuffer15951"]
 reason = "the flops that ECO 1 adds join the clock tree, and the gates of the four replaced read and response cones are removed"
 
 # ---- Targets of ECO 1 ------------------------------------------------------
