@@ -572,12 +572,24 @@ proc nearest {x y clock} {
   return $best
 }
 
+# A new flop joins the leaf of its nearest flop of the same clock. One that
+# lies farther than this from that flop is put beside it, since the leaf
+# would otherwise reach it over a long wire: counter_clear, placed among
+# the counters 98 um from its reg_clk leaf, read 95.8 ps of clock slew
+# against 60 ps (run E15).
+set leaf_reach [expr {60 * [$block getDbUnitsPerMicron]}]
+set moved_to_leaf 0
 dict for {name entry} $new_flops {
   lassign $entry inst clock
   lassign [$inst getLocation] x y
   set neighbour [nearest $x $y $clock]
   if {$neighbour eq ""} {
     error "eco1 edit: no $clock leaf for $name"
+  }
+  lassign [$neighbour getLocation] nx ny
+  if {abs($nx - $x) + abs($ny - $y) > $leaf_reach} {
+    $inst setLocation $nx $ny
+    incr moved_to_leaf
   }
   set vt [lindex [split [[$neighbour getMaster] getName] _] end]
   $inst swapMaster [master "SDFHx1_ASAP7_75t_$vt"]
@@ -597,6 +609,7 @@ set handle [open $out/1_edit.added w]
 puts $handle [join [lmap inst $added {$inst getName}] \n]
 close $handle
 
+puts "eco1 edit: $moved_to_leaf new flops put beside their clock leaf"
 puts [format "eco1 edit: %d cells added (%d flops), %d removed, %d counter bits gated, %d nets touched" \
   [llength $added] [dict size $new_flops] $removed $gated_bits [dict size $touched]]
 write_db $out/1_edit.odb
