@@ -1091,7 +1091,7 @@ and M5 and M6 straps, which also cross the macros and reach their M4 supply
 pins. Its M6 straps are brought out as pins. The M5 straps are 2.7 um apart,
 so that at least three straps of each net cross every timer bank. At 5.4 um
 the slice dropped 0.494% against its 0.5%, and at 2.7 um 0.224% (runs S10, S17
-and S21), or 0.301% with the specification's SRAM power (run S44). The top
+and S21), or 0.301% with the specification's SRAM power (run S45). The top
 grid has M7, M8 and M9 straps and joins the slices' M6 straps from M7. Its M7
 straps run in VDD and VSS pairs every 9.566 um, a fourteenth of the slice
 pitch, with one pair over the middle of every slice, so that every slice sees
@@ -1099,10 +1099,10 @@ the same grid. M8 and M9 spread the current of the bumps over the die, so they
 hold as much metal as the rules allow. The M8 straps are 0.48 um wide at 0.04
 um spacing, below the width of 0.5 um from which the spacing rule rises to 0.5
 um, so each net has 46% of the layer. The M9 straps are 2 um wide, the kit's
-maximum, at the 1 um spacing of wide wires, 33% for each net. The M8 straps
-raise the extracted capacitance of the M7 wires under them, so that the top's
-fitted M7 value of section 9.5 reads 20.8% low on the layouts of release 1.6
-(check-rc-fit).
+maximum, at the 1 um spacing of wide wires, 33% for each net. Under the dense
+M8 straps an M7 signal wire with another on the next track extracts about 1.5
+times the capacitance of one without, so the top's M7 signal wires keep a free
+track beside them (section 9.5).
 
 The static IR drop limit of 3% per rail is shared out between the levels,
 since their drops add. The specification's limits are 0.5% within a slice and
@@ -1127,7 +1127,7 @@ power, or 0.16 A a bump on average.
 The top does not meet its share on this feed. Sign-off takes 0.401 ohm per
 square for each of M7, M8 and M9, and most of the drop is the spread of each
 bump's current to slices up to 150 um away. The routed top with ECO 1 drops
-4.47% on VDD and 4.58% on VSS (run E14), so the block drops about 4.9% against
+4.47% on VDD and 4.58% on VSS (run E16), so the block drops about 4.9% against
 3%. The miss stands in the pending list of sign-off. M8 is at its densest and
 M9 at its widest straps. Three times the M7 pairs gave 4.04% on the frozen top
 (run T55), at the cost of M7 tracks on the top's only signal layer over the
@@ -1138,53 +1138,54 @@ was not taken.
 ~~~~~~~~~~~~~~~~~~~
 
 Before routing, the flow estimates each wire from its global route with a
-resistance and capacitance per layer. Each level reads values fitted to its
-own sign-off extraction on its nets over 20 um, with capacitance fitted on
-the global route's lengths per layer and resistance on the routed wires and
-vias. The estimate must bring the wire capacitance of 90% of these nets
-within 10% of extraction. The values of both levels are listed below beside
-the platform's (runs S20 and T20, fitted by ``make rc-fit``).
+resistance and capacitance per layer. Each level reads values fitted by
+``make rc-fit`` to its own sign-off extraction on its nets over 20 um, with
+capacitance fitted on the global route's lengths per layer and resistance on
+the routed wires and vias. The estimate must bring the wire capacitance of
+90% of these nets within 10% of extraction. The slice's values are fitted on
+run S20 and the top's on a top routed with the M7 rule below (run N2 of the
+run record of the top wire fit). They are listed below beside the
+platform's.
 
 =====  ==========  =========  ==========  =========  ==========  =========
 Layer  Slice R     Slice C    Top R       Top C      Platform R  Platform C
        (ohm/um)    (fF/um)    (ohm/um)    (fF/um)    (ohm/um)    (fF/um)
 =====  ==========  =========  ==========  =========  ==========  =========
-M2     31.21       0.1746     29.93       0.1630     46.23       0.1845
-M3     31.89       0.1339     31.63       0.1176     36.33       0.1540
-M4     18.18       0.1427     18.24       0.1637     20.31       0.1894
-M5     19.12       0.1484     19.10       0.1482     19.30       0.1716
-M6     11.99       0.1426     12.04       0.1669     11.86       0.1761
-M7     none        none       12.54       0.1314     12.53       0.1470
+M2     31.21       0.1746     30.11       0.1583     46.23       0.1845
+M3     31.89       0.1339     32.16       0.1230     36.33       0.1540
+M4     18.18       0.1427     18.21       0.1591     20.31       0.1894
+M5     19.12       0.1484     19.08       0.1733     19.30       0.1716
+M6     11.99       0.1426     12.01       0.1565     11.86       0.1761
+M7     none        none       12.55       0.1664     12.53       0.1470
 =====  ==========  =========  ==========  =========  ==========  =========
 
+Under the dense M8 straps of section 9.4 an M7 wire with a signal on the
+next track extracts about 1.5 times the capacitance of one without (0.137,
+0.204 and 0.258 fF/um with no, one and two neighbours), and the crossbar
+buses over the slices would fill adjacent M7 tracks. The top therefore
+gives every signal net that a first global route takes onto M7 a rule of
+double M7 spacing (``flow/mrl/route_rule.tcl``), ahead of the global route
+stage, whose route, estimates and repair then see it. That route drops the
+rule from a net where tracks run short, about one net in ten. The nets
+that run mostly on M7 then extract 0.130 to 0.145 fF/um (10th to 90th
+percentile). The top's M7 value per global-route micron is higher than per
+routed micron, since the global route takes a third less M7 length than
+the router lays (run T57).
+
 Resistance is within 10% for every net. Capacitance is within 10% by global
-route for 54.1% of the slice's 2,085 nets and 53.2% of the top's 10,965,
-53.4% together, so the figure is not met. Coupling to neighbouring wires
-makes up 20% to 62% of a net's extracted capacitance in the slice and 26% to
-75% at the top (10th to 90th percentile). What sets it is how full the
-tracks beside each wire are. Between the emptiest and the fullest quarter
-of the nets, extracted capacitance per routed micron runs from 0.83 to 1.22
-times the fitted value in the slice and from 0.89 to 1.40 at the top, where
-the buses between the slices run on M4 and M6 with about half their
-neighbouring tracks taken. One value per layer cannot follow that. The
-global route's length error, vias and pins do not limit the fit, since the
-fitted values absorb the length error and removing it alone lowers the
-share (run record of the causes of the RC fit). A routing rule of double spacing on M4 to M6 for nets spanning
-20 um or more narrowed it to 14% to 53% in the slice and gave 56.2% there
-(run S32), and it is not used. With these values the rebuilt slice has
-43.1 ps and the rebuilt top 9.1 ps less setup slack at sign-off than with
-the platform's (runs S33 and T32).
-On the signed-off layouts of runs S23 and T27, which were built with these
-values, the estimate is within 10% for 54.9% of the slice's 1,935 nets and
-53.4% of the top's 8,945, 53.6% together. On those of release 1.1 (runs S25
-and T40) the figures are 54.9% of the slice's nets and 52.3% of the top's
-9,100, 52.8% together, and on those of release 1.2 (runs S34 and T43)
-54.2% of the slice's 1,901 nets and 54.7% of the top's 9,091, 54.6%
-together. The three attempts and their
-figures per layer are in the run record of the wire RC fit. A fourth, a fit
-of each layer's capacitance to the value that brings the most nets within
-10%, reached 53.5% on a rebuilt top at 689 more cells (run T42) and is not
-used.
+route for 54.1% of the slice's 1,962 nets and 55.7% of the top's 9,015,
+55.4% together (runs S45 and T57), so the figure is not met. Coupling to
+neighbouring wires makes up 23% to 61% of a net's extracted capacitance in
+the slice and 17% to 75% at the top (10th to 90th percentile). What sets it
+is how full the tracks beside each wire are. Between the emptiest and the
+fullest quarter of the nets, extracted capacitance per routed micron runs
+from 0.83 to 1.22 times the fitted value in the slice and from 0.81 to 1.40
+at the top, where the buses between the slices run on M4 and M6 with about
+half their neighbouring tracks taken. One value per layer cannot follow
+that. The global route's length error, vias and pins do not limit the fit,
+since the fitted values absorb the length error and removing it alone
+lowers the share (run record of the causes of the RC fit). The earlier
+attempts on the slice and the top are in the run record of the wire RC fit.
 
 Placement estimates signal wires with one value for every layer, the
 platform's 32.3 ohm/um and 0.1733 fF/um, since it has no route. On the long
@@ -1429,12 +1430,10 @@ Before the tree, each register of the top is put on the tap that the trunk
 will hang it on, by the trunk's own rule of column and row
 (``flow/mrl/clock_taps.tcl``), after global placement and again after
 legalization, and takes that tap's latency. The taps' means differ by up
-to 37 ps at the slow corner (510.2 to 542.3 ps early, 586.2 to 623.1 ps
-late). The committed values were measured on the sign-off layouts of
-release 1.2 for the top and of run R4 for the slice. On the release 1.2
-layouts the slice's groups arrived 6 to 10 ps earlier than the values of run S18 that release 1.2
-read, and the top's slices 51 ps and its ``reg_clk`` registers 36 ps later
-than those of run T20.
+to 24 ps at the slow corner (521.3 to 542.9 ps early, 599.4 to 622.9 ps
+late). The committed values were measured on run R4 for the slice and, for
+the top, on a top routed with the M7 rule of section 9.5 (run N2 of the run
+record of the top wire fit).
 
 ``make check-clock-plan-slice`` and ``make check-clock-plan-top`` compare the
 committed files with the routed layout of a sign-off run and fail when any
@@ -1444,10 +1443,13 @@ are measured on one build and read by the next, so a change of the
 floorplan, the tree or the flow is followed by a measurement on its
 signed-off build, a rebuild, and the check on the rebuilt layout. Each
 build balances its own tree, and a rebuild from measured values moved
-single groups by up to 10.7 ps in the slice and 23.6 ps at the top (runs
-R5, R8 and J1, run records of the clock plans), so the check can fail on a
-build whose values were measured one build earlier. On the release
-layouts the values of T20 fail it by 62.7 ps, and the slice's measured
+single groups by up to 10.7 ps in the slice and 22.8 to 44.5 ps at the top
+(runs R5, R8, N4, N7 and N15, run records of the clock plans and of the top
+wire fit), so the check can fail on a build whose values were measured one
+build earlier. Values measured on a build with other wire values miss by
+more, since the clock estimate reads M5's value and the tree builder then
+buffers otherwise. On the release
+layouts the values of T20 fail it by 72.4 ps, and the slice's measured
 values with 30 ps added by 28.1 ps (``make check-cases``). The values of
 S18 failed it by 10.5 ps on the slice of release 1.2 but pass on the
 release slice, whose tree arrives about 10 ps later.
@@ -1834,16 +1836,16 @@ Block, sign-off's total (run E4)                       433.303             475.6
 =====================================================  ========  ========  ==========
 
 The static drop follows the current that sign-off draws, which the grade
-raises by 58.539/53.323 in the slice and 475.693/433.303 at the top (both
-1.098). The drops measured on the layouts of release 1.6, with the top fed
+raises by 58.532/53.323 in the slice and 475.405/433.258 at the top (both
+1.098). The drops measured on the layouts of release 1.7, with the top fed
 from the bump array of section 9.4, are listed below.
 
 ==============  ========  ====================  ====================
-Level           Limit     Release 1.6           Grade
+Level           Limit     Release 1.7           Grade
 ==============  ========  ====================  ====================
-Slice           0.5%      0.301% (run S44)      0.338% (run K9)
-Top             2.5%      4.582% (run E14)      5.030% (run H9)
-Both levels     3%        4.883%                5.368%
+Slice           0.5%      0.301% (run S45)      0.338% (run K10)
+Top             2.5%      4.582% (run E16)      5.029% (run H10)
+Both levels     3%        4.883%                5.367%
 ==============  ========  ====================  ====================
 
 The top misses its share at both frequencies, as section 9.4 explains.

@@ -99,6 +99,8 @@ S43  slice  sign-off, PASS                   +182.7    0         +13.8      n/r 
 K8   slice  sign-off, PASS                   +119.5    0         +14.0      n/r        0          17,417 / 54.1%  8359e7e     top_ir_bumps.rst
 S44  slice  make signoff, PASS, recorded     +182.7    0         +13.8      n/r        0          17,713 / 54.2%  f1375f4     top_ir_bumps.rst
 K9   slice  make signoff, PASS, recorded     +119.5    0         +14.0      n/r        0          17,417 / 54.1%  f1375f4     top_ir_bumps.rst
+S45  slice  make signoff, PASS, recorded     +182.7    0         +13.8      n/r        0          17,713 / 54.2%  ea94667     top_wire_fit.rst
+K10  slice  make signoff, PASS, recorded     +119.5    0         +14.0      n/r        0          17,417 / 54.1%  ea94667     top_wire_fit.rst
 T1   top    detailed placement               n/r       n/r       n/r        20% over   n/r        46,314 / n/r    none        top_floorplan.rst
 T2   top    detailed placement               n/r       n/r       n/r        32% over   n/r        52,228 / n/r    none        top_floorplan.rst
 T3   top    detailed placement               n/r       n/r       n/r        49% over   n/r        64,174 / n/r    none        top_floorplan.rst
@@ -204,6 +206,30 @@ T56  top    make signoff, OPEN (IR), rec.    +136.3    0         +8.1       n/r 
 E13  top    ECO 1 make signoff, FAIL         +105.8    0         +8.1       n/r        0          35,528 / n/r    f1375f4     top_ir_bumps.rst
 E14  top    ECO 1 sign-off, OPEN (IR)        +105.8    0         +8.1       n/r        0          35,528 / n/r    0a32440     top_ir_bumps.rst
 H9   top    sign-off, FAIL (slew), IR open   +71.7     0         +8.3       n/r        0          35,666 / n/r    f1375f4     top_ir_bumps.rst
+N1   top    final, values of T53             +137.0    0         +8.2       n/r        0          34,752 / n/r    d1fbd0a wt  top_wire_fit.rst
+N2   top    N1, M7 rule at the router        +137.4    0         +7.2       n/r        0          34,765 / n/r    d1fbd0a wt  top_wire_fit.rst
+N3   top    N1, M7 rule by span, GR          n/r       n/r       n/r        n/r        0          35,159 / n/r    d1fbd0a wt  top_wire_fit.rst
+N4   top    final, plan of N1                +121.4    0         +2.5       n/r        0          34,796 / n/r    d1fbd0a wt  top_wire_fit.rst
+N5   top    final, values of N2              +142.0    0         +3.6       n/r        0          34,816 / n/r    d1fbd0a wt  top_wire_fit.rst
+N6   top    final, values and plan of N2     +129.4    0         +8.3       n/r        0          34,860 / n/r    d1fbd0a wt  top_wire_fit.rst
+N7   top    final, plan of N5                +115.1    0         +7.4       n/r        0          34,833 / n/r    d1fbd0a wt  top_wire_fit.rst
+N8   top    final, values of release 1.6     +137.3    0         +8.1       n/r        0          34,859 / n/r    d1fbd0a wt  top_wire_fit.rst
+N9   top    tree, few-cell repair, stopped   -78.5     n/r       n/r        n/r        n/r        35,284 / n/r    d1fbd0a wt  top_wire_fit.rst
+N10  top    final, plan of N6                +158.0    0         +8.1       n/r        0          34,722 / n/r    d1fbd0a wt  top_wire_fit.rst
+N11  top    final, plan of N2, second GR     +151.3    0         +8.1       n/r        0          34,902 / n/r    d1fbd0a wt  top_wire_fit.rst
+N12  top    N1, rule on M7 nets, second GR   +129.6    0         +7.0       n/r        0          34,805 / n/r    d1fbd0a wt  top_wire_fit.rst
+N13  top    N1, rule ahead of the GR stage   +137.0    0         +8.0       n/r        0          34,794 / n/r    d1fbd0a wt  top_wire_fit.rst
+N14  top    final, values and plan of N13    +108.1    0         +3.9       n/r        0          34,688 / n/r    d1fbd0a wt  top_wire_fit.rst
+N15  top    final, plan of N13               +126.6    0         +7.9       n/r        0          34,673 / n/r    d1fbd0a wt  top_wire_fit.rst
+N16  top    final, plan of N15               +64.2     0         +8.1       n/r        0          34,817 / n/r    d1fbd0a wt  top_wire_fit.rst
+N17  top    final, plan of N1                +112.3    0         +3.8       n/r        0          34,881 / n/r    d1fbd0a wt  top_wire_fit.rst
+N18  top    final, values of N2              +143.9    0         +6.6       n/r        0          34,807 / n/r    d1fbd0a wt  top_wire_fit.rst
+N19  top    final, values and plan of N2     +135.7    0         +8.2       n/r        0          34,938 / n/r    ea94667     top_wire_fit.rst
+N20  top    final, plan of N19               +110.6    0         n/r        n/r        0          34,963 / n/r    d1fbd0a wt  top_wire_fit.rst
+T57  top    make signoff, OPEN (IR), rec.    +135.6    0         +8.2       n/r        0          34,938 / n/r    ea94667     top_wire_fit.rst
+E15  top    ECO 1 make signoff, FAIL, clock  +110.9    0         +8.2       n/r        0          35,609 / n/r    ea94667     top_wire_fit.rst
+E16  top    ECO 1 sign-off, OPEN (IR), rec.  +109.0    0         +8.2       n/r        0          35,614 / n/r    abf7441     top_wire_fit.rst
+H10  top    sign-off, OPEN (IR), recorded    +88.1     0         +5.1       n/r        0          35,377 / n/r    ea94667     top_wire_fit.rst
 ===  =====  ===============================  ========  ========  =========  =========  =========  ==============  ==========  =========================
 
 The slice's top-level utilization is that of its core (15,518 um2) and the
@@ -225,7 +251,10 @@ the flow's own final figures, since its DEF is that of T40, and P2 to P4
 give sign-off's slacks. Runs I1 to I4 combined the fixes and
 give sign-off's slacks (combined_fixes.rst). Runs W1 and W2 repaired the
 tree's setup on a trial global route and give sign-off's slacks
-(wire_causes.rst).
+(wire_causes.rst). The trials N1 to N20 rebuilt the top
+from placement for its wire values, planned latencies and M7 rule, and
+give sign-off's slacks, but for N3 (not timed), N9 (the flow's slack after
+the tree) and N20 (the flow's routed slack) (top_wire_fit.rst).
 
 2 Cell counts
 =============

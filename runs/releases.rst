@@ -529,3 +529,57 @@ The release runs ended as follows::
 
 The grade's figures are compared with release 1.4 in the run record of the
 935 MHz grade, section 3.
+
+7 Release 1.6
+=============
+
+Release 1.6 feeds the top from the chip's flip-chip bump array and changes
+the top's M8 and M9 straps for it (run record of the top IR drop on a
+flip-chip array).
+
+=============================  ==================================================
+Item                           Value
+=============================  ==================================================
+Files                          commit f1375f4, with the frozen list of ECO 1
+                               from commit 0a32440
+Recorded whole runs            S44 (slice), T56 (frozen top), E13 and E14 (top
+                               with ECO 1) and K9 (grade's slice), from one
+                               ``make signoff SIGNOFF_JOBS=12
+                               SIGNOFF_FLAGS=--record`` from a clean checkout
+                               of f1375f4 with an empty build folder, 94
+                               minutes; H9 (grade's top) on the same build
+Verdicts                       S44 and K9 SIGNOFF PASS; T56 and E14 SIGNOFF
+                               OPEN (static drop); E13 failed its frozen
+                               check; H9 SIGNOFF FAIL (one pin over the slew
+                               limit, drop open)
+Project checks                 24 of 31 steps pass
+Record                         top_ir_bumps.rst
+=============================  ==================================================
+
+8 Release 1.7
+=============
+
+Release 1.7 routes the top's M7 signal wires with a free track beside them
+and measures the top's wire values and planned latencies again (run record
+of the top wire fit).
+
+=============================  ==================================================
+Item                           Value
+=============================  ==================================================
+Files                          commit abf7441 (ECO 1 as amended there), with the
+                               frozen top, slices and grade of commit ea94667
+Recorded whole runs            S45 (slice), T57 (frozen top), E15 (top with ECO
+                               1), K10 (grade's slice) from one ``make signoff
+                               SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` from a
+                               clean checkout of ea94667 with an empty build
+                               folder; H10 (grade's top) on the same build, run
+                               on its own after the make target's guard refused
+                               it beside E16; E16 (top with ECO 1 of abf7441) in
+                               a clone of abf7441 on the frozen top of T57
+Verdicts                       S45 and K10 SIGNOFF PASS; T57, E16 and H10
+                               SIGNOFF OPEN (static drop); E15 SIGNOFF FAIL
+                               (clock slew of a new flop of ECO 1)
+Project checks                 24 of 31 steps of that ``make
+                               signoff`` pass; ``grade-checks`` ran before H10 and failed, and passes 11 of its 15 checks after it (the top's clock insertion, 646.6 ps against 645 ps, fails besides the three listed misses)
+Record                         top_wire_fit.rst
+=============================  ==================================================
