@@ -95,7 +95,7 @@ The work stands as follows.
 | Whole sign-off runs of the grade's slice and top | SIGNOFF PASS for the slice (K10) and SIGNOFF OPEN for the top with the static drop as its only open item (H10), both recorded |
 | `make signoff` from a clean checkout of commit ea94667 (release 1.7) | 24 of 31 steps pass in 97 minutes: S45 and K10 SIGNOFF PASS, T57 SIGNOFF OPEN (drop); E15 SIGNOFF FAIL on the clock slew of one new flop of ECO 1, which commit abf7441 mends (E16, SIGNOFF OPEN, drop); the grade's top run was refused by the guard beside E16 and ran on its own as H10 (SIGNOFF OPEN, drop); `check-rc-fit`, `check-stage-margins`, `check-clock-plan-slice` and `check-clock-plan-top` fail as `signoff/pending` lists them, and `grade-checks` failed for want of H10 |
 | Grade's project checks (`make grade-checks`) | 11 of 15 pass on the layouts of K10 and H10: scan shift, unknown outputs (RTL and netlist), flat timing in both modes and corners, the slice's clock insertion, SLVT share, floorplan with release 1.4's outline and pins, hold gap and the slice's clock plan; RC fit, stage margins and the top's clock plan fail as pending, and the top's clock insertion fails: the registers of slice 1 arrive at 646.6 ps against the window's 645 ps |
-| CI with the grade's steps and the reset-edge proof | 18 of 18 steps pass in 853 s on a fresh clone of commit ea94667 with an empty HOME, beside a `make signoff` (CI_FINAL_PENDING) |
+| CI with the grade's steps and the reset-edge proof | 18 of 18 steps pass in 653 s on a fresh clone of commit a5549fa with an empty HOME and no other run on the machine, and in 853 s on one of commit ea94667 beside a `make signoff` |
 
 ## 2 Targets and results
 
@@ -184,10 +184,10 @@ runs the formal proof of the register port's reset edges, whose bad inputs
 run in `make signoff`. The top's testbench runs on 7 threads beside the
 other steps, which run in turn on 8 threads, and each step's log is printed
 when it ends. The ECO's testbench, coverage and mutants run in `make
-signoff` only. A fresh clone of commit ea94667 with an empty HOME ran the
-18 steps in 853 s, all passing, beside a `make signoff` (CI_FINAL_PENDING).
-Its steps are
-listed in `ci.mk`.
+signoff` only. A fresh clone of commit a5549fa with an empty HOME ran the
+18 steps in 653 s, all passing, with no other run on the machine (649 s
+for the steps themselves), and commit ea94667 in 853 s beside a `make
+signoff`. Its steps are listed in `ci.mk`.
 
 The main targets are listed below. Results go to `build/`, which can be a
 link to a scratch folder.
