@@ -649,7 +649,7 @@ report-hold-buffers-slice:
 # Measured like the slice's, on the routed top of a sign-off folder. The
 # planned file is written into the source tree and committed, so that its
 # difference shows in review.
-CLOCK_PLAN_TOP_SDC    = constraints/mrl_latency.sdc
+CLOCK_PLAN_TOP_SDC    = constraints/mrl_latency$(GRADE_SUFFIX).sdc
 CLOCK_PLAN_TOP_GROUPS = flow/mrl/clock_groups.tcl
 CLOCK_PLAN_TOP_DB    ?= $(TOP_SIGNOFF_DIR)/layout/final.odb
 CLOCK_PLAN_TOP_SPEF  ?= $(TOP_SIGNOFF_DIR)/parasitics/SS.spef

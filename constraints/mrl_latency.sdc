@@ -9,125 +9,125 @@
 
 # clk, 8872 sinks
 set clk [get_clocks clk]
-set_clock_latency -min  529.3 $clk
-set_clock_latency -max  612.0 $clk
+set_clock_latency -min  543.9 $clk
+set_clock_latency -max  629.1 $clk
 
 # reg_clk, 167 sinks
 set reg_clk [get_clocks reg_clk]
-set_clock_latency -min  667.1 $reg_clk
-set_clock_latency -max  765.7 $reg_clk
+set_clock_latency -min  650.3 $reg_clk
+set_clock_latency -max  746.1 $reg_clk
 
-# tap0_south, 20 sinks
+# tap0_south, 19 sinks
 set tap0_south [top_tap_pins 0 south]
-set_clock_latency -min  532.7 $tap0_south
-set_clock_latency -max  612.8 $tap0_south
+set_clock_latency -min  536.2 $tap0_south
+set_clock_latency -max  617.0 $tap0_south
 
 # tap0_centre, 70 sinks
 set tap0_centre [top_tap_pins 0 centre]
-set_clock_latency -min  531.0 $tap0_centre
-set_clock_latency -max  604.5 $tap0_centre
+set_clock_latency -min  541.5 $tap0_centre
+set_clock_latency -max  620.3 $tap0_centre
 
-# tap0_north, 459 sinks
+# tap0_north, 451 sinks
 set tap0_north [top_tap_pins 0 north]
-set_clock_latency -min  542.9 $tap0_north
-set_clock_latency -max  622.9 $tap0_north
+set_clock_latency -min  546.3 $tap0_north
+set_clock_latency -max  628.9 $tap0_north
 
-# tap1_south, 407 sinks
+# tap1_south, 408 sinks
 set tap1_south [top_tap_pins 1 south]
-set_clock_latency -min  521.3 $tap1_south
-set_clock_latency -max  599.4 $tap1_south
+set_clock_latency -min  532.1 $tap1_south
+set_clock_latency -max  615.3 $tap1_south
 
-# tap1_centre, 50 sinks
+# tap1_centre, 52 sinks
 set tap1_centre [top_tap_pins 1 centre]
-set_clock_latency -min  536.3 $tap1_centre
-set_clock_latency -max  614.5 $tap1_centre
+set_clock_latency -min  540.9 $tap1_centre
+set_clock_latency -max  620.4 $tap1_centre
 
-# tap1_north, 216 sinks
+# tap1_north, 221 sinks
 set tap1_north [top_tap_pins 1 north]
-set_clock_latency -min  536.5 $tap1_north
-set_clock_latency -max  615.7 $tap1_north
+set_clock_latency -min  542.5 $tap1_north
+set_clock_latency -max  623.2 $tap1_north
 
 # tap2_south, 57 sinks
 set tap2_south [top_tap_pins 2 south]
-set_clock_latency -min  537.8 $tap2_south
-set_clock_latency -max  620.2 $tap2_south
+set_clock_latency -min  547.6 $tap2_south
+set_clock_latency -max  628.3 $tap2_south
 
-# tap2_centre, 47 sinks
+# tap2_centre, 45 sinks
 set tap2_centre [top_tap_pins 2 centre]
-set_clock_latency -min  537.6 $tap2_centre
-set_clock_latency -max  616.3 $tap2_centre
+set_clock_latency -min  542.5 $tap2_centre
+set_clock_latency -max  623.5 $tap2_centre
 
-# tap2_north, 35 sinks
+# tap2_north, 38 sinks
 set tap2_north [top_tap_pins 2 north]
-set_clock_latency -min  534.4 $tap2_north
-set_clock_latency -max  611.9 $tap2_north
+set_clock_latency -min  543.4 $tap2_north
+set_clock_latency -max  624.3 $tap2_north
 
 # tap3_south, 23 sinks
 set tap3_south [top_tap_pins 3 south]
-set_clock_latency -min  524.8 $tap3_south
-set_clock_latency -max  605.5 $tap3_south
+set_clock_latency -min  551.0 $tap3_south
+set_clock_latency -max  631.9 $tap3_south
 
 # tap3_centre, 40 sinks
 set tap3_centre [top_tap_pins 3 centre]
-set_clock_latency -min  536.2 $tap3_centre
-set_clock_latency -max  614.1 $tap3_centre
+set_clock_latency -min  548.3 $tap3_centre
+set_clock_latency -max  629.4 $tap3_centre
 
 # tap3_north, 30 sinks
 set tap3_north [top_tap_pins 3 north]
-set_clock_latency -min  524.2 $tap3_north
-set_clock_latency -max  601.3 $tap3_north
+set_clock_latency -min  542.9 $tap3_north
+set_clock_latency -max  622.9 $tap3_north
 
 # queue_gates, 8 sinks
 set queue_gates [get_pins -hierarchical u_record_intake.g_queue*.u_icg/CLK]
-set_clock_latency -min  436.3 $queue_gates
-set_clock_latency -max  500.2 $queue_gates
+set_clock_latency -min  442.7 $queue_gates
+set_clock_latency -max  508.7 $queue_gates
 
 # column_gates, 64 sinks
 set column_gates [get_pins -hierarchical *.u_column_merge.*.u_icg/CLK]
-set_clock_latency -min  438.5 $column_gates
-set_clock_latency -max  504.3 $column_gates
+set_clock_latency -min  454.8 $column_gates
+set_clock_latency -max  523.3 $column_gates
 
 # centre_gates, 32 sinks
 set centre_gates [get_pins -hierarchical *.u_centre_merge.*.u_icg/CLK]
-set_clock_latency -min  444.4 $centre_gates
-set_clock_latency -max  511.3 $centre_gates
+set_clock_latency -min  464.2 $centre_gates
+set_clock_latency -max  534.0 $centre_gates
 
 # output_gates, 10 sinks
 set output_gates [get_pins -hierarchical {u_response_xbar.*.u_output.*.u_icg/CLK u_record_intake.u_stream.*.u_icg/CLK}]
-set_clock_latency -min  450.8 $output_gates
-set_clock_latency -max  518.2 $output_gates
+set_clock_latency -min  465.0 $output_gates
+set_clock_latency -max  534.6 $output_gates
 
 # request_gates, 8 sinks
 set request_gates [get_pins -hierarchical u_request_xbar.*.u_icg/CLK]
-set_clock_latency -min  461.1 $request_gates
-set_clock_latency -max  530.7 $request_gates
+set_clock_latency -min  487.6 $request_gates
+set_clock_latency -max  562.8 $request_gates
 
 # queue_gated, 968 sinks
 set queue_gated [get_pins -hierarchical u_record_intake.g_queue*.u_icg/GCLK]
-set_clock_latency -min  533.1 $queue_gated
-set_clock_latency -max  615.9 $queue_gated
+set_clock_latency -min  542.6 $queue_gated
+set_clock_latency -max  627.8 $queue_gated
 
 # column_gated, 3840 sinks
 set column_gated [get_pins -hierarchical *.u_column_merge.*.u_icg/GCLK]
-set_clock_latency -min  528.1 $column_gated
-set_clock_latency -max  611.3 $column_gated
+set_clock_latency -min  544.4 $column_gated
+set_clock_latency -max  630.2 $column_gated
 
 # centre_gated, 1920 sinks
 set centre_gated [get_pins -hierarchical *.u_centre_merge.*.u_icg/GCLK]
-set_clock_latency -min  527.9 $centre_gated
-set_clock_latency -max  611.9 $centre_gated
+set_clock_latency -min  545.7 $centre_gated
+set_clock_latency -max  632.2 $centre_gated
 
 # output_gated, 546 sinks
 set output_gated [get_pins -hierarchical {u_response_xbar.*.u_output.*.u_icg/GCLK u_record_intake.u_stream.*.u_icg/GCLK}]
-set_clock_latency -min  529.0 $output_gated
-set_clock_latency -max  612.5 $output_gated
+set_clock_latency -min  544.8 $output_gated
+set_clock_latency -max  630.6 $output_gated
 
 # request_gated, 144 sinks
 set request_gated [get_pins -hierarchical u_request_xbar.*.u_icg/GCLK]
-set_clock_latency -min  516.5 $request_gated
-set_clock_latency -max  598.3 $request_gated
+set_clock_latency -min  540.1 $request_gated
+set_clock_latency -max  627.0 $request_gated
 
 # slices, 8 sinks
 set slices [get_pins u_slice*/clk]
-set_clock_latency -min  386.7 $slices
-set_clock_latency -max  443.0 $slices
+set_clock_latency -min  403.2 $slices
+set_clock_latency -max  463.1 $slices

@@ -14,7 +14,7 @@
 # pins. Registers are sorted onto their taps by location, so the taps are
 # found again at each read.
 unset -nocomplain ::top_tap_cache
-set latency_file [file join [file dirname $::env(TOP_PRE_TREE_SDC)] mrl_latency.sdc]
+set latency_file $::env(TOP_LATENCY_SDC)
 source $latency_file
 
 # ---- Slices ----------------------------------------------------------------

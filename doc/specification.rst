@@ -1252,16 +1252,16 @@ Each slice has a tap of its own beside the tap of its row, fed from the same
 column buffer, and no top register hangs on it. A slice's registers are
 clocked at its pin's arrival plus the insertion that its view states, taken
 midway between the view's shortest and longest tree path (185.3 ps at the
-slow corner for the slice of run S23). After the tree is built, delay stages
-go in front of each slice tap while they bring that sum nearer the mean
-arrival of the top's registers. With the slices on the row taps, their
+slow corner for the slice of run S23). After the tree is built, a run of
+delay stages goes in front of each slice tap that brings that sum to the
+mean arrival of the top's registers. With the slices on the row taps, their
 registers ran about 35 ps ahead of the top's registers on the flow's
 estimates of the routed top of release 1.0 (416.4 ps mean at the slice pins
 plus 185.3 ps, against 636.0 ps),
 and hold repair padded the 836 paths from the slices into the response
 crossbar with 1,645 buffers (run record of the top's hold buffers). Data
-between the levels is now launched and taken within about one delay stage
-(20 ps) of each other on average. The view's midpoint is not the mean of
+between the levels is now launched and taken within a few ps of each other
+on the estimates (section 10.5). The view's midpoint is not the mean of
 the slice's registers, and the top registers that take a slice's data need
 not sit at the top's mean, so the result is judged by the clock insertion
 check through the slices and by flat timing across the boundary at both
@@ -1430,10 +1430,27 @@ Before the tree, each register of the top is put on the tap that the trunk
 will hang it on, by the trunk's own rule of column and row
 (``flow/mrl/clock_taps.tcl``), after global placement and again after
 legalization, and takes that tap's latency. The taps' means differ by up
-to 24 ps at the slow corner (521.3 to 542.9 ps early, 599.4 to 622.9 ps
+to 19 ps at the slow corner (532.1 to 551.0 ps early, 615.3 to 631.9 ps
 late). The committed values were measured on run R4 for the slice and, for
-the top, on a top routed with the M7 rule of section 9.5 (run N2 of the run
-record of the top wire fit).
+the top, on the build one step before the release's (run L2 of the run
+record of the top tree trim). The 935 MHz grade reads values of its own,
+``constraints/mrl_latency_935.sdc``, written by ``make GRADE=935
+clock-plan-top`` and measured on the grade's build one step before its
+release (run L4).
+
+The trees below the taps are built one tap at a time and differ by their
+load and their wire, so after the tree a run of delay stages goes in front
+of every tap but the latest, of every slice tap and of each clock pin
+(``flow/mrl/post_cts.tcl``). Stages of ``BUFx2_ASAP7_75t_R`` go in while
+each brings the measured arrival nearer its aim; such a stage takes 25 to
+45 ps at the slow corner. The last stage, or one stage more, then takes
+the one of 22 buffers (``BUFx2`` to ``BUFx16f`` in R and L threshold,
+about 20 to 55 ps a stage) that comes nearest the aim, so that each run
+ends within a few ps of it on the flow's estimates (up to 6.4 ps in the
+trial builds, run record of the top tree trim). Without the trim a run
+ended up to half a stage from its aim, on whichever side the build's
+estimates put it, and a rebuild from measured values moved single groups
+by 22.8 to 44.5 ps.
 
 ``make check-clock-plan-slice`` and ``make check-clock-plan-top`` compare the
 committed files with the routed layout of a sign-off run and fail when any
@@ -1446,9 +1463,11 @@ build balances its own tree, and a rebuild from measured values moved
 single groups by up to 10.7 ps in the slice and 22.8 to 44.5 ps at the top
 (runs R5, R8, N4, N7 and N15, run records of the clock plans and of the top
 wire fit), so the check can fail on a build whose values were measured one
-build earlier. Values measured on a build with other wire values miss by
-more, since the clock estimate reads M5's value and the tree builder then
-buffers otherwise. On the release
+build earlier. With the trimmed delay runs, values measured one build
+earlier missed the rebuilt top by 12.3 to 15.7 ps and the grade's by 15.6
+to 18.1 ps (runs L3 to L5). Values measured on a build with other wire
+values miss by more, since the clock estimate reads M5's value and the
+tree builder then buffers otherwise. On the release
 layouts the values of T20 fail it by 72.4 ps, and the slice's measured
 values with 30 ps added by 28.1 ps (``make check-cases``). The values of
 S18 failed it by 10.5 ps on the slice of release 1.2 but pass on the
@@ -1892,7 +1911,7 @@ Clock insertion           same     595 and 714 ps, each within 50 ps, skew 100 p
 Port budgets, IR shares   same     530, 470 and 1,200 ps, 0.5% slice and 2.5% top
 Constraints               changed  ``constraints/*_935.sdc``, periods and budgets above
 Flow settings             changed  ``flow/*/config_935.mk``, by stage
-Planned clock latencies   same     those of release 1.4 (section 10.5)
+Planned clock latencies   changed  ``constraints/mrl_latency_935.sdc`` (section 10.5)
 SRAM power figures        changed  4.4 mW per 256x64, 2.75 mW per 256x32 macro
 Sign-off                  changed  ``signoff/mrl_slice_935.toml``, ``signoff/mrl_935.toml``
 Build folder              changed  its own, made by ``make GRADE=935``

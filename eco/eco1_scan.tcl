@@ -116,9 +116,15 @@ puts "eco1 scan: $chain_count chains traced"
 # ----------------------------------------------------------------------------
 
 # Each new flop goes right after the nearest chained flop of its own clock
-# whose chain has room. It takes over the scan input net of the next flop
-# (or the scan output), whose buffers stay where they are, and the next
-# flop's scan input moves to the new flop's QN.
+# whose chain has room. It takes over the scan input net of the next flop,
+# whose buffers stay where they are, and the next flop's scan input moves to
+# the new flop's QN. The last flop of a chain is passed over: its scan
+# output runs through the port's repeaters, which the tree stage keeps
+# untouched, to the port.
+set chain_last [dict create]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  dict set chain_last [lindex $chain_members($chain) end] 1
+}
 set before [array get length]
 foreach flop $new_flops {
   set clock [clock_of $flop]
@@ -127,6 +133,9 @@ foreach flop $new_flops {
   set best_distance inf
   dict for {member chain} $chain_of {
     if {$chain_clock($chain) ne $clock || $length($chain) >= $max_length} {
+      continue
+    }
+    if {[dict exists $chain_last $member]} {
       continue
     }
     lassign [$member getLocation] mx my

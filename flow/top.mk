@@ -72,7 +72,7 @@ TOP_HOOKS       = $(addprefix $(TOP_FLOW_DIR)/,config.mk outline.tcl floorplan.t
                     guides.tcl pdn.tcl global_place.tcl scan_swap.tcl scan_stitch.tcl scan_ports.tcl scan_tree.tcl \
                     parasitics.tcl layer_rc.tcl pre_tree.tcl tree_latency.tcl clock_taps.tcl \
                     place_hold.tcl place_gates.tcl hold_plan.tcl pre_resize.tcl pins_fixed.tcl pin_places.tcl $(if $(GRADE),config_$(GRADE).mk)) \
-                    constraints/mrl_pre_tree.sdc constraints/mrl_latency.sdc $(PNR_TOP_TCL)
+                    constraints/mrl_pre_tree.sdc constraints/mrl_latency$(GRADE_SUFFIX).sdc $(PNR_TOP_TCL)
 
 # The flow tracks its own inputs only, so a changed hook or outline clears
 # the floorplan and placement results.

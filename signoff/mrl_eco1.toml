@@ -58,7 +58,7 @@ start  = "build/mrl/final/mrl.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # The flops that ECO 1 adds (COUNTER_CTRL, the clear request, its core-domain
 # registers and each counter's last steps) are new sinks of the clock tree.
-# The 71 cells after them are the old read and response logic of
+# The 73 cells after them are the old read and response logic of
 # csr_rdata[0], csr_rdata[1], csr_rresp[1] and csr_bresp[1], which the edit
 # replaces by the synthesized logic of the patched RTL and sweeps. The
 # repair buffers among them carry the names of the frozen top's own build,
@@ -67,19 +67,20 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # patterns above given as --pattern.
 except = ["u_csr.clear_on_read*", "u_csr.counter_clear*", "u_counters.clear_seen*",
           "u_counters.clear_slot*", "u_counters.g_counter*", "_29273_", "_29284_",
-          "_29289_", "_29290_", "_29291_", "_29294_", "_29295_", "_29297_", "_29298_",
-          "_29299_", "_29300_", "_29305_", "_29306_", "_29307_", "_29308_", "_29309_",
-          "_29310_", "_29311_", "_29312_", "_29313_", "_29314_", "_29315_", "_29316_",
-          "_29317_", "_29318_", "_29319_", "_29326_", "_29330_", "_29334_", "_29338_",
-          "_29339_", "_29343_", "_29347_", "_29349_", "_29353_", "_29354_", "_29358_",
-          "_29364_", "_29365_", "_29367_", "_29368_", "hold13623", "hold13635",
-          "load_slew13363", "rebuffer2372", "rebuffer2373", "rebuffer3191",
-          "rebuffer7843", "rebuffer9526", "rebuffer11331", "rebuffer11332",
-          "rebuffer11346", "rebuffer11347", "rebuffer12102", "rebuffer12159",
-          "rebuffer12267", "rebuffer12287", "rebuffer14477", "rebuffer14478",
-          "rebuffer14937", "rebuffer14946", "rebuffer15112", "rebuffer15117",
-          "rebuffer15122", "rebuffer15124", "rebuffer15464", "rebuffer15470",
-          "rebuffer15677", "rebuffer15703", "rebuffer15934", "rebuffer15951"]
+          "_29287_", "_29289_", "_29290_", "_29291_", "_29294_", "_29295_", "_29297_",
+          "_29298_", "_29299_", "_29300_", "_29305_", "_29306_", "_29307_", "_29308_",
+          "_29309_", "_29310_", "_29311_", "_29312_", "_29313_", "_29314_", "_29315_",
+          "_29316_", "_29317_", "_29318_", "_29319_", "_29326_", "_29330_", "_29334_",
+          "_29338_", "_29339_", "_29343_", "_29347_", "_29349_", "_29353_", "_29354_",
+          "_29358_", "_29364_", "_29365_", "_29367_", "_29368_", "hold13554",
+          "hold16200", "rebuffer2231", "rebuffer2234", "rebuffer2236", "rebuffer2375",
+          "rebuffer2376", "rebuffer7847", "rebuffer9529", "rebuffer11353",
+          "rebuffer11354", "rebuffer11367", "rebuffer11368", "rebuffer12132",
+          "rebuffer12342", "rebuffer12343", "rebuffer14734", "rebuffer14821",
+          "rebuffer14861", "rebuffer14872", "rebuffer15237", "rebuffer15469",
+          "rebuffer15479", "rebuffer15671", "rebuffer15696", "rebuffer15740",
+          "rebuffer15800", "rebuffer15815", "rebuffer15816", "rebuffer15931",
+          "rebuffer16073"]
 reason = "the flops that ECO 1 adds join the clock tree, and the gates of the four replaced read and response cones are removed"
 
 # ---- Targets of ECO 1 ------------------------------------------------------

@@ -110,6 +110,8 @@ export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(SLICE_VIEW_DIR)/mrl_slice_f
 # removes again
 export PRE_FLOORPLAN_TCL    = $(TOP_FLOW)/pre_tree.tcl
 export TOP_PRE_TREE_SDC     = $(TOP_ROOT)/constraints/mrl_pre_tree.sdc
+# Each grade reads the latencies measured on its own routed top
+export TOP_LATENCY_SDC      = $(TOP_ROOT)/constraints/mrl_latency$(if $(GRADE),_$(GRADE)).sdc
 
 export PRE_CTS_TCL          = $(TOP_FLOW)/cts.tcl
 export POST_CTS_TCL         = $(TOP_FLOW)/post_cts.tcl
@@ -129,18 +131,20 @@ export TOP_TRUNK_BUFFER     = BUFx12f_ASAP7_75t_L
 export TOP_TRUNK_SEGMENT    = 75
 
 # Insertion from each clock pin to the top's registers in ps, and the delay
-# cell that evens out the taps and reaches these targets. The placement
-# estimate reads both clocks slower than sign-off's extraction, so each
-# clock's stages aim above its target. With the core clock 15 ps above, the
-# flat check read 538.2 to 599.4 ps for clk and 670.0 to 672.9 ps for
-# reg_clk (run T17). Once the slices had taps of their own and followed the
-# top's registers, an aim 40 ps above gave 580.4 to 650.1 ps through the
-# slices (run T38), so the core clock now aims 20 ps above.
+# cell that evens out the taps and reaches these targets. The core clock
+# aims 20 ps above its target and the register clock 35 ps. With the wire
+# values of layer_rc.tcl the estimate reads the core clock's top registers
+# 13.6 ps earlier than sign-off's extraction (614.9 against 628.5 ps, run
+# L3), and the registers through the slices lie at 577.1 to 628.9 ps (L3)
+# and at 580.5 to 635.9 ps in the 935 MHz grade (L5), inside 595 +- 50 ps.
 export TOP_CLK_INSERTION    = 595
 export TOP_CLK_ALLOWANCE    = 20
 export TOP_REG_CLK_INSERTION = 714
 export TOP_REG_CLK_ALLOWANCE = 35
 export TOP_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
+# The cells that the last stage of a delay run may take, from about 20 to
+# 55 ps a stage at the slow corner
+export TOP_CLOCK_TRIM_CELLS = $(foreach vt,R L,$(foreach drive,2 3 4 4f 5 6f 8 10 12 12f 16f,BUFx$(drive)_ASAP7_75t_$(vt)))
 
 # Limits of the trees below the taps and of the register clock's tree in ps.
 # The names are those that the tree options read.

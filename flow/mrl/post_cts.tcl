@@ -59,13 +59,17 @@ proc top_pins_mean {pins} {
 }
 
 # ----------------------------------------------------------------------------
-# Taps
+# Delay runs
 # ----------------------------------------------------------------------------
 
-# The tree below each tap is balanced on its own, and the taps differ by
-# their load and by the wire from the trunk. Delay stages go in front of the
-# early taps, one at a time, as long as each brings the tap's register mean
-# nearer the latest tap's. A stage that overshoots is taken out again.
+# A run of delay stages goes in front of a tap, a slice or a clock pin. The
+# stages of the delay cell go in one at a time, as long as each brings the
+# measured arrival nearer its aim, and a stage that overshoots is taken out
+# again. A stage of that cell takes 25 to 45 ps at the slow corner, so the
+# run alone ends up to half a stage from its aim, and which side it ends on
+# changes from one build to the next. The last stage, or one stage more,
+# then takes the trim cell that comes nearest the aim: the trim cells span
+# about 20 to 55 ps a stage in steps of a few ps.
 proc top_remove_stage {buffer} {
   set input  [[$buffer findITerm A] getNet]
   set output [[$buffer findITerm Y] getNet]
@@ -80,7 +84,77 @@ proc top_remove_stage {buffer} {
   odb::dbNet_destroy $output
 }
 
-set delay_cell $::env(TOP_CLOCK_DELAY_CELL)
+# The trim cell of the given stage that comes nearest the aim, as
+# {distance cell}; the stage keeps its own cell.
+proc top_trim_choice {stage measure aim} {
+  set own [get_property $stage ref_name]
+  set best [list [expr {abs($aim - [uplevel #0 $measure])}] $own]
+  foreach cell $::env(TOP_CLOCK_TRIM_CELLS) {
+    replace_cell $stage $cell
+    set distance [expr {abs($aim - [uplevel #0 $measure])}]
+    if {$distance < [lindex $best 0]} {
+      set best [list $distance $cell]
+    }
+  }
+  replace_cell $stage $own
+  return $best
+}
+
+# Puts delay stages at the place that the insert_buffer options name, and
+# returns their count. measure is a script that returns the arrival in ps.
+proc top_delay_run {name location limit measure aim args} {
+  set block [ord::get_db_block]
+  set cell $::env(TOP_CLOCK_DELAY_CELL)
+  set options [concat $args [list -location $location -buffer_name ${name}_delay -net_name ${name}_delay]]
+  set stages {}
+  while {[llength $stages] < $limit} {
+    set gap [expr {$aim - [uplevel #0 $measure]}]
+    set stage [insert_buffer -buffer_cell $cell {*}$options]
+    estimate_parasitics -placement
+    if {abs($aim - [uplevel #0 $measure]) >= abs($gap)} {
+      top_remove_stage [$block findInst [get_full_name $stage]]
+      estimate_parasitics -placement
+      break
+    }
+    lappend stages $stage
+  }
+
+  # Trim: the last stage takes another cell, or one stage more goes in
+  set last [list [expr {abs($aim - [uplevel #0 $measure])}] ""]
+  if {[llength $stages]} {
+    set last [top_trim_choice [lindex $stages end] $measure $aim]
+  }
+  if {[llength $stages] < $limit} {
+    set stage [insert_buffer -buffer_cell $cell {*}$options]
+    estimate_parasitics -placement
+    set more [top_trim_choice $stage $measure $aim]
+    if {[lindex $more 0] < [lindex $last 0]} {
+      replace_cell $stage [lindex $more 1]
+      lappend stages $stage
+      return [llength $stages]
+    }
+    top_remove_stage [$block findInst [get_full_name $stage]]
+    estimate_parasitics -placement
+  }
+  if {[llength $stages]} {
+    replace_cell [lindex $stages end] [lindex $last 1]
+  }
+  return [llength $stages]
+}
+
+# Mean arrival of a slice's registers: its clock pin's arrival and the
+# insertion of its view
+proc top_slice_registers {pin insertion} {
+  return [expr {[get_property $pin arrival_max_rise] + $insertion}]
+}
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+# The tree below each tap is balanced on its own, and the taps differ by
+# their load and by the wire from the trunk. Each tap but the latest gets a
+# delay run that brings its register mean to the latest tap's.
 set latest 0.0
 dict for {tap pins} $tap_pins {
   set latest [expr {max($latest, [top_pins_mean $pins])}]
@@ -90,19 +164,8 @@ dict for {tap pins} $tap_pins {
   set input [sta::db_to_sta_pin [$buffer findITerm A]]
   lassign [$buffer getLocation] x y
   set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  set stages 0
-  while {$stages < 12} {
-    set gap [expr {$latest - [top_pins_mean $pins]}]
-    set stage [insert_buffer -buffer_cell $delay_cell -load_pins $input -location $location \
-      -buffer_name clk_tap${tap}_delay -net_name clk_tap${tap}_delay]
-    estimate_parasitics -placement
-    if {abs($latest - [top_pins_mean $pins]) >= abs($gap)} {
-      top_remove_stage [$block findInst [get_full_name $stage]]
-      estimate_parasitics -placement
-      break
-    }
-    incr stages
-  }
+  set stages [top_delay_run clk_tap${tap} $location 12 [list top_pins_mean $pins] $latest \
+    -load_pins $input]
   puts [format "post cts: tap %-8s register mean %.1f ps after %d delay stages, latest tap %.1f ps" \
     $tap [top_pins_mean $pins] $stages $latest]
 }
@@ -113,10 +176,10 @@ dict for {tap pins} $tap_pins {
 
 # A slice's registers take its clock pin's arrival plus the insertion that
 # its view states, midway between the view's shortest and longest tree path.
-# Each slice tap gets delay stages while they bring the slice's registers
-# nearer the mean of the top's registers, so that data between the levels
-# is launched and taken at about the same time and hold needs no padding
-# for skew between them.
+# Each slice tap gets a delay run that brings the slice's registers to the
+# mean of the top's registers, so that data between the levels is launched
+# and taken at about the same time and hold needs no padding for skew
+# between them.
 proc top_slice_view_insertion {} {
   foreach library $::env(ADDITIONAL_LIBS) {
     set text [read [set channel [open $library]]]
@@ -154,21 +217,10 @@ foreach net_name $::top_slice_taps {
   lassign [$buffer getLocation] x y
   set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   set name [$buffer getName]
-  set stages 0
-  while {$stages < 12} {
-    set gap [expr {$top_mean - [get_property $slice_pin arrival_max_rise] - $slice_insertion}]
-    set stage [insert_buffer -buffer_cell $delay_cell -load_pins $input -location $location \
-      -buffer_name ${name}_delay -net_name ${name}_delay]
-    estimate_parasitics -placement
-    if {abs($top_mean - [get_property $slice_pin arrival_max_rise] - $slice_insertion) >= abs($gap)} {
-      top_remove_stage [$block findInst [get_full_name $stage]]
-      estimate_parasitics -placement
-      break
-    }
-    incr stages
-  }
+  set measure [list top_slice_registers $slice_pin $slice_insertion]
+  set stages [top_delay_run $name $location 12 $measure $top_mean -load_pins $input]
   puts [format "post cts: %-18s registers at %.1f ps after %d delay stages, top registers %.1f ps" \
-    $name [expr {[get_property $slice_pin arrival_max_rise] + $slice_insertion}] $stages $top_mean]
+    $name [uplevel #0 $measure] $stages $top_mean]
 }
 
 # ----------------------------------------------------------------------------
@@ -176,10 +228,10 @@ foreach net_name $::top_slice_taps {
 # ----------------------------------------------------------------------------
 
 # Both clocks have an insertion target from the pin, which the trees alone
-# may fall short of. Delay stages go in at each clock pin while each brings
-# the mean of the clock's top registers nearer its target. The slices'
-# clock pins are balanced against these registers through their views'
-# insertion, so their registers follow.
+# may fall short of. A delay run goes in at each clock pin that brings the
+# mean of the clock's top registers to its target. The slices' clock pins
+# are balanced against these registers through their views' insertion, so
+# their registers follow.
 set aims [list clk [expr {$::env(TOP_CLK_INSERTION) + $::env(TOP_CLK_ALLOWANCE)}] \
                reg_clk [expr {$::env(TOP_REG_CLK_INSERTION) + $::env(TOP_REG_CLK_ALLOWANCE)}]]
 foreach {clock target} $aims {
@@ -193,19 +245,8 @@ foreach {clock target} $aims {
   set port [$block findBTerm $clock]
   set box [[lindex [$port getBPins] 0] getBBox]
   set location [list 1.5 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-  set stages 0
-  while {$stages < 40} {
-    set gap [expr {$target - [top_pins_mean $pins]}]
-    set stage [insert_buffer -buffer_cell $delay_cell -net [[$port getNet] getName] -location $location \
-      -buffer_name ${clock}_delay -net_name ${clock}_delay]
-    estimate_parasitics -placement
-    if {abs($target - [top_pins_mean $pins]) >= abs($gap)} {
-      top_remove_stage [$block findInst [get_full_name $stage]]
-      estimate_parasitics -placement
-      break
-    }
-    incr stages
-  }
+  set stages [top_delay_run $clock $location 40 [list top_pins_mean $pins] $target \
+    -net [[$port getNet] getName]]
   puts [format "post cts: %s register mean %.1f ps after %d delay stages, aim %.1f ps" \
     $clock [top_pins_mean $pins] $stages $target]
 }
