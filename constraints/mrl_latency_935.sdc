@@ -9,125 +9,125 @@
 
 # clk, 8935 sinks
 set clk [get_clocks clk]
-set_clock_latency -min  542.4 $clk
-set_clock_latency -max  626.8 $clk
+set_clock_latency -min  549.8 $clk
+set_clock_latency -max  633.9 $clk
 
 # reg_clk, 172 sinks
 set reg_clk [get_clocks reg_clk]
-set_clock_latency -min  650.1 $reg_clk
-set_clock_latency -max  746.2 $reg_clk
+set_clock_latency -min  654.6 $reg_clk
+set_clock_latency -max  751.4 $reg_clk
 
 # tap0_south, 20 sinks
 set tap0_south [top_tap_pins 0 south]
-set_clock_latency -min  537.4 $tap0_south
-set_clock_latency -max  618.6 $tap0_south
+set_clock_latency -min  553.2 $tap0_south
+set_clock_latency -max  632.3 $tap0_south
 
-# tap0_centre, 89 sinks
+# tap0_centre, 88 sinks
 set tap0_centre [top_tap_pins 0 centre]
-set_clock_latency -min  535.9 $tap0_centre
-set_clock_latency -max  613.9 $tap0_centre
+set_clock_latency -min  547.1 $tap0_centre
+set_clock_latency -max  626.2 $tap0_centre
 
 # tap0_north, 524 sinks
 set tap0_north [top_tap_pins 0 north]
-set_clock_latency -min  545.4 $tap0_north
-set_clock_latency -max  626.3 $tap0_north
+set_clock_latency -min  554.8 $tap0_north
+set_clock_latency -max  636.1 $tap0_north
 
-# tap1_south, 407 sinks
+# tap1_south, 406 sinks
 set tap1_south [top_tap_pins 1 south]
-set_clock_latency -min  546.1 $tap1_south
-set_clock_latency -max  630.6 $tap1_south
+set_clock_latency -min  546.3 $tap1_south
+set_clock_latency -max  627.9 $tap1_south
 
-# tap1_centre, 57 sinks
+# tap1_centre, 58 sinks
 set tap1_centre [top_tap_pins 1 centre]
-set_clock_latency -min  539.2 $tap1_centre
-set_clock_latency -max  617.4 $tap1_centre
+set_clock_latency -min  554.7 $tap1_centre
+set_clock_latency -max  635.5 $tap1_centre
 
 # tap1_north, 175 sinks
 set tap1_north [top_tap_pins 1 north]
-set_clock_latency -min  544.8 $tap1_north
-set_clock_latency -max  624.7 $tap1_north
+set_clock_latency -min  552.5 $tap1_north
+set_clock_latency -max  631.7 $tap1_north
 
-# tap2_south, 57 sinks
+# tap2_south, 58 sinks
 set tap2_south [top_tap_pins 2 south]
-set_clock_latency -min  551.1 $tap2_south
-set_clock_latency -max  632.1 $tap2_south
+set_clock_latency -min  561.1 $tap2_south
+set_clock_latency -max  641.9 $tap2_south
 
-# tap2_centre, 49 sinks
+# tap2_centre, 50 sinks
 set tap2_centre [top_tap_pins 2 centre]
-set_clock_latency -min  547.6 $tap2_centre
-set_clock_latency -max  629.7 $tap2_centre
+set_clock_latency -min  546.3 $tap2_centre
+set_clock_latency -max  630.3 $tap2_centre
 
-# tap2_north, 47 sinks
+# tap2_north, 46 sinks
 set tap2_north [top_tap_pins 2 north]
-set_clock_latency -min  546.8 $tap2_north
-set_clock_latency -max  624.8 $tap2_north
+set_clock_latency -min  546.4 $tap2_north
+set_clock_latency -max  624.6 $tap2_north
 
 # tap3_south, 22 sinks
 set tap3_south [top_tap_pins 3 south]
-set_clock_latency -min  545.9 $tap3_south
-set_clock_latency -max  626.4 $tap3_south
+set_clock_latency -min  542.9 $tap3_south
+set_clock_latency -max  622.3 $tap3_south
 
 # tap3_centre, 41 sinks
 set tap3_centre [top_tap_pins 3 centre]
-set_clock_latency -min  543.6 $tap3_centre
-set_clock_latency -max  622.0 $tap3_centre
+set_clock_latency -min  550.4 $tap3_centre
+set_clock_latency -max  630.7 $tap3_centre
 
 # tap3_north, 29 sinks
 set tap3_north [top_tap_pins 3 north]
-set_clock_latency -min  538.2 $tap3_north
-set_clock_latency -max  617.2 $tap3_north
+set_clock_latency -min  544.2 $tap3_north
+set_clock_latency -max  623.2 $tap3_north
 
 # queue_gates, 8 sinks
 set queue_gates [get_pins -hierarchical u_record_intake.g_queue*.u_icg/CLK]
-set_clock_latency -min  453.1 $queue_gates
-set_clock_latency -max  519.5 $queue_gates
+set_clock_latency -min  454.4 $queue_gates
+set_clock_latency -max  520.8 $queue_gates
 
 # column_gates, 64 sinks
 set column_gates [get_pins -hierarchical *.u_column_merge.*.u_icg/CLK]
-set_clock_latency -min  447.6 $column_gates
-set_clock_latency -max  514.5 $column_gates
+set_clock_latency -min  454.4 $column_gates
+set_clock_latency -max  520.8 $column_gates
 
 # centre_gates, 32 sinks
 set centre_gates [get_pins -hierarchical *.u_centre_merge.*.u_icg/CLK]
-set_clock_latency -min  461.7 $centre_gates
-set_clock_latency -max  530.2 $centre_gates
+set_clock_latency -min  469.3 $centre_gates
+set_clock_latency -max  537.7 $centre_gates
 
 # output_gates, 10 sinks
 set output_gates [get_pins -hierarchical {u_response_xbar.*.u_output.*.u_icg/CLK u_record_intake.u_stream.*.u_icg/CLK}]
-set_clock_latency -min  474.1 $output_gates
-set_clock_latency -max  544.4 $output_gates
+set_clock_latency -min  484.1 $output_gates
+set_clock_latency -max  554.6 $output_gates
 
 # request_gates, 8 sinks
 set request_gates [get_pins -hierarchical u_request_xbar.*.u_icg/CLK]
-set_clock_latency -min  497.0 $request_gates
-set_clock_latency -max  571.7 $request_gates
+set_clock_latency -min  497.8 $request_gates
+set_clock_latency -max  571.8 $request_gates
 
 # queue_gated, 968 sinks
 set queue_gated [get_pins -hierarchical u_record_intake.g_queue*.u_icg/GCLK]
-set_clock_latency -min  541.2 $queue_gated
-set_clock_latency -max  625.4 $queue_gated
+set_clock_latency -min  548.9 $queue_gated
+set_clock_latency -max  633.8 $queue_gated
 
 # column_gated, 3840 sinks
 set column_gated [get_pins -hierarchical *.u_column_merge.*.u_icg/GCLK]
-set_clock_latency -min  540.2 $column_gated
-set_clock_latency -max  624.9 $column_gated
+set_clock_latency -min  547.5 $column_gated
+set_clock_latency -max  631.8 $column_gated
 
 # centre_gated, 1920 sinks
 set centre_gated [get_pins -hierarchical *.u_centre_merge.*.u_icg/GCLK]
-set_clock_latency -min  545.1 $centre_gated
-set_clock_latency -max  630.6 $centre_gated
+set_clock_latency -min  552.7 $centre_gated
+set_clock_latency -max  638.3 $centre_gated
 
 # output_gated, 546 sinks
 set output_gated [get_pins -hierarchical {u_response_xbar.*.u_output.*.u_icg/GCLK u_record_intake.u_stream.*.u_icg/GCLK}]
-set_clock_latency -min  541.6 $output_gated
-set_clock_latency -max  627.1 $output_gated
+set_clock_latency -min  552.8 $output_gated
+set_clock_latency -max  638.7 $output_gated
 
 # request_gated, 144 sinks
 set request_gated [get_pins -hierarchical u_request_xbar.*.u_icg/GCLK]
-set_clock_latency -min  553.3 $request_gated
-set_clock_latency -max  639.7 $request_gated
+set_clock_latency -min  550.1 $request_gated
+set_clock_latency -max  636.2 $request_gated
 
 # slices, 8 sinks
 set slices [get_pins u_slice*/clk]
-set_clock_latency -min  399.8 $slices
-set_clock_latency -max  457.2 $slices
+set_clock_latency -min  403.9 $slices
+set_clock_latency -max  462.9 $slices

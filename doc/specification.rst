@@ -1436,7 +1436,7 @@ the top, on the build one step before the release's (run L2 of the run
 record of the top tree trim). The 935 MHz grade reads values of its own,
 ``constraints/mrl_latency_935.sdc``, written by ``make GRADE=935
 clock-plan-top`` and measured on the grade's build one step before its
-release (run L4).
+release (run L3).
 
 The trees below the taps are built one tap at a time and differ by their
 load and their wire, so after the tree a run of delay stages goes in front
@@ -1446,7 +1446,7 @@ each brings the measured arrival nearer its aim; such a stage takes 25 to
 45 ps at the slow corner. The last stage, or one stage more, then takes
 the one of 22 buffers (``BUFx2`` to ``BUFx16f`` in R and L threshold,
 about 20 to 55 ps a stage) that comes nearest the aim, so that each run
-ends within a few ps of it on the flow's estimates (up to 6.4 ps in the
+ends within a few ps of it on the flow's estimates (up to 8.1 ps in the
 trial builds, run record of the top tree trim). Without the trim a run
 ended up to half a stage from its aim, on whichever side the build's
 estimates put it, and a rebuild from measured values moved single groups

@@ -11,8 +11,9 @@ Each run that decided something is listed here, failed ones too, with a
 record of its cause and fix. Runs are named by level and order, S for the
 slice ``mrl_slice`` and T for the top ``mrl``, E for the top with ECO 1, and K
 and H for the slice and the top of the 935 MHz grade. The stage margin runs M1 to
-M7, the margin trials Q1 to Q9 and the clock plan trials R1 to R8 stand with
-the level that they rebuilt.
+M7, the margin trials Q1 to Q9, the clock plan trials R1 to R8, the wire
+fit trials N1 to N20 and the tree trim trials L1 to L5 stand with the level
+that they rebuilt.
 Setup WNS is at the slow corner. Hold is at the fast corner from the clock
 tree on, and at the slow corner with ideal clocks before it. Overflow is the
 global-route overflow after its repair rounds, DRC the router's violations
@@ -101,6 +102,8 @@ S44  slice  make signoff, PASS, recorded     +182.7    0         +13.8      n/r 
 K9   slice  make signoff, PASS, recorded     +119.5    0         +14.0      n/r        0          17,417 / 54.1%  f1375f4     top_ir_bumps.rst
 S45  slice  make signoff, PASS, recorded     +182.7    0         +13.8      n/r        0          17,713 / 54.2%  ea94667     top_wire_fit.rst
 K10  slice  make signoff, PASS, recorded     +119.5    0         +14.0      n/r        0          17,417 / 54.1%  ea94667     top_wire_fit.rst
+S46  slice  make signoff, PASS, recorded     +182.7    0         +13.8      n/r        0          17,713 / 54.2%  6a4d6ca     top_tree_trim.rst
+K11  slice  make signoff, PASS, recorded     +119.5    0         +14.0      n/r        0          17,417 / 54.1%  6a4d6ca     top_tree_trim.rst
 T1   top    detailed placement               n/r       n/r       n/r        20% over   n/r        46,314 / n/r    none        top_floorplan.rst
 T2   top    detailed placement               n/r       n/r       n/r        32% over   n/r        52,228 / n/r    none        top_floorplan.rst
 T3   top    detailed placement               n/r       n/r       n/r        49% over   n/r        64,174 / n/r    none        top_floorplan.rst
@@ -230,6 +233,14 @@ T57  top    make signoff, OPEN (IR), rec.    +135.6    0         +8.2       n/r 
 E15  top    ECO 1 make signoff, FAIL, clock  +110.9    0         +8.2       n/r        0          35,609 / n/r    ea94667     top_wire_fit.rst
 E16  top    ECO 1 sign-off, OPEN (IR), rec.  +109.0    0         +8.2       n/r        0          35,614 / n/r    abf7441     top_wire_fit.rst
 H10  top    sign-off, OPEN (IR), recorded    +88.1     0         +5.1       n/r        0          35,377 / n/r    ea94667     top_wire_fit.rst
+L1   top    final, plan of T57, no trim      +111.4    0         +8.3       n/r        0          34,963 / n/r    c8b366d wt  top_tree_trim.rst
+L2   top    final, plan of T57, trim         +133.8    0         +5.4       n/r        0          35,068 / n/r    c8b366d wt  top_tree_trim.rst
+L3   top    final, plan of L2, trim          +135.7    0         +8.1       n/r        0          34,748 / n/r    c8b366d wt  top_tree_trim.rst
+L4   top    final, plan of L3, trim          +139.0    0         +8.0       n/r        0          35,277 / n/r    c8b366d wt  top_tree_trim.rst
+L5   top    final, plan of L4, trim          +116.7    0         +4.4       n/r        0          34,746 / n/r    c8b366d wt  top_tree_trim.rst
+T58  top    make signoff, OPEN (IR), rec.    +135.7    0         +8.1       n/r        0          34,748 / n/r    6a4d6ca     top_tree_trim.rst
+E17  top    ECO 1 make signoff, OPEN (IR)    +111.3    0         +8.0       n/r        0          35,433 / n/r    6a4d6ca     top_tree_trim.rst
+H11  top    make signoff, OPEN (IR), rec.    +95.3     0         +5.8       n/r        0          35,712 / n/r    bfd8444     top_tree_trim.rst
 ===  =====  ===============================  ========  ========  =========  =========  =========  ==============  ==========  =========================
 
 The slice's top-level utilization is that of its core (15,518 um2) and the

@@ -583,3 +583,24 @@ Project checks                 24 of 31 steps of that ``make
                                signoff`` pass; ``grade-checks`` ran before H10 and failed, and passes 11 of its 15 checks after it (the top's clock insertion, 646.6 ps against 645 ps, fails besides the three listed misses)
 Record                         top_wire_fit.rst
 =============================  ==================================================
+
+9 Release 1.8
+=============
+
+Release 1.8 trims the delay runs of the top's clock tree to a few ps, gives
+the 935 MHz grade planned latencies of its own and measures both plans on
+builds of this flow (run record of the top tree trim).
+
+=============================  ==================================================
+Item                           Value
+=============================  ==================================================
+Files                          commit bfd8444
+Recorded whole runs            S46 (slice), T58 (frozen top), E17 (top with ECO
+                               1), K11 (grade's slice) and H11 (grade's top),
+                               all from one ``make signoff SIGNOFF_JOBS=12
+                               SIGNOFF_FLAGS=--record`` from a clean checkout of
+                               bfd8444 with an empty build folder
+Verdicts                       VERDICTS
+Project checks                 CHECKS
+Record                         top_tree_trim.rst
+=============================  ==================================================
