@@ -96,9 +96,9 @@ findings are listed below.
 |      |          | stayed unknown, and a head swap from 0x005 | whole word.                            | random macro contents)     |                              |
 |      |          | to 0x10A stored 0x10F.                     |                                        |                            |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
-| R6   | serious  | The IR split left the top too little. The  | The split is 0.5% in the slice and     | signoff ir at both levels  | slice pass, 0.301%, run S45. |
+| R6   | serious  | The IR split left the top too little. The  | The split is 0.5% in the slice and     | signoff ir at both levels  | slice pass, 0.301%, run S46. |
 |      |          | macros draw about 1.9 W/mm2 over a slice,  | 2.5% at the top. The top is fed from   |                            | Top missed on the 150 um     |
-|      |          | and with point sources for the bumps the   | the chip's flip-chip bumps, one 150 um |                            | array, 4.58% (run E16),      |
+|      |          | and with point sources for the bumps the   | the chip's flip-chip bumps, one 150 um |                            | array, 4.58% (run E17),      |
 |      |          | top's drop alone exceeded its share.       | array of both nets (row B1).           |                            | pending. The 16 um pads on a |
 |      |          |                                            |                                        |                            | 40 um grid per rail that     |
 |      |          |                                            |                                        |                            | gave 1.739% (E4) are finer   |
@@ -510,7 +510,7 @@ findings are listed below.
 |      |          |                                            | pulse does, and section 14.1 gives     | injection), clear_on_read  |                              |
 |      |          |                                            | 8,556 ps for each at the grade.        | (clear_reset_edges)        |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
-| B1   | serious  | The top's drop was judged on 16 um pads on | One 150 um array of both nets, VDD and | signoff ir of the three    | missed, 4.58% (run E16),     |
+| B1   | serious  | The top's drop was judged on 16 um pads on | One 150 um array of both nets, VDD and | signoff ir of the three    | missed, 4.58% (run E17),     |
 |      |          | a 40 um grid per rail, with pads of        | VSS alternating, centred on the die,   | top configurations         | pending; 8.28% on release    |
 |      |          | opposite nets 28.3 um apart, which no      | fixed before any run (specification,   |                            | 1.4's grid (E8)              |
 |      |          | flip-chip or microbump array builds, and   | section 9.4; integration notes,        |                            |                              |
@@ -518,7 +518,7 @@ findings are listed below.
 |      |          | failed.                                    | metal as the kit's rules allow.        |                            |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
 | B2   | serious  | The M9 straps of 6 um break the kit deck's | The M9 straps are 2 um at 1 um         | signoff drc of the three   | pass with 2 um M9 straps,    |
-|      |          | maximum width of 2 um for M9 (rule         | spacing. Straps of 0.48 um at 0.04 um  | top configurations         | drc in runs T57, E16 and H10 |
+|      |          | maximum width of 2 um for M9 (rule         | spacing. Straps of 0.48 um at 0.04 um  | top configurations         | drc in runs T58, E17 and H11 |
 |      |          | M9.W.5), which sign-off judges.            | dropped more (run E11).                |                            |                              |
 +------+----------+--------------------------------------------+----------------------------------------+----------------------------+------------------------------+
 | B3   | moderate | The current of each bump is given as an    | The integration notes (section 4.1)    | none                       | open, the current of each    |

@@ -6,9 +6,9 @@
 
 .. Written by scripts/port_map.tcl from the routed top's DEF, not edited by hand.
 
-===============  ======  ====  =====  =====  ==================  =============================================================================================================
+===============  ======  ====  =====  =====  ==================  =====================================================================================================================
 Port             Dir     Pins  Edge   Layer  Position (um)       Registers behind
-===============  ======  ====  =====  =====  ==================  =============================================================================================================
+===============  ======  ====  =====  =====  ==================  =====================================================================================================================
 ``clk``          input   1     west   M4     144.732             clock tree, 8 slices
 ``csr_araddr``   input   12    west   M4     160.956 to 265.884  ``u_csr.counter_clear``, ``u_csr.counter_clear_index`` and 2 more
 ``csr_arready``  output  1     west   M4     260.988             ``u_csr.csr_arready``
@@ -42,5 +42,5 @@ Port             Dir     Pins  Edge   Layer  Position (um)       Registers behin
 ``rst_n``        input   1     west   M4     150.300             ``u_reset_dist.u_core_sync.stage1``
 ``scan_en``      input   1     east   M4     99.804              ``u_aging.cycle_number``, ``u_aging.period`` and 115 more, 8 slices
 ``scan_in``      input   108   east   M4     5.148 to 274.620    ``u_csr.csr_rdata``, ``u_record_intake.g_queue.u_queue.out_data`` and 6 more, 8 slices
-``scan_out``     output  108   east   M4     134.268 to 273.180  ``u_csr.csr_rdata``, ``u_record_intake.g_queue.u_queue.out_data`` and 5 more, 8 slices
-===============  ======  ====  =====  =====  ==================  =============================================================================================================
+``scan_out``     output  108   east   M4     134.268 to 273.180  ``u_record_intake.g_queue.u_queue.out_data``, ``u_record_intake.g_queue.u_queue.u_fifo.storage`` and 6 more, 8 slices
+===============  ======  ====  =====  =====  ==================  =====================================================================================================================

@@ -1091,7 +1091,7 @@ and M5 and M6 straps, which also cross the macros and reach their M4 supply
 pins. Its M6 straps are brought out as pins. The M5 straps are 2.7 um apart,
 so that at least three straps of each net cross every timer bank. At 5.4 um
 the slice dropped 0.494% against its 0.5%, and at 2.7 um 0.224% (runs S10, S17
-and S21), or 0.301% with the specification's SRAM power (run S45). The top
+and S21), or 0.301% with the specification's SRAM power (run S46). The top
 grid has M7, M8 and M9 straps and joins the slices' M6 straps from M7. Its M7
 straps run in VDD and VSS pairs every 9.566 um, a fourteenth of the slice
 pitch, with one pair over the middle of every slice, so that every slice sees
@@ -1127,7 +1127,7 @@ power, or 0.16 A a bump on average.
 The top does not meet its share on this feed. Sign-off takes 0.401 ohm per
 square for each of M7, M8 and M9, and most of the drop is the spread of each
 bump's current to slices up to 150 um away. The routed top with ECO 1 drops
-4.47% on VDD and 4.58% on VSS (run E16), so the block drops about 4.9% against
+4.47% on VDD and 4.58% on VSS (run E17), so the block drops about 4.9% against
 3%. The miss stands in the pending list of sign-off. M8 is at its densest and
 M9 at its widest straps. Three times the M7 pairs gave 4.04% on the frozen top
 (run T55), at the cost of M7 tracks on the top's only signal layer over the
@@ -1173,8 +1173,8 @@ routed micron, since the global route takes a third less M7 length than
 the router lays (run T57).
 
 Resistance is within 10% for every net. Capacitance is within 10% by global
-route for 54.1% of the slice's 1,962 nets and 55.7% of the top's 9,015,
-55.4% together (runs S45 and T57), so the figure is not met. Coupling to
+route for 54.1% of the slice's 1,962 nets and 54.9% of the top's 9,130,
+54.8% together (runs S46 and T58), so the figure is not met. Coupling to
 neighbouring wires makes up 23% to 61% of a net's extracted capacitance in
 the slice and 17% to 75% at the top (10th to 90th percentile). What sets it
 is how full the tracks beside each wire are. Between the emptiest and the
@@ -1855,16 +1855,16 @@ Block, sign-off's total (run E4)                       433.303             475.6
 =====================================================  ========  ========  ==========
 
 The static drop follows the current that sign-off draws, which the grade
-raises by 58.532/53.323 in the slice and 475.405/433.258 at the top (both
-1.098). The drops measured on the layouts of release 1.7, with the top fed
+raises by 58.532/53.323 in the slice and 475.503/433.282 at the top (both
+1.098). The drops measured on the layouts of release 1.8, with the top fed
 from the bump array of section 9.4, are listed below.
 
 ==============  ========  ====================  ====================
-Level           Limit     Release 1.7           Grade
+Level           Limit     Release 1.8           Grade
 ==============  ========  ====================  ====================
-Slice           0.5%      0.301% (run S45)      0.338% (run K10)
-Top             2.5%      4.582% (run E16)      5.029% (run H10)
-Both levels     3%        4.883%                5.367%
+Slice           0.5%      0.301% (run S46)      0.338% (run K11)
+Top             2.5%      4.582% (run E17)      5.030% (run H11)
+Both levels     3%        4.883%                5.368%
 ==============  ========  ====================  ====================
 
 The top misses its share at both frequencies, as section 9.4 explains.

@@ -102,8 +102,8 @@ S44  slice  make signoff, PASS, recorded     +182.7    0         +13.8      n/r 
 K9   slice  make signoff, PASS, recorded     +119.5    0         +14.0      n/r        0          17,417 / 54.1%  f1375f4     top_ir_bumps.rst
 S45  slice  make signoff, PASS, recorded     +182.7    0         +13.8      n/r        0          17,713 / 54.2%  ea94667     top_wire_fit.rst
 K10  slice  make signoff, PASS, recorded     +119.5    0         +14.0      n/r        0          17,417 / 54.1%  ea94667     top_wire_fit.rst
-S46  slice  make signoff, PASS, recorded     +182.7    0         +13.8      n/r        0          17,713 / 54.2%  6a4d6ca     top_tree_trim.rst
-K11  slice  make signoff, PASS, recorded     +119.5    0         +14.0      n/r        0          17,417 / 54.1%  6a4d6ca     top_tree_trim.rst
+S46  slice  make signoff, PASS, recorded     +182.7    0         +13.8      n/r        0          17,713 / 54.2%  11fea00     top_tree_trim.rst
+K11  slice  make signoff, PASS, recorded     +119.5    0         +14.0      n/r        0          17,417 / 54.1%  11fea00     top_tree_trim.rst
 T1   top    detailed placement               n/r       n/r       n/r        20% over   n/r        46,314 / n/r    none        top_floorplan.rst
 T2   top    detailed placement               n/r       n/r       n/r        32% over   n/r        52,228 / n/r    none        top_floorplan.rst
 T3   top    detailed placement               n/r       n/r       n/r        49% over   n/r        64,174 / n/r    none        top_floorplan.rst
@@ -238,9 +238,9 @@ L2   top    final, plan of T57, trim         +133.8    0         +5.4       n/r 
 L3   top    final, plan of L2, trim          +135.7    0         +8.1       n/r        0          34,748 / n/r    c8b366d wt  top_tree_trim.rst
 L4   top    final, plan of L3, trim          +139.0    0         +8.0       n/r        0          35,277 / n/r    c8b366d wt  top_tree_trim.rst
 L5   top    final, plan of L4, trim          +116.7    0         +4.4       n/r        0          34,746 / n/r    c8b366d wt  top_tree_trim.rst
-T58  top    make signoff, OPEN (IR), rec.    +135.7    0         +8.1       n/r        0          34,748 / n/r    6a4d6ca     top_tree_trim.rst
-E17  top    ECO 1 make signoff, OPEN (IR)    +111.3    0         +8.0       n/r        0          35,433 / n/r    6a4d6ca     top_tree_trim.rst
-H11  top    make signoff, OPEN (IR), rec.    +95.3     0         +5.8       n/r        0          35,712 / n/r    bfd8444     top_tree_trim.rst
+T58  top    make signoff, OPEN (IR), rec.    +135.7    0         +8.1       n/r        0          34,748 / n/r    11fea00     top_tree_trim.rst
+E17  top    ECO 1 make signoff, OPEN (IR)    +111.3    0         +8.0       n/r        0          35,433 / n/r    11fea00     top_tree_trim.rst
+H11  top    make signoff, OPEN (IR), rec.    +95.3     0         +5.8       n/r        0          35,712 / n/r    11fea00     top_tree_trim.rst
 ===  =====  ===============================  ========  ========  =========  =========  =========  ==============  ==========  =========================
 
 The slice's top-level utilization is that of its core (15,518 um2) and the

@@ -594,13 +594,20 @@ builds of this flow (run record of the top tree trim).
 =============================  ==================================================
 Item                           Value
 =============================  ==================================================
-Files                          commit bfd8444
+Files                          commit 11fea00
 Recorded whole runs            S46 (slice), T58 (frozen top), E17 (top with ECO
                                1), K11 (grade's slice) and H11 (grade's top),
                                all from one ``make signoff SIGNOFF_JOBS=12
                                SIGNOFF_FLAGS=--record`` from a clean checkout of
-                               bfd8444 with an empty build folder
-Verdicts                       VERDICTS
-Project checks                 CHECKS
+                               11fea00 with an empty build folder
+Verdicts                       S46 and K11 SIGNOFF PASS; T58, E17 and H11
+                               SIGNOFF OPEN (static drop)
+Project checks                 26 of 31 steps of that ``make signoff`` pass, in
+                               125 minutes; ``check-rc-fit``,
+                               ``check-stage-margins``,
+                               ``check-clock-plan-slice``,
+                               ``check-clock-plan-top`` and ``grade-checks``
+                               (12 of 15) fail as ``signoff/pending`` lists
+                               them
 Record                         top_tree_trim.rst
 =============================  ==================================================
