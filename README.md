@@ -96,7 +96,7 @@ The work stands as follows.
 | Whole sign-off runs of the grade's slice and top | SIGNOFF PASS for the slice (K11) and SIGNOFF OPEN for the top with the static drop as its only open item (H11), both recorded |
 | `make signoff` from a clean checkout of commit 11fea00 (release 1.8) | 26 of 31 steps pass in 125 minutes: S46 and K11 SIGNOFF PASS, T58, E17 and H11 SIGNOFF OPEN with the static drop as the only open item; `check-rc-fit`, `check-stage-margins`, `check-clock-plan-slice`, `check-clock-plan-top` and `grade-checks` fail as `signoff/pending` lists them |
 | Grade's project checks (`make grade-checks`) | 12 of 15 pass on the layouts of K11 and H11: scan shift, unknown outputs (RTL and netlist), flat timing in both modes and corners, the clock insertion of the slice and of the top through the slices, SLVT share, floorplan with release 1.4's outline and pins, hold gap and the slice's clock plan; RC fit, stage margins and the top's clock plan fail as pending |
-| CI with the grade's steps and the reset-edge proof | 18 of 18 steps pass in 867 s on a fresh clone of commit 11fea00 with an empty HOME, beside a `make signoff` |
+| CI with the grade's steps and the reset-edge proof | 18 of 18 steps pass in 635 s on a fresh clone of commit ef21f1d with an empty HOME and no other run on the machine, and in 867 s on one of commit 11fea00 beside a `make signoff` |
 
 ## 2 Targets and results
 
@@ -184,9 +184,10 @@ runs the formal proof of the register port's reset edges, whose bad inputs
 run in `make signoff`. The top's testbench runs on 7 threads beside the
 other steps, which run in turn on 8 threads, and each step's log is printed
 when it ends. The ECO's testbench, coverage and mutants run in `make
-signoff` only. A fresh clone of commit 11fea00 with an empty HOME ran the
-18 steps in 867 s, all passing, beside a `make signoff` (862 s for the
-steps themselves). Its steps are listed in `ci.mk`.
+signoff` only. A fresh clone of commit ef21f1d with an empty HOME ran the
+18 steps in 635 s, all passing, with no other run on the machine (632 s
+for the steps themselves), and one of commit 11fea00 in 867 s beside a
+`make signoff`. Its steps are listed in `ci.mk`.
 
 The main targets are listed below. Results go to `build/`, which can be a
 link to a scratch folder.
